@@ -80,9 +80,9 @@ def admit(streams, no_buffer=()):
 
     def open_symbol(cycle, firsts):
         nonlocal period
-        period = (period + 1) & 0xFF
         lead = firsts[0][1]
         sym = OpenSymbol(cycle, period, lead.tag, lead.symbol)
+        period = (period + 1) & 0xFF
         opened.append(sym)
         for b, beat in firsts:
             sym.take(b, beat)

@@ -76,8 +76,9 @@ def factor(sums, noise):
     l2 = [(0, 0)] * CARRIERS
     d = [0] * CARRIERS
     w = [(0, 0)] * CARRIERS
-    clamp = False
-    saturated = False
+    clamped = 0
+    saturated = 0
+    diff_min = None
 
     def hist(values, k, default):
         return values[k] if k >= 0 else default
@@ -111,14 +112,15 @@ def factor(sums, noise):
         t2 = rnd(p2 * y2, 14)
 
         if k >= 1 and (v != v_raw or l1k != l1_raw):
-            saturated = True
+            saturated += 1
         if k >= 2 and (a != a_raw or l2k != l2_raw):
-            saturated = True
+            saturated += 1
 
         # pivot with clamp
         diff = a0[k] - t2 - t1
+        diff_min = diff if diff_min is None else min(diff_min, diff)
         if diff < noise:
-            clamp = True
+            clamped += 1
             diff = noise
         d[k] = diff
         exps[k], mants[k] = recip(diff)
@@ -133,7 +135,9 @@ def factor(sums, noise):
         w[k] = (sat(rnd(fr, 8), 16), sat(rnd(fi, 8), 16))
 
     r = [pack_r(e, y) for e, y in zip(exps, mants)]
-    return {"d": d, "r": r, "l1": l1, "l2": l2, "w": w, "clamp": clamp, "sat": saturated}
+    return {"d": d, "r": r, "l1": l1, "l2": l2, "w": w, "clamp": clamped > 0,
+            "sat": saturated > 0, "clamped": clamped, "saturated": saturated,
+            "diff_min": diff_min}
 
 
 # ----------------------------------------------------------------

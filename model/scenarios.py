@@ -1,0 +1,76 @@
+# --------------------------------------------------------------
+# scenarios.py    Stimulus builders for the equalizer cases
+# --------------------------------------------------------------
+
+import numpy as np
+
+from .channel import BranchChannel, simulate
+from .ofdm import CARRIERS, SYMBOL_CYCLES, symbol_carriers
+from .receiver import Beat
+
+START = 200
+NOTCH_CARRIER = 426
+
+
+def transmit(rng, symbols, qam16):
+    return [symbol_carriers(rng, l, qam16) for l in range(symbols)]
+
+
+def normal(rng, carriers, doppler, snr_db):
+    return simulate(rng, carriers, doppler, snr_db)
+
+
+def rank_one(rng, carriers, fd_hz=320.0):
+    """One two-path channel with equal path powers (a moving deep notch)
+    seen by all four branches times 1, j, -1 and -j, with no noise. The
+    branch columns are then exactly proportional after quantization."""
+    setting = {"fd_hz": fd_hz, "blade_hz": 21.0, "blade_depth": 0.0}
+    channel = BranchChannel(rng, setting, delays=[0, 9], profile_db=[0.0, 0.0])
+    scale = [1, 1j, -1, -1j]
+    return simulate(rng, carriers, None, 200.0, channels=[channel] * 4,
+                    scale=scale, same_noise=True)
+
+
+def dead_branches(rng, carriers, doppler, snr_db, notch=NOTCH_CARRIER):
+    """Branches 1 to 3 deliver zeros, branch 0 has one carrier notched out."""
+    result = simulate(rng, carriers, doppler, snr_db)
+    for b in range(1, 4):
+        result["y"][b] = (0 * result["y"][b][0], 0 * result["y"][b][1])
+    result["y"][0][0][:, notch] = 0
+    result["y"][0][1][:, notch] = 0
+    return result
+
+
+def all_zero(symbols):
+    zero = np.zeros((symbols, CARRIERS), dtype=np.int64)
+    return {"y": [(zero, zero) for _ in range(4)]}
+
+
+# ----------------------------------------------------------------
+# Stream timing
+# ----------------------------------------------------------------
+
+def streams(received, symbols, skew=(0, 0, 0, 0), short=None, symbol_offset=None,
+            late=None, start=START, period=SYMBOL_CYCLES):
+    """Beats of the four streams.
+
+    skew: first-beat offset of each stream in cycles.
+    short: (stream, symbol) that loses its last beat.
+    symbol_offset: (stream, symbol) whose fft_symbol is one higher.
+    late: (stream, symbol, cycles) extra delay of that stream's symbol.
+    """
+    out = []
+    for b in range(4):
+        beats = []
+        re_all, im_all = received["y"][b]
+        for l in range(symbols):
+            base = start + l * period + skew[b]
+            if late is not None and (b, l) == late[:2]:
+                base += late[2]
+            count = CARRIERS - 1 if short == (b, l) else CARRIERS
+            tag_symbol = (l + 1) % 4 if symbol_offset == (b, l) else l % 4
+            for k in range(count):
+                beats.append(Beat(base + k, k == 0, tag_symbol,
+                                  int(re_all[l][k]), int(im_all[l][k]), l))
+        out.append(beats)
+    return out
