@@ -100,6 +100,306 @@ module eq_branch #(
     end
 
     // ----------------------------------------------------------
+    // Pass control and clock gate
+    // ----------------------------------------------------------
+
+    wire         busy;
+    wire         pass_start;
+    wire         pass_s;
+    wire         pass_asc;
+    wire         rbuf;
+    wire [1:0]   symbol;
+    wire [7:0]   period;
+    wire [2:0]   slot;
+    wire [2:0]   slot_mul;
+    wire [2:0]   slot_add;
+    wire [2:0]   slot_rnd;
+    wire         boundary;
+    wire         feed;
+    wire [159:0] soft_window;
+    wire         capture;
+    wire         primed;
+    wire         data_clk;
+
+    clock_gate u_gate_data (
+        .clk     (eq_clk),
+        .en      (busy),
+        .test_en (scan_en),
+        .gclk    (data_clk)
+    );
+
+    br_ctrl #(
+        .MULTIPLIERS (MULTIPLIERS)
+    ) u_ctrl (
+        .clk         (eq_clk),
+        .data_clk    (data_clk),
+        .rst_n       (rst_n_int),
+        .seq_start   (seq_start_q),
+        .seq_pass    (seq_pass_q),
+        .seq_rbuf    (seq_rbuf_q),
+        .seq_symbol  (seq_symbol_q),
+        .seq_period  (seq_period_q),
+        .soft_valid  (soft_valid_q),
+        .soft_data   (soft_data_q),
+        .primed      (primed),
+        .busy        (busy),
+        .pass_start  (pass_start),
+        .pass_s      (pass_s),
+        .pass_asc    (pass_asc),
+        .rbuf        (rbuf),
+        .symbol      (symbol),
+        .period      (period),
+        .slot        (slot),
+        .slot_mul    (slot_mul),
+        .slot_add    (slot_add),
+        .slot_rnd    (slot_rnd),
+        .boundary    (boundary),
+        .feed        (feed),
+        .soft_window (soft_window),
+        .capture     (capture)
+    );
+
+    // ----------------------------------------------------------
+    // Receive buffers
+    // ----------------------------------------------------------
+
+    wire        wr_en;
+    wire        wr_buf;
+    wire [8:0]  wr_addr;
+    wire [63:0] wr_data;
+    wire        rx_rd_en;
+    wire [8:0]  rx_rd_addr;
+    wire [63:0] rx0_rdata;
+    wire [63:0] rx1_rdata;
+
+    br_input u_input (
+        .clk       (eq_clk),
+        .rst_n     (rst_n_int),
+        .fft_valid (fft_valid_q),
+        .fft_first (fft_first_q),
+        .fft_data  (fft_data_q),
+        .seq_wbuf  (seq_wbuf_q),
+        .wr_en     (wr_en),
+        .wr_buf    (wr_buf),
+        .wr_addr   (wr_addr),
+        .wr_data   (wr_data)
+    );
+
+    wire rx0_we = wr_en & ~wr_buf;
+    wire rx1_we = wr_en & wr_buf;
+    wire rx0_rd = rx_rd_en & ~rbuf;
+    wire rx1_rd = rx_rd_en & rbuf;
+
+    sram_512x64 u_rx0 (
+        .clk   (eq_clk),
+        .rst_n (rst_n_int),
+        .en    (rx0_we | rx0_rd),
+        .we    (rx0_we),
+        .addr  (rx0_we ? wr_addr : rx_rd_addr),
+        .wdata (wr_data),
+        .rdata (rx0_rdata)
+    );
+
+    sram_512x64 u_rx1 (
+        .clk   (eq_clk),
+        .rst_n (rst_n_int),
+        .en    (rx1_we | rx1_rd),
+        .we    (rx1_we),
+        .addr  (rx1_we ? wr_addr : rx_rd_addr),
+        .wdata (wr_data),
+        .rdata (rx1_rdata)
+    );
+
+    wire [63:0] rx_rdata = rbuf ? rx1_rdata : rx0_rdata;
+
+    // ----------------------------------------------------------
+    // Channel and slope estimation
+    // ----------------------------------------------------------
+
+    wire        shift;
+    wire        pilot_rd;
+    wire [8:0]  pilot_addr;
+    wire        mem_en;
+    wire        mem_we;
+    wire [8:0]  mem_addr;
+    wire [47:0] chan_wdata;
+    wire [47:0] slope_wdata;
+    wire [47:0] chan_rdata;
+    wire [47:0] slope_rdata;
+    wire [13:0] lead_h_re;
+    wire [13:0] lead_h_im;
+    wire [11:0] lead_s_re;
+    wire [11:0] lead_s_im;
+    wire [13:0] trail_h_re;
+    wire [13:0] trail_h_im;
+    wire [11:0] trail_s_re;
+    wire [11:0] trail_s_im;
+    wire        warm;
+
+    br_chest u_chest (
+        .clk         (data_clk),
+        .rst_n       (rst_n_int),
+        .pass_start  (pass_start),
+        .pass_s      (pass_s),
+        .pass_asc    (pass_asc),
+        .symbol      (symbol),
+        .period      (period),
+        .shift       (shift),
+        .primed      (primed),
+        .pilot_rd    (pilot_rd),
+        .pilot_addr  (pilot_addr),
+        .rx_rdata    (rx_rdata),
+        .mem_en      (mem_en),
+        .mem_we      (mem_we),
+        .mem_addr    (mem_addr),
+        .chan_wdata  (chan_wdata),
+        .slope_wdata (slope_wdata),
+        .chan_rdata  (chan_rdata),
+        .slope_rdata (slope_rdata),
+        .lead_h_re   (lead_h_re),
+        .lead_h_im   (lead_h_im),
+        .lead_s_re   (lead_s_re),
+        .lead_s_im   (lead_s_im),
+        .trail_h_re  (trail_h_re),
+        .trail_h_im  (trail_h_im),
+        .trail_s_re  (trail_s_re),
+        .trail_s_im  (trail_s_im),
+        .warm        (warm)
+    );
+
+    sram_512x48 u_chan (
+        .clk   (eq_clk),
+        .rst_n (rst_n_int),
+        .en    (mem_en),
+        .we    (mem_we),
+        .addr  (mem_addr),
+        .wdata (chan_wdata),
+        .rdata (chan_rdata)
+    );
+
+    sram_512x48 u_slope (
+        .clk   (eq_clk),
+        .rst_n (rst_n_int),
+        .en    (mem_en),
+        .we    (mem_we),
+        .addr  (mem_addr),
+        .wdata (slope_wdata),
+        .rdata (slope_rdata)
+    );
+
+    // ----------------------------------------------------------
+    // Band window
+    // ----------------------------------------------------------
+
+    wire [79:0] win_h_re;
+    wire [79:0] win_h_im;
+    wire [49:0] win_b_re;
+    wire [49:0] win_b_im;
+    wire [35:0] win_y_re;
+    wire [35:0] win_y_im;
+    wire [35:0] hold_y_re;
+    wire [35:0] hold_y_im;
+    wire [15:0] center_h_re;
+    wire [15:0] center_h_im;
+    wire [9:0]  center_b_re;
+    wire [9:0]  center_b_im;
+
+    br_band u_band (
+        .clk         (data_clk),
+        .rst_n       (rst_n_int),
+        .pass_start  (pass_start),
+        .pass_asc    (pass_asc),
+        .feed        (feed),
+        .boundary    (boundary),
+        .shift       (shift),
+        .lead_h_re   (lead_h_re),
+        .lead_h_im   (lead_h_im),
+        .lead_s_re   (lead_s_re),
+        .lead_s_im   (lead_s_im),
+        .trail_h_re  (trail_h_re),
+        .trail_h_im  (trail_h_im),
+        .trail_s_re  (trail_s_re),
+        .trail_s_im  (trail_s_im),
+        .pilot_rd    (pilot_rd),
+        .pilot_addr  (pilot_addr),
+        .rx_rd_en    (rx_rd_en),
+        .rx_rd_addr  (rx_rd_addr),
+        .rx_rdata    (rx_rdata),
+        .win_h_re    (win_h_re),
+        .win_h_im    (win_h_im),
+        .win_b_re    (win_b_re),
+        .win_b_im    (win_b_im),
+        .win_y_re    (win_y_re),
+        .win_y_im    (win_y_im),
+        .hold_y_re   (hold_y_re),
+        .hold_y_im   (hold_y_im),
+        .center_h_re (center_h_re),
+        .center_h_im (center_h_im),
+        .center_b_re (center_b_re),
+        .center_b_im (center_b_im)
+    );
+
+    // ----------------------------------------------------------
+    // Products and results
+    // ----------------------------------------------------------
+
+    wire [34*MULTIPLIERS-1:0] lane_re;
+    wire [34*MULTIPLIERS-1:0] lane_im;
+    wire [MULTIPLIERS-1:0]    rnd_write;
+    wire [3*MULTIPLIERS-1:0]  rnd_target;
+    wire [MULTIPLIERS-1:0]    rnd_hold;
+    wire [95:0]               residual;
+    wire [111:0]              gram;
+
+    br_mac #(
+        .MULTIPLIERS (MULTIPLIERS)
+    ) u_mac (
+        .clk         (data_clk),
+        .rst_n       (rst_n_int),
+        .pass_c      (~pass_s),
+        .slot        (slot),
+        .slot_mul    (slot_mul),
+        .slot_add    (slot_add),
+        .slot_rnd    (slot_rnd),
+        .win_h_re    (win_h_re),
+        .win_h_im    (win_h_im),
+        .win_b_re    (win_b_re),
+        .win_b_im    (win_b_im),
+        .win_y_re    (win_y_re),
+        .win_y_im    (win_y_im),
+        .center_h_re (center_h_re),
+        .center_h_im (center_h_im),
+        .center_b_re (center_b_re),
+        .center_b_im (center_b_im),
+        .soft_window (soft_window),
+        .residual    (residual),
+        .lane_re     (lane_re),
+        .lane_im     (lane_im),
+        .rnd_write   (rnd_write),
+        .rnd_target  (rnd_target),
+        .rnd_hold    (rnd_hold)
+    );
+
+    br_cancel #(
+        .MULTIPLIERS (MULTIPLIERS)
+    ) u_cancel (
+        .clk        (data_clk),
+        .rst_n      (rst_n_int),
+        .pass_c     (~pass_s),
+        .lane_re    (lane_re),
+        .lane_im    (lane_im),
+        .rnd_write  (rnd_write),
+        .rnd_target (rnd_target),
+        .rnd_hold   (rnd_hold),
+        .win_y_re   (win_y_re),
+        .win_y_im   (win_y_im),
+        .hold_y_re  (hold_y_re),
+        .hold_y_im  (hold_y_im),
+        .residual   (residual),
+        .gram       (gram)
+    );
+
+    // ----------------------------------------------------------
     // Output port registers
     // ----------------------------------------------------------
 
@@ -110,10 +410,12 @@ module eq_branch #(
             stat_warm  <= 1'b0;
             stat_busy  <= 1'b0;
         end else begin
-            gram_valid <= 1'b0;
-            gram_data  <= 112'd0;
-            stat_warm  <= 1'b0;
-            stat_busy  <= seq_start_q;
+            gram_valid <= capture;
+            if (capture) begin
+                gram_data <= gram;
+            end
+            stat_warm <= warm;
+            stat_busy <= busy;
         end
     end
 

@@ -1,0 +1,114 @@
+// --------------------------------------------------------------
+// br_cancel.v    Residuals, combining terms and Gram results
+// --------------------------------------------------------------
+
+`include "eq_config.vh"
+
+module br_cancel #(
+    parameter MULTIPLIERS = `EQ_MULTIPLIERS
+) (
+    input  wire                      clk,
+    input  wire                      rst_n,
+
+    input  wire                      pass_c,
+
+    input  wire [34*MULTIPLIERS-1:0] lane_re,
+    input  wire [34*MULTIPLIERS-1:0] lane_im,
+    input  wire [MULTIPLIERS-1:0]    rnd_write,
+    input  wire [3*MULTIPLIERS-1:0]  rnd_target,
+    input  wire [MULTIPLIERS-1:0]    rnd_hold,
+
+    input  wire [35:0]               win_y_re,
+    input  wire [35:0]               win_y_im,
+    input  wire [35:0]               hold_y_re,
+    input  wire [35:0]               hold_y_im,
+
+    output wire [95:0]               residual,
+    output wire [111:0]              gram
+);
+
+    localparam [2:0] T_G0 = 3'd0;
+    localparam [2:0] T_G1 = 3'd1;
+    localparam [2:0] T_G2 = 3'd2;
+    localparam [2:0] T_Z  = 3'd3;
+    localparam [2:0] T_RA = 3'd4;
+    localparam [2:0] T_RC = 3'd6;
+
+    // ----------------------------------------------------------
+    // Rounding per lane
+    // ----------------------------------------------------------
+
+    // Residual e = sat(rnd(Y 2^13 + sum, 13)); Y is added before the
+    // rounding. Gram and combining terms are sat(rnd(sum, 12)).
+    function [15:0] round_sat;
+        input [33:0] sum;
+        input [11:0] y;
+        input        resid;
+        reg signed [35:0] wide;
+        reg signed [35:0] shifted;
+        begin
+            if (resid) begin
+                wide    = $signed(sum) + $signed({y, 15'd0}) + 36'sd4096;
+                shifted = wide >>> 13;
+            end else begin
+                wide    = $signed(sum) + 36'sd2048;
+                shifted = wide >>> 12;
+            end
+            if (shifted > 36'sd32767) begin
+                round_sat = 16'h7fff;
+            end else if (shifted < -36'sd32768) begin
+                round_sat = 16'h8000;
+            end else begin
+                round_sat = shifted[15:0];
+            end
+        end
+    endfunction
+
+    wire [31:0] lane_out [0:MULTIPLIERS-1];
+
+    genvar lane;
+
+    generate
+        for (lane = 0; lane < MULTIPLIERS; lane = lane + 1) begin : g_round
+            wire [2:0]  target = rnd_target[3*lane +: 3];
+            wire        resid  = (target >= T_RA) & (target <= T_RC);
+            wire [1:0]  column = target[1:0];
+            wire [35:0] y_re   = rnd_hold[lane] ? hold_y_re : win_y_re;
+            wire [35:0] y_im   = rnd_hold[lane] ? hold_y_im : win_y_im;
+            wire [11:0] y_sel_re = y_re[12*column +: 12];
+            wire [11:0] y_sel_im = y_im[12*column +: 12];
+
+            assign lane_out[lane] = {round_sat(lane_re[34*lane +: 34], y_sel_re, resid),
+                                     round_sat(lane_im[34*lane +: 34], y_sel_im, resid)};
+        end
+    endgenerate
+
+    // ----------------------------------------------------------
+    // Result registers
+    // ----------------------------------------------------------
+
+    reg [31:0] result [0:6];
+    integer    t;
+    integer    l;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (t = 0; t < 7; t = t + 1) begin
+                result[t] <= 32'd0;
+            end
+        end else begin
+            for (l = 0; l < MULTIPLIERS; l = l + 1) begin
+                if (rnd_write[l]) begin
+                    result[rnd_target[3*l +: 3]] <= lane_out[l];
+                end
+            end
+        end
+    end
+
+    assign residual = {result[6], result[5], result[4]};
+
+    // gram: G0 or den, G1 or num, G2, z
+    assign gram = pass_c ? {result[T_G0][31:16], result[T_G1], 64'd0}
+                         : {result[T_G0][31:16], result[T_G1], result[T_G2], result[T_Z]};
+
+endmodule

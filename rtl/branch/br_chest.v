@@ -1,0 +1,356 @@
+// --------------------------------------------------------------
+// br_chest.v    Pilot channel and slope estimation
+// --------------------------------------------------------------
+
+module br_chest (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        pass_start,
+    input  wire        pass_s,
+    input  wire        pass_asc,
+    input  wire [1:0]  symbol,
+    input  wire [7:0]  period,
+    input  wire        shift,
+    output reg         primed,
+
+    output wire        pilot_rd,
+    output wire [8:0]  pilot_addr,
+    input  wire [63:0] rx_rdata,
+
+    output reg         mem_en,
+    output reg         mem_we,
+    output reg  [8:0]  mem_addr,
+    output reg  [47:0] chan_wdata,
+    output reg  [47:0] slope_wdata,
+    input  wire [47:0] chan_rdata,
+    input  wire [47:0] slope_rdata,
+
+    output reg  [13:0] lead_h_re,
+    output reg  [13:0] lead_h_im,
+    output reg  [11:0] lead_s_re,
+    output reg  [11:0] lead_s_im,
+    output reg  [13:0] trail_h_re,
+    output reg  [13:0] trail_h_im,
+    output reg  [11:0] trail_s_re,
+    output reg  [11:0] trail_s_im,
+
+    output wire        warm
+);
+
+    localparam signed [9:0] LAST_POINT = 10'sd284;
+
+    // ----------------------------------------------------------
+    // Per-phase history flags
+    // ----------------------------------------------------------
+
+    reg [3:0] chan_valid;
+    reg [3:0] slope_valid;
+    reg [7:0] last_period0;
+    reg [7:0] last_period1;
+    reg [7:0] last_period2;
+    reg [7:0] last_period3;
+    reg       slope_update;
+
+    reg [7:0] last_period_sel;
+
+    always @(*) begin
+        case (symbol)
+            2'd0:    last_period_sel = last_period0;
+            2'd1:    last_period_sel = last_period1;
+            2'd2:    last_period_sel = last_period2;
+            default: last_period_sel = last_period3;
+        endcase
+    end
+
+    wire [7:0] gap_now   = period - last_period_sel;
+    wire       take_slope = chan_valid[symbol] & (gap_now == 8'd4);
+    wire       flag_write = pass_start & pass_s;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chan_valid   <= 4'd0;
+            slope_valid  <= 4'd0;
+            last_period0 <= 8'd0;
+            last_period1 <= 8'd0;
+            last_period2 <= 8'd0;
+            last_period3 <= 8'd0;
+            slope_update <= 1'b0;
+        end else if (flag_write) begin
+            chan_valid[symbol]  <= 1'b1;
+            slope_valid[symbol] <= take_slope;
+            slope_update        <= take_slope;
+            case (symbol)
+                2'd0:    last_period0 <= period;
+                2'd1:    last_period1 <= period;
+                2'd2:    last_period2 <= period;
+                default: last_period3 <= period;
+            endcase
+        end
+    end
+
+    assign warm = &slope_valid;
+
+    // ----------------------------------------------------------
+    // Grid point fetch sequence
+    // ----------------------------------------------------------
+
+    // Priming fetches two points (three in descending order, where the
+    // first carrier needs no new pair), then the band requests one per shift.
+    reg [1:0]        prime_left;
+    reg [5:0]        stage;
+    reg signed [9:0] point_next;
+    reg signed [9:0] point;
+    reg              point_in;
+    reg              point_update;
+    reg              point_sign;
+
+    wire prime_shift = (prime_left > 2'd1) & stage[5];
+    wire fetch_go    = (pass_start | prime_shift | shift);
+    wire fetch_done  = stage[5];
+
+    wire signed [9:0] point_step = pass_asc ? 10'sd1 : -10'sd1;
+    wire signed [9:0] point_go   = pass_start ? (pass_asc ? 10'sd0 : 10'sd285) : point_next;
+    wire              go_in      = (point_go >= 10'sd0) & (point_go <= LAST_POINT);
+
+    wire pilot_bit;
+
+    br_prbs u_prbs (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .restart (pass_start),
+        .step    (fetch_go),
+        .bit_out (pilot_bit)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prime_left <= 2'd0;
+            primed     <= 1'b0;
+        end else if (pass_start) begin
+            prime_left <= pass_asc ? 2'd2 : 2'd3;
+            primed     <= 1'b0;
+        end else if (fetch_done & (prime_left != 2'd0)) begin
+            prime_left <= prime_left - 2'd1;
+            primed     <= (prime_left == 2'd1);
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage        <= 6'd0;
+            point_next   <= 10'sd0;
+            point        <= 10'sd0;
+            point_in     <= 1'b0;
+            point_update <= 1'b0;
+            point_sign   <= 1'b0;
+        end else begin
+            stage <= {stage[4:0], fetch_go};
+            if (fetch_go) begin
+                point        <= point_go;
+                point_next   <= point_go + point_step;
+                point_in     <= go_in;
+                point_update <= pass_s & go_in & (point_go[1:0] == symbol);
+                point_sign   <= pilot_bit;
+            end
+        end
+    end
+
+    // Pilot carrier 3m, read in the cycle after the fetch starts
+    wire [9:0] pilot_carrier = point + {point[8:0], 1'b0};
+
+    assign pilot_rd   = stage[0] & point_update;
+    assign pilot_addr = pilot_carrier[9:1];
+
+    reg pilot_half;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pilot_half <= 1'b0;
+        end else if (stage[0]) begin
+            pilot_half <= pilot_carrier[0];
+        end
+    end
+
+    // ----------------------------------------------------------
+    // Pilot estimate, Hp = -+3/4 Y
+    // ----------------------------------------------------------
+
+    wire [23:0] pilot_word = pilot_half ? rx_rdata[55:32] : rx_rdata[23:0];
+
+    function [11:0] pilot_scale;
+        input [11:0] y;
+        input        negate;
+        reg signed [13:0] triple;
+        reg signed [13:0] rounded;
+        reg signed [11:0] limited;
+        begin
+            triple  = $signed({{2{y[11]}}, y}) + $signed({y[11], y, 1'b0});
+            rounded = (triple + 14'sd2) >>> 2;
+            if (rounded > 14'sd2047) begin
+                limited = 12'sd2047;
+            end else if (rounded < -14'sd2048) begin
+                limited = -12'sd2048;
+            end else begin
+                limited = rounded[11:0];
+            end
+            pilot_scale = negate ? -limited : limited;
+        end
+    endfunction
+
+    reg [11:0] pilot_re;
+    reg [11:0] pilot_im;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pilot_re <= 12'd0;
+            pilot_im <= 12'd0;
+        end else if (stage[3]) begin
+            pilot_re <= pilot_scale(pilot_word[23:12], point_sign);
+            pilot_im <= pilot_scale(pilot_word[11:0], point_sign);
+        end
+    end
+
+    // ----------------------------------------------------------
+    // Memory requests
+    // ----------------------------------------------------------
+
+    wire [23:0] chan_half  = point[0] ? chan_rdata[47:24] : chan_rdata[23:0];
+    wire [23:0] slope_half = point[0] ? slope_rdata[47:24] : slope_rdata[23:0];
+
+    function [11:0] sat_diff;
+        input [11:0] a;
+        input [11:0] b;
+        reg signed [12:0] diff;
+        begin
+            diff = $signed({a[11], a}) - $signed({b[11], b});
+            if (diff > 13'sd2047) begin
+                sat_diff = 12'sd2047;
+            end else if (diff < -13'sd2048) begin
+                sat_diff = -12'sd2048;
+            end else begin
+                sat_diff = diff[11:0];
+            end
+        end
+    endfunction
+
+    wire [11:0] new_s_re = slope_update ? sat_diff(pilot_re, chan_half[23:12]) : 12'd0;
+    wire [11:0] new_s_im = slope_update ? sat_diff(pilot_im, chan_half[11:0]) : 12'd0;
+    wire [23:0] new_h    = {pilot_re, pilot_im};
+    wire [23:0] new_s    = {new_s_re, new_s_im};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mem_en      <= 1'b0;
+            mem_we      <= 1'b0;
+            mem_addr    <= 9'd0;
+            chan_wdata  <= 48'd0;
+            slope_wdata <= 48'd0;
+        end else begin
+            mem_en <= (fetch_go & go_in) | (stage[4] & point_update);
+            mem_we <= stage[4] & point_update;
+            if (fetch_go) begin
+                mem_addr <= point_go[9:1];
+            end
+            if (stage[4]) begin
+                if (point[0]) begin
+                    chan_wdata  <= {new_h, chan_rdata[23:0]};
+                    slope_wdata <= {new_s, slope_rdata[23:0]};
+                end else begin
+                    chan_wdata  <= {chan_rdata[47:24], new_h};
+                    slope_wdata <= {slope_rdata[47:24], new_s};
+                end
+            end
+        end
+    end
+
+    // ----------------------------------------------------------
+    // Current-symbol values at the grid point
+    // ----------------------------------------------------------
+
+    wire [1:0] phase = point[1:0];
+    reg  [7:0] last_period_point;
+
+    always @(*) begin
+        case (phase)
+            2'd0:    last_period_point = last_period0;
+            2'd1:    last_period_point = last_period1;
+            2'd2:    last_period_point = last_period2;
+            default: last_period_point = last_period3;
+        endcase
+    end
+
+    wire [7:0] age_full = period - last_period_point;
+    wire [2:0] age      = (age_full > 8'd7) ? 3'd7 : age_full[2:0];
+    wire       use_h    = point_in & chan_valid[phase];
+    wire       use_s    = use_h & slope_valid[phase];
+
+    wire [11:0] h_re = point_update ? pilot_re : chan_half[23:12];
+    wire [11:0] h_im = point_update ? pilot_im : chan_half[11:0];
+    wire [11:0] s_re = point_update ? new_s_re : slope_half[23:12];
+    wire [11:0] s_im = point_update ? new_s_im : slope_half[11:0];
+
+    function [13:0] extrapolate;
+        input [11:0] h;
+        input [11:0] s;
+        input [2:0]  age_in;
+        reg signed [14:0] drift;
+        reg signed [14:0] rounded;
+        begin
+            drift   = $signed(s) * $signed({1'b0, age_in});
+            rounded = (drift + 15'sd2) >>> 2;
+            extrapolate = $signed({{2{h[11]}}, h}) + rounded[13:0];
+        end
+    endfunction
+
+    wire [13:0] grid_h_re = use_h ? extrapolate(h_re, use_s ? s_re : 12'd0, age) : 14'd0;
+    wire [13:0] grid_h_im = use_h ? extrapolate(h_im, use_s ? s_im : 12'd0, age) : 14'd0;
+    wire [11:0] grid_s_re = use_s ? s_re : 12'd0;
+    wire [11:0] grid_s_im = use_s ? s_im : 12'd0;
+
+    // ----------------------------------------------------------
+    // Point queue: ahead, lead and trail
+    // ----------------------------------------------------------
+
+    reg [13:0] ahead_h_re;
+    reg [13:0] ahead_h_im;
+    reg [11:0] ahead_s_re;
+    reg [11:0] ahead_s_im;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ahead_h_re <= 14'd0;
+            ahead_h_im <= 14'd0;
+            ahead_s_re <= 12'd0;
+            ahead_s_im <= 12'd0;
+        end else if (stage[4]) begin
+            ahead_h_re <= grid_h_re;
+            ahead_h_im <= grid_h_im;
+            ahead_s_re <= grid_s_re;
+            ahead_s_im <= grid_s_im;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            trail_h_re <= 14'd0;
+            trail_h_im <= 14'd0;
+            trail_s_re <= 12'd0;
+            trail_s_im <= 12'd0;
+            lead_h_re  <= 14'd0;
+            lead_h_im  <= 14'd0;
+            lead_s_re  <= 12'd0;
+            lead_s_im  <= 12'd0;
+        end else if (prime_shift | shift) begin
+            trail_h_re <= lead_h_re;
+            trail_h_im <= lead_h_im;
+            trail_s_re <= lead_s_re;
+            trail_s_im <= lead_s_im;
+            lead_h_re  <= ahead_h_re;
+            lead_h_im  <= ahead_h_im;
+            lead_s_re  <= ahead_s_re;
+            lead_s_im  <= ahead_s_im;
+        end
+    end
+
+endmodule
