@@ -1,0 +1,143 @@
+.. --------------------------------------------------------------
+.. design_review.rst    Review findings, fixes and covering runs
+.. --------------------------------------------------------------
+
+=======================
+Vesoul-EQ Design Review
+=======================
+
+---------------------
+1. Findings and Fixes
+---------------------
+
+The architecture was reviewed against the customer's specification before
+design work started, by working concrete cases through it and recomputing its
+budgets. Every finding came with a failing case and led to a change of the
+design. Findings R1 to R9 came from that review. R10 to R15 are later cases whose
+fixes are part of the design as specified. High severity means wrong output,
+lost data or a deadlock in normal use, medium means a failure in a corner case
+or a sign-off miss, and low means a loss of equalizer quality.
+
+The findings are listed in the following table. A covering run marked
+"written" exists in the testbench but has not yet been run against the RTL,
+and one marked "planned" does not exist yet.
+
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| ID   | Failing case                             | Severity | Fix                                  | Covered by                           |
++======+==========================================+==========+======================================+======================================+
+| R1   | In shift mode the reset-stage flops that | high     | A ``scan_mode`` multiplexer after    | Scan shift simulation through all 20 |
+|      | carry the synchronized ``eq_rst_n`` to   |          | the last reset stage of each of the  | chains with 0011 and with zeros at   |
+|      | each region are chain bits. A 0 shifted  |          | five regions selects the raw         | the reset-stage positions (planned). |
+|      | through the last stage resets every flop |          | ``eq_rst_n``, which reaches the      | Shift-mode timing shows no path from |
+|      | of that region, so the chains clear in   |          | partition's multiplexer directly.    | a scan flop to a RESET_B pin         |
+|      | mid-shift.                               |          |                                      | (planned).                           |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| R2   | The FFT streams have no ready. With the  | high     | Admission at arrival drops a symbol  | ``+test=backpressure`` with          |
+|      | demapper taking one beat in 8 cycles at  |          | that finds no free buffer, in all    | ``dm_ready`` high one cycle in eight |
+|      | M = 3, pass C2 takes 853 x 8 cycles, the |          | four branches, with a sticky bit and | and with a long low stretch: exactly |
+|      | lag grows by about 500 cycles a symbol,  |          | a counter. The minimum demapper rate | the expected symbols dropped and     |
+|      | and a receive buffer is overwritten      |          | (one beat in 7 cycles at M = 3, in 6 | flagged, the rest equal to the model |
+|      | while it is read.                        |          | at M = 2) and the longest            | (bench run written, case planned).   |
+|      |                                          |          | ``dm_ready`` low stretch that costs  |                                      |
+|      |                                          |          | no symbol (16,000 and 14,000 cycles) |                                      |
+|      |                                          |          | are stated.                          |                                      |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| R3   | Holding the same complete symbol in all  | high     | Admission by arrival: every first    | ``+test=stream`` with the cases      |
+|      | four branches deadlocks when one stream  |          | within a 16-cycle window, equal      | stream_short, stream_symbol and      |
+|      | is one beat short, and silently pairs    |          | ``fftB_symbol`` and exactly 853      | stream_late, each checked beat by    |
+|      | different symbols when one stream's      |          | beats per stream, else the symbol is | beat with DROPS and SYMBOLS (bench   |
+|      | ``fftB_symbol`` is offset by one.        |          | dropped in all four branches and     | run written, cases planned).         |
+|      |                                          |          | flagged, and admission restarts at   |                                      |
+|      |                                          |          | the next first.                      |                                      |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| R4   | With proportional branch columns (a      | high     | The subtraction clamps the pivot to  | ``+test=extreme`` with the cases     |
+|      | common fade) and the noise term at 1 LSB |          | at least the noise term. The NOISE   | extreme_rank1, extreme_dead and      |
+|      | the exact pivot is 2 LSB, and the        |          | floor and the formats of l1, l2 and  | extreme_zero, comparing every beat   |
+|      | rounding of G0, G1 and r makes the       |          | r are derived together in the model. | and the STATUS bits (bench run       |
+|      | computed pivot zero or negative. The     |          | l1 and l2 saturate with a sticky     | written, cases planned). The model's |
+|      | reciprocal then corrupts every later     |          | bit, and the noise term is added to  | floor scan ``python3 -m              |
+|      | carrier. A 1 LSB floor also lets l1      |          | the combining divisor.               | model.noise_floor``.                 |
+|      | reach 127 against 12-bit factor words.   |          |                                      |                                      |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| R5   | After reset the channel and slope        | medium   | Per-phase channel and slope flags in | Gate-level runs of the testbench     |
+|      | memories hold power-up contents or       |          | flops. Estimates are written, not    | from random and all-ones starts      |
+|      | estimates from before the reset, so the  |          | updated, until every phase has two   | (planned). ``+test=reset_eq`` with   |
+|      | first symbols use random history.        |          | pilots four periods apart. The 7     | ``eq_rst_n`` alone in mid-symbol     |
+|      | Gate-level runs from a random start then |          | warm-up symbols are not sent.        | (bench run written).                 |
+|      | differ from the model.                   |          |                                      |                                      |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| R6   | SRAM input hold is 1.0 ns on A_DIN and   | medium   | The SRAM clock is about 1.0 ns early | Hold at both corners on every SRAM   |
+|      | 0.85 ns on A_ADDR at the slow corner.    |          | at slow and 0.5 ns at fast, hold is  | input after the clock tree and       |
+|      | With the SRAM clock only 0.5 ns early    |          | budgeted at both corners, and A_BM   | before repair, with the hold-buffer  |
+|      | the slack is about -0.2 ns at slow and   |          | is tied constant.                    | count and area (planned). Sign-off   |
+|      | -0.04 ns at fast, on about 1,300 pins.   |          |                                      | timing at the fast corner (planned). |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| R7   | The first cut of 1,620 x 700 um puts     | medium   | Utilization is defined as cell area  | Area of the first synthesis after    |
+|      | four SRAMs (600,412 um2) into 53% of the |          | with scan flops over the core less   | the scan swap, then the project's    |
+|      | outline and the estimated 296,000 um2 of |          | SRAM outlines and keep-outs. The     | utilization script on the floorplan, |
+|      | cells into 61% of the free band.         |          | partition is 1,620 x 770 um (49.7%)  | which fails above 52% (planned).     |
+|      |                                          |          | and the box 4,180 x 3,890 um.        |                                      |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| R8   | A mirrored (MY) partition mirrors its    | medium   | VSS half a pitch from VDD, and the   | Script matching every partition      |
+|      | TopMetal1 straps. With VDD at offset 10  |          | offset and the x position of the MY  | TopMetal1 pin to a top strap of the  |
+|      | and VSS at 30 on a 100 um pitch, the     |          | partitions chosen so that mirrored   | same net, and top LVS (planned).     |
+|      | mirrored VDD lands on a top VSS strap    |          | VDD lands on global VDD (VDD at 40 + |                                      |
+|      | and shorts.                              |          | 100n, VSS at 90 + 100n).             |                                      |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| R9   | Three-row combining needs band columns   | low      | Five-column window, a two-step lag   | ``+test=three_row`` against the      |
+|      | k-2 to k+2 and s0[k-2]. A three-column   |          | in pass C1, and s1 read two carriers | three-row model on a high-Doppler    |
+|      | window with a one-step lag leaves the    |          | ahead in pass C2.                    | case (bench run written, case        |
+|      | leakage of carrier k-2 in the combining. |          |                                      | planned). A mutant that drops the    |
+|      |                                          |          |                                      | s0[k-2] term must be caught          |
+|      |                                          |          |                                      | (planned).                           |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| R10  | Pilot carriers mapped as data put        | high     | The top substitutes the known pilot  | Every case of ``+test=qpsk`` and     |
+|      | leakage back. A boosted pilot of 4/3     |          | value for s0 and s1 on every pilot   | ``+test=qam16`` compares each beat   |
+|      | maps to (7772, 2591) in 16-QAM or (5793, |          | carrier of the symbol.               | with the model, which substitutes    |
+|      | 5793) in QPSK instead of (10923, 0), and |          |                                      | the pilots (bench run written, cases |
+|      | the cancellation then subtracts the      |          |                                      | planned).                            |
+|      | wrong leakage from both neighbours.      |          |                                      |                                      |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| R11  | After a drop the demapper receives the   | medium   | ``dm_symbol`` carries l mod 4 of the | ``+test=stream`` checks              |
+|      | next symbol with no mark of which one it |          | symbol on every output beat.         | ``dm_symbol`` on every beat after    |
+|      | is, so it applies the wrong pilot        |          |                                      | each drop (bench run written, cases  |
+|      | pattern to it.                           |          |                                      | planned).                            |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| R12  | A dropped symbol makes the next pilot of | medium   | The symbol-period count advances for | ``+test=stream`` compares the        |
+|      | its phase arrive eight periods after the |          | every symbol opened. A slope is      | symbols after each drop with the     |
+|      | last one. Taking the difference as a     |          | taken only from pilots exactly four  | model, which restarts the phase      |
+|      | four-period slope doubles the slope      |          | periods apart, and any other gap     | (bench run written, cases planned).  |
+|      | estimate.                                |          | restarts the phase.                  |                                      |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| R13  | A warm-up of a fixed number of symbols   | medium   | Per-phase slope flags. A symbol is   | Every case checks the number of      |
+|      | can end before every phase has a slope,  |          | sent only when all four flags are    | output beats and the first symbol    |
+|      | after a drop during warm-up. The missing |          | set at the end of its pass S.        | sent, and ``+test=stream`` covers a  |
+|      | phase then uses a slope of zero or       |          |                                      | drop before the flags are all set    |
+|      | history from before the reset.           |          |                                      | (bench run written, cases planned).  |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| R14  | A reset of one domain leaves the         | medium   | The full configuration is sent again | ``+test=reset_eq``,                  |
+|      | register file and the datapath with      |          | after either reset, and no symbol is | ``+test=reset_apb``,                 |
+|      | different settings. After ``eq_rst_n``   |          | admitted before it has arrived       | ``+test=reset_both`` and             |
+|      | alone the ``eq_clk`` copy is cleared     |          | (cfg_ok).                            | ``+test=reset_cdc`` (a reset in each |
+|      | while CTRL still reads 1.                |          |                                      | cycle of a transfer), at the minimum |
+|      |                                          |          |                                      | reset lengths (bench runs written).  |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| R15  | With the buffer tested per stream, a     | high     | The buffer is tested once, at the    | A backpressure case in which a       |
+|      | buffer released inside the skew window   |          | earliest first, for all four         | release falls inside the window      |
+|      | is free for the late streams and not for |          | branches, and ``br_input`` writes    | (planned).                           |
+|      | the early ones, so some branches write   |          | only the buffer that was free then.  |                                      |
+|      | the symbol and others do not, and the    |          |                                      |                                      |
+|      | branches then hold different symbols.    |          |                                      |                                      |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+
+--------------------------
+2. Checked Without a Fault
+--------------------------
+
+The symbol budget (section 2 of the specification), the product slots per
+carrier, the LDL recursion, the SRAM port use, the word formats, the bus
+widths, the notch fraction, the corridor width and the cell list were
+recomputed and showed no fault. The product stage of the pivot loop is tight,
+at about 7.9 to 8.2 ns of the 8.474 ns period with a 20 x 16 multiplier, so
+the multiplier is kept at 16 x 16 bits, and normalize and seed may be merged
+if placed timing misses.

@@ -1,0 +1,95 @@
+.. --------------------------------------------------------------
+.. integration.rst    Notes for chip integration of the block
+.. --------------------------------------------------------------
+
+===========================
+Vesoul-EQ Integration Notes
+===========================
+
+----------
+1. Outline
+----------
+
+The block is an L-shaped hard macro in a bounding box of 4,180 x 3,890 um with
+its origin at the lower left corner. The upper-right notch (x > 1,820 um and
+y > 1,590 um, 2,360 x 2,300 um) is left to the demapper and FEC block, and the
+L covers 10,832,200 um2. The notch carries placement and routing blockages on
+every layer inside the block, and the LEF abstract marks the L with OVERLAP
+shapes, so the chip floorplan may place another block in the notch. The
+derivation of the outline is in section 12 of the specification.
+
+The pins are placed by interface, as given in the following table.
+
+=====================================================  ==========================================
+Pins                                                   Edge
+=====================================================  ==========================================
+``fft0_*`` to ``fft3_*``                               bottom edge
+``dm_*``                                               inner edges of the notch
+``apb_*``                                              left edge
+``eq_clk``, ``eq_rst_n``, ``pclk``, ``presetn``        left edge, below the APB pins
+``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``  left edge, below the clock and reset pins
+=====================================================  ==========================================
+
+Signals use Metal1 to Metal5 inside the partitions and up to TopMetal1 at the
+top. TopMetal2 belongs to the chip.
+
+--------------
+2. Supply Pins
+--------------
+
+The supply nets are VDD and VSS. The block's supply pins are its vertical
+TopMetal1 straps, which run over the whole height of each arm of the L. VDD
+straps lie at x = 40 + 100n um and VSS straps at x = 90 + 100n um, on one
+global pitch of 100 um that the partitions share, mirrored partitions
+included. The block has no TopMetal2 shapes.
+
+The chip's horizontal TopMetal2 straps feed the block where they cross its
+TopMetal1 straps of the same net. The block needs TopMetal2 straps of each net
+at a pitch of at most 200 um over the whole L, with VDD and VSS alternating,
+and a TopVia2 array at every crossing of equal nets. The static IR drop limit
+of 3% per rail is shared as 2.0% inside the partitions and 1.0% at the top,
+measured from these feed points.
+
+The drop along the TopMetal1 straps between feed points is small at this pitch.
+Each VDD strap collects the current of a 100 um column. With an assumed block
+current of 100 mA over the L (9.2 mA/mm2, an upper bound until the power run
+gives a figure), a 5 um strap of 0.021 ohm/sq (0.0042 ohm/um) fed every 200 um
+drops at most 9.2e-7 A/um x 0.0042 ohm/um x 200^2 um^2 / 8 = 0.02 mV, against
+the 10.8 mV budget of the top. The rest of the budget is left for the top's own
+Metal5 straps and rails. The top's IR analysis uses these feed points, and it
+has not been run yet.
+
+---------------
+3. Timing Views
+---------------
+
+The block is handed over with its GDS, the LEF abstract, a Liberty timing
+model, the netlist, SPEF and the SDC, for the slow corner (1.08 V, 125 C) and
+the fast corner, in the modes ``func`` and ``shift``. The Liberty model of the
+L-shaped block gives the boundary timing of every port against its clock. The
+port budgets that the block was closed to are given in section 1 of the
+interface description, and the chip's paths to and from the block must stay
+within the rest of each period. The SRAM figures inside the block come from
+the kit's Liberty models of the macros.
+
+--------------------
+4. Clocks and Resets
+--------------------
+
+``eq_clk`` (118 MHz in ``func``) and ``pclk`` (50 MHz) are asynchronous to each
+other, and the block synchronizes every crossing inside. In ``shift`` both run
+at 25 MHz. The clock insertion delay of the block to its register leaves is
+stated in the Liberty model, and the chip's clock tree balances the block's
+clock pins against the chip flops that talk to it.
+
+``eq_rst_n`` and ``presetn`` are asynchronous, active low and synchronized
+inside the block, so the chip may assert and release them at any time and
+independently. Their minimum assertion lengths are given in section 10.3 of
+the specification, and both clocks must run after a release. A reset of one
+domain alone leaves the block in a defined state, as given in section 10.2 of
+the specification.
+
+``scan_en`` and ``scan_mode`` are static in each mode, both 0 in ``func`` and
+both 1 in ``shift``. The block has 20 scan chains, four of its own and four
+per partition, on ``scan_in[19:0]`` and ``scan_out[19:0]``. Chain 3 of the top
+runs on ``pclk`` and every other chain on ``eq_clk``.

@@ -1,0 +1,971 @@
+.. --------------------------------------------------------------
+.. spec.rst    Vesoul-EQ specification, floorplan and clocking
+.. --------------------------------------------------------------
+
+=======================
+Vesoul-EQ Specification
+=======================
+
+---------
+1. Design
+---------
+
+Vesoul-EQ is the Doppler ICI cancellation equalizer of a four-branch COFDM
+diversity receiver. Rotor and airframe motion make the channel vary within one
+symbol, so every carrier leaks into its neighbours. The equalizer estimates the
+channel and its linear slope in each branch, models the leakage as a
+tridiagonal band per branch, solves the combined banded system of the four
+branches and then cancels the leakage in two further passes before the last
+combining. It is built on IHP SG13G2 with the approved cell list and runs at
+118 MHz.
+
+The block is a hard macro of two levels. The top level ``vesoul_eq`` contains
+four identical instances ``u_branch0`` to ``u_branch3`` of the hardened
+partition ``eq_branch``, the solver, four SRAMs, the APB4 register file and the
+clock-domain crossings. The four branches run in lockstep from the same pass
+commands.
+
+The main figures of the design are given in the following table.
+
+=============================  =============================================
+Item                           Value
+=============================  =============================================
+FFT size                       1k, 853 active carriers (k = 0 to 852)
+Constellations                 QPSK, 16-QAM
+Symbol period                  126 us, 14,868 cycles of ``eq_clk``
+Equalizer clock ``eq_clk``     118 MHz (8.474 ns)
+APB clock ``pclk``             50 MHz (20 ns), asynchronous to ``eq_clk``
+Scan shift clock               25 MHz (40 ns) on both clock ports
+Branches                       4 partitions ``eq_branch``, identical
+SRAMs                          20 (16 in the partitions, 4 at the top)
+Complex multipliers M          3 per branch (2 to 4 accepted)
+Cell estimate                  17,000 per partition, 14,000 top, 82,000 total
+=============================  =============================================
+
+Each branch writes the carriers of an arriving symbol into one of its two
+receive buffers while the symbol in the other buffer is processed. The top
+admits a symbol for all four branches together at arrival, or drops it in all
+four (section 7). An admitted symbol is processed in three passes over the 853
+carriers. Pass S estimates the channel and slope from the scattered pilots,
+forms the band and its Gram terms in the branches, and factorizes and
+forward-substitutes the summed system at the top. Pass C1 back-substitutes and
+maps the result to soft symbols, which the branches use to cancel the leakage
+before combining. Pass C2 repeats the cancellation with the improved soft
+symbols and sends the combined result with its reliability to the demapper.
+
+----------------------
+2. Three-Pass Schedule
+----------------------
+
+2.1 Passes
+~~~~~~~~~~
+
+The passes are listed in the following table. C is the number of cycles per
+carrier in the cancellation passes (``EQ_C_CYCLES``).
+
+=====  ==========  ===============  ================================  ======================================
+Pass   Order       Cycles/carrier   Branch work                       Top work
+=====  ==========  ===============  ================================  ======================================
+S      ascending   6                pilot update of channel and       sum of branches, noise term, LDL
+                                    slope, band, Gram terms and       factorization, forward substitution
+                                    matched filter
+C1     descending  C                leakage cancellation with s0,     back substitution, soft symbols s0,
+                                    combining terms                   combining divide, soft symbols s1
+C2     ascending   C                as C1, with s1                    combining divide, reliability, output
+=====  ==========  ===============  ================================  ======================================
+
+C is 4 for M = 3 or 4 and 5 for M = 2. It follows from the product count per
+carrier. Pass S needs 8 complex products (the two norms each take one
+norm-mode slot) and the cancellation passes need 10 (six leakage products,
+three combining products and one norm-mode denominator). With M multipliers
+there are 6M slots per carrier in pass S and CM slots in a cancellation pass.
+At M = 2 pass S has 12 slots for 8 products, but 4 cycles would give only 8
+slots for 10 products, so the cancellation passes take 5 cycles (10 slots).
+At M = 3 they have 12 slots in 4 cycles.
+
+The branch round trip (pass command in, port registers, SRAM read, band
+window, multipliers, port registers out and the two register stages at the
+top) is paid once per pass. Every loop of the solver closes inside the top,
+so no loop runs through a branch.
+
+2.2 Cycle Budget
+~~~~~~~~~~~~~~~~
+
+A symbol needs 853 x (6 + 2C) cycles of carrier work plus the fill of the three
+passes. The fill of one pass is the round trip of about 30 cycles plus the gap
+of at least 16 cycles that the top leaves between the last Gram beat of a pass
+and the next pass command. That is about 46 cycles, so 138 cycles are allowed
+for the three passes. The budget is derived in the following table against the
+symbol period of 14,868 cycles.
+
+=========================  ===========  ===========
+Item (cycles)              M = 3 or 4   M = 2
+=========================  ===========  ===========
+Pass S, 853 x 6            5,118        5,118
+Pass C1, 853 x C           3,412        4,265
+Pass C2, 853 x C           3,412        4,265
+Carrier work               11,942       13,648
+Fill, 3 x 46 (estimate)    138          138
+Processing time P0         12,080       13,786
+Slack to 14,868            2,788        1,082
+=========================  ===========  ===========
+
+The fill is an estimate until the testbench's workload run (``+test=workload``)
+reports ``symbol_cycles``, the cycles from the start of pass S to the last
+output beat of that symbol with ``dm_ready`` held high. The specification's
+limit on that figure is 14,868 cycles.
+
+--------
+3. Units
+--------
+
+The units are listed in the following table. Each is one module file or a
+small group of them.
+
+==============  ======  ==============================================================
+Unit            Level   Function
+==============  ======  ==============================================================
+``br_input``    branch  stream capture, two-carrier packing, receive-buffer selection
+``br_chest``    branch  scattered pilots, channel and slope update, per-phase flags
+``br_band``     branch  interpolation to every carrier, ICI band, five-column window
+``br_mac``      branch  M time-shared complex multipliers and their product schedule
+``br_cancel``   branch  leakage subtraction and combining terms
+``br_ctrl``     branch  pass sequencing from the pass commands, branch status
+``eq_sum``      top     four-branch adder tree, noise term
+``eq_ldl``      top     pivot recursion, factor and forward-vector writes
+``eq_recip``    top     reciprocal (normalize, seed table, two Newton-Raphson steps)
+``eq_subst``    top     back substitution, soft mapper, pilot substitution, divide
+``eq_out``      top     16-entry output FIFO, credit count, ``dm_`` stream
+``eq_seq``      top     admission, buffer release, pass commands, drop status
+``eq_apb``      top     APB4 register file in the ``pclk`` domain
+``eq_cdc``      top     configuration and status handshakes, sticky bits, counters
+``eq_reset``    top     reset synchronizers, reset stages, scan-mode bypass
+wrappers        both    ``sram_512x64``, ``sram_512x48``, ``sram_512x32``,
+                        ``clock_gate``, ``sync_2ff``
+==============  ======  ==============================================================
+
+----------------------------
+4. Memories and Word Formats
+----------------------------
+
+Every memory is single-port and holds two carriers a word, or is banked into
+even and odd carriers. The kit has no 512x48 macro, so the channel and slope
+memories use the 512x64 macro with the upper 16 bits written as zero under a
+constant bit mask. The memories are listed in the following table.
+
+=====================================  ==========================  =======  ===================================
+Instances                              Macro                       Used     Content
+=====================================  ==========================  =======  ===================================
+``u_chan`` (branch)                    RM_IHPSG13_1P_512x64_c2     512x48   channel H at pilot-grid points
+``u_slope`` (branch)                   RM_IHPSG13_1P_512x64_c2     512x48   slope S at pilot-grid points
+``u_rx0``, ``u_rx1`` (branch)          RM_IHPSG13_1P_512x64_c2     512x64   received carriers Y of one symbol
+``u_fact_even``, ``u_fact_odd`` (top)  RM_IHPSG13_1P_512x64_c2     512x64   l1, l2 and r, even or odd carriers
+``u_vec_even``, ``u_vec_odd`` (top)    RM_IHPSG13_1P_512x32_c2     512x32   w, then s1, even or odd carriers
+=====================================  ==========================  =======  ===================================
+
+The macro names carry the suffix ``_bm_bist``. There are 4 x 4 + 4 = 20
+SRAMs. The 512x64 macro is 784.48 x 191.34 um and the 512x32 macro is
+416.64 x 191.34 um. Read data is registered in the wrapper with no logic
+between the macro output and the flop, because the clock-to-output time is
+6.3 to 6.7 ns at the slow corner. The address is applied in cycle t and the
+read data is valid at the wrapper output in cycle t + 2. A_DLY is tied high,
+the BIST port is held inactive and A_BM is constant on every macro.
+
+The word formats are given in the following table. I and Q (or re and im) are
+two's complement.
+
+=====================  ==========================================================
+Memory                 Word
+=====================  ==========================================================
+``u_rx0``, ``u_rx1``   word j: carrier 2j in [31:0], carrier 2j+1 in [63:32],
+                       each half {8'b0, I[11:0], Q[11:0]}
+``u_chan``             grid point g = 3m, word m >> 1: even m in [23:0], odd m in
+                       [47:24], each half {H.re[11:0], H.im[11:0]}
+``u_slope``            as ``u_chan``, each half {S.re[11:0], S.im[11:0]}
+``u_fact_*``           word k >> 1: [63:52] l1.re, [51:40] l1.im, [39:28] l2.re,
+                       [27:16] l2.im, [15:0] r
+``u_vec_*``            word k >> 1: [31:16] re, [15:0] im of w (pass S), then of
+                       s1 (written in pass C1)
+=====================  ==========================================================
+
+The 853 carriers take 427 words of a receive buffer. The 285 grid points take
+143 words of ``u_chan`` and ``u_slope``. The channel and slope memories are
+never read at a grid point of a phase whose channel flag is clear (section 8),
+so their power-up contents never reach the datapath.
+
+-----------------
+5. Number Formats
+-----------------
+
+5.1 Conventions
+~~~~~~~~~~~~~~~
+
+All values are integers in two's complement. Products and sums are exact
+unless a saturation is written. The following operators are used.
+
+=================  ============================================================
+Operator           Meaning
+=================  ============================================================
+``rnd(v, n)``      (v + 2^(n-1)) >> n with an arithmetic shift, n >= 1
+``v >> n``         arithmetic (floor) shift
+``sat(v, w)``      clamp to [-2^(w-1), 2^(w-1) - 1]
+``satu(v, w)``     clamp to [0, 2^w - 1]
+``sh(v, s)``       v << s for s >= 0, v >> (-s) for s < 0
+``x*y``            (x.re y.re - x.im y.im, x.re y.im + x.im y.re)
+``conj(x)*y``      (x.re y.re + x.im y.im, x.re y.im - x.im y.re)
+``|x|^2``          x.re^2 + x.im^2
+=================  ============================================================
+
+Operations on complex values act on each component. A value (H, E, Y or s) of
+a carrier index outside 0 to 852 is zero, so the two guard carriers beyond
+each band edge are taken as received zeros.
+
+5.2 Formats
+~~~~~~~~~~~
+
+The formats of the values that pass between units are given in the following
+table.
+
+=======================  ==========  ===========  ==========================================
+Value                    Width       1.0 =        Where
+=======================  ==========  ===========  ==========================================
+``fftB_data`` I, Q       12 + 12     512          branch input, receive buffers
+Stored H                 12 + 12     512          ``u_chan``
+Stored S                 12 + 12     2048         ``u_slope``, change per symbol period
+H16, E16, Y16            16 + 16     2048         band values in the branch
+G0, G1, G2, z            16 each     2^10         Gram beat, pass S
+num, den                 16 each     2^10         Gram beat, passes C1 and C2
+NOISE                    16, uns.    2^10         register, added to A0 and the divisor
+A0, Dc                   19          2^10         summed diagonal plus noise
+A1, A2, zt, nsum         18 + 18     2^10         summed off-diagonals, matched filter
+l1, l2                   12 + 12     2^8          ``u_fact_*``
+r                        16          see 5.4      ``u_fact_*``, {e[4:0], Y[14:4]}
+w                        16 + 16     2^9          ``u_vec_*``, pass S
+x0, x1, x2, s0, s1       16 + 16     2^13         back substitution, soft symbols
+``soft_data``            16 + 16     2^13         soft beat to the branches
+``dm_i``, ``dm_q``       12 each     512          output
+``dm_rel``               8, uns.     see 5.5      output
+=======================  ==========  ===========  ==========================================
+
+5.3 Branch Arithmetic
+~~~~~~~~~~~~~~~~~~~~~
+
+The channel and slope update of pass S is given in section 8. The values at
+the grid points are interpolated to carrier k with g0 = 3 floor(k/3),
+g1 = g0 + 3 and d = k - g0 (for k = 852, d = 0 and g1 is not used)::
+
+    H16[k] = rnd(((3 - d) Hg0 + d Hg1) * 2731, 11)
+    B[k]   = rnd(((3 - d) Sg0 + d Sg1) * 2731, 16)
+    E16[k] = j B[k] = (-B.im, B.re)
+    Y16[k] = Y[k] * 4
+
+The band of a branch has M[r,r] = H16[r], M[c+1,c] = E16[c] and
+M[c-1,c] = -E16[c]. In pass S the branch sends, for carrier k, with products at
+2^22 and every result saturated to 16 bits::
+
+    G0 = sat(rnd(|H_k|^2 + 2 |E_k|^2, 12), 16)
+    G1 = sat(rnd(conj(-E_k) H_(k-1) + conj(H_k) E_(k-1), 12), 16)
+    G2 = sat(rnd(conj(-E_k) E_(k-2), 12), 16)
+    z  = sat(rnd(conj(-E_k) Y_(k-1) + conj(H_k) Y_k + conj(E_k) Y_(k+1), 12), 16)
+
+In passes C1 and C2 the branch subtracts the leakage of the other carriers
+from the three rows that carry carrier k and combines them. It uses
+s(k-2), s(k-1), s(k+1) and s(k+2), never s(k). Residuals are at 2^24 and are
+rounded to 16 bits at 2^11 before combining::
+
+    e_(k-1) = Y_(k-1) 2^13 - E_(k-2) s_(k-2) - H_(k-1) s_(k-1)
+    e_k     = Y_k 2^13     - E_(k-1) s_(k-1) + E_(k+1) s_(k+1)
+    e_(k+1) = Y_(k+1) 2^13 - H_(k+1) s_(k+1) + E_(k+2) s_(k+2)
+    f_j     = sat(rnd(e_j, 13), 16)                 (j = k-1, k, k+1)
+    num     = sat(rnd(conj(-E_k) f_(k-1) + conj(H_k) f_k + conj(E_k) f_(k+1), 12), 16)
+    den     = sat(rnd(|H_k|^2 + 2 |E_k|^2, 12), 16)
+
+5.4 Solver Arithmetic
+~~~~~~~~~~~~~~~~~~~~~
+
+The top sums the four Gram beats of carrier k and adds the noise term. The
+noise value is the NOISE register as sampled at the start of pass S::
+
+    A0   = sum G0_b + noise     A1 = sum G1_b     A2 = sum G2_b     zt = sum z_b
+    nsum = sum num_b            Dc = sum den_b + noise               (passes C1, C2)
+
+The reciprocal returns an exponent e and a 16-bit mantissa Y with
+1/D = Y / 2^(16+e), for 1 <= D < 2^18::
+
+    e  = floor(log2 D)
+    M  = sh(D, 15 - e)                               (2^15 <= M < 2^16)
+    Y0 = SEED[M[14:9]],   SEED[i] = floor((2^24 + 129 + 2i) / (2 (129 + 2i)))
+    t  = M Y0
+    f  = ((2^31 - 1) - t) >> 9
+    Y  = Y0 + rnd(Y0 f, 22)                          (32768 <= Y <= 65532)
+
+The seed table runs from SEED[0] = 65028 to SEED[63] = 32897. The stored r is
+{e[4:0], Y[14:4]}, and its 12-bit mantissa for use is Yr = 2048 + Y[14:4].
+
+The pivot loop runs in ascending order with l1[-1] = 0 and Y = e = 0 for the
+carriers -1 and -2, so every term that uses them is zero::
+
+    u1[k] = sat(rnd(A1[k] 2^8 - A2[k] conj(l1[k-1]), 8), 19)
+    v[k]  = sat(sh(u1[k], 11 - e[k-1]), 16)
+    l1[k] = sat(rnd(v[k] Y[k-1], 19), 12)
+    P1[k] = satu(rnd(|u1[k]|^2, e[k-1] + 2), 16)
+    T1[k] = rnd(P1[k] Y[k-1], 14)
+    a[k]  = sat(sh(A2[k], 11 - e[k-2]), 16)
+    l2[k] = sat(rnd(a[k] Y[k-2], 19), 12)
+    P2[k] = satu(rnd(|A2[k]|^2, e[k-2] + 2), 16)
+    T2[k] = rnd(P2[k] Y[k-2], 14)
+    diff  = A0[k] - T2[k] - T1[k]
+    d[k]  = max(diff, noise)
+    (e[k], Y[k]) = recip(d[k])
+    w[k]  = sat(rnd(zt[k] 2^7 - l2[k] w[k-2] - l1[k] w[k-1], 8), 16)
+
+The loop from the subtraction through normalize, seed, the two Newton-Raphson
+products and the T1 product back to the subtraction has exactly six stages,
+so the next carrier's pivot is ready six cycles later. Every multiplier in the
+loop is at most 16 x 16 bits. The forward substitution is a two-cycle loop.
+
+Pass C1 runs the back substitution in descending order with
+x0[853] = x0[854] = 0 and the factors of carriers 853 and 854 zero. The soft
+symbol sent to the branches is the mapped x0, or the pilot value on a pilot
+carrier (section 6)::
+
+    q[k]  = sat(rnd(w[k] Yr[k] 2^8, e[k] + 6), 18)
+    x0[k] = sat(rnd(q[k] 2^8 - conj(l2[k+2]) x0[k+2] - conj(l1[k+1]) x0[k+1], 8), 16)
+    s0[k] = pilot value or map(x0[k])
+
+The back substitution carries x0, not s0, and is a three-cycle loop. The
+combining divide of passes C1 and C2 uses the same reciprocal::
+
+    (e, Y) = recip(Dc[k])
+    x[k]   = sat(rnd(nsum[k] Y, e + 3), 16)
+
+Pass C1 gives x1, which is mapped to s1 (or the pilot value) and written over
+w. Pass C2 gives x2. The mapper decides each component c of x on its own.
+QPSK gives +5793 for c >= 0 and -5793 otherwise. 16-QAM gives +7772 for
+c >= 5182, +2591 for 0 <= c <= 5181, -2591 for -5181 <= c < 0 and -7772 for
+c <= -5182. These are the levels 1/sqrt(2), 1/sqrt(10) and 3/sqrt(10) at
+2^13.
+
+5.5 Output Scaling and Reliability
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output values are ``dm_i = sat(rnd(x2.re, 4), 12)`` and
+``dm_q = sat(rnd(x2.im, 4), 12)`` at 1.0 = 512. The reliability is the distance
+of x2 to the nearest decision boundary, weighted by the combining divisor Dc
+of pass C2 for that carrier. For each component c the distance is abs(c) for
+QPSK and min(abs(c), abs(abs(c) - 5181)) for 16-QAM. The smaller of the two
+component distances gives ``dm_rel = min((dist Dc) >> 16, 255)``.
+
+5.6 Noise Floor, Clamp and Saturation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The regularized Gram matrix is positive definite only in exact arithmetic.
+When the branch columns are proportional (a common fade on all four branches)
+and the noise term is small, the rounding of G0, G1 and r can make the
+computed pivot zero or negative, and the reciprocal would then corrupt every
+later carrier of the symbol. Three measures keep the recursion bounded. The
+subtraction clamps d[k] to at least the noise term, the NOISE register never
+holds a value below its floor, and l1 and l2 saturate to 12 bits. The clamp
+and the saturation each set a sticky status bit (``clamp`` and ``sat``). The
+clamp is counted for every carrier with diff below the noise term. The
+saturation is counted for l1[k] with k >= 1 and l2[k] with k >= 2 when the
+16-bit shift of v or a, or the 12-bit result, clips. The noise term is also
+added to the combining divisor, which keeps Dc at least 1 on a carrier where
+every branch is zero.
+
+The NOISE floor is 16 (1.0 = 2^10, that is 2^-6). It is the reset value of
+NOISE, and a write below it stores the floor.
+
+----------------------------
+6. Pilots and Reference PRBS
+----------------------------
+
+Carrier k of symbol l is a scattered pilot when k mod 12 = 3 (l mod 4). Symbols
+with l mod 4 = 0 carry 72 pilots and the others 71. The pilot value is
+4/3 (1 - 2 w_k), real, where w_k is the reference sequence of the generator
+x^11 + x^2 + 1 started from all ones. The sequence is defined by w_k = 1 for
+k = 0 to 10 and w_(k+11) = w_k xor w_(k+2), and carrier 0 takes the first
+output. Its first 32 values are 1111 1111 1110 0000 0000 1100 0000 0111.
+
+The pilot-grid points are g = 3m for m = 0 to 284. Grid point g belongs to
+pilot phase p(g) = (g/3) mod 4 and is a pilot in every symbol with
+l mod 4 = p(g). The design knows only the scattered pilots. Every other
+carrier is equalized and mapped as data.
+
+At the top the soft symbol of a pilot carrier of the current symbol is the
+known pilot value, (+10923, 0) for w_k = 0 and (-10923, 0) for w_k = 1, in
+place of the mapped estimate. This holds for s0 and s1, so the cancellation
+never subtracts a wrongly decided pilot. The output stream still carries every
+carrier 0 to 852, pilots included, with x2 as computed.
+
+----------------------
+7. Admission and Drops
+----------------------
+
+The FFT streams have no ready, so a symbol that cannot be stored must be
+dropped. The top decides admission once for all four branches, so the
+branches always hold the same symbol.
+
+7.1 Opening and Buffer Test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Admission is judged cycle by cycle at the top's input registers, one cycle
+after the pins. While no symbol is open, the first cycle in which any stream
+shows a valid ``fftB_first`` opens a symbol. This cycle is c0. The symbol takes
+the ``fftB_symbol`` of the lowest-index stream with a first in c0, and every
+stream with a first in c0 joins it.
+
+The receive buffers and the configuration are tested once, in cycle c0. A
+buffer is free when it holds no admitted symbol whose pass C2 has not ended
+and is not being written. If both are free the lower index is taken. If none
+is free, or the ``eq_clk`` side has not received a configuration since its
+reset (STATUS.cfg_ok = 0), or CTRL.enable = 0, the symbol fails in c0 and no
+beat of it is passed to the branches. A buffer released after c0, even inside
+the skew window, does not save the symbol, and ``br_input`` only ever writes
+the buffer chosen in c0, which was free then.
+
+7.2 Skew Window and Stream Checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The skew window W is 16 cycles. A stream whose first comes in cycle c0 + t
+with 1 <= t <= 16 joins the symbol if its ``fftB_symbol`` matches. A joined
+stream counts its valid beats, its first being beat 1, and its beats are passed
+to its branch into the chosen buffer until its 853rd beat or until the symbol
+fails. The symbol is admitted in the cycle in which all four streams have
+counted 853 beats with nothing failed, and it is then queued for processing.
+Beats after admission and before a stream's next first are ignored.
+
+The failures and the cycle in which each is detected are listed in the
+following table.
+
++--------------------------------------------------------------+------------------------------+
+| Failure                                                      | Detected in                  |
++==============================================================+==============================+
+| No free buffer, no configuration, or CTRL.enable = 0         | c0                           |
++--------------------------------------------------------------+------------------------------+
+| A first whose ``fftB_symbol`` differs from the symbol's      | the cycle of that first      |
++--------------------------------------------------------------+------------------------------+
+| A stream's first still missing after the window              | c0 + 17                      |
++--------------------------------------------------------------+------------------------------+
+| Stream short: its next first comes before its 853rd beat     | the cycle of that next first |
++--------------------------------------------------------------+------------------------------+
+| Overlap: its next first comes after its 853rd beat but       | the cycle of that next first |
+| before the symbol is admitted                                |                              |
++--------------------------------------------------------------+------------------------------+
+| Stream long: a beat after its 853rd while the symbol is open | the cycle of that beat       |
++--------------------------------------------------------------+------------------------------+
+
+A failed symbol is dropped in all four branches. STATUS.drop is set, DROPS is
+incremented (saturating at 65,535) and the buffer stays free. What opens the
+next symbol depends on the failure.
+
+* A first on a stream that has already joined (short or overlap) opens the
+  next symbol in the same cycle, together with every other first of that
+  cycle. It is the earliest first of the new symbol.
+* A first that arrives in c0 + 17 belongs to the failed symbol and is
+  ignored. A first from c0 + 18 on opens a new symbol.
+* After any other failure, the first of any stream in a later cycle opens a
+  new symbol. Firsts in the cycle of the failure belong to the failed symbol,
+  and beats in between are ignored.
+
+A stream whose first is 17 cycles late therefore costs exactly one drop. One
+that is 18 or more cycles late opens a symbol of its own, which fails in turn
+at its own c0 + 17, so one arriving symbol gives two drops. In the same way,
+when a symbol fails in c0 while the streams are skewed, each later first
+within the skew opens and fails a symbol of its own.
+
+7.3 Processing Order
+~~~~~~~~~~~~~~~~~~~~
+
+Admitted symbols are processed in arrival order, each with its passes S, C1
+and C2, and the next symbol's pass S starts only after the previous pass C2
+has ended. The buffer is released when pass C2 has ended. The configuration
+(CTRL.qam16 and NOISE) is sampled at the start of pass S and held for the
+three passes of that symbol, so a register write in mid-symbol takes effect
+with the next symbol's pass S.
+
+------------------------------
+8. Channel History and Warm-Up
+------------------------------
+
+8.1 Symbol-Period Count
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps an 8-bit symbol-period count. Every symbol opened, admitted or
+dropped, takes the current count and then increments it, so the first symbol
+after reset carries 0. An admitted symbol carries its count to the branches
+with its pass S command (``seq_period``). A dropped symbol still
+advances the count, so a branch can see that a symbol of a pilot phase is
+missing.
+
+8.2 Per-Phase Flags and Update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each branch keeps, in flops, for each pilot phase p = 0 to 3, a channel flag
+chan_valid[p], a slope flag slope_valid[p] and the 8-bit count last_period[p]
+of the last update. All are cleared by reset. In pass S of a symbol with
+l mod 4 = p and count P, every grid point of phase p is updated from its
+received pilot Y. The pilot estimate is Hp = sign sat(rnd(3Y, 2), 12) per
+component, with sign = +1 for w_g = 0 and -1 for w_g = 1 (the negation follows
+the rounding). The update is given in the following table, with the flags as
+they were before the symbol.
+
+=============================================  ========================  ===========
+Condition                                      H, S written              slope_valid
+=============================================  ========================  ===========
+chan_valid[p] = 0                              H = Hp, S = 0             0
+(P - last_period[p]) mod 256 = 4               S = sat(Hp - H, 12),      1
+                                               H = Hp
+any other gap                                  H = Hp, S = 0             0
+=============================================  ========================  ===========
+
+In every case chan_valid[p] is set and last_period[p] becomes P. A gap other
+than four restarts the history of that phase, so a missing symbol never
+doubles a slope estimate. The new H and S are used for every grid point of
+phase p in the current symbol.
+
+Every grid point of phase q (any phase) then takes the following values for
+the current symbol. If chan_valid[q] = 0 both are zero. Otherwise
+age = min((P - last_period[q]) mod 256, 7), Sg = S when slope_valid[q] = 1 and
+0 otherwise, and Hg = H + rnd(age Sg, 2) with a 13-bit result. The branch
+reports ``stat_warm`` = 1 when all four slope flags are set after the update.
+
+8.3 Warm-Up
+~~~~~~~~~~~
+
+A symbol is sent to the demapper only if ``stat_warm`` was 1 at the end of its
+pass S. Symbols that are not sent still run all three passes. With no drops,
+the admitted symbols after reset are numbered n = 0, 1, 2 and so on, with
+consecutive counts and phases. The warm-up follows from the update rule.
+
+* Symbols 0 to 3 meet each phase for the first time. Each sets its phase's
+  channel flag and leaves its slope flag clear.
+* Symbols 4 to 7 meet each phase again four periods later. Each sets its
+  phase's slope flag.
+* After the update of symbol 7 all four slope flags are set for the first
+  time.
+
+Symbols 0 to 6 are therefore warm-up symbols, and the 8th admitted symbol after
+reset (n = 7) is the first one sent. Its first output beat follows the first
+beat of symbol 0 by seven symbol periods plus the arrival and processing of
+symbol 7.
+
+A single dropped symbol with count D leaves the slope flag of its phase set
+until that phase returns with count D + 4. There the gap is 8, the phase
+restarts and its slope flag is cleared, so the symbols with counts D + 4 to
+D + 7 are processed but not sent, and symbol D + 8 is sent again. One isolated
+drop therefore costs five symbols at the output, the dropped one and four
+more. When one arriving symbol advances the count twice (a first 18 or more
+cycles late, section 7.2), every phase sees a gap of 5 and restarts, and eight
+symbols are lost at the output.
+
+The count advances only when a symbol opens. If the streams stop for a whole
+number of four-symbol cycles and resume in phase order, the first pilot of
+each phase after the pause is taken as four periods after the last one before
+it.
+
+-----------------------------
+9. Output Stream and Demapper
+-----------------------------
+
+9.1 Output FIFO and Credit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output is a valid/ready stream with a 16-entry FIFO in flops. In pass C2
+the top sends a soft beat to the branches only when the FIFO will have room
+for its result, that is when 16 minus the entries minus the results in flight
+is above zero. When the demapper holds ``dm_ready`` low the FIFO fills and
+pass C2 stalls, and no result is lost. Warm-up symbols write nothing to the
+FIFO, so their pass C2 never stalls.
+
+9.2 Minimum Demapper Rate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No symbol is dropped in steady state when the processing time of a symbol,
+including the stall of its pass C2, stays within the symbol period. The part
+of the period left for pass C2 is 14,868 cycles less pass S, pass C1 and the
+fill of the three passes. The FIFO takes the last 16 results, so the demapper
+must accept 853 - 16 = 837 beats within that time. The derivation is given in
+the following table.
+
+=====================================  ===========  ===========
+Item                                   M = 3 or 4   M = 2
+=====================================  ===========  ===========
+Symbol period (cycles)                 14,868       14,868
+Pass S and pass C1                     8,530        9,383
+Fill of three passes (estimate)        138          138
+Time left for pass C2                  6,200        5,347
+Beats to accept in it                  837          837
+Longest mean interval (cycles/beat)    7.41         6.39
+Stated minimum rate                    1 in 7       1 in 6
+=====================================  ===========  ===========
+
+The demapper must therefore accept on average at least one beat every 7
+cycles over each pass C2 at M = 3 or 4, and one every 6 cycles at M = 2. At one
+beat in 8 cycles (M = 3) the processing time grows to about 15,364 cycles, and
+the lag grows by about 496 cycles a symbol until a symbol is dropped.
+
+9.3 Longest Low Stretch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A single stretch with ``dm_ready`` low can cost more than the steady slack,
+because two receive buffers let one symbol finish as late as the arrival of
+the symbol after next. Symbol n arrives with its earliest first at T_n, and
+its buffer must be released before the first of symbol n + 2 at
+T_n + 2 x 14,868. It is admitted about A = 880 cycles after T_n (853 beats,
+16 cycles of skew and about 11 cycles of input registers and admission). With
+``dm_ready`` otherwise high it ends at T_n + A + P0 + D, where D is the stall.
+The longest stall that costs no symbol is therefore::
+
+    L = 2 x 14,868 - A - P0 = 29,736 - 880 - P0
+
+The values are derived in the following table.
+
+=====================================  ===========  ===========
+Item (cycles)                          M = 3 or 4   M = 2
+=====================================  ===========  ===========
+Two symbol periods                     29,736       29,736
+Arrival to admission A (estimate)      880          880
+Processing time P0                     12,080       13,786
+Longest stall L                        16,776       15,070
+Stated longest low stretch             16,000       14,000
+=====================================  ===========  ===========
+
+A single ``dm_ready`` low stretch of up to 16,000 cycles at M = 3 or 4
+(14,000 at M = 2), with ``dm_ready`` high otherwise, costs no symbol. The
+stated figures leave 776 and 1,070 cycles for fill that exceeds the estimate.
+The FIFO absorbs the first 16 results of a stretch, which adds a further 64
+(or 80) cycles of margin that the figures do not count. After a stretch the
+following symbols start late, and the lateness falls by the slack of the
+cycle budget (2,788 or 1,082 cycles) with every symbol. A second stretch
+costs no symbol if its length plus the lateness still left does not exceed L.
+
+----------
+10. Resets
+----------
+
+10.1 Structure
+~~~~~~~~~~~~~~
+
+Both resets are asynchronous and active low. Each is asserted at once and
+released through a ``sync_2ff`` in its own domain. The synchronized
+``eq_rst_n`` passes two stage flops on the way to the top's flops, and one
+stage flop near each partition followed by the partition's own stage flop, so
+every region has two synchronizer flops and two stage flops. All five regions
+(the top and four partitions) are held through the 4th rising ``eq_clk`` edge
+after ``eq_rst_n`` rises and run from the 5th. The synchronized ``presetn``
+resets the register file, which runs from the 3rd ``pclk`` edge after
+``presetn`` rises. ``eq_rst_n`` also has a synchronizer in the ``pclk`` domain,
+which clears the ``pclk`` ends of both handshake channels and tells the
+register file that the ``eq_clk`` domain is in reset. Every stage flop is
+cleared directly by the pin of its domain. In scan mode a multiplexer after the
+last stage of each region selects the raw pin instead.
+
+10.2 Reset of One Domain
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain clears only that domain. The effect of each reset alone
+is given in the following table.
+
+====================  ====================================================================
+Reset                 Effect
+====================  ====================================================================
+``eq_rst_n`` alone    Clears every ``eq_clk`` flop: datapath, pass state, per-phase flags,
+                      output FIFO, the configuration copy and cfg_ok, the sticky bits and
+                      both counters. The ``pclk`` ends of the handshakes and the ``pclk``
+                      copies of STATUS, DROPS and SYMBOLS are cleared too. The register
+                      file keeps its values and sends the full configuration again after
+                      the release. No symbol is admitted until it has arrived.
+``presetn`` alone     Returns the register file to its reset values (CTRL = 0, NOISE = the
+                      floor) and sends that configuration to the ``eq_clk`` side after the
+                      release. Until it arrives the ``eq_clk`` side keeps its old
+                      configuration and cfg_ok stays 1. Status and counters are not
+                      disturbed, so a read after the release returns the live values.
+both                  Both of the above.
+====================  ====================================================================
+
+The full configuration is sent after either reset, so that the register file
+and the datapath never keep different settings. Because CTRL.enable resets to
+0, a ``presetn`` reset alone stops admission once its configuration arrives.
+Symbols already admitted are completed with the configuration they sampled.
+No port accepts a transfer while the logic behind it is in reset. During an
+``eq_clk`` reset ``dm_valid`` is low and FFT beats are ignored. The APB
+outcomes are given in the interface description.
+
+10.3 Minimum Length
+~~~~~~~~~~~~~~~~~~~
+
+Every flop cleared by a reset is cleared asynchronously, and both ends of each
+handshake channel are cleared by the same pin. The region resets stay asserted
+until the synchronizers release them on clock edges, whatever the length of the
+pin pulse. The pin pulse therefore needs only to exceed the minimum pulse width
+of the flops' RESET_B pin, which the slow-corner Liberty gives as 0.17 ns at a
+sharp edge and 4.14 ns at a 2.5 ns transition. The stated minimum lengths,
+which the testbench applies, leave a wide margin over that.
+
+============  ============================  ==========================================
+Reset         Minimum assertion             Released regions run from
+============  ============================  ==========================================
+``eq_rst_n``  8 ``eq_clk`` cycles, 67.8 ns  5th ``eq_clk`` edge after the release
+``presetn``   4 ``pclk`` cycles, 80 ns      3rd ``pclk`` edge after the release
+============  ============================  ==========================================
+
+The clocks may run or stop during a reset. Both must run after the release.
+
+-----------------
+11. Modes and DFT
+-----------------
+
+The block has two modes, functional (``func``, ``scan_mode`` = 0 and
+``scan_en`` = 0) and scan shift (``shift``, both 1). Both pins are static for
+the life of a mode.
+
+Full scan uses sg13g2_sdfrbpq_2 and sg13g2_sdfrbp_2. The flops are swapped to
+scan flops after the floorplan and stitched by location after global
+placement. Each partition has four chains and the top has four, three on
+``eq_clk`` and one on ``pclk``, so no chain mixes clocks. Top ``scan_in[3:0]``
+and ``scan_out[3:0]`` belong to the top's own chains, and bits 4b + 4 to
+4b + 7 to branch b. The chains are stitched in layout, so in the RTL every
+``scan_out`` is tied to 0. No chain ends on the first stage of a synchronizer.
+
+Clock gates are sg13g2_slgcp_1 behind the ``clock_gate`` wrapper, with the test
+enable on ``scan_en``. In scan mode the multiplexer after the last reset stage
+of each region selects the raw reset pin, held inactive, so no chain bit can
+reach a flop's reset.
+
+-------------
+12. Floorplan
+-------------
+
+12.1 Partition Outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+Starting utilization is the standard-cell area of the synthesized netlist,
+with every flop counted as its scan version, over the partition core less the
+SRAM outlines and their keep-outs. It must not exceed 52%. The sign-off
+figure ``utilisation_pct`` counts the macros and is a different figure, so
+the project measures this one with its own script.
+
+The partition holds two 512x64 macros side by side on its north edge (R0, pins
+south) and two on its south edge (MX, pins north), with a logic band between
+them that reaches the pin edge. Two macros take 1,569 um of the width, so the
+width is 1,620 um. A keep-out of 10 um is kept on the band side of every
+macro, and the macro rows are blocked over the full width, so each row takes
+191.34 + 10 = 201.34 um of the height. The height is derived in the following
+table.
+
+==============================================  ==================
+Item                                            Value
+==============================================  ==================
+Scan flops, 2,000 x 65.3 um2 (sdfrbpq_2)        130,600 um2
+Other cells, 15,000 x 11 um2                    165,000 um2
+Cell area (estimate)                            296,000 um2
+Free area needed at 52%                         569,200 um2
+Free band height at 1,620 um width              351.4 um
+Two macro rows with keep-out                    402.7 um
+Height at 52%                                   754.1 um
+Height taken                                    770 um
+Free band at 770 um                             367.3 um, 595,100 um2
+Utilization at 770 um                           49.7%
+Cell growth before 52%                          4.5%
+==============================================  ==================
+
+The partition outline is 1,620 x 770 um. The height is confirmed or changed
+after the first synthesis, from its area with the scan flops swapped in.
+
+12.2 Block Outline
+~~~~~~~~~~~~~~~~~~
+
+The top is an L, because the demapper and FEC block fills the upper-right third
+of the bounding box. The two partitions of each arm are stacked 20 um apart, so
+an arm is 2 x 770 + 20 = 1,560 um across. The left arm (``u_branch2``,
+``u_branch3``) is placed against the top edge with its pins facing a 200 um
+corridor, so the notch starts at x = 1,620 + 200 = 1,820 um. The bottom arm
+(``u_branch0``, ``u_branch1``) is placed against the right edge, and a 30 um
+strip separates it from the notch, so the notch starts at y = 1,590 um.
+
+Each arm also needs room beyond its partitions for the solver, the top SRAMs
+and the buses at the inner corner. Taking the same extra length g in both arms
+gives a box of (3,440 + g) x (3,150 + g) and a notch of
+(1,620 + g) x (1,560 + g). The notch is one third of the box when
+2g^2 + 2,950 g - 3,254,400 = 0, that is g = 736 um. With g rounded to 740 um
+the box is 4,180 x 3,890 um, the notch is 2,360 x 2,300 um (33.4% of the box)
+and the L covers 10,832,200 um2.
+
+The placement is given in the following table, with the origin at the lower
+left corner of the box.
+
+===========================  =====================================================
+Item                         Placement (um)
+===========================  =====================================================
+Bounding box                 4,180 x 3,890
+Notch                        x > 1,820 and y > 1,590, blocked on every layer
+``u_branch3``                R0 at (0, 3,120), 1,620 x 770
+``u_branch2``                R0 at (0, 2,330), 1,620 x 770
+``u_branch1``                MY at (2,560, 790), 1,620 x 770
+``u_branch0``                MY at (2,560, 0), 1,620 x 770
+Corridor                     x = 1,620 to 1,820, y = 1,590 to 3,890
+Solver and top SRAMs         at the inner corner (1,820, 1,590)
+APB and crossings            left edge, below y = 1,590
+FFT input registers          along the bottom edge
+===========================  =====================================================
+
+The partitions are placed in R0 or MY and never rotated, because their
+TopMetal1 straps must stay vertical and line up with the top's. The partition
+pins are on its east edge in R0, so the left-arm pins face the corridor and
+the bottom-arm pins (MY) face west towards the solver.
+
+12.3 Corridor and Channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The corridor carries the buses of ``u_branch2`` and ``u_branch3`` to the
+solver. Each partition has about 190 signal pins (the 112-bit Gram bus, the
+32-bit soft bus, the FFT stream and the pass commands), so about 380 signals
+run along the corridor past ``u_branch2``. The vertical signal layers Metal2
+and Metal4 have a 0.48 um pitch, which gives 2 x 200 / 0.48 = 833 tracks
+across the corridor. The buses take about 46% of them and leave the rest for
+the register stage placed within 200 um of the partition pins and for the
+grid's vias.
+
+The 20 um gaps between stacked partitions are plain channels that carry only
+the power grid. The specification allows plain channels of 30 um at most.
+The notch carries placement and routing blockages on every layer, and the
+block's LEF abstract marks the L outline with OVERLAP shapes. Utilization,
+channel width and the L area are measured by the project's own script,
+because the sign-off figures count the bounding box.
+
+-------------------------------
+13. Clocking and Timing Budgets
+-------------------------------
+
+13.1 Clocks
+~~~~~~~~~~~
+
+The clocks are given in the following table.
+
+==========  ==========  ======================  ========
+Clock       Port        func                    shift
+==========  ==========  ======================  ========
+``eq_clk``  ``eq_clk``  8.474 ns (118 MHz)      40 ns
+``pclk``    ``pclk``    20 ns (50 MHz)          40 ns
+==========  ==========  ======================  ========
+
+Setup uncertainty is 250 ps and hold uncertainty 50 ps in both modes. Timing is
+signed off at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the
+fast corner. ``eq_clk`` and ``pclk`` are asynchronous. Every crossing goes
+through a ``sync_2ff`` or is a held word qualified by a synchronized toggle.
+These paths are bounded by a maximum delay of one ``eq_clk`` period without
+clock latency, and their hold is not checked. The clocks are never declared as
+exclusive groups.
+
+13.2 Partition Port Budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered next to its pin inside the partition and
+driven or captured by a flop at the top. The top places two register stages on
+every bus between a partition and the solver, one within 200 um of the
+partition pins and one at the solver, so the four branches have equal latency.
+The partition budget gives 60% of the period outside the partition in each
+direction, 0.6 x 8.474 = 5.08 ns, and leaves 3.39 ns less the 0.25 ns
+uncertainty inside for the path between the pin and its port flop. Outside,
+the top's flop within 200 um of the pin needs well under half of its 5.08 ns.
+
+The top's clock tree starts each partition's clock pin early by the insertion
+delay that the partition's timing view gives, so the partition's port flops
+and the top's flops are clocked together. The project's flat-timing script
+checks hold across every partition boundary at the fast corner.
+
+13.3 SRAM Clock Advance
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM input hold times are large (A_DIN 1.0 ns and A_ADDR 0.85 ns at the
+slow corner, 0.41 ns and 0.34 ns at the fast corner, read from the kit's
+Liberty at sharp data edges), and the cell list has no delay cells. The SRAM
+clock pins are therefore driven from an earlier point of the tree than the
+register leaves, by about 1.0 ns at the slow corner and about 0.5 ns at the
+fast corner. The hold slack at an SRAM input is::
+
+    slack = t_cq + t_path + advance - t_hold - 0.05 ns
+
+The budget is given in the following table, without the launch flop's
+clock-to-output time and wire, which only add to the slack.
+
+===============================  ============  ============  ============  ============
+Item (ns)                        Slow, A_DIN   Slow, A_ADDR  Fast, A_DIN   Fast, A_ADDR
+===============================  ============  ============  ============  ============
+Clock advance                    1.00          1.00          0.50          0.50
+SRAM hold time                   1.00          0.85          0.41          0.34
+Hold uncertainty                 0.05          0.05          0.05          0.05
+Slack before t_cq and wire       -0.05         +0.10         +0.04         +0.11
+===============================  ============  ============  ============  ============
+
+A flop's clock-to-output time alone covers the 0.05 ns, so no delay cells are
+needed. The advance costs the write path little, since 8.474 - 1.0 - 0.25
+leaves over 6 ns for the flop, the wire and the setup time. It helps the read
+path, which starts at the advanced SRAM clock. With the 6.42 ns clock-to-output
+time, 5% OCV, the capture setup and the uncertainty, the read path keeps about
+2 ns of slack (estimate). Hold is checked at both corners on every SRAM input
+after the clock tree and before repair. A_BM is tied constant on every macro
+because every write is a full word.
+
+13.4 Critical Loop
+~~~~~~~~~~~~~~~~~~
+
+The pivot loop is the tightest path. Its product stage holds a multiplier of
+at most 16 x 16 bits. If placed timing misses, normalize and seed are merged
+to give the product two stages. Placed timing at the slow corner, with scan
+flops, clock gates, 5% OCV and uncertainty, must be within about 5% of the
+period before the netlist is taken further. Hold buffers must stay under 10%
+of the cell area.
+
+--------------
+14. Power Grid
+--------------
+
+The partitions have Metal1 rails, horizontal Metal5 straps that cross the
+SRAMs' Metal4 supply pins, and vertical TopMetal1 straps, which are the
+partition's supply pins. The top uses the same layers in its own region on
+one global TopMetal1 pitch, and its straps overlap the partitions' TopMetal1
+pins, so each supply net is one piece. TopMetal2 belongs to the chip grid.
+
+A mirrored (MY) partition mirrors its straps. With the VDD strap at local
+offset x_v on pitch p, a partition of width 1,620 um placed MY at x = 2,560 um
+puts that strap at 2,560 + 1,620 - x_v = 4,180 - x_v, while an R0 partition at
+x = 0 puts it at x_v. Both land on global VDD when 2 x_v = 4,180 (mod p). VSS
+lies exactly half a pitch from VDD, so a mirrored VSS strap lands on global
+VSS whenever VDD does. With p = 100 um this gives x_v = 40 um, so VDD straps
+lie at x = 40 + 100n and VSS straps at x = 90 + 100n, in the partitions and at
+the top alike. A strap at offset 10 with VSS at 30 would instead put the
+mirrored VDD on a global VSS strap and short the grid. A script matches every
+partition TopMetal1 pin to a top strap of the same net.
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add. A partition may drop 2.0% from its TopMetal1 pins and the top
+1.0% from its feed points. At the slow-corner supply of 1.08 V these are
+21.6 mV and 10.8 mV.
+
+----------------------
+15. Approved Cell List
+----------------------
+
+Qualification approved only the cells with fab yield data. A script builds the
+list from the installed library at build time. It finds the cells with
+four-high series transistor stacks from the CDL netlists and removes them,
+together with the four-input multiplexer, the tristate and bus-hold cells,
+every delay cell and the smallest drive of each flop. Synthesis, clock tree,
+repair and ECO read the list, and the kit's decks apply unchanged. An audit
+script on the final netlist and DEF must find no instance outside the list,
+filler and tie cells included.
+
+-------------------------
+16. Status of the Figures
+-------------------------
+
+The sizes, margins and budgets of this specification are derived by hand from
+the kit's LEF and Liberty files and the cell estimate. No synthesis, placement
+or timing run has produced a figure yet. The pass fill (138 cycles), the
+arrival-to-admission time (880 cycles) and the read-path slack are estimates,
+and the cell area rests on the estimate of 17,000 cells per partition. The SRAM
+timing figures come from the kit's Liberty models of the macros. The workload
+run of the testbench will replace the fill estimate, and the first synthesis
+the cell area.
