@@ -75,14 +75,17 @@ and one marked "planned" does not exist yet.
 | R7   | The first cut of 1,620 x 700 um puts     | medium   | Utilization is defined as cell area  | Area of the first synthesis after    |
 |      | four SRAMs (600,412 um2) into 53% of the |          | with scan flops over the core less   | the scan swap, then the project's    |
 |      | outline and the estimated 296,000 um2 of |          | SRAM outlines and keep-outs. The     | utilization script on the floorplan, |
-|      | cells into 61% of the free band.         |          | partition is 1,620 x 770 um (49.7%)  | which fails above 52% (planned).     |
-|      |                                          |          | and the box 4,180 x 3,890 um.        |                                      |
+|      | cells into 61% of the free band.         |          | partition is 1,620.48 x 786.24 um    | which fails above 52% (planned).     |
+|      |                                          |          | (51.5% at the estimate) and the box  |                                      |
+|      |                                          |          | 4,190.88 x 3,964.88 um.              |                                      |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
-| R8   | A mirrored (MY) partition mirrors its    | medium   | VSS half a pitch from VDD, and the   | Script matching every partition      |
-|      | TopMetal1 straps. With VDD at offset 10  |          | offset and the x position of the MY  | TopMetal1 pin to a top strap of the  |
-|      | and VSS at 30 on a 100 um pitch, the     |          | partitions chosen so that mirrored   | same net, and top LVS (planned).     |
-|      | mirrored VDD lands on a top VSS strap    |          | VDD lands on global VDD (VDD at 40 + |                                      |
-|      | and shorts.                              |          | 100n, VSS at 90 + 100n).             |                                      |
+| R8   | A mirrored (MY) partition mirrors its    | medium   | VSS half a pitch from VDD and the    | Script matching every partition      |
+|      | TopMetal1 straps. With VDD at offset 10  |          | strap pattern symmetric about the    | TopMetal1 pin to a top strap of the  |
+|      | and VSS at 30 on a 100 um pitch, the     |          | partition centre line (VDD at 16.44  | same net, and top LVS (planned).     |
+|      | mirrored VDD lands on a top VSS strap    |          | + 75.6n um), with the MY partitions  |                                      |
+|      | and shorts.                              |          | at a whole number of pitches (x =    |                                      |
+|      |                                          |          | 2,570.40 um), so that mirrored VDD   |                                      |
+|      |                                          |          | lands on global VDD.                 |                                      |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R9   | Three-row combining needs band columns   | low      | Five-column window, a two-step lag   | ``+test=three_row`` against the      |
 |      | k-2 to k+2 and s0[k-2]. A three-column   |          | in pass C1, and s1 read two carriers | three-row model on a high-Doppler    |

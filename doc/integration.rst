@@ -10,10 +10,10 @@ Vesoul-EQ Integration Notes
 1. Outline
 ----------
 
-The block is an L-shaped hard macro in a bounding box of 4,180 x 3,890 um with
-its origin at the lower left corner. The upper-right notch (x > 1,820 um and
-y > 1,590 um, 2,360 x 2,300 um) is left to the demapper and FEC block, and the
-L covers 10,832,200 um2. The notch carries placement and routing blockages on
+The block is an L-shaped hard macro in a bounding box of 4,190.88 x 3,964.88 um
+with its origin at the lower left corner. The upper-right notch
+(x > 1,820.48 um and y > 1,622.48 um, 2,370.40 x 2,342.40 um) is left to the
+demapper and FEC block, and the L covers 11,063,900 um2. The notch carries placement and routing blockages on
 every layer inside the block, and the LEF abstract marks the L with OVERLAP
 shapes, so the chip floorplan may place another block in the notch. The
 derivation of the outline is in section 12 of the specification.
@@ -38,10 +38,10 @@ top. TopMetal2 belongs to the chip.
 --------------
 
 The supply nets are VDD and VSS. The block's supply pins are its vertical
-TopMetal1 straps, which run over the whole height of each arm of the L. VDD
-straps lie at x = 40 + 100n um and VSS straps at x = 90 + 100n um, on one
-global pitch of 100 um that the partitions share, mirrored partitions
-included. The block has no TopMetal2 shapes.
+TopMetal1 straps, 2.2 um wide, which run over the whole height of each arm of
+the L. VDD straps lie at x = 16.44 + 75.6n um and VSS straps at
+x = 54.24 + 75.6n um, on one global pitch of 75.6 um that the partitions
+share, mirrored partitions included. The block has no TopMetal2 shapes.
 
 The chip's horizontal TopMetal2 straps feed the block where they cross its
 TopMetal1 straps of the same net. The block needs TopMetal2 straps of each net
@@ -50,14 +50,14 @@ and a TopVia2 array at every crossing of equal nets. The static IR drop limit
 of 3% per rail is shared as 2.0% inside the partitions and 1.0% at the top,
 measured from these feed points.
 
-The drop along the TopMetal1 straps between feed points is small at this pitch.
-Each VDD strap collects the current of a 100 um column. With an assumed block
-current of 100 mA over the L (9.2 mA/mm2, an upper bound until the power run
-gives a figure), a 5 um strap of 0.021 ohm/sq (0.0042 ohm/um) fed every 200 um
-drops at most 9.2e-7 A/um x 0.0042 ohm/um x 200^2 um^2 / 8 = 0.02 mV, against
-the 10.8 mV budget of the top. The rest of the budget is left for the top's own
-Metal5 straps and rails. The top's IR analysis uses these feed points, and it
-has not been run yet.
+The drop along the TopMetal1 straps between feed points is small at this
+pitch. Each VDD strap collects the current of a 75.6 um column. With an assumed
+block current of 100 mA over the L (9.0 mA/mm2, an upper bound until the power
+run gives a figure), a strap of 0.021 ohm/sq and 2.2 um (0.0095 ohm/um) fed
+every 200 um drops at most 6.8e-7 A/um x 0.0095 ohm/um x 200^2 um^2 / 8 =
+0.03 mV, against the 10.8 mV budget of the top. The rest of the budget is left
+for the top's own rails and straps below TopMetal1. The top's IR analysis uses
+these feed points, and it has not been run yet.
 
 ---------------
 3. Timing Views

@@ -47,13 +47,15 @@ Port                        Dir  Width  Clock       Meaning                     
 ``apb_pslverr``             out  1      ``pclk``    transfer error                                  output 9.0 ns
 ``scan_en``                 in   1      static      scan enable, 1 in ``shift``                     static
 ``scan_mode``               in   1      static      scan mode, 1 in ``shift``                       static
-``scan_in``                 in   20     both        chain inputs, [3:0] top, [4b+7:4b+4] branch b   input 10 ns
-``scan_out``                out  20     both        chain outputs, as ``scan_in``                   output 10 ns
+``scan_in``                 in   20     both        chain inputs, [3:0] top, [4b+7:4b+4] branch b   input 16 ns
+``scan_out``                out  20     both        chain outputs, as ``scan_in``                   output 16 ns
 ==========================  ===  =====  ==========  ==============================================  ===============
 
-The scan budgets apply in ``shift`` mode, where both clocks run at 40 ns.
-``scan_in[3]`` and ``scan_out[3]`` belong to the ``pclk`` chain of the top and
-every other chain runs on ``eq_clk``. ``eq_rst_n`` and ``presetn`` are
+The scan budgets apply in ``shift`` mode, where both clocks run at 40 ns, and
+give 40% of the period to the outside. ``scan_in[3]`` and ``scan_out[3]``
+belong to the ``pclk`` chain of the top and are timed against ``pclk``, and
+every other chain runs on ``eq_clk``. ``scan_en`` and ``scan_mode`` are held
+constant in each mode. ``eq_rst_n`` and ``presetn`` are
 synchronized inside the block, so they have no timing relation to a clock.
 
 --------------------

@@ -748,49 +748,57 @@ the project measures this one with its own script.
 
 The partition holds two 512x64 macros side by side on its north edge (R0, pins
 south) and two on its south edge (MX, pins north), with a logic band between
-them that reaches the pin edge. Two macros take 1,569 um of the width, so the
-width is 1,620 um. A keep-out of 10 um is kept on the band side of every
-macro, and the macro rows are blocked over the full width, so each row takes
-191.34 + 10 = 201.34 um of the height. The height is derived in the following
-table.
+them that reaches the pin edge on the east. The width holds two macros of
+784.48 um with a 20 um gap, 25.76 um beside them and a core margin of 2.88 um
+on each side, 1,620.48 um in all, so the core is 1,614.72 um wide. Each macro
+row is closed to cells over the full core width and for a 20 um keep-out
+beyond its pin edge, which leaves the routers a channel for the pins of the
+macros. A row with its keep-out takes 191.34 + 20 = 211.34 um of the core
+height. The height is derived in the following table.
 
-==============================================  ==================
+==============================================  ==========================
 Item                                            Value
-==============================================  ==================
+==============================================  ==========================
 Scan flops, 2,000 x 65.3 um2 (sdfrbpq_2)        130,600 um2
 Other cells, 15,000 x 11 um2                    165,000 um2
 Cell area (estimate)                            296,000 um2
-Free area needed at 52%                         569,200 um2
-Free band height at 1,620 um width              351.4 um
-Two macro rows with keep-out                    402.7 um
-Height at 52%                                   754.1 um
-Height taken                                    770 um
-Free band at 770 um                             367.3 um, 595,100 um2
-Utilization at 770 um                           49.7%
-Cell growth before 52%                          4.5%
-==============================================  ==================
+Free band needed at 52%, 1,614.72 um wide       352.5 um (569,200 um2)
+Two macro rows with keep-outs                   422.7 um
+Core height at 52%                              775.2 um
+Core height taken, 206 rows of 3.78 um          778.68 um
+Free band                                       356.0 um (574,840 um2)
+Utilization at the estimate                     51.5%
+Cell growth before 52%                          1.0%
+Partition outline with 3.78 um margins          1,620.48 x 786.24 um
+==============================================  ==========================
 
-The partition outline is 1,620 x 770 um. The height is confirmed or changed
-after the first synthesis, from its area with the scan flops swapped in.
+The estimate leaves only 1% of growth, so the height is confirmed or changed
+after the first synthesis, from its area with the scan flops swapped in. A
+change moves the outline by whole rows of 3.78 um, and the block outline below
+is derived again with it.
 
 12.2 Block Outline
 ~~~~~~~~~~~~~~~~~~
 
 The top is an L, because the demapper and FEC block fills the upper-right third
 of the bounding box. The two partitions of each arm are stacked 20 um apart, so
-an arm is 2 x 770 + 20 = 1,560 um across. The left arm (``u_branch2``,
-``u_branch3``) is placed against the top edge with its pins facing a 200 um
-corridor, so the notch starts at x = 1,620 + 200 = 1,820 um. The bottom arm
-(``u_branch0``, ``u_branch1``) is placed against the right edge, and a 30 um
-strip separates it from the notch, so the notch starts at y = 1,590 um.
+an arm is 2 x 786.24 + 20 = 1,592.48 um across. The left arm (``u_branch2``,
+``u_branch3``, R0 at x = 0) is placed against the top edge with its pins facing
+a 200 um corridor, so the notch starts at x = 1,620.48 + 200 = 1,820.48 um. The
+bottom arm (``u_branch0``, ``u_branch1``, MY) is placed against the right edge,
+and a 30 um strip separates it from the notch, so the notch starts at
+y = 1,622.48 um.
 
 Each arm also needs room beyond its partitions for the solver, the top SRAMs
 and the buses at the inner corner. Taking the same extra length g in both arms
-gives a box of (3,440 + g) x (3,150 + g) and a notch of
-(1,620 + g) x (1,560 + g). The notch is one third of the box when
-2g^2 + 2,950 g - 3,254,400 = 0, that is g = 736 um. With g rounded to 740 um
-the box is 4,180 x 3,890 um, the notch is 2,360 x 2,300 um (33.4% of the box)
-and the L covers 10,832,200 um2.
+gives a box of (3,440.96 + g) x (3,214.96 + g) and a notch of
+(1,620.48 + g) x (1,592.48 + g). The notch is one third of the box when
+2g^2 + 2,982.96 g - 3,320,803 = 0, that is g = 743.06 um. The mirrored
+partitions must start at a whole number of TopMetal1 pitches from the R0
+partitions (section 14), so g is raised to 749.92 um, which puts them at
+x = 2,570.40 um (34 x 75.6 um). The box is then 4,190.88 x 3,964.88 um, the
+notch is 2,370.40 x 2,342.40 um (33.4% of the box), and the L covers
+11,063,900 um2.
 
 The placement is given in the following table, with the origin at the lower
 left corner of the box.
@@ -798,22 +806,23 @@ left corner of the box.
 ===========================  =====================================================
 Item                         Placement (um)
 ===========================  =====================================================
-Bounding box                 4,180 x 3,890
-Notch                        x > 1,820 and y > 1,590, blocked on every layer
-``u_branch3``                R0 at (0, 3,120), 1,620 x 770
-``u_branch2``                R0 at (0, 2,330), 1,620 x 770
-``u_branch1``                MY at (2,560, 790), 1,620 x 770
-``u_branch0``                MY at (2,560, 0), 1,620 x 770
-Corridor                     x = 1,620 to 1,820, y = 1,590 to 3,890
-Solver and top SRAMs         at the inner corner (1,820, 1,590)
-APB and crossings            left edge, below y = 1,590
+Bounding box                 4,190.88 x 3,964.88
+Notch                        x > 1,820.48 and y > 1,622.48, blocked on every layer
+``u_branch3``                R0 at (0, 3,178.64)
+``u_branch2``                R0 at (0, 2,372.40)
+``u_branch1``                MY at (2,570.40, 806.24)
+``u_branch0``                MY at (2,570.40, 0)
+Corridor                     x = 1,620.48 to 1,820.48, y = 1,622.48 to 3,964.88
+Solver and top SRAMs         at the inner corner (1,820.48, 1,622.48)
+APB and crossings            left edge, below y = 1,622.48
 FFT input registers          along the bottom edge
 ===========================  =====================================================
 
 The partitions are placed in R0 or MY and never rotated, because their
 TopMetal1 straps must stay vertical and line up with the top's. The partition
 pins are on its east edge in R0, so the left-arm pins face the corridor and
-the bottom-arm pins (MY) face west towards the solver.
+the bottom-arm pins (MY) face west towards the solver. The Gram buses leave at
+the south end of the pin edge, nearest the solver in both arms.
 
 12.3 Corridor and Channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -922,22 +931,32 @@ of the cell area.
 14. Power Grid
 --------------
 
-The partitions have Metal1 rails, horizontal Metal5 straps that cross the
-SRAMs' Metal4 supply pins, and vertical TopMetal1 straps, which are the
-partition's supply pins. The top uses the same layers in its own region on
+The partitions have Metal1 rails, horizontal Metal5 straps over the SRAMs, and
+vertical TopMetal1 straps, which are the partition's supply pins. The top uses the same layers in its own region on
 one global TopMetal1 pitch, and its straps overlap the partitions' TopMetal1
 pins, so each supply net is one piece. TopMetal2 belongs to the chip grid.
 
-A mirrored (MY) partition mirrors its straps. With the VDD strap at local
-offset x_v on pitch p, a partition of width 1,620 um placed MY at x = 2,560 um
-puts that strap at 2,560 + 1,620 - x_v = 4,180 - x_v, while an R0 partition at
-x = 0 puts it at x_v. Both land on global VDD when 2 x_v = 4,180 (mod p). VSS
-lies exactly half a pitch from VDD, so a mirrored VSS strap lands on global
-VSS whenever VDD does. With p = 100 um this gives x_v = 40 um, so VDD straps
-lie at x = 40 + 100n and VSS straps at x = 90 + 100n, in the partitions and at
-the top alike. A strap at offset 10 with VSS at 30 would instead put the
-mirrored VDD on a global VSS strap and short the grid. A script matches every
-partition TopMetal1 pin to a top strap of the same net.
+The TopMetal1 straps are 2.2 um wide on a pitch p of 75.6 um, with VSS exactly
+half a pitch from VDD. A mirrored (MY) partition mirrors its straps, so the
+pattern of the partition is made symmetric about its vertical centre line.
+With the partition width W = 1,620.48 um, the first VDD strap lies at
+x_v = (W/2) mod (p/2) = 16.44 um, so that 2 x_v = W (mod p). VDD then lies at
+16.44 + 75.6n and VSS at 54.24 + 75.6n in partition coordinates, and the
+centre line at 810.24 um falls on a VSS strap. An MY copy placed at x_0 puts
+the strap at local x on x_0 + W - x, which is again a VDD position of the same
+pattern shifted by x_0. Every partition therefore lands on the same global
+straps when its x position is a whole number of pitches, which holds for x = 0
+and x = 2,570.40 um. The top's straps lie at x = 16.44 + 75.6n (VDD) and
+x = 54.24 + 75.6n (VSS) over the whole block, the last VDD strap at
+4,174.44 um. A pattern with VDD at an offset of 10 and VSS at 30 on a 100 um
+pitch would instead put the mirrored VDD on a global VSS strap and short the
+grid. A script matches every partition TopMetal1 pin to a top strap of the
+same net.
+
+Inside the partition, horizontal Metal5 straps 2 um wide on a 20 um pitch
+cross the SRAMs' upright Metal4 supply pins. The periphery supply of a macro
+covers only 39 um at its pin edge, and at this pitch a VDD strap crosses it in
+either orientation.
 
 The static IR drop limit of 3% per rail is shared between the levels, because
 their drops add. A partition may drop 2.0% from its TopMetal1 pins and the top
