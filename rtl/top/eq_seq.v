@@ -1,0 +1,290 @@
+// --------------------------------------------------------------
+// eq_seq.v    Symbol admission and pass sequencing
+// --------------------------------------------------------------
+
+module eq_seq (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire [3:0]  in_valid,
+    input  wire [3:0]  in_first,
+    input  wire [7:0]  in_symbol,
+    input  wire        cfg_ok,
+    input  wire        cfg_enable,
+    input  wire        cfg_qam16,
+    input  wire [15:0] cfg_noise,
+    input  wire        branch_warm,
+    input  wire        branch_busy,
+    input  wire        gram_beat,
+    input  wire        ldl_done,
+    input  wire        subst_done,
+    output wire [3:0]  gate,
+    output wire [3:0]  gate_wbuf,
+    output reg         seq_start,
+    output reg  [1:0]  seq_pass,
+    output reg         seq_rbuf,
+    output reg  [1:0]  seq_symbol,
+    output reg  [7:0]  seq_period,
+    output wire        pass_cancel,
+    output reg         qam16,
+    output reg  [15:0] noise,
+    output reg         output_enable,
+    output reg         warm,
+    output wire        busy,
+    output reg         drop_event
+);
+
+    localparam [9:0] BEATS  = 10'd853;
+    localparam [4:0] WINDOW = 5'd16;
+    localparam [1:0] PASS_S  = 2'd1;
+    localparam [1:0] PASS_C1 = 2'd2;
+    localparam [1:0] PASS_C2 = 2'd3;
+
+    // ==============================================================
+    // Admission
+    // ==============================================================
+
+    reg        open;
+    reg  [4:0] age;
+    reg  [3:0] joined;
+    reg  [9:0] count0;
+    reg  [9:0] count1;
+    reg  [9:0] count2;
+    reg  [9:0] count3;
+    reg  [1:0] open_symbol;
+    reg  [7:0] open_period;
+    reg        write_buf;
+    reg  [7:0] period_count;
+    reg  [1:0] buffer_busy;
+    reg        drop_pending;
+
+    wire [3:0] first = in_valid & in_first;
+    wire [3:0] beat  = in_valid & ~in_first;
+    wire [1:0] symbol0 = in_symbol[1:0];
+    wire [1:0] symbol1 = in_symbol[3:2];
+    wire [1:0] symbol2 = in_symbol[5:4];
+    wire [1:0] symbol3 = in_symbol[7:6];
+
+    wire [3:0] full = {count3 == BEATS, count2 == BEATS, count1 == BEATS, count0 == BEATS};
+
+    // Symbol number of a new symbol: lowest stream with a first
+    wire [1:0] lead_symbol = first[0] ? symbol0 : (first[1] ? symbol1 : (first[2] ? symbol2 : symbol3));
+    wire [3:0] lead_match  = {symbol3 == lead_symbol, symbol2 == lead_symbol, symbol1 == lead_symbol, symbol0 == lead_symbol};
+    wire [3:0] open_match  = {symbol3 == open_symbol, symbol2 == open_symbol, symbol1 == open_symbol, symbol0 == open_symbol};
+
+    // Open symbol, this cycle
+    wire [3:0] join_now    = first & ~joined;
+    wire       join_late   = (|join_now) & (age > WINDOW);
+    wire       join_wrong  = |(join_now & ~open_match);
+    wire       window_out  = (age > WINDOW) & ~(&joined);
+    wire       extra_beat  = |(beat & joined & full);
+    wire [3:0] beat_take   = beat & joined & ~full;
+    wire [3:0] reached     = (full | (beat_take & {count3 == BEATS - 10'd1, count2 == BEATS - 10'd1, count1 == BEATS - 10'd1, count0 == BEATS - 10'd1}));
+    wire       all_reached = (&joined) & (&reached);
+    wire       restart     = |(first & joined);
+    wire       short_first = |(first & joined & ~full);
+    wire       open_fail   = open & (join_late | join_wrong | window_out | extra_beat | short_first | (restart & ~all_reached));
+    wire       admit       = open & ~open_fail & all_reached;
+
+    // New symbol, this cycle
+    wire       open_now    = (~open & (|first)) | (open & restart);
+    wire [1:0] buffer_free = ~buffer_busy & ~({write_buf, ~write_buf} & {2{admit}});
+    wire       start_ok    = (|buffer_free) & cfg_ok & cfg_enable & (&(lead_match | ~first));
+    wire       start_buf   = ~buffer_free[0];
+    wire       open_start  = open_now & start_ok;
+    wire       start_fail  = open_now & ~start_ok;
+
+    wire       keep_open   = open & ~open_fail & ~admit & ~restart;
+
+    // A completing symbol and a new one can share a cycle, so the
+    // receive buffer is chosen per stream.
+    wire [3:0] gate_new = first & {4{open_start}};
+    wire [3:0] gate_old = (beat_take | join_now) & {4{keep_open | admit}};
+
+    assign gate      = gate_new | gate_old;
+    assign gate_wbuf = (gate_new & {4{start_buf}}) | (~gate_new & {4{write_buf}});
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            open         <= 1'b0;
+            age          <= 5'd0;
+            joined       <= 4'd0;
+            count0       <= 10'd0;
+            count1       <= 10'd0;
+            count2       <= 10'd0;
+            count3       <= 10'd0;
+            open_symbol  <= 2'd0;
+            open_period  <= 8'd0;
+            write_buf    <= 1'b0;
+            period_count <= 8'd0;
+            drop_event   <= 1'b0;
+            drop_pending <= 1'b0;
+        end else begin
+            drop_event   <= open_fail | start_fail | drop_pending;
+            drop_pending <= open_fail & start_fail;
+            if (open_now) begin
+                period_count <= period_count + 8'd1;
+            end
+            if (open_start) begin
+                open        <= 1'b1;
+                age         <= 5'd1;
+                joined      <= first;
+                count0      <= {9'd0, first[0]};
+                count1      <= {9'd0, first[1]};
+                count2      <= {9'd0, first[2]};
+                count3      <= {9'd0, first[3]};
+                open_symbol <= lead_symbol;
+                open_period <= period_count;
+                write_buf   <= start_buf;
+            end else if (keep_open) begin
+                age <= (age > WINDOW) ? age : age + 5'd1;
+                if (join_now[0] | beat_take[0]) begin
+                    count0 <= count0 + 10'd1;
+                end
+                if (join_now[1] | beat_take[1]) begin
+                    count1 <= count1 + 10'd1;
+                end
+                if (join_now[2] | beat_take[2]) begin
+                    count2 <= count2 + 10'd1;
+                end
+                if (join_now[3] | beat_take[3]) begin
+                    count3 <= count3 + 10'd1;
+                end
+                joined <= joined | join_now;
+            end else begin
+                open <= 1'b0;
+            end
+        end
+    end
+
+    // ==============================================================
+    // Admitted symbols, in order
+    // ==============================================================
+
+    reg  [1:0] queue_count;
+    reg        queue_buf0;
+    reg        queue_buf1;
+    reg  [1:0] buf_symbol0;
+    reg  [1:0] buf_symbol1;
+    reg  [7:0] buf_period0;
+    reg  [7:0] buf_period1;
+
+    reg        active;
+    reg  [1:0] pass;
+    reg        proc_buf;
+    reg  [9:0] pass_beats;
+    reg  [4:0] quiet;
+    reg        unit_done;
+
+    wire       take    = ~active & (queue_count != 2'd0);
+    wire       pass_release = active & (pass == PASS_C2) & (pass_beats == BEATS) & unit_done & (quiet > WINDOW);
+    wire       advance = active & (pass != PASS_C2) & (pass_beats == BEATS) & unit_done & (quiet > WINDOW);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_count <= 2'd0;
+            queue_buf0  <= 1'b0;
+            queue_buf1  <= 1'b0;
+            buf_symbol0 <= 2'd0;
+            buf_symbol1 <= 2'd0;
+            buf_period0 <= 8'd0;
+            buf_period1 <= 8'd0;
+            buffer_busy <= 2'b00;
+        end else begin
+            if (admit) begin
+                if (write_buf) begin
+                    buf_symbol1 <= open_symbol;
+                    buf_period1 <= open_period;
+                end else begin
+                    buf_symbol0 <= open_symbol;
+                    buf_period0 <= open_period;
+                end
+            end
+            buffer_busy <= (buffer_busy | ({write_buf, ~write_buf} & {2{admit}})) & ~({proc_buf, ~proc_buf} & {2{pass_release}});
+            if (take) begin
+                queue_buf0 <= queue_buf1;
+                if (admit) begin
+                    if (queue_count == 2'd1) begin
+                        queue_buf0 <= write_buf;
+                    end else begin
+                        queue_buf1 <= write_buf;
+                    end
+                end else begin
+                    queue_count <= queue_count - 2'd1;
+                end
+            end else if (admit) begin
+                queue_count <= queue_count + 2'd1;
+                if (queue_count == 2'd0) begin
+                    queue_buf0 <= write_buf;
+                end else begin
+                    queue_buf1 <= write_buf;
+                end
+            end
+        end
+    end
+
+    // ==============================================================
+    // Pass sequencing
+    // ==============================================================
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active        <= 1'b0;
+            pass          <= 2'd0;
+            proc_buf      <= 1'b0;
+            pass_beats    <= 10'd0;
+            quiet         <= 5'd0;
+            unit_done     <= 1'b0;
+            seq_start     <= 1'b0;
+            seq_pass      <= 2'd0;
+            seq_rbuf      <= 1'b0;
+            seq_symbol    <= 2'd0;
+            seq_period    <= 8'd0;
+            qam16         <= 1'b0;
+            noise         <= 16'd0;
+            output_enable <= 1'b0;
+            warm          <= 1'b0;
+        end else begin
+            seq_start <= take | advance;
+            if (take) begin
+                active     <= 1'b1;
+                pass       <= PASS_S;
+                proc_buf   <= queue_buf0;
+                seq_pass   <= PASS_S;
+                seq_rbuf   <= queue_buf0;
+                seq_symbol <= queue_buf0 ? buf_symbol1 : buf_symbol0;
+                seq_period <= queue_buf0 ? buf_period1 : buf_period0;
+                qam16      <= cfg_qam16;
+                noise      <= cfg_noise;
+            end else if (advance) begin
+                pass     <= pass + 2'd1;
+                seq_pass <= pass + 2'd1;
+            end else if (pass_release) begin
+                active <= 1'b0;
+                pass   <= 2'd0;
+            end
+            if (take | advance) begin
+                pass_beats <= 10'd0;
+                quiet      <= 5'd0;
+                unit_done  <= 1'b0;
+            end else if (active) begin
+                if (gram_beat) begin
+                    pass_beats <= pass_beats + 10'd1;
+                    quiet      <= 5'd0;
+                end else if (quiet <= WINDOW) begin
+                    quiet <= quiet + 5'd1;
+                end
+                if ((pass == PASS_S) ? ldl_done : subst_done) begin
+                    unit_done <= 1'b1;
+                end
+            end
+            if (advance & (pass == PASS_S)) begin
+                output_enable <= branch_warm;
+                warm          <= branch_warm;
+            end
+        end
+    end
+
+    assign pass_cancel = active & ((pass == PASS_C1) | (pass == PASS_C2));
+    assign busy        = active | (queue_count != 2'd0) | branch_busy;
+
+endmodule

@@ -1,0 +1,583 @@
+// --------------------------------------------------------------
+// eq_subst.v    Back substitution, soft symbols and combining
+// --------------------------------------------------------------
+
+`include "eq_config.vh"
+
+module eq_subst #(
+    parameter C_CYCLES = `EQ_C_CYCLES
+) (
+    input  wire               clk,
+    input  wire               rst_n,
+    input  wire               test_en,
+    input  wire               pass_start,
+    input  wire [1:0]         pass,
+    input  wire [1:0]         symbol,
+    input  wire               qam16,
+    output reg                fact_even_en,
+    output reg                fact_odd_en,
+    output reg  [8:0]         fact_addr,
+    input  wire [63:0]        fact_even_rdata,
+    input  wire [63:0]        fact_odd_rdata,
+    output reg                vec_even_en,
+    output reg                vec_even_we,
+    output reg  [8:0]         vec_even_addr,
+    output reg  [31:0]        vec_even_wdata,
+    output reg                vec_odd_en,
+    output reg                vec_odd_we,
+    output reg  [8:0]         vec_odd_addr,
+    output reg  [31:0]        vec_odd_wdata,
+    input  wire [31:0]        vec_even_rdata,
+    input  wire [31:0]        vec_odd_rdata,
+    input  wire               sum_valid,
+    input  wire signed [18:0] sum_a0,
+    input  wire signed [17:0] sum_a1_re,
+    input  wire signed [17:0] sum_a1_im,
+    input  wire               div_valid,
+    input  wire [4:0]         div_exp,
+    input  wire [15:0]        div_mant,
+    input  wire [4:0]         credit,
+    output reg                issue,
+    output reg  [1:0]         issue_need,
+    output wire               out_valid,
+    output reg  signed [15:0] res_re,
+    output reg  signed [15:0] res_im,
+    output reg  [17:0]        res_den,
+    output reg  [9:0]         res_carrier,
+    output reg                res_last,
+    output reg                soft_valid,
+    output reg  [31:0]        soft_data,
+    output reg                done
+);
+
+    localparam [1:0]  PASS_C1    = 2'd2;
+    localparam [1:0]  PASS_C2    = 2'd3;
+    localparam [9:0]  LAST       = 10'd852;
+    localparam [9:0]  COUNT      = 10'd853;
+    localparam [15:0] PILOT_SOFT = 16'd10923;
+    localparam [2:0]  GAP        = C_CYCLES - 1;
+
+    // Nearest constellation level
+    function [15:0] map_level;
+        input [15:0] value;
+        input        qam;
+        begin
+            if (!qam) begin
+                map_level = value[15] ? -16'd5793 : 16'd5793;
+            end else if (!value[15]) begin
+                map_level = (value >= 16'd5182) ? 16'd7772 : 16'd2591;
+            end else begin
+                map_level = (value >= -16'd5181) ? -16'd2591 : -16'd7772;
+            end
+        end
+    endfunction
+
+    reg        c1_active;
+    reg        c2_active;
+
+    // Datapath clock, running only in the cancellation passes
+    wire data_clk;
+
+    clock_gate u_data_gate (
+        .clk     (clk),
+        .en      (c1_active | c2_active | pass_start),
+        .test_en (test_en),
+        .gclk    (data_clk)
+    );
+
+    // ==============================================================
+    // Pass state and carrier issue
+    // ==============================================================
+
+    reg [9:0]  issued;
+    reg [2:0]  gap;
+    reg [9:0]  results;
+    reg [8:1]  stage;
+    reg [3:1]  stage_bank;
+
+    wire [9:0] issue_carrier = c1_active ? (LAST - issued) : issued;
+    wire [1:0] need          = (issued < 10'd2) ? 2'd0 : ((issued == LAST) ? 2'd3 : 2'd1);
+    wire       gap_done      = (gap == 3'd0);
+    wire       issue_c1      = c1_active & (issued != COUNT) & gap_done;
+    wire       issue_c2      = c2_active & (issued != COUNT) & gap_done & (credit >= {3'b000, need});
+    wire       issue_now     = issue_c1 | issue_c2;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issued     <= 10'd0;
+            gap        <= 3'd0;
+            stage      <= 8'd0;
+            stage_bank <= 3'd0;
+            issue      <= 1'b0;
+            issue_need <= 2'd0;
+        end else if (pass_start) begin
+            issued     <= 10'd0;
+            gap        <= 3'd0;
+            stage      <= 8'd0;
+            stage_bank <= 3'd0;
+            issue      <= 1'b0;
+            issue_need <= 2'd0;
+        end else begin
+            stage      <= {stage[7:1], issue_now};
+            stage_bank <= {stage_bank[2:1], issue_carrier[0]};
+            issue      <= issue_c2;
+            issue_need <= need;
+            if (issue_now) begin
+                issued <= issued + 10'd1;
+                gap    <= GAP;
+            end else if (!gap_done) begin
+                gap <= gap - 3'd1;
+            end
+        end
+    end
+
+    // ==============================================================
+    // Combining divide
+    // ==============================================================
+
+    // The quotient needs the reciprocal, which arrives five cycles after
+    // the sums, so numerator and denominator wait in a short line.
+    reg  signed [17:0] line_re [1:5];
+    reg  signed [17:0] line_im [1:5];
+    reg         [17:0] line_den [1:5];
+    reg         [5:1]  line_valid;
+    reg                quot_valid;
+    integer            n;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_valid <= 5'd0;
+            quot_valid <= 1'b0;
+        end else begin
+            line_valid <= {line_valid[4:1], sum_valid & (c1_active | c2_active)};
+            quot_valid <= div_valid & line_valid[5];
+        end
+    end
+
+    always @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (n = 1; n <= 5; n = n + 1) begin
+                line_re[n]  <= 18'sd0;
+                line_im[n]  <= 18'sd0;
+                line_den[n] <= 18'd0;
+            end
+        end else begin
+            if (sum_valid) begin
+                line_re[1]  <= sum_a1_re;
+                line_im[1]  <= sum_a1_im;
+                line_den[1] <= sum_a0[17:0];
+            end
+            for (n = 2; n <= 5; n = n + 1) begin
+                if (line_valid[n-1]) begin
+                    line_re[n]  <= line_re[n-1];
+                    line_im[n]  <= line_im[n-1];
+                    line_den[n] <= line_den[n-1];
+                end
+            end
+        end
+    end
+
+    wire signed [16:0] div_signed  = {1'b0, div_mant};
+    wire signed [34:0] quot_re_raw = line_re[5] * div_signed;
+    wire signed [34:0] quot_im_raw = line_im[5] * div_signed;
+    wire        [4:0]  quot_bit    = div_exp + 5'd2;
+    wire        [35:0] quot_round  = 36'd1 << quot_bit;
+
+    reg  signed [35:0] quot_re;
+    reg  signed [35:0] quot_im;
+    reg         [4:0]  quot_exp;
+    reg         [17:0] quot_den;
+
+    always @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            quot_re    <= 36'sd0;
+            quot_im    <= 36'sd0;
+            quot_exp   <= 5'd0;
+            quot_den   <= 18'd0;
+        end else begin
+            if (div_valid) begin
+                quot_re  <= {quot_re_raw[34], quot_re_raw} + quot_round;
+                quot_im  <= {quot_im_raw[34], quot_im_raw} + quot_round;
+                quot_exp <= div_exp;
+                quot_den <= line_den[5];
+            end
+        end
+    end
+
+    // x = sat(rnd(nsum * Y, e + 3), 16)
+    wire        [4:0]  quot_shift   = quot_exp + 5'd3;
+    wire signed [35:0] quot_re_wide = quot_re >>> quot_shift;
+    wire signed [35:0] quot_im_wide = quot_im >>> quot_shift;
+    wire               quot_re_over = (quot_re_wide > 36'sd32767) | (quot_re_wide < -36'sd32768);
+    wire               quot_im_over = (quot_im_wide > 36'sd32767) | (quot_im_wide < -36'sd32768);
+    wire signed [15:0] x_re_next    = quot_re_over ? {quot_re_wide[35], {15{~quot_re_wide[35]}}} : quot_re_wide[15:0];
+    wire signed [15:0] x_im_next    = quot_im_over ? {quot_im_wide[35], {15{~quot_im_wide[35]}}} : quot_im_wide[15:0];
+    wire        [9:0]  result_carrier = c1_active ? (LAST - results) : results;
+
+    reg res_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            res_valid   <= 1'b0;
+            res_re      <= 16'sd0;
+            res_im      <= 16'sd0;
+            res_den     <= 18'd0;
+            res_carrier <= 10'd0;
+            res_last    <= 1'b0;
+        end else begin
+            res_valid <= quot_valid;
+            if (quot_valid) begin
+                res_re      <= x_re_next;
+                res_im      <= x_im_next;
+                res_den     <= quot_den;
+                res_carrier <= result_carrier;
+                res_last    <= (result_carrier == LAST);
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            results <= 10'd0;
+        end else if (pass_start) begin
+            results <= 10'd0;
+        end else if (quot_valid) begin
+            results <= results + 10'd1;
+        end
+    end
+
+    // ==============================================================
+    // Soft symbols s1 over the forward vector (pass C1)
+    // ==============================================================
+
+    wire result_pilot;
+    wire result_negative;
+
+    eq_pilot u_result_pilot (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .start    (pass_start),
+        .step     (res_valid & c1_active),
+        .symbol   (symbol),
+        .pilot    (result_pilot),
+        .negative (result_negative)
+    );
+
+    wire [15:0] s1_re = result_pilot ? (result_negative ? -PILOT_SOFT : PILOT_SOFT) : map_level(res_re, qam16);
+    wire [15:0] s1_im = result_pilot ? 16'd0 : map_level(res_im, qam16);
+
+    // Two-entry write queue. A read takes a bank's port for one cycle in
+    // every C_CYCLES, so a held write waits at most one cycle.
+    reg         queue0_valid;
+    reg         queue0_bank;
+    reg  [8:0]  queue0_addr;
+    reg  [31:0] queue0_data;
+    reg         queue1_valid;
+    reg         queue1_bank;
+    reg  [8:0]  queue1_addr;
+    reg  [31:0] queue1_data;
+
+    wire        enqueue    = res_valid & c1_active;
+    wire        read_even  = issue_now & ~issue_carrier[0];
+    wire        read_odd   = issue_now & issue_carrier[0];
+    wire        write_even = queue0_valid & ~queue0_bank & ~read_even;
+    wire        write_odd  = queue0_valid & queue0_bank & ~read_odd;
+    wire        dequeue    = write_even | write_odd;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue0_valid <= 1'b0;
+            queue0_bank  <= 1'b0;
+            queue0_addr  <= 9'd0;
+            queue0_data  <= 32'd0;
+            queue1_valid <= 1'b0;
+            queue1_bank  <= 1'b0;
+            queue1_addr  <= 9'd0;
+            queue1_data  <= 32'd0;
+        end else begin
+            if (dequeue) begin
+                if (queue1_valid) begin
+                    queue0_bank  <= queue1_bank;
+                    queue0_addr  <= queue1_addr;
+                    queue0_data  <= queue1_data;
+                    queue1_valid <= enqueue;
+                    queue1_bank  <= res_carrier[0];
+                    queue1_addr  <= res_carrier[9:1];
+                    queue1_data  <= {s1_re, s1_im};
+                end else begin
+                    queue0_valid <= enqueue;
+                    queue0_bank  <= res_carrier[0];
+                    queue0_addr  <= res_carrier[9:1];
+                    queue0_data  <= {s1_re, s1_im};
+                end
+            end else if (enqueue) begin
+                if (queue0_valid) begin
+                    queue1_valid <= 1'b1;
+                    queue1_bank  <= res_carrier[0];
+                    queue1_addr  <= res_carrier[9:1];
+                    queue1_data  <= {s1_re, s1_im};
+                end else begin
+                    queue0_valid <= 1'b1;
+                    queue0_bank  <= res_carrier[0];
+                    queue0_addr  <= res_carrier[9:1];
+                    queue0_data  <= {s1_re, s1_im};
+                end
+            end
+        end
+    end
+
+    // ==============================================================
+    // Memory ports
+    // ==============================================================
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fact_even_en   <= 1'b0;
+            fact_odd_en    <= 1'b0;
+            fact_addr      <= 9'd0;
+            vec_even_en    <= 1'b0;
+            vec_even_we    <= 1'b0;
+            vec_even_addr  <= 9'd0;
+            vec_even_wdata <= 32'd0;
+            vec_odd_en     <= 1'b0;
+            vec_odd_we     <= 1'b0;
+            vec_odd_addr   <= 9'd0;
+            vec_odd_wdata  <= 32'd0;
+        end else begin
+            fact_even_en <= issue_c1 & ~issue_carrier[0];
+            fact_odd_en  <= issue_c1 & issue_carrier[0];
+            vec_even_en  <= read_even | write_even;
+            vec_even_we  <= write_even;
+            vec_odd_en   <= read_odd | write_odd;
+            vec_odd_we   <= write_odd;
+            if (issue_c1) begin
+                fact_addr <= issue_carrier[9:1];
+            end
+            if (read_even) begin
+                vec_even_addr <= issue_carrier[9:1];
+            end else if (write_even) begin
+                vec_even_addr  <= queue0_addr;
+                vec_even_wdata <= queue0_data;
+            end
+            if (read_odd) begin
+                vec_odd_addr <= issue_carrier[9:1];
+            end else if (write_odd) begin
+                vec_odd_addr  <= queue0_addr;
+                vec_odd_wdata <= queue0_data;
+            end
+        end
+    end
+
+    // ==============================================================
+    // Back substitution (pass C1)
+    // ==============================================================
+
+    wire [63:0] fact_word = stage_bank[3] ? fact_odd_rdata : fact_even_rdata;
+    wire [31:0] vec_word  = stage_bank[3] ? vec_odd_rdata : vec_even_rdata;
+
+    wire signed [15:0] w_re       = vec_word[31:16];
+    wire signed [15:0] w_im       = vec_word[15:0];
+    wire        [4:0]  r_exp      = fact_word[15:11];
+    wire signed [12:0] r_mant     = {2'b01, fact_word[10:0]};
+    wire signed [28:0] wr_re      = w_re * r_mant;
+    wire signed [28:0] wr_im      = w_im * r_mant;
+    wire        [4:0]  wr_bit     = r_exp + 5'd5;
+    wire        [37:0] wr_round   = 38'd1 << wr_bit;
+
+    reg  signed [11:0] l1_now_re;
+    reg  signed [11:0] l1_now_im;
+    reg  signed [11:0] l1_next_re;
+    reg  signed [11:0] l1_next_im;
+    reg  signed [11:0] l2_now_re;
+    reg  signed [11:0] l2_now_im;
+    reg  signed [11:0] l2_next_re;
+    reg  signed [11:0] l2_next_im;
+    reg  signed [11:0] l2_far_re;
+    reg  signed [11:0] l2_far_im;
+    reg  signed [37:0] wr_prod_re;
+    reg  signed [37:0] wr_prod_im;
+    reg         [4:0]  wr_exp;
+    reg  signed [17:0] q_re;
+    reg  signed [17:0] q_im;
+    reg  signed [31:0] xr_re;
+    reg  signed [31:0] xr_im;
+    reg  signed [31:0] xq_re;
+    reg  signed [31:0] xq_im;
+    reg  signed [15:0] x0_next_re;
+    reg  signed [15:0] x0_next_im;
+    reg  signed [15:0] x0_far_re;
+    reg  signed [15:0] x0_far_im;
+
+    always @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            l1_now_re  <= 12'sd0;
+            l1_now_im  <= 12'sd0;
+            l1_next_re <= 12'sd0;
+            l1_next_im <= 12'sd0;
+            l2_now_re  <= 12'sd0;
+            l2_now_im  <= 12'sd0;
+            l2_next_re <= 12'sd0;
+            l2_next_im <= 12'sd0;
+            l2_far_re  <= 12'sd0;
+            l2_far_im  <= 12'sd0;
+            wr_prod_re <= 38'sd0;
+            wr_prod_im <= 38'sd0;
+            wr_exp     <= 5'd0;
+        end else if (pass_start) begin
+            l1_now_re  <= 12'sd0;
+            l1_now_im  <= 12'sd0;
+            l1_next_re <= 12'sd0;
+            l1_next_im <= 12'sd0;
+            l2_now_re  <= 12'sd0;
+            l2_now_im  <= 12'sd0;
+            l2_next_re <= 12'sd0;
+            l2_next_im <= 12'sd0;
+            l2_far_re  <= 12'sd0;
+            l2_far_im  <= 12'sd0;
+        end else if (stage[3] & c1_active) begin
+            l1_now_re  <= fact_word[63:52];
+            l1_now_im  <= fact_word[51:40];
+            l1_next_re <= l1_now_re;
+            l1_next_im <= l1_now_im;
+            l2_now_re  <= fact_word[39:28];
+            l2_now_im  <= fact_word[27:16];
+            l2_next_re <= l2_now_re;
+            l2_next_im <= l2_now_im;
+            l2_far_re  <= l2_next_re;
+            l2_far_im  <= l2_next_im;
+            wr_prod_re <= {wr_re[28], wr_re, 8'd0} + wr_round;
+            wr_prod_im <= {wr_im[28], wr_im, 8'd0} + wr_round;
+            wr_exp     <= r_exp;
+        end
+    end
+
+    // q = sat(rnd(w * Yr * 2^8, e + 6), 18)
+    wire        [4:0]  wr_shift   = wr_exp + 5'd6;
+    wire signed [37:0] q_re_wide  = wr_prod_re >>> wr_shift;
+    wire signed [37:0] q_im_wide  = wr_prod_im >>> wr_shift;
+    wire               q_re_over  = (q_re_wide > 38'sd131071) | (q_re_wide < -38'sd131072);
+    wire               q_im_over  = (q_im_wide > 38'sd131071) | (q_im_wide < -38'sd131072);
+
+    // Shared conj(l) * x0 for the l2 term (stage 5) and the l1 term (stage 6)
+    wire signed [11:0] bl_re  = stage[5] ? l2_far_re : l1_next_re;
+    wire signed [11:0] bl_im  = stage[5] ? l2_far_im : l1_next_im;
+    wire signed [15:0] bx_re  = stage[5] ? x0_far_re : x0_next_re;
+    wire signed [15:0] bx_im  = stage[5] ? x0_far_im : x0_next_im;
+    wire signed [27:0] bl_rr  = bl_re * bx_re;
+    wire signed [27:0] bl_ii  = bl_im * bx_im;
+    wire signed [27:0] bl_ri  = bl_re * bx_im;
+    wire signed [27:0] bl_ir  = bl_im * bx_re;
+    wire signed [31:0] bacc_re = stage[5] ? {{6{q_re[17]}}, q_re, 8'h80} : xr_re;
+    wire signed [31:0] bacc_im = stage[5] ? {{6{q_im[17]}}, q_im, 8'h80} : xr_im;
+    wire signed [31:0] bsum_re = bacc_re - {{4{bl_rr[27]}}, bl_rr} - {{4{bl_ii[27]}}, bl_ii};
+    wire signed [31:0] bsum_im = bacc_im - {{4{bl_ri[27]}}, bl_ri} + {{4{bl_ir[27]}}, bl_ir};
+
+    wire signed [23:0] xq_re_top  = xq_re[31:8];
+    wire signed [23:0] xq_im_top  = xq_im[31:8];
+    wire               xq_re_over = (xq_re_top > 24'sd32767) | (xq_re_top < -24'sd32768);
+    wire               xq_im_over = (xq_im_top > 24'sd32767) | (xq_im_top < -24'sd32768);
+
+    always @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            q_re       <= 18'sd0;
+            q_im       <= 18'sd0;
+            xr_re      <= 32'sd0;
+            xr_im      <= 32'sd0;
+            xq_re      <= 32'sd0;
+            xq_im      <= 32'sd0;
+            x0_next_re <= 16'sd0;
+            x0_next_im <= 16'sd0;
+            x0_far_re  <= 16'sd0;
+            x0_far_im  <= 16'sd0;
+        end else if (pass_start) begin
+            x0_next_re <= 16'sd0;
+            x0_next_im <= 16'sd0;
+            x0_far_re  <= 16'sd0;
+            x0_far_im  <= 16'sd0;
+        end else begin
+            if (stage[4]) begin
+                q_re <= q_re_over ? {q_re_wide[37], {17{~q_re_wide[37]}}} : q_re_wide[17:0];
+                q_im <= q_im_over ? {q_im_wide[37], {17{~q_im_wide[37]}}} : q_im_wide[17:0];
+            end
+            if (stage[5]) begin
+                xr_re <= bsum_re;
+                xr_im <= bsum_im;
+            end
+            if (stage[6]) begin
+                xq_re <= bsum_re;
+                xq_im <= bsum_im;
+            end
+            if (stage[7] & c1_active) begin
+                x0_next_re <= xq_re_over ? {xq_re_top[23], {15{~xq_re_top[23]}}} : xq_re_top[15:0];
+                x0_next_im <= xq_im_over ? {xq_im_top[23], {15{~xq_im_top[23]}}} : xq_im_top[15:0];
+                x0_far_re  <= x0_next_re;
+                x0_far_im  <= x0_next_im;
+            end
+        end
+    end
+
+    // ==============================================================
+    // Soft stream to the branches
+    // ==============================================================
+
+    wire stream_pilot;
+    wire stream_negative;
+
+    eq_pilot u_stream_pilot (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .start    (pass_start),
+        .step     (stage[8] & c1_active),
+        .symbol   (symbol),
+        .pilot    (stream_pilot),
+        .negative (stream_negative)
+    );
+
+    wire [15:0] s0_re = stream_pilot ? (stream_negative ? -PILOT_SOFT : PILOT_SOFT) : map_level(x0_next_re, qam16);
+    wire [15:0] s0_im = stream_pilot ? 16'd0 : map_level(x0_next_im, qam16);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            soft_valid <= 1'b0;
+            soft_data  <= 32'd0;
+        end else begin
+            soft_valid <= (stage[8] & c1_active) | (stage[3] & c2_active);
+            if (stage[8] & c1_active) begin
+                soft_data <= {s0_re, s0_im};
+            end else if (stage[3] & c2_active) begin
+                soft_data <= vec_word;
+            end
+        end
+    end
+
+    // ==============================================================
+    // Pass end
+    // ==============================================================
+
+    wire pipe_empty = (stage == 8'd0) & ~(|line_valid) & ~quot_valid & ~res_valid & ~queue0_valid & ~queue1_valid;
+    wire all_done   = (issued == COUNT) & (results == COUNT) & pipe_empty;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            c1_active <= 1'b0;
+            c2_active <= 1'b0;
+            done      <= 1'b0;
+        end else if (pass_start) begin
+            c1_active <= (pass == PASS_C1);
+            c2_active <= (pass == PASS_C2);
+            done      <= 1'b0;
+        end else begin
+            done <= (c1_active | c2_active) & all_done;
+            if (all_done) begin
+                c1_active <= 1'b0;
+                c2_active <= 1'b0;
+            end
+        end
+    end
+
+    assign out_valid = res_valid & c2_active;
+
+    // Bits below the rounding point
+    wire unused_bits = &{1'b0, sum_a0[18], xq_re[7:0], xq_im[7:0]};
+
+endmodule
