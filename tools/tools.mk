@@ -1,0 +1,62 @@
+# --------------------------------------------------------------
+# tools.mk    Tool names and command lines
+# --------------------------------------------------------------
+
+# --------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------
+
+SYNTH        := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+
+# Until the approved cell list is built, synthesis bars the cells
+# that the list removes by pattern.
+SYNTH_BARRED := sg13g2_*4_* sg13g2_mux4* sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold \
+                sg13g2_dlygate* sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbp_1 \
+                sg13g2_sdfrbpq_1 sg13g2_sdfbbp_1
+
+# $(call synthesize,TOP,OUT,SDC,LIBERTY,BLACKBOXES,SOURCES)
+synthesize = SDC_MODE=func $(SYNTH) $(SYNTH_SCRIPT) \
+    -top $(1) -out $(2) -sdc $(3) \
+    $(foreach lib,$(4),-lib $(lib)) \
+    -lef "$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+    -include rtl $(foreach box,$(5),-blackbox $(box)) \
+    $(if $(APPROVED_CELLS),-approved $(APPROVED_CELLS),-dont_use "$(SYNTH_BARRED)") \
+    -threads $(THREADS) -- $(6)
+
+# --------------------------------------------------------------
+# Router and simulator
+# --------------------------------------------------------------
+
+# The router takes OpenROAD's command line and Tcl.
+OPENROAD_EXE := $(shell command -v laypnr)
+SIM          := poppy
+
+# --------------------------------------------------------------
+# Equivalence check
+# --------------------------------------------------------------
+
+EQUIV          := eqcheck
+EQUIV_TEMPLATE := tools/eqcheck/eq_branch.yaml
+
+# The reference is the RTL as word-level cells, without the outputs
+# that the layout adds (scan).
+# $(call equiv_reference,TOP,OUT,LIBERTY,REMOVED,SOURCES)
+equiv_reference = $(SYNTH) ref --top $(1) -I rtl \
+    $(foreach lib,$(3),--lib $(lib)) \
+    $(foreach port,$(4),--remove-port $(port)) \
+    --findings $(2)/findings.txt -o $(2)/ref.v $(5)
+
+# The job file from its template, with the libraries filled in.
+# $(call equiv_job,TEMPLATE,JOB,LIBERTY)
+equiv_job = sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(3)))|" $(1) > $(2)
+
+# The check runs in the job's own folder, which must be a real path.
+# $(call equiv_run,FOLDER)
+equiv_run = cd $(realpath $(1)) && $(EQUIV) --config job.yaml
+
+# --------------------------------------------------------------
+# Versions
+# --------------------------------------------------------------
+
+tool_versions = $(SYNTH) --version; $(OPENROAD_EXE) --version; $(SIM) --version; $(EQUIV) --version
