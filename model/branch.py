@@ -120,8 +120,11 @@ class Branch:
     def pass_s(self, y, l4, period):
         """y: (re, im) int arrays of the received carriers (1.0 = 512)."""
         self.update(y, l4, period)
-        band = self.make_band(y, period)
-        h, e, yy = band["h"], band["e"], band["y"]
+        self.make_band(y, period)
+        return self.grams()
+
+    def grams(self):
+        h, e, yy = self.band["h"], self.band["e"], self.band["y"]
         h0, e0 = at(h, 0), at(e, 0)
         minus_e0 = cneg(e0)
 

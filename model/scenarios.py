@@ -74,3 +74,46 @@ def streams(received, symbols, skew=(0, 0, 0, 0), short=None, symbol_offset=None
                                   int(re_all[l][k]), int(im_all[l][k]), l))
         out.append(beats)
     return out
+
+
+def proportional_notch(carriers, slope_ramp, drift, at_symbol, notch=NOTCH_CARRIER // 3,
+                       limit=1200):
+    """Pilot-grid channel that is linear in time and in frequency, with a
+    zero at grid point `notch` in symbol `at_symbol`, seen by the four
+    branches times 1, j, -1 and -j. The pilots invert exactly, so every
+    branch extrapolates the zero and the slope without error and the branch
+    columns stay exactly proportional.
+
+    slope_ramp: channel step per grid point (1.0 = 512), complex.
+    drift: channel change per symbol period (1.0 = 512), complex.
+    """
+    from .ofdm import GRID_POINTS, pilot_mask, pilot_values
+    m = np.arange(GRID_POINTS)
+    ramp = slope_ramp * (m - notch)
+    ramp = ramp * np.minimum(1.0, limit / np.maximum(np.abs(ramp), 1e-9))
+    ramp = np.round(ramp.real) + 1j * np.round(ramp.imag)
+    drift = complex(round(drift.real), round(drift.imag))
+    pilots = pilot_values()
+    k = np.arange(CARRIERS)
+    out = []
+    for c in (1, 1j, -1, -1j):
+        re_rows, im_rows = [], []
+        for l, x in enumerate(carriers):
+            grid = ramp + (l - at_symbol) * drift
+            lower = np.minimum(k // 3, GRID_POINTS - 1)
+            upper = np.minimum(lower + 1, GRID_POINTS - 1)
+            frac = (k - 3 * lower) / 3.0
+            h = (1 - frac) * grid[lower] + frac * grid[upper]
+            y = h * x
+            mask = pilot_mask(l % 4)
+            # pilots: round 4/3 of the grid value, then apply the sign, so that
+            # rnd(3 * Y, 2) gives the grid value back exactly
+            sign = np.sign(pilots[mask])
+            g = grid[k[mask] // 3]
+            y[mask] = sign * (np.round(4 * g.real / 3) + 1j * np.round(4 * g.imag / 3))
+            y = np.round(y.real) + 1j * np.round(y.imag)
+            y = c * y
+            re_rows.append(np.clip(y.real, -2048, 2047).astype(np.int64))
+            im_rows.append(np.clip(y.imag, -2048, 2047).astype(np.int64))
+        out.append((np.array(re_rows), np.array(im_rows)))
+    return {"y": out}
