@@ -84,10 +84,24 @@ def case_stream(kind):
 
 
 def case_rank1():
-    rng = np.random.default_rng(RANK1_SEED)
+    # The notch parameters come from a search for a computed pivot below the
+    # floor: symbol 8 clamps carrier 426 (pivot 14 before the clamp).
+    rng = np.random.default_rng(91)
     symbols = 10
     carriers = scenarios.transmit(rng, symbols, False)
-    received = scenarios.rank_one(rng, carriers, RANK1_FD)
+    ramp = 225.6 * np.exp(0.7532j)
+    drift = 57.48 * np.exp(-0.0321j)
+    received = scenarios.proportional_notch(carriers, ramp, drift, at_symbol=8)
+    return {"streams": scenarios.streams(received, symbols, ALIGNED),
+            "ctrl": QPSK, "noise": FLOOR}
+
+
+def case_saturation():
+    # Rank-one channel at 1,500 Hz: l1 saturates on two carriers
+    rng = np.random.default_rng(82)
+    symbols = 10
+    carriers = scenarios.transmit(rng, symbols, False)
+    received = scenarios.rank_one(rng, carriers, 1500.0)
     return {"streams": scenarios.streams(received, symbols, ALIGNED),
             "ctrl": QPSK, "noise": FLOOR}
 
@@ -138,9 +152,6 @@ def case_config_change():
             "change": [CHANGE_SYMBOL, CHANGE_OFFSET, CHANGE_CTRL, CHANGE_NOISE]}
 
 
-RANK1_SEED = 4
-RANK1_FD = 320.0
-
 CASES = {
     "qpsk_low":      case_plain(False, "low", 20.0, SKEW_SMALL, 11),
     "qpsk_high":     case_plain(False, "high", 20.0, SKEW, 12),
@@ -151,6 +162,7 @@ CASES = {
     "stream_symbol": case_stream("symbol"),
     "stream_late":   case_stream("late"),
     "extreme_rank1": case_rank1,
+    "extreme_sat":   case_saturation,
     "extreme_dead":  case_dead,
     "extreme_zero":  case_zero,
     "workload":      case_workload,
