@@ -53,7 +53,7 @@ equiv_job = sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(3)
 
 # The check runs in the job's own folder, which must be a real path.
 # $(call equiv_run,FOLDER)
-equiv_run = cd $(realpath $(1)) && $(EQUIV) --config job.yaml
+equiv_run = (cd $(realpath $(1)) && $(EQUIV) --config job.yaml)
 
 # --------------------------------------------------------------
 # Versions
