@@ -1,0 +1,199 @@
+# --------------------------------------------------------------
+# Makefile    Build, checks and sign-off of Vesoul-EQ
+# --------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS   += --no-builtin-rules
+
+THREADS ?= 4
+BUILD   := build
+
+space := $(subst ,, )
+comma := ,
+
+.PHONY: all synth synth-branch synth-top eqcheck-branch check-placed-branch \
+        early-branch early-top bench ci versions FORCE
+all:
+
+# --------------------------------------------------------------
+# Kit views
+# --------------------------------------------------------------
+
+ifeq ($(PDK_ROOT),)
+$(error PDK_ROOT is not set)
+endif
+
+KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS     := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+CELL_LIB  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+TECH_LEF  := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF  := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+
+# --------------------------------------------------------------
+# Sources
+# --------------------------------------------------------------
+
+COMMON_RTL := $(sort $(wildcard rtl/common/*.v))
+BRANCH_RTL := $(sort $(wildcard rtl/branch/*.v))
+TOP_RTL    := $(sort $(wildcard rtl/top/*.v))
+RTL_CONFIG := rtl/eq_config.vh
+
+BRANCH_SOURCES := $(COMMON_RTL) $(BRANCH_RTL)
+TOP_SOURCES    := $(COMMON_RTL) $(BRANCH_RTL) $(TOP_RTL)
+
+# Approved cells
+# The list is built from the installed library when the cell-list
+# script is present; synthesis bars cells by rule until then.
+APPROVED_CELLS :=
+
+# Later stages
+# The layout flow writes the branch after global placement here, and
+# the branch's timing view for the top once it exists.
+BRANCH_PLACED_DEF     ?= $(BUILD)/pnr/eq_branch/gpl.def
+BRANCH_PLACED_NETLIST ?= $(BUILD)/pnr/eq_branch/gpl.v
+BRANCH_LIBERTY        ?=
+
+include tools/tools.mk
+include $(sort $(wildcard mk/*.mk))
+
+# --------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------
+
+# A stamp holds the hash of a stage's input files and command. It is
+# rewritten only when that hash changes, so a stage is redone when
+# the content of its inputs changes and never for a date alone.
+# $(call stamp,FILES,COMMAND)
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' '$(subst ','\'',$(2))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# A tool's log is kept in full and its end is shown when it fails.
+# $(call logged,COMMAND,LOG)
+logged = { $(1); } > $(2) 2>&1 || { tail -n 40 $(2); echo "failed, see $(2)"; exit 1; }
+
+FORCE:
+
+# --------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------
+
+BRANCH_SYNTH   := $(BUILD)/synth/eq_branch
+BRANCH_NETLIST := $(BRANCH_SYNTH)/eq_branch.v
+TOP_SYNTH      := $(BUILD)/synth/vesoul_eq
+TOP_NETLIST    := $(TOP_SYNTH)/vesoul_eq.v
+
+branch_synthesis = $(call synthesize,eq_branch,$(BRANCH_SYNTH),constraints/eq_branch.sdc,$(CELL_LIB) $(SRAM_LIBS),,$(BRANCH_SOURCES))
+
+# The partition is a black box at the top, timed by its own view once
+# the layout has written one.
+top_synthesis = $(call synthesize,vesoul_eq,$(TOP_SYNTH),constraints/vesoul_eq.sdc,$(CELL_LIB) $(SRAM_LIBS) $(BRANCH_LIBERTY),eq_branch,$(TOP_SOURCES))
+
+$(BRANCH_SYNTH)/inputs.sha: FORCE $(APPROVED_CELLS)
+	$(call stamp,$(BRANCH_SOURCES) $(RTL_CONFIG) constraints/eq_branch.sdc $(SYNTH_SCRIPT) $(APPROVED_CELLS),$(branch_synthesis))
+
+$(BRANCH_NETLIST): $(BRANCH_SYNTH)/inputs.sha
+	$(call logged,$(branch_synthesis),$(BRANCH_SYNTH)/synth.log)
+	cat $(BRANCH_SYNTH)/counts.txt
+
+$(TOP_SYNTH)/inputs.sha: FORCE $(APPROVED_CELLS) $(BRANCH_LIBERTY)
+	$(call stamp,$(TOP_SOURCES) $(RTL_CONFIG) constraints/vesoul_eq.sdc $(SYNTH_SCRIPT) $(APPROVED_CELLS) $(BRANCH_LIBERTY),$(top_synthesis))
+
+$(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha
+	$(call logged,$(top_synthesis),$(TOP_SYNTH)/synth.log)
+	cat $(TOP_SYNTH)/counts.txt
+
+synth-branch: $(BRANCH_NETLIST)
+synth-top:    $(TOP_NETLIST)
+synth:        synth-branch synth-top
+
+# --------------------------------------------------------------
+# Equivalence check
+# --------------------------------------------------------------
+
+# The branch after global placement against its RTL. Scan is stitched
+# by then, so scan_out is taken off both designs.
+EQUIV_DIR := $(BUILD)/eqcheck/eq_branch
+
+branch_reference = $(call equiv_reference,eq_branch,$(EQUIV_DIR)/in,$(CELL_LIB) $(SRAM_LIBS),scan_out,$(BRANCH_SOURCES))
+
+$(EQUIV_DIR)/inputs.sha: FORCE $(BRANCH_PLACED_NETLIST) $(BRANCH_NETLIST)
+	$(call stamp,$(BRANCH_SOURCES) $(RTL_CONFIG) $(BRANCH_PLACED_NETLIST) $(BRANCH_SYNTH)/stages/ladder.txt $(EQUIV_TEMPLATE) scripts/remove_ports.tcl,$(branch_reference))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
+	rm -rf $(EQUIV_DIR)/in $@
+	mkdir -p $(EQUIV_DIR)/in
+	$(call logged,$(branch_reference),$(EQUIV_DIR)/reference.log)
+	tclsh scripts/remove_ports.tcl $(BRANCH_PLACED_NETLIST) $(EQUIV_DIR)/in/net.v eq_branch scan_out
+	cp -r $(BRANCH_SYNTH)/stages $(EQUIV_DIR)/in/stages
+	$(call equiv_job,$(EQUIV_TEMPLATE),$(EQUIV_DIR)/job.yaml,$(CELL_LIB) $(SRAM_LIBS))
+	$(call logged,$(call equiv_run,$(EQUIV_DIR)),$(EQUIV_DIR)/run.log)
+	tail -n 1 $(EQUIV_DIR)/run.log | tee $@
+
+eqcheck-branch: $(EQUIV_DIR)/passed
+
+# The placed branch comes from the layout flow.
+$(BRANCH_PLACED_DEF) $(BRANCH_PLACED_NETLIST) &: $(BRANCH_NETLIST)
+	$(MAKE) --no-print-directory pnr-branch-gpl
+
+# --------------------------------------------------------------
+# Placed-design check
+# --------------------------------------------------------------
+
+# The placed branch has every endpoint constrained, every constraint
+# matched, its macros legal and every supply pin connected.
+CHECK_DIR := $(BUILD)/check/eq_branch
+
+check_placed = CHECK_DEF=$(BRANCH_PLACED_DEF) CHECK_SDC=constraints/eq_branch.sdc \
+    CHECK_LEF="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" CHECK_LIB="$(CELL_LIB) $(SRAM_LIBS)" \
+    SDC_MODE=$(1) CHECK_REPORT=$(CHECK_DIR)/$(1).txt openroad -no_init -exit scripts/check_placed.tcl
+
+check-placed-branch: $(BRANCH_PLACED_DEF)
+	mkdir -p $(CHECK_DIR)
+	$(call logged,$(call check_placed,func),$(CHECK_DIR)/func.log)
+	$(call logged,$(call check_placed,shift),$(CHECK_DIR)/shift.log)
+	cat $(CHECK_DIR)/func.txt $(CHECK_DIR)/shift.txt
+
+# --------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------
+
+SIGNOFF := signoff
+
+# Each run writes to a folder of its own.
+bench:
+	$(SIGNOFF) run signoff/vesoul_eq.toml --only lock,design,bench --out $(BUILD)/signoff/vesoul_eq.bench
+	$(SIGNOFF) run signoff/eq_branch.toml --only lock,design,bench --out $(BUILD)/signoff/eq_branch.bench
+
+early-branch: $(BRANCH_PLACED_DEF)
+	$(SIGNOFF) run signoff/eq_branch.toml --early $(BRANCH_PLACED_DEF) --out $(BUILD)/signoff/eq_branch.early
+
+early-top: $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/vesoul_eq.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/vesoul_eq.early
+
+# --------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------
+
+# One step at a time, in the order that fails soonest.
+ci:
+	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory pnr-branch-gpl
+	$(MAKE) --no-print-directory check-placed-branch
+	$(MAKE) --no-print-directory eqcheck-branch
+	$(MAKE) --no-print-directory early-branch
+	$(MAKE) --no-print-directory early-top
+
+versions:
+	@$(tool_versions)
+
+all: synth eqcheck-branch
