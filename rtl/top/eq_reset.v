@@ -28,25 +28,29 @@ module eq_reset (
         .q     (eq_sync_n)
     );
 
+    // The stages are cleared by the synchronized reset so that the raw
+    // pin reaches only the synchronizer, and bypassed in scan_mode like
+    // every other reset pin.
+    wire eq_stage_rst_n = scan_mode ? eq_rst_n : eq_sync_n;
+
     // The top region gets two stages and each partition one, because
     // every partition adds its own stage behind the pin.
     reg       top_stage1;
     reg       top_stage2;
     reg [3:0] branch_stage;
 
-    always @(posedge eq_clk or negedge eq_rst_n) begin
-        if (!eq_rst_n) begin
+    always @(posedge eq_clk or negedge eq_stage_rst_n) begin
+        if (!eq_stage_rst_n) begin
             top_stage1   <= 1'b0;
             top_stage2   <= 1'b0;
             branch_stage <= 4'b0;
         end else begin
-            top_stage1   <= eq_sync_n;
+            top_stage1   <= 1'b1;
             top_stage2   <= top_stage1;
-            branch_stage <= {4{eq_sync_n}};
+            branch_stage <= 4'b1111;
         end
     end
 
-    // Scan bypass after the last stage keeps chain bits off reset pins.
     assign eq_top_rst_n = scan_mode ? eq_rst_n : top_stage2;
     assign branch_rst_n = scan_mode ? {4{eq_rst_n}} : branch_stage;
 
