@@ -25,10 +25,10 @@ module br_band (
     input  wire [8:0]   pilot_addr,
     output reg          rx_rd_en,
     output reg  [8:0]   rx_rd_addr,
-    input  wire [63:0]  rx_rdata,
+    input  wire [47:0]  rx_rdata,
 
-    output wire [79:0]  win_h_re,
-    output wire [79:0]  win_h_im,
+    output wire [47:0]  win_h_re,
+    output wire [47:0]  win_h_im,
     output wire [49:0]  win_b_re,
     output wire [49:0]  win_b_im,
     output wire [35:0]  win_y_re,
@@ -121,7 +121,7 @@ module br_band (
     reg [11:0] next_y_re;
     reg [11:0] next_y_im;
 
-    wire [23:0] y_word = stage_y_half ? rx_rdata[55:32] : rx_rdata[23:0];
+    wire [23:0] y_word = stage_y_half ? rx_rdata[47:24] : rx_rdata[23:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -162,10 +162,15 @@ module br_band (
         end
     endfunction
 
-    reg [15:0] sum_h_re;
-    reg [15:0] sum_h_im;
-    reg [15:0] sum_s_re;
-    reg [15:0] sum_s_im;
+    wire [15:0] weighed_h_re = weigh(lo_h_re, hi_h_re, stage_offset);
+    wire [15:0] weighed_h_im = weigh(lo_h_im, hi_h_im, stage_offset);
+    wire [15:0] weighed_s_re = weigh({{2{lo_s_re[11]}}, lo_s_re}, {{2{hi_s_re[11]}}, hi_s_re}, stage_offset);
+    wire [15:0] weighed_s_im = weigh({{2{lo_s_im[11]}}, lo_s_im}, {{2{hi_s_im[11]}}, hi_s_im}, stage_offset);
+
+    reg  [15:0] sum_h_re;
+    reg  [15:0] sum_h_im;
+    reg  [15:0] sum_s_re;
+    reg  [15:0] sum_s_im;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -174,10 +179,10 @@ module br_band (
             sum_s_re <= 16'd0;
             sum_s_im <= 16'd0;
         end else if (stage[0]) begin
-            sum_h_re <= weigh(lo_h_re, hi_h_re, stage_offset);
-            sum_h_im <= weigh(lo_h_im, hi_h_im, stage_offset);
-            sum_s_re <= weigh({{2{lo_s_re[11]}}, lo_s_re}, {{2{hi_s_re[11]}}, hi_s_re}, stage_offset);
-            sum_s_im <= weigh({{2{lo_s_im[11]}}, lo_s_im}, {{2{hi_s_im[11]}}, hi_s_im}, stage_offset);
+            sum_h_re <= weighed_h_re;
+            sum_h_im <= weighed_h_im;
+            sum_s_re <= weighed_s_re;
+            sum_s_im <= weighed_s_im;
         end
     end
 
@@ -191,7 +196,7 @@ module br_band (
         reg signed [27:0] v5;
         reg signed [27:0] v1365;
         begin
-            v1    = $signed(v);
+            v1    = $signed({{12{v[15]}}, v});
             v5    = v1 + (v1 <<< 2);
             v1365 = v5 + (v5 <<< 4) + (v5 <<< 8);
             times_2731 = (v1365 <<< 1) + v1;
@@ -200,8 +205,13 @@ module br_band (
 
     wire [15:0] scale_h_in  = stage[1] ? sum_h_re : sum_h_im;
     wire [15:0] scale_s_in  = stage[1] ? sum_s_re : sum_s_im;
+
+    // Rounding drops the low bits, and the high bits are sign copies
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [27:0] scale_h_raw = times_2731(scale_h_in) + 28'd1024;
     wire [27:0] scale_s_raw = times_2731(scale_s_in) + 28'd32768;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     wire [15:0] scale_h     = stage_in ? scale_h_raw[26:11] : 16'd0;
     wire [9:0]  scale_b     = stage_in ? scale_s_raw[25:16] : 10'd0;
 
@@ -234,7 +244,8 @@ module br_band (
     end
 
     // ----------------------------------------------------------
-    // Five-column window, position i holds carrier k+i-2
+    // Five-column window, position i holds carrier k+i-2. H is read at
+    // positions 1 to 3 only.
     // ----------------------------------------------------------
 
     reg [15:0] h_re [0:4];
@@ -247,6 +258,8 @@ module br_band (
     reg [11:0] y_hold_im [0:2];
 
     integer i;
+    integer j;
+    integer n;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -292,14 +305,14 @@ module br_band (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (i = 0; i < 3; i = i + 1) begin
-                y_re[i] <= 12'd0;
-                y_im[i] <= 12'd0;
+            for (j = 0; j < 3; j = j + 1) begin
+                y_re[j] <= 12'd0;
+                y_im[j] <= 12'd0;
             end
         end else if (pass_start) begin
-            for (i = 0; i < 3; i = i + 1) begin
-                y_re[i] <= 12'd0;
-                y_im[i] <= 12'd0;
+            for (j = 0; j < 3; j = j + 1) begin
+                y_re[j] <= 12'd0;
+                y_im[j] <= 12'd0;
             end
         end else if (feed) begin
             if (pass_asc) begin
@@ -330,18 +343,18 @@ module br_band (
             center_h_im <= 16'd0;
             center_b_re <= 10'd0;
             center_b_im <= 10'd0;
-            for (i = 0; i < 3; i = i + 1) begin
-                y_hold_re[i] <= 12'd0;
-                y_hold_im[i] <= 12'd0;
+            for (n = 0; n < 3; n = n + 1) begin
+                y_hold_re[n] <= 12'd0;
+                y_hold_im[n] <= 12'd0;
             end
         end else if (boundary) begin
             center_h_re <= h_re[2];
             center_h_im <= h_im[2];
             center_b_re <= b_re[2];
             center_b_im <= b_im[2];
-            for (i = 0; i < 3; i = i + 1) begin
-                y_hold_re[i] <= y_re[i];
-                y_hold_im[i] <= y_im[i];
+            for (n = 0; n < 3; n = n + 1) begin
+                y_hold_re[n] <= y_re[n];
+                y_hold_im[n] <= y_im[n];
             end
         end
     end
@@ -349,9 +362,11 @@ module br_band (
     genvar g;
 
     generate
-        for (g = 0; g < 5; g = g + 1) begin : g_win
-            assign win_h_re[16*g +: 16] = h_re[g];
-            assign win_h_im[16*g +: 16] = h_im[g];
+        for (g = 0; g < 3; g = g + 1) begin : g_win_h
+            assign win_h_re[16*g +: 16] = h_re[g + 1];
+            assign win_h_im[16*g +: 16] = h_im[g + 1];
+        end
+        for (g = 0; g < 5; g = g + 1) begin : g_win_b
             assign win_b_re[10*g +: 10] = b_re[g];
             assign win_b_im[10*g +: 10] = b_im[g];
         end

@@ -48,10 +48,10 @@ module br_cancel #(
         reg signed [35:0] shifted;
         begin
             if (resid) begin
-                wide    = $signed(sum) + $signed({y, 15'd0}) + 36'sd4096;
+                wide    = $signed({{2{sum[33]}}, sum}) + $signed({{9{y[11]}}, y, 15'd0}) + 36'sd4096;
                 shifted = wide >>> 13;
             end else begin
-                wide    = $signed(sum) + 36'sd2048;
+                wide    = $signed({{2{sum[33]}}, sum}) + 36'sd2048;
                 shifted = wide >>> 12;
             end
             if (shifted > 36'sd32767) begin
@@ -89,7 +89,6 @@ module br_cancel #(
 
     reg [31:0] result [0:6];
     integer    t;
-    integer    l;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -97,9 +96,9 @@ module br_cancel #(
                 result[t] <= 32'd0;
             end
         end else begin
-            for (l = 0; l < MULTIPLIERS; l = l + 1) begin
-                if (rnd_write[l]) begin
-                    result[rnd_target[3*l +: 3]] <= lane_out[l];
+            for (t = 0; t < MULTIPLIERS; t = t + 1) begin
+                if (rnd_write[t]) begin
+                    result[rnd_target[3*t +: 3]] <= lane_out[t];
                 end
             end
         end

@@ -16,7 +16,7 @@ module br_chest (
 
     output wire        pilot_rd,
     output wire [8:0]  pilot_addr,
-    input  wire [63:0] rx_rdata,
+    input  wire [47:0] rx_rdata,
 
     output reg         mem_en,
     output reg         mem_we,
@@ -95,8 +95,10 @@ module br_chest (
     // Grid point fetch sequence
     // ----------------------------------------------------------
 
-    // Priming fetches two points (three in descending order, where the
-    // first carrier needs no new pair), then the band requests one per shift.
+    // Priming fetches two points, then the band requests one per shift.
+    // Descending passes start from the zero point beyond the band edge,
+    // which the cleared point queue already holds. Without a pilot update
+    // the memory data is used as soon as it arrives.
     reg [1:0]        prime_left;
     reg [5:0]        stage;
     reg signed [9:0] point_next;
@@ -105,12 +107,13 @@ module br_chest (
     reg              point_update;
     reg              point_sign;
 
-    wire prime_shift = (prime_left > 2'd1) & stage[5];
+    wire ahead_load  = pass_s ? stage[4] : stage[2];
+    wire fetch_done  = pass_s ? stage[5] : stage[3];
+    wire prime_shift = (prime_left == 2'd2) & fetch_done;
     wire fetch_go    = (pass_start | prime_shift | shift);
-    wire fetch_done  = stage[5];
 
     wire signed [9:0] point_step = pass_asc ? 10'sd1 : -10'sd1;
-    wire signed [9:0] point_go   = pass_start ? (pass_asc ? 10'sd0 : 10'sd285) : point_next;
+    wire signed [9:0] point_go   = pass_start ? (pass_asc ? 10'sd0 : LAST_POINT) : point_next;
     wire              go_in      = (point_go >= 10'sd0) & (point_go <= LAST_POINT);
 
     wire pilot_bit;
@@ -128,7 +131,7 @@ module br_chest (
             prime_left <= 2'd0;
             primed     <= 1'b0;
         end else if (pass_start) begin
-            prime_left <= pass_asc ? 2'd2 : 2'd3;
+            prime_left <= 2'd2;
             primed     <= 1'b0;
         end else if (fetch_done & (prime_left != 2'd0)) begin
             prime_left <= prime_left - 2'd1;
@@ -176,7 +179,7 @@ module br_chest (
     // Pilot estimate, Hp = -+3/4 Y
     // ----------------------------------------------------------
 
-    wire [23:0] pilot_word = pilot_half ? rx_rdata[55:32] : rx_rdata[23:0];
+    wire [23:0] pilot_word = pilot_half ? rx_rdata[47:24] : rx_rdata[23:0];
 
     function [11:0] pilot_scale;
         input [11:0] y;
@@ -198,16 +201,19 @@ module br_chest (
         end
     endfunction
 
-    reg [11:0] pilot_re;
-    reg [11:0] pilot_im;
+    wire [11:0] scaled_re = pilot_scale(pilot_word[23:12], point_sign);
+    wire [11:0] scaled_im = pilot_scale(pilot_word[11:0], point_sign);
+
+    reg  [11:0] pilot_re;
+    reg  [11:0] pilot_im;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pilot_re <= 12'd0;
             pilot_im <= 12'd0;
         end else if (stage[3]) begin
-            pilot_re <= pilot_scale(pilot_word[23:12], point_sign);
-            pilot_im <= pilot_scale(pilot_word[11:0], point_sign);
+            pilot_re <= scaled_re;
+            pilot_im <= scaled_im;
         end
     end
 
@@ -296,10 +302,14 @@ module br_chest (
         input [2:0]  age_in;
         reg signed [14:0] drift;
         reg signed [14:0] rounded;
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg signed [14:0] sum;
+        /* verilator lint_on UNUSEDSIGNAL */
         begin
-            drift   = $signed(s) * $signed({1'b0, age_in});
+            drift   = $signed({{3{s[11]}}, s}) * $signed({12'd0, age_in});
             rounded = (drift + 15'sd2) >>> 2;
-            extrapolate = $signed({{2{h[11]}}, h}) + rounded[13:0];
+            sum     = $signed({{3{h[11]}}, h}) + rounded;
+            extrapolate = sum[13:0];
         end
     endfunction
 
@@ -323,7 +333,7 @@ module br_chest (
             ahead_h_im <= 14'd0;
             ahead_s_re <= 12'd0;
             ahead_s_im <= 12'd0;
-        end else if (stage[4]) begin
+        end else if (ahead_load) begin
             ahead_h_re <= grid_h_re;
             ahead_h_im <= grid_h_im;
             ahead_s_re <= grid_s_re;
@@ -333,6 +343,15 @@ module br_chest (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            trail_h_re <= 14'd0;
+            trail_h_im <= 14'd0;
+            trail_s_re <= 12'd0;
+            trail_s_im <= 12'd0;
+            lead_h_re  <= 14'd0;
+            lead_h_im  <= 14'd0;
+            lead_s_re  <= 12'd0;
+            lead_s_im  <= 12'd0;
+        end else if (pass_start) begin
             trail_h_re <= 14'd0;
             trail_h_im <= 14'd0;
             trail_s_re <= 12'd0;

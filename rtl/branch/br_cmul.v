@@ -80,10 +80,10 @@ module br_cmul (
     // Combine and accumulate
     // ----------------------------------------------------------
 
-    wire signed [33:0] e1 = p1;
-    wire signed [33:0] e2 = p2;
-    wire signed [33:0] e3 = p3;
-    wire signed [33:0] e4 = p4;
+    wire signed [33:0] e1 = {{2{p1[31]}}, p1};
+    wire signed [33:0] e2 = {{2{p2[31]}}, p2};
+    wire signed [33:0] e3 = {{2{p3[31]}}, p3};
+    wire signed [33:0] e4 = {{2{p4[31]}}, p4};
 
     // normal: (p1 - p2, p3 + p4), conj: (p1 + p2, p3 - p4)
     wire signed [33:0] real_two = add_norm ? (e3 <<< 1) : (add_first ? 34'sd0 : acc_re);

@@ -36,7 +36,7 @@ module br_ctrl #(
     output wire         boundary,
     output wire         feed,
 
-    output wire [159:0] soft_window,
+    output wire [127:0] soft_window,
 
     output wire         capture
 );
@@ -50,7 +50,7 @@ module br_ctrl #(
 
     localparam [9:0] FEEDS       = 10'd856;
     localparam [9:0] CARRIERS    = 10'd853;
-    localparam       SOFT_DEPTH  = 6;
+    localparam       SOFT_DEPTH  = 5;
 
     // ----------------------------------------------------------
     // Pass commands
@@ -197,6 +197,7 @@ module br_ctrl #(
     assign soft_ready = (queue_count != 3'd0);
 
     integer i;
+    integer j;
 
     always @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -226,22 +227,22 @@ module br_ctrl #(
 
     always @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (i = 0; i < 5; i = i + 1) begin
-                soft_slot[i] <= 32'd0;
+            for (j = 0; j < 5; j = j + 1) begin
+                soft_slot[j] <= 32'd0;
             end
         end else if (pass_end) begin
-            for (i = 0; i < 5; i = i + 1) begin
-                soft_slot[i] <= 32'd0;
+            for (j = 0; j < 5; j = j + 1) begin
+                soft_slot[j] <= 32'd0;
             end
         end else if (soft_shift) begin
             if (pass_asc) begin
-                for (i = 0; i < 4; i = i + 1) begin
-                    soft_slot[i] <= soft_slot[i + 1];
+                for (j = 0; j < 4; j = j + 1) begin
+                    soft_slot[j] <= soft_slot[j + 1];
                 end
                 soft_slot[4] <= soft_in;
             end else begin
-                for (i = 1; i < 5; i = i + 1) begin
-                    soft_slot[i] <= soft_slot[i - 1];
+                for (j = 1; j < 5; j = j + 1) begin
+                    soft_slot[j] <= soft_slot[j - 1];
                 end
                 soft_slot[0] <= soft_in;
             end
@@ -251,8 +252,9 @@ module br_ctrl #(
     genvar g;
 
     generate
-        for (g = 0; g < 5; g = g + 1) begin : g_soft
-            assign soft_window[32*g +: 32] = soft_slot[g];
+        for (g = 0; g < 2; g = g + 1) begin : g_soft
+            assign soft_window[32*g +: 32]      = soft_slot[g];
+            assign soft_window[32*g + 64 +: 32] = soft_slot[g + 3];
         end
     endgenerate
 

@@ -16,8 +16,8 @@ module br_mac #(
     input  wire [2:0]                slot_add,
     input  wire [2:0]                slot_rnd,
 
-    input  wire [79:0]               win_h_re,
-    input  wire [79:0]               win_h_im,
+    input  wire [47:0]               win_h_re,
+    input  wire [47:0]               win_h_im,
     input  wire [49:0]               win_b_re,
     input  wire [49:0]               win_b_im,
     input  wire [35:0]               win_y_re,
@@ -26,7 +26,7 @@ module br_mac #(
     input  wire [15:0]               center_h_im,
     input  wire [9:0]                center_b_re,
     input  wire [9:0]                center_b_im,
-    input  wire [159:0]              soft_window,
+    input  wire [127:0]              soft_window,
     input  wire [95:0]               residual,
 
     output wire [34*MULTIPLIERS-1:0] lane_re,
@@ -118,14 +118,14 @@ module br_mac #(
     // so every combining product must come after the residual's rounding
     // and before the next cadence overwrites it (see the slot notes).
     function [15:0] schedule;
-        input integer lane;
+        input [1:0]   lane;
         input [2:0]   slot_in;
         input         cpass;
         begin
             schedule = P_NONE;
             if (MULTIPLIERS <= 2) begin
                 if (!cpass) begin
-                    case ({lane[1:0], slot_in})
+                    case ({lane, slot_in})
                         5'b00_000: schedule = P_G1A;
                         5'b00_001: schedule = P_G1B;
                         5'b00_010: schedule = P_G2;
@@ -138,7 +138,7 @@ module br_mac #(
                 end else begin
                     // Residual A rounds in slot 5, B in 7, C in 5; the
                     // combining products read them in slots 7, 8 and 9.
-                    case ({lane[1:0], slot_in})
+                    case ({lane, slot_in})
                         5'b00_000: schedule = P_RA1;
                         5'b00_001: schedule = P_RA2;
                         5'b00_010: schedule = P_RB1;
@@ -154,7 +154,7 @@ module br_mac #(
                 end
             end else if (MULTIPLIERS == 3) begin
                 if (!cpass) begin
-                    case ({lane[1:0], slot_in})
+                    case ({lane, slot_in})
                         5'b00_000: schedule = P_G1A;
                         5'b00_001: schedule = P_G1B;
                         5'b00_010: schedule = P_G2;
@@ -167,7 +167,7 @@ module br_mac #(
                 end else begin
                     // Residual B rounds in slot 5, C in 5, A in 7; the
                     // combining products read them in slots 5, 6 and 7.
-                    case ({lane[1:0], slot_in})
+                    case ({lane, slot_in})
                         5'b00_000: schedule = P_RB1;
                         5'b00_001: schedule = P_RB2;
                         5'b00_010: schedule = P_RA1;
@@ -183,7 +183,7 @@ module br_mac #(
                 end
             end else begin
                 if (!cpass) begin
-                    case ({lane[1:0], slot_in})
+                    case ({lane, slot_in})
                         5'b00_000: schedule = P_G1A;
                         5'b00_001: schedule = P_G1B;
                         5'b01_000: schedule = P_Z1;
@@ -195,7 +195,7 @@ module br_mac #(
                     endcase
                 end else begin
                     // All residuals round in slot 5 and are read in 5 to 7
-                    case ({lane[1:0], slot_in})
+                    case ({lane, slot_in})
                         5'b00_000: schedule = P_RA1;
                         5'b00_001: schedule = P_RA2;
                         5'b01_000: schedule = P_RB1;
@@ -236,9 +236,9 @@ module br_mac #(
         end
     endfunction
 
-    wire [31:0] h1 = {win_h_re[16 +: 16], win_h_im[16 +: 16]};
-    wire [31:0] h2 = {win_h_re[32 +: 16], win_h_im[32 +: 16]};
-    wire [31:0] h3 = {win_h_re[48 +: 16], win_h_im[48 +: 16]};
+    wire [31:0] h1 = {win_h_re[0 +: 16], win_h_im[0 +: 16]};
+    wire [31:0] h2 = {win_h_re[16 +: 16], win_h_im[16 +: 16]};
+    wire [31:0] h3 = {win_h_re[32 +: 16], win_h_im[32 +: 16]};
     wire [31:0] e0 = ici(win_b_re[0 +: 10], win_b_im[0 +: 10]);
     wire [31:0] e1 = ici(win_b_re[10 +: 10], win_b_im[10 +: 10]);
     wire [31:0] e2 = ici(win_b_re[20 +: 10], win_b_im[20 +: 10]);
@@ -251,8 +251,8 @@ module br_mac #(
     wire [31:0] ec = ici(center_b_re, center_b_im);
     wire [31:0] s0 = soft_window[0 +: 32];
     wire [31:0] s1 = soft_window[32 +: 32];
-    wire [31:0] s3 = soft_window[96 +: 32];
-    wire [31:0] s4 = soft_window[128 +: 32];
+    wire [31:0] s3 = soft_window[64 +: 32];
+    wire [31:0] s4 = soft_window[96 +: 32];
     wire [31:0] ra = residual[0 +: 32];
     wire [31:0] rb = residual[32 +: 32];
     wire [31:0] rc = residual[64 +: 32];
@@ -268,10 +268,15 @@ module br_mac #(
     generate
         for (lane = 0; lane < MULTIPLIERS; lane = lane + 1) begin : g_lane
 
-            wire [15:0] op_word  = schedule(lane, slot, pass_c);
-            wire [15:0] mul_word = schedule(lane, slot_mul, pass_c);
-            wire [15:0] add_word = schedule(lane, slot_add, pass_c);
-            wire [15:0] rnd_word = schedule(lane, slot_rnd, pass_c);
+            localparam [1:0] INDEX = lane;
+
+            // Each stage decodes only its own fields of the product word
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [15:0] op_word  = schedule(INDEX, slot, pass_c);
+            wire [15:0] mul_word = schedule(INDEX, slot_mul, pass_c);
+            wire [15:0] add_word = schedule(INDEX, slot_add, pass_c);
+            wire [15:0] rnd_word = schedule(INDEX, slot_rnd, pass_c);
+            /* verilator lint_on UNUSEDSIGNAL */
 
             reg  [31:0] a_pick;
             reg  [31:0] b_pick;

@@ -22,13 +22,16 @@ module br_prbs (
         end
     endfunction
 
+    wire [10:0] start_state = advance(advance(advance(SEED)));
+    wire [10:0] next_state  = advance(advance(advance(window)));
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             window <= SEED;
         end else if (restart) begin
-            window <= advance(advance(advance(SEED)));
+            window <= start_state;
         end else if (step) begin
-            window <= advance(advance(advance(window)));
+            window <= next_state;
         end
     end
 

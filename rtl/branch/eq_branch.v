@@ -53,7 +53,10 @@ module eq_branch #(
 
     assign rst_n_int = scan_mode ? eq_rst_n : reset_stage;
 
+    // Scan chains are stitched in layout
     assign scan_out = 4'd0;
+
+    wire [3:0] unused_scan_in = scan_in;
 
     // ----------------------------------------------------------
     // Input port registers
@@ -116,7 +119,7 @@ module eq_branch #(
     wire [2:0]   slot_rnd;
     wire         boundary;
     wire         feed;
-    wire [159:0] soft_window;
+    wire [127:0] soft_window;
     wire         capture;
     wire         primed;
     wire         data_clk;
@@ -210,7 +213,9 @@ module eq_branch #(
         .rdata (rx1_rdata)
     );
 
-    wire [63:0] rx_rdata = rbuf ? rx1_rdata : rx0_rdata;
+    // Each half word carries eight zero bits above the carrier
+    wire [47:0] rx_rdata = rbuf ? {rx1_rdata[55:32], rx1_rdata[23:0]} : {rx0_rdata[55:32], rx0_rdata[23:0]};
+    wire [31:0] unused_rx_pad = {rx1_rdata[63:56], rx1_rdata[31:24], rx0_rdata[63:56], rx0_rdata[31:24]};
 
     // ----------------------------------------------------------
     // Channel and slope estimation
@@ -291,8 +296,8 @@ module eq_branch #(
     // Band window
     // ----------------------------------------------------------
 
-    wire [79:0] win_h_re;
-    wire [79:0] win_h_im;
+    wire [47:0] win_h_re;
+    wire [47:0] win_h_im;
     wire [49:0] win_b_re;
     wire [49:0] win_b_im;
     wire [35:0] win_y_re;
