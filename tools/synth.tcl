@@ -7,13 +7,13 @@
 # --------------------------------------------------------------
 
 # Words come as option and value pairs, then -- and the sources.
-set settings {-lib {} -lef {} -include {} -blackbox {} -approved {} -dont_use {} -threads 1}
+set settings {-lib {} -lef {} -include {} -blackbox {} -parameter {} -approved {} -dont_use {} -threads 1}
 set at [lsearch -exact $argv --]
 if {$at < 0} {
     error "synth.tcl: no -- before the sources"
 }
 foreach {name value} [lrange $argv 0 [expr {$at - 1}]] {
-    if {$name in {-lib -lef -include -blackbox -dont_use}} {
+    if {$name in {-lib -lef -include -blackbox -parameter -dont_use}} {
         dict lappend settings $name {*}$value
     } else {
         dict set settings $name $value
@@ -77,6 +77,9 @@ foreach folder [dict get $settings -include] {
 }
 foreach module [dict get $settings -blackbox] {
     lappend read_words -blackbox $module
+}
+foreach parameter [dict get $settings -parameter] {
+    lappend read_words -parameter $parameter
 }
 read_rtl -top $top {*}$read_words {*}$sources
 

@@ -15,12 +15,13 @@ SYNTH_BARRED := sg13g2_*4_* sg13g2_mux4* sg13g2_ebufn* sg13g2_einvn* sg13g2_sigh
                 sg13g2_dlygate* sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbp_1 \
                 sg13g2_sdfrbpq_1 sg13g2_sdfbbp_1
 
-# $(call synthesize,TOP,OUT,SDC,LIBERTY,BLACKBOXES,SOURCES)
+# $(call synthesize,TOP,OUT,SDC,LIBERTY,BLACKBOXES,SOURCES,PARAMETERS)
 synthesize = SDC_MODE=func $(SYNTH) $(SYNTH_SCRIPT) \
     -top $(1) -out $(2) -sdc $(3) \
     $(foreach lib,$(4),-lib $(lib)) \
     -lef "$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
     -include rtl $(foreach box,$(5),-blackbox $(box)) \
+    $(foreach parameter,$(7),-parameter $(parameter)) \
     $(if $(APPROVED_CELLS),-approved $(APPROVED_CELLS),-dont_use "$(SYNTH_BARRED)") \
     -threads $(THREADS) -- $(6)
 
