@@ -86,12 +86,15 @@ FORCE:
 # Synthesis
 # --------------------------------------------------------------
 
-BRANCH_SYNTH   := $(BUILD)/synth/eq_branch
+# BRANCH_PARAMETERS overrides parameters of the partition's top, for
+# size trials into a folder of their own (BRANCH_SYNTH).
+BRANCH_SYNTH      ?= $(BUILD)/synth/eq_branch
+BRANCH_PARAMETERS ?=
 BRANCH_NETLIST := $(BRANCH_SYNTH)/eq_branch.v
 TOP_SYNTH      := $(BUILD)/synth/vesoul_eq
 TOP_NETLIST    := $(TOP_SYNTH)/vesoul_eq.v
 
-branch_synthesis = $(call synthesize,eq_branch,$(BRANCH_SYNTH),constraints/eq_branch.sdc,$(CELL_LIB) $(SRAM_LIBS),,$(BRANCH_SOURCES))
+branch_synthesis = $(call synthesize,eq_branch,$(BRANCH_SYNTH),constraints/eq_branch.sdc,$(CELL_LIB) $(SRAM_LIBS),,$(BRANCH_SOURCES),$(BRANCH_PARAMETERS))
 
 # The partition is a black box at the top, timed by its own view once
 # the layout has written one.
@@ -184,7 +187,7 @@ early-top: $(TOP_NETLIST)
 # --------------------------------------------------------------
 
 # One step at a time, in the order that fails soonest.
-ci:
+ci: versions
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory pnr-branch-gpl
