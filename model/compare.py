@@ -6,7 +6,7 @@ import argparse
 
 import numpy as np
 
-from . import reference, scenarios, solver
+from . import channel, reference, scenarios, solver
 from .ofdm import hard_decision, pilot_mask
 from .receiver import run
 
@@ -67,11 +67,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--symbols", type=int, default=16)
     parser.add_argument("--noise", type=int, default=16)
+    parser.add_argument("--fd-high", type=float, help="Doppler of the high setting in Hz")
     args = parser.parse_args()
+    if args.fd_high is not None:
+        channel.DOPPLER["high"] = dict(channel.DOPPLER["high"], fd_hz=args.fd_high)
     settings = [("low", False, 14.0), ("high", False, 14.0), ("low", True, 24.0),
                 ("high", True, 24.0), ("low", True, 34.0), ("high", True, 34.0)]
     names = ("fix_x0", "fix_x1", "fix_x2", "flt_x0", "flt_x1", "flt_x2", "flt_one_tap",
              "gen_x0", "gen_x2", "gen_one_tap")
+    print("high Doppler %.0f Hz, low %.0f Hz" % (channel.DOPPLER["high"]["fd_hz"],
+                                              channel.DOPPLER["low"]["fd_hz"]))
     print("EVM in dB over the data carriers of the output symbols (symbol errors in brackets)")
     print("%-5s %-6s %5s %7s  " % ("Dop", "const", "SNR", "carriers")
           + " ".join("%13s" % n for n in names))

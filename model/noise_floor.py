@@ -7,32 +7,34 @@ import argparse
 import numpy as np
 
 from . import scenarios, solver
+from .fixed import rnd
 from .ofdm import CARRIERS
 from .receiver import run
 
 SYMBOLS = 10
 
 
-def scan(name, received, noise_values, qam16=False):
+def scan(received, noise_values, qam16=False):
     rows = []
     for noise in noise_values:
+        # Lower the register floor for the scan, so that values below it reach the solver
         saved = solver.NOISE_FLOOR
         solver.NOISE_FLOOR = 1
-        stats = {"clamp": 0, "sat": 0, "l1": 0, "l2": 0, "dmin": 1 << 20, "diffmin": 1 << 20}
         eq, _ = run(scenarios.streams(received, SYMBOLS), 1 | (qam16 << 1), noise)
         solver.NOISE_FLOOR = saved
+
+        stats = {"l1": 0, "l2": 0, "dmin": 1 << 20, "diffmin": 1 << 20, "clamped": 0,
+                 "saturated": 0}
         for rec in eq.trace:
             if not rec["warm"]:
                 continue
             f = rec["fact"]
             stats["dmin"] = min(stats["dmin"], min(f["d"]))
+            stats["diffmin"] = min(stats["diffmin"], f["diff_min"])
             stats["l1"] = max(stats["l1"], max(max(abs(a), abs(b)) for a, b in f["l1"]))
             stats["l2"] = max(stats["l2"], max(max(abs(a), abs(b)) for a, b in f["l2"]))
-            stats["clamp"] += int(f["clamp"])
-            stats["sat"] += int(f["sat"])
-            stats["diffmin"] = min(stats["diffmin"], f["diff_min"])
-            stats["clamped"] = stats.get("clamped", 0) + f["clamped"]
-            stats["saturated"] = stats.get("saturated", 0) + f["saturated"]
+            stats["clamped"] += f["clamped"]
+            stats["saturated"] += f["saturated"]
         rows.append((noise, stats))
     return rows
 
@@ -42,7 +44,6 @@ def rank_one_blocks(rng, noise, calls=100, focus=False):
     packed three carriers apart so that the pivot recursion sees them one at
     a time. Returns the lowest pivot before the clamp, the clamp count and
     the largest |l1| over all blocks."""
-    from .fixed import rnd
     worst = None
     clamped = 0
     l1_max = 0
@@ -113,10 +114,10 @@ def main():
             if "zero" in args.cases:
                 cases["zero"] = scenarios.all_zero(SYMBOLS)
             for name, received in cases.items():
-                for noise, s in scan(name, received, args.noise):
+                for noise, s in scan(received, args.noise):
                     print("%-6s %5d %6.0f %6d %8d %8d %8d %8d %6d %6d" % (
-                        name, seed, fd, noise, s["diffmin"], s["dmin"], s.get("clamped", 0),
-                        s.get("saturated", 0), s["l1"], s["l2"]), flush=True)
+                        name, seed, fd, noise, s["diffmin"], s["dmin"], s["clamped"],
+                        s["saturated"], s["l1"], s["l2"]), flush=True)
 
 
 if __name__ == "__main__":
