@@ -4,8 +4,7 @@
 
 import numpy as np
 
-from .ofdm import (CARRIERS, CENTRE, FFT_SIZE, GUARD, ONE_IN, SAMPLE_HZ,
-                   SYMBOL_SECONDS)
+from .ofdm import CARRIERS, CENTRE, FFT_SIZE, GUARD, ONE_IN, SAMPLE_HZ
 
 SYMBOL_SAMPLES = FFT_SIZE + GUARD
 BINS = (np.arange(CARRIERS) - CENTRE) % FFT_SIZE
@@ -107,8 +106,7 @@ def quantize(y):
 
 
 def true_response(gains, delays, symbols):
-    """Channel per carrier at the middle of each useful part, and its change
-    over one symbol period (for the float reference)."""
+    """Channel per carrier at the middle of each useful part."""
     freq = np.exp(-2j * np.pi * np.outer(delays, BINS) / FFT_SIZE)
     mids = []
     for l in range(symbols):

@@ -7,7 +7,7 @@ import os
 import numpy as np
 
 from .branch import Branch, gram_words_c, gram_words_s
-from .fixed import field, hexline, signed
+from .fixed import field, hexline
 from .ofdm import CARRIERS
 from . import solver
 

@@ -4,7 +4,7 @@
 
 import numpy as np
 
-from .ofdm import CARRIERS, GRID_POINTS, PRBS, hard_decision, pilot_mask, pilot_values
+from .ofdm import CARRIERS, GRID_POINTS, hard_decision, pilot_mask, pilot_values
 
 GRID = np.arange(GRID_POINTS) * 3
 CARRIER = np.arange(CARRIERS)

@@ -2,8 +2,6 @@
 # solver.py    Bit-exact solver, mapper and output of vesoul_eq
 # --------------------------------------------------------------
 
-import numpy as np
-
 from .fixed import rnd, sat
 from .ofdm import CARRIERS, PRBS, pilot_mask
 
