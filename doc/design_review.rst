@@ -19,8 +19,9 @@ lost data or a deadlock in normal use, medium means a failure in a corner case
 or a sign-off miss, and low means a loss of equalizer quality.
 
 The findings are listed in the following table. A covering run marked
-"written" exists in the testbench but has not yet been run against the RTL,
-and one marked "planned" does not exist yet.
+"written" exists in the testbench with its generated case and has no recorded
+result yet, one marked "run" has been run with the result given, and one
+marked "planned" does not exist yet.
 
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | ID   | Failing case                             | Severity | Fix                                  | Covered by                           |
@@ -32,39 +33,40 @@ and one marked "planned" does not exist yet.
 |      | of that region, so the chains clear in   |          | partition's multiplexer directly.    | a scan flop to a RESET_B pin         |
 |      | mid-shift.                               |          |                                      | (planned).                           |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
-| R2   | The FFT streams have no ready. With the  | high     | Admission at arrival drops a symbol  | ``+test=backpressure`` with          |
-|      | demapper taking one beat in 8 cycles at  |          | that finds no free buffer, in all    | ``dm_ready`` high one cycle in eight |
-|      | M = 3, pass C2 takes 853 x 8 cycles, the |          | four branches, with a sticky bit and | and with a long low stretch: exactly |
-|      | lag grows by about 500 cycles a symbol,  |          | a counter. The minimum demapper rate | the expected symbols dropped and     |
-|      | and a receive buffer is overwritten      |          | (one beat in 7 cycles at M = 3, in 6 | flagged, the rest equal to the model |
-|      | while it is read.                        |          | at M = 2) and the longest            | (bench run written, case planned).   |
-|      |                                          |          | ``dm_ready`` low stretch that costs  |                                      |
-|      |                                          |          | no symbol (16,000 and 14,000 cycles) |                                      |
-|      |                                          |          | are stated.                          |                                      |
+| R2   | The FFT streams have no ready. With the  | high     | Admission at arrival drops a symbol  | ``+test=backpressure``: a            |
+|      | demapper taking one beat in 8 cycles at  |          | that finds no free buffer, in all    | 30,736-cycle low stretch from 1,000  |
+|      | M = 3, pass C2 takes 853 x 8 cycles, the |          | four branches, with a sticky bit and | cycles after the first beat of       |
+|      | lag grows by about 500 cycles a symbol,  |          | a counter. The minimum demapper rate | symbol 7 must drop exactly symbol 9, |
+|      | and a receive buffer is overwritten      |          | (one beat in 7 cycles at M = 3, in 6 | with every other beat equal to the   |
+|      | while it is read.                        |          | at M = 2) and the longest            | model (written). A run with          |
+|      |                                          |          | ``dm_ready`` low stretch that costs  | ``dm_ready`` high one cycle in       |
+|      |                                          |          | no symbol (16,000 and 14,000 cycles) | eight, and one with a 16,000-cycle   |
+|      |                                          |          | are stated.                          | stretch that must cost nothing       |
+|      |                                          |          |                                      | (planned).                           |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R3   | Holding the same complete symbol in all  | high     | Admission by arrival: every first    | ``+test=stream`` with the cases      |
 |      | four branches deadlocks when one stream  |          | within a 16-cycle window, equal      | stream_short, stream_symbol and      |
-|      | is one beat short, and silently pairs    |          | ``fftB_symbol`` and exactly 853      | stream_late, each checked beat by    |
-|      | different symbols when one stream's      |          | beats per stream, else the symbol is | beat with DROPS and SYMBOLS (bench   |
-|      | ``fftB_symbol`` is offset by one.        |          | dropped in all four branches and     | run written, cases planned).         |
-|      |                                          |          | flagged, and admission restarts at   |                                      |
+|      | is one beat short, and silently pairs    |          | ``fftB_symbol`` and exactly 853      | stream_late (first 17 cycles late),  |
+|      | different symbols when one stream's      |          | beats per stream, else the symbol is | each dropping exactly symbol 8,      |
+|      | ``fftB_symbol`` is offset by one.        |          | dropped in all four branches and     | checked beat by beat with DROPS,     |
+|      |                                          |          | flagged, and admission restarts at   | SYMBOLS and STATUS (written).        |
 |      |                                          |          | the next first.                      |                                      |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
-| R4   | With proportional branch columns (a      | high     | The subtraction clamps the pivot to  | ``+test=extreme`` with the cases     |
-|      | common fade) and the noise term at 1 LSB |          | at least the noise term. The NOISE   | extreme_rank1, extreme_dead and      |
-|      | the exact pivot is 2 LSB, and the        |          | floor and the formats of l1, l2 and  | extreme_zero, comparing every beat   |
-|      | rounding of G0, G1 and r makes the       |          | r are derived together in the model. | and the STATUS bits (bench run       |
-|      | computed pivot zero or negative. The     |          | l1 and l2 saturate with a sticky     | written, cases planned). The model's |
-|      | reciprocal then corrupts every later     |          | bit, and the noise term is added to  | floor scan ``python3 -m              |
-|      | carrier. A 1 LSB floor also lets l1      |          | the combining divisor.               | model.noise_floor``.                 |
+| R4   | With proportional branch columns (a      | high     | The subtraction clamps the pivot to  | ``+test=extreme`` with extreme_rank1 |
+|      | common fade) and the noise term at 1 LSB |          | at least the noise term. The NOISE   | (a pivot of 14 clamped at NOISE 16), |
+|      | the exact pivot is 2 LSB, and the        |          | floor and the formats of l1, l2 and  | extreme_sat, extreme_dead and        |
+|      | rounding of G0, G1 and r makes the       |          | r are derived together in the model. | extreme_zero, comparing every beat   |
+|      | computed pivot zero or negative. The     |          | l1 and l2 saturate with a sticky     | and the STATUS bits (written). The   |
+|      | reciprocal then corrupts every later     |          | bit, and the noise term is added to  | floor scans of the model, ``python3  |
+|      | carrier. A 1 LSB floor also lets l1      |          | the combining divisor.               | -m model.noise_floor`` (run).        |
 |      | reach 127 against 12-bit factor words.   |          |                                      |                                      |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R5   | After reset the channel and slope        | medium   | Per-phase channel and slope flags in | Gate-level runs of the testbench     |
 |      | memories hold power-up contents or       |          | flops. Estimates are written, not    | from random and all-ones starts      |
 |      | estimates from before the reset, so the  |          | updated, until every phase has two   | (planned). ``+test=reset_eq`` with   |
-|      | first symbols use random history.        |          | pilots four periods apart. The 7     | ``eq_rst_n`` alone in mid-symbol     |
-|      | Gate-level runs from a random start then |          | warm-up symbols are not sent.        | (bench run written).                 |
-|      | differ from the model.                   |          |                                      |                                      |
+|      | first symbols use random history.        |          | pilots four periods apart. The 7     | ``eq_rst_n`` alone in mid-traffic at |
+|      | Gate-level runs from a random start then |          | warm-up symbols are not sent.        | its minimum length, then the whole   |
+|      | differ from the model.                   |          |                                      | case again (written).                |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R6   | SRAM input hold is 1.0 ns on A_DIN and   | medium   | The SRAM clock is about 1.0 ns early | Hold at both corners on every SRAM   |
 |      | 0.85 ns on A_ADDR at the slow corner.    |          | at slow and 0.5 ns at fast, hold is  | input after the clock tree and       |
@@ -88,42 +90,45 @@ and one marked "planned" does not exist yet.
 |      |                                          |          | lands on global VDD.                 |                                      |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R9   | Three-row combining needs band columns   | low      | Five-column window, a two-step lag   | ``+test=three_row`` against the      |
-|      | k-2 to k+2 and s0[k-2]. A three-column   |          | in pass C1, and s1 read two carriers | three-row model on a high-Doppler    |
-|      | window with a one-step lag leaves the    |          | ahead in pass C2.                    | case (bench run written, case        |
-|      | leakage of carrier k-2 in the combining. |          |                                      | planned). A mutant that drops the    |
-|      |                                          |          |                                      | s0[k-2] term must be caught          |
-|      |                                          |          |                                      | (planned).                           |
+|      | k-2 to k+2 and s0[k-2]. A three-column   |          | in pass C1, and s1 read two carriers | three-row model at 320 Hz (written). |
+|      | window with a one-step lag leaves the    |          | ahead in pass C2.                    | Removing the s[k-2] term changes     |
+|      | leakage of carrier k-2 in the combining. |          |                                      | 1,066 of its 2,559 beats (``python3  |
+|      |                                          |          |                                      | model/make_cases.py``, run), so a    |
+|      |                                          |          |                                      | mutant that drops it is caught. The  |
+|      |                                          |          |                                      | mutant run itself is planned.        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
-| R10  | Pilot carriers mapped as data put        | high     | The top substitutes the known pilot  | Every case of ``+test=qpsk`` and     |
-|      | leakage back. A boosted pilot of 4/3     |          | value for s0 and s1 on every pilot   | ``+test=qam16`` compares each beat   |
-|      | maps to (7772, 2591) in 16-QAM or (5793, |          | carrier of the symbol.               | with the model, which substitutes    |
-|      | 5793) in QPSK instead of (10923, 0), and |          |                                      | the pilots (bench run written, cases |
-|      | the cancellation then subtracts the      |          |                                      | planned).                            |
+| R10  | Pilot carriers mapped as data put        | high     | The top substitutes the known pilot  | ``+test=qpsk`` and ``+test=qam16``   |
+|      | leakage back. A boosted pilot of 4/3     |          | value for s0 and s1 on every pilot   | compare each beat with the model,    |
+|      | maps to (7772, 2591) in 16-QAM or (5793, |          | carrier of the symbol.               | which substitutes the pilots         |
+|      | 5793) in QPSK instead of (10923, 0), and |          |                                      | (written).                           |
+|      | the cancellation then subtracts the      |          |                                      |                                      |
 |      | wrong leakage from both neighbours.      |          |                                      |                                      |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R11  | After a drop the demapper receives the   | medium   | ``dm_symbol`` carries l mod 4 of the | ``+test=stream`` checks              |
-|      | next symbol with no mark of which one it |          | symbol on every output beat.         | ``dm_symbol`` on every beat after    |
-|      | is, so it applies the wrong pilot        |          |                                      | each drop (bench run written, cases  |
-|      | pattern to it.                           |          |                                      | planned).                            |
+|      | next symbol with no mark of which one it |          | symbol on every output beat.         | ``dm_symbol`` on every beat, symbol  |
+|      | is, so it applies the wrong pilot        |          |                                      | 9 following the dropped symbol 8     |
+|      | pattern to it.                           |          |                                      | (written).                           |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
-| R12  | A dropped symbol makes the next pilot of | medium   | The symbol-period count advances for | ``+test=stream`` compares the        |
-|      | its phase arrive eight periods after the |          | every symbol opened. A slope is      | symbols after each drop with the     |
-|      | last one. Taking the difference as a     |          | taken only from pilots exactly four  | model, which restarts the phase      |
-|      | four-period slope doubles the slope      |          | periods apart, and any other gap     | (bench run written, cases planned).  |
-|      | estimate.                                |          | restarts the phase.                  |                                      |
+| R12  | A dropped symbol makes the next pilot of | medium   | The symbol-period count advances for | A stream case long enough for the    |
+|      | its phase arrive eight periods after the |          | every symbol opened. A slope is      | dropped phase to return four periods |
+|      | last one. Taking the difference as a     |          | taken only from pilots exactly four  | later, where it must restart and the |
+|      | four-period slope doubles the slope      |          | periods apart, and any other gap     | next four symbols must not be sent   |
+|      | estimate.                                |          | restarts the phase.                  | (planned). The present stream cases  |
+|      |                                          |          |                                      | end before that.                     |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
-| R13  | A warm-up of a fixed number of symbols   | medium   | Per-phase slope flags. A symbol is   | Every case checks the number of      |
-|      | can end before every phase has a slope,  |          | sent only when all four flags are    | output beats and the first symbol    |
-|      | after a drop during warm-up. The missing |          | set at the end of its pass S.        | sent, and ``+test=stream`` covers a  |
-|      | phase then uses a slope of zero or       |          |                                      | drop before the flags are all set    |
-|      | history from before the reset.           |          |                                      | (bench run written, cases planned).  |
+| R13  | A warm-up of a fixed number of symbols   | medium   | Per-phase slope flags. A symbol is   | Every case checks that symbol 7 is   |
+|      | can end before every phase has a slope,  |          | sent only when all four flags are    | the first sent and the number of     |
+|      | after a drop during warm-up. The missing |          | set at the end of its pass S.        | output beats (written). A drop       |
+|      | phase then uses a slope of zero or       |          |                                      | during the warm-up (planned).        |
+|      | history from before the reset.           |          |                                      |                                      |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R14  | A reset of one domain leaves the         | medium   | The full configuration is sent again | ``+test=reset_eq``,                  |
 |      | register file and the datapath with      |          | after either reset, and no symbol is | ``+test=reset_apb``,                 |
 |      | different settings. After ``eq_rst_n``   |          | admitted before it has arrived       | ``+test=reset_both`` and             |
 |      | alone the ``eq_clk`` copy is cleared     |          | (cfg_ok).                            | ``+test=reset_cdc`` (a reset in each |
-|      | while CTRL still reads 1.                |          |                                      | cycle of a transfer), at the minimum |
-|      |                                          |          |                                      | reset lengths (bench runs written).  |
+|      | while CTRL still reads 1.                |          |                                      | cycle of a configuration transfer),  |
+|      |                                          |          |                                      | at the minimum reset lengths         |
+|      |                                          |          |                                      | (written).                           |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R15  | With the buffer tested per stream, a     | high     | The buffer is tested once, at the    | A backpressure case in which a       |
 |      | buffer released inside the skew window   |          | earliest first, for all four         | release falls inside the window      |

@@ -317,14 +317,14 @@ given in the following table.
 | Symbol arriving with no free       | Dropped in all four branches, STATUS.drop set, DROPS + 1, and  |
 | buffer                             | no beat is passed to the branches.                             |
 +------------------------------------+----------------------------------------------------------------+
-| Buffer released in cycle c0 of a   | Counts as free for that symbol.                                |
-| new symbol                         |                                                                |
+| Pass C2 releasing a buffer in      | The buffer still counts as busy in c0, and it is free from the |
+| cycle c0 of a new symbol           | next cycle.                                                    |
 +------------------------------------+----------------------------------------------------------------+
 | Buffer released after c0, inside   | Does not count, and the symbol stays dropped.                  |
 | the skew window                    |                                                                |
 +------------------------------------+----------------------------------------------------------------+
-| Short or overlap failure detected  | The failed symbol's buffer counts as free for the symbol       |
-| by a first that opens the next     | opened by that first.                                          |
+| Short or overlap failure detected  | The failed symbol's buffer was never admitted, so it counts as |
+| by a first that opens the next     | free for the symbol opened by that first.                      |
 | symbol                             |                                                                |
 +------------------------------------+----------------------------------------------------------------+
 | Output beat while ``dm_ready`` is  | Held until accepted. Pass C2 stops issuing soft beats when the |
@@ -349,8 +349,11 @@ processed but not sent.
 | One stream one beat short          | Dropped when that stream's next first arrives, which opens the |
 |                                    | next symbol.                                                   |
 +------------------------------------+----------------------------------------------------------------+
-| One stream's ``fftB_symbol``       | Dropped in the cycle of the differing first, which opens       |
-| differs                            | nothing.                                                       |
+| Firsts in c0 with different        | Dropped in c0.                                                 |
+| ``fftB_symbol`` values             |                                                                |
++------------------------------------+----------------------------------------------------------------+
+| A later first with a different     | Dropped in the cycle of that first, which opens nothing.       |
+| ``fftB_symbol``                    |                                                                |
 +------------------------------------+----------------------------------------------------------------+
 | One stream's first 16 cycles after | Admitted.                                                      |
 | the earliest                       |                                                                |

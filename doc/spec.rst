@@ -373,8 +373,104 @@ saturation is counted for l1[k] with k >= 1 and l2[k] with k >= 2 when the
 added to the combining divisor, which keeps Dc at least 1 on a carrier where
 every branch is zero.
 
-The NOISE floor is 16 (1.0 = 2^10, that is 2^-6). It is the reset value of
-NOISE, and a write below it stores the floor.
+The NOISE floor is 16 (1.0 = 2^10, that is 1/64 of a unit channel per
+branch). It is the reset value of NOISE, and a write below it stores the
+floor. The floor was chosen in the reference model by two criteria on extreme
+channels: the computed pivot before the clamp does not fall below the noise
+term, and l1 and l2 do not saturate. The full chain was scanned on a rank-one
+channel (one two-path channel with equal path powers and a moving deep notch,
+times 1, j, -1 and -j on the four branches, no noise) for 6 seeds at 160, 320
+and 640 Hz, over the warm symbols. The totals of the 18 runs are given in the
+following table (``python3 -m model.noise_floor --cases rank1 --seeds 1 2 3 4 5 6
+--fd 160 320 640 --noise 1 2 4 8 16 32``).
+
+=======  ====================  ==========  ===========  ===========  ===========
+NOISE    Worst diff - NOISE    Clamped     Saturated    Max abs l1   Max abs l2
+=======  ====================  ==========  ===========  ===========  ===========
+1        -4647                 26          21           2048 (sat)   1024
+2        -2                    3           1            2048 (sat)   146
+4        -2                    1           0            1466         128
+8        0                     0           0            1241         85
+16       0                     0           0            949          49
+32       0                     0           0            632          27
+=======  ====================  ==========  ===========  ===========  ===========
+
+At NOISE = 1 the computed pivot goes far below zero, which is the failure the
+clamp exists for. From NOISE = 8 on neither the clamp nor the saturation acts,
+and the floor of 16 keeps a factor of two over that, because the scan is a
+sample and not a bound. With three dead branches and all-zero streams
+(``python3 -m model.noise_floor``) no value from 1 to 256 clamps or saturates.
+With every stream zero A = NOISE I and every pivot equals NOISE. At NOISE = 16
+a further 462 runs (seeds 7 to 160, 320 to 1,500 Hz) never clamped, and l1
+saturated only at 1,000 Hz and 1,500 Hz, beyond the tracking range of the
+pilot estimate.
+
+Exactly proportional two-carrier blocks cannot be reached through the band,
+which never makes two adjacent columns proportional, but they bound the
+rounding. Random blocks (28,400 per value) and blocks with the weaker carrier
+near the noise term give the lowest computed pivots in the following table
+(``python3 -m model.noise_floor --blocks`` and ``--blocks --focus``).
+
+=======  ========================  ===========  ========================  ===========
+NOISE    Random, lowest diff       Clamped      Focused, lowest diff      Clamped
+=======  ========================  ===========  ========================  ===========
+1        -60                       4990         -282                      1589
+2        -2                        3517         2                         0
+4        1                         2759         4                         0
+8        5                         2181         8                         0
+16       13                        1555         16                        0
+32       29                        1110         32                        0
+=======  ========================  ===========  ========================  ===========
+
+The exact pivot of such a block lies between N and 2N for NOISE = N, and the
+computed one is within about 3 LSB of it, so N >= 4 keeps the computed pivot
+positive and the clamp brings it to at least N. The largest error comes from
+the T1 product, because P1 keeps abs(u1)^2 only to 2^(e+2). The clamp is
+therefore needed at every floor value, and at 16 it moves such a pivot by at
+most 3/16.
+
+The formats follow at NOISE = 16. Pivots and Dc lie in 16 to 2^18 - 1, so e
+takes 4 to 17 (5 bits) and Y stays in 32768 to 65532. l1 and l2 have 12 bits at
+1.0 = 2^8, a range of +-8, with saturation and the sticky bit. A saturated l1
+does not change the pivots, because T1 is formed from u1 and not from l1. It
+enters only u1 of the next carrier and the substitutions, so its effect stays
+local and is flagged.
+
+5.7 Precision Against Floating Point
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bit-exact model was compared with the same receiver in floating point and
+with a receiver given the true channel and its true linear slope, on the
+model's four-branch channel (four taps with Jakes fading and a 21 Hz rotor
+modulation). The EVM in dB of the output x2 against the transmitted data
+carriers is given in the following table, over 16 symbols and 7,036 data
+carriers per row with NOISE = 16 (``python3 -m model.compare`` for 40 and
+160 Hz, ``python3 -m model.compare --fd-high 400`` for 400 Hz).
+
+=========  ========  ========  ==========  ==========  ===============  ==============  ==================
+Doppler    Const.    SNR dB    Fixed x2    Float x2    Float one-tap    True-ch. x2     True-ch. one-tap
+=========  ========  ========  ==========  ==========  ===============  ==============  ==================
+40 Hz      QPSK      14        -14.8       -14.8       -14.8            -17.6           -17.6
+160 Hz     QPSK      14        -13.5       -13.5       -13.5            -16.7           -16.7
+40 Hz      16-QAM    24        -25.3       -25.3       -25.3            -28.1           -28.0
+160 Hz     16-QAM    24        -21.3       -21.3       -21.3            -27.6           -27.3
+40 Hz      16-QAM    34        -34.3       -34.3       -34.3            -37.2           -37.1
+160 Hz     16-QAM    34        -24.7       -24.7       -24.7            -35.2           -34.0
+400 Hz     QPSK      14        -10.5       -10.5       -10.5            -17.7           -17.6
+400 Hz     16-QAM    24        -13.0       -13.0       -13.0            -28.5           -27.3
+400 Hz     16-QAM    34        -13.1       -13.1       -13.1            -33.2           -30.0
+=========  ========  ========  ==========  ==========  ===============  ==============  ==================
+
+The fixed-point model is within 0.1 dB of floating point in every row, so the
+formats do not limit the design. With the true channel the band model works,
+and at 34 dB x2 is 1.2 dB better than one-tap combining at 160 Hz and 3.2 dB
+better at 400 Hz. With the channel and slope estimated from the pilots, x0, x1
+and x2 agree to 0.1 dB and the cancellation passes gain nothing measurable,
+because the error of the estimate (a pilot difference over four symbols,
+extrapolated up to three symbols) is larger than the ICI at these Doppler
+values. At 400 Hz the pilot tracking itself fails, in fixed and floating point
+alike, at about -13 dB. This is a limit of the estimator, not of the number
+formats.
 
 ----------------------------
 6. Pilots and Reference PRBS
@@ -417,7 +513,9 @@ stream with a first in c0 joins it.
 
 The receive buffers and the configuration are tested once, in cycle c0. A
 buffer is free when it holds no admitted symbol whose pass C2 has not ended
-and is not being written. If both are free the lower index is taken. If none
+and is not being written. Pass C2 ends, and releases its buffer, once the
+solver has finished the pass and 17 cycles have passed since its last Gram
+beat. The buffer counts as free from the following cycle. If both are free the lower index is taken. If none
 is free, or the ``eq_clk`` side has not received a configuration since its
 reset (STATUS.cfg_ok = 0), or CTRL.enable = 0, the symbol fails in c0 and no
 beat of it is passed to the branches. A buffer released after c0, even inside
@@ -438,22 +536,24 @@ Beats after admission and before a stream's next first are ignored.
 The failures and the cycle in which each is detected are listed in the
 following table.
 
-+--------------------------------------------------------------+------------------------------+
-| Failure                                                      | Detected in                  |
-+==============================================================+==============================+
-| No free buffer, no configuration, or CTRL.enable = 0         | c0                           |
-+--------------------------------------------------------------+------------------------------+
-| A first whose ``fftB_symbol`` differs from the symbol's      | the cycle of that first      |
-+--------------------------------------------------------------+------------------------------+
-| A stream's first still missing after the window              | c0 + 17                      |
-+--------------------------------------------------------------+------------------------------+
-| Stream short: its next first comes before its 853rd beat     | the cycle of that next first |
-+--------------------------------------------------------------+------------------------------+
-| Overlap: its next first comes after its 853rd beat but       | the cycle of that next first |
-| before the symbol is admitted                                |                              |
-+--------------------------------------------------------------+------------------------------+
-| Stream long: a beat after its 853rd while the symbol is open | the cycle of that beat       |
-+--------------------------------------------------------------+------------------------------+
++----------------------------------------------------------------+------------------------------+
+| Failure                                                        | Detected in                  |
++================================================================+==============================+
+| No free buffer, no configuration, or CTRL.enable = 0           | c0                           |
++----------------------------------------------------------------+------------------------------+
+| Firsts of c0 with different ``fftB_symbol`` values             | c0                           |
++----------------------------------------------------------------+------------------------------+
+| A later first whose ``fftB_symbol`` differs from the symbol's  | the cycle of that first      |
++----------------------------------------------------------------+------------------------------+
+| A stream's first still missing after the window                | c0 + 17                      |
++----------------------------------------------------------------+------------------------------+
+| Stream short: its next first comes before its 853rd beat       | the cycle of that next first |
++----------------------------------------------------------------+------------------------------+
+| Overlap: its next first comes after its 853rd beat but before  | the cycle of that next first |
+| the symbol is admitted                                         |                              |
++----------------------------------------------------------------+------------------------------+
+| Stream long: a beat after its 853rd while the symbol is open   | the cycle of that beat       |
++----------------------------------------------------------------+------------------------------+
 
 A failed symbol is dropped in all four branches. STATUS.drop is set, DROPS is
 incremented (saturating at 65,535) and the buffer stays free. What opens the
@@ -527,7 +627,9 @@ phase p in the current symbol.
 Every grid point of phase q (any phase) then takes the following values for
 the current symbol. If chan_valid[q] = 0 both are zero. Otherwise
 age = min((P - last_period[q]) mod 256, 7), Sg = S when slope_valid[q] = 1 and
-0 otherwise, and Hg = H + rnd(age Sg, 2) with a 13-bit result. The branch
+0 otherwise, and Hg = H + rnd(age Sg, 2). Hg is not saturated. It needs 14
+bits (-5,632 to 5,629), because rnd(age Sg, 2) reaches 3,584 at age 7, and H16
+then stays within 16 bits. The branch
 reports ``stat_warm`` = 1 when all four slope flags are set after the update.
 
 8.3 Warm-Up
@@ -967,14 +1069,38 @@ their drops add. A partition may drop 2.0% from its TopMetal1 pins and the top
 15. Approved Cell List
 ----------------------
 
-Qualification approved only the cells with fab yield data. A script builds the
-list from the installed library at build time. It finds the cells with
-four-high series transistor stacks from the CDL netlists and removes them,
-together with the four-input multiplexer, the tristate and bus-hold cells,
-every delay cell and the smallest drive of each flop. Synthesis, clock tree,
-repair and ECO read the list, and the kit's decks apply unchanged. An audit
-script on the final netlist and DEF must find no instance outside the list,
-filler and tie cells included.
+Qualification approved only the cells with fab yield data, as the section
+Technology change of the Vesoul-EQ block implementation specification states.
+A script builds the list from the installed library at build time. It finds
+the cells with four-high series transistor stacks from the CDL netlists and
+removes them, together with the four-input multiplexer, the tristate and
+bus-hold cells, every delay cell and the smallest drive of each flop and
+latch. Synthesis, clock tree, repair and ECO read the list, and the kit's
+decks apply unchanged. An audit script on the final netlist and DEF must find
+no instance outside the list, filler and tie cells included.
+
+The list built from the kit keeps 56 cells and removes 28
+(``tclsh scripts/cell_list.tcl OUT_DIR``, from the slow-corner Liberty and the
+CDL netlists). The removed cells are given in the following table.
+
+=============================  ==============================================================
+Reason                         Cells removed
+=============================  ==============================================================
+four-high NMOS stack           and4_1, and4_2, nand4_1
+four-high PMOS stack           nor4_1, nor4_2, or4_1, or4_2
+four-input multiplexer         mux4_1
+tristate                       ebufn_2, ebufn_4, ebufn_8, einvn_2, einvn_4, einvn_8
+bus hold                       sighold
+delay                          dlygate4sd1_1, dlygate4sd2_1, dlygate4sd3_1
+smallest flop drive            dfrbp_1, dfrbpq_1, sdfrbp_1, sdfrbpq_1, sdfbbp_1
+smallest latch drive           dlhq_1, dlhr_1, dlhrq_1, dllr_1, dllrq_1
+=============================  ==============================================================
+
+Every name carries the prefix ``sg13g2_``. sdfbbp_1 and the latches have only
+one drive, so they leave the list altogether. The clock gates lgcp_1 and
+slgcp_1, the fillers, decaps, tie cells and the antenna diode stay. The scan
+flops sdfrbpq_2 and sdfrbp_2 and the clock gate slgcp_1 used by the design are
+all on the list.
 
 -------------------------
 16. Status of the Figures
@@ -982,9 +1108,11 @@ filler and tie cells included.
 
 The sizes, margins and budgets of this specification are derived by hand from
 the kit's LEF and Liberty files and the cell estimate. No synthesis, placement
-or timing run has produced a figure yet. The pass fill (138 cycles), the
-arrival-to-admission time (880 cycles) and the read-path slack are estimates,
-and the cell area rests on the estimate of 17,000 cells per partition. The SRAM
-timing figures come from the kit's Liberty models of the macros. The workload
+or timing figure is quoted, because none is recorded yet. The pass fill
+(138 cycles), the arrival-to-admission time (880 cycles), the read-path slack
+and the cell area of 296,000 um2 per partition are estimates. The SRAM timing
+figures come from the kit's Liberty models of the macros. The NOISE floor and
+precision figures of section 5 come from the reference model, by the commands
+given with them, and the cell list figures from the list script. The workload
 run of the testbench will replace the fill estimate, and the first synthesis
 the cell area.
