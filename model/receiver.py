@@ -107,7 +107,7 @@ def admit(streams, no_buffer=()):
                     continue
                 if beat.first and current.started[b]:
                     openers.append((b, beat))
-                    if current.count[b] < CARRIERS and current.failed is None:
+                    if current.count[b] < CARRIERS and current.failed in (None, "overlap"):
                         current.failed = "short"
                     elif current.failed is None:
                         current.failed = "overlap"
@@ -130,6 +130,11 @@ def admit(streams, no_buffer=()):
                 current = None
             elif current.failed is not None:
                 current = None
+
+            # A new symbol opened by a joined stream's first takes every first of this cycle
+            if openers:
+                openers = [(b, beat) for b, beat in enumerate(beats)
+                           if beat is not None and beat.first]
 
         if current is None and openers:
             current = open_symbol(cycle, openers)

@@ -1,11 +1,12 @@
 # --------------------------------------------------------------
-# selftest.py    Checks of the model's arithmetic helpers
+# selftest.py    Checks of the model's helpers and admission
 # --------------------------------------------------------------
 
 import sys
 
 from .fixed import cmul, cmulc, rnd, sat
-from .ofdm import prbs_bits
+from .ofdm import CARRIERS, prbs_bits
+from .receiver import Beat, admit
 from . import solver
 
 RECIP_ERROR = 2.0 ** -13
@@ -73,6 +74,28 @@ def check_mapper():
         check("map(%d, %d)" % (value, qam16), solver.map_component(value, qam16), want)
 
 
+def fates(skew=(0, 0, 0, 0), late=None, short=None, wrong=None):
+    streams = []
+    for b in range(4):
+        beats = []
+        for l in range(2):
+            start = 100 + l * 2000 + skew[b] + (late[1] if late and late[0] == (b, l) else 0)
+            count = CARRIERS - 1 if short == (b, l) else CARRIERS
+            symbol = (l + 1) % 4 if wrong == (b, l) else l
+            beats += [Beat(start + k, k == 0, symbol, 0, 0, l) for k in range(count)]
+        streams.append(beats)
+    return [(sym.tag, sym.period, sym.failed) for sym in admit(streams)]
+
+
+def check_admission():
+    both = [(0, 0, None), (1, 1, None)]
+    check("admit skew 16", fates(skew=(0, 16, 3, 7)), both)
+    check("admit late 16", fates(late=((2, 0), 16)), both)
+    check("admit late 17", fates(late=((2, 0), 17)), [(0, 0, "window"), (1, 1, None)])
+    check("admit short", fates(short=(1, 0)), [(0, 0, "short"), (1, 1, None)])
+    check("admit symbol", fates(skew=(0, 0, 0, 1), wrong=(3, 0)), [(0, 0, "symbol"), (1, 1, None)])
+
+
 def main():
     check_rounding()
     check_saturation()
@@ -80,6 +103,7 @@ def main():
     check_prbs()
     worst, stored = check_reciprocal()
     check_mapper()
+    check_admission()
     for line in failures:
         print("FAIL " + line)
     print("selftest: %d failure(s), reciprocal error %.3g (limit %.3g), stored r %.3g (limit %.3g)"
