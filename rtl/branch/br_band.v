@@ -190,16 +190,15 @@ module br_band (
     // Scale by 2731/2048 (H) and 2731/65536 (B), re then im
     // ----------------------------------------------------------
 
-    function [27:0] times_2731;
+    // One sum of shifted copies, so that synthesis builds a single
+    // carry-save tree instead of a chain of adders
+    function [27:0] scale_2731;
         input [15:0] v;
-        reg signed [27:0] v1;
-        reg signed [27:0] v5;
-        reg signed [27:0] v1365;
+        input [27:0] round;
+        reg signed [27:0] w;
         begin
-            v1    = $signed({{12{v[15]}}, v});
-            v5    = v1 + (v1 <<< 2);
-            v1365 = v5 + (v5 <<< 4) + (v5 <<< 8);
-            times_2731 = (v1365 <<< 1) + v1;
+            w = $signed({{12{v[15]}}, v});
+            scale_2731 = (w <<< 11) + (w <<< 9) + (w <<< 7) + (w <<< 5) + (w <<< 3) + (w <<< 1) + w + round;
         end
     endfunction
 
@@ -208,8 +207,8 @@ module br_band (
 
     // Rounding drops the low bits, and the high bits are sign copies
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [27:0] scale_h_raw = times_2731(scale_h_in) + 28'd1024;
-    wire [27:0] scale_s_raw = times_2731(scale_s_in) + 28'd32768;
+    wire [27:0] scale_h_raw = scale_2731(scale_h_in, 28'd1024);
+    wire [27:0] scale_s_raw = scale_2731(scale_s_in, 28'd32768);
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire [15:0] scale_h     = stage_in ? scale_h_raw[26:11] : 16'd0;

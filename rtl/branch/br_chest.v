@@ -291,10 +291,12 @@ module br_chest (
     wire       use_h    = point_in & chan_valid[phase];
     wire       use_s    = use_h & slope_valid[phase];
 
-    wire [11:0] h_re = point_update ? pilot_re : chan_half[23:12];
-    wire [11:0] h_im = point_update ? pilot_im : chan_half[11:0];
-    wire [11:0] s_re = point_update ? new_s_re : slope_half[23:12];
-    wire [11:0] s_im = point_update ? new_s_im : slope_half[11:0];
+    // An updated point has age 0, so its values are the new H and S as
+    // they are; only stored points are extrapolated.
+    wire [11:0] h_re = chan_half[23:12];
+    wire [11:0] h_im = chan_half[11:0];
+    wire [11:0] s_re = use_s ? slope_half[23:12] : 12'd0;
+    wire [11:0] s_im = use_s ? slope_half[11:0] : 12'd0;
 
     function [13:0] extrapolate;
         input [11:0] h;
@@ -313,10 +315,13 @@ module br_chest (
         end
     endfunction
 
-    wire [13:0] grid_h_re = use_h ? extrapolate(h_re, use_s ? s_re : 12'd0, age) : 14'd0;
-    wire [13:0] grid_h_im = use_h ? extrapolate(h_im, use_s ? s_im : 12'd0, age) : 14'd0;
-    wire [11:0] grid_s_re = use_s ? s_re : 12'd0;
-    wire [11:0] grid_s_im = use_s ? s_im : 12'd0;
+    wire [13:0] drift_h_re = extrapolate(h_re, s_re, age);
+    wire [13:0] drift_h_im = extrapolate(h_im, s_im, age);
+
+    wire [13:0] grid_h_re = point_update ? {{2{pilot_re[11]}}, pilot_re} : (use_h ? drift_h_re : 14'd0);
+    wire [13:0] grid_h_im = point_update ? {{2{pilot_im[11]}}, pilot_im} : (use_h ? drift_h_im : 14'd0);
+    wire [11:0] grid_s_re = point_update ? new_s_re : s_re;
+    wire [11:0] grid_s_im = point_update ? new_s_im : s_im;
 
     // ----------------------------------------------------------
     // Point queue: ahead, lead and trail

@@ -66,8 +66,8 @@ module br_ctrl #(
         if (!rst_n) begin
             busy       <= 1'b0;
             pass_start <= 1'b0;
-            pass_s     <= 1'b1;
-            pass_asc   <= 1'b1;
+            pass_s     <= 1'b0;
+            pass_asc   <= 1'b0;
             rbuf       <= 1'b0;
             symbol     <= 2'd0;
             period     <= 8'd0;

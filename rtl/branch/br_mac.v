@@ -114,9 +114,12 @@ module br_mac #(
     // Schedule: product of each lane in each slot
     // ----------------------------------------------------------
 
-    // A residual is read by the combining products of the next cadence,
-    // so every combining product must come after the residual's rounding
-    // and before the next cadence overwrites it (see the slot notes).
+    // The combining products of a cadence read the residuals of the one
+    // before. A residual whose last product issues in slot s can be read
+    // from slot s+4-T to slot s+3 of the next cadence (T cycles long), and
+    // the tables below keep every read inside that range.
+    // Every product of a group runs on one lane in consecutive slots,
+    // because the lane accumulates in place.
     function [15:0] schedule;
         input [1:0]   lane;
         input [2:0]   slot_in;
@@ -136,8 +139,6 @@ module br_mac #(
                         default:   schedule = P_NONE;
                     endcase
                 end else begin
-                    // Residual A rounds in slot 5, B in 7, C in 5; the
-                    // combining products read them in slots 7, 8 and 9.
                     case ({lane, slot_in})
                         5'b00_000: schedule = P_RA1;
                         5'b00_001: schedule = P_RA2;
@@ -165,8 +166,6 @@ module br_mac #(
                         default:   schedule = P_NONE;
                     endcase
                 end else begin
-                    // Residual B rounds in slot 5, C in 5, A in 7; the
-                    // combining products read them in slots 5, 6 and 7.
                     case ({lane, slot_in})
                         5'b00_000: schedule = P_RB1;
                         5'b00_001: schedule = P_RB2;
@@ -194,7 +193,6 @@ module br_mac #(
                         default:   schedule = P_NONE;
                     endcase
                 end else begin
-                    // All residuals round in slot 5 and are read in 5 to 7
                     case ({lane, slot_in})
                         5'b00_000: schedule = P_RA1;
                         5'b00_001: schedule = P_RA2;
