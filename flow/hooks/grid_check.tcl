@@ -1,0 +1,7 @@
+# --------------------------------------------------------------
+# grid_check.tcl    Supply nets each in one piece
+# --------------------------------------------------------------
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}

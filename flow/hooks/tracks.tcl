@@ -1,0 +1,12 @@
+# --------------------------------------------------------------
+# tracks.tcl    Routing tracks on the cell grid
+# --------------------------------------------------------------
+
+# Metal1 to Metal5 follow the site (0.48 um) and the Metal1 pin
+# rows (0.42 um), not the technology LEF's alternating pitches.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00

@@ -1,0 +1,194 @@
+# --------------------------------------------------------------
+# pnr.mk    Floorplan and placement of both levels
+# --------------------------------------------------------------
+
+PNR_DIR      ?= build/pnr
+PNR_SYNTH    ?= build/synth
+PICTURE_EXE  ?= openroad
+PNR_PLATFORM := ihp-sg13g2
+
+# Cells barred from repair and the clock tree: all but the approved
+# list, or the synthesis rules until the list exists.
+PNR_CELLS    := $(shell sed -n 's/^MACRO \(sg13g2_[a-z0-9_]*\).*/\1/p' $(CELL_LEF))
+PNR_DONT_USE  = $(if $(APPROVED_CELLS),$(filter-out $(shell cat $(APPROVED_CELLS)),$(PNR_CELLS)),$(SYNTH_BARRED))
+
+pnr_work    = $(abspath $(PNR_DIR)/$(1))
+pnr_results = $(call pnr_work,$(1))/results/$(PNR_PLATFORM)/$(1)/base
+pnr_logs    = $(call pnr_work,$(1))/logs/$(PNR_PLATFORM)/$(1)/base
+
+# Flow call for one level
+# The netlist comes from synthesis, so make is told never to remake it.
+pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+    WORK_HOME=$(call pnr_work,$(1)) \
+    OPENROAD_EXE=$(OPENROAD_EXE) \
+    SDC_FILE=$(abspath constraints/$(1).sdc) \
+    SDC_MODE=flow \
+    PNR_DONT_USE='$(PNR_DONT_USE)' \
+    -o $(call pnr_results,$(1))/1_2_yosys.v \
+    -o $(call pnr_results,$(1))/1_2_yosys.sdc
+
+pnr_check_tool = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set; include tools/tools.mk))
+
+.PHONY: pnr-branch-import pnr-branch-floorplan pnr-branch-gpl pnr-branch-place \
+        pnr-branch-abstract pnr-top-import pnr-top-floorplan pnr-top-place \
+        pnr-pictures pnr-check pnr-clean
+
+# ------------------------------------------------------------------
+# Netlist import
+# ------------------------------------------------------------------
+# A new netlist, constraint, setting or hook clears the level's earlier
+# layout, since the flow cannot see them through the -o above.
+PNR_HOOKS := $(wildcard flow/hooks/*.tcl)
+
+define pnr_import
+$(call pnr_results,$(1))/1_2_yosys.v: $(PNR_SYNTH)/$(1)/$(1).v constraints/$(1).sdc \
+        flow/$(1)/config.mk $(PNR_HOOKS)
+	rm -rf $(call pnr_work,$(1))/results $(call pnr_work,$(1))/logs \
+	       $(call pnr_work,$(1))/reports $(call pnr_work,$(1))/objects
+	mkdir -p $(call pnr_results,$(1))
+	cp $(PNR_SYNTH)/$(1)/$(1).v $(call pnr_results,$(1))/1_2_yosys.v
+	cp constraints/$(1).sdc $(call pnr_results,$(1))/1_2_yosys.sdc
+endef
+$(eval $(call pnr_import,eq_branch))
+$(eval $(call pnr_import,vesoul_eq))
+
+pnr-branch-import: $(call pnr_results,eq_branch)/1_2_yosys.v
+pnr-top-import:    $(call pnr_results,vesoul_eq)/1_2_yosys.v
+
+# ------------------------------------------------------------------
+# eq_branch
+# ------------------------------------------------------------------
+BRANCH_RESULTS := $(call pnr_results,eq_branch)
+
+pnr-branch-floorplan: pnr-branch-import
+	$(pnr_check_tool)
+	$(call pnr_flow,eq_branch) floorplan
+
+# Through global placement with the chains stitched, as CI runs it.
+# The DEF and the netlist feed the early sign-off and the equivalence
+# check.
+pnr-branch-gpl: pnr-branch-import
+	$(pnr_check_tool)
+	$(call pnr_flow,eq_branch) $(BRANCH_RESULTS)/3_3_place_gp.odb
+	cp $(BRANCH_RESULTS)/3_3_place_gp.def $(PNR_DIR)/eq_branch/gpl.def
+	cp $(BRANCH_RESULTS)/3_3_place_gp.v   $(PNR_DIR)/eq_branch/gpl.v
+
+pnr-branch-place: pnr-branch-import
+	$(pnr_check_tool)
+	$(call pnr_flow,eq_branch) place
+	cp $(BRANCH_RESULTS)/3_5_place_dp.def $(PNR_DIR)/eq_branch/placed.def
+	cp $(BRANCH_RESULTS)/3_5_place_dp.v   $(PNR_DIR)/eq_branch/placed.v
+
+# Placed-stage views for the top
+# Each corner's Liberty is written in a session of its own, because with
+# several corners loaded every view takes the slow clock-to-output. The
+# SDC loses its driving cells, which name the slow library, and the LEF
+# loses its TopMetal1 obstruction, because the partition has nothing
+# there but its supply pins, which the top's straps must cover.
+BRANCH_VIEWS := $(PNR_DIR)/eq_branch/views
+PNR_KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+pnr_corner_libs = $(PNR_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
+    $(foreach sram,$(3),$(PNR_KIT)/sg13g2_sram/lib/$(sram)_$(2).lib)
+PNR_CORNERS := slow:slow_1p08V_125C:slow_1p08V_125C \
+               fast:fast_1p32V_m40C:fast_1p32V_m55C \
+               typ:typ_1p20V_25C:typ_1p20V_25C
+
+pnr-branch-abstract: $(BRANCH_RESULTS)/3_place.odb
+	$(pnr_check_tool)
+	mkdir -p $(BRANCH_VIEWS)
+	grep -v '^set_driving_cell' $(BRANCH_RESULTS)/3_place.sdc > $(BRANCH_VIEWS)/views.sdc
+	for spec in $(PNR_CORNERS); do \
+	    IFS=: read corner cells srams <<< "$$spec"; \
+	    VIEW_DB=$(BRANCH_RESULTS)/3_place.odb VIEW_SDC=$(abspath $(BRANCH_VIEWS))/views.sdc \
+	    VIEW_LIBS="$(PNR_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$$cells.lib \
+	               $(PNR_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$$srams.lib" \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(BRANCH_VIEWS)) VIEW_NAME=eq_branch \
+	    FLOW_HOME=$(FLOW_HOME) $(OPENROAD_EXE) -exit flow/hooks/abstract.tcl \
+	        > $(BRANCH_VIEWS)/$$corner.log 2>&1 \
+	    || { tail -20 $(BRANCH_VIEWS)/$$corner.log; exit 1; }; \
+	done
+	awk '/^  OBS/ {obs = 1} obs && /LAYER TopMetal1/ {skip = 1; next} \
+	     skip && /LAYER|^  END/ {skip = 0} !skip' $(BRANCH_VIEWS)/eq_branch.lef \
+	    > $(BRANCH_VIEWS)/eq_branch.lef.new
+	mv $(BRANCH_VIEWS)/eq_branch.lef.new $(BRANCH_VIEWS)/eq_branch.lef
+
+# ------------------------------------------------------------------
+# vesoul_eq
+# ------------------------------------------------------------------
+TOP_RESULTS := $(call pnr_results,vesoul_eq)
+
+pnr-top-floorplan: pnr-top-import
+	$(pnr_check_tool)
+	$(call pnr_flow,vesoul_eq) BRANCH_VIEWS=$(abspath $(BRANCH_VIEWS)) floorplan
+
+pnr-top-place: pnr-top-import
+	$(pnr_check_tool)
+	$(call pnr_flow,vesoul_eq) BRANCH_VIEWS=$(abspath $(BRANCH_VIEWS)) place
+	cp $(TOP_RESULTS)/3_5_place_dp.def $(PNR_DIR)/vesoul_eq/placed.def
+	cp $(TOP_RESULTS)/3_5_place_dp.v   $(PNR_DIR)/vesoul_eq/placed.v
+
+# ------------------------------------------------------------------
+# Timing, checks and pictures
+# ------------------------------------------------------------------
+BRANCH_LEFS := $(TECH_LEF) $(CELL_LEF) $(PNR_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+TOP_LEFS    := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(BRANCH_VIEWS)/eq_branch.lef
+pnr_core     = $(shell sed -n 's/^export CORE_AREA *= *//p' flow/$(1)/config.mk)
+
+# Slow corner, placement parasitics, in each mode
+# $(call pnr_timing,DESIGN,DB,LIBS)
+pnr_timing = for mode in func shift; do \
+    SDC_MODE=$$mode TIMING_DB=$(2) TIMING_SDC=constraints/$(1).sdc TIMING_LIBS="$(3)" \
+    TIMING_REPORT=$(PNR_DIR)/$(1)/timing_$$mode.txt FLOW_HOME=$(FLOW_HOME) \
+    $(OPENROAD_EXE) -exit flow/hooks/placed_timing.tcl > $(PNR_DIR)/$(1)/timing_$$mode.log 2>&1 \
+    || { tail -20 $(PNR_DIR)/$(1)/timing_$$mode.log; exit 1; }; \
+    head -4 $(PNR_DIR)/$(1)/timing_$$mode.txt; done
+
+pnr-branch-timing:
+	$(call pnr_timing,eq_branch,$(BRANCH_RESULTS)/3_place.odb,$(call pnr_corner_libs,slow_1p08V_125C,slow_1p08V_125C,RM_IHPSG13_1P_512x64_c2_bm_bist))
+
+pnr-top-timing:
+	$(call pnr_timing,vesoul_eq,$(TOP_RESULTS)/3_place.odb,$(call pnr_corner_libs,slow_1p08V_125C,slow_1p08V_125C,$(SRAMS)) $(BRANCH_VIEWS)/eq_branch_slow.lib)
+
+# Floorplan and scan check of a placed DEF
+# $(call pnr_check,DESIGN,LEVEL,DEF,LEFS)
+pnr_check = CHECK_LEVEL=$(2) CHECK_CONFIG=flow/$(1)/config.mk CHECK_DEF=$(3) \
+    CHECK_LEFS="$(4)" UTIL_NETLIST=$(PNR_SYNTH)/$(1)/$(1).v \
+    $(OPENROAD_EXE) -exit scripts/check_floorplan.tcl > $(PNR_DIR)/$(1)/check_floorplan.log 2>&1 \
+    || { grep -E '^(FAIL|check_)' $(PNR_DIR)/$(1)/check_floorplan.log; exit 1; }; \
+    grep -E '^(pass|FAIL|PASS|check_|starting|placed)' $(PNR_DIR)/$(1)/check_floorplan.log
+
+# Starting utilization of a floorplan or placed DEF
+# $(call pnr_utilization,DESIGN,DEF,LEFS)
+pnr_utilization = UTIL_DEF=$(2) UTIL_LEFS="$(3)" UTIL_CORE="$(call pnr_core,$(1))" \
+    UTIL_NETLIST=$(PNR_SYNTH)/$(1)/$(1).v \
+    $(OPENROAD_EXE) -exit scripts/utilization.tcl > $(PNR_DIR)/$(1)/utilization.log 2>&1 \
+    || { tail -8 $(PNR_DIR)/$(1)/utilization.log; exit 1; }; tail -8 $(PNR_DIR)/$(1)/utilization.log
+
+BRANCH_CHECK_DEF ?= $(PNR_DIR)/eq_branch/gpl.def
+TOP_CHECK_DEF    ?= $(PNR_DIR)/vesoul_eq/placed.def
+
+.PHONY: pnr-branch-check pnr-top-check pnr-branch-timing pnr-top-timing
+
+pnr-branch-check: $(BRANCH_CHECK_DEF)
+	$(pnr_check_tool)
+	$(call pnr_utilization,eq_branch,$(BRANCH_CHECK_DEF),$(BRANCH_LEFS))
+	$(call pnr_check,eq_branch,branch,$(BRANCH_CHECK_DEF),$(BRANCH_LEFS))
+
+pnr-top-check: $(TOP_CHECK_DEF)
+	$(pnr_check_tool)
+	$(call pnr_check,vesoul_eq,top,$(TOP_CHECK_DEF),$(TOP_LEFS))
+
+# Pictures
+# $(call pnr_picture,DEF,LEFS,PNG)
+pnr_picture = PICTURE_DEF=$(1) PICTURE_LEFS="$(2)" PICTURE_PNG=$(3) QT_QPA_PLATFORM=offscreen \
+    $(PICTURE_EXE) -gui -exit scripts/layout_picture.tcl > $(3:.png=.log) 2>&1 \
+    || { tail -5 $(3:.png=.log); exit 1; }
+
+pnr-pictures:
+	$(call pnr_picture,$(PNR_DIR)/eq_branch/placed.def,$(BRANCH_LEFS),$(PNR_DIR)/eq_branch_placed.png)
+	$(call pnr_picture,$(PNR_DIR)/vesoul_eq/placed.def,$(TOP_LEFS),$(PNR_DIR)/vesoul_eq_placed.png)
+	@echo "Pictures in $(PNR_DIR); copy them to runs/ once looked at"
+
+pnr-clean:
+	rm -rf $(PNR_DIR)/eq_branch $(PNR_DIR)/vesoul_eq
