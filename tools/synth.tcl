@@ -7,20 +7,20 @@
 # --------------------------------------------------------------
 
 # Words come as option and value pairs, then -- and the sources.
-set settings {-lib {} -lef {} -include {} -blackbox {} -parameter {} -approved {} -dont_use {} -threads 1}
+set settings {-lib {} -lef {} -include {} -blackbox {} -parameter {} -threads 1}
 set at [lsearch -exact $argv --]
 if {$at < 0} {
     error "synth.tcl: no -- before the sources"
 }
 foreach {name value} [lrange $argv 0 [expr {$at - 1}]] {
-    if {$name in {-lib -lef -include -blackbox -parameter -dont_use}} {
+    if {$name in {-lib -lef -include -blackbox -parameter}} {
         dict lappend settings $name {*}$value
     } else {
         dict set settings $name $value
     }
 }
 set sources [lrange $argv [expr {$at + 1}] end]
-foreach name {-top -out -sdc} {
+foreach name {-top -out -sdc -approved} {
     if {![dict exists $settings $name]} {
         error "synth.tcl: $name is missing"
     }
@@ -42,24 +42,15 @@ foreach lib [dict get $settings -lib] {
 read_lef {*}[dict get $settings -lef]
 
 # Approved cells
-# Every standard cell outside the approved list is barred. Until the
-# list is built, -dont_use bars cells by pattern instead, and the clock
-# gate that the RTL instantiates is freed from the library's own bar.
-if {[dict get $settings -approved] ne ""} {
-    set handle [open [dict get $settings -approved]]
-    set approved [regexp -all -inline {\S+} [read $handle]]
-    close $handle
-    if {![llength $approved]} {
-        error "synth.tcl: the approved cell list is empty"
-    }
-    set_dont_use -quiet sg13g2_*
-    unset_dont_use $approved
-} elseif {[llength [dict get $settings -dont_use]]} {
-    set_dont_use [dict get $settings -dont_use]
-    unset_dont_use sg13g2_slgcp_1
-} else {
-    error "synth.tcl: neither -approved nor -dont_use is given"
+# Every standard cell outside the approved list is barred.
+set handle [open [dict get $settings -approved]]
+set approved [regexp -all -inline {\S+} [read $handle]]
+close $handle
+if {![llength $approved]} {
+    error "synth.tcl: the approved cell list is empty"
 }
+set_dont_use -quiet sg13g2_*
+unset_dont_use $approved
 
 # --------------------------------------------------------------
 # Design

@@ -9,12 +9,6 @@
 SYNTH        := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 
-# Until the approved cell list is built, synthesis bars the cells
-# that the list removes by pattern.
-SYNTH_BARRED := sg13g2_*4_* sg13g2_mux4* sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold \
-                sg13g2_dlygate* sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbp_1 \
-                sg13g2_sdfrbpq_1 sg13g2_sdfbbp_1
-
 # $(call synthesize,TOP,OUT,SDC,LIBERTY,BLACKBOXES,SOURCES,PARAMETERS)
 synthesize = SDC_MODE=func $(SYNTH) $(SYNTH_SCRIPT) \
     -top $(1) -out $(2) -sdc $(3) \
@@ -22,7 +16,7 @@ synthesize = SDC_MODE=func $(SYNTH) $(SYNTH_SCRIPT) \
     -lef "$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
     -include rtl $(foreach box,$(5),-blackbox $(box)) \
     $(foreach parameter,$(7),-parameter $(parameter)) \
-    $(if $(APPROVED_CELLS),-approved $(APPROVED_CELLS),-dont_use "$(SYNTH_BARRED)") \
+    -approved $(APPROVED_CELLS) \
     -threads $(THREADS) -- $(6)
 
 # --------------------------------------------------------------
