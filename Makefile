@@ -14,8 +14,8 @@ BUILD   := build
 space := $(subst ,, )
 comma := ,
 
-.PHONY: all synth synth-branch synth-top eqcheck-branch check-placed-branch \
-        early-branch early-top bench ci versions FORCE
+.PHONY: all cells synth synth-branch synth-top eqcheck-branch check-placed-branch \
+        audit early-branch early-top bench ci versions FORCE
 all:
 
 # --------------------------------------------------------------
@@ -48,9 +48,12 @@ BRANCH_SOURCES := $(COMMON_RTL) $(BRANCH_RTL)
 TOP_SOURCES    := $(COMMON_RTL) $(BRANCH_RTL) $(TOP_RTL)
 
 # Approved cells
-# The list is built from the installed library when the cell-list
-# script is present; synthesis bars cells by rule until then.
-APPROVED_CELLS :=
+# The list is built from the installed library into build/cells. The
+# cells that the RTL and the scan insertion name must be on it.
+CELLS          := $(BUILD)/cells
+APPROVED_CELLS := $(CELLS)/approved_cells.txt
+CELL_CDL       := $(KIT)/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl
+REQUIRED_CELLS := sg13g2_slgcp_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2 sg13g2_tiehi sg13g2_tielo
 
 # Later stages
 # The layout flow writes the branch after global placement here, and
@@ -81,6 +84,21 @@ endef
 logged = { $(1); } > $(2) 2>&1 || { tail -n 40 $(2); echo "failed, see $(2)"; exit 1; }
 
 FORCE:
+
+# --------------------------------------------------------------
+# Approved cells
+# --------------------------------------------------------------
+
+cell_list = tclsh scripts/cell_list.tcl $(CELLS) -liberty $(CELL_LIB) -cdl $(CELL_CDL) \
+    -require $(subst $(space),$(comma),$(REQUIRED_CELLS))
+
+$(CELLS)/inputs.sha: FORCE
+	$(call stamp,scripts/cell_list.tcl $(CELL_LIB) $(CELL_CDL),$(cell_list))
+
+$(APPROVED_CELLS): $(CELLS)/inputs.sha
+	$(call logged,$(cell_list),$(CELLS)/cell_list.log)
+
+cells: $(APPROVED_CELLS)
 
 # --------------------------------------------------------------
 # Synthesis
@@ -166,6 +184,16 @@ check-placed-branch: $(BRANCH_PLACED_DEF)
 	cat $(CHECK_DIR)/func.txt $(CHECK_DIR)/shift.txt
 
 # --------------------------------------------------------------
+# Cell audit
+# --------------------------------------------------------------
+
+# Every instance of the netlists is on the approved list, but for the
+# SRAM macros and, at the top, the partitions.
+audit: $(APPROVED_CELLS) $(BRANCH_NETLIST) $(TOP_NETLIST) $(BRANCH_PLACED_NETLIST)
+	tclsh scripts/cell_audit.tcl -approved $(APPROVED_CELLS) -allow 'RM_IHPSG13_*,eq_branch' \
+	    $(BRANCH_NETLIST) $(TOP_NETLIST) $(BRANCH_PLACED_NETLIST)
+
+# --------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------
 
@@ -192,6 +220,8 @@ ci: versions
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory pnr-branch-gpl
 	$(MAKE) --no-print-directory check-placed-branch
+	$(MAKE) --no-print-directory pnr-branch-check
+	$(MAKE) --no-print-directory audit
 	$(MAKE) --no-print-directory eqcheck-branch
 	$(MAKE) --no-print-directory early-branch
 	$(MAKE) --no-print-directory early-top
