@@ -75,7 +75,12 @@
     "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {
+    "config": "flow/eq_branch/config.mk",
+    "sdc": [
+      "constraints/eq_branch.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",

@@ -87,7 +87,12 @@
     "RM_IHPSG13_1P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {
+    "config": "flow/vesoul_eq/config.mk",
+    "sdc": [
+      "constraints/vesoul_eq.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",
