@@ -87,6 +87,7 @@ pnr-branch-place: pnr-branch-import
 # loses its TopMetal1 obstruction, because the partition has nothing
 # there but its supply pins, which the top's straps must cover.
 BRANCH_VIEWS := $(PNR_DIR)/eq_branch/views
+
 PNR_KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 pnr_corner_libs = $(PNR_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
     $(foreach sram,$(3),$(PNR_KIT)/sg13g2_sram/lib/$(sram)_$(2).lib)
@@ -131,8 +132,11 @@ pnr-top-place: pnr-top-import
 # ------------------------------------------------------------------
 # Timing, checks and pictures
 # ------------------------------------------------------------------
-BRANCH_LEFS := $(TECH_LEF) $(CELL_LEF) $(PNR_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-TOP_LEFS    := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(BRANCH_VIEWS)/eq_branch.lef
+BRANCH_LEFS := $(PNR_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+               $(PNR_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+               $(PNR_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+TOP_LEFS    := $(BRANCH_LEFS) $(PNR_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+               $(BRANCH_VIEWS)/eq_branch.lef
 pnr_core     = $(shell sed -n 's/^export CORE_AREA *= *//p' flow/$(1)/config.mk)
 
 # Slow corner, placement parasitics, in each mode
