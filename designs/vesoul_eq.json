@@ -72,10 +72,9 @@
       "+test=backpressure",
       "+test=stream",
       "+test=extreme",
+      "+test=qpsk",
       "+test=qam16",
       "+test=three_row",
-      "+test=reset_alone",
-      "+test=reset_both",
       "+test=reset_cdc",
       "+test=apb"
     ]
