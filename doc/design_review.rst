@@ -74,19 +74,21 @@ marked "planned" does not exist yet.
 |      | the slack is about -0.2 ns at slow and   |          | is tied constant.                    | count and area (planned). Sign-off   |
 |      | -0.04 ns at fast, on about 1,300 pins.   |          |                                      | timing at the fast corner (planned). |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
-| R7   | The first cut of 1,620 x 700 um puts     | medium   | Utilization is defined as cell area  | Area of the first synthesis after    |
-|      | four SRAMs (600,412 um2) into 53% of the |          | with scan flops over the core less   | the scan swap, then the project's    |
-|      | outline and the estimated 296,000 um2 of |          | SRAM outlines and keep-outs. The     | utilization script on the floorplan, |
-|      | cells into 61% of the free band.         |          | partition is 1,620.48 x 786.24 um    | which fails above 52% (planned).     |
-|      |                                          |          | (51.5% at the estimate) and the box  |                                      |
-|      |                                          |          | 4,190.88 x 3,964.88 um.              |                                      |
+| R7   | The first cut of 1,620 x 700 um puts     | medium   | Utilization is defined as cell area  | Area of the first synthesis with     |
+|      | four SRAMs (600,412 um2) into 53% of the |          | with scan flops over the core less   | scan flops (``make synth-branch``,   |
+|      | outline and the estimated 296,000 um2 of |          | SRAM outlines and keep-outs. The     | run: 433,600 um2).                   |
+|      | cells into 61% of the free band.         |          | partition is sized from its first    | ``scripts/utilization.tcl`` and the  |
+|      |                                          |          | synthesis (433,600 um2) to 1,620.48  | utilization rule of                  |
+|      |                                          |          | x 956.34 um at 51.0%, and the box is | ``scripts/check_floorplan.tcl`` on   |
+|      |                                          |          | 4,190.88 x 4,781.70 um.              | the floorplan, which fail above 52%  |
+|      |                                          |          |                                      | (written, no recorded result).       |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
-| R8   | A mirrored (MY) partition mirrors its    | medium   | VSS half a pitch from VDD and the    | Script matching every partition      |
-|      | TopMetal1 straps. With VDD at offset 10  |          | strap pattern symmetric about the    | TopMetal1 pin to a top strap of the  |
-|      | and VSS at 30 on a 100 um pitch, the     |          | partition centre line (VDD at 16.44  | same net, and top LVS (planned).     |
-|      | mirrored VDD lands on a top VSS strap    |          | + 75.6n um), with the MY partitions  |                                      |
-|      | and shorts.                              |          | at a whole number of pitches (x =    |                                      |
-|      |                                          |          | 2,570.40 um), so that mirrored VDD   |                                      |
+| R8   | A mirrored (MY) partition mirrors its    | medium   | VSS half a pitch from VDD and the    | The strap_match rule of              |
+|      | TopMetal1 straps. With VDD at offset 10  |          | strap pattern symmetric about the    | ``scripts/check_floorplan.tcl``,     |
+|      | and VSS at 30 on a 100 um pitch, the     |          | partition centre line (VDD at 16.44  | which matches every partition        |
+|      | mirrored VDD lands on a top VSS strap    |          | + 75.6n um), with the MY partitions  | TopMetal1 pin to a top strap of the  |
+|      | and shorts.                              |          | at a whole number of pitches (x =    | same net (written, no recorded       |
+|      |                                          |          | 2,570.40 um), so that mirrored VDD   | result). Top LVS (planned).          |
 |      |                                          |          | lands on global VDD.                 |                                      |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R9   | Three-row combining needs band columns   | low      | Five-column window, a two-step lag   | ``+test=three_row`` against the      |

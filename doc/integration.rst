@@ -10,25 +10,36 @@ Vesoul-EQ Integration Notes
 1. Outline
 ----------
 
-The block is an L-shaped hard macro in a bounding box of 4,190.88 x 3,964.88 um
+The block is an L-shaped hard macro in a bounding box of 4,190.88 x 4,781.70 um
 with its origin at the lower left corner. The upper-right notch
-(x > 1,820.48 um and y > 1,622.48 um, 2,370.40 x 2,342.40 um) is left to the
-demapper and FEC block, and the L covers 11,063,900 um2. The notch carries placement and routing blockages on
-every layer inside the block, and the LEF abstract marks the L with OVERLAP
-shapes, so the chip floorplan may place another block in the notch. The
-derivation of the outline is in section 12 of the specification.
+(x > 1,820.48 um and y > 1,962.68 um, 2,370.40 x 2,819.02 um) is left to the
+demapper and FEC block, and the L covers 13,357,300 um2. The notch carries
+placement and routing blockages on every layer inside the block, and the LEF
+abstract marks the L with OVERLAP shapes, so the chip floorplan may place
+another block in the notch. The derivation of the outline is in section 12 of
+the specification.
 
 The pins are placed by interface, as given in the following table.
 
-=====================================================  ==========================================
-Pins                                                   Edge
-=====================================================  ==========================================
-``fft0_*`` to ``fft3_*``                               bottom edge
-``dm_*``                                               inner edges of the notch
-``apb_*``                                              left edge
-``eq_clk``, ``eq_rst_n``, ``pclk``, ``presetn``        left edge, below the APB pins
-``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``  left edge, below the clock and reset pins
-=====================================================  ==========================================
++------------------------------------------+----------------------------------------------------+
+| Pins                                     | Edge                                               |
++==========================================+====================================================+
+| ``fft3_*``, ``fft2_*``, ``eq_clk``,      | bottom edge, in this order from west to east, from |
+| ``eq_rst_n``, ``fft1_*``, ``fft0_*``     | x = 100 um to x = 2,470.40 um                      |
++------------------------------------------+----------------------------------------------------+
+| ``dm_*``                                 | lower edge of the notch (y = 1,962.68 um), from x  |
+|                                          | = 1,840.48 um to x = 2,550.40 um                   |
++------------------------------------------+----------------------------------------------------+
+| ``pclk``, ``presetn``, ``apb_*``         | left edge, lower part, below the left arm          |
++------------------------------------------+----------------------------------------------------+
+| ``scan_en``, ``scan_mode``, ``scan_in``, | left edge, above the APB pins and below the left   |
+| ``scan_out``                             | arm                                                |
++------------------------------------------+----------------------------------------------------+
+
+The streams of the left arm (2 and 3) enter at the west end of the bottom edge
+and those of the bottom arm (0 and 1) at the east end. The demapper pins lie
+inside the box on the notch's lower edge, under the notch blockage, on
+Metal2. The bottom-edge pins are on Metal2 and the left-edge pins on Metal3.
 
 Signals use Metal1 to Metal5 inside the partitions and up to TopMetal1 at the
 top. TopMetal2 belongs to the chip.

@@ -85,7 +85,7 @@ Every sent symbol gives exactly 853 beats in ascending carrier order,
 ``dm_carrier`` = 0 to 852, with ``dm_last`` high on carrier 852 only.
 ``dm_symbol`` is the ``fftB_symbol`` of the symbol and is the same on all its
 beats. Pilot carriers are sent like every other carrier, with the equalized
-value. The demapper removes them from ``dm_symbol`` and the pilot rule (carrier
+value. The demapper removes them by ``dm_symbol`` and the pilot rule (carrier
 k is a pilot of the symbol when k mod 12 = 3 ``dm_symbol``). Symbols are sent
 in arrival order, and warm-up symbols are not sent at all. The demapper's
 minimum rate and the longest ``dm_ready`` low stretch that costs no symbol are

@@ -850,81 +850,101 @@ the project measures this one with its own script.
 
 The partition holds two 512x64 macros side by side on its north edge (R0, pins
 south) and two on its south edge (MX, pins north), with a logic band between
-them that reaches the pin edge on the east. The width holds two macros of
-784.48 um with a 20 um gap, 25.76 um beside them and a core margin of 2.88 um
-on each side, 1,620.48 um in all, so the core is 1,614.72 um wide. Each macro
-row is closed to cells over the full core width and for a 20 um keep-out
-beyond its pin edge, which leaves the routers a channel for the pins of the
-macros. A row with its keep-out takes 191.34 + 20 = 211.34 um of the core
-height. The height is derived in the following table.
+them that reaches the pin edge on the east. The channel and slope memories
+take the west end and the receive buffers the east end, next to the port
+registers. The width holds two macros of 784.48 um with a 20 um gap, 25.76 um
+beside them and a core margin of 2.88 um on each side, 1,620.48 um in all, so
+the core is 1,614.72 um wide. Each macro row is closed to cells over the full
+core width and for a 20 um keep-out beyond its pin edge, which leaves the
+routers a channel for the pins of the macros. A row with its keep-out takes
+191.34 + 20 = 211.34 um of the core height.
+
+The plan's estimate of 296,000 um2 (2,000 scan flops of 65.3 um2 and 15,000
+other cells of 11 um2) gave a band of 352.5 um. The first synthesis of the
+partition (``make synth-branch``) gave 433,600 um2 with every flop counted as
+its scan version, so the height is derived from that figure in the following
+table.
 
 ==============================================  ==========================
 Item                                            Value
 ==============================================  ==========================
-Scan flops, 2,000 x 65.3 um2 (sdfrbpq_2)        130,600 um2
-Other cells, 15,000 x 11 um2                    165,000 um2
-Cell area (estimate)                            296,000 um2
-Free band needed at 52%, 1,614.72 um wide       352.5 um (569,200 um2)
+Cell area, first synthesis, scan flops          433,600 um2
+Free band needed at 52%, 1,614.72 um wide       516.4 um
 Two macro rows with keep-outs                   422.7 um
-Core height at 52%                              775.2 um
-Core height taken, 206 rows of 3.78 um          778.68 um
-Free band                                       356.0 um (574,840 um2)
-Utilization at the estimate                     51.5%
-Cell growth before 52%                          1.0%
-Partition outline with 3.78 um margins          1,620.48 x 786.24 um
+Core height at 52%                              939.1 um (248.4 rows)
+Core height taken, 251 rows of 3.78 um          948.78 um
+Free band                                       526.1 um (849,500 um2)
+Starting utilization                            51.0%
+Cell growth before 52%                          1.9%
+Partition outline with 3.78 um margins          1,620.48 x 956.34 um
 ==============================================  ==========================
 
-The estimate leaves only 1% of growth, so the height is confirmed or changed
-after the first synthesis, from its area with the scan flops swapped in. A
-change moves the outline by whole rows of 3.78 um, and the block outline below
-is derived again with it.
+The project's utilization script measures the figure on the floorplan and
+fails above 52%. A change of the netlist moves the outline by whole rows, and
+the block outline below is derived again with it.
 
 12.2 Block Outline
 ~~~~~~~~~~~~~~~~~~
 
 The top is an L, because the demapper and FEC block fills the upper-right third
-of the bounding box. The two partitions of each arm are stacked 20 um apart, so
-an arm is 2 x 786.24 + 20 = 1,592.48 um across. The left arm (``u_branch2``,
-``u_branch3``, R0 at x = 0) is placed against the top edge with its pins facing
-a 200 um corridor, so the notch starts at x = 1,620.48 + 200 = 1,820.48 um. The
-bottom arm (``u_branch0``, ``u_branch1``, MY) is placed against the right edge,
-and a 30 um strip separates it from the notch, so the notch starts at
-y = 1,622.48 um.
+of the bounding box. The left arm holds ``u_branch3`` and ``u_branch2`` (R0,
+x = 0) stacked 20 um apart against the top edge, with their pins facing a
+200 um corridor, so the notch starts at x = 1,620.48 + 200 = 1,820.48 um. The
+bottom arm holds ``u_branch1`` and ``u_branch0`` (MY) stacked 20 um apart
+against the right edge, and a 30 um channel separates them from the notch, so
+the notch starts at y = 2 x 956.34 + 20 + 30 = 1,962.68 um.
 
-Each arm also needs room beyond its partitions for the solver, the top SRAMs
-and the buses at the inner corner. Taking the same extra length g in both arms
-gives a box of (3,440.96 + g) x (3,214.96 + g) and a notch of
-(1,620.48 + g) x (1,592.48 + g). The notch is one third of the box when
-2g^2 + 2,982.96 g - 3,320,803 = 0, that is g = 743.06 um. The mirrored
-partitions must start at a whole number of TopMetal1 pitches from the R0
-partitions (section 14), so g is raised to 749.92 um, which puts them at
-x = 2,570.40 um (34 x 75.6 um). The box is then 4,190.88 x 3,964.88 um, the
-notch is 2,370.40 x 2,342.40 um (33.4% of the box), and the L covers
-11,063,900 um2.
+The mirrored partitions must stand a whole number of TopMetal1 pitches from the
+left arm (section 14). They are placed 34 pitches away, at x = 2,570.40 um,
+which leaves 749.92 um between the corridor and the bottom arm for the bottom
+arm's buses to the solver and for the output stage under the demapper pins.
+That fixes the width at W = 2,570.40 + 1,620.48 = 4,190.88 um. The height H
+then follows from the one-third notch::
+
+    (W - 1,820.48) (H - 1,962.68) = W H / 3,   H = 4,779.3 um
+
+H is rounded up to 1,265 rows of 3.78 um, 4,781.70 um. The notch is then
+2,370.40 x 2,819.02 um, 33.3% of the box, and the L covers 13,357,300 um2.
 
 The placement is given in the following table, with the origin at the lower
 left corner of the box.
 
-===========================  =====================================================
-Item                         Placement (um)
-===========================  =====================================================
-Bounding box                 4,190.88 x 3,964.88
-Notch                        x > 1,820.48 and y > 1,622.48, blocked on every layer
-``u_branch3``                R0 at (0, 3,178.64)
-``u_branch2``                R0 at (0, 2,372.40)
-``u_branch1``                MY at (2,570.40, 806.24)
-``u_branch0``                MY at (2,570.40, 0)
-Corridor                     x = 1,620.48 to 1,820.48, y = 1,622.48 to 3,964.88
-Solver and top SRAMs         at the inner corner (1,820.48, 1,622.48)
-APB and crossings            left edge, below y = 1,622.48
-FFT input registers          along the bottom edge
-===========================  =====================================================
++----------------------------------+--------------------------------------------------------------+
+| Item                             | Placement (um)                                               |
++==================================+==============================================================+
+| Bounding box                     | 4,190.88 x 4,781.70                                          |
++----------------------------------+--------------------------------------------------------------+
+| Notch                            | x > 1,820.48 and y > 1,962.68, blocked on every layer        |
++----------------------------------+--------------------------------------------------------------+
+| ``u_branch3``                    | R0 at (0, 3,825.36)                                          |
++----------------------------------+--------------------------------------------------------------+
+| ``u_branch2``                    | R0 at (0, 2,849.02)                                          |
++----------------------------------+--------------------------------------------------------------+
+| ``u_branch1``                    | MY at (2,570.40, 976.34)                                     |
++----------------------------------+--------------------------------------------------------------+
+| ``u_branch0``                    | MY at (2,570.40, 0)                                          |
++----------------------------------+--------------------------------------------------------------+
+| Corridor                         | x = 1,620.48 to 1,820.48, beside the left arm                |
++----------------------------------+--------------------------------------------------------------+
+| Solver band                      | 300 um high, centred on y = 1,962.68, west of x = 1,600.48   |
++----------------------------------+--------------------------------------------------------------+
+| ``u_fact_even``, ``u_vec_even``  | R0 above the solver band, x = 379.36 to 1,600.48, the vector |
+|                                  | memory east                                                  |
++----------------------------------+--------------------------------------------------------------+
+| ``u_fact_odd``, ``u_vec_odd``    | MX below the solver band, as the even pair                   |
++----------------------------------+--------------------------------------------------------------+
+| APB and test pins                | left edge, below the left arm                                |
++----------------------------------+--------------------------------------------------------------+
+| FFT input registers              | along the bottom edge                                        |
++----------------------------------+--------------------------------------------------------------+
 
 The partitions are placed in R0 or MY and never rotated, because their
-TopMetal1 straps must stay vertical and line up with the top's. The partition
-pins are on its east edge in R0, so the left-arm pins face the corridor and
-the bottom-arm pins (MY) face west towards the solver. The Gram buses leave at
-the south end of the pin edge, nearest the solver in both arms.
+TopMetal1 straps must stay upright and line up with the top's. Each keeps a
+10 um placement halo. The partition pins are on its east edge in R0, so the
+left-arm pins face the corridor and the bottom-arm pins (MY) face west towards
+the solver. The Gram buses leave at the south end of the pin edge, nearest the
+solver in both arms. The solver SRAMs face the solver band with their pins and
+keep a 20 um keep-out on the pin side and 10 um on the other sides.
 
 12.3 Corridor and Channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1034,9 +1054,13 @@ of the cell area.
 --------------
 
 The partitions have Metal1 rails, horizontal Metal5 straps over the SRAMs, and
-vertical TopMetal1 straps, which are the partition's supply pins. The top uses the same layers in its own region on
-one global TopMetal1 pitch, and its straps overlap the partitions' TopMetal1
-pins, so each supply net is one piece. TopMetal2 belongs to the chip grid.
+vertical TopMetal1 straps, which are the partition's supply pins. The top uses
+the same layers in its own region, with its Metal1 rails tied straight to
+TopMetal1 and Metal5 straps over its four SRAMs. Its TopMetal1 straps run on
+one global pitch over the whole L and are drawn on across every partition, over
+the partition's pins of the same net and half the 20 um gap beyond, so each
+supply net is one piece and the plain channels between stacked partitions are
+covered. TopMetal2 belongs to the chip grid.
 
 The TopMetal1 straps are 2.2 um wide on a pitch p of 75.6 um, with VSS exactly
 half a pitch from VDD. A mirrored (MY) partition mirrors its straps, so the
