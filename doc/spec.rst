@@ -1131,12 +1131,14 @@ all on the list.
 -------------------------
 
 The sizes, margins and budgets of this specification are derived by hand from
-the kit's LEF and Liberty files and the cell estimate. No synthesis, placement
-or timing figure is quoted, because none is recorded yet. The pass fill
-(138 cycles), the arrival-to-admission time (880 cycles), the read-path slack
-and the cell area of 296,000 um2 per partition are estimates. The SRAM timing
-figures come from the kit's Liberty models of the macros. The NOISE floor and
-precision figures of section 5 come from the reference model, by the commands
-given with them, and the cell list figures from the list script. The workload
-run of the testbench will replace the fill estimate, and the first synthesis
-the cell area.
+the kit's LEF and Liberty files, the first synthesis of the partition and the
+layout settings. The only synthesis figure used is the partition's cell area
+of 433,600 um2 (``make synth-branch``), 46% above the plan's estimate of
+296,000 um2. No placement, timing, power or IR figure is quoted, because none
+is recorded yet. The pass fill (138 cycles), the arrival-to-admission time
+(880 cycles), the read-path slack and the block current assumed in the
+integration notes are estimates. The SRAM timing figures come from the kit's
+Liberty models of the macros. The NOISE floor and precision figures of
+section 5 come from the reference model, by the commands given with them, and
+the cell list figures from the list script. The workload run of the testbench
+will replace the fill estimate.
