@@ -11,6 +11,7 @@ PNR_PLATFORM := ihp-sg13g2
 # list, or the synthesis rules until the list exists.
 PNR_CELLS    := $(shell sed -n 's/^MACRO \(sg13g2_[a-z0-9_]*\).*/\1/p' $(CELL_LEF))
 PNR_DONT_USE  = $(if $(APPROVED_CELLS),$(filter-out $(shell cat $(APPROVED_CELLS)),$(PNR_CELLS)),$(SYNTH_BARRED))
+pnr_check_cells = $(if $(APPROVED_CELLS),$(if $(wildcard $(APPROVED_CELLS)),,$(error $(APPROVED_CELLS) is missing)))
 
 pnr_work    = $(abspath $(PNR_DIR)/$(1))
 pnr_results = $(call pnr_work,$(1))/results/$(PNR_PLATFORM)/$(1)/base
@@ -28,7 +29,7 @@ pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(call pnr_results,$(1))/1_2_yosys.v \
     -o $(call pnr_results,$(1))/1_2_yosys.sdc
 
-pnr_check_tool = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set; include tools/tools.mk))
+pnr_check_tool = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set; include tools/tools.mk))$(pnr_check_cells)
 
 .PHONY: pnr-branch-import pnr-branch-floorplan pnr-branch-gpl pnr-branch-place \
         pnr-branch-abstract pnr-top-import pnr-top-floorplan pnr-top-place \
@@ -43,7 +44,7 @@ PNR_HOOKS := $(wildcard flow/hooks/*.tcl)
 
 define pnr_import
 $(call pnr_results,$(1))/1_2_yosys.v: $(PNR_SYNTH)/$(1)/$(1).v constraints/$(1).sdc \
-        flow/$(1)/config.mk $(PNR_HOOKS)
+        flow/$(1)/config.mk $(PNR_HOOKS) $(APPROVED_CELLS)
 	rm -rf $(call pnr_work,$(1))/results $(call pnr_work,$(1))/logs \
 	       $(call pnr_work,$(1))/reports $(call pnr_work,$(1))/objects
 	mkdir -p $(call pnr_results,$(1))
