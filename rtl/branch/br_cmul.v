@@ -10,11 +10,9 @@ module br_cmul (
     input  wire [15:0]        a_im,
     input  wire [15:0]        b_re,
     input  wire [15:0]        b_im,
-
-    input  wire               mul_norm,
-    input  wire               add_norm,
-    input  wire               add_conj,
-    input  wire               add_first,
+    input  wire               norm,
+    input  wire               conj,
+    input  wire               first,
 
     output reg  signed [33:0] acc_re,
     output reg  signed [33:0] acc_im
@@ -28,18 +26,27 @@ module br_cmul (
     reg signed [15:0] a_im_q;
     reg signed [15:0] b_re_q;
     reg signed [15:0] b_im_q;
+    reg               norm_q;
+    reg               conj_q;
+    reg               first_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            a_re_q <= 16'sd0;
-            a_im_q <= 16'sd0;
-            b_re_q <= 16'sd0;
-            b_im_q <= 16'sd0;
+            a_re_q  <= 16'sd0;
+            a_im_q  <= 16'sd0;
+            b_re_q  <= 16'sd0;
+            b_im_q  <= 16'sd0;
+            norm_q  <= 1'b0;
+            conj_q  <= 1'b0;
+            first_q <= 1'b0;
         end else begin
-            a_re_q <= a_re;
-            a_im_q <= a_im;
-            b_re_q <= b_re;
-            b_im_q <= b_im;
+            a_re_q  <= a_re;
+            a_im_q  <= a_im;
+            b_re_q  <= b_re;
+            b_im_q  <= b_im;
+            norm_q  <= norm;
+            conj_q  <= conj;
+            first_q <= first;
         end
     end
 
@@ -49,30 +56,39 @@ module br_cmul (
 
     // Norm mode squares a.re, a.im, b.im and b.re
     wire signed [15:0] x1 = a_re_q;
-    wire signed [15:0] y1 = mul_norm ? a_re_q : b_re_q;
+    wire signed [15:0] y1 = norm_q ? a_re_q : b_re_q;
     wire signed [15:0] x2 = a_im_q;
-    wire signed [15:0] y2 = mul_norm ? a_im_q : b_im_q;
-    wire signed [15:0] x3 = mul_norm ? b_im_q : a_re_q;
+    wire signed [15:0] y2 = norm_q ? a_im_q : b_im_q;
+    wire signed [15:0] x3 = norm_q ? b_im_q : a_re_q;
     wire signed [15:0] y3 = b_im_q;
-    wire signed [15:0] x4 = mul_norm ? b_re_q : a_im_q;
+    wire signed [15:0] x4 = norm_q ? b_re_q : a_im_q;
     wire signed [15:0] y4 = b_re_q;
 
     reg signed [31:0] p1;
     reg signed [31:0] p2;
     reg signed [31:0] p3;
     reg signed [31:0] p4;
+    reg               sum_norm;
+    reg               sum_conj;
+    reg               sum_first;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            p1 <= 32'sd0;
-            p2 <= 32'sd0;
-            p3 <= 32'sd0;
-            p4 <= 32'sd0;
+            p1        <= 32'sd0;
+            p2        <= 32'sd0;
+            p3        <= 32'sd0;
+            p4        <= 32'sd0;
+            sum_norm  <= 1'b0;
+            sum_conj  <= 1'b0;
+            sum_first <= 1'b0;
         end else begin
-            p1 <= x1 * y1;
-            p2 <= x2 * y2;
-            p3 <= x3 * y3;
-            p4 <= x4 * y4;
+            p1        <= x1 * y1;
+            p2        <= x2 * y2;
+            p3        <= x3 * y3;
+            p4        <= x4 * y4;
+            sum_norm  <= norm_q;
+            sum_conj  <= conj_q;
+            sum_first <= first_q;
         end
     end
 
@@ -85,11 +101,19 @@ module br_cmul (
     wire signed [33:0] e3 = {{2{p3[31]}}, p3};
     wire signed [33:0] e4 = {{2{p4[31]}}, p4};
 
-    // normal: (p1 - p2, p3 + p4), conj: (p1 + p2, p3 - p4)
-    wire signed [33:0] real_two = add_norm ? (e3 <<< 1) : (add_first ? 34'sd0 : acc_re);
-    wire signed [33:0] real_sum = e1 + ((add_norm | add_conj) ? e2 : -e2) + real_two
-                                  + (add_norm ? (e4 <<< 1) : 34'sd0);
-    wire signed [33:0] imag_sum = (add_first ? 34'sd0 : acc_im) + e3 + (add_conj ? -e4 : e4);
+    // normal: (p1 - p2, p3 + p4), conj: (p1 + p2, p3 - p4),
+    // norm: p1 + p2 + 2 (p3 + p4). A subtraction adds the complement and
+    // a carry, so that each sum stays one carry-save tree.
+    wire               minus_2  = ~(sum_norm | sum_conj);
+    wire               minus_4  = sum_conj;
+    wire signed [33:0] keep_re  = sum_first ? 34'sd0 : acc_re;
+    wire signed [33:0] keep_im  = sum_first ? 34'sd0 : acc_im;
+    wire signed [33:0] term_2   = minus_2 ? ~e2 : e2;
+    wire signed [33:0] term_3   = sum_norm ? (e3 <<< 1) : keep_re;
+    wire signed [33:0] term_4   = sum_norm ? (e4 <<< 1) : 34'sd0;
+    wire signed [33:0] term_4i  = minus_4 ? ~e4 : e4;
+    wire signed [33:0] real_sum = e1 + term_2 + term_3 + term_4 + {33'd0, minus_2};
+    wire signed [33:0] imag_sum = keep_im + e3 + term_4i + {33'd0, minus_4};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -97,7 +121,7 @@ module br_cmul (
             acc_im <= 34'sd0;
         end else begin
             acc_re <= real_sum;
-            acc_im <= add_norm ? 34'sd0 : imag_sum;
+            acc_im <= sum_norm ? 34'sd0 : imag_sum;
         end
     end
 

@@ -30,9 +30,6 @@ module br_ctrl #(
     output reg  [7:0]   period,
 
     output reg  [2:0]   slot,
-    output reg  [2:0]   slot_mul,
-    output reg  [2:0]   slot_add,
-    output reg  [2:0]   slot_rnd,
     output wire         boundary,
     output wire         feed,
 
@@ -133,6 +130,10 @@ module br_ctrl #(
             end
         end
     end
+
+    reg [2:0] slot_mul;
+    reg [2:0] slot_add;
+    reg [2:0] slot_rnd;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

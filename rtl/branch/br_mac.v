@@ -12,9 +12,6 @@ module br_mac #(
 
     input  wire                      pass_c,
     input  wire [2:0]                slot,
-    input  wire [2:0]                slot_mul,
-    input  wire [2:0]                slot_add,
-    input  wire [2:0]                slot_rnd,
 
     input  wire [47:0]               win_h_re,
     input  wire [47:0]               win_h_im,
@@ -42,18 +39,20 @@ module br_mac #(
     // Product codes
     // ----------------------------------------------------------
 
-    // Operand a
+    // Operand a, negated where a product needs it
     localparam [3:0] A_NONE = 4'd0;
     localparam [3:0] A_H2   = 4'd1;
     localparam [3:0] A_E2   = 4'd2;
-    localparam [3:0] A_E0   = 4'd3;
-    localparam [3:0] A_H1   = 4'd4;
-    localparam [3:0] A_E1   = 4'd5;
-    localparam [3:0] A_E3   = 4'd6;
-    localparam [3:0] A_H3   = 4'd7;
-    localparam [3:0] A_E4   = 4'd8;
-    localparam [3:0] A_HC   = 4'd9;
-    localparam [3:0] A_EC   = 4'd10;
+    localparam [3:0] A_NE2  = 4'd3;
+    localparam [3:0] A_NE0  = 4'd4;
+    localparam [3:0] A_NH1  = 4'd5;
+    localparam [3:0] A_NE1  = 4'd6;
+    localparam [3:0] A_E3   = 4'd7;
+    localparam [3:0] A_NH3  = 4'd8;
+    localparam [3:0] A_E4   = 4'd9;
+    localparam [3:0] A_HC   = 4'd10;
+    localparam [3:0] A_EC   = 4'd11;
+    localparam [3:0] A_NEC  = 4'd12;
 
     // Operand b
     localparam [3:0] B_NONE = 4'd0;
@@ -87,28 +86,28 @@ module br_mac #(
     localparam [2:0] T_RB   = 3'd5;
     localparam [2:0] T_RC   = 3'd6;
 
-    // Product word: a, negate a, b, mode, first, last, result
-    localparam [15:0] P_NONE = {A_NONE, 1'b0, B_NONE, M_MUL,  1'b0, 1'b0, T_G0};
-    localparam [15:0] P_G1A  = {A_E2,   1'b1, B_H1,   M_CONJ, 1'b1, 1'b0, T_G1};
-    localparam [15:0] P_G1B  = {A_H2,   1'b0, B_E1,   M_CONJ, 1'b0, 1'b1, T_G1};
-    localparam [15:0] P_G2   = {A_E2,   1'b1, B_E0,   M_CONJ, 1'b1, 1'b1, T_G2};
-    localparam [15:0] P_G0   = {A_H2,   1'b0, B_E2,   M_NORM, 1'b1, 1'b1, T_G0};
-    localparam [15:0] P_Z1   = {A_E2,   1'b1, B_Y0,   M_CONJ, 1'b1, 1'b0, T_Z};
-    localparam [15:0] P_Z2   = {A_H2,   1'b0, B_Y1,   M_CONJ, 1'b0, 1'b0, T_Z};
-    localparam [15:0] P_Z3   = {A_E2,   1'b0, B_Y2,   M_CONJ, 1'b0, 1'b1, T_Z};
-    localparam [15:0] P_RA1  = {A_E0,   1'b1, B_S0,   M_MUL,  1'b1, 1'b0, T_RA};
-    localparam [15:0] P_RA2  = {A_H1,   1'b1, B_S1,   M_MUL,  1'b0, 1'b1, T_RA};
-    localparam [15:0] P_RB1  = {A_E1,   1'b1, B_S1,   M_MUL,  1'b1, 1'b0, T_RB};
-    localparam [15:0] P_RB2  = {A_E3,   1'b0, B_S3,   M_MUL,  1'b0, 1'b1, T_RB};
-    localparam [15:0] P_RC1  = {A_H3,   1'b1, B_S3,   M_MUL,  1'b1, 1'b0, T_RC};
-    localparam [15:0] P_RC2  = {A_E4,   1'b0, B_S4,   M_MUL,  1'b0, 1'b1, T_RC};
-    localparam [15:0] P_DEN  = {A_HC,   1'b0, B_EC,   M_NORM, 1'b1, 1'b1, T_G0};
-    localparam [15:0] P_NA   = {A_EC,   1'b1, B_RA,   M_CONJ, 1'b0, 1'b0, T_G1};
-    localparam [15:0] P_NB   = {A_HC,   1'b0, B_RB,   M_CONJ, 1'b0, 1'b0, T_G1};
-    localparam [15:0] P_NC   = {A_EC,   1'b0, B_RC,   M_CONJ, 1'b0, 1'b0, T_G1};
+    // Product word: a, b, mode, first, last, result
+    localparam [14:0] P_NONE = {A_NONE, B_NONE, M_MUL,  1'b0, 1'b0, T_G0};
+    localparam [14:0] P_G1A  = {A_NE2,  B_H1,   M_CONJ, 1'b1, 1'b0, T_G1};
+    localparam [14:0] P_G1B  = {A_H2,   B_E1,   M_CONJ, 1'b0, 1'b1, T_G1};
+    localparam [14:0] P_G2   = {A_NE2,  B_E0,   M_CONJ, 1'b1, 1'b1, T_G2};
+    localparam [14:0] P_G0   = {A_H2,   B_E2,   M_NORM, 1'b1, 1'b1, T_G0};
+    localparam [14:0] P_Z1   = {A_NE2,  B_Y0,   M_CONJ, 1'b1, 1'b0, T_Z};
+    localparam [14:0] P_Z2   = {A_H2,   B_Y1,   M_CONJ, 1'b0, 1'b0, T_Z};
+    localparam [14:0] P_Z3   = {A_E2,   B_Y2,   M_CONJ, 1'b0, 1'b1, T_Z};
+    localparam [14:0] P_RA1  = {A_NE0,  B_S0,   M_MUL,  1'b1, 1'b0, T_RA};
+    localparam [14:0] P_RA2  = {A_NH1,  B_S1,   M_MUL,  1'b0, 1'b1, T_RA};
+    localparam [14:0] P_RB1  = {A_NE1,  B_S1,   M_MUL,  1'b1, 1'b0, T_RB};
+    localparam [14:0] P_RB2  = {A_E3,   B_S3,   M_MUL,  1'b0, 1'b1, T_RB};
+    localparam [14:0] P_RC1  = {A_NH3,  B_S3,   M_MUL,  1'b1, 1'b0, T_RC};
+    localparam [14:0] P_RC2  = {A_E4,   B_S4,   M_MUL,  1'b0, 1'b1, T_RC};
+    localparam [14:0] P_DEN  = {A_HC,   B_EC,   M_NORM, 1'b1, 1'b1, T_G0};
+    localparam [14:0] P_NA   = {A_NEC,  B_RA,   M_CONJ, 1'b0, 1'b0, T_G1};
+    localparam [14:0] P_NB   = {A_HC,   B_RB,   M_CONJ, 1'b0, 1'b0, T_G1};
+    localparam [14:0] P_NC   = {A_EC,   B_RC,   M_CONJ, 1'b0, 1'b0, T_G1};
 
-    localparam [15:0] FIRST  = 16'h0010;
-    localparam [15:0] LAST   = 16'h0008;
+    localparam [14:0] FIRST  = 15'h0010;
+    localparam [14:0] LAST   = 15'h0008;
 
     // ----------------------------------------------------------
     // Schedule: product of each lane in each slot
@@ -120,7 +119,7 @@ module br_mac #(
     // the tables below keep every read inside that range.
     // Every product of a group runs on one lane in consecutive slots,
     // because the lane accumulates in place.
-    function [15:0] schedule;
+    function [14:0] schedule;
         input [1:0]   lane;
         input [2:0]   slot_in;
         input         cpass;
@@ -215,14 +214,31 @@ module br_mac #(
     // Operand sources
     // ----------------------------------------------------------
 
-    // E = j B
+    // E = j B and -E
     function [31:0] ici;
         input [9:0] re;
         input [9:0] im;
-        reg   [15:0] minus_im;
+        input       negate;
+        reg   [9:0] flipped;
         begin
-            minus_im = -{{6{im[9]}}, im};
-            ici = {minus_im, {6{re[9]}}, re};
+            flipped = negate ? re : im;
+            flipped = -flipped;
+            if (negate) begin
+                ici = {{6{im[9]}}, im, {6{flipped[9]}}, flipped};
+            end else begin
+                ici = {{6{flipped[9]}}, flipped, {6{re[9]}}, re};
+            end
+        end
+    endfunction
+
+    function [31:0] negated;
+        input [31:0] value;
+        reg   [15:0] re;
+        reg   [15:0] im;
+        begin
+            re = -value[31:16];
+            im = -value[15:0];
+            negated = {re, im};
         end
     endfunction
 
@@ -234,26 +250,33 @@ module br_mac #(
         end
     endfunction
 
-    wire [31:0] h1 = {win_h_re[0 +: 16], win_h_im[0 +: 16]};
-    wire [31:0] h2 = {win_h_re[16 +: 16], win_h_im[16 +: 16]};
-    wire [31:0] h3 = {win_h_re[32 +: 16], win_h_im[32 +: 16]};
-    wire [31:0] e0 = ici(win_b_re[0 +: 10], win_b_im[0 +: 10]);
-    wire [31:0] e1 = ici(win_b_re[10 +: 10], win_b_im[10 +: 10]);
-    wire [31:0] e2 = ici(win_b_re[20 +: 10], win_b_im[20 +: 10]);
-    wire [31:0] e3 = ici(win_b_re[30 +: 10], win_b_im[30 +: 10]);
-    wire [31:0] e4 = ici(win_b_re[40 +: 10], win_b_im[40 +: 10]);
-    wire [31:0] y0 = y16(win_y_re[0 +: 12], win_y_im[0 +: 12]);
-    wire [31:0] y1 = y16(win_y_re[12 +: 12], win_y_im[12 +: 12]);
-    wire [31:0] y2 = y16(win_y_re[24 +: 12], win_y_im[24 +: 12]);
-    wire [31:0] hc = {center_h_re, center_h_im};
-    wire [31:0] ec = ici(center_b_re, center_b_im);
-    wire [31:0] s0 = soft_window[0 +: 32];
-    wire [31:0] s1 = soft_window[32 +: 32];
-    wire [31:0] s3 = soft_window[64 +: 32];
-    wire [31:0] s4 = soft_window[96 +: 32];
-    wire [31:0] ra = residual[0 +: 32];
-    wire [31:0] rb = residual[32 +: 32];
-    wire [31:0] rc = residual[64 +: 32];
+    // Band values stay below 2^15 in magnitude, so negation is exact
+    wire [31:0] h1  = {win_h_re[0 +: 16], win_h_im[0 +: 16]};
+    wire [31:0] h2  = {win_h_re[16 +: 16], win_h_im[16 +: 16]};
+    wire [31:0] h3  = {win_h_re[32 +: 16], win_h_im[32 +: 16]};
+    wire [31:0] nh1 = negated(h1);
+    wire [31:0] nh3 = negated(h3);
+    wire [31:0] e0  = ici(win_b_re[0 +: 10], win_b_im[0 +: 10], 1'b0);
+    wire [31:0] ne0 = ici(win_b_re[0 +: 10], win_b_im[0 +: 10], 1'b1);
+    wire [31:0] e1  = ici(win_b_re[10 +: 10], win_b_im[10 +: 10], 1'b0);
+    wire [31:0] ne1 = ici(win_b_re[10 +: 10], win_b_im[10 +: 10], 1'b1);
+    wire [31:0] e2  = ici(win_b_re[20 +: 10], win_b_im[20 +: 10], 1'b0);
+    wire [31:0] ne2 = ici(win_b_re[20 +: 10], win_b_im[20 +: 10], 1'b1);
+    wire [31:0] e3  = ici(win_b_re[30 +: 10], win_b_im[30 +: 10], 1'b0);
+    wire [31:0] e4  = ici(win_b_re[40 +: 10], win_b_im[40 +: 10], 1'b0);
+    wire [31:0] y0  = y16(win_y_re[0 +: 12], win_y_im[0 +: 12]);
+    wire [31:0] y1  = y16(win_y_re[12 +: 12], win_y_im[12 +: 12]);
+    wire [31:0] y2  = y16(win_y_re[24 +: 12], win_y_im[24 +: 12]);
+    wire [31:0] hc  = {center_h_re, center_h_im};
+    wire [31:0] ec  = ici(center_b_re, center_b_im, 1'b0);
+    wire [31:0] nec = ici(center_b_re, center_b_im, 1'b1);
+    wire [31:0] s0  = soft_window[0 +: 32];
+    wire [31:0] s1  = soft_window[32 +: 32];
+    wire [31:0] s3  = soft_window[64 +: 32];
+    wire [31:0] s4  = soft_window[96 +: 32];
+    wire [31:0] ra  = residual[0 +: 32];
+    wire [31:0] rb  = residual[32 +: 32];
+    wire [31:0] rc  = residual[64 +: 32];
 
     wire [2:0] cadence_last = pass_c ? (C_CYCLES[2:0] - 3'd1) : 3'd5;
 
@@ -268,29 +291,25 @@ module br_mac #(
 
             localparam [1:0] INDEX = lane;
 
-            // Each stage decodes only its own fields of the product word
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [15:0] op_word  = schedule(INDEX, slot, pass_c);
-            wire [15:0] mul_word = schedule(INDEX, slot_mul, pass_c);
-            wire [15:0] add_word = schedule(INDEX, slot_add, pass_c);
-            wire [15:0] rnd_word = schedule(INDEX, slot_rnd, pass_c);
-            /* verilator lint_on UNUSEDSIGNAL */
+            wire [14:0] op_word = schedule(INDEX, slot, pass_c);
 
             reg  [31:0] a_pick;
             reg  [31:0] b_pick;
 
             always @(*) begin
-                case (op_word[15:12])
+                case (op_word[14:11])
                     A_H2:    a_pick = h2;
                     A_E2:    a_pick = e2;
-                    A_E0:    a_pick = e0;
-                    A_H1:    a_pick = h1;
-                    A_E1:    a_pick = e1;
+                    A_NE2:   a_pick = ne2;
+                    A_NE0:   a_pick = ne0;
+                    A_NH1:   a_pick = nh1;
+                    A_NE1:   a_pick = ne1;
                     A_E3:    a_pick = e3;
-                    A_H3:    a_pick = h3;
+                    A_NH3:   a_pick = nh3;
                     A_E4:    a_pick = e4;
                     A_HC:    a_pick = hc;
                     A_EC:    a_pick = ec;
+                    A_NEC:   a_pick = nec;
                     default: a_pick = 32'd0;
                 endcase
             end
@@ -316,29 +335,47 @@ module br_mac #(
                 endcase
             end
 
-            // Band values stay below 2^15 in magnitude, so negation is exact
-            wire [15:0] a_re = op_word[11] ? -a_pick[31:16] : a_pick[31:16];
-            wire [15:0] a_im = op_word[11] ? -a_pick[15:0] : a_pick[15:0];
-
             br_cmul u_cmul (
-                .clk       (clk),
-                .rst_n     (rst_n),
-                .a_re      (a_re),
-                .a_im      (a_im),
-                .b_re      (b_pick[31:16]),
-                .b_im      (b_pick[15:0]),
-                .mul_norm  (mul_word[6:5] == M_NORM),
-                .add_norm  (add_word[6:5] == M_NORM),
-                .add_conj  (add_word[6:5] == M_CONJ),
-                .add_first (add_word[4]),
-                .acc_re    (lane_re[34*lane +: 34]),
-                .acc_im    (lane_im[34*lane +: 34])
+                .clk    (clk),
+                .rst_n  (rst_n),
+                .a_re   (a_pick[31:16]),
+                .a_im   (a_pick[15:0]),
+                .b_re   (b_pick[31:16]),
+                .b_im   (b_pick[15:0]),
+                .norm   (op_word[6:5] == M_NORM),
+                .conj   (op_word[6:5] == M_CONJ),
+                .first  (op_word[4]),
+                .acc_re (lane_re[34*lane +: 34]),
+                .acc_im (lane_im[34*lane +: 34])
             );
 
-            // A residual rounded after the boundary takes Y from the hold copy
-            assign rnd_write[lane]          = rnd_word[3];
-            assign rnd_target[3*lane +: 3]  = rnd_word[2:0];
-            assign rnd_hold[lane]           = ({1'b0, slot_rnd} + 4'd3) > {1'b0, cadence_last};
+            // Rounding controls follow the product through the lane. A
+            // residual rounded after the boundary takes Y from the hold copy.
+            reg [2:0] write_pipe;
+            reg [2:0] hold_pipe;
+            reg [2:0] target_pipe [0:2];
+
+            wire hold_now = ({1'b0, slot} + 4'd3) > {1'b0, cadence_last};
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    write_pipe     <= 3'd0;
+                    hold_pipe      <= 3'd0;
+                    target_pipe[0] <= 3'd0;
+                    target_pipe[1] <= 3'd0;
+                    target_pipe[2] <= 3'd0;
+                end else begin
+                    write_pipe     <= {write_pipe[1:0], op_word[3]};
+                    hold_pipe      <= {hold_pipe[1:0], hold_now};
+                    target_pipe[0] <= op_word[2:0];
+                    target_pipe[1] <= target_pipe[0];
+                    target_pipe[2] <= target_pipe[1];
+                end
+            end
+
+            assign rnd_write[lane]         = write_pipe[2];
+            assign rnd_target[3*lane +: 3] = target_pipe[2];
+            assign rnd_hold[lane]          = hold_pipe[2];
         end
     endgenerate
 

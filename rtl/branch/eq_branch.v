@@ -114,9 +114,6 @@ module eq_branch #(
     wire [1:0]   symbol;
     wire [7:0]   period;
     wire [2:0]   slot;
-    wire [2:0]   slot_mul;
-    wire [2:0]   slot_add;
-    wire [2:0]   slot_rnd;
     wire         boundary;
     wire         feed;
     wire [127:0] soft_window;
@@ -153,9 +150,6 @@ module eq_branch #(
         .symbol      (symbol),
         .period      (period),
         .slot        (slot),
-        .slot_mul    (slot_mul),
-        .slot_add    (slot_add),
-        .slot_rnd    (slot_rnd),
         .boundary    (boundary),
         .feed        (feed),
         .soft_window (soft_window),
@@ -363,9 +357,6 @@ module eq_branch #(
         .rst_n       (rst_n_int),
         .pass_c      (~pass_s),
         .slot        (slot),
-        .slot_mul    (slot_mul),
-        .slot_add    (slot_add),
-        .slot_rnd    (slot_rnd),
         .win_h_re    (win_h_re),
         .win_h_im    (win_h_im),
         .win_b_re    (win_b_re),
