@@ -53,7 +53,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 36,
+    "seconds": 42,
     "timescale": "1ns/1ps",
     "instance": "dut.u_branch0",
     "plusargs": [

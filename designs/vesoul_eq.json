@@ -65,7 +65,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 36,
+    "seconds": 42,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
