@@ -25,4 +25,6 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEW_DIR)
 write_timing_model -library_name $::env(VIEW_NAME)_$::env(VIEW_CORNER) \
     $::env(VIEW_DIR)/$::env(VIEW_NAME)_$::env(VIEW_CORNER).lib
-write_abstract_lef $::env(VIEW_DIR)/$::env(VIEW_NAME).lef
+# The partition routes Metal1 to Metal5 only after this view is written,
+# so every layer it uses is blocked whole.
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(VIEW_NAME).lef
