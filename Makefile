@@ -197,18 +197,22 @@ audit: $(APPROVED_CELLS) $(BRANCH_NETLIST) $(TOP_NETLIST) $(BRANCH_PLACED_NETLIS
 # Sign-off
 # --------------------------------------------------------------
 
-SIGNOFF := signoff
+SIGNOFF      := signoff
+SIGNOFF_JOBS ?= $(THREADS)
 
-# Each run writes to a folder of its own.
+# The testbench with its mutants, at both levels. Each run writes to a
+# folder of its own.
+bench_checks := lock,design,bench,mutants
+
 bench:
-	$(SIGNOFF) run signoff/vesoul_eq.toml --only lock,design,bench --out $(BUILD)/signoff/vesoul_eq.bench
-	$(SIGNOFF) run signoff/eq_branch.toml --only lock,design,bench --out $(BUILD)/signoff/eq_branch.bench
+	$(SIGNOFF) run signoff/vesoul_eq.toml --only $(bench_checks) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vesoul_eq.bench
+	$(SIGNOFF) run signoff/eq_branch.toml --only $(bench_checks) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eq_branch.bench
 
 early-branch: $(BRANCH_PLACED_DEF)
-	$(SIGNOFF) run signoff/eq_branch.toml --early $(BRANCH_PLACED_DEF) --out $(BUILD)/signoff/eq_branch.early
+	$(SIGNOFF) run signoff/eq_branch.toml --early $(BRANCH_PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eq_branch.early
 
 early-top: $(TOP_NETLIST)
-	$(SIGNOFF) run signoff/vesoul_eq.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/vesoul_eq.early
+	$(SIGNOFF) run signoff/vesoul_eq.toml --early $(TOP_NETLIST) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vesoul_eq.early
 
 # --------------------------------------------------------------
 # Continuous integration
