@@ -218,17 +218,17 @@ early-top: $(TOP_NETLIST)
 # Continuous integration
 # --------------------------------------------------------------
 
-# One step at a time, in the order that fails soonest.
+# One step at a time, each timed, with the short ones first and the
+# mutants last.
+CI_STEPS := synth pnr-branch-gpl check-placed-branch pnr-branch-check audit \
+            eqcheck-branch early-branch early-top bench
+
 ci: versions
-	$(MAKE) --no-print-directory bench
-	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory pnr-branch-gpl
-	$(MAKE) --no-print-directory check-placed-branch
-	$(MAKE) --no-print-directory pnr-branch-check
-	$(MAKE) --no-print-directory audit
-	$(MAKE) --no-print-directory eqcheck-branch
-	$(MAKE) --no-print-directory early-branch
-	$(MAKE) --no-print-directory early-top
+	@for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step || exit 1; \
+	    echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
+	done
 
 versions:
 	@$(tool_versions)
