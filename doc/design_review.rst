@@ -74,13 +74,13 @@ marked "planned" does not exist yet.
 |      | the slack is about -0.2 ns at slow and   |          | is tied constant.                    | count and area (planned). Sign-off   |
 |      | -0.04 ns at fast, on about 1,300 pins.   |          |                                      | timing at the fast corner (planned). |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
-| R7   | The first cut of 1,620 x 700 um puts     | medium   | Utilization is defined as cell area  | Area of the first synthesis with     |
+| R7   | The first cut of 1,620 x 700 um puts     | medium   | Utilization is defined as cell area  | Area of the synthesized netlist with |
 |      | four SRAMs (600,412 um2) into 53% of the |          | with scan flops over the core less   | scan flops (``make synth-branch``,   |
-|      | outline and the estimated 296,000 um2 of |          | SRAM outlines and keep-outs. The     | run: 433,600 um2).                   |
-|      | cells into 61% of the free band.         |          | partition is sized from its first    | ``scripts/utilization.tcl`` and the  |
-|      |                                          |          | synthesis (433,600 um2) to 1,620.48  | utilization rule of                  |
-|      |                                          |          | x 956.34 um at 51.0%, and the box is | ``scripts/check_floorplan.tcl`` on   |
-|      |                                          |          | 4,190.88 x 4,781.70 um.              | the floorplan, which fail above 52%  |
+|      | outline and the estimated 296,000 um2 of |          | SRAM outlines and keep-outs. The     | run: 51.6% of the band).             |
+|      | cells into 61% of the free band.         |          | partition band is sized from the     | ``scripts/utilization.tcl`` and the  |
+|      |                                          |          | synthesized netlist to 1,620.48 x    | utilization rule of                  |
+|      |                                          |          | 982.80 um at 51.6%, and the box is   | ``scripts/check_floorplan.tcl`` on   |
+|      |                                          |          | 4,190.88 x 4,910.22 um.              | the floorplan, which fail above 52%  |
 |      |                                          |          |                                      | (written, no recorded result).       |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R8   | A mirrored (MY) partition mirrors its    | medium   | VSS half a pitch from VDD and the    | The strap_match rule of              |

@@ -10,10 +10,10 @@ Vesoul-EQ Integration Notes
 1. Outline
 ----------
 
-The block is an L-shaped hard macro in a bounding box of 4,190.88 x 4,781.70 um
+The block is an L-shaped hard macro in a bounding box of 4,190.88 x 4,910.22 um
 with its origin at the lower left corner. The upper-right notch
-(x > 1,820.48 um and y > 1,962.68 um, 2,370.40 x 2,819.02 um) is left to the
-demapper and FEC block, and the L covers 13,357,300 um2. The notch carries
+(x > 1,820.48 um and y > 2,015.60 um, 2,370.40 x 2,894.62 um) is left to the
+demapper and FEC block, and the L covers 13,716,700 um2. The notch carries
 placement and routing blockages on every layer inside the block, and the LEF
 abstract marks the L with OVERLAP shapes, so the chip floorplan may place
 another block in the notch. The derivation of the outline is in section 12 of
@@ -27,7 +27,7 @@ The pins are placed by interface, as given in the following table.
 | ``fft3_*``, ``fft2_*``, ``eq_clk``,      | bottom edge, in this order from west to east, from |
 | ``eq_rst_n``, ``fft1_*``, ``fft0_*``     | x = 100 um to x = 2,470.40 um                      |
 +------------------------------------------+----------------------------------------------------+
-| ``dm_*``                                 | lower edge of the notch (y = 1,962.68 um), from x  |
+| ``dm_*``                                 | lower edge of the notch (y = 2,015.60 um), from x  |
 |                                          | = 1,840.48 um to x = 2,550.40 um                   |
 +------------------------------------------+----------------------------------------------------+
 | ``pclk``, ``presetn``, ``apb_*``         | left edge, lower part, below the left arm          |

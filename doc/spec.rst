@@ -40,6 +40,7 @@ Branches                       4 partitions ``eq_branch``, identical
 SRAMs                          20 (16 in the partitions, 4 at the top)
 Complex multipliers M          3 per branch (2 to 4 accepted)
 Cell estimate                  17,000 per partition, 14,000 top, 82,000 total
+Cells synthesized              30,232 per partition at M = 3
 =============================  =============================================
 
 Each branch writes the carriers of an arriving symbol into one of its two
@@ -860,28 +861,27 @@ routers a channel for the pins of the macros. A row with its keep-out takes
 191.34 + 20 = 211.34 um of the core height.
 
 The plan's estimate of 296,000 um2 (2,000 scan flops of 65.3 um2 and 15,000
-other cells of 11 um2) gave a band of 352.5 um. The first synthesis of the
-partition (``make synth-branch``) gave 433,600 um2 with every flop counted as
-its scan version, so the height is derived from that figure in the following
-table.
+other cells of 11 um2) gave a band of 352.5 um. The synthesized netlist is
+larger. The current synthesis of the partition at M = 3 (``make synth-branch``)
+gives 30,232 cells with 2,929 registers and 1,006,499 um2 with the four SRAMs
+(600,410 um2), so the band is sized from the netlist, with every flop counted
+as its scan version, as given in the following table.
 
 ==============================================  ==========================
 Item                                            Value
 ==============================================  ==========================
-Cell area, first synthesis, scan flops          433,600 um2
-Free band needed at 52%, 1,614.72 um wide       516.4 um
-Two macro rows with keep-outs                   422.7 um
-Core height at 52%                              939.1 um (248.4 rows)
-Core height taken, 251 rows of 3.78 um          948.78 um
-Free band                                       526.1 um (849,500 um2)
-Starting utilization                            51.0%
-Cell growth before 52%                          1.9%
-Partition outline with 3.78 um margins          1,620.48 x 956.34 um
+Two macro rows with keep-outs                   422.68 um
+Core height taken, 258 rows of 3.78 um          975.24 um
+Free band, 1,614.72 um wide                     552.56 um (892,230 um2)
+Starting utilization, current netlist           51.6%
+Cell area it implies, scan flops counted        460,400 um2
+Partition outline with 3.78 um margins          1,620.48 x 982.80 um
 ==============================================  ==========================
 
 The project's utilization script measures the figure on the floorplan and
-fails above 52%. A change of the netlist moves the outline by whole rows, and
-the block outline below is derived again with it.
+fails above 52%. The outline follows the netlist, so a change of the netlist
+moves it by whole rows of 3.78 um, and the block outline below is derived again
+with it.
 
 12.2 Block Outline
 ~~~~~~~~~~~~~~~~~~
@@ -892,7 +892,7 @@ x = 0) stacked 20 um apart against the top edge, with their pins facing a
 200 um corridor, so the notch starts at x = 1,620.48 + 200 = 1,820.48 um. The
 bottom arm holds ``u_branch1`` and ``u_branch0`` (MY) stacked 20 um apart
 against the right edge, and a 30 um channel separates them from the notch, so
-the notch starts at y = 2 x 956.34 + 20 + 30 = 1,962.68 um.
+the notch starts at y = 2 x 982.80 + 20 + 30 = 2,015.60 um.
 
 The mirrored partitions must stand a whole number of TopMetal1 pitches from the
 left arm (section 14). They are placed 34 pitches away, at x = 2,570.40 um,
@@ -901,10 +901,10 @@ arm's buses to the solver and for the output stage under the demapper pins.
 That fixes the width at W = 2,570.40 + 1,620.48 = 4,190.88 um. The height H
 then follows from the one-third notch::
 
-    (W - 1,820.48) (H - 1,962.68) = W H / 3,   H = 4,779.3 um
+    (W - 1,820.48) (H - 2,015.60) = W H / 3,   H = 4,908.1 um
 
-H is rounded up to 1,265 rows of 3.78 um, 4,781.70 um. The notch is then
-2,370.40 x 2,819.02 um, 33.3% of the box, and the L covers 13,357,300 um2.
+H is rounded up to 1,299 rows of 3.78 um, 4,910.22 um. The notch is then
+2,370.40 x 2,894.62 um, 33.3% of the box, and the L covers 13,716,700 um2.
 
 The placement is given in the following table, with the origin at the lower
 left corner of the box.
@@ -912,21 +912,21 @@ left corner of the box.
 +----------------------------------+--------------------------------------------------------------+
 | Item                             | Placement (um)                                               |
 +==================================+==============================================================+
-| Bounding box                     | 4,190.88 x 4,781.70                                          |
+| Bounding box                     | 4,190.88 x 4,910.22                                          |
 +----------------------------------+--------------------------------------------------------------+
-| Notch                            | x > 1,820.48 and y > 1,962.68, blocked on every layer        |
+| Notch                            | x > 1,820.48 and y > 2,015.60, blocked on every layer        |
 +----------------------------------+--------------------------------------------------------------+
-| ``u_branch3``                    | R0 at (0, 3,825.36)                                          |
+| ``u_branch3``                    | R0 at (0, 3,927.42)                                          |
 +----------------------------------+--------------------------------------------------------------+
-| ``u_branch2``                    | R0 at (0, 2,849.02)                                          |
+| ``u_branch2``                    | R0 at (0, 2,924.62)                                          |
 +----------------------------------+--------------------------------------------------------------+
-| ``u_branch1``                    | MY at (2,570.40, 976.34)                                     |
+| ``u_branch1``                    | MY at (2,570.40, 1,002.80)                                   |
 +----------------------------------+--------------------------------------------------------------+
 | ``u_branch0``                    | MY at (2,570.40, 0)                                          |
 +----------------------------------+--------------------------------------------------------------+
 | Corridor                         | x = 1,620.48 to 1,820.48, beside the left arm                |
 +----------------------------------+--------------------------------------------------------------+
-| Solver band                      | 300 um high, centred on y = 1,962.68, west of x = 1,600.48   |
+| Solver band                      | 300 um high, centred on y = 2,015.60, west of x = 1,600.48   |
 +----------------------------------+--------------------------------------------------------------+
 | ``u_fact_even``, ``u_vec_even``  | R0 above the solver band, x = 379.36 to 1,600.48, the vector |
 |                                  | memory east                                                  |
@@ -1039,17 +1039,25 @@ time, 5% OCV, the capture setup and the uncertainty, the read path keeps about
 after the clock tree and before repair. A_BM is tied constant on every macro
 because every write is a full word.
 
-13.4 Critical Loop
-~~~~~~~~~~~~~~~~~~
+13.4 Critical Loop and Products
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pivot loop is the tightest path. Its product stage holds a multiplier of
-at most 16 x 16 bits. If placed timing misses, normalize and seed are merged
-to give the product two stages. Placed timing at the slow corner, with scan
-flops, clock gates, 5% OCV and uncertainty, must be within about 5% of the
-period before the netlist is taken further. Hold buffers must stay under 10%
-of the cell area.
+The synthesis of the partition at M = 3 (``make synth-branch``, ideal clocks,
+slow corner, before repair) gives a worst slack of -1.14 ns and a total
+negative slack of -139 ns. The worst paths run inside the complex multiplier,
+from the operand register to the 16 x 16 product register, at about 9.2 ns. A
+16 x 16 product therefore takes two pipeline stages wherever it sits outside a
+loop, with the partial products reduced and registered in the first and the
+final adder in the second, and the product schedule is kept.
 
---------------
+The pivot loop is the tightest path, because its six stages cannot grow. Its
+products are at most 16 x 16 bits, and if they do not fit in one stage,
+normalize and seed are merged to give the product two stages. Placed timing
+at the slow corner, with scan flops, clock gates, 5% OCV and uncertainty, must
+be within about 5% of the period before the netlist is taken further. Hold
+buffers must stay under 10% of the cell area.
+
+-------------
 14. Power Grid
 --------------
 
@@ -1132,9 +1140,9 @@ all on the list.
 
 The sizes, margins and budgets of this specification are derived by hand from
 the kit's LEF and Liberty files, the first synthesis of the partition and the
-layout settings. The only synthesis figure used is the partition's cell area
-of 433,600 um2 (``make synth-branch``), 46% above the plan's estimate of
-296,000 um2. No placement, timing, power or IR figure is quoted, because none
+layout settings. The synthesis figures used are the partition's cell count,
+area and slack (``make synth-branch``), whose netlist is well above the plan's
+estimate of 296,000 um2. No placement, timing, power or IR figure is quoted, because none
 is recorded yet. The pass fill (138 cycles), the arrival-to-admission time
 (880 cycles), the read-path slack and the block current assumed in the
 integration notes are estimates. The SRAM timing figures come from the kit's
