@@ -1057,7 +1057,7 @@ at the slow corner, with scan flops, clock gates, 5% OCV and uncertainty, must
 be within about 5% of the period before the netlist is taken further. Hold
 buffers must stay under 10% of the cell area.
 
--------------
+--------------
 14. Power Grid
 --------------
 
