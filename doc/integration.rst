@@ -24,11 +24,11 @@ The pins are placed by interface, as given in the following table.
 +------------------------------------------+----------------------------------------------------+
 | Pins                                     | Edge                                               |
 +==========================================+====================================================+
-| ``fft3_*``, ``fft2_*``, ``eq_clk``,      | bottom edge, in this order from west to east, from |
-| ``eq_rst_n``, ``fft1_*``, ``fft0_*``     | x = 100 um to x = 2,470.40 um                      |
+| ``fft3_*``, ``fft2_*``, ``eq_clk``,      | bottom edge, in this order from west to east, over |
+| ``eq_rst_n``, ``fft1_*``, ``fft0_*``     | x = 100 to 2,470.40 um                             |
 +------------------------------------------+----------------------------------------------------+
-| ``dm_*``                                 | lower edge of the notch (y = 2,015.60 um), from x  |
-|                                          | = 1,840.48 um to x = 2,550.40 um                   |
+| ``dm_*``                                 | just below the lower edge of the notch (y =        |
+|                                          | 2,015.60 um), over x = 1,840.48 to 2,550.40 um     |
 +------------------------------------------+----------------------------------------------------+
 | ``pclk``, ``presetn``, ``apb_*``         | left edge, lower part, below the left arm          |
 +------------------------------------------+----------------------------------------------------+
@@ -38,8 +38,8 @@ The pins are placed by interface, as given in the following table.
 
 The streams of the left arm (2 and 3) enter at the west end of the bottom edge
 and those of the bottom arm (0 and 1) at the east end. The demapper pins lie
-inside the box on the notch's lower edge, under the notch blockage, on
-Metal2. The bottom-edge pins are on Metal2 and the left-edge pins on Metal3.
+inside the box, just below the notch's lower edge and clear of its blockage,
+on Metal2. The bottom-edge pins are on Metal2 and the left-edge pins on Metal3.
 
 Signals use Metal1 to Metal5 inside the partitions and up to TopMetal1 at the
 top. TopMetal2 belongs to the chip.
