@@ -24,7 +24,7 @@ puts $report [format "%-12s %.3f ns" tns [total_negative_slack -max]]
 puts $report [format "%-12s %.3f ns" hold_wns [worst_slack -min]]
 close $report
 
-report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 \
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 \
     -format end >> $::env(TIMING_REPORT)
 report_checks -path_delay max -fields {fanout cap slew} -digits 3 \
     >> $::env(TIMING_REPORT)

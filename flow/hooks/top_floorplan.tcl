@@ -41,3 +41,23 @@ utl::info FLW 951 [format "Notch x > %.2f, y > %.2f um; box %.2f x %.2f um" \
     $notch_x $notch_y $die_width $die_height]
 
 source $::env(FLOW_DIR)/hooks/scan_swap.tcl
+
+# Input registers
+# The first register of every branch stream sits along the bottom edge
+# at its pins, so that the 4.2 ns input budget is spent on the pin and
+# the pipeline then carries the stream to its branch. The region is set
+# after the scan swap, which makes the flops anew.
+set depth  [expr {round($::env(INPUT_REGION_DEPTH) * $dbu)}]
+set region [odb::dbRegion_create $block input_registers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round(100.0 * $dbu)}] 0 \
+    [expr {round(($mirror_x - 100.0) * $dbu)}] $depth
+set group [odb::dbGroup_create $region input_registers]
+set members 0
+foreach inst [$block getInsts] {
+    if {[regexp $::env(INPUT_REGISTERS) [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+utl::info FLW 956 "$members input registers kept within [expr {$depth / $dbu}] um of the bottom edge"

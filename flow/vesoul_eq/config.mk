@@ -61,6 +61,8 @@ export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/top_floorplan.tcl
 export IO_CONSTRAINTS  = $(FLOW_DIR)/hooks/top_pins.tcl
 
+export INPUT_REGISTERS = ^in_(valid|first|symbol|data)\W
+export INPUT_REGION_DEPTH = 60
 export PARTITION_GAP   = 20
 export PARTITION_HALO  = 10
 export PIN_CORRIDOR    = 200
