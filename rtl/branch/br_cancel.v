@@ -16,7 +16,8 @@ module br_cancel #(
     input  wire [34*MULTIPLIERS-1:0] lane_im,
     input  wire [MULTIPLIERS-1:0]    rnd_write,
     input  wire [3*MULTIPLIERS-1:0]  rnd_target,
-    input  wire [MULTIPLIERS-1:0]    rnd_hold,
+    input  wire [2*MULTIPLIERS-1:0]  sum_column,
+    input  wire [MULTIPLIERS-1:0]    sum_hold,
 
     input  wire [35:0]               win_y_re,
     input  wire [35:0]               win_y_im,
@@ -72,14 +73,26 @@ module br_cancel #(
         for (lane = 0; lane < MULTIPLIERS; lane = lane + 1) begin : g_round
             wire [2:0]  target = rnd_target[3*lane +: 3];
             wire        resid  = (target >= T_RA) & (target <= T_RC);
-            wire [1:0]  column = target[1:0];
-            wire [35:0] y_re   = rnd_hold[lane] ? hold_y_re : win_y_re;
-            wire [35:0] y_im   = rnd_hold[lane] ? hold_y_im : win_y_im;
-            wire [11:0] y_sel_re = y_re[12*column +: 12];
-            wire [11:0] y_sel_im = y_im[12*column +: 12];
+            wire [1:0]  column = sum_column[2*lane +: 2];
+            wire [35:0] y_re   = sum_hold[lane] ? hold_y_re : win_y_re;
+            wire [35:0] y_im   = sum_hold[lane] ? hold_y_im : win_y_im;
 
-            assign lane_out[lane] = {round_sat(lane_re[34*lane +: 34], y_sel_re, resid),
-                                     round_sat(lane_im[34*lane +: 34], y_sel_im, resid)};
+            // Y of the residual, taken while its products are summed
+            reg  [11:0] y_lane_re;
+            reg  [11:0] y_lane_im;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    y_lane_re <= 12'd0;
+                    y_lane_im <= 12'd0;
+                end else begin
+                    y_lane_re <= y_re[12*column +: 12];
+                    y_lane_im <= y_im[12*column +: 12];
+                end
+            end
+
+            assign lane_out[lane] = {round_sat(lane_re[34*lane +: 34], y_lane_re, resid),
+                                     round_sat(lane_im[34*lane +: 34], y_lane_im, resid)};
         end
     endgenerate
 

@@ -274,20 +274,54 @@ module br_chest (
     // Current-symbol values at the grid point
     // ----------------------------------------------------------
 
+    // Symbol periods since each phase was updated, capped at 7. The ages
+    // settle one cycle after the flag update, long before the first fetch.
+    function [2:0] age_of;
+        input [7:0] now;
+        input [7:0] last;
+        reg   [7:0] gap;
+        begin
+            gap    = now - last;
+            age_of = (gap > 8'd7) ? 3'd7 : gap[2:0];
+        end
+    endfunction
+
+    wire [2:0] age_now0 = age_of(period, last_period0);
+    wire [2:0] age_now1 = age_of(period, last_period1);
+    wire [2:0] age_now2 = age_of(period, last_period2);
+    wire [2:0] age_now3 = age_of(period, last_period3);
+
+    reg  [2:0] age0;
+    reg  [2:0] age1;
+    reg  [2:0] age2;
+    reg  [2:0] age3;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            age0 <= 3'd0;
+            age1 <= 3'd0;
+            age2 <= 3'd0;
+            age3 <= 3'd0;
+        end else begin
+            age0 <= age_now0;
+            age1 <= age_now1;
+            age2 <= age_now2;
+            age3 <= age_now3;
+        end
+    end
+
     wire [1:0] phase = point[1:0];
-    reg  [7:0] last_period_point;
+    reg  [2:0] age;
 
     always @(*) begin
         case (phase)
-            2'd0:    last_period_point = last_period0;
-            2'd1:    last_period_point = last_period1;
-            2'd2:    last_period_point = last_period2;
-            default: last_period_point = last_period3;
+            2'd0:    age = age0;
+            2'd1:    age = age1;
+            2'd2:    age = age2;
+            default: age = age3;
         endcase
     end
 
-    wire [7:0] age_full = period - last_period_point;
-    wire [2:0] age      = (age_full > 8'd7) ? 3'd7 : age_full[2:0];
     wire       use_h    = point_in & chan_valid[phase];
     wire       use_s    = use_h & slope_valid[phase];
 

@@ -30,7 +30,8 @@ module br_mac #(
     output wire [34*MULTIPLIERS-1:0] lane_im,
     output wire [MULTIPLIERS-1:0]    rnd_write,
     output wire [3*MULTIPLIERS-1:0]  rnd_target,
-    output wire [MULTIPLIERS-1:0]    rnd_hold
+    output wire [2*MULTIPLIERS-1:0]  sum_column,
+    output wire [MULTIPLIERS-1:0]    sum_hold
 );
 
     localparam C_CYCLES = (MULTIPLIERS <= 2) ? 5 : 4;
@@ -349,33 +350,38 @@ module br_mac #(
                 .acc_im (lane_im[34*lane +: 34])
             );
 
-            // Rounding controls follow the product through the lane. A
-            // residual rounded after the boundary takes Y from the hold copy.
-            reg [2:0] write_pipe;
-            reg [2:0] hold_pipe;
+            // Rounding controls follow the product through the lane. The Y
+            // term of a residual is picked in the accumulate cycle, from the
+            // hold copy once the window has moved on.
+            reg [1:0] write_pipe;
+            reg [1:0] hold_pipe;
             reg [2:0] target_pipe [0:2];
+            reg       write_q;
 
-            wire hold_now = ({1'b0, slot} + 4'd3) > {1'b0, cadence_last};
+            wire hold_now = ({1'b0, slot} + 4'd2) > {1'b0, cadence_last};
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    write_pipe     <= 3'd0;
-                    hold_pipe      <= 3'd0;
+                    write_pipe     <= 2'd0;
+                    hold_pipe      <= 2'd0;
+                    write_q        <= 1'b0;
                     target_pipe[0] <= 3'd0;
                     target_pipe[1] <= 3'd0;
                     target_pipe[2] <= 3'd0;
                 end else begin
-                    write_pipe     <= {write_pipe[1:0], op_word[3]};
-                    hold_pipe      <= {hold_pipe[1:0], hold_now};
+                    write_pipe     <= {write_pipe[0], op_word[3]};
+                    hold_pipe      <= {hold_pipe[0], hold_now};
+                    write_q        <= write_pipe[1];
                     target_pipe[0] <= op_word[2:0];
                     target_pipe[1] <= target_pipe[0];
                     target_pipe[2] <= target_pipe[1];
                 end
             end
 
-            assign rnd_write[lane]         = write_pipe[2];
+            assign rnd_write[lane]         = write_q;
             assign rnd_target[3*lane +: 3] = target_pipe[2];
-            assign rnd_hold[lane]          = hold_pipe[2];
+            assign sum_column[2*lane +: 2] = target_pipe[1][1:0];
+            assign sum_hold[lane]          = hold_pipe[1];
         end
     endgenerate
 

@@ -346,7 +346,8 @@ module eq_branch #(
     wire [34*MULTIPLIERS-1:0] lane_im;
     wire [MULTIPLIERS-1:0]    rnd_write;
     wire [3*MULTIPLIERS-1:0]  rnd_target;
-    wire [MULTIPLIERS-1:0]    rnd_hold;
+    wire [2*MULTIPLIERS-1:0]  sum_column;
+    wire [MULTIPLIERS-1:0]    sum_hold;
     wire [95:0]               residual;
     wire [111:0]              gram;
 
@@ -373,7 +374,8 @@ module eq_branch #(
         .lane_im     (lane_im),
         .rnd_write   (rnd_write),
         .rnd_target  (rnd_target),
-        .rnd_hold    (rnd_hold)
+        .sum_column  (sum_column),
+        .sum_hold    (sum_hold)
     );
 
     br_cancel #(
@@ -386,7 +388,8 @@ module eq_branch #(
         .lane_im    (lane_im),
         .rnd_write  (rnd_write),
         .rnd_target (rnd_target),
-        .rnd_hold   (rnd_hold),
+        .sum_column (sum_column),
+        .sum_hold   (sum_hold),
         .win_y_re   (win_y_re),
         .win_y_im   (win_y_im),
         .hold_y_re  (hold_y_re),
