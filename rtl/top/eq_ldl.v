@@ -5,6 +5,7 @@
 module eq_ldl (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               test_en,
     input  wire               pass_start,
     input  wire               pass_cancel,
     input  wire               beat_early,
@@ -45,6 +46,16 @@ module eq_ldl (
     reg  [9:0] window;
     reg        cur_valid;
     reg        prev_valid;
+
+    // Datapath clock, stopped outside pass S and the divides
+    wire data_clk;
+
+    clock_gate u_data_gate (
+        .clk     (clk),
+        .en      (run | pass_start | pass_cancel),
+        .test_en (test_en),
+        .gclk    (data_clk)
+    );
 
     wire p0 = run & (phase == 3'd0);
     wire p1 = run & (phase == 3'd1);
@@ -156,8 +167,8 @@ module eq_ldl (
             cm_a_im   = {{2{w2_im[15]}}, w2_im};
             cm_b_re   = {l2_re[11], l2_re};
             cm_b_im   = {l2_im[11], l2_im};
-            cm_acc_re = {{7{sum_zt_re[17]}}, sum_zt_re, 7'h00} + 32'sd128;
-            cm_acc_im = {{7{sum_zt_im[17]}}, sum_zt_im, 7'h00} + 32'sd128;
+            cm_acc_re = {{7{sum_zt_re[17]}}, sum_zt_re, 7'h00};
+            cm_acc_im = {{7{sum_zt_im[17]}}, sum_zt_im, 7'h00};
         end
     end
 
@@ -166,10 +177,12 @@ module eq_ldl (
     wire signed [30:0] cm_ri = cm_a_re * cm_b_im;
     wire signed [30:0] cm_ir = cm_a_im * cm_b_re;
 
-    wire signed [31:0] cm_re = cm_acc_re - {cm_rr[30], cm_rr} + {cm_ii[30], cm_ii};
-    wire signed [31:0] cm_im = cm_acc_im - {cm_ri[30], cm_ri} - {cm_ir[30], cm_ir};
+    // Rounding bit of the forward step, one more row of the adder tree
+    wire        [31:0] cm_round = {24'd0, phase == 3'd4, 7'd0};
+    wire signed [31:0] cm_re    = cm_acc_re - {cm_rr[30], cm_rr} + {cm_ii[30], cm_ii} + cm_round;
+    wire signed [31:0] cm_im    = cm_acc_im - {cm_ri[30], cm_ri} - {cm_ir[30], cm_ir} + cm_round;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
             ux_re <= 32'sd0;
             ux_im <= 32'sd0;
@@ -209,8 +222,8 @@ module eq_ldl (
     // u1 = sat(ux >> 8, 19)
     wire signed [23:0] ux_re_top = ux_re[31:8];
     wire signed [23:0] ux_im_top = ux_im[31:8];
-    wire               ux_re_over = (ux_re_top > 24'sd262143) | (ux_re_top < -24'sd262144);
-    wire               ux_im_over = (ux_im_top > 24'sd262143) | (ux_im_top < -24'sd262144);
+    wire               ux_re_over = ~((&ux_re_top[23:18]) | ~(|ux_re_top[23:18]));
+    wire               ux_im_over = ~((&ux_im_top[23:18]) | ~(|ux_im_top[23:18]));
     wire signed [18:0] u1_re_next = ux_re_over ? {ux_re_top[23], {18{~ux_re_top[23]}}} : ux_re_top[18:0];
     wire signed [18:0] u1_im_next = ux_im_over ? {ux_im_top[23], {18{~ux_im_top[23]}}} : ux_im_top[18:0];
 
@@ -219,18 +232,18 @@ module eq_ldl (
     wire signed [28:0] as_im_ext  = {sum_a2_im, 11'd0};
     wire signed [28:0] as_re_wide = as_re_ext >>> e2;
     wire signed [28:0] as_im_wide = as_im_ext >>> e2;
-    wire               as_re_over = (as_re_wide > 29'sd32767) | (as_re_wide < -29'sd32768);
-    wire               as_im_over = (as_im_wide > 29'sd32767) | (as_im_wide < -29'sd32768);
+    wire               as_re_over = ~((&as_re_wide[28:15]) | ~(|as_re_wide[28:15]));
+    wire               as_im_over = ~((&as_im_wide[28:15]) | ~(|as_im_wide[28:15]));
 
     // v = sat(u1 * 2^(11 - e[k-1]), 16)
     wire signed [29:0] vs_re_ext  = {u1_re, 11'd0};
     wire signed [29:0] vs_im_ext  = {u1_im, 11'd0};
     wire signed [29:0] vs_re_wide = vs_re_ext >>> e1;
     wire signed [29:0] vs_im_wide = vs_im_ext >>> e1;
-    wire               vs_re_over = (vs_re_wide > 30'sd32767) | (vs_re_wide < -30'sd32768);
-    wire               vs_im_over = (vs_im_wide > 30'sd32767) | (vs_im_wide < -30'sd32768);
+    wire               vs_re_over = ~((&vs_re_wide[29:15]) | ~(|vs_re_wide[29:15]));
+    wire               vs_im_over = ~((&vs_im_wide[29:15]) | ~(|vs_im_wide[29:15]));
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
             u1_re  <= 19'sd0;
             u1_im  <= 19'sd0;
@@ -293,7 +306,7 @@ module eq_ldl (
     wire [4:0]  p1_shift = e1 + 5'd2;
     wire [37:0] p1_wide  = sq_u1 >> p1_shift;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
             sq_a2   <= 38'd0;
             sq_u1   <= 38'd0;
@@ -335,7 +348,7 @@ module eq_ldl (
     reg  [17:0]        t2_term;
     reg  [17:0]        t1_term;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
             l2_prod_re <= 14'sd0;
             l2_prod_im <= 14'sd0;
@@ -360,10 +373,10 @@ module eq_ldl (
     end
 
     // l = sat(., 12)
-    wire l2_re_over = (l2_prod_re > 14'sd2047) | (l2_prod_re < -14'sd2048);
-    wire l2_im_over = (l2_prod_im > 14'sd2047) | (l2_prod_im < -14'sd2048);
-    wire l1_re_over = (l1_prod_re > 14'sd2047) | (l1_prod_re < -14'sd2048);
-    wire l1_im_over = (l1_prod_im > 14'sd2047) | (l1_prod_im < -14'sd2048);
+    wire l2_re_over = ~((&l2_prod_re[13:11]) | ~(|l2_prod_re[13:11]));
+    wire l2_im_over = ~((&l2_prod_im[13:11]) | ~(|l2_prod_im[13:11]));
+    wire l1_re_over = ~((&l1_prod_re[13:11]) | ~(|l1_prod_re[13:11]));
+    wire l1_im_over = ~((&l1_prod_im[13:11]) | ~(|l1_prod_im[13:11]));
 
     wire signed [11:0] l2_re_next = l2_re_over ? {l2_prod_re[13], {11{~l2_prod_re[13]}}} : l2_prod_re[11:0];
     wire signed [11:0] l2_im_next = l2_im_over ? {l2_prod_im[13], {11{~l2_prod_im[13]}}} : l2_prod_im[11:0];
@@ -382,14 +395,12 @@ module eq_ldl (
     wire signed [21:0] pivot_low  = {pivot_margin[20], pivot_margin} - {4'b0000, t1_term};
     wire               clamp      = pivot_low[21];
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
             pivot_base   <= 20'sd0;
             pivot_margin <= 21'sd0;
             divisor      <= 18'd0;
-            clamp_event  <= 1'b0;
         end else begin
-            clamp_event <= p5 & cur_valid & clamp;
             if (p4) begin
                 pivot_base   <= {sum_a0[18], sum_a0} - {2'b00, t2_term};
                 pivot_margin <= {{2{sum_a0[18]}}, sum_a0} - {3'b000, t2_term} - {5'b00000, noise};
@@ -422,7 +433,7 @@ module eq_ldl (
     end
 
     eq_recip u_recip (
-        .clk        (clk),
+        .clk        (data_clk),
         .rst_n      (rst_n),
         .clear      (pass_start),
         .load       (recip_load),
@@ -443,7 +454,7 @@ module eq_ldl (
     wire window_ge1 = (window != 10'd0);
     wire window_ge2 = (window > 10'd1);
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
             l1_re      <= 12'sd0;
             l1_im      <= 12'sd0;
@@ -452,7 +463,6 @@ module eq_ldl (
             l2_hold_re <= 12'sd0;
             l2_hold_im <= 12'sd0;
             e2         <= 5'd0;
-            sat_event  <= 1'b0;
         end else if (pass_start) begin
             l1_re      <= 12'sd0;
             l1_im      <= 12'sd0;
@@ -461,10 +471,7 @@ module eq_ldl (
             l2_hold_re <= 12'sd0;
             l2_hold_im <= 12'sd0;
             e2         <= 5'd0;
-            sat_event  <= 1'b0;
         end else begin
-            sat_event <= (p3 & cur_valid & window_ge2 & (as_sat | l2_re_over | l2_im_over))
-                       | (p5 & cur_valid & window_ge1 & (vs_sat | l1_re_over | l1_im_over));
             if (p0 & cur_valid) begin
                 e2         <= e1;
                 l2_hold_re <= l2_re;
@@ -481,18 +488,29 @@ module eq_ldl (
         end
     end
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sat_event   <= 1'b0;
+            clamp_event <= 1'b0;
+        end else begin
+            sat_event   <= (p3 & cur_valid & window_ge2 & (as_sat | l2_re_over | l2_im_over))
+                         | (p5 & cur_valid & window_ge1 & (vs_sat | l1_re_over | l1_im_over));
+            clamp_event <= p5 & cur_valid & clamp;
+        end
+    end
+
     // ==============================================================
     // Forward vector and memory writes
     // ==============================================================
 
     wire signed [23:0] wq_re_top = wq_re[31:8];
     wire signed [23:0] wq_im_top = wq_im[31:8];
-    wire               wq_re_over = (wq_re_top > 24'sd32767) | (wq_re_top < -24'sd32768);
-    wire               wq_im_over = (wq_im_top > 24'sd32767) | (wq_im_top < -24'sd32768);
+    wire               wq_re_over = ~((&wq_re_top[23:15]) | ~(|wq_re_top[23:15]));
+    wire               wq_im_over = ~((&wq_im_top[23:15]) | ~(|wq_im_top[23:15]));
     wire signed [15:0] w_re_next  = wq_re_over ? {wq_re_top[23], {15{~wq_re_top[23]}}} : wq_re_top[15:0];
     wire signed [15:0] w_im_next  = wq_im_over ? {wq_im_top[23], {15{~wq_im_top[23]}}} : wq_im_top[15:0];
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
             w1_re <= 16'sd0;
             w1_im <= 16'sd0;

@@ -140,35 +140,41 @@ module eq_out (
         end
     end
 
-    // Stage D: distance times combining denominator
-    wire [34:0] weight = c_dist * c_den;
+    // Stage D: distance times combining denominator, in two halves to
+    // keep each product short
+    wire [26:0] weight_high = c_dist[16:8] * c_den;
+    wire [25:0] weight_low  = c_dist[7:0] * c_den;
 
     reg         d_valid;
     reg  [11:0] d_i;
     reg  [11:0] d_q;
-    reg  [18:0] d_weight;
+    reg  [26:0] d_high;
+    reg  [25:0] d_low;
     reg  [11:0] d_meta;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            d_valid  <= 1'b0;
-            d_i      <= 12'd0;
-            d_q      <= 12'd0;
-            d_weight <= 19'd0;
-            d_meta   <= 12'd0;
+            d_valid <= 1'b0;
+            d_i     <= 12'd0;
+            d_q     <= 12'd0;
+            d_high  <= 27'd0;
+            d_low   <= 26'd0;
+            d_meta  <= 12'd0;
         end else begin
             d_valid <= c_valid;
             if (c_valid) begin
-                d_i      <= c_i;
-                d_q      <= c_q;
-                d_weight <= weight[34:16];
-                d_meta   <= c_meta;
+                d_i    <= c_i;
+                d_q    <= c_q;
+                d_high <= weight_high;
+                d_low  <= weight_low;
+                d_meta <= c_meta;
             end
         end
     end
 
-    // Stage E: saturate to eight bits and push
-    wire [7:0]  reliability = (|d_weight[18:8]) ? 8'hFF : d_weight[7:0];
+    // Stage E: sum the halves, saturate to eight bits and push
+    wire [34:0] weight      = {d_high, 8'd0} + {9'd0, d_low};
+    wire [7:0]  reliability = (|weight[34:24]) ? 8'hFF : weight[23:16];
     wire        push        = d_valid & d_meta[11];
     wire [44:0] push_word   = {symbol, d_meta[10:0], d_i, d_q, reliability};
 

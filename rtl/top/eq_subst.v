@@ -92,7 +92,7 @@ module eq_subst #(
     reg [9:0]  issued;
     reg [2:0]  gap;
     reg [9:0]  results;
-    reg [8:1]  stage;
+    reg [9:1]  stage;
     reg [3:1]  stage_bank;
 
     wire [9:0] issue_carrier = c1_active ? (LAST - issued) : issued;
@@ -106,19 +106,19 @@ module eq_subst #(
         if (!rst_n) begin
             issued     <= 10'd0;
             gap        <= 3'd0;
-            stage      <= 8'd0;
+            stage      <= 9'd0;
             stage_bank <= 3'd0;
             issue      <= 1'b0;
             issue_need <= 2'd0;
         end else if (pass_start) begin
             issued     <= 10'd0;
             gap        <= 3'd0;
-            stage      <= 8'd0;
+            stage      <= 9'd0;
             stage_bank <= 3'd0;
             issue      <= 1'b0;
             issue_need <= 2'd0;
         end else begin
-            stage      <= {stage[7:1], issue_now};
+            stage      <= {stage[8:1], issue_now};
             stage_bank <= {stage_bank[2:1], issue_carrier[0]};
             issue      <= issue_c2;
             issue_need <= need;
@@ -208,8 +208,8 @@ module eq_subst #(
     wire        [4:0]  quot_shift   = quot_exp + 5'd3;
     wire signed [35:0] quot_re_wide = quot_re >>> quot_shift;
     wire signed [35:0] quot_im_wide = quot_im >>> quot_shift;
-    wire               quot_re_over = (quot_re_wide > 36'sd32767) | (quot_re_wide < -36'sd32768);
-    wire               quot_im_over = (quot_im_wide > 36'sd32767) | (quot_im_wide < -36'sd32768);
+    wire               quot_re_over = ~((&quot_re_wide[35:15]) | ~(|quot_re_wide[35:15]));
+    wire               quot_im_over = ~((&quot_im_wide[35:15]) | ~(|quot_im_wide[35:15]));
     wire signed [15:0] x_re_next    = quot_re_over ? {quot_re_wide[35], {15{~quot_re_wide[35]}}} : quot_re_wide[15:0];
     wire signed [15:0] x_im_next    = quot_im_over ? {quot_im_wide[35], {15{~quot_im_wide[35]}}} : quot_im_wide[15:0];
     wire        [9:0]  result_carrier = c1_active ? (LAST - results) : results;
@@ -372,17 +372,12 @@ module eq_subst #(
     // Back substitution (pass C1)
     // ==============================================================
 
+    // One complex multiply-accumulate serves the whole step. Its operand
+    // registers are loaded in stage 3 (w and r), stage 5 (l2 term) and
+    // stage 6 (l1 term), so it works in stages 4, 6 and 7, which never
+    // meet for another carrier while C_CYCLES is 4 or more.
     wire [63:0] fact_word = stage_bank[3] ? fact_odd_rdata : fact_even_rdata;
     wire [31:0] vec_word  = stage_bank[3] ? vec_odd_rdata : vec_even_rdata;
-
-    wire signed [15:0] w_re       = vec_word[31:16];
-    wire signed [15:0] w_im       = vec_word[15:0];
-    wire        [4:0]  r_exp      = fact_word[15:11];
-    wire signed [12:0] r_mant     = {2'b01, fact_word[10:0]};
-    wire signed [28:0] wr_re      = w_re * r_mant;
-    wire signed [28:0] wr_im      = w_im * r_mant;
-    wire        [4:0]  wr_bit     = r_exp + 5'd5;
-    wire        [37:0] wr_round   = 38'd1 << wr_bit;
 
     reg  signed [11:0] l1_now_re;
     reg  signed [11:0] l1_now_im;
@@ -394,19 +389,40 @@ module eq_subst #(
     reg  signed [11:0] l2_next_im;
     reg  signed [11:0] l2_far_re;
     reg  signed [11:0] l2_far_im;
-    reg  signed [37:0] wr_prod_re;
-    reg  signed [37:0] wr_prod_im;
-    reg         [4:0]  wr_exp;
-    reg  signed [17:0] q_re;
-    reg  signed [17:0] q_im;
-    reg  signed [31:0] xr_re;
-    reg  signed [31:0] xr_im;
+    reg         [4:0]  r_exp;
+    reg  signed [15:0] mac_a_re;
+    reg  signed [15:0] mac_a_im;
+    reg  signed [12:0] mac_b_re;
+    reg  signed [12:0] mac_b_im;
+    reg  signed [31:0] mac_acc_re;
+    reg  signed [31:0] mac_acc_im;
+    reg  signed [28:0] wr_re;
+    reg  signed [28:0] wr_im;
     reg  signed [31:0] xq_re;
     reg  signed [31:0] xq_im;
     reg  signed [15:0] x0_next_re;
     reg  signed [15:0] x0_next_im;
     reg  signed [15:0] x0_far_re;
     reg  signed [15:0] x0_far_im;
+
+    wire signed [28:0] mac_rr = mac_a_re * mac_b_re;
+    wire signed [28:0] mac_ii = mac_a_im * mac_b_im;
+    wire signed [28:0] mac_ri = mac_a_re * mac_b_im;
+    wire signed [28:0] mac_ir = mac_a_im * mac_b_re;
+    wire signed [31:0] mac_re = mac_acc_re - {{3{mac_rr[28]}}, mac_rr} + {{3{mac_ii[28]}}, mac_ii};
+    wire signed [31:0] mac_im = mac_acc_im - {{3{mac_ri[28]}}, mac_ri} - {{3{mac_ir[28]}}, mac_ir};
+
+    // q = sat(rnd(w * Yr * 2^8, e + 6), 18), formed as rnd(8 * w * Yr, e + 1)
+    wire        [4:0]  q_shift   = r_exp + 5'd1;
+    wire        [32:0] q_round   = 33'd1 << r_exp;
+    wire signed [32:0] q_re_sum  = {wr_re[28], wr_re, 3'd0} + q_round;
+    wire signed [32:0] q_im_sum  = {wr_im[28], wr_im, 3'd0} + q_round;
+    wire signed [32:0] q_re_wide = q_re_sum >>> q_shift;
+    wire signed [32:0] q_im_wide = q_im_sum >>> q_shift;
+    wire               q_re_over = ~((&q_re_wide[32:17]) | ~(|q_re_wide[32:17]));
+    wire               q_im_over = ~((&q_im_wide[32:17]) | ~(|q_im_wide[32:17]));
+    wire signed [17:0] q_re      = q_re_over ? {q_re_wide[32], {17{~q_re_wide[32]}}} : q_re_wide[17:0];
+    wire signed [17:0] q_im      = q_im_over ? {q_im_wide[32], {17{~q_im_wide[32]}}} : q_im_wide[17:0];
 
     always @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -420,9 +436,7 @@ module eq_subst #(
             l2_next_im <= 12'sd0;
             l2_far_re  <= 12'sd0;
             l2_far_im  <= 12'sd0;
-            wr_prod_re <= 38'sd0;
-            wr_prod_im <= 38'sd0;
-            wr_exp     <= 5'd0;
+            r_exp      <= 5'd0;
         end else if (pass_start) begin
             l1_now_re  <= 12'sd0;
             l1_now_im  <= 12'sd0;
@@ -445,44 +459,54 @@ module eq_subst #(
             l2_next_im <= l2_now_im;
             l2_far_re  <= l2_next_re;
             l2_far_im  <= l2_next_im;
-            wr_prod_re <= {wr_re[28], wr_re, 8'd0} + wr_round;
-            wr_prod_im <= {wr_im[28], wr_im, 8'd0} + wr_round;
-            wr_exp     <= r_exp;
+            r_exp      <= fact_word[15:11];
         end
     end
 
-    // q = sat(rnd(w * Yr * 2^8, e + 6), 18)
-    wire        [4:0]  wr_shift   = wr_exp + 5'd6;
-    wire signed [37:0] q_re_wide  = wr_prod_re >>> wr_shift;
-    wire signed [37:0] q_im_wide  = wr_prod_im >>> wr_shift;
-    wire               q_re_over  = (q_re_wide > 38'sd131071) | (q_re_wide < -38'sd131072);
-    wire               q_im_over  = (q_im_wide > 38'sd131071) | (q_im_wide < -38'sd131072);
-
-    // Shared conj(l) * x0 for the l2 term (stage 5) and the l1 term (stage 6)
-    wire signed [11:0] bl_re  = stage[5] ? l2_far_re : l1_next_re;
-    wire signed [11:0] bl_im  = stage[5] ? l2_far_im : l1_next_im;
-    wire signed [15:0] bx_re  = stage[5] ? x0_far_re : x0_next_re;
-    wire signed [15:0] bx_im  = stage[5] ? x0_far_im : x0_next_im;
-    wire signed [27:0] bl_rr  = bl_re * bx_re;
-    wire signed [27:0] bl_ii  = bl_im * bx_im;
-    wire signed [27:0] bl_ri  = bl_re * bx_im;
-    wire signed [27:0] bl_ir  = bl_im * bx_re;
-    wire signed [31:0] bacc_re = stage[5] ? {{6{q_re[17]}}, q_re, 8'h80} : xr_re;
-    wire signed [31:0] bacc_im = stage[5] ? {{6{q_im[17]}}, q_im, 8'h80} : xr_im;
-    wire signed [31:0] bsum_re = bacc_re - {{4{bl_rr[27]}}, bl_rr} - {{4{bl_ii[27]}}, bl_ii};
-    wire signed [31:0] bsum_im = bacc_im - {{4{bl_ri[27]}}, bl_ri} + {{4{bl_ir[27]}}, bl_ir};
+    // Operand registers
+    always @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mac_a_re   <= 16'sd0;
+            mac_a_im   <= 16'sd0;
+            mac_b_re   <= 13'sd0;
+            mac_b_im   <= 13'sd0;
+            mac_acc_re <= 32'sd0;
+            mac_acc_im <= 32'sd0;
+        end else if (c1_active) begin
+            if (stage[3]) begin
+                mac_a_re   <= vec_word[31:16];
+                mac_a_im   <= vec_word[15:0];
+                mac_b_re   <= -{2'b01, fact_word[10:0]};
+                mac_b_im   <= 13'sd0;
+                mac_acc_re <= 32'sd0;
+                mac_acc_im <= 32'sd0;
+            end else if (stage[5]) begin
+                mac_a_re   <= x0_far_re;
+                mac_a_im   <= x0_far_im;
+                mac_b_re   <= {l2_far_re[11], l2_far_re};
+                mac_b_im   <= -{l2_far_im[11], l2_far_im};
+                mac_acc_re <= {{6{q_re[17]}}, q_re, 8'h80};
+                mac_acc_im <= {{6{q_im[17]}}, q_im, 8'h80};
+            end else if (stage[6]) begin
+                mac_a_re   <= x0_next_re;
+                mac_a_im   <= x0_next_im;
+                mac_b_re   <= {l1_next_re[11], l1_next_re};
+                mac_b_im   <= -{l1_next_im[11], l1_next_im};
+                mac_acc_re <= mac_re;
+                mac_acc_im <= mac_im;
+            end
+        end
+    end
 
     wire signed [23:0] xq_re_top  = xq_re[31:8];
     wire signed [23:0] xq_im_top  = xq_im[31:8];
-    wire               xq_re_over = (xq_re_top > 24'sd32767) | (xq_re_top < -24'sd32768);
-    wire               xq_im_over = (xq_im_top > 24'sd32767) | (xq_im_top < -24'sd32768);
+    wire               xq_re_over = ~((&xq_re_top[23:15]) | ~(|xq_re_top[23:15]));
+    wire               xq_im_over = ~((&xq_im_top[23:15]) | ~(|xq_im_top[23:15]));
 
     always @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
-            q_re       <= 18'sd0;
-            q_im       <= 18'sd0;
-            xr_re      <= 32'sd0;
-            xr_im      <= 32'sd0;
+            wr_re      <= 29'sd0;
+            wr_im      <= 29'sd0;
             xq_re      <= 32'sd0;
             xq_im      <= 32'sd0;
             x0_next_re <= 16'sd0;
@@ -494,20 +518,16 @@ module eq_subst #(
             x0_next_im <= 16'sd0;
             x0_far_re  <= 16'sd0;
             x0_far_im  <= 16'sd0;
-        end else begin
+        end else if (c1_active) begin
             if (stage[4]) begin
-                q_re <= q_re_over ? {q_re_wide[37], {17{~q_re_wide[37]}}} : q_re_wide[17:0];
-                q_im <= q_im_over ? {q_im_wide[37], {17{~q_im_wide[37]}}} : q_im_wide[17:0];
+                wr_re <= mac_re[28:0];
+                wr_im <= mac_im[28:0];
             end
-            if (stage[5]) begin
-                xr_re <= bsum_re;
-                xr_im <= bsum_im;
+            if (stage[7]) begin
+                xq_re <= mac_re;
+                xq_im <= mac_im;
             end
-            if (stage[6]) begin
-                xq_re <= bsum_re;
-                xq_im <= bsum_im;
-            end
-            if (stage[7] & c1_active) begin
+            if (stage[8]) begin
                 x0_next_re <= xq_re_over ? {xq_re_top[23], {15{~xq_re_top[23]}}} : xq_re_top[15:0];
                 x0_next_im <= xq_im_over ? {xq_im_top[23], {15{~xq_im_top[23]}}} : xq_im_top[15:0];
                 x0_far_re  <= x0_next_re;
@@ -527,7 +547,7 @@ module eq_subst #(
         .clk      (clk),
         .rst_n    (rst_n),
         .start    (pass_start),
-        .step     (stage[8] & c1_active),
+        .step     (stage[9] & c1_active),
         .symbol   (symbol),
         .pilot    (stream_pilot),
         .negative (stream_negative)
@@ -541,8 +561,8 @@ module eq_subst #(
             soft_valid <= 1'b0;
             soft_data  <= 32'd0;
         end else begin
-            soft_valid <= (stage[8] & c1_active) | (stage[3] & c2_active);
-            if (stage[8] & c1_active) begin
+            soft_valid <= (stage[9] & c1_active) | (stage[3] & c2_active);
+            if (stage[9] & c1_active) begin
                 soft_data <= {s0_re, s0_im};
             end else if (stage[3] & c2_active) begin
                 soft_data <= vec_word;
@@ -554,7 +574,7 @@ module eq_subst #(
     // Pass end
     // ==============================================================
 
-    wire pipe_empty = (stage == 8'd0) & ~(|line_valid) & ~quot_valid & ~res_valid & ~queue0_valid & ~queue1_valid;
+    wire pipe_empty = (stage == 9'd0) & ~(|line_valid) & ~quot_valid & ~res_valid & ~queue0_valid & ~queue1_valid;
     wire all_done   = (issued == COUNT) & (results == COUNT) & pipe_empty;
 
     always @(posedge clk or negedge rst_n) begin
@@ -578,6 +598,6 @@ module eq_subst #(
     assign out_valid = res_valid & c2_active;
 
     // Bits below the rounding point
-    wire unused_bits = &{1'b0, sum_a0[18], xq_re[7:0], xq_im[7:0]};
+    wire unused_bits = &{1'b0, sum_a0[18], xq_re[7:0], xq_im[7:0], mac_re[31:29], mac_im[31:29]};
 
 endmodule
