@@ -38,11 +38,11 @@ module eq_ldl (
     // Carrier phase control
     // ==============================================================
 
-    // Each carrier owns a window of six cycles. The sums of carrier k
+    // Each carrier owns a window of six cycles, with a one-hot phase. The sums of carrier k
     // are in the eq_sum register in phase 0 of window k, and every
     // register below is loaded in one fixed phase.
     reg        run;
-    reg  [2:0] phase;
+    reg  [5:0] phase;
     reg  [9:0] window;
     reg        cur_valid;
     reg        prev_valid;
@@ -57,26 +57,26 @@ module eq_ldl (
         .gclk    (data_clk)
     );
 
-    wire p0 = run & (phase == 3'd0);
-    wire p1 = run & (phase == 3'd1);
-    wire p2 = run & (phase == 3'd2);
-    wire p3 = run & (phase == 3'd3);
-    wire p4 = run & (phase == 3'd4);
-    wire p5 = run & (phase == 3'd5);
+    wire p0 = run & phase[0];
+    wire p1 = run & phase[1];
+    wire p2 = run & phase[2];
+    wire p3 = run & phase[3];
+    wire p4 = run & phase[4];
+    wire p5 = run & phase[5];
 
     wire [9:0] carrier_prev = window - 10'd1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             run        <= 1'b0;
-            phase      <= 3'd0;
+            phase      <= 6'd1;
             window     <= 10'd0;
             cur_valid  <= 1'b0;
             prev_valid <= 1'b0;
             done       <= 1'b0;
         end else if (pass_start) begin
             run        <= 1'b0;
-            phase      <= 3'd0;
+            phase      <= 6'd1;
             window     <= 10'd0;
             cur_valid  <= 1'b0;
             prev_valid <= 1'b0;
@@ -86,21 +86,19 @@ module eq_ldl (
             if (!run) begin
                 if (beat_early & ~pass_cancel) begin
                     run    <= 1'b1;
-                    phase  <= 3'd0;
+                    phase  <= 6'd1;
                     window <= 10'd0;
                 end
             end else begin
-                if (phase == 3'd5) begin
-                    phase  <= 3'd0;
+                phase <= {phase[4:0], phase[5]};
+                if (phase[5]) begin
                     window <= window + 10'd1;
                     if (!cur_valid) begin
                         run  <= 1'b0;
                         done <= 1'b1;
                     end
-                end else begin
-                    phase <= phase + 3'd1;
                 end
-                if (phase == 3'd0) begin
+                if (phase[0]) begin
                     cur_valid  <= sum_valid;
                     prev_valid <= cur_valid;
                 end
@@ -148,14 +146,14 @@ module eq_ldl (
     reg  signed [31:0] wr_im;
 
     always @(*) begin
-        if (phase == 3'd0) begin
+        if (phase[0]) begin
             cm_a_re   = sum_a2_re;
             cm_a_im   = sum_a2_im;
             cm_b_re   = {l1_re[11], l1_re};
             cm_b_im   = -{l1_im[11], l1_im};
             cm_acc_re = {{6{sum_a1_re[17]}}, sum_a1_re, 8'h80};
             cm_acc_im = {{6{sum_a1_im[17]}}, sum_a1_im, 8'h80};
-        end else if (phase == 3'd1) begin
+        end else if (phase[1]) begin
             cm_a_re   = {{2{w1_re[15]}}, w1_re};
             cm_a_im   = {{2{w1_im[15]}}, w1_im};
             cm_b_re   = {l1_re[11], l1_re};
@@ -178,7 +176,7 @@ module eq_ldl (
     wire signed [30:0] cm_ir = cm_a_im * cm_b_re;
 
     // Rounding bit of the forward step, one more row of the adder tree
-    wire        [31:0] cm_round = {24'd0, phase == 3'd4, 7'd0};
+    wire        [31:0] cm_round = {24'd0, phase[4], 7'd0};
     wire signed [31:0] cm_re    = cm_acc_re - {cm_rr[30], cm_rr} + {cm_ii[30], cm_ii} + cm_round;
     wire signed [31:0] cm_im    = cm_acc_im - {cm_ri[30], cm_ri} - {cm_ir[30], cm_ir} + cm_round;
 
@@ -284,7 +282,7 @@ module eq_ldl (
     reg  [15:0]        p1_term;
 
     always @(*) begin
-        if (phase == 3'd1) begin
+        if (phase[1]) begin
             sq_re  = {sum_a2_re[17], sum_a2_re};
             sq_im  = {sum_a2_im[17], sum_a2_im};
             sq_exp = e2;
@@ -333,12 +331,12 @@ module eq_ldl (
     // Phase 2 and 3 see Y[k-2] in the reciprocal output register,
     // phase 4 sees Y[k-1], which is loaded at the end of phase 3.
     wire signed [16:0] y_signed = {1'b0, recip_y};
-    wire signed [15:0] sy_re    = (phase == 3'd2) ? as_re : vs_re;
-    wire signed [15:0] sy_im    = (phase == 3'd2) ? as_im : vs_im;
+    wire signed [15:0] sy_re    = phase[2] ? as_re : vs_re;
+    wire signed [15:0] sy_im    = phase[2] ? as_im : vs_im;
     wire signed [32:0] sy_re_prod = sy_re * y_signed + 33'sd262144;
     wire signed [32:0] sy_im_prod = sy_im * y_signed + 33'sd262144;
 
-    wire [15:0] py_op   = (phase == 3'd3) ? p2_term : p1_term;
+    wire [15:0] py_op   = phase[3] ? p2_term : p1_term;
     wire [31:0] py_prod = py_op * recip_y + 32'd8192;
 
     reg  signed [13:0] l2_prod_re;
