@@ -81,8 +81,7 @@ module eq_seq (
     wire [3:0] reached     = (full | (beat_take & {count3 == BEATS - 10'd1, count2 == BEATS - 10'd1, count1 == BEATS - 10'd1, count0 == BEATS - 10'd1}));
     wire       all_reached = (&joined) & (&reached);
     wire       restart     = |(first & joined);
-    wire       short_first = |(first & joined & ~full);
-    wire       open_fail   = open & (join_late | join_wrong | window_out | extra_beat | short_first | (restart & ~all_reached));
+    wire       open_fail   = open & (join_late | join_wrong | window_out | extra_beat | restart);
     wire       admit       = open & ~open_fail & all_reached;
 
     // New symbol, this cycle
@@ -93,7 +92,7 @@ module eq_seq (
     wire       open_start  = open_now & start_ok;
     wire       start_fail  = open_now & ~start_ok;
 
-    wire       keep_open   = open & ~open_fail & ~admit & ~restart;
+    wire       keep_open   = open & ~open_fail & ~admit;
 
     // A completing symbol and a new one can share a cycle, so the
     // receive buffer is chosen per stream.
