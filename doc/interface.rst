@@ -364,9 +364,9 @@ processed but not sent.
 | One stream's first 18 or more      | Dropped in c0 + 17. The late first opens a symbol of its own,  |
 | cycles after the earliest          | which is dropped as well (two drops).                          |
 +------------------------------------+----------------------------------------------------------------+
-| One stream starts its next symbol  | Dropped (overlap), and that first opens the next symbol.       |
-| after its 853rd beat, before the   |                                                                |
-| others finish                      |                                                                |
+| One stream starts its next symbol  | Dropped (overlap), also when the last stream completes in that |
+| after its 853rd beat, before the   | cycle, and that first opens the next symbol.                   |
+| symbol is admitted                 |                                                                |
 +------------------------------------+----------------------------------------------------------------+
 | One stream long (a beat after its  | Dropped if the beat comes before admission, ignored after it.  |
 | 853rd)                             |                                                                |

@@ -550,8 +550,9 @@ following table.
 +----------------------------------------------------------------+------------------------------+
 | Stream short: its next first comes before its 853rd beat       | the cycle of that next first |
 +----------------------------------------------------------------+------------------------------+
-| Overlap: its next first comes after its 853rd beat but before  | the cycle of that next first |
-| the symbol is admitted                                         |                              |
+| Overlap: its next first comes after its 853rd beat while the   | the cycle of that next first |
+| symbol is open, even in the cycle in which the last stream     |                              |
+| completes                                                      |                              |
 +----------------------------------------------------------------+------------------------------+
 | Stream long: a beat after its 853rd while the symbol is open   | the cycle of that beat       |
 +----------------------------------------------------------------+------------------------------+
