@@ -82,3 +82,53 @@ reason = "APB protection is accepted and not checked"
 what   = "constant_output"
 names  = ["apb_pready"]
 reason = "every transfer completes in its access phase, so PREADY is tied high"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pstrb[2]", "apb_pstrb[3]",
+          "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+          "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register field lies above bit 15"
+
+# ------------------------------------------------------------
+# Clock and reset crossings
+# ------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.request", "u_cdc.acknowledge_q", "u_cdc.snapshot_request", "u_cdc.snapshot_ack_q"]
+reason = "toggle request and acknowledge of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.launch_word"]
+to     = ["u_cdc.clear_hold", "u_cdc.enable_q", "u_cdc.noise_q", "u_cdc.qam16_q"]
+reason = "held from the request toggle until its acknowledge, and captured when the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.snapshot_word"]
+to     = ["u_cdc.status_copy"]
+reason = "held from the snapshot toggle until its acknowledge, and copied when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["eq_rst_n"]
+to     = ["u_reset.u_eq_rst_sync.stage1", "u_reset.u_eq_rst_sync.stage2",
+          "u_reset.u_pclk_eq_rst_sync.stage1", "u_reset.u_pclk_eq_rst_sync.stage2"]
+reason = "asynchronous pin, released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["presetn"]
+to     = ["u_reset.u_pclk_rst_sync.stage1", "u_reset.u_pclk_rst_sync.stage2"]
+reason = "asynchronous pin, released through a synchronizer in pclk"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_reset.eq_running"]
+reason = "the eq_clk domain's out-of-reset flag, which rises once after the reset and is synchronized into pclk"
