@@ -57,10 +57,10 @@ REQUIRED_CELLS := sg13g2_slgcp_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2 sg13g2_tiehi s
 
 # Later stages
 # The layout flow writes the branch after global placement here, and
-# the branch's timing view for the top once it exists.
+# the slow timing view of the placed branch, by which the top is timed.
 BRANCH_PLACED_DEF     ?= $(BUILD)/pnr/eq_branch/gpl.def
 BRANCH_PLACED_NETLIST ?= $(BUILD)/pnr/eq_branch/gpl.v
-BRANCH_LIBERTY        ?=
+BRANCH_LIBERTY        ?= $(BUILD)/pnr/eq_branch/views/eq_branch_slow.lib
 
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
@@ -161,9 +161,13 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
 
 eqcheck-branch: $(EQUIV_DIR)/passed
 
-# The placed branch comes from the layout flow.
+# The placed branch and its views come from the layout flow.
 $(BRANCH_PLACED_DEF) $(BRANCH_PLACED_NETLIST) &: $(BRANCH_NETLIST)
 	$(MAKE) --no-print-directory pnr-branch-gpl
+
+$(BRANCH_LIBERTY): $(BRANCH_NETLIST)
+	$(MAKE) --no-print-directory pnr-branch-place
+	$(MAKE) --no-print-directory pnr-branch-abstract
 
 # --------------------------------------------------------------
 # Placed-design check
