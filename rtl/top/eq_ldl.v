@@ -38,9 +38,9 @@ module eq_ldl (
     // Carrier phase control
     // ==============================================================
 
-    // Each carrier owns a window of six cycles, with a one-hot phase. The sums of carrier k
-    // are in the eq_sum register in phase 0 of window k, and every
-    // register below is loaded in one fixed phase.
+    // Each carrier owns a window of six cycles (one-hot phase). The sums
+    // of carrier k are in the eq_sum register in phase 0 of window k, and
+    // every register below is loaded in one fixed phase.
     reg        run;
     reg  [5:0] phase;
     reg  [9:0] window;

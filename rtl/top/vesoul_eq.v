@@ -2,8 +2,6 @@
 // vesoul_eq.v    Four-branch ICI cancellation equalizer top
 // --------------------------------------------------------------
 
-`include "eq_config.vh"
-
 module vesoul_eq (
     input  wire        eq_clk,
     input  wire        eq_rst_n,
@@ -719,8 +717,8 @@ module vesoul_eq (
     // Factor and vector memories
     // ==============================================================
 
-    // Pass S writes through eq_ldl, the cancellation passes read and
-    // write through eq_subst; the two never overlap.
+    // Pass S writes through eq_ldl, and the cancellation passes read and
+    // write through eq_subst. The two never overlap.
     sram_512x64 u_fact_even (
         .clk   (eq_clk),
         .rst_n (rst_n),
