@@ -106,6 +106,9 @@ module br_chest (
     reg              point_in;
     reg              point_update;
     reg              point_sign;
+    reg              point_valid;
+    reg              point_slope;
+    reg  [2:0]       age;
 
     wire ahead_load  = pass_s ? stage[4] : stage[2];
     wire fetch_done  = pass_s ? stage[5] : stage[3];
@@ -115,6 +118,54 @@ module br_chest (
     wire signed [9:0] point_step = pass_asc ? 10'sd1 : -10'sd1;
     wire signed [9:0] point_go   = pass_start ? (pass_asc ? 10'sd0 : LAST_POINT) : point_next;
     wire              go_in      = (point_go >= 10'sd0) & (point_go <= LAST_POINT);
+
+    // Symbol periods since each phase was updated, capped at 7
+    function [2:0] age_of;
+        input [7:0] now;
+        input [7:0] last;
+        reg   [7:0] gap;
+        begin
+            gap    = now - last;
+            age_of = (gap > 8'd7) ? 3'd7 : gap[2:0];
+        end
+    endfunction
+
+    wire [2:0] age_now0 = age_of(period, last_period0);
+    wire [2:0] age_now1 = age_of(period, last_period1);
+    wire [2:0] age_now2 = age_of(period, last_period2);
+    wire [2:0] age_now3 = age_of(period, last_period3);
+
+    reg  [2:0] age0;
+    reg  [2:0] age1;
+    reg  [2:0] age2;
+    reg  [2:0] age3;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            age0 <= 3'd0;
+            age1 <= 3'd0;
+            age2 <= 3'd0;
+            age3 <= 3'd0;
+        end else begin
+            age0 <= age_now0;
+            age1 <= age_now1;
+            age2 <= age_now2;
+            age3 <= age_now3;
+        end
+    end
+
+    // Phase data of the point, taken in the second cycle of its fetch,
+    // when the flags and ages of a new pass have settled
+    reg  [2:0] age_point;
+
+    always @(*) begin
+        case (point[1:0])
+            2'd0:    age_point = age0;
+            2'd1:    age_point = age1;
+            2'd2:    age_point = age2;
+            default: age_point = age3;
+        endcase
+    end
 
     wire pilot_bit;
 
@@ -147,6 +198,9 @@ module br_chest (
             point_in     <= 1'b0;
             point_update <= 1'b0;
             point_sign   <= 1'b0;
+            point_valid  <= 1'b0;
+            point_slope  <= 1'b0;
+            age          <= 3'd0;
         end else begin
             stage <= {stage[4:0], fetch_go};
             if (fetch_go) begin
@@ -155,6 +209,11 @@ module br_chest (
                 point_in     <= go_in;
                 point_update <= pass_s & go_in & (point_go[1:0] == symbol);
                 point_sign   <= pilot_bit;
+            end
+            if (stage[1]) begin
+                point_valid  <= chan_valid[point[1:0]];
+                point_slope  <= slope_valid[point[1:0]];
+                age          <= age_point;
             end
         end
     end
@@ -274,56 +333,8 @@ module br_chest (
     // Current-symbol values at the grid point
     // ----------------------------------------------------------
 
-    // Symbol periods since each phase was updated, capped at 7. The ages
-    // settle one cycle after the flag update, long before the first fetch.
-    function [2:0] age_of;
-        input [7:0] now;
-        input [7:0] last;
-        reg   [7:0] gap;
-        begin
-            gap    = now - last;
-            age_of = (gap > 8'd7) ? 3'd7 : gap[2:0];
-        end
-    endfunction
-
-    wire [2:0] age_now0 = age_of(period, last_period0);
-    wire [2:0] age_now1 = age_of(period, last_period1);
-    wire [2:0] age_now2 = age_of(period, last_period2);
-    wire [2:0] age_now3 = age_of(period, last_period3);
-
-    reg  [2:0] age0;
-    reg  [2:0] age1;
-    reg  [2:0] age2;
-    reg  [2:0] age3;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            age0 <= 3'd0;
-            age1 <= 3'd0;
-            age2 <= 3'd0;
-            age3 <= 3'd0;
-        end else begin
-            age0 <= age_now0;
-            age1 <= age_now1;
-            age2 <= age_now2;
-            age3 <= age_now3;
-        end
-    end
-
-    wire [1:0] phase = point[1:0];
-    reg  [2:0] age;
-
-    always @(*) begin
-        case (phase)
-            2'd0:    age = age0;
-            2'd1:    age = age1;
-            2'd2:    age = age2;
-            default: age = age3;
-        endcase
-    end
-
-    wire       use_h    = point_in & chan_valid[phase];
-    wire       use_s    = use_h & slope_valid[phase];
+    wire       use_h = point_in & point_valid;
+    wire       use_s = use_h & point_slope;
 
     // An updated point has age 0, so its values are the new H and S as
     // they are; only stored points are extrapolated.
@@ -332,19 +343,24 @@ module br_chest (
     wire [11:0] s_re = use_s ? slope_half[23:12] : 12'd0;
     wire [11:0] s_im = use_s ? slope_half[11:0] : 12'd0;
 
+    // h + rnd(age s, 2) = (4h + age s + 2) >> 2, one sum before the shift
     function [13:0] extrapolate;
         input [11:0] h;
         input [11:0] s;
         input [2:0]  age_in;
-        reg signed [14:0] drift;
-        reg signed [14:0] rounded;
+        reg signed [16:0] h4;
+        reg signed [16:0] s1;
+        reg signed [16:0] s2;
+        reg signed [16:0] s4;
         /* verilator lint_off UNUSEDSIGNAL */
-        reg signed [14:0] sum;
+        reg signed [16:0] sum;
         /* verilator lint_on UNUSEDSIGNAL */
         begin
-            drift   = $signed({{3{s[11]}}, s}) * $signed({12'd0, age_in});
-            rounded = (drift + 15'sd2) >>> 2;
-            sum     = $signed({{3{h[11]}}, h}) + rounded;
+            h4  = $signed({{3{h[11]}}, h, 2'b00});
+            s1  = age_in[0] ? $signed({{5{s[11]}}, s}) : 17'sd0;
+            s2  = age_in[1] ? $signed({{4{s[11]}}, s, 1'b0}) : 17'sd0;
+            s4  = age_in[2] ? $signed({{3{s[11]}}, s, 2'b00}) : 17'sd0;
+            sum = (h4 + s1 + s2 + s4 + 17'sd2) >>> 2;
             extrapolate = sum[13:0];
         end
     endfunction
