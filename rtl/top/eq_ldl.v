@@ -28,7 +28,10 @@ module eq_ldl (
     output reg  [31:0]        vec_wdata,
     output wire               div_valid,
     output wire [4:0]         div_exp,
-    output wire [15:0]        div_mant,
+    input  wire signed [17:0] div_num_re,
+    input  wire signed [17:0] div_num_im,
+    output wire signed [35:0] div_re,
+    output wire signed [35:0] div_im,
     output reg                sat_event,
     output reg                clamp_event,
     output reg                done
@@ -330,11 +333,19 @@ module eq_ldl (
 
     // Phase 2 and 3 see Y[k-2] in the reciprocal output register,
     // phase 4 sees Y[k-1], which is loaded at the end of phase 3.
+    // In the C passes the same pair forms the combining quotient
+    // nsum * Y + 2^(e+2) for eq_subst.
     wire signed [16:0] y_signed = {1'b0, recip_y};
-    wire signed [15:0] sy_re    = phase[2] ? as_re : vs_re;
-    wire signed [15:0] sy_im    = phase[2] ? as_im : vs_im;
-    wire signed [32:0] sy_re_prod = sy_re * y_signed + 33'sd262144;
-    wire signed [32:0] sy_im_prod = sy_im * y_signed + 33'sd262144;
+    wire signed [15:0] sy_s_re  = phase[2] ? as_re : vs_re;
+    wire signed [15:0] sy_s_im  = phase[2] ? as_im : vs_im;
+    wire signed [17:0] sy_re    = pass_cancel ? div_num_re : {{2{sy_s_re[15]}}, sy_s_re};
+    wire signed [17:0] sy_im    = pass_cancel ? div_num_im : {{2{sy_s_im[15]}}, sy_s_im};
+    wire        [4:0]  sy_bit   = pass_cancel ? (recip_e + 5'd2) : 5'd18;
+    wire        [35:0] sy_round = 36'd1 << sy_bit;
+    wire signed [34:0] sy_re_mul = sy_re * y_signed;
+    wire signed [34:0] sy_im_mul = sy_im * y_signed;
+    wire signed [35:0] sy_re_prod = {sy_re_mul[34], sy_re_mul} + sy_round;
+    wire signed [35:0] sy_im_prod = {sy_im_mul[34], sy_im_mul} + sy_round;
 
     wire [15:0] py_op   = phase[3] ? p2_term : p1_term;
     wire [31:0] py_prod = py_op * recip_y + 32'd8192;
@@ -442,8 +453,9 @@ module eq_ldl (
     );
 
     assign div_valid = div_pipe[4];
+    assign div_re    = sy_re_prod;
+    assign div_im    = sy_im_prod;
     assign div_exp   = recip_e;
-    assign div_mant  = recip_y;
 
     // ==============================================================
     // Factor registers and saturation status
@@ -554,6 +566,6 @@ module eq_ldl (
     end
 
     // Product bits outside the fields above are not needed
-    wire unused_bits = &{1'b0, pivot_low[20:0], sy_re_prod[18:0], sy_im_prod[18:0], py_prod[13:0], pivot_diff[20:18], ux_re[7:0], ux_im[7:0], wq_re[7:0], wq_im[7:0], recip_y[15], recip_y[3:0]};
+    wire unused_bits = &{1'b0, pivot_low[20:0], sy_re_prod[35:33], sy_im_prod[35:33], sy_re_prod[18:0], sy_im_prod[18:0], py_prod[13:0], pivot_diff[20:18], ux_re[7:0], ux_im[7:0], wq_re[7:0], wq_im[7:0], recip_y[15], recip_y[3:0]};
 
 endmodule

@@ -35,7 +35,10 @@ module eq_subst #(
     input  wire signed [17:0] sum_a1_im,
     input  wire               div_valid,
     input  wire [4:0]         div_exp,
-    input  wire [15:0]        div_mant,
+    input  wire signed [35:0] div_re,
+    input  wire signed [35:0] div_im,
+    output wire signed [17:0] div_num_re,
+    output wire signed [17:0] div_num_im,
     input  wire [4:0]         credit,
     output reg                issue,
     output reg  [1:0]         issue_need,
@@ -177,11 +180,10 @@ module eq_subst #(
         end
     end
 
-    wire signed [16:0] div_signed  = {1'b0, div_mant};
-    wire signed [34:0] quot_re_raw = line_re[5] * div_signed;
-    wire signed [34:0] quot_im_raw = line_im[5] * div_signed;
-    wire        [4:0]  quot_bit    = div_exp + 5'd2;
-    wire        [35:0] quot_round  = 36'd1 << quot_bit;
+    // nsum * Y + 2^(e+2) is formed on eq_ldl's mantissa products, idle in
+    // these passes.
+    assign div_num_re = line_re[5];
+    assign div_num_im = line_im[5];
 
     reg  signed [35:0] quot_re;
     reg  signed [35:0] quot_im;
@@ -196,8 +198,8 @@ module eq_subst #(
             quot_den   <= 18'd0;
         end else begin
             if (div_valid) begin
-                quot_re  <= {quot_re_raw[34], quot_re_raw} + quot_round;
-                quot_im  <= {quot_im_raw[34], quot_im_raw} + quot_round;
+                quot_re  <= div_re;
+                quot_im  <= div_im;
                 quot_exp <= div_exp;
                 quot_den <= line_den[5];
             end

@@ -583,7 +583,10 @@ module vesoul_eq (
     wire [31:0] ldl_vec_wdata;
     wire        div_valid;
     wire [4:0]  div_exp;
-    wire [15:0] div_mant;
+    wire [35:0] div_re;
+    wire [35:0] div_im;
+    wire [17:0] div_num_re;
+    wire [17:0] div_num_im;
 
     eq_ldl u_ldl (
         .clk          (eq_clk),
@@ -611,7 +614,10 @@ module vesoul_eq (
         .vec_wdata    (ldl_vec_wdata),
         .div_valid    (div_valid),
         .div_exp      (div_exp),
-        .div_mant     (div_mant),
+        .div_num_re   (div_num_re),
+        .div_num_im   (div_num_im),
+        .div_re       (div_re),
+        .div_im       (div_im),
         .sat_event    (sat_event),
         .clamp_event  (clamp_event),
         .done         (ldl_done)
@@ -671,7 +677,10 @@ module vesoul_eq (
         .sum_a1_im       (sum_a1_im),
         .div_valid       (div_valid),
         .div_exp         (div_exp),
-        .div_mant        (div_mant),
+        .div_re          (div_re),
+        .div_im          (div_im),
+        .div_num_re      (div_num_re),
+        .div_num_im      (div_num_im),
         .credit          (credit),
         .issue           (issue),
         .issue_need      (issue_need),
