@@ -559,6 +559,43 @@ if {$level eq "top"} {
         }
     }
     pass strap_match "$matched partition supply pins checked"
+
+    # Port registers next to the partitions
+    set reach [expr {200 * $dbu}]
+    foreach inst $partitions {
+        set count 0
+        set far 0
+        set worst 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
+                    || [regexp {^(eq_clk|eq_rst_n|scan_)} [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            foreach other [$net getITerms] {
+                set flop [$other getInst]
+                if {![string match sg13g2_sdfrbp* [[$flop getMaster] getName]]
+                        || [[$other getMTerm] getName] ni {D Q}} {
+                    continue
+                }
+                set box [$flop getBBox]
+                set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x)
+                                    + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+                incr count
+                set worst [expr {max($worst, $distance)}]
+                if {$distance > $reach} {
+                    incr far
+                }
+            }
+        }
+        if {$far} {
+            fail port_registers "[$inst getName]: $far of $count port registers beyond 200 um"
+        } else {
+            pass port_registers [format "%s: %d port registers, farthest %.0f um from its pin" \
+                [$inst getName] $count [um $worst]]
+        }
+    }
 }
 
 # ------------------------------------------------------------------

@@ -61,3 +61,55 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 956 "$members input registers kept within [expr {$depth / $dbu}] um of the bottom edge"
+
+# Partition port registers
+# The top's register next to each partition port stays within 200 um
+# of its pin, so that every bus reaches the solver through equal
+# stages. The pin edge is cut into squares of the reach (100 um), and
+# each flop wired straight to a data pin is kept in the square in
+# front of that pin. Clock, reset and test pins are left out.
+# The partitions are placed only in the next step, so their planned
+# spots are used and pin heights are read from the unplaced instance.
+set reach [expr {round($::env(PORT_REGISTER_REACH) * $dbu)}]
+dict for {name spot} $partitions {
+    lassign $spot x y orient
+    set inst [$block findInst $name]
+    set base [expr {round($y * $dbu)}]
+    if {$orient eq "R0"} {
+        set x0 [expr {round(($x + $part_width) * $dbu)}]
+    } else {
+        set x0 [expr {round($x * $dbu) - $reach}]
+    }
+
+    set squares [dict create]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
+                || [regexp {^(eq_clk|eq_rst_n|scan_)} [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set square [expr {$pin_y / $reach}]
+        foreach other [$net getITerms] {
+            set flop [$other getInst]
+            if {[string match sg13g2_sdfrbp* [[$flop getMaster] getName]]
+                    && [$flop getGroup] eq "NULL"} {
+                dict lappend squares $square $flop
+            }
+        }
+    }
+
+    set members 0
+    dict for {square flops} $squares {
+        set y0 [expr {$base + $square * $reach}]
+        set region [odb::dbRegion_create $block ports_${name}_$square]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region $x0 $y0 [expr {$x0 + $reach}] [expr {$y0 + $reach}]
+        set group [odb::dbGroup_create $region ports_${name}_$square]
+        foreach flop $flops {
+            $group addInst $flop
+            incr members
+        }
+    }
+    utl::info FLW 957 "$members port registers of $name in [dict size $squares] squares at its pins"
+}
