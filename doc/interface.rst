@@ -67,7 +67,7 @@ per cycle with ``fftB_valid`` high, starting with ``fftB_first`` on carrier 0.
 Gaps with ``fftB_valid`` low are allowed within a symbol. ``fftB_first``,
 ``fftB_data`` and ``fftB_symbol`` are sampled only when ``fftB_valid`` is high.
 The streams have no ready. The four streams must start a symbol within the
-skew window of 16 cycles and carry the same ``fftB_symbol``. The admission
+skew window and carry the same ``fftB_symbol``. The admission
 rules, the drop rules and the cycle in which each failure is detected are
 given in section 7 of the specification. The outcome of each stream error is
 given in section 10 below.
@@ -147,7 +147,8 @@ SYMBOLS      [15:0]   symbols    RO      0      sent symbols, wrapping
 
 CTRL and STATUS are written by byte 0. NOISE is written by bytes 0 and 1, and
 a partial write merges the new byte with the old one before the floor applies.
-A NOISE write below the floor of 16 stores 16. STATUS bits [3:1] are cleared
+A NOISE write below the floor stores the floor, whose derivation is given in
+section 5.6 of the specification. STATUS bits [3:1] are cleared
 by a write with ``apb_pstrb[0]`` = 1 and a 1 in the bit, and the other bits of
 STATUS ignore writes. DROPS counts every failed symbol of section 7 of the
 specification, those dropped while CTRL.enable = 0 or before cfg_ok included.
@@ -194,9 +195,9 @@ expects symbols to be admitted.
 
 The partition ``eq_branch`` is the same for all four branches. Every port is
 registered next to its pin inside the partition and is driven or captured by a
-flop at the top. The ports are listed in the following table. The budget is
-60% of the ``eq_clk`` period outside the partition, 5.08 ns, on every timed
-port.
+flop at the top. The ports are listed in the following table. Every port
+except the clock has the partition budget of section 13.2 of the
+specification.
 
 ==================  ===  =====  ============================================================
 Port                Dir  Width  Meaning
