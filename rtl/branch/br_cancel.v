@@ -39,8 +39,8 @@ module br_cancel #(
     // Rounding per lane
     // ----------------------------------------------------------
 
-    // Residual e = sat(rnd(Y 2^13 + sum, 13)); Y is added before the
-    // rounding. Gram and combining terms are sat(rnd(sum, 12)).
+    // A residual adds Y 2^13 and rounds by 13 bits, Gram and combining
+    // terms round by 12 bits, and all saturate to 16 bits
     function [15:0] round_sat;
         input [33:0] sum;
         input [11:0] y;
@@ -48,13 +48,10 @@ module br_cancel #(
         reg signed [35:0] wide;
         reg signed [35:0] shifted;
         begin
-            if (resid) begin
-                wide    = $signed({{2{sum[33]}}, sum}) + $signed({{9{y[11]}}, y, 15'd0}) + 36'sd4096;
-                shifted = wide >>> 13;
-            end else begin
-                wide    = $signed({{2{sum[33]}}, sum}) + 36'sd2048;
-                shifted = wide >>> 12;
-            end
+            wide = $signed({{2{sum[33]}}, sum})
+                 + (resid ? $signed({{9{y[11]}}, y, 15'd0}) : 36'sd0)
+                 + (resid ? 36'sd4096 : 36'sd2048);
+            shifted = resid ? (wide >>> 13) : (wide >>> 12);
             if (shifted > 36'sd32767) begin
                 round_sat = 16'h7fff;
             end else if (shifted < -36'sd32768) begin

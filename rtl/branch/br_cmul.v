@@ -19,31 +19,45 @@ module br_cmul (
 );
 
     // ----------------------------------------------------------
-    // Operand registers
+    // Multiplier input registers
     // ----------------------------------------------------------
 
-    reg signed [15:0] a_re_q;
-    reg signed [15:0] a_im_q;
-    reg signed [15:0] b_re_q;
-    reg signed [15:0] b_im_q;
+    // Norm mode squares a.re, a.im, b.im and b.re. The choice is made ahead
+    // of the registers, so that each multiplier has a stage of its own.
+    reg signed [15:0] x1;
+    reg signed [15:0] y1;
+    reg signed [15:0] x2;
+    reg signed [15:0] y2;
+    reg signed [15:0] x3;
+    reg signed [15:0] y3;
+    reg signed [15:0] x4;
+    reg signed [15:0] y4;
     reg               norm_q;
     reg               conj_q;
     reg               first_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            a_re_q  <= 16'sd0;
-            a_im_q  <= 16'sd0;
-            b_re_q  <= 16'sd0;
-            b_im_q  <= 16'sd0;
+            x1      <= 16'sd0;
+            y1      <= 16'sd0;
+            x2      <= 16'sd0;
+            y2      <= 16'sd0;
+            x3      <= 16'sd0;
+            y3      <= 16'sd0;
+            x4      <= 16'sd0;
+            y4      <= 16'sd0;
             norm_q  <= 1'b0;
             conj_q  <= 1'b0;
             first_q <= 1'b0;
         end else begin
-            a_re_q  <= a_re;
-            a_im_q  <= a_im;
-            b_re_q  <= b_re;
-            b_im_q  <= b_im;
+            x1      <= a_re;
+            y1      <= norm ? a_re : b_re;
+            x2      <= a_im;
+            y2      <= norm ? a_im : b_im;
+            x3      <= norm ? b_im : a_re;
+            y3      <= b_im;
+            x4      <= norm ? b_re : a_im;
+            y4      <= b_re;
             norm_q  <= norm;
             conj_q  <= conj;
             first_q <= first;
@@ -53,16 +67,6 @@ module br_cmul (
     // ----------------------------------------------------------
     // Real products
     // ----------------------------------------------------------
-
-    // Norm mode squares a.re, a.im, b.im and b.re
-    wire signed [15:0] x1 = a_re_q;
-    wire signed [15:0] y1 = norm_q ? a_re_q : b_re_q;
-    wire signed [15:0] x2 = a_im_q;
-    wire signed [15:0] y2 = norm_q ? a_im_q : b_im_q;
-    wire signed [15:0] x3 = norm_q ? b_im_q : a_re_q;
-    wire signed [15:0] y3 = b_im_q;
-    wire signed [15:0] x4 = norm_q ? b_re_q : a_im_q;
-    wire signed [15:0] y4 = b_re_q;
 
     reg signed [31:0] p1;
     reg signed [31:0] p2;

@@ -5,6 +5,7 @@
 `include "eq_config.vh"
 
 module eq_branch #(
+    // Complex multipliers, 2 to 4
     parameter MULTIPLIERS = `EQ_MULTIPLIERS
 ) (
     input  wire         eq_clk,
