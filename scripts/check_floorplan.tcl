@@ -598,6 +598,58 @@ if {$level eq "top"} {
     }
 }
 
+# Port registers next to the partition's pins
+if {$level eq "branch"} {
+    set reach [expr {200 * $dbu}]
+    set count 0
+    set far 0
+    set worst 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
+                || [regexp {^(eq_clk|eq_rst_n|scan_)} [$bterm getName]]} {
+            continue
+        }
+        set pin [$bterm getBBox]
+        # A port buffer may stand between the pin and its register.
+        set nets [list $net]
+        foreach iterm [$net getITerms] {
+            if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+                foreach other [[$iterm getInst] getITerms] {
+                    if {[$other getNet] ne "NULL" && [$other getNet] ne $net
+                            && [$other getSigType] eq "SIGNAL"} {
+                        lappend nets [$other getNet]
+                    }
+                }
+            }
+        }
+        # An input is captured at D, an output launched from Q.
+        set side [expr {[$bterm getIoType] eq "INPUT" ? "D" : "Q"}]
+        foreach current $nets {
+            foreach iterm [$current getITerms] {
+                set flop [$iterm getInst]
+                if {![string match sg13g2_sdfrbp* [[$flop getMaster] getName]]
+                        || [[$iterm getMTerm] getName] ne $side} {
+                    continue
+                }
+                set box [$flop getBBox]
+                set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - [$pin xMin])
+                                    + abs(([$box yMin] + [$box yMax]) / 2 - [$pin yMin])}]
+                incr count
+                set worst [expr {max($worst, $distance)}]
+                if {$distance > $reach} {
+                    incr far
+                }
+            }
+        }
+    }
+    if {$far} {
+        fail port_registers "$far of $count port registers beyond 200 um of their pins"
+    } else {
+        pass port_registers [format "%d port registers, farthest %.0f um from its pin" $count [um $worst]]
+    }
+}
+
 # ------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------

@@ -78,3 +78,42 @@ foreach pin $order {
 
 utl::info FLW 922 [format "%d pins at %.2f um pitch, y = %.2f to %.2f um" \
     $count $pitch $band_y0 $band_y1]
+
+# Port registers
+# Every data port is registered next to its pin. The pin edge is cut
+# into squares of PORT_REGISTER_REACH (100 um), and each flop wired
+# straight to a port is kept in the square at its pin, so that it lies
+# within 200 um of it. Clock, reset and test ports are left out.
+set reach  [expr {round($::env(PORT_REGISTER_REACH) * $dbu)}]
+set edge   [[$block getCoreArea] xMax]
+set bottom [[$block getCoreArea] yMin]
+set squares [dict create]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
+            || [regexp {^(eq_clk|eq_rst_n|scan_)} [$bterm getName]]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set square [expr {([$box yMin] - $bottom) / $reach}]
+    foreach iterm [$net getITerms] {
+        set flop [$iterm getInst]
+        if {[string match sg13g2_sdfrbp* [[$flop getMaster] getName]]
+                && [[$iterm getMTerm] getName] in {D Q} && [$flop getGroup] eq "NULL"} {
+            dict lappend squares $square $flop
+        }
+    }
+}
+set members 0
+dict for {square flops} $squares {
+    set y0 [expr {$bottom + $square * $reach}]
+    set region [odb::dbRegion_create $block ports_$square]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {$edge - $reach}] $y0 $edge [expr {$y0 + $reach}]
+    set group [odb::dbGroup_create $region ports_$square]
+    foreach flop $flops {
+        $group addInst $flop
+        incr members
+    }
+}
+utl::info FLW 923 "$members port registers in [dict size $squares] squares at the pins"
