@@ -56,6 +56,7 @@ export PORT_REGISTER_REACH = 100
 export MACRO_PLACE_HALO = 0 0
 export SRAM_KEEPOUT    = 20
 export SRAM_GAP        = 20
+export SRAM_REGISTER_DEPTH = 40
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/branch_macros.tcl
 
 export PDN_TCL         = $(FLOW_DIR)/hooks/branch_pdn.tcl

@@ -84,3 +84,5 @@ foreach row [$block getRows] {
 
 utl::info FLW 914 "$removed rows removed under the SRAM rows and keep-outs"
 utl::info FLW 913 [format "Logic band y = %.2f to %.2f um" $south_y1 $north_y0]
+
+source $::env(FLOW_DIR)/hooks/sram_registers.tcl

@@ -77,3 +77,5 @@ if {$found != 4} {
 
 utl::info FLW 955 [format "Solver band y = %.2f to %.2f um, SRAMs x = %.2f to %.2f um" \
     $band_y0 $band_y1 $fact_x $sram_east]
+
+source $::env(FLOW_DIR)/hooks/sram_registers.tcl
