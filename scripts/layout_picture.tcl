@@ -32,7 +32,7 @@ catch {gui::set_display_controls "Shape Types/Routing/*" visible false}
 catch {gui::set_display_controls "Nets/Signal" visible false}
 
 # The picture needs an explicit area; without one nothing is written.
-set width 1600
+set width 1200
 if {[info exists ::env(PICTURE_WIDTH)]} {
     set width $::env(PICTURE_WIDTH)
 }

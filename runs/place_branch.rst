@@ -1,0 +1,120 @@
+.. --------------------------------------------------------------
+.. place_branch.rst    Placement runs of partition eq_branch
+.. --------------------------------------------------------------
+
+=============================
+eq_branch Floorplan and Place
+=============================
+
+The partition was taken from the synthesized netlist through floorplan,
+scan swap, power grid, global placement, chain stitching, design repair and
+detailed placement with ``make pnr-branch-place``. Figures are at the slow
+corner (1.08 V, 125 C) with 5% OCV, 0.25 ns setup uncertainty, ideal clocks
+and placement parasitics, in the flow's mode (scan enable free) unless a mode
+is named. Timing of the func and shift modes comes from ``make
+pnr-branch-timing``, the floorplan and scan rules from ``make
+pnr-branch-check``.
+
+--------------
+1. Final state
+--------------
+
+The placed partition is summarized in the following table.
+
++-----------------------------------+------------------------------------------+
+| Item                              | Figure                                   |
++===================================+==========================================+
+| Outline                           | 1,620.48 x 1,005.48 um, 264 rows         |
++-----------------------------------+------------------------------------------+
+| Logic band                        | y = 215.12 to 790.36 um                  |
++-----------------------------------+------------------------------------------+
+| Synthesized cells                 | 30,380 (4 SRAMs)                         |
++-----------------------------------+------------------------------------------+
+| Placed instances                  | 33,603                                   |
++-----------------------------------+------------------------------------------+
+| Cell area, flops as scan flops    | 465,370 um2                              |
++-----------------------------------+------------------------------------------+
+| Placed cell area                  | 486,130 um2                              |
++-----------------------------------+------------------------------------------+
+| Starting utilization (limit 52 %) | 50.1 % of 928,852 um2                    |
++-----------------------------------+------------------------------------------+
+| Placed utilization                | 52.3 %                                   |
++-----------------------------------+------------------------------------------+
+| Setup WNS / TNS, func             | +0.725 ns / 0 ns                         |
++-----------------------------------+------------------------------------------+
+| Setup WNS / TNS, shift            | +10.089 ns / 0 ns                        |
++-----------------------------------+------------------------------------------+
+| Hold WNS (before the clock tree)  | -0.642 ns, SRAM inputs                   |
++-----------------------------------+------------------------------------------+
+| Scan                              | 2,866 flops swapped, 4 chains of 801 to  |
+|                                   | 802 flops, scan_en tree to 2,867 pins    |
++-----------------------------------+------------------------------------------+
+
+The worst func endpoints are the wrapper read registers behind the SRAMs,
+whose 6.8 ns clock-to-output (with load) leaves 0.7 ns::
+
+    u_rx0.rdata[40]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_2)    7.88    7.15    0.72 (MET)
+    u_chan.rdata[33]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_2)    7.88    7.16    0.73 (MET)
+      0.000  ^ u_chan.u_macro/A_CLK (RM_IHPSG13_1P_512x64_c2_bm_bist)
+      6.812  ^ u_chan.u_macro/A_DOUT[32] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+
+The worst path without an SRAM ends at the complex multiplier's product
+register ``u_mac.g_lane[0].u_cmul.p4[31]``, with 0.76 ns to spare.
+
+------------------
+2. Outline and grid
+------------------
+
+The plan's first cut of 1,620.48 x 778.68 um gave 77.1 % starting
+utilization on the first netlist (433,585 um2), and the utilization script
+failed as it should. The band was then sized from the netlist, and sized again
+twice as the RTL grew. The runs are listed in the following table.
+
++--------+-------------------+----------------+-------------+-----------+
+| Run    | Outline (um)      | Cell area (um2)| Utilization | Result    |
++========+===================+================+=============+===========+
+| 1      | 1,620.48 x 778.68 | 433,585        | 77.1 %      | fail      |
++--------+-------------------+----------------+-------------+-----------+
+| 2      | 1,620.48 x 956.34 | 433,585        | 51.0 %      | pass      |
++--------+-------------------+----------------+-------------+-----------+
+| 3      | 1,620.48 x 956.34 | 448,772        | 52.8 %      | fail      |
++--------+-------------------+----------------+-------------+-----------+
+| 4      | 1,620.48 x 982.80 | 465,370        | 52.2 %      | fail      |
++--------+-------------------+----------------+-------------+-----------+
+| 5      | 1,620.48 x 1005.48| 465,370        | 50.1 %      | pass      |
++--------+-------------------+----------------+-------------+-----------+
+
+The first grid had three TopMetal1 straps that did not lie on the 75.6 um
+pitch (x = 795.4, 802.0 and 1,595.7 um). The grid generator had added them to
+feed the rows left in the gaps between and beside the SRAMs, and a mirrored
+copy would have put them over the top's straps of the other net. The rows in
+the SRAM rows and keep-outs are now removed, and the straps stand at
+VDD x = 16.44 + k x 75.6 um and VSS half a pitch on, symmetric about the
+partition's centre line. check_power_grid finds each net in one piece.
+
+------------------
+3. Register reach
+------------------
+
+With placement alone, the port registers were drawn up to 1,500 um from
+their pins toward their loads, and the SRAM read registers up to 500 um from
+their macros. Both are now held by regions: a 100 um square at each pin, and a
+40 um strip beyond each SRAM's keep-out. The effect is shown in the following
+table.
+
++-------------------------------------+----------+----------+
+| Figure                              | Before   | After    |
++=====================================+==========+==========+
+| Farthest port register from its pin | 1,500 um | 153 um   |
++-------------------------------------+----------+----------+
+| Worst func setup slack              | 0.494 ns | 0.725 ns |
++-------------------------------------+----------+----------+
+
+------------------------
+4. Open and not checked
+------------------------
+
+Hold is not repaired before the clock tree. The -0.64 ns falls on SRAM inputs
+(A_DIN and A_ADDR hold of 0.89 ns at the slow corner) and is for the tree's
+early SRAM clock to cover. Routing, IR drop and antennas were not run. The
+SRAM timing is that of the kit's views.
