@@ -68,27 +68,31 @@ marked "planned" does not exist yet.
 |      | Gate-level runs from a random start then |          | warm-up symbols are not sent.        | its minimum length, then the whole   |
 |      | differ from the model.                   |          |                                      | case again (written).                |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
-| R6   | SRAM input hold is 1.0 ns on A_DIN and   | medium   | The SRAM clock is about 1.0 ns early | Hold at both corners on every SRAM   |
-|      | 0.85 ns on A_ADDR at the slow corner.    |          | at slow and 0.5 ns at fast, hold is  | input after the clock tree and       |
-|      | With the SRAM clock only 0.5 ns early    |          | budgeted at both corners, and A_BM   | before repair, with the hold-buffer  |
-|      | the slack is about -0.2 ns at slow and   |          | is tied constant.                    | count and area (planned). Sign-off   |
-|      | -0.04 ns at fast, on about 1,300 pins.   |          |                                      | timing at the fast corner (planned). |
+| R6   | SRAM input hold is 1.0 ns on A_DIN and   | medium   | The SRAM clock is about 1.0 ns early | Placement shows -0.64 ns hold on the |
+|      | 0.85 ns on A_ADDR at the slow corner.    |          | at slow and 0.5 ns at fast, hold is  | SRAM inputs before the clock tree,   |
+|      | With the SRAM clock only 0.5 ns early    |          | budgeted at both corners, and A_BM   | for the advance to cover (run,       |
+|      | the slack is about -0.2 ns at slow and   |          | is tied constant.                    | eq_branch Floorplan and Place). Hold |
+|      | -0.04 ns at fast, on about 1,300 pins.   |          |                                      | at both corners on every SRAM input  |
+|      |                                          |          |                                      | after the clock tree and before      |
+|      |                                          |          |                                      | repair, with the hold-buffer count   |
+|      |                                          |          |                                      | and area, and sign-off timing at the |
+|      |                                          |          |                                      | fast corner (planned).               |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
-| R7   | The first cut of 1,620 x 700 um puts     | medium   | Utilization is defined as cell area  | Area of the synthesized netlist with |
-|      | four SRAMs (600,412 um2) into 53% of the |          | with scan flops over the core less   | scan flops (``make synth-branch``,   |
-|      | outline and the estimated 296,000 um2 of |          | SRAM outlines and keep-outs. The     | run: 51.6% of the band).             |
-|      | cells into 61% of the free band.         |          | partition band is sized from the     | ``scripts/utilization.tcl`` and the  |
-|      |                                          |          | synthesized netlist to 1,620.48 x    | utilization rule of                  |
-|      |                                          |          | 982.80 um at 51.6%, and the box is   | ``scripts/check_floorplan.tcl`` on   |
-|      |                                          |          | 4,190.88 x 4,910.22 um.              | the floorplan, which fail above 52%  |
-|      |                                          |          |                                      | (written, no recorded result).       |
+| R7   | The first cut of 1,620 x 700 um puts     | medium   | Utilization is defined as cell area  | ``scripts/utilization.tcl`` on each  |
+|      | four SRAMs (600,412 um2) into 53% of the |          | with scan flops over the core less   | floorplan: it failed the first cut   |
+|      | outline and the estimated 296,000 um2 of |          | SRAM outlines and keep-outs. The     | at 77.1% and passes the present      |
+|      | cells into 61% of the free band.         |          | partition band is sized from the     | outline at 50.1% (run, eq_branch     |
+|      |                                          |          | synthesized netlist, now 1,620.48 x  | Floorplan and Place, section 2). The |
+|      |                                          |          | 1,005.48 um at 50.1%, and the box is | utilization rule of                  |
+|      |                                          |          | 4,190.88 x 5,019.84 um.              | ``scripts/check_floorplan.tcl`` in   |
+|      |                                          |          |                                      | ``make pnr-branch-check`` (run).     |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R8   | A mirrored (MY) partition mirrors its    | medium   | VSS half a pitch from VDD and the    | The strap_match rule of              |
-|      | TopMetal1 straps. With VDD at offset 10  |          | strap pattern symmetric about the    | ``scripts/check_floorplan.tcl``,     |
-|      | and VSS at 30 on a 100 um pitch, the     |          | partition centre line (VDD at 16.44  | which matches every partition        |
-|      | mirrored VDD lands on a top VSS strap    |          | + 75.6n um), with the MY partitions  | TopMetal1 pin to a top strap of the  |
-|      | and shorts.                              |          | at a whole number of pitches (x =    | same net (written, no recorded       |
-|      |                                          |          | 2,570.40 um), so that mirrored VDD   | result). Top LVS (planned).          |
+|      | TopMetal1 straps. With VDD at offset 10  |          | strap pattern symmetric about the    | ``scripts/check_floorplan.tcl``      |
+|      | and VSS at 30 on a 100 um pitch, the     |          | partition centre line (VDD at 16.44  | matches all 172 partition TopMetal1  |
+|      | mirrored VDD lands on a top VSS strap    |          | + 75.6n um), with the MY partitions  | pins to a top strap of the same net  |
+|      | and shorts.                              |          | at a whole number of pitches (x =    | (run, vesoul_eq Floorplan and Place, |
+|      |                                          |          | 2,570.40 um), so that mirrored VDD   | section 2). Top LVS (planned).       |
 |      |                                          |          | lands on global VDD.                 |                                      |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R9   | Three-row combining needs band columns   | low      | Five-column window, a two-step lag   | ``+test=three_row`` against the      |

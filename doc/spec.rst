@@ -40,7 +40,7 @@ Branches                       4 partitions ``eq_branch``, identical
 SRAMs                          20 (16 in the partitions, 4 at the top)
 Complex multipliers M          3 per branch (2 to 4 accepted)
 Cell estimate                  17,000 per partition, 14,000 top, 82,000 total
-Cells synthesized              30,232 per partition at M = 3
+Cells synthesized              30,380 per partition at M = 3 (placement record)
 =============================  =============================================
 
 Each branch writes the carriers of an arriving symbol into one of its two
@@ -827,7 +827,11 @@ the life of a mode.
 Full scan uses sg13g2_sdfrbpq_2 and sg13g2_sdfrbp_2. The flops are swapped to
 scan flops after the floorplan and stitched by location after global
 placement. Each partition has four chains and the top has four, three on
-``eq_clk`` and one on ``pclk``, so no chain mixes clocks. Top ``scan_in[3:0]``
+``eq_clk`` and one on ``pclk``, so no chain mixes clocks. In the placed
+designs a partition has 2,866 scan flops in four chains of 801 to 802 flops,
+and the top has three ``eq_clk`` chains of 1,733 flops and a ``pclk`` chain of
+135 (run records eq_branch Floorplan and Place and vesoul_eq Floorplan and
+Place, section 1). Top ``scan_in[3:0]``
 and ``scan_out[3:0]`` belong to the top's own chains, and bits 4b + 4 to
 4b + 7 to branch b. The chains are stitched in layout, so in the RTL every
 ``scan_out`` is tied to 0. No chain ends on the first stage of a synchronizer.
@@ -862,21 +866,24 @@ routers a channel for the pins of the macros. A row with its keep-out takes
 191.34 + 20 = 211.34 um of the core height.
 
 The plan's estimate of 296,000 um2 (2,000 scan flops of 65.3 um2 and 15,000
-other cells of 11 um2) gave a band of 352.5 um. The synthesized netlist is
-larger. The current synthesis of the partition at M = 3 (``make synth-branch``)
-gives 30,232 cells with 2,929 registers and 1,006,499 um2 with the four SRAMs
-(600,410 um2), so the band is sized from the netlist, with every flop counted
-as its scan version, as given in the following table.
+other cells of 11 um2) gave a band of 352.5 um and a first cut of
+1,620.48 x 778.68 um. On the first synthesized netlist that cut gave 77.1%,
+and the utilization script failed on it. The band is therefore sized from the
+netlist, with every flop counted as its scan version, and it was sized again
+as the RTL grew (run record eq_branch Floorplan and Place, section 2). The
+present figures are given in the following table.
 
 ==============================================  ==========================
 Item                                            Value
 ==============================================  ==========================
+Cell area, flops as scan flops                  465,370 um2
+Free band needed at 52%, 1,614.72 um wide       554.2 um
 Two macro rows with keep-outs                   422.68 um
-Core height taken, 258 rows of 3.78 um          975.24 um
-Free band, 1,614.72 um wide                     552.56 um (892,230 um2)
-Starting utilization, current netlist           51.6%
-Cell area it implies, scan flops counted        460,400 um2
-Partition outline with 3.78 um margins          1,620.48 x 982.80 um
+Core height taken, 264 rows of 3.78 um          997.92 um
+Free band                                       575.24 um (928,852 um2)
+Starting utilization                            50.1%
+Cell growth before 52%                          3.8%
+Partition outline with 3.78 um margins          1,620.48 x 1,005.48 um
 ==============================================  ==========================
 
 The project's utilization script measures the figure on the floorplan and
@@ -893,7 +900,7 @@ x = 0) stacked 20 um apart against the top edge, with their pins facing a
 200 um corridor, so the notch starts at x = 1,620.48 + 200 = 1,820.48 um. The
 bottom arm holds ``u_branch1`` and ``u_branch0`` (MY) stacked 20 um apart
 against the right edge, and a 30 um channel separates them from the notch, so
-the notch starts at y = 2 x 982.80 + 20 + 30 = 2,015.60 um.
+the notch starts at y = 2 x 1,005.48 + 20 + 30 = 2,060.96 um.
 
 The mirrored partitions must stand a whole number of TopMetal1 pitches from the
 left arm (section 14). They are placed 34 pitches away, at x = 2,570.40 um,
@@ -902,10 +909,10 @@ arm's buses to the solver and for the output stage under the demapper pins.
 That fixes the width at W = 2,570.40 + 1,620.48 = 4,190.88 um. The height H
 then follows from the one-third notch::
 
-    (W - 1,820.48) (H - 2,015.60) = W H / 3,   H = 4,908.1 um
+    (W - 1,820.48) (H - 2,060.96) = W H / 3,   H = 5,018.6 um
 
-H is rounded up to 1,299 rows of 3.78 um, 4,910.22 um. The notch is then
-2,370.40 x 2,894.62 um, 33.3% of the box, and the L covers 13,716,700 um2.
+H is rounded up to 1,328 rows of 3.78 um, 5,019.84 um. The notch is then
+2,370.40 x 2,958.88 um, 33.3% of the box, and the L covers 14,023,800 um2.
 
 The placement is given in the following table, with the origin at the lower
 left corner of the box.
@@ -913,21 +920,21 @@ left corner of the box.
 +----------------------------------+--------------------------------------------------------------+
 | Item                             | Placement (um)                                               |
 +==================================+==============================================================+
-| Bounding box                     | 4,190.88 x 4,910.22                                          |
+| Bounding box                     | 4,190.88 x 5,019.84                                          |
 +----------------------------------+--------------------------------------------------------------+
-| Notch                            | x > 1,820.48 and y > 2,015.60, blocked on every layer        |
+| Notch                            | x > 1,820.48 and y > 2,060.96, blocked on every layer        |
 +----------------------------------+--------------------------------------------------------------+
-| ``u_branch3``                    | R0 at (0, 3,927.42)                                          |
+| ``u_branch3``                    | R0 at (0, 4,014.36)                                          |
 +----------------------------------+--------------------------------------------------------------+
-| ``u_branch2``                    | R0 at (0, 2,924.62)                                          |
+| ``u_branch2``                    | R0 at (0, 2,988.88)                                          |
 +----------------------------------+--------------------------------------------------------------+
-| ``u_branch1``                    | MY at (2,570.40, 1,002.80)                                   |
+| ``u_branch1``                    | MY at (2,570.40, 1,025.48)                                   |
 +----------------------------------+--------------------------------------------------------------+
 | ``u_branch0``                    | MY at (2,570.40, 0)                                          |
 +----------------------------------+--------------------------------------------------------------+
 | Corridor                         | x = 1,620.48 to 1,820.48, beside the left arm                |
 +----------------------------------+--------------------------------------------------------------+
-| Solver band                      | 300 um high, centred on y = 2,015.60, west of x = 1,600.48   |
+| Solver band                      | 300 um high, centred on y = 2,060.96, west of x = 1,600.48   |
 +----------------------------------+--------------------------------------------------------------+
 | ``u_fact_even``, ``u_vec_even``  | R0 above the solver band, x = 379.36 to 1,600.48, the vector |
 |                                  | memory east                                                  |
@@ -1034,29 +1041,37 @@ Slack before t_cq and wire       -0.05         +0.10         +0.04         +0.11
 A flop's clock-to-output time alone covers the 0.05 ns, so no delay cells are
 needed. The advance costs the write path little, since 8.474 - 1.0 - 0.25
 leaves over 6 ns for the flop, the wire and the setup time. It helps the read
-path, which starts at the advanced SRAM clock. With the 6.42 ns clock-to-output
-time, 5% OCV, the capture setup and the uncertainty, the read path keeps about
-2 ns of slack (estimate). Hold is checked at both corners on every SRAM input
+path, which starts at the advanced SRAM clock. Placed with ideal clocks, the
+read path is the partition's worst func path, with 0.72 ns of slack after a
+clock-to-output time of 6.8 ns under load, and the advance raises that to about
+1.7 ns (estimate until the clock tree is built). The same placement shows a
+hold slack of -0.64 ns on the SRAM inputs before the clock tree, where the hold
+time is 0.89 ns at the actual slews, which the 1.0 ns advance covers with about
+0.36 ns to spare (estimate). Hold is checked at both corners on every SRAM input
 after the clock tree and before repair. A_BM is tied constant on every macro
 because every write is a full word.
 
 13.4 Critical Loop and Products
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The synthesis of the partition at M = 3 (``make synth-branch``, ideal clocks,
-slow corner, before repair) gives a worst slack of -1.14 ns and a total
-negative slack of -139 ns. The worst paths run inside the complex multiplier,
-from the operand register to the 16 x 16 product register, at about 9.2 ns. A
-16 x 16 product therefore takes two pipeline stages wherever it sits outside a
-loop, with the partial products reduced and registered in the first and the
-final adder in the second, and the product schedule is kept.
+The first synthesis of the partition at M = 3 (ideal clocks, slow corner,
+before repair) missed by 1.14 ns inside the complex multiplier, from the
+operand register to the 16 x 16 product register at about 9.2 ns. The
+branch RTL was reworked after it, with the operand selection moved ahead of the
+multiplier registers and single adder trees. The placed partition now meets func setup with
+0.725 ns to spare, the worst path without an SRAM ending at the multiplier's
+product register with 0.76 ns. The placed top meets it with 0.282 ns, its
+worst endpoints in the pivot loop of the solver (estimate, with the partitions
+as their placed abstract). Both are placement figures with ideal clocks and
+placement parasitics (run records eq_branch Floorplan and Place and vesoul_eq
+Floorplan and Place, section 1).
 
-The pivot loop is the tightest path, because its six stages cannot grow. Its
-products are at most 16 x 16 bits, and if they do not fit in one stage,
-normalize and seed are merged to give the product two stages. Placed timing
-at the slow corner, with scan flops, clock gates, 5% OCV and uncertainty, must
-be within about 5% of the period before the netlist is taken further. Hold
-buffers must stay under 10% of the cell area.
+The pivot loop is the tightest path of the top, because its six stages cannot
+grow. Its products are at most 16 x 16 bits, and if they do not fit in one
+stage, normalize and seed are merged to give the product two stages. Placed
+timing at the slow corner, with scan flops, clock gates, 5% OCV and
+uncertainty, must be within about 5% of the period before the netlist is taken
+further. Hold buffers must stay under 10% of the cell area.
 
 --------------
 14. Power Grid
@@ -1140,12 +1155,13 @@ all on the list.
 -------------------------
 
 The sizes, margins and budgets of this specification are derived by hand from
-the kit's LEF and Liberty files, the first synthesis of the partition and the
-layout settings. The synthesis figures used are the partition's cell count,
-area and slack (``make synth-branch``), whose netlist is well above the plan's
-estimate of 296,000 um2. No placement, timing, power or IR figure is quoted, because none
-is recorded yet. The pass fill (138 cycles), the arrival-to-admission time
-(880 cycles), the read-path slack and the block current assumed in the
+the kit's LEF and Liberty files, the synthesized netlists and the layout
+settings. The placement figures quoted (utilization, scan chains, setup and
+hold slack) come from the placement run records, with ideal clocks and
+placement parasitics. No clock tree, routing, power or IR figure is quoted,
+because none is recorded yet. The pass fill (138 cycles), the
+arrival-to-admission time (880 cycles), the SRAM read and hold slack after the
+clock advance, the top's placed timing and the block current assumed in the
 integration notes are estimates. The SRAM timing figures come from the kit's
 Liberty models of the macros. The NOISE floor and precision figures of
 section 5 come from the reference model, by the commands given with them, and
