@@ -64,6 +64,16 @@ synth = "build/synth/vesoul_eq/vesoul_eq.v"
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# The partition is timed and placed by the views of the placed branch.
+[[macro]]
+name = "eq_branch"
+lef  = "build/pnr/eq_branch/views/eq_branch.lef"
+
+[macro.lib]
+slow    = "build/pnr/eq_branch/views/eq_branch_slow.lib"
+typical = "build/pnr/eq_branch/views/eq_branch_typ.lib"
+fast    = "build/pnr/eq_branch/views/eq_branch_fast.lib"
+
 # ------------------------------------------------------------
 # Inserted logic and allowed structure
 # ------------------------------------------------------------
