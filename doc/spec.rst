@@ -744,6 +744,11 @@ following symbols start late, and the lateness falls by the slack of the
 cycle budget (2,788 or 1,082 cycles) with every symbol. A second stretch
 costs no symbol if its length plus the lateness still left does not exceed L.
 
+The testbench's backpressure case holds ``dm_ready`` low for 30,736 cycles from
+1,000 cycles after the first beat of symbol 7, the first symbol sent. The stall
+of its pass C2 exceeds L, so symbol 9 finds no free buffer and is dropped, and
+every other symbol is sent.
+
 ----------
 10. Resets
 ----------
