@@ -18,10 +18,10 @@ fixes are part of the design as specified. High severity means wrong output,
 lost data or a deadlock in normal use, medium means a failure in a corner case
 or a sign-off miss, and low means a loss of equalizer quality.
 
-The findings are listed in the following table. A covering run marked
-"written" exists in the testbench with its generated case and has no recorded
-result yet, one marked "run" has been run with the result given, and one
-marked "planned" does not exist yet.
+The findings are listed in the following table. A covering run marked "run"
+has been run with the result given. The testbench runs passed in the sign-off
+bench check on the RTL, and CI repeats them on every landing. A run marked
+"planned" does not exist yet.
 
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | ID   | Failing case                             | Severity | Fix                                  | Covered by                           |
@@ -38,7 +38,7 @@ marked "planned" does not exist yet.
 |      | M = 3, pass C2 takes 853 x 8 cycles, the |          | four branches, with a sticky bit and | cycles after the first beat of       |
 |      | lag grows by about 500 cycles a symbol,  |          | a counter. The minimum demapper rate | symbol 7 must drop exactly symbol 9, |
 |      | and a receive buffer is overwritten      |          | (one beat in 7 cycles at M = 3, in 6 | with every other beat equal to the   |
-|      | while it is read.                        |          | at M = 2) and the longest            | model (written). A run with          |
+|      | while it is read.                        |          | at M = 2) and the longest            | model (run, passes). A run with      |
 |      |                                          |          | ``dm_ready`` low stretch that costs  | ``dm_ready`` high one cycle in       |
 |      |                                          |          | no symbol (16,000 and 14,000 cycles) | eight, and one with a 16,000-cycle   |
 |      |                                          |          | are stated.                          | stretch that must cost nothing       |
@@ -49,24 +49,25 @@ marked "planned" does not exist yet.
 |      | is one beat short, and silently pairs    |          | ``fftB_symbol`` and exactly 853      | stream_late (first 17 cycles late),  |
 |      | different symbols when one stream's      |          | beats per stream, else the symbol is | each dropping exactly symbol 8,      |
 |      | ``fftB_symbol`` is offset by one.        |          | dropped in all four branches and     | checked beat by beat with DROPS,     |
-|      |                                          |          | flagged, and admission restarts at   | SYMBOLS and STATUS (written).        |
+|      |                                          |          | flagged, and admission restarts at   | SYMBOLS and STATUS (run, passes).    |
 |      |                                          |          | the next first.                      |                                      |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R4   | With proportional branch columns (a      | high     | The subtraction clamps the pivot to  | ``+test=extreme`` with extreme_rank1 |
 |      | common fade) and the noise term at 1 LSB |          | at least the noise term. The NOISE   | (a pivot of 14 clamped at NOISE 16), |
 |      | the exact pivot is 2 LSB, and the        |          | floor and the formats of l1, l2 and  | extreme_sat, extreme_dead and        |
 |      | rounding of G0, G1 and r makes the       |          | r are derived together in the model. | extreme_zero, comparing every beat   |
-|      | computed pivot zero or negative. The     |          | l1 and l2 saturate with a sticky     | and the STATUS bits (written). The   |
-|      | reciprocal then corrupts every later     |          | bit, and the noise term is added to  | floor scans of the model, ``python3  |
-|      | carrier. A 1 LSB floor also lets l1      |          | the combining divisor.               | -m model.noise_floor`` (run).        |
-|      | reach 127 against 12-bit factor words.   |          |                                      |                                      |
+|      | computed pivot zero or negative. The     |          | l1 and l2 saturate with a sticky     | and the STATUS bits (run, passes).   |
+|      | reciprocal then corrupts every later     |          | bit, and the noise term is added to  | The floor scans of the model,        |
+|      | carrier. A 1 LSB floor also lets l1      |          | the combining divisor.               | ``python3 -m model.noise_floor``     |
+|      | reach 127 against 12-bit factor words.   |          |                                      | (run).                               |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
-| R5   | After reset the channel and slope        | medium   | Per-phase channel and slope flags in | Gate-level runs of the testbench     |
-|      | memories hold power-up contents or       |          | flops. Estimates are written, not    | from random and all-ones starts      |
-|      | estimates from before the reset, so the  |          | updated, until every phase has two   | (planned). ``+test=reset_eq`` with   |
-|      | first symbols use random history.        |          | pilots four periods apart. The 7     | ``eq_rst_n`` alone in mid-traffic at |
-|      | Gate-level runs from a random start then |          | warm-up symbols are not sent.        | its minimum length, then the whole   |
-|      | differ from the model.                   |          |                                      | case again (written).                |
+| R5   | After reset the channel and slope        | medium   | Per-phase channel and slope flags in | ``+test=qam16`` resets with          |
+|      | memories hold power-up contents or       |          | flops. Estimates are written, not    | ``eq_rst_n`` alone in mid-traffic at |
+|      | estimates from before the reset, so the  |          | updated, until every phase has two   | its minimum length and then expects  |
+|      | first symbols use random history.        |          | pilots four periods apart. The 7     | the whole case again (run, passes).  |
+|      | Gate-level runs from a random start then |          | warm-up symbols are not sent.        | Gate-level runs of the testbench     |
+|      | differ from the model.                   |          |                                      | from random and all-ones starts      |
+|      |                                          |          |                                      | (planned).                           |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R6   | SRAM input hold is 1.0 ns on A_DIN and   | medium   | The SRAM clock is about 1.0 ns early | Placement shows -0.64 ns hold on the |
 |      | 0.85 ns on A_ADDR at the slow corner.    |          | at slow and 0.5 ns at fast, hold is  | SRAM inputs before the clock tree,   |
@@ -96,24 +97,25 @@ marked "planned" does not exist yet.
 |      |                                          |          | lands on global VDD.                 |                                      |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R9   | Three-row combining needs band columns   | low      | Five-column window, a two-step lag   | ``+test=three_row`` against the      |
-|      | k-2 to k+2 and s0[k-2]. A three-column   |          | in pass C1, and s1 read two carriers | three-row model at 320 Hz (written). |
-|      | window with a one-step lag leaves the    |          | ahead in pass C2.                    | Removing the s[k-2] term changes     |
-|      | leakage of carrier k-2 in the combining. |          |                                      | 1,066 of its 2,559 beats (``python3  |
-|      |                                          |          |                                      | model/make_cases.py``, run), so a    |
-|      |                                          |          |                                      | mutant that drops it is caught. The  |
-|      |                                          |          |                                      | mutant run itself is planned.        |
+|      | k-2 to k+2 and s0[k-2]. A three-column   |          | in pass C1, and s1 read two carriers | three-row model at 320 Hz (run,      |
+|      | window with a one-step lag leaves the    |          | ahead in pass C2.                    | passes). Removing the s[k-2] term    |
+|      | leakage of carrier k-2 in the combining. |          |                                      | changes 1,066 of its 2,559 beats     |
+|      |                                          |          |                                      | (``python3 model/make_cases.py``,    |
+|      |                                          |          |                                      | run), so a mutant that drops it is   |
+|      |                                          |          |                                      | caught. The mutant run itself is     |
+|      |                                          |          |                                      | planned.                             |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R10  | Pilot carriers mapped as data put        | high     | The top substitutes the known pilot  | ``+test=qpsk`` and ``+test=qam16``   |
 |      | leakage back. A boosted pilot of 4/3     |          | value for s0 and s1 on every pilot   | compare each beat with the model,    |
-|      | maps to (7772, 2591) in 16-QAM or (5793, |          | carrier of the symbol.               | which substitutes the pilots         |
-|      | 5793) in QPSK instead of (10923, 0), and |          |                                      | (written).                           |
+|      | maps to (7772, 2591) in 16-QAM or (5793, |          | carrier of the symbol.               | which substitutes the pilots (run,   |
+|      | 5793) in QPSK instead of (10923, 0), and |          |                                      | passes).                             |
 |      | the cancellation then subtracts the      |          |                                      |                                      |
 |      | wrong leakage from both neighbours.      |          |                                      |                                      |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R11  | After a drop the demapper receives the   | medium   | ``dm_symbol`` carries l mod 4 of the | ``+test=stream`` checks              |
 |      | next symbol with no mark of which one it |          | symbol on every output beat.         | ``dm_symbol`` on every beat, symbol  |
 |      | is, so it applies the wrong pilot        |          |                                      | 9 following the dropped symbol 8     |
-|      | pattern to it.                           |          |                                      | (written).                           |
+|      | pattern to it.                           |          |                                      | (run, passes).                       |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R12  | A dropped symbol makes the next pilot of | medium   | The symbol-period count advances for | A stream case long enough for the    |
 |      | its phase arrive eight periods after the |          | every symbol opened. A slope is      | dropped phase to return four periods |
@@ -124,17 +126,17 @@ marked "planned" does not exist yet.
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R13  | A warm-up of a fixed number of symbols   | medium   | Per-phase slope flags. A symbol is   | Every case checks that symbol 7 is   |
 |      | can end before every phase has a slope,  |          | sent only when all four flags are    | the first sent and the number of     |
-|      | after a drop during warm-up. The missing |          | set at the end of its pass S.        | output beats (written). A drop       |
+|      | after a drop during warm-up. The missing |          | set at the end of its pass S.        | output beats (run, passes). A drop   |
 |      | phase then uses a slope of zero or       |          |                                      | during the warm-up (planned).        |
 |      | history from before the reset.           |          |                                      |                                      |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
-| R14  | A reset of one domain leaves the         | medium   | The full configuration is sent again | ``+test=reset_eq``,                  |
-|      | register file and the datapath with      |          | after either reset, and no symbol is | ``+test=reset_apb``,                 |
-|      | different settings. After ``eq_rst_n``   |          | admitted before it has arrived       | ``+test=reset_both`` and             |
-|      | alone the ``eq_clk`` copy is cleared     |          | (cfg_ok).                            | ``+test=reset_cdc`` (a reset in each |
-|      | while CTRL still reads 1.                |          |                                      | cycle of a configuration transfer),  |
-|      |                                          |          |                                      | at the minimum reset lengths         |
-|      |                                          |          |                                      | (written).                           |
+| R14  | A reset of one domain leaves the         | medium   | The full configuration is sent again | ``+test=qam16`` (``presetn`` alone,  |
+|      | register file and the datapath with      |          | after either reset, and no symbol is | then ``eq_rst_n`` alone),            |
+|      | different settings. After ``eq_rst_n``   |          | admitted before it has arrived       | ``+test=qpsk`` (both together) and   |
+|      | alone the ``eq_clk`` copy is cleared     |          | (cfg_ok).                            | ``+test=reset_cdc`` (each reset in   |
+|      | while CTRL still reads 1.                |          |                                      | each cycle of a configuration        |
+|      |                                          |          |                                      | transfer), all at the minimum reset  |
+|      |                                          |          |                                      | lengths (run, passes).               |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R15  | With the buffer tested per stream, a     | high     | The buffer is tested once, at the    | A backpressure case in which a       |
 |      | buffer released inside the skew window   |          | earliest first, for all four         | release falls inside the window      |

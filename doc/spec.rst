@@ -95,26 +95,28 @@ so no loop runs through a branch.
 A symbol needs 853 x (6 + 2C) cycles of carrier work plus the fill of the three
 passes. The fill of one pass is the round trip of about 30 cycles plus the gap
 of at least 16 cycles that the top leaves between the last Gram beat of a pass
-and the next pass command. That is about 46 cycles, so 138 cycles are allowed
-for the three passes. The budget is derived in the following table against the
+and the next pass command, so the plan allowed about 3 x 46 = 138 cycles. The
+testbench's workload run (``+test=workload``) reports ``symbol_cycles``, the
+cycles from the start of pass S to the last output beat of that symbol with
+``dm_ready`` held high. The sign-off bench check measured 12,110 cycles at
+M = 3, so the fill is 12,110 - 11,942 = 168 cycles, and that figure is used for
+both values of M. The budget is derived in the following table against the
 symbol period of 14,868 cycles.
 
-=========================  ===========  ===========
-Item (cycles)              M = 3 or 4   M = 2
-=========================  ===========  ===========
-Pass S, 853 x 6            5,118        5,118
-Pass C1, 853 x C           3,412        4,265
-Pass C2, 853 x C           3,412        4,265
-Carrier work               11,942       13,648
-Fill, 3 x 46 (estimate)    138          138
-Processing time P0         12,080       13,786
-Slack to 14,868            2,788        1,082
-=========================  ===========  ===========
+==========================  ===========  ===========
+Item (cycles)               M = 3 or 4   M = 2
+==========================  ===========  ===========
+Pass S, 853 x 6             5,118        5,118
+Pass C1, 853 x C            3,412        4,265
+Pass C2, 853 x C            3,412        4,265
+Carrier work                11,942       13,648
+Fill, measured at M = 3     168          168
+Processing time P0          12,110       13,816
+Slack to 14,868             2,758        1,052
+==========================  ===========  ===========
 
-The fill is an estimate until the testbench's workload run (``+test=workload``)
-reports ``symbol_cycles``, the cycles from the start of pass S to the last
-output beat of that symbol with ``dm_ready`` held high. The specification's
-limit on that figure is 14,868 cycles.
+The specification's limit on ``symbol_cycles`` is 14,868 cycles. The figure at
+M = 2 is derived, not measured.
 
 --------
 3. Units
@@ -697,17 +699,17 @@ Item                                   M = 3 or 4   M = 2
 =====================================  ===========  ===========
 Symbol period (cycles)                 14,868       14,868
 Pass S and pass C1                     8,530        9,383
-Fill of three passes (estimate)        138          138
-Time left for pass C2                  6,200        5,347
+Fill of three passes (measured)        168          168
+Time left for pass C2                  6,170        5,317
 Beats to accept in it                  837          837
-Longest mean interval (cycles/beat)    7.41         6.39
+Longest mean interval (cycles/beat)    7.37         6.35
 Stated minimum rate                    1 in 7       1 in 6
 =====================================  ===========  ===========
 
 The demapper must therefore accept on average at least one beat every 7
 cycles over each pass C2 at M = 3 or 4, and one every 6 cycles at M = 2. At one
-beat in 8 cycles (M = 3) the processing time grows to about 15,364 cycles, and
-the lag grows by about 496 cycles a symbol until a symbol is dropped.
+beat in 8 cycles (M = 3) the processing time grows to about 15,394 cycles, and
+the lag grows by about 526 cycles a symbol until a symbol is dropped.
 
 9.3 Longest Low Stretch
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -730,18 +732,18 @@ Item (cycles)                          M = 3 or 4   M = 2
 =====================================  ===========  ===========
 Two symbol periods                     29,736       29,736
 Arrival to admission A (estimate)      880          880
-Processing time P0                     12,080       13,786
-Longest stall L                        16,776       15,070
+Processing time P0                     12,110       13,816
+Longest stall L                        16,746       15,040
 Stated longest low stretch             16,000       14,000
 =====================================  ===========  ===========
 
 A single ``dm_ready`` low stretch of up to 16,000 cycles at M = 3 or 4
 (14,000 at M = 2), with ``dm_ready`` high otherwise, costs no symbol. The
-stated figures leave 776 and 1,070 cycles for fill that exceeds the estimate.
+stated figures leave 746 and 1,040 cycles of margin.
 The FIFO absorbs the first 16 results of a stretch, which adds a further 64
 (or 80) cycles of margin that the figures do not count. After a stretch the
 following symbols start late, and the lateness falls by the slack of the
-cycle budget (2,788 or 1,082 cycles) with every symbol. A second stretch
+cycle budget (2,758 or 1,052 cycles) with every symbol. A second stretch
 costs no symbol if its length plus the lateness still left does not exceed L.
 
 The testbench's backpressure case holds ``dm_ready`` low for 30,736 cycles from
@@ -1164,11 +1166,11 @@ the kit's LEF and Liberty files, the synthesized netlists and the layout
 settings. The placement figures quoted (utilization, scan chains, setup and
 hold slack) come from the placement run records, with ideal clocks and
 placement parasitics. No clock tree, routing, power or IR figure is quoted,
-because none is recorded yet. The pass fill (138 cycles), the
+because none is recorded yet. The pass fill at M = 2, the
 arrival-to-admission time (880 cycles), the SRAM read and hold slack after the
 clock advance, the top's placed timing and the block current assumed in the
 integration notes are estimates. The SRAM timing figures come from the kit's
 Liberty models of the macros. The NOISE floor and precision figures of
 section 5 come from the reference model, by the commands given with them, and
-the cell list figures from the list script. The workload run of the testbench
-will replace the fill estimate.
+the cell list figures from the list script. The bench figures (all nine runs passing and ``symbol_cycles`` = 12,110) come
+from the sign-off bench check on the RTL.
