@@ -83,7 +83,8 @@
   "model": "model/",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "eq_branch"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
