@@ -12,7 +12,7 @@ Vesoul-EQ Specification
 
 Vesoul-EQ is the Doppler ICI cancellation equalizer of a four-branch COFDM
 diversity receiver. Rotor and airframe motion make the channel vary within one
-symbol, so every carrier leaks into its neighbours. The equalizer estimates the
+symbol, and each carrier leaks into its neighbours. The equalizer estimates the
 channel and its linear slope in each branch, models the leakage as a
 tridiagonal band per branch, solves the combined banded system of the four
 branches and then cancels the leakage in two further passes before the last
@@ -86,8 +86,8 @@ At M = 3 they have 12 slots in 4 cycles.
 
 The branch round trip (pass command in, port registers, SRAM read, band
 window, multipliers, port registers out and the two register stages at the
-top) is paid once per pass. Every loop of the solver closes inside the top,
-so no loop runs through a branch.
+top) is paid once per pass. The loops of the solver all close inside the top,
+and none runs through a branch.
 
 2.2 Cycle Budget
 ~~~~~~~~~~~~~~~~
@@ -99,7 +99,7 @@ and the next pass command, so the plan allowed about 3 x 46 = 138 cycles. The
 testbench's workload run (``+test=workload``) reports ``symbol_cycles``, the
 cycles from the start of pass S to the last output beat of that symbol with
 ``dm_ready`` held high. The sign-off bench check measured 12,110 cycles at
-M = 3, so the fill is 12,110 - 11,942 = 168 cycles, and that figure is used for
+M = 3, which puts the fill at 12,110 - 11,942 = 168 cycles. That figure is used for
 both values of M. The budget is derived in the following table against the
 symbol period of 14,868 cycles.
 
@@ -130,7 +130,7 @@ Unit            Level   Function
 ==============  ======  ==============================================================
 ``br_input``    branch  stream capture, two-carrier packing, receive-buffer selection
 ``br_chest``    branch  scattered pilots, channel and slope update, per-phase flags
-``br_band``     branch  interpolation to every carrier, ICI band, five-column window
+``br_band``     branch  interpolation to all carriers, ICI band, five-column window
 ``br_mac``      branch  M time-shared complex multipliers and their product schedule
 ``br_cancel``   branch  leakage subtraction and combining terms
 ``br_ctrl``     branch  pass sequencing from the pass commands, branch status
@@ -151,9 +151,9 @@ wrappers        both    ``sram_512x64``, ``sram_512x48``, ``sram_512x32``,
 4. Memories and Word Formats
 ----------------------------
 
-Every memory is single-port and holds two carriers a word, or is banked into
-even and odd carriers. The kit has no 512x48 macro, so the channel and slope
-memories use the 512x64 macro with the upper 16 bits written as zero under a
+Each memory is single-port and holds two carriers a word, or is banked into
+even and odd carriers. The kit has no 512x48 macro. The channel and slope
+memories therefore use the 512x64 macro with the upper 16 bits written as zero under a
 constant bit mask. The memories are listed in the following table.
 
 =====================================  ==========================  =======  ===================================
@@ -172,7 +172,7 @@ SRAMs. The 512x64 macro is 784.48 x 191.34 um and the 512x32 macro is
 between the macro output and the flop, because the clock-to-output time is
 6.3 to 6.7 ns at the slow corner. The address is applied in cycle t and the
 read data is valid at the wrapper output in cycle t + 2. A_DLY is tied high,
-the BIST port is held inactive and A_BM is constant on every macro.
+the BIST port is held inactive and A_BM is constant on all macros.
 
 The word formats are given in the following table. I and Q (or re and im) are
 two's complement.
@@ -220,7 +220,7 @@ Operator           Meaning
 =================  ============================================================
 
 Operations on complex values act on each component. A value (H, E, Y or s) of
-a carrier index outside 0 to 852 is zero, so the two guard carriers beyond
+a carrier index outside 0 to 852 is zero, which makes the two guard carriers beyond
 each band edge are taken as received zeros.
 
 5.2 Formats
@@ -264,7 +264,7 @@ g1 = g0 + 3 and d = k - g0 (for k = 852, d = 0 and g1 is not used)::
 
 The band of a branch has M[r,r] = H16[r], M[c+1,c] = E16[c] and
 M[c-1,c] = -E16[c]. In pass S the branch sends, for carrier k, with products at
-2^22 and every result saturated to 16 bits::
+2^22 and each result saturated to 16 bits::
 
     G0 = sat(rnd(|H_k|^2 + 2 |E_k|^2, 12), 16)
     G1 = sat(rnd(conj(-E_k) H_(k-1) + conj(H_k) E_(k-1), 12), 16)
@@ -306,7 +306,7 @@ The seed table runs from SEED[0] = 65028 to SEED[63] = 32897. The stored r is
 {e[4:0], Y[14:4]}, and its 12-bit mantissa for use is Yr = 2048 + Y[14:4].
 
 The pivot loop runs in ascending order with l1[-1] = 0 and Y = e = 0 for the
-carriers -1 and -2, so every term that uses them is zero::
+carriers -1 and -2, which makes the terms that use them zero::
 
     u1[k] = sat(rnd(A1[k] 2^8 - A2[k] conj(l1[k-1]), 8), 19)
     v[k]  = sat(sh(u1[k], 11 - e[k-1]), 16)
@@ -324,8 +324,8 @@ carriers -1 and -2, so every term that uses them is zero::
 
 The loop from the subtraction through normalize, seed, the two Newton-Raphson
 products and the T1 product back to the subtraction has exactly six stages,
-so the next carrier's pivot is ready six cycles later. Every multiplier in the
-loop is at most 16 x 16 bits. The forward substitution is a two-cycle loop.
+and the next carrier's pivot is ready six cycles later. The multipliers in the
+loop are at most 16 x 16 bits. The forward substitution is a two-cycle loop.
 
 Pass C1 runs the back substitution in descending order with
 x0[853] = x0[854] = 0 and the factors of carriers 853 and 854 zero. The soft
@@ -370,7 +370,7 @@ later carrier of the symbol. Three measures keep the recursion bounded. The
 subtraction clamps d[k] to at least the noise term, the NOISE register never
 holds a value below its floor, and l1 and l2 saturate to 12 bits. The clamp
 and the saturation each set a sticky status bit (``clamp`` and ``sat``). The
-clamp is counted for every carrier with diff below the noise term. The
+clamp is counted for each carrier with diff below the noise term. The
 saturation is counted for l1[k] with k >= 1 and l2[k] with k >= 2 when the
 16-bit shift of v or a, or the 12-bit result, clips. The noise term is also
 added to the combining divisor, which keeps Dc at least 1 on a carrier where
@@ -403,7 +403,7 @@ clamp exists for. From NOISE = 8 on neither the clamp nor the saturation acts,
 and the floor of 16 keeps a factor of two over that, because the scan is a
 sample and not a bound. With three dead branches and all-zero streams
 (``python3 -m model.noise_floor``) no value from 1 to 256 clamps or saturates.
-With every stream zero A = NOISE I and every pivot equals NOISE. At NOISE = 16
+With all streams zero A = NOISE I and each pivot equals NOISE. At NOISE = 16
 a further 462 runs (seeds 7 to 160, 320 to 1,500 Hz) never clamped, and l1
 saturated only at 1,000 Hz and 1,500 Hz, beyond the tracking range of the
 pilot estimate.
@@ -429,7 +429,7 @@ The exact pivot of such a block lies between N and 2N for NOISE = N, and the
 computed one is within about 3 LSB of it, so N >= 4 keeps the computed pivot
 positive and the clamp brings it to at least N. The largest error comes from
 the T1 product, because P1 keeps abs(u1)^2 only to 2^(e+2). The clamp is
-therefore needed at every floor value, and at 16 it moves such a pivot by at
+therefore needed at any floor value, and at 16 it moves such a pivot by at
 most 3/16.
 
 The formats follow at NOISE = 16. Pivots and Dc lie in 16 to 2^18 - 1, so e
@@ -464,7 +464,7 @@ Doppler    Const.    SNR dB    Fixed x2    Float x2    Float one-tap    True-ch.
 400 Hz     16-QAM    34        -13.1       -13.1       -13.1            -33.2           -30.0
 =========  ========  ========  ==========  ==========  ===============  ==============  ==================
 
-The fixed-point model is within 0.1 dB of floating point in every row, so the
+The fixed-point model is within 0.1 dB of floating point in all rows, and the
 formats do not limit the design. With the true channel the band model works,
 and at 34 dB x2 is 1.2 dB better than one-tap combining at 160 Hz and 3.2 dB
 better at 400 Hz. With the channel and slope estimated from the pilots, x0, x1
@@ -488,22 +488,22 @@ output. Its first 32 values are 1111 1111 1110 0000 0000 1100 0000 0111.
 
 The pilot-grid points are g = 3m for m = 0 to 284. Grid point g belongs to
 pilot phase p(g) = (g/3) mod 4 and is a pilot in every symbol with
-l mod 4 = p(g). The design knows only the scattered pilots. Every other
-carrier is equalized and mapped as data.
+l mod 4 = p(g). The design knows only the scattered pilots. All other
+carriers are equalized and mapped as data.
 
 At the top the soft symbol of a pilot carrier of the current symbol is the
 known pilot value, (+10923, 0) for w_k = 0 and (-10923, 0) for w_k = 1, in
-place of the mapped estimate. This holds for s0 and s1, so the cancellation
-never subtracts a wrongly decided pilot. The output stream still carries every
-carrier 0 to 852, pilots included, with x2 as computed.
+place of the mapped estimate. This holds for s0 and s1, and the cancellation
+never subtracts a wrongly decided pilot. The output stream still carries all
+carriers 0 to 852, pilots included, with x2 as computed.
 
 ----------------------
 7. Admission and Drops
 ----------------------
 
-The FFT streams have no ready, so a symbol that cannot be stored must be
-dropped. The top decides admission once for all four branches, so the
-branches always hold the same symbol.
+A symbol that cannot be stored must be dropped, because the FFT streams have
+no ready. The top decides admission once for all four branches, which keeps
+the branches holding the same symbol.
 
 7.1 Opening and Buffer Test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -564,7 +564,7 @@ incremented (saturating at 65,535) and the buffer stays free. What opens the
 next symbol depends on the failure.
 
 * A first on a stream that has already joined (short or overlap) opens the
-  next symbol in the same cycle, together with every other first of that
+  next symbol in the same cycle, together with the other firsts of that
   cycle. It is the earliest first of the new symbol.
 * A first that arrives in c0 + 17 belongs to the failed symbol and is
   ignored. A first from c0 + 18 on opens a new symbol.
@@ -585,7 +585,7 @@ Admitted symbols are processed in arrival order, each with its passes S, C1
 and C2, and the next symbol's pass S starts only after the previous pass C2
 has ended. The buffer is released when pass C2 has ended. The configuration
 (CTRL.qam16 and NOISE) is sampled at the start of pass S and held for the
-three passes of that symbol, so a register write in mid-symbol takes effect
+three passes of that symbol. A register write in mid-symbol therefore takes effect
 with the next symbol's pass S.
 
 ------------------------------
@@ -599,7 +599,7 @@ The top keeps an 8-bit symbol-period count. Every symbol opened, admitted or
 dropped, takes the current count and then increments it, so the first symbol
 after reset carries 0. An admitted symbol carries its count to the branches
 with its pass S command (``seq_period``). A dropped symbol still
-advances the count, so a branch can see that a symbol of a pilot phase is
+advances the count, and a branch can therefore see that a symbol of a pilot phase is
 missing.
 
 8.2 Per-Phase Flags and Update
@@ -623,12 +623,12 @@ chan_valid[p] = 0                              H = Hp, S = 0             0
 any other gap                                  H = Hp, S = 0             0
 =============================================  ========================  ===========
 
-In every case chan_valid[p] is set and last_period[p] becomes P. A gap other
+In all three cases chan_valid[p] is set and last_period[p] becomes P. A gap other
 than four restarts the history of that phase, so a missing symbol never
-doubles a slope estimate. The new H and S are used for every grid point of
+doubles a slope estimate. The new H and S are used for all grid points of
 phase p in the current symbol.
 
-Every grid point of phase q (any phase) then takes the following values for
+A grid point of phase q (any phase) then takes the following values for
 the current symbol. If chan_valid[q] = 0 both are zero. Otherwise
 age = min((P - last_period[q]) mod 256, 7), Sg = S when slope_valid[q] = 1 and
 0 otherwise, and Hg = H + rnd(age Sg, 2). Hg is not saturated. It needs 14
@@ -662,7 +662,7 @@ restarts and its slope flag is cleared, so the symbols with counts D + 4 to
 D + 7 are processed but not sent, and symbol D + 8 is sent again. One isolated
 drop therefore costs five symbols at the output, the dropped one and four
 more. When one arriving symbol advances the count twice (a first 18 or more
-cycles late, section 7.2), every phase sees a gap of 5 and restarts, and eight
+cycles late, section 7.2), each phase sees a gap of 5 and restarts, and eight
 symbols are lost at the output.
 
 The count advances only when a symbol opens. If the streams stop for a whole
@@ -682,7 +682,7 @@ the top sends a soft beat to the branches only when the FIFO will have room
 for its result, that is when 16 minus the entries minus the results in flight
 is above zero. When the demapper holds ``dm_ready`` low the FIFO fills and
 pass C2 stalls, and no result is lost. Warm-up symbols write nothing to the
-FIFO, so their pass C2 never stalls.
+FIFO, and their pass C2 never stalls.
 
 9.2 Minimum Demapper Rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -743,13 +743,13 @@ stated figures leave 746 and 1,040 cycles of margin.
 The FIFO absorbs the first 16 results of a stretch, which adds a further 64
 (or 80) cycles of margin that the figures do not count. After a stretch the
 following symbols start late, and the lateness falls by the slack of the
-cycle budget (2,758 or 1,052 cycles) with every symbol. A second stretch
+cycle budget (2,758 or 1,052 cycles) with each symbol. A second stretch
 costs no symbol if its length plus the lateness still left does not exceed L.
 
 The testbench's backpressure case holds ``dm_ready`` low for 30,736 cycles from
 1,000 cycles after the first beat of symbol 7, the first symbol sent. The stall
 of its pass C2 exceeds L, so symbol 9 finds no free buffer and is dropped, and
-every other symbol is sent.
+all other symbols are sent.
 
 ----------
 10. Resets
@@ -768,8 +768,8 @@ after ``eq_rst_n`` rises and run from the 5th. The synchronized ``presetn``
 resets the register file, which runs from the 3rd ``pclk`` edge after
 ``presetn`` rises. ``eq_rst_n`` also has a synchronizer in the ``pclk`` domain,
 which clears the ``pclk`` ends of both handshake channels and tells the
-register file that the ``eq_clk`` domain is in reset. Every stage flop is
-cleared directly by the pin of its domain. In scan mode a multiplexer after the
+register file that the ``eq_clk`` domain is in reset. The stage flops are
+cleared directly by the pin of their domain. In scan mode a multiplexer after the
 last stage of each region selects the raw pin instead.
 
 10.2 Reset of One Domain
@@ -806,7 +806,7 @@ outcomes are given in the interface description.
 10.3 Minimum Length
 ~~~~~~~~~~~~~~~~~~~
 
-Every flop cleared by a reset is cleared asynchronously, and both ends of each
+The flops of a reset are cleared asynchronously, and both ends of each
 handshake channel are cleared by the same pin. The region resets stay asserted
 until the synchronizers release them on clock edges, whatever the length of the
 pin pulse. The pin pulse therefore needs only to exceed the minimum pulse width
@@ -834,14 +834,14 @@ the life of a mode.
 Full scan uses sg13g2_sdfrbpq_2 and sg13g2_sdfrbp_2. The flops are swapped to
 scan flops after the floorplan and stitched by location after global
 placement. Each partition has four chains and the top has four, three on
-``eq_clk`` and one on ``pclk``, so no chain mixes clocks. In the placed
+``eq_clk`` and one on ``pclk``, and no chain mixes clocks. In the placed
 designs a partition has 2,866 scan flops in four chains of 801 to 802 flops,
 and the top has three ``eq_clk`` chains of 1,733 flops and a ``pclk`` chain of
 135 (run records eq_branch Floorplan and Place and vesoul_eq Floorplan and
 Place, section 1). Top ``scan_in[3:0]``
 and ``scan_out[3:0]`` belong to the top's own chains, and bits 4b + 4 to
-4b + 7 to branch b. The chains are stitched in layout, so in the RTL every
-``scan_out`` is tied to 0. No chain ends on the first stage of a synchronizer.
+4b + 7 to branch b. The chains are stitched in layout, and in the RTL all
+``scan_out`` bits are tied to 0. No chain ends on the first stage of a synchronizer.
 
 Clock gates are sg13g2_slgcp_1 behind the ``clock_gate`` wrapper, with the test
 enable on ``scan_en``. In scan mode the multiplexer after the last reset stage
@@ -894,7 +894,7 @@ Partition outline with 3.78 um margins          1,620.48 x 1,005.48 um
 ==============================================  ==========================
 
 The project's utilization script measures the figure on the floorplan and
-fails above 52%. The outline follows the netlist, so a change of the netlist
+fails above 52%. The outline follows the netlist. A change of the netlist
 moves it by whole rows of 3.78 um, and the block outline below is derived again
 with it.
 
@@ -998,7 +998,7 @@ Clock       Port        func                    shift
 
 Setup uncertainty is 250 ps and hold uncertainty 50 ps in both modes. Timing is
 signed off at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the
-fast corner. ``eq_clk`` and ``pclk`` are asynchronous. Every crossing goes
+fast corner. ``eq_clk`` and ``pclk`` are asynchronous. Each crossing goes
 through a ``sync_2ff`` or is a held word qualified by a synchronized toggle.
 These paths are bounded by a maximum delay of one ``eq_clk`` period without
 clock latency, and their hold is not checked. The clocks are never declared as
@@ -1007,19 +1007,19 @@ exclusive groups.
 13.2 Partition Port Budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every partition port is registered next to its pin inside the partition and
+Each partition port is registered next to its pin inside the partition and
 driven or captured by a flop at the top. The top places two register stages on
 every bus between a partition and the solver, one within 200 um of the
-partition pins and one at the solver, so the four branches have equal latency.
+partition pins and one at the solver, which gives the four branches equal latency.
 The partition budget gives 60% of the period outside the partition in each
 direction, 0.6 x 8.474 = 5.08 ns, and leaves 3.39 ns less the 0.25 ns
 uncertainty inside for the path between the pin and its port flop. Outside,
 the top's flop within 200 um of the pin needs well under half of its 5.08 ns.
 
 The top's clock tree starts each partition's clock pin early by the insertion
-delay that the partition's timing view gives, so the partition's port flops
+delay that the partition's timing view gives. The partition's port flops
 and the top's flops are clocked together. The project's flat-timing script
-checks hold across every partition boundary at the fast corner.
+checks hold across the partition boundaries at the fast corner.
 
 13.3 SRAM Clock Advance
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1045,7 +1045,7 @@ Hold uncertainty                 0.05          0.05          0.05          0.05
 Slack before t_cq and wire       -0.05         +0.10         +0.04         +0.11
 ===============================  ============  ============  ============  ============
 
-A flop's clock-to-output time alone covers the 0.05 ns, so no delay cells are
+A flop's clock-to-output time alone covers the 0.05 ns, and no delay cells are
 needed. The advance costs the write path little, since 8.474 - 1.0 - 0.25
 leaves over 6 ns for the flop, the wire and the setup time. It helps the read
 path, which starts at the advanced SRAM clock. Placed with ideal clocks, the
@@ -1054,9 +1054,9 @@ clock-to-output time of 6.8 ns under load, and the advance raises that to about
 1.7 ns (estimate until the clock tree is built). The same placement shows a
 hold slack of -0.64 ns on the SRAM inputs before the clock tree, where the hold
 time is 0.89 ns at the actual slews, which the 1.0 ns advance covers with about
-0.36 ns to spare (estimate). Hold is checked at both corners on every SRAM input
-after the clock tree and before repair. A_BM is tied constant on every macro
-because every write is a full word.
+0.36 ns to spare (estimate). Hold is checked at both corners on all SRAM inputs
+after the clock tree and before repair. A_BM is tied constant on all macros
+because each write is a full word.
 
 13.4 Critical Loop and Products
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1101,13 +1101,13 @@ x_v = (W/2) mod (p/2) = 16.44 um, so that 2 x_v = W (mod p). VDD then lies at
 16.44 + 75.6n and VSS at 54.24 + 75.6n in partition coordinates, and the
 centre line at 810.24 um falls on a VSS strap. An MY copy placed at x_0 puts
 the strap at local x on x_0 + W - x, which is again a VDD position of the same
-pattern shifted by x_0. Every partition therefore lands on the same global
+pattern shifted by x_0. All partitions therefore land on the same global
 straps when its x position is a whole number of pitches, which holds for x = 0
 and x = 2,570.40 um. The top's straps lie at x = 16.44 + 75.6n (VDD) and
 x = 54.24 + 75.6n (VSS) over the whole block, the last VDD strap at
 4,174.44 um. A pattern with VDD at an offset of 10 and VSS at 30 on a 100 um
 pitch would instead put the mirrored VDD on a global VSS strap and short the
-grid. A script matches every partition TopMetal1 pin to a top strap of the
+grid. A script matches each partition TopMetal1 pin to a top strap of the
 same net.
 
 Inside the partition, horizontal Metal5 straps 2 um wide on a 20 um pitch
@@ -1129,7 +1129,7 @@ Technology change of the Vesoul-EQ block implementation specification states.
 A script builds the list from the installed library at build time. It finds
 the cells with four-high series transistor stacks from the CDL netlists and
 removes them, together with the four-input multiplexer, the tristate and
-bus-hold cells, every delay cell and the smallest drive of each flop and
+bus-hold cells, all delay cells and the smallest drive of each flop and
 latch. Synthesis, clock tree, repair and ECO read the list, and the kit's
 decks apply unchanged. An audit script on the final netlist and DEF must find
 no instance outside the list, filler and tie cells included.
@@ -1151,8 +1151,8 @@ smallest flop drive            dfrbp_1, dfrbpq_1, sdfrbp_1, sdfrbpq_1, sdfbbp_1
 smallest latch drive           dlhq_1, dlhr_1, dlhrq_1, dllr_1, dllrq_1
 =============================  ==============================================================
 
-Every name carries the prefix ``sg13g2_``. sdfbbp_1 and the latches have only
-one drive, so they leave the list altogether. The clock gates lgcp_1 and
+All names carry the prefix ``sg13g2_``. sdfbbp_1 and the latches have only
+one drive and leave the list altogether. The clock gates lgcp_1 and
 slgcp_1, the fillers, decaps, tie cells and the antenna diode stay. The scan
 flops sdfrbpq_2 and sdfrbp_2 and the clock gate slgcp_1 used by the design are
 all on the list.
