@@ -114,6 +114,11 @@ table.
 4. Open and not checked
 ------------------------
 
+A trial global route of the placed partition with the flow's layer
+adjustments had no overflow (Metal2 39 %, Metal3 36 % used), its tightest
+spot at 79 % of what detailed routing can fill. The early sign-off of the
+placed DEF passes (SIGNOFF PARTIAL, 20 of 20 sdc items).
+
 Hold is not repaired before the clock tree. The -0.64 ns falls on SRAM inputs
 (A_DIN and A_ADDR hold of 0.89 ns at the slow corner) and is for the tree's
 early SRAM clock to cover. Routing, IR drop and antennas were not run. The

@@ -114,5 +114,11 @@ shown in the following table.
 Hold is not repaired before the clock tree. Paths inside the partitions are
 timed only through their abstract, and the abstract is of the placed
 partition, not the routed one. Routing, IR drop and antennas were not run.
-The early sign-off of this DEF needs the partition's views named as a macro
-in the sign-off configuration; with them it passed in a trial configuration.
+The early sign-off of the placed DEF passes (SIGNOFF PARTIAL, 21 of 21 sdc
+items, 33,336 timed endpoints) now that the partition's views are named as a
+macro in the sign-off configuration.
+
+A trial global route of the placed top with the flow's layer adjustments had
+no overflow. Its tightest spot, at 95 % of what detailed routing can fill,
+lies at (1,757, 2,491) um in the corridor below the left arm, where the buses
+of both left-arm partitions turn toward the solver.
