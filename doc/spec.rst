@@ -40,7 +40,7 @@ Branches                       4 partitions ``eq_branch``, identical
 SRAMs                          20 (16 in the partitions, 4 at the top)
 Complex multipliers M          3 per branch (2 to 4 accepted)
 Cell estimate                  17,000 per partition, 14,000 top, 82,000 total
-Cells synthesized              30,380 per partition at M = 3 (placement record)
+Cells synthesized at M = 3     30,380 per partition, 38,701 at the top
 =============================  =============================================
 
 Each branch writes the carriers of an arriving symbol into one of its two
@@ -83,6 +83,24 @@ there are 6M slots per carrier in pass S and CM slots in a cancellation pass.
 At M = 2 pass S has 12 slots for 8 products, but 4 cycles would give only 8
 slots for 10 products, so the cancellation passes take 5 cycles (10 slots).
 At M = 3 they have 12 slots in 4 cycles.
+
+M sets the size of the partition. The first full synthesis (run record First
+full synthesis, section 2) gives the counts in the following table, with the
+SRAMs counted as cells.
+
+=====  ===========  =========  =========  ================
+M      Logic cells  All cells  Registers  Standard cells
+=====  ===========  =========  =========  ================
+2      22,664       23,854     2,839      341,510 um2
+3      29,067       30,380     3,207      418,644 um2
+4      35,470       36,917     3,575      not reported
+=====  ===========  =========  =========  ================
+
+Each multiplier adds about 6,500 cells, and even M = 2 is 33% above the
+estimate of 17,000 cells. The record recommends M = 2, where the cancellation
+passes take five cycles a carrier and the symbol still fits its period
+(section 2.2). The build is at M = 3 until ``EQ_MULTIPLIERS`` is changed, and
+the figures of this specification are given for both values.
 
 The branch round trip (pass command in, port registers, SRAM read, band
 window, multipliers, port registers out and the two register stages at the
@@ -971,7 +989,10 @@ run along the corridor past ``u_branch2``. The vertical signal layers Metal2
 and Metal4 have a 0.48 um pitch, which gives 2 x 200 / 0.48 = 833 tracks
 across the corridor. The buses take about 46% of them and leave the rest for
 the register stage placed within 200 um of the partition pins and for the
-grid's vias.
+grid's vias. A trial global route of the placed top had no overflow, and its
+tightest spot, at 95% of what detailed routing can fill, lies in the corridor
+below the left arm, where the buses of both left-arm partitions turn toward
+the solver (run record vesoul_eq Floorplan and Place).
 
 The 20 um gaps between stacked partitions are plain channels that carry only
 the power grid. The specification allows plain channels of 30 um at most.
