@@ -83,8 +83,8 @@ module br_cancel #(
                     y_lane_re <= 12'd0;
                     y_lane_im <= 12'd0;
                 end else begin
-                    y_lane_re <= y_re[12*column +: 12];
-                    y_lane_im <= y_im[12*column +: 12];
+                    y_lane_re <= column[1] ? y_re[35:24] : (column[0] ? y_re[23:12] : y_re[11:0]);
+                    y_lane_im <= column[1] ? y_im[35:24] : (column[0] ? y_im[23:12] : y_im[11:0]);
                 end
             end
 
