@@ -37,10 +37,10 @@ bench check on the RTL, and CI repeats them on every landing. A run marked
 |      | demapper taking one beat in 8 cycles at  |          | that finds no free buffer, in all    | 30,736-cycle low stretch from 1,000  |
 |      | M = 3, pass C2 takes 853 x 8 cycles, the |          | four branches, with a sticky bit and | cycles after the first beat of       |
 |      | lag grows by about 500 cycles a symbol,  |          | a counter. The minimum demapper rate | symbol 7 must drop exactly symbol 9, |
-|      | and a receive buffer is overwritten      |          | (one beat in 7 cycles at M = 3, in 6 | with every other beat equal to the   |
-|      | while it is read.                        |          | at M = 2) and the longest            | model (run, passes). A run with      |
+|      | and a receive buffer is overwritten      |          | (one beat in 6 cycles at M = 2, in 7 | with every other beat equal to the   |
+|      | while it is read.                        |          | at M = 3) and the longest            | model (run, passes). A run with      |
 |      |                                          |          | ``dm_ready`` low stretch that costs  | ``dm_ready`` high one cycle in       |
-|      |                                          |          | no symbol (16,000 and 14,000 cycles) | eight, and one with a 16,000-cycle   |
+|      |                                          |          | no symbol (14,000 and 16,000 cycles) | seven, and one with a 14,000-cycle   |
 |      |                                          |          | are stated.                          | stretch that must cost nothing       |
 |      |                                          |          |                                      | (planned).                           |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+

@@ -38,9 +38,9 @@ APB clock ``pclk``             50 MHz (20 ns), asynchronous to ``eq_clk``
 Scan shift clock               25 MHz (40 ns) on both clock ports
 Branches                       4 partitions ``eq_branch``, identical
 SRAMs                          20 (16 in the partitions, 4 at the top)
-Complex multipliers M          3 per branch (2 to 4 accepted)
+Complex multipliers M          2 per branch (2 to 4 accepted)
 Cell estimate                  17,000 per partition, 14,000 top, 82,000 total
-Cells synthesized at M = 3     30,380 per partition, 38,701 at the top
+Cells synthesized              23,854 per partition at M = 2
 =============================  =============================================
 
 Each branch writes the carriers of an arriving symbol into one of its two
@@ -75,14 +75,14 @@ C1     descending  C                leakage cancellation with s0,     back subst
 C2     ascending   C                as C1, with s1                    combining divide, reliability, output
 =====  ==========  ===============  ================================  ======================================
 
-C is 4 for M = 3 or 4 and 5 for M = 2. It follows from the product count per
-carrier. Pass S needs 8 complex products (the two norms each take one
-norm-mode slot) and the cancellation passes need 10 (six leakage products,
-three combining products and one norm-mode denominator). With M multipliers
-there are 6M slots per carrier in pass S and CM slots in a cancellation pass.
-At M = 2 pass S has 12 slots for 8 products, but 4 cycles would give only 8
-slots for 10 products, so the cancellation passes take 5 cycles (10 slots).
-At M = 3 they have 12 slots in 4 cycles.
+C is 5 for M = 2, the build, and would be 4 for M = 3 or 4. It follows from
+the product count per carrier. Pass S needs 8 complex products (the two norms
+each take one norm-mode slot) and the cancellation passes need 10 (six leakage
+products, three combining products and one norm-mode denominator). With M
+multipliers there are 6M slots per carrier in pass S and CM slots in a
+cancellation pass. At M = 2 pass S has 12 slots for 8 products, but 4 cycles
+would give only 8 slots for 10 products, so the cancellation passes take 5
+cycles (10 slots). At M = 3 they have 12 slots in 4 cycles.
 
 M sets the size of the partition. The first full synthesis (run record First
 full synthesis, section 2) gives the counts in the following table, with the
@@ -97,10 +97,10 @@ M      Logic cells  All cells  Registers  Standard cells
 =====  ===========  =========  =========  ================
 
 Each multiplier adds about 6,500 cells, and even M = 2 is 33% above the
-estimate of 17,000 cells. The record recommends M = 2, where the cancellation
-passes take five cycles a carrier and the symbol still fits its period
-(section 2.2). The build is at M = 3 until ``EQ_MULTIPLIERS`` is changed, and
-the figures of this specification are given for both values.
+estimate of 17,000 cells. The design is therefore built with M = 2
+(``EQ_MULTIPLIERS`` = 2), where the cancellation passes take five cycles a
+carrier and the symbol still fits its period (section 2.2). Figures for
+M = 3 are kept where they were measured, for comparison.
 
 The branch round trip (pass command in, port registers, SRAM read, band
 window, multipliers, port registers out and the two register stages at the
@@ -116,25 +116,24 @@ of at least 16 cycles that the top leaves between the last Gram beat of a pass
 and the next pass command, so the plan allowed about 3 x 46 = 138 cycles. The
 testbench's workload run (``+test=workload``) reports ``symbol_cycles``, the
 cycles from the start of pass S to the last output beat of that symbol with
-``dm_ready`` held high. The sign-off bench check measured 12,110 cycles at
-M = 3, which puts the fill at 12,110 - 11,942 = 168 cycles. That figure is used for
-both values of M. The budget is derived in the following table against the
-symbol period of 14,868 cycles.
+``dm_ready`` held high. It measured 13,825 cycles at M = 2, which puts the fill
+at 13,825 - 13,648 = 177 cycles, and 12,110 cycles (a fill of 168) in the
+sign-off bench check at M = 3. The budget is derived in the following table
+against the symbol period of 14,868 cycles.
 
 ==========================  ===========  ===========
-Item (cycles)               M = 3 or 4   M = 2
+Item (cycles)               M = 2        M = 3
 ==========================  ===========  ===========
 Pass S, 853 x 6             5,118        5,118
-Pass C1, 853 x C            3,412        4,265
-Pass C2, 853 x C            3,412        4,265
-Carrier work                11,942       13,648
-Fill, measured at M = 3     168          168
-Processing time P0          12,110       13,816
-Slack to 14,868             2,758        1,052
+Pass C1, 853 x C            4,265        3,412
+Pass C2, 853 x C            4,265        3,412
+Carrier work                13,648       11,942
+Fill, measured              177          168
+Processing time P0          13,825       12,110
+Slack to 14,868             1,043        2,758
 ==========================  ===========  ===========
 
-The specification's limit on ``symbol_cycles`` is 14,868 cycles. The figure at
-M = 2 is derived, not measured.
+The specification's limit on ``symbol_cycles`` is 14,868 cycles.
 
 --------
 3. Units
@@ -713,21 +712,22 @@ must accept 853 - 16 = 837 beats within that time. The derivation is given in
 the following table.
 
 =====================================  ===========  ===========
-Item                                   M = 3 or 4   M = 2
+Item                                   M = 2        M = 3
 =====================================  ===========  ===========
 Symbol period (cycles)                 14,868       14,868
-Pass S and pass C1                     8,530        9,383
-Fill of three passes (measured)        168          168
-Time left for pass C2                  6,170        5,317
+Pass S and pass C1                     9,383        8,530
+Fill of three passes (measured)        177          168
+Time left for pass C2                  5,308        6,170
 Beats to accept in it                  837          837
-Longest mean interval (cycles/beat)    7.37         6.35
-Stated minimum rate                    1 in 7       1 in 6
+Longest mean interval (cycles/beat)    6.34         7.37
+Stated minimum rate                    1 in 6       1 in 7
 =====================================  ===========  ===========
 
-The demapper must therefore accept on average at least one beat every 7
-cycles over each pass C2 at M = 3 or 4, and one every 6 cycles at M = 2. At one
-beat in 8 cycles (M = 3) the processing time grows to about 15,394 cycles, and
-the lag grows by about 526 cycles a symbol until a symbol is dropped.
+The demapper must therefore accept on average at least one beat every 6
+cycles over each pass C2 at M = 2, the build, and one every 7 cycles at M = 3.
+At one beat in 7 cycles (M = 2) the processing time grows to about 15,419
+cycles, and the lag grows by about 551 cycles a symbol until a symbol is
+dropped.
 
 9.3 Longest Low Stretch
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -746,22 +746,22 @@ The longest stall that costs no symbol is therefore::
 The values are derived in the following table.
 
 =====================================  ===========  ===========
-Item (cycles)                          M = 3 or 4   M = 2
+Item (cycles)                          M = 2        M = 3
 =====================================  ===========  ===========
 Two symbol periods                     29,736       29,736
 Arrival to admission A (estimate)      880          880
-Processing time P0                     12,110       13,816
-Longest stall L                        16,746       15,040
-Stated longest low stretch             16,000       14,000
+Processing time P0                     13,825       12,110
+Longest stall L                        15,031       16,746
+Stated longest low stretch             14,000       16,000
 =====================================  ===========  ===========
 
-A single ``dm_ready`` low stretch of up to 16,000 cycles at M = 3 or 4
-(14,000 at M = 2), with ``dm_ready`` high otherwise, costs no symbol. The
-stated figures leave 746 and 1,040 cycles of margin.
-The FIFO absorbs the first 16 results of a stretch, which adds a further 64
-(or 80) cycles of margin that the figures do not count. After a stretch the
+A single ``dm_ready`` low stretch of up to 14,000 cycles at M = 2 (16,000 at
+M = 3), with ``dm_ready`` high otherwise, costs no symbol. The stated figures
+leave 1,031 and 746 cycles of margin. The FIFO absorbs the first 16 results of
+a stretch, which adds a further 80 (or 64) cycles of margin that the figures do
+not count. After a stretch the
 following symbols start late, and the lateness falls by the slack of the
-cycle budget (2,758 or 1,052 cycles) with each symbol. A second stretch
+cycle budget (1,043 or 2,758 cycles) with each symbol. A second stretch
 costs no symbol if its length plus the lateness still left does not exceed L.
 
 The testbench's backpressure case holds ``dm_ready`` low for 30,736 cycles from
@@ -1187,11 +1187,12 @@ the kit's LEF and Liberty files, the synthesized netlists and the layout
 settings. The placement figures quoted (utilization, scan chains, setup and
 hold slack) come from the placement run records, with ideal clocks and
 placement parasitics. No clock tree, routing, power or IR figure is quoted,
-because none is recorded yet. The pass fill at M = 2, the
+because none is recorded yet. The
 arrival-to-admission time (880 cycles), the SRAM read and hold slack after the
 clock advance, the top's placed timing and the block current assumed in the
 integration notes are estimates. The SRAM timing figures come from the kit's
 Liberty models of the macros. The NOISE floor and precision figures of
 section 5 come from the reference model, by the commands given with them, and
-the cell list figures from the list script. The bench figures (all nine runs passing and ``symbol_cycles`` = 12,110) come
-from the sign-off bench check on the RTL.
+the cell list figures from the list script. The bench figures come from the testbench on the RTL, ``symbol_cycles`` =
+13,825 at M = 2 from its workload run and 12,110 at M = 3 from the sign-off
+bench check, in which all nine runs passed.
