@@ -911,6 +911,11 @@ Cell growth before 52%                          3.8%
 Partition outline with 3.78 um margins          1,620.48 x 1,005.48 um
 ==============================================  ==========================
 
+These figures were taken with the M = 3 netlist. At M = 2 the standard cells
+take 341,510 um2 before the scan swap (run record First full synthesis,
+section 2), against 418,644 um2 at M = 3, so the band shrinks when it is sized
+again from the M = 2 netlist.
+
 The project's utilization script measures the figure on the floorplan and
 fails above 52%. The outline follows the netlist. A change of the netlist
 moves it by whole rows of 3.78 um, and the block outline below is derived again
