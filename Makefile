@@ -204,13 +204,16 @@ audit: $(APPROVED_CELLS) $(BRANCH_NETLIST) $(TOP_NETLIST) $(BRANCH_PLACED_NETLIS
 SIGNOFF      := signoff
 SIGNOFF_JOBS ?= $(THREADS)
 
-# The testbench with its mutants, at both levels. Each run writes to a
-# folder of its own.
+# The testbench with its mutants, at both levels, each run in a folder
+# of its own.
 bench_checks := lock,design,bench,mutants
 
+# Both levels run before a failure of either is reported.
 bench:
-	$(SIGNOFF) run signoff/vesoul_eq.toml --only $(bench_checks) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vesoul_eq.bench
-	$(SIGNOFF) run signoff/eq_branch.toml --only $(bench_checks) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eq_branch.bench
+	status=0; \
+	$(SIGNOFF) run signoff/vesoul_eq.toml --only $(bench_checks) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vesoul_eq.bench || status=1; \
+	$(SIGNOFF) run signoff/eq_branch.toml --only $(bench_checks) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eq_branch.bench || status=1; \
+	exit $$status
 
 early-branch: $(BRANCH_PLACED_DEF)
 	$(SIGNOFF) run signoff/eq_branch.toml --early $(BRANCH_PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eq_branch.early
@@ -237,4 +240,4 @@ ci: versions
 versions:
 	@$(tool_versions)
 
-all: synth eqcheck-branch
+all: synth eqcheck-branch audit
