@@ -39,10 +39,10 @@ export OR_SEED         = 1
 # ------------------------------------------------------------------
 # Width: two 784.48 um SRAMs with a 20 um gap, 25.76 um of keep-out
 # east of them and a 2.88 um core margin each side. Height: both SRAM
-# rows with a 20 um keep-out each, and a logic band of 575.24 um that
+# rows with a 20 um keep-out each, and a logic band of 469.40 um that
 # keeps the starting utilization under 52 % (runs/place_branch.rst).
-export DIE_AREA        = 0 0 1620.48 1005.48
-export CORE_AREA       = 2.88 3.78 1617.60 1001.70
+export DIE_AREA        = 0 0 1620.48 899.64
+export CORE_AREA       = 2.88 3.78 1617.60 895.86
 export MAKE_TRACKS     = $(FLOW_DIR)/hooks/tracks.tcl
 export FASTROUTE_TCL   = $(FLOW_DIR)/hooks/route_layers.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -50,8 +50,8 @@ export SDC_MODE        = flow
 # Box for a notch of one third (runs/place_top.rst): the mirrored
 # partitions stand 34 TopMetal1 pitches from the left arm, and the
 # height solves (W - x_n)(H - y_n) = W H / 3 for the notch corner.
-export DIE_AREA        = 0 0 4190.88 5019.84
-export CORE_AREA       = 0 0 4190.88 5019.84
+export DIE_AREA        = 0 0 4190.88 4505.76
+export CORE_AREA       = 0 0 4190.88 4505.76
 export MAKE_TRACKS     = $(FLOW_DIR)/hooks/tracks.tcl
 export FASTROUTE_TCL   = $(FLOW_DIR)/hooks/route_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
