@@ -1,0 +1,99 @@
+..
+   --------------------------------------------------------------
+   ci.rst    CI steps, their run time and the checks' first faults
+   --------------------------------------------------------------
+
+Continuous integration
+======================
+
+1. Run
+------
+
+``.ci/run`` runs ``make ci`` in a fresh clone, which builds ``build/``
+as a plain folder. The run below was made from commit ``8ce0d7f`` with
+an empty ``HOME`` and sign-off on four cores (``SIGNOFF_JOBS=4``). CI
+itself gives sign-off every core of the machine. The steps and their
+times are given in the following table.
+
+=======================  ========  =======================================
+Step                     Time (s)  Result
+=======================  ========  =======================================
+synth                    83        both levels, with the branch placed and
+                                   its views written for the top
+pnr-branch-gpl           1         reused from the placement above
+check-placed-branch      19        pass in func and shift
+pnr-branch-check         2         floorplan and scan settings pass
+audit                    4         every instance approved
+eqcheck-branch           15        equivalent
+early-branch             48        SIGNOFF PARTIAL, no failure
+early-top                49        SIGNOFF PARTIAL, no failure
+bench (vesoul_eq)        1,422     mutants fail, 20 of 30 caught
+bench (eq_branch)        not run   stopped behind the top's failure
+=======================  ========  =======================================
+
+The run took 26 min 26 s and failed on the top's mutants alone. The
+partition's mutant check passed alone in 12 min 28 s on four cores at
+an earlier commit, so the whole run takes about 39 min on four cores. The
+mutant runs are most of it and scale with the cores, so the fifteen
+cores of CI bring it to about 15 min, within the 20 min aimed at. The
+bench step now runs both levels before it reports a failure.
+
+The top's mutant check reads::
+
+    FAIL  mutants      1 of 2 items passed, 1363 s
+        fail all: 66.667 % (at least 85), 20 of 30 caught (3 others proved equivalent)
+
+The survivors (such as ``u_cdc.pclk_started`` stuck at 1 and
+``u_reset.top_stage1`` stuck at 1) need tests in the testbench. Until
+then CI does not pass.
+
+2. Placed-design check
+----------------------
+
+``scripts/check_placed.tcl`` reads the branch's DEF after global
+placement in openroad, once in each mode, with the SDC and the slow
+Liberty. It fails on a query of the SDC that finds nothing, on an
+endpoint that ``check_setup`` reports as unconstrained, on a macro that
+is unplaced, outside the die, overlapping another, in an orientation
+that its LEF does not allow or off the manufacturing grid, and on a
+supply pin that is not on a supply net of its kind or a macro supply
+pin that no grid shape reaches.
+
+It was seen to fail on a placement whose chains were not yet stitched,
+with every scan data pin open (2,898 unconstrained endpoints), and on
+an input made bad on purpose: an SDC that names a port ``soft_ready``,
+and a DEF with ``u_rx0`` moved onto ``u_chan``, ``u_slope`` moved by
+1 nm and the ground net's connection to the cells taken off. It then
+reported::
+
+    FAIL  func  unmatched      get_ports soft_ready; get_ports soft_ready
+    FAIL  func  unconstrained  Warning: There are 2898 unconstrained endpoints.
+    FAIL  func  macros         4 macros: u_slope.u_macro is off the manufacturing grid;
+                               u_chan.u_macro overlaps u_rx0.u_macro
+    FAIL  func  supplies       2 supply nets: _26902_/VSS is not on a GROUND net; ...
+
+A first version took the core from the rows for the macros' bound and
+failed every SRAM, because the rows under the macros are cut. The die
+is the bound now. A macro supply pin that no strap reaches was not
+tried on a bad input.
+
+3. Equivalence check
+--------------------
+
+The branch netlist after global placement, with scan flops and
+stitched chains, is proved equal to the RTL in 12 to 17 s, with
+``scan_en`` held at 0 and the scan outputs taken off both designs. The
+first run on the full RTL was inconclusive (exit 2, no proof). Its
+diagnosis named ``u_cancel.g_round[0].y_lane_re``, which loads the
+part-select ``y_re[12*column +: 12]`` that passes the end of its word
+for ``column`` = 3 and is x in the reference. With an x of the RTL
+allowed to take any value, as sign-off's own comparison does, the
+proof closed::
+
+    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants:
+    scan_en=0; ... golden_x: dont_care (an x in the golden may be any
+    value); control_rule: off ...; boxes, compared at their pins alone: 4
+
+Glitches on clocks and resets are not looked for, because the reset
+bypass multiplexer would otherwise be taken for a pulse on every clear.
+The top is not proved in CI.
