@@ -34,6 +34,7 @@ set partitions [dict create \
 # Solver SRAMs
 # Two pairs face each other across the solver band, which is centred
 # on the notch's lower edge and runs east into the inner corner. Their
-# east end stays clear of the left arm's corridor.
+# east end stands back from the corridor, because the buses of both
+# left-arm partitions pass the pairs there on their way to the solver.
 set band      $::env(SOLVER_BAND)
-set sram_east [expr {$part_width - $::env(SRAM_GAP)}]
+set sram_east [expr {$part_width - $::env(SRAM_CORRIDOR_GAP)}]

@@ -72,6 +72,7 @@ export SOLVER_BAND     = 300
 export SRAM_KEEPOUT    = 20
 export SRAM_HALO       = 10
 export SRAM_GAP        = 20
+export SRAM_CORRIDOR_GAP = 150
 export SRAM_REGISTER_DEPTH = 40
 export MACRO_PLACE_HALO = 0 0
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/top_macros.tcl
