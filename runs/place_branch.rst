@@ -19,56 +19,56 @@ pnr-branch-check``.
 1. Final state
 --------------
 
-The placed partition is summarized in the following table.
+The placed partition, at the design point of two complex multipliers, is
+summarized in the following table.
 
 +-----------------------------------+------------------------------------------+
 | Item                              | Figure                                   |
 +===================================+==========================================+
-| Outline                           | 1,620.48 x 1,005.48 um, 264 rows         |
+| Outline                           | 1,620.48 x 899.64 um, 236 rows           |
 +-----------------------------------+------------------------------------------+
-| Logic band                        | y = 215.12 to 790.36 um                  |
+| Logic band                        | y = 215.12 to 684.52 um                  |
 +-----------------------------------+------------------------------------------+
-| Synthesized cells                 | 30,380 (4 SRAMs)                         |
+| Synthesized cells                 | 23,856 (4 SRAMs)                         |
 +-----------------------------------+------------------------------------------+
-| Placed instances                  | 33,603                                   |
+| Placed instances                  | 26,710                                   |
 +-----------------------------------+------------------------------------------+
-| Cell area, flops as scan flops    | 465,370 um2                              |
+| Cell area, flops as scan flops    | 382,341 um2                              |
 +-----------------------------------+------------------------------------------+
-| Placed cell area                  | 486,130 um2                              |
+| Placed cell area                  | 400,959 um2                              |
 +-----------------------------------+------------------------------------------+
-| Starting utilization (limit 52 %) | 50.1 % of 928,852 um2                    |
+| Starting utilization (limit 52 %) | 50.4 % of 757,950 um2                    |
 +-----------------------------------+------------------------------------------+
-| Placed utilization                | 52.3 %                                   |
+| Placed utilization                | 52.9 %                                   |
 +-----------------------------------+------------------------------------------+
-| Setup WNS / TNS, func             | +0.725 ns / 0 ns                         |
+| Setup WNS / TNS, func             | +0.601 ns / 0 ns                         |
 +-----------------------------------+------------------------------------------+
-| Setup WNS / TNS, shift            | +10.089 ns / 0 ns                        |
+| Setup WNS / TNS, shift            | +10.240 ns / 0 ns                        |
 +-----------------------------------+------------------------------------------+
-| Hold WNS (before the clock tree)  | -0.642 ns, SRAM inputs                   |
+| Hold WNS (before the clock tree)  | -0.607 ns, SRAM inputs                   |
 +-----------------------------------+------------------------------------------+
-| Scan                              | 2,866 flops swapped, 4 chains of 801 to  |
-|                                   | 802 flops, scan_en tree to 2,867 pins    |
+| Scan                              | 2,839 flops swapped, 4 chains of 709 to  |
+|                                   | 710 flops, scan_en tree to 2,840 pins    |
 +-----------------------------------+------------------------------------------+
 
-The worst func endpoints are the wrapper read registers behind the SRAMs,
-whose 6.8 ns clock-to-output (with load) leaves 0.7 ns::
+The worst func endpoints go back to the RTL. They are the pilot value in
+channel estimation, the multiplier's accumulator and the SRAM read
+registers, whose 6.8 ns clock-to-output (with load) leaves 0.67 ns::
 
-    u_rx0.rdata[40]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_2)    7.88    7.15    0.72 (MET)
-    u_chan.rdata[33]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_2)    7.88    7.16    0.73 (MET)
-      0.000  ^ u_chan.u_macro/A_CLK (RM_IHPSG13_1P_512x64_c2_bm_bist)
-      6.812  ^ u_chan.u_macro/A_DOUT[32] (RM_IHPSG13_1P_512x64_c2_bm_bist)
-
-The worst path without an SRAM ends at the complex multiplier's product
-register ``u_mac.g_lane[0].u_cmul.p4[31]``, with 0.76 ns to spare.
+    u_chest.pilot_re[11]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_2)    7.85    7.25    0.60 (MET)
+    u_mac.g_lane[0].u_cmul.acc_im[33]$_DFF_PP0_/D (sg13g2_sdfrbpq_2)    7.88    7.24    0.64 (MET)
+    u_chest.pilot_re[10]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_2)    7.85    7.18    0.67 (MET)
+    u_chan.rdata[33]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_2)    7.89    7.22    0.67 (MET)
 
 ------------------
 2. Outline and grid
 ------------------
 
 The plan's first cut of 1,620.48 x 778.68 um gave 77.1 % starting
-utilization on the first netlist (433,585 um2), and the utilization script
-failed as it should. The band was then sized from the netlist, and sized again
-twice as the RTL grew. The runs are listed in the following table.
+utilization on the first netlist (433,585 um2, three multipliers), and the
+utilization script failed as it should. The band was then sized from the
+netlist, sized again twice as the RTL grew, and once more for two
+multipliers. The runs are listed in the following table.
 
 +--------+-------------------+----------------+-------------+-----------+
 | Run    | Outline (um)      | Cell area (um2)| Utilization | Result    |
@@ -82,6 +82,10 @@ twice as the RTL grew. The runs are listed in the following table.
 | 4      | 1,620.48 x 982.80 | 465,370        | 52.2 %      | fail      |
 +--------+-------------------+----------------+-------------+-----------+
 | 5      | 1,620.48 x 1005.48| 465,370        | 50.1 %      | pass      |
++--------+-------------------+----------------+-------------+-----------+
+| 6      | 1,620.48 x 1005.48| 382,341        | 41.2 %      | pass      |
++--------+-------------------+----------------+-------------+-----------+
+| 7      | 1,620.48 x 899.64 | 382,341        | 50.4 %      | pass      |
 +--------+-------------------+----------------+-------------+-----------+
 
 The first grid had three TopMetal1 straps that did not lie on the 75.6 um
@@ -99,8 +103,9 @@ partition's centre line. check_power_grid finds each net in one piece.
 With placement alone, the port registers were drawn up to 1,500 um from
 their pins toward their loads, and the SRAM read registers up to 500 um from
 their macros. Both are now held by regions: a 100 um square at each pin, and a
-40 um strip beyond each SRAM's keep-out. The effect is shown in the following
-table.
+40 um strip beyond each SRAM's keep-out. The effect, measured on the
+three-multiplier netlist of run 5, is shown in the following table. At two
+multipliers the farthest port register lies 135 um from its pin.
 
 +-------------------------------------+----------+----------+
 | Figure                              | Before   | After    |
@@ -115,11 +120,13 @@ table.
 ------------------------
 
 A trial global route of the placed partition with the flow's layer
-adjustments had no overflow (Metal2 39 %, Metal3 36 % used), its tightest
-spot at 79 % of what detailed routing can fill. The early sign-off of the
-placed DEF passes (SIGNOFF PARTIAL, 20 of 20 sdc items).
+adjustments had no overflow (Metal2 39 %, Metal3 35 % used), its tightest
+spot at 84 % of what detailed routing can fill. The early sign-off of the
+placed DEF passes (SIGNOFF PARTIAL, 20 of 20 sdc items, 17,814 timed
+endpoints), and the equivalence check proves the netlist after global
+placement, chains stitched, equal to the RTL with scan_en held at 0.
 
-Hold is not repaired before the clock tree. The -0.64 ns falls on SRAM inputs
+Hold is not repaired before the clock tree. The -0.61 ns falls on SRAM inputs
 (A_DIN and A_ADDR hold of 0.89 ns at the slow corner) and is for the tree's
 early SRAM clock to cover. Routing, IR drop and antennas were not run. The
 SRAM timing is that of the kit's views.

@@ -19,31 +19,35 @@ uncertainty, ideal clocks and placement parasitics.
 1. Final state
 --------------
 
-The placed top is summarized in the following table.
+The placed top, at the design point of two complex multipliers, is
+summarized in the following table.
 
 +-----------------------------------+------------------------------------------+
 | Item                              | Figure                                   |
 +===================================+==========================================+
-| Box                               | 4,190.88 x 5,019.84 um                   |
+| Box                               | 4,190.88 x 4,505.76 um                   |
 +-----------------------------------+------------------------------------------+
-| Notch                             | x > 1,820.48, y > 2,060.96 um (33.3 %)   |
+| Notch                             | x > 1,820.48, y > 1,849.28 um (33.3 %)   |
 +-----------------------------------+------------------------------------------+
 | Partitions                        | u_branch3, u_branch2 R0 at x = 0;        |
 |                                   | u_branch1, u_branch0 MY at x = 2,570.40  |
 +-----------------------------------+------------------------------------------+
-| Synthesized cells                 | 38,701 (4 SRAMs, 4 partitions)           |
+| Solver SRAMs                      | x = 249.36 to 1,470.48 um, facing the    |
+|                                   | band y = 1,699.28 to 1,999.28 um         |
 +-----------------------------------+------------------------------------------+
-| Placed instances                  | 43,810                                   |
+| Synthesized cells                 | 38,633 (4 SRAMs, 4 partitions)           |
 +-----------------------------------+------------------------------------------+
-| Cell area, flops as scan flops    | 660,523 um2                              |
+| Placed instances                  | 43,894                                   |
 +-----------------------------------+------------------------------------------+
-| Placed cell area                  | 696,675 um2 (10.2 % of the free L)       |
+| Cell area, flops as scan flops    | 659,179 um2                              |
 +-----------------------------------+------------------------------------------+
-| Setup WNS / TNS, func             | +0.282 ns / 0 ns                         |
+| Placed cell area                  | 697,056 um2 (11.5 % of the free L)       |
 +-----------------------------------+------------------------------------------+
-| Setup WNS / TNS, shift            | +19.212 ns / 0 ns                        |
+| Setup WNS / TNS, func             | +0.324 ns / 0 ns                         |
 +-----------------------------------+------------------------------------------+
-| Hold WNS (before the clock tree)  | -0.193 ns                                |
+| Setup WNS / TNS, shift            | +19.385 ns / 0 ns                        |
++-----------------------------------+------------------------------------------+
+| Hold WNS (before the clock tree)  | -0.160 ns                                |
 +-----------------------------------+------------------------------------------+
 | Scan                              | 5,334 flops, 3 eq_clk chains of 1,733    |
 |                                   | and one pclk chain of 135                |
@@ -51,20 +55,20 @@ The placed top is summarized in the following table.
 
 The box follows from the partition. The left arm is the partition and its
 200 um pin corridor wide (x_n = 1,820.48 um), the bottom arm two partitions,
-their 20 um gap and the 30 um channel high (y_n = 2,060.96 um), and the
+their 20 um gap and the 30 um channel high (y_n = 1,849.28 um), and the
 mirrored pair stands 34 TopMetal1 pitches (2,570.40 um) from the left arm, so
 W = 4,190.88 um. The notch takes one third of the box when
 
-    (W - x_n) (H - y_n) = W H / 3,   H = 5,018.6 um,
+    (W - x_n) (H - y_n) = W H / 3,   H = 4,503.2 um,
 
-rounded up to 1,328 rows (5,019.84 um).
+rounded up to 1,192 rows (4,505.76 um).
 
-The worst func endpoints are in the pivot loop of the solver::
+The worst func endpoints, which go back to the RTL, are in the pivot loop of
+the solver::
 
-    u_ldl.wq_re[31]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_2)    7.85    7.57    0.28 (MET)
-    u_ldl.ux_re[31]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_2)    7.86    7.57    0.29 (MET)
-    u_fact_even.rdata[61]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_2)    7.86    7.56    0.29 (MET)
-    u_subst.mac_acc_re[31]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_2)    7.86    7.56    0.30 (MET)
+    u_ldl.ux_im[29]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_2)    7.86    7.54    0.32 (MET)
+    u_ldl.wq_im[30]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_2)    7.86    7.52    0.34 (MET)
+    u_ldl.wr_im[29]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_2)    7.85    7.51    0.34 (MET)
 
 ------------------
 2. Grid and pins
@@ -93,7 +97,8 @@ pin, and a 40 um strip in front of each SRAM. The port regions stretched the
 reset net to the far port registers of u_branch3, which the design repair
 buffered as a chain of small buffers and which then missed recovery by
 1.46 ns. A setup pass after the design repair sizes that net. The effect is
-shown in the following table.
+shown in the following table, from the three-multiplier runs; at two
+multipliers the farthest port register lies 176 um from its pin.
 
 +---------------------------------------+----------+----------+
 | Figure                                | Before   | After    |
@@ -118,7 +123,10 @@ The early sign-off of the placed DEF passes (SIGNOFF PARTIAL, 21 of 21 sdc
 items, 33,336 timed endpoints) now that the partition's views are named as a
 macro in the sign-off configuration.
 
-A trial global route of the placed top with the flow's layer adjustments had
-no overflow. Its tightest spot, at 95 % of what detailed routing can fill,
-lies at (1,757, 2,491) um in the corridor below the left arm, where the buses
-of both left-arm partitions turn toward the solver.
+A trial global route of the placed top with the flow's layer adjustments
+found the corridor's neck too narrow. The buses of both left-arm partitions
+pass the east end of the SRAM pairs there, and 842 Metal2 edges overflowed
+around (1,650, 2,100) um with the pairs 20 um from the corridor. With the
+pairs 150 um back, 39 edges overflow, spread over the inner corner and the
+south pair; the tightest gcell is at 104 % of what detailed routing can fill.
+That is left to the router's own passes.
