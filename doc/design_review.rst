@@ -81,11 +81,11 @@ bench check on the RTL, and CI repeats them on every landing. A run marked
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R7   | The first cut of 1,620 x 700 um puts     | medium   | Utilization is defined as cell area  | ``scripts/utilization.tcl`` on each  |
 |      | four SRAMs (600,412 um2) into 53% of the |          | with scan flops over the core less   | floorplan: it failed the first cut   |
-|      | outline and the estimated 296,000 um2 of |          | SRAM outlines and keep-outs. The     | at 77.1% and passes the present      |
+|      | outline and the estimated 296,000 um2 of |          | SRAM outlines and keep-outs. The     | at 77.1% and passed the M = 3        |
 |      | cells into 61% of the free band.         |          | partition band is sized from the     | outline at 50.1% (run, eq_branch     |
 |      |                                          |          | synthesized netlist, now 1,620.48 x  | Floorplan and Place, section 2). The |
-|      |                                          |          | 1,005.48 um at 50.1%, and the box is | utilization rule of                  |
-|      |                                          |          | 4,190.88 x 5,019.84 um.              | ``scripts/check_floorplan.tcl`` in   |
+|      |                                          |          | 899.64 um at 50.4% (M = 2), and the  | utilization rule of                  |
+|      |                                          |          | box is 4,190.88 x 4,505.76 um.       | ``scripts/check_floorplan.tcl`` in   |
 |      |                                          |          |                                      | ``make pnr-branch-check`` (run).     |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R8   | A mirrored (MY) partition mirrors its    | medium   | VSS half a pitch from VDD and the    | The strap_match rule of              |
@@ -102,8 +102,11 @@ bench check on the RTL, and CI repeats them on every landing. A run marked
 |      | leakage of carrier k-2 in the combining. |          |                                      | changes 1,066 of its 2,559 beats     |
 |      |                                          |          |                                      | (``python3 model/make_cases.py``,    |
 |      |                                          |          |                                      | run), so a mutant that drops it is   |
-|      |                                          |          |                                      | caught. The mutant run itself is     |
-|      |                                          |          |                                      | planned.                             |
+|      |                                          |          |                                      | caught. The sign-off mutant check    |
+|      |                                          |          |                                      | caught 20 of 30 mutants in the       |
+|      |                                          |          |                                      | recorded CI run (run, fails), and a  |
+|      |                                          |          |                                      | mutant of this term is not among     |
+|      |                                          |          |                                      | those recorded.                      |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R10  | Pilot carriers mapped as data put        | high     | The top substitutes the known pilot  | ``+test=qpsk`` and ``+test=qam16``   |
 |      | leakage back. A boosted pilot of 4/3     |          | value for s0 and s1 on every pilot   | compare each beat with the model,    |

@@ -10,10 +10,10 @@ Vesoul-EQ Integration Notes
 1. Outline
 ----------
 
-The block is an L-shaped hard macro in a bounding box of 4,190.88 x 5,019.84 um
+The block is an L-shaped hard macro in a bounding box of 4,190.88 x 4,505.76 um
 with its origin at the lower left corner. The upper-right notch
-(x > 1,820.48 um and y > 2,060.96 um, 2,370.40 x 2,958.88 um) is left to the
-demapper and FEC block, and the L covers 14,023,800 um2. The notch carries
+(x > 1,820.48 um and y > 1,849.28 um, 2,370.40 x 2,656.48 um) is left to the
+demapper and FEC block, and the L covers 12,586,200 um2. The notch carries
 placement and routing blockages on every layer inside the block, and the LEF
 abstract marks the L with OVERLAP shapes, so the chip floorplan may place
 another block in the notch. The derivation of the outline is in section 12 of
@@ -28,7 +28,7 @@ The pins are placed by interface, as given in the following table.
 | ``eq_rst_n``, ``fft1_*``, ``fft0_*``     | x = 100 to 2,470.40 um                             |
 +------------------------------------------+----------------------------------------------------+
 | ``dm_*``                                 | just below the lower edge of the notch (y =        |
-|                                          | 2,060.96 um), over x = 1,840.48 to 2,550.40 um     |
+|                                          | 1,849.28 um), over x = 1,840.48 to 2,550.40 um     |
 +------------------------------------------+----------------------------------------------------+
 | ``pclk``, ``presetn``, ``apb_*``         | left edge, lower part, below the left arm          |
 +------------------------------------------+----------------------------------------------------+

@@ -853,9 +853,9 @@ Full scan uses sg13g2_sdfrbpq_2 and sg13g2_sdfrbp_2. The flops are swapped to
 scan flops after the floorplan and stitched by location after global
 placement. Each partition has four chains and the top has four, three on
 ``eq_clk`` and one on ``pclk``, and no chain mixes clocks. In the placed
-designs a partition has 2,866 scan flops in four chains of 801 to 802 flops,
-and the top has three ``eq_clk`` chains of 1,733 flops and a ``pclk`` chain of
-135 (run records eq_branch Floorplan and Place and vesoul_eq Floorplan and
+designs at M = 3 a partition had 2,866 scan flops in four chains of 801 to 802
+flops, and the top three ``eq_clk`` chains of 1,733 flops and a ``pclk`` chain
+of 135 (run records eq_branch Floorplan and Place and vesoul_eq Floorplan and
 Place, section 1). Top ``scan_in[3:0]``
 and ``scan_out[3:0]`` belong to the top's own chains, and bits 4b + 4 to
 4b + 7 to branch b. The chains are stitched in layout, and in the RTL all
@@ -895,26 +895,27 @@ other cells of 11 um2) gave a band of 352.5 um and a first cut of
 1,620.48 x 778.68 um. On the first synthesized netlist that cut gave 77.1%,
 and the utilization script failed on it. The band is therefore sized from the
 netlist, with every flop counted as its scan version, and it was sized again
-as the RTL grew (run record eq_branch Floorplan and Place, section 2). The
-present figures are given in the following table.
+as the RTL grew (run record eq_branch Floorplan and Place, section 2) and
+when the design moved to M = 2. The present figures are given in the
+following table.
 
 ==============================================  ==========================
 Item                                            Value
 ==============================================  ==========================
-Cell area, flops as scan flops                  465,370 um2
-Free band needed at 52%, 1,614.72 um wide       554.2 um
+Cell area, flops as scan flops                  382,300 um2
+Free band needed at 52%, 1,614.72 um wide       455.3 um
 Two macro rows with keep-outs                   422.68 um
-Core height taken, 264 rows of 3.78 um          997.92 um
-Free band                                       575.24 um (928,852 um2)
-Starting utilization                            50.1%
-Cell growth before 52%                          3.8%
-Partition outline with 3.78 um margins          1,620.48 x 1,005.48 um
+Core height taken, 236 rows of 3.78 um          892.08 um
+Free band                                       469.40 um (757,950 um2)
+Starting utilization                            50.4%
+Cell growth before 52%                          3.1%
+Partition outline with 3.78 um margins          1,620.48 x 899.64 um
 ==============================================  ==========================
 
-These figures were taken with the M = 3 netlist. At M = 2 the standard cells
-take 341,510 um2 before the scan swap (run record First full synthesis,
-section 2), against 418,644 um2 at M = 3, so the band shrinks when it is sized
-again from the M = 2 netlist.
+These figures are those of the M = 2 netlist, which holds 382,300 um2 with
+every flop counted as its scan version. At M = 3 the netlist held 465,370 um2
+and the partition was 1,620.48 x 1,005.48 um at 50.1% (run record eq_branch
+Floorplan and Place, section 2).
 
 The project's utilization script measures the figure on the floorplan and
 fails above 52%. The outline follows the netlist. A change of the netlist
@@ -930,7 +931,7 @@ x = 0) stacked 20 um apart against the top edge, with their pins facing a
 200 um corridor, so the notch starts at x = 1,620.48 + 200 = 1,820.48 um. The
 bottom arm holds ``u_branch1`` and ``u_branch0`` (MY) stacked 20 um apart
 against the right edge, and a 30 um channel separates them from the notch, so
-the notch starts at y = 2 x 1,005.48 + 20 + 30 = 2,060.96 um.
+the notch starts at y = 2 x 899.64 + 20 + 30 = 1,849.28 um.
 
 The mirrored partitions must stand a whole number of TopMetal1 pitches from the
 left arm (section 14). They are placed 34 pitches away, at x = 2,570.40 um,
@@ -939,10 +940,10 @@ arm's buses to the solver and for the output stage under the demapper pins.
 That fixes the width at W = 2,570.40 + 1,620.48 = 4,190.88 um. The height H
 then follows from the one-third notch::
 
-    (W - 1,820.48) (H - 2,060.96) = W H / 3,   H = 5,018.6 um
+    (W - 1,820.48) (H - 1,849.28) = W H / 3,   H = 4,503.1 um
 
-H is rounded up to 1,328 rows of 3.78 um, 5,019.84 um. The notch is then
-2,370.40 x 2,958.88 um, 33.3% of the box, and the L covers 14,023,800 um2.
+H is rounded up to 1,192 rows of 3.78 um, 4,505.76 um. The notch is then
+2,370.40 x 2,656.48 um, 33.3% of the box, and the L covers 12,586,200 um2.
 
 The placement is given in the following table, with the origin at the lower
 left corner of the box.
@@ -950,23 +951,23 @@ left corner of the box.
 +----------------------------------+--------------------------------------------------------------+
 | Item                             | Placement (um)                                               |
 +==================================+==============================================================+
-| Bounding box                     | 4,190.88 x 5,019.84                                          |
+| Bounding box                     | 4,190.88 x 4,505.76                                          |
 +----------------------------------+--------------------------------------------------------------+
-| Notch                            | x > 1,820.48 and y > 2,060.96, blocked on every layer        |
+| Notch                            | x > 1,820.48 and y > 1,849.28, blocked on every layer        |
 +----------------------------------+--------------------------------------------------------------+
-| ``u_branch3``                    | R0 at (0, 4,014.36)                                          |
+| ``u_branch3``                    | R0 at (0, 3,606.12)                                          |
 +----------------------------------+--------------------------------------------------------------+
-| ``u_branch2``                    | R0 at (0, 2,988.88)                                          |
+| ``u_branch2``                    | R0 at (0, 2,686.48)                                          |
 +----------------------------------+--------------------------------------------------------------+
-| ``u_branch1``                    | MY at (2,570.40, 1,025.48)                                   |
+| ``u_branch1``                    | MY at (2,570.40, 919.64)                                     |
 +----------------------------------+--------------------------------------------------------------+
 | ``u_branch0``                    | MY at (2,570.40, 0)                                          |
 +----------------------------------+--------------------------------------------------------------+
 | Corridor                         | x = 1,620.48 to 1,820.48, beside the left arm                |
 +----------------------------------+--------------------------------------------------------------+
-| Solver band                      | 300 um high, centred on y = 2,060.96, west of x = 1,600.48   |
+| Solver band                      | 300 um high, centred on y = 1,849.28, west of x = 1,470.48   |
 +----------------------------------+--------------------------------------------------------------+
-| ``u_fact_even``, ``u_vec_even``  | R0 above the solver band, x = 379.36 to 1,600.48, the vector |
+| ``u_fact_even``, ``u_vec_even``  | R0 above the solver band, x = 249.36 to 1,470.48, the vector |
 |                                  | memory east                                                  |
 +----------------------------------+--------------------------------------------------------------+
 | ``u_fact_odd``, ``u_vec_odd``    | MX below the solver band, as the even pair                   |
@@ -994,10 +995,13 @@ run along the corridor past ``u_branch2``. The vertical signal layers Metal2
 and Metal4 have a 0.48 um pitch, which gives 2 x 200 / 0.48 = 833 tracks
 across the corridor. The buses take about 46% of them and leave the rest for
 the register stage placed within 200 um of the partition pins and for the
-grid's vias. A trial global route of the placed top had no overflow, and its
-tightest spot, at 95% of what detailed routing can fill, lies in the corridor
-below the left arm, where the buses of both left-arm partitions turn toward
-the solver (run record vesoul_eq Floorplan and Place).
+grid's vias. A trial global route of the placed top at M = 3 had no overflow, and
+its tightest spot, at 95% of what detailed routing can fill, lay in the
+corridor below the left arm, where the buses of both left-arm partitions turn
+toward the solver (run record vesoul_eq Floorplan and Place). With the smaller
+M = 2 box a trial route overflowed 842 Metal2 edges where those buses pass
+the east end of the solver SRAM pairs. The pairs therefore stand 150 um back
+from the corridor, which brought the overflow to 39 edges.
 
 The 20 um gaps between stacked partitions are plain channels that carry only
 the power grid. The specification allows plain channels of 30 um at most.
@@ -1074,8 +1078,8 @@ Slack before t_cq and wire       -0.05         +0.10         +0.04         +0.11
 A flop's clock-to-output time alone covers the 0.05 ns, and no delay cells are
 needed. The advance costs the write path little, since 8.474 - 1.0 - 0.25
 leaves over 6 ns for the flop, the wire and the setup time. It helps the read
-path, which starts at the advanced SRAM clock. Placed with ideal clocks, the
-read path is the partition's worst func path, with 0.72 ns of slack after a
+path, which starts at the advanced SRAM clock. Placed with ideal clocks at M = 3,
+the read path was the partition's worst func path, with 0.72 ns of slack after a
 clock-to-output time of 6.8 ns under load, and the advance raises that to about
 1.7 ns (estimate until the clock tree is built). The same placement shows a
 hold slack of -0.64 ns on the SRAM inputs before the clock tree, where the hold
@@ -1091,11 +1095,11 @@ The first synthesis of the partition at M = 3 (ideal clocks, slow corner,
 before repair) missed by 1.14 ns inside the complex multiplier, from the
 operand register to the 16 x 16 product register at about 9.2 ns. The
 branch RTL was reworked after it, with the operand selection moved ahead of the
-multiplier registers and single adder trees. The placed partition now meets func setup with
-0.725 ns to spare, the worst path without an SRAM ending at the multiplier's
-product register with 0.76 ns. The placed top meets it with 0.282 ns, its
-worst endpoints in the pivot loop of the solver (estimate, with the partitions
-as their placed abstract). Both are placement figures with ideal clocks and
+multiplier registers and single adder trees. Placed at M = 3, the partition met func setup
+with 0.725 ns to spare, the worst path without an SRAM ending at the
+multiplier's product register with 0.76 ns. The placed top met it with
+0.282 ns, its worst endpoints in the pivot loop of the solver (estimate, with
+the partitions as their placed abstract). Both are placement figures with ideal clocks and
 placement parasitics (run records eq_branch Floorplan and Place and vesoul_eq
 Floorplan and Place, section 1).
 
