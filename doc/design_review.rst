@@ -104,9 +104,9 @@ bench check on the RTL, and CI repeats them on every landing. A run marked
 |      |                                          |          |                                      | run), so a mutant that drops it is   |
 |      |                                          |          |                                      | caught. The sign-off mutant check    |
 |      |                                          |          |                                      | caught 20 of 30 mutants in the       |
-|      |                                          |          |                                      | recorded CI run (run, fails), and a  |
-|      |                                          |          |                                      | mutant of this term is not among     |
-|      |                                          |          |                                      | those recorded.                      |
+|      |                                          |          |                                      | recorded CI run (run, fails), and    |
+|      |                                          |          |                                      | the record does not say whether one  |
+|      |                                          |          |                                      | of them drops this term.             |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R10  | Pilot carriers mapped as data put        | high     | The top substitutes the known pilot  | ``+test=qpsk`` and ``+test=qam16``   |
 |      | leakage back. A boosted pilot of 4/3     |          | value for s0 and s1 on every pilot   | compare each beat with the model,    |
