@@ -119,6 +119,10 @@ multipliers the farthest port register lies 135 um from its pin.
 4. Open and not checked
 ------------------------
 
+In runs.csv, the area of a placement row counts every placed instance with
+the SRAMs (at the top also the partitions' outlines), and the overflow is
+that of the trial global route.
+
 A trial global route of the placed partition with the flow's layer
 adjustments had no overflow (Metal2 39 %, Metal3 35 % used), its tightest
 spot at 84 % of what detailed routing can fill. The early sign-off of the

@@ -116,6 +116,10 @@ multipliers the farthest port register lies 176 um from its pin.
 4. Open and not checked
 ------------------------
 
+In runs.csv, the area of a placement row counts every placed instance with
+the SRAMs (at the top also the partitions' outlines), and the overflow is
+that of the trial global route.
+
 Hold is not repaired before the clock tree. Paths inside the partitions are
 timed only through their abstract, and the abstract is of the placed
 partition, not the routed one. Routing, IR drop and antennas were not run.

@@ -3,3 +3,8 @@ synthesis-m2,eq_branch,synthesis,-1.026,-85.530,-,-,-,941920
 synthesis-m3,eq_branch,synthesis,-1.054,-132.290,-,-,-,1019054
 synthesis-m4,eq_branch,synthesis,-0.994,-145.389,-,-,-,1096980
 synthesis-m3,vesoul_eq,synthesis,-2.271,-606.553,-,-,-,5493430
+floorplan-m3-first,eq_branch,floorplan,-,-,-,-,-,1033997
+place-m3,eq_branch,place,0.725,0.000,-0.642,0,-,1086542
+place-m3,vesoul_eq,place,0.282,0.000,-0.193,0,-,7673760
+place-m2,eq_branch,place,0.601,0.000,-0.607,0,-,1001371
+place-m2,vesoul_eq,place,0.324,0.000,-0.160,39,-,6988097
