@@ -96,6 +96,12 @@ the SRAM rows and keep-outs are now removed, and the straps stand at
 VDD x = 16.44 + k x 75.6 um and VSS half a pitch on, symmetric about the
 partition's centre line. check_power_grid finds each net in one piece.
 
+The floorplan check was also run once on a copy of the placed DEF with
+u_slope.u_macro turned to R0, and failed as it should::
+
+    FAIL  sram_pins: u_slope.u_macro faces the die edge
+    check_floorplan: 1 failed
+
 ------------------
 3. Register reach
 ------------------
