@@ -2,10 +2,10 @@
 # config.mk    Layout settings of the top level vesoul_eq
 # --------------------------------------------------------------
 
-export DESIGN_NAME     = vesoul_eq
-export DESIGN_NICKNAME = vesoul_eq
-export PLATFORM        = ihp-sg13g2
-export PLATFORM_DIR    = $(FLOW_HOME)/platforms/ihp-sg13g2
+export DESIGN_NAME            = vesoul_eq
+export DESIGN_NICKNAME        = vesoul_eq
+export PLATFORM               = ihp-sg13g2
+export PLATFORM_DIR           = $(FLOW_HOME)/platforms/ihp-sg13g2
 
 export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 KIT_CELLS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
@@ -17,32 +17,32 @@ BRANCH_VIEWS ?= $(FLOW_DIR)/../build/pnr/eq_branch/views
 # ------------------------------------------------------------------
 # Kit and partition views
 # ------------------------------------------------------------------
-export TECH_LEF        = $(KIT_CELLS)/lef/sg13g2_tech.lef
-export SC_LEF          = $(KIT_CELLS)/lef/sg13g2_stdcell.lef
-export ADDITIONAL_LEFS = $(KIT_SRAM)/lef/$(SRAM_64).lef $(KIT_SRAM)/lef/$(SRAM_32).lef \
-                         $(BRANCH_VIEWS)/eq_branch.lef
-export GDS_FILES       = $(KIT_CELLS)/gds/sg13g2_stdcell.gds
-export ADDITIONAL_GDS  = $(KIT_SRAM)/gds/$(SRAM_64).gds $(KIT_SRAM)/gds/$(SRAM_32).gds
+export TECH_LEF               = $(KIT_CELLS)/lef/sg13g2_tech.lef
+export SC_LEF                 = $(KIT_CELLS)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS        = $(KIT_SRAM)/lef/$(SRAM_64).lef $(KIT_SRAM)/lef/$(SRAM_32).lef \
+                                $(BRANCH_VIEWS)/eq_branch.lef
+export GDS_FILES              = $(KIT_CELLS)/gds/sg13g2_stdcell.gds
+export ADDITIONAL_GDS         = $(KIT_SRAM)/gds/$(SRAM_64).gds $(KIT_SRAM)/gds/$(SRAM_32).gds
 
-export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                         $(KIT_SRAM)/lib/$(SRAM_64)_slow_1p08V_125C.lib \
-                         $(KIT_SRAM)/lib/$(SRAM_32)_slow_1p08V_125C.lib \
-                         $(BRANCH_VIEWS)/eq_branch_slow.lib
-export FAST_LIB_FILES  = $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                         $(KIT_SRAM)/lib/$(SRAM_64)_fast_1p32V_m55C.lib \
-                         $(KIT_SRAM)/lib/$(SRAM_32)_fast_1p32V_m55C.lib \
-                         $(BRANCH_VIEWS)/eq_branch_fast.lib
-export TYP_LIB_FILES   = $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                         $(KIT_SRAM)/lib/$(SRAM_64)_typ_1p20V_25C.lib \
-                         $(KIT_SRAM)/lib/$(SRAM_32)_typ_1p20V_25C.lib \
-                         $(BRANCH_VIEWS)/eq_branch_typ.lib
-export LIB_FILES       = $(SLOW_LIB_FILES)
-export DONT_USE_CELLS  = $(PNR_DONT_USE)
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                                $(KIT_SRAM)/lib/$(SRAM_64)_slow_1p08V_125C.lib \
+                                $(KIT_SRAM)/lib/$(SRAM_32)_slow_1p08V_125C.lib \
+                                $(BRANCH_VIEWS)/eq_branch_slow.lib
+export FAST_LIB_FILES         = $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                                $(KIT_SRAM)/lib/$(SRAM_64)_fast_1p32V_m55C.lib \
+                                $(KIT_SRAM)/lib/$(SRAM_32)_fast_1p32V_m55C.lib \
+                                $(BRANCH_VIEWS)/eq_branch_fast.lib
+export TYP_LIB_FILES          = $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                                $(KIT_SRAM)/lib/$(SRAM_64)_typ_1p20V_25C.lib \
+                                $(KIT_SRAM)/lib/$(SRAM_32)_typ_1p20V_25C.lib \
+                                $(BRANCH_VIEWS)/eq_branch_typ.lib
+export LIB_FILES              = $(SLOW_LIB_FILES)
+export DONT_USE_CELLS         = $(PNR_DONT_USE)
 
-export NUM_CORES       = 4
-export OR_SEED         = 1
-export SDC_MODE        = flow
+export NUM_CORES              = 4
+export OR_SEED                = 1
+export SDC_MODE               = flow
 
 # ------------------------------------------------------------------
 # Floorplan
@@ -50,63 +50,63 @@ export SDC_MODE        = flow
 # Box for a notch of one third (runs/place_top.rst): the mirrored
 # partitions stand 34 TopMetal1 pitches from the left arm, and the
 # height solves (W - x_n)(H - y_n) = W H / 3 for the notch corner.
-export DIE_AREA        = 0 0 4190.88 4505.76
-export CORE_AREA       = 0 0 4190.88 4505.76
-export MAKE_TRACKS     = $(FLOW_DIR)/hooks/tracks.tcl
-export FASTROUTE_TCL   = $(FLOW_DIR)/hooks/route_layers.tcl
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal1
-export TIE_SEPARATION  = 10
-export REMOVE_ABC_BUFFERS = 1
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/top_floorplan.tcl
-export IO_CONSTRAINTS  = $(FLOW_DIR)/hooks/top_pins.tcl
+export DIE_AREA               = 0 0 4190.88 4505.76
+export CORE_AREA              = 0 0 4190.88 4505.76
+export MAKE_TRACKS            = $(FLOW_DIR)/hooks/tracks.tcl
+export FASTROUTE_TCL          = $(FLOW_DIR)/hooks/route_layers.tcl
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = TopMetal1
+export TIE_SEPARATION         = 10
+export REMOVE_ABC_BUFFERS     = 1
+export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/hooks/top_floorplan.tcl
+export IO_CONSTRAINTS         = $(FLOW_DIR)/hooks/top_pins.tcl
 
-export INPUT_REGISTERS = ^in_(valid|first|symbol|data)\W
-export INPUT_REGION_DEPTH = 60
-export PARTITION_GAP   = 20
-export PARTITION_HALO  = 10
-export PIN_CORRIDOR    = 200
-export PORT_REGISTER_REACH = 100
-export NOTCH_CHANNEL   = 30
-export SOLVER_BAND     = 300
-export SRAM_KEEPOUT    = 20
-export SRAM_HALO       = 10
-export SRAM_GAP        = 20
-export SRAM_CORRIDOR_GAP = 150
-export SRAM_REGISTER_DEPTH = 40
-export MACRO_PLACE_HALO = 0 0
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/top_macros.tcl
+export INPUT_REGISTERS        = ^in_(valid|first|symbol|data)\W
+export INPUT_REGION_DEPTH     = 60
+export PARTITION_GAP          = 20
+export PARTITION_HALO         = 10
+export PIN_CORRIDOR           = 200
+export PORT_REGISTER_REACH    = 100
+export NOTCH_CHANNEL          = 30
+export SOLVER_BAND            = 300
+export SRAM_KEEPOUT           = 20
+export SRAM_HALO              = 10
+export SRAM_GAP               = 20
+export SRAM_CORRIDOR_GAP      = 150
+export SRAM_REGISTER_DEPTH    = 40
+export MACRO_PLACE_HALO       = 0 0
+export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/hooks/top_macros.tcl
 
-export PDN_TCL         = $(FLOW_DIR)/hooks/top_pdn.tcl
-export POST_PDN_TCL    = $(FLOW_DIR)/hooks/top_straps.tcl
-export TAPCELL_TCL     = $(FLOW_DIR)/hooks/top_rows.tcl
-export PDN_TM1_PITCH   = 75.6
-export PDN_TM1_WIDTH   = 2.2
+export PDN_TCL                = $(FLOW_DIR)/hooks/top_pdn.tcl
+export POST_PDN_TCL           = $(FLOW_DIR)/hooks/top_straps.tcl
+export TAPCELL_TCL            = $(FLOW_DIR)/hooks/top_rows.tcl
+export PDN_TM1_PITCH          = 75.6
+export PDN_TM1_WIDTH          = 2.2
 
 # ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
-export PLACE_DENSITY   = 0.45
-export GPL_TIMING_DRIVEN = 1
+export PLACE_DENSITY          = 0.45
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/global_place.tcl
-export POST_RESIZE_TCL = $(FLOW_DIR)/hooks/resize.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/detail_place.tcl
-export SCAN_CHAINS     = eq_clk {0 1 2} pclk {3}
-export SCAN_STRIP      = 40
-export SCAN_SYNC_PATTERN = *stage1*
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/hooks/global_place.tcl
+export POST_RESIZE_TCL        = $(FLOW_DIR)/hooks/resize.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/hooks/detail_place.tcl
+export SCAN_CHAINS            = eq_clk {0 1 2} pclk {3}
+export SCAN_STRIP             = 40
+export SCAN_SYNC_PATTERN      = *stage1*
 
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL    = $(FLOW_DIR)/hooks/post_cts.tcl
-export CLOSING_SDC     = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.1
+export POST_CTS_TCL           = $(FLOW_DIR)/hooks/post_cts.tcl
+export CLOSING_SDC            = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 0.1
 
 # ------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/route_adjust.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/hooks/route_adjust.tcl
