@@ -40,7 +40,7 @@ Branches                       4 partitions ``eq_branch``, identical
 SRAMs                          20 (16 in the partitions, 4 at the top)
 Complex multipliers M          2 per branch (2 to 4 accepted)
 Cell estimate                  17,000 per partition, 14,000 top, 82,000 total
-Cells synthesized              23,854 per partition at M = 2
+Cells synthesized at M = 2     23,856 per partition, 38,633 at the top
 =============================  =============================================
 
 Each branch writes the carriers of an arriving symbol into one of its two
@@ -853,9 +853,9 @@ Full scan uses sg13g2_sdfrbpq_2 and sg13g2_sdfrbp_2. The flops are swapped to
 scan flops after the floorplan and stitched by location after global
 placement. Each partition has four chains and the top has four, three on
 ``eq_clk`` and one on ``pclk``, and no chain mixes clocks. In the placed
-designs at M = 3 a partition had 2,866 scan flops in four chains of 801 to 802
-flops, and the top three ``eq_clk`` chains of 1,733 flops and a ``pclk`` chain
-of 135 (run records eq_branch Floorplan and Place and vesoul_eq Floorplan and
+designs a partition has 2,839 scan flops in four chains of 709 to 710 flops,
+and the top has three ``eq_clk`` chains of 1,733 flops and a ``pclk`` chain of
+135 (run records eq_branch Floorplan and Place and vesoul_eq Floorplan and
 Place, section 1). Top ``scan_in[3:0]``
 and ``scan_out[3:0]`` belong to the top's own chains, and bits 4b + 4 to
 4b + 7 to branch b. The chains are stitched in layout, and in the RTL all
@@ -902,8 +902,8 @@ following table.
 ==============================================  ==========================
 Item                                            Value
 ==============================================  ==========================
-Cell area, flops as scan flops                  382,300 um2
-Free band needed at 52%, 1,614.72 um wide       455.3 um
+Cell area, flops as scan flops                  382,341 um2
+Free band needed at 52%, 1,614.72 um wide       455.4 um
 Two macro rows with keep-outs                   422.68 um
 Core height taken, 236 rows of 3.78 um          892.08 um
 Free band                                       469.40 um (757,950 um2)
@@ -912,10 +912,9 @@ Cell growth before 52%                          3.1%
 Partition outline with 3.78 um margins          1,620.48 x 899.64 um
 ==============================================  ==========================
 
-These figures are those of the M = 2 netlist, which holds 382,300 um2 with
-every flop counted as its scan version. At M = 3 the netlist held 465,370 um2
-and the partition was 1,620.48 x 1,005.48 um at 50.1% (run record eq_branch
-Floorplan and Place, section 2).
+These figures are those of the M = 2 netlist (run record eq_branch Floorplan
+and Place, section 1). At M = 3 the netlist held 465,370 um2 and the partition
+was 1,620.48 x 1,005.48 um at 50.1%.
 
 The project's utilization script measures the figure on the floorplan and
 fails above 52%. The outline follows the netlist. A change of the netlist
@@ -999,9 +998,11 @@ grid's vias. A trial global route of the placed top at M = 3 had no overflow, an
 its tightest spot, at 95% of what detailed routing can fill, lay in the
 corridor below the left arm, where the buses of both left-arm partitions turn
 toward the solver (run record vesoul_eq Floorplan and Place). With the smaller
-M = 2 box a trial route overflowed 842 Metal2 edges where those buses pass
-the east end of the solver SRAM pairs. The pairs therefore stand 150 um back
-from the corridor, which brought the overflow to 39 edges.
+M = 2 box a trial route overflowed 842 Metal2 edges around (1,650, 2,100) um,
+where those buses pass the east end of the solver SRAM pairs. The pairs
+therefore stand 150 um back from the corridor, which leaves 39 overflowing
+edges over the inner corner and the south pair, the tightest at 104% of what
+detailed routing can fill. They are left to the router's own passes.
 
 The 20 um gaps between stacked partitions are plain channels that carry only
 the power grid. The specification allows plain channels of 30 um at most.
@@ -1078,13 +1079,12 @@ Slack before t_cq and wire       -0.05         +0.10         +0.04         +0.11
 A flop's clock-to-output time alone covers the 0.05 ns, and no delay cells are
 needed. The advance costs the write path little, since 8.474 - 1.0 - 0.25
 leaves over 6 ns for the flop, the wire and the setup time. It helps the read
-path, which starts at the advanced SRAM clock. Placed with ideal clocks at M = 3,
-the read path was the partition's worst func path, with 0.72 ns of slack after a
-clock-to-output time of 6.8 ns under load, and the advance raises that to about
-1.7 ns (estimate until the clock tree is built). The same placement shows a
-hold slack of -0.64 ns on the SRAM inputs before the clock tree, where the hold
-time is 0.89 ns at the actual slews, which the 1.0 ns advance covers with about
-0.36 ns to spare (estimate). Hold is checked at both corners on all SRAM inputs
+path, which starts at the advanced SRAM clock. Placed with ideal clocks, the read
+path keeps 0.67 ns of slack after a clock-to-output time of 6.8 ns under load,
+and the advance raises that to about 1.7 ns (estimate until the clock tree is
+built). The same placement shows a hold slack of -0.61 ns on the SRAM inputs
+before the clock tree, where the hold time is 0.89 ns at the actual slews,
+which the 1.0 ns advance covers with about 0.39 ns to spare (estimate). Hold is checked at both corners on all SRAM inputs
 after the clock tree and before repair. A_BM is tied constant on all macros
 because each write is a full word.
 
@@ -1095,11 +1095,11 @@ The first synthesis of the partition at M = 3 (ideal clocks, slow corner,
 before repair) missed by 1.14 ns inside the complex multiplier, from the
 operand register to the 16 x 16 product register at about 9.2 ns. The
 branch RTL was reworked after it, with the operand selection moved ahead of the
-multiplier registers and single adder trees. Placed at M = 3, the partition met func setup
-with 0.725 ns to spare, the worst path without an SRAM ending at the
-multiplier's product register with 0.76 ns. The placed top met it with
-0.282 ns, its worst endpoints in the pivot loop of the solver (estimate, with
-the partitions as their placed abstract). Both are placement figures with ideal clocks and
+multiplier registers and single adder trees. Placed at M = 2, the partition meets func setup
+with 0.601 ns to spare, its worst endpoints at the pilot value of the channel
+estimation, the multiplier's accumulator and the SRAM read registers. The
+placed top meets it with 0.324 ns (estimate, with the partitions as their
+placed abstract). Both are placement figures with ideal clocks and
 placement parasitics (run records eq_branch Floorplan and Place and vesoul_eq
 Floorplan and Place, section 1).
 
