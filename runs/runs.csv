@@ -8,3 +8,5 @@ place-m3,eq_branch,place,0.725,0.000,-0.642,0,-,1086542
 place-m3,vesoul_eq,place,0.282,0.000,-0.193,0,-,7673760
 place-m2,eq_branch,place,0.601,0.000,-0.607,0,-,1001371
 place-m2,vesoul_eq,place,0.324,0.000,-0.160,39,-,6988097
+synthesis-m2,eq_branch,synthesis,-1.040,-81.354,-,-,-,941401
+synthesis-m2,vesoul_eq,synthesis,-2.739,-556.759,-,-,-,5138795

@@ -106,8 +106,30 @@ Some lines of the reports follow::
 
 The reset nets of both levels are left unbuffered by synthesis, so
 their recovery paths show large misses in an unplaced timing. The
-layout builds their trees. Hold is not timed in synthesis. The counts
-at M = 2 rest on the parameter override and will be taken again once
-``rtl/eq_config.vh`` is changed. Synthesis warns of a part-select past
+layout builds their trees. Hold is not timed in synthesis. Synthesis warns of a part-select past
 the end of a word in ``br_cancel.v`` (``y_re[12*column +: 12]`` with
 ``column`` = 3), which is x in the RTL.
+
+5. Build at two multipliers
+---------------------------
+
+``rtl/eq_config.vh`` was then set to two multipliers, and both levels
+were synthesized again from commit ``6637e5e`` (``make synth``), the top
+against the views of the partition placed at M = 2. The partition's
+count agrees with the trial within 0.5%. The figures are given in the
+following table.
+
+=========  ===========  =========  =========  =========  ========
+Level      Logic cells  All cells  Registers  WNS (ns)   TNS (ns)
+=========  ===========  =========  =========  =========  ========
+eq_branch  22,782       23,856     2,839      -1.040     -81.4
+vesoul_eq  37,236       38,633     5,334      -2.739     -556.8
+=========  ===========  =========  =========  =========  ========
+
+The partition's worst path is still a product of ``br_cmul`` (``x1``
+to ``p1``). At the top the shift in front of the accumulation in
+``eq_subst`` now leads (``r_exp`` to ``mac_acc_im``, -2.74 ns), then the
+Newton-Raphson output product of ``eq_recip`` (-2.08 ns) and the
+reliability distance of ``eq_out`` (``c_dist`` to ``d_high``, -2.07 ns).
+gatesyn's layout estimate puts both levels within the clock, by 0.17
+and 0.20 ns.
