@@ -63,7 +63,7 @@ measured from these feed points.
 
 The drop along the TopMetal1 straps between feed points is small at this
 pitch. Each VDD strap collects the current of a 75.6 um column. With an assumed
-block current of 100 mA over the L (7.9 mA/mm2, an upper bound until the power
+block current of 100 mA over the L (7.9 mA/mm2, an assumption until the power
 run gives a figure), a strap of 0.021 ohm/sq and 2.2 um (0.0095 ohm/um) fed
 every 200 um drops at most 6.0e-7 A/um x 0.0095 ohm/um x 200^2 um^2 / 8 =
 0.03 mV, against the 10.8 mV budget of the top. The rest of the budget is left
