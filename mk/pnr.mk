@@ -32,7 +32,8 @@ pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 pnr_check_tool = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set; include tools/tools.mk))$(pnr_check_cells)
 
 .PHONY: pnr-branch-import pnr-branch-floorplan pnr-branch-gpl pnr-branch-place \
-        pnr-branch-abstract pnr-top-import pnr-top-floorplan pnr-top-place \
+        pnr-branch-abstract pnr-branch-cts pnr-branch-grt pnr-branch-route pnr-branch-final \
+        pnr-branch-views pnr-top-import pnr-top-floorplan pnr-top-place \
         pnr-pictures pnr-check pnr-clean
 
 # ------------------------------------------------------------------
@@ -114,6 +115,27 @@ pnr-branch-abstract: $(BRANCH_RESULTS)/3_place.odb
 	     skip && /LAYER|^  END/ {skip = 0} !skip' $(BRANCH_VIEWS)/eq_branch.lef \
 	    > $(BRANCH_VIEWS)/eq_branch.lef.new
 	mv $(BRANCH_VIEWS)/eq_branch.lef.new $(BRANCH_VIEWS)/eq_branch.lef
+
+# Clock tree, routes and final layout
+# Each call goes on from the last stage that is still up to date. The
+# final stage writes the GDS, whose pin shapes are then drawn in metal
+# as well (pnr_pins_drawn).
+pnr-branch-cts: pnr-branch-import
+	$(pnr_check_tool)
+	$(call pnr_flow,eq_branch) cts
+
+pnr-branch-grt: pnr-branch-import
+	$(pnr_check_tool)
+	$(call pnr_flow,eq_branch) grt
+	cat $(call pnr_work,eq_branch)/reports/$(PNR_PLATFORM)/eq_branch/base/5_grt_judge.rpt
+
+pnr-branch-route: pnr-branch-import
+	$(pnr_check_tool)
+	$(call pnr_flow,eq_branch) route
+
+pnr-branch-final: pnr-branch-import
+	$(pnr_check_tool)
+	$(call pnr_flow,eq_branch) finish
 
 # ------------------------------------------------------------------
 # vesoul_eq

@@ -79,8 +79,18 @@ export SCAN_SYNC_PATTERN      = *stage1*
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
+# The SRAMs leave the tree while it is built and are then clocked
+# from an earlier tap, aimed at 1.0 ns ahead of the registers at the
+# slow corner and 0.5 ns at the fast one (slow, fast below). That
+# covers their input hold (1.0 and 0.41 ns) without delay cells. The
+# tap delay is that of each SRAM's own buffer and its wire.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(FLOW_DIR)/hooks/sram_clock_detach.tcl
+export SRAM_CLOCK_ADVANCE     = 1.0 0.5
+export SRAM_CLOCK_TAP_DELAY   = 0.2 0.1
+export SRAM_CLOCK_BUFFER      = sg13g2_buf_8
+export SRAM_CLOCK_TRIALS      = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/hooks/post_cts.tcl
 export CLOSING_SDC            = $(SDC_FILE)
@@ -91,3 +101,14 @@ export HOLD_SLACK_MARGIN      = 0.1
 # Global route
 # ------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/hooks/route_adjust.tcl
+export SKIP_ANTENNA_REPAIR    = 1
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/hooks/route_antennas.tcl
+export ANTENNA_MARGIN         = 30
+
+# ------------------------------------------------------------------
+# Detailed route and fill
+# ------------------------------------------------------------------
+# The router cures antennas itself. Decap cells break rule M1.b, so
+# the rows are filled with plain fill cells.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
