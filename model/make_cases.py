@@ -152,6 +152,17 @@ def case_config_change():
             "change": [CHANGE_SYMBOL, CHANGE_OFFSET, CHANGE_CTRL, CHANGE_NOISE]}
 
 
+def case_weak():
+    # Every branch 28 dB down: the combining denominators sit just above
+    # NOISE, so the divides run at the smallest reciprocal exponents.
+    rng = np.random.default_rng(57)
+    symbols = 9
+    carriers = scenarios.transmit(rng, symbols, False)
+    received = scenarios.simulate(rng, carriers, "low", 30.0, scale=[1 / 24] * 4)
+    return {"streams": scenarios.streams(received, symbols, SKEW_SMALL),
+            "ctrl": QPSK, "noise": FLOOR}
+
+
 CASES = {
     "qpsk_low":      case_plain(False, "low", 20.0, SKEW_SMALL, 11),
     "qpsk_high":     case_plain(False, "high", 20.0, SKEW, 12),
@@ -165,6 +176,7 @@ CASES = {
     "extreme_sat":   case_saturation,
     "extreme_dead":  case_dead,
     "extreme_zero":  case_zero,
+    "extreme_weak":  case_weak,
     "workload":      case_workload,
     "backpressure":  case_backpressure,
     "config_change": case_config_change,
