@@ -118,8 +118,7 @@ pnr-branch-abstract: $(BRANCH_RESULTS)/3_place.odb
 
 # Clock tree, routes and final layout
 # Each call goes on from the last stage that is still up to date. The
-# final stage writes the GDS, whose pin shapes are then drawn in metal
-# as well (pnr_pins_drawn).
+# final stage writes the GDS and a summary of slack, clock and cells.
 pnr-branch-cts: pnr-branch-import
 	$(pnr_check_tool)
 	$(call pnr_flow,eq_branch) cts
@@ -136,6 +135,32 @@ pnr-branch-route: pnr-branch-import
 pnr-branch-final: pnr-branch-import
 	$(pnr_check_tool)
 	$(call pnr_flow,eq_branch) finish
+	cp $(BRANCH_RESULTS)/6_final.def $(PNR_DIR)/eq_branch/routed.def
+	cp $(BRANCH_RESULTS)/6_final.gds $(PNR_DIR)/eq_branch/routed.gds
+	cp $(BRANCH_RESULTS)/6_final.v   $(PNR_DIR)/eq_branch/routed.v
+	cat $(call pnr_work,eq_branch)/reports/$(PNR_PLATFORM)/eq_branch/base/6_summary.rpt
+
+# Routed views for the top
+# They replace the placed-stage views under the same names, from the
+# final SDC without its driving cells, one corner a session.
+pnr-branch-views: pnr-branch-final
+	mkdir -p $(BRANCH_VIEWS)
+	grep -v '^set_driving_cell' $(BRANCH_RESULTS)/6_final.sdc > $(BRANCH_VIEWS)/views.sdc
+	for spec in $(PNR_CORNERS); do \
+	    IFS=: read corner cells srams <<< "$$spec"; \
+	    VIEW_DB=$(BRANCH_RESULTS)/6_final.odb VIEW_SDC=$(abspath $(BRANCH_VIEWS))/views.sdc \
+	    VIEW_LIBS="$(PNR_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$$cells.lib \
+	               $(PNR_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$$srams.lib" \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(BRANCH_VIEWS)) VIEW_NAME=eq_branch \
+	    VIEW_RCX=$(FLOW_HOME)/platforms/$(PNR_PLATFORM)/rcx_patterns.rules \
+	    $(OPENROAD_EXE) -exit flow/hooks/routed_views.tcl > $(BRANCH_VIEWS)/$$corner.log 2>&1 \
+	    || { tail -20 $(BRANCH_VIEWS)/$$corner.log; exit 1; }; \
+	done
+	awk '/^  OBS/ {obs = 1} obs && /LAYER TopMetal1/ {skip = 1; next} \
+	     skip && /LAYER|^  END/ {skip = 0} !skip' $(BRANCH_VIEWS)/eq_branch.lef \
+	    > $(BRANCH_VIEWS)/eq_branch.lef.new
+	mv $(BRANCH_VIEWS)/eq_branch.lef.new $(BRANCH_VIEWS)/eq_branch.lef
+	grep -c 'pin("' $(BRANCH_VIEWS)/eq_branch_*.lib
 
 # ------------------------------------------------------------------
 # vesoul_eq

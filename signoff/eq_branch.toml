@@ -46,6 +46,8 @@ load_ff    = 10
 # ------------------------------------------------------------
 [files]
 synth = "build/synth/eq_branch/eq_branch.v"
+def   = "build/pnr/eq_branch/routed.def"
+gds   = "build/pnr/eq_branch/routed.gds"
 
 # The layout uses the kit's technology LEF, whose via rules the
 # flow's copy lacks.
@@ -61,3 +63,28 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
+
+# ------------------------------------------------------------
+# Review testbench
+# ------------------------------------------------------------
+# The partition is tested inside the whole top, as in the main
+# testbench.
+[[extra_bench]]
+top       = "vesoul_eq_review_tb"
+files     = ["rtl/common/sram_512x32.v",
+             "rtl/common/sync_2ff.v",
+             "rtl/top/vesoul_eq.v",
+             "rtl/top/eq_apb.v",
+             "rtl/top/eq_cdc.v",
+             "rtl/top/eq_ldl.v",
+             "rtl/top/eq_out.v",
+             "rtl/top/eq_pilot.v",
+             "rtl/top/eq_recip.v",
+             "rtl/top/eq_reset.v",
+             "rtl/top/eq_seq.v",
+             "rtl/top/eq_subst.v",
+             "rtl/top/eq_sum.v",
+             "tb/vesoul_eq_review_tb.sv"]
+inc       = ["rtl"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=slope_gap", "+test=warmup_drop", "+test=window_release"]

@@ -18,7 +18,7 @@ SRAM_64    := RM_IHPSG13_1P_512x64_c2_bm_bist
 export TECH_LEF               = $(KIT_CELLS)/lef/sg13g2_tech.lef
 export SC_LEF                 = $(KIT_CELLS)/lef/sg13g2_stdcell.lef
 export ADDITIONAL_LEFS        = $(KIT_SRAM)/lef/$(SRAM_64).lef
-export GDS_FILES              = $(KIT_CELLS)/gds/sg13g2_stdcell.gds
+export GDS_FILES              = $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
 export ADDITIONAL_GDS         = $(KIT_SRAM)/gds/$(SRAM_64).gds
 
 export CORNERS                = slow fast
@@ -112,3 +112,8 @@ export ANTENNA_MARGIN         = 30
 # the rows are filled with plain fill cells.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------
+export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/hooks/final_summary.tcl

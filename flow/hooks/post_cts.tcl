@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/hooks/sram_clock_attach.tcl
+source $::env(FLOW_DIR)/hooks/scan_out_buffers.tcl
 
 # SRAM input hold before repair
 set srams  [get_cells $::sram_clock_pins]

@@ -11,29 +11,7 @@ set dbu    [$block getDbUnitsPerMicron]
 set clock  [lindex [all_clocks] 0]
 set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 
-# Late rising arrival of the clock at a pin
-proc clock_arrival {pin scene} {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
-    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        utl::error FLW 982 "No clock arrival at [get_full_name $pin]"
-    }
-    return $late
-}
-
-# Mean latency of the register leaves
-proc register_latency {clock scene} {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-        set cell [$pin instance]
-        if {[get_property $cell is_macro] || [string match *lgcp* [get_property $cell ref_name]]} {
-            continue
-        }
-        set total [expr {$total + [clock_arrival $pin $scene]}]
-        incr count
-    }
-    return [expr {$total / $count}]
-}
+source $::env(FLOW_DIR)/hooks/clock_arrival.tcl
 
 # Ungated nets of the tree
 # Buffers and inverters from the clock port down, stopping at the
@@ -67,8 +45,8 @@ while {[llength $queue]} {
     }
 }
 
-set mean_slow [register_latency $clock slow]
-set mean_fast [register_latency $clock fast]
+set mean_slow [lindex [register_latency $clock slow] 1]
+set mean_fast [lindex [register_latency $clock fast] 1]
 lassign $::env(SRAM_CLOCK_ADVANCE) advance_slow advance_fast
 lassign $::env(SRAM_CLOCK_TAP_DELAY) tap_slow tap_fast
 set target_slow [expr {$mean_slow - $advance_slow - $tap_slow}]
