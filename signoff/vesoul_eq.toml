@@ -142,3 +142,13 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["u_reset.eq_running"]
 reason = "the eq_clk domain's out-of-reset flag, which rises once after the reset and is synchronized into pclk"
+
+# ------------------------------------------------------------
+# Review testbench
+# ------------------------------------------------------------
+[[extra_bench]]
+top       = "vesoul_eq_review_tb"
+files     = ["tb/vesoul_eq_review_tb.sv"]
+inc       = ["rtl"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=slope_gap", "+test=warmup_drop", "+test=window_release"]
