@@ -19,8 +19,10 @@ lost data or a deadlock in normal use, medium means a failure in a corner case
 or a sign-off miss, and low means a loss of equalizer quality.
 
 The findings are listed in the following table. A covering run marked "run"
-has been run with the result given. The testbench runs passed in the sign-off
-bench check on the RTL, and CI repeats them on every landing. A run marked
+has been run with the result given. The runs of the main testbench passed in
+the sign-off bench check on the RTL, and CI repeats them on every landing. The
+review testbench holds the directed cases of R12, R13 and R15. A run marked
+"written" exists with its case but has no valid result yet, and one marked
 "planned" does not exist yet.
 
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
@@ -72,12 +74,16 @@ bench check on the RTL, and CI repeats them on every landing. A run marked
 | R6   | SRAM input hold is 1.0 ns on A_DIN and   | medium   | The SRAM clock is about 1.0 ns early | Placement shows -0.64 ns hold on the |
 |      | 0.85 ns on A_ADDR at the slow corner.    |          | at slow and 0.5 ns at fast, hold is  | SRAM inputs before the clock tree,   |
 |      | With the SRAM clock only 0.5 ns early    |          | budgeted at both corners, and A_BM   | for the advance to cover (run,       |
-|      | the slack is about -0.2 ns at slow and   |          | is tied constant.                    | eq_branch Floorplan and Place). Hold |
-|      | -0.04 ns at fast, on about 1,300 pins.   |          |                                      | at both corners on every SRAM input  |
-|      |                                          |          |                                      | after the clock tree and before      |
-|      |                                          |          |                                      | repair, with the hold-buffer count   |
-|      |                                          |          |                                      | and area, and sign-off timing at the |
-|      |                                          |          |                                      | fast corner (planned).               |
+|      | the slack is about -0.2 ns at slow and   |          | is tied constant.                    | eq_branch Floorplan and Place). The  |
+|      | -0.04 ns at fast, on about 1,300 pins.   |          |                                      | partition's clock tree (``make       |
+|      |                                          |          |                                      | pnr-branch-cts``) puts the SRAM      |
+|      |                                          |          |                                      | clocks 0.91 to 1.06 ns early at slow |
+|      |                                          |          |                                      | and 0.39 to 0.45 ns at fast, the     |
+|      |                                          |          |                                      | SRAM input hold meets before repair, |
+|      |                                          |          |                                      | and hold repair adds 320 cells of    |
+|      |                                          |          |                                      | 2,449 um2 (run, no record yet). The  |
+|      |                                          |          |                                      | same at the top, and sign-off timing |
+|      |                                          |          |                                      | at the fast corner (planned).        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R7   | The first cut of 1,620 x 700 um puts     | medium   | Utilization is defined as cell area  | ``scripts/utilization.tcl`` on each  |
 |      | four SRAMs (600,412 um2) into 53% of the |          | with scan flops over the core less   | floorplan: it failed the first cut   |
@@ -120,18 +126,21 @@ bench check on the RTL, and CI repeats them on every landing. A run marked
 |      | is, so it applies the wrong pilot        |          |                                      | 9 following the dropped symbol 8     |
 |      | pattern to it.                           |          |                                      | (run, passes).                       |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
-| R12  | A dropped symbol makes the next pilot of | medium   | The symbol-period count advances for | A stream case long enough for the    |
-|      | its phase arrive eight periods after the |          | every symbol opened. A slope is      | dropped phase to return four periods |
-|      | last one. Taking the difference as a     |          | taken only from pilots exactly four  | later, where it must restart and the |
-|      | four-period slope doubles the slope      |          | periods apart, and any other gap     | next four symbols must not be sent   |
-|      | estimate.                                |          | restarts the phase.                  | (planned). The present stream cases  |
-|      |                                          |          |                                      | end before that.                     |
+| R12  | A dropped symbol makes the next pilot of | medium   | The symbol-period count advances for | Review testbench,                    |
+|      | its phase arrive eight periods after the |          | every symbol opened. A slope is      | ``+test=slope_gap`` on               |
+|      | last one. Taking the difference as a     |          | taken only from pilots exactly four  | review_slope_gap: symbol 8 dropped,  |
+|      | four-period slope doubles the slope      |          | periods apart, and any other gap     | symbols 12 to 15 withheld, every     |
+|      | estimate.                                |          | restarts the phase.                  | beat equal to the model (run,        |
+|      |                                          |          |                                      | passes). It is not yet among the     |
+|      |                                          |          |                                      | sign-off bench runs.                 |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R13  | A warm-up of a fixed number of symbols   | medium   | Per-phase slope flags. A symbol is   | Every case checks that symbol 7 is   |
 |      | can end before every phase has a slope,  |          | sent only when all four flags are    | the first sent and the number of     |
-|      | after a drop during warm-up. The missing |          | set at the end of its pass S.        | output beats (run, passes). A drop   |
-|      | phase then uses a slope of zero or       |          |                                      | during the warm-up (planned).        |
-|      | history from before the reset.           |          |                                      |                                      |
+|      | after a drop during warm-up. The missing |          | set at the end of its pass S.        | output beats (run, passes). Review   |
+|      | phase then uses a slope of zero or       |          |                                      | testbench, ``+test=warmup_drop``:    |
+|      | history from before the reset.           |          |                                      | symbol 1 dropped, symbol 9 the first |
+|      |                                          |          |                                      | sent (run, passes, not yet among the |
+|      |                                          |          |                                      | sign-off bench runs).                |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R14  | A reset of one domain leaves the         | medium   | The full configuration is sent again | ``+test=qam16`` (``presetn`` alone,  |
 |      | register file and the datapath with      |          | after either reset, and no symbol is | then ``eq_rst_n`` alone),            |
@@ -141,12 +150,17 @@ bench check on the RTL, and CI repeats them on every landing. A run marked
 |      |                                          |          |                                      | transfer), all at the minimum reset  |
 |      |                                          |          |                                      | lengths (run, passes).               |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
-| R15  | With the buffer tested per stream, a     | high     | The buffer is tested once, at the    | A backpressure case in which a       |
-|      | buffer released inside the skew window   |          | earliest first, for all four         | release falls inside the window      |
-|      | is free for the late streams and not for |          | branches, and ``br_input`` writes    | (planned).                           |
-|      | the early ones, so some branches write   |          | only the buffer that was free then.  |                                      |
-|      | the symbol and others do not, and the    |          |                                      |                                      |
-|      | branches then hold different symbols.    |          |                                      |                                      |
+| R15  | With the buffer tested per stream, a     | high     | The buffer is tested once, at the    | Review testbench,                    |
+|      | buffer released inside the skew window   |          | earliest first, for all four         | ``+test=window_release`` on          |
+|      | is free for the late streams and not for |          | branches, and ``br_input`` writes    | review_window_release, with the      |
+|      | the early ones, so some branches write   |          | only the buffer that was free then.  | streams 0, 3, 10 and 16 cycles apart |
+|      | the symbol and others do not, and the    |          |                                      | and symbol 7's buffer released       |
+|      | branches then hold different symbols.    |          |                                      | inside symbol 9's window: no stream  |
+|      |                                          |          |                                      | of symbol 9 may be saved (written).  |
+|      |                                          |          |                                      | Its first run released the buffer 24 |
+|      |                                          |          |                                      | cycles after the first instead of 6  |
+|      |                                          |          |                                      | to 11, outside the window, so the    |
+|      |                                          |          |                                      | case has not yet tested the release. |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 
 --------------------------

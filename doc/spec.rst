@@ -678,7 +678,11 @@ until that phase returns with count D + 4. There the gap is 8, the phase
 restarts and its slope flag is cleared, so the symbols with counts D + 4 to
 D + 7 are processed but not sent, and symbol D + 8 is sent again. One isolated
 drop therefore costs five symbols at the output, the dropped one and four
-more. When one arriving symbol advances the count twice (a first 18 or more
+more. A drop during the warm-up delays the first output in the same way. With
+symbol 1 dropped, phase 1 first meets a pilot in symbol 5 and its slope in
+symbol 9, so symbol 9 is the first sent. The review cases review_slope_gap
+(symbol 8 dropped, symbols 12 to 15 withheld) and review_warmup_drop (symbol 1
+dropped, symbol 9 first) check both against the model. When one arriving symbol advances the count twice (a first 18 or more
 cycles late, section 7.2), each phase sees a gap of 5 and restarts, and eight
 symbols are lost at the output.
 
@@ -1084,8 +1088,12 @@ path keeps 0.67 ns of slack after a clock-to-output time of 6.8 ns under load,
 and the advance raises that to about 1.7 ns (estimate until the clock tree is
 built). The same placement shows a hold slack of -0.61 ns on the SRAM inputs
 before the clock tree, where the hold time is 0.89 ns at the actual slews,
-which the 1.0 ns advance covers with about 0.39 ns to spare (estimate). Hold is checked at both corners on all SRAM inputs
-after the clock tree and before repair. A_BM is tied constant on all macros
+which the 1.0 ns advance covers with about 0.39 ns to spare (estimate). The partition's clock tree
+(``make pnr-branch-cts``, no run record yet) gives each SRAM clock pin a buffer
+on the tap whose advance comes nearest the target, 0.91 to 1.06 ns at the slow
+corner and 0.39 to 0.45 ns at the fast corner, so the SRAM input hold is met
+before repair, and hold repair then adds 320 cells (2,449 um2). Hold is checked
+at both corners on all SRAM inputs after the clock tree and before repair. A_BM is tied constant on all macros
 because each write is a full word.
 
 13.4 Critical Loop and Products
