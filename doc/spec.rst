@@ -113,7 +113,7 @@ and none runs through a branch.
 A symbol needs 853 x (6 + 2C) cycles of carrier work plus the fill of the three
 passes. The fill of one pass is the round trip of about 30 cycles plus the gap
 of at least 16 cycles that the top leaves between the last Gram beat of a pass
-and the next pass command, so the plan allowed about 3 x 46 = 138 cycles. The
+and the next pass command, so about 3 x 46 = 138 cycles were first allowed. The
 testbench's workload run (``+test=workload``) reports ``symbol_cycles``, the
 cycles from the start of pass S to the last output beat of that symbol with
 ``dm_ready`` held high. It measured 13,825 cycles at M = 2, which puts the fill
@@ -894,7 +894,7 @@ core width and for a 20 um keep-out beyond its pin edge, which leaves the
 routers a channel for the pins of the macros. A row with its keep-out takes
 191.34 + 20 = 211.34 um of the core height.
 
-The plan's estimate of 296,000 um2 (2,000 scan flops of 65.3 um2 and 15,000
+The first estimate of 296,000 um2 (2,000 scan flops of 65.3 um2 and 15,000
 other cells of 11 um2) gave a band of 352.5 um and a first cut of
 1,620.48 x 778.68 um. On the first synthesized netlist that cut gave 77.1%,
 and the utilization script failed on it. The band is therefore sized from the
@@ -1203,13 +1203,14 @@ The sizes, margins and budgets of this specification are derived by hand from
 the kit's LEF and Liberty files, the synthesized netlists and the layout
 settings. The placement figures quoted (utilization, scan chains, setup and
 hold slack) come from the placement run records, with ideal clocks and
-placement parasitics. No clock tree, routing, power or IR figure is quoted,
-because none is recorded yet. The
-arrival-to-admission time (880 cycles), the SRAM read and hold slack after the
-clock advance, the top's placed timing and the block current assumed in the
-integration notes are estimates. The SRAM timing figures come from the kit's
-Liberty models of the macros. The NOISE floor and precision figures of
-section 5 come from the reference model, by the commands given with them, and
-the cell list figures from the list script. The bench figures come from the testbench on the RTL, ``symbol_cycles`` =
-13,825 at M = 2 from its workload run and 12,110 at M = 3 from the sign-off
-bench check, in which all nine runs passed.
+placement parasitics. The SRAM clock advance and hold repair come from the
+partition's clock-tree run, which has no run record yet. No routing, power or
+IR figure is quoted, because none has been run. The arrival-to-admission time
+(880 cycles), the SRAM read slack after the clock advance, the top's placed
+timing and the block current assumed in the integration notes are estimates.
+The SRAM timing figures come from the kit's Liberty models of the macros. The
+NOISE floor and precision figures of section 5 come from the reference model,
+by the commands given with them, and the cell list figures from the list
+script. The bench figures come from the testbench on the RTL, with
+``symbol_cycles`` = 13,825 at M = 2 from the sign-off bench check, in which all
+runs passed, and 12,110 at M = 3 from an earlier check.
