@@ -117,30 +117,37 @@ review testbench holds the directed cases of R12, R13 and R15. A run marked
 | R10  | Pilot carriers mapped as data put        | high     | The top substitutes the known pilot  | ``+test=qpsk`` and ``+test=qam16``   |
 |      | leakage back. A boosted pilot of 4/3     |          | value for s0 and s1 on every pilot   | compare each beat with the model,    |
 |      | maps to (7772, 2591) in 16-QAM or (5793, |          | carrier of the symbol.               | which substitutes the pilots (run,   |
-|      | 5793) in QPSK instead of (10923, 0), and |          |                                      | passes).                             |
-|      | the cancellation then subtracts the      |          |                                      |                                      |
-|      | wrong leakage from both neighbours.      |          |                                      |                                      |
+|      | 5793) in QPSK instead of (10923, 0), and |          |                                      | passes). With the substitution       |
+|      | the cancellation then subtracts the      |          |                                      | removed ``+test=qpsk`` fails at      |
+|      | wrong leakage from both neighbours.      |          |                                      | carrier 8, next to a pilot (run,     |
+|      |                                          |          |                                      | Review Cases, section 2).            |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R11  | After a drop the demapper receives the   | medium   | ``dm_symbol`` carries l mod 4 of the | ``+test=stream`` checks              |
 |      | next symbol with no mark of which one it |          | symbol on every output beat.         | ``dm_symbol`` on every beat, symbol  |
 |      | is, so it applies the wrong pilot        |          |                                      | 9 following the dropped symbol 8     |
-|      | pattern to it.                           |          |                                      | (run, passes).                       |
+|      | pattern to it.                           |          |                                      | (run, passes). A ``dm_symbol``       |
+|      |                                          |          |                                      | counted from the symbols sent fails  |
+|      |                                          |          |                                      | it at symbol 9 (run, Review Cases,   |
+|      |                                          |          |                                      | section 2).                          |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R12  | A dropped symbol makes the next pilot of | medium   | The symbol-period count advances for | Review testbench,                    |
 |      | its phase arrive eight periods after the |          | every symbol opened. A slope is      | ``+test=slope_gap`` on               |
 |      | last one. Taking the difference as a     |          | taken only from pilots exactly four  | review_slope_gap: symbol 8 dropped,  |
-|      | four-period slope doubles the slope      |          | periods apart, and any other gap     | symbols 12 to 15 withheld, every     |
-|      | estimate.                                |          | restarts the phase.                  | beat equal to the model (run,        |
-|      |                                          |          |                                      | passes). It is not yet among the     |
-|      |                                          |          |                                      | sign-off bench runs.                 |
+|      | four-period slope doubles the slope      |          | periods apart, and any other gap     | symbols 12 to 15 withheld, symbol 16 |
+|      | estimate.                                |          | restarts the phase.                  | sent, every beat equal to the model  |
+|      |                                          |          |                                      | (run, passes). A slope taken over    |
+|      |                                          |          |                                      | any gap fails it at symbol 12 (run,  |
+|      |                                          |          |                                      | Review Cases, section 2).            |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R13  | A warm-up of a fixed number of symbols   | medium   | Per-phase slope flags. A symbol is   | Every case checks that symbol 7 is   |
-|      | can end before every phase has a slope,  |          | sent only when all four flags are    | the first sent and the number of     |
-|      | after a drop during warm-up. The missing |          | set at the end of its pass S.        | output beats (run, passes). Review   |
-|      | phase then uses a slope of zero or       |          |                                      | testbench, ``+test=warmup_drop``:    |
-|      | history from before the reset.           |          |                                      | symbol 1 dropped, symbol 9 the first |
-|      |                                          |          |                                      | sent (run, passes, not yet among the |
-|      |                                          |          |                                      | sign-off bench runs).                |
+|      | can end before every phase has a slope,  |          | sent only when all four flags are    | the first sent (run, passes), which  |
+|      | after a drop during warm-up. The missing |          | set at the end of its pass S.        | a fixed warm-up of seven symbols     |
+|      | phase then uses a slope of zero or       |          |                                      | passes as well. Review testbench,    |
+|      | history from before the reset.           |          |                                      | ``+test=warmup_drop``: symbol 1      |
+|      |                                          |          |                                      | dropped, symbol 9 the first sent     |
+|      |                                          |          |                                      | (run, passes). The fixed warm-up     |
+|      |                                          |          |                                      | fails it (run, Review Cases, section |
+|      |                                          |          |                                      | 2).                                  |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R14  | A reset of one domain leaves the         | medium   | The full configuration is sent again | ``+test=qam16`` (``presetn`` alone,  |
 |      | register file and the datapath with      |          | after either reset, and no symbol is | then ``eq_rst_n`` alone),            |
@@ -148,19 +155,24 @@ review testbench holds the directed cases of R12, R13 and R15. A run marked
 |      | alone the ``eq_clk`` copy is cleared     |          | (cfg_ok).                            | ``+test=reset_cdc`` (each reset in   |
 |      | while CTRL still reads 1.                |          |                                      | each cycle of a configuration        |
 |      |                                          |          |                                      | transfer), all at the minimum reset  |
-|      |                                          |          |                                      | lengths (run, passes).               |
+|      |                                          |          |                                      | lengths (run, passes). Without the   |
+|      |                                          |          |                                      | resend after ``eq_rst_n``            |
+|      |                                          |          |                                      | ``+test=qam16`` fails, and without   |
+|      |                                          |          |                                      | the one after ``presetn``            |
+|      |                                          |          |                                      | ``+test=reset_cdc`` fails (run,      |
+|      |                                          |          |                                      | Review Cases, section 2).            |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R15  | With the buffer tested per stream, a     | high     | The buffer is tested once, at the    | Review testbench,                    |
 |      | buffer released inside the skew window   |          | earliest first, for all four         | ``+test=window_release`` on          |
 |      | is free for the late streams and not for |          | branches, and ``br_input`` writes    | review_window_release, with the      |
-|      | the early ones, so some branches write   |          | only the buffer that was free then.  | streams 0, 3, 10 and 16 cycles apart |
-|      | the symbol and others do not, and the    |          |                                      | and symbol 7's buffer released       |
-|      | branches then hold different symbols.    |          |                                      | inside symbol 9's window: no stream  |
-|      |                                          |          |                                      | of symbol 9 may be saved (written).  |
-|      |                                          |          |                                      | Its first run released the buffer 24 |
-|      |                                          |          |                                      | cycles after the first instead of 6  |
-|      |                                          |          |                                      | to 11, outside the window, so the    |
-|      |                                          |          |                                      | case has not yet tested the release. |
+|      | the early ones, so some branches write   |          | only the buffer that was free then.  | streams 0, 3, 10 and 16 cycles       |
+|      | the symbol and others do not, and the    |          |                                      | apart. Symbol 7's buffer is released |
+|      | branches then hold different symbols.    |          |                                      | 7 cycles after symbol 9's first on   |
+|      |                                          |          |                                      | fft0, which the run checks from the  |
+|      |                                          |          |                                      | ports, and the later output equals   |
+|      |                                          |          |                                      | the model (run, passes). A buffer    |
+|      |                                          |          |                                      | tested per stream fails it (run,     |
+|      |                                          |          |                                      | Review Cases, section 2).            |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 
 --------------------------
