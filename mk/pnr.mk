@@ -34,6 +34,7 @@ pnr_check_tool = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set; include 
 .PHONY: pnr-branch-import pnr-branch-floorplan pnr-branch-gpl pnr-branch-place \
         pnr-branch-abstract pnr-branch-cts pnr-branch-grt pnr-branch-route pnr-branch-final \
         pnr-branch-views pnr-top-import pnr-top-floorplan pnr-top-place \
+        pnr-top-cts pnr-top-grt pnr-top-route pnr-top-final pnr-top-picture \
         pnr-pictures pnr-check pnr-clean
 
 # ------------------------------------------------------------------
@@ -176,6 +177,44 @@ pnr-top-place: pnr-top-import
 	$(call pnr_flow,vesoul_eq) BRANCH_VIEWS=$(abspath $(BRANCH_VIEWS)) place
 	cp $(TOP_RESULTS)/3_5_place_dp.def $(PNR_DIR)/vesoul_eq/placed.def
 	cp $(TOP_RESULTS)/3_5_place_dp.v   $(PNR_DIR)/vesoul_eq/placed.v
+
+# Clock tree, routes and final layout
+# The partitions take the routed views and GDS of eq_branch. Each call
+# goes on from the last stage that is still up to date.
+TOP_REPORTS := $(call pnr_work,vesoul_eq)/reports/$(PNR_PLATFORM)/vesoul_eq/base
+BRANCH_GDS  := $(PNR_DIR)/eq_branch/routed.gds
+top_flow     = $(call pnr_flow,vesoul_eq) BRANCH_VIEWS=$(abspath $(BRANCH_VIEWS)) \
+    BRANCH_GDS=$(abspath $(BRANCH_GDS))
+
+pnr-top-cts: pnr-top-import
+	$(pnr_check_tool)
+	$(top_flow) cts
+	cat $(TOP_REPORTS)/4_clock_taps.rpt $(TOP_REPORTS)/4_cts_judge.rpt
+
+pnr-top-grt: pnr-top-import
+	$(pnr_check_tool)
+	$(top_flow) grt
+	cat $(TOP_REPORTS)/5_grt_judge.rpt
+
+pnr-top-route: pnr-top-import
+	$(pnr_check_tool)
+	$(top_flow) route
+
+pnr-top-final: pnr-top-import
+	$(pnr_check_tool)
+	$(if $(wildcard $(BRANCH_GDS)),,$(error $(BRANCH_GDS) is missing; run pnr-branch-final))
+	$(top_flow) finish
+	cp $(TOP_RESULTS)/6_final.def $(PNR_DIR)/vesoul_eq/routed.def
+	cp $(TOP_RESULTS)/6_final.gds $(PNR_DIR)/vesoul_eq/routed.gds
+	cp $(TOP_RESULTS)/6_final.v   $(PNR_DIR)/vesoul_eq/routed.v
+	cat $(TOP_REPORTS)/6_summary.rpt
+
+pnr-top-picture:
+	PICTURE_DEF=$(PNR_DIR)/vesoul_eq/routed.def PICTURE_LEFS="$(TOP_LEFS)" \
+	PICTURE_PNG=$(PNR_DIR)/vesoul_eq_routed.png QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_EXE) -gui -exit flow/hooks/routed_picture.tcl > $(PNR_DIR)/vesoul_eq_routed.log 2>&1 \
+	    || { tail -5 $(PNR_DIR)/vesoul_eq_routed.log; exit 1; }
+	@echo "Picture in $(PNR_DIR)/vesoul_eq_routed.png; copy it to runs/ once looked at"
 
 # ------------------------------------------------------------------
 # Timing, checks and pictures

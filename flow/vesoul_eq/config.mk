@@ -13,6 +13,7 @@ KIT_SRAM   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_64    := RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_32    := RM_IHPSG13_1P_512x32_c2_bm_bist
 BRANCH_VIEWS ?= $(FLOW_DIR)/../build/pnr/eq_branch/views
+BRANCH_GDS   ?= $(FLOW_DIR)/../build/pnr/eq_branch/routed.gds
 
 # ------------------------------------------------------------------
 # Kit and partition views
@@ -21,8 +22,9 @@ export TECH_LEF               = $(KIT_CELLS)/lef/sg13g2_tech.lef
 export SC_LEF                 = $(KIT_CELLS)/lef/sg13g2_stdcell.lef
 export ADDITIONAL_LEFS        = $(KIT_SRAM)/lef/$(SRAM_64).lef $(KIT_SRAM)/lef/$(SRAM_32).lef \
                                 $(BRANCH_VIEWS)/eq_branch.lef
-export GDS_FILES              = $(KIT_CELLS)/gds/sg13g2_stdcell.gds
-export ADDITIONAL_GDS         = $(KIT_SRAM)/gds/$(SRAM_64).gds $(KIT_SRAM)/gds/$(SRAM_32).gds
+export GDS_FILES              = $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
+export ADDITIONAL_GDS         = $(KIT_SRAM)/gds/$(SRAM_64).gds $(KIT_SRAM)/gds/$(SRAM_32).gds \
+                                $(BRANCH_GDS)
 
 export CORNERS                = slow fast
 export SLOW_LIB_FILES         = $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -99,14 +101,40 @@ export SCAN_SYNC_PATTERN      = *stage1*
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
+# The SRAMs leave the tree while it is built and are then clocked from
+# an earlier tap, aimed at 1.0 ns ahead of the registers at the slow
+# corner and 0.5 ns at the fast one (slow, fast below). That covers
+# their input hold without delay cells. The partitions stay on the
+# tree, which starts their clock pins early by the insertion delay of
+# their timing views.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 160
+export PRE_CTS_TCL            = $(FLOW_DIR)/hooks/sram_clock_detach.tcl
+export SRAM_CLOCK_ADVANCE     = 1.0 0.5
+export SRAM_CLOCK_TAP_DELAY   = 0.2 0.1
+export SRAM_CLOCK_BUFFER      = sg13g2_buf_8
+export SRAM_CLOCK_TRIALS      = 8
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/hooks/post_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/hooks/top_post_cts.tcl
 export CLOSING_SDC            = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.1
 
 # ------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/hooks/route_adjust.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/hooks/top_route_prep.tcl
+export SKIP_ANTENNA_REPAIR    = 1
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/hooks/route_antennas.tcl
+export ANTENNA_MARGIN         = 30
+
+# ------------------------------------------------------------------
+# Detailed route and fill
+# ------------------------------------------------------------------
+# Decap cells break rule M1.b, so the rows get plain fill cells.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ------------------------------------------------------------------
+# Final report and layout
+# ------------------------------------------------------------------
+export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/hooks/top_summary.tcl
