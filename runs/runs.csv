@@ -10,3 +10,8 @@ place-m2,eq_branch,place,0.601,0.000,-0.607,0,-,1001371
 place-m2,vesoul_eq,place,0.324,0.000,-0.160,39,-,6988097
 synthesis-m2,eq_branch,synthesis,-1.040,-81.354,-,-,-,941401
 synthesis-m2,vesoul_eq,synthesis,-2.739,-556.759,-,-,-,5138795
+place-m2-routed-views,vesoul_eq,place,0.440,0.000,-,3,-,6991622
+cts-m2,vesoul_eq,cts,-0.139,-0.254,0.100,-,-,7032046
+grt-m2-corner-spread,vesoul_eq,grt,0.157,0.000,0.100,39,-,-
+route-m2-first,vesoul_eq,route,0.124,0.000,0.100,16,34,7064480
+final-m2,vesoul_eq,final,0.445,0.000,0.069,16,0,7064491
