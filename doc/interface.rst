@@ -268,7 +268,7 @@ outcomes at the ports are given in the following table.
 | before ``eq_rst_n`` fell           | after the reset, and a W1C is lost.                            |
 +------------------------------------+----------------------------------------------------------------+
 | ``eq_rst_n`` released              | The register file sends its configuration again. APB accesses  |
-|                                    | other than ID are accepted again about 5 ``eq_clk`` and 2 to 3 |
+|                                    | other than ID are accepted again about 5 ``eq_clk`` and 3 to 4 |
 |                                    | ``pclk`` cycles after the release, cfg_ok follows within 150   |
 |                                    | ns, and a symbol opened before it is dropped.                  |
 +------------------------------------+----------------------------------------------------------------+
