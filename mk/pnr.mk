@@ -33,7 +33,7 @@ pnr_check_tool = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set; include 
 
 .PHONY: pnr-branch-import pnr-branch-floorplan pnr-branch-gpl pnr-branch-place \
         pnr-branch-abstract pnr-branch-cts pnr-branch-grt pnr-branch-route pnr-branch-final \
-        pnr-branch-views pnr-top-import pnr-top-floorplan pnr-top-place \
+        pnr-branch-views pnr-branch-picture pnr-top-import pnr-top-floorplan pnr-top-place \
         pnr-top-cts pnr-top-grt pnr-top-route pnr-top-final pnr-top-picture \
         pnr-pictures pnr-check pnr-clean
 
@@ -280,6 +280,13 @@ pnr-pictures:
 	$(call pnr_picture,$(PNR_DIR)/eq_branch/placed.def,$(BRANCH_LEFS),$(PNR_DIR)/eq_branch_placed.png)
 	$(call pnr_picture,$(PNR_DIR)/vesoul_eq/placed.def,$(TOP_LEFS),$(PNR_DIR)/vesoul_eq_placed.png)
 	@echo "Pictures in $(PNR_DIR); copy them to runs/ once looked at"
+
+pnr-branch-picture:
+	PICTURE_DEF=$(PNR_DIR)/eq_branch/routed.def PICTURE_LEFS="$(BRANCH_LEFS)" \
+	PICTURE_PNG=$(PNR_DIR)/eq_branch_routed.png QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_EXE) -gui -exit flow/hooks/routed_picture.tcl > $(PNR_DIR)/eq_branch_routed.log 2>&1 \
+	    || { tail -5 $(PNR_DIR)/eq_branch_routed.log; exit 1; }
+	@echo "Picture in $(PNR_DIR)/eq_branch_routed.png; copy it to runs/ once looked at"
 
 pnr-clean:
 	rm -rf $(PNR_DIR)/eq_branch $(PNR_DIR)/vesoul_eq

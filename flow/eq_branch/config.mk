@@ -108,8 +108,9 @@ export ANTENNA_MARGIN         = 30
 # ------------------------------------------------------------------
 # Detailed route and fill
 # ------------------------------------------------------------------
-# The router cures antennas itself. Decap cells break rule M1.b, so
-# the rows are filled with plain fill cells.
+# The router clears the antenna faults that it finds, and the stock
+# repair after it names no diode cell, so it is left out. Decap cells
+# break rule M1.b, so the rows are filled with plain fill cells.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 

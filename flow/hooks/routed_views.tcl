@@ -17,12 +17,15 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(VIEW_DB)
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(VIEW_RCX)
+extract_parasitics -ext_model_file $::env(VIEW_RCX)
+file mkdir $::env(VIEW_DIR)
+set spef $::env(VIEW_DIR)/$::env(VIEW_NAME)_$::env(VIEW_CORNER).spef
+write_spef $spef
+read_spef $spef
 
 # The top's tree supplies the source latency.
 set_clock_latency -source 0 [all_clocks]
 
-file mkdir $::env(VIEW_DIR)
 write_timing_model -library_name $::env(VIEW_NAME)_$::env(VIEW_CORNER) \
     $::env(VIEW_DIR)/$::env(VIEW_NAME)_$::env(VIEW_CORNER).lib
 
