@@ -10,7 +10,9 @@ The top was placed again on the routed views of eq_branch (LEF and one
 Liberty per corner, from the routed partition) and taken through clock tree,
 global route, detailed route, fill and GDS with ``make pnr-top-place``,
 ``pnr-top-cts``, ``pnr-top-grt``, ``pnr-top-route`` and ``pnr-top-final``.
-The GDS holds the four partitions from the partition's own routed GDS.
+The GDS holds the four partitions from the partition's own routed GDS. A
+run of these targets from the synthesized netlist took 4 min 12 s on four
+threads and gave the same figures again.
 Figures are from the flow's own timing with two corners loaded, 5% OCV and
 the flow mode of the constraints (scan enable free), with placement
 parasitics after the tree, global-route parasitics at global route and
@@ -76,7 +78,9 @@ ungated tap, each behind a buffer of its own, aimed at 1.0 ns ahead of the
 registers' mean at the slow corner and 0.5 ns at the fast one. That covers
 their input hold without delay cells. The tree reached a latency of 2.00 to
 3.68 ns at the slow corner, of which 1.68 ns of skew is the planned lead of
-the partition pins. It has 1,617 buffers on eq_clk and 28 on pclk.
+the partition pins. It has 1,617 buffers on eq_clk and 28 on pclk. Across the corridor and
+the channels, where rows lie far apart, buffers stand up to 261 um apart
+instead of the 160 um asked for.
 
 The advances after routing, against the mean latency of the top's registers,
 are given in the following table. The partition's view gives an insertion
@@ -187,12 +191,29 @@ repair then found no net over the limit. In the GDS every signal pin of the
 top and of the partitions lies on its layer's pin datatype (2) with drawn
 metal under it, so no copy to another datatype was needed.
 
+------------------
+6. Sign-off slack
+------------------
+
+The slack and electrical groups of the sign-off were run on the routed
+layout, with ``def`` and ``gds`` under ``[files]`` pointing at
+``build/pnr/vesoul_eq/routed.def`` and ``routed.gds`` and the partition's
+``gds`` at ``build/pnr/eq_branch/routed.gds``, which the configuration does
+not name yet. Both passed (45 of 45 and 19 of 19 items) in the func and shift
+modes at both corners on extracted parasitics, with the partitions timed by
+their views::
+
+    PASS  electrical   19 of 19 items passed, 243 s
+    PASS  slack        45 of 45 items passed, 244 s
+    figures: period_ns=8.474 setup_slack_ns=0.74252 hold_slack_ns=0.09132
+
 ------------------------
-6. Open and not checked
+7. Open and not checked
 ------------------------
 
 The partition views are of the routed partition. Paths inside the
-partitions are timed through them only, and flat timing was not run. The
+partitions are timed through them only, and flat timing was not run. Of the
+sign-off only the slack and electrical groups were run. The
 antennas were judged only by the router's rules. The stricter deck for
 hardened blocks, DRC, LVS and IR drop were not run on the top's GDS. The
 register skew of the top (0.471 ns at the slow corner) is larger than the
