@@ -15,3 +15,7 @@ cts-m2,vesoul_eq,cts,-0.139,-0.254,0.100,-,-,7032046
 grt-m2-corner-spread,vesoul_eq,grt,0.157,0.000,0.100,39,-,-
 route-m2-first,vesoul_eq,route,0.124,0.000,0.100,16,34,7064480
 final-m2,vesoul_eq,final,0.445,0.000,0.069,16,0,7064491
+cts-m2,eq_branch,cts,0.556,0.000,0.100,-,-,1012792
+grt-m2,eq_branch,grt,0.356,0.000,0.100,0,-,1014327
+final-m2,eq_branch,final,0.319,0.000,0.094,0,0,1014327
+signoff-m2,eq_branch,signoff,0.686,0.000,0.130,0,0,1014327
