@@ -120,6 +120,8 @@ pnr-branch-abstract: $(BRANCH_RESULTS)/3_place.odb
 # Clock tree, routes and final layout
 # Each call goes on from the last stage that is still up to date. The
 # final stage writes the GDS and a summary of slack, clock and cells.
+# The GDS is copied without time stamps, so that the same layout always
+# gives the same file.
 pnr-branch-cts: pnr-branch-import
 	$(pnr_check_tool)
 	$(call pnr_flow,eq_branch) cts
@@ -137,7 +139,7 @@ pnr-branch-final: pnr-branch-import
 	$(pnr_check_tool)
 	$(call pnr_flow,eq_branch) finish
 	cp $(BRANCH_RESULTS)/6_final.def $(PNR_DIR)/eq_branch/routed.def
-	cp $(BRANCH_RESULTS)/6_final.gds $(PNR_DIR)/eq_branch/routed.gds
+	$(PYTHON_EXE) flow/hooks/gds_untimed.py $(BRANCH_RESULTS)/6_final.gds $(PNR_DIR)/eq_branch/routed.gds
 	cp $(BRANCH_RESULTS)/6_final.v   $(PNR_DIR)/eq_branch/routed.v
 	cat $(call pnr_work,eq_branch)/reports/$(PNR_PLATFORM)/eq_branch/base/6_summary.rpt
 

@@ -83,7 +83,8 @@ export SCAN_SYNC_PATTERN      = *stage1*
 # from an earlier tap, aimed at 1.0 ns ahead of the registers at the
 # slow corner and 0.5 ns at the fast one (slow, fast below). That
 # covers their input hold (1.0 and 0.41 ns) without delay cells. The
-# tap delay is that of each SRAM's own buffer and its wire.
+# tap delay (each SRAM's own buffer and its wire) only ranks the taps,
+# of which the best few are tried and measured.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export PRE_CTS_TCL            = $(FLOW_DIR)/hooks/sram_clock_detach.tcl
