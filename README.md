@@ -11,39 +11,46 @@ branches, solves the banded system by LDL factorization and substitution, runs
 two cancellation passes and sends equalized symbols with an 8-bit reliability
 to the demapper. Control is APB4. The design holds 20 SRAMs.
 
-<img src="runs/vesoul_eq_placed.png" width="360" alt="vesoul_eq placed on its L floorplan">
+<img src="runs/vesoul_eq_routed.png" width="360" alt="vesoul_eq routed on its L floorplan">
 
-The top level placed on its L floorplan (the notch is the demapper and FEC
-block's area; the four partitions are shown as their abstracts).
+The top level routed on its L floorplan. The notch at the upper right is
+the demapper and FEC block's area, and the four partitions are drawn as
+their outlines (two in the left arm, two in the bottom arm).
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size; the testbench passes at both levels; clock tree, routing, GDS and
-the whole sign-off run are not complete. Open items are listed in
-`signoff/pending` and below.
+The partition `eq_branch` is routed to GDS and gives **SIGNOFF PASS** in a
+whole sign-off run. The top level `vesoul_eq` is routed to GDS on the
+partition's routed views, and its sign-off timing and electrical checks pass;
+its whole sign-off has not been run, so **the design as a whole is not signed
+off**. The top's mutant check misses its bar (22 of 30 caught, bar 26), which
+stands in `signoff/pending` with the reason for each survivor. The project's
+own checks of the next stage (flat timing across the hierarchy, scan shift
+simulation, four-state reset simulation, channel width, TopMetal1 pin match)
+are not written yet.
 
 ## Targets and results
 
-Measured figures name the commit and the run that made them. Placed timing
-uses ideal clocks and placement parasitics, and the top is timed through the
-placed partition's abstract, so those figures are estimates until sign-off.
+Measured figures name the commit and the run that made them. The top is
+timed through the routed partition's timing views, not flat, so its
+figures are estimates until flat timing is run.
 
 | Target (specification) | Measured | Commit, run |
 |---|---|---|
-| Equalizer clock 118 MHz (8.474 ns), slow corner, 5% OCV, 250 ps uncertainty | placed setup WNS +0.601 ns (eq_branch), +0.324 ns (vesoul_eq), TNS 0 | a23766f, `make pnr-branch-timing`, `make pnr-top-timing` (runs/place_branch.rst, runs/place_top.rst) |
-| Scan shift 25 MHz | placed setup WNS +10.24 ns (eq_branch), +19.39 ns (vesoul_eq) | a23766f, same runs |
-| Hold 50 ps, slow and fast | not met yet: -0.607 ns on SRAM inputs before the clock tree (no repair yet) | a23766f, same runs |
-| APB clock 50 MHz asynchronous; APB 9 ns each way; branch input 4.2 ns; demapper output 3.0 ns | constrained with `at_mean_arrival`; no violation at placement; early sign-off passes | a23766f, `make early-branch`, `make early-top` |
-| Symbol within 14,868 cycles | 13,825 cycles (`FIGURE symbol_cycles`) | 31982d5, `signoff run signoff/vesoul_eq.toml --only lock,design,bench` |
-| Cell estimate 17,000 per partition, 14,000 top (about 82,000) | 22,664 logic cells per partition at two multipliers; 37,319 at the top | 8ce0d7f, `make synth` (runs/synthesis.rst) |
+| Equalizer clock 118 MHz (8.474 ns), slow corner, 5% OCV, 250 ps setup uncertainty | sign-off setup slack +0.686 ns (eq_branch), +0.743 ns (vesoul_eq, estimate) | d64bd5f, `signoff run signoff/eq_branch.toml` (runs/signoff_eq_branch.txt); 7fbdbb4, sign-off slack group on the routed top (runs/route_top.rst) |
+| Hold, 50 ps uncertainty, slow and fast | sign-off hold slack +0.130 ns (eq_branch, fast), +0.091 ns (vesoul_eq, fast, estimate) | same runs |
+| Scan shift 25 MHz | sign-off setup slack +10.0 ns (eq_branch), +19.9 ns (vesoul_eq) | same runs |
+| APB 50 MHz asynchronous, 9 ns each way; branch input 4.2 ns; demapper output 3.0 ns | budgets with `at_mean_arrival`; slack, clocks and port-skew checks pass | same runs |
+| Symbol within 14,868 cycles | 13,825 cycles (`FIGURE symbol_cycles`, two multipliers) | 31982d5, `signoff run signoff/vesoul_eq.toml --only lock,design,bench` |
+| Cell estimate 17,000 per partition, 14,000 top | 22,664 logic cells per partition at two multipliers (the nearest of 2, 3 and 4); 37,236 at the top | 7c93a7e, `make synth` (runs/synthesis.rst) |
 | 20 SRAMs | 16 in the partitions, 4 at the top | RTL |
-| Starting utilization 52% in partitions | 50.4% (plan's definition, flops as scan flops) | a23766f, `make pnr-branch-check` |
-| Plain channels between partitions at most 30 um | 20 um by the floorplan; no own measuring script yet | a23766f, flow/hooks/top_geometry.tcl |
-| Hold buffers under 10% of cell area | not measured (no clock tree yet) | |
-| Static IR drop 3% per rail (2.0% partition, 1.0% top) | not measured | |
-| Full scan and clock gating | 4 chains per partition, 3 eq_clk and 1 pclk chain at the top; clock gates with test enable | a23766f, runs/place_*.rst |
-| No instance outside the approved cell list | audit passes on both synthesized netlists and the placed partition | fb37f3c, `make audit` |
+| Starting utilization 52% in partitions | 50.4% (flops counted as scan flops, SRAMs and keep-outs left out) | a23766f, `make pnr-branch-check` (runs/place_branch.rst) |
+| Plain channels between partitions at most 30 um | 20 um between stacked partitions by the floorplan; not measured by a script of the project's own | flow/hooks/top_geometry.tcl |
+| Hold buffers under 10% of cell area | 0.70% (eq_branch), 4.52% (vesoul_eq) | d64bd5f (runs/route_branch.rst); 8e8f579 (runs/route_top.rst) |
+| Static IR drop 3% per rail (2.0% partition, 1.0% top) | 0.07% in the partition, fed over all its TopMetal1 pins; top not run | d64bd5f, whole sign-off of eq_branch |
+| Full scan and clock gating | 4 chains per partition, 3 eq_clk and 1 pclk chain at the top; clock gates with test enable | a23766f (runs/place_*.rst) |
+| No instance outside the approved cell list | audit passes on both synthesized netlists and the placed partition | 2d8765f, `make audit` in CI |
+| DRC and LVS | eq_branch: no DRC marker (extra rules included, density not checked), LVS matched with the SRAMs as black boxes; top: not run | d64bd5f, whole sign-off of eq_branch |
 
 ## Using the repository
 
