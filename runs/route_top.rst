@@ -191,6 +191,11 @@ repair then found no net over the limit. In the GDS every signal pin of the
 top and of the partitions lies on its layer's pin datatype (2) with drawn
 metal under it, so no copy to another datatype was needed.
 
+The kit's antenna deck, made stricter so that a driver joined only on a
+higher metal does not count as protection, was run on the merged GDS with
+the partitions' contents (296 million polygons, 38 minutes). It reported no
+violation.
+
 ------------------
 6. Sign-off slack
 ------------------
