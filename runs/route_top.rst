@@ -218,8 +218,8 @@ their views::
 
 The partition views are of the routed partition. Paths inside the
 partitions are timed through them only, and flat timing was not run. Of the
-sign-off only the slack and electrical groups were run. The
-antennas were judged only by the router's rules. The stricter deck for
-hardened blocks, DRC, LVS and IR drop were not run on the top's GDS. The
-register skew of the top (0.471 ns at the slow corner) is larger than the
+sign-off only the slack and electrical groups were run, and DRC, LVS and
+IR drop were not run on the top's GDS. The layout was not checked for
+equivalence with the RTL. The corner's congestion is left to a placement
+region for the pivot loop, which was not tried. The register skew of the top (0.471 ns at the slow corner) is larger than the
 partition's and was not bounded in the tree.
