@@ -221,5 +221,6 @@ partitions are timed through them only, and flat timing was not run. Of the
 sign-off only the slack and electrical groups were run, and DRC, LVS and
 IR drop were not run on the top's GDS. The layout was not checked for
 equivalence with the RTL. The corner's congestion is left to a placement
-region for the pivot loop, which was not tried. The register skew of the top (0.471 ns at the slow corner) is larger than the
-partition's and was not bounded in the tree.
+region for the pivot loop, which was not tried. The register skew of the
+top (0.471 ns at the slow corner) is larger than the partition's and was not
+bounded in the tree.
