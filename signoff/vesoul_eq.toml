@@ -59,6 +59,8 @@ load_ff = 10
 # ------------------------------------------------------------
 [files]
 synth = "build/synth/vesoul_eq/vesoul_eq.v"
+def   = "build/pnr/vesoul_eq/routed.def"
+gds   = "build/pnr/vesoul_eq/routed.gds"
 
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
@@ -68,6 +70,7 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
 [[macro]]
 name = "eq_branch"
 lef  = "build/pnr/eq_branch/views/eq_branch.lef"
+gds  = "build/pnr/eq_branch/routed.gds"
 
 [macro.lib]
 slow    = "build/pnr/eq_branch/views/eq_branch_slow.lib"
