@@ -157,8 +157,14 @@ took 28 minutes, and every check passed but ``record``::
 
 It was run again on the same layout with ``--record``, which wrote the
 partition's figures to ``runs/signoff.csv`` and ended in ``SIGNOFF PASS
-eq_branch: 28 passed`` after 26 minutes. Its figures by mode and corner are
-given in the following table, and an excerpt of its report is kept in
+eq_branch: 28 passed`` after 26 minutes. The streamed GDS carries the time
+at which it was written, so a rerun of the unchanged layout gave another
+checksum, to which the top's sign-off ties this report. The GDS is now
+copied without time stamps, and two copies of the same layout are equal
+byte for byte. The third run, on that file, ended in ``SIGNOFF PASS
+eq_branch: 29 passed`` with ``record`` among them, after 32 minutes. Its
+figures by mode and corner, the same as the second run's, are given in the
+following table, and an excerpt of its report is kept in
 ``signoff_eq_branch.txt``.
 
 +-----------------------------+-----------+-----------+-----------+
