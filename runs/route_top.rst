@@ -224,3 +224,29 @@ equivalence with the RTL. The corner's congestion is left to a placement
 region for the pivot loop, which was not tried. The register skew of the
 top (0.471 ns at the slow corner) is larger than the partition's and was not
 bounded in the tree.
+
+-------------------------------
+8. Structure of the routed top
+-------------------------------
+
+The placement, macros, grid, routing, antenna, structure, crossings and
+equivalence groups of the sign-off were run on the routed top
+(``--only placement,macros,grid,routing,antenna,structure,crossings,equiv``,
+commit ``a33e786``). Six passed, and structure and equiv failed::
+
+    FAIL  structure    5 of 7 items passed
+        fail loop: 12 combinational loops not listed: (output906), (output907), ...
+        fail drivers: 12 nets with drivers that can fight: scan_out[10], scan_out[11], ...
+    FAIL  equiv        6 of 7 items passed
+        fail loops: only in the final netlist: the loop through scan_out[4], ...
+
+The buffers that the clock-tree stage puts at the scan output ports move
+each port onto a new net and leave the port's name on the net in front of
+the buffer (``scan_out[10]`` from ``output906`` to ``scan_out_buffer_10``).
+The trace goes by name and takes that net for the port. A rename of those
+nets in the clock-tree hook changed the later repair, and detailed routing
+then stopped on a pin without access (DRT-0073 at ``rebuffer1094/A``), so the
+rename was taken out and the layout of section 1 stands. The rename belongs
+after detailed routing, where it cannot move anything. Both checks stand in
+``signoff/pending``.
+
