@@ -1,5 +1,5 @@
 # --------------------------------------------------------------
-# fixed.py    Integer rounding, saturation and complex helpers
+# fixed.py    Integer rounding, saturation and complex arithmetic
 # --------------------------------------------------------------
 
 import numpy as np

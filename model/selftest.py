@@ -1,5 +1,5 @@
 # --------------------------------------------------------------
-# selftest.py    Checks of the model's helpers and admission
+# selftest.py    Checks of the model's arithmetic and admission
 # --------------------------------------------------------------
 
 import sys
