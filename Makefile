@@ -14,7 +14,7 @@ BUILD   := build
 space := $(subst ,, )
 comma := ,
 
-.PHONY: all cells synth synth-branch synth-top eqcheck-branch check-placed-branch \
+.PHONY: all cells synth synth-branch synth-top equiv-branch check-placed-branch \
         audit early-branch early-top bench ci versions FORCE
 all:
 
@@ -142,7 +142,7 @@ synth:        synth-branch synth-top
 
 # The branch after global placement against its RTL. Scan is stitched
 # by then, so scan_out is taken off both designs.
-EQUIV_DIR := $(BUILD)/eqcheck/eq_branch
+EQUIV_DIR := $(BUILD)/equiv/eq_branch
 
 branch_reference = $(call equiv_reference,eq_branch,$(EQUIV_DIR)/in,$(CELL_LIB) $(SRAM_LIBS),scan_out,$(BRANCH_SOURCES))
 
@@ -159,7 +159,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
 	$(call logged,$(call equiv_run,$(EQUIV_DIR)),$(EQUIV_DIR)/run.log)
 	tail -n 1 $(EQUIV_DIR)/run.log | tee $@
 
-eqcheck-branch: $(EQUIV_DIR)/passed
+equiv-branch: $(EQUIV_DIR)/passed
 
 # The placed branch and its views come from the layout flow.
 $(BRANCH_PLACED_DEF) $(BRANCH_PLACED_NETLIST) &: $(BRANCH_NETLIST)
@@ -228,7 +228,7 @@ early-top: $(TOP_NETLIST)
 # One step at a time, each timed, with the short ones first and the
 # mutants last.
 CI_STEPS := synth pnr-branch-gpl check-placed-branch pnr-branch-check audit \
-            eqcheck-branch early-branch early-top bench
+            equiv-branch early-branch early-top bench
 
 ci: versions
 	@for step in $(CI_STEPS); do \
@@ -240,4 +240,4 @@ ci: versions
 versions:
 	@$(tool_versions)
 
-all: synth eqcheck-branch audit
+all: synth equiv-branch audit

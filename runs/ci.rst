@@ -24,7 +24,7 @@ pnr-branch-gpl           1         reused from the placement above
 check-placed-branch      19        pass in func and shift
 pnr-branch-check         2         floorplan and scan settings pass
 audit                    4         every instance approved
-eqcheck-branch           15        equivalent
+equiv-branch             15        equivalent
 early-branch             48        SIGNOFF PARTIAL, no failure
 early-top                49        SIGNOFF PARTIAL, no failure
 bench (vesoul_eq)        1,422     mutants fail, 20 of 30 caught

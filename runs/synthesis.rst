@@ -57,7 +57,7 @@ FIFO in flops), 923 in ``u_ldl`` and 304 in each partition link.
 
 Synthesis times the netlist with ideal clocks and wires estimated from
 the fanout. On this estimate both levels miss the clock, as the
-following table shows. gatesyn's own layout estimate (FLOW-040) puts
+following table shows. The synthesis tool's own estimate of the layout puts
 all three within the clock by 0.07 to 0.17 ns, and a timing of the
 same top netlist in OpenSTA without wires leaves the eq_clk group 1.02
 ns of slack. Placement will decide between them.
@@ -97,9 +97,9 @@ Some lines of the reports follow::
                10.2432   arrival at u_ldl.t1_term[17]$_DFFE_PP0P_/D (sg13g2_dfrbpq_2)
                 7.9719   required
 
-    Note: [FLOW-040] 30380 cells, 3207 of them registers, area 1019054.0;
-    the clock of 8.47 ns is met with 0.17 ns to spare, by an estimate of the
-    layout (wires, clock tree, buffers at the ports)
+The tool's layout estimate for the partition at M = 3 (30,380 cells,
+3,207 registers) met the clock with 0.17 ns to spare. Its log lines are
+kept under tools/.
 
 4. Open points
 --------------
@@ -131,5 +131,5 @@ to ``p1``). At the top the shift in front of the accumulation in
 ``eq_subst`` now leads (``r_exp`` to ``mac_acc_im``, -2.74 ns), then the
 Newton-Raphson output product of ``eq_recip`` (-2.08 ns) and the
 reliability distance of ``eq_out`` (``c_dist`` to ``d_high``, -2.07 ns).
-gatesyn's layout estimate puts both levels within the clock, by 0.17
+The synthesis tool's layout estimate puts both levels within the clock, by 0.17
 and 0.20 ns.
