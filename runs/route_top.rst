@@ -244,9 +244,14 @@ The buffers that the clock-tree stage puts at the scan output ports move
 each port onto a new net and leave the port's name on the net in front of
 the buffer (``scan_out[10]`` from ``output906`` to ``scan_out_buffer_10``).
 The trace goes by name and takes that net for the port. A rename of those
-nets in the clock-tree hook changed the later repair, and detailed routing
-then stopped on a pin without access (DRT-0073 at ``rebuffer1094/A``), so the
-rename was taken out and the layout of section 1 stands. The rename belongs
-after detailed routing, where it cannot move anything. Both checks stand in
-``signoff/pending``.
+nets was added to the clock-tree hook and the top was rebuilt with
+``make pnr-top-final``. Detailed routing then stopped on a pin without
+access (DRT-0073 at ``rebuffer1094/A``). The rename was taken out and the
+rebuild repeated from the committed scripts (commit ``ec9a197``), and it
+stopped on the same pin, so the stop does not come from the rename. The
+committed flow therefore does not rebuild the routed top of section 1 at
+this commit: that layout was made at commit ``8e8f579``, and the partition
+and shared hooks changed after it. The cause was not traced. Both checks
+stand in ``signoff/pending``, and the rebuild is the first open item of the
+top.
 
