@@ -24,7 +24,10 @@ whole sign-off run. The top level `vesoul_eq` is routed to GDS on the
 partition's routed views, and its sign-off timing and electrical checks pass;
 its whole sign-off has not been run, so **the design as a whole is not signed
 off**. On the routed top the structure and equivalence checks fail on the
-names of the scan-output nets (runs/route_top.rst, section 8). The top's mutant check misses its bar (22 of 30 caught, bar 26), which
+names of the scan-output nets, and a rebuild of the top from the committed
+scripts stops in detailed routing on a pin without access; the routed top's
+figures below come from the layout made at commit 8e8f579
+(runs/route_top.rst, section 8). The top's mutant check misses its bar (22 of 30 caught, bar 26), which
 stands in `signoff/pending` with the reason for each survivor. The project's
 own checks of the next stage (flat timing across the hierarchy, scan shift
 simulation, four-state reset simulation, channel width, TopMetal1 pin match)
