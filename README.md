@@ -41,7 +41,7 @@ figures are estimates until flat timing is run.
 
 | Target (specification) | Measured | Commit, run |
 |---|---|---|
-| Equalizer clock 118 MHz (8.474 ns), slow corner, 5% OCV, 250 ps setup uncertainty | sign-off setup slack +0.686 ns (eq_branch), +0.743 ns (vesoul_eq, estimate) | d64bd5f, `signoff run signoff/eq_branch.toml` (runs/signoff_eq_branch.txt); 7fbdbb4, sign-off slack group on the routed top (runs/route_top.rst) |
+| Equalizer clock 118 MHz (8.474 ns), slow corner, 5% OCV, 250 ps setup uncertainty | sign-off setup slack +0.686 ns (eq_branch), +0.743 ns (vesoul_eq, estimate) | a4fe612, `signoff run signoff/eq_branch.toml` (runs/signoff_eq_branch.txt); 7fbdbb4, sign-off slack group on the routed top (runs/route_top.rst) |
 | Hold, 50 ps uncertainty, slow and fast | sign-off hold slack +0.130 ns (eq_branch, fast), +0.091 ns (vesoul_eq, fast, estimate) | same runs |
 | Scan shift 25 MHz | sign-off setup slack +10.0 ns (eq_branch), +19.9 ns (vesoul_eq) | same runs |
 | APB 50 MHz asynchronous, 9 ns each way; branch input 4.2 ns; demapper output 3.0 ns | budgets with `at_mean_arrival`; slack, clocks and port-skew checks pass | same runs |
@@ -51,10 +51,10 @@ figures are estimates until flat timing is run.
 | Starting utilization 52% in partitions | 50.4% (flops counted as scan flops, SRAMs and keep-outs left out) | a23766f, `make pnr-branch-check` (runs/place_branch.rst) |
 | Plain channels between partitions at most 30 um | 20 um between stacked partitions by the floorplan; not measured by a script of the project's own | flow/hooks/top_geometry.tcl |
 | Hold buffers under 10% of cell area | 0.70% (eq_branch), 4.52% (vesoul_eq) | d64bd5f (runs/route_branch.rst); 8e8f579 (runs/route_top.rst) |
-| Static IR drop 3% per rail (2.0% partition, 1.0% top) | 0.07% in the partition, fed over all its TopMetal1 pins; top not run | d64bd5f, whole sign-off of eq_branch |
+| Static IR drop 3% per rail (2.0% partition, 1.0% top) | 0.07% in the partition, fed over all its TopMetal1 pins; top not run | a4fe612, whole sign-off of eq_branch (runs/signoff_eq_branch.txt) |
 | Full scan and clock gating | 4 chains per partition, 3 eq_clk and 1 pclk chain at the top; clock gates with test enable | a23766f (runs/place_*.rst) |
 | No instance outside the approved cell list | audit passes on both synthesized netlists and the placed partition | 2d8765f, `make audit` in CI |
-| DRC and LVS | eq_branch: no DRC marker (extra rules included, density not checked), LVS matched with the SRAMs as black boxes; top: not run | d64bd5f, whole sign-off of eq_branch |
+| DRC and LVS | eq_branch: no DRC marker (extra rules included, density not checked), LVS matched with the SRAMs as black boxes; top: not run | a4fe612, whole sign-off of eq_branch (runs/signoff_eq_branch.txt) |
 
 ## Using the repository
 
