@@ -43,7 +43,7 @@ the run prints::
 The release must fall 4 to 10 cycles after that first, so that fft1's
 first finds no buffer and fft2's finds one. The rest of pass C2 runs at
 5 cycles a carrier after ``dm_ready`` rises, so the release moves in
-steps of 5 cycles. The lead of 4,227 cycles from the rise to the release
+steps of 5 cycles. The delay of 4,227 cycles from the rise to the release
 was measured on this RTL, and the run fails if it changes.
 
 2. Fault Experiments

@@ -77,7 +77,7 @@ solver leave the tree while it is built and are then hung on an early,
 ungated tap, each behind a buffer of its own, aimed at 1.0 ns ahead of the
 registers' mean at the slow corner and 0.5 ns at the fast one. That covers
 their input hold without delay cells. The tree reached a latency of 2.00 to
-3.68 ns at the slow corner, of which 1.68 ns of skew is the planned lead of
+3.68 ns at the slow corner, of which 1.68 ns of skew is the planned advance of
 the partition pins. It has 1,617 buffers on eq_clk and 28 on pclk. Across the corridor and
 the channels, where rows lie far apart, buffers stand up to 261 um apart
 instead of the 160 um asked for.

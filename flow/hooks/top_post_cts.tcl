@@ -13,7 +13,7 @@ source $::env(FLOW_DIR)/hooks/sram_clock_attach.tcl
 source $::env(FLOW_DIR)/hooks/scan_out_buffers.tcl
 
 # Partition clock advance
-# Each partition pin should lead the top's registers by the insertion
+# Each partition pin should run ahead of the top's registers by the insertion
 # delay that the partition's view gives.
 proc partition_advance {report} {
     set block [ord::get_db_block]
