@@ -6,6 +6,7 @@ PNR_DIR      ?= build/pnr
 PNR_SYNTH    ?= build/synth
 PICTURE_EXE  ?= openroad
 PNR_PLATFORM := ihp-sg13g2
+BRANCH_VIEWS := $(PNR_DIR)/eq_branch/views
 
 # Cells barred from repair and the clock tree: all but the approved
 # list, or the synthesis rules until the list exists.
@@ -40,13 +41,24 @@ pnr_check_tool = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set; include 
 # ------------------------------------------------------------------
 # Netlist import
 # ------------------------------------------------------------------
-# A new netlist, constraint, setting or hook clears the level's earlier
-# layout, since the flow cannot see them through the -o above.
-PNR_HOOKS := $(wildcard flow/hooks/*.tcl)
+# A new netlist, constraint, setting or hook of a level clears its
+# earlier layout, since the flow cannot see them through the -o above.
+# The level's hooks are those its settings name and those they source,
+# and a content stamp of them, of the approved cells and, for the top,
+# of the partition's views decides.
+pnr_named  = $(sort $(addprefix flow/,$(foreach file,$(1),$(shell grep -o 'hooks/[a-z_]*\.\(tcl\|py\)' $(file)))))
+pnr_hooks1 = $(call pnr_named,flow/$(1)/config.mk)
+pnr_hooks2 = $(call pnr_named,$(call pnr_hooks1,$(1)))
+pnr_hooks  = $(sort $(call pnr_hooks1,$(1)) $(call pnr_hooks2,$(1)) $(call pnr_named,$(call pnr_hooks2,$(1))))
+pnr_inputs = $(PNR_SYNTH)/$(1)/$(1).v constraints/$(1).sdc flow/$(1)/config.mk \
+    $(call pnr_hooks,$(1)) $(APPROVED_CELLS) \
+    $(if $(filter vesoul_eq,$(1)),$(wildcard $(BRANCH_VIEWS)/eq_branch.lef $(BRANCH_VIEWS)/eq_branch_*.lib))
 
 define pnr_import
-$(call pnr_results,$(1))/1_2_yosys.v: $(PNR_SYNTH)/$(1)/$(1).v constraints/$(1).sdc \
-        flow/$(1)/config.mk $(PNR_HOOKS) $(APPROVED_CELLS)
+$(call pnr_work,$(1))/inputs.sha: FORCE | $(PNR_SYNTH)/$(1)/$(1).v $(APPROVED_CELLS)
+	$$(call stamp,$(call pnr_inputs,$(1)),import $(1))
+
+$(call pnr_results,$(1))/1_2_yosys.v: $(call pnr_work,$(1))/inputs.sha
 	rm -rf $(call pnr_work,$(1))/results $(call pnr_work,$(1))/logs \
 	       $(call pnr_work,$(1))/reports $(call pnr_work,$(1))/objects
 	mkdir -p $(call pnr_results,$(1))
@@ -89,7 +101,6 @@ pnr-branch-place: pnr-branch-import
 # SDC loses its driving cells, which name the slow library, and the LEF
 # loses its TopMetal1 obstruction, because the partition has nothing
 # there but its supply pins, which the top's straps must cover.
-BRANCH_VIEWS := $(PNR_DIR)/eq_branch/views
 
 PNR_KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 pnr_corner_libs = $(PNR_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
