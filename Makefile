@@ -15,7 +15,7 @@ space := $(subst ,, )
 comma := ,
 
 .PHONY: all cells synth synth-branch synth-top equiv-branch check-placed-branch \
-        audit early-branch early-top bench ci versions FORCE
+        audit early-branch early-top bench feed-points ci versions FORCE
 all:
 
 # --------------------------------------------------------------
@@ -204,9 +204,9 @@ audit: $(APPROVED_CELLS) $(BRANCH_NETLIST) $(TOP_NETLIST) $(BRANCH_PLACED_NETLIS
 SIGNOFF      := signoff
 SIGNOFF_JOBS ?= $(THREADS)
 
-# The testbench with its mutants, at both levels, each run in a folder
+# The testbench with its mutants and coverage, at both levels, each run in a folder
 # of its own.
-bench_checks := lock,design,bench,mutants
+bench_checks := lock,design,bench,mutants,coverage
 
 # Both levels run before a failure of either is reported.
 bench:
@@ -214,6 +214,14 @@ bench:
 	$(SIGNOFF) run signoff/vesoul_eq.toml --only $(bench_checks) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vesoul_eq.bench || status=1; \
 	$(SIGNOFF) run signoff/eq_branch.toml --only $(bench_checks) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eq_branch.bench || status=1; \
 	exit $$status
+
+# Feed points of the top's IR analysis, from its routed layout. The
+# file is committed and named by the top's configuration.
+FEED_FILE := signoff/vesoul_eq.feed.toml
+
+feed-points:
+	FEED_LEFS="$(TOP_LEFS)" FEED_DEF=$(PNR_DIR)/vesoul_eq/routed.def FEED_PITCH=200 \
+	FEED_OUT=$(FEED_FILE) openroad -no_init -exit scripts/feed_points.tcl
 
 early-branch: $(BRANCH_PLACED_DEF)
 	$(SIGNOFF) run signoff/eq_branch.toml --early $(BRANCH_PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eq_branch.early
