@@ -55,3 +55,22 @@ equiv_run = (cd $(realpath $(1)) && $(EQUIV) --config job.yaml)
 # --------------------------------------------------------------
 
 tool_versions = $(SYNTH) --version; $(OPENROAD_EXE) --version; $(SIM) --version; $(EQUIV) --version
+
+# --------------------------------------------------------------
+# Simulation checks
+# --------------------------------------------------------------
+
+# The simulator runs in four states and starts every register and
+# every cell table at x, so no option may set an initial value. The
+# kit's SRAM models are read in their functional form, and netlists run
+# without the cells' timing.
+SIM_THREADS ?= 1
+
+# $(call sim_rtl,TOP,FILES,INCLUDE_DIRS,DEFINES,PLUSARGS)
+sim_rtl = $(SIM) sim --top $(1) --timescale 1ns/1ps \
+    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+    -DFUNCTIONAL $(foreach define,$(4),-D$(define)) \
+    $(foreach dir,$(3),-I $(dir)) $(2) $(5)
+
+# $(call sim_netlist,TOP,FILES,DEFINES,PLUSARGS)
+sim_netlist = $(call sim_rtl,$(1),$(2),,$(3),$(4)) -nospecify
