@@ -105,10 +105,10 @@ wall-clock times of the simulator, compilation included.
 =========  =======  ======  =============  ==========  ========
 Level      Pattern  Chains  Bits compared  Mismatches  Run time
 =========  =======  ======  =============  ==========  ========
-eq_branch  0011     4       3,095          0           1.2 s
-eq_branch  reset    4       3,095          0           1.0 s
-vesoul_eq  0011     20      17,970         0           4.0 s
-vesoul_eq  reset    20      17,970         0           3.4 s
+eq_branch  0011     4       3,095          0           1.1 s
+eq_branch  reset    4       3,095          0           1.2 s
+vesoul_eq  0011     20      17,970         0           3.1 s
+vesoul_eq  reset    20      17,970         0           2.4 s
 =========  =======  ======  =============  ==========  ========
 
 --------------------
@@ -164,9 +164,9 @@ All four runs passed, as given in the following table.
 Level      Design                                X or z samples    Run time
 =========  ====================================  ================  ========
 eq_branch  RTL                                   0 of 200          0.1 s
-vesoul_eq  RTL                                   0 of 383          0.3 s
-eq_branch  routed netlist                        0 of 200          0.8 s
-vesoul_eq  routed netlists of top and partition  0 of 383          1.1 s
+vesoul_eq  RTL                                   0 of 383          0.2 s
+eq_branch  routed netlist                        0 of 200          0.5 s
+vesoul_eq  routed netlists of top and partition  0 of 383          1.0 s
 =========  ====================================  ================  ========
 
 --------------------------
@@ -219,7 +219,7 @@ the following.
    make scan-shift-branch SCAN_BRANCH_NETLIST=build/sim/bad/eq_branch_bypass_broken.v \
         SIM_DIR=build/sim/bad/branch_bypass_broken
    scan: 0011 pattern, scan_out[0] after 709 shifts is 0, expected 1, marker bit
-   FATAL: tb/scan_shift_tb.sv:238: scan: 0011 pattern FAILED, 1533 mismatches
+   FATAL: tb/scan_shift_tb.sv:241: scan: 0011 pattern FAILED, 1533 mismatches
 
    make reset-x-top RESET_X_RTL=build/sim/bad/rtl_dm_valid SIM_DIR=build/sim/bad/reset_dm_valid
    reset_x: at 93.214 ns, {dm_valid, dm_last} = x0 in the eq_clk cycle

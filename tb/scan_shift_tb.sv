@@ -121,26 +121,29 @@ module scan_shift_tb;
   endfunction
 
   task automatic load;
+    string setup;
     string path;
     if (!$value$plusargs("scan_dir=%s", directory))
       $fatal(1, "scan: no +scan_dir given");
     if (!$value$plusargs("scan_pattern=%s", pattern))
       $fatal(1, "scan: no +scan_pattern given");
 
-    path = {directory, "/parameters.mem"};
-    need(path);
-    $readmemh(path, parameters);
-    if (parameters[0] !== CHAINS)
-      $fatal(1, "scan: %s lists %0d chains, the design has %0d", path, parameters[0], CHAINS);
+    setup = {directory, "/parameters.mem"};
+    need(setup);
+    $readmemh(setup, parameters);
+    if ($isunknown(parameters[1]) || parameters[0] !== CHAINS)
+      $fatal(1, "scan: %s lists %0d chains, the design has %0d", setup, parameters[0], CHAINS);
     margin = parameters[1];
 
     steps = '{0, 0};
     for (int c = 0; c < CHAINS; c++) begin
+      if ($isunknown({parameters[2 + 3 * c], parameters[3 + 3 * c], parameters[4 + 3 * c]}))
+        $fatal(1, "scan: %s has no entry for chain %0d", setup, c);
       clock_of[c] = parameters[2 + 3 * c];
       length[c]   = parameters[3 + 3 * c];
       count[c]    = parameters[4 + 3 * c];
-      if (^{clock_of[c], length[c], count[c]} === 1'bx || count[c] > MAX_RECORDS || clock_of[c] > P_CLOCK)
-        $fatal(1, "scan: %s has no usable entry for chain %0d", path, c);
+      if (clock_of[c] > P_CLOCK || length[c] == 0 || count[c] <= length[c] || count[c] > MAX_RECORDS)
+        $fatal(1, "scan: %s gives chain %0d no usable length", setup, c);
       path = $sformatf("%s/%s/chain_%02d.mem", directory, pattern, c);
       need(path);
       $readmemb(path, records, c * MAX_RECORDS, c * MAX_RECORDS + count[c] - 1);
