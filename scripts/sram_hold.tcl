@@ -219,6 +219,7 @@ foreach failure $failures {
 close $report
 
 set paths [file rootname $::env(HOLD_REPORT)]_paths.txt
+file delete $paths
 foreach group $groups {
     if {[llength [dict get $timed $group]]} {
         report_checks -to [dict get $timed $group] -path_delay min -fields {slew cap} -digits 3 >> $paths
