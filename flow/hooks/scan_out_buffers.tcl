@@ -5,6 +5,8 @@
 # The port buffers go in while scan_out is still tied low, so the
 # stitched chains reach these pins from their last flops bare. Each
 # pin gets a buffer of its own, and the flop keeps its other loads.
+# The chain's net is renamed before the port moves to the buffer, so
+# that no inner net keeps the port's name.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster sg13g2_buf_1]
@@ -17,8 +19,9 @@ foreach port [$block getBTerms] {
     }
     set index [string map {scan_out {} [ {} ] {}} [$port getName]]
     set net [$port getNet]
+    $net rename scan_chain_end_$index
     set buffer [odb::dbInst_create $block $master scan_out_buffer_$index]
-    set pin_net [odb::dbNet_create $block scan_out_pin_$index]
+    set pin_net [odb::dbNet_create $block [$port getName]]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $pin_net
     $port connect $pin_net
