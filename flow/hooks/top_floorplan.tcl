@@ -37,6 +37,14 @@ foreach layer [[ord::get_db_tech] getLayers] {
         odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
     }
 }
+# Halo along the notch's inner edges
+# The router found no access point on several cells in the row right
+# under the notch, while the same cells a few sites aside routed. No
+# cell is placed within the halo of either inner edge.
+set halo [expr {round($::env(NOTCH_HALO) * $dbu)}]
+odb::dbBlockage_create $block [expr {$x0 - $halo}] [expr {$y0 - $halo}] $x1 $y0
+odb::dbBlockage_create $block [expr {$x0 - $halo}] $y0 $x0 $y1
+
 utl::info FLW 951 [format "Notch x > %.2f, y > %.2f um; box %.2f x %.2f um" \
     $notch_x $notch_y $die_width $die_height]
 

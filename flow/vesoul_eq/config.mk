@@ -70,6 +70,7 @@ export PARTITION_HALO         = 10
 export PIN_CORRIDOR           = 200
 export PORT_REGISTER_REACH    = 100
 export NOTCH_CHANNEL          = 30
+export NOTCH_HALO             = 4
 export SOLVER_BAND            = 300
 export SRAM_KEEPOUT           = 20
 export SRAM_HALO              = 10
@@ -107,8 +108,12 @@ export SCAN_SYNC_PATTERN      = *stage1*
 # their input hold without delay cells. The partitions stay on the
 # tree, which starts their clock pins early by the insertion delay of
 # their timing views.
+# The cells are named, because the tree builder otherwise may keep to
+# one family of buffers, which made the top's tree 1.5 ns slower.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 160
+export CTS_BUF_LIST           = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+                                sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export PRE_CTS_TCL            = $(FLOW_DIR)/hooks/sram_clock_detach.tcl
 export SRAM_CLOCK_ADVANCE     = 1.0 0.5
 export SRAM_CLOCK_TAP_DELAY   = 0.2 0.1
