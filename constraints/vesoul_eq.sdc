@@ -84,22 +84,30 @@ set_output_delay {*}$apb_outside -min 0   $apb_outputs
 # Test ports get 40% of the period outside the block. The bits that
 # run straight to a partition then leave 20% for the top's wiring
 # within the partition's own 60%.
-set scan_budget [expr {0.4 * $eq_period}]
-set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+# Chain 3 of the top shifts on pclk, so its ports are timed against
+# pclk alone. Against eq_clk they would put the eq_clk tree's latency
+# into the crossing bound to its first flop.
+set scan_budget  [expr {0.4 * $eq_period}]
+set test_inputs  [get_ports {scan_en scan_mode}]
+set test_outputs {}
+for {set bit 0} {$bit < 20} {incr bit} {
+    if {$bit != 3} {
+        set test_inputs  [concat $test_inputs  [get_ports scan_in\[$bit\]]]
+        set test_outputs [concat $test_outputs [get_ports scan_out\[$bit\]]]
+    }
+}
 
 set_input_delay  {*}$eq_outside  -max $scan_budget $test_inputs
 set_input_delay  {*}$eq_outside  -min 0            $test_inputs
-set_output_delay {*}$eq_outside  -max $scan_budget [get_ports scan_out[*]]
-set_output_delay {*}$eq_outside  -min 0            [get_ports scan_out[*]]
+set_output_delay {*}$eq_outside  -max $scan_budget $test_outputs
+set_output_delay {*}$eq_outside  -min 0            $test_outputs
 
-# Chain 3 of the top shifts on pclk, so its ports are timed against
-# pclk as well.
 set apb_scan_budget [expr {0.4 * $apb_period}]
 
-set_input_delay  {*}$apb_outside -max $apb_scan_budget -add_delay [get_ports scan_in[3]]
-set_input_delay  {*}$apb_outside -min 0                -add_delay [get_ports scan_in[3]]
-set_output_delay {*}$apb_outside -max $apb_scan_budget -add_delay [get_ports scan_out[3]]
-set_output_delay {*}$apb_outside -min 0                -add_delay [get_ports scan_out[3]]
+set_input_delay  {*}$apb_outside -max $apb_scan_budget [get_ports scan_in[3]]
+set_input_delay  {*}$apb_outside -min 0                [get_ports scan_in[3]]
+set_output_delay {*}$apb_outside -max $apb_scan_budget [get_ports scan_out[3]]
+set_output_delay {*}$apb_outside -min 0                [get_ports scan_out[3]]
 
 # --------------------------------------------------------------
 # Clock crossings
