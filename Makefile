@@ -15,7 +15,7 @@ space := $(subst ,, )
 comma := ,
 
 .PHONY: all cells synth synth-branch synth-top equiv-branch check-placed-branch \
-        audit early-branch early-top bench feed-points ci versions FORCE
+        audit early-branch early-top bench feed-points signoff signoff-layouts ci versions FORCE
 all:
 
 # --------------------------------------------------------------
@@ -228,6 +228,33 @@ early-branch: $(BRANCH_PLACED_DEF)
 
 early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/vesoul_eq.toml --early $(TOP_NETLIST) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vesoul_eq.early
+
+# --------------------------------------------------------------
+# Whole sign-off
+# --------------------------------------------------------------
+
+# Both levels are rebuilt to GDS, the partition's views written, and
+# the feed points of the top compared with the committed ones. Then the
+# sign-off runs on each level, one after the other, and the project's
+# own checks run on the final layouts. Every step runs before a failure
+# is reported.
+OWN_CHECKS := scan-shift reset-x flat-timing sram-hold clock-report layout-checks
+
+signoff-layouts:
+	$(MAKE) --no-print-directory pnr-branch-views
+	$(MAKE) --no-print-directory pnr-top-final
+	$(MAKE) --no-print-directory feed-points FEED_FILE=$(BUILD)/signoff/vesoul_eq.feed.toml
+	cmp $(BUILD)/signoff/vesoul_eq.feed.toml $(FEED_FILE) \
+	    || { echo "the routed top's feed points differ from $(FEED_FILE): run make feed-points"; exit 1; }
+
+signoff: signoff-layouts
+	status=0; \
+	$(SIGNOFF) run signoff/eq_branch.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eq_branch || status=1; \
+	$(SIGNOFF) run signoff/vesoul_eq.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vesoul_eq || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # --------------------------------------------------------------
 # Continuous integration

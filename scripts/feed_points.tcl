@@ -45,7 +45,7 @@ foreach net_name {VDD VSS} {
             }
         }
     }
-    set points [lsort -integer -index 0 [lsort -unique -integer -index 1 [lsort -unique $points]]]
+    set points [lsort -integer -index 0 [lsort -integer -index 1 [lsort -unique $points]]]
     if {[llength $points] == 0} {
         puts "FAIL feed_points: no TopMetal1 strap of $net_name crosses a chip strap"
         exit 1

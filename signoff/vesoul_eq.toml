@@ -2,7 +2,7 @@
 # vesoul_eq.toml    Top-level sign-off configuration
 # --------------------------------------------------------------
 
-include = "signoff/vesoul_eq.limits.toml"
+include = ["signoff/vesoul_eq.limits.toml", "signoff/vesoul_eq.feed.toml"]
 design  = "designs/vesoul_eq.json"
 
 # ------------------------------------------------------------
@@ -66,7 +66,8 @@ gds   = "build/pnr/vesoul_eq/routed.gds"
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
-# The partition is timed and placed by the views of the placed branch.
+# The partitions are timed by the routed partition's views, one for
+# each corner, and merged from its GDS.
 [[macro]]
 name = "eq_branch"
 lef  = "build/pnr/eq_branch/views/eq_branch.lef"
