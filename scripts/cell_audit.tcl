@@ -68,12 +68,20 @@ foreach design $designs {
     set found 0
 
     if {[string match -nocase *.def $design]} {
-        if {![regexp {\nCOMPONENTS\s+([0-9]+)\s*;(.*?)\nEND\s+COMPONENTS} $text -> declared body]} {
+        # The section is cut out by position, because a lazy regular
+        # expression over a routed DEF did not end within half an hour.
+        set text "\n$text"
+        set start [string first "\nCOMPONENTS " $text]
+        set end   [string first "\nEND COMPONENTS" $text [expr {max($start, 0)}]]
+        if {$start < 0 || $end < 0
+                || ![regexp {^\s*COMPONENTS\s+([0-9]+)\s*;} [string range $text $start $start+80] -> declared]} {
             fail "$design has no COMPONENTS section"
         }
-        foreach {-> instance master} [regexp -all -inline {(?:^|\n|;)\s*-\s+(\S+)\s+(\S+)} $body] {
-            lappend instances [list $design $instance $master]
-            incr found
+        foreach statement [split [string range $text $start $end] ";"] {
+            if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $statement -> instance master]} {
+                lappend instances [list $design $instance $master]
+                incr found
+            }
         }
         if {$found != $declared} {
             fail "$design declares $declared components, $found were read"
@@ -108,6 +116,7 @@ foreach design $designs {
     if {$found == 0} {
         fail "no instances found in $design"
     }
+    puts [format "%-44s %8d instances" $design $found]
 }
 if {[llength $instances] == 0} {
     fail "no cell instances found"
