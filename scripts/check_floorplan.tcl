@@ -518,47 +518,7 @@ if {$level eq "top"} {
     }
 
     # Every partition supply pin under a top strap of its net
-    set straps [dict create VDD {} VSS {}]
-    foreach net_name {VDD VSS} {
-        foreach swire [[$block findNet $net_name] getSWires] {
-            foreach box [$swire getWires] {
-                if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
-                    dict lappend straps $net_name [$box getBox]
-                }
-            }
-        }
-    }
-    set matched 0
-    foreach inst $partitions {
-        set transform [$inst getTransform]
-        foreach mterm [[$inst getMaster] getMTerms] {
-            set net_name [$mterm getName]
-            if {$net_name ni {VDD VSS}} {
-                continue
-            }
-            foreach mpin [$mterm getMPins] {
-                foreach geometry [$mpin getGeometry] {
-                    set shape [odb::Rect [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
-                    $transform apply $shape
-                    set covered 0
-                    foreach strap [dict get $straps $net_name] {
-                        if {[$strap xMin] <= [$shape xMin] && [$strap xMax] >= [$shape xMax]
-                                && [$strap yMin] <= [$shape yMin] && [$strap yMax] >= [$shape yMax]} {
-                            set covered 1
-                            break
-                        }
-                    }
-                    if {$covered} {
-                        incr matched
-                    } else {
-                        fail strap_match "[$inst getName] $net_name pin at x = [um [$shape xMin]] has\
-                            no top strap of its net over it"
-                    }
-                }
-            }
-        }
-    }
-    pass strap_match "$matched partition supply pins checked"
+    source [file join [file dirname [info script]] strap_match.tcl]
 
     # Port registers next to the partitions
     set reach [expr {200 * $dbu}]
