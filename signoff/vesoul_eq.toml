@@ -5,6 +5,10 @@
 include = ["signoff/vesoul_eq.limits.toml", "signoff/vesoul_eq.feed.toml"]
 design  = "designs/vesoul_eq.json"
 
+# The merged GDS holds the four partitions, so the decks take several
+# times a partition's run.
+patience = 3
+
 # ------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------
