@@ -19,3 +19,8 @@ cts-m2,eq_branch,cts,0.556,0.000,0.100,-,-,1012792
 grt-m2,eq_branch,grt,0.356,0.000,0.100,0,-,1014327
 final-m2,eq_branch,final,0.319,0.000,0.094,0,0,1014327
 signoff-m2,eq_branch,signoff,0.686,0.000,0.130,0,0,1014327
+route-notch-halo,vesoul_eq,final,-0.903,-104.821,0.029,-,0,-
+route-tree-cells,vesoul_eq,final,0.350,0.000,0.071,-,0,-
+final-m2-rebuild,eq_branch,final,0.319,0.000,0.094,0,0,1014327
+final-m2-rebuild,vesoul_eq,final,0.307,0.000,0.046,74,0,7044173
+signoff-m2-rebuild,eq_branch,signoff,0.686,0.000,0.130,0,0,1014327
