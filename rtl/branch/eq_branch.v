@@ -124,6 +124,7 @@ module eq_branch #(
 
     clock_gate u_gate_data (
         .clk     (eq_clk),
+        .rst_n   (rst_n_int),
         .en      (busy),
         .test_en (scan_en),
         .gclk    (data_clk)

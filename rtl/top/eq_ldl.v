@@ -55,6 +55,7 @@ module eq_ldl (
 
     clock_gate u_data_gate (
         .clk     (clk),
+        .rst_n   (rst_n),
         .en      (run | pass_start | pass_cancel),
         .test_en (test_en),
         .gclk    (data_clk)

@@ -199,6 +199,7 @@ module eq_out (
 
             clock_gate u_entry_gate (
                 .clk     (clk),
+                .rst_n   (rst_n),
                 .en      (push & (write_ptr == g)),
                 .test_en (test_en),
                 .gclk    (entry_clk)

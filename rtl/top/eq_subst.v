@@ -83,6 +83,7 @@ module eq_subst #(
 
     clock_gate u_data_gate (
         .clk     (clk),
+        .rst_n   (rst_n),
         .en      (c1_active | c2_active | pass_start),
         .test_en (test_en),
         .gclk    (data_clk)

@@ -45,6 +45,7 @@ module eq_sum (
 
     clock_gate u_sum_gate (
         .clk     (clk),
+        .rst_n   (rst_n),
         .en      (beat_early),
         .test_en (test_en),
         .gclk    (sum_clk)

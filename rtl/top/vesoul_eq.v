@@ -385,6 +385,7 @@ module vesoul_eq (
             // Gram data stages are clocked only on a beat
             clock_gate u_gram_gate_p (
                 .clk     (eq_clk),
+                .rst_n   (rst_n),
                 .en      (gram_valid),
                 .test_en (scan_en),
                 .gclk    (gram_clk_p)
@@ -392,6 +393,7 @@ module vesoul_eq (
 
             clock_gate u_gram_gate_q (
                 .clk     (eq_clk),
+                .rst_n   (rst_n),
                 .en      (gram_valid_p),
                 .test_en (scan_en),
                 .gclk    (gram_clk_q)
