@@ -11,7 +11,7 @@ cell targets that the sign-off does not measure: the channel widths
 between the top's partitions, the share of hold buffers in the cell area,
 the approved cell list, the partition supply pins under the top's straps
 and the starting utilization. ``make layout-checks`` runs all of them in
-about 16 s and prints one verdict for each check and level. Every check
+about 26 s and prints one verdict for each check and level. Every check
 reads the DEF over the kit's LEFs and the partition's abstract through
 the router's OpenROAD commands, except the cell audit, which is plain
 Tcl.
@@ -43,19 +43,21 @@ table. A check also fails on a missing input and when its script stops.
 +--------------------+-------------------------------+-----------------------------------------+
 
 The figures below come from the following inputs, all under ``build/``.
+They are the final layouts of both levels and their synthesized netlists,
+written on 2026-12-24, and the approved list of the day before.
 
 +----------------------------------------+---------+
 | File                                   | Written |
 +========================================+=========+
-| ``pnr/eq_branch/routed.def``, ``.v``   | 03:22   |
+| ``pnr/eq_branch/routed.def``, ``.v``   | 04:34   |
 +----------------------------------------+---------+
-| ``pnr/eq_branch/views/eq_branch.lef``  | 03:23   |
+| ``pnr/eq_branch/views/eq_branch.lef``  | 04:34   |
 +----------------------------------------+---------+
-| ``pnr/vesoul_eq/routed.def``, ``.v``   | 03:46   |
+| ``pnr/vesoul_eq/routed.def``, ``.v``   | 04:43   |
 +----------------------------------------+---------+
-| ``synth/eq_branch/eq_branch.v``        | 03:21   |
+| ``synth/eq_branch/eq_branch.v``        | 04:32   |
 +----------------------------------------+---------+
-| ``synth/vesoul_eq/vesoul_eq.v``        | 03:42   |
+| ``synth/vesoul_eq/vesoul_eq.v``        | 04:40   |
 +----------------------------------------+---------+
 | ``cells/approved_cells.txt``           | 22:29   |
 +----------------------------------------+---------+
@@ -63,11 +65,11 @@ The figures below come from the following inputs, all under ``build/``.
 The summary of ``make layout-checks`` on these inputs reads::
 
     channels       pass  3 channels, 2 between partitions, widest 30.00 um (u_branch1 to notch), limit 30.00 um
-    hold_branch    pass  eq_branch: 383 hold buffers, 2907 of 413471 um2, 0.70 % (limit 10.0 %)
-    hold_top       pass  vesoul_eq: 2767 hold buffers, 20791 of 748747 um2, 2.78 % (limit 10.0 %)
+    hold_branch    pass  eq_branch: 604 hold buffers, 4489 of 413661 um2, 1.09 % (limit 10.0 %)
+    hold_top       pass  vesoul_eq: 2472 hold buffers, 18706 of 756946 um2, 2.47 % (limit 10.0 %)
     cell_audit     pass  Cell audit passed: every instance is approved
-    routed_branch  pass  eq_branch: starting utilization 50.4 %
-    routed_top     pass  vesoul_eq: starting utilization 10.8 %, 172 of 172 partition supply pins under straps
+    routed_branch  pass  eq_branch: starting utilization 50.3 %
+    routed_top     pass  vesoul_eq: starting utilization 10.9 %, 172 of 172 partition supply pins under straps
 
 -----------
 2. Channels
@@ -114,24 +116,23 @@ vector memory) belong to no partition and are not checked.
 The repair names every buffer that it adds for hold ``hold`` and a serial
 number (``hold5161``), and no instance of either synthesized netlist or of
 the project's hooks is named so. The count was held against the repair's
-own log. In the partition the repair added 1 and 319 buffers after the
-clock tree and 63 at global route, 383 in all, which is the DEF's count.
-At the top it added 42 in placement, 21 and 1,269 in the clock-tree stage
-and 1,469 at global route, 2,801 in all. The setup repairs of the
-clock-tree stage removed 34 of them (1,298 are left in its database), so
-2,767 remain. The cell area leaves out macros, fill and
-antenna cells and keeps tie cells, as the flow's own summary does.
+own log. In the partition the repair added 2 and 448 buffers after the
+clock tree and 154 at global route, 604 in all, which is the DEF's count.
+At the top it added 46 in placement, 30 and 1,160 in the clock-tree stage
+and 1,265 at global route, 2,501 in all. Later setup repairs removed 29
+of the 46 from placement, whose serial numbers are missing from the final
+DEF, so 2,472 remain. The cell area leaves out macros, fill and antenna
+cells and keeps tie cells, as the flow's own summary does.
 
 The hold buffers of each level are given in the following table.
 
 +-----------+---------+--------------------------+-----------+------------+-------+
 | Level     | Buffers | Cells                    | Area      | Cell area  | Share |
 +===========+=========+==========================+===========+============+=======+
-| eq_branch | 383     | buf_1 316, buf_2 66,     | 2,907 um2 | 413,471 um2| 0.70 %|
-|           |         | buf_4 1                  |           |            |       |
+| eq_branch | 604     | buf_1 546, buf_2 58      | 4,489 um2 | 413,661 um2| 1.09 %|
 +-----------+---------+--------------------------+-----------+------------+-------+
-| vesoul_eq | 2,767   | buf_1 2,436, buf_2 311,  | 20,791 um2| 748,747 um2| 2.78 %|
-|           |         | buf_4 20                 |           |            |       |
+| vesoul_eq | 2,472   | buf_1 2,140, buf_2 302,  | 18,706 um2| 756,946 um2| 2.47 %|
+|           |         | buf_4 30                 |           |            |       |
 +-----------+---------+--------------------------+-----------+------------+-------+
 
 --------------
@@ -143,21 +144,21 @@ The netlists leave out fill and antenna cells, so only the DEFs show
 those. The kit has no tap cells. The DEF reader of the audit took a lazy
 regular expression over the whole component section, which did not end
 within 30 minutes on the partition's DEF. It now cuts the section out by
-position and reads it a statement at a time, and the four files take
-10 s.
+position and reads it a statement at a time, and the four final files
+take about 16 s.
 
 The instances read from each file are given in the following table.
 
 +---------------------------+-----------+---------+---------+------+--------+
 | File                      | Instances | Fill    | Antenna | Tie  | Macros |
 +===========================+===========+=========+=========+======+========+
-| eq_branch/routed.v        | 27,855    | 0       | 0       | 862  | 4      |
+| eq_branch/routed.v        | 27,722    | 0       | 0       | 863  | 4      |
 +---------------------------+-----------+---------+---------+------+--------+
-| eq_branch/routed.def      | 63,141    | 35,204  | 82      | 862  | 4      |
+| eq_branch/routed.def      | 62,283    | 34,479  | 82      | 863  | 4      |
 +---------------------------+-----------+---------+---------+------+--------+
-| vesoul_eq/routed.v        | 48,115    | 0       | 0       | 657  | 8      |
+| vesoul_eq/routed.v        | 49,103    | 0       | 0       | 684  | 8      |
 +---------------------------+-----------+---------+---------+------+--------+
-| vesoul_eq/routed.def      | 438,732   | 389,811 | 806     | 657  | 8      |
+| vesoul_eq/routed.def      | 439,984   | 390,076 | 805     | 684  | 8      |
 +---------------------------+-----------+---------+---------+------+--------+
 
 Every instance is on the list but for the 16 SRAMs and the four
@@ -170,7 +171,7 @@ antenna cell sg13g2_antennanp are on it, and no decoupling cell is placed.
 
 The flow deletes the routing obstructions before it writes the final DEF,
 so the notch rule of the floorplan check cannot run there. That check's
-other rules passed on both routed DEFs, and ``scripts/check_routed.tcl``
+other rules passed on both final DEFs, and ``scripts/check_routed.tcl``
 repeats the two that this record needs. The starting utilization is the
 synthesized netlist's cell area, flops counted as scan flops, over the
 core less the SRAM outlines and keep-outs. At the top it covers the L
@@ -184,9 +185,9 @@ The figures are given in the following table.
 | Level     | Cells  | Cell area   | Free area   | Utilization | Supply pins    |
 |           |        | (scan)      |             |             | under straps   |
 +===========+========+=============+=============+=============+================+
-| eq_branch | 23,852 | 382,341 um2 | 757,950 um2 | 50.4 %      |                |
+| eq_branch | 23,730 | 381,407 um2 | 757,950 um2 | 50.3 %      |                |
 +-----------+--------+-------------+-------------+-------------+----------------+
-| vesoul_eq | 38,412 | 655,260 um2 | 6,051,428   | 10.8 %      | 172 of 172     |
+| vesoul_eq | 38,682 | 660,953 um2 | 6,051,428   | 10.9 %      | 172 of 172     |
 |           |        |             | um2         |             |                |
 +-----------+--------+-------------+-------------+-------------+----------------+
 
@@ -194,17 +195,19 @@ The figures are given in the following table.
 6. Failures on bad inputs
 ------------------------------
 
-Each check was run once on a faulty copy of a final layout in
-``build/layout_checks/bad``. The copies were made as follows.
+Each check was run once on a faulty copy of a layout in
+``build/layout_checks/bad``. These runs were made on 2026-12-24 at about
+04:00, on copies of the previous layouts (partition of 03:22, top of 03:46),
+and were not repeated on the final ones. The copies were made as follows.
 
 +--------------------+------------------------------------------------------------+
-| File               | Made from the final layout by                              |
+| File               | Made from the previous layout by                           |
 +====================+============================================================+
 | top_moved.def      | u_branch2 placed 20 um lower, at y = 2666.48 um            |
 +--------------------+------------------------------------------------------------+
 | top_apart.def      | u_branch3 placed at x = 1700 um, off u_branch2's column    |
 +--------------------+------------------------------------------------------------+
-| branch_hold.def    | the partition's final database repaired again for hold at  |
+| branch_hold.def    | the partition's database repaired again for hold at        |
 |                    | the fast corner with a 0.5 ns margin, ``repair_timing      |
 |                    | -hold -hold_margin 0.5``, which added 12,622 buffers       |
 +--------------------+------------------------------------------------------------+
@@ -257,7 +260,7 @@ The starting utilization was not seen to fail on a routed layout, because
 no larger netlist of the present outline exists. The notch was not checked
 on the routed top for wires over it, only for its placement blockage,
 which the channel check needs. The port-register distance of the floorplan
-check counts fewer registers on a routed layout (115 against 189 in the
-partition), because it follows at most one buffer between a pin and its
-register and the hold buffers add more. The checks are not part of the CI
-run, which stops at global placement.
+check counts fewer registers on a routed layout (9 on the final routed
+partition against 189 on its global placement), because it follows at most
+one buffer between a pin and its register and the hold buffers add more.
+The checks are not part of the CI run, which stops at global placement.

@@ -13,14 +13,14 @@ outputs are never x or z after minimum resets, in a four-state run from an
 unknown start. Both are defined in ``mk/sim_checks.mk``, and the simulator's
 command lines are given in ``tools/``.
 
-The runs used the routed netlists listed in the following table, as the
-layout runs had written them.
+The runs used the final routed netlists listed in the following table,
+as the layout runs had written them.
 
 =====================================  =========  ====================
 Netlist                                Size       Written
 =====================================  =========  ====================
-``build/pnr/eq_branch/routed.v``       3,200,404  2026-12-24 03:22:56
-``build/pnr/vesoul_eq/routed.v``       5,609,828  2026-12-24 03:33:26
+``build/pnr/eq_branch/routed.v``       3,188,097  2026-12-24 04:34:22
+``build/pnr/vesoul_eq/routed.v``       5,602,460  2026-12-24 04:43:02
 =====================================  =========  ====================
 
 -------------
@@ -59,12 +59,11 @@ matched the traced chains.
 =========  ======================  =======  ==========  ====================
 Level      Chains                  Clock    Flops       Bits compared a run
 =========  ======================  =======  ==========  ====================
-eq_branch  0                       eq_clk   709         773
-eq_branch  1 to 3                  eq_clk   710 each    774 each
-vesoul_eq  0 to 2                  eq_clk   1,733 each  1,797 each
+eq_branch  0 to 3                  eq_clk   710 each    774 each
+vesoul_eq  0 to 2                  eq_clk   1,742 each  1,806 each
 vesoul_eq  3                       pclk     135         199
-vesoul_eq  4b + 4 (branch b)       eq_clk   709         773
-vesoul_eq  4b + 5 to 4b + 7        eq_clk   710 each    774 each
+vesoul_eq  4b + 4 to 4b + 7        eq_clk   710 each    774 each
+           (branch b)
 =========  ======================  =======  ==========  ====================
 
 A branch's chains keep their partition lengths at the top, with no top flop
@@ -81,14 +80,15 @@ Position 1 is the flop next to ``scan_in``.
 =======  =========  ==================================================
 Chain    Position   Flop
 =======  =========  ==================================================
-0        553, 557   ``u_reset.u_eq_rst_sync.stage1``, ``stage2``
-0        759        ``u_reset.branch_stage[0]``
-1        316, 320   ``u_reset.top_stage2``, ``top_stage1``
-1        317, 318   ``u_reset.branch_stage[1]``, ``branch_stage[2]``
-1        321        ``u_reset.branch_stage[3]``
-3        1, 2       ``u_reset.u_pclk_rst_sync.stage1``, ``stage2``
-3        25, 27     ``u_reset.u_pclk_eq_rst_sync.stage2``, ``stage1``
-4b + 6   462        ``u_branchb.reset_stage`` (chain 2 of the partition
+0        629, 631   ``u_reset.u_eq_rst_sync.stage1``, ``stage2``
+0        634        ``u_reset.branch_stage[0]``
+0        1268       ``u_reset.top_stage1``
+1        167, 168   ``u_reset.branch_stage[3]``, ``branch_stage[2]``
+1        175        ``u_reset.branch_stage[1]``
+1        185        ``u_reset.top_stage2``
+3        32, 34     ``u_reset.u_pclk_rst_sync.stage2``, ``stage1``
+3        69, 70     ``u_reset.u_pclk_eq_rst_sync.stage1``, ``stage2``
+4b + 6   448        ``u_branchb.reset_stage`` (chain 2 of the partition
                     alone, same position)
 =======  =========  ==================================================
 
@@ -105,10 +105,10 @@ wall-clock times of the simulator, compilation included.
 =========  =======  ======  =============  ==========  ========
 Level      Pattern  Chains  Bits compared  Mismatches  Run time
 =========  =======  ======  =============  ==========  ========
-eq_branch  0011     4       3,095          0           1.1 s
-eq_branch  reset    4       3,095          0           1.2 s
-vesoul_eq  0011     20      17,970         0           3.1 s
-vesoul_eq  reset    20      17,970         0           2.4 s
+eq_branch  0011     4       3,096          0           1.3 s
+eq_branch  reset    4       3,096          0           1.2 s
+vesoul_eq  0011     20      18,001         0           3.4 s
+vesoul_eq  reset    20      18,001         0           3.0 s
 =========  =======  ======  =============  ==========  ========
 
 --------------------
@@ -174,7 +174,9 @@ vesoul_eq  routed netlists of top and partition  0 of 383          1.0 s
 --------------------------
 
 Each check was run once on a changed copy in ``build/sim/bad`` and failed, as
-given in the following table.
+given in the following table. These runs were made on 2026-12-24 between
+03:34 and 03:35, on copies of the previous netlists (partition of 03:22, top
+of 03:33), and were not repeated on the final ones.
 
 +--------------------------------------+-------------------------------------------+
 | Changed input                        | Outcome                                   |

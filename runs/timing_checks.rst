@@ -47,23 +47,24 @@ The flat run covers func and shift at the slow (1.08 V, 125 C) and fast
 both corners on each level. The clock report runs func only, because the
 trees are the same in both modes. Reports and worst paths are written to
 ``build/timing/flat``, ``build/timing/sram_hold`` and ``build/timing/clock``.
-The extraction of both levels at both corners takes about 13 s, the four
-flat sessions about 30 s, and each of the other targets under 20 s.
+The extraction of both levels at both corners takes about 12 s, the four
+flat sessions about 26 s, and each of the other targets under 20 s.
 
-The figures below come from the following inputs.
+The figures below come from the following inputs, the final layouts of
+both levels, all written on 2026-12-24.
 
 +-----------------------------------------------+-------------+
 | File under ``build/pnr``                      | Written     |
 +===============================================+=============+
-| ``eq_branch/results/.../6_final.odb``         | 03:22       |
+| ``eq_branch/results/.../6_final.odb``         | 04:34       |
 +-----------------------------------------------+-------------+
-| ``eq_branch/routed.v``                        | 03:22       |
+| ``eq_branch/routed.v``                        | 04:34       |
 +-----------------------------------------------+-------------+
-| ``eq_branch/views/eq_branch_{slow,fast}.lib`` | 03:23       |
+| ``eq_branch/views/eq_branch_{slow,fast}.lib`` | 04:34       |
 +-----------------------------------------------+-------------+
-| ``vesoul_eq/results/.../6_final.odb``         | 03:32       |
+| ``vesoul_eq/results/.../6_final.odb``         | 04:42       |
 +-----------------------------------------------+-------------+
-| ``vesoul_eq/routed.v``                        | 03:33       |
+| ``vesoul_eq/routed.v``                        | 04:43       |
 +-----------------------------------------------+-------------+
 
 --------------
@@ -78,21 +79,28 @@ four partitions. Hold TNS is zero in every run.
 | Mode  | Corner | Setup WNS  | Setup TNS | Hold WNS  | Boundary   | Boundary  | Result |
 |       |        |            |           |           | setup      | hold      |        |
 +=======+========+============+===========+===========+============+===========+========+
-| func  | slow   | -0.368 ns  | -0.368 ns | +0.168 ns | +1.052 ns  | +0.560 ns | fail   |
+| func  | slow   | +0.265 ns  | 0         | +0.055 ns | +1.421 ns  | +0.684 ns | pass   |
 +-------+--------+------------+-----------+-----------+------------+-----------+--------+
-| shift | slow   | +18.547 ns | 0         | +0.168 ns | +19.967 ns | +0.560 ns | pass   |
+| shift | slow   | +20.336 ns | 0         | +0.056 ns | +20.336 ns | +0.683 ns | pass   |
 +-------+--------+------------+-----------+-----------+------------+-----------+--------+
-| func  | fast   | +2.714 ns  | 0         | +0.029 ns | +3.202 ns  | +0.216 ns | pass   |
+| func  | fast   | +2.965 ns  | 0         | +0.027 ns | +3.315 ns  | +0.246 ns | pass   |
 +-------+--------+------------+-----------+-----------+------------+-----------+--------+
-| shift | fast   | +21.630 ns | 0         | +0.029 ns | +22.118 ns | +0.216 ns | pass   |
+| shift | fast   | +22.231 ns | 0         | +0.027 ns | +22.231 ns | +0.246 ns | pass   |
 +-------+--------+------------+-----------+-----------+------------+-----------+--------+
 
 Every endpoint is constrained and every loaded net is annotated. The 21
 input ports that drive nothing (apb_pprot, apb_pstrb[3:2] and
 apb_pwdata[31:16]) are listed apart and are not counted as unconstrained.
 
-The one failing endpoint at the slow corner is in the group of the
-crossing bounds (``func_slow_paths.txt``)::
+The worst setup path in func at the slow corner runs from the input
+``dm_ready`` to ``u_cdc.symbol_count[15]`` (+0.265 ns). The worst hold path
+at both corners ends at ``u_fact_odd.u_macro/A_DIN[63]`` (+0.055 ns slow,
++0.027 ns fast), the pin that section 4 also finds. The group of the
+crossing bounds meets with +6.483 ns at the slow corner.
+
+The first run of this check, on the top layout of 03:32, failed in func at
+the slow corner on one endpoint of the crossing bounds, reported as
+follows::
 
     Startpoint: scan_in[3] (input port clocked by eq_clk)
     Endpoint: u_reset.u_pclk_rst_sync.stage1$_DFF_PN0_
@@ -101,36 +109,55 @@ crossing bounds (``func_slow_paths.txt``)::
                         -0.362    8.112   library setup time
                                  -0.368   slack (VIOLATED)
 
-The eq_clk input delay of scan_in[3] is given against the reference
-register of the mean clock arrival, whose latency (5.08 ns) is counted in
-the data arrival, while the bound of one eq_clk period from eq_clk to pclk
-ignores clock latency. On the previous top layout (register mean 3.53 ns)
-the same session met, and the new tree's latency of about 5 ns makes the
-path fail. The fix belongs in the constraints. The
-other groups meet, with eq_clk setup at +0.11 ns (into
-u_subst.mac_acc_re[23]) and both clocks' hold at +0.17 ns or more at the
-slow corner and +0.03 ns at the fast one.
+``scan_in[3]`` feeds chain 3, which shifts on pclk, but the constraints
+gave it an eq_clk input delay as well. That delay is referenced to the
+register mean of the eq_clk tree, whose latency (5.08 ns on that layout)
+was counted in the data arrival, while the bound of one eq_clk period from
+eq_clk to pclk ignores clock latency. The constraints now time the ports
+of the pclk chain (``scan_in[3]``, ``scan_out[3]``) against pclk alone
+(commit bf91531), and the top was rebuilt. On the final top the port
+reaches the chain's first flop, now ``u_cdc.u_acknowledge_sync.stage2``,
+on an ordinary pclk path, and no scan port is left among the crossing
+bounds. The figures before and after are given in the following table,
+all in func at the slow corner.
+
++------------------------------------------+-----------------+------------------+
+| Figure                                   | Top of 03:32    | Top of 04:43     |
++==========================================+=================+==================+
+| Setup WNS                                | -0.368 ns       | +0.265 ns        |
++------------------------------------------+-----------------+------------------+
+| Setup TNS                                | -0.368 ns       | 0                |
++------------------------------------------+-----------------+------------------+
+| Worst crossing bound                     | -0.368 ns       | +6.483 ns        |
++------------------------------------------+-----------------+------------------+
+| Setup from ``scan_in[3]`` to chain 3     | -0.368 ns       | above +7.07 ns   |
++------------------------------------------+-----------------+------------------+
+
+The final setup figure is a bound, because the path is not among the 20
+worst pclk endpoints that the report lists, the last of which has
++7.07 ns. In shift at the slow corner the same path has +23.12 ns of
+setup, and its hold slack is +0.235 ns in func.
 
 The worst boundary paths in func are given in the following table.
 
 +-------------------+--------+----------------------------------------------------+-----------+
 | Direction         | Corner | Path                                               | Slack     |
 +===================+========+====================================================+===========+
-| Into, setup       | slow   | scan_in[15] to a scan flop of u_branch2            | +1.329 ns |
+| Into, setup       | slow   | scan_in[11] to a scan flop of u_branch1            | +1.593 ns |
 +-------------------+--------+----------------------------------------------------+-----------+
-| Into, hold        | slow   | gen_link[3].soft_data_p[17] to u_branch3           | +0.719 ns |
+| Into, hold        | slow   | gen_link[0].fft_data_p[22] to u_branch0            | +0.684 ns |
 +-------------------+--------+----------------------------------------------------+-----------+
-| Out of, setup     | slow   | u_branch1 to scan_out[10]                          | +1.052 ns |
+| Out of, setup     | slow   | u_branch3 to scan_out[16]                          | +1.421 ns |
 +-------------------+--------+----------------------------------------------------+-----------+
-| Out of, hold      | slow   | u_branch2/gram_data[55] to gen_link[2].gram_data_p | +0.560 ns |
+| Out of, hold      | slow   | u_branch1/gram_data[53] to gen_link[1].gram_data_p | +0.699 ns |
 +-------------------+--------+----------------------------------------------------+-----------+
-| Into, setup       | fast   | scan_in[15] to a scan flop of u_branch2            | +3.343 ns |
+| Into, setup       | fast   | scan_in[11] to a scan flop of u_branch1            | +3.446 ns |
 +-------------------+--------+----------------------------------------------------+-----------+
-| Into, hold        | fast   | gen_link[3].soft_data_p[17] to u_branch3           | +0.221 ns |
+| Into, hold        | fast   | gen_link[2].soft_data_p[20] to u_branch2           | +0.251 ns |
 +-------------------+--------+----------------------------------------------------+-----------+
-| Out of, setup     | fast   | u_branch3 to scan_out[18]                          | +3.202 ns |
+| Out of, setup     | fast   | u_branch2 to scan_out[14]                          | +3.315 ns |
 +-------------------+--------+----------------------------------------------------+-----------+
-| Out of, hold      | fast   | u_branch1/gram_data[46] to gen_link[1].gram_data_p | +0.216 ns |
+| Out of, hold      | fast   | u_branch1/gram_data[53] to gen_link[1].gram_data_p | +0.246 ns |
 +-------------------+--------+----------------------------------------------------+-----------+
 
 -----------------------------------
@@ -142,33 +169,34 @@ insertion delay that the partition's view gives. The flat run checks this
 by adding the view's late insertion delay, at the slew seen at the pin, to
 the pin's arrival, and comparing the sum with the registers inside the
 copy. The following table gives late rising arrivals in ns, with the
-top's register mean at 4.974 ns (slow) and 2.144 ns (fast).
+top's register mean at 3.615 ns (slow) and 1.623 ns (fast).
 
 +-----------+--------+---------+-----------+-----------+------------+-----------------+
 | Partition | Corner | Pin     | View      | Predicted | Flat leaf  | Flat leaf mean  |
 |           |        |         | insertion |           | mean       | less top mean   |
 +===========+========+=========+===========+===========+============+=================+
-| u_branch0 | slow   | 3.227   | 1.640     | 4.867     | 4.906      | -0.068          |
+| u_branch0 | slow   | 1.750   | 1.933     | 3.683     | 3.654      | +0.038          |
 +-----------+--------+---------+-----------+-----------+------------+-----------------+
-| u_branch1 | slow   | 3.383   | 1.640     | 5.023     | 5.062      | +0.088          |
+| u_branch1 | slow   | 1.687   | 1.935     | 3.621     | 3.592      | -0.024          |
 +-----------+--------+---------+-----------+-----------+------------+-----------------+
-| u_branch2 | slow   | 3.307   | 1.632     | 4.939     | 4.978      | +0.004          |
+| u_branch2 | slow   | 1.823   | 1.938     | 3.760     | 3.732      | +0.116          |
 +-----------+--------+---------+-----------+-----------+------------+-----------------+
-| u_branch3 | slow   | 3.331   | 1.639     | 4.970     | 5.010      | +0.036          |
+| u_branch3 | slow   | 1.798   | 1.931     | 3.728     | 3.699      | +0.083          |
 +-----------+--------+---------+-----------+-----------+------------+-----------------+
-| u_branch0 | fast   | 1.402   | 0.729     | 2.131     | 2.154      | +0.011          |
+| u_branch0 | fast   | 0.838   | 0.815     | 1.653     | 1.674      | +0.051          |
 +-----------+--------+---------+-----------+-----------+------------+-----------------+
-| u_branch1 | fast   | 1.474   | 0.729     | 2.203     | 2.227      | +0.083          |
+| u_branch1 | fast   | 0.816   | 0.815     | 1.631     | 1.652      | +0.030          |
 +-----------+--------+---------+-----------+-----------+------------+-----------------+
-| u_branch2 | fast   | 1.441   | 0.727     | 2.168     | 2.191      | +0.048          |
+| u_branch2 | fast   | 0.852   | 0.816     | 1.668     | 1.689      | +0.067          |
 +-----------+--------+---------+-----------+-----------+------------+-----------------+
-| u_branch3 | fast   | 1.451   | 0.729     | 2.180     | 2.203      | +0.060          |
+| u_branch3 | fast   | 0.854   | 0.814     | 1.668     | 1.689      | +0.066          |
 +-----------+--------+---------+-----------+-----------+------------+-----------------+
 
-The registers in every copy are 0.039 to 0.040 ns later than the view
-predicts at the slow corner and 0.023 to 0.024 ns later at the fast one. The copies lie within
-0.09 ns of the top's mean, well inside the top's own spread of 0.62 ns
-(slow), and the boundary hold of section 2 stays at +0.216 ns or more.
+The registers in every copy are 0.028 to 0.029 ns earlier than the view
+predicts at the slow corner and 0.021 ns later at the fast one. The copies
+lie within 0.12 ns of the top's mean, well inside the top's own spread of
+0.54 ns (slow), and the boundary hold of section 2 stays at +0.246 ns or
+more.
 
 ------------------
 4. SRAM input hold
@@ -184,20 +212,22 @@ shift runs give the same figures to within 1 ps.
 | Level     | Corner | A_DIN     | A_ADDR    | A_MEN, A_WEN, | Clock advance     |
 |           |        |           |           | A_REN         |                   |
 +===========+========+===========+===========+===============+===================+
-| eq_branch | slow   | +0.216 ns | +0.542 ns | +1.004 ns     | 1.081 to 1.243 ns |
+| eq_branch | slow   | +0.244 ns | +0.488 ns | +0.990 ns     | 1.102 to 1.213 ns |
 +-----------+--------+-----------+-----------+---------------+-------------------+
-| eq_branch | fast   | +0.098 ns | +0.226 ns | +0.392 ns     | 0.470 to 0.532 ns |
+| eq_branch | fast   | +0.114 ns | +0.201 ns | +0.390 ns     | 0.474 to 0.533 ns |
 +-----------+--------+-----------+-----------+---------------+-------------------+
-| vesoul_eq | slow   | +0.391 ns | +0.665 ns | +0.976 ns     | 0.900 to 1.062 ns |
+| vesoul_eq | slow   | +0.055 ns | +0.459 ns | +0.776 ns     | 0.876 to 0.920 ns |
 +-----------+--------+-----------+-----------+---------------+-------------------+
-| vesoul_eq | fast   | +0.162 ns | +0.260 ns | +0.347 ns     | 0.394 to 0.451 ns |
+| vesoul_eq | fast   | +0.027 ns | +0.177 ns | +0.284 ns     | 0.385 to 0.404 ns |
 +-----------+--------+-----------+-----------+---------------+-------------------+
 
 The advance is the mean late arrival at the register clock pins less the
 late arrival at each SRAM clock pin. In the partition the worst A_DIN path
-runs from u_chest.chan_wdata[12] to u_chan, with a required time of
-1.548 ns against an SRAM clock that arrives early at 0.535 ns, so the check
-asks for about 1.0 ns of hold there.
+runs from u_chest.chan_wdata[20] to u_chan, with a required time of
+1.717 ns against an SRAM clock at 0.780 ns, so the SRAM asks for 0.94 ns
+of hold there. At the top the worst A_DIN path runs from
+u_ldl.fact_wdata[63] to u_fact_odd, the thinnest hold margin of either
+level.
 
 The hold buffers are the cells that repair names holdN. In both final DEFs
 every cell whose name holds "hold" and whose type is a buffer is one of
@@ -207,9 +237,11 @@ is given in the following table.
 +-----------+--------------+--------------------+------------------+---------------------+
 | Level     | Hold buffers | Area               | Share of cells   | In front of SRAMs   |
 +===========+==============+====================+==================+=====================+
-| eq_branch | 383          | 2,907 um2          | 0.70 %           | 3 on 3 of 272 pins  |
+| eq_branch | 604          | 4,489 um2          | 1.09 %           | 37 on 37 of 272     |
+|           |              |                    |                  | pins                |
 +-----------+--------------+--------------------+------------------+---------------------+
-| vesoul_eq | 2,993        | 22,379 um2         | 2.98 %           | 29 on 9 of 240 pins |
+| vesoul_eq | 2,472        | 18,706 um2         | 2.47 %           | 31 on 20 of 240     |
+|           |              |                    |                  | pins                |
 +-----------+--------------+--------------------+------------------+---------------------+
 
 --------------
@@ -226,23 +258,23 @@ leaves. The trees are summarized in the following table
 +-----------+--------+--------+-------------+----------------+-------+--------+-----------------+
 | Level     | Clock  | Corner | Leaves      | Latency        | Mean  | Skew   | Max tree slew   |
 +===========+========+========+=============+================+=======+========+=================+
-| eq_branch | eq_clk | slow   | 2,839       | 1.696 to 1.772 | 1.728 | 0.076  | 0.112           |
+| eq_branch | eq_clk | slow   | 2,840       | 1.871 to 2.061 | 1.934 | 0.190  | 0.178           |
 +-----------+--------+--------+-------------+----------------+-------+--------+-----------------+
-| eq_branch | eq_clk | fast   | 2,839       | 0.745 to 0.786 | 0.771 | 0.041  | 0.075           |
+| eq_branch | eq_clk | fast   | 2,840       | 0.822 to 0.869 | 0.847 | 0.046  | 0.079           |
 +-----------+--------+--------+-------------+----------------+-------+--------+-----------------+
-| vesoul_eq | eq_clk | slow   | 5,199       | 4.685 to 5.307 | 4.974 | 0.622  | 0.267           |
+| vesoul_eq | eq_clk | slow   | 5,226       | 3.417 to 3.952 | 3.615 | 0.536  | 0.284           |
 +-----------+--------+--------+-------------+----------------+-------+--------+-----------------+
-| vesoul_eq | eq_clk | fast   | 5,199       | 2.003 to 2.260 | 2.144 | 0.257  | 0.115           |
+| vesoul_eq | eq_clk | fast   | 5,226       | 1.520 to 1.744 | 1.623 | 0.224  | 0.135           |
 +-----------+--------+--------+-------------+----------------+-------+--------+-----------------+
-| vesoul_eq | pclk   | slow   | 135         | 0.922 to 0.930 | 0.927 | 0.008  | 0.082           |
+| vesoul_eq | pclk   | slow   | 135         | 0.907 to 0.925 | 0.918 | 0.017  | 0.065           |
 +-----------+--------+--------+-------------+----------------+-------+--------+-----------------+
-| vesoul_eq | pclk   | fast   | 135         | 0.407 to 0.413 | 0.410 | 0.006  | 0.037           |
+| vesoul_eq | pclk   | fast   | 135         | 0.401 to 0.409 | 0.405 | 0.008  | 0.028           |
 +-----------+--------+--------+-------------+----------------+-------+--------+-----------------+
 
 All figures are in ns. The constraints set no limit on clock-path slew, so
 the largest slew at any pin of each tree is reported for information and
-is not checked. The top's largest (0.267 ns at the slow corner) is at the
-input of the buffer clkbuf_21_3_0_eq_clk.
+is not checked. The top's largest (0.284 ns at the slow corner) is at the
+input of the buffer clkbuf_leaf_82__00714_.
 
 The clock pins of the macros at the top arrive as given in the following
 table, with the advance taken against the top's register mean.
@@ -250,21 +282,21 @@ table, with the advance taken against the top's register mean.
 +---------------+---------------+---------------+---------------+---------------+
 | Clock pin     | Arrival, slow | Advance, slow | Arrival, fast | Advance, fast |
 +===============+===============+===============+===============+===============+
-| u_branch0     | 3.231 ns      | 1.743 ns      | 1.405 ns      | 0.738 ns      |
+| u_branch0     | 1.755 ns      | 1.861 ns      | 0.842 ns      | 0.781 ns      |
 +---------------+---------------+---------------+---------------+---------------+
-| u_branch1     | 3.386 ns      | 1.588 ns      | 1.477 ns      | 0.666 ns      |
+| u_branch1     | 1.691 ns      | 1.924 ns      | 0.820 ns      | 0.803 ns      |
 +---------------+---------------+---------------+---------------+---------------+
-| u_branch2     | 3.310 ns      | 1.664 ns      | 1.444 ns      | 0.699 ns      |
+| u_branch2     | 1.828 ns      | 1.788 ns      | 0.856 ns      | 0.767 ns      |
 +---------------+---------------+---------------+---------------+---------------+
-| u_branch3     | 3.335 ns      | 1.639 ns      | 1.454 ns      | 0.689 ns      |
+| u_branch3     | 1.801 ns      | 1.814 ns      | 0.857 ns      | 0.765 ns      |
 +---------------+---------------+---------------+---------------+---------------+
-| u_fact_even   | 4.051 ns      | 0.923 ns      | 1.743 ns      | 0.401 ns      |
+| u_fact_even   | 2.696 ns      | 0.920 ns      | 1.219 ns      | 0.404 ns      |
 +---------------+---------------+---------------+---------------+---------------+
-| u_fact_odd    | 4.052 ns      | 0.922 ns      | 1.743 ns      | 0.400 ns      |
+| u_fact_odd    | 2.740 ns      | 0.876 ns      | 1.237 ns      | 0.385 ns      |
 +---------------+---------------+---------------+---------------+---------------+
-| u_vec_even    | 3.912 ns      | 1.062 ns      | 1.693 ns      | 0.451 ns      |
+| u_vec_even    | 2.713 ns      | 0.903 ns      | 1.235 ns      | 0.388 ns      |
 +---------------+---------------+---------------+---------------+---------------+
-| u_vec_odd     | 4.074 ns      | 0.900 ns      | 1.750 ns      | 0.394 ns      |
+| u_vec_odd     | 2.711 ns      | 0.904 ns      | 1.233 ns      | 0.389 ns      |
 +---------------+---------------+---------------+---------------+---------------+
 
 -----------------
@@ -272,7 +304,10 @@ table, with the advance taken against the top's register mean.
 -----------------
 
 Each check was run once on a bad input, as given in the following table.
-The changed constraints are copies in ``build/timing/demo``, made with
+These runs were made on 2026-12-24 between 03:35 and 03:36, on the
+previous layouts (partition of 03:22, top of 03:32), and were not repeated
+on the final ones. The changed constraints are copies in
+``build/timing/demo``, made with
 ``sed 's/func 8.474  flow/func 7.600  flow/'`` (period),
 ``grep -v '\$dm_outputs$'`` (output delays) and
 ``sed 's/-hold  0.05/-hold  0.30/'`` (hold uncertainty).
@@ -324,4 +359,5 @@ slew is reported and not judged, and the skew is a spread of latencies
 without reconvergence credit. The typical corner, crosstalk and the
 partition view's own min insertion delay are not checked. The comparison
 in section 3 has no limit of its own and is judged through the boundary
-slack. The failing crossing path of section 2 is open.
+slack. The setup slack from ``scan_in[3]`` in func is only bounded by the
+list of worst endpoints.
