@@ -866,7 +866,9 @@ and ``scan_out[3:0]`` belong to the top's own chains, and bits 4b + 4 to
 ``scan_out`` bits are tied to 0. No chain ends on the first stage of a synchronizer.
 
 Clock gates are sg13g2_slgcp_1 behind the ``clock_gate`` wrapper, with the test
-enable on ``scan_en``. In scan mode the multiplexer after the last reset stage
+enable on ``scan_en``. Each gate is held open while its region is in reset and
+for one cycle after it, so that every gated register sees clock edges while
+its reset is asserted. In scan mode the multiplexer after the last reset stage
 of each region selects the raw reset pin, held inactive, so no chain bit can
 reach a flop's reset.
 

@@ -97,12 +97,12 @@ took that net for the port. The chain's end net is now renamed
 (``scan_chain_end_N``) before the port moves to the buffer's output. The
 change applies at both levels and changes no geometry.
 
---------------------
-6. Final layout
---------------------
+--------------------------------
+6. Layout before the RTL change
+--------------------------------
 
-The final top (``make pnr-top-final`` at commit ``bf91531``) is summarized
-in the following table.
+The top of commit ``bf91531`` (``make pnr-top-final``) is summarized in
+the following table.
 
 +-------------------------------------+-------------------------------------+
 | Item                                | Value                               |
@@ -131,3 +131,61 @@ in the following table.
 ``u_vec_odd`` is clocked 0.805 ns ahead at the slow corner and 0.357 ns at
 the fast one, less than the 1.0 and 0.5 ns aimed at. Its input hold is
 judged by the sign-off and by the project's SRAM hold check.
+
+------------------------------------
+7. Clock gates open during reset
+------------------------------------
+
+The first whole sign-off of the top (on the layout of section 6) failed
+its gate-level simulation: from random start states, seeds 1 and 3 gave no
+output beat in seven of nine tests, at both the synthesized and the final
+netlist::
+
+    FAIL  gatesim      4 of 18 items passed
+        fail synth/test=workload: fails from seed1, seed3: BENCH FAIL: 8 error(s),
+        first: [workload] only 0 of 4265 dm_ beats by cycle 243466
+
+The RTL failed the same way from seed 7. A probe of that run showed the
+sequencer waiting in pass S for its 853rd Gram beat, because partition 2
+issued its beats one cadence ahead of the others and the top only counts
+beats that arrive from all four in the same cycle. The fetch stage
+register of that partition's channel estimator stood at ``100001`` from
+its start state through the whole reset. It sits behind the partition's
+clock gate, which was closed during reset, and the simulator applies an
+asynchronous reset only at an edge of the reset net or of the clock. The
+reset net of that partition started low, so neither came.
+
+The clock-gate wrapper now holds its gate open while its region is in
+reset and for one cycle after it (commit ``df52535``), so that every gated
+register sees clock edges while its reset is asserted. The RTL testbench
+then passed all nine tests from random starts with seed 7, and ``qpsk``
+with seeds 1 to 8. Both levels were synthesized and routed again.
+
+The final layouts (``make pnr-branch-views`` and ``make pnr-top-final`` at
+commit ``df52535``) are compared with the layouts before the change in the
+following table. Figures are the flow's own final reports.
+
++----------------------------------+---------------+---------------+---------------+---------------+
+| Item                             | eq_branch     | eq_branch     | vesoul_eq     | vesoul_eq     |
+|                                  | before        | final         | before        | final         |
++==================================+===============+===============+===============+===============+
+| Setup slow, layout mode          | +0.319 ns     | +0.555 ns     | +0.307 ns     | +0.232 ns     |
++----------------------------------+---------------+---------------+---------------+---------------+
+| Hold fast, layout mode           | +0.094 ns     | +0.082 ns     | +0.046 ns     | +0.027 ns     |
++----------------------------------+---------------+---------------+---------------+---------------+
+| Logic cells                      | 27,851        | 27,718        | 48,107        | 49,095        |
++----------------------------------+---------------+---------------+---------------+---------------+
+| Cell area (um2)                  | 413,471       | 413,661       | 748,747       | 756,946       |
++----------------------------------+---------------+---------------+---------------+---------------+
+| Hold buffers (share of area)     | 383 (0.70 %)  | 604 (1.09 %)  | 2,767 (2.78%) | 2,472 (2.47%) |
++----------------------------------+---------------+---------------+---------------+---------------+
+| Register latency, slow           | 1.70-1.77 ns  | 1.87-2.06 ns  | 3.19-3.66 ns  | 3.42-3.95 ns  |
++----------------------------------+---------------+---------------+---------------+---------------+
+| SRAM clock advance, slow         | 1.08-1.24 ns  | 1.10-1.21 ns  | 0.81-0.98 ns  | 0.88-0.92 ns  |
++----------------------------------+---------------+---------------+---------------+---------------+
+| Router violations                | 0             | 0             | 0             | 0             |
++----------------------------------+---------------+---------------+---------------+---------------+
+
+The top's global route of the final layout ends with an overflow of 65
+tracks on 46 gcell edges, none short of tracks, and the routed top's feed
+points are those committed in ``signoff/vesoul_eq.feed.toml``.
