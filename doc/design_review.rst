@@ -29,11 +29,15 @@ review testbench holds the directed cases of R12, R13 and R15. A run marked
 | ID   | Failing case                             | Severity | Fix                                  | Covered by                           |
 +======+==========================================+==========+======================================+======================================+
 | R1   | In shift mode the reset-stage flops that | high     | A ``scan_mode`` multiplexer after    | Scan shift simulation through all 20 |
-|      | carry the synchronized ``eq_rst_n`` to   |          | the last reset stage of each of the  | chains with 0011 and with zeros at   |
-|      | each region are chain bits. A 0 shifted  |          | five regions selects the raw         | the reset-stage positions (planned). |
-|      | through the last stage resets every flop |          | ``eq_rst_n``, which reaches the      | Shift-mode timing shows no path from |
-|      | of that region, so the chains clear in   |          | partition's multiplexer directly.    | a scan flop to a RESET_B pin         |
-|      | mid-shift.                               |          |                                      | (planned).                           |
+|      | carry the synchronized ``eq_rst_n`` to   |          | the last reset stage of each of the  | chains of the routed top and the 4   |
+|      | each region are chain bits. A 0 shifted  |          | five regions selects the raw         | of the partition, with 0011 and with |
+|      | through the last stage resets every flop |          | ``eq_rst_n``, which reaches the      | zeros at the 16 reset-stage          |
+|      | of that region, so the chains clear in   |          | partition's multiplexer directly.    | positions: no mismatch (run, make    |
+|      | mid-shift.                               |          |                                      | scan-shift, Scan and Reset           |
+|      |                                          |          |                                      | Simulation). A search of shift-mode  |
+|      |                                          |          |                                      | timing for a path from a scan flop   |
+|      |                                          |          |                                      | to a RESET_B pin was not run.        |
+|      |                                          |          |                                      |                                      |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R2   | The FFT streams have no ready. With the  | high     | Admission at arrival drops a symbol  | ``+test=backpressure``: a            |
 |      | demapper taking one beat in 8 cycles at  |          | that finds no free buffer, in all    | 30,736-cycle low stretch from 1,000  |
@@ -63,27 +67,32 @@ review testbench holds the directed cases of R12, R13 and R15. A run marked
 |      | carrier. A 1 LSB floor also lets l1      |          | the combining divisor.               | ``python3 -m model.noise_floor``     |
 |      | reach 127 against 12-bit factor words.   |          |                                      | (run).                               |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
-| R5   | After reset the channel and slope        | medium   | Per-phase channel and slope flags in | ``+test=qam16`` resets with          |
-|      | memories hold power-up contents or       |          | flops. Estimates are written, not    | ``eq_rst_n`` alone in mid-traffic at |
-|      | estimates from before the reset, so the  |          | updated, until every phase has two   | its minimum length and then expects  |
-|      | first symbols use random history.        |          | pilots four periods apart. The 7     | the whole case again (run, passes).  |
-|      | Gate-level runs from a random start then |          | warm-up symbols are not sent.        | Gate-level runs of the testbench     |
-|      | differ from the model.                   |          |                                      | from random and all-ones starts      |
-|      |                                          |          |                                      | (planned).                           |
+| R5   | After reset the channel and slope        | medium   | Per-phase channel and slope flags in | +test=qam16 resets with eq_rst_n     |
+|      | memories hold power-up contents or       |          | flops. Estimates are written, not    | alone in mid-traffic at its minimum  |
+|      | estimates from before the reset, so the  |          | updated, until every phase has two   | length and then expects the whole    |
+|      | first symbols use random history.        |          | pilots four periods apart. The 7     | case again (run, passes). The sign-  |
+|      | Gate-level runs from a random start then |          | warm-up symbols are not sent.        | off's gate-level runs from random    |
+|      | differ from the model.                   |          |                                      | starts failed in seeds 1 and 3: a    |
+|      |                                          |          |                                      | register behind a closed clock gate  |
+|      |                                          |          |                                      | kept its start state through reset.  |
+|      |                                          |          |                                      | Every clock gate is now open during  |
+|      |                                          |          |                                      | reset (Top-level Rebuild, section    |
+|      |                                          |          |                                      | 7), and the RTL passes all nine      |
+|      |                                          |          |                                      | tests from random starts (run).      |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
-| R6   | SRAM input hold is 1.0 ns on A_DIN and   | medium   | The SRAM clock is about 1.0 ns early | Placement shows -0.64 ns hold on the |
-|      | 0.85 ns on A_ADDR at the slow corner.    |          | at slow and 0.5 ns at fast, hold is  | SRAM inputs before the clock tree,   |
-|      | With the SRAM clock only 0.5 ns early    |          | budgeted at both corners, and A_BM   | for the advance to cover (run,       |
-|      | the slack is about -0.2 ns at slow and   |          | is tied constant.                    | eq_branch Floorplan and Place). The  |
-|      | -0.04 ns at fast, on about 1,300 pins.   |          |                                      | partition's clock tree (``make       |
-|      |                                          |          |                                      | pnr-branch-cts``) puts the SRAM      |
-|      |                                          |          |                                      | clocks 0.91 to 1.06 ns early at slow |
-|      |                                          |          |                                      | and 0.39 to 0.45 ns at fast, the     |
-|      |                                          |          |                                      | SRAM input hold meets before repair, |
-|      |                                          |          |                                      | and hold repair adds 320 cells of    |
-|      |                                          |          |                                      | 2,449 um2 (run, no record yet). The  |
-|      |                                          |          |                                      | same at the top, and sign-off timing |
-|      |                                          |          |                                      | at the fast corner (planned).        |
+| R6   | SRAM input hold is 1.0 ns on A_DIN and   | medium   | The SRAM clock is about 1.0 ns early | The SRAM clocks are 1.10 to 1.21 ns  |
+|      | 0.85 ns on A_ADDR at the slow corner.    |          | at slow and 0.5 ns at fast, hold is  | early at slow in the partition and   |
+|      | With the SRAM clock only 0.5 ns early    |          | budgeted at both corners, and A_BM   | 0.88 to 0.92 ns at the top. SRAM     |
+|      | the slack is about -0.2 ns at slow and   |          | is tied constant.                    | input hold at both corners on the    |
+|      | -0.04 ns at fast, on about 1,300 pins.   |          |                                      | final layouts: worst A_DIN +0.244    |
+|      |                                          |          |                                      | and +0.114 ns in the partition,      |
+|      |                                          |          |                                      | +0.055 and +0.027 ns at the top,     |
+|      |                                          |          |                                      | with 604 and 2,472 hold buffers,     |
+|      |                                          |          |                                      | 1.09 and 2.47 % of cell area (run,   |
+|      |                                          |          |                                      | make sram-hold and layout-checks,    |
+|      |                                          |          |                                      | Timing Checks). Sign-off hold at the |
+|      |                                          |          |                                      | fast corner passes at both levels    |
+|      |                                          |          |                                      | (run).                               |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R7   | The first cut of 1,620 x 700 um puts     | medium   | Utilization is defined as cell area  | ``scripts/utilization.tcl`` on each  |
 |      | four SRAMs (600,412 um2) into 53% of the |          | with scan flops over the core less   | floorplan: it failed the first cut   |
@@ -94,13 +103,14 @@ review testbench holds the directed cases of R12, R13 and R15. A run marked
 |      |                                          |          | box is 4,190.88 x 4,505.76 um.       | ``scripts/check_floorplan.tcl`` in   |
 |      |                                          |          |                                      | ``make pnr-branch-check`` (run).     |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
-| R8   | A mirrored (MY) partition mirrors its    | medium   | VSS half a pitch from VDD and the    | The strap_match rule of              |
-|      | TopMetal1 straps. With VDD at offset 10  |          | strap pattern symmetric about the    | ``scripts/check_floorplan.tcl``      |
-|      | and VSS at 30 on a 100 um pitch, the     |          | partition centre line (VDD at 16.44  | matches all 172 partition TopMetal1  |
-|      | mirrored VDD lands on a top VSS strap    |          | + 75.6n um), with the MY partitions  | pins to a top strap of the same net  |
-|      | and shorts.                              |          | at a whole number of pitches (x =    | (run, vesoul_eq Floorplan and Place, |
-|      |                                          |          | 2,570.40 um), so that mirrored VDD   | section 2). Top LVS (planned).       |
-|      |                                          |          | lands on global VDD.                 |                                      |
+| R8   | A mirrored (MY) partition mirrors its    | medium   | VSS half a pitch from VDD and the    | The strap match of                   |
+|      | TopMetal1 straps. With VDD at offset 10  |          | strap pattern symmetric about the    | scripts/strap_match.tcl finds all    |
+|      | and VSS at 30 on a 100 um pitch, the     |          | partition centre line (VDD at 16.44  | 172 partition TopMetal1 pins under a |
+|      | mirrored VDD lands on a top VSS strap    |          | + 75.6n um), with the MY partitions  | top strap of the same net on the     |
+|      | and shorts.                              |          | at a whole number of pitches (x =    | routed top (run, make layout-checks, |
+|      |                                          |          | 2,570.40 um), so that mirrored VDD   | Layout Checks). Top LVS on the       |
+|      |                                          |          | lands on global VDD.                 | merged GDS matches (run, whole sign- |
+|      |                                          |          |                                      | off of vesoul_eq).                   |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R9   | Three-row combining needs band columns   | low      | Five-column window, a two-step lag   | ``+test=three_row`` against the      |
 |      | k-2 to k+2 and s0[k-2]. A three-column   |          | in pass C1, and s1 read two carriers | three-row model at 320 Hz (run,      |
