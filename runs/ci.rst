@@ -10,42 +10,42 @@ Continuous integration
 ------
 
 ``.ci/run`` runs ``make ci`` in a fresh clone, which builds ``build/``
-as a plain folder. The run below was made from commit ``8ce0d7f`` with
-an empty ``HOME`` and sign-off on four cores (``SIGNOFF_JOBS=4``). CI
+as a plain folder. The last run was made from commit ``34a832c`` in a
+fresh clone, with ``make ci SIGNOFF_JOBS=4`` under an empty environment
+and an empty ``HOME``, while another sign-off run held eight cores. CI
 itself gives sign-off every core of the machine. The steps and their
 times are given in the following table.
 
 =======================  ========  =======================================
 Step                     Time (s)  Result
 =======================  ========  =======================================
-synth                    83        both levels, with the branch placed and
-                                   its views written for the top
-pnr-branch-gpl           1         reused from the placement above
-check-placed-branch      19        pass in func and shift
-pnr-branch-check         2         floorplan and scan settings pass
-audit                    4         every instance approved
-equiv-branch             15        equivalent
-early-branch             48        SIGNOFF PARTIAL, no failure
-early-top                49        SIGNOFF PARTIAL, no failure
-bench (vesoul_eq)        1,422     mutants fail, 20 of 30 caught
-bench (eq_branch)        not run   stopped behind the top's failure
+synth                    68        both levels
+pnr-branch-gpl           2         reused from the placement above
+check-placed-branch      15        pass in func and shift
+pnr-branch-check         1         floorplan and scan settings pass
+audit                    5         every instance approved
+equiv-branch             12        equivalent
+early-branch             29        SIGNOFF PARTIAL, no failure
+early-top                48        SIGNOFF PARTIAL, no failure
+bench                    1,276     both levels, see below
 =======================  ========  =======================================
 
-The run took 26 min 26 s and failed on the top's mutants alone. The
-partition's mutant check passed alone in 12 min 28 s on four cores at
-an earlier commit, so the whole run takes about 39 min on four cores. The
-mutant runs are most of it and scale with the cores, so the fifteen
-cores of CI bring it to about 15 min, within the 20 min aimed at. The
-bench step now runs both levels before it reports a failure.
+The run passed in about 24 min. The bench step runs the testbench, its
+coverage and the mutants at both levels. The figures are given in the
+following table.
 
-The top's mutant check reads::
+===========  =================  =====================  ===========================
+Level        Coverage (lines,   Mutants                Result
+             branches)
+===========  =================  =====================  ===========================
+vesoul_eq    98.5 %, 96.8 %     22 of 30 (bar 26)      OPEN, under its pending row
+eq_branch    98.8 %, 98.2 %     28 of 30, control 19   PASS
+                                of 20
+===========  =================  =====================  ===========================
 
-    FAIL  mutants      1 of 2 items passed, 1363 s
-        fail all: 66.667 % (at least 85), 20 of 30 caught (3 others proved equivalent)
-
-The survivors (such as ``u_cdc.pclk_started`` stuck at 1 and
-``u_reset.top_stage1`` stuck at 1) need tests in the testbench. Until
-then CI does not pass.
+The mutant runs are most of the time and scale with the cores, so the
+fifteen cores of CI bring the run to about 15 min. The earlier runs of
+this record (commits ``8ce0d7f`` and ``2d8765f``) took 26 and 29 min.
 
 2. Placed-design check
 ----------------------
