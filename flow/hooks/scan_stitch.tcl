@@ -163,6 +163,23 @@ dict for {clock members} $flops {
             set net [odb::dbNet_create $block "scan_in_$chain"]
             $scan_in connect $net
         }
+
+        # A port buffer in front of the first flop where the level asks
+        # for one, because a chain's first flop can stand next to its pin
+        # and then no repair buffers the port.
+        if {[info exists ::env(SCAN_IN_BUFFER)] && $::env(SCAN_IN_BUFFER) ne ""} {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_IN_BUFFER)] \
+                scan_in_buffer_$chain]
+            [$buffer findITerm A] connect $net
+            set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+            [$buffer findITerm X] connect $net
+            set core  [$block getCoreArea]
+            set inset [expr {10 * [$block getDbUnitsPerMicron]}]
+            lassign $in_at x y
+            $buffer setLocation [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}] \
+                [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+            $buffer setPlacementStatus PLACED
+        }
         foreach inst $chain_flops {
             [$inst findITerm SCD] connect $net
             set net [scan_q_net $block $inst]

@@ -98,6 +98,7 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/hooks/detail_place.tcl
 export SCAN_CHAINS            = eq_clk {0 1 2} pclk {3}
 export SCAN_STRIP             = 40
 export SCAN_SYNC_PATTERN      = *stage1*
+export SCAN_IN_BUFFER         = sg13g2_buf_1
 
 # ------------------------------------------------------------------
 # Clock tree
