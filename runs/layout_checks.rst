@@ -44,7 +44,9 @@ table. A check also fails on a missing input and when its script stops.
 
 The figures below come from the following inputs, all under ``build/``.
 They are the final layouts of both levels and their synthesized netlists,
-written on 2026-12-24, and the approved list of the day before.
+written on 2026-12-24, and the approved list of the day before. The top's
+layout is that of 05:56, which added the scan port buffers and kept the
+synthesized netlist, and the partition's is unchanged.
 
 +----------------------------------------+---------+
 | File                                   | Written |
@@ -53,7 +55,7 @@ written on 2026-12-24, and the approved list of the day before.
 +----------------------------------------+---------+
 | ``pnr/eq_branch/views/eq_branch.lef``  | 04:34   |
 +----------------------------------------+---------+
-| ``pnr/vesoul_eq/routed.def``, ``.v``   | 04:43   |
+| ``pnr/vesoul_eq/routed.def``, ``.v``   | 05:56   |
 +----------------------------------------+---------+
 | ``synth/eq_branch/eq_branch.v``        | 04:32   |
 +----------------------------------------+---------+
@@ -66,7 +68,7 @@ The summary of ``make layout-checks`` on these inputs reads::
 
     channels       pass  3 channels, 2 between partitions, widest 30.00 um (u_branch1 to notch), limit 30.00 um
     hold_branch    pass  eq_branch: 604 hold buffers, 4489 of 413661 um2, 1.09 % (limit 10.0 %)
-    hold_top       pass  vesoul_eq: 2472 hold buffers, 18706 of 756946 um2, 2.47 % (limit 10.0 %)
+    hold_top       pass  vesoul_eq: 3378 hold buffers, 25487 of 750615 um2, 3.40 % (limit 10.0 %)
     cell_audit     pass  Cell audit passed: every instance is approved
     routed_branch  pass  eq_branch: starting utilization 50.3 %
     routed_top     pass  vesoul_eq: starting utilization 10.9 %, 172 of 172 partition supply pins under straps
@@ -118,10 +120,10 @@ number (``hold5161``), and no instance of either synthesized netlist or of
 the project's hooks is named so. The count was held against the repair's
 own log. In the partition the repair added 2 and 448 buffers after the
 clock tree and 154 at global route, 604 in all, which is the DEF's count.
-At the top it added 46 in placement, 30 and 1,160 in the clock-tree stage
-and 1,265 at global route, 2,501 in all. Later setup repairs removed 29
+At the top it added 46 in placement, 27 and 1,370 in the clock-tree stage
+and 1,972 at global route, 3,415 in all. Later setup repairs removed 37
 of the 46 from placement, whose serial numbers are missing from the final
-DEF, so 2,472 remain. The cell area leaves out macros, fill and antenna
+DEF, so 3,378 remain. The cell area leaves out macros, fill and antenna
 cells and keeps tie cells, as the flow's own summary does.
 
 The hold buffers of each level are given in the following table.
@@ -131,8 +133,8 @@ The hold buffers of each level are given in the following table.
 +===========+=========+==========================+===========+============+=======+
 | eq_branch | 604     | buf_1 546, buf_2 58      | 4,489 um2 | 413,661 um2| 1.09 %|
 +-----------+---------+--------------------------+-----------+------------+-------+
-| vesoul_eq | 2,472   | buf_1 2,140, buf_2 302,  | 18,706 um2| 756,946 um2| 2.47 %|
-|           |         | buf_4 30                 |           |            |       |
+| vesoul_eq | 3,378   | buf_1 2,951, buf_2 391,  | 25,487 um2| 750,615 um2| 3.40 %|
+|           |         | buf_4 36                 |           |            |       |
 +-----------+---------+--------------------------+-----------+------------+-------+
 
 --------------
@@ -156,9 +158,9 @@ The instances read from each file are given in the following table.
 +---------------------------+-----------+---------+---------+------+--------+
 | eq_branch/routed.def      | 62,283    | 34,479  | 82      | 863  | 4      |
 +---------------------------+-----------+---------+---------+------+--------+
-| vesoul_eq/routed.v        | 49,103    | 0       | 0       | 684  | 8      |
+| vesoul_eq/routed.v        | 49,183    | 0       | 0       | 684  | 8      |
 +---------------------------+-----------+---------+---------+------+--------+
-| vesoul_eq/routed.def      | 439,984   | 390,076 | 805     | 684  | 8      |
+| vesoul_eq/routed.def      | 440,517   | 390,524 | 810     | 684  | 8      |
 +---------------------------+-----------+---------+---------+------+--------+
 
 Every instance is on the list but for the 16 SRAMs and the four

@@ -14,13 +14,15 @@ unknown start. Both are defined in ``mk/sim_checks.mk``, and the simulator's
 command lines are given in ``tools/``.
 
 The runs used the final routed netlists listed in the following table,
-as the layout runs had written them.
+as the layout runs had written them. The top's netlist is that of its last
+layout run, which added the scan port buffers, and the partition's is
+unchanged.
 
 =====================================  =========  ====================
 Netlist                                Size       Written
 =====================================  =========  ====================
 ``build/pnr/eq_branch/routed.v``       3,188,097  2026-12-24 04:34:22
-``build/pnr/vesoul_eq/routed.v``       5,602,460  2026-12-24 04:43:02
+``build/pnr/vesoul_eq/routed.v``       5,607,689  2026-12-24 05:56:33
 =====================================  =========  ====================
 
 -------------
@@ -66,8 +68,12 @@ vesoul_eq  4b + 4 to 4b + 7        eq_clk   710 each    774 each
            (branch b)
 =========  ======================  =======  ==========  ====================
 
-A branch's chains keep their partition lengths at the top, with no top flop
-between the pins and the partition. The chains hold no inverter, and each
+Each of the top's own chains (0 to 3) starts with a port buffer in front of
+its first flop, placed by the stitch as ``scan_in_buffer_N`` and kept under
+that name on chains 0 and 1, while the repair replaced it by
+``load_slew8440`` on chain 2 and ``rebuffer9223`` on chain 3. A branch's
+chains keep their partition lengths at the top, with no top flop between
+the pins and the partition. The chains hold no inverter, and each
 flop's state is its ``scan_in`` bit.
 
 1.3 Reset-stage flops
@@ -99,16 +105,17 @@ bits that come out afterwards.
 1.4 Results
 ~~~~~~~~~~~
 
-All four runs passed, as given in the following table. The run times are
-wall-clock times of the simulator, compilation included.
+All four runs passed on the final netlists, as given in the following
+table. The run times are wall-clock times of the simulator, compilation
+included.
 
 =========  =======  ======  =============  ==========  ========
 Level      Pattern  Chains  Bits compared  Mismatches  Run time
 =========  =======  ======  =============  ==========  ========
-eq_branch  0011     4       3,096          0           1.3 s
-eq_branch  reset    4       3,096          0           1.2 s
-vesoul_eq  0011     20      18,001         0           3.4 s
-vesoul_eq  reset    20      18,001         0           3.0 s
+eq_branch  0011     4       3,096          0           1.9 s
+eq_branch  reset    4       3,096          0           1.9 s
+vesoul_eq  0011     20      18,001         0           4.7 s
+vesoul_eq  reset    20      18,001         0           5.3 s
 =========  =======  ======  =============  ==========  ========
 
 --------------------
@@ -165,8 +172,8 @@ Level      Design                                X or z samples    Run time
 =========  ====================================  ================  ========
 eq_branch  RTL                                   0 of 200          0.1 s
 vesoul_eq  RTL                                   0 of 383          0.2 s
-eq_branch  routed netlist                        0 of 200          0.5 s
-vesoul_eq  routed netlists of top and partition  0 of 383          1.0 s
+eq_branch  routed netlist                        0 of 200          0.8 s
+vesoul_eq  routed netlists of top and partition  0 of 383          1.7 s
 =========  ====================================  ================  ========
 
 --------------------------

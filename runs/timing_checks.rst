@@ -51,7 +51,8 @@ The extraction of both levels at both corners takes about 12 s, the four
 flat sessions about 26 s, and each of the other targets under 20 s.
 
 The figures below come from the following inputs, the final layouts of
-both levels, all written on 2026-12-24.
+both levels, all written on 2026-12-24. The top's layout is that of 05:56,
+which added the scan port buffers, and the partition's is unchanged.
 
 +-----------------------------------------------+-------------+
 | File under ``build/pnr``                      | Written     |
@@ -62,9 +63,9 @@ both levels, all written on 2026-12-24.
 +-----------------------------------------------+-------------+
 | ``eq_branch/views/eq_branch_{slow,fast}.lib`` | 04:34       |
 +-----------------------------------------------+-------------+
-| ``vesoul_eq/results/.../6_final.odb``         | 04:42       |
+| ``vesoul_eq/results/.../6_final.odb``         | 05:55       |
 +-----------------------------------------------+-------------+
-| ``vesoul_eq/routed.v``                        | 04:43       |
+| ``vesoul_eq/routed.v``                        | 05:56       |
 +-----------------------------------------------+-------------+
 
 --------------
@@ -79,24 +80,25 @@ four partitions. Hold TNS is zero in every run.
 | Mode  | Corner | Setup WNS  | Setup TNS | Hold WNS  | Boundary   | Boundary  | Result |
 |       |        |            |           |           | setup      | hold      |        |
 +=======+========+============+===========+===========+============+===========+========+
-| func  | slow   | +0.265 ns  | 0         | +0.055 ns | +1.421 ns  | +0.684 ns | pass   |
+| func  | slow   | +0.271 ns  | 0         | +0.211 ns | +1.157 ns  | +0.676 ns | pass   |
 +-------+--------+------------+-----------+-----------+------------+-----------+--------+
-| shift | slow   | +20.336 ns | 0         | +0.056 ns | +20.336 ns | +0.683 ns | pass   |
+| shift | slow   | +20.072 ns | 0         | +0.211 ns | +20.072 ns | +0.675 ns | pass   |
 +-------+--------+------------+-----------+-----------+------------+-----------+--------+
-| func  | fast   | +2.965 ns  | 0         | +0.027 ns | +3.315 ns  | +0.246 ns | pass   |
+| func  | fast   | +2.929 ns  | 0         | +0.054 ns | +3.246 ns  | +0.236 ns | pass   |
 +-------+--------+------------+-----------+-----------+------------+-----------+--------+
-| shift | fast   | +22.231 ns | 0         | +0.027 ns | +22.231 ns | +0.246 ns | pass   |
+| shift | fast   | +22.162 ns | 0         | +0.054 ns | +22.162 ns | +0.236 ns | pass   |
 +-------+--------+------------+-----------+-----------+------------+-----------+--------+
 
 Every endpoint is constrained and every loaded net is annotated. The 21
 input ports that drive nothing (apb_pprot, apb_pstrb[3:2] and
 apb_pwdata[31:16]) are listed apart and are not counted as unconstrained.
 
-The worst setup path in func at the slow corner runs from the input
-``dm_ready`` to ``u_cdc.symbol_count[15]`` (+0.265 ns). The worst hold path
-at both corners ends at ``u_fact_odd.u_macro/A_DIN[63]`` (+0.055 ns slow,
-+0.027 ns fast), the pin that section 4 also finds. The group of the
-crossing bounds meets with +6.483 ns at the slow corner.
+The worst setup path in func at the slow corner runs from
+``u_ldl.l1_im[1]`` to ``u_ldl.wr_im[31]`` (+0.271 ns). The worst hold path
+at both corners runs from ``gen_link[2].gram_data_p[45]`` to
+``gen_link[2].gram_data_q[45]``, the two top stages of a Gram bit of
+branch 2 (+0.211 ns slow, +0.054 ns fast). The group of the crossing bounds
+meets with +6.671 ns at the slow corner.
 
 The first run of this check, on the top layout of 03:32, failed in func at
 the slow corner on one endpoint of the crossing bounds, reported as
@@ -115,49 +117,55 @@ register mean of the eq_clk tree, whose latency (5.08 ns on that layout)
 was counted in the data arrival, while the bound of one eq_clk period from
 eq_clk to pclk ignores clock latency. The constraints now time the ports
 of the pclk chain (``scan_in[3]``, ``scan_out[3]``) against pclk alone
-(commit bf91531), and the top was rebuilt. On the final top the port
-reaches the chain's first flop, now ``u_cdc.u_acknowledge_sync.stage2``,
-on an ordinary pclk path, and no scan port is left among the crossing
-bounds. The figures before and after are given in the following table,
-all in func at the slow corner.
+(commit bf91531), and the top was rebuilt at 04:43. It was rebuilt once
+more at 05:56 with a port buffer in front of the first flop of each of its
+chains. On the final top the port reaches the chain's first flop, now
+``u_cdc.u_acknowledge_sync.stage2``, through the buffer ``rebuffer9223`` on
+an ordinary pclk path, and no scan port is left among the crossing bounds.
+The figures before and after are given in the following table, all in
+func at the slow corner.
 
-+------------------------------------------+-----------------+------------------+
-| Figure                                   | Top of 03:32    | Top of 04:43     |
-+==========================================+=================+==================+
-| Setup WNS                                | -0.368 ns       | +0.265 ns        |
-+------------------------------------------+-----------------+------------------+
-| Setup TNS                                | -0.368 ns       | 0                |
-+------------------------------------------+-----------------+------------------+
-| Worst crossing bound                     | -0.368 ns       | +6.483 ns        |
-+------------------------------------------+-----------------+------------------+
-| Setup from ``scan_in[3]`` to chain 3     | -0.368 ns       | above +7.07 ns   |
-+------------------------------------------+-----------------+------------------+
++------------------------------------------+-----------------+------------------+------------------+
+| Figure                                   | Top of 03:32    | Top of 04:43     | Top of 05:56     |
++==========================================+=================+==================+==================+
+| Setup WNS                                | -0.368 ns       | +0.265 ns        | +0.271 ns        |
++------------------------------------------+-----------------+------------------+------------------+
+| Setup TNS                                | -0.368 ns       | 0                | 0                |
++------------------------------------------+-----------------+------------------+------------------+
+| Worst crossing bound                     | -0.368 ns       | +6.483 ns        | +6.671 ns        |
++------------------------------------------+-----------------+------------------+------------------+
+| Setup from ``scan_in[3]`` to chain 3     | -0.368 ns       | above +7.07 ns   | above +6.96 ns   |
++------------------------------------------+-----------------+------------------+------------------+
 
-The final setup figure is a bound, because the path is not among the 20
+The later setup figures are bounds, because the path is not among the 20
 worst pclk endpoints that the report lists, the last of which has
-+7.07 ns. In shift at the slow corner the same path has +23.12 ns of
-setup, and its hold slack is +0.235 ns in func.
++7.07 ns on the top of 04:43 and +6.96 ns on the final top. In shift at
+the slow corner the same path is the worst pclk endpoint of the final top,
+with +22.69 ns of setup (+23.12 ns at 04:43). Its hold slack in func was
++0.235 ns at 04:43. On the final top it is not among the 20 worst pclk
+hold endpoints either, which end at +0.41 ns at the slow corner and
++0.15 ns at the fast one.
 
 The worst boundary paths in func are given in the following table.
 
 +-------------------+--------+----------------------------------------------------+-----------+
 | Direction         | Corner | Path                                               | Slack     |
 +===================+========+====================================================+===========+
-| Into, setup       | slow   | scan_in[11] to a scan flop of u_branch1            | +1.593 ns |
+| Into, setup       | slow   | scan_in[18] to a scan flop of u_branch3            | +1.640 ns |
 +-------------------+--------+----------------------------------------------------+-----------+
-| Into, hold        | slow   | gen_link[0].fft_data_p[22] to u_branch0            | +0.684 ns |
+| Into, hold        | slow   | gen_link[3].fft_data_p[14] to u_branch3            | +0.676 ns |
 +-------------------+--------+----------------------------------------------------+-----------+
-| Out of, setup     | slow   | u_branch3 to scan_out[16]                          | +1.421 ns |
+| Out of, setup     | slow   | u_branch3 to scan_out[18]                          | +1.157 ns |
 +-------------------+--------+----------------------------------------------------+-----------+
-| Out of, hold      | slow   | u_branch1/gram_data[53] to gen_link[1].gram_data_p | +0.699 ns |
+| Out of, hold      | slow   | u_branch1/gram_data[56] to gen_link[1].gram_data_p | +0.697 ns |
 +-------------------+--------+----------------------------------------------------+-----------+
-| Into, setup       | fast   | scan_in[11] to a scan flop of u_branch1            | +3.446 ns |
+| Into, setup       | fast   | scan_in[18] to a scan flop of u_branch3            | +3.461 ns |
 +-------------------+--------+----------------------------------------------------+-----------+
-| Into, hold        | fast   | gen_link[2].soft_data_p[20] to u_branch2           | +0.251 ns |
+| Into, hold        | fast   | gen_link[3].fft_data_p[14] to u_branch3            | +0.246 ns |
 +-------------------+--------+----------------------------------------------------+-----------+
-| Out of, setup     | fast   | u_branch2 to scan_out[14]                          | +3.315 ns |
+| Out of, setup     | fast   | u_branch3 to scan_out[18]                          | +3.246 ns |
 +-------------------+--------+----------------------------------------------------+-----------+
-| Out of, hold      | fast   | u_branch1/gram_data[53] to gen_link[1].gram_data_p | +0.246 ns |
+| Out of, hold      | fast   | u_branch1/gram_data[56] to gen_link[1].gram_data_p | +0.236 ns |
 +-------------------+--------+----------------------------------------------------+-----------+
 
 -----------------------------------
@@ -169,34 +177,34 @@ insertion delay that the partition's view gives. The flat run checks this
 by adding the view's late insertion delay, at the slew seen at the pin, to
 the pin's arrival, and comparing the sum with the registers inside the
 copy. The following table gives late rising arrivals in ns, with the
-top's register mean at 3.615 ns (slow) and 1.623 ns (fast).
+top's register mean at 3.595 ns (slow) and 1.600 ns (fast).
 
 +-----------+--------+---------+-----------+-----------+------------+-----------------+
 | Partition | Corner | Pin     | View      | Predicted | Flat leaf  | Flat leaf mean  |
 |           |        |         | insertion |           | mean       | less top mean   |
 +===========+========+=========+===========+===========+============+=================+
-| u_branch0 | slow   | 1.750   | 1.933     | 3.683     | 3.654      | +0.038          |
+| u_branch0 | slow   | 1.713   | 1.934     | 3.647     | 3.618      | +0.022          |
 +-----------+--------+---------+-----------+-----------+------------+-----------------+
-| u_branch1 | slow   | 1.687   | 1.935     | 3.621     | 3.592      | -0.024          |
+| u_branch1 | slow   | 1.691   | 1.936     | 3.627     | 3.597      | +0.002          |
 +-----------+--------+---------+-----------+-----------+------------+-----------------+
-| u_branch2 | slow   | 1.823   | 1.938     | 3.760     | 3.732      | +0.116          |
+| u_branch2 | slow   | 1.651   | 1.938     | 3.589     | 3.560      | -0.035          |
 +-----------+--------+---------+-----------+-----------+------------+-----------------+
-| u_branch3 | slow   | 1.798   | 1.931     | 3.728     | 3.699      | +0.083          |
+| u_branch3 | slow   | 1.659   | 1.934     | 3.592     | 3.563      | -0.033          |
 +-----------+--------+---------+-----------+-----------+------------+-----------------+
-| u_branch0 | fast   | 0.838   | 0.815     | 1.653     | 1.674      | +0.051          |
+| u_branch0 | fast   | 0.806   | 0.815     | 1.620     | 1.641      | +0.041          |
 +-----------+--------+---------+-----------+-----------+------------+-----------------+
-| u_branch1 | fast   | 0.816   | 0.815     | 1.631     | 1.652      | +0.030          |
+| u_branch1 | fast   | 0.793   | 0.815     | 1.609     | 1.630      | +0.030          |
 +-----------+--------+---------+-----------+-----------+------------+-----------------+
-| u_branch2 | fast   | 0.852   | 0.816     | 1.668     | 1.689      | +0.067          |
+| u_branch2 | fast   | 0.795   | 0.816     | 1.611     | 1.632      | +0.033          |
 +-----------+--------+---------+-----------+-----------+------------+-----------------+
-| u_branch3 | fast   | 0.854   | 0.814     | 1.668     | 1.689      | +0.066          |
+| u_branch3 | fast   | 0.796   | 0.815     | 1.611     | 1.631      | +0.032          |
 +-----------+--------+---------+-----------+-----------+------------+-----------------+
 
-The registers in every copy are 0.028 to 0.029 ns earlier than the view
-predicts at the slow corner and 0.021 ns later at the fast one. The copies
-lie within 0.12 ns of the top's mean, well inside the top's own spread of
-0.54 ns (slow), and the boundary hold of section 2 stays at +0.246 ns or
-more.
+The registers in every copy are 0.029 to 0.030 ns earlier than the view
+predicts at the slow corner and 0.020 to 0.021 ns later at the fast one.
+The copies lie within 0.041 ns of the top's mean, well inside the top's own
+spread of 0.67 ns (slow), and the boundary hold of section 2 stays at
++0.236 ns or more.
 
 ------------------
 4. SRAM input hold
@@ -216,9 +224,9 @@ shift runs give the same figures to within 1 ps.
 +-----------+--------+-----------+-----------+---------------+-------------------+
 | eq_branch | fast   | +0.114 ns | +0.201 ns | +0.390 ns     | 0.474 to 0.533 ns |
 +-----------+--------+-----------+-----------+---------------+-------------------+
-| vesoul_eq | slow   | +0.055 ns | +0.459 ns | +0.776 ns     | 0.876 to 0.920 ns |
+| vesoul_eq | slow   | +0.354 ns | +0.500 ns | +1.260 ns     | 0.940 to 1.135 ns |
 +-----------+--------+-----------+-----------+---------------+-------------------+
-| vesoul_eq | fast   | +0.027 ns | +0.177 ns | +0.284 ns     | 0.385 to 0.404 ns |
+| vesoul_eq | fast   | +0.138 ns | +0.194 ns | +0.484 ns     | 0.408 to 0.488 ns |
 +-----------+--------+-----------+-----------+---------------+-------------------+
 
 The advance is the mean late arrival at the register clock pins less the
@@ -226,8 +234,7 @@ late arrival at each SRAM clock pin. In the partition the worst A_DIN path
 runs from u_chest.chan_wdata[20] to u_chan, with a required time of
 1.717 ns against an SRAM clock at 0.780 ns, so the SRAM asks for 0.94 ns
 of hold there. At the top the worst A_DIN path runs from
-u_ldl.fact_wdata[63] to u_fact_odd, the thinnest hold margin of either
-level.
+u_ldl.fact_wdata[27] to u_fact_odd (fact_wdata[39] at the fast corner).
 
 The hold buffers are the cells that repair names holdN. In both final DEFs
 every cell whose name holds "hold" and whose type is a buffer is one of
@@ -240,7 +247,7 @@ is given in the following table.
 | eq_branch | 604          | 4,489 um2          | 1.09 %           | 37 on 37 of 272     |
 |           |              |                    |                  | pins                |
 +-----------+--------------+--------------------+------------------+---------------------+
-| vesoul_eq | 2,472        | 18,706 um2         | 2.47 %           | 31 on 20 of 240     |
+| vesoul_eq | 3,378        | 25,487 um2         | 3.40 %           | 9 on 5 of 240       |
 |           |              |                    |                  | pins                |
 +-----------+--------------+--------------------+------------------+---------------------+
 
@@ -262,19 +269,19 @@ leaves. The trees are summarized in the following table
 +-----------+--------+--------+-------------+----------------+-------+--------+-----------------+
 | eq_branch | eq_clk | fast   | 2,840       | 0.822 to 0.869 | 0.847 | 0.046  | 0.079           |
 +-----------+--------+--------+-------------+----------------+-------+--------+-----------------+
-| vesoul_eq | eq_clk | slow   | 5,226       | 3.417 to 3.952 | 3.615 | 0.536  | 0.284           |
+| vesoul_eq | eq_clk | slow   | 5,226       | 3.307 to 3.980 | 3.595 | 0.672  | 0.278           |
 +-----------+--------+--------+-------------+----------------+-------+--------+-----------------+
-| vesoul_eq | eq_clk | fast   | 5,226       | 1.520 to 1.744 | 1.623 | 0.224  | 0.135           |
+| vesoul_eq | eq_clk | fast   | 5,226       | 1.457 to 1.738 | 1.600 | 0.281  | 0.133           |
 +-----------+--------+--------+-------------+----------------+-------+--------+-----------------+
-| vesoul_eq | pclk   | slow   | 135         | 0.907 to 0.925 | 0.918 | 0.017  | 0.065           |
+| vesoul_eq | pclk   | slow   | 135         | 0.950 to 0.972 | 0.966 | 0.022  | 0.069           |
 +-----------+--------+--------+-------------+----------------+-------+--------+-----------------+
-| vesoul_eq | pclk   | fast   | 135         | 0.401 to 0.409 | 0.405 | 0.008  | 0.028           |
+| vesoul_eq | pclk   | fast   | 135         | 0.413 to 0.424 | 0.420 | 0.010  | 0.031           |
 +-----------+--------+--------+-------------+----------------+-------+--------+-----------------+
 
 All figures are in ns. The constraints set no limit on clock-path slew, so
 the largest slew at any pin of each tree is reported for information and
-is not checked. The top's largest (0.284 ns at the slow corner) is at the
-input of the buffer clkbuf_leaf_82__00714_.
+is not checked. The top's largest (0.278 ns at the slow corner) is at the
+input of the buffer clkbuf_leaf_35__00714_.
 
 The clock pins of the macros at the top arrive as given in the following
 table, with the advance taken against the top's register mean.
@@ -282,21 +289,21 @@ table, with the advance taken against the top's register mean.
 +---------------+---------------+---------------+---------------+---------------+
 | Clock pin     | Arrival, slow | Advance, slow | Arrival, fast | Advance, fast |
 +===============+===============+===============+===============+===============+
-| u_branch0     | 1.755 ns      | 1.861 ns      | 0.842 ns      | 0.781 ns      |
+| u_branch0     | 1.718 ns      | 1.877 ns      | 0.809 ns      | 0.791 ns      |
 +---------------+---------------+---------------+---------------+---------------+
-| u_branch1     | 1.691 ns      | 1.924 ns      | 0.820 ns      | 0.803 ns      |
+| u_branch1     | 1.696 ns      | 1.900 ns      | 0.797 ns      | 0.803 ns      |
 +---------------+---------------+---------------+---------------+---------------+
-| u_branch2     | 1.828 ns      | 1.788 ns      | 0.856 ns      | 0.767 ns      |
+| u_branch2     | 1.656 ns      | 1.939 ns      | 0.799 ns      | 0.801 ns      |
 +---------------+---------------+---------------+---------------+---------------+
-| u_branch3     | 1.801 ns      | 1.814 ns      | 0.857 ns      | 0.765 ns      |
+| u_branch3     | 1.663 ns      | 1.932 ns      | 0.799 ns      | 0.800 ns      |
 +---------------+---------------+---------------+---------------+---------------+
-| u_fact_even   | 2.696 ns      | 0.920 ns      | 1.219 ns      | 0.404 ns      |
+| u_fact_even   | 2.656 ns      | 0.940 ns      | 1.192 ns      | 0.408 ns      |
 +---------------+---------------+---------------+---------------+---------------+
-| u_fact_odd    | 2.740 ns      | 0.876 ns      | 1.237 ns      | 0.385 ns      |
+| u_fact_odd    | 2.654 ns      | 0.941 ns      | 1.190 ns      | 0.410 ns      |
 +---------------+---------------+---------------+---------------+---------------+
-| u_vec_even    | 2.713 ns      | 0.903 ns      | 1.235 ns      | 0.388 ns      |
+| u_vec_even    | 2.599 ns      | 0.996 ns      | 1.166 ns      | 0.433 ns      |
 +---------------+---------------+---------------+---------------+---------------+
-| u_vec_odd     | 2.711 ns      | 0.904 ns      | 1.233 ns      | 0.389 ns      |
+| u_vec_odd     | 2.460 ns      | 1.135 ns      | 1.112 ns      | 0.488 ns      |
 +---------------+---------------+---------------+---------------+---------------+
 
 -----------------
@@ -359,5 +366,5 @@ slew is reported and not judged, and the skew is a spread of latencies
 without reconvergence credit. The typical corner, crosstalk and the
 partition view's own min insertion delay are not checked. The comparison
 in section 3 has no limit of its own and is judged through the boundary
-slack. The setup slack from ``scan_in[3]`` in func is only bounded by the
-list of worst endpoints.
+slack. The setup and hold slack from ``scan_in[3]`` in func are only
+bounded by the lists of worst endpoints.
