@@ -189,3 +189,56 @@ following table. Figures are the flow's own final reports.
 The top's global route of the final layout ends with an overflow of 65
 tracks on 46 gcell edges, none short of tracks, and the routed top's feed
 points are those committed in ``signoff/vesoul_eq.feed.toml``.
+
+----------------------------------
+8. Port buffers of the scan inputs
+----------------------------------
+
+The whole sign-off of the top on the layout of section 7 failed one
+electrical rule::
+
+    FAIL  electrical   18 of 19 items passed
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[3]
+
+The stitch connects each ``scan_in`` port straight to its chain's first
+flop, and the timing repairs buffered every other port because of its
+wire length. After the RTL change the pclk chain began at a flop next to
+its pin. The stitch now puts a buffer (``scan_in_buffer_N``) in front of
+each chain's first flop where the level's settings name a cell for it
+(``SCAN_IN_BUFFER``), and the top's do. The partition's settings name
+none, so the partition is unchanged. On chains 2 and 3 the later repairs
+replaced that buffer by one of their own (``load_slew8440`` and
+``rebuffer9223``), so every top chain still starts behind one buffer, but
+not always under the stitch's name.
+
+The final top (``make pnr-top-final`` at commit ``3536fd3``) is compared
+with the top of section 7 in the following table.
+
++----------------------------------+-------------------+-------------------+
+| Item                             | Section 7         | Final             |
++==================================+===================+===================+
+| Setup slow, layout mode          | +0.232 ns         | +0.271 ns         |
++----------------------------------+-------------------+-------------------+
+| Hold fast, layout mode           | +0.027 ns         | +0.054 ns         |
++----------------------------------+-------------------+-------------------+
+| Logic cells, area                | 49,095, 756,946   | 49,175, 750,615   |
+|                                  | um2               | um2               |
++----------------------------------+-------------------+-------------------+
+| Hold buffers (share of area)     | 2,472 (2.47 %)    | 3,378 (3.40 %)    |
++----------------------------------+-------------------+-------------------+
+| Register latency, slow           | 3.42 to 3.95 ns   | 3.31 to 3.98 ns   |
++----------------------------------+-------------------+-------------------+
+| Partition clock advance, slow    | 1.79 to 1.92 ns   | 1.88 to 1.94 ns   |
++----------------------------------+-------------------+-------------------+
+| SRAM clock advance, slow         | 0.88 to 0.92 ns   | 0.94 to 1.14 ns   |
++----------------------------------+-------------------+-------------------+
+| Global-route overflow            | 65 tracks on 46   | 43 tracks on 27   |
+|                                  | edges             | edges             |
++----------------------------------+-------------------+-------------------+
+| Router violations                | 0                 | 0                 |
++----------------------------------+-------------------+-------------------+
+
+With four more cells the placement of the top came out different, and
+the hold repair placed 906 more buffers. The cause of the larger count
+was not traced. The feed points of the routed top are still those
+committed.
