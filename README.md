@@ -19,42 +19,60 @@ their outlines (two in the left arm, two in the bottom arm).
 
 ## Status
 
-The partition `eq_branch` is routed to GDS and gives **SIGNOFF PASS** in a
-whole sign-off run. The top level `vesoul_eq` is routed to GDS on the
-partition's routed views, and its sign-off timing and electrical checks pass;
-its whole sign-off has not been run, so **the design as a whole is not signed
-off**. On the routed top the structure and equivalence checks fail on the
-names of the scan-output nets, and a rebuild of the top from the committed
-scripts stops in detailed routing on a pin without access; the routed top's
-figures below come from the layout made at commit 8e8f579
-(runs/route_top.rst, section 8). The top's mutant check misses its bar (22 of 30 caught, bar 26), which
-stands in `signoff/pending` with the reason for each survivor. The project's
-own checks of the next stage (flat timing across the hierarchy, scan shift
-simulation, four-state reset simulation, channel width, TopMetal1 pin match)
-are not written yet.
+The partition `eq_branch` gives **SIGNOFF PASS** in a whole sign-off run on
+its final layout (commit df52535, runs/signoff_eq_branch.txt). The top level
+`vesoul_eq` was routed on the partition's views and its whole sign-off was
+run on the final layout (commit 3536fd3, runs/signoff_vesoul_eq.txt):
+**SIGNOFF OPEN**, with 29 checks passed, DRC and LVS clean on the merged GDS, and only the mutant check open. **The design as a whole is not signed off.** The top's mutant
+check misses its bar (22 of 30 caught, bar 26), which stands in
+`signoff/pending` with the reason for each survivor. The project's own
+checks (scan shift through all 20 chains, four-state reset simulation, flat
+timing at both corners and modes, SRAM input hold, clock-tree report,
+channel widths, hold-buffer share, cell audit of the final netlists and
+DEFs, TopMetal1 pin-to-strap match) all pass on the final layouts
+(runs/scan_and_reset_sim.rst, runs/timing_checks.rst, runs/layout_checks.rst).
+`make signoff` was not run end to end from a clean checkout. Its layout part
+(`make signoff-layouts`) was, in a fresh clone at commit 34a832c, and gave a
+partition layout equal bit for bit to the one signed off.
+
+## RTL freeze
+
+The RTL is frozen at commit df52535, its last change, which holds every
+clock gate open during reset (runs/route_top_rebuild.rst, section 7). After
+freeze an RTL change needs a reason from a report, a review or a failing
+test, written in its commit. The outlines that join the limits are given in
+the following table.
+
+| Level | Outline (um) | Notes |
+|---|---|---|
+| `eq_branch` | 1,620.48 x 899.64 | rectangle, placed R0 or MY, pins on the east edge in R0 |
+| `vesoul_eq` | bounding box 4,190.88 x 4,505.76 | L shape: the notch x > 1,820.48, y > 1,849.28 is left out (one third of the box) |
 
 ## Targets and results
 
-Measured figures name the commit and the run that made them. The top is
-timed through the routed partition's timing views, not flat, so its
-figures are estimates until flat timing is run.
+Measured figures name the commit and the run that made them. The whole
+sign-off runs time both levels in the func and shift modes at the slow,
+typical and fast corners on extracted parasitics, and the top through the
+partition's timing views. The project's flat timing reads both levels'
+netlists and parasitics together.
 
 | Target (specification) | Measured | Commit, run |
 |---|---|---|
-| Equalizer clock 118 MHz (8.474 ns), slow corner, 5% OCV, 250 ps setup uncertainty | sign-off setup slack +0.686 ns (eq_branch), +0.743 ns (vesoul_eq, estimate) | a4fe612, `signoff run signoff/eq_branch.toml` (runs/signoff_eq_branch.txt); 7fbdbb4, sign-off slack group on the routed top (runs/route_top.rst) |
-| Hold, 50 ps uncertainty, slow and fast | sign-off hold slack +0.130 ns (eq_branch, fast), +0.091 ns (vesoul_eq, fast, estimate) | same runs |
-| Scan shift 25 MHz | sign-off setup slack +10.0 ns (eq_branch), +19.9 ns (vesoul_eq) | same runs |
-| APB 50 MHz asynchronous, 9 ns each way; branch input 4.2 ns; demapper output 3.0 ns | budgets with `at_mean_arrival`; slack, clocks and port-skew checks pass | same runs |
-| Symbol within 14,868 cycles | 13,825 cycles (`FIGURE symbol_cycles`, two multipliers) | 31982d5, `signoff run signoff/vesoul_eq.toml --only lock,design,bench` |
-| Cell estimate 17,000 per partition, 14,000 top | 22,664 logic cells per partition at two multipliers (the nearest of 2, 3 and 4); 37,236 at the top | 7c93a7e, `make synth` (runs/synthesis.rst) |
+| Equalizer clock 118 MHz (8.474 ns), slow corner, 5% OCV, 250 ps setup uncertainty | sign-off setup slack +0.668 ns (eq_branch), +0.333 ns (vesoul_eq, partitions by their views); flat timing +0.271 ns | df52535 and 3536fd3, whole sign-off runs; 3536fd3, `make flat-timing` |
+| Hold, 50 ps uncertainty, slow and fast | sign-off hold slack +0.117 ns (eq_branch, fast), +0.103 ns (vesoul_eq, fast); flat timing +0.054 ns (fast) | same runs |
+| Scan shift 25 MHz | sign-off setup slack +10.98 ns (eq_branch), +20.55 ns (vesoul_eq) at the slow corner | same runs |
+| APB 50 MHz asynchronous, 9 ns each way; branch input 4.2 ns; demapper output 3.0 ns | budgets at the mean register arrival; slack, clocks and port-skew checks pass | same runs |
+| Symbol within 14,868 cycles | 13,825 cycles (`FIGURE symbol_cycles`, two multipliers) | same runs, bench check |
+| Cell estimate 17,000 per partition, 14,000 top | 22,732 logic cells per partition at two multipliers (the nearest of 2, 3 and 4); 37,241 logic cells (2.7 times the estimate; the solver's multipliers and registers dominate) at the top | same runs, size check |
 | 20 SRAMs | 16 in the partitions, 4 at the top | RTL |
-| Starting utilization 52% in partitions | 50.4% (flops counted as scan flops, SRAMs and keep-outs left out) | a23766f, `make pnr-branch-check` (runs/place_branch.rst) |
-| Plain channels between partitions at most 30 um | 20 um between stacked partitions by the floorplan; not measured by a script of the project's own | flow/hooks/top_geometry.tcl |
-| Hold buffers under 10% of cell area | 0.70% (eq_branch), 4.52% (vesoul_eq) | d64bd5f (runs/route_branch.rst); 8e8f579 (runs/route_top.rst) |
-| Static IR drop 3% per rail (2.0% partition, 1.0% top) | 0.07% in the partition, fed over all its TopMetal1 pins; top not run | a4fe612, whole sign-off of eq_branch (runs/signoff_eq_branch.txt) |
-| Full scan and clock gating | 4 chains per partition, 3 eq_clk and 1 pclk chain at the top; clock gates with test enable | a23766f (runs/place_*.rst) |
-| No instance outside the approved cell list | audit passes on both synthesized netlists and the placed partition | 2d8765f, `make audit` in CI |
-| DRC and LVS | eq_branch: no DRC marker (extra rules included, density not checked), LVS matched with the SRAMs as black boxes; top: not run | a4fe612, whole sign-off of eq_branch (runs/signoff_eq_branch.txt) |
+| Starting utilization 52% in partitions | 50.3% (flops counted as scan flops, SRAMs and keep-outs left out) | 3536fd3, `make layout-checks` |
+| Plain channels between partitions at most 30 um | 20.00 um between stacked partitions, 30.00 um from u_branch1 to the notch | 3536fd3, `make layout-checks` |
+| Hold buffers under 10% of cell area | 1.09% (eq_branch, 604 cells), 3.40% (vesoul_eq, 3,378 cells) | 3536fd3, `make layout-checks` |
+| Static IR drop 3% per rail (2.0% partition, 1.0% top) | 0.068% in the partition, fed over its TopMetal1 pins; 0.106% at the top, fed at 840 VDD and 807 VSS crossings with the chip's TopMetal2 straps (estimate: the partitions count with their own run's power) | same runs, ir check |
+| Power | 25.5 mW per partition, 134.2 mW for the block (typical corner, workload test) | same runs, power check |
+| Full scan and clock gating | 4 chains per partition, 3 eq_clk and 1 pclk chain at the top; shift simulation of all 20 chains passes | 3536fd3, `make scan-shift` |
+| No instance outside the approved cell list | audit passes on both final netlists and DEFs, fill, antenna and tie cells included | 3536fd3, `make layout-checks` |
+| DRC and LVS | eq_branch: 0 DRC markers (extra rules included, density not checked), LVS matched; vesoul_eq: 0 DRC markers (extra rules included, density not checked, 2.5 h of DRC), LVS matched with the partitions and SRAMs as black boxes | same runs |
 
 ## Using the repository
 
@@ -65,8 +83,21 @@ The test command is
 which `.ci/run` calls in a fresh clone. It synthesizes both levels, places the
 partition through global placement, checks the placed design and its settings,
 audits the cell list, proves the placed netlist equal to the RTL, runs the
-early sign-off of both levels and runs the testbench with mutants at both
-levels. `make` rebuilds every result from the committed files into `build/`.
+early sign-off of both levels and runs the testbench with mutants and
+coverage at both levels.
+
+    make signoff
+
+rebuilds both levels from the committed files to GDS, writes the partition's
+views, checks the top's committed feed points against its layout, runs the
+sign-off of `eq_branch` and then of `vesoul_eq`, and then the project's own
+checks on the final layouts: `scan-shift` (every chain of both levels,
+patterns 0011 and zeros at the reset stages), `reset-x` (four-state reset
+simulation), `flat-timing`, `sram-hold`, `clock-report` and `layout-checks`
+(channel widths, hold-buffer share, cell audit of the final netlists and
+DEFs, starting utilization, TopMetal1 pin-to-strap match). Each of these is
+also a make target of its own. `make` rebuilds every result from the
+committed files into `build/`.
 
 Needed: the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in
 `$FLOW_HOME`, Verilator, Yosys, OpenROAD, KLayout, Python 3 with NumPy, and the
@@ -82,10 +113,11 @@ given in [tools/README.rst](tools/README.rst).
 | `rtl/` | Verilog: `common/` wrappers, `branch/` the partition, `top/` the top level |
 | `model/` | bit-accurate reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated stimulus and expected output (committed with the generator) |
-| `tb/` | self-checking testbench of `vesoul_eq` |
+| `tb/` | self-checking testbench of `vesoul_eq`, scan shift and reset testbenches |
 | `constraints/` | SDC of both levels, modes func and shift |
 | `flow/` | layout settings and hooks of both levels |
-| `scripts/` | cell list, audit, floorplan, utilization and placed-design checks |
+| `scripts/` | cell list, audit, floorplan, layout, timing and scan checks |
+| `mk/` | make rules of the layout flow and of the project's own checks |
 | `signoff/`, `designs/` | sign-off configurations, the specification's limits, open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout pictures, report excerpts |
