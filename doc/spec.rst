@@ -40,7 +40,8 @@ Branches                       4 partitions ``eq_branch``, identical
 SRAMs                          20 (16 in the partitions, 4 at the top)
 Complex multipliers M          2 per branch (2 to 4 accepted)
 Cell estimate                  17,000 per partition, 14,000 top, 82,000 total
-Cells synthesized at M = 2     23,856 per partition, 38,633 at the top
+Planned size at M = 2          22,700 logic cells per partition, 37,200 top,
+                               128,000 total (section 2.1)
 =============================  =============================================
 
 Each branch writes the carriers of an arriving symbol into one of its two
@@ -101,6 +102,34 @@ estimate of 17,000 cells. The design is therefore built with M = 2
 (``EQ_MULTIPLIERS`` = 2), where the cancellation passes take five cycles a
 carrier and the symbol still fits its period (section 2.2). Figures for
 M = 3 are kept where they were measured, for comparison.
+
+The cell estimates of the customer's specification are therefore exceeded,
+and the planned size is the one built at M = 2, given in the following
+table. Logic cells leave out buffers, tie cells and macros, and the counts
+are those of the synthesized netlists at the RTL freeze.
+
+=================  ===========  ===========  =====================================
+Level              Estimate     Planned      Cause of the excess
+=================  ===========  ===========  =====================================
+``eq_branch``      17,000       22,700       Two complex multipliers of about
+                                             6,500 cells each at the minimum M,
+                                             and 2,839 registers in the band
+                                             window, the port registers and the
+                                             pass control
+``vesoul_eq``      14,000       37,200       The solver's multipliers and
+                                             reciprocal, and about 5,300
+                                             registers, most of them in the
+                                             substitution, the factorization,
+                                             the output FIFO (in flops) and the
+                                             four partition links
+Block, all levels  82,000       128,000      Four partitions and the top as above
+=================  ===========  ===========  =====================================
+
+The approved cell list adds to every count, because it has no four-input
+multiplexer and no cells with four-high stacks, so wide gates are built from
+two or three smaller cells. Placement, the clock tree and repair add buffers
+that these counts leave out. The measured counts of the routed levels are
+given in the README's results table.
 
 The branch round trip (pass command in, port registers, SRAM read, band
 window, multipliers, port registers out and the two register stages at the
@@ -926,6 +955,12 @@ The project's utilization script measures the figure on the floorplan and
 fails above 52%. The outline follows the netlist. A change of the netlist
 moves it by whole rows of 3.78 um, and the block outline below is derived again
 with it.
+
+The outline is a sign-off goal at both levels. The partition's die area must
+not exceed 1,458,000 um2 (1,620.48 x 899.64 um is 1,457,855 um2), and the
+block's bounding box must not exceed 18,884,000 um2 (4,190.88 x 4,505.76 um
+is 18,883,099 um2). One more row of 3.78 um in the partition would exceed its
+goal, so a netlist that needs it fails sign-off until its area is recovered.
 
 12.2 Block Outline
 ~~~~~~~~~~~~~~~~~~
