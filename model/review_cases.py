@@ -15,8 +15,8 @@ if __package__ in (None, ""):
 from . import scenarios, solver                                    # noqa: E402
 from .fixed import hexline                                         # noqa: E402
 from .make_cases import expect_word, write                         # noqa: E402
-from .ofdm import SYMBOL_CYCLES                                    # noqa: E402
-from .receiver import run, stream_words                            # noqa: E402
+from .ofdm import CARRIERS, SYMBOL_CYCLES                         # noqa: E402
+from .receiver import admit, run, stream_words                    # noqa: E402
 
 QPSK = 1
 FLOOR = solver.NOISE_FLOOR
@@ -39,6 +39,173 @@ RELEASE_AIM = 7
 RELEASE_DELAY = 4227
 READY_LOW_START = scenarios.START + RELEASE_SYMBOL * SYMBOL_CYCLES + 1000
 READY_HIGH_AGAIN = scenarios.START + BLOCKED_SYMBOL * SYMBOL_CYCLES + RELEASE_AIM - RELEASE_DELAY
+
+# dm_ready limits. A stretch starts STRETCH_INTO_C2 cycles after the first
+# output beat of its symbol, and a rate changes SEGMENT_AFTER_END cycles
+# after the end of a pass C2, about halfway to the next one. The second
+# stretch is STRETCH_OVER cycles longer than the longest that the schedule
+# allows.
+MIN_RATE = 6
+STATED_STRETCH = 14000
+STRETCH_INTO_C2 = 400
+SEGMENT_AFTER_END = 4000
+STRETCH_OVER = 100
+READY_SYMBOLS = 18
+
+
+# ----------------------------------------------------------------
+# Buffer timing
+# ----------------------------------------------------------------
+
+# Figures of the specification at M = 2. PROCESSING runs from the start of
+# pass S to the last output beat with dm_ready high. ADMISSION counts from
+# a stream's last beat on the pins: the input register and the 11 cycles
+# of input registers and admission of the longest-stretch derivation.
+PROCESSING = 13825
+C_CYCLES = 5
+FIFO_DEPTH = 16
+ROUND_TRIP = 30
+ADMISSION = 12
+BUFFERS = 2
+
+
+class Ready:
+    """dm_ready as the testbench plays it: (length, period, high) segments
+    from the first cycle of the streams, then high."""
+
+    def __init__(self, segments):
+        self.ends = []
+        self.segments = segments
+        end = 0
+        for length, _, _ in segments:
+            end += length
+            self.ends.append(end)
+
+    def __call__(self, cycle):
+        start = 0
+        for (length, period, high), end in zip(self.segments, self.ends):
+            if cycle < end:
+                return (cycle - start) % max(period, 1) < high
+            start = end
+        return True
+
+
+class Openings:
+    """Openings that find no free buffer, by tag and by the order of the
+    openings of that tag."""
+
+    def __init__(self, blocked):
+        self.blocked = blocked
+        self.seen = {}
+
+    def __contains__(self, tag):
+        index = self.seen.get(tag, 0)
+        self.seen[tag] = index + 1
+        return (tag, index) in self.blocked
+
+
+def phase_warm(flags, symbol, period):
+    """Update of section 8.2 for one admitted symbol, then stat_warm."""
+    chan, _, last = flags[symbol & 3]
+    slope = chan and (period - last) % 256 == 4
+    flags[symbol & 3] = (True, slope, period)
+    return all(f[1] for f in flags)
+
+
+def pass_c2(start, ready):
+    """Cycle by cycle pass C2 of a sent symbol from the start of pass S.
+
+    A soft beat is issued every C_CYCLES while 16 minus the FIFO entries
+    minus the results in flight is above zero, and its result enters the
+    FIFO ROUND_TRIP cycles later. The issue start is set so that with
+    dm_ready high the last beat leaves PROCESSING cycles after the start.
+    Returns the cycle of the last result's entry, which ends the pass, and
+    the cycles of the first and last beat taken.
+    """
+    issue = start + PROCESSING - (CARRIERS - 1) * C_CYCLES - ROUND_TRIP - 1
+    issued = 0
+    in_flight = []
+    entries = []
+    first = last = end = None
+    taken = 0
+    cycle = issue
+    while taken < CARRIERS:
+        while in_flight and in_flight[0] <= cycle:
+            in_flight.pop(0)
+            entries.append(cycle)
+        if entries and entries[0] < cycle and ready(cycle):
+            entries.pop(0)
+            taken += 1
+            if first is None:
+                first = cycle
+            last = cycle
+        if issued < CARRIERS and cycle >= issue and \
+                FIFO_DEPTH - len(entries) - len(in_flight) > 0:
+            in_flight.append(cycle + ROUND_TRIP)
+            issued += 1
+            issue = cycle + C_CYCLES
+        if issued == CARRIERS and not in_flight and end is None:
+            end = cycle
+        cycle += 1
+    return end, first, last
+
+
+def stream_ends(streams):
+    """Last beat on the pins of each symbol tag, over all four streams."""
+    ends = {}
+    for beats in streams:
+        for beat in beats:
+            ends[beat.tag] = max(ends.get(beat.tag, -1), beat.slot)
+    return ends
+
+
+def schedule(streams, ready_segments):
+    """Buffer test of section 7.1 for every opening, with the release of
+    each buffer from the processing time and the stall of pass C2.
+
+    Returns the blocked openings and one row per opening with its margin,
+    the cycles by which its buffer test passed (positive) or failed.
+    """
+    ready = Ready(ready_segments)
+    ends = stream_ends(streams)
+    blocked = set()
+    while True:
+        opened = admit(streams, Openings(blocked))
+        flags = [(False, False, 0)] * 4
+        held = []
+        rows = []
+        seen = {}
+        free_at = 0
+        found = None
+        for sym in opened:
+            index = seen.get(sym.tag, 0)
+            seen[sym.tag] = index + 1
+            releases = sorted(held, reverse=True)[:BUFFERS]
+            margin = sym.start - 1 - releases[-1] if len(releases) == BUFFERS else None
+            if (sym.tag, index) in blocked:
+                rows.append({"tag": sym.tag, "index": index, "margin": margin, "fate": "no buffer"})
+                continue
+            if margin is not None and margin < 0:
+                found = (sym.tag, index)
+                break
+            if sym.failed is not None:
+                rows.append({"tag": sym.tag, "index": index, "margin": margin, "fate": sym.failed})
+                continue
+            admitted = ends[sym.tag] + ADMISSION
+            start = max(admitted, free_at)
+            warm = phase_warm(flags, sym.symbol, sym.period)
+            if warm:
+                end, first, last = pass_c2(start, ready)
+            else:
+                end = start + PROCESSING
+                first = last = None
+            held.append(end)
+            free_at = end + 1
+            rows.append({"tag": sym.tag, "index": index, "margin": margin, "fate": "admitted",
+                         "start": start, "end": end, "warm": warm, "first": first, "last": last})
+        if found is None:
+            return blocked, rows
+        blocked.add(found)
 
 
 # ----------------------------------------------------------------
@@ -69,8 +236,12 @@ def plain_streams(seed, symbols, skew, **options):
 def case_slope_gap():
     # fft1 one beat short in symbol 8. Phase 0 next has a pilot in symbol
     # 12, eight periods after symbol 4's, restarts and is warm again at 16.
-    return {"streams": plain_streams(111, 17, ALIGNED, short=(1, 8)),
-            "ctrl": QPSK, "noise": FLOOR}
+    # dm_ready is high one cycle in six over the whole case, the minimum
+    # demapper rate, which must cost no further symbol.
+    symbols = 17
+    ready = [((symbols + 3) * SYMBOL_CYCLES, MIN_RATE, 1)]
+    return {"streams": plain_streams(111, symbols, ALIGNED, short=(1, 8)),
+            "ctrl": QPSK, "noise": FLOOR, "ready": ready}
 
 
 def case_warmup_drop():
@@ -88,10 +259,63 @@ def case_window_release():
             "no_buffer": BlockedOpenings(BLOCKED_SYMBOL, BLOCKED_OPENINGS)}
 
 
+def scheduled(streams, ready):
+    blocked, rows = schedule(streams, ready)
+    return blocked, {(r["tag"], r["index"]): r for r in rows}
+
+
+def longest_stretch(streams, ready, start, victim):
+    """Longest dm_ready low stretch from `start` that leaves a buffer for
+    the symbol `victim`, found by bisection on the schedule."""
+    low, high = 0, 2 * SYMBOL_CYCLES
+    while high - low > 1:
+        middle = (low + high) // 2
+        blocked, _ = scheduled(streams, ready + [(start - sum(s[0] for s in ready), 1, 1),
+                                                 (middle, 1, 0)])
+        if any(tag == victim for tag, _ in blocked):
+            high = middle
+        else:
+            low = middle
+    return low
+
+
+def case_ready_limits():
+    # Stated longest stretch in symbol 7's pass C2, then symbol 8 at the
+    # minimum rate and symbols 9 on at one beat in 7 cycles. At 1 in 7 the
+    # lag grows by about 580 cycles a symbol, so the stretch's lag makes
+    # the drop come within a few symbols instead of some twenty-five. The
+    # rate segments change halfway between two passes C2.
+    streams = plain_streams(114, READY_SYMBOLS, ALIGNED)
+    _, rows = scheduled(streams, [])
+    stretch = rows[(7, 0)]["first"] + STRETCH_INTO_C2
+    ready = [(stretch, 1, 1), (STATED_STRETCH, 1, 0)]
+
+    _, rows = scheduled(streams, ready)
+    change = rows[(7, 0)]["end"] + SEGMENT_AFTER_END
+    ready.append((change - stretch - STATED_STRETCH, 1, 1))
+    _, rows = scheduled(streams, ready + [(SYMBOL_CYCLES, MIN_RATE, 1)])
+    slow = rows[(8, 0)]["end"] + SEGMENT_AFTER_END
+    ready.append((slow - change, MIN_RATE, 1))
+
+    # Full rate again from the pass C2 after the drop, then a stretch just
+    # over the longest one that the schedule allows
+    blocked, rows = scheduled(streams, ready + [(20 * SYMBOL_CYCLES, MIN_RATE + 1, 1)])
+    dropped = min(tag for tag, _ in blocked)
+    fast = rows[(dropped - 1, 0)]["end"] + SEGMENT_AFTER_END
+    ready.append((fast - slow, MIN_RATE + 1, 1))
+    _, rows = scheduled(streams, ready)
+    second = rows[(dropped + 1, 0)]["first"] + STRETCH_INTO_C2
+    longest = longest_stretch(streams, ready, second, dropped + 3)
+    ready += [(second - fast, 1, 1), (longest + STRETCH_OVER, 1, 0)]
+    return {"streams": streams, "ctrl": QPSK, "noise": FLOOR, "ready": ready,
+            "longest": longest}
+
+
 CASES = {
     "review_slope_gap":      case_slope_gap,
     "review_warmup_drop":    case_warmup_drop,
     "review_window_release": case_window_release,
+    "review_ready_limits":   case_ready_limits,
 }
 
 
@@ -107,8 +331,20 @@ def make(name, out_root):
     spec = CASES[name]()
     folder = os.path.join(out_root, name)
     os.makedirs(folder, exist_ok=True)
-    eq, opened = run(spec["streams"], spec["ctrl"], spec["noise"],
-                     no_buffer=spec.get("no_buffer", ()))
+    # Openings without a buffer follow from the schedule, except in the
+    # window-release case, whose release was aimed on the RTL.
+    rows = {}
+    if "no_buffer" in spec:
+        no_buffer = spec["no_buffer"]
+    else:
+        blocked, rows = scheduled(spec["streams"], spec.get("ready", []))
+        no_buffer = Openings(blocked)
+    eq, opened = run(spec["streams"], spec["ctrl"], spec["noise"], no_buffer=no_buffer)
+    for row in rows.values():
+        if row["fate"] == "admitted" and row["warm"] != any(
+                r["tag"] == row["tag"] and r["warm"] for r in eq.trace):
+            raise AssertionError("%s: schedule and model disagree on symbol %d being sent"
+                                 % (name, row["tag"]))
 
     for b, beats in enumerate(spec["streams"]):
         write(os.path.join(folder, "fft%d.hex" % b), banner(name, "Stream fft%d" % b),
@@ -130,6 +366,14 @@ def make(name, out_root):
     print("%-22s dropped=%s sent=%s beats=%d drops=%d symbols=%d status=%x periods=%s" % (
         name, dropped, sent, len(eq.beats), eq.drops, eq.symbols, eq.status_word(), periods),
         flush=True)
+    if "ready" in spec:
+        print("%-22s ready=%s" % ("", spec["ready"]))
+    if "longest" in spec:
+        print("%-22s longest stretch without a drop %d cycles" % ("", spec["longest"]))
+    tested = [r for r in rows.values() if r["margin"] is not None and r["tag"] >= RELEASE_SYMBOL]
+    if tested:
+        print("%-22s buffer test margins from symbol 7: %s" % ("", " ".join(
+            "%d:%+d" % (r["tag"], r["margin"]) for r in sorted(tested, key=lambda r: r["tag"]))))
 
 
 def main():

@@ -39,6 +39,12 @@ module vesoul_eq_review_tb;
   localparam int RELEASE_EARLIEST   = 4;
   localparam int RELEASE_LATEST     = 10;
 
+  // At the minimum demapper rate each pass C2 must end within its symbol
+  // period, so the delay from a symbol's first beat to its first output
+  // beat stays the same from symbol to symbol. One beat in 7 cycles adds
+  // about 600 cycles a symbol.
+  localparam int LAG_TOLERANCE = 16;
+
   // ------------------------------------------------------------
   // Clocks
   // ------------------------------------------------------------
@@ -142,6 +148,7 @@ module vesoul_eq_review_tb;
   // Case data and state
   // ------------------------------------------------------------
   string       case_name = "none";
+  string       cases_root = "tests/cases/";
   logic [47:0] fft_mem    [0:4*MAX_BEATS-1];
   logic [47:0] expect_mem [0:MAX_OUTPUT-1];
   logic [31:0] params     [0:15];
@@ -436,7 +443,7 @@ module vesoul_eq_review_tb;
     string folder;
     string path;
     case_name = name;
-    folder    = {"tests/cases/", name, "/"};
+    folder    = {cases_root, name, "/"};
 
     for (int i = 0; i < 16; i++)
       params[i] = 32'hFFFF_FFFF;
@@ -549,8 +556,11 @@ module vesoul_eq_review_tb;
   // A drop in symbol 8 costs symbols 12 to 15 at the output. The check
   // of every beat against the model covers that and the restart of
   // phase 0; the first beat after the pause must belong to symbol 16.
+  // dm_ready is high one cycle in six throughout. Symbols 9 to 11 follow
+  // each other at that rate and must keep the lag of symbol 9.
   task automatic test_slope_gap();
-    if (!load_case("review_slope_gap", 1'b0))
+    int lag [3];
+    if (!load_case("review_slope_gap", 1'b1))
       return;
     reset_and_configure();
     start_play();
@@ -558,6 +568,15 @@ module vesoul_eq_review_tb;
     if (out_symbols == 5 && out_first_cycle[4] < fft0_first_cycle[16] + CARRIERS)
       fail($sformatf("symbol after the pause began at cycle %0d, before symbol 16 was in (cycle %0d)",
                      out_first_cycle[4], fft0_first_cycle[16] + CARRIERS));
+    if (out_symbols == 5 && fft0_firsts > 11) begin
+      for (int i = 0; i < 3; i++)
+        lag[i] = out_first_cycle[i + 1] - fft0_first_cycle[i + 9];
+      $display("first output beat of symbols 9, 10 and 11 at %0d, %0d and %0d cycles after their first",
+               lag[0], lag[1], lag[2]);
+      for (int i = 1; i < 3; i++)
+        if (lag[i] > lag[0] + LAG_TOLERANCE || lag[i] < lag[0] - LAG_TOLERANCE)
+          fail($sformatf("symbol %0d lags %0d cycles, symbol 9 %0d", i + 9, lag[i], lag[0]));
+    end
   endtask
 
   // A drop in symbol 1 during the warm-up. Nothing may come out before
@@ -589,6 +608,24 @@ module vesoul_eq_review_tb;
     end
   endtask
 
+  // A 14,000-cycle stretch in symbol 7, symbol 8 at one beat in 6
+  // cycles, one beat in 7 from symbol 9 until a drop, and a stretch just
+  // over the longest that leaves a buffer for the symbol after next. The
+  // model's schedule gives the drops, and every beat, DROPS and SYMBOLS
+  // are compared with it.
+  task automatic test_ready_limits();
+    string starts;
+    if (!load_case("review_ready_limits", 1'b1))
+      return;
+    reset_and_configure();
+    start_play();
+    finish_case();
+    starts = "";
+    for (int i = 0; i < out_symbols && i < MAX_SYMBOLS; i++)
+      starts = {starts, $sformatf(" %0d", out_first_cycle[i])};
+    $display("output symbols begin at cycles%s", starts);
+  endtask
+
   // ------------------------------------------------------------
   // Main sequence
   // ------------------------------------------------------------
@@ -613,6 +650,8 @@ module vesoul_eq_review_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "slope_gap";
+    if ($value$plusargs("cases=%s", cases_root))
+      cases_root = {cases_root, "/"};
     $display("review test %s, eq_clk %0.3f ns", test_name, eq_period);
     if (test_name == "slope_gap")
       test_slope_gap();
@@ -620,6 +659,8 @@ module vesoul_eq_review_tb;
       test_warmup_drop();
     else if (test_name == "window_release")
       test_window_release();
+    else if (test_name == "ready_limits")
+      test_ready_limits();
     else
       fail({"unknown test ", test_name});
 
