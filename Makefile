@@ -238,7 +238,7 @@ early-top: $(TOP_NETLIST)
 # sign-off runs on each level, one after the other, and the project's
 # own checks run on the final layouts. Every step runs before a failure
 # is reported.
-OWN_CHECKS := scan-shift reset-x flat-timing sram-hold clock-report layout-checks
+OWN_CHECKS := scan-shift reset-x flat-timing sram-hold clock-report reset-paths layout-checks
 
 signoff-layouts:
 	$(MAKE) --no-print-directory pnr-branch-views

@@ -21,7 +21,7 @@ or a sign-off miss, and low means a loss of equalizer quality.
 The findings are listed in the following table. A covering run marked "run"
 has been run with the result given. The runs of the main testbench passed in
 the sign-off bench check on the RTL, and CI repeats them on every landing. The
-review testbench holds the directed cases of R12, R13 and R15. A run marked
+review testbench holds the directed cases of R2, R12, R13 and R15. A run marked
 "written" exists with its case but has no valid result yet, and one marked
 "planned" does not exist yet.
 
@@ -33,22 +33,37 @@ review testbench holds the directed cases of R12, R13 and R15. A run marked
 |      | each region are chain bits. A 0 shifted  |          | five regions selects the raw         | of the partition, with 0011 and with |
 |      | through the last stage resets every flop |          | ``eq_rst_n``, which reaches the      | zeros at the 16 reset-stage          |
 |      | of that region, so the chains clear in   |          | partition's multiplexer directly.    | positions: no mismatch (run, make    |
-|      | mid-shift.                               |          |                                      | scan-shift, Scan and Reset           |
-|      |                                          |          |                                      | Simulation). A search of shift-mode  |
-|      |                                          |          |                                      | timing for a path from a scan flop   |
-|      |                                          |          |                                      | to a RESET_B pin was not run.        |
-|      |                                          |          |                                      |                                      |
+|      | mid-shift.                               |          |                                      | scan-shift, Scan Shift and Reset     |
+|      |                                          |          |                                      | Simulations). ``make reset-paths``   |
+|      |                                          |          |                                      | searches shift-mode timing of each   |
+|      |                                          |          |                                      | routed level at the slow corner for  |
+|      |                                          |          |                                      | a path from a scan flop to a RESET_B |
+|      |                                          |          |                                      | or SET_B pin or to a partition's     |
+|      |                                          |          |                                      | reset input. It finds none among the |
+|      |                                          |          |                                      | 2,840 pins of the partition and the  |
+|      |                                          |          |                                      | 5,365 of the top (run, passes,       |
+|      |                                          |          |                                      | Review Cases, section 6), and 5,218  |
+|      |                                          |          |                                      | on a copy of the top with its bypass |
+|      |                                          |          |                                      | broken (run, fails).                 |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R2   | The FFT streams have no ready. With the  | high     | Admission at arrival drops a symbol  | ``+test=backpressure``: a            |
 |      | demapper taking one beat in 8 cycles at  |          | that finds no free buffer, in all    | 30,736-cycle low stretch from 1,000  |
 |      | M = 3, pass C2 takes 853 x 8 cycles, the |          | four branches, with a sticky bit and | cycles after the first beat of       |
 |      | lag grows by about 500 cycles a symbol,  |          | a counter. The minimum demapper rate | symbol 7 must drop exactly symbol 9, |
 |      | and a receive buffer is overwritten      |          | (one beat in 6 cycles at M = 2, in 7 | with every other beat equal to the   |
-|      | while it is read.                        |          | at M = 3) and the longest            | model (run, passes). A run with      |
-|      |                                          |          | ``dm_ready`` low stretch that costs  | ``dm_ready`` high one cycle in       |
-|      |                                          |          | no symbol (14,000 and 16,000 cycles) | seven, and one with a 14,000-cycle   |
-|      |                                          |          | are stated.                          | stretch that must cost nothing       |
-|      |                                          |          |                                      | (planned).                           |
+|      | while it is read.                        |          | at M = 3) and the longest            | model (run, passes). Review          |
+|      |                                          |          | ``dm_ready`` low stretch that costs  | testbench, ``+test=slope_gap`` at    |
+|      |                                          |          | no symbol (14,000 and 16,000 cycles) | one beat in 6 cycles throughout: no  |
+|      |                                          |          | are stated.                          | further drop, and symbols 9 to 11    |
+|      |                                          |          |                                      | keep one output delay (run, passes). |
+|      |                                          |          |                                      | ``+test=ready_limits``: a            |
+|      |                                          |          |                                      | 14,000-cycle stretch costs no        |
+|      |                                          |          |                                      | symbol, one beat in 7 cycles then    |
+|      |                                          |          |                                      | drops symbol 13, and a stretch of    |
+|      |                                          |          |                                      | 15,081 cycles drops exactly symbol   |
+|      |                                          |          |                                      | 16, where the buffer schedule of the |
+|      |                                          |          |                                      | model puts them (run, passes, Review |
+|      |                                          |          |                                      | Cases, section 5).                   |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R3   | Holding the same complete symbol in all  | high     | Admission by arrival: every first    | ``+test=stream`` with the cases      |
 |      | four branches deadlocks when one stream  |          | within a 16-cycle window, equal      | stream_short, stream_symbol and      |
@@ -80,19 +95,21 @@ review testbench holds the directed cases of R12, R13 and R15. A run marked
 |      |                                          |          |                                      | 7), and the RTL passes all nine      |
 |      |                                          |          |                                      | tests from random starts (run).      |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
-| R6   | SRAM input hold is 1.0 ns on A_DIN and   | medium   | The SRAM clock is about 1.0 ns early | The SRAM clocks are 1.10 to 1.21 ns  |
-|      | 0.85 ns on A_ADDR at the slow corner.    |          | at slow and 0.5 ns at fast, hold is  | early at slow in the partition and   |
-|      | With the SRAM clock only 0.5 ns early    |          | budgeted at both corners, and A_BM   | 0.88 to 0.92 ns at the top. SRAM     |
-|      | the slack is about -0.2 ns at slow and   |          | is tied constant.                    | input hold at both corners on the    |
-|      | -0.04 ns at fast, on about 1,300 pins.   |          |                                      | final layouts: worst A_DIN +0.244    |
-|      |                                          |          |                                      | and +0.114 ns in the partition,      |
-|      |                                          |          |                                      | +0.055 and +0.027 ns at the top,     |
-|      |                                          |          |                                      | with 604 and 2,472 hold buffers,     |
-|      |                                          |          |                                      | 1.09 and 2.47 % of cell area (run,   |
-|      |                                          |          |                                      | make sram-hold and layout-checks,    |
-|      |                                          |          |                                      | Timing Checks). Sign-off hold at the |
-|      |                                          |          |                                      | fast corner passes at both levels    |
-|      |                                          |          |                                      | (run).                               |
+| R6   | SRAM input hold is 1.0 ns on A_DIN and   | medium   | The SRAM clock is about 1.0 ns early | The SRAM clocks are 1.102 to 1.213   |
+|      | 0.85 ns on A_ADDR at the slow corner.    |          | at slow and 0.5 ns at fast, hold is  | ns early at slow in the partition    |
+|      | With the SRAM clock only 0.5 ns early    |          | budgeted at both corners, and A_BM   | and 0.940 to 1.135 ns at the top.    |
+|      | the slack is about -0.2 ns at slow and   |          | is tied constant.                    | SRAM input hold on the final         |
+|      | -0.04 ns at fast, on about 1,300 pins.   |          |                                      | layouts: worst A_DIN +0.244 and      |
+|      |                                          |          |                                      | +0.114 ns (slow, fast) in the        |
+|      |                                          |          |                                      | partition, +0.354 and +0.138 ns at   |
+|      |                                          |          |                                      | the top (run, make sram-hold, Timing |
+|      |                                          |          |                                      | Checks of the Routed Levels, section |
+|      |                                          |          |                                      | 4). 604 and 3,378 hold buffers, 1.09 |
+|      |                                          |          |                                      | and 3.40 % of cell area (run, make   |
+|      |                                          |          |                                      | layout-checks, Checks of the Routed  |
+|      |                                          |          |                                      | Layouts, section 3). Sign-off hold   |
+|      |                                          |          |                                      | at the fast corner passes at both    |
+|      |                                          |          |                                      | levels (run).                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R7   | The first cut of 1,620 x 700 um puts     | medium   | Utilization is defined as cell area  | ``scripts/utilization.tcl`` on each  |
 |      | four SRAMs (600,412 um2) into 53% of the |          | with scan flops over the core less   | floorplan: it failed the first cut   |
@@ -118,11 +135,13 @@ review testbench holds the directed cases of R12, R13 and R15. A run marked
 |      | leakage of carrier k-2 in the combining. |          |                                      | changes 1,066 of its 2,559 beats     |
 |      |                                          |          |                                      | (``python3 model/make_cases.py``,    |
 |      |                                          |          |                                      | run), so a mutant that drops it is   |
-|      |                                          |          |                                      | caught. The sign-off mutant check    |
-|      |                                          |          |                                      | caught 20 of 30 mutants in the       |
-|      |                                          |          |                                      | recorded CI run (run, fails), and    |
-|      |                                          |          |                                      | the record does not say whether one  |
-|      |                                          |          |                                      | of them drops this term.             |
+|      |                                          |          |                                      | caught. The last whole sign-off of   |
+|      |                                          |          |                                      | the top caught 22 of 30 mutants,     |
+|      |                                          |          |                                      | below its bar of 85 % (run, open),   |
+|      |                                          |          |                                      | and none of its eight survivors lies |
+|      |                                          |          |                                      | in this term. Work on the survivors  |
+|      |                                          |          |                                      | goes on, and the figure will change  |
+|      |                                          |          |                                      | with the next whole run.             |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R10  | Pilot carriers mapped as data put        | high     | The top substitutes the known pilot  | ``+test=qpsk`` and ``+test=qam16``   |
 |      | leakage back. A boosted pilot of 4/3     |          | value for s0 and s1 on every pilot   | compare each beat with the model,    |

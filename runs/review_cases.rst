@@ -1,6 +1,6 @@
 ..
    --------------------------------------------------------------
-   review_cases.rst    Directed runs for review findings R10 to R15
+   review_cases.rst    Directed runs for the review findings
    --------------------------------------------------------------
 
 Review Cases
@@ -150,3 +150,224 @@ eq_branch coverage         lines 98.8%, branches 98.5%, the three review runs   
 Alone on one core, ``test=slope_gap`` takes 2.6 s, ``test=warmup_drop``
 1.8 s and ``test=window_release`` 2.8 s, 7.2 s for the three. The
 mutant check was not run with the review testbench.
+
+5. Demapper Rate and Low Stretch (R2)
+-------------------------------------
+
+5.1 Cases
+~~~~~~~~~
+
+The specification states a minimum demapper rate of one beat in 6 cycles
+at M = 2 and a longest ``dm_ready`` low stretch of 14,000 cycles that
+costs no symbol (section 9 of the specification). The model computes the
+data of each symbol but has no timing, so the generator of the review
+cases holds a schedule of the receive buffers built from the
+specification's rules. A symbol is admitted 12 cycles after the last beat
+of its last stream, its pass S starts once it is admitted and the
+previous pass C2 has ended, and with ``dm_ready`` high its last output
+beat follows the start of pass S by 13,825 cycles. A sent symbol's pass C2
+is stepped cycle by cycle: one soft beat every 5 cycles while the FIFO
+credit of section 9.1 allows it, its result in the FIFO 30 cycles later,
+and the pass ended, and its buffer released, when the last result has
+entered the FIFO. Each opening is then given the buffer test of
+section 7.1, and the model drops the openings that find both buffers
+held. The window-release case keeps the release that was aimed on the
+RTL.
+
+The minimum rate is played over the whole of ``test=slope_gap``. The
+other three cases share the warm-up of one new run, ``test=ready_limits``
+on ``review_ready_limits``, with the ``dm_ready`` segments given in the
+following table. Each segment starts where the schedule puts it: a
+stretch 400 cycles after the first output beat of its symbol, a rate
+change 4,000 cycles after the end of a pass C2, about halfway to the
+next one.
+
+=======  ================  =============================================
+Length   ``dm_ready``      Place
+=======  ================  =============================================
+115,105  high              up to the stretch in symbol 7's pass C2
+14,000   low               the stated longest stretch
+7,810    high              rest of symbol 7's pass C2
+14,614   1 cycle in 6      symbol 8's pass C2
+61,801   1 cycle in 7      passes C2 of symbols 9 to 12
+5,966    high              symbol 14's pass C2 up to its stretch
+15,081   low               100 cycles over the longest of the schedule
+=======  ================  =============================================
+
+At one beat in 7 cycles the lag grows by about 580 cycles a symbol in
+the schedule, and from no lag the first drop would come only after some
+25 sent symbols. The 1-in-7 part therefore starts from the lag that the
+stretch leaves, which keeps the run at 18 symbols. The stated 14,000
+cycles is not the edge of a drop. The schedule allows 15,096 cycles at
+symbol 7 and 14,981 cycles at symbol 14, which starts 115 cycles late,
+so a stretch of 14,001 cycles costs no symbol. The second stretch is
+therefore taken 100 cycles over the schedule's longest, and must drop
+exactly one symbol.
+
+5.2 Results
+~~~~~~~~~~~
+
+The generator (``python3 model/review_cases.py``) gives the buffer test
+margins of the following table, the cycles by which the test of each
+opening passed or failed.
+
+========  =========================================  ========
+Opening   Held buffers and ``dm_ready`` before it    Margin
+========  =========================================  ========
+9         symbol 7 after the 14,000-cycle stretch    +1,096
+12        symbol 10 at 1 in 7                        +183
+13        symbol 11 at 1 in 7                        -398
+16        symbol 14 after the 15,081-cycle stretch   -100
+========  =========================================  ========
+
+Both runs pass on the RTL at commit ``300f00b``, in which the RTL is that
+of the freeze. Their results are given in the following table.
+
+=======================  =======  ============================  ===============  ======
+Run                      Symbols  Dropped                       Sent             Result
+=======================  =======  ============================  ===============  ======
+``test=slope_gap``       17       8 (fft1 short)                7, 9 to 11, 16   pass
+``test=ready_limits``    18       13 (1 in 7), 16 (stretch)     7 to 12, 14, 15  pass
+=======================  =======  ============================  ===============  ======
+
+The runs print::
+
+    case review_slope_gap: 4265 of 4265 beats in 5 symbols
+    first output beat of symbols 9, 10 and 11 at 10420, 10420 and 10420 cycles after their first
+    BENCH PASS
+
+    case review_ready_limits: 6824 of 6824 beats in 8 symbols
+    output symbols begin at cycles 114794 142584 157223 172700 188170 203647 219118 247987
+    BENCH PASS
+
+``test=slope_gap`` fails when the delay from a symbol's first beat to its
+first output beat changes by more than 16 cycles between symbols 9, 10
+and 11. Regenerated at one beat in 7 cycles into ``build/h_rev/bad_cases``
+and run with ``+cases=build/h_rev/bad_cases``, it failed as follows::
+
+    first output beat of symbols 9, 10 and 11 at 10419, 11028 and 11637 cycles after their first
+    BENCH FAIL: 2 error(s), first: [review_slope_gap] symbol 10 lags 11028 cycles, symbol 9 10419
+
+The schedule runs ahead of the RTL wherever passes follow each other
+without a gap. Taking symbol 7 as the reference, the RTL's first output
+beats of symbols 8 to 12 come 12, 33, 61, 82 and 110 cycles after the
+schedule's, and that of symbol 14 133 cycles after. On the window-release
+case the schedule releases symbol 7's buffer 10 cycles before symbol 9's
+first on fft0, and the RTL 7 cycles after. Copies of the case with a
+shorter second stretch and the expectation left unchanged (in
+``build/h_rev/bad_cases`` and ``build/h_rev/probe_*``) gave the outcome of
+the following table.
+
+==========  ==================  =====================================================
+Stretch     Schedule's margin   RTL
+==========  ==================  =====================================================
+15,081      -100                symbol 16 dropped, pass (the committed case)
+14,881      +100                symbol 16 dropped, pass against the unchanged
+                                expectation
+14,581      +400                symbol 16 kept and sent, ``unexpected dm_ beat 6824
+                                (symbol 0 carrier 0), 6824 expected``, BENCH FAIL
+13,881      +1,100              as at 14,581
+==========  ==================  =====================================================
+
+The RTL's edge at symbol 14 thus lies between 14,581 and 14,881 cycles,
+up to 400 cycles below the schedule's, and the committed stretch is 200
+to 500 cycles over it. The margins of openings 12 and 13 are larger than
+the drift of symbols 10 and 11 (61 and 82 cycles). The stated figures
+hold with room to spare. No symbol was lost at one beat in 6 cycles, and
+a 14,000-cycle stretch left symbol 9 a buffer with about 1,000 cycles to
+spare.
+
+5.3 Run times
+~~~~~~~~~~~~~
+
+The review testbench runs alone, one after the other, took the times of
+the following table on the simulator that the sign-off uses, with the
+bench built as its bench check builds it. The nine runs of the main
+testbench took 23.5 s together in ``build/h_rev/bench0`` on a quiet
+machine, so all runs of the top take about 33 s.
+
+========================  ======
+Run                       Time
+========================  ======
+``test=slope_gap``        2.9 s
+``test=warmup_drop``      1.9 s
+``test=window_release``   2.3 s
+``test=ready_limits``     2.6 s
+Review runs together      9.6 s
+========================  ======
+
+The sign-off checks were run as follows::
+
+    signoff run signoff/vesoul_eq.toml --only bench -j 4 --out build/h_rev/bench1
+    signoff run signoff/vesoul_eq.toml --only coverage -j 4 --out build/h_rev/cov1
+
+The bench check, which runs the main testbench only, passed 13 of 13
+items. In the coverage check all four review runs printed BENCH PASS, and
+lines (98.5 %) and branches (96.9 %) are as before. The review runs are
+1.6 s over their budget of 8 s, because each case needs the seven warm-up
+symbols of its own reset and the four runs together hold 64 symbols.
+With other jobs on the machine the main runs took 43.6 s in
+``build/h_rev/bench1``, and the sign-off noted "the runs took 42 s in
+all".
+
+6. Reset Paths in Shift Mode (R1)
+---------------------------------
+
+``make reset-paths`` runs ``scripts/reset_paths.tcl`` on each routed level
+alone, in shift mode at the slow corner, with the parasitics of the
+timing checks. It looks for a timed or untimed path from the clock pin of
+any scan flop, reset stages included, to a RESET_B or SET_B pin, and at
+the top also to the reset input of a partition, which its timing view
+checks against ``eq_clk``. It fails when it finds one, when no path
+reaches any reset pin (in shift mode the raw reset ports reach all of
+them), and when an input is missing. The runs were the following::
+
+    make reset-paths RESET_DIR=build/h_rev/reset_paths \
+        BRANCH_FINAL_LAYOUT=build/pnr/eq_branch/routed.def
+
+The partition is read from its routed DEF, written with its final layout
+at 04:34, because its flow folder was rewritten through global placement
+at 08:32 and holds no 6_final.odb. The first run, without that variable,
+failed on the missing layout::
+
+    reset_paths.tcl: build/pnr/eq_branch/results/ihp-sg13g2/eq_branch/base/6_final.odb is missing
+
+The results are given in the following table. Both runs took about 5 s
+together.
+
+=========  ==========  ==========  =========  ============  ======
+Level      Reset pins  Partition   Reached    From a scan   Result
+                       inputs                 flop
+=========  ==========  ==========  =========  ============  ======
+eq_branch  2,840       0           2,840      0             pass
+vesoul_eq  5,361       4           5,365      0             pass
+=========  ==========  ==========  =========  ============  ======
+
+The search was run on two copies of the top's routed DEF, each with the
+scan-mode input A1 of one bypass multiplexer moved onto the net of its
+A0 input, which holds the reset stage. The copies were written by
+``tests/cases/review_reset_bypass.py``, for example::
+
+    python3 tests/cases/review_reset_bypass.py build/pnr/vesoul_eq/routed.def \
+        build/h_rev/bad/vesoul_eq_bypass_broken.def --instance _35352_
+    make reset-paths RESET_DIR=build/h_rev/reset_paths_bypass_broken \
+        BRANCH_FINAL_LAYOUT=build/pnr/eq_branch/routed.def \
+        TOP_FINAL_LAYOUT=build/h_rev/bad/vesoul_eq_bypass_broken.def
+
+Both failed with exit 2, as given in the following table.
+
+===========  ==========================  ===========  ==============================================
+Instance     Multiplexer                 From a scan  First path
+                                         flop
+===========  ==========================  ===========  ==============================================
+``_35352_``  top region (top_stage2)     5,218        ``u_reset.top_stage2`` to
+                                                      ``gen_link[3].gram_data_p[92]`` RESET_B
+``_34686_``  partition 0 (branch_stage)  1            ``u_reset.branch_stage[0]`` to
+                                                      ``u_branch0/eq_rst_n``
+===========  ==========================  ===========  ==============================================
+
+The copies keep the routing and parasitics of the original nets, which
+does not matter to a search for connections. The fast corner and func
+mode were not searched, and the partition's own multiplexer was broken
+only in the earlier scan-shift experiment (Scan Shift and Reset
+Simulations, section 3), not for this search.
