@@ -102,3 +102,12 @@ reset-x-routed:
 	$(call sim_check,$(call reset_x_routed,$(SCAN_TOP_NETLIST) $(SCAN_BRANCH_NETLIST)),$(SIM_DIR)/reset_x/top_routed.log,^reset_x: passed)
 
 reset-x: reset-x-branch reset-x-top reset-x-routed
+
+# --------------------------------------------------------------
+# Review testbench
+# --------------------------------------------------------------
+
+# One run of the review testbench, for example make review-slope_gap
+review-%:
+	@mkdir -p $(SIM_DIR)/review
+	@$(call sim_check,$(call sim_rtl,vesoul_eq_review_tb,$(TOP_SOURCES) $(CELL_MODELS) $(SRAM_MODELS) tb/vesoul_eq_review_tb.sv,rtl,,+test=$*),$(SIM_DIR)/review/$*.log,^BENCH PASS)

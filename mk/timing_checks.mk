@@ -67,8 +67,10 @@ timing_extract = mkdir -p $(TIMING_DIR)/$(1) && \
     $(OPENROAD_EXE) -exit scripts/extract_spef.tcl > $(TIMING_DIR)/$(1)/extract_$(2).log 2>&1 \
     || { tail -20 $(TIMING_DIR)/$(1)/extract_$(2).log; exit 1; }
 
+# The script is order-only because a fresh checkout dates it after the
+# parasitics of a layout that has not changed.
 define timing_spef_rule
-$(TIMING_DIR)/$(1)/$(2).spef: $(timing_layout_$(1)) scripts/extract_spef.tcl
+$(TIMING_DIR)/$(1)/$(2).spef: $(timing_layout_$(1)) | scripts/extract_spef.tcl
 	$$(call timing_extract,$(1),$(2))
 endef
 $(foreach level,eq_branch vesoul_eq,$(foreach corner,$(TIMING_CORNERS),\

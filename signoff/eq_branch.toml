@@ -2,7 +2,7 @@
 # eq_branch.toml    Branch partition sign-off configuration
 # --------------------------------------------------------------
 
-include = "signoff/eq_branch.limits.toml"
+include = ["signoff/eq_branch.limits.toml", "signoff/eq_branch.faults.toml"]
 design  = "designs/eq_branch.json"
 
 # ------------------------------------------------------------

@@ -2,7 +2,7 @@
 # vesoul_eq.toml    Top-level sign-off configuration
 # --------------------------------------------------------------
 
-include = ["signoff/vesoul_eq.limits.toml", "signoff/vesoul_eq.feed.toml"]
+include = ["signoff/vesoul_eq.limits.toml", "signoff/vesoul_eq.feed.toml", "signoff/vesoul_eq.faults.toml"]
 design  = "designs/vesoul_eq.json"
 
 # The merged GDS holds the four partitions, so the decks take several
