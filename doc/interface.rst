@@ -81,6 +81,11 @@ The output is a valid/ready stream. A beat is transferred in every cycle with
 every ``dm_`` output stay unchanged until the beat is accepted. ``dm_valid``
 does not depend on ``dm_ready`` in the same cycle.
 
+While ``dm_valid`` is low, the other ``dm_`` outputs show the entry of the
+16-entry output FIFO that the next beat will take. That entry holds the beat
+accepted 16 beats earlier, or 0 while fewer than 16 beats have been accepted
+since the last reset. The outputs are 0 while ``eq_rst_n`` is asserted.
+
 Every sent symbol gives exactly 853 beats in ascending carrier order,
 ``dm_carrier`` = 0 to 852, with ``dm_last`` high on carrier 852 only.
 ``dm_symbol`` is the ``fftB_symbol`` of the symbol and is the same on all its
