@@ -14,10 +14,8 @@ if __package__ in (None, ""):
     __package__ = "model"
 
 from . import scenarios, solver                        # noqa: E402
-from .fixed import hexline                                         # noqa: E402
-from .make_cases import differing_beats, expect_word, write        # noqa: E402
-from .ofdm import SYMBOL_CYCLES                                    # noqa: E402
-from .receiver import run, stream_words                            # noqa: E402
+from .make_cases import differing_beats, write_case               # noqa: E402
+from .receiver import run                                          # noqa: E402
 
 QPSK = 1
 QAM16 = 3
@@ -91,16 +89,7 @@ def make(name, out_root):
     os.makedirs(folder, exist_ok=True)
     eq, opened = run(spec["streams"], spec["ctrl"], spec["noise"])
 
-    for b, beats in enumerate(spec["streams"]):
-        write(os.path.join(folder, "fft%d.hex" % b), banner(name, "Stream fft%d" % b),
-              [hexline(w, 12) for w in stream_words(beats)])
-    write(os.path.join(folder, "expect.hex"), banner(name, "Expected output"),
-          [hexline(expect_word(beat), 12) for beat in eq.beats])
-    params = [len(s) for s in spec["streams"]] + [
-        len(eq.beats), spec["ctrl"], spec["noise"], eq.drops, eq.symbols, SYMBOL_CYCLES,
-        eq.status_word()]
-    write(os.path.join(folder, "params.hex"), banner(name, "Parameters"),
-          [hexline(v, 8) for v in params])
+    write_case(folder, name, spec, eq, banner)
 
     changed = sensitive_beats(spec, eq.beats)
     if changed is not None:

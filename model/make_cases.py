@@ -207,6 +207,22 @@ def differing_beats(first, second):
     return sum(1 for a, b in zip(first, second) if expect_word(a) != expect_word(b))
 
 
+def write_case(folder, name, spec, eq, header):
+    for b, beats in enumerate(spec["streams"]):
+        write(os.path.join(folder, "fft%d.hex" % b), header(name, "Stream fft%d" % b),
+              [hexline(w, 12) for w in stream_words(beats)])
+    write(os.path.join(folder, "expect.hex"), header(name, "Expected output"),
+          [hexline(expect_word(beat), 12) for beat in eq.beats])
+    params = [len(s) for s in spec["streams"]] + [
+        len(eq.beats), spec["ctrl"], spec["noise"], eq.drops, eq.symbols, SYMBOL_CYCLES,
+        eq.status_word()]
+    write(os.path.join(folder, "params.hex"), header(name, "Parameters"),
+          [hexline(v, 8) for v in params])
+    if "ready" in spec:
+        write(os.path.join(folder, "ready.hex"), header(name, "dm_ready pattern"),
+              [hexline((length << 16) | (p << 8) | h, 12) for length, p, h in spec["ready"]])
+
+
 def make(name, out_root, dump_root):
     spec = CASES[name]()
     folder = os.path.join(out_root, name)
@@ -216,19 +232,7 @@ def make(name, out_root, dump_root):
                      no_buffer=spec.get("no_buffer", ()),
                      config_change=spec.get("config_change"), dump=dump)
 
-    for b, beats in enumerate(spec["streams"]):
-        write(os.path.join(folder, "fft%d.hex" % b), banner(name, "Stream fft%d" % b),
-              [hexline(w, 12) for w in stream_words(beats)])
-    write(os.path.join(folder, "expect.hex"), banner(name, "Expected output"),
-          [hexline(expect_word(beat), 12) for beat in eq.beats])
-    params = [len(s) for s in spec["streams"]] + [
-        len(eq.beats), spec["ctrl"], spec["noise"], eq.drops, eq.symbols, SYMBOL_CYCLES,
-        eq.status_word()]
-    write(os.path.join(folder, "params.hex"), banner(name, "Parameters"),
-          [hexline(v, 8) for v in params])
-    if "ready" in spec:
-        write(os.path.join(folder, "ready.hex"), banner(name, "dm_ready pattern"),
-              [hexline((length << 16) | (p << 8) | h, 12) for length, p, h in spec["ready"]])
+    write_case(folder, name, spec, eq, banner)
     if "change" in spec:
         write(os.path.join(folder, "change.hex"), banner(name, "Configuration change"),
               [hexline(v, 8) for v in spec["change"]])

@@ -13,10 +13,9 @@ if __package__ in (None, ""):
     __package__ = "model"
 
 from . import scenarios, solver                                    # noqa: E402
-from .fixed import hexline                                         # noqa: E402
-from .make_cases import expect_word, write                         # noqa: E402
+from .make_cases import write_case                                 # noqa: E402
 from .ofdm import CARRIERS, SYMBOL_CYCLES                         # noqa: E402
-from .receiver import admit, run, stream_words                    # noqa: E402
+from .receiver import admit, run                                  # noqa: E402
 
 QPSK = 1
 FLOOR = solver.NOISE_FLOOR
@@ -346,19 +345,7 @@ def make(name, out_root):
             raise AssertionError("%s: schedule and model disagree on symbol %d being sent"
                                  % (name, row["tag"]))
 
-    for b, beats in enumerate(spec["streams"]):
-        write(os.path.join(folder, "fft%d.hex" % b), banner(name, "Stream fft%d" % b),
-              [hexline(w, 12) for w in stream_words(beats)])
-    write(os.path.join(folder, "expect.hex"), banner(name, "Expected output"),
-          [hexline(expect_word(beat), 12) for beat in eq.beats])
-    params = [len(s) for s in spec["streams"]] + [
-        len(eq.beats), spec["ctrl"], spec["noise"], eq.drops, eq.symbols, SYMBOL_CYCLES,
-        eq.status_word()]
-    write(os.path.join(folder, "params.hex"), banner(name, "Parameters"),
-          [hexline(v, 8) for v in params])
-    if "ready" in spec:
-        write(os.path.join(folder, "ready.hex"), banner(name, "dm_ready pattern"),
-              [hexline((length << 16) | (p << 8) | h, 12) for length, p, h in spec["ready"]])
+    write_case(folder, name, spec, eq, banner)
 
     dropped = [s.tag for s in opened if s.failed is not None]
     periods = [(s.tag, s.period) for s in opened if s.failed is None]
