@@ -106,3 +106,79 @@ the specification.
 both 1 in ``shift``. The block has 20 scan chains, four of its own and four
 per partition, on ``scan_in[19:0]`` and ``scan_out[19:0]``. Chain 3 of the top
 runs on ``pclk`` and every other chain on ``eq_clk``.
+
+-----------------
+5. Hand-off Views
+-----------------
+
+The hand-off views are written by ``make views`` into ``build/views``
+from the final routed layouts of both levels, and ``make check-views``
+reads every one of them back in the router's timer. The GDS and the LEF's
+openings are checked as they are written, and the rest by the check. The
+files, how each is made and what it is checked against are given in the
+following table, with CORNER one of ``slow``, ``typ`` and ``fast`` and
+MODE one of ``func`` and ``shift``.
+
++--------------------------------+---------------------------------------------+---------------------------------------------+
+| File                           | Made from                                   | Checked against                             |
++================================+=============================================+=============================================+
+| ``vesoul_eq.gds``              | the top's merged stream from the layout     | each cell of the partition's own GDS and of |
+|                                | flow, with the four partitions and all 20   | the kit's SRAM GDS, and the count of each   |
+|                                | SRAMs in it, written without time stamps    | macro placed (4, 18 and 2)                  |
++--------------------------------+---------------------------------------------+---------------------------------------------+
+| ``vesoul_eq.lef``              | the router's abstract of the top, cut to    | the netlist's 293 ports, each pin on the    |
+|                                | the L by an OVERLAP outline, Metal1 to      | left or bottom edge or within 2 um below    |
+|                                | TopMetal1 blocked over the L alone, the     | the notch, on Metal2 or Metal3, the notch   |
+|                                | TopMetal1 straps of top and partitions as   | open on every layer, and the Metal2         |
+|                                | the VDD and VSS pins                        | openings free of metal in the GDS           |
++--------------------------------+---------------------------------------------+---------------------------------------------+
+| ``vesoul_eq_CORNER.lib``       | the flat netlists and parasitics in mode    | flat timing of the routed top at the slow   |
+|                                | ``func``, one corner a session, with that   | and fast corners, every setup, hold and     |
+|                                | corner's SDC less its driving cells         | clock-to-output arc within 20 ps            |
++--------------------------------+---------------------------------------------+---------------------------------------------+
+| ``vesoul_eq.v``,               | the routed netlists of the top and of the   | linked on the kit's cells, with the ports   |
+| ``eq_branch.v``                | partition, as written by the layout flow    | equal to the LEF and Liberty pins           |
++--------------------------------+---------------------------------------------+---------------------------------------------+
+| ``vesoul_eq_CORNER.spef``      | extraction of the top's final layout        | read with every loaded net annotated        |
++--------------------------------+---------------------------------------------+---------------------------------------------+
+| ``vesoul_eq_MODE_CORNER.sdc``  | the committed SDC, evaluated in the timer   | the slack of every port and the worst and   |
+|                                | on the routed top at that corner, as        | total slack under the committed SDC, within |
+|                                | sign-off times it, and written by           | 10 ps                                       |
+|                                | ``write_sdc``                               |                                             |
++--------------------------------+---------------------------------------------+---------------------------------------------+
+| ``eq_branch.gds``, ``.lef``,   | the partition's routed GDS and netlist and  | read back, the Liberty pins against the     |
+| ``.v``, ``_CORNER.lib``,       | the views that the top was routed on, as    | partition's netlist, the parasitics in the  |
+| ``_CORNER.spef``               | they stand                                  | flat timing of the top                      |
++--------------------------------+---------------------------------------------+---------------------------------------------+
+| ``eq_branch_MODE_CORNER.sdc``  | the partition's committed SDC, evaluated    | the slack of every port under the committed |
+|                                | on its routed layout as for the top         | SDC, within 10 ps                           |
++--------------------------------+---------------------------------------------+---------------------------------------------+
+
+The SDC files stand alone. The port budgets of the committed SDC count
+from the mean clock arrival at the registers, and the timer replaces that
+by the register nearest the mean, whose clock pin is named in each
+``set_input_delay`` and ``set_output_delay`` as its reference pin. The
+register differs from corner to corner, and an output's slack is credited
+with the clock path that it shares with that register, so each corner has
+an SDC of its own. The reference pins lie inside the block, so these SDC
+files apply to the netlist with its parasitics and not to the Liberty
+model.
+
+The model's input checks hold the block's 5% OCV derates, and its
+clock-to-output arcs hold none. The chip must therefore time the model
+with derates of 0.95 (early) and 1.05 (late) on cells and nets, which
+then apply to the clock-to-output arcs alone, and add its own clock
+uncertainty. The model's arcs include the block's clock insertion delay.
+It is written with no driving cell on the inputs, because the writer
+counts a driving cell into every arc, and the port loads and budgets of
+the SDC do not enter it. ``apb_pready`` is a constant and has no arc.
+``scan_en`` and ``scan_mode`` have no arc in ``func``, and the setup arcs
+of ``eq_rst_n`` and ``presetn`` are the recovery checks of the reset
+synchronizers, which the check does not compare. Scan shift is timed on
+the netlist with the ``shift`` SDC.
+
+The 20 ps limit is under half of the 50 ps hold uncertainty, so a model
+error within it cannot use up the hold margin that the chip sets. The
+worst difference found is 11.1 ps, on a setup check of ``apb_paddr``.
+The three parasitic files hold the same resistances and capacitances,
+because the extraction has one rules file for all corners.
