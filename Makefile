@@ -220,6 +220,7 @@ bench:
 FEED_FILE := signoff/vesoul_eq.feed.toml
 
 feed-points:
+	@mkdir -p $(dir $(FEED_FILE))
 	FEED_LEFS="$(TOP_LEFS)" FEED_DEF=$(PNR_DIR)/vesoul_eq/routed.def FEED_PITCH=200 \
 	FEED_OUT=$(FEED_FILE) openroad -no_init -exit scripts/feed_points.tcl
 
