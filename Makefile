@@ -236,9 +236,9 @@ early-top: $(TOP_NETLIST)
 
 # Both levels are rebuilt to GDS, the partition's views written, and
 # the feed points of the top compared with the committed ones. Then the
-# sign-off runs on each level, one after the other, and the project's
-# own checks run on the final layouts. Every step runs before a failure
-# is reported.
+# sign-off runs on each level, one after the other, the project's own
+# checks run on the final layouts, and the hand-off views are written
+# and checked. Every step runs before a failure is reported.
 OWN_CHECKS := scan-shift reset-x flat-timing sram-hold clock-report reset-paths layout-checks
 
 signoff-layouts:
@@ -252,7 +252,7 @@ signoff: signoff-layouts
 	status=0; \
 	$(SIGNOFF) run signoff/eq_branch.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eq_branch || status=1; \
 	$(SIGNOFF) run signoff/vesoul_eq.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vesoul_eq || status=1; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) views check-views; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
