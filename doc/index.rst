@@ -17,5 +17,6 @@ Document                                           Content
                                                    clocking and power grid
 `Interface <interface.html>`_                      ports, registers, and the outcome of meeting requests
 `Design Review <design_review.html>`_              failing cases, fixes and the runs that cover them
-`Integration Notes <integration.html>`_            outline, supply pins, timing views, clocks and resets
+`Integration Notes <integration.html>`_            outline, pins, supply and IR, timing views, clocks, resets,
+                                                   scan, power, cell audit, hand-off views
 =================================================  ==========================================================

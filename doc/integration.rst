@@ -10,102 +10,306 @@ Vesoul-EQ Integration Notes
 1. Outline
 ----------
 
+1.1 Outline and Notch
+~~~~~~~~~~~~~~~~~~~~~
+
 The block is an L-shaped hard macro in a bounding box of 4,190.88 x 4,505.76 um
-with its origin at the lower left corner. The upper-right notch
-(x > 1,820.48 um and y > 1,849.28 um, 2,370.40 x 2,656.48 um) is left to the
-demapper and FEC block, and the L covers 12,586,200 um2. The notch carries
-placement and routing blockages on every layer inside the block, and the LEF
-abstract marks the L with OVERLAP shapes, so the chip floorplan may place
-another block in the notch. The derivation of the outline is in section 12 of
-the specification.
-
-The pins are placed by interface, as given in the following table.
-
-+------------------------------------------+----------------------------------------------------+
-| Pins                                     | Edge                                               |
-+==========================================+====================================================+
-| ``fft3_*``, ``fft2_*``, ``eq_clk``,      | bottom edge, in this order from west to east, over |
-| ``eq_rst_n``, ``fft1_*``, ``fft0_*``     | x = 100 to 2,470.40 um                             |
-+------------------------------------------+----------------------------------------------------+
-| ``dm_*``                                 | just below the lower edge of the notch (y =        |
-|                                          | 1,849.28 um), over x = 1,840.48 to 2,550.40 um     |
-+------------------------------------------+----------------------------------------------------+
-| ``pclk``, ``presetn``, ``apb_*``         | left edge, lower part, below the left arm          |
-+------------------------------------------+----------------------------------------------------+
-| ``scan_en``, ``scan_mode``, ``scan_in``, | left edge, above the APB pins and below the left   |
-| ``scan_out``                             | arm                                                |
-+------------------------------------------+----------------------------------------------------+
-
-The streams of the left arm (2 and 3) enter at the west end of the bottom edge
-and those of the bottom arm (0 and 1) at the east end. The demapper pins lie
-inside the box, just below the notch's lower edge and clear of its blockage,
-on Metal2. The bottom-edge pins are on Metal2 and the left-edge pins on Metal3.
+(18,883,099 um2, against the specification's goal of 18,884,000 um2) with its
+origin at the lower left corner. The upper-right notch (x > 1,820.48 um and
+y > 1,849.28 um, 2,370.40 x 2,656.48 um) is left to the demapper and FEC
+block, and the L covers 12,586,179 um2 (run record Hand-off Views and Check,
+section 1). The notch carries placement and routing blockages on every layer
+inside the block, and the LEF abstract marks the L with OVERLAP shapes, so the
+chip floorplan may place another block in the notch. The derivation of the
+outline is in section 12 of the specification.
 
 Signals use Metal1 to Metal5 inside the partitions and up to TopMetal1 at the
-top. TopMetal2 belongs to the chip.
+top. TopMetal2 belongs to the chip, and the block has no TopMetal2 shapes.
+
+1.2 Signal Pins
+~~~~~~~~~~~~~~~
+
+The block has 293 signal pins, 114 on the bottom edge, 132 on the left edge
+and 47 inside the box just below the notch's lower edge. Their groups are
+given in the following table, with the pin centres as placed in the routed
+top of commit 3536fd3. Within a group the pins run in the order listed, west
+to east along the bottom edge and below the notch and south to north along
+the left edge, and each bus starts with bit 0.
+
++--------------------------------------------+-------+--------------+--------+---------------------------------+
+| Pins                                       | Count | Edge         | Layer  | Centres (um)                    |
++============================================+=======+==============+========+=================================+
+| ``fft3_valid``, ``fft3_first``,            | 28    | bottom       | Metal2 | x = 120.48 to 677.28, y = 0.36  |
+| ``fft3_symbol``, ``fft3_data``             |       |              |        |                                 |
++--------------------------------------------+-------+--------------+--------+---------------------------------+
+| ``fft2_*``, as stream 3                    | 28    | bottom       | Metal2 | x = 697.92 to 1,254.24          |
++--------------------------------------------+-------+--------------+--------+---------------------------------+
+| ``eq_clk``, ``eq_rst_n``                   | 2     | bottom       | Metal2 | x = 1,274.88 and 1,295.52       |
++--------------------------------------------+-------+--------------+--------+---------------------------------+
+| ``fft1_*``, as stream 3                    | 28    | bottom       | Metal2 | x = 1,316.16 to 1,872.48        |
++--------------------------------------------+-------+--------------+--------+---------------------------------+
+| ``fft0_*``, as stream 3                    | 28    | bottom       | Metal2 | x = 1,893.12 to 2,449.92        |
++--------------------------------------------+-------+--------------+--------+---------------------------------+
+| ``dm_valid``, ``dm_ready``, ``dm_last``,   | 47    | below the    | Metal2 | x = 1,855.27 to 2,535.61,       |
+| ``dm_symbol``, ``dm_carrier``, ``dm_rel``, |       | notch        |        | y = 1,847.28                    |
+| ``dm_q``, ``dm_i``                         |       |              |        |                                 |
++--------------------------------------------+-------+--------------+--------+---------------------------------+
+| ``pclk``, ``presetn``                      | 2     | left         | Metal3 | y = 115.08 and 130.20, x = 0.36 |
++--------------------------------------------+-------+--------------+--------+---------------------------------+
+| ``apb_psel``, ``apb_penable``,             | 88    | left         | Metal3 | y = 145.32 to 1,462.44          |
+| ``apb_pwrite``, ``apb_pready``,            |       |              |        |                                 |
+| ``apb_pslverr``, ``apb_pprot``,            |       |              |        |                                 |
+| ``apb_pstrb``, ``apb_paddr``,              |       |              |        |                                 |
+| ``apb_pwdata``, ``apb_prdata``             |       |              |        |                                 |
++--------------------------------------------+-------+--------------+--------+---------------------------------+
+| ``scan_en``, ``scan_mode``                 | 2     | left         | Metal3 | y = 1,635.90 and 1,659.42       |
++--------------------------------------------+-------+--------------+--------+---------------------------------+
+| ``scan_in[19:0]``                          | 20    | left         | Metal3 | y = 1,683.36 to 2,136.12        |
++--------------------------------------------+-------+--------------+--------+---------------------------------+
+| ``scan_out[19:0]``                         | 20    | left         | Metal3 | y = 2,160.06 to 2,612.82        |
++--------------------------------------------+-------+--------------+--------+---------------------------------+
+
+The pins are spaced 20.64 um on the bottom edge, 15.12 um or more on the left
+edge and about 14.8 um below the notch. The streams of the left arm (2 and 3)
+enter at the west end of the bottom edge and those of the bottom arm (0 and 1)
+at the east end. The demapper pins lie inside the box, within 2 um below the
+notch and clear of its blockage, and their Metal2 openings are free of metal
+in the GDS (run record Hand-off Views and Check, section 1). Every left-edge
+pin lies below the left arm.
 
 --------------
 2. Supply Pins
 --------------
 
+2.1 Pins and Chip Grid
+~~~~~~~~~~~~~~~~~~~~~~
+
 The supply nets are VDD and VSS. The block's supply pins are its vertical
 TopMetal1 straps, 2.2 um wide, which run over the whole height of each arm of
 the L. VDD straps lie at x = 16.44 + 75.6n um and VSS straps at
 x = 54.24 + 75.6n um, on one global pitch of 75.6 um that the partitions
-share, mirrored partitions included. The block has no TopMetal2 shapes.
+share, mirrored partitions included. The LEF abstract holds 56 VDD and 55 VSS
+straps. All 172 supply pins of the four partitions lie under a top strap of
+their net (run record Checks of the Routed Layouts, section 5).
 
 The chip's horizontal TopMetal2 straps feed the block where they cross its
-TopMetal1 straps of the same net. The block needs TopMetal2 straps of each net
-at a pitch of at most 200 um over the whole L, with VDD and VSS alternating,
-and a TopVia2 array at every crossing of equal nets. The static IR drop limit
-of 3% per rail is shared as 2.0% inside the partitions and 1.0% at the top,
-measured from these feed points.
+TopMetal1 straps of the same net, through a TopVia2 array at every such
+crossing. The block needs a TopMetal2 strap of each net at least every 200 um
+over the whole L, with VDD and VSS alternating. The sign-off's IR analysis of
+the top takes such a grid, VDD at y = 50 + 200n um and VSS at
+y = 150 + 200n um in block coordinates, which gives 840 VDD and 807 VSS feed
+points. The feed points are derived from the routed top by the project's
+feed-point script with a pitch of 200 um, and ``make signoff`` compares them
+with the committed set.
+
+2.2 Static IR Drop
+~~~~~~~~~~~~~~~~~~
+
+The static IR drop limit of 3% per rail is shared as 2.0% inside the
+partitions, measured from their TopMetal1 pins, and 1.0% at the top, measured
+from the chip's feed points. The drops measured by the whole sign-offs, at the
+typical corner and with its power, are given in the following table.
+
+===========  ==========  ==================  ==================  ========================================
+Level        Limit       VDD                 VSS                 Fed from
+===========  ==========  ==================  ==================  ========================================
+eq_branch    2.0%        0.057% (0.68 mV)    0.068% (0.81 mV)    its 22 VDD and 21 VSS TopMetal1 pins
+vesoul_eq    1.0%        0.090% (1.09 mV)    0.106% (1.27 mV)    840 VDD and 807 VSS feed points
+===========  ==========  ==================  ==================  ========================================
+
+The top's figure is an estimate, because the partitions count in it with the
+power of their own run. The worst points of the top lie in the hold buffers
+near the bottom edge, at about x = 1,335 to 1,374 um.
 
 The drop along the TopMetal1 straps between feed points is small at this
-pitch. Each VDD strap collects the current of a 75.6 um column. With an assumed
-block current of 100 mA over the L (7.9 mA/mm2, an assumption until the power
-run gives a figure), a strap of 0.021 ohm/sq and 2.2 um (0.0095 ohm/um) fed
-every 200 um drops at most 6.0e-7 A/um x 0.0095 ohm/um x 200^2 um^2 / 8 =
-0.03 mV, against the 10.8 mV budget of the top. The rest of the budget is left
-for the top's own rails and straps below TopMetal1. The top's IR analysis uses
-these feed points. In the whole sign-off of the final top it gave 0.090 % on
-VDD and 0.106 % on VSS (1.27 mV), with the partitions counted at the power of
-their own run, so the figure is an estimate.
+pitch. Each VDD strap collects the current of a 75.6 um column. The block
+draws about 112 mA at the typical corner (134.2 mW at 1.20 V) and about
+131 mA at the fast corner (172.4 mW at 1.32 V, section 6), or 10.4 mA/mm2
+over the L. A strap of 0.021 ohm/sq and 2.2 um (0.0095 ohm/um) fed every
+200 um then drops at most 7.8e-7 A/um x 0.0095 ohm/um x 200^2 um^2 / 8 =
+0.04 mV, against the 10.8 mV budget of the top. The rest of the budget is
+left for the top's own rails and straps below TopMetal1. Scaled by the
+current of the fast corner, the measured drops become about 0.95 mV in the
+partition and 1.5 mV at the top (estimates, no IR run was made at that
+corner).
 
----------------
-3. Timing Views
----------------
+--------------------------------
+3. Timing Views and Port Budgets
+--------------------------------
 
-The block is handed over with its GDS, the LEF abstract, a Liberty timing
-model, the netlist, SPEF and the SDC, for the slow corner (1.08 V, 125 C) and
-the fast corner, in the modes ``func`` and ``shift``. The Liberty model of the
-L-shaped block gives the boundary timing of every port against its clock. The
-port budgets that the block was closed to are given in section 1 of the
-interface description, and the chip's paths to and from the block must stay
-within the rest of each period. The SRAM figures inside the block come from
-the kit's Liberty models of the macros.
+3.1 Corners and Slack
+~~~~~~~~~~~~~~~~~~~~~
 
---------------------
-4. Clocks and Resets
---------------------
+The block is handed over with its GDS, the LEF abstract, Liberty timing
+models, the netlists, SPEF and stand-alone SDC files, at three corners and in
+the modes ``func`` and ``shift`` (section 5). The corners are given in the
+following table. The sign-off extracts with one nominal set of RC rules and
+takes the capacitance times 1.12 at the slow corner and times 0.88 at the fast
+one.
+
+=======  ===================  ===================  =========================
+Corner   Standard cells       SRAMs                Sign-off parasitics
+=======  ===================  ===================  =========================
+slow     1.08 V, 125 C        1.08 V, 125 C        capacitance x 1.12
+typ      1.20 V, 25 C         1.20 V, 25 C         nominal
+fast     1.32 V, -40 C        1.32 V, -55 C        capacitance x 0.88
+=======  ===================  ===================  =========================
+
+The clocks carry 5% OCV derates, 250 ps of setup uncertainty and 50 ps of
+hold uncertainty. The worst slack of the routed block in ``func`` is given in
+the following table. The slow and fast figures come from flat timing of the
+top with every partition copy on its own netlist and parasitics (run record
+Timing Checks of the Routed Levels, section 2), and the typical ones from
+the top with the partitions timed by their views (run record Hand-off Views
+and Check, section 2). Both use nominal parasitics.
+
+=======  ==========  ==========  ========================  ========================
+Corner   Setup WNS   Hold WNS    Worst boundary setup      Worst boundary hold
+=======  ==========  ==========  ========================  ========================
+slow     +0.271 ns   +0.211 ns   +1.157 ns                 +0.676 ns
+typ      +2.138 ns   +0.117 ns   not reported              not reported
+fast     +2.929 ns   +0.054 ns   +3.246 ns                 +0.236 ns
+=======  ==========  ==========  ========================  ========================
+
+The whole sign-offs give a setup slack of +0.668 ns in the partition and
++0.333 ns at the top at the slow corner, and a hold slack of +0.117 ns and
++0.103 ns at the fast corner, with the top timing the partitions by their
+views. In ``shift`` the sign-off's setup slack is +10.98 ns in the partition
+and +20.55 ns at the top.
+
+3.2 Port Budgets
+~~~~~~~~~~~~~~~~
+
+The block was closed to the external delays of its SDC, which the sign-off
+holds to the specification's port limits. They are given in the following
+table. Every delay counts from the mean clock arrival at the block's own
+registers of that clock, so the chip's share of a path is the rest of the
+period, counted from the same point, less its own uncertainty. Every input is
+driven by sg13g2_buf_4 and every output is loaded with 10 fF.
+
++-------------------------------------------+--------+-----------------------+-----------------------+
+| Ports                                     | Clock  | Input delay,          | Output delay,         |
+|                                           |        | max and min           | max and min           |
++===========================================+========+=======================+=======================+
+| ``fftB_valid``, ``fftB_first``,           | eq_clk | 4.2 ns, 0             |                       |
+| ``fftB_symbol``, ``fftB_data``            |        |                       |                       |
++-------------------------------------------+--------+-----------------------+-----------------------+
+| ``dm_ready``                              | eq_clk | 3.0 ns, 0             |                       |
++-------------------------------------------+--------+-----------------------+-----------------------+
+| ``dm_valid``, ``dm_i``, ``dm_q``,         | eq_clk |                       | 3.0 ns, 0             |
+| ``dm_rel``, ``dm_carrier``,               |        |                       |                       |
+| ``dm_symbol``, ``dm_last``                |        |                       |                       |
++-------------------------------------------+--------+-----------------------+-----------------------+
+| ``apb_psel``, ``apb_penable``,            | pclk   | 9.0 ns, 0             |                       |
+| ``apb_pwrite``, ``apb_paddr``,            |        |                       |                       |
+| ``apb_pwdata``, ``apb_pstrb``,            |        |                       |                       |
+| ``apb_pprot``                             |        |                       |                       |
++-------------------------------------------+--------+-----------------------+-----------------------+
+| ``apb_pready``, ``apb_prdata``,           | pclk   |                       | 9.0 ns, 0             |
+| ``apb_pslverr``                           |        |                       |                       |
++-------------------------------------------+--------+-----------------------+-----------------------+
+| ``scan_en``, ``scan_mode``, ``scan_in``   | eq_clk | 40% of the period,    | 40% of the period,    |
+| and ``scan_out`` but bit 3                |        | 3.39 ns in ``func``,  | as the inputs         |
+|                                           |        | 16 ns in ``shift``, 0 |                       |
++-------------------------------------------+--------+-----------------------+-----------------------+
+| ``scan_in[3]``, ``scan_out[3]``           | pclk   | 40% of the period,    | 40% of the period,    |
+|                                           |        | 8 ns in ``func``,     | as the input          |
+|                                           |        | 16 ns in ``shift``, 0 |                       |
++-------------------------------------------+--------+-----------------------+-----------------------+
+
+In ``shift`` the functional ports keep their ``func`` delays against the
+40 ns clocks. ``eq_rst_n`` and ``presetn`` have no external delay. Inside the
+block each is bounded to one ``eq_clk`` period (8.474 ns) from its pin to
+every clear pin, without clock latency and without a hold check. Paths
+between ``eq_clk`` and ``pclk`` are bounded in the same way and never leave
+the block.
+
+----------------------------
+4. Clocks, Resets and Scan
+----------------------------
+
+4.1 Clocks
+~~~~~~~~~~
 
 ``eq_clk`` (118 MHz in ``func``) and ``pclk`` (50 MHz) are asynchronous to each
 other, and the block synchronizes every crossing inside. In ``shift`` both run
-at 25 MHz. The clock insertion delay of the block to its register leaves is
-stated in the Liberty model, and the chip's clock tree balances the block's
-clock pins against the chip flops that talk to it.
+at 25 MHz (40 ns). The clock trees of the routed block are given in the
+following table, as the late rising arrival at the clock pins of the
+edge-triggered registers from the block's clock pin (run record Timing Checks
+of the Routed Levels, sections 3 and 5). The skew is the spread of these
+arrivals, without credit for shared clock paths.
+
++-----------+--------+------------------------------+-----------------+-----------+----------+
+| Clock     | Corner | Registers                    | Insertion delay | Mean      | Skew     |
++===========+========+==============================+=================+===========+==========+
+| eq_clk    | slow   | 5,226 of the top             | 3.307 to        | 3.595 ns  | 0.672 ns |
+|           |        |                              | 3.980 ns        |           |          |
++-----------+--------+------------------------------+-----------------+-----------+----------+
+| eq_clk    | slow   | 2,840 in each partition copy | copy means      |           | 0.190 ns |
+|           |        |                              | 3.560 to        |           | in a     |
+|           |        |                              | 3.618 ns        |           | copy     |
++-----------+--------+------------------------------+-----------------+-----------+----------+
+| eq_clk    | fast   | 5,226 of the top             | 1.457 to        | 1.600 ns  | 0.281 ns |
+|           |        |                              | 1.738 ns        |           |          |
++-----------+--------+------------------------------+-----------------+-----------+----------+
+| eq_clk    | fast   | 2,840 in each partition copy | copy means      |           | 0.046 ns |
+|           |        |                              | 1.630 to        |           | in a     |
+|           |        |                              | 1.641 ns        |           | copy     |
++-----------+--------+------------------------------+-----------------+-----------+----------+
+| pclk      | slow   | 135                          | 0.950 to        | 0.966 ns  | 0.022 ns |
+|           |        |                              | 0.972 ns        |           |          |
++-----------+--------+------------------------------+-----------------+-----------+----------+
+| pclk      | fast   | 135                          | 0.413 to        | 0.420 ns  | 0.010 ns |
+|           |        |                              | 0.424 ns        |           |          |
++-----------+--------+------------------------------+-----------------+-----------+----------+
+
+The partition copies' means lie within 0.041 ns of the top's mean. The
+typical corner is not reported. The Liberty models carry the insertion delay
+in their arcs, and the chip's clock tree balances the block's clock pins
+against the chip flops that talk to it.
+
+4.2 Resets
+~~~~~~~~~~
 
 ``eq_rst_n`` and ``presetn`` are asynchronous, active low and synchronized
 inside the block, so the chip may assert and release them at any time and
-independently. Their minimum assertion lengths are given in section 10.3 of
-the specification, and both clocks must run after a release. A reset of one
-domain alone leaves the block in a defined state, as given in section 10.2 of
-the specification.
+independently. Their minimum assertion lengths are given in the following
+table (specification, section 10.3). A four-state simulation of both routed
+levels from an unknown start, with these lengths, gives no x or z on any
+control output (run record Scan Shift and Reset Simulations, section 2.3).
+
+============  ============================  ==========================================
+Reset         Minimum assertion             Released regions run from
+============  ============================  ==========================================
+``eq_rst_n``  8 ``eq_clk`` cycles, 67.8 ns  5th ``eq_clk`` edge after the release
+``presetn``   4 ``pclk`` cycles, 80 ns      3rd ``pclk`` edge after the release
+============  ============================  ==========================================
+
+The clocks may run or stop during a reset, and both must run after a release.
+A reset of one domain alone leaves the block in a defined state, as given in
+section 10.2 of the specification.
+
+4.3 Scan
+~~~~~~~~
 
 ``scan_en`` and ``scan_mode`` are static in each mode, both 0 in ``func`` and
-both 1 in ``shift``. The block has 20 scan chains, four of its own and four
-per partition, on ``scan_in[19:0]`` and ``scan_out[19:0]``. Chain 3 of the top
-runs on ``pclk`` and every other chain on ``eq_clk``.
+both 1 in ``shift``. The block has 20 scan chains on ``scan_in[19:0]`` and
+``scan_out[19:0]``, which shift at 25 MHz. They are given in the following
+table (run record Scan Shift and Reset Simulations, section 1.2).
+
+==========================  ==========================  =======  ==================
+Chains                      Ports                       Clock    Flops per chain
+==========================  ==========================  =======  ==================
+top 0 to 2                  bits 0 to 2                 eq_clk   1,742
+top 3                       bit 3                       pclk     135
+partition ``u_branchb``     bits 4b + 4 to 4b + 7       eq_clk   710
+==========================  ==========================  =======  ==================
+
+Each of the top's chains starts behind a buffer at its ``scan_in`` port, and
+a partition's chains run from the top's pins to the partition's pins with no
+top flop between them. The chains hold no inverter. A shift simulation of all
+20 chains of the routed netlists passes, with the patterns 0011 and all ones
+with zeros in the reset stages.
 
 -----------------
 5. Hand-off Views
@@ -182,3 +386,153 @@ error within it cannot use up the hold margin that the chip sets. The
 worst difference found is 11.1 ps, on a setup check of ``apb_paddr``.
 The three parasitic files hold the same resistances and capacitances,
 because the extraction has one rules file for all corners.
+
+--------
+6. Power
+--------
+
+The sign-off gives the power at the typical corner only, with the activity of
+the testbench's workload test (``+test=workload``, five output symbols of
+853 carriers at 118 MHz). The project's power script gives the slow and fast
+corners from the same activity, read onto the routed netlists with their
+extracted parasitics and the corner's cell and SRAM libraries in ``func``
+(run record Power at the Slow and Fast Corners). The top is analysed flat,
+with every partition copy on the partition's netlist, parasitics and
+activity. The figures are given in the following table.
+
+========  ===========================  ==============  =================  ==============
+Corner    Source                       ``eq_branch``   Top's own logic    Block
+                                                       and SRAMs
+========  ===========================  ==============  =================  ==============
+slow      power script, estimate       21.3 mW         26.4 mW            111.5 mW
+typ       whole sign-offs              25.5 mW         32.2 mW            134.2 mW
+typ       power script, comparison     26.2 mW         32.6 mW            137.4 mW
+fast      power script, estimate       32.9 mW         40.7 mW            172.4 mW
+========  ===========================  ==============  =================  ==============
+
+The sign-off's block figure is an estimate, because each partition counts in
+it with the 25.5 mW of its own run. The slow and fast figures are estimates
+as well. They rest on nominal parasitics, where the sign-off takes 1.12 and
+0.88 times the capacitance at these corners, and on an activity from the
+typical-corner workload run. At the typical corner the script gives 2.8%
+more than the sign-off in the partition and 2.4% more for the block. The
+internal power agrees, and the difference is switching power on the
+parasitics of the project's own extraction. The SRAMs take about 2% of the
+power at every corner (0.4 mW in a partition at the slow corner, 0.7 mW at
+the fast one). The block's leakage is 0.19 mW at the slow corner and less at
+the others. The activity comes from a simulation without cell
+delays, so glitch power is left out at every corner.
+
+The power is measured by ``make power-corners``, which writes its reports to
+``build/h_power`` (``POWER_CORNERS`` and ``POWER_LEVELS`` select the runs, and
+``typ`` repeats the comparison with the sign-off).
+
+---------------------
+7. Approved Cell List
+---------------------
+
+Every standard cell of the block comes from the approved list, which keeps
+only the cells with fab yield data. The list is built from the installed
+library at build time, and the rules and the removed cells are given in
+section 15 of the specification. It removes the cells with four-high series
+stacks, the four-input multiplexer, the tristate and bus-hold cells, the delay
+cells and the smallest drive of each flop and latch family, and keeps 56 of
+the kit's 84 cells. The clock gates, the fillers, the tie cells and the
+antenna diode stay.
+
+The list and the audit run on any netlist or DEF as given in the following
+table. The audit reads every instance of a Verilog netlist and every
+component of a DEF, and exits 0 when each one is approved or allowed, 1 when
+some are not (each is listed), and 2 when it cannot run.
+
++--------------------------------------------+-------------------------------------------------------+
+| Command                                    | Does                                                  |
++============================================+=======================================================+
+| ``make cells``                             | builds ``build/cells/approved_cells.txt`` and         |
+|                                            | ``dont_use_cells.txt`` (each removed cell and its     |
+|                                            | reason) from the slow-corner Liberty and the CDL      |
++--------------------------------------------+-------------------------------------------------------+
+| ``tclsh scripts/cell_list.tcl OUT_DIR      | the same for another library, and fails when a        |
+| [-liberty FILE] [-cdl FILE]                | required cell is not approved                         |
+| [-require CELL,...]``                      |                                                       |
++--------------------------------------------+-------------------------------------------------------+
+| ``make audit``                             | audits the synthesized netlists of both levels and    |
+|                                            | the placed partition                                  |
++--------------------------------------------+-------------------------------------------------------+
+| ``make audit-final``                       | audits the routed netlists and DEFs of both levels    |
+|                                            | (``BRANCH_FINAL_NETLIST``, ``BRANCH_FINAL_DEF``,      |
+|                                            | ``TOP_FINAL_NETLIST``, ``TOP_FINAL_DEF`` select       |
+|                                            | other files)                                          |
++--------------------------------------------+-------------------------------------------------------+
+| ``tclsh scripts/cell_audit.tcl -approved   | audits any Verilog netlist or DEF, the patterns of    |
+| FILE [-allow PATTERN,...] DESIGN ...``     | ``-allow`` naming masters that are not standard cells |
+|                                            | (``'RM_IHPSG13_*,eq_branch'`` for this block)         |
++--------------------------------------------+-------------------------------------------------------+
+
+The routed netlists hold no fill or antenna cells, so the DEFs must be
+audited as well. On the final netlists and DEFs of both levels the audit
+finds no unapproved instance among 579,705 read, fill, antenna and tie cells
+included (run record Checks of the Routed Layouts, section 4). The instances
+that the audit allows are the 16 SRAMs of the partitions, the top's four SRAMs
+and the four partitions.
+
+-----------------------------------
+8. Items the Sign-off Did Not Check
+-----------------------------------
+
+The sign-off of ``vesoul_eq`` is OPEN, because its mutant check catches 22
+of 30 mutants against a bar of 85%, and the block as a whole is not signed
+off. The partition's sign-off passes. The items that the whole sign-offs and
+the project's own checks left out are given in the following table.
+
++-------------------------------+----------------------------------------------------------+
+| Item                          | Not checked                                              |
++===============================+==========================================================+
+| DRC                           | Density, at both levels. Both levels take the kit's      |
+|                               | SRAMs as black boxes, and the top the partitions too.    |
++-------------------------------+----------------------------------------------------------+
+| LVS                           | Both levels take the kit's SRAMs as black boxes, and the |
+|                               | top the partitions too, which pass their own sign-off.   |
++-------------------------------+----------------------------------------------------------+
+| Timing at the top             | The sign-off times the partitions by their Liberty       |
+|                               | views. Flat timing covers the slow and fast corners,     |
+|                               | not the typical one, and not crosstalk.                  |
++-------------------------------+----------------------------------------------------------+
+| Parasitics                    | The kit's RC rules are nominal only. The slow and fast   |
+|                               | corners scale the capacitance by 1.12 and 0.88.          |
++-------------------------------+----------------------------------------------------------+
+| Power                         | Glitch power, because the activity comes from a run      |
+|                               | without cell delays. The top's power counts each         |
+|                               | partition at its own run's power.                        |
++-------------------------------+----------------------------------------------------------+
+| IR drop                       | Static only, with ideal supplies at the feed points, at  |
+|                               | the typical corner. The top's drop rests on the          |
+|                               | partitions' own power.                                   |
++-------------------------------+----------------------------------------------------------+
+| Routing                       | Some LEF58_ENCLOSURE rules of the LEF, and the spacing   |
+|                               | of nets with a non-default rule, which are held to the   |
+|                               | LEF's spacing.                                           |
++-------------------------------+----------------------------------------------------------+
+| Equivalence                   | Only with ``scan_en`` = 0 and without ``scan_out``. At   |
+|                               | the RTL 722 of the top's 17,371 and 355 of the           |
+|                               | partition's 9,771 compare points rest on 20,000 random   |
+|                               | cycles and are not proved.                               |
++-------------------------------+----------------------------------------------------------+
+| Clock crossings               | Structure only. Gray coding, pulse widths and data       |
+|                               | stability are left to the testbench, and the ``shift``   |
+|                               | mode is not searched.                                    |
++-------------------------------+----------------------------------------------------------+
+| Scan                          | Shift timing is left to the sign-off's ``shift`` mode.   |
+|                               | Capture, test patterns and fault coverage are not        |
+|                               | checked.                                                 |
++-------------------------------+----------------------------------------------------------+
+| Hand-off views                | DRC and LVS of the hand-off GDS, the LEF in a chip       |
+|                               | floorplan, the typical model against flat timing, and    |
+|                               | the models at other input slews and output loads (run    |
+|                               | record Hand-off Views and Check, section 5).             |
++-------------------------------+----------------------------------------------------------+
+
+The DRC, LVS, equivalence, crossing, routing, power and IR items are the
+notes of the whole sign-off runs of both levels. The flat-timing and scan
+items come from the run records Timing Checks of the Routed Levels
+(section 7) and Scan Shift and Reset Simulations (section 4).

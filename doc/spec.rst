@@ -885,11 +885,11 @@ the life of a mode.
 Full scan uses sg13g2_sdfrbpq_2 and sg13g2_sdfrbp_2. The flops are swapped to
 scan flops after the floorplan and stitched by location after global
 placement. Each partition has four chains and the top has four, three on
-``eq_clk`` and one on ``pclk``, and no chain mixes clocks. In the placed
-designs a partition has 2,839 scan flops in four chains of 709 to 710 flops,
-and the top has three ``eq_clk`` chains of 1,733 flops and a ``pclk`` chain of
-135 (run records eq_branch Floorplan and Place and vesoul_eq Floorplan and
-Place, section 1). Top ``scan_in[3:0]``
+``eq_clk`` and one on ``pclk``, and no chain mixes clocks. In the routed
+designs a partition has 2,840 scan flops in four chains of 710 flops, and the
+top has three ``eq_clk`` chains of 1,742 flops and a ``pclk`` chain of 135,
+each of the top's chains behind a buffer at its ``scan_in`` port (run record
+Scan Shift and Reset Simulations, section 1.2). Top ``scan_in[3:0]``
 and ``scan_out[3:0]`` belong to the top's own chains, and bits 4b + 4 to
 4b + 7 to branch b. The chains are stitched in layout, and in the RTL all
 ``scan_out`` bits are tied to 0. No chain ends on the first stage of a synchronizer.
@@ -937,18 +937,19 @@ following table.
 ==============================================  ==========================
 Item                                            Value
 ==============================================  ==========================
-Cell area, flops as scan flops                  382,341 um2
-Free band needed at 52%, 1,614.72 um wide       455.4 um
+Cell area, flops as scan flops                  381,407 um2
+Free band needed at 52%, 1,614.72 um wide       454.2 um
 Two macro rows with keep-outs                   422.68 um
 Core height taken, 236 rows of 3.78 um          892.08 um
 Free band                                       469.40 um (757,950 um2)
-Starting utilization                            50.4%
-Cell growth before 52%                          3.1%
+Starting utilization                            50.3%
+Cell growth before 52%                          3.3%
 Partition outline with 3.78 um margins          1,620.48 x 899.64 um
 ==============================================  ==========================
 
-These figures are those of the M = 2 netlist (run record eq_branch Floorplan
-and Place, section 1). At M = 3 the netlist held 465,370 um2 and the partition
+These figures are those of the synthesized netlist of the final layout, as
+the project's utilization script measures them (run record Checks of the
+Routed Layouts, section 5). At M = 3 the netlist held 465,370 um2 and the partition
 was 1,620.48 x 1,005.48 um at 50.1%.
 
 The project's utilization script measures the figure on the floorplan and
@@ -983,7 +984,7 @@ then follows from the one-third notch::
     (W - 1,820.48) (H - 1,849.28) = W H / 3,   H = 4,503.1 um
 
 H is rounded up to 1,192 rows of 3.78 um, 4,505.76 um. The notch is then
-2,370.40 x 2,656.48 um, 33.3% of the box, and the L covers 12,586,200 um2.
+2,370.40 x 2,656.48 um, 33.3% of the box, and the L covers 12,586,179 um2.
 
 The placement is given in the following table, with the origin at the lower
 left corner of the box.
@@ -1043,10 +1044,16 @@ M = 2 box a trial route overflowed 842 Metal2 edges around (1,650, 2,100) um,
 where those buses pass the east end of the solver SRAM pairs. The pairs
 therefore stand 150 um back from the corridor, which leaves 39 overflowing
 edges over the inner corner and the south pair, the tightest at 104% of what
-detailed routing can fill. They are left to the router's own passes.
+detailed routing can fill. They are left to the router's own passes. The
+final top's global route ends with an overflow of 43 tracks on 27 edges, and
+detailed routing leaves no violation (run record Top-level rebuild from the
+committed scripts, section 8).
 
 The 20 um gaps between stacked partitions are plain channels that carry only
-the power grid. The specification allows plain channels of 30 um at most.
+the power grid. The specification allows plain channels of 30 um at most. The
+routed top has 20.00 um between the stacked partitions of each arm and
+30.00 um from ``u_branch1`` to the notch (run record Checks of the Routed
+Layouts, section 2).
 The notch carries placement and routing blockages on every layer, and the
 block's LEF abstract marks the L outline with OVERLAP shapes. Utilization,
 channel width and the L area are measured by the project's own script,
@@ -1120,18 +1127,24 @@ Slack before t_cq and wire       -0.05         +0.10         +0.04         +0.11
 A flop's clock-to-output time alone covers the 0.05 ns, and no delay cells are
 needed. The advance costs the write path little, since 8.474 - 1.0 - 0.25
 leaves over 6 ns for the flop, the wire and the setup time. It helps the read
-path, which starts at the advanced SRAM clock. Placed with ideal clocks, the read
-path keeps 0.67 ns of slack after a clock-to-output time of 6.8 ns under load,
-and the advance raises that to about 1.7 ns (estimate until the clock tree is
-built). The same placement shows a hold slack of -0.61 ns on the SRAM inputs
-before the clock tree, where the hold time is 0.89 ns at the actual slews,
-which the 1.0 ns advance covers with about 0.39 ns to spare (estimate). The partition's clock tree
-(``make pnr-branch-cts``, no run record yet) gives each SRAM clock pin a buffer
-on the tap whose advance comes nearest the target, 0.91 to 1.06 ns at the slow
-corner and 0.39 to 0.45 ns at the fast corner, so the SRAM input hold is met
-before repair, and hold repair then adds 320 cells (2,449 um2). Hold is checked
-at both corners on all SRAM inputs after the clock tree and before repair. A_BM is tied constant on all macros
-because each write is a full word.
+path, which starts at the advanced SRAM clock. The clock tree gives each SRAM
+clock pin a buffer on the tap whose advance comes nearest the target. The
+advance and the worst SRAM input hold slack of the final layouts are given in
+the following table (run record Timing Checks of the Routed Levels, section 4).
+
+===========  ======  =================  ===========  ===========
+Level        Corner  Advance            A_DIN hold   A_ADDR hold
+===========  ======  =================  ===========  ===========
+eq_branch    slow    1.102 to 1.213 ns  +0.244 ns    +0.488 ns
+eq_branch    fast    0.474 to 0.533 ns  +0.114 ns    +0.201 ns
+vesoul_eq    slow    0.940 to 1.135 ns  +0.354 ns    +0.500 ns
+vesoul_eq    fast    0.408 to 0.488 ns  +0.138 ns    +0.194 ns
+===========  ======  =================  ===========  ===========
+
+The project's SRAM hold check runs at both corners and in both modes on every
+SRAM input of the final layouts. Hold repair placed 37 of the partition's 604
+hold buffers in front of SRAM inputs and 9 of the top's 3,378. A_BM is tied
+constant on all macros because each write is a full word.
 
 13.4 Critical Loop and Products
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1140,20 +1153,21 @@ The first synthesis of the partition at M = 3 (ideal clocks, slow corner,
 before repair) missed by 1.14 ns inside the complex multiplier, from the
 operand register to the 16 x 16 product register at about 9.2 ns. The
 branch RTL was reworked after it, with the operand selection moved ahead of the
-multiplier registers and single adder trees. Placed at M = 2, the partition meets func setup
-with 0.601 ns to spare, its worst endpoints at the pilot value of the channel
-estimation, the multiplier's accumulator and the SRAM read registers. The
-placed top meets it with 0.324 ns (estimate, with the partitions as their
-placed abstract). Both are placement figures with ideal clocks and
-placement parasitics (run records eq_branch Floorplan and Place and vesoul_eq
-Floorplan and Place, section 1).
+multiplier registers and single adder trees. Routed at M = 2, the partition
+meets func setup at the slow corner with 0.668 ns to spare in its whole
+sign-off, and the top with 0.333 ns with the partitions timed by their views.
+Flat timing of both routed levels gives 0.271 ns, on the top's path from
+``u_ldl.l1_im[1]`` to ``u_ldl.wr_im[31]``, and a hold slack of 0.054 ns at
+the fast corner (run record Timing Checks of the Routed Levels, section 2).
 
 The pivot loop is the tightest path of the top, because its six stages cannot
 grow. Its products are at most 16 x 16 bits, and if they do not fit in one
 stage, normalize and seed are merged to give the product two stages. Placed
 timing at the slow corner, with scan flops, clock gates, 5% OCV and
 uncertainty, must be within about 5% of the period before the netlist is taken
-further. Hold buffers must stay under 10% of the cell area.
+further. Hold buffers must stay under 10% of the cell area. They take 1.09%
+in the routed partition and 3.40% at the top (run record Checks of the Routed
+Layouts, section 3).
 
 --------------
 14. Power Grid
@@ -1193,7 +1207,12 @@ either orientation.
 The static IR drop limit of 3% per rail is shared between the levels, because
 their drops add. A partition may drop 2.0% from its TopMetal1 pins and the top
 1.0% from its feed points. At the slow-corner supply of 1.08 V these are
-21.6 mV and 10.8 mV.
+21.6 mV and 10.8 mV. The whole sign-offs measure the static drop with the
+typical corner's power. The partition drops 0.068% (0.81 mV, on VSS) from its
+TopMetal1 pins. The top drops 0.106% (1.27 mV, on VSS) from the crossings of
+the chip's TopMetal2 straps, placed every 200 um for each net, with its own
+TopMetal1 straps, 840 for VDD and 807 for VSS. The top's figure is an
+estimate, because each partition counts in it with the power of its own run.
 
 ----------------------
 15. Approved Cell List
@@ -1207,7 +1226,10 @@ removes them, together with the four-input multiplexer, the tristate and
 bus-hold cells, all delay cells and the smallest drive of each flop and
 latch. Synthesis, clock tree, repair and ECO read the list, and the kit's
 decks apply unchanged. An audit script on the final netlist and DEF must find
-no instance outside the list, filler and tie cells included.
+no instance outside the list, filler and tie cells included. On the final
+routed netlists and DEFs of both levels it finds none, fill, antenna and tie
+cells included, other than the SRAMs and the partitions (run record Checks of
+the Routed Layouts, section 4).
 
 The list built from the kit keeps 56 cells and removes 28
 (``tclsh scripts/cell_list.tcl OUT_DIR``, from the slow-corner Liberty and the
@@ -1238,13 +1260,16 @@ all on the list.
 
 The sizes, margins and budgets of this specification are derived by hand from
 the kit's LEF and Liberty files, the synthesized netlists and the layout
-settings. The placement figures quoted (utilization, scan chains, setup and
-hold slack) come from the placement run records, with ideal clocks and
-placement parasitics. The SRAM clock advance and hold repair come from the
-partition's clock-tree run, which has no run record yet. No routing, power or
-IR figure is quoted, because none has been run. The arrival-to-admission time
-(880 cycles), the SRAM read slack after the clock advance, the top's placed
-timing and the block current assumed in the integration notes are estimates.
+settings, and are held against the final routed layouts, the partition's of
+commit df52535 and the top's of commit 3536fd3. The routed figures quoted
+(utilization, channels, scan chains, slack, SRAM clock advance, hold buffers,
+cell audit) come from the run records Timing Checks of the Routed Levels,
+Checks of the Routed Layouts, Scan Shift and Reset Simulations and Top-level
+rebuild from the committed scripts, and the slack and IR drop from the whole
+sign-off runs of both levels. Trial figures of earlier stages (the first
+synthesis, the trial global routes of section 12.3) are kept where they
+explain a choice and are named as such. The arrival-to-admission time
+(880 cycles) and the top's IR drop are estimates.
 The SRAM timing figures come from the kit's Liberty models of the macros. The
 NOISE floor and precision figures of section 5 come from the reference model,
 by the commands given with them, and the cell list figures from the list
