@@ -57,6 +57,7 @@ belong to the ``pclk`` chain of the top and are timed against ``pclk``, and
 every other chain runs on ``eq_clk``. ``scan_en`` and ``scan_mode`` are held
 constant in each mode. ``eq_rst_n`` and ``presetn`` are
 synchronized inside the block, so they have no timing relation to a clock.
+The value of every port during and after each reset is given in section 8.
 
 --------------------
 2. FFT Input Streams
@@ -119,18 +120,20 @@ not checked. Unused bits read 0.
 5. Registers
 ------------
 
-The register map is given in the following table.
+The register map is given in the following table. The column Reset by names
+the reset that returns each register to its reset value, and the other reset
+leaves it unchanged.
 
-=========  ===========  ======  ==========  ==============================================
-Address    Name         Access  Reset       Content
-=========  ===========  ======  ==========  ==============================================
-0x000      ID           RO      0x56450001  block identifier
-0x004      CTRL         RW      0x00000000  enable and constellation
-0x008      NOISE        RW      0x00000010  noise term
-0x00C      STATUS       RO/W1C  0x00000000  state, sticky errors
-0x010      DROPS        RO      0x00000000  dropped symbols
-0x014      SYMBOLS      RO      0x00000000  sent symbols
-=========  ===========  ======  ==========  ==============================================
+=========  ===========  ======  ==========  ============  ================================
+Address    Name         Access  Reset       Reset by      Content
+=========  ===========  ======  ==========  ============  ================================
+0x000      ID           RO      0x56450001  constant      block identifier
+0x004      CTRL         RW      0x00000000  ``presetn``   enable and constellation
+0x008      NOISE        RW      0x00000010  ``presetn``   noise term
+0x00C      STATUS       RO/W1C  0x00000000  ``eq_rst_n``  state, sticky errors
+0x010      DROPS        RO      0x00000000  ``eq_rst_n``  dropped symbols
+0x014      SYMBOLS      RO      0x00000000  ``eq_rst_n``  sent symbols
+=========  ===========  ======  ==========  ============  ================================
 
 The fields are given in the following table.
 
@@ -162,6 +165,13 @@ and the sticky bits are cleared only by ``eq_rst_n``, and the sticky bits also
 by W1C. STATUS reads 0x00000020 once the configuration has arrived after a
 reset and nothing else has happened.
 
+No register has a side effect on a read. CTRL and NOISE read back the register
+file, which leads the ``eq_clk`` copy by the crossing latency of section 6.
+STATUS, DROPS and SYMBOLS read the ``pclk`` copy of section 6. STATUS.busy
+covers the admitted symbols until the last pass of the last one ends. It does
+not cover a symbol that is still arriving, nor up to 16 beats that can still
+wait in the output FIFO for ``dm_ready``.
+
 ------------------------------------
 6. Configuration and Status Crossing
 ------------------------------------
@@ -173,8 +183,16 @@ W1C clears in one held word. A transfer is started when the channel is idle
 and a CTRL or NOISE write, a W1C or a reset release is pending. The word always
 carries the current register values, so a write made during a transfer is sent
 after it and the last write wins. W1C clears accumulate until they are sent.
-STATUS, DROPS and SYMBOLS reach the ``pclk`` domain as one snapshot through a
-second handshake that repeats continuously.
+The write is registered once in the ``pclk`` domain before it can start a
+transfer, so a transfer starts no earlier than the 2nd ``pclk`` edge after the
+end of the access phase. STATUS, DROPS and SYMBOLS reach the ``pclk`` domain as
+one snapshot through a second handshake that repeats continuously.
+
+Both ends of each handshake, the word in flight and the pending W1C clears are
+cleared by ``eq_rst_n``. ``presetn`` clears only the register file and the
+request to send, so a transfer in flight still completes. A W1C accepted at
+least one ``pclk`` cycle before ``presetn`` fell is kept and sent after the
+release together with the reset values.
 
 The worst-case latencies are given in the following table (``eq_clk``
 8.474 ns, ``pclk`` 20 ns).
@@ -182,10 +200,10 @@ The worst-case latencies are given in the following table (``eq_clk``
 ================================================  ==================================
 Path                                              Worst case
 ================================================  ==================================
-write (end of access phase) to ``eq_clk`` copy    1 ``pclk`` + 4 ``eq_clk``, 55 ns
+write (end of access phase) to ``eq_clk`` copy    2 ``pclk`` + 4 ``eq_clk``, 74 ns
 transfer round trip                               4 ``eq_clk`` + 3 ``pclk``, 95 ns
 write during a transfer to ``eq_clk`` copy        150 ns
-W1C to sticky bit cleared                         65 ns
+W1C to sticky bit cleared                         2 ``pclk`` + 5 ``eq_clk``, 83 ns
 W1C to cleared bit seen in a STATUS read          260 ns
 age of a STATUS, DROPS or SYMBOLS read            155 ns
 ``eq_rst_n`` release to cfg_ok = 1                150 ns
@@ -202,34 +220,48 @@ The partition ``eq_branch`` is the same for all four branches. Every port is
 registered next to its pin inside the partition and is driven or captured by a
 flop at the top. The ports are listed in the following table. Every port
 except the clock has the partition budget of section 13.2 of the
-specification.
+specification. The reset column gives the value while ``eq_rst_n`` is asserted
+at the top and until the port first changes after the release. Every input
+other than the clock, the reset and the scan pins is driven by a flop of the
+top that the same reset clears, and ``presetn`` has no effect on any partition
+port.
 
-==================  ===  =====  ============================================================
-Port                Dir  Width  Meaning
-==================  ===  =====  ============================================================
-``eq_clk``          in   1      equalizer clock
-``eq_rst_n``        in   1      staged reset from the top, the raw pin in scan mode
-``scan_en``         in   1      scan enable, also the clock gates' test enable
-``scan_mode``       in   1      selects the raw reset in scan mode
-``scan_in``         in   4      chain inputs
-``scan_out``        out  4      chain outputs, 0 in the RTL
-``fft_valid``       in   1      admitted beat, already gated by the top
-``fft_first``       in   1      first beat (carrier 0)
-``fft_data``        in   24     carrier, as ``fftB_data``
-``seq_wbuf``        in   1      receive buffer to write, stable from ``fft_first`` to the
-                                last beat
-``seq_start``       in   1      one-cycle pulse that starts a pass
-``seq_pass``        in   2      with ``seq_start``: 1 = S, 2 = C1, 3 = C2
-``seq_rbuf``        in   1      with ``seq_start``: receive buffer to read
-``seq_symbol``      in   2      with ``seq_start``: l mod 4 of the symbol
-``seq_period``      in   8      with ``seq_start``: symbol-period count of the symbol
-``soft_valid``      in   1      soft symbol beat (passes C1 and C2)
-``soft_data``       in   32     [31:16] s.re, [15:0] s.im, 1.0 = 2^13
-``gram_valid``      out  1      one beat per carrier in every pass
-``gram_data``       out  112    Gram beat
-``stat_warm``       out  1      all four slope flags set after the last pass S update
-``stat_busy``       out  1      a pass is in progress
-==================  ===  =====  ============================================================
+==================  ===  =====  ==========  =======  ==================================================
+Port                Dir  Width  Clock       Reset    Meaning
+==================  ===  =====  ==========  =======  ==================================================
+``eq_clk``          in   1                  runs     equalizer clock
+``eq_rst_n``        in   1      async       0        staged reset from the top, the raw pin in scan
+                                                     mode
+``scan_en``         in   1      static      pin      scan enable, also the clock gates' test enable
+``scan_mode``       in   1      static      pin      selects the raw reset in scan mode
+``scan_in``         in   4      ``eq_clk``  pin      chain inputs
+``scan_out``        out  4      ``eq_clk``  0        chain outputs, 0 in the RTL
+``fft_valid``       in   1      ``eq_clk``  0        admitted beat, already gated by the top
+``fft_first``       in   1      ``eq_clk``  0        first beat (carrier 0)
+``fft_data``        in   24     ``eq_clk``  0        carrier, as ``fftB_data``
+``seq_wbuf``        in   1      ``eq_clk``  0        receive buffer to write, stable from
+                                                     ``fft_first`` to the last beat
+``seq_start``       in   1      ``eq_clk``  0        one-cycle pulse that starts a pass
+``seq_pass``        in   2      ``eq_clk``  0        with ``seq_start``: 1 = S, 2 = C1, 3 = C2
+``seq_rbuf``        in   1      ``eq_clk``  0        with ``seq_start``: receive buffer to read
+``seq_symbol``      in   2      ``eq_clk``  0        with ``seq_start``: l mod 4 of the symbol
+``seq_period``      in   8      ``eq_clk``  0        with ``seq_start``: symbol-period count of the
+                                                     symbol
+``soft_valid``      in   1      ``eq_clk``  0        soft symbol beat (passes C1 and C2)
+``soft_data``       in   32     ``eq_clk``  0        [31:16] s.re, [15:0] s.im, 1.0 = 2^13
+``gram_valid``      out  1      ``eq_clk``  0        one beat per carrier in every pass
+``gram_data``       out  112    ``eq_clk``  0        Gram beat
+``stat_warm``       out  1      ``eq_clk``  0        all four slope flags set after the last pass S
+                                                     update
+``stat_busy``       out  1      ``eq_clk``  0        a pass is in progress
+==================  ===  =====  ==========  =======  ==================================================
+
+The partition's ``eq_rst_n`` is asserted at once with the top pin and rises on
+the 3rd ``eq_clk`` edge after the pin's release. The partition adds its own
+stage flop, so its logic runs from the 5th edge, in the same cycle as the top.
+The inputs then stay 0 until the top's first symbol reaches them, and the
+outputs stay 0 until the first pass. ``stat_warm`` stays 0 until the pass S of
+the 8th admitted symbol at the earliest.
 
 The Gram beat holds G0 (pass S) or den (passes C1 and C2) in [111:96], G1 or
 num in [95:64] (re in [95:80], im in [79:64]), G2 in [63:32] and z in [31:0]
@@ -256,8 +288,70 @@ the next ``seq_start``.
 8. Resets at the Ports
 ----------------------
 
-No port accepts a transfer while the logic behind it is in reset. The
-outcomes at the ports are given in the following table.
+No port accepts a transfer while the logic behind it is in reset. Each reset is
+asserted at once. The ``eq_clk`` logic runs from the 5th ``eq_clk`` edge after
+``eq_rst_n`` rises and the register file from the 3rd ``pclk`` edge after
+``presetn`` rises. The value of each output during each reset and after its
+release is given in the following table.
+
++------------------------+------------------------+--------------------+------------------------------+
+| Output                 | ``eq_rst_n`` asserted  | ``presetn``        | After the release            |
+|                        |                        | asserted           |                              |
++========================+========================+====================+==============================+
+| ``dm_valid``           | 0 at once              | unchanged          | 0 until the first beat of a  |
+|                        |                        |                    | sent symbol is queued        |
++------------------------+------------------------+--------------------+------------------------------+
+| ``dm_i``, ``dm_q``,    | 0 at once              | unchanged          | 0 until the first beat of a  |
+| ``dm_rel``,            |                        |                    | sent symbol is queued        |
+| ``dm_carrier``,        |                        |                    |                              |
+| ``dm_symbol``,         |                        |                    |                              |
+| ``dm_last``            |                        |                    |                              |
++------------------------+------------------------+--------------------+------------------------------+
+| ``apb_pready``         | 1                      | 1                  | 1                            |
++------------------------+------------------------+--------------------+------------------------------+
+| ``apb_prdata``         | 0, except in the       | 0                  | 0 outside the access phase   |
+|                        | access phase of an ID  |                    | of an accepted read          |
+|                        | read or of a read set  |                    |                              |
+|                        | up before the reset    |                    |                              |
++------------------------+------------------------+--------------------+------------------------------+
+| ``apb_pslverr``        | 1 in the access phase  | 1 in every cycle   | 1 until the 3rd ``pclk``     |
+|                        | of a refused access, 0 |                    | edge after the ``presetn``   |
+|                        | otherwise              |                    | release                      |
++------------------------+------------------------+--------------------+------------------------------+
+| ``scan_out``           | 0 in the RTL           | 0 in the RTL       | 0 in the RTL                 |
++------------------------+------------------------+--------------------+------------------------------+
+
+The first transfer that each input takes after a release is given in the
+following table.
+
++------------------------+------------------------------------+------------------------------------+
+| Input                  | After the ``eq_rst_n`` release     | After the ``presetn`` release      |
++========================+====================================+====================================+
+| ``fftB_valid``,        | Sampled from the 5th ``eq_clk``    | No effect. Symbols are admitted    |
+| ``fftB_first``,        | edge. A first before cfg_ok = 1    | with the old configuration until   |
+| ``fftB_data``,         | opens a symbol that is dropped in  | the reset values arrive.           |
+| ``fftB_symbol``        | c0.                                |                                    |
++------------------------+------------------------------------+------------------------------------+
+| ``dm_ready``           | Ignored while ``dm_valid`` = 0.    | No effect.                         |
++------------------------+------------------------------------+------------------------------------+
+| APB access to ID       | No effect. ID is read normally     | Setup phase ending on the 3rd      |
+|                        | throughout.                        | ``pclk`` edge.                     |
++------------------------+------------------------------------+------------------------------------+
+| APB access to other    | Setup phase ending on the 5th to   | Setup phase ending on the 3rd      |
+| registers              | 7th ``pclk`` edge.                 | ``pclk`` edge, if the ``eq_clk``   |
+|                        |                                    | domain runs.                       |
++------------------------+------------------------------------+------------------------------------+
+| ``scan_en``,           | Static.                            | Static.                            |
+| ``scan_mode``          |                                    |                                    |
++------------------------+------------------------------------+------------------------------------+
+
+The register file learns that the ``eq_clk`` domain runs through a
+synchronizer in the ``pclk`` domain. An access whose setup phase ends on or
+before the 2nd ``pclk`` edge after the 5th ``eq_clk`` edge is refused, and one
+that ends on the 4th or a later edge is accepted. The outcome on the 3rd edge
+depends on the synchronizer.
+
+The outcomes of each reset at the ports are given in the following table.
 
 +------------------------------------+----------------------------------------------------------------+
 | Condition                          | Outcome                                                        |
@@ -272,20 +366,38 @@ outcomes at the ports are given in the following table.
 | APB access whose setup phase ended | Completes normally. A CTRL or NOISE write is stored and sent   |
 | before ``eq_rst_n`` fell           | after the reset, and a W1C is lost.                            |
 +------------------------------------+----------------------------------------------------------------+
-| ``eq_rst_n`` released              | The register file sends its configuration again. APB accesses  |
-|                                    | other than ID are accepted again about 5 ``eq_clk`` and 3 to 4 |
-|                                    | ``pclk`` cycles after the release, cfg_ok follows within 150   |
-|                                    | ns, and a symbol opened before it is dropped.                  |
+| ``eq_rst_n`` released              | The register file sends its configuration again, and cfg_ok    |
+|                                    | follows within 150 ns. APB accesses other than ID are accepted |
+|                                    | again as given above. A symbol opened before cfg_ok = 1 is     |
+|                                    | dropped in c0 and counted in DROPS.                            |
 +------------------------------------+----------------------------------------------------------------+
-| FFT beats at the ``eq_rst_n``      | Ignored until the next ``fftB_first``.                         |
-| release                            |                                                                |
+| FFT beats at the ``eq_rst_n``      | Beats sampled before the 5th ``eq_clk`` edge are ignored.      |
+| release                            | Later beats are ignored until the next ``fftB_first``, which   |
+|                                    | opens a symbol.                                                |
 +------------------------------------+----------------------------------------------------------------+
 | ``presetn`` asserted, or released  | Every access, ID included, ends with ``apb_pslverr`` = 1, read |
 | fewer than three ``pclk`` edges    | data 0 and no effect. The first access accepted is one whose   |
 | ago                                | setup phase ends on the 3rd ``pclk`` edge after the release.   |
 +------------------------------------+----------------------------------------------------------------+
-| ``presetn`` released               | CTRL = 0 and NOISE = 16 are sent, so admission stops once they |
-|                                    | arrive. Symbols already admitted are finished and sent.        |
+| ``presetn`` asserted, ``eq_rst_n`` | The ``eq_clk`` copy keeps the old configuration and cfg_ok     |
+| high                               | stays 1, so symbols are still admitted and sent. STATUS, DROPS |
+|                                    | and SYMBOLS keep counting.                                     |
++------------------------------------+----------------------------------------------------------------+
+| ``presetn`` released               | CTRL = 0 and NOISE = 16 are sent from the 4th ``pclk`` edge,   |
+|                                    | so admission stops once they arrive. Symbols already admitted  |
+|                                    | are finished and sent.                                         |
++------------------------------------+----------------------------------------------------------------+
+| Both resets asserted and released  | As ``eq_rst_n`` alone, except that the configuration sent      |
+| together                           | holds the reset values. Every symbol is dropped until          |
+|                                    | CTRL.enable is written to 1.                                   |
++------------------------------------+----------------------------------------------------------------+
+| ``eq_rst_n`` released while        | Nothing is sent before the register file runs, so cfg_ok stays |
+| ``presetn`` is asserted            | 0 and every symbol opened is dropped. The reset values are     |
+|                                    | sent from the 4th ``pclk`` edge after the ``presetn`` release. |
++------------------------------------+----------------------------------------------------------------+
+| ``presetn`` released while         | ID is read from the 3rd ``pclk`` edge and the other registers  |
+| ``eq_rst_n`` is asserted           | are refused. The reset values are sent after the ``eq_rst_n``  |
+|                                    | release, as for ``eq_rst_n`` alone.                            |
 +------------------------------------+----------------------------------------------------------------+
 
 ---------------------------------
@@ -306,6 +418,18 @@ given in the following table.
 | close together                     | for a short time the ``eq_clk`` copy can hold the new NOISE    |
 |                                    | with the old CTRL.                                             |
 +------------------------------------+----------------------------------------------------------------+
+| Read of CTRL or NOISE while the    | Returns the value written, which the ``eq_clk`` side can take  |
+| value is crossing                  | up to 150 ns later.                                            |
++------------------------------------+----------------------------------------------------------------+
+| Transfer arriving at the           | The symbol is judged with the copy held during c0, so it sees  |
+| ``eq_clk`` side in c0 of a symbol  | either the old or the new enable and never a mix. The order is |
+|                                    | free.                                                          |
++------------------------------------+----------------------------------------------------------------+
+| Configuration change between       | CTRL.qam16 and NOISE are taken at the start of the next pass   |
+| symbols                            | S, also by a symbol that arrived before the write and is still |
+|                                    | waiting for its pass S. CTRL.enable is taken by the next       |
+|                                    | symbol whose c0 comes after the transfer has arrived.          |
++------------------------------------+----------------------------------------------------------------+
 | Configuration change in mid-symbol | Taken at the next pass S. The symbol in process keeps the      |
 |                                    | values sampled at its own pass S.                              |
 +------------------------------------+----------------------------------------------------------------+
@@ -320,21 +444,54 @@ given in the following table.
 +------------------------------------+----------------------------------------------------------------+
 | STATUS read soon after a W1C       | Can still show the bit set for up to 260 ns.                   |
 +------------------------------------+----------------------------------------------------------------+
-| Symbol arriving with no free       | Dropped in all four branches, STATUS.drop set, DROPS + 1, and  |
-| buffer                             | no beat is passed to the branches.                             |
+| Read of STATUS, DROPS or SYMBOLS   | Returns one snapshot, taken in a single ``eq_clk`` cycle, so a |
+| while a bit or counter changes     | register is never read half old and half new. Reads of two     |
+|                                    | registers can come from different snapshots, so DROPS and      |
+|                                    | STATUS.drop, or SYMBOLS and STATUS.busy, can disagree for up   |
+|                                    | to 155 ns.                                                     |
++------------------------------------+----------------------------------------------------------------+
+| Symbol arriving with no free       | Dropped in all four branches, STATUS.drop set, and no beat is  |
+| buffer                             | passed to the branches. Each later first of it within the skew |
+|                                    | opens and drops a symbol of its own, so DROPS grows by one for |
+|                                    | each cycle in which its firsts arrive.                         |
 +------------------------------------+----------------------------------------------------------------+
 | Pass C2 releasing a buffer in      | The buffer still counts as busy in c0, and it is free from the |
 | cycle c0 of a new symbol           | next cycle.                                                    |
 +------------------------------------+----------------------------------------------------------------+
-| Buffer released after c0, inside   | Does not count, and the symbol stays dropped.                  |
-| the skew window                    |                                                                |
+| Buffer released after c0, inside   | Does not count, and the symbol stays dropped. A first of it    |
+| the skew window                    | that arrives after the release opens a symbol of its own in    |
+|                                    | that buffer, which fails at its own c0 + 17.                   |
 +------------------------------------+----------------------------------------------------------------+
 | Short or overlap failure detected  | The failed symbol's buffer was never admitted, so it counts as |
 | by a first that opens the next     | free for the symbol opened by that first.                      |
 | symbol                             |                                                                |
 +------------------------------------+----------------------------------------------------------------+
-| Output beat while ``dm_ready`` is  | Held until accepted. Pass C2 stops issuing soft beats when the |
-| low                                | FIFO credit is used up, so no result is lost.                  |
+| First of the next symbol on one    | The previous symbol is dropped (overlap) and the first opens   |
+| stream while another stream still  | the next symbol, also when the last stream sends its 853rd     |
+| sends the previous one             | beat in that cycle. Each stream's next first must come at      |
+|                                    | least one cycle after the last stream's 853rd beat, so the gap |
+|                                    | between symbols on every stream must exceed the skew.          |
++------------------------------------+----------------------------------------------------------------+
+| First arriving in the cycle of a   | A first on a stream that has joined the failed symbol opens    |
+| drop                               | the next symbol. Any other first of that cycle belongs to the  |
+|                                    | failed symbol and is ignored. A first in any later cycle opens |
+|                                    | a new symbol, and beats in between are ignored.                |
++------------------------------------+----------------------------------------------------------------+
+| Two drops in one cycle (a short or | Each failed symbol adds 1 to DROPS, so DROPS grows by three,   |
+| overlap whose first opens a symbol | and the symbol-period count advances once for each symbol      |
+| that fails in c0) and a third in   | opened.                                                        |
+| the next cycle                     |                                                                |
++------------------------------------+----------------------------------------------------------------+
+| ``dm_ready`` falls while           | The beat is not transferred. It and every ``dm_`` output stay  |
+| ``dm_valid`` is high (mid-beat)    | unchanged until a cycle with ``dm_ready`` high. ``dm_ready``   |
+|                                    | may change in any cycle.                                       |
++------------------------------------+----------------------------------------------------------------+
+| ``dm_ready`` low in mid-symbol     | Output resumes at the next carrier when ``dm_ready`` rises,    |
+|                                    | with no beat lost, repeated or reordered. Pass C2 stops        |
+|                                    | issuing soft beats when the FIFO credit is used up. Arriving   |
+|                                    | symbols are still admitted while a buffer is free. A stretch   |
+|                                    | longer than the specification's limit drops a later arriving   |
+|                                    | symbol, never the one being sent.                              |
 +------------------------------------+----------------------------------------------------------------+
 | ``dm_ready`` low during a warm-up  | No effect, because nothing is queued.                          |
 | symbol                             |                                                                |
@@ -347,7 +504,9 @@ given in the following table.
 The outcome of each stream error is given in the following table. Every drop
 sets STATUS.drop, adds 1 to DROPS and advances the symbol-period count, and
 section 8.3 of the specification gives how many later symbols are then
-processed but not sent.
+processed but not sent. After a failure in c0, each later first of the same
+symbol within the skew opens a symbol of its own, which fails in turn, so
+DROPS grows by one for each cycle in which firsts of it arrive.
 
 +------------------------------------+----------------------------------------------------------------+
 | Case                               | Outcome                                                        |
