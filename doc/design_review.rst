@@ -14,7 +14,8 @@ The architecture was reviewed against the customer's specification before
 design work started, by working concrete cases through it and recomputing its
 budgets. Every finding came with a failing case and led to a change of the
 design. Findings R1 to R9 came from that review. R10 to R15 are later cases whose
-fixes are part of the design as specified. High severity means wrong output,
+fixes are part of the design as specified. R16 was found after the RTL freeze and
+is open. High severity means wrong output,
 lost data or a deadlock in normal use, medium means a failure in a corner case
 or a sign-off miss, and low means a loss of equalizer quality.
 
@@ -202,6 +203,15 @@ review testbench holds the directed cases of R2, R12, R13 and R15. A run marked
 |      |                                          |          |                                      | the model (run, passes). A buffer    |
 |      |                                          |          |                                      | tested per stream fails it (run,     |
 |      |                                          |          |                                      | Review Cases, section 2).            |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| R16  | A symbol that fails in its first cycle   | medium   | Open. The RTL is frozen and not      | Found by reading the sequencer and   |
+|      | while a second fails on the same first   |          | changed yet. The fix is to count a   | confirmed in a simulation of the     |
+|      | beat counts two drops, one of them       |          | carried drop and a new drop in the   | review testbench on a stimulus       |
+|      | carried to the next cycle. When a third  |          | same cycle as two.                   | outside the repository (DROPS read   |
+|      | symbol fails in that next cycle, the two |          |                                      | 2, expected 3). No committed test    |
+|      | drop pulses merge and DROPS grows by two |          |                                      | yet; a case from the case generator  |
+|      | instead of three.                        |          |                                      | that expects 3 is planned, and it    |
+|      |                                          |          |                                      | will fail until the RTL is fixed.    |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 
 --------------------------
