@@ -10,42 +10,47 @@ Continuous integration
 ------
 
 ``.ci/run`` runs ``make ci`` in a fresh clone, which builds ``build/``
-as a plain folder. The last run was made from commit ``34a832c`` in a
-fresh clone, with ``make ci SIGNOFF_JOBS=4`` under an empty environment
-and an empty ``HOME``, while another sign-off run held eight cores. CI
-itself gives sign-off every core of the machine. The steps and their
-times are given in the following table.
+as a plain folder. The last run was made from commit ``d8d96ea`` in a
+fresh clone, with ``make ci SIGNOFF_JOBS=4`` under an environment that
+held only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``, and an
+empty ``HOME``, while the clean ``make signoff`` run held up to ten
+cores. CI itself gives sign-off every core of the machine. The steps and
+their times are given in the following table.
 
 =======================  ========  =======================================
 Step                     Time (s)  Result
 =======================  ========  =======================================
-synth                    68        both levels
-pnr-branch-gpl           2         reused from the placement above
+synth                    70        both levels
+pnr-branch-gpl           1         reused from the placement above
 check-placed-branch      15        pass in func and shift
 pnr-branch-check         1         floorplan and scan settings pass
-audit                    5         every instance approved
-equiv-branch             12        equivalent
-early-branch             29        SIGNOFF PARTIAL, no failure
-early-top                48        SIGNOFF PARTIAL, no failure
-bench                    1,276     both levels, see below
+audit                    4         every instance approved
+equiv-branch             11        equivalent
+early-branch             36        SIGNOFF PARTIAL, no failure
+early-top                54        SIGNOFF PARTIAL, no failure
+bench                    2,480     both levels, see below
 =======================  ========  =======================================
 
-The run passed in about 24 min. The bench step runs the testbench, its
-coverage and the mutants at both levels. The figures are given in the
-following table.
+The run passed in 2,672 s (about 45 min). The bench step runs the
+testbench, its coverage and the mutants at both levels. The figures are
+given in the following table.
 
 ===========  =================  =====================  ===========================
 Level        Coverage (lines,   Mutants                Result
              branches)
 ===========  =================  =====================  ===========================
-vesoul_eq    98.5 %, 96.8 %     22 of 30 (bar 26)      OPEN, under its pending row
+vesoul_eq    98.5 %, 96.8 %     23 of 30 (bar 26),     OPEN, under its pending row
+                                control 14 of 20
 eq_branch    98.8 %, 98.2 %     28 of 30, control 19   PASS
                                 of 20
 ===========  =================  =====================  ===========================
 
-The mutant runs are most of the time and scale with the cores, so the
-fifteen cores of CI bring the run to about 15 min. The earlier runs of
-this record (commits ``8ce0d7f`` and ``2d8765f``) took 26 and 29 min.
+The mutant runs are most of the time and scale with the cores. On a
+loaded machine with four jobs this run took 45 min, and the bench check
+noted that the testbench runs took 45 s in all against the 40 s it
+asks for. On a quiet machine the same runs took 24 s (sign-off bench
+check at commit ``d8d96ea``). With the fifteen cores of CI the earlier
+runs took about 15 to 24 min.
 
 2. Placed-design check
 ----------------------
