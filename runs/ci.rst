@@ -48,8 +48,8 @@ eq_branch    98.8 %, 98.2 %     28 of 30, control 19   PASS
 The mutant runs are most of the time and scale with the cores. On a
 loaded machine with four jobs this run took 45 min, and the bench check
 noted that the testbench runs took 45 s in all against the 40 s it
-asks for. On a quiet machine the same runs took 24 s (sign-off bench
-check at commit ``d8d96ea``). With the fifteen cores of CI the earlier
+asks for. On a quiet machine the bench check of the same testbench
+gave no such note and took 24 s with four jobs. With the fifteen cores of CI the earlier
 runs took about 15 to 24 min.
 
 2. Placed-design check
