@@ -93,10 +93,17 @@ views, checks the top's committed feed points against its layout, runs the
 sign-off of `eq_branch` and then of `vesoul_eq`, and then the project's own
 checks on the final layouts: `scan-shift` (every chain of both levels,
 patterns 0011 and zeros at the reset stages), `reset-x` (four-state reset
-simulation), `flat-timing`, `sram-hold`, `clock-report` and `layout-checks`
+simulation), `flat-timing`, `sram-hold`, `clock-report`, `reset-paths`
+(shift-mode search for scan-flop paths to reset pins) and `layout-checks`
 (channel widths, hold-buffer share, cell audit of the final netlists and
-DEFs, starting utilization, TopMetal1 pin-to-strap match). Each of these is
-also a make target of its own. `make` rebuilds every result from the
+DEFs, starting utilization, TopMetal1 pin-to-strap match). Last it writes
+the hand-off views into `build/views/` (`make views`: merged GDS, LEF,
+Liberty at three corners, netlists, SPEF, stand-alone SDC) and checks them
+(`make check-views`). Each of these is also a make target of its own, as
+are `power-corners` (power of both levels at three corners) and
+`review-TEST` (one run of the review testbench). Each sign-off also plants
+the faults listed in `signoff/*.faults.toml` in copies of the project and
+checks that they are caught. `make` rebuilds every result from the
 committed files into `build/`.
 
 Needed: the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in
