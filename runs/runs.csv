@@ -29,3 +29,5 @@ final-m2-gates-open,vesoul_eq,final,0.232,0.000,0.027,65,0,7052367
 signoff-m2-gates-open,eq_branch,signoff,0.668,0.000,0.117,0,0,1014517
 final-m2-scan-in-buffers,vesoul_eq,final,0.271,0.000,0.054,43,0,7046064
 signoff-m2-final,vesoul_eq,signoff,0.333,0.000,0.103,43,0,7046064
+signoff-clean-028bbd5,eq_branch,signoff,0.668,0.000,0.117,0,0,1014517
+signoff-clean-028bbd5,vesoul_eq,signoff,0.333,0.000,0.103,43,0,7046064

@@ -19,21 +19,24 @@ their outlines (two in the left arm, two in the bottom arm).
 
 ## Status
 
-The partition `eq_branch` gives **SIGNOFF PASS** in a whole sign-off run on
-its final layout (commit df52535, runs/signoff_eq_branch.txt). The top level
-`vesoul_eq` was routed on the partition's views and its whole sign-off was
-run on the final layout (commit 3536fd3, runs/signoff_vesoul_eq.txt):
-**SIGNOFF OPEN**, with 29 checks passed, DRC and LVS clean on the merged GDS, and only the mutant check open. **The design as a whole is not signed off.** The top's mutant
-check misses its bar (22 of 30 caught, bar 26), which stands in
-`signoff/pending` with the reason for each survivor. The project's own
-checks (scan shift through all 20 chains, four-state reset simulation, flat
-timing at both corners and modes, SRAM input hold, clock-tree report,
-channel widths, hold-buffer share, cell audit of the final netlists and
-DEFs, TopMetal1 pin-to-strap match) all pass on the final layouts
-(runs/scan_and_reset_sim.rst, runs/timing_checks.rst, runs/layout_checks.rst).
-`make signoff` was not run end to end from a clean checkout. Its layout part
-(`make signoff-layouts`) was, in a fresh clone at commit 34a832c, and gave a
-partition layout equal bit for bit to the one signed off.
+One `make signoff` from a fresh clone of commit 028bbd5, with an empty build
+folder, rebuilt both levels to GDS and ran both whole sign-offs, the
+project's own checks and the hand-off views (runs/clean_signoff.rst). The
+partition `eq_branch` gives **SIGNOFF PASS** (runs/signoff_eq_branch.txt).
+The top level `vesoul_eq` gives **SIGNOFF OPEN** (runs/signoff_vesoul_eq.txt):
+30 checks pass, DRC and LVS are clean on the merged GDS, every planted fault
+is caught, and only the mutant check is open. **The design as a whole is not
+signed off.** The top's testbench catches 23 of its 30 drawn mutants against
+a bar of 26. Six survivors were shown to change no port behaviour under legal
+inputs and one is open, each with its reason in `signoff/pending`. The
+project's own checks (scan shift through all 20 chains, four-state reset
+simulation, flat timing, SRAM input hold, clock-tree report, scan-flop to
+reset-pin search, channel widths, hold-buffer share, cell audit, starting
+utilization, TopMetal1 pin-to-strap match) and the check of the hand-off
+views all pass in that run. The rebuilt layouts equal those of the earlier
+records. Design review finding R16 (a DROPS miscount when two symbols fail in
+one cycle and a third in the next) is open and has no committed test yet.
+No release has been cut.
 
 ## RTL freeze
 
@@ -58,21 +61,24 @@ netlists and parasitics together.
 
 | Target (specification) | Measured | Commit, run |
 |---|---|---|
-| Equalizer clock 118 MHz (8.474 ns), slow corner, 5% OCV, 250 ps setup uncertainty | sign-off setup slack +0.668 ns (eq_branch), +0.333 ns (vesoul_eq, partitions by their views); flat timing +0.271 ns | df52535 and 3536fd3, whole sign-off runs; 3536fd3, `make flat-timing` |
+| Equalizer clock 118 MHz (8.474 ns), slow corner, 5% OCV, 250 ps setup uncertainty | sign-off setup slack +0.668 ns (eq_branch), +0.333 ns (vesoul_eq, partitions by their views); flat timing +0.271 ns | 028bbd5, clean `make signoff` (both sign-offs and `flat-timing`) |
 | Hold, 50 ps uncertainty, slow and fast | sign-off hold slack +0.117 ns (eq_branch, fast), +0.103 ns (vesoul_eq, fast); flat timing +0.054 ns (fast) | same runs |
-| Scan shift 25 MHz | sign-off setup slack +10.98 ns (eq_branch), +20.55 ns (vesoul_eq) at the slow corner | same runs |
+| Scan shift 25 MHz | sign-off setup slack +10.98 ns (eq_branch), +20.43 ns (vesoul_eq) at the slow corner | same runs |
 | APB 50 MHz asynchronous, 9 ns each way; branch input 4.2 ns; demapper output 3.0 ns | budgets at the mean register arrival; slack, clocks and port-skew checks pass | same runs |
 | Symbol within 14,868 cycles | 13,825 cycles (`FIGURE symbol_cycles`, two multipliers) | same runs, bench check |
 | Cell estimate 17,000 per partition, 14,000 top | 22,732 logic cells per partition at two multipliers (the nearest of 2, 3 and 4); 37,241 logic cells (2.7 times the estimate; the solver's multipliers and registers dominate) at the top | same runs, size check |
 | 20 SRAMs | 16 in the partitions, 4 at the top | RTL |
-| Starting utilization 52% in partitions | 50.3% (flops counted as scan flops, SRAMs and keep-outs left out) | 3536fd3, `make layout-checks` |
-| Plain channels between partitions at most 30 um | 20.00 um between stacked partitions, 30.00 um from u_branch1 to the notch | 3536fd3, `make layout-checks` |
-| Hold buffers under 10% of cell area | 1.09% (eq_branch, 604 cells), 3.40% (vesoul_eq, 3,378 cells) | 3536fd3, `make layout-checks` |
+| Outline: die area at most 1,458,000 um2 (eq_branch) and 18,884,000 um2 (vesoul_eq) | 1,457,849 um2 and 18,883,099 um2 | 028bbd5, clean `make signoff`, goals check |
+| Mutants: 26 of 30 caught at each level | 28 of 30 (eq_branch); 23 of 30 (vesoul_eq, open under `signoff/pending`) | same run, mutant check |
+| Starting utilization 52% in partitions | 50.3% (flops counted as scan flops, SRAMs and keep-outs left out) | 028bbd5, clean `make signoff` (`layout-checks`) |
+| Plain channels between partitions at most 30 um | 20.00 um between stacked partitions, 30.00 um from u_branch1 to the notch | 028bbd5, clean `make signoff` (`layout-checks`) |
+| Hold buffers under 10% of cell area | 1.09% (eq_branch, 604 cells), 3.40% (vesoul_eq, 3,378 cells) | 028bbd5, clean `make signoff` (`layout-checks`) |
 | Static IR drop 3% per rail (2.0% partition, 1.0% top) | 0.068% in the partition, fed over its TopMetal1 pins; 0.106% at the top, fed at 840 VDD and 807 VSS crossings with the chip's TopMetal2 straps (estimate: the partitions count with their own run's power) | same runs, ir check |
 | Power | 25.5 mW per partition, 134.2 mW for the block (typical corner, workload test) | same runs, power check |
-| Full scan and clock gating | 4 chains per partition, 3 eq_clk and 1 pclk chain at the top; shift simulation of all 20 chains passes | 3536fd3, `make scan-shift` |
-| No instance outside the approved cell list | audit passes on both final netlists and DEFs, fill, antenna and tie cells included | 3536fd3, `make layout-checks` |
-| DRC and LVS | eq_branch: 0 DRC markers (extra rules included, density not checked), LVS matched; vesoul_eq: 0 DRC markers (extra rules included, density not checked, 2.5 h of DRC), LVS matched with the partitions and SRAMs as black boxes | same runs |
+| Power at the other corners | block 111.5 mW slow, 172.4 mW fast (estimates: nominal parasitics, typical-corner activity) | 1ea9cfe, `make power-corners` on the same layouts |
+| Full scan and clock gating | 4 chains per partition, 3 eq_clk and 1 pclk chain at the top; shift simulation of all 20 chains passes | 028bbd5, clean `make signoff` (`scan-shift`) |
+| No instance outside the approved cell list | audit passes on both final netlists and DEFs, fill, antenna and tie cells included | 028bbd5, clean `make signoff` (`layout-checks`) |
+| DRC and LVS | eq_branch: 0 DRC markers (extra rules included, density not checked), LVS matched; vesoul_eq: 0 DRC markers (extra rules included, density not checked, 2.4 h of DRC), LVS matched with the partitions and SRAMs as black boxes | same runs |
 
 ## Using the repository
 
