@@ -136,11 +136,11 @@ review testbench holds the directed cases of R2, R12, R13 and R15. A run marked
 |      | leakage of carrier k-2 in the combining. |          |                                      | changes 1,066 of its 2,559 beats     |
 |      |                                          |          |                                      | (``python3 model/make_cases.py``,    |
 |      |                                          |          |                                      | run), so a mutant that drops it is   |
-|      |                                          |          |                                      | caught. The clean sign-off run of the|
-|      |                                          |          |                                      | top at commit 028bbd5 caught 23 of 30|
-|      |                                          |          |                                      | mutants, below its bar of 85 % (run, |
-|      |                                          |          |                                      | open), and none of its seven survivors|
-|      |                                          |          |                                      | lies in this term.                   |
+|      |                                          |          |                                      | caught. The clean sign-off run of    |
+|      |                                          |          |                                      | the top at commit 028bbd5 caught 23  |
+|      |                                          |          |                                      | of 30 mutants, below its bar of 85 % |
+|      |                                          |          |                                      | (run, open), and none of its seven   |
+|      |                                          |          |                                      | survivors lies in this term.         |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R10  | Pilot carriers mapped as data put        | high     | The top substitutes the known pilot  | ``+test=qpsk`` and ``+test=qam16``   |
 |      | leakage back. A boosted pilot of 4/3     |          | value for s0 and s1 on every pilot   | compare each beat with the model,    |
