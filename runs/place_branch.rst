@@ -60,9 +60,9 @@ registers, whose 6.8 ns clock-to-output (with load) leaves 0.67 ns::
     u_chest.pilot_re[10]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_2)    7.85    7.18    0.67 (MET)
     u_chan.rdata[33]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_2)    7.89    7.22    0.67 (MET)
 
-------------------
+-------------------
 2. Outline and grid
-------------------
+-------------------
 
 The plan's first cut of 1,620.48 x 778.68 um gave 77.1 % starting
 utilization on the first netlist (433,585 um2, three multipliers), and the

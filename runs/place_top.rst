@@ -2,9 +2,9 @@
 .. place_top.rst    Placement runs of the top level vesoul_eq
 .. --------------------------------------------------------------
 
-============================
+=============================
 vesoul_eq Floorplan and Place
-============================
+=============================
 
 The top was taken from its synthesized netlist through the L floorplan, scan
 swap, power grid, global placement, chain stitching, design repair, a setup
