@@ -34,7 +34,8 @@ in a fresh build. The comparison now creates it (commit ``57fc60c``), and the
 run was repeated from the start in a new clone.
 
 The lock check was not applicable in the clone, because the clone has no
-copy of the locked limits beside it. The lock was compared in the working
+copy of the locked limits beside it, and its N/A line is left out of the two
+report excerpts. The lock was compared in the working
 checkout before the run (``signoff run --only lock,goals`` at both levels,
 both passing), and the clone holds the same limits files.
 
