@@ -111,3 +111,13 @@ reset-x: reset-x-branch reset-x-top reset-x-routed
 review-%:
 	@mkdir -p $(SIM_DIR)/review
 	@$(call sim_check,$(call sim_rtl,vesoul_eq_review_tb,$(TOP_SOURCES) $(CELL_MODELS) $(SRAM_MODELS) tb/vesoul_eq_review_tb.sv,rtl,,+test=$*),$(SIM_DIR)/review/$*.log,^BENCH PASS)
+
+# --------------------------------------------------------------
+# Main testbench, one case
+# --------------------------------------------------------------
+
+# One case of the main testbench on the RTL, for example
+# make case-stream_burst
+case-%:
+	@mkdir -p $(SIM_DIR)/case
+	@$(call sim_check,$(call sim_rtl,vesoul_eq_tb,$(TOP_SOURCES) $(CELL_MODELS) $(SRAM_MODELS) tb/vesoul_eq_tb.sv,rtl,,+case=$*),$(SIM_DIR)/case/$*.log,^BENCH PASS)

@@ -15,7 +15,7 @@ if __package__ in (None, ""):
 from . import scenarios, solver                                    # noqa: E402
 from .fixed import field, hexline                                  # noqa: E402
 from .ofdm import CARRIERS, SYMBOL_CYCLES                          # noqa: E402
-from .receiver import run, stream_words                            # noqa: E402
+from .receiver import Beat, run, stream_words                            # noqa: E402
 
 QPSK = 1
 QAM16 = 3
@@ -81,6 +81,42 @@ def case_stream(kind):
         return {"streams": scenarios.streams(received, symbols, skew, **options),
                 "ctrl": QPSK, "noise": FLOOR}
     return build
+
+
+# Three failed openings in two cycles. In symbol 2, fft0 and fft1 start
+# new symbols BURST_BEAT beats in, with two different symbol numbers:
+# symbol 2 ends short and the new symbol fails at its opening. One cycle
+# later fft2 and fft3 do the same, and a third symbol fails at its
+# opening. Each burst is BURST_LENGTH beats long, and symbol 3 comes on
+# time. Three symbols are dropped.
+BURST_SYMBOL = 2
+BURST_BEAT = 100
+BURST_LENGTH = 4
+
+
+def burst(beats, slot, numbers, tag):
+    return [Beat(slot + k, k == 0, numbers, beats[k].re, beats[k].im, tag)
+            for k in range(BURST_LENGTH)]
+
+
+def case_burst():
+    rng = np.random.default_rng(44)
+    symbols = 4
+    carriers = scenarios.transmit(rng, symbols, False)
+    received = scenarios.normal(rng, carriers, "low", 20.0)
+    streams = scenarios.streams(received, symbols, ALIGNED)
+    base = scenarios.START + BURST_SYMBOL * SYMBOL_CYCLES
+    out = []
+    for b, beats in enumerate(streams):
+        # fft0 and fft1 break in at BURST_BEAT, fft2 and fft3 a cycle later
+        cut = base + BURST_BEAT + b // 2
+        number = (BURST_SYMBOL + 1 + b) % 4
+        kept = [beat for beat in beats if beat.tag != BURST_SYMBOL or beat.slot < cut]
+        bad = [beat for beat in beats if beat.tag == BURST_SYMBOL]
+        index = next(i for i, beat in enumerate(kept) if beat.slot >= cut)
+        kept[index:index] = burst(bad, cut, number, symbols + b // 2)
+        out.append(kept)
+    return {"streams": out, "ctrl": QPSK, "noise": FLOOR}
 
 
 def case_rank1():
@@ -172,6 +208,7 @@ CASES = {
     "stream_short":  case_stream("short"),
     "stream_symbol": case_stream("symbol"),
     "stream_late":   case_stream("late"),
+    "stream_burst":  case_burst,
     "extreme_rank1": case_rank1,
     "extreme_sat":   case_saturation,
     "extreme_dead":  case_dead,
