@@ -118,8 +118,10 @@ module eq_seq (
             drop_event   <= 1'b0;
             drop_pending <= 1'b0;
         end else begin
+            // Two of the three owe a second pulse. All three never meet,
+            // because no symbol is open while a pulse is owed.
             drop_event   <= open_fail | start_fail | drop_pending;
-            drop_pending <= open_fail & start_fail;
+            drop_pending <= (open_fail & start_fail) | ((open_fail | start_fail) & drop_pending);
             if (open_now) begin
                 period_count <= period_count + 8'd1;
             end
