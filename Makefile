@@ -15,7 +15,8 @@ space := $(subst ,, )
 comma := ,
 
 .PHONY: all cells synth synth-branch synth-top equiv-branch check-placed-branch \
-        audit early-branch early-top bench feed-points signoff signoff-layouts ci versions FORCE
+        audit early-branch early-top bench feed-points signoff signoff-layouts \
+        release release-branch release-top ci versions FORCE
 all:
 
 # --------------------------------------------------------------
@@ -256,6 +257,30 @@ signoff: signoff-layouts
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# --------------------------------------------------------------
+# Release
+# --------------------------------------------------------------
+
+# The whole sign-off, then each level again under the release bars in a
+# folder of its own, then the views and their check. Each step is timed,
+# and every step runs before a failure is reported.
+RELEASE_STEPS := signoff release-branch release-top views check-views
+
+release:
+	@status=0; \
+	for step in $(RELEASE_STEPS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step || { echo "release: $$step failed"; status=1; }; \
+	    echo "release: $$step took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	exit $$status
+
+release-branch:
+	$(SIGNOFF) run signoff/eq_branch.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eq_branch.release
+
+release-top:
+	$(SIGNOFF) run signoff/vesoul_eq.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vesoul_eq.release
 
 # --------------------------------------------------------------
 # Continuous integration

@@ -13,11 +13,12 @@ Vesoul-EQ Design Review
 The architecture was reviewed against the customer's specification before
 design work started, by working concrete cases through it and recomputing its
 budgets. Every finding came with a failing case and led to a change of the
-design. Findings R1 to R9 came from that review. R10 to R15 are later cases whose
-fixes are part of the design as specified. R16 was found after the RTL freeze and
-is open. High severity means wrong output,
-lost data or a deadlock in normal use, medium means a failure in a corner case
-or a sign-off miss, and low means a loss of equalizer quality.
+design. Findings R1 to R9 came from that review. R10 to R15 are later cases
+whose fixes are part of the design as specified. R16 was found after the first
+layouts were closed, and its fix was laid out again at the top. High severity
+means wrong output, lost data or a deadlock in normal use, medium means a
+failure in a corner case or a sign-off miss, and low means a loss of equalizer
+quality.
 
 The findings are listed in the following table. A covering run marked "run"
 has been run with the result given. The runs of the main testbench passed in
@@ -202,14 +203,13 @@ review testbench holds the directed cases of R2, R12, R13 and R15. A run marked
 |      |                                          |          |                                      | tested per stream fails it (run,     |
 |      |                                          |          |                                      | Review Cases, section 2).            |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
-| R16  | A symbol that fails in its first cycle   | medium   | Open. The RTL is frozen and not      | Found by reading the sequencer and   |
-|      | while a second fails on the same first   |          | changed yet. The fix is to count a   | confirmed in a simulation of the     |
-|      | beat counts two drops, one of them       |          | carried drop and a new drop in the   | review testbench on a stimulus       |
-|      | carried to the next cycle. When a third  |          | same cycle as two.                   | outside the repository (DROPS read   |
-|      | symbol fails in that next cycle, the two |          |                                      | 2, expected 3). No committed test    |
-|      | drop pulses merge and DROPS grows by two |          |                                      | yet; a case from the case generator  |
-|      | instead of three.                        |          |                                      | that expects 3 is planned, and it    |
-|      |                                          |          |                                      | will fail until the RTL is fixed.    |
+| R16  | A symbol that fails in its first cycle   | medium   | A pulse carried to the next cycle is | stream_burst of the main testbench:  |
+|      | while a second fails on the same first   |          | carried again whenever two of the    | 100 beats into symbol 2, fft0 and    |
+|      | beat counts two drops, one of them       |          | three meet (the open symbol's        | fft1 start symbols with different    |
+|      | carried to the next cycle. When a third  |          | failure, the new symbol's failure,   | numbers, and fft2 and fft3 one cycle |
+|      | symbol fails in that next cycle, the two |          | the pulse already owed). All three   | later. DROPS read 2 before the fix   |
+|      | drop pulses merge and DROPS grows by two |          | never meet, because no symbol is     | and reads 3 after it (run, make      |
+|      | instead of three.                        |          | open while a pulse is owed.          | case-stream_burst).                  |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 
 --------------------------

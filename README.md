@@ -40,10 +40,13 @@ No release has been cut.
 
 ## RTL freeze
 
-The RTL is frozen at commit df52535, its last change, which holds every
-clock gate open during reset (runs/route_top_rebuild.rst, section 7). After
-freeze an RTL change needs a reason from a report, a review or a failing
-test, written in its commit. The outlines that join the limits are given in
+The RTL is frozen at commit 4f274f2, its last change, which counts three
+drops when three symbols fail in two cycles (design review finding R16). Its
+reason is the testbench case stream_burst, committed first, in which DROPS
+read 2 for 3. The change before it (df52535) holds every clock gate open
+during reset (runs/route_top_rebuild.rst, section 7). After freeze an RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit. The outlines that join the limits are given in
 the following table.
 
 | Level | Outline (um) | Notes |
@@ -107,10 +110,17 @@ the hand-off views into `build/views/` (`make views`: merged GDS, LEF,
 Liberty at three corners, netlists, SPEF, stand-alone SDC) and checks them
 (`make check-views`). Each of these is also a make target of its own, as
 are `power-corners` (power of both levels at three corners) and
-`review-TEST` (one run of the review testbench). Each sign-off also plants
+`review-TEST` (one run of the review testbench) and `case-NAME` (one case
+of the main testbench). Each sign-off also plants
 the faults listed in `signoff/*.faults.toml` in copies of the project and
 checks that they are caught. `make` rebuilds every result from the
 committed files into `build/`.
+
+    make release
+
+runs `make signoff`, then the sign-off of each level again under the
+release bars (`signoff run --release`, into `build/signoff/NAME.release`),
+then the views and their check once more, and times each step.
 
 Needed: the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in
 `$FLOW_HOME`, Verilator, Yosys, OpenROAD, KLayout, Python 3 with NumPy, and the
