@@ -473,9 +473,10 @@ given in the following table.
 |                                    | between symbols on every stream must exceed the skew.          |
 +------------------------------------+----------------------------------------------------------------+
 | First arriving in the cycle of a   | A first on a stream that has joined the failed symbol opens    |
-| drop                               | the next symbol. Any other first of that cycle belongs to the  |
-|                                    | failed symbol and is ignored. A first in any later cycle opens |
-|                                    | a new symbol, and beats in between are ignored.                |
+| drop                               | the next symbol, which takes every first of that cycle.        |
+|                                    | Without such a first, the firsts of that cycle belong to the   |
+|                                    | failed symbol and are ignored. A first in any later cycle      |
+|                                    | opens a new symbol, and beats in between are ignored.          |
 +------------------------------------+----------------------------------------------------------------+
 | Two drops in one cycle (a short or | Each failed symbol adds 1 to DROPS, so DROPS grows by three,   |
 | overlap whose first opens a symbol | and the symbol-period count advances once for each symbol      |
