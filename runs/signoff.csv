@@ -13,16 +13,16 @@ eq_branch,synth_cells,23730
 eq_branch,timed_endpoints,17818
 eq_branch,wire_length_um,1.31337e+06
 vesoul_eq,bench_symbol_cycles,13825
-vesoul_eq,cell_area_um2,755024
+vesoul_eq,cell_area_um2,769006
 vesoul_eq,core_area_um2,1.88831e+07
 vesoul_eq,die_area_um2,1.88831e+07
 vesoul_eq,excepted_endpoints,11022
 vesoul_eq,exceptions,8
-vesoul_eq,hold_slack_ns,0.102503
+vesoul_eq,hold_slack_ns,0.110116
 vesoul_eq,max_delays_ns,48.474
 vesoul_eq,period_ns,8.474
-vesoul_eq,power_mw,134.229
-vesoul_eq,setup_slack_ns,0.333213
-vesoul_eq,synth_cells,38682
+vesoul_eq,power_mw,134.517
+vesoul_eq,setup_slack_ns,0.519486
+vesoul_eq,synth_cells,38421
 vesoul_eq,timed_endpoints,33448
-vesoul_eq,wire_length_um,4.13044e+06
+vesoul_eq,wire_length_um,4.20228e+06
