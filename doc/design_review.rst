@@ -99,17 +99,17 @@ review testbench holds the directed cases of R2, R12, R13 and R15. A run marked
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R6   | SRAM input hold is 1.0 ns on A_DIN and   | medium   | The SRAM clock is about 1.0 ns early | The SRAM clocks are 1.102 to 1.213   |
 |      | 0.85 ns on A_ADDR at the slow corner.    |          | at slow and 0.5 ns at fast, hold is  | ns early at slow in the partition    |
-|      | With the SRAM clock only 0.5 ns early    |          | budgeted at both corners, and A_BM   | and 0.940 to 1.135 ns at the top.    |
+|      | With the SRAM clock only 0.5 ns early    |          | budgeted at both corners, and A_BM   | and 0.783 to 0.999 ns at the top.    |
 |      | the slack is about -0.2 ns at slow and   |          | is tied constant.                    | SRAM input hold on the final         |
 |      | -0.04 ns at fast, on about 1,300 pins.   |          |                                      | layouts: worst A_DIN +0.244 and      |
 |      |                                          |          |                                      | +0.114 ns (slow, fast) in the        |
-|      |                                          |          |                                      | partition, +0.354 and +0.138 ns at   |
-|      |                                          |          |                                      | the top (run, make sram-hold, Timing |
-|      |                                          |          |                                      | Checks of the Routed Levels, section |
-|      |                                          |          |                                      | 4). 604 and 3,378 hold buffers, 1.09 |
-|      |                                          |          |                                      | and 3.40 % of cell area (run, make   |
-|      |                                          |          |                                      | layout-checks, Checks of the Routed  |
-|      |                                          |          |                                      | Layouts, section 3). Sign-off hold   |
+|      |                                          |          |                                      | partition, +0.030 and +0.041 ns at   |
+|      |                                          |          |                                      | the top (run, make sram-hold,        |
+|      |                                          |          |                                      | Release 1.0, section 4). 604 and     |
+|      |                                          |          |                                      | 4,254 hold buffers, 1.09 and 4.24 %  |
+|      |                                          |          |                                      | of cell area (run, make              |
+|      |                                          |          |                                      | layout-checks, Release 1.0, section  |
+|      |                                          |          |                                      | 4). Sign-off hold                    |
 |      |                                          |          |                                      | at the fast corner passes at both    |
 |      |                                          |          |                                      | levels (run).                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
@@ -137,11 +137,12 @@ review testbench holds the directed cases of R2, R12, R13 and R15. A run marked
 |      | leakage of carrier k-2 in the combining. |          |                                      | changes 1,066 of its 2,559 beats     |
 |      |                                          |          |                                      | (``python3 model/make_cases.py``,    |
 |      |                                          |          |                                      | run), so a mutant that drops it is   |
-|      |                                          |          |                                      | caught. The clean sign-off run of    |
-|      |                                          |          |                                      | the top at commit 028bbd5 caught 23  |
-|      |                                          |          |                                      | of 30 mutants, below its bar of 85 % |
-|      |                                          |          |                                      | (run, open), and none of its seven   |
-|      |                                          |          |                                      | survivors lies in this term.         |
+|      |                                          |          |                                      | caught. The sign-off of the top in   |
+|      |                                          |          |                                      | the release run at commit fa0d5c8    |
+|      |                                          |          |                                      | caught 23 of 30 mutants, below its   |
+|      |                                          |          |                                      | bar of 85 % (run, open), and none of |
+|      |                                          |          |                                      | its seven survivors lies in this     |
+|      |                                          |          |                                      | term.                                |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R10  | Pilot carriers mapped as data put        | high     | The top substitutes the known pilot  | ``+test=qpsk`` and ``+test=qam16``   |
 |      | leakage back. A boosted pilot of 4/3     |          | value for s0 and s1 on every pilot   | compare each beat with the model,    |

@@ -114,17 +114,17 @@ typical corner and with its power, are given in the following table.
 Level        Limit       VDD                 VSS                 Fed from
 ===========  ==========  ==================  ==================  ========================================
 eq_branch    2.0%        0.057% (0.68 mV)    0.068% (0.81 mV)    its 22 VDD and 21 VSS TopMetal1 pins
-vesoul_eq    1.0%        0.090% (1.09 mV)    0.106% (1.27 mV)    840 VDD and 807 VSS feed points
+vesoul_eq    1.0%        0.094% (1.13 mV)    0.093% (1.12 mV)    840 VDD and 807 VSS feed points
 ===========  ==========  ==================  ==================  ========================================
 
 The top's figure is an estimate, because the partitions count in it with the
 power of their own run. The worst points of the top lie in the hold buffers
-near the bottom edge, at about x = 1,335 to 1,374 um.
+near the bottom edge, at about x = 2,172 um (VDD) and 1,063 um (VSS).
 
 The drop along the TopMetal1 straps between feed points is small at this
 pitch. Each VDD strap collects the current of a 75.6 um column. The block
-draws about 112 mA at the typical corner (134.2 mW at 1.20 V) and about
-131 mA at the fast corner (172.4 mW at 1.32 V, section 6), or 10.4 mA/mm2
+draws about 112 mA at the typical corner (134.5 mW at 1.20 V) and about
+131 mA at the fast corner (172.8 mW at 1.32 V, section 6), or 10.4 mA/mm2
 over the L. A strap of 0.021 ohm/sq and 2.2 um (0.0095 ohm/um) fed every
 200 um then drops at most 7.8e-7 A/um x 0.0095 ohm/um x 200^2 um^2 / 8 =
 0.04 mV, against the 10.8 mV budget of the top. The rest of the budget is
@@ -158,24 +158,24 @@ fast     1.32 V, -40 C        1.32 V, -55 C        capacitance x 0.88
 The clocks carry 5% OCV derates, 250 ps of setup uncertainty and 50 ps of
 hold uncertainty. The worst slack of the routed block in ``func`` is given in
 the following table. The slow and fast figures come from flat timing of the
-top with every partition copy on its own netlist and parasitics (run record
-Timing Checks of the Routed Levels, section 2), and the typical ones from
-the top with the partitions timed by their views (run record Hand-off Views
-and Check, section 2). Both use nominal parasitics.
+top with every partition copy on its own netlist and parasitics, and the
+typical ones from the check of the hand-off SDC files, which times the top
+with the partitions by their views (run record Release 1.0, section 4). Both
+use nominal parasitics.
 
 =======  ==========  ==========  ========================  ========================
 Corner   Setup WNS   Hold WNS    Worst boundary setup      Worst boundary hold
 =======  ==========  ==========  ========================  ========================
-slow     +0.271 ns   +0.211 ns   +1.157 ns                 +0.676 ns
-typ      +2.138 ns   +0.117 ns   not reported              not reported
-fast     +2.929 ns   +0.054 ns   +3.246 ns                 +0.236 ns
+slow     +0.225 ns   +0.030 ns   +1.325 ns                 +0.481 ns
+typ      +2.553 ns   +0.028 ns   not reported              not reported
+fast     +3.033 ns   +0.041 ns   +3.312 ns                 +0.154 ns
 =======  ==========  ==========  ========================  ========================
 
 The whole sign-offs give a setup slack of +0.668 ns in the partition and
-+0.333 ns at the top at the slow corner, and a hold slack of +0.117 ns and
-+0.103 ns at the fast corner, with the top timing the partitions by their
++0.519 ns at the top at the slow corner, and a hold slack of +0.117 ns and
++0.110 ns at the fast corner, with the top timing the partitions by their
 views. In ``shift`` the sign-off's setup slack is +10.98 ns in the partition
-and +20.55 ns at the top.
+and +20.26 ns at the top (run record Release 1.0, section 3).
 
 3.2 Port Budgets
 ~~~~~~~~~~~~~~~~
@@ -235,35 +235,35 @@ the block.
 other, and the block synchronizes every crossing inside. In ``shift`` both run
 at 25 MHz (40 ns). The clock trees of the routed block are given in the
 following table, as the late rising arrival at the clock pins of the
-edge-triggered registers from the block's clock pin (run record Timing Checks
-of the Routed Levels, sections 3 and 5). The skew is the spread of these
+edge-triggered registers from the block's clock pin (run record Release 1.0,
+section 4). The skew is the spread of these
 arrivals, without credit for shared clock paths.
 
 +-----------+--------+------------------------------+-----------------+-----------+----------+
 | Clock     | Corner | Registers                    | Insertion delay | Mean      | Skew     |
 +===========+========+==============================+=================+===========+==========+
-| eq_clk    | slow   | 5,226 of the top             | 3.307 to        | 3.595 ns  | 0.672 ns |
-|           |        |                              | 3.980 ns        |           |          |
+| eq_clk    | slow   | 5,226 of the top             | 3.720 to        | 3.878 ns  | 0.430 ns |
+|           |        |                              | 4.150 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
 | eq_clk    | slow   | 2,840 in each partition copy | copy means      |           | 0.190 ns |
-|           |        |                              | 3.560 to        |           | in a     |
-|           |        |                              | 3.618 ns        |           | copy     |
+|           |        |                              | 3.802 to        |           | in a     |
+|           |        |                              | 3.877 ns        |           | copy     |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
-| eq_clk    | fast   | 5,226 of the top             | 1.457 to        | 1.600 ns  | 0.281 ns |
-|           |        |                              | 1.738 ns        |           |          |
+| eq_clk    | fast   | 5,226 of the top             | 1.651 to        | 1.731 ns  | 0.164 ns |
+|           |        |                              | 1.815 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
 | eq_clk    | fast   | 2,840 in each partition copy | copy means      |           | 0.046 ns |
-|           |        |                              | 1.630 to        |           | in a     |
-|           |        |                              | 1.641 ns        |           | copy     |
+|           |        |                              | 1.720 to        |           | in a     |
+|           |        |                              | 1.768 ns        |           | copy     |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
-| pclk      | slow   | 135                          | 0.950 to        | 0.966 ns  | 0.022 ns |
-|           |        |                              | 0.972 ns        |           |          |
+| pclk      | slow   | 135                          | 0.904 to        | 0.916 ns  | 0.016 ns |
+|           |        |                              | 0.920 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
-| pclk      | fast   | 135                          | 0.413 to        | 0.420 ns  | 0.010 ns |
-|           |        |                              | 0.424 ns        |           |          |
+| pclk      | fast   | 135                          | 0.407 to        | 0.412 ns  | 0.008 ns |
+|           |        |                              | 0.415 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
 
-The partition copies' means lie within 0.041 ns of the top's mean. The
+The partition copies' means lie within 0.076 ns of the top's mean. The
 typical corner is not reported. The Liberty models carry the insertion delay
 in their arcs, and the chip's clock tree balances the block's clock pins
 against the chip flops that talk to it.
@@ -383,7 +383,8 @@ the netlist with the ``shift`` SDC.
 
 The 20 ps limit is under half of the 50 ps hold uncertainty, so a model
 error within it cannot use up the hold margin that the chip sets. The
-worst difference found is 11.1 ps, on a setup check of ``apb_paddr``.
+worst difference found is 15.0 ps, on the setup check of ``apb_paddr[8]``
+at the slow corner.
 The three parasitic files hold the same resistances and capacitances,
 because the extraction has one rules file for all corners.
 
@@ -396,7 +397,7 @@ the testbench's workload test (``+test=workload``, five output symbols of
 853 carriers at 118 MHz). The project's power script gives the slow and fast
 corners from the same activity, read onto the routed netlists with their
 extracted parasitics and the corner's cell and SRAM libraries in ``func``
-(run record Power at the Slow and Fast Corners). The top is analysed flat,
+(run record Release 1.0, section 5). The top is analysed flat,
 with every partition copy on the partition's netlist, parasitics and
 activity. The figures are given in the following table.
 
@@ -404,10 +405,10 @@ activity. The figures are given in the following table.
 Corner    Source                       ``eq_branch``   Top's own logic    Block
                                                        and SRAMs
 ========  ===========================  ==============  =================  ==============
-slow      power script, estimate       21.3 mW         26.4 mW            111.5 mW
-typ       whole sign-offs              25.5 mW         32.2 mW            134.2 mW
-typ       power script, comparison     26.2 mW         32.6 mW            137.4 mW
-fast      power script, estimate       32.9 mW         40.7 mW            172.4 mW
+slow      power script, estimate       21.3 mW         26.6 mW            111.8 mW
+typ       whole sign-offs              25.5 mW         32.5 mW            134.5 mW
+typ       power script, comparison     26.2 mW         33.0 mW            137.7 mW
+fast      power script, estimate       32.9 mW         41.1 mW            172.8 mW
 ========  ===========================  ==============  =================  ==============
 
 The sign-off's block figure is an estimate, because each partition counts in
@@ -471,8 +472,8 @@ some are not (each is listed), and 2 when it cannot run.
 
 The routed netlists hold no fill or antenna cells, so the DEFs must be
 audited as well. On the final netlists and DEFs of both levels the audit
-finds no unapproved instance among 579,705 read, fill, antenna and tie cells
-included (run record Checks of the Routed Layouts, section 4). The instances
+finds no unapproved instance among 581,811 read, fill, antenna and tie cells
+included (run record Release 1.0, section 4). The instances
 that the audit allows are the 16 SRAMs of the partitions, the top's four SRAMs
 and the four partitions.
 

@@ -40,8 +40,8 @@ Branches                       4 partitions ``eq_branch``, identical
 SRAMs                          20 (16 in the partitions, 4 at the top)
 Complex multipliers M          2 per branch (2 to 4 accepted)
 Cell estimate                  17,000 per partition, 14,000 top, 82,000 total
-Planned size at M = 2          22,700 logic cells per partition, 37,200 top,
-                               128,000 total (section 2.1)
+Planned size at M = 2          22,700 logic cells per partition, 36,900 top,
+                               127,800 total (section 2.1)
 =============================  =============================================
 
 Each branch writes the carriers of an arriving symbol into one of its two
@@ -116,13 +116,13 @@ Level              Estimate     Planned      Cause of the excess
                                              and 2,839 registers in the band
                                              window, the port registers and the
                                              pass control
-``vesoul_eq``      14,000       37,200       The solver's multipliers and
+``vesoul_eq``      14,000       36,900       The solver's multipliers and
                                              reciprocal, and about 5,300
                                              registers, most of them in the
                                              substitution, the factorization,
                                              the output FIFO (in flops) and the
                                              four partition links
-Block, all levels  82,000       128,000      Four partitions and the top as above
+Block, all levels  82,000       127,800      Four partitions and the top as above
 =================  ===========  ===========  =====================================
 
 The approved cell list adds to every count, because it has no four-input
@@ -1130,20 +1130,20 @@ leaves over 6 ns for the flop, the wire and the setup time. It helps the read
 path, which starts at the advanced SRAM clock. The clock tree gives each SRAM
 clock pin a buffer on the tap whose advance comes nearest the target. The
 advance and the worst SRAM input hold slack of the final layouts are given in
-the following table (run record Timing Checks of the Routed Levels, section 4).
+the following table (run record Release 1.0, section 4).
 
 ===========  ======  =================  ===========  ===========
 Level        Corner  Advance            A_DIN hold   A_ADDR hold
 ===========  ======  =================  ===========  ===========
 eq_branch    slow    1.102 to 1.213 ns  +0.244 ns    +0.488 ns
 eq_branch    fast    0.474 to 0.533 ns  +0.114 ns    +0.201 ns
-vesoul_eq    slow    0.940 to 1.135 ns  +0.354 ns    +0.500 ns
-vesoul_eq    fast    0.408 to 0.488 ns  +0.138 ns    +0.194 ns
+vesoul_eq    slow    0.783 to 0.999 ns  +0.030 ns    +0.600 ns
+vesoul_eq    fast    0.363 to 0.440 ns  +0.041 ns    +0.258 ns
 ===========  ======  =================  ===========  ===========
 
 The project's SRAM hold check runs at both corners and in both modes on every
 SRAM input of the final layouts. Hold repair placed 37 of the partition's 604
-hold buffers in front of SRAM inputs and 9 of the top's 3,378. A_BM is tied
+hold buffers in front of SRAM inputs and 35 of the top's 4,254. A_BM is tied
 constant on all macros because each write is a full word.
 
 13.4 Critical Loop and Products
@@ -1155,10 +1155,11 @@ operand register to the 16 x 16 product register at about 9.2 ns. The
 branch RTL was reworked after it, with the operand selection moved ahead of the
 multiplier registers and single adder trees. Routed at M = 2, the partition
 meets func setup at the slow corner with 0.668 ns to spare in its whole
-sign-off, and the top with 0.333 ns with the partitions timed by their views.
-Flat timing of both routed levels gives 0.271 ns, on the top's path from
-``u_ldl.l1_im[1]`` to ``u_ldl.wr_im[31]``, and a hold slack of 0.054 ns at
-the fast corner (run record Timing Checks of the Routed Levels, section 2).
+sign-off, and the top with 0.519 ns with the partitions timed by their views.
+Flat timing of both routed levels gives 0.225 ns, on the top's path from
+``u_ldl.phase[0]`` to ``u_ldl.wq_re[31]``, and a hold slack of 0.030 ns at
+the slow corner and 0.041 ns at the fast one, both on an SRAM data input
+(run record Release 1.0, section 4).
 
 The pivot loop is the tightest path of the top, because its six stages cannot
 grow. Its products are at most 16 x 16 bits, and if they do not fit in one
@@ -1166,8 +1167,8 @@ stage, normalize and seed are merged to give the product two stages. Placed
 timing at the slow corner, with scan flops, clock gates, 5% OCV and
 uncertainty, must be within about 5% of the period before the netlist is taken
 further. Hold buffers must stay under 10% of the cell area. They take 1.09%
-in the routed partition and 3.40% at the top (run record Checks of the Routed
-Layouts, section 3).
+in the routed partition and 4.24% at the top (run record Release 1.0,
+section 4).
 
 --------------
 14. Power Grid
@@ -1209,7 +1210,7 @@ their drops add. A partition may drop 2.0% from its TopMetal1 pins and the top
 1.0% from its feed points. At the slow-corner supply of 1.08 V these are
 21.6 mV and 10.8 mV. The whole sign-offs measure the static drop with the
 typical corner's power. The partition drops 0.068% (0.81 mV, on VSS) from its
-TopMetal1 pins. The top drops 0.106% (1.27 mV, on VSS) from the crossings of
+TopMetal1 pins. The top drops 0.094% (1.13 mV, on VDD) from the crossings of
 the chip's TopMetal2 straps, placed every 200 um for each net, with its own
 TopMetal1 straps, 840 for VDD and 807 for VSS. The top's figure is an
 estimate, because each partition counts in it with the power of its own run.

@@ -31,3 +31,5 @@ final-m2-scan-in-buffers,vesoul_eq,final,0.271,0.000,0.054,43,0,7046064
 signoff-m2-final,vesoul_eq,signoff,0.333,0.000,0.103,43,0,7046064
 signoff-clean-028bbd5,eq_branch,signoff,0.668,0.000,0.117,0,0,1014517
 signoff-clean-028bbd5,vesoul_eq,signoff,0.333,0.000,0.103,43,0,7046064
+release-fa0d5c8,eq_branch,signoff,0.668,0.000,0.117,0,0,1014517
+release-fa0d5c8,vesoul_eq,signoff,0.519,0.000,0.110,44,0,7060045
