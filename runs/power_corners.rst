@@ -7,7 +7,7 @@ Power at the Slow and Fast Corners
 ==================================
 
 The sign-off measures the power of each level at the typical corner only,
-25.5 mW for the partition and 134.2 mW for the block, with the activity of
+25.5 mW for the partition and 134.5 mW for the block, with the activity of
 the testbench's workload test. ``make power-corners`` measures both levels at
 the slow and fast corners from the same activity. Each session reads the
 routed netlists, the parasitics that the timing checks extracted from the
@@ -22,50 +22,29 @@ on a missing input, on a loaded net without parasitics, and when more than
 1. Run
 ------
 
-The run was made on 2026-12-24 on the inputs of the following table, all
-under ``build/``. The netlists and parasitics are those of the final layouts
-(partition of 04:34, top of 05:56), and the activity files are those of the
-whole sign-off runs of both levels.
-
-+-----------------------------------------------+---------+
-| File                                          | Written |
-+===============================================+=========+
-| ``pnr/eq_branch/routed.v``                    | 04:34   |
-+-----------------------------------------------+---------+
-| ``pnr/vesoul_eq/routed.v``                    | 05:56   |
-+-----------------------------------------------+---------+
-| ``timing/eq_branch/{slow,fast}.spef``         | 04:47   |
-+-----------------------------------------------+---------+
-| ``timing/vesoul_eq/{slow,fast}.spef``         | 05:59   |
-+-----------------------------------------------+---------+
-| ``pnr/eq_branch/views/eq_branch_typ.spef``    | 04:34   |
-+-----------------------------------------------+---------+
-| ``views/vesoul_eq/vesoul_eq_typ.spef``        | 11:30   |
-+-----------------------------------------------+---------+
-| ``signoff/eq_branch/activity/activity.tcl``   | 05:21   |
-+-----------------------------------------------+---------+
-| ``signoff/vesoul_eq/activity/activity.tcl``   | 06:07   |
-+-----------------------------------------------+---------+
-
-The command was as follows. The typical corner was added to compare the
-script with the sign-off, and takes the typical parasitics of the views.
+The run was made on 2026-12-24 in the build of the release run of commit
+``fa0d5c8`` (run record Release 1.0), after its whole sign-offs, on the
+inputs of that build: the routed netlists of both levels, the slow and fast
+parasitics that the timing checks extracted from the final layouts, the
+typical parasitics of the views, and the activity files that the whole
+sign-off's power check wrote for each level. The command was as follows.
+The typical corner was added to compare the script with the sign-off.
 
 ::
 
-    make power-corners POWER_CORNERS="slow fast typ"
+    make power-corners POWER_CORNERS="slow fast typ" THREADS=4
 
-It took 11 min 53 s on four threads, about 45 s for each partition session
-and about 3 min for each top session. The reports are
-``build/h_power/LEVEL_CORNER.txt``. Every driver pin of both levels found
-its activity (27,974 in the partition, 161,263 in the flat top), and every
-session passed. The end of the top's fast report reads::
+It took 7 min 54 s on four threads, beside the release sign-off of the top.
+The reports are ``build/h_power/LEVEL_CORNER.txt``. Every driver pin of both
+levels found its activity (27,974 in the partition, 162,444 in the flat
+top), and every session passed. The end of the top's fast report reads::
 
-    activity   560500 pins, 0 of 161263 driver pins without activity (0.00 %)
-    own                        27.325       13.034       0.0218       40.381
+    activity   562974 pins, 0 of 162444 driver pins without activity (0.00 %)
+    own                        27.478       13.280       0.0225       40.781
     srams                       0.343        0.000       0.0028        0.346
-    u_branch0                  20.768       11.439       0.0120       32.220
+    u_branch0                  20.768       11.439       0.0120       32.219
     ...
-    total                                                            172.396
+    total                                                            172.796
     Result: pass
 
 ----------
@@ -80,11 +59,11 @@ its four partition copies.
 | Corner | ``eq_branch``    | Partition's   | Top's own part  | Block   | Block leakage     |
 |        |                  | SRAMs         |                 |         |                   |
 +========+==================+===============+=================+=========+===================+
-| slow   | 21.28            | 0.41          | 26.40           | 111.51  | 0.19              |
+| slow   | 21.28            | 0.41          | 26.64           | 111.76  | 0.19              |
 +--------+------------------+---------------+-----------------+---------+-------------------+
-| typ    | 26.20            | 0.50          | 32.64           | 137.43  | 0.04              |
+| typ    | 26.20            | 0.50          | 32.96           | 137.75  | 0.04              |
 +--------+------------------+---------------+-----------------+---------+-------------------+
-| fast   | 32.93            | 0.70          | 40.73           | 172.40  | 0.09              |
+| fast   | 32.93            | 0.70          | 41.13           | 172.80  | 0.09              |
 +--------+------------------+---------------+-----------------+---------+-------------------+
 
 The four copies in the flat top agree with the partition alone within
@@ -110,9 +89,9 @@ following table, in mW. The sign-off's top counts each partition with the
 +---------------------------+-------------+-------------+-------------+
 | Partition, total          | 25.50       | 26.20       | +2.8 %      |
 +---------------------------+-------------+-------------+-------------+
-| Top's own part            | 32.23       | 32.64       | +1.3 %      |
+| Top's own part            | 32.52       | 32.96       | +1.4 %      |
 +---------------------------+-------------+-------------+-------------+
-| Block                     | 134.23      | 137.43      | +2.4 %      |
+| Block                     | 134.52      | 137.75      | +2.4 %      |
 +---------------------------+-------------+-------------+-------------+
 
 The internal power agrees, and the switching power is 8.5% higher on the
@@ -144,12 +123,12 @@ was 6% lower (8.40 against 8.96 mW). The cause inside the router's timer was
 not traced. The make target therefore runs the
 script in OpenSTA (``sta``), which needs no LEF to link the netlists.
 
-In the flat top OpenSTA counts the 1,135 nets that cross into a partition
+In the flat top OpenSTA counts the nets that cross into a partition
 copy as partly annotated, because each is read in two parts, one from the
 top's parasitics and one from the partition's. The script accepts exactly
 these nets and fails on any other net without parasitics. The routed
 netlists hold no antenna diodes, so the 82 diodes of the partition and the
-810 of the top are missing with their pin load, as in the flat timing.
+808 of the top are missing with their pin load, as in the flat timing.
 
 -----------------
 4. Failing inputs

@@ -17,26 +17,66 @@ The top level routed on its L floorplan. The notch at the upper right is
 the demapper and FEC block's area, and the four partitions are drawn as
 their outlines (two in the left arm, two in the bottom arm).
 
-## Status
+## Targets and results
 
-One `make signoff` from a fresh clone of commit 028bbd5, with an empty build
-folder, rebuilt both levels to GDS and ran both whole sign-offs, the
-project's own checks and the hand-off views (runs/clean_signoff.rst). The
-partition `eq_branch` gives **SIGNOFF PASS** (runs/signoff_eq_branch.txt).
-The top level `vesoul_eq` gives **SIGNOFF OPEN** (runs/signoff_vesoul_eq.txt):
-30 checks pass, DRC and LVS are clean on the merged GDS, every planted fault
-is caught, and only the mutant check is open. **The design as a whole is not
-signed off.** The top's testbench catches 23 of its 30 drawn mutants against
-a bar of 26. Six survivors were shown to change no port behaviour under legal
-inputs and one is open, each with its reason in `signoff/pending`. The
-project's own checks (scan shift through all 20 chains, four-state reset
-simulation, flat timing, SRAM input hold, clock-tree report, scan-flop to
-reset-pin search, channel widths, hold-buffer share, cell audit, starting
-utilization, TopMetal1 pin-to-strap match) and the check of the hand-off
-views all pass in that run. The rebuilt layouts equal those of the earlier
-records. Design review finding R16 (a DROPS miscount when two symbols fail in
-one cycle and a third in the next) is open and has no committed test yet.
-No release has been cut.
+Measured figures name the commit and the run that made them. The whole
+sign-off runs time both levels in the func and shift modes at the slow,
+typical and fast corners on extracted parasitics, and the top through the
+partition's timing views. The project's flat timing reads both levels'
+netlists and parasitics together.
+
+| Target (specification) | Measured | Commit, run |
+|---|---|---|
+| Equalizer clock 118 MHz (8.474 ns), slow corner, 5% OCV, 250 ps setup uncertainty | sign-off setup slack +0.668 ns (eq_branch), +0.519 ns (vesoul_eq, partitions by their views); flat timing +0.225 ns | fa0d5c8, release run (both sign-offs and `flat-timing`) |
+| Hold, 50 ps uncertainty, slow and fast | sign-off hold slack +0.117 ns (eq_branch, fast), +0.110 ns (vesoul_eq, fast); flat timing +0.030 ns (slow) and +0.041 ns (fast), both on an SRAM data input | same runs |
+| Scan shift 25 MHz | sign-off setup slack +10.98 ns (eq_branch), +20.26 ns (vesoul_eq) at the slow corner | same runs |
+| APB 50 MHz asynchronous, 9 ns each way; branch input 4.2 ns; demapper output 3.0 ns | budgets at the mean register arrival; slack, clocks and port-skew checks pass | same runs |
+| Symbol within 14,868 cycles | 13,825 cycles (`FIGURE symbol_cycles`, two multipliers) | same runs, bench check |
+| Cell estimate 17,000 per partition, 14,000 top | 22,732 logic cells per partition at two multipliers (the nearest of 2, 3 and 4); 36,914 logic cells at the top (2.6 times the estimate; the solver's multipliers and registers dominate); 127,842 in all levels | same runs, size check |
+| 20 SRAMs | 16 in the partitions, 4 at the top | RTL |
+| Outline: die area at most 1,458,000 um2 (eq_branch) and 18,884,000 um2 (vesoul_eq) | 1,457,849 um2 and 18,883,099 um2 | fa0d5c8, release run, goals check |
+| Mutants: 26 of 30 caught at each level | 28 of 30 (eq_branch); 23 of 30 (vesoul_eq, open under `signoff/pending`) | same runs, mutant check |
+| Starting utilization 52% in partitions | 50.3% (flops counted as scan flops, SRAMs and keep-outs left out) | fa0d5c8, release run (`layout-checks`) |
+| Plain channels between partitions at most 30 um | 20.00 um between stacked partitions, 30.00 um from u_branch1 to the notch | fa0d5c8, release run (`layout-checks`) |
+| Hold buffers under 10% of cell area | 1.09% (eq_branch, 604 cells), 4.24% (vesoul_eq, 4,254 cells) | fa0d5c8, release run (`layout-checks`) |
+| Static IR drop 3% per rail (2.0% partition, 1.0% top) | 0.068% (VSS; VDD 0.057%) in the partition, fed over its TopMetal1 pins; 0.094% (VDD; VSS 0.093%) at the top, fed at 840 VDD and 807 VSS crossings with the chip's TopMetal2 straps (estimate: the partitions count with their own run's power) | same runs, ir check |
+| Power | 25.5 mW per partition, 134.5 mW for the block (typical corner, workload test) | same runs, power check |
+| Power at the other corners | block 111.8 mW slow, 172.8 mW fast (estimates: nominal parasitics, typical-corner activity) | fa0d5c8, release run, `make power-corners` on its layouts and activity (runs/power_corners.rst) |
+| Full scan and clock gating | 4 chains per partition, 3 eq_clk and 1 pclk chain at the top; shift simulation of all 20 chains passes | fa0d5c8, release run (`scan-shift`) |
+| No instance outside the approved cell list | audit passes on both final netlists and DEFs, fill, antenna and tie cells included (581,811 instances) | fa0d5c8, release run (`layout-checks`) |
+| DRC and LVS | eq_branch: 0 DRC markers (extra rules included, density not checked), LVS matched; vesoul_eq: 0 DRC markers (extra rules included, density not checked, 4,609 s of DRC), LVS matched with the partitions and SRAMs as black boxes | same runs |
+| Hand-off views | every view reads back; the top's Liberty model agrees with flat timing at its ports within 15.0 ps (tolerance 20 ps), slow and fast | fa0d5c8, release run (`check-views`) |
+
+## Release 1.0
+
+Release 1.0 is commit fa0d5c8 (runs/release_1_0.rst). From a fresh clone
+of it with an empty build folder, `make release SIGNOFF_JOBS=11` (on
+2026-12-24, 19:49 to 22:13 UTC) rebuilt
+both levels to GDS, ran both whole sign-offs, the project's own checks and
+the hand-off views with their check, then the sign-off of each level again
+under the release bars (`signoff run --release`, each into its own folder),
+and the views and their check once more. The verdicts of that run are
+
+| Level | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `eq_branch` | **SIGNOFF PASS** (runs/signoff_eq_branch.txt) | **SIGNOFF PASS** (runs/release_eq_branch.txt) |
+| `vesoul_eq` | **SIGNOFF OPEN**, only the mutant check open (runs/signoff_vesoul_eq.txt) | **SIGNOFF FAIL**, only the mutant check failed (runs/release_vesoul_eq.txt) |
+
+**Release 1.0 is not signed off at the top level, and so not as a whole.**
+The partition `eq_branch` is signed off. At the top, 30 checks pass, DRC
+and LVS are clean on the merged GDS and every planted fault is caught, but
+the top's testbench catches 23 of its 30 drawn mutants against a bar of
+26 (85%). For six survivors `signoff/pending` argues, without a proof, that
+they change no port behaviour under legal inputs, and one is open; so at
+most 24 of 30 can be caught with this draw, and a release allows no open
+item. Every project check and the check of the
+views pass in the release run. 1.0 is cut from the routed databases of
+that run, whose figures equal those recorded in `runs/signoff.csv`.
+
+The hand-off views are built by `make views` into `build/views/` (merged
+GDS, L-shaped LEF, Liberty at three corners, netlists, SPEF, stand-alone
+SDC of both levels) and checked by `make check-views`; their use is given
+in doc/integration.rst.
 
 ## RTL freeze
 
@@ -53,35 +93,6 @@ the following table.
 |---|---|---|
 | `eq_branch` | 1,620.48 x 899.64 | rectangle, placed R0 or MY, pins on the east edge in R0 |
 | `vesoul_eq` | bounding box 4,190.88 x 4,505.76 | L shape: the notch x > 1,820.48, y > 1,849.28 is left out (one third of the box) |
-
-## Targets and results
-
-Measured figures name the commit and the run that made them. The whole
-sign-off runs time both levels in the func and shift modes at the slow,
-typical and fast corners on extracted parasitics, and the top through the
-partition's timing views. The project's flat timing reads both levels'
-netlists and parasitics together.
-
-| Target (specification) | Measured | Commit, run |
-|---|---|---|
-| Equalizer clock 118 MHz (8.474 ns), slow corner, 5% OCV, 250 ps setup uncertainty | sign-off setup slack +0.668 ns (eq_branch), +0.333 ns (vesoul_eq, partitions by their views); flat timing +0.271 ns | 028bbd5, clean `make signoff` (both sign-offs and `flat-timing`) |
-| Hold, 50 ps uncertainty, slow and fast | sign-off hold slack +0.117 ns (eq_branch, fast), +0.103 ns (vesoul_eq, fast); flat timing +0.054 ns (fast) | same runs |
-| Scan shift 25 MHz | sign-off setup slack +10.98 ns (eq_branch), +20.43 ns (vesoul_eq) at the slow corner | same runs |
-| APB 50 MHz asynchronous, 9 ns each way; branch input 4.2 ns; demapper output 3.0 ns | budgets at the mean register arrival; slack, clocks and port-skew checks pass | same runs |
-| Symbol within 14,868 cycles | 13,825 cycles (`FIGURE symbol_cycles`, two multipliers) | same runs, bench check |
-| Cell estimate 17,000 per partition, 14,000 top | 22,732 logic cells per partition at two multipliers (the nearest of 2, 3 and 4); 37,241 logic cells (2.7 times the estimate; the solver's multipliers and registers dominate) at the top | same runs, size check |
-| 20 SRAMs | 16 in the partitions, 4 at the top | RTL |
-| Outline: die area at most 1,458,000 um2 (eq_branch) and 18,884,000 um2 (vesoul_eq) | 1,457,849 um2 and 18,883,099 um2 | 028bbd5, clean `make signoff`, goals check |
-| Mutants: 26 of 30 caught at each level | 28 of 30 (eq_branch); 23 of 30 (vesoul_eq, open under `signoff/pending`) | same run, mutant check |
-| Starting utilization 52% in partitions | 50.3% (flops counted as scan flops, SRAMs and keep-outs left out) | 028bbd5, clean `make signoff` (`layout-checks`) |
-| Plain channels between partitions at most 30 um | 20.00 um between stacked partitions, 30.00 um from u_branch1 to the notch | 028bbd5, clean `make signoff` (`layout-checks`) |
-| Hold buffers under 10% of cell area | 1.09% (eq_branch, 604 cells), 3.40% (vesoul_eq, 3,378 cells) | 028bbd5, clean `make signoff` (`layout-checks`) |
-| Static IR drop 3% per rail (2.0% partition, 1.0% top) | 0.068% in the partition, fed over its TopMetal1 pins; 0.106% at the top, fed at 840 VDD and 807 VSS crossings with the chip's TopMetal2 straps (estimate: the partitions count with their own run's power) | same runs, ir check |
-| Power | 25.5 mW per partition, 134.2 mW for the block (typical corner, workload test) | same runs, power check |
-| Power at the other corners | block 111.5 mW slow, 172.4 mW fast (estimates: nominal parasitics, typical-corner activity) | 1ea9cfe, `make power-corners` on the same layouts |
-| Full scan and clock gating | 4 chains per partition, 3 eq_clk and 1 pclk chain at the top; shift simulation of all 20 chains passes | 028bbd5, clean `make signoff` (`scan-shift`) |
-| No instance outside the approved cell list | audit passes on both final netlists and DEFs, fill, antenna and tie cells included | 028bbd5, clean `make signoff` (`layout-checks`) |
-| DRC and LVS | eq_branch: 0 DRC markers (extra rules included, density not checked), LVS matched; vesoul_eq: 0 DRC markers (extra rules included, density not checked, 2.4 h of DRC), LVS matched with the partitions and SRAMs as black boxes | same runs |
 
 ## Using the repository
 
