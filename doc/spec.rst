@@ -1045,9 +1045,9 @@ where those buses pass the east end of the solver SRAM pairs. The pairs
 therefore stand 150 um back from the corridor, which leaves 39 overflowing
 edges over the inner corner and the south pair, the tightest at 104% of what
 detailed routing can fill. They are left to the router's own passes. The
-final top's global route ends with an overflow of 43 tracks on 27 edges, and
-detailed routing leaves no violation (run record Top-level rebuild from the
-committed scripts, section 8).
+final top's global route ends with 44 tracks over the adjusted capacity on
+37 gcell edges, all with free tracks, and detailed routing leaves no
+violation (layout log of the release run, run record Release 1.0).
 
 The 20 um gaps between stacked partitions are plain channels that carry only
 the power grid. The specification allows plain channels of 30 um at most. The

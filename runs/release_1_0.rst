@@ -139,6 +139,11 @@ Coverage, lines / branches         98.8 % / 98.5 %      98.5 % / 96.9 %
 Mutants, all / control             28 / 19 of 30 / 20   23 / 14 of 30 / 20
 =================================  ===================  ===================
 
+The layout logs of the run give 0 violations after detailed routing at
+both levels. The top's global route ends with 44 tracks over the adjusted
+capacity on 37 gcell edges, all with free tracks, after its last
+incremental repair.
+
 The top's IR drop is an estimate, because each partition counts in it with
 the power of its own run. Its worst points are hold buffers near the bottom
 edge, at x = 2,172 um (VDD) and x = 1,063 um (VSS).
