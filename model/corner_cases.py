@@ -6,6 +6,7 @@ import argparse
 import inspect
 import os
 import sys
+import types
 
 import numpy as np
 
@@ -13,7 +14,8 @@ if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     __package__ = "model"
 
-from . import scenarios, solver                        # noqa: E402
+from . import branch, scenarios, solver                # noqa: E402
+from .branch import Branch                                         # noqa: E402
 from .make_cases import differing_beats, write_case               # noqa: E402
 from .receiver import run                                          # noqa: E402
 
@@ -40,8 +42,25 @@ def case_far_step():
             "ctrl": QPSK, "noise": FLOOR, "check": "far_step"}
 
 
+def case_residual_carry():
+    # Linear channel in time and frequency, proportional over the four
+    # branches, at a time slope where |e| reaches about 130. Seed 88 and the
+    # channel came from a search over linear channels for beats that change
+    # when the real part of the residual e_next of branch 0 comes out 2 low
+    # before its rounding, as when the carry of its two complex products
+    # (-h s and e s) is lost.
+    rng = np.random.default_rng(88)
+    symbols = 10
+    carriers = scenarios.transmit(rng, symbols, False)
+    received = scenarios.proportional_notch(carriers, complex(-3.69, 3.5), complex(-51, 117),
+                                            4, notch=200, limit=1051)
+    return {"streams": scenarios.streams(received, symbols, ALIGNED),
+            "ctrl": QPSK, "noise": FLOOR, "check": "residual_carry"}
+
+
 CASES = {
     "extreme_far_step": case_far_step,
+    "extreme_residual_carry": case_residual_carry,
 }
 
 
@@ -63,15 +82,38 @@ def far_step_factor():
     return space["factor_far_step"]
 
 
+def carry_pass_c():
+    """Branch.pass_c with the real part of e_next 2 low before rounding,
+    so that a case can show that the carry of its products matters."""
+    source = inspect.getsource(Branch.pass_c)
+    source = "\n".join(line[4:] for line in source.splitlines())
+    changed = source.replace(
+        "e_next = csat(crnd(e_next, 13), 16)",
+        "e_next = csat(crnd((e_next[0] - 2, e_next[1]), 13), 16)")
+    assert changed != source
+    space = dict(branch.__dict__)
+    exec(changed, space)
+    return space["pass_c"]
+
+
 def sensitive_beats(spec, beats):
-    if spec.get("check") != "far_step":
+    check = spec.get("check")
+    if check == "far_step":
+        plain = solver.factor
+        solver.factor = far_step_factor()
+        try:
+            other, _ = run(spec["streams"], spec["ctrl"], spec["noise"])
+        finally:
+            solver.factor = plain
+    elif check == "residual_carry":
+        low = carry_pass_c()
+
+        def hook(equalizer):
+            first = equalizer.branches[0]
+            first.pass_c = types.MethodType(low, first)
+        other, _ = run(spec["streams"], spec["ctrl"], spec["noise"], hook=hook)
+    else:
         return None
-    plain = solver.factor
-    solver.factor = far_step_factor()
-    try:
-        other, _ = run(spec["streams"], spec["ctrl"], spec["noise"])
-    finally:
-        solver.factor = plain
     return differing_beats(beats, other.beats)
 
 
