@@ -73,6 +73,15 @@ item. Every project check and the check of the
 views pass in the release run. 1.0 is cut from the routed databases of
 that run, whose figures equal those recorded in `runs/signoff.csv`.
 
+After the release, commit 5db41f2 adds the testbench case
+extreme_residual_carry (model and testbench only; RTL and layouts are
+unchanged). A mutant-only sign-off run of the top with it catches the open
+survivor, but in that run the sign-off's proof of the mutant
+`u_fact_odd.rdata` stopped at its CPU limit and counted as a survivor, so
+the figure stayed at 23 of 30 (runs/mutants_residual_carry.txt). That
+proof has completed in some runs of the same commit and not in others.
+No whole sign-off has been run since the release.
+
 The hand-off views are built by `make views` into `build/views/` (merged
 GDS, L-shaped LEF, Liberty at three corners, netlists, SPEF, stand-alone
 SDC of both levels) and checked by `make check-views`; their use is given
