@@ -10,28 +10,28 @@ Continuous integration
 ------
 
 ``.ci/run`` runs ``make ci`` in a fresh clone, which builds ``build/``
-as a plain folder. The last run was made from commit ``d8d96ea`` in a
-fresh clone, with ``make ci SIGNOFF_JOBS=4`` under an environment that
-held only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``, and an
-empty ``HOME``, while the clean ``make signoff`` run held up to ten
-cores. CI itself gives sign-off every core of the machine. The steps and
-their times are given in the following table.
+as a plain folder. The last run was made from commit ``d0e87f7`` in a
+fresh clone, by ``.ci/run`` (``make ci SIGNOFF_JOBS=15`` on this
+machine's fifteen cores) under an environment that held only ``PATH``,
+``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``, and an empty ``HOME``,
+with nothing else running. The steps and their times are given in the
+following table.
 
 =======================  ========  =======================================
 Step                     Time (s)  Result
 =======================  ========  =======================================
-synth                    70        both levels
-pnr-branch-gpl           1         reused from the placement above
-check-placed-branch      15        pass in func and shift
+synth                    33        both levels
+pnr-branch-gpl           0         reused from the placement above
+check-placed-branch      9         pass in func and shift
 pnr-branch-check         1         floorplan and scan settings pass
-audit                    4         every instance approved
-equiv-branch             11        equivalent
-early-branch             36        SIGNOFF PARTIAL, no failure
-early-top                54        SIGNOFF PARTIAL, no failure
-bench                    2,480     both levels, see below
+audit                    2         every instance approved
+equiv-branch             6         equivalent
+early-branch             13        SIGNOFF PARTIAL, no failure
+early-top                18        SIGNOFF PARTIAL, no failure
+bench                    663       both levels, see below
 =======================  ========  =======================================
 
-The run passed in 2,672 s (about 45 min). The bench step runs the
+The run passed in 746 s (12 min 26 s). The bench step runs the
 testbench, its coverage and the mutants at both levels. The figures are
 given in the following table.
 
@@ -39,18 +39,24 @@ given in the following table.
 Level        Coverage (lines,   Mutants                Result
              branches)
 ===========  =================  =====================  ===========================
-vesoul_eq    98.5 %, 96.8 %     23 of 30 (bar 26),     OPEN, under its pending row
+vesoul_eq    98.5 %, 96.8 %     24 of 30 (bar 26),     OPEN, under its pending row
                                 control 14 of 20
 eq_branch    98.8 %, 98.2 %     28 of 30, control 19   PASS
                                 of 20
 ===========  =================  =====================  ===========================
 
-The mutant runs are most of the time and scale with the cores. On a
-loaded machine with four jobs this run took 45 min, and the bench check
-noted that the testbench runs took 45 s in all against the 40 s it
-asks for. On a quiet machine the bench check of the same testbench
-gave no such note and took 24 s with four jobs. With the fifteen cores of CI the earlier
-runs took about 15 to 24 min.
+The top's 24 of 30 includes the case extreme_residual_carry, which
+catches the lost carry of ``u_branch0`` lane 1, and the mutant
+``u_fact_odd.rdata``, whose proof completed in this run (4 others proved
+equivalent). The six survivors are those that the pending row argues to
+change no port behaviour under legal inputs.
+
+The mutant runs are most of the time and scale with the cores. An
+earlier run from commit ``d8d96ea`` with four jobs on a machine loaded
+by a whole sign-off took 45 min, and its bench check noted that the
+testbench runs took 45 s in all against the 40 s it asks for. A run from
+commit ``b3c419a`` with eight jobs, beside the release sign-off of the
+top and the power script, passed in 1,131 s.
 
 2. Placed-design check
 ----------------------

@@ -79,8 +79,11 @@ unchanged). A mutant-only sign-off run of the top with it catches the open
 survivor, but in that run the sign-off's proof of the mutant
 `u_fact_odd.rdata` stopped at its CPU limit and counted as a survivor, so
 the figure stayed at 23 of 30 (runs/mutants_residual_carry.txt). That
-proof has completed in some runs of the same commit and not in others.
-No whole sign-off has been run since the release.
+proof has completed in some runs of the same commit and not in others. In
+the CI run of commit d0e87f7 it completed, and the top caught 24 of 30
+mutants (80%, bar 85%; runs/ci.rst); the six survivors are those argued
+unobservable in `signoff/pending`. No whole sign-off has been run since
+the release.
 
 The hand-off views are built by `make views` into `build/views/` (merged
 GDS, L-shaped LEF, Liberty at three corners, netlists, SPEF, stand-alone
