@@ -35,7 +35,7 @@ netlists and parasitics together.
 | Cell estimate 17,000 per partition, 14,000 top | 22,732 logic cells per partition at two multipliers (the nearest of 2, 3 and 4); 36,914 logic cells at the top (2.6 times the estimate; the solver's multipliers and registers dominate); 127,842 in all levels | same runs, size check |
 | 20 SRAMs | 16 in the partitions, 4 at the top | RTL |
 | Outline: die area at most 1,458,000 um2 (eq_branch) and 18,884,000 um2 (vesoul_eq) | 1,457,849 um2 and 18,883,099 um2 | fa0d5c8, release run, goals check |
-| Mutants: 26 of 30 caught at each level | 28 of 30 (eq_branch); 23 of 30 (vesoul_eq, open under `signoff/pending`) | same runs, mutant check |
+| Mutants: 26 of 30 caught at each level | 28 of 30 (eq_branch); 23 of 30 (vesoul_eq, open under `signoff/pending`); 24 of 30 at the top after the release, with a later case | same runs, mutant check; 24 of 30 from d0e87f7, CI run (runs/ci.rst) |
 | Starting utilization 52% in partitions | 50.3% (flops counted as scan flops, SRAMs and keep-outs left out) | fa0d5c8, release run (`layout-checks`) |
 | Plain channels between partitions at most 30 um | 20.00 um between stacked partitions, 30.00 um from u_branch1 to the notch | fa0d5c8, release run (`layout-checks`) |
 | Hold buffers under 10% of cell area | 1.09% (eq_branch, 604 cells), 4.24% (vesoul_eq, 4,254 cells) | fa0d5c8, release run (`layout-checks`) |
