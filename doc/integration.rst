@@ -130,7 +130,7 @@ over the L. A strap of 0.021 ohm/sq and 2.2 um (0.0095 ohm/um) fed every
 0.04 mV, against the 10.8 mV budget of the top. The rest of the budget is
 left for the top's own rails and straps below TopMetal1. Scaled by the
 current of the fast corner, the measured drops become about 0.95 mV in the
-partition and 1.5 mV at the top (estimates, no IR run was made at that
+partition and 1.3 mV at the top (estimates, no IR run was made at that
 corner).
 
 --------------------------------
@@ -481,9 +481,10 @@ and the four partitions.
 8. Items the Sign-off Did Not Check
 -----------------------------------
 
-The sign-off of ``vesoul_eq`` is OPEN, because its mutant check catches 22
-of 30 mutants against a bar of 85%, and the block as a whole is not signed
-off. The partition's sign-off passes. The items that the whole sign-offs and
+The sign-off of ``vesoul_eq`` is OPEN, because its mutant check caught 23
+of 30 mutants in the release run against a bar of 85% (24 of 30 in a later
+CI run, with a case added after the release), and the block as a whole is
+not signed off. The partition's sign-off passes. The items that the whole sign-offs and
 the project's own checks left out are given in the following table.
 
 +-------------------------------+----------------------------------------------------------+
@@ -515,7 +516,7 @@ the project's own checks left out are given in the following table.
 |                               | LEF's spacing.                                           |
 +-------------------------------+----------------------------------------------------------+
 | Equivalence                   | Only with ``scan_en`` = 0 and without ``scan_out``. At   |
-|                               | the RTL 722 of the top's 17,371 and 355 of the           |
+|                               | the RTL 721 of the top's 17,371 and 355 of the           |
 |                               | partition's 9,771 compare points rest on 20,000 random   |
 |                               | cycles and are not proved.                               |
 +-------------------------------+----------------------------------------------------------+
