@@ -33,3 +33,5 @@ signoff-clean-028bbd5,eq_branch,signoff,0.668,0.000,0.117,0,0,1014517
 signoff-clean-028bbd5,vesoul_eq,signoff,0.333,0.000,0.103,43,0,7046064
 release-fa0d5c8,eq_branch,signoff,0.668,0.000,0.117,0,0,1014517
 release-fa0d5c8,vesoul_eq,signoff,0.519,0.000,0.110,44,0,7060045
+after-release-5f110a8,vesoul_eq,signoff,0.519,0.000,0.110,44,0,7060045
+after-release-5f110a8,eq_branch,signoff,0.668,0.000,0.117,0,0,1014517

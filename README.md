@@ -82,8 +82,10 @@ the figure stayed at 23 of 30 (runs/mutants_residual_carry.txt). That
 proof has completed in some runs of the same commit and not in others. In
 the CI run of commit d0e87f7 it completed, and the top caught 24 of 30
 mutants (80%, bar 85%; runs/ci.rst); the six survivors are those argued
-unobservable in `signoff/pending`. No whole sign-off has been run since
-the release.
+unobservable in `signoff/pending`. A whole `make signoff` at commit
+5f110a8 (runs/after_release.rst) gives the same verdicts as the release
+run, SIGNOFF PASS for `eq_branch` and SIGNOFF OPEN for `vesoul_eq` with 24
+of 30 mutants caught, and the same figures in every other check.
 
 The hand-off views are built by `make views` into `build/views/` (merged
 GDS, L-shaped LEF, Liberty at three corners, netlists, SPEF, stand-alone
