@@ -18,8 +18,9 @@ flow and layouts are those of the release.
 
 ``make signoff SIGNOFF_JOBS=11`` was run once in the working checkout at
 commit ``5f110a8``, from 23:15:24 UTC on 2026-12-24 to 00:48:12 UTC on
-2026-12-25 (5,568 s),
-with the layouts rebuilt into a build folder that held none before. Only
+2026-12-25 (5,568 s). Its layouts had been built just before, from
+23:11 to 23:15, by ``make signoff-layouts`` into an empty build folder, and
+were reused. Only
 the integration notes changed in a commit during the run. The rebuilt DEF
 and netlist of both levels are equal byte for byte to those of the release
 run. The lock check ran and passed at both levels here, because the
