@@ -122,7 +122,7 @@ not checked. Unused bits read 0.
 
 The register map is given in the following table. The column Reset by names
 the reset that returns each register to its reset value, and the other reset
-leaves it unchanged.
+leaves it unchanged. WC marks a counter that a write clears.
 
 =========  ===========  ======  ==========  ============  ================================
 Address    Name         Access  Reset       Reset by      Content
@@ -131,8 +131,8 @@ Address    Name         Access  Reset       Reset by      Content
 0x004      CTRL         RW      0x00000000  ``presetn``   enable and constellation
 0x008      NOISE        RW      0x00000010  ``presetn``   noise term
 0x00C      STATUS       RO/W1C  0x00000000  ``eq_rst_n``  state, sticky errors
-0x010      DROPS        RO      0x00000000  ``eq_rst_n``  dropped symbols
-0x014      SYMBOLS      RO      0x00000000  ``eq_rst_n``  sent symbols
+0x010      DROPS        RO/WC   0x00000000  ``eq_rst_n``  dropped symbols
+0x014      SYMBOLS      RO/WC   0x00000000  ``eq_rst_n``  sent symbols
 =========  ===========  ======  ==========  ============  ================================
 
 The fields are given in the following table.
@@ -149,8 +149,8 @@ STATUS       [2]      sat        W1C     0      l1 or l2 saturated
 STATUS       [3]      clamp      W1C     0      a pivot was clamped to the noise term
 STATUS       [4]      busy       RO      0      an admitted symbol is not yet finished
 STATUS       [5]      cfg_ok     RO      0      ``eq_clk`` side holds a configuration
-DROPS        [15:0]   drops      RO      0      dropped symbols, saturating at 65,535
-SYMBOLS      [15:0]   symbols    RO      0      sent symbols, wrapping
+DROPS        [15:0]   drops      RO/WC   0      dropped symbols, saturating at 65,535
+SYMBOLS      [15:0]   symbols    RO/WC   0      sent symbols, wrapping
 ===========  =======  =========  ======  =====  ==================================================
 
 CTRL and STATUS are written by byte 0. NOISE is written by bytes 0 and 1, and
@@ -160,10 +160,20 @@ section 5.6 of the specification. STATUS bits [3:1] are cleared
 by a write with ``apb_pstrb[0]`` = 1 and a 1 in the bit, and the other bits of
 STATUS ignore writes. DROPS counts every failed symbol of section 7 of the
 specification, those dropped while CTRL.enable = 0 or before cfg_ok included.
-SYMBOLS is incremented by the accepted beat with ``dm_last``. DROPS, SYMBOLS
-and the sticky bits are cleared only by ``eq_rst_n``, and the sticky bits also
-by W1C. STATUS reads 0x00000020 once the configuration has arrived after a
-reset and nothing else has happened.
+SYMBOLS is incremented by the accepted beat with ``dm_last``.
+
+A write to DROPS or SYMBOLS with ``apb_pstrb[0]`` = 1 clears that counter
+alone, whatever the data written. A write with ``apb_pstrb[0]`` = 0 changes
+nothing. Both end with ``apb_pslverr`` = 0. The clear travels to the ``eq_clk``
+counter with the W1C clears of section 6, and the datapath, the other counter
+and the symbols in flight are not disturbed. A cleared counter counts again
+from 0, and a saturated DROPS counts again after a clear. ``eq_rst_n`` clears
+DROPS, SYMBOLS and the sticky bits too, and ``presetn`` clears none of them.
+STATUS reads 0x00000020 once the configuration has arrived after a reset and
+nothing else has happened.
+
+The counter clear was added in Release 1.1. In Release 1.0 both counters are
+read-only, and a write to them is ignored with ``apb_pslverr`` = 0.
 
 No register has a side effect on a read. CTRL and NOISE read back the register
 file, which leads the ``eq_clk`` copy by the crossing latency of section 6.
@@ -179,35 +189,49 @@ wait in the output FIFO for ``dm_ready``.
 The register file holds the configuration (enable, qam16 and noise) in the
 ``pclk`` domain. The ``eq_clk`` side holds a copy, taken over by a request and
 acknowledge handshake that carries the whole configuration and the pending
-W1C clears in one held word. A transfer is started when the channel is idle
-and a CTRL or NOISE write, a W1C or a reset release is pending. The word always
-carries the current register values, so a write made during a transfer is sent
-after it and the last write wins. W1C clears accumulate until they are sent.
+clears in one held word. The word has 23 bits: noise (16), qam16, enable, the
+three W1C clears of STATUS and the clears of DROPS and SYMBOLS. A transfer is
+started when the channel is idle and a CTRL or NOISE write, a clear or a reset
+release is pending. The word always carries the current register values, so a
+write made during a transfer is sent after it and the last write wins. Clears
+accumulate until they are sent, so two clears of one bit or counter before a
+transfer make one clear. Each transfer carries every clear pending at its
+launch, so a clear waits for one transfer in flight at most.
+A clear reaches the ``eq_clk`` side with its transfer and acts one cycle
+after the capture, on the sticky bit or counter that it names.
 The write is registered once in the ``pclk`` domain before it can start a
 transfer, so a transfer starts no earlier than the 2nd ``pclk`` edge after the
 end of the access phase. STATUS, DROPS and SYMBOLS reach the ``pclk`` domain as
 one snapshot through a second handshake that repeats continuously.
 
-Both ends of each handshake, the word in flight and the pending W1C clears are
+Both ends of each handshake, the word in flight and the pending clears are
 cleared by ``eq_rst_n``. ``presetn`` clears only the register file and the
-request to send, so a transfer in flight still completes. A W1C accepted at
-least one ``pclk`` cycle before ``presetn`` fell is kept and sent after the
-release together with the reset values.
+request to send, so a transfer in flight still completes. A W1C or counter
+clear accepted at least one ``pclk`` cycle before ``presetn`` fell is kept and
+sent after the release together with the reset values.
 
 The worst-case latencies are given in the following table (``eq_clk``
 8.474 ns, ``pclk`` 20 ns).
 
-================================================  ==================================
-Path                                              Worst case
-================================================  ==================================
-write (end of access phase) to ``eq_clk`` copy    2 ``pclk`` + 4 ``eq_clk``, 74 ns
-transfer round trip                               4 ``eq_clk`` + 3 ``pclk``, 95 ns
-write during a transfer to ``eq_clk`` copy        150 ns
-W1C to sticky bit cleared                         2 ``pclk`` + 5 ``eq_clk``, 83 ns
-W1C to cleared bit seen in a STATUS read          260 ns
-age of a STATUS, DROPS or SYMBOLS read            155 ns
-``eq_rst_n`` release to cfg_ok = 1                150 ns
-================================================  ==================================
+===================================================  ===========================================
+Path                                                 Worst case
+===================================================  ===========================================
+write (end of access phase) to ``eq_clk`` copy       2 ``pclk`` + 4 ``eq_clk``, 74 ns
+transfer round trip                                  4 ``eq_clk`` + 3 ``pclk``, 95 ns
+write during a transfer to ``eq_clk`` copy           150 ns
+W1C or counter clear to bit or counter cleared       2 ``pclk`` + 5 ``eq_clk``, 83 ns
+clear during a transfer to bit or counter cleared    1 ``pclk`` + 95 ns + 5 ``eq_clk``, 160 ns
+clear to a read that shows it, channel idle          260 ns
+clear to a read that shows it, transfer in flight    340 ns
+age of a STATUS, DROPS or SYMBOLS read               155 ns
+``eq_rst_n`` release to cfg_ok = 1                   150 ns
+===================================================  ===========================================
+
+A clear is seen by the first read of its register whose setup phase ends
+that long after the end of the clear's access phase. The counter read then
+holds only the events counted after the clear. The clear paths take one
+``eq_clk`` cycle more than a configuration write, because the clear acts in
+the cycle after the capture.
 
 Software must wait for STATUS.cfg_ok = 1 after a reset, or 1 us, before it
 expects symbols to be admitted.
@@ -364,7 +388,8 @@ The outcomes of each reset at the ports are given in the following table.
 | ``pclk``                           |                                                                |
 +------------------------------------+----------------------------------------------------------------+
 | APB access whose setup phase ended | Completes normally. A CTRL or NOISE write is stored and sent   |
-| before ``eq_rst_n`` fell           | after the reset, and a W1C is lost.                            |
+| before ``eq_rst_n`` fell           | after the reset. A W1C or counter clear is lost, and the reset |
+|                                    | clears the sticky bits and both counters itself.               |
 +------------------------------------+----------------------------------------------------------------+
 | ``eq_rst_n`` released              | The register file sends its configuration again, and cfg_ok    |
 |                                    | follows within 150 ns. APB accesses other than ID are accepted |
@@ -442,7 +467,43 @@ given in the following table.
 | W1C and a CTRL or NOISE write      | Carried in one transfer or in consecutive ones. The order is   |
 | close together                     | free.                                                          |
 +------------------------------------+----------------------------------------------------------------+
-| STATUS read soon after a W1C       | Can still show the bit set for up to 260 ns.                   |
+| STATUS read soon after a W1C       | Can still show the bit set for up to 260 ns, or 340 ns with a  |
+|                                    | transfer in flight.                                            |
++------------------------------------+----------------------------------------------------------------+
+| Counter clear in the same          | The count is kept. The counter reads 1 after that cycle, so no |
+| ``eq_clk`` cycle as a count of     | event is lost.                                                 |
+| that counter                       |                                                                |
++------------------------------------+----------------------------------------------------------------+
+| Counter clear while a transfer is  | The clear waits with the pending clears and is carried by the  |
+| in flight                          | next transfer, so the counter is cleared within 160 ns of the  |
+|                                    | end of the access phase. The counter keeps counting until      |
+|                                    | then.                                                          |
++------------------------------------+----------------------------------------------------------------+
+| DROPS clear while DROPS is         | DROPS returns to 0, or to 1 with a drop in that cycle, and     |
+| saturated at 65,535                | counts again from there.                                       |
++------------------------------------+----------------------------------------------------------------+
+| Clears of DROPS and SYMBOLS, and a | Carried in one transfer or in consecutive ones. Each acts on   |
+| W1C of STATUS, close together      | its own bit or counter alone, and the order is free.           |
++------------------------------------+----------------------------------------------------------------+
+| Counter clear and ``presetn``      | A clear accepted at least one ``pclk`` cycle before            |
+| falling                            | ``presetn`` fell is kept and sent after the release with the   |
+|                                    | reset values. One accepted in the last ``pclk`` cycle before   |
+|                                    | ``presetn`` fell can be lost. An access while ``presetn`` is   |
+|                                    | asserted is refused and clears nothing.                        |
++------------------------------------+----------------------------------------------------------------+
+| Counter clear in the first cycle   | Refused with ``apb_pslverr`` = 1 and no effect until the       |
+| after the ``eq_rst_n`` release     | ``pclk`` domain sees the ``eq_clk`` domain run (section 8). A  |
+|                                    | clear accepted after that is carried by the transfer that      |
+|                                    | resends the configuration or by the one after it.              |
++------------------------------------+----------------------------------------------------------------+
+| Counter clear in the first cycle   | Refused until the setup phase that ends on the 3rd ``pclk``    |
+| after the ``presetn`` release      | edge. A clear accepted then is carried by the transfer of the  |
+|                                    | reset values or by the one after it. The counters kept         |
+|                                    | counting through the ``presetn`` reset, and only the clear     |
+|                                    | returns them to 0.                                             |
++------------------------------------+----------------------------------------------------------------+
+| Read of DROPS or SYMBOLS soon      | Can still return the old count for up to 260 ns, or 340 ns     |
+| after its clear                    | with a transfer in flight (section 6).                         |
 +------------------------------------+----------------------------------------------------------------+
 | Read of STATUS, DROPS or SYMBOLS   | Returns one snapshot, taken in a single ``eq_clk`` cycle, so a |
 | while a bit or counter changes     | register is never read half old and half new. Reads of two     |

@@ -1255,9 +1255,56 @@ slgcp_1, the fillers, decaps, tie cells and the antenna diode stay. The scan
 flops sdfrbpq_2 and sdfrbp_2 and the clock gate slgcp_1 used by the design are
 all on the list.
 
--------------------------
-16. Status of the Figures
--------------------------
+---------------------------------
+16. Counter Clear in Release 1.1
+---------------------------------
+
+16.1 Function
+~~~~~~~~~~~~~
+
+Release 1.1 lets software clear DROPS and SYMBOLS without a reset. A write to
+DROPS (0x010) or SYMBOLS (0x014) with ``apb_pstrb[0]`` = 1 clears that counter
+alone, and the data written is ignored. A write with ``apb_pstrb[0]`` = 0
+changes nothing. Reset values, the other registers, the ports, throughput and
+every port budget are those of Release 1.0. The register file and the outcome
+of each meeting are given in the interface description, sections 5, 6 and 9.
+
+16.2 Path to the Counters
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A counter clear takes the path of a W1C clear of STATUS. The register file
+registers the write as a one-cycle clear with a mask of five bits, three for
+the sticky bits and one for each counter. The mask accumulates in the pending
+clears on the ``pclk`` side until a transfer of the configuration handshake
+carries it, so the held word grows from 21 to 23 bits. On the ``eq_clk`` side
+the captured mask acts one cycle after the capture. A counter then loads 0,
+or 1 if its own event comes in that cycle, so a count in the cycle of a clear
+is never lost. DROPS saturates at 65,535 as before and counts again after a
+clear. The crossing keeps its scheme: the two added word bits are held from
+the request toggle until the acknowledge and captured with the others.
+
+The worst case from the end of the access phase to the cleared counter is
+2 ``pclk`` + 5 ``eq_clk`` cycles (83 ns) on an idle channel. With a transfer
+in flight the clear waits for its round trip of at most 4 ``eq_clk`` +
+3 ``pclk`` cycles, which gives 160 ns. A read shows the clear once a status
+snapshot taken after it has reached the ``pclk`` copy, whose age is at most
+155 ns, so the first read whose setup phase ends 260 ns after the write, or
+340 ns with a transfer in flight, shows the cleared counter.
+
+16.3 Reset and Meeting Cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pending clears are cleared by ``eq_rst_n`` with the rest of the
+handshake, and the counters are then 0 anyway. ``presetn`` clears the
+register file's one-cycle clear but not the pending clears, so a clear
+accepted at least one ``pclk`` cycle before ``presetn`` fell is sent after the
+release with the reset values. While either domain is in reset, as seen in
+``pclk``, a write to DROPS or SYMBOLS is refused with ``apb_pslverr`` = 1 and
+clears nothing, as every access to an ``eq_clk`` register is.
+
+--------------------------
+17. Status of the Figures
+--------------------------
 
 The sizes, margins and budgets of this specification are derived by hand from
 the kit's LEF and Liberty files, the synthesized netlists and the layout
