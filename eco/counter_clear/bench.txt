@@ -1,0 +1,2 @@
++test=counter_clear
++test=clear_crossing
