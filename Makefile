@@ -239,7 +239,8 @@ early-top: $(TOP_NETLIST)
 # the feed points of the top compared with the committed ones. Then the
 # sign-off runs on each level, one after the other, the project's own
 # checks run on the final layouts, and the hand-off views are written
-# and checked. Every step runs before a failure is reported.
+# and checked. The ECO is then laid into the routed top, signed off and
+# checked the same way. Every step runs before a failure is reported.
 OWN_CHECKS := scan-shift reset-x flat-timing sram-hold clock-report reset-paths layout-checks
 
 signoff-layouts:
@@ -253,7 +254,7 @@ signoff: signoff-layouts
 	status=0; \
 	$(SIGNOFF) run signoff/eq_branch.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eq_branch || status=1; \
 	$(SIGNOFF) run signoff/vesoul_eq.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vesoul_eq || status=1; \
-	for check in $(OWN_CHECKS) views check-views; do \
+	for check in $(OWN_CHECKS) views check-views eco eco-signoff eco-checks; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -262,10 +263,11 @@ signoff: signoff-layouts
 # Release
 # --------------------------------------------------------------
 
-# The whole sign-off, then each level again under the release bars in a
-# folder of its own, then the views and their check. Each step is timed,
-# and every step runs before a failure is reported.
-RELEASE_STEPS := signoff release-branch release-top views check-views
+# The whole sign-off, then each configuration again under the release
+# bars in a folder of its own, then the hand-off views of the ECO layout
+# and their check. Each step is timed, and every step runs before a
+# failure is reported.
+RELEASE_STEPS := signoff release-branch release-top eco-release eco-views
 
 release:
 	@status=0; \
@@ -287,9 +289,9 @@ release-top:
 # --------------------------------------------------------------
 
 # One step at a time, each timed, with the short ones first and the
-# mutants last.
+# mutants last. The ECO's bench runs on its patched sources.
 CI_STEPS := synth pnr-branch-gpl check-placed-branch pnr-branch-check audit \
-            equiv-branch early-branch early-top bench
+            equiv-branch early-branch early-top bench eco-bench
 
 ci: versions
 	@for step in $(CI_STEPS); do \
