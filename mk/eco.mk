@@ -174,12 +174,15 @@ eco-views: eco
 	$(MAKE) --no-print-directory views $(ECO_CHECK_VARS)
 	$(MAKE) --no-print-directory check-views $(ECO_CHECK_VARS)
 
+# The ECO's cells, highlighted in the routed top around them
 eco-picture: eco
 	PICTURE_DEF=$(ECO_PNR)/routed.def PICTURE_LEFS="$(TOP_LEFS)" \
-	PICTURE_PNG=$(ECO_BUILD)/vesoul_eq_eco_routed.png QT_QPA_PLATFORM=offscreen \
-	    $(PICTURE_EXE) -gui -exit flow/hooks/routed_picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
+	PICTURE_CELLS='eco_* u_apb.clear_mask_q* u_cdc.clear_pending* u_cdc.clear_hold* u_cdc.launch_word*' PICTURE_REACH=250 \
+	PICTURE_PNG=$(ECO_BUILD)/vesoul_eq_eco_cells.png QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_EXE) -gui -exit scripts/eco_picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
 	    || { tail -5 $(ECO_BUILD)/picture.log; exit 1; }
-	@echo "Picture in $(ECO_BUILD)/vesoul_eq_eco_routed.png; copy it to runs/ once looked at"
+	grep '^eco_picture' $(ECO_BUILD)/picture.log
+	@echo "Picture in $(ECO_BUILD)/vesoul_eq_eco_cells.png; copy it to runs/ once looked at"
 
 # --------------------------------------------------------------
 # Timing of the touched registers

@@ -26,3 +26,17 @@ vesoul_eq,setup_slack_ns,0.519486
 vesoul_eq,synth_cells,38421
 vesoul_eq,timed_endpoints,33448
 vesoul_eq,wire_length_um,4.20228e+06
+vesoul_eq-counter_clear,bench_symbol_cycles,13825
+vesoul_eq-counter_clear,cell_area_um2,770777
+vesoul_eq-counter_clear,core_area_um2,1.88831e+07
+vesoul_eq-counter_clear,die_area_um2,1.88831e+07
+vesoul_eq-counter_clear,excepted_endpoints,11046
+vesoul_eq-counter_clear,exceptions,8
+vesoul_eq-counter_clear,hold_slack_ns,0.110116
+vesoul_eq-counter_clear,max_delays_ns,48.474
+vesoul_eq-counter_clear,period_ns,8.474
+vesoul_eq-counter_clear,power_mw,134.552
+vesoul_eq-counter_clear,setup_slack_ns,0.519485
+vesoul_eq-counter_clear,synth_cells,38679
+vesoul_eq-counter_clear,timed_endpoints,33496
+vesoul_eq-counter_clear,wire_length_um,4.2335e+06
