@@ -254,7 +254,7 @@ signoff: signoff-layouts
 	status=0; \
 	$(SIGNOFF) run signoff/eq_branch.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eq_branch || status=1; \
 	$(SIGNOFF) run signoff/vesoul_eq.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vesoul_eq || status=1; \
-	for check in $(OWN_CHECKS) views check-views eco eco-signoff eco-checks; do \
+	for check in $(OWN_CHECKS) views check-views eco-cases eco eco-signoff eco-checks; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

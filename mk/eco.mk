@@ -107,7 +107,8 @@ ECO_LAYOUT_INPUTS = $(ECO_START) $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/scan_
     $(ECO_SETTINGS) flow/vesoul_eq/config.mk $(call pnr_hooks,vesoul_eq) $(APPROVED_CELLS) \
     $(BRANCH_VIEWS)/eq_branch.lef $(BRANCH_GDS)
 
-$(ECO_PNR)/inputs.sha: FORCE
+$(ECO_PNR)/inputs.sha: FORCE $(ECO_NETLIST)
+	@test -f $(ECO_START) || { echo "$(ECO_START) is missing: run make signoff-layouts first"; exit 1; }
 	$(call stamp,$(ECO_LAYOUT_INPUTS),eco layout)
 
 $(ECO_PNR)/routed.def: $(ECO_PNR)/inputs.sha
