@@ -224,3 +224,84 @@ recomputed and showed no fault. The product stage of the pivot loop is tight,
 at about 7.9 to 8.2 ns of the 8.474 ns period with a 20 x 16 multiplier, so
 the multiplier is kept at 16 x 16 bits, and normalize and seed may be merged
 if placed timing misses.
+
+-------------------------------------
+3. Review of the Counter Clear Change
+-------------------------------------
+
+The counter clear of Release 1.1 (section 16 of the specification) was
+reviewed while its layout was built. Cases were worked through the
+specification, the interface description and the RTL patch, across the
+configuration crossing and the counters, and run in a zero-delay bench of
+the register file and the crossing with random APB traffic, resets at 14
+points of the clear's path and phase sweeps of both clocks. C1 to C3 are its findings, and C4 is a fault
+outside the change that it found on the way. The test runs named are those
+of the ECO's testbench, which passed in the ECO configuration's bench check.
+
+The findings are listed in the following table.
+
+
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| ID   | Failing case                             | Severity | Fix                                  | Covered by                           |
++======+==========================================+==========+======================================+======================================+
+| C1   | presetn falls about 0.2 ns before a pclk | medium   | None in the RTL. The crossing is     | No project test. The zero-delay      |
+|      | edge on which a transfer launches, 60 ns |          | there since Release 1.0 for CTRL,    | testbench cannot show it, and the    |
+|      | after a DROPS clear was accepted behind  |          | NOISE and W1C, and removing it needs | sign-off does not judge reset-domain |
+|      | a NOISE write. The launch enable comes   |          | the register file's reset to assert  | crossings. The review showed both    |
+|      | from a flop that presetn clears at once, |          | on a pclk edge or a handshake ahead  | outcomes in its own bench with a     |
+|      | while request, clear_pending and         |          | of the reset, which changes the      | modelled skew, which is not kept. A  |
+|      | launch_word are cleared by eq_rst_n      |          | ports' reset behaviour. The          | gate-level run with SDF timing that  |
+|      | alone. With a skew of 0.25 ns between    |          | interface description (section 6 and | steps presetn across the launch edge |
+|      | them, request toggles with the clear in  |          | the presetn row of section 9) and    | would show it and is not run.        |
+|      | the word while clear_pending keeps it,   |          | section 16.3 of the specification    |                                      |
+|      | so DROPS is cleared again after the      |          | state the window.                    |                                      |
+|      | release and 45 drops are lost. With the  |          |                                      |                                      |
+|      | skew the other way the clear is never    |          |                                      |                                      |
+|      | sent. A word can also be resent with the |          |                                      |                                      |
+|      | previous transfer's clears.              |          |                                      |                                      |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| C2   | A counter clear accepted first after the | low      | The row of section 9 now says that   | clear_crossing: clears in the 1st    |
+|      | eq_rst_n release. The resend of the      |          | such a clear is carried by a later   | and 3rd cycle after the release are  |
+|      | configuration launches on the 3rd or 4th |          | transfer, within 160 ns of the end   | refused and clear nothing, and one   |
+|      | pclk edge, and the first accepted setup  |          | of its access phase.                 | on the 8th edge is accepted and      |
+|      | phase ends on the 5th, so the clear can  |          |                                      | clears (run, passes). Which transfer |
+|      | never ride in the resend, as the row of  |          |                                      | carries it is not checked.           |
+|      | section 9 allowed.                       |          |                                      |                                      |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| C3   | A counter clear and a CTRL or NOISE      | low      | The W1C row of section 9 now names   | counter_clear: clears right after a  |
+|      | write close together had no row in       |          | counter clears too: one transfer, or | NOISE write and right after a CTRL   |
+|      | section 9, which named only W1C.         |          | consecutive ones in the order of the | write, each checked against the      |
+|      |                                          |          | writes.                              | model with the other counter, STATUS |
+|      |                                          |          |                                      | and the output (run, passes). The    |
+|      |                                          |          |                                      | other order is not run.              |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| C4   | Outside the change: eq_rst_n falls at    | low      | None. The same reset-domain crossing | No project test, for the reason      |
+|      | the end of the setup phase of a CTRL     |          | as C1, at eq_rst_n, and in the       | given for C1.                        |
+|      | write. eq_ready is cleared at once and   |          | design since Release 1.0.            |                                      |
+|      | feeds the access decision, so the write  |          |                                      |                                      |
+|      | can end with apb_pslverr = 0 and not be  |          |                                      |                                      |
+|      | stored.                                  |          |                                      |                                      |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+
+The latencies of section 6 of the interface description were recomputed
+cycle by cycle from the RTL, with one more cycle at each synchronizer for a
+metastable first stage, and measured in the bench over swept phases. Every
+stated bound holds, as the following table shows.
+
+=================================================  ==========  ==========  ======
+Path                                               Bench (ns)  Hand (ns)   Stated
+=================================================  ==========  ==========  ======
+clear to bit or counter cleared, idle channel      73.9        82.4        83
+clear during a transfer to bit or counter cleared  130.2       142.4       160
+clear to a read that shows it, idle channel        220         240         260
+clear to a read that shows it, transfer in flight  260         300         340
+age of a STATUS, DROPS or SYMBOLS read             135.3       143         155
+=================================================  ==========  ==========  ======
+
+The random traffic (16 runs of 3,000 to 8,000 operations) lost no clear,
+applied none that was not written, never cleared the other counter and never
+showed a read 260 ns after a clear holding more events than had arrived
+since. A clear and a count in the same ``eq_clk`` cycle left the counter at
+1, and a saturated DROPS cleared with a drop in that cycle read 1. The
+23-bit word is loaded only at a launch and held until the acknowledge
+returns, and the two added bits are captured with the others.

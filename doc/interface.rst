@@ -210,6 +210,16 @@ request to send, so a transfer in flight still completes. A W1C or counter
 clear accepted at least one ``pclk`` cycle before ``presetn`` fell is kept and
 sent after the release together with the reset values.
 
+The request to send is a flop that ``presetn`` clears at once, while the
+flops that a launch loads are cleared by ``eq_rst_n`` alone. If ``presetn``
+falls within about 1 ns before a ``pclk`` edge on which a transfer launches,
+those flops can take the launch differently. A clear pending then can be
+lost or act twice, and the word can carry CTRL and NOISE fields that are
+partly reset. The next transfer after the release carries the reset values
+of CTRL and NOISE again, but a lost or repeated counter clear is not
+repaired. This reset-domain crossing has been in the design since
+Release 1.0, and the sign-off does not judge reset-domain crossings.
+
 The worst-case latencies are given in the following table (``eq_clk``
 8.474 ns, ``pclk`` 20 ns).
 
@@ -464,8 +474,8 @@ given in the following table.
 | W1C in the same cycle as a new     | The event wins and the bit stays set.                          |
 | event of that bit                  |                                                                |
 +------------------------------------+----------------------------------------------------------------+
-| W1C and a CTRL or NOISE write      | Carried in one transfer or in consecutive ones. The order is   |
-| close together                     | free.                                                          |
+| W1C or counter clear and a CTRL or | Carried in one transfer, or in consecutive ones in the order   |
+| NOISE write close together         | of the writes.                                                 |
 +------------------------------------+----------------------------------------------------------------+
 | STATUS read soon after a W1C       | Can still show the bit set for up to 260 ns, or 340 ns with a  |
 |                                    | transfer in flight.                                            |
@@ -488,13 +498,18 @@ given in the following table.
 | Counter clear and ``presetn``      | A clear accepted at least one ``pclk`` cycle before            |
 | falling                            | ``presetn`` fell is kept and sent after the release with the   |
 |                                    | reset values. One accepted in the last ``pclk`` cycle before   |
-|                                    | ``presetn`` fell can be lost. An access while ``presetn`` is   |
-|                                    | asserted is refused and clears nothing.                        |
+|                                    | ``presetn`` fell can be lost. If ``presetn`` falls within      |
+|                                    | about 1 ns before the edge on which the clear's transfer       |
+|                                    | launches, the clear can be lost or act twice (section 6). An   |
+|                                    | access while ``presetn`` is asserted is refused and clears     |
+|                                    | nothing.                                                       |
 +------------------------------------+----------------------------------------------------------------+
 | Counter clear in the first cycle   | Refused with ``apb_pslverr`` = 1 and no effect until the       |
-| after the ``eq_rst_n`` release     | ``pclk`` domain sees the ``eq_clk`` domain run (section 8). A  |
-|                                    | clear accepted after that is carried by the transfer that      |
-|                                    | resends the configuration or by the one after it.              |
+| after the ``eq_rst_n`` release     | ``pclk`` domain sees the ``eq_clk`` domain run (section 8).    |
+|                                    | The first clear accepted after that comes after the transfer   |
+|                                    | that resends the configuration has launched, so it is carried  |
+|                                    | by a later transfer, within 160 ns of the end of its access    |
+|                                    | phase.                                                         |
 +------------------------------------+----------------------------------------------------------------+
 | Counter clear in the first cycle   | Refused until the setup phase that ends on the 3rd ``pclk``    |
 | after the ``presetn`` release      | edge. A clear accepted then is carried by the transfer of the  |
