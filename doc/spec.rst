@@ -1298,9 +1298,57 @@ The pending clears are cleared by ``eq_rst_n`` with the rest of the
 handshake, and the counters are then 0 anyway. ``presetn`` clears the
 register file's one-cycle clear but not the pending clears, so a clear
 accepted at least one ``pclk`` cycle before ``presetn`` fell is sent after the
-release with the reset values. While either domain is in reset, as seen in
+release with the reset values. The request to send is cleared by ``presetn``
+at once, so ``presetn`` falling just ahead of a launching ``pclk`` edge is a
+reset-domain crossing into the flops that the launch loads. A clear pending
+then can be lost or act twice. The crossing has been there since
+Release 1.0 for the configuration and the W1C clears. Removing it needs the
+register file's reset to assert on a ``pclk`` edge, or a handshake ahead of
+the reset, which changes the reset behaviour at the ports, so Release 1.1
+states the window instead (interface description, section 6). While either domain is in reset, as seen in
 ``pclk``, a write to DROPS or SYMBOLS is refused with ``apb_pslverr`` = 1 and
 clears nothing, as every access to an ``eq_clk`` register is.
+
+16.4 Functional ECO
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is built as a functional ECO on the routed database of
+Release 1.0, so that the released sources, scripts and layouts stay as they
+are. The RTL, model and testbench changes are patches, which the build
+applies to a copy of the sources. The copy is synthesized with the released
+script and settings. Registers keep their names in both netlists, so the
+changed logic is found by register. The registers whose next state the patch
+changes are the register file's clear strobe, everything that the launch of
+a transfer loads (``cfg_pending``, ``resend_pending``, ``request``,
+``clear_pending`` and ``launch_word``) and both counters. Eight registers
+are added: bits 3 and 4 of ``clear_mask_q``, ``clear_pending``,
+``clear_hold`` and bits 21 and 22 of ``launch_word``.
+
+The data cone of each of these registers in the new netlist is copied into
+the routed database, with its inputs taken from the same registers, macros,
+partitions and port buffers there. The old cones are then swept, and a gate
+that drives nothing is removed. The new cells start at the mean position of
+the cells they connect to and are legalized with every other cell locked. An
+added flop takes the clock leaf, reset and scan enable of a neighbour of the
+same clock and reset, and enters that neighbour's scan chain just ahead of
+it. Repair may size and buffer only the new cells and the nets they touch,
+and only those nets are routed again. The partitions, SRAMs, pins, power
+grid and clock tree do not move.
+
+The change of the layout is given in the following table, from the ECO run
+of the run record Counter Clear ECO on the Routed Top.
+
+=============================  ==========================================
+Item                           Change
+=============================  ==========================================
+Registers changed, added       60, 8
+Gates of the new cones         310
+Cells added, removed           309, 145 (sign-off frozen check)
+Cells resized or moved         0 of the released cells
+Nets rerouted                  657 (sign-off frozen check)
+``pclk`` chain                 135 to 141 flops
+``eq_clk`` chains              1,742 to 1,743, 1,743 and 1,742 flops
+=============================  ==========================================
 
 --------------------------
 17. Status of the Figures
