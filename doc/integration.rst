@@ -481,10 +481,12 @@ and the four partitions.
 8. Items the Sign-off Did Not Check
 -----------------------------------
 
-The sign-off of ``vesoul_eq`` is OPEN, because its mutant check caught 23
-of 30 mutants in the release run against a bar of 85% (24 of 30 in a later
-CI run, with a case added after the release), and the block as a whole is
-not signed off. The partition's sign-off passes. The items that the whole sign-offs and
+The sign-off of ``vesoul_eq`` is OPEN, because its mutant check catches 23
+or 24 of 30 mutants against a bar of 85%, and the block as a whole is not
+signed off. The figure moves between runs of one commit because the proof
+of the mutant ``u_fact_odd.rdata`` has a fixed CPU limit inside the
+sign-off, which the configuration's patience does not scale. The same
+holds for the ECO configuration of Release 1.1. The partition's sign-off passes. The items that the whole sign-offs and
 the project's own checks left out are given in the following table.
 
 +-------------------------------+----------------------------------------------------------+
@@ -538,3 +540,40 @@ The DRC, LVS, equivalence, crossing, routing, power and IR items are the
 notes of the whole sign-off runs of both levels. The flat-timing and scan
 items come from the run records Timing Checks of the Routed Levels
 (section 7) and Scan Shift and Reset Simulations (section 4).
+
+----------------
+9. Release 1.1
+----------------
+
+Release 1.1 adds the counter clear of section 16 of the specification. A
+write to DROPS or SYMBOLS with ``apb_pstrb[0]`` = 1 clears that counter
+(interface description, sections 5, 6 and 9). Ports, pins, outline, supply
+pins, clocks, resets, modes and every port budget are those of Release 1.0.
+The change is a functional ECO on the routed top of Release 1.0, and the
+partitions are the released ones. The hand-off views of Release 1.1 are
+written from the ECO's database by ``make eco-views`` into
+``build/eco/counter_clear/views``, with the same files and checks as in
+section 5.
+
+The differences that the chip sees are given in the following table (run
+record Counter Clear ECO on the Routed Top).
+
+==============================  ===============================  ===============================
+Item                            Release 1.0                      Release 1.1
+==============================  ===============================  ===============================
+DROPS, SYMBOLS                  read-only                        cleared by a write with
+                                                                 ``apb_pstrb[0]`` = 1
+Scan chains of the top          1,742, 1,742, 1,742 (eq_clk),    1,743, 1,743, 1,742 (eq_clk),
+                                135 (pclk)                       141 (pclk)
+Top cells, placed               50,356                           50,520
+Power, typical corner           134.52 mW                        134.55 mW
+==============================  ===============================  ===============================
+
+The chip's scan patterns must be built for the chain lengths of the
+release that it takes. The sign-off slack, the flat timing and the IR drop
+are those of Release 1.0 (section 3), because no worst path runs through
+the changed logic. The reset-domain crossing of ``presetn`` into the launch
+of a configuration transfer (design review C1) is stated in the interface
+description, section 6. A chip that asserts ``presetn`` alone while
+software may have a counter clear in flight should clear the counter again
+after the release.

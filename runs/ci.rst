@@ -58,6 +58,40 @@ testbench runs took 45 s in all against the 40 s it asks for. A run from
 commit ``b3c419a`` with eight jobs, beside the release sign-off of the
 top and the power script, passed in 1,131 s.
 
+1.1 Run with the ECO's bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From commit ``443f72a`` on, ``make ci`` also builds the ECO's patched
+sources and runs the ECO configuration's lock, design, bench, coverage and
+mutants (``eco-bench``). That commit was run in a fresh clone with the same
+environment and an empty ``HOME``, by ``make ci SIGNOFF_JOBS=4`` rather
+than ``.ci/run``, beside the release run of Release 1.1 with its eleven
+jobs, from 06:18 to 07:03 UTC on 2026-12-25. It passed in 2,692 s. The
+steps and their times are given in the following table.
+
+=======================  ========  =======================================
+Step                     Time (s)  Result
+=======================  ========  =======================================
+synth                    45        both levels
+pnr-branch-gpl           1         reused from the placement above
+check-placed-branch      11        pass in func and shift
+pnr-branch-check         0         floorplan and scan settings pass
+audit                    3         every instance approved
+equiv-branch             8         equivalent
+early-branch             22        SIGNOFF PARTIAL, no failure
+early-top                27        SIGNOFF PARTIAL, no failure
+bench                    1,493     both levels
+eco-bench                1,082     ECO configuration, OPEN under its row
+=======================  ========  =======================================
+
+The top caught 24 of 30 mutants and the partition 28 of 30 (PASS). The ECO
+configuration's bench passed all 11 runs, coverage passed, and its mutant
+check caught 24 of 30, open under its pending row. The time of this run
+does not stand for CI, which has the machine and all its cores to itself.
+Scaled by the quiet run of section 1, whose bench step took 663 s on 15
+cores, the ECO's bench adds about 480 s, so a quiet CI run should take
+about 1,230 s (an estimate, not run).
+
 2. Placed-design check
 ----------------------
 
