@@ -152,3 +152,14 @@ run. No mutant of the sign-off's draw falls in the added or changed logic,
 so the mutant check says nothing about the new tests. The testbench's own
 trials with five broken copies of the patched RTL, each caught, and the two
 planted faults of ``signoff/vesoul_eq_eco.faults.toml`` stand in for it.
+
+A mutant-only run with another draw (``--seed 2``, excerpt in
+``runs/mutants_eco_seed2.txt``) caught 28 of 30 and 18 of 20 control
+mutants. Its one mutant in the added logic, bit 3 of the clear mask
+inverted, is caught by clear_crossing. Its survivor 109 in ``eq_cdc`` is
+old logic: with the condition inverted, ``snapshot_word`` loads while a
+snapshot is in flight and holds when one is taken, so the ``pclk`` copy is
+fresher, never wrong, in a simulation without delays. Only a check of the
+word's stability would see it, which the testbench cannot make from the
+ports, so it stays a listed weakness of the bench. The sign-off judges
+the default draw, and this run changes no figure.
