@@ -1335,8 +1335,9 @@ it. Repair may size and buffer only the new cells and the nets they touch,
 and only those nets are routed again. The partitions, SRAMs, pins, power
 grid and clock tree do not move.
 
-The change of the layout is given in the following table, from the ECO run
-of the run record Counter Clear ECO on the Routed Top.
+The change of the layout is given in the following table, from the ECO of
+the Release 1.1 run (run records Counter Clear ECO on the Routed Top and
+Release 1.1), whose frozen check gives the cell and net counts.
 
 =============================  ==========================================
 Item                           Change

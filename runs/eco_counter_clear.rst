@@ -28,7 +28,11 @@ every layout, timing and logic check (``--only frozen, equiv, rtl, ...,
 power, ir``, output ``build/signoff/eco_part2``), then the bench, coverage
 and mutants (``make eco-bench``), gate-level simulation and the planted
 faults. DRC and LVS ran only in the release run of Release 1.1, whose
-record gives the whole sign-off.
+record gives the whole sign-off. That run rebuilt the ECO in a fresh clone
+of ``b853479`` equal byte for byte to this one (DEF and netlist), and its
+whole sign-off of the ECO gave SIGNOFF OPEN with 32 checks passed, DRC
+clean in 3,504 s, LVS matched, and the mutant check open
+(``runs/signoff_vesoul_eq_eco.txt``).
 
 ----------------------
 2. Netlist Difference
