@@ -556,7 +556,7 @@ written from the ECO's database by ``make eco-views`` into
 section 5.
 
 The differences that the chip sees are given in the following table (run
-record Counter Clear ECO on the Routed Top).
+records Counter Clear ECO on the Routed Top and Release 1.1).
 
 ==============================  ===============================  ===============================
 Item                            Release 1.0                      Release 1.1
@@ -567,6 +567,7 @@ Scan chains of the top          1,742, 1,742, 1,742 (eq_clk),    1,743, 1,743, 1
                                 135 (pclk)                       141 (pclk)
 Top cells, placed               50,356                           50,520
 Power, typical corner           134.52 mW                        134.55 mW
+Model against flat timing       within 15.0 ps                   within 16.2 ps
 ==============================  ===============================  ===============================
 
 The chip's scan patterns must be built for the chain lengths of the

@@ -9,7 +9,9 @@ the tridiagonal ICI band and the Gram and matched-filter terms on time-shared
 complex multipliers. The top level (`vesoul_eq`, an L-shaped block) sums the
 branches, solves the banded system by LDL factorization and substitution, runs
 two cancellation passes and sends equalized symbols with an 8-bit reliability
-to the demapper. Control is APB4. The design holds 20 SRAMs.
+to the demapper. Control is APB4. The design holds 20 SRAMs. Release 1.1
+lets software clear the DROPS and SYMBOLS counters by an APB write, a
+functional ECO laid into the routed top of Release 1.0.
 
 <img src="runs/vesoul_eq_routed.png" width="360" alt="vesoul_eq routed on its L floorplan">
 
@@ -19,33 +21,78 @@ their outlines (two in the left arm, two in the bottom arm).
 
 ## Targets and results
 
-Measured figures name the commit and the run that made them. The whole
+Measured figures name the commit and the run that made them. The figures
+are those of Release 1.1 (runs/release_1_1.rst): the partition and the
+top with the counter-clear ECO laid into its routed database. The whole
 sign-off runs time both levels in the func and shift modes at the slow,
 typical and fast corners on extracted parasitics, and the top through the
 partition's timing views. The project's flat timing reads both levels'
-netlists and parasitics together.
+netlists and parasitics together. Where Release 1.0 differs, its figure
+is given too.
 
 | Target (specification) | Measured | Commit, run |
 |---|---|---|
-| Equalizer clock 118 MHz (8.474 ns), slow corner, 5% OCV, 250 ps setup uncertainty | sign-off setup slack +0.668 ns (eq_branch), +0.519 ns (vesoul_eq, partitions by their views); flat timing +0.225 ns | fa0d5c8, release run (both sign-offs and `flat-timing`) |
+| Equalizer clock 118 MHz (8.474 ns), slow corner, 5% OCV, 250 ps setup uncertainty | sign-off setup slack +0.668 ns (eq_branch), +0.519 ns (vesoul_eq with the ECO, partitions by their views); flat timing +0.225 ns | b853479, Release 1.1 run (sign-offs and `flat-timing` on the ECO layout) |
 | Hold, 50 ps uncertainty, slow and fast | sign-off hold slack +0.117 ns (eq_branch, fast), +0.110 ns (vesoul_eq, fast); flat timing +0.030 ns (slow) and +0.041 ns (fast), both on an SRAM data input | same runs |
 | Scan shift 25 MHz | sign-off setup slack +10.98 ns (eq_branch), +20.26 ns (vesoul_eq) at the slow corner | same runs |
 | APB 50 MHz asynchronous, 9 ns each way; branch input 4.2 ns; demapper output 3.0 ns | budgets at the mean register arrival; slack, clocks and port-skew checks pass | same runs |
 | Symbol within 14,868 cycles | 13,825 cycles (`FIGURE symbol_cycles`, two multipliers) | same runs, bench check |
-| Cell estimate 17,000 per partition, 14,000 top | 22,732 logic cells per partition at two multipliers (the nearest of 2, 3 and 4); 36,914 logic cells at the top (2.6 times the estimate; the solver's multipliers and registers dominate); 127,842 in all levels | same runs, size check |
+| Cell estimate 17,000 per partition, 14,000 top | 22,732 logic cells per partition at two multipliers (the nearest of 2, 3 and 4); 37,355 logic cells in the patched synthesis of the top (36,914 in Release 1.0; the solver's multipliers and registers dominate, 2.7 times the estimate), whose layout keeps every released cell and adds 309 and removes 145; 128,283 in all levels | same runs, size and frozen checks |
 | 20 SRAMs | 16 in the partitions, 4 at the top | RTL |
-| Outline: die area at most 1,458,000 um2 (eq_branch) and 18,884,000 um2 (vesoul_eq) | 1,457,849 um2 and 18,883,099 um2 | fa0d5c8, release run, goals check |
-| Mutants: 26 of 30 caught at each level | 28 of 30 (eq_branch); 23 of 30 (vesoul_eq, open under `signoff/pending`); 24 of 30 at the top after the release, with a later case | same runs, mutant check; 24 of 30 from d0e87f7, CI run (runs/ci.rst) |
-| Starting utilization 52% in partitions | 50.3% (flops counted as scan flops, SRAMs and keep-outs left out) | fa0d5c8, release run (`layout-checks`) |
-| Plain channels between partitions at most 30 um | 20.00 um between stacked partitions, 30.00 um from u_branch1 to the notch | fa0d5c8, release run (`layout-checks`) |
-| Hold buffers under 10% of cell area | 1.09% (eq_branch, 604 cells), 4.24% (vesoul_eq, 4,254 cells) | fa0d5c8, release run (`layout-checks`) |
+| Outline: die area at most 1,458,000 um2 (eq_branch) and 18,884,000 um2 (vesoul_eq) | 1,457,849 um2 and 18,883,099 um2 | b853479, Release 1.1 run, goals check |
+| Mutants: 26 of 30 caught at each level | 28 of 30 (eq_branch); 23 or 24 of 30 at the top by run, 24 in this run (open under `signoff/pending`, see below) | same runs, mutant check |
+| Starting utilization 52% in partitions | 50.3% (flops counted as scan flops, SRAMs and keep-outs left out) | b853479, Release 1.1 run (`layout-checks`) |
+| Plain channels between partitions at most 30 um | 20.00 um between stacked partitions, 30.00 um from u_branch1 to the notch | b853479, Release 1.1 run (`layout-checks`) |
+| Hold buffers under 10% of cell area | 1.09% (eq_branch, 604 cells), 4.23% (vesoul_eq, 4,250 cells; 4.24% in Release 1.0) | b853479, Release 1.1 run (`layout-checks`) |
 | Static IR drop 3% per rail (2.0% partition, 1.0% top) | 0.068% (VSS; VDD 0.057%) in the partition, fed over its TopMetal1 pins; 0.094% (VDD; VSS 0.093%) at the top, fed at 840 VDD and 807 VSS crossings with the chip's TopMetal2 straps (estimate: the partitions count with their own run's power) | same runs, ir check |
-| Power | 25.5 mW per partition, 134.5 mW for the block (typical corner, workload test) | same runs, power check |
-| Power at the other corners | block 111.8 mW slow, 172.8 mW fast (estimates: nominal parasitics, typical-corner activity) | fa0d5c8, release run, `make power-corners` on its layouts and activity (runs/power_corners.rst) |
-| Full scan and clock gating | 4 chains per partition, 3 eq_clk and 1 pclk chain at the top; shift simulation of all 20 chains passes | fa0d5c8, release run (`scan-shift`) |
-| No instance outside the approved cell list | audit passes on both final netlists and DEFs, fill, antenna and tie cells included (581,811 instances) | fa0d5c8, release run (`layout-checks`) |
-| DRC and LVS | eq_branch: 0 DRC markers (extra rules included, density not checked), LVS matched; vesoul_eq: 0 DRC markers (extra rules included, density not checked, 4,609 s of DRC), LVS matched with the partitions and SRAMs as black boxes | same runs |
-| Hand-off views | every view reads back; the top's Liberty model agrees with flat timing at its ports within 15.0 ps (tolerance 20 ps), slow and fast | fa0d5c8, release run (`check-views`) |
+| Power | 25.5 mW per partition, 134.55 mW for the block (typical corner, workload test; 134.52 mW in Release 1.0) | same runs, power check |
+| Power at the other corners | block 111.8 mW slow, 172.8 mW fast in Release 1.0 (estimates: nominal parasitics, typical-corner activity); not run on the ECO layout | fa0d5c8, Release 1.0 run, `make power-corners` (runs/power_corners.rst) |
+| Full scan and clock gating | 4 chains per partition, 3 eq_clk and 1 pclk chain at the top (1,743, 1,743, 1,742 and 141 flops with the ECO); shift simulation of all 20 chains passes | b853479, Release 1.1 run (`scan-shift` on the ECO netlist) |
+| No instance outside the approved cell list | audit passes on both final netlists and DEFs, fill, antenna and tie cells included | b853479, Release 1.1 run (`layout-checks`) |
+| DRC and LVS | 0 DRC markers and LVS matched at both levels and on the ECO's GDS (extra rules included, density not checked); the top's LVS takes the partitions and SRAMs as black boxes | same runs |
+| Hand-off views | every view reads back; the top's Liberty model agrees with flat timing at its ports within 16.2 ps (tolerance 20 ps), slow and fast | b853479, Release 1.1 run (`eco-views`) |
+| ECO: only the changed logic moves | frozen check passes: ports, pins, pin order, outline, placement and clock tree of Release 1.0 kept but for the ECO's own cells; 309 cells added (goal at most 350), 145 removed (237), 0 resized or moved, 657 nets rerouted (700) | b853479, Release 1.1 run, frozen and goals checks (runs/eco_counter_clear.rst) |
+
+## Release 1.1
+
+Release 1.1 is commit b853479 (runs/release_1_1.rst). It adds the counter
+clear of section 16 of the specification: a write to DROPS or SYMBOLS with
+`apb_pstrb[0]` = 1 clears that counter. The released sources, scripts and
+layouts of Release 1.0 stay as they are, and `make signoff` still rebuilds
+them equal to their record. The RTL, model and testbench changes are
+patches under `eco/counter_clear/`, applied to a copy of the sources in
+the build folder. `make eco` synthesizes the copy and lays the changed
+registers' cones into the top's released routed database
+(runs/eco_counter_clear.rst), and the ECO has its own sign-off
+configuration, `signoff/vesoul_eq_eco.toml`, with the top's locked limits,
+a `[frozen]` table and goals on the frozen figures.
+
+From a fresh clone with an empty build folder, `make release
+SIGNOFF_JOBS=11` ran on 2026-12-25 from 06:00:37 to 09:36:39 UTC and
+rebuilt Release 1.0 equal to its record, ran the sign-off of all three
+configurations, ran every own check on both top layouts and wrote and
+checked the hand-off views of the ECO layout. Every own check and the
+views check passed. The verdicts are
+
+| Configuration | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `eq_branch` | **SIGNOFF PASS** | **SIGNOFF PASS** |
+| `vesoul_eq` (Release 1.0 rebuilt) | **SIGNOFF OPEN**, only the mutant check open | **SIGNOFF FAIL**, only the mutant check failed |
+| `vesoul_eq-counter_clear` (the ECO) | **SIGNOFF OPEN**, only the mutant check open (runs/signoff_vesoul_eq_eco.txt) | **SIGNOFF FAIL**, only the mutant check failed (runs/release_vesoul_eq_eco.txt) |
+
+**Release 1.1 is not signed off at the top level, and so not as a whole.**
+The ECO's configuration passes every check but the mutant check, which it
+carries over from the released top: its draw is the released top's, no
+mutant of it falls in the added logic, and the testbench catches 23 or 24
+of 30 by run against a bar of 26. The figure moves between runs of one
+commit because the sign-off's proof of the mutant `u_fact_odd.rdata` has a
+fixed CPU limit, which the configuration's patience does not scale; in this
+run it completed and both tops caught 24. The six survivors are argued, not
+proved, in `signoff/pending` to change no port behaviour under legal
+inputs. The review of the change (design review, section 3) found a
+reset-domain crossing of `presetn` into the launch of a configuration
+transfer, there since Release 1.0, which is stated in the interface
+description and not repaired.
 
 ## Release 1.0
 
@@ -118,7 +165,7 @@ which `.ci/run` calls in a fresh clone. It synthesizes both levels, places the
 partition through global placement, checks the placed design and its settings,
 audits the cell list, proves the placed netlist equal to the RTL, runs the
 early sign-off of both levels and runs the testbench with mutants and
-coverage at both levels.
+coverage at both levels and on the ECO's patched sources.
 
     make signoff
 
@@ -133,7 +180,11 @@ simulation), `flat-timing`, `sram-hold`, `clock-report`, `reset-paths`
 DEFs, starting utilization, TopMetal1 pin-to-strap match). Last it writes
 the hand-off views into `build/views/` (`make views`: merged GDS, LEF,
 Liberty at three corners, netlists, SPEF, stand-alone SDC) and checks them
-(`make check-views`). Each of these is also a make target of its own, as
+(`make check-views`). Then it builds the ECO's patched sources, checks its
+test cases against the patched model (`eco-cases`), lays the ECO into the
+routed top (`eco`), runs the ECO's sign-off (`eco-signoff`) and the same
+own checks on the ECO layout (`eco-checks`). Each of these is also a make
+target of its own, as
 are `power-corners` (power of both levels at three corners) and
 `review-TEST` (one run of the review testbench) and `case-NAME` (one case
 of the main testbench). Each sign-off also plants
@@ -143,9 +194,10 @@ committed files into `build/`.
 
     make release
 
-runs `make signoff`, then the sign-off of each level again under the
-release bars (`signoff run --release`, into `build/signoff/NAME.release`),
-then the views and their check once more, and times each step.
+runs `make signoff`, then each configuration again under the release bars
+(`signoff run --release`, each into a folder of its own), then the
+hand-off views of the ECO layout and their check (`eco-views`, into
+`build/eco/counter_clear/views/`), and times each step.
 
 Needed: the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in
 `$FLOW_HOME`, Verilator, Yosys, OpenROAD, KLayout, Python 3 with NumPy, and the
@@ -167,6 +219,7 @@ given in [tools/README.rst](tools/README.rst).
 | `scripts/` | cell list, audit, floorplan, layout, timing and scan checks |
 | `mk/` | make rules of the layout flow and of the project's own checks |
 | `signoff/`, `designs/` | sign-off configurations, the specification's limits, open items |
+| `eco/` | patches and design description of the Release 1.1 ECO |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout pictures, report excerpts |
 | `tools/` | tool-specific make include, synthesis script and equivalence jobs |
