@@ -88,6 +88,28 @@ proc eco_pin_net {name pin} {
     return [$iterm getNet]
 }
 
+# Legalize the given cells with every other placed cell locked
+proc eco_legalize {movable} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    foreach inst $movable {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement
+}
+
 proc eco_centre {inst} {
     set box [$inst getBBox]
     return [list [$box xCenter] [$box yCenter]]
@@ -343,18 +365,7 @@ foreach inst $added_insts {
     $inst setPlacementStatus PLACED
 }
 
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $added_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement
+eco_legalize $added_insts
 
 # --------------------------------------------------------------
 # Scan chains
@@ -434,23 +445,7 @@ foreach inst [$block getInsts] {
         lappend repaired $inst
     }
 }
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-foreach inst [concat $added_insts $repaired] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement
+eco_legalize [concat $added_insts $repaired]
 
 # Nets of cells that repair added count as touched
 foreach inst $repaired {
