@@ -204,21 +204,45 @@ transfer, so a transfer starts no earlier than the 2nd ``pclk`` edge after the
 end of the access phase. STATUS, DROPS and SYMBOLS reach the ``pclk`` domain as
 one snapshot through a second handshake that repeats continuously.
 
-Both ends of each handshake, the word in flight and the pending clears are
-cleared by ``eq_rst_n``. ``presetn`` clears only the register file and the
-request to send, so a transfer in flight still completes. A W1C or counter
-clear accepted at least one ``pclk`` cycle before ``presetn`` fell is kept and
-sent after the release together with the reset values.
+Both ends of each handshake, the word in flight, the pending clears and the
+register file's clear strobe are cleared by ``eq_rst_n``, the ``pclk`` ends
+just after edge R (section 8). ``presetn`` clears only the register file and
+the request to send, just after its own edge R, so a transfer in flight still
+completes. Every W1C or counter clear accepted before ``presetn`` acts is kept
+and sent after the release together with the reset values.
 
-The request to send is a flop that ``presetn`` clears at once, while the
-flops that a launch loads are cleared by ``eq_rst_n`` alone. If ``presetn``
-falls within about 1 ns before a ``pclk`` edge on which a transfer launches,
-those flops can take the launch differently. A clear pending then can be
-lost or act twice, and the word can carry CTRL and NOISE fields that are
-partly reset. The next transfer after the release carries the reset values
-of CTRL and NOISE again, but a lost or repeated counter clear is not
-repaired. This reset-domain crossing has been in the design since
-Release 1.0, and the sign-off does not judge reset-domain crossings.
+The outcome of each reset in each ``pclk`` cycle of a transfer is given in the
+following table. L is the edge on which a transfer launches and S an edge on
+which the ``pclk`` side takes a snapshot.
+
++------------------------+--------------------------------------------------------------------------+
+| Reset and edge         | Outcome                                                                  |
++========================+==========================================================================+
+| ``presetn``, L on or   | The transfer launched on L completes with the word of L.                 |
+| before R               |                                                                          |
++------------------------+--------------------------------------------------------------------------+
+| ``presetn``, L after R | Nothing is launched after R until the release. The transfer of the reset |
+|                        | values from the 4th ``pclk`` edge after it carries every pending clear.  |
++------------------------+--------------------------------------------------------------------------+
+| ``presetn``, any S     | No effect. The status handshake is not cleared by ``presetn``.           |
++------------------------+--------------------------------------------------------------------------+
+| ``eq_rst_n``, any L    | The ``eq_clk`` side is cleared at once and ignores a transfer launched   |
+|                        | after the fall. The ``pclk`` end is cleared after R, and the full        |
+|                        | configuration is sent again after both ends are released.                |
++------------------------+--------------------------------------------------------------------------+
+| ``eq_rst_n``, S before | The ``pclk`` copy keeps that snapshot until R and is 0 after R.          |
+| the fall               |                                                                          |
++------------------------+--------------------------------------------------------------------------+
+| ``eq_rst_n``, S within | The ``pclk`` side can take bits of the snapshot word while the           |
+| about 1 ns after the   | ``eq_clk`` side clears it, so each bit of the copy holds its old value   |
+| fall                   | or 0 until R. A later S takes 0.                                         |
++------------------------+--------------------------------------------------------------------------+
+
+The ``pclk`` resets act on ``pclk`` edges, so the launch flops, the request to
+send and the register file never take a reset's fall differently. In
+Releases 1.0 and 1.1 they were cleared at once, and a ``presetn`` falling
+within about 1 ns before a launching edge could make a pending clear be lost
+or act twice.
 
 The worst-case latencies are given in the following table (``eq_clk``
 8.474 ns, ``pclk`` 20 ns).
@@ -322,8 +346,13 @@ the next ``seq_start``.
 8. Resets at the Ports
 ----------------------
 
-No port accepts a transfer while the logic behind it is in reset. Each reset is
-asserted at once. The ``eq_clk`` logic runs from the 5th ``eq_clk`` edge after
+No port accepts a transfer while the logic behind it is in reset.
+``eq_rst_n`` clears the ``eq_clk`` logic at once. In the ``pclk`` domain each
+reset acts just after edge R, the 2nd rising ``pclk`` edge after the pin falls,
+or the 3rd when the fall meets the 1st edge inside the flop's setup and hold
+window (specification, section 10.1). Until R the register file and the
+``pclk`` copies behind the APB port run on. ``pclk`` must run while either
+reset is asserted. The ``eq_clk`` logic runs from the 5th ``eq_clk`` edge after
 ``eq_rst_n`` rises and the register file from the 3rd ``pclk`` edge after
 ``presetn`` rises. The value of each output during each reset and after its
 release is given in the following table.
@@ -343,13 +372,13 @@ release is given in the following table.
 +------------------------+------------------------+--------------------+------------------------------+
 | ``apb_pready``         | 1                      | 1                  | 1                            |
 +------------------------+------------------------+--------------------+------------------------------+
-| ``apb_prdata``         | 0, except in the       | 0                  | 0 outside the access phase   |
+| ``apb_prdata``         | 0, except in the       | 0 after R          | 0 outside the access phase   |
 |                        | access phase of an ID  |                    | of an accepted read          |
 |                        | read or of a read set  |                    |                              |
-|                        | up before the reset    |                    |                              |
+|                        | up on or before R      |                    |                              |
 +------------------------+------------------------+--------------------+------------------------------+
 | ``apb_pslverr``        | 1 in the access phase  | 1 in every cycle   | 1 until the 3rd ``pclk``     |
-|                        | of a refused access, 0 |                    | edge after the ``presetn``   |
+|                        | of a refused access, 0 | after R            | edge after the ``presetn``   |
 |                        | otherwise              |                    | release                      |
 +------------------------+------------------------+--------------------+------------------------------+
 | ``scan_out``           | 0 in the RTL           | 0 in the RTL       | 0 in the RTL                 |
@@ -394,12 +423,15 @@ The outcomes of each reset at the ports are given in the following table.
 |                                    | off. FFT beats are ignored.                                    |
 +------------------------------------+----------------------------------------------------------------+
 | APB access while the ``eq_clk``    | ``apb_pslverr`` = 1, read data 0 and no effect, except for ID, |
-| domain is in reset as seen in      | which reads normally.                                          |
-| ``pclk``                           |                                                                |
+| domain is in reset as seen in      | which reads normally. The ``pclk`` domain sees the reset from  |
+| ``pclk``                           | R of ``eq_rst_n`` until the release of section 8.              |
 +------------------------------------+----------------------------------------------------------------+
-| APB access whose setup phase ended | Completes normally. A CTRL or NOISE write is stored and sent   |
-| before ``eq_rst_n`` fell           | after the reset. A W1C or counter clear is lost, and the reset |
-|                                    | clears the sticky bits and both counters itself.               |
+| APB access whose setup phase ends  | Completes as if the reset had not fallen. A CTRL or NOISE      |
+| on or before R of ``eq_rst_n``     | write is stored and sent after the reset. A W1C or counter     |
+|                                    | clear has no effect of its own, and the reset clears the       |
+|                                    | sticky bits and both counters. A read of STATUS, DROPS or      |
+|                                    | SYMBOLS returns the ``pclk`` copy, whose outcome at the fall   |
+|                                    | is given in section 6.                                         |
 +------------------------------------+----------------------------------------------------------------+
 | ``eq_rst_n`` released              | The register file sends its configuration again, and cfg_ok    |
 |                                    | follows within 150 ns. APB accesses other than ID are accepted |
@@ -410,9 +442,14 @@ The outcomes of each reset at the ports are given in the following table.
 | release                            | Later beats are ignored until the next ``fftB_first``, which   |
 |                                    | opens a symbol.                                                |
 +------------------------------------+----------------------------------------------------------------+
-| ``presetn`` asserted, or released  | Every access, ID included, ends with ``apb_pslverr`` = 1, read |
-| fewer than three ``pclk`` edges    | data 0 and no effect. The first access accepted is one whose   |
-| ago                                | setup phase ends on the 3rd ``pclk`` edge after the release.   |
+| APB access whose setup phase ends  | Completes normally. A CTRL or NOISE write is stored and        |
+| before R of ``presetn``            | replaced by the reset values after R. A W1C or counter clear   |
+|                                    | is kept and sent after the release.                            |
++------------------------------------+----------------------------------------------------------------+
+| ``presetn`` asserted, from R until | Every access whose setup phase ends on R or later, ID          |
+| three ``pclk`` edges after the     | included, ends with ``apb_pslverr`` = 1, read data 0 and no    |
+| release                            | effect. The first access accepted is one whose setup phase     |
+|                                    | ends on the 3rd ``pclk`` edge after the release.               |
 +------------------------------------+----------------------------------------------------------------+
 | ``presetn`` asserted, ``eq_rst_n`` | The ``eq_clk`` copy keeps the old configuration and cfg_ok     |
 | high                               | stays 1, so symbols are still admitted and sent. STATUS, DROPS |
@@ -495,14 +532,22 @@ given in the following table.
 | Clears of DROPS and SYMBOLS, and a | Carried in one transfer or in consecutive ones. Each acts on   |
 | W1C of STATUS, close together      | its own bit or counter alone, and the order is free.           |
 +------------------------------------+----------------------------------------------------------------+
-| Counter clear and ``presetn``      | A clear accepted at least one ``pclk`` cycle before            |
-| falling                            | ``presetn`` fell is kept and sent after the release with the   |
-|                                    | reset values. One accepted in the last ``pclk`` cycle before   |
-|                                    | ``presetn`` fell can be lost. If ``presetn`` falls within      |
-|                                    | about 1 ns before the edge on which the clear's transfer       |
-|                                    | launches, the clear can be lost or act twice (section 6). An   |
-|                                    | access while ``presetn`` is asserted is refused and clears     |
-|                                    | nothing.                                                       |
+| Counter clear and ``presetn``      | A clear whose setup phase ends before R of ``presetn`` is      |
+| falling                            | accepted, kept with the pending clears and sent after the      |
+|                                    | release with the reset values. One whose setup phase ends on R |
+|                                    | or later is refused with ``apb_pslverr`` = 1 and clears        |
+|                                    | nothing. No clear is lost or acts twice, whatever the cycle of |
+|                                    | the fall.                                                      |
++------------------------------------+----------------------------------------------------------------+
+| Counter clear and ``eq_rst_n``     | A clear whose setup phase ends on or before R of ``eq_rst_n``  |
+| falling                            | is accepted, and the reset clears both counters and the sticky |
+|                                    | bits. One whose setup phase ends later is refused.             |
++------------------------------------+----------------------------------------------------------------+
+| Read of STATUS, DROPS or SYMBOLS   | A read whose setup phase ends on or before R returns the       |
+| as ``eq_rst_n`` falls              | ``pclk`` copy. It holds the last snapshot, 0 when a snapshot   |
+|                                    | was taken after the fall, or, for a snapshot taken within      |
+|                                    | about 1 ns after the fall, bits that are each old or 0         |
+|                                    | (section 6).                                                   |
 +------------------------------------+----------------------------------------------------------------+
 | Counter clear in the first cycle   | Refused with ``apb_pslverr`` = 1 and no effect until the       |
 | after the ``eq_rst_n`` release     | ``pclk`` domain sees the ``eq_clk`` domain run (section 8).    |

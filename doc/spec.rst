@@ -809,19 +809,31 @@ all other symbols are sent.
 10.1 Structure
 ~~~~~~~~~~~~~~
 
-Both resets are asynchronous and active low. Each is asserted at once and
-released through a ``sync_2ff`` in its own domain. The synchronized
-``eq_rst_n`` passes two stage flops on the way to the top's flops, and one
-stage flop near each partition followed by the partition's own stage flop, so
-every region has two synchronizer flops and two stage flops. All five regions
-(the top and four partitions) are held through the 4th rising ``eq_clk`` edge
-after ``eq_rst_n`` rises and run from the 5th. The synchronized ``presetn``
-resets the register file, which runs from the 3rd ``pclk`` edge after
-``presetn`` rises. ``eq_rst_n`` also has a synchronizer in the ``pclk`` domain,
-which clears the ``pclk`` ends of both handshake channels and tells the
-register file that the ``eq_clk`` domain is in reset. The stage flops are
-cleared directly by the pin of their domain. In scan mode a multiplexer after the
-last stage of each region selects the raw pin instead.
+Both resets are active low and come from the pins without relation to either
+clock. In the ``eq_clk`` domain ``eq_rst_n`` is asserted at once and released
+through a ``sync_2ff``. The synchronized ``eq_rst_n`` passes two stage flops
+on the way to the top's flops, and one stage flop near each partition followed
+by the partition's own stage flop, so every region has two synchronizer flops
+and two stage flops. All five regions (the top and four partitions) are held
+through the 4th rising ``eq_clk`` edge after ``eq_rst_n`` rises and run from
+the 5th. The stage flops are cleared directly by the synchronizer, which the
+pin clears.
+
+In the ``pclk`` domain both resets are asserted and released on ``pclk``
+edges. Each pin passes a ``sync_2ff`` without a clear, so that it acts like
+any other input sampled by ``pclk``. The synchronized ``presetn`` resets the
+register file. The synchronized ``eq_rst_n`` clears the ``pclk`` ends of both
+handshake channels, the ``pclk`` copy of the status and the register file's
+clear strobe, and tells the register file that the ``eq_clk`` domain is in
+reset. A pin takes effect on the ``pclk`` side just after the 2nd rising
+``pclk`` edge after it falls, or the 3rd when the fall meets the 1st edge
+inside the flop's setup and hold window. This edge is called R below. Each
+``pclk`` flop is therefore cleared just after a ``pclk`` edge, and no path
+between flops of the two resets depends on when a pin falls (section 17).
+Releases 1.0 and 1.1 asserted the ``pclk`` resets at once.
+
+In scan mode a multiplexer after the last stage of each region, and after
+each ``pclk`` synchronizer, selects the raw pin instead.
 
 10.2 Reset of One Domain
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -832,17 +844,20 @@ is given in the following table.
 ====================  ====================================================================
 Reset                 Effect
 ====================  ====================================================================
-``eq_rst_n`` alone    Clears every ``eq_clk`` flop: datapath, pass state, per-phase flags,
-                      output FIFO, the configuration copy and cfg_ok, the sticky bits and
-                      both counters. The ``pclk`` ends of the handshakes and the ``pclk``
-                      copies of STATUS, DROPS and SYMBOLS are cleared too. The register
-                      file keeps its values and sends the full configuration again after
-                      the release. No symbol is admitted until it has arrived.
+``eq_rst_n`` alone    Clears every ``eq_clk`` flop at once: datapath, pass state,
+                      per-phase flags, output FIFO, the configuration copy and cfg_ok,
+                      the sticky bits and both counters. The ``pclk`` ends of the
+                      handshakes, the ``pclk`` copies of STATUS, DROPS and SYMBOLS and
+                      the register file's clear strobe are cleared after edge R. The
+                      register file keeps its values and sends the full configuration
+                      again after the release. No symbol is admitted until it has
+                      arrived.
 ``presetn`` alone     Returns the register file to its reset values (CTRL = 0, NOISE = the
-                      floor) and sends that configuration to the ``eq_clk`` side after the
-                      release. Until it arrives the ``eq_clk`` side keeps its old
-                      configuration and cfg_ok stays 1. Status and counters are not
-                      disturbed, so a read after the release returns the live values.
+                      floor) after edge R and sends that configuration to the ``eq_clk``
+                      side after the release. Until it arrives the ``eq_clk`` side keeps
+                      its old configuration and cfg_ok stays 1. Status and counters are
+                      not disturbed, so a read after the release returns the live
+                      values.
 both                  Both of the above.
 ====================  ====================================================================
 
@@ -851,19 +866,27 @@ and the datapath never keep different settings. Because CTRL.enable resets to
 0, a ``presetn`` reset alone stops admission once its configuration arrives.
 Symbols already admitted are completed with the configuration they sampled.
 No port accepts a transfer while the logic behind it is in reset. During an
-``eq_clk`` reset ``dm_valid`` is low and FFT beats are ignored. The APB
-outcomes are given in the interface description.
+``eq_clk`` reset ``dm_valid`` is low and FFT beats are ignored. The register
+file and the ``pclk`` copies behind the APB port run until edge R, so an APB
+access whose setup phase ends on or before R is decided as if the reset had
+not yet fallen. The APB outcomes are given in the interface description.
 
 10.3 Minimum Length
 ~~~~~~~~~~~~~~~~~~~
 
-The flops of a reset are cleared asynchronously, and both ends of each
-handshake channel are cleared by the same pin. The region resets stay asserted
-until the synchronizers release them on clock edges, whatever the length of the
-pin pulse. The pin pulse therefore needs only to exceed the minimum pulse width
-of the flops' RESET_B pin, which the slow-corner Liberty gives as 0.17 ns at a
-sharp edge and 4.14 ns at a 2.5 ns transition. The stated minimum lengths,
-which the testbench applies, leave a wide margin over that.
+In the ``eq_clk`` domain the flops of a reset are cleared asynchronously, and
+the region resets stay asserted until the synchronizers release them on clock
+edges, whatever the length of the pin pulse. There the pulse needs only to
+exceed the minimum pulse width of the flops' RESET_B pin, which the slow-corner
+Liberty gives as 0.17 ns at a sharp edge and 4.14 ns at a 2.5 ns transition.
+
+In the ``pclk`` domain a reset acts only if the first flop of its synchronizer
+samples the pin low once outside its setup and hold window. The pin must
+therefore stay low for more than one ``pclk`` period plus that window, about
+21 ns, while ``pclk`` runs. The ``pclk`` side is then held in reset for at
+least one cycle, which clears every ``pclk`` flop. The stated minimum lengths, which the testbench applies, cover both
+domains with margin. ``eq_rst_n`` at its minimum of 67.8 ns spans at least
+three ``pclk`` edges.
 
 ============  ============================  ==========================================
 Reset         Minimum assertion             Released regions run from
@@ -872,7 +895,10 @@ Reset         Minimum assertion             Released regions run from
 ``presetn``   4 ``pclk`` cycles, 80 ns      3rd ``pclk`` edge after the release
 ============  ============================  ==========================================
 
-The clocks may run or stop during a reset. Both must run after the release.
+``pclk`` must run while either reset is asserted, for the whole minimum
+length, and at power-up the register file has no defined state until it has.
+``eq_clk`` may run or stop during a reset. Both clocks must run after the
+release.
 
 -----------------
 11. Modes and DFT
@@ -1295,19 +1321,19 @@ snapshot taken after it has reached the ``pclk`` copy, whose age is at most
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pending clears are cleared by ``eq_rst_n`` with the rest of the
-handshake, and the counters are then 0 anyway. ``presetn`` clears the
-register file's one-cycle clear but not the pending clears, so a clear
-accepted at least one ``pclk`` cycle before ``presetn`` fell is sent after the
-release with the reset values. The request to send is cleared by ``presetn``
-at once, so ``presetn`` falling just ahead of a launching ``pclk`` edge is a
-reset-domain crossing into the flops that the launch loads. A clear pending
-then can be lost or act twice. The crossing has been there since
-Release 1.0 for the configuration and the W1C clears. Removing it needs the
-register file's reset to assert on a ``pclk`` edge, or a handshake ahead of
-the reset, which changes the reset behaviour at the ports, so Release 1.1
-states the window instead (interface description, section 6). While either domain is in reset, as seen in
-``pclk``, a write to DROPS or SYMBOLS is refused with ``apb_pslverr`` = 1 and
-clears nothing, as every access to an ``eq_clk`` register is.
+handshake, and the counters are then 0 anyway. ``presetn`` clears neither the
+pending clears nor the register file's one-cycle clear strobe, so every clear
+accepted before ``presetn`` acts on edge R (section 10.1) is sent after the
+release together with the reset values. A transfer that launches on or before
+R completes, and none launches after R until the release. While either domain
+is in reset, as seen in ``pclk``, a write to DROPS or SYMBOLS is refused with
+``apb_pslverr`` = 1 and clears nothing, as every access to an ``eq_clk``
+register is.
+
+In Release 1.1 the ``pclk`` resets were asserted at once, and the clear
+strobe was cleared by ``presetn``. ``presetn`` falling within about 1 ns before
+a launching ``pclk`` edge could then make a pending clear be lost or act twice.
+Section 17 gives the repair.
 
 16.4 Functional ECO
 ~~~~~~~~~~~~~~~~~~~
@@ -1351,8 +1377,158 @@ Nets rerouted                  657 (sign-off frozen check)
 ``eq_clk`` chains              1,742 to 1,743, 1,743 and 1,742 flops
 =============================  ==========================================
 
+-----------------------------------------
+17. Reset-Domain Crossings in Release 1.2
+-----------------------------------------
+
+17.1 Rule
+~~~~~~~~~
+
+The resets of the design keep one rule. A register cleared by one reset feeds,
+through logic alone, no register of the same clock that the reset does not
+clear, unless that register's capture is blocked in the reset's first cycle or
+it is the first stage of a synchronizer. A reset is named here by the pin
+whose fall clears the register at once. A stage flop or synchronizer that the
+pin clears passes the pin's reset on. A reset that is asserted on an edge of a
+clock is, for the registers of that clock, an ordinary signal that changes
+just after an edge. Every place that keeps such a path is listed in
+section 17.3 with its reason, and the search of section 17.4 holds both final
+netlists to the rule.
+
+17.2 Repair and Its Cost
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 and 1.1 broke the rule in the ``pclk`` domain in two ways:
+
+* ``presetn`` cleared the launch enable of the configuration handshake
+  (``pclk_started``, ``cfg_pending``) and the register file at once. These
+  feed the flops that a launch loads (``request``, ``clear_pending``,
+  ``resend_pending``, ``launch_word``), which only ``eq_rst_n`` clears.
+* ``eq_rst_n``, through its ``pclk`` synchronizer, cleared ``eq_ready`` and the
+  ``pclk`` status copy at once. These feed the register file's access decision
+  and read data (``access_ok``, ``pslverr_q``, ``prdata_q``), which only
+  ``presetn`` clears.
+
+Release 1.2 asserts both ``pclk`` resets on a ``pclk`` edge (section 10.1).
+Every ``pclk`` flop is then cleared just after an edge, and a path from a flop
+of one reset to a flop of the other is an ordinary path of one ``pclk`` cycle,
+which static timing checks through the clear arcs of the flops. The register
+file's clear strobe (``clear_write_q``, ``clear_mask_q``) moves from
+``presetn`` to ``eq_rst_n``, so that a clear accepted in the last cycle before
+``presetn`` acts still reaches the pending clears.
+
+Other repairs were set aside for the following reasons. A qualifier on the
+capture of the launch flops would have to be low in the reset's first cycle,
+but a reset asserted at once clears it at the same moment as the flops that
+it protects. Clearing the launch flops with ``presetn`` as well would turn the
+request back, which the ``eq_clk`` side takes as a new transfer. A handshake
+ahead of the reset would need the APB master's part in every reset. A reset
+asserted on an ``eq_clk`` edge would change five regions and about 80,000
+cells to repair two paths of the ``pclk`` domain. Asserting the ``pclk``
+resets on an edge changes the inputs of four flops and the clear of six.
+
+The cost at the ports is given in the following table.
+
+=================================================  ============================  ====================================
+Item                                               Release 1.1                   Release 1.2
+=================================================  ============================  ====================================
+``presetn`` fall to ``apb_pslverr`` = 1            at once                       just after edge R
+``eq_rst_n`` fall to refusal of ``eq_clk``         at once                       accesses whose setup phase ends
+registers                                                                        after R
+``pclk`` while a reset is asserted                 may stop                      must run for the minimum length
+Register file at power-up                          reset while ``presetn`` is    reset from edge R, with ``pclk``
+                                                   low                           running
+Clear accepted in the last ``pclk`` cycle before   can be lost                   kept and sent after the release
+``presetn`` acts
+Minimum reset lengths                              80 ns, 67.8 ns                unchanged
+Latencies of the crossings                         interface description         unchanged
+                                                   section 6
+=================================================  ============================  ====================================
+
+Edge R is the 2nd rising ``pclk`` edge after the pin falls, or the 3rd when
+the fall meets the 1st edge inside the flop's setup and hold window. The
+outcome of each reset in each cycle of an access, a launch and a snapshot is
+given in the interface description, sections 6, 8 and 9.
+
+17.3 Listed Places
+~~~~~~~~~~~~~~~~~~
+
+Two kinds of path break the rule in the ``eq_clk`` domain and are kept, for
+the reasons given in the following table. Both are named in the search's list
+of places (``constraints/reset_crossings.toml``), and no other path breaks the
+rule.
+
+====================  ==============================  ===========================================
+Place                 Paths                           Reason
+====================  ==============================  ===========================================
+SRAM inputs           address, data and enable        The memories are not reset. After a reset
+(20 macros)           registers, cleared by           every word is written before it is read. A
+                      ``eq_rst_n``, into the macros   receive buffer word is read only by the
+                                                      passes of the symbol whose beats wrote it
+                                                      (section 7.1). The channel and slope words
+                                                      of a phase are used only once its flags,
+                                                      which the reset clears, have been set by a
+                                                      write (section 8.2). The factor and vector
+                                                      words are written in each symbol's passes
+                                                      before they are read (section 2.1). A write
+                                                      that the fall of ``eq_rst_n`` spoils is
+                                                      therefore never read.
+Clock gate enables    enables cleared by              The gate's latch holds only the enable of
+(31 gates)            ``eq_rst_n``, and               the current cycle. ``reset_open`` holds the
+                      ``reset_open``, into the latch  gate open from the fall, and every register
+                      of each sg13g2_slgcp_1          behind a gate is cleared by the same reset,
+                                                      so a clock pulse that the fall cuts or
+                                                      passes reaches only registers in reset.
+====================  ==============================  ===========================================
+
+A path from the ``eq_clk`` domain to a ``pclk`` register passes a
+synchronizer or is held by a handshake, and is a clock crossing rather than a
+case of the rule. The one reset case among them, a snapshot that the ``pclk``
+side takes as ``eq_rst_n`` falls, is given in section 6 of the interface
+description.
+
+17.4 Search
+~~~~~~~~~~~
+
+A short script (``scripts/reset_crossings.py``, ``make reset-crossings``)
+holds both final netlists to the rule. It reads the partition first. For
+every register it traces the clock pin to a clock port and each clear or set
+pin to the pins whose fall clears it, in the functional mode
+(``scan_mode`` = ``scan_en`` = 0), through stage flops that the pin clears. A
+clear driven by a flop without a clear of its own is a synchronous reset of
+that flop's clock. From every register with a reset that is not synchronous to
+its own clock, it follows the logic to every register, latch and SRAM of the
+same clock, and reports each one that the reset does not clear. Synchronizer
+first stages and listed places are named as such. A partition enters the top's
+search through a summary of its ports. The search fails on any other path, on
+a listed place that no longer occurs, and on any cell, pin or line that it
+cannot read. Three small netlists in ``tests/cases/reset_crossings`` show
+each outcome (``make reset-crossings-cases``).
+
+On the Release 1.1 netlists the search fails with 19 groups of paths into 56
+registers, all in the ``pclk`` domain. C1 is the 13 groups from ``presetn``
+registers (``pclk_started``, ``cfg_pending``, the register file's
+configuration and clear strobe) into the launch flops, and C4 the three
+groups from ``eq_ready`` into ``access_ok``, ``pslverr_q`` and ``prdata_q``.
+The three others, from the status copy into ``prdata_q`` and from
+``request`` and the acknowledge synchronizer into ``cfg_pending``, have the
+same cause and the same repair. On the Release 1.2 netlists it passes, with
+the 142 groups of section 17.3 listed (run record Reset-Domain Crossing ECO).
+
+17.5 Functional ECO
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is built as a functional ECO on the routed database of the
+Release 1.1 ECO, in the way of section 16.4, with its patches applied after
+those of Release 1.1. The first stage of each ``pclk`` reset synchronizer
+takes its pin as data, and both stages of each take a tie cell on their clear.
+The six flops of the clear strobe take the reset leaf of the nearest register
+that the pclk view of ``eq_rst_n`` clears. No flop is added, so the scan chains
+keep their lengths and order. Repair may buffer only the touched nets, and
+only those are routed again.
+
 --------------------------
-17. Status of the Figures
+18. Status of the Figures
 --------------------------
 
 The sizes, margins and budgets of this specification are derived by hand from
