@@ -1,22 +1,65 @@
 # --------------------------------------------------------------
-# eco.mk    Functional ECO of the routed top
+# eco.mk    Functional ECOs of the routed top
 # --------------------------------------------------------------
 
-# The released sources, scripts and layouts stay as they are. The ECO's
-# patches are applied to a copy of the sources in the build folder, the
-# copy is synthesized, and its changed logic is laid into a copy of the
-# routed top.
-ECO        := counter_clear
+# The released sources, scripts and layouts stay as they are. An ECO's
+# patches are applied, after those of the releases before it, to a copy
+# of the sources in the build folder. The copy is synthesized, and its
+# changed logic is laid into a copy of the previous release's routed
+# top. ECO names the release: counter_clear (1.1) or reset_crossing
+# (1.2).
+ECO ?= counter_clear
+
+ifeq ($(ECO),counter_clear)
+ECO_CHAIN         := counter_clear
+ECO_CONFIG        := signoff/vesoul_eq_eco.toml
+ECO_SIGNOFF       := vesoul_eq_eco
+ECO_SETTINGS      := flow/vesoul_eq/eco.mk
+ECO_VARIANT       := eco
+ECO_START_PNR      = $(PNR_DIR)/vesoul_eq
+ECO_START_RESULTS  = $(TOP_RESULTS)
+ECO_START_SDC      = $(TOP_RESULTS)/6_final.sdc
+ECO_CASES         := tests/cases/counter_clear
+ECO_CASE_SCRIPT   := model/clear_cases.py
+ECO_PREFIX        := eco_
+ECO_OWN_CHECKS     = $(OWN_CHECKS)
+ECO_PICTURE_CELLS := eco_* u_apb.clear_mask_q* u_cdc.clear_pending* u_cdc.clear_hold* u_cdc.launch_word*
+ECO_TIMING_GROUPS := u_apb.clear_write_q* u_apb.clear_mask_q* u_cdc.cfg_pending* \
+    u_cdc.resend_pending* u_cdc.request* u_cdc.clear_pending* u_cdc.launch_word* \
+    u_cdc.clear_hold* u_cdc.drop_count* u_cdc.symbol_count* u_cdc.snapshot_word*
+else ifeq ($(ECO),reset_crossing)
+ECO_CHAIN         := counter_clear reset_crossing
+ECO_CONFIG        := signoff/vesoul_eq_reset_crossing.toml
+ECO_SIGNOFF       := vesoul_eq_reset_crossing
+ECO_SETTINGS      := flow/vesoul_eq/eco_reset_crossing.mk
+ECO_VARIANT       := eco_reset_crossing
+ECO_START_PNR      = $(BUILD)/eco/counter_clear/pnr
+ECO_START_RESULTS  = $(abspath $(BUILD)/eco/counter_clear/pnr)/results/$(PNR_PLATFORM)/vesoul_eq/eco
+ECO_START_SDC      = $(ECO_START_RESULTS)/6_1_fill.sdc
+ECO_CASES         := tests/cases/reset_crossing
+ECO_CASE_SCRIPT   := model/reset_cases.py
+ECO_PREFIX        := eco_reset_
+ECO_OWN_CHECKS     = $(OWN_CHECKS) reset-crossings
+ECO_PICTURE_CELLS := eco_reset_* u_reset.u_pclk_rst_sync* u_reset.u_pclk_eq_rst_sync* u_apb.clear_write_q* u_apb.clear_mask_q*
+ECO_TIMING_GROUPS := u_reset.u_pclk_rst_sync* u_reset.u_pclk_eq_rst_sync* u_apb.* \
+    u_cdc.pclk_started* u_cdc.cfg_pending* u_cdc.resend_pending* u_cdc.request* \
+    u_cdc.clear_pending* u_cdc.launch_word* u_cdc.status_copy* u_cdc.snapshot_ack_q* \
+    u_reset.u_eq_ready_sync* u_cdc.u_acknowledge_sync* u_cdc.u_snapshot_request_sync*
+else
+$(error ECO=$(ECO) is not one of counter_clear, reset_crossing)
+endif
+
 ECO_DIR    := eco/$(ECO)
 ECO_BUILD  := $(BUILD)/eco/$(ECO)
 ECO_SRC    := $(ECO_BUILD)/src
 ECO_PNR    := $(ECO_BUILD)/pnr
-ECO_CONFIG := signoff/vesoul_eq_eco.toml
 
-ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_BENCH_CHECKS ?= $(bench_checks)
+
+ECO_PATCHES := $(foreach eco,$(ECO_CHAIN),$(sort $(wildcard eco/$(eco)/*.patch)))
 ECO_COPIED  := rtl tb model
 
-.PHONY: eco-sources eco-cases eco-synth eco eco-signoff eco-release eco-checks eco-bench eco-views eco-picture
+.PHONY: eco-sources eco-cases eco-synth eco eco-signoff eco-release eco-checks eco-bench eco-views eco-picture eco-power
 
 # --------------------------------------------------------------
 # Patched sources
@@ -42,13 +85,12 @@ $(ECO_SRC)/rtl/top/vesoul_eq.v: $(ECO_BUILD)/sources.sha
 
 eco-sources: $(ECO_SRC)/rtl/top/vesoul_eq.v
 
-# The clear cases come from the patched model. They are committed, and
+# The ECO's cases come from the patched model. They are committed, and
 # a copy made here must equal them.
-ECO_CASES := tests/cases/counter_clear
 
 eco-cases: eco-sources
 	rm -rf $(ECO_BUILD)/cases
-	$(call logged,python3 $(ECO_SRC)/model/clear_cases.py --out $(ECO_BUILD)/cases,$(ECO_BUILD)/cases.log)
+	$(call logged,python3 $(ECO_SRC)/$(ECO_CASE_SCRIPT) --out $(ECO_BUILD)/cases,$(ECO_BUILD)/cases.log)
 	diff -r $(ECO_BUILD)/cases $(ECO_CASES) \
 	    || { echo "the patched model's cases differ from $(ECO_CASES)"; exit 1; }
 	@echo "eco-cases: $(ECO_CASES) equals the patched model's output"
@@ -84,13 +126,13 @@ eco-synth: $(ECO_NETLIST)
 # layout script lays the cones in, repairs and routes the touched nets
 # and fills. The flow's own final report and GDS merge then write the
 # final views under the variant eco.
-ECO_RESULTS  = $(abspath $(ECO_PNR))/results/$(PNR_PLATFORM)/vesoul_eq/eco
-ECO_LOGS     = $(abspath $(ECO_PNR))/logs/$(PNR_PLATFORM)/vesoul_eq/eco
-ECO_REPORTS  = $(abspath $(ECO_PNR))/reports/$(PNR_PLATFORM)/vesoul_eq/eco
-ECO_SETTINGS := flow/vesoul_eq/eco.mk
-ECO_START    = $(TOP_RESULTS)/6_final.odb
+ECO_RESULTS  = $(abspath $(ECO_PNR))/results/$(PNR_PLATFORM)/vesoul_eq/$(ECO_VARIANT)
+ECO_LOGS     = $(abspath $(ECO_PNR))/logs/$(PNR_PLATFORM)/vesoul_eq/$(ECO_VARIANT)
+ECO_REPORTS  = $(abspath $(ECO_PNR))/reports/$(PNR_PLATFORM)/vesoul_eq/$(ECO_VARIANT)
+ECO_START    = $(ECO_START_RESULTS)/6_final.odb
 ECO_LEFS     = $(CELL_LEF) $(SRAM_LEFS) $(BRANCH_VIEWS)/eq_branch.lef
 eco_registers = $(shell $(MAKE) --no-print-directory -s -f $(ECO_SETTINGS) -f mk/print.mk print-ECO_REGISTERS)
+eco_resets    = $(shell $(MAKE) --no-print-directory -s -f $(ECO_SETTINGS) -f mk/print.mk print-ECO_RESET_REGISTERS)
 
 eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath $(ECO_SETTINGS)) \
@@ -102,13 +144,13 @@ eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     BRANCH_VIEWS=$(abspath $(BRANCH_VIEWS)) \
     BRANCH_GDS=$(abspath $(BRANCH_GDS))
 
-ECO_LAYOUT_INPUTS = $(ECO_START) $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/scan_chains.txt \
-    $(ECO_NETLIST) $(PNR_DIR)/vesoul_eq/routed.v scripts/eco_cones.py flow/hooks/eco_layout.tcl \
+ECO_LAYOUT_INPUTS = $(ECO_START) $(ECO_START_SDC) $(ECO_START_RESULTS)/scan_chains.txt \
+    $(ECO_NETLIST) $(ECO_START_PNR)/routed.v scripts/eco_cones.py flow/hooks/eco_layout.tcl \
     $(ECO_SETTINGS) flow/vesoul_eq/config.mk $(call pnr_hooks,vesoul_eq) $(APPROVED_CELLS) \
     $(BRANCH_VIEWS)/eq_branch.lef $(BRANCH_GDS)
 
 $(ECO_PNR)/inputs.sha: FORCE $(ECO_NETLIST)
-	@test -f $(ECO_START) || { echo "$(ECO_START) is missing: run make signoff-layouts first"; exit 1; }
+	@test -f $(ECO_START) || { echo "$(ECO_START) is missing: build the release before this ECO first"; exit 1; }
 	$(call stamp,$(ECO_LAYOUT_INPUTS),eco layout)
 
 $(ECO_PNR)/routed.def: $(ECO_PNR)/inputs.sha
@@ -116,12 +158,13 @@ $(ECO_PNR)/routed.def: $(ECO_PNR)/inputs.sha
 	rm -rf $(ECO_PNR)/results $(ECO_PNR)/logs $(ECO_PNR)/reports $(ECO_PNR)/objects
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	cp $(ECO_START) $(ECO_RESULTS)/6_1_eco_start.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_eco_start.sdc
-	$(call logged,python3 scripts/eco_cones.py --new $(ECO_NETLIST) --old $(PNR_DIR)/vesoul_eq/routed.v \
-	    --lef $(ECO_LEFS) --registers $(eco_registers) --out $(ECO_RESULTS)/eco_patch.tcl,$(ECO_LOGS)/eco_cones.log)
+	cp $(ECO_START_SDC) $(ECO_RESULTS)/6_1_eco_start.sdc
+	$(call logged,python3 scripts/eco_cones.py --new $(ECO_NETLIST) --old $(ECO_START_PNR)/routed.v \
+	    --lef $(ECO_LEFS) --registers $(eco_registers) $(if $(eco_resets),--resets $(eco_resets)) --prefix $(ECO_PREFIX) \
+	    --out $(ECO_RESULTS)/eco_patch.tcl,$(ECO_LOGS)/eco_cones.log)
 	cat $(ECO_LOGS)/eco_cones.log
 	$(eco_flow) run RUN_SCRIPT=$(abspath flow/hooks/eco_layout.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl ECO_SCAN_TABLE_IN=$(TOP_RESULTS)/scan_chains.txt \
+	    ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl ECO_SCAN_TABLE_IN=$(ECO_START_RESULTS)/scan_chains.txt \
 	    > $(ECO_LOGS)/6_0_eco.out 2>&1 || true
 	test -f $(ECO_RESULTS)/6_1_fill.odb \
 	    || { grep -E 'ERROR|Error' $(ECO_LOGS)/6_0_eco.log | head; tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
@@ -139,13 +182,13 @@ eco: $(ECO_PNR)/routed.def
 # --------------------------------------------------------------
 
 eco-signoff: eco
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vesoul_eq_eco
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(ECO_SIGNOFF)
 
 eco-release: eco
-	$(SIGNOFF) run $(ECO_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vesoul_eq_eco.release
+	$(SIGNOFF) run $(ECO_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(ECO_SIGNOFF).release
 
 eco-bench: eco-sources
-	$(SIGNOFF) run $(ECO_CONFIG) --only $(bench_checks) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vesoul_eq_eco.bench
+	$(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(ECO_SIGNOFF).bench
 
 # The released checks, pointed at the ECO's layout, netlist, chain
 # table and patched RTL, each into folders of its own. The partition is
@@ -161,12 +204,13 @@ ECO_CHECK_VARS = \
     TOP_FINAL_GDS=$(ECO_PNR)/routed.gds \
     TIMING_DIR=$(ECO_BUILD)/timing \
     RESET_DIR=$(ECO_BUILD)/reset_paths \
+    RDC_DIR=$(ECO_BUILD)/reset_crossings \
     FINAL_CHECKS=$(ECO_BUILD)/layout_checks \
     VIEWS_DIR=$(ECO_BUILD)/views
 
 eco-checks: eco
 	status=0; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(ECO_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "eco: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -175,10 +219,17 @@ eco-views: eco
 	$(MAKE) --no-print-directory views $(ECO_CHECK_VARS)
 	$(MAKE) --no-print-directory check-views $(ECO_CHECK_VARS)
 
+# Power of the ECO's top at the slow and fast corners, with the
+# activity of its own sign-off's workload run and the released partition.
+eco-power: eco
+	$(MAKE) --no-print-directory timing-parasitics $(ECO_CHECK_VARS)
+	$(MAKE) --no-print-directory power-corners $(ECO_CHECK_VARS) POWER_DIR=$(ECO_BUILD)/power \
+	    POWER_LEVELS=vesoul_eq POWER_ACTIVITY_vesoul_eq=$(abspath $(BUILD)/signoff/$(ECO_SIGNOFF)/activity/activity.tcl)
+
 # The ECO's cells, highlighted in the routed top around them
 eco-picture: eco
 	PICTURE_DEF=$(ECO_PNR)/routed.def PICTURE_LEFS="$(TOP_LEFS)" \
-	PICTURE_CELLS='eco_* u_apb.clear_mask_q* u_cdc.clear_pending* u_cdc.clear_hold* u_cdc.launch_word*' PICTURE_REACH=250 \
+	PICTURE_CELLS='$(ECO_PICTURE_CELLS)' PICTURE_REACH=250 \
 	PICTURE_PNG=$(ECO_BUILD)/vesoul_eq_eco_cells.png QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE_EXE) -gui -exit scripts/eco_picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
 	    || { tail -5 $(ECO_BUILD)/picture.log; exit 1; }
@@ -191,9 +242,6 @@ eco-picture: eco
 
 # The worst slack into and out of every register that the ECO changes
 # or adds, on the released and on the ECO layout, at both corners.
-ECO_TIMING_GROUPS := u_apb.clear_write_q* u_apb.clear_mask_q* u_cdc.cfg_pending* \
-    u_cdc.resend_pending* u_cdc.request* u_cdc.clear_pending* u_cdc.launch_word* \
-    u_cdc.clear_hold* u_cdc.drop_count* u_cdc.symbol_count* u_cdc.snapshot_word*
 ECO_TIMING_OUT ?= $(ECO_BUILD)/timing_eco
 
 # The parasitics are those of the timing checks, made first.

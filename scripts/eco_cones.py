@@ -10,6 +10,8 @@ by name, and its data cone is walked back to registers, macros,
 partitions and ports. The cone's gates are written out with every net
 named by where the layout can find it: the same pin of a register or
 macro that both netlists hold, a port, or a net that the ECO creates.
+A register whose reset the patch moves takes a tie cell, or the reset
+of registers that have its new reset in the patched netlist.
 """
 
 import argparse
@@ -111,6 +113,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--registers", nargs="+", required=True,
                         help="changed registers, * allowed; added ones are found alone")
+    parser.add_argument("--resets", nargs="*", default=[],
+                        help="registers whose reset the patch moves, * allowed")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -149,15 +153,21 @@ def main():
     if removed:
         fail("registers of the layout that the patched RTL drops: %s" % ", ".join(removed))
 
-    changed = []
-    for pattern in args.registers:
-        # Only * is a wildcard, so that bus bits can be named
-        expression = re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$")
-        matches = [name for name in new_registers if expression.match(name)]
-        if not matches:
-            fail("no register matches %s" % pattern)
-        changed.extend(matches)
-    changed = sorted(set(changed) | set(added))
+    def matching(patterns):
+        names = []
+        for pattern in patterns:
+            # Only * is a wildcard, so that bus bits can be named
+            expression = re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$")
+            matches = [name for name in new_registers if expression.match(name)]
+            if not matches:
+                fail("no register matches %s" % pattern)
+            names.extend(matches)
+        return names
+
+    changed = sorted(set(matching(args.registers)) | set(added))
+    moved = sorted(set(matching(args.resets)))
+    if set(moved) & set(added):
+        fail("added registers take their reset from a sibling: %s" % ", ".join(sorted(set(moved) & set(added))))
 
     # Cone walk from each data pin
     cone = []
@@ -204,6 +214,31 @@ def main():
             fail("%s has data pins %s; only D is handled" % (name, data))
         data_pins[register] = pins["D"][0]
         walk(pins["D"][0])
+
+    # Moved resets: a tie cell is laid in as part of the cones, and any
+    # other reset is found on the registers that share it.
+    reset_moves = []
+    for register in moved:
+        name = new_registers[register]
+        cell, pins = new[name]
+        if "RESET_B" not in pins:
+            fail("%s has no reset pin" % name)
+        net = pins["RESET_B"][0]
+        source = driver.get(net)
+        if source and set(new[source[0]][1]) & CONSTANT_PINS:
+            walk(net)
+            reset_moves.append((register, "net", net))
+            continue
+        siblings = []
+        for other, (other_cell, other_pins) in new.items():
+            base = register_name(other)
+            if not SEQUENTIAL.match(other_cell) or base in moved or base in added or base not in old_registers:
+                continue
+            if other_pins.get("RESET_B") == [net]:
+                siblings.append(old_registers[base])
+        if not siblings:
+            fail("no register of the layout shares the new reset of %s" % name)
+        reset_moves.append((register, "siblings", sorted(siblings)))
 
     # Nets named for the layout
     new_nets = {}
@@ -259,8 +294,17 @@ def main():
             siblings.sort(key=lambda other: (register_name(other).split("[")[0] != register.split("[")[0], other))
             out.write("    {{%s} {%s}}\n" % (name, " ".join("{%s}" % item for item in siblings[:12])))
         out.write("}\n")
-    print("eco_cones: %d changed and %d added registers, %d gates, %d new nets, %d boundary nets" % (
-        len(changed) - len(added), len(added), len(cone), len(new_nets), len(boundary)))
+        if reset_moves:
+            out.write("\nset eco_resets {\n")
+            for register, kind, value in reset_moves:
+                if kind == "net":
+                    value = layout_net(value)
+                else:
+                    value = " ".join("{%s}" % item for item in value)
+                out.write("    {{%s} %s {%s}}\n" % (old_registers[register], kind, value))
+            out.write("}\n")
+    print("eco_cones: %d changed and %d added registers, %d moved resets, %d gates, %d new nets, %d boundary nets" % (
+        len(changed) - len(added), len(added), len(reset_moves), len(cone), len(new_nets), len(boundary)))
 
 
 if __name__ == "__main__":

@@ -31,17 +31,27 @@ proc worst {kind args} {
     return [format "%.3f" [get_property [lindex $paths 0] slack]]
 }
 
+# Recovery and removal end at the reset pins. Paths through the clear
+# arcs show the assertion of a reset that a clock edge launches.
+set ::sta_recovery_removal_checks_enabled 1
+set ::sta_preset_clr_arcs_enabled 1
+
 set report [open $::env(ECO_TIMING_REPORT) w]
-puts $report [format "%-28s %8s %8s %8s %8s %5s" group setup_in hold_in setup_out hold_out flops]
+puts $report [format "%-34s %8s %8s %8s %8s %8s %8s %5s" group setup_in hold_in setup_out hold_out \
+    recovery removal flops]
 foreach pattern $::env(ECO_TIMING_GROUPS) {
     set d [group_pins $pattern D]
     set q [group_pins $pattern Q]
+    set r [group_pins $pattern RESET_B]
     if {![llength $d]} {
         puts stderr "eco_timing.tcl: no register matches $pattern"
         exit 1
     }
-    puts $report [format "%-28s %8s %8s %8s %8s %5d" $pattern \
-        [worst max -to $d] [worst min -to $d] [worst max -from $q] [worst min -from $q] [llength $d]]
+    set recovery [expr {[llength $r] ? [worst max -to $r] : "-"}]
+    set removal  [expr {[llength $r] ? [worst min -to $r] : "-"}]
+    puts $report [format "%-34s %8s %8s %8s %8s %8s %8s %5d" $pattern \
+        [worst max -to $d] [worst min -to $d] [worst max -from $q] [worst min -from $q] \
+        $recovery $removal [llength $d]]
 }
 close $report
 exit 0

@@ -232,10 +232,47 @@ foreach entry $eco_registers {
     $d connect [eco_net $data]
 }
 
+set fanout_limit 8
+
+# A moved reset takes a tie cell of the cones, or the reset leaf of the
+# nearest register that has the new reset, preferring a leaf with room
+# under the fanout limit. The old leaf's driver joins the old cones, so
+# that it goes if nothing else uses it.
+if {[info exists eco_resets]} {
+    foreach entry $eco_resets {
+        lassign $entry name kind value
+        set inst [eco_inst $name]
+        set reset [$inst findITerm RESET_B]
+        set old_net [$reset getNet]
+        set driver [eco_driver $old_net]
+        if {$driver ne "" && ![eco_sequential [$driver getInst]]} {
+            dict set old_cone [[$driver getInst] getName] [$driver getInst]
+        }
+        eco_touch $old_net
+        $reset disconnect
+        if {$kind eq "net"} {
+            $reset connect [eco_net $value]
+            continue
+        }
+        lassign [eco_centre $inst] x y
+        set candidates {}
+        foreach sibling $value {
+            lassign [eco_centre [eco_inst $sibling]] sibling_x sibling_y
+            set net [eco_pin_net $sibling RESET_B]
+            set full [expr {[eco_loads $net] >= $fanout_limit}]
+            lappend candidates [list $full [expr {abs($sibling_x - $x) + abs($sibling_y - $y)}] $net $sibling]
+        }
+        set chosen [lindex [lsort -index 0 -integer [lsort -index 1 -integer $candidates]] 0]
+        lassign $chosen full distance net sibling
+        $reset connect $net
+        eco_touch $net
+        utl::info FLW 963 "ECO: $name takes the reset of $sibling, [expr {$distance / $dbu}] um away"
+    }
+}
+
 # Clock, reset and scan enable of an added register come from a
 # register of the same clock and reset, the first on the list whose
 # clock leaf still has room under the fanout limit.
-set fanout_limit 8
 set sibling_of [dict create]
 foreach entry $eco_siblings {
     lassign $entry name siblings
@@ -315,7 +352,12 @@ foreach inst $added_insts {
         dict set position $name [eco_centre [eco_inst [dict get $sibling_of $name]]]
     }
 }
-set anchor [dict get $position [lindex [dict keys $position] 0]]
+# Without an added flop the cones start at their first register.
+if {[dict size $position]} {
+    set anchor [dict get $position [lindex [dict keys $position] 0]]
+} else {
+    set anchor [eco_centre [eco_inst [lindex $eco_registers 0 0]]]
+}
 foreach inst $added_insts {
     if {![dict exists $position [$inst getName]]} {
         dict set position [$inst getName] $anchor
