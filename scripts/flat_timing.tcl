@@ -56,7 +56,7 @@ if {[llength $bare]} {
     lappend failures "[llength $bare] driven nets without parasitics, first [lindex $bare 0]"
 }
 
-lassign [unconstrained_endpoints] open unused
+lassign [unconstrained_endpoints] open unused bounded
 if {[llength $open]} {
     lappend failures "[llength $open] unconstrained endpoints, first [lindex $open 0]"
 }
@@ -185,6 +185,7 @@ foreach side {max min} check {setup hold} {
     }
 }
 puts $report [format "%-24s %d" "unconstrained endpoints" [llength $open]]
+puts $report [format "%-24s %d" "bounded by max delay" [llength $bounded]]
 puts $report [format "%-24s %d" "unused input ports" [llength $unused]]
 puts $report [format "%-24s %d" "unannotated nets" [llength $bare]]
 

@@ -104,6 +104,7 @@ proc unconstrained_endpoints {} {
     with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
     set open {}
     set unused {}
+    set bounded {}
     set listed -1
     foreach line [split $text "\n"] {
         if {[string trim $line] eq "" || [string match {\[*} $line]} {
@@ -119,14 +120,32 @@ proc unconstrained_endpoints {} {
         if {[llength $port] && [get_property $port direction] eq "input"
                 && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
             lappend unused $name
+        } elseif {[bounded_endpoint $name]} {
+            lappend bounded $name
         } else {
             lappend open $name
         }
     }
-    if {$listed >= 0 && $listed != [llength $open] + [llength $unused]} {
-        error "the unconstrained endpoint report lists [expr {[llength $open] + [llength $unused]}] of $listed"
+    if {$listed >= 0 && $listed != [llength $open] + [llength $unused] + [llength $bounded]} {
+        error "the unconstrained endpoint report lists [expr {[llength $open] + [llength $unused] + [llength $bounded]}] of $listed"
     }
-    list $open $unused
+    list $open $unused $bounded
+}
+
+# A synchronizer's first stage that only an asynchronous pin reaches has
+# no clocked startpoint, so the endpoint report lists it, but the pin's
+# set_max_delay bounds every path to it.
+proc bounded_endpoint {name} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        return 0
+    }
+    set paths [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        return 0
+    }
+    set required [get_property [lindex $paths 0] required]
+    return [expr {$required ne "" && [string is double -strict $required] && abs($required) < 1e6}]
 }
 
 # Worst path through or to pins
