@@ -1,0 +1,1 @@
++test=reset_crossing
