@@ -273,8 +273,12 @@ against the chip flops that talk to it.
 
 ``eq_rst_n`` and ``presetn`` are asynchronous, active low and synchronized
 inside the block, so the chip may assert and release them at any time and
-independently. Their minimum assertion lengths are given in the following
-table (specification, section 10.3). A four-state simulation of both routed
+independently, provided that ``pclk`` runs while either is asserted. In the
+``eq_clk`` domain ``eq_rst_n`` acts at once. In the ``pclk`` domain both act
+on the 2nd or 3rd ``pclk`` edge after they fall (edge R, specification,
+section 10.1), so a pulse must stay low for more than one ``pclk`` period plus
+a setup and hold window of under 1 ns. Their minimum assertion lengths are
+given in the following table (specification, section 10.3). A four-state simulation of both routed
 levels from an unknown start, with these lengths, gives no x or z on any
 control output (run record Scan Shift and Reset Simulations, section 2.3).
 
@@ -285,9 +289,16 @@ Reset         Minimum assertion             Released regions run from
 ``presetn``   4 ``pclk`` cycles, 80 ns      3rd ``pclk`` edge after the release
 ============  ============================  ==========================================
 
-The clocks may run or stop during a reset, and both must run after a release.
-A reset of one domain alone leaves the block in a defined state, as given in
-section 10.2 of the specification.
+``pclk`` must run for the whole minimum length of either reset, also at
+power-up, and ``eq_clk`` may stop during a reset. Both must run after a
+release. If ``pclk`` does not run through an ``eq_rst_n`` pulse, the
+``eq_clk`` side is cleared alone, and cfg_ok can stay 0 until CTRL or NOISE
+is written (specification, section 10.3). A reset of one domain alone leaves
+the block in a defined state, as given in section 10.2 of the
+specification. In the timing models both pins reach the first stage of a
+synchronizer in the ``pclk`` domain through a data pin, and ``eq_rst_n`` also
+reaches the clear pins of the ``eq_clk`` synchronizer. Releases 1.0 and 1.1
+asserted both ``pclk`` resets at once and allowed ``pclk`` to stop.
 
 4.3 Scan
 ~~~~~~~~
@@ -573,8 +584,6 @@ Model against flat timing       within 15.0 ps                   within 16.2 ps
 The chip's scan patterns must be built for the chain lengths of the
 release that it takes. The sign-off slack, the flat timing and the IR drop
 are those of Release 1.0 (section 3), because no worst path runs through
-the changed logic. The reset-domain crossing of ``presetn`` into the launch
-of a configuration transfer (design review C1) is stated in the interface
-description, section 6. A chip that asserts ``presetn`` alone while
-software may have a counter clear in flight should clear the counter again
-after the release.
+the changed logic. Release 1.1 keeps the reset-domain crossing of
+``presetn`` into the launch of a configuration transfer (design review C1),
+which Release 1.2 repairs (section 10).

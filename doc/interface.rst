@@ -208,8 +208,9 @@ Both ends of each handshake, the word in flight, the pending clears and the
 register file's clear strobe are cleared by ``eq_rst_n``, the ``pclk`` ends
 just after edge R (section 8). ``presetn`` clears only the register file and
 the request to send, just after its own edge R, so a transfer in flight still
-completes. Every W1C or counter clear accepted before ``presetn`` acts is kept
-and sent after the release together with the reset values.
+completes. Every W1C or counter clear accepted before ``presetn`` acts is
+carried by a transfer that launches on or before R or, if it is still pending
+at R, by the transfer of the reset values after the release.
 
 The outcome of each reset in each ``pclk`` cycle of a transfer is given in the
 following table. L is the edge on which a transfer launches and S an edge on
@@ -222,7 +223,8 @@ which the ``pclk`` side takes a snapshot.
 | before R               |                                                                          |
 +------------------------+--------------------------------------------------------------------------+
 | ``presetn``, L after R | Nothing is launched after R until the release. The transfer of the reset |
-|                        | values from the 4th ``pclk`` edge after it carries every pending clear.  |
+|                        | values from the 4th ``pclk`` edge after the release carries every clear  |
+|                        | still pending.                                                           |
 +------------------------+--------------------------------------------------------------------------+
 | ``presetn``, any S     | No effect. The status handshake is not cleared by ``presetn``.           |
 +------------------------+--------------------------------------------------------------------------+
@@ -230,12 +232,13 @@ which the ``pclk`` side takes a snapshot.
 |                        | after the fall. The ``pclk`` end is cleared after R, and the full        |
 |                        | configuration is sent again after both ends are released.                |
 +------------------------+--------------------------------------------------------------------------+
-| ``eq_rst_n``, S before | The ``pclk`` copy keeps that snapshot until R and is 0 after R.          |
-| the fall               |                                                                          |
+| ``eq_rst_n``, S before | The ``pclk`` copy takes that snapshot whole, keeps it until R and is 0   |
+| the word is cleared    | after R.                                                                 |
 +------------------------+--------------------------------------------------------------------------+
-| ``eq_rst_n``, S within | The ``pclk`` side can take bits of the snapshot word while the           |
-| about 1 ns after the   | ``eq_clk`` side clears it, so each bit of the copy holds its old value   |
-| fall                   | or 0 until R. A later S takes 0.                                         |
+| ``eq_rst_n``, S while  | The ``eq_clk`` side clears the snapshot word about 5 to 7 ns after the   |
+| the word is cleared    | fall at the slow corner and 2 to 3 ns at the fast. A copy taken then can |
+|                        | hold bits of both, so each bit holds its old value or 0 until R. A later |
+|                        | S takes 0.                                                               |
 +------------------------+--------------------------------------------------------------------------+
 
 The ``pclk`` resets act on ``pclk`` edges, so the launch flops, the request to
@@ -346,8 +349,10 @@ the next ``seq_start``.
 8. Resets at the Ports
 ----------------------
 
-No port accepts a transfer while the logic behind it is in reset.
-``eq_rst_n`` clears the ``eq_clk`` logic at once. In the ``pclk`` domain each
+No port accepts a transfer while the logic behind it is in reset. Behind the
+APB port stand the register file and the ``pclk`` copies of the status, which
+each reset clears just after its edge R. ``eq_rst_n`` clears the ``eq_clk``
+logic at once. In the ``pclk`` domain each
 reset acts just after edge R, the 2nd rising ``pclk`` edge after the pin falls,
 or the 3rd when the fall meets the 1st edge inside the flop's setup and hold
 window (specification, section 10.1). Until R the register file and the
@@ -545,9 +550,8 @@ given in the following table.
 +------------------------------------+----------------------------------------------------------------+
 | Read of STATUS, DROPS or SYMBOLS   | A read whose setup phase ends on or before R returns the       |
 | as ``eq_rst_n`` falls              | ``pclk`` copy. It holds the last snapshot, 0 when a snapshot   |
-|                                    | was taken after the fall, or, for a snapshot taken within      |
-|                                    | about 1 ns after the fall, bits that are each old or 0         |
-|                                    | (section 6).                                                   |
+|                                    | was taken after the word was cleared, or, for a snapshot taken |
+|                                    | while it was cleared, bits that are each old or 0 (section 6). |
 +------------------------------------+----------------------------------------------------------------+
 | Counter clear in the first cycle   | Refused with ``apb_pslverr`` = 1 and no effect until the       |
 | after the ``eq_rst_n`` release     | ``pclk`` domain sees the ``eq_clk`` domain run (section 8).    |

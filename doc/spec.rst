@@ -827,7 +827,8 @@ handshake channels, the ``pclk`` copy of the status and the register file's
 clear strobe, and tells the register file that the ``eq_clk`` domain is in
 reset. A pin takes effect on the ``pclk`` side just after the 2nd rising
 ``pclk`` edge after it falls, or the 3rd when the fall meets the 1st edge
-inside the flop's setup and hold window. This edge is called R below. Each
+inside the flop's setup and hold window, which is under 1 ns wide. This edge
+is called R below. Each
 ``pclk`` flop is therefore cleared just after a ``pclk`` edge, and no path
 between flops of the two resets depends on when a pin falls (section 17).
 Releases 1.0 and 1.1 asserted the ``pclk`` resets at once.
@@ -898,7 +899,15 @@ Reset         Minimum assertion             Released regions run from
 ``pclk`` must run while either reset is asserted, for the whole minimum
 length, and at power-up the register file has no defined state until it has.
 ``eq_clk`` may run or stop during a reset. Both clocks must run after the
-release.
+release. Each count of edges after a release is one edge more when the pin
+rises inside the first flop's setup and hold window.
+
+If ``pclk`` stops during ``eq_rst_n``, or the pulse is too short for the
+``pclk`` synchronizer to sample it, the ``eq_clk`` side is cleared alone. The
+configuration is then not sent again, so cfg_ok stays 0 and every symbol is
+dropped until CTRL or NOISE is written, or the ``eq_clk`` side captures the
+held word again and its clears act a second time. If ``pclk`` stops during
+``presetn``, the register file is not reset.
 
 -----------------
 11. Modes and DFT
@@ -1323,8 +1332,9 @@ snapshot taken after it has reached the ``pclk`` copy, whose age is at most
 The pending clears are cleared by ``eq_rst_n`` with the rest of the
 handshake, and the counters are then 0 anyway. ``presetn`` clears neither the
 pending clears nor the register file's one-cycle clear strobe, so every clear
-accepted before ``presetn`` acts on edge R (section 10.1) is sent after the
-release together with the reset values. A transfer that launches on or before
+accepted before ``presetn`` acts on edge R (section 10.1) is carried by a
+transfer that launches on or before R or, if it is still pending at R, by the
+transfer of the reset values after the release. A transfer that launches on or before
 R completes, and none launches after R until the release. While either domain
 is in reset, as seen in ``pclk``, a write to DROPS or SYMBOLS is refused with
 ``apb_pslverr`` = 1 and clears nothing, as every access to an ``eq_clk``
@@ -1411,8 +1421,9 @@ Releases 1.0 and 1.1 broke the rule in the ``pclk`` domain in two ways:
 
 Release 1.2 asserts both ``pclk`` resets on a ``pclk`` edge (section 10.1).
 Every ``pclk`` flop is then cleared just after an edge, and a path from a flop
-of one reset to a flop of the other is an ordinary path of one ``pclk`` cycle,
-which static timing checks through the clear arcs of the flops. The register
+of one reset to a flop of the other is an ordinary path of one ``pclk`` cycle.
+The ECO's timing run times these paths through the clear arcs of the flops
+(run record Reset-Domain Crossing ECO). The register
 file's clear strobe (``clear_write_q``, ``clear_mask_q``) moves from
 ``presetn`` to ``eq_rst_n``, so that a clear accepted in the last cycle before
 ``presetn`` acts still reaches the pending clears.

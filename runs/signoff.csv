@@ -40,3 +40,17 @@ vesoul_eq-counter_clear,setup_slack_ns,0.519485
 vesoul_eq-counter_clear,synth_cells,38679
 vesoul_eq-counter_clear,timed_endpoints,33496
 vesoul_eq-counter_clear,wire_length_um,4.2335e+06
+vesoul_eq-reset_crossing,bench_symbol_cycles,13825
+vesoul_eq-reset_crossing,cell_area_um2,770817
+vesoul_eq-reset_crossing,core_area_um2,1.88831e+07
+vesoul_eq-reset_crossing,die_area_um2,1.88831e+07
+vesoul_eq-reset_crossing,excepted_endpoints,11038
+vesoul_eq-reset_crossing,exceptions,8
+vesoul_eq-reset_crossing,hold_slack_ns,0.110116
+vesoul_eq-reset_crossing,max_delays_ns,48.474
+vesoul_eq-reset_crossing,period_ns,8.474
+vesoul_eq-reset_crossing,power_mw,134.553
+vesoul_eq-reset_crossing,setup_slack_ns,0.519485
+vesoul_eq-reset_crossing,synth_cells,38635
+vesoul_eq-reset_crossing,timed_endpoints,33492
+vesoul_eq-reset_crossing,wire_length_um,4.2367e+06
