@@ -74,3 +74,20 @@ sim_rtl = $(SIM) sim --top $(1) --timescale 1ns/1ps \
 
 # $(call sim_netlist,TOP,FILES,DEFINES,PLUSARGS)
 sim_netlist = $(call sim_rtl,$(1),$(2),,$(3),$(4)) -nospecify
+
+# A timed netlist run reads an SDF into one scope, takes negative check
+# limits as they stand and writes every timing-check violation to a
+# report. Violations only report unless XGEN is 1, which lets the
+# cells' notifiers set their flops to x. The SRAM models keep their
+# timed form here, so that the SDF reaches them.
+# $(call sim_timed,TOP,FILES,DEFINES,SDF,SCOPE,DELAY,REPORT,XGEN,PLUSARGS)
+sim_timed = $(SIM) sim --top $(1) --timescale 1ns/1ps \
+    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+    $(foreach define,$(3),-D$(define)) $(2) \
+    -sdf $(6):$(5)=$(4) +neg_tchk -tchk_report $(7) \
+    $(if $(filter 1,$(8)),-tchk_xgen) $(9)
+
+# The violations of a timed run as time in ps, instance and check, once
+# its log shows the SDF read cleanly and the report complete.
+# $(call sim_timed_violations,LOG,REPORT,OUT)
+sim_timed_violations = python3 tools/sim_violations.py $(1) $(2) $(3)
