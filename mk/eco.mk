@@ -23,6 +23,7 @@ ECO_CASES         := tests/cases/counter_clear
 ECO_CASE_SCRIPT   := model/clear_cases.py
 ECO_PREFIX        := eco_
 ECO_OWN_CHECKS     = $(OWN_CHECKS)
+ECO_START_CHECK_VARS =
 ECO_PICTURE_CELLS := eco_* u_apb.clear_mask_q* u_cdc.clear_pending* u_cdc.clear_hold* u_cdc.launch_word*
 ECO_TIMING_GROUPS := u_apb.clear_write_q* u_apb.clear_mask_q* u_cdc.cfg_pending* \
     u_cdc.resend_pending* u_cdc.request* u_cdc.clear_pending* u_cdc.launch_word* \
@@ -40,6 +41,8 @@ ECO_CASES         := tests/cases/reset_crossing
 ECO_CASE_SCRIPT   := model/reset_cases.py
 ECO_PREFIX        := eco_reset_
 ECO_OWN_CHECKS     = $(OWN_CHECKS) reset-crossings
+ECO_START_CHECK_VARS = TOP_FINAL_LAYOUT=$(ECO_START) TOP_FINAL_NETLIST=$(ECO_START_PNR)/routed.v \
+    TOP_FINAL_DEF=$(ECO_START_PNR)/routed.def TIMING_DIR=$(BUILD)/eco/counter_clear/timing
 ECO_PICTURE_CELLS := eco_reset_* u_reset.u_pclk_rst_sync* u_reset.u_pclk_eq_rst_sync* u_apb.clear_write_q* u_apb.clear_mask_q*
 ECO_TIMING_GROUPS := u_reset.u_pclk_rst_sync* u_reset.u_pclk_eq_rst_sync* u_apb.* \
     u_cdc.pclk_started* u_cdc.cfg_pending* u_cdc.resend_pending* u_cdc.request* \
@@ -59,7 +62,7 @@ ECO_BENCH_CHECKS ?= $(bench_checks)
 ECO_PATCHES := $(foreach eco,$(ECO_CHAIN),$(sort $(wildcard eco/$(eco)/*.patch)))
 ECO_COPIED  := rtl tb model
 
-.PHONY: eco-sources eco-cases eco-synth eco eco-signoff eco-release eco-checks eco-bench eco-views eco-picture eco-power
+.PHONY: eco-sources eco-cases eco-synth eco eco-signoff eco-release eco-checks eco-bench eco-views eco-picture eco-power eco-sweep
 
 # --------------------------------------------------------------
 # Patched sources
@@ -226,6 +229,17 @@ eco-power: eco
 	$(MAKE) --no-print-directory power-corners $(ECO_CHECK_VARS) POWER_DIR=$(ECO_BUILD)/power \
 	    POWER_LEVELS=vesoul_eq POWER_ACTIVITY_vesoul_eq=$(abspath $(BUILD)/signoff/$(ECO_SIGNOFF)/activity/activity.tcl)
 
+# Reset falls swept across pclk edges in a timed simulation of the ECO's
+# routed netlist, at both corners, on the timing checks' parasitics.
+eco-sweep: eco
+	$(MAKE) --no-print-directory timing-parasitics $(ECO_CHECK_VARS)
+	for corner in slow fast; do \
+	    $(MAKE) --no-print-directory reset-sweep SWEEP_CORNER=$$corner SWEEP_TOP_NETLIST=$(ECO_PNR)/routed.v \
+	        SWEEP_SPEF=$(ECO_BUILD)/timing/vesoul_eq/$$corner.spef \
+	        SWEEP_BRANCH_SPEF=$(ECO_BUILD)/timing/eq_branch/$$corner.spef \
+	        SWEEP_DIR=$(ECO_BUILD)/reset_sweep || exit 1; \
+	done
+
 # The ECO's cells, highlighted in the routed top around them
 eco-picture: eco
 	PICTURE_DEF=$(ECO_PNR)/routed.def PICTURE_LEFS="$(TOP_LEFS)" \
@@ -241,7 +255,8 @@ eco-picture: eco
 # --------------------------------------------------------------
 
 # The worst slack into and out of every register that the ECO changes
-# or adds, on the released and on the ECO layout, at both corners.
+# or adds, on the layout that the ECO starts from and on the ECO layout,
+# at both corners.
 ECO_TIMING_OUT ?= $(ECO_BUILD)/timing_eco
 
 # The parasitics are those of the timing checks, made first.
@@ -257,7 +272,7 @@ eco-timing-level:
 
 .PHONY: eco-timing eco-timing-level
 eco-timing: eco
-	$(MAKE) --no-print-directory timing-parasitics
-	$(MAKE) --no-print-directory eco-timing-level ECO_TIMING_OUT=$(ECO_BUILD)/timing_released
+	$(MAKE) --no-print-directory timing-parasitics $(ECO_START_CHECK_VARS)
+	$(MAKE) --no-print-directory eco-timing-level ECO_TIMING_OUT=$(ECO_BUILD)/timing_released $(ECO_START_CHECK_VARS)
 	$(MAKE) --no-print-directory timing-parasitics $(ECO_CHECK_VARS)
 	$(MAKE) --no-print-directory eco-timing-level ECO_TIMING_OUT=$(ECO_BUILD)/timing_eco $(ECO_CHECK_VARS)
