@@ -305,3 +305,97 @@ since. A clear and a count in the same ``eq_clk`` cycle left the counter at
 1, and a saturated DROPS cleared with a drop in that cycle read 1. The
 23-bit word is loaded only at a launch and held until the acknowledge
 returns, and the two added bits are captured with the others.
+
+4. Review of the Reset-Domain Crossing Repair
+---------------------------------------------
+
+The repair of Release 1.2 (section 17 of the specification) was reviewed
+against the requirements, the specification, the interface description and
+the RTL patch, while the ECO layout was being signed off. Cases were worked
+cycle by cycle and run in a zero-delay bench of the reset module, the
+register file and the crossing, once as it is and once with 0.3 ns of skew
+between the resets, with a metastable first stage modelled by its two
+outcomes. That bench is not kept. The ECO's touched timing was read from
+the ECO's timing tables and from timing runs of its own with the clear arcs
+enabled. R1 to R6 are its findings. The test runs named are those of the
+ECO's testbench.
+
+The findings are listed in the following table.
+
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| ID   | Failing case                             | Severity | Fix                                  | Covered by                           |
++======+==========================================+==========+======================================+======================================+
+| R1   | The ECO's bench ran the Release 1.1      | high     | The testbench patch changes both     | reset_crossing, 131 cases from the   |
+|      | testbench on the patched sources. In     |          | expectations to "accepted if the     | patched model, among them the C1 and |
+|      | qam16, presetn falls 1 ns after a pclk   |          | setup phase ends before R, refused   | C4 cases, and apb and qam16 (runs,   |
+|      | edge and the CTRL write set up on the    |          | from R on", and adds the run         | pass). The run fails on Release 1.1  |
+|      | next edge is accepted, as section 8 of   |          | reset_crossing, which places each    | and on three broken copies.          |
+|      | the interface description now says, but  |          | reset in each cycle of a launch, an  |                                      |
+|      | the bench expected a refusal. apb failed |          | access and a snapshot.               |                                      |
+|      | the same way on an ID read, and no run   |          |                                      |                                      |
+|      | checked edge R, the kept clear or the    |          |                                      |                                      |
+|      | write decision at eq_rst_n.              |          |                                      |                                      |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| R2   | eq_rst_n that the pclk side never        | medium   | None in the RTL. The specification   | No project test. The review's bench  |
+|      | samples: pclk stopped during a 67.8 ns   |          | (section 10.3) and the integration   | showed both outcomes, and the same   |
+|      | pulse, or a 10 ns pulse between two pclk |          | notes (section 4.2) now require pclk | runs on Release 1.1 show none.       |
+|      | edges. The eq_clk side is cleared alone. |          | to run through each reset's minimum  |                                      |
+|      | After an even number of transfers cfg_ok |          | length and state the outcome when it |                                      |
+|      | stays 0 until CTRL or NOISE is written;  |          | does not. A resend when the copy     |                                      |
+|      | after an odd number the eq_clk side      |          | shows cfg_ok = 0 on an idle channel  |                                      |
+|      | captures the held word again and DROPS   |          | would cover the first outcome only.  |                                      |
+|      | is cleared twice.                        |          |                                      |                                      |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| R3   | The ECO's timing script set a variable   | medium   | The script sets the timer's variable | make eco-timing: slow setup of at    |
+|      | name that the timer does not know, so    |          | and fails when no path passes a      | least 15.11 ns into the launch flops |
+|      | paths through the clear arcs were not    |          | clear pin into a data pin. It was    | through the clear arcs, recovery at  |
+|      | timed, although section 17.2 rests the   |          | seen to fail with the setting off.   | least 17.48 ns and removal at least  |
+|      | repair on them.                          |          |                                      | 0.33 ns at both corners.             |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| R4   | The case script, the cases, the sweep    | low      | Committed with their make targets.   | make eco-cases, reset-sweep and      |
+|      | and the proofs were not committed while  |          |                                      | formal-crossing.                     |
+|      | the specification cited them.            |          |                                      |                                      |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| R5   | The before column of the ECO's timing    | low      | A chained ECO times its start on the | make eco-timing.                     |
+|      | table came from Release 1.0, not from    |          | start's own layout and parasitics.   |                                      |
+|      | the Release 1.1 layout that the ECO      |          |                                      |                                      |
+|      | starts from.                             |          |                                      |                                      |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+| R6   | The listed places took any source into   | low      | Named memory by memory and gate by   | make reset-crossings: 142 groups     |
+|      | any macro and any cell named u_cell, so  |          | gate, each with its own reason.      | under 10 entries; an entry that      |
+|      | a new path would pass unnoticed.         |          |                                      | matches nothing fails the search.    |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
+
+The review also corrected four statements of the documents. The snapshot
+word is cleared 5 to 7 ns after the fall of ``eq_rst_n`` at the slow corner
+(2 to 3 ns at the fast), not within 1 ns. A clear accepted before presetn
+acts rides a transfer launched on or before R, or the transfer of the reset
+values if still pending. Each count of edges after a release is one more
+when the pin rises inside the window. The clear arcs are timed by the ECO's
+timing run. All four now stand in the specification and the interface
+description.
+
+The cases that showed no fault are given in the following table.
+
+=============================================  ============  ============================================
+Case                                           Runs          Result
+=============================================  ============  ============================================
+Each reset alone, in each pclk cycle from      1,755, and    R is the 2nd edge after the fall. An access
+-120 to +120 ns around a clear, a CTRL write,  1,755 with    is accepted exactly when its setup phase ends
+a STATUS read and no access, 0.2 ns either     skew          before R (presetn) or on or before R
+side of each edge, three clock phases                        (eq_rst_n). Every accepted clear acts once
+                                                             under presetn.
+presetn within 0.45 ns of ten edges,           90 with skew  Clear applied once in all 90. Release 1.1
+the clear's launch edge among them                           loses it in 9.
+Both resets together, releases 10 to 332 ns    2,610         No launch while the register file is in
+apart, falls up to 50 ns apart                               reset, configuration consistent after both
+                                                             releases.
+Random APB traffic with resets of all kinds    60 seeds,     467 clears accepted, 467 applied, none
+                                               402 resets    applied without an accepted clear.
+Rule of section 17.1 on both netlists          search        No pclk flop is cleared at once in the
+                                                             functional mode. In eq_clk only the SRAMs
+                                                             and the gate latches are not reset.
+=============================================  ============  ============================================
+
+The metastable state itself, power-up with pclk starting after the release,
+the gate-level sweeps and the proofs were not run in the review.
