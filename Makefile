@@ -236,12 +236,25 @@ early-top: $(TOP_NETLIST)
 # --------------------------------------------------------------
 
 # Both levels are rebuilt to GDS, the partition's views written, and
-# the feed points of the top compared with the committed ones. Then the
-# sign-off runs on each level, one after the other, the project's own
-# checks run on the final layouts, and the hand-off views are written
-# and checked. The ECO is then laid into the routed top, signed off and
-# checked the same way. Every step runs before a failure is reported.
+# the feed points of the top compared with the committed ones. Each ECO
+# is then laid into the routed top of the release before it. The
+# partition's sign-off runs first, because every top configuration
+# checks that its partition has passed. The three top configurations
+# (Release 1.0 and the two ECOs) are independent and run side by side,
+# each with a third of the jobs and a log of its own. The project's own
+# checks then run on each top layout, and the hand-off views are written
+# and checked. Every step is timed, and every step runs before a failure
+# is reported.
 OWN_CHECKS := scan-shift reset-x flat-timing sram-hold clock-report reset-paths layout-checks
+ECOS       := counter_clear reset_crossing
+TOP_CONFIGS := vesoul_eq:signoff/vesoul_eq.toml \
+               vesoul_eq_eco:signoff/vesoul_eq_eco.toml \
+               vesoul_eq_reset_crossing:signoff/vesoul_eq_reset_crossing.toml
+SIDE_JOBS   = $(shell echo $$(( $(SIGNOFF_JOBS) / 3 > 1 ? $(SIGNOFF_JOBS) / 3 : 1 )))
+
+# $(call timed,COMMAND,NAME)
+timed = start=$$(date +%s); $(1) || { echo "signoff: $(2) failed"; status=1; }; \
+    echo "signoff: $(2) took $$(( $$(date +%s) - start )) s"
 
 signoff-layouts:
 	$(MAKE) --no-print-directory pnr-branch-views
@@ -250,12 +263,41 @@ signoff-layouts:
 	cmp $(BUILD)/signoff/vesoul_eq.feed.toml $(FEED_FILE) \
 	    || { echo "the routed top's feed points differ from $(FEED_FILE): run make feed-points"; exit 1; }
 
+# The top configurations side by side, each into its own folder and log
+# $(call side_by_side,FLAGS,SUFFIX)
+side_by_side = mkdir -p $(BUILD)/signoff; status=0; pids=""; \
+    for entry in $(TOP_CONFIGS); do \
+        name=$${entry%%:*}$(2); config=$${entry\#*:}; \
+        ( start=$$(date +%s); \
+          $(SIGNOFF) run $$config $(1) -j $(SIDE_JOBS) --out $(BUILD)/signoff/$$name > $(BUILD)/signoff/$$name.log 2>&1 \
+              && code=0 || code=$$?; \
+          echo "signoff: $$name took $$(( $$(date +%s) - start )) s" >> $(BUILD)/signoff/$$name.log; exit $$code ) & \
+        pids="$$pids $$!"; \
+    done; \
+    for pid in $$pids; do wait $$pid || status=1; done; \
+    for entry in $(TOP_CONFIGS); do \
+        name=$${entry%%:*}$(2); echo "== $$name"; \
+        grep -E '^(PASS|FAIL|OPEN|SKIP|SIGNOFF)|^signoff: ' $(BUILD)/signoff/$$name.log || tail -5 $(BUILD)/signoff/$$name.log; \
+    done; \
+    exit $$status
+
+signoff-tops:
+	@$(call side_by_side,,)
+
 signoff: signoff-layouts
-	status=0; \
-	$(SIGNOFF) run signoff/eq_branch.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eq_branch || status=1; \
-	$(SIGNOFF) run signoff/vesoul_eq.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vesoul_eq || status=1; \
-	for check in $(OWN_CHECKS) views check-views eco-cases eco eco-signoff eco-checks; do \
-	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	@status=0; \
+	for eco in $(ECOS); do \
+	    for step in eco-cases eco; do \
+	        $(call timed,$(MAKE) --no-print-directory $$step ECO=$$eco,$$step ECO=$$eco); \
+	    done; \
+	done; \
+	$(call timed,$(SIGNOFF) run signoff/eq_branch.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eq_branch,eq_branch); \
+	$(call timed,$(MAKE) --no-print-directory signoff-tops,signoff-tops); \
+	for check in $(OWN_CHECKS) views check-views; do \
+	    $(call timed,$(MAKE) --no-print-directory $$check,$$check); \
+	done; \
+	for eco in $(ECOS); do \
+	    $(call timed,$(MAKE) --no-print-directory eco-checks ECO=$$eco,eco-checks ECO=$$eco); \
 	done; \
 	exit $$status
 
@@ -264,10 +306,11 @@ signoff: signoff-layouts
 # --------------------------------------------------------------
 
 # The whole sign-off, then each configuration again under the release
-# bars in a folder of its own, then the hand-off views of the ECO layout
-# and their check. Each step is timed, and every step runs before a
-# failure is reported.
-RELEASE_STEPS := signoff release-branch release-top eco-release eco-views
+# bars in a folder of its own, the top configurations side by side, then
+# the hand-off views of the latest release's layout and their check, and
+# its power at the slow and fast corners. Each step is timed, and every
+# step runs before a failure is reported.
+RELEASE_STEPS := signoff release-branch release-tops release-views release-power
 
 release:
 	@status=0; \
@@ -281,17 +324,41 @@ release:
 release-branch:
 	$(SIGNOFF) run signoff/eq_branch.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eq_branch.release
 
-release-top:
-	$(SIGNOFF) run signoff/vesoul_eq.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vesoul_eq.release
+# The three top configurations under the release bars, side by side
+release-tops:
+	@$(call side_by_side,--release,.release)
+
+# The hand-off views and the power at both corners come from the
+# database of the latest release.
+release-views:
+	$(MAKE) --no-print-directory eco-views ECO=reset_crossing
+
+release-power:
+	$(MAKE) --no-print-directory eco-power ECO=reset_crossing
 
 # --------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------
 
 # One step at a time, each timed, with the short ones first and the
-# mutants last. The ECO's bench runs on its patched sources.
+# mutants last. Each ECO's bench runs on its patched sources. Release 1.1
+# keeps only its lock, design and bench here, so that CI stays near 20
+# minutes; its coverage and mutants run in the whole sign-off.
 CI_STEPS := synth pnr-branch-gpl check-placed-branch pnr-branch-check audit \
-            equiv-branch early-branch early-top bench eco-bench
+            reset-crossings-cases ci-formal equiv-branch early-branch early-top \
+            bench ci-bench-counter-clear ci-bench-reset-crossing
+
+# The four proofs of the crossing; its cover task runs in the whole
+# sign-off only.
+ci-formal:
+	$(MAKE) --no-print-directory eco-sources ECO=reset_crossing
+	$(MAKE) --no-print-directory formal-crossing FORMAL_TASKS='launch snapshot clears config'
+
+ci-bench-counter-clear:
+	$(MAKE) --no-print-directory eco-bench ECO=counter_clear ECO_BENCH_CHECKS=lock,design,bench
+
+ci-bench-reset-crossing:
+	$(MAKE) --no-print-directory eco-bench ECO=reset_crossing
 
 ci: versions
 	@for step in $(CI_STEPS); do \

@@ -40,7 +40,7 @@ ECO_START_SDC      = $(ECO_START_RESULTS)/6_1_fill.sdc
 ECO_CASES         := tests/cases/reset_crossing
 ECO_CASE_SCRIPT   := model/reset_cases.py
 ECO_PREFIX        := eco_reset_
-ECO_OWN_CHECKS     = $(OWN_CHECKS) reset-crossings
+ECO_OWN_CHECKS     = $(OWN_CHECKS) reset-crossings formal-crossing
 ECO_START_CHECK_VARS = TOP_FINAL_LAYOUT=$(ECO_START) TOP_FINAL_NETLIST=$(ECO_START_PNR)/routed.v \
     TOP_FINAL_DEF=$(ECO_START_PNR)/routed.def TIMING_DIR=$(BUILD)/eco/counter_clear/timing
 ECO_PICTURE_CELLS := eco_reset_* u_reset.u_pclk_rst_sync* u_reset.u_pclk_eq_rst_sync* u_apb.clear_write_q* u_apb.clear_mask_q*
