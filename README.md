@@ -163,44 +163,57 @@ The test command is
 
 which `.ci/run` calls in a fresh clone. It synthesizes both levels, places the
 partition through global placement, checks the placed design and its settings,
-audits the cell list, proves the placed netlist equal to the RTL, runs the
-early sign-off of both levels and runs the testbench with mutants and
-coverage at both levels and on the ECO's patched sources.
+audits the cell list, runs the reset-domain crossing search on its three small
+cases and the four proofs of the crossing, proves the placed netlist equal to
+the RTL, runs the early sign-off of both levels and runs the testbench with
+mutants and coverage at both levels and on the patched sources of Release 1.2.
+Release 1.1's configuration keeps only its lock, design and bench checks in CI,
+so that CI stays near 20 minutes; its coverage and mutants run in the whole
+sign-off.
 
     make signoff
 
 rebuilds both levels from the committed files to GDS, writes the partition's
-views, checks the top's committed feed points against its layout, runs the
-sign-off of `eq_branch` and then of `vesoul_eq`, and then the project's own
-checks on the final layouts: `scan-shift` (every chain of both levels,
-patterns 0011 and zeros at the reset stages), `reset-x` (four-state reset
-simulation), `flat-timing`, `sram-hold`, `clock-report`, `reset-paths`
-(shift-mode search for scan-flop paths to reset pins) and `layout-checks`
-(channel widths, hold-buffer share, cell audit of the final netlists and
-DEFs, starting utilization, TopMetal1 pin-to-strap match). Last it writes
-the hand-off views into `build/views/` (`make views`: merged GDS, LEF,
-Liberty at three corners, netlists, SPEF, stand-alone SDC) and checks them
-(`make check-views`). Then it builds the ECO's patched sources, checks its
-test cases against the patched model (`eco-cases`), lays the ECO into the
-routed top (`eco`), runs the ECO's sign-off (`eco-signoff`) and the same
-own checks on the ECO layout (`eco-checks`). Each of these is also a make
-target of its own, as
-are `power-corners` (power of both levels at three corners) and
-`review-TEST` (one run of the review testbench) and `case-NAME` (one case
-of the main testbench). Each sign-off also plants
-the faults listed in `signoff/*.faults.toml` in copies of the project and
-checks that they are caught. `make` rebuilds every result from the
-committed files into `build/`.
+views, checks the top's committed feed points against its layout, and lays
+each ECO into the routed top of the release before it (`eco-cases` checks the
+ECO's test cases against its patched model, `eco` builds its layout). It runs
+the sign-off of `eq_branch`, then the sign-offs of the three top
+configurations side by side (`signoff-tops`: `vesoul_eq`, Release 1.1's
+`vesoul_eq-counter_clear` and Release 1.2's `vesoul_eq-reset_crossing`, each
+with a third of the jobs and its log in `build/signoff/NAME.log`), and then
+the project's own checks on the final layouts: `scan-shift` (every chain of
+both levels, patterns 0011 and zeros at the reset stages), `reset-x`
+(four-state reset simulation), `flat-timing`, `sram-hold`, `clock-report`,
+`reset-paths` (shift-mode search for scan-flop paths to reset pins) and
+`layout-checks` (channel widths, hold-buffer share, cell audit of the final
+netlists and DEFs, starting utilization, TopMetal1 pin-to-strap match). It
+writes the hand-off views of Release 1.0 into `build/views/` (`make views`)
+and checks them (`make check-views`), and runs the same own checks on each
+ECO layout (`eco-checks ECO=NAME`); on Release 1.2 they add `reset-crossings`
+(the reset-domain crossing search of both final netlists) and
+`formal-crossing` (the proofs of the crossing). Every step is timed. An ECO's
+targets take `ECO=counter_clear` (the default) or `ECO=reset_crossing`; others
+are `eco-timing` (touched registers before and after), `eco-sweep` (reset
+falls swept across pclk edges with SDF delays), `eco-power` and
+`eco-picture`. Each of these is also a make target of its own, as are
+`power-corners` (power of both levels at three corners) and `review-TEST` (one
+run of the review testbench) and `case-NAME` (one case of the main testbench).
+Each sign-off also plants the faults listed in `signoff/*.faults.toml` in
+copies of the project and checks that they are caught. `make` rebuilds every
+result from the committed files into `build/`.
 
     make release
 
-runs `make signoff`, then each configuration again under the release bars
-(`signoff run --release`, each into a folder of its own), then the
-hand-off views of the ECO layout and their check (`eco-views`, into
-`build/eco/counter_clear/views/`), and times each step.
+runs `make signoff`, then `eq_branch` and the three top configurations again
+under the release bars (`signoff run --release`, each into a folder of its
+own, the tops side by side), then the hand-off views of the Release 1.2
+layout and their check (`release-views`, into
+`build/eco/reset_crossing/views/`) and its power at the slow and fast corners
+(`release-power`), and times each step.
 
 Needed: the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in
-`$FLOW_HOME`, Verilator, Yosys, OpenROAD, KLayout, Python 3 with NumPy, and the
+`$FLOW_HOME`, Verilator, Yosys, OpenROAD, OpenSTA, KLayout, SymbiYosys with
+ABC and Z3, Python 3 with NumPy (`$PYTHON_EXE`), and the
 sign-off command `signoff`, which is the project's sign-off: only its verdict
 SIGNOFF PASS counts as signed off. The synthesis, place-and-route,
 simulation and equivalence tools, their versions and which step each runs are
@@ -213,13 +226,14 @@ given in [tools/README.rst](tools/README.rst).
 | `rtl/` | Verilog: `common/` wrappers, `branch/` the partition, `top/` the top level |
 | `model/` | bit-accurate reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated stimulus and expected output (committed with the generator) |
-| `tb/` | self-checking testbench of `vesoul_eq`, scan shift and reset testbenches |
+| `tb/` | self-checking testbench of `vesoul_eq`, scan shift, reset and reset-sweep testbenches |
+| `formal/` | proofs of the configuration and status crossing |
 | `constraints/` | SDC of both levels, modes func and shift |
 | `flow/` | layout settings and hooks of both levels |
 | `scripts/` | cell list, audit, floorplan, layout, timing and scan checks |
 | `mk/` | make rules of the layout flow and of the project's own checks |
 | `signoff/`, `designs/` | sign-off configurations, the specification's limits, open items |
-| `eco/` | patches and design description of the Release 1.1 ECO |
+| `eco/` | patches and design descriptions of the Release 1.1 and 1.2 ECOs |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout pictures, report excerpts |
 | `tools/` | tool-specific make include, synthesis script and equivalence jobs |
