@@ -34,7 +34,16 @@ proc worst {kind args} {
 # Recovery and removal end at the reset pins. Paths through the clear
 # arcs show the assertion of a reset that a clock edge launches.
 set ::sta_recovery_removal_checks_enabled 1
-set ::sta_preset_clr_arcs_enabled 1
+set ::sta_preset_clear_arcs_enabled 1
+
+# A timer that ignores the setting finds no path through a clear pin.
+set through [find_timing_paths -through [get_pins -hierarchical */RESET_B] \
+                 -to [get_pins -hierarchical */D] -path_delay max \
+                 -group_path_count 1 -endpoint_path_count 1]
+if {![llength $through]} {
+    puts stderr "eco_timing.tcl: no path passes a clear pin, so the clear arcs are not timed"
+    exit 1
+}
 
 set report [open $::env(ECO_TIMING_REPORT) w]
 puts $report [format "%-34s %8s %8s %8s %8s %8s %8s %5s" group setup_in hold_in setup_out hold_out \
