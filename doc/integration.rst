@@ -587,3 +587,46 @@ are those of Release 1.0 (section 3), because no worst path runs through
 the changed logic. Release 1.1 keeps the reset-domain crossing of
 ``presetn`` into the launch of a configuration transfer (design review C1),
 which Release 1.2 repairs (section 10).
+
+----------------
+10. Release 1.2
+----------------
+
+Release 1.2 repairs the reset-domain crossings of section 17 of the
+specification. Both ``pclk`` resets now assert on a ``pclk`` edge, and the
+register file's clear strobe belongs to ``eq_rst_n``. Ports, pins, outline,
+supply pins, clocks, modes, register map and every port budget are those
+of Release 1.1. The change is a functional ECO on the routed top of
+Release 1.1, and the partitions are the released ones. The hand-off views
+of Release 1.2 are written from the ECO's database by ``make eco-views
+ECO=reset_crossing`` into ``build/eco/reset_crossing/views``, with the same
+files and checks as in section 5.
+
+The differences that the chip sees are given in the following table (run
+record Reset-Domain Crossing ECO, the views check and ``make eco-power``
+on the ECO layout in the working checkout).
+
+===================================  =========================  ==============================
+Item                                 Release 1.1                Release 1.2
+===================================  =========================  ==============================
+``presetn`` fall to register file    at once                    just after edge R, the 2nd or
+reset                                                           3rd ``pclk`` edge
+``eq_rst_n`` fall to refusal of      at once                    from edge R
+``eq_clk`` registers
+``pclk`` during a reset              may stop                   must run for the minimum length
+Clear accepted just before           can be lost                kept and sent
+``presetn``
+Top cells, placed                    50,520                     50,523
+Power, typical corner                134.55 mW                  134.55 mW
+Power, slow and fast corners         not run                    111.8 mW, 172.8 mW (estimates:
+                                                                nominal parasitics, typical
+                                                                workload activity)
+Model against flat timing            within 16.2 ps             within 16.1 ps
+Scan chains                          1,743, 1,743, 1,742, 141   unchanged
+===================================  =========================  ==============================
+
+The sign-off slack, the flat timing and the IR drop are those of
+Release 1.1, because no worst path runs through the change. The reset pins
+reach the first flop of each ``pclk`` synchronizer through its data pin,
+bounded by the SDC's maximum delay of the pins; their hold is not checked,
+by the same written exception as before.

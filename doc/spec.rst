@@ -1538,6 +1538,22 @@ that the pclk view of ``eq_rst_n`` clears. No flop is added, so the scan chains
 keep their lengths and order. Repair may buffer only the touched nets, and
 only those are routed again.
 
+The change of the layout is given in the following table, from the ECO
+built in the working checkout (run record Reset-Domain Crossing ECO), whose
+frozen check gives the cell and net counts.
+
+=============================  ==========================================
+Item                           Change
+=============================  ==========================================
+Registers with a new data      2, 10
+input, with a moved reset
+Cells added, removed           6 (one tie cell, five repair buffers), 3
+Cells resized or moved         0 of the cells of Release 1.1
+Nets rerouted                  22 (sign-off frozen check)
+Scan chains                    unchanged: 1,743, 1,743 and 1,742 flops
+                               on ``eq_clk``, 141 on ``pclk``
+=============================  ==========================================
+
 --------------------------
 18. Status of the Figures
 --------------------------
