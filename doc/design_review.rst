@@ -366,6 +366,19 @@ The findings are listed in the following table.
 |      | a new path would pass unnoticed.         |          |                                      | matches nothing fails the search.    |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 
+The search of section 17.4 of the specification found, on the Release 1.1
+netlists, three groups of paths besides C1 and C4, all in the ``pclk``
+domain and of the same cause: the status copy into the register file's
+read data, and ``request`` and the acknowledge synchronizer into
+``cfg_pending``, each from a register that one reset cleared at once into
+one that only the other reset clears. The same repair removes them, as the
+search on the Release 1.2 netlists shows. The paths into the SRAMs and the
+clock gate latches of the ``eq_clk`` domain are kept and listed with their
+reasons in section 17.3 of the specification. The review read those
+reasons against the RTL: the SRAM clocks are not gated, every ``eq_clk``
+flop is cleared by ``eq_rst_n``, and the flags that guard the channel and
+slope words are among them.
+
 The review also corrected four statements of the documents. The snapshot
 word is cleared 5 to 7 ns after the fall of ``eq_rst_n`` at the slow corner
 (2 to 3 ns at the fast), not within 1 ns. A clear accepted before presetn
