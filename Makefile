@@ -240,17 +240,16 @@ early-top: $(TOP_NETLIST)
 # is then laid into the routed top of the release before it. The
 # partition's sign-off runs first, because every top configuration
 # checks that its partition has passed. The three top configurations
-# (Release 1.0 and the two ECOs) are independent and run side by side,
-# each with a third of the jobs and a log of its own. The project's own
-# checks then run on each top layout, and the hand-off views are written
-# and checked. Every step is timed, and every step runs before a failure
-# is reported.
+# (Release 1.0 and the two ECOs) are independent. Two of them run side by
+# side, each with half the jobs and a log of its own, and the third after
+# them with all the jobs: three at once took more than the machine's 47 GB
+# and lost a run to the out-of-memory killer. The project's own checks then
+# run on each top layout, and the hand-off views are written and checked.
+# Every step is timed, and every step runs before a failure is reported.
 OWN_CHECKS := scan-shift reset-x flat-timing sram-hold clock-report reset-paths layout-checks
 ECOS       := counter_clear reset_crossing
-TOP_CONFIGS := vesoul_eq:signoff/vesoul_eq.toml \
-               vesoul_eq_eco:signoff/vesoul_eq_eco.toml \
-               vesoul_eq_reset_crossing:signoff/vesoul_eq_reset_crossing.toml
-SIDE_JOBS   = $(shell echo $$(( $(SIGNOFF_JOBS) / 3 > 1 ? $(SIGNOFF_JOBS) / 3 : 1 )))
+TOP_PAIR   := vesoul_eq:signoff/vesoul_eq.toml vesoul_eq_eco:signoff/vesoul_eq_eco.toml
+TOP_LAST   := vesoul_eq_reset_crossing:signoff/vesoul_eq_reset_crossing.toml
 
 # $(call timed,COMMAND,NAME)
 timed = start=$$(date +%s); $(1) || { echo "signoff: $(2) failed"; status=1; }; \
@@ -263,26 +262,29 @@ signoff-layouts:
 	cmp $(BUILD)/signoff/vesoul_eq.feed.toml $(FEED_FILE) \
 	    || { echo "the routed top's feed points differ from $(FEED_FILE): run make feed-points"; exit 1; }
 
-# The top configurations side by side, each into its own folder and log
-# $(call side_by_side,FLAGS,SUFFIX)
-side_by_side = mkdir -p $(BUILD)/signoff; status=0; pids=""; \
-    for entry in $(TOP_CONFIGS); do \
-        name=$${entry%%:*}$(2); config=$${entry\#*:}; \
+# Top configurations side by side, each into its own folder and log
+# $(call side_by_side,CONFIGS,FLAGS,SUFFIX)
+side_by_side = mkdir -p $(BUILD)/signoff; pids=""; \
+    jobs=$$(( $(SIGNOFF_JOBS) / $(words $(1)) )); [ $$jobs -ge 1 ] || jobs=1; \
+    for entry in $(1); do \
+        name=$${entry%%:*}$(3); config=$${entry\#*:}; \
         ( start=$$(date +%s); \
-          $(SIGNOFF) run $$config $(1) -j $(SIDE_JOBS) --out $(BUILD)/signoff/$$name > $(BUILD)/signoff/$$name.log 2>&1 \
+          $(SIGNOFF) run $$config $(2) -j $$jobs --out $(BUILD)/signoff/$$name > $(BUILD)/signoff/$$name.log 2>&1 \
               && code=0 || code=$$?; \
           echo "signoff: $$name took $$(( $$(date +%s) - start )) s" >> $(BUILD)/signoff/$$name.log; exit $$code ) & \
         pids="$$pids $$!"; \
     done; \
     for pid in $$pids; do wait $$pid || status=1; done; \
-    for entry in $(TOP_CONFIGS); do \
-        name=$${entry%%:*}$(2); echo "== $$name"; \
+    for entry in $(1); do \
+        name=$${entry%%:*}$(3); echo "== $$name"; \
         grep -E '^(PASS|FAIL|OPEN|SKIP|SIGNOFF)|^signoff: ' $(BUILD)/signoff/$$name.log || tail -5 $(BUILD)/signoff/$$name.log; \
-    done; \
-    exit $$status
+    done
 
 signoff-tops:
-	@$(call side_by_side,,)
+	@status=0; \
+	$(call side_by_side,$(TOP_PAIR),,); \
+	$(call side_by_side,$(TOP_LAST),,); \
+	exit $$status
 
 signoff: signoff-layouts
 	@status=0; \
@@ -306,7 +308,7 @@ signoff: signoff-layouts
 # --------------------------------------------------------------
 
 # The whole sign-off, then each configuration again under the release
-# bars in a folder of its own, the top configurations side by side, then
+# bars in a folder of its own, two top configurations side by side, then
 # the hand-off views of the latest release's layout and their check, and
 # its power at the slow and fast corners. Each step is timed, and every
 # step runs before a failure is reported.
@@ -324,9 +326,12 @@ release:
 release-branch:
 	$(SIGNOFF) run signoff/eq_branch.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eq_branch.release
 
-# The three top configurations under the release bars, side by side
+# The three top configurations under the release bars, two side by side
 release-tops:
-	@$(call side_by_side,--release,.release)
+	@status=0; \
+	$(call side_by_side,$(TOP_PAIR),--release,.release); \
+	$(call side_by_side,$(TOP_LAST),--release,.release); \
+	exit $$status
 
 # The hand-off views and the power at both corners come from the
 # database of the latest release.
