@@ -347,17 +347,11 @@ release-power:
 
 # One step at a time, each timed, with the short ones first and the
 # mutants last. Each ECO's bench runs on its patched sources. Release 1.1
-# keeps only its lock, design and bench here, so that CI stays near 20
-# minutes; its coverage and mutants run in the whole sign-off.
+# keeps only its lock, design and bench here, and the proofs of the
+# crossing run in the whole sign-off, so that CI stays near 20 minutes.
 CI_STEPS := synth pnr-branch-gpl check-placed-branch pnr-branch-check audit \
-            reset-crossings-cases ci-formal equiv-branch early-branch early-top \
+            reset-crossings-cases equiv-branch early-branch early-top \
             bench ci-bench-counter-clear ci-bench-reset-crossing
-
-# The four proofs of the crossing; its cover task runs in the whole
-# sign-off only.
-ci-formal:
-	$(MAKE) --no-print-directory eco-sources ECO=reset_crossing
-	$(MAKE) --no-print-directory formal-crossing FORMAL_TASKS='launch snapshot clears config'
 
 ci-bench-counter-clear:
 	$(MAKE) --no-print-directory eco-bench ECO=counter_clear ECO_BENCH_CHECKS=lock,design,bench
