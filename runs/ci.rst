@@ -92,6 +92,25 @@ Scaled by the quiet run of section 1, whose bench step took 663 s on 15
 cores, the ECO's bench adds about 480 s, so a quiet CI run should take
 about 1,230 s (an estimate, not run).
 
+1.2 Steps of Release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From commit ``4405c56`` on, ``make ci`` also runs the reset-domain
+crossing search on its three small cases (``reset-crossings-cases``,
+about 2 s) and the bench, coverage and mutants of the Release 1.2
+configuration (``ci-bench-reset-crossing``), and keeps only the lock,
+design and bench checks of the Release 1.1 configuration
+(``ci-bench-counter-clear``). At that commit CI also ran four proofs of
+the crossing; from commit ``91e3ba8`` on they run in the whole sign-off only,
+to keep CI near 20 minutes. CI was
+not run for this commit: the machine was busy with the release run of
+Release 1.2 for the whole session. From the figures above, the Release 1.1
+configuration's three checks take about 40 s and the Release 1.2
+configuration's bench, coverage and mutants about 480 s on a quiet machine,
+so a quiet CI run should take about 1,270 s, 21 minutes (an estimate, not
+run).
+
+
 2. Placed-design check
 ----------------------
 

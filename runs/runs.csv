@@ -38,3 +38,7 @@ after-release-5f110a8,eq_branch,signoff,0.668,0.000,0.117,0,0,1014517
 release-1.1-b853479,eq_branch,signoff,0.668,0.000,0.117,0,0,1014517
 release-1.1-b853479,vesoul_eq,signoff,0.519,0.000,0.110,44,0,7060045
 release-1.1-b853479,vesoul_eq-counter_clear,eco signoff,0.519,0.000,0.110,-,0,7061816
+release-1.2-4405c56,eq_branch,signoff,0.668,0.000,0.117,0,0,1014517
+release-1.2-4405c56,vesoul_eq,signoff,0.519,0.000,0.110,44,0,7060045
+release-1.2-4405c56,vesoul_eq-counter_clear,eco signoff,0.519,0.000,0.110,-,0,7061816
+release-1.2-4405c56,vesoul_eq-reset_crossing,eco signoff,0.519,0.000,0.110,-,0,7061856
