@@ -11,7 +11,10 @@ branches, solves the banded system by LDL factorization and substitution, runs
 two cancellation passes and sends equalized symbols with an 8-bit reliability
 to the demapper. Control is APB4. The design holds 20 SRAMs. Release 1.1
 lets software clear the DROPS and SYMBOLS counters by an APB write, a
-functional ECO laid into the routed top of Release 1.0.
+functional ECO laid into the routed top of Release 1.0. Release 1.2 repairs
+two reset-domain crossings between the APB reset and the pclk view of the
+equalizer reset, a second functional ECO laid into the routed top of
+Release 1.1.
 
 <img src="runs/vesoul_eq_routed.png" width="360" alt="vesoul_eq routed on its L floorplan">
 
@@ -22,36 +25,97 @@ their outlines (two in the left arm, two in the bottom arm).
 ## Targets and results
 
 Measured figures name the commit and the run that made them. The figures
-are those of Release 1.1 (runs/release_1_1.rst): the partition and the
-top with the counter-clear ECO laid into its routed database. The whole
-sign-off runs time both levels in the func and shift modes at the slow,
-typical and fast corners on extracted parasitics, and the top through the
-partition's timing views. The project's flat timing reads both levels'
-netlists and parasitics together. Where Release 1.0 differs, its figure
-is given too.
+are those of Release 1.2 (runs/release_1_2.rst): the partition and the top
+with both ECOs laid into its routed database, from the release run of
+commit 4405c56 in a fresh clone. The whole sign-off runs time both levels
+in the func and shift modes at the slow, typical and fast corners on
+extracted parasitics, and the top through the partition's timing views.
+The project's flat timing reads both levels' netlists and parasitics
+together. Where an earlier release differs, its figure is given too.
 
 | Target (specification) | Measured | Commit, run |
 |---|---|---|
-| Equalizer clock 118 MHz (8.474 ns), slow corner, 5% OCV, 250 ps setup uncertainty | sign-off setup slack +0.668 ns (eq_branch), +0.519 ns (vesoul_eq with the ECO, partitions by their views); flat timing +0.225 ns | b853479, Release 1.1 run (sign-offs and `flat-timing` on the ECO layout) |
+| Equalizer clock 118 MHz (8.474 ns), slow corner, 5% OCV, 250 ps setup uncertainty | sign-off setup slack +0.668 ns (eq_branch), +0.519 ns (vesoul_eq with both ECOs, partitions by their views); flat timing +0.225 ns | 4405c56, Release 1.2 run (sign-offs and `flat-timing` on the Release 1.2 layout) |
 | Hold, 50 ps uncertainty, slow and fast | sign-off hold slack +0.117 ns (eq_branch, fast), +0.110 ns (vesoul_eq, fast); flat timing +0.030 ns (slow) and +0.041 ns (fast), both on an SRAM data input | same runs |
 | Scan shift 25 MHz | sign-off setup slack +10.98 ns (eq_branch), +20.26 ns (vesoul_eq) at the slow corner | same runs |
 | APB 50 MHz asynchronous, 9 ns each way; branch input 4.2 ns; demapper output 3.0 ns | budgets at the mean register arrival; slack, clocks and port-skew checks pass | same runs |
 | Symbol within 14,868 cycles | 13,825 cycles (`FIGURE symbol_cycles`, two multipliers) | same runs, bench check |
-| Cell estimate 17,000 per partition, 14,000 top | 22,732 logic cells per partition at two multipliers (the nearest of 2, 3 and 4); 37,355 logic cells in the patched synthesis of the top (36,914 in Release 1.0; the solver's multipliers and registers dominate, 2.7 times the estimate), whose layout keeps every released cell and adds 309 and removes 145; 128,283 in all levels | same runs, size and frozen checks |
+| Cell estimate 17,000 per partition, 14,000 top | 22,732 logic cells per partition at two multipliers (the nearest of 2, 3 and 4); 37,308 logic cells in the patched synthesis of the top (36,914 in Release 1.0, 37,355 in 1.1; the solver's multipliers and registers dominate, 2.7 times the estimate), whose layout keeps every cell of Release 1.1 and adds 6 and removes 3; 128,236 in all levels | same runs, size and frozen checks |
 | 20 SRAMs | 16 in the partitions, 4 at the top | RTL |
-| Outline: die area at most 1,458,000 um2 (eq_branch) and 18,884,000 um2 (vesoul_eq) | 1,457,849 um2 and 18,883,099 um2 | b853479, Release 1.1 run, goals check |
-| Mutants: 26 of 30 caught at each level | 28 of 30 (eq_branch); 23 or 24 of 30 at the top by run, 24 in this run (open under `signoff/pending`, see below) | same runs, mutant check |
-| Starting utilization 52% in partitions | 50.3% (flops counted as scan flops, SRAMs and keep-outs left out) | b853479, Release 1.1 run (`layout-checks`) |
-| Plain channels between partitions at most 30 um | 20.00 um between stacked partitions, 30.00 um from u_branch1 to the notch | b853479, Release 1.1 run (`layout-checks`) |
-| Hold buffers under 10% of cell area | 1.09% (eq_branch, 604 cells), 4.23% (vesoul_eq, 4,250 cells; 4.24% in Release 1.0) | b853479, Release 1.1 run (`layout-checks`) |
+| Outline: die area at most 1,458,000 um2 (eq_branch) and 18,884,000 um2 (vesoul_eq) | 1,457,849 um2 and 18,883,099 um2 | 4405c56, Release 1.2 run, goals check |
+| Mutants: 26 of 30 caught at each level | 28 of 30 (eq_branch); at the top 24 of 30 for Releases 1.0 and 1.1 and 23 of 30 for Release 1.2, whose draw differs (open under `signoff/pending`, see below) | same runs, mutant check |
+| Starting utilization 52% in partitions | 50.3% (flops counted as scan flops, SRAMs and keep-outs left out) | 4405c56, Release 1.2 run (`layout-checks`) |
+| Plain channels between partitions at most 30 um | 20.00 um between stacked partitions, 30.00 um from u_branch1 to the notch | 4405c56, Release 1.2 run (`layout-checks`) |
+| Hold buffers under 10% of cell area | 1.09% (eq_branch, 604 cells), 4.23% (vesoul_eq, 4,250 cells; 4.24% in Release 1.0) | 4405c56, Release 1.2 run (`layout-checks`) |
 | Static IR drop 3% per rail (2.0% partition, 1.0% top) | 0.068% (VSS; VDD 0.057%) in the partition, fed over its TopMetal1 pins; 0.094% (VDD; VSS 0.093%) at the top, fed at 840 VDD and 807 VSS crossings with the chip's TopMetal2 straps (estimate: the partitions count with their own run's power) | same runs, ir check |
 | Power | 25.5 mW per partition, 134.55 mW for the block (typical corner, workload test; 134.52 mW in Release 1.0) | same runs, power check |
-| Power at the other corners | block 111.8 mW slow, 172.8 mW fast in Release 1.0 (estimates: nominal parasitics, typical-corner activity); not run on the ECO layout | fa0d5c8, Release 1.0 run, `make power-corners` (runs/power_corners.rst) |
-| Full scan and clock gating | 4 chains per partition, 3 eq_clk and 1 pclk chain at the top (1,743, 1,743, 1,742 and 141 flops with the ECO); shift simulation of all 20 chains passes | b853479, Release 1.1 run (`scan-shift` on the ECO netlist) |
-| No instance outside the approved cell list | audit passes on both final netlists and DEFs, fill, antenna and tie cells included | b853479, Release 1.1 run (`layout-checks`) |
-| DRC and LVS | 0 DRC markers and LVS matched at both levels and on the ECO's GDS (extra rules included, density not checked); the top's LVS takes the partitions and SRAMs as black boxes | same runs |
-| Hand-off views | every view reads back; the top's Liberty model agrees with flat timing at its ports within 16.2 ps (tolerance 20 ps), slow and fast | b853479, Release 1.1 run (`eco-views`) |
-| ECO: only the changed logic moves | frozen check passes: ports, pins, pin order, outline, placement and clock tree of Release 1.0 kept but for the ECO's own cells; 309 cells added (goal at most 350), 145 removed (237), 0 resized or moved, 657 nets rerouted (700) | b853479, Release 1.1 run, frozen and goals checks (runs/eco_counter_clear.rst) |
+| Power at the other corners | block 111.8 mW slow, 172.8 mW fast on the Release 1.2 layout, as in Release 1.0 (estimates: nominal parasitics, typical-corner activity) | 4405c56, Release 1.2 run (`release-power`) |
+| Full scan and clock gating | 4 chains per partition, 3 eq_clk and 1 pclk chain at the top (1,743, 1,743, 1,742 and 141 flops since Release 1.1); shift simulation of all 20 chains passes | 4405c56, Release 1.2 run (`scan-shift` on each ECO netlist) |
+| No instance outside the approved cell list | audit passes on both final netlists and DEFs, fill, antenna and tie cells included | 4405c56, Release 1.2 run (`layout-checks`) |
+| DRC and LVS | 0 DRC markers and LVS matched at both levels and on the GDS of both ECOs (extra rules included in the whole sign-offs, density not checked); the top's LVS takes the partitions and SRAMs as black boxes | same runs |
+| Hand-off views | every view reads back; the top's Liberty model agrees with flat timing at its ports within 16.1 ps (tolerance 20 ps), slow and fast | 4405c56, Release 1.2 run (`release-views`) |
+| ECO: only the changed logic moves | Release 1.1: ports, pins, pin order, outline, placement and clock tree of Release 1.0 kept but for the ECO's own cells, 309 cells added (goal at most 350), 145 removed (237), 0 resized or moved, 657 nets rerouted (700). Release 1.2, from Release 1.1: 6 added (18), 3 removed (8), 0 resized or moved, 22 nets rerouted (80) | 4405c56, Release 1.2 run, frozen and goals checks (runs/eco_counter_clear.rst, runs/eco_reset_crossing.rst) |
+| Reset-domain crossings (design review C1, C4) | the search of both final netlists passes on Release 1.2 and fails on Release 1.1 with 19 groups; gate-level sweeps with SDF show C1 and C4 on Release 1.1 and 131 clean points of each on Release 1.2, slow and fast; four proofs and a cover task of the crossing pass | 4405c56, Release 1.2 run (`eco-checks`); sweeps in the working checkout (runs/eco_reset_crossing.rst) |
+
+## Release 1.2
+
+Release 1.2 repairs the reset-domain crossings C1 and C4 of the design
+review (section 3), which had been in the top since Release 1.0: `presetn`
+falling just before a launching `pclk` edge could lose a pending counter
+clear or apply it twice, and `eq_rst_n` falling as a CTRL write's setup
+phase ended could end the write with `apb_pslverr` = 0 and not store it.
+Both `pclk` resets now assert on a `pclk` edge, 2 or 3 edges after the pin
+falls, and the register file's clear strobe belongs to `eq_rst_n`
+(specification, section 17; interface description, sections 6, 8 and 9).
+The cost at the ports is that `pclk` must run during either reset and that
+the APB port sees each reset on that edge rather than at once. The patches
+are under `eco/reset_crossing/`, applied after those of Release 1.1, and
+`make eco ECO=reset_crossing` lays them into the routed top of Release 1.1:
+6 cells added, 3 removed, none resized or moved, 22 nets rerouted, scan
+chains unchanged (runs/eco_reset_crossing.rst). Its sign-off configuration
+is `signoff/vesoul_eq_reset_crossing.toml`.
+
+The repair is checked four ways, none of which is a sign-off check:
+`make reset-crossings`, a search of both final netlists for paths from a
+register of one reset to a register of the same clock that the reset does
+not clear, fails on Release 1.1 with 19 groups (C1 and C4 among them) and
+passes on Release 1.2 with the SRAM inputs and clock gate enables listed;
+a gate-level simulation with SDF delays (`make eco-sweep`) shows C1 and C4
+on the Release 1.1 netlist at both corners and no fault in 131 points of
+each sweep on Release 1.2; four proofs of the crossing (`make
+formal-crossing`) pass; and the testbench run `reset_crossing` places each
+reset in each cycle of a launch, an access and a snapshot.
+
+From a fresh clone of commit 4405c56 with an empty build folder, `make release
+SIGNOFF_JOBS=15` ran on 2026-12-25 from 12:18:21 to 15:24:10 UTC
+(runs/release_1_2.rst). It rebuilt Releases 1.0 and 1.1 equal to their
+records, laid both ECOs in, ran the sign-off of all four configurations and
+every own check on each top layout, ran each configuration again under the
+release bars, and wrote and checked the hand-off views of Release 1.2 and its
+power at the slow and fast corners. Every own check and the views check
+passed. Three top sign-offs side by side took more than the machine's 47 GB,
+and the out-of-memory killer stopped the whole sign-off of Release 1.2 in
+`make signoff`; that run was made again by hand in the same clone with the
+same command, and the Makefile now runs two side by side and the third after
+them. The verdicts are
+
+| Configuration | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `eq_branch` | **SIGNOFF PASS** | **SIGNOFF PASS** |
+| `vesoul_eq` (Release 1.0 rebuilt) | **SIGNOFF OPEN**, only the mutant check open | **SIGNOFF FAIL**, only the mutant check failed |
+| `vesoul_eq-counter_clear` (Release 1.1) | **SIGNOFF OPEN**, only the mutant check open | **SIGNOFF FAIL**, only the mutant check failed |
+| `vesoul_eq-reset_crossing` (Release 1.2) | **SIGNOFF OPEN**, only the mutant check open (runs/signoff_vesoul_eq_reset_crossing.txt) | **SIGNOFF FAIL**, only the mutant check failed (runs/release_vesoul_eq_reset_crossing.txt) |
+
+**Release 1.2 is not signed off at the top level, and so not as a whole.**
+Its configuration passes every check but the mutant check. The patch changes
+the reset module, so its mutant draw differs from the released top's: the
+testbench catches 23 of 30 in the whole sign-off and 22 under the release
+bars (where the proof of `u_fact_odd.rdata` did not complete), against a bar
+of 26. Seven survivors are argued in `signoff/pending` to change no port
+behaviour under legal inputs. One of them lies in the logic that the patch
+adds, the scan-mode multiplexer that now feeds the clear strobe's reset, and
+only a shift simulation of the stitched netlist could show it; no RTL test
+for it was found, and this is listed as a weakness of the bench.
 
 ## Release 1.1
 
@@ -91,8 +155,8 @@ run it completed and both tops caught 24. The six survivors are argued, not
 proved, in `signoff/pending` to change no port behaviour under legal
 inputs. The review of the change (design review, section 3) found a
 reset-domain crossing of `presetn` into the launch of a configuration
-transfer, there since Release 1.0, which is stated in the interface
-description and not repaired.
+transfer, there since Release 1.0, which Release 1.1 states in the
+interface description and Release 1.2 repairs.
 
 ## Release 1.0
 
@@ -164,12 +228,12 @@ The test command is
 which `.ci/run` calls in a fresh clone. It synthesizes both levels, places the
 partition through global placement, checks the placed design and its settings,
 audits the cell list, runs the reset-domain crossing search on its three small
-cases and the four proofs of the crossing, proves the placed netlist equal to
+cases, proves the placed netlist equal to
 the RTL, runs the early sign-off of both levels and runs the testbench with
 mutants and coverage at both levels and on the patched sources of Release 1.2.
 Release 1.1's configuration keeps only its lock, design and bench checks in CI,
-so that CI stays near 20 minutes; its coverage and mutants run in the whole
-sign-off.
+and the proofs of the crossing run in the whole sign-off, so that CI stays
+near 20 minutes.
 
     make signoff
 
@@ -178,9 +242,10 @@ views, checks the top's committed feed points against its layout, and lays
 each ECO into the routed top of the release before it (`eco-cases` checks the
 ECO's test cases against its patched model, `eco` builds its layout). It runs
 the sign-off of `eq_branch`, then the sign-offs of the three top
-configurations side by side (`signoff-tops`: `vesoul_eq`, Release 1.1's
-`vesoul_eq-counter_clear` and Release 1.2's `vesoul_eq-reset_crossing`, each
-with a third of the jobs and its log in `build/signoff/NAME.log`), and then
+configurations (`signoff-tops`: `vesoul_eq` and Release 1.1's
+`vesoul_eq-counter_clear` side by side with half the jobs each, then Release
+1.2's `vesoul_eq-reset_crossing` with all of them, each with its log in
+`build/signoff/NAME.log`; three at once need more than 47 GB), and then
 the project's own checks on the final layouts: `scan-shift` (every chain of
 both levels, patterns 0011 and zeros at the reset stages), `reset-x`
 (four-state reset simulation), `flat-timing`, `sram-hold`, `clock-report`,
@@ -206,7 +271,7 @@ result from the committed files into `build/`.
 
 runs `make signoff`, then `eq_branch` and the three top configurations again
 under the release bars (`signoff run --release`, each into a folder of its
-own, the tops side by side), then the hand-off views of the Release 1.2
+own, the tops as in `signoff-tops`), then the hand-off views of the Release 1.2
 layout and their check (`release-views`, into
 `build/eco/reset_crossing/views/`) and its power at the slow and fast corners
 (`release-power`), and times each step.
