@@ -102,14 +102,34 @@ configuration (``ci-bench-reset-crossing``), and keeps only the lock,
 design and bench checks of the Release 1.1 configuration
 (``ci-bench-counter-clear``). At that commit CI also ran four proofs of
 the crossing; from commit ``91e3ba8`` on they run in the whole sign-off only,
-to keep CI near 20 minutes. CI was
-not run for this commit: the machine was busy with the release run of
-Release 1.2 for the whole session. From the figures above, the Release 1.1
-configuration's three checks take about 40 s and the Release 1.2
-configuration's bench, coverage and mutants about 480 s on a quiet machine,
-so a quiet CI run should take about 1,270 s, 21 minutes (an estimate, not
-run).
+to keep CI near 20 minutes. Commit ``f99fae2`` was run by ``.ci/run`` in a
+fresh clone on the quiet machine, under an environment that held only
+``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` and an empty
+``HOME``, from 15:45:19 to 16:06:38 UTC on 2026-12-25. It passed in
+1,279 s (21 min 19 s). The steps and their times are given in the
+following table.
 
+=========================  ========  =======================================
+Step                       Time (s)  Result
+=========================  ========  =======================================
+synth                      41        both levels
+pnr-branch-gpl             1         reused from the placement above
+check-placed-branch        14        pass in func and shift
+pnr-branch-check           1         floorplan and scan settings pass
+audit                      3         every instance approved
+reset-crossings-cases      2         exit 1, 0 and 2 as expected
+equiv-branch               8         equivalent
+early-branch               19        SIGNOFF PARTIAL, no failure
+early-top                  24        SIGNOFF PARTIAL, no failure
+bench                      699       both levels
+ci-bench-counter-clear     18        lock, design and bench pass
+ci-bench-reset-crossing    449       Release 1.2, OPEN under its row
+=========================  ========  =======================================
+
+The partition caught 28 of 30 mutants (PASS) and the top 23 of 30, the
+proof of ``u_fact_odd.rdata`` not completing in this run. The Release 1.2
+configuration's 12 runs passed, coverage passed, and its mutant check
+caught 23 of 30, open under its pending row. CI is 79 s over 20 minutes.
 
 2. Placed-design check
 ----------------------
