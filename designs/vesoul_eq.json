@@ -76,7 +76,10 @@
       "+test=qam16",
       "+test=three_row",
       "+test=reset_cdc",
-      "+test=apb"
+      "+test=apb",
+      "+test=counter_clear",
+      "+test=clear_crossing",
+      "+test=reset_crossing"
     ]
   },
   "spec": "doc/spec.rst",

@@ -121,3 +121,8 @@ review-%:
 case-%:
 	@mkdir -p $(SIM_DIR)/case
 	@$(call sim_check,$(call sim_rtl,vesoul_eq_tb,$(TOP_SOURCES) $(CELL_MODELS) $(SRAM_MODELS) tb/vesoul_eq_tb.sv,rtl,,+case=$*),$(SIM_DIR)/case/$*.log,^BENCH PASS)
+
+# One run of the main testbench on the RTL, for example make test-workload
+test-%:
+	@mkdir -p $(SIM_DIR)/test
+	@$(call sim_check,$(call sim_rtl,vesoul_eq_tb,$(TOP_SOURCES) $(CELL_MODELS) $(SRAM_MODELS) tb/vesoul_eq_tb.sv,rtl,,+test=$*),$(SIM_DIR)/test/$*.log,^BENCH PASS)

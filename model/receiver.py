@@ -13,6 +13,7 @@ from . import solver
 
 WINDOW = 16
 BRANCHES = 4
+DROPS_MAX = 0xFFFF
 
 
 # ----------------------------------------------------------------
@@ -160,6 +161,32 @@ def hexlines(values, widths):
     return lines
 
 
+class Counters:
+    """DROPS and SYMBOLS as software reads them.
+
+    A clear acts in one eq_clk cycle and keeps an event of that cycle, so
+    a caller applies the clear before that event. A write with strobe
+    bit 0 low clears nothing.
+    """
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.drops = 0
+        self.symbols = 0
+
+    def drop(self):
+        self.drops = min(self.drops + 1, DROPS_MAX)
+
+    def symbol(self):
+        self.symbols = (self.symbols + 1) & 0xFFFF
+
+    def clear(self, counter, strobe=0xF):
+        if strobe & 1:
+            setattr(self, counter, 0)
+
+
 class Equalizer:
     def __init__(self, ctrl, noise):
         self.branches = [Branch() for _ in range(BRANCHES)]
@@ -221,7 +248,7 @@ class Equalizer:
 
     def drop(self):
         self.status["drop"] = 1
-        self.drops = min(self.drops + 1, 0xFFFF)
+        self.drops = min(self.drops + 1, DROPS_MAX)
 
     def status_word(self):
         s = self.status

@@ -7,6 +7,7 @@ module eq_apb #(
 ) (
     input  wire        pclk,
     input  wire        rst_n,
+    input  wire        eq_rst_n,
     input  wire        eq_ready,
     input  wire        psel,
     input  wire        penable,
@@ -22,7 +23,7 @@ module eq_apb #(
     output wire [15:0] cfg_noise,
     output wire        cfg_write,
     output wire        clear_write,
-    output wire [2:0]  clear_mask,
+    output wire [4:0]  clear_mask,
     input  wire [5:0]  stat_flags,
     input  wire [15:0] stat_drops,
     input  wire [15:0] stat_symbols
@@ -149,18 +150,20 @@ module eq_apb #(
     wire noise_write  = write_ok & hit_noise & (pstrb[1] | pstrb[0]);
     wire status_write = write_ok & hit_status & pstrb[0];
 
+    // A write to either counter clears it, whatever the data
+    wire drops_write   = write_ok & hit_drops & pstrb[0];
+    wire symbols_write = write_ok & hit_symbols & pstrb[0];
+
     reg       cfg_write_q;
     reg       clear_write_q;
-    reg [2:0] clear_mask_q;
+    reg [4:0] clear_mask_q;
 
     always @(posedge pclk or negedge rst_n) begin
         if (!rst_n) begin
-            ctrl_enable   <= 1'b0;
-            ctrl_qam16    <= 1'b0;
-            noise         <= NOISE_FLOOR;
-            cfg_write_q   <= 1'b0;
-            clear_write_q <= 1'b0;
-            clear_mask_q  <= 3'b0;
+            ctrl_enable <= 1'b0;
+            ctrl_qam16  <= 1'b0;
+            noise       <= NOISE_FLOOR;
+            cfg_write_q <= 1'b0;
         end else begin
             if (ctrl_write) begin
                 ctrl_enable <= pwdata[0];
@@ -169,12 +172,24 @@ module eq_apb #(
             if (noise_write) begin
                 noise <= noise_next;
             end
-            cfg_write_q   <= ctrl_write | noise_write;
-            clear_write_q <= status_write;
+            cfg_write_q <= ctrl_write | noise_write;
+        end
+    end
+
+    // The clear strobe belongs to the pending clears, which presetn
+    // leaves alone, so a clear accepted just before presetn acts is kept.
+    always @(posedge pclk or negedge eq_rst_n) begin
+        if (!eq_rst_n) begin
+            clear_write_q <= 1'b0;
+            clear_mask_q  <= 5'b0;
+        end else begin
+            clear_write_q <= status_write | drops_write | symbols_write;
+            clear_mask_q[4] <= symbols_write;
+            clear_mask_q[3] <= drops_write;
             if (status_write) begin
-                clear_mask_q <= pwdata[3:1];
+                clear_mask_q[2:0] <= pwdata[3:1];
             end else begin
-                clear_mask_q <= 3'b0;
+                clear_mask_q[2:0] <= 3'b0;
             end
         end
     end

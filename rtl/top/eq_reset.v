@@ -61,10 +61,13 @@ module eq_reset (
     wire pclk_sync_n;
     wire pclk_eq_sync_n;
 
+    // Both pclk resets are asserted on a pclk edge as well as released on
+    // one, so that no pclk flop of one reset sees a flop of the other
+    // change between edges. pclk must therefore run during either reset.
     sync_2ff u_pclk_rst_sync (
         .clk   (pclk),
-        .rst_n (presetn),
-        .d     (1'b1),
+        .rst_n (1'b1),
+        .d     (presetn),
         .q     (pclk_sync_n)
     );
 
@@ -72,8 +75,8 @@ module eq_reset (
     // so both ends of every handshake are reset by the same pin.
     sync_2ff u_pclk_eq_rst_sync (
         .clk   (pclk),
-        .rst_n (eq_rst_n),
-        .d     (1'b1),
+        .rst_n (1'b1),
+        .d     (eq_rst_n),
         .q     (pclk_eq_sync_n)
     );
 

@@ -84,7 +84,7 @@ module vesoul_eq (
     wire [15:0] cfg_noise_p;
     wire        cfg_write;
     wire        clear_write;
-    wire [2:0]  clear_mask;
+    wire [4:0]  clear_mask;
     wire [5:0]  stat_flags;
     wire [15:0] stat_drops;
     wire [15:0] stat_symbols;
@@ -94,6 +94,7 @@ module vesoul_eq (
     ) u_apb (
         .pclk         (pclk),
         .rst_n        (pclk_rst_n),
+        .eq_rst_n     (pclk_eq_rst_n),
         .eq_ready     (eq_ready),
         .psel         (apb_psel),
         .penable      (apb_penable),
