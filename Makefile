@@ -216,6 +216,21 @@ bench:
 	$(SIGNOFF) run signoff/eq_branch.toml --only $(bench_checks) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eq_branch.bench || status=1; \
 	exit $$status
 
+# Cases of the counter clear and the reset crossings, written by the
+# model. They are committed, and a copy made here must equal them.
+MODEL_CASES := counter_clear:model/clear_cases.py reset_crossing:model/reset_cases.py
+
+.PHONY: model-cases
+model-cases:
+	@for entry in $(MODEL_CASES); do \
+	    name=$${entry%%:*}; script=$${entry#*:}; out=$(BUILD)/model_cases/$$name; \
+	    rm -rf $$out; mkdir -p $(BUILD)/model_cases; \
+	    python3 $$script --out $$out > $$out.log 2>&1 || { tail -n 20 $$out.log; exit 1; }; \
+	    diff -r $$out tests/cases/$$name > $$out.diff \
+	        || { head -n 20 $$out.diff; echo "model-cases: $$script differs from tests/cases/$$name"; exit 1; }; \
+	    echo "model-cases: tests/cases/$$name equals the output of $$script"; \
+	done
+
 # Feed points of the top's IR analysis, from its routed layout. The
 # file is committed and named by the top's configuration.
 FEED_FILE := signoff/vesoul_eq.feed.toml
@@ -236,20 +251,18 @@ early-top: $(TOP_NETLIST)
 # --------------------------------------------------------------
 
 # Both levels are rebuilt to GDS, the partition's views written, and
-# the feed points of the top compared with the committed ones. Each ECO
-# is then laid into the routed top of the release before it. The
-# partition's sign-off runs first, because every top configuration
-# checks that its partition has passed. The three top configurations
-# (Release 1.0 and the two ECOs) are independent. Two of them run side by
-# side, each with half the jobs and a log of its own, and the third after
-# them with all the jobs: three at once took more than the machine's 47 GB
-# and lost a run to the out-of-memory killer. The project's own checks then
-# run on each top layout, and the hand-off views are written and checked.
-# Every step is timed, and every step runs before a failure is reported.
-OWN_CHECKS := scan-shift reset-x flat-timing sram-hold clock-report reset-paths layout-checks
-ECOS       := counter_clear reset_crossing
-TOP_PAIR   := vesoul_eq:signoff/vesoul_eq.toml vesoul_eq_eco:signoff/vesoul_eq_eco.toml
-TOP_LAST   := vesoul_eq_reset_crossing:signoff/vesoul_eq_reset_crossing.toml
+# the feed points of the top compared with the committed ones. The ECO
+# stage then runs with no patches on the routed top and must give it
+# back unchanged. The partition's sign-off runs first, because the top's
+# checks that its partition has passed, and the top's after it with all
+# the jobs, since a top sign-off alone takes over 20 GB. The project's own
+# checks then run on the layouts, the hand-off views are written and
+# checked, the resets are swept across pclk edges at both corners, and
+# the gating and power reports are written. Every step is timed, and
+# every step runs before a failure is reported.
+OWN_CHECKS := scan-shift reset-x flat-timing sram-hold clock-report reset-paths layout-checks \
+              reset-crossings formal-crossing
+LATE_STEPS := views check-views reset-sweeps power-corners gating-report power-breakdown
 
 # $(call timed,COMMAND,NAME)
 timed = start=$$(date +%s); $(1) || { echo "signoff: $(2) failed"; status=1; }; \
@@ -262,57 +275,41 @@ signoff-layouts:
 	cmp $(BUILD)/signoff/vesoul_eq.feed.toml $(FEED_FILE) \
 	    || { echo "the routed top's feed points differ from $(FEED_FILE): run make feed-points"; exit 1; }
 
-# Top configurations side by side, each into its own folder and log
-# $(call side_by_side,CONFIGS,FLAGS,SUFFIX)
-side_by_side = mkdir -p $(BUILD)/signoff; pids=""; \
-    jobs=$$(( $(SIGNOFF_JOBS) / $(words $(1)) )); [ $$jobs -ge 1 ] || jobs=1; \
-    for entry in $(1); do \
-        name=$${entry%%:*}$(3); config=$${entry\#*:}; \
-        ( start=$$(date +%s); \
-          $(SIGNOFF) run $$config $(2) -j $$jobs --out $(BUILD)/signoff/$$name > $(BUILD)/signoff/$$name.log 2>&1 \
-              && code=0 || code=$$?; \
-          echo "signoff: $$name took $$(( $$(date +%s) - start )) s" >> $(BUILD)/signoff/$$name.log; exit $$code ) & \
-        pids="$$pids $$!"; \
-    done; \
-    for pid in $$pids; do wait $$pid || status=1; done; \
-    for entry in $(1); do \
-        name=$${entry%%:*}$(3); echo "== $$name"; \
-        grep -E '^(PASS|FAIL|OPEN|SKIP|SIGNOFF)|^signoff: ' $(BUILD)/signoff/$$name.log || tail -5 $(BUILD)/signoff/$$name.log; \
-    done
-
-signoff-tops:
-	@status=0; \
-	$(call side_by_side,$(TOP_PAIR),,); \
-	$(call side_by_side,$(TOP_LAST),,); \
-	exit $$status
+# $(call signoff_level,NAME,FLAGS,SUFFIX)
+signoff_level = $(SIGNOFF) run signoff/$(1).toml $(2) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1)$(3) \
+    > $(BUILD)/signoff/$(1)$(3).log 2>&1; code=$$?; \
+    grep -E '^(PASS|FAIL|OPEN|SKIP|SIGNOFF)' $(BUILD)/signoff/$(1)$(3).log || tail -5 $(BUILD)/signoff/$(1)$(3).log; \
+    exit $$code
 
 signoff: signoff-layouts
-	@status=0; \
-	for eco in $(ECOS); do \
-	    for step in eco-cases eco; do \
-	        $(call timed,$(MAKE) --no-print-directory $$step ECO=$$eco,$$step ECO=$$eco); \
-	    done; \
+	@status=0; mkdir -p $(BUILD)/signoff; \
+	for step in eco-empty model-cases; do \
+	    $(call timed,$(MAKE) --no-print-directory $$step,$$step); \
 	done; \
-	$(call timed,$(SIGNOFF) run signoff/eq_branch.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eq_branch,eq_branch); \
-	$(call timed,$(MAKE) --no-print-directory signoff-tops,signoff-tops); \
-	for check in $(OWN_CHECKS) views check-views; do \
+	$(call timed,($(call signoff_level,eq_branch,,)),eq_branch); \
+	$(call timed,($(call signoff_level,vesoul_eq,,)),vesoul_eq); \
+	for check in $(OWN_CHECKS) $(LATE_STEPS); do \
 	    $(call timed,$(MAKE) --no-print-directory $$check,$$check); \
 	done; \
-	for eco in $(ECOS); do \
-	    $(call timed,$(MAKE) --no-print-directory eco-checks ECO=$$eco,eco-checks ECO=$$eco); \
-	done; \
 	exit $$status
+
+# Resets swept across pclk edges in a timed simulation of the routed
+# top, at both corners, on the timing checks' parasitics.
+.PHONY: reset-sweeps
+reset-sweeps:
+	$(MAKE) --no-print-directory timing-parasitics
+	for corner in slow fast; do \
+	    $(MAKE) --no-print-directory reset-sweep SWEEP_CORNER=$$corner || exit 1; \
+	done
 
 # --------------------------------------------------------------
 # Release
 # --------------------------------------------------------------
 
-# The whole sign-off, then each configuration again under the release
-# bars in a folder of its own, two top configurations side by side, then
-# the hand-off views of the latest release's layout and their check, and
-# its power at the slow and fast corners. Each step is timed, and every
-# step runs before a failure is reported.
-RELEASE_STEPS := signoff release-branch release-tops release-views release-power
+# The whole sign-off, then each level again under the release bars in
+# a folder of its own. Each step is timed, and every step runs before a
+# failure is reported.
+RELEASE_STEPS := signoff release-branch release-top
 
 release:
 	@status=0; \
@@ -324,40 +321,20 @@ release:
 	exit $$status
 
 release-branch:
-	$(SIGNOFF) run signoff/eq_branch.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eq_branch.release
+	@$(call signoff_level,eq_branch,--release,.release)
 
-# The three top configurations under the release bars, two side by side
-release-tops:
-	@status=0; \
-	$(call side_by_side,$(TOP_PAIR),--release,.release); \
-	$(call side_by_side,$(TOP_LAST),--release,.release); \
-	exit $$status
-
-# The hand-off views and the power at both corners come from the
-# database of the latest release.
-release-views:
-	$(MAKE) --no-print-directory eco-views ECO=reset_crossing
-
-release-power:
-	$(MAKE) --no-print-directory eco-power ECO=reset_crossing
+release-top:
+	@$(call signoff_level,vesoul_eq,--release,.release)
 
 # --------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------
 
 # One step at a time, each timed, with the short ones first and the
-# mutants last. Each ECO's bench runs on its patched sources. Release 1.1
-# keeps only its lock, design and bench here, and the proofs of the
-# crossing run in the whole sign-off, so that CI stays near 20 minutes.
+# mutants last. The proofs of the crossing run in the whole sign-off, so
+# that CI stays under 20 minutes.
 CI_STEPS := synth pnr-branch-gpl check-placed-branch pnr-branch-check audit \
-            reset-crossings-cases equiv-branch early-branch early-top \
-            bench ci-bench-counter-clear ci-bench-reset-crossing
-
-ci-bench-counter-clear:
-	$(MAKE) --no-print-directory eco-bench ECO=counter_clear ECO_BENCH_CHECKS=lock,design,bench
-
-ci-bench-reset-crossing:
-	$(MAKE) --no-print-directory eco-bench ECO=reset_crossing
+            reset-crossings-cases model-cases equiv-branch early-branch early-top bench
 
 ci: versions
 	@for step in $(CI_STEPS); do \

@@ -2,67 +2,53 @@
 # eco.mk    Functional ECOs of the routed top
 # --------------------------------------------------------------
 
-# The released sources, scripts and layouts stay as they are. An ECO's
-# patches are applied, after those of the releases before it, to a copy
-# of the sources in the build folder. The copy is synthesized, and its
-# changed logic is laid into a copy of the previous release's routed
-# top. ECO names the release: counter_clear (1.1) or reset_crossing
-# (1.2).
-ECO ?= counter_clear
+# The released sources, scripts and layouts stay as they are. An ECO is
+# a folder eco/NAME with its patches, which are applied to a copy of the
+# sources in the build folder, and its settings.mk, which names the
+# registers that the patches change and those whose reset they move. The
+# copy is synthesized, and its changed logic is laid into a copy of the
+# routed top. Its sign-off configuration is signoff/vesoul_eq_NAME.toml.
+# ECO names the folder. Without a name the patch set is empty, the
+# copy's netlist is the top's own, and the stage must give back the
+# routed top unchanged (make eco-empty).
+ECO ?=
 
-ifeq ($(ECO),counter_clear)
-ECO_CHAIN         := counter_clear
-ECO_CONFIG        := signoff/vesoul_eq_eco.toml
-ECO_SIGNOFF       := vesoul_eq_eco
+ECO_NAME          := $(if $(ECO),$(ECO),empty)
+ECO_DIR           := eco/$(ECO)
+ECO_CONFIG        := signoff/vesoul_eq_$(ECO_NAME).toml
+ECO_SIGNOFF       := vesoul_eq_$(ECO_NAME)
 ECO_SETTINGS      := flow/vesoul_eq/eco.mk
 ECO_VARIANT       := eco
 ECO_START_PNR      = $(PNR_DIR)/vesoul_eq
 ECO_START_RESULTS  = $(TOP_RESULTS)
 ECO_START_SDC      = $(TOP_RESULTS)/6_final.sdc
-ECO_CASES         := tests/cases/counter_clear
-ECO_CASE_SCRIPT   := model/clear_cases.py
 ECO_PREFIX        := eco_
 ECO_OWN_CHECKS     = $(OWN_CHECKS)
 ECO_START_CHECK_VARS =
-ECO_PICTURE_CELLS := eco_* u_apb.clear_mask_q* u_cdc.clear_pending* u_cdc.clear_hold* u_cdc.launch_word*
-ECO_TIMING_GROUPS := u_apb.clear_write_q* u_apb.clear_mask_q* u_cdc.cfg_pending* \
-    u_cdc.resend_pending* u_cdc.request* u_cdc.clear_pending* u_cdc.launch_word* \
-    u_cdc.clear_hold* u_cdc.drop_count* u_cdc.symbol_count* u_cdc.snapshot_word*
-else ifeq ($(ECO),reset_crossing)
-ECO_CHAIN         := counter_clear reset_crossing
-ECO_CONFIG        := signoff/vesoul_eq_reset_crossing.toml
-ECO_SIGNOFF       := vesoul_eq_reset_crossing
-ECO_SETTINGS      := flow/vesoul_eq/eco_reset_crossing.mk
-ECO_VARIANT       := eco_reset_crossing
-ECO_START_PNR      = $(BUILD)/eco/counter_clear/pnr
-ECO_START_RESULTS  = $(abspath $(BUILD)/eco/counter_clear/pnr)/results/$(PNR_PLATFORM)/vesoul_eq/eco
-ECO_START_SDC      = $(ECO_START_RESULTS)/6_1_fill.sdc
-ECO_CASES         := tests/cases/reset_crossing
-ECO_CASE_SCRIPT   := model/reset_cases.py
-ECO_PREFIX        := eco_reset_
-ECO_OWN_CHECKS     = $(OWN_CHECKS) reset-crossings formal-crossing
-ECO_START_CHECK_VARS = TOP_FINAL_LAYOUT=$(ECO_START) TOP_FINAL_NETLIST=$(ECO_START_PNR)/routed.v \
-    TOP_FINAL_DEF=$(ECO_START_PNR)/routed.def TIMING_DIR=$(BUILD)/eco/counter_clear/timing
-ECO_PICTURE_CELLS := eco_reset_* u_reset.u_pclk_rst_sync* u_reset.u_pclk_eq_rst_sync* u_apb.clear_write_q* u_apb.clear_mask_q*
-ECO_TIMING_GROUPS := u_reset.u_pclk_rst_sync* u_reset.u_pclk_eq_rst_sync* u_apb.* \
-    u_cdc.pclk_started* u_cdc.cfg_pending* u_cdc.resend_pending* u_cdc.request* \
-    u_cdc.clear_pending* u_cdc.launch_word* u_cdc.status_copy* u_cdc.snapshot_ack_q* \
-    u_reset.u_eq_ready_sync* u_cdc.u_acknowledge_sync* u_cdc.u_snapshot_request_sync*
-else
-$(error ECO=$(ECO) is not one of counter_clear, reset_crossing)
+ECO_REGISTERS       :=
+ECO_RESET_REGISTERS :=
+ECO_CASES           :=
+ECO_CASE_SCRIPT     :=
+ECO_PICTURE_CELLS   := eco_*
+ECO_TIMING_GROUPS   :=
+
+ifneq ($(ECO),)
+ifeq ($(wildcard $(ECO_DIR)/settings.mk),)
+$(error $(ECO_DIR)/settings.mk is missing)
+endif
+include $(ECO_DIR)/settings.mk
 endif
 
-ECO_DIR    := eco/$(ECO)
-ECO_BUILD  := $(BUILD)/eco/$(ECO)
+ECO_BUILD  := $(BUILD)/eco/$(ECO_NAME)
 ECO_SRC    := $(ECO_BUILD)/src
 ECO_PNR    := $(ECO_BUILD)/pnr
 
 ECO_BENCH_CHECKS ?= $(bench_checks)
 
-ECO_PATCHES := $(foreach eco,$(ECO_CHAIN),$(sort $(wildcard eco/$(eco)/*.patch)))
+ECO_PATCHES := $(if $(ECO),$(sort $(wildcard $(ECO_DIR)/*.patch)))
 ECO_COPIED  := rtl tb model
 
-.PHONY: eco-sources eco-cases eco-synth eco eco-signoff eco-release eco-checks eco-bench eco-views eco-picture eco-power eco-sweep
+.PHONY: eco-sources eco-cases eco-synth eco eco-empty eco-signoff eco-release eco-checks eco-bench eco-views eco-picture eco-power eco-sweep
 
 # --------------------------------------------------------------
 # Patched sources
@@ -92,6 +78,7 @@ eco-sources: $(ECO_SRC)/rtl/top/vesoul_eq.v
 # a copy made here must equal them.
 
 eco-cases: eco-sources
+	$(if $(ECO_CASES),,$(error ECO=$(ECO) names no cases))
 	rm -rf $(ECO_BUILD)/cases
 	$(call logged,python3 $(ECO_SRC)/$(ECO_CASE_SCRIPT) --out $(ECO_BUILD)/cases,$(ECO_BUILD)/cases.log)
 	diff -r $(ECO_BUILD)/cases $(ECO_CASES) \
@@ -103,20 +90,24 @@ eco-cases: eco-sources
 # --------------------------------------------------------------
 
 # The same script and settings as the released top, on the patched
-# copy. The partition stays a black box timed by its routed view.
+# copy. The partition stays a black box timed by its routed view. With
+# no patches the copy equals the sources, and the top's own netlist
+# stands.
 ECO_SYNTH   := $(ECO_BUILD)/synth
-ECO_NETLIST := $(ECO_SYNTH)/vesoul_eq.v
+ECO_NETLIST := $(if $(ECO_PATCHES),$(ECO_SYNTH)/vesoul_eq.v,$(TOP_NETLIST))
 
 ECO_TOP_SOURCES = $(sort $(wildcard $(ECO_SRC)/rtl/common/*.v)) \
     $(sort $(wildcard $(ECO_SRC)/rtl/branch/*.v)) $(sort $(wildcard $(ECO_SRC)/rtl/top/*.v))
 eco_synthesis = $(call synthesize,vesoul_eq,$(ECO_SYNTH),constraints/vesoul_eq.sdc,$(CELL_LIB) $(SRAM_LIBS) $(BRANCH_LIBERTY),eq_branch,$(ECO_TOP_SOURCES))
 
+ifneq ($(ECO_PATCHES),)
 $(ECO_SYNTH)/inputs.sha: FORCE $(APPROVED_CELLS) $(ECO_SRC)/rtl/top/vesoul_eq.v
 	$(call stamp,$(ECO_TOP_SOURCES) constraints/vesoul_eq.sdc $(SYNTH_SCRIPT) $(APPROVED_CELLS) $(BRANCH_LIBERTY),$(eco_synthesis))
 
 $(ECO_NETLIST): $(ECO_SYNTH)/inputs.sha
 	$(call logged,$(eco_synthesis),$(ECO_SYNTH)/synth.log)
 	cat $(ECO_SYNTH)/counts.txt
+endif
 
 eco-synth: $(ECO_NETLIST)
 
@@ -134,8 +125,6 @@ ECO_LOGS     = $(abspath $(ECO_PNR))/logs/$(PNR_PLATFORM)/vesoul_eq/$(ECO_VARIAN
 ECO_REPORTS  = $(abspath $(ECO_PNR))/reports/$(PNR_PLATFORM)/vesoul_eq/$(ECO_VARIANT)
 ECO_START    = $(ECO_START_RESULTS)/6_final.odb
 ECO_LEFS     = $(CELL_LEF) $(SRAM_LEFS) $(BRANCH_VIEWS)/eq_branch.lef
-eco_registers = $(shell $(MAKE) --no-print-directory -s -f $(ECO_SETTINGS) -f mk/print.mk print-ECO_REGISTERS)
-eco_resets    = $(shell $(MAKE) --no-print-directory -s -f $(ECO_SETTINGS) -f mk/print.mk print-ECO_RESET_REGISTERS)
 
 eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath $(ECO_SETTINGS)) \
@@ -149,7 +138,7 @@ eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 ECO_LAYOUT_INPUTS = $(ECO_START) $(ECO_START_SDC) $(ECO_START_RESULTS)/scan_chains.txt \
     $(ECO_NETLIST) $(ECO_START_PNR)/routed.v scripts/eco_cones.py flow/hooks/eco_layout.tcl \
-    $(ECO_SETTINGS) flow/vesoul_eq/config.mk $(call pnr_hooks,vesoul_eq) $(APPROVED_CELLS) \
+    $(ECO_SETTINGS) $(wildcard $(ECO_DIR)/settings.mk) flow/vesoul_eq/config.mk $(call pnr_hooks,vesoul_eq) $(APPROVED_CELLS) \
     $(BRANCH_VIEWS)/eq_branch.lef $(BRANCH_GDS)
 
 $(ECO_PNR)/inputs.sha: FORCE $(ECO_NETLIST)
@@ -163,7 +152,7 @@ $(ECO_PNR)/routed.def: $(ECO_PNR)/inputs.sha
 	cp $(ECO_START) $(ECO_RESULTS)/6_1_eco_start.odb
 	cp $(ECO_START_SDC) $(ECO_RESULTS)/6_1_eco_start.sdc
 	$(call logged,python3 scripts/eco_cones.py --new $(ECO_NETLIST) --old $(ECO_START_PNR)/routed.v \
-	    --lef $(ECO_LEFS) --registers $(eco_registers) $(if $(eco_resets),--resets $(eco_resets)) --prefix $(ECO_PREFIX) \
+	    --lef $(ECO_LEFS) $(if $(ECO_REGISTERS),--registers $(ECO_REGISTERS)) $(if $(ECO_RESET_REGISTERS),--resets $(ECO_RESET_REGISTERS)) --prefix $(ECO_PREFIX) \
 	    --out $(ECO_RESULTS)/eco_patch.tcl,$(ECO_LOGS)/eco_cones.log)
 	cat $(ECO_LOGS)/eco_cones.log
 	$(eco_flow) run RUN_SCRIPT=$(abspath flow/hooks/eco_layout.tcl) RUN_LOG_NAME_STEM=6_0_eco \
@@ -179,6 +168,14 @@ $(ECO_PNR)/routed.def: $(ECO_PNR)/inputs.sha
 	cat $(ECO_REPORTS)/6_summary.rpt
 
 eco: $(ECO_PNR)/routed.def
+
+# The stage with no patches, on the routed top: the DEF and netlist it
+# writes must equal the top's byte for byte.
+eco-empty:
+	$(MAKE) --no-print-directory eco ECO=
+	cmp $(BUILD)/eco/empty/pnr/routed.def $(PNR_DIR)/vesoul_eq/routed.def
+	cmp $(BUILD)/eco/empty/pnr/routed.v $(PNR_DIR)/vesoul_eq/routed.v
+	@echo "eco-empty: the stage with no patches gives back the routed top's DEF and netlist"
 
 # --------------------------------------------------------------
 # Sign-off and own checks of the ECO layout

@@ -4,8 +4,7 @@
 
 SBY ?= sby
 
-# Patched sources of Release 1.2, from make eco-sources ECO=reset_crossing
-FORMAL_RTL   ?= $(BUILD)/eco/reset_crossing/src/rtl
+FORMAL_RTL   ?= rtl
 FORMAL_DIR   ?= $(BUILD)/formal/reset_crossing
 FORMAL_TASKS ?= launch snapshot clears config reach
 FORMAL_JOBS  := 4

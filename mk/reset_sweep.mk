@@ -4,18 +4,18 @@
 
 # Inputs, which a command line may point at another layout
 SWEEP_CORNER         ?= slow
-SWEEP_TOP_NETLIST    ?= $(BUILD)/eco/counter_clear/pnr/routed.v
+SWEEP_TOP_NETLIST    ?= $(BUILD)/pnr/vesoul_eq/routed.v
 SWEEP_BRANCH_NETLIST ?= $(BUILD)/pnr/eq_branch/routed.v
-SWEEP_SPEF           ?= $(BUILD)/eco/counter_clear/timing/vesoul_eq/$(SWEEP_CORNER).spef
-SWEEP_BRANCH_SPEF    ?= $(BUILD)/eco/counter_clear/timing/eq_branch/$(SWEEP_CORNER).spef
+SWEEP_SPEF           ?= $(TIMING_DIR)/vesoul_eq/$(SWEEP_CORNER).spef
+SWEEP_BRANCH_SPEF    ?= $(TIMING_DIR)/eq_branch/$(SWEEP_CORNER).spef
 SWEEP_SDC            ?= constraints/vesoul_eq.sdc
 SWEEP_DIR            ?= $(BUILD)/reset_sweep
 
 # Offsets in steps of 0.1 ns from the pclk edge at the port, and the
 # check modes: delays reports violations only, xgen lets them set flops
 # to x. The sweep starts 12 ns before the edge because the reset paths
-# of the Release 1.1 layout reach the flops 3.7 ns after the pin at the
-# slow corner, which a start at -3 ns would miss.
+# of a routed top have reached the flops up to 3.7 ns after the pin at
+# the slow corner, which a start at -3 ns would miss.
 SWEEP_FIRST_STEP ?= -120
 SWEEP_LAST_STEP  ?= 10
 SWEEP_MODES      ?= delays xgen

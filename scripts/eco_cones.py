@@ -111,7 +111,7 @@ def main():
     parser.add_argument("--new", required=True, help="netlist of the patched RTL")
     parser.add_argument("--old", required=True, help="netlist of the released layout")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--registers", nargs="+", required=True,
+    parser.add_argument("--registers", nargs="*", default=[],
                         help="changed registers, * allowed; added ones are found alone")
     parser.add_argument("--resets", nargs="*", default=[],
                         help="registers whose reset the patch moves, * allowed")

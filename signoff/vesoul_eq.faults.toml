@@ -16,6 +16,26 @@ fails = "bench:run/test=qpsk"
 patch = "tests/cases/faults/r11_symbol_from_sent.patch"
 fails = "bench:run/test=stream"
 
+# Counter clear: a clear drops the count of its own cycle
+[[fault]]
+patch = "tests/cases/faults/clear_drops_count.patch"
+fails = "bench:run/test=clear_crossing"
+
+# Counter clear: a DROPS clear also clears SYMBOLS
+[[fault]]
+patch = "tests/cases/faults/drops_clear_both.patch"
+fails = "bench:run/test=counter_clear"
+
+# Reset crossing: the clear strobe is cleared by presetn again
+[[fault]]
+patch = "tests/cases/faults/reset_strobe_on_presetn.patch"
+fails = "bench:run/test=reset_crossing"
+
+# Reset crossing: presetn clears its pclk synchronizer at once again
+[[fault]]
+patch = "tests/cases/faults/reset_presetn_at_once.patch"
+fails = "bench:run/test=reset_crossing"
+
 # R12 and R13 show only in the review testbench, which the bench check
 # does not run and coverage reports as an error, not a failed item.
 

@@ -134,16 +134,15 @@ reason = "held from the snapshot toggle until its acknowledge, and copied when t
 scheme = "reset"
 modes  = ["func"]
 from   = ["eq_rst_n"]
-to     = ["u_reset.u_eq_rst_sync.stage1", "u_reset.u_eq_rst_sync.stage2",
-          "u_reset.u_pclk_eq_rst_sync.stage1", "u_reset.u_pclk_eq_rst_sync.stage2"]
-reason = "asynchronous pin, released through a synchronizer in each domain"
+to     = ["u_reset.u_eq_rst_sync.stage1", "u_reset.u_eq_rst_sync.stage2"]
+reason = "asynchronous pin, asserted at once and released through a synchronizer in eq_clk"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 modes  = ["func"]
-from   = ["presetn"]
-to     = ["u_reset.u_pclk_rst_sync.stage1", "u_reset.u_pclk_rst_sync.stage2"]
-reason = "asynchronous pin, released through a synchronizer in pclk"
+from   = ["eq_rst_n", "presetn"]
+to     = ["u_reset.u_pclk_eq_rst_sync.stage1", "u_reset.u_pclk_rst_sync.stage1"]
+reason = "asynchronous pins sampled by a synchronizer in pclk, so both pclk resets are asserted and released on a pclk edge"
 
 [[crossing]]
 scheme = "reset"

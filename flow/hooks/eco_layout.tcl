@@ -90,6 +90,9 @@ proc eco_pin_net {name pin} {
 
 # Legalize the given cells with every other placed cell locked
 proc eco_legalize {movable} {
+    if {![llength $movable]} {
+        return
+    }
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -355,7 +358,7 @@ foreach inst $added_insts {
 # Without an added flop the cones start at their first register.
 if {[dict size $position]} {
     set anchor [dict get $position [lindex [dict keys $position] 0]]
-} else {
+} elseif {[llength $added_insts]} {
     set anchor [eco_centre [eco_inst [lindex $eco_registers 0 0]]]
 }
 foreach inst $added_insts {

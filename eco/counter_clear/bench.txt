@@ -1,2 +1,0 @@
-+test=counter_clear
-+test=clear_crossing

@@ -1,18 +1,0 @@
-# --------------------------------------------------------------
-# vesoul_eq_eco.faults.toml    Planted faults of the ECO's tests
-# --------------------------------------------------------------
-
-# Each breaks the patched copy of the sources, which the ECO's bench
-# reads, after the copy is made.
-
-# A counter clear drops the count of its own cycle
-[[fault]]
-name  = "eco_clear_drops_count"
-build = "make eco-sources && patch -d build/eco/counter_clear/src -p1 -s < tests/cases/faults/eco_clear_drops_count.diff"
-fails = "bench:run/test=clear_crossing"
-
-# A DROPS clear also clears SYMBOLS
-[[fault]]
-name  = "eco_drops_clear_both"
-build = "make eco-sources && patch -d build/eco/counter_clear/src -p1 -s < tests/cases/faults/eco_drops_clear_both.diff"
-fails = "bench:run/test=counter_clear"
