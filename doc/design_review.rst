@@ -229,7 +229,7 @@ if placed timing misses.
 3. Review of the Counter Clear Change
 -------------------------------------
 
-The counter clear of Release 1.1 (section 16 of the specification) was
+The counter clear of Release 1.1 (section 7.4 of the specification) was
 reviewed while its layout was built. Cases were worked through the
 specification, the interface description and the RTL patch, across the
 configuration crossing and the counters, and run in a zero-delay bench of
@@ -253,7 +253,7 @@ The findings are listed in the following table.
 |      | launch_word are cleared by eq_rst_n      |          | ports' reset behaviour. The          | gate-level run with SDF timing that  |
 |      | alone. With a skew of 0.25 ns between    |          | interface description (section 6 and | steps presetn across the launch edge |
 |      | them, request toggles with the clear in  |          | the presetn row of section 9) and    | would show it and is not run.        |
-|      | the word while clear_pending keeps it,   |          | section 16.3 of the specification    |                                      |
+|      | the word while clear_pending keeps it,   |          | section 10.5 of the specification    |                                      |
 |      | so DROPS is cleared again after the      |          | state the window.                    |                                      |
 |      | release and 45 drops are lost. With the  |          |                                      |                                      |
 |      | skew the other way the clear is never    |          |                                      |                                      |
@@ -306,16 +306,17 @@ since. A clear and a count in the same ``eq_clk`` cycle left the counter at
 23-bit word is loaded only at a launch and held until the acknowledge
 returns, and the two added bits are captured with the others.
 
+---------------------------------------------
 4. Review of the Reset-Domain Crossing Repair
 ---------------------------------------------
 
-The repair of Release 1.2 (section 17 of the specification) was reviewed
-against the requirements, the specification, the interface description and
-the RTL patch, while the ECO layout was being signed off. Cases were worked
-cycle by cycle and run in a zero-delay bench of the reset module, the
-register file and the crossing, once as it is and once with 0.3 ns of skew
-between the resets, with a metastable first stage modelled by its two
-outcomes. That bench is not kept. The ECO's touched timing was read from
+The repair of Release 1.2 (sections 10.4 to 10.7 of the specification) was
+reviewed against the requirements, the specification, the interface
+description and the RTL patch, while the ECO layout was being signed off.
+Cases were worked cycle by cycle and run in a zero-delay bench of the reset
+module, the register file and the crossing, once as it is and once with
+0.3 ns of skew between the resets, with a metastable first stage modelled by
+its two outcomes. That bench is not kept. The ECO's touched timing was read from
 the ECO's timing tables and from timing runs of its own with the clear arcs
 enabled. R1 to R6 are its findings. The test runs named are those of the
 ECO's testbench.
@@ -349,7 +350,7 @@ The findings are listed in the following table.
 | R3   | The ECO's timing script set a variable   | medium   | The script sets the timer's variable | make eco-timing: slow setup of at    |
 |      | name that the timer does not know, so    |          | and fails when no path passes a      | least 15.11 ns into the launch flops |
 |      | paths through the clear arcs were not    |          | clear pin into a data pin. It was    | through the clear arcs, recovery at  |
-|      | timed, although section 17.2 rests the   |          | seen to fail with the setting off.   | least 17.48 ns and removal at least  |
+|      | timed, although section 10.5 rests the   |          | seen to fail with the setting off.   | least 17.48 ns and removal at least  |
 |      | repair on them.                          |          |                                      | 0.33 ns at both corners.             |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R4   | The case script, the cases, the sweep    | low      | Committed with their make targets.   | make eco-cases, reset-sweep and      |
@@ -366,7 +367,7 @@ The findings are listed in the following table.
 |      | a new path would pass unnoticed.         |          |                                      | matches nothing fails the search.    |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 
-The search of section 17.4 of the specification found, on the Release 1.1
+The search of section 10.7 of the specification found, on the Release 1.1
 netlists, three groups of paths besides C1 and C4, all in the ``pclk``
 domain and of the same cause: the status copy into the register file's
 read data, and ``request`` and the acknowledge synchronizer into
@@ -374,7 +375,7 @@ read data, and ``request`` and the acknowledge synchronizer into
 one that only the other reset clears. The same repair removes them, as the
 search on the Release 1.2 netlists shows. The paths into the SRAMs and the
 clock gate latches of the ``eq_clk`` domain are kept and listed with their
-reasons in section 17.3 of the specification. The review read those
+reasons in section 10.6 of the specification. The review read those
 reasons against the RTL: the SRAM clocks are not gated, every ``eq_clk``
 flop is cleared by ``eq_rst_n``, and the flags that guard the channel and
 slope words are among them.
@@ -405,7 +406,7 @@ apart, falls up to 50 ns apart                               reset, configuratio
                                                              releases.
 Random APB traffic with resets of all kinds    60 seeds,     467 clears accepted, 467 applied, none
                                                402 resets    applied without an accepted clear.
-Rule of section 17.1 on both netlists          search        No pclk flop is cleared at once in the
+Rule of section 10.4 on both netlists          search        No pclk flop is cleared at once in the
                                                              functional mode. In eq_clk only the SRAMs
                                                              and the gate latches are not reset.
 =============================================  ============  ============================================

@@ -13,8 +13,8 @@ in the following table.
 =================================================  ==========================================================
 Document                                           Content
 =================================================  ==========================================================
-`Specification <spec.html>`_                       schedule, units, formats, admission, resets, floorplan,
-                                                   clocking and power grid
+`Specification <spec.html>`_                       schedule, units, formats, admission and counters, resets,
+                                                   floorplan, clocking, power grid and release history
 `Interface <interface.html>`_                      ports, registers, and the outcome of meeting requests
 `Design Review <design_review.html>`_              failing cases, fixes and the runs that cover them
 `Integration Notes <integration.html>`_            outline, pins, supply and IR, timing views, clocks, resets,

@@ -220,9 +220,9 @@ driven by sg13g2_buf_4 and every output is loaded with 10 fF.
 In ``shift`` the functional ports keep their ``func`` delays against the
 40 ns clocks. ``eq_rst_n`` and ``presetn`` have no external delay. Inside the
 block each is bounded to one ``eq_clk`` period (8.474 ns) from its pin to
-every clear pin, without clock latency and without a hold check. Paths
-between ``eq_clk`` and ``pclk`` are bounded in the same way and never leave
-the block.
+every clear pin and to the first flop of its ``pclk`` synchronizer, without
+clock latency and without a hold check. Paths between ``eq_clk`` and
+``pclk`` are bounded in the same way and never leave the block.
 
 ----------------------------
 4. Clocks, Resets and Scan
@@ -297,8 +297,7 @@ is written (specification, section 10.3). A reset of one domain alone leaves
 the block in a defined state, as given in section 10.2 of the
 specification. In the timing models both pins reach the first stage of a
 synchronizer in the ``pclk`` domain through a data pin, and ``eq_rst_n`` also
-reaches the clear pins of the ``eq_clk`` synchronizer. Releases 1.0 and 1.1
-asserted both ``pclk`` resets at once and allowed ``pclk`` to stop.
+reaches the clear pins of the ``eq_clk`` synchronizer.
 
 4.3 Scan
 ~~~~~~~~
@@ -320,7 +319,10 @@ Each of the top's chains starts behind a buffer at its ``scan_in`` port, and
 a partition's chains run from the top's pins to the partition's pins with no
 top flop between them. The chains hold no inverter. A shift simulation of all
 20 chains of the routed netlists passes, with the patterns 0011 and all ones
-with zeros in the reset stages.
+with zeros in the reset stages. The lengths are those of the Release 1.0
+layout, and those of the later releases are given in section 9. The chip's
+scan patterns must be built for the chain lengths of the layout that it
+takes.
 
 -----------------
 5. Hand-off Views
@@ -494,11 +496,12 @@ and the four partitions.
 
 The sign-off of ``vesoul_eq`` is OPEN, because its mutant check catches 23
 or 24 of 30 mutants against a bar of 85%, and the block as a whole is not
-signed off. The figure moves between runs of one commit because the proof
-of the mutant ``u_fact_odd.rdata`` has a fixed CPU limit inside the
-sign-off, which the configuration's patience does not scale. The same
-holds for the ECO configuration of Release 1.1. The partition's sign-off passes. The items that the whole sign-offs and
-the project's own checks left out are given in the following table.
+signed off. The figure moves between runs of one commit because the proof of
+the mutant ``u_fact_odd.rdata`` has a fixed CPU limit inside the sign-off,
+which the configuration's patience does not scale. Releases 1.1 and 1.2 are
+open on the same check. The partition's sign-off passes. The items that the
+whole sign-offs and the project's own checks left out are given in the
+following table.
 
 +-------------------------------+----------------------------------------------------------+
 | Item                          | Not checked                                              |
@@ -552,81 +555,58 @@ notes of the whole sign-off runs of both levels. The flat-timing and scan
 items come from the run records Timing Checks of the Routed Levels
 (section 7) and Scan Shift and Reset Simulations (section 4).
 
-----------------
-9. Release 1.1
-----------------
+------------------
+9. Release History
+------------------
 
-Release 1.1 adds the counter clear of section 16 of the specification. A
-write to DROPS or SYMBOLS with ``apb_pstrb[0]`` = 1 clears that counter
-(interface description, sections 5, 6 and 9). Ports, pins, outline, supply
-pins, clocks, resets, modes and every port budget are those of Release 1.0.
-The change is a functional ECO on the routed top of Release 1.0, and the
-partitions are the released ones. The hand-off views of Release 1.1 are
-written from the ECO's database by ``make eco-views`` into
-``build/eco/counter_clear/views``, with the same files and checks as in
-section 5.
+The figures of sections 1 to 8 are those of the Release 1.0 layouts where no
+other release is named. Releases 1.1 and 1.2 were functional ECOs on the
+routed top of the release before them, with the partitions of Release 1.0,
+and their hand-off views were written from the ECO databases with the same
+files and checks as in section 5. Ports, pins, outline, supply pins, clocks,
+modes and every port budget are the same in all three. The counter clear of
+Release 1.1 (specification, section 7.4) and the reset repair of
+Release 1.2 (specification, sections 10.4 to 10.7) now stand in the sources,
+and both levels are to be laid out again from them. The differences that
+the chip sees are given in the following table (run records Counter Clear
+ECO on the Routed Top, Reset-Domain Crossing ECO, Release 1.1 and
+Release 1.2).
 
-The differences that the chip sees are given in the following table (run
-records Counter Clear ECO on the Routed Top and Release 1.1).
++----------------------------+----------------------+-------------------------+-------------------------+
+| Item                       | Release 1.0          | Release 1.1             | Release 1.2             |
++============================+======================+=========================+=========================+
+| Record commit              | fa0d5c8              | b853479                 | 4405c56                 |
++----------------------------+----------------------+-------------------------+-------------------------+
+| DROPS, SYMBOLS             | read-only            | cleared by a write with | as Release 1.1          |
+|                            |                      | ``apb_pstrb[0]`` = 1    |                         |
++----------------------------+----------------------+-------------------------+-------------------------+
+| ``presetn`` fall to        | at once              | at once                 | just after edge R, the  |
+| register file reset        |                      |                         | 2nd or 3rd ``pclk``     |
+|                            |                      |                         | edge                    |
++----------------------------+----------------------+-------------------------+-------------------------+
+| ``eq_rst_n`` fall to       | at once              | at once                 | from edge R             |
+| refusal of ``eq_clk``      |                      |                         |                         |
+| registers                  |                      |                         |                         |
++----------------------------+----------------------+-------------------------+-------------------------+
+| ``pclk`` during a reset    | may stop             | may stop                | must run for the        |
+|                            |                      |                         | minimum length          |
++----------------------------+----------------------+-------------------------+-------------------------+
+| Clear accepted just before | can be lost          | can be lost             | kept and sent           |
+| ``presetn``                |                      |                         |                         |
++----------------------------+----------------------+-------------------------+-------------------------+
+| Scan chains of the top     | 1,742, 1,742, 1,742  | 1,743, 1,743, 1,742     | as Release 1.1          |
+|                            | (eq_clk), 135 (pclk) | (eq_clk), 141 (pclk)    |                         |
++----------------------------+----------------------+-------------------------+-------------------------+
+| Top cells, placed          | 50,356               | 50,520                  | 50,523                  |
++----------------------------+----------------------+-------------------------+-------------------------+
+| Power, typical corner      | 134.52 mW            | 134.55 mW               | 134.55 mW               |
++----------------------------+----------------------+-------------------------+-------------------------+
+| Power, slow and fast       | 111.8 mW, 172.8 mW   | not run                 | 111.8 mW, 172.8 mW      |
+| corners (estimates)        |                      |                         |                         |
++----------------------------+----------------------+-------------------------+-------------------------+
+| Model against flat timing  | within 15.0 ps       | within 16.2 ps          | within 16.1 ps          |
++----------------------------+----------------------+-------------------------+-------------------------+
 
-==============================  ===============================  ===============================
-Item                            Release 1.0                      Release 1.1
-==============================  ===============================  ===============================
-DROPS, SYMBOLS                  read-only                        cleared by a write with
-                                                                 ``apb_pstrb[0]`` = 1
-Scan chains of the top          1,742, 1,742, 1,742 (eq_clk),    1,743, 1,743, 1,742 (eq_clk),
-                                135 (pclk)                       141 (pclk)
-Top cells, placed               50,356                           50,520
-Power, typical corner           134.52 mW                        134.55 mW
-Model against flat timing       within 15.0 ps                   within 16.2 ps
-==============================  ===============================  ===============================
-
-The chip's scan patterns must be built for the chain lengths of the
-release that it takes. The sign-off slack, the flat timing and the IR drop
+The sign-off slack, the flat timing and the IR drop of Releases 1.1 and 1.2
 are those of Release 1.0 (section 3), because no worst path runs through
-the changed logic. Release 1.1 keeps the reset-domain crossing of
-``presetn`` into the launch of a configuration transfer (design review C1),
-which Release 1.2 repairs (section 10).
-
-----------------
-10. Release 1.2
-----------------
-
-Release 1.2 repairs the reset-domain crossings of section 17 of the
-specification. Both ``pclk`` resets now assert on a ``pclk`` edge, and the
-register file's clear strobe belongs to ``eq_rst_n``. Ports, pins, outline,
-supply pins, clocks, modes, register map and every port budget are those
-of Release 1.1. The change is a functional ECO on the routed top of
-Release 1.1, and the partitions are the released ones. The hand-off views
-of Release 1.2 are written from the ECO's database by ``make eco-views
-ECO=reset_crossing`` into ``build/eco/reset_crossing/views``, with the same
-files and checks as in section 5.
-
-The differences that the chip sees are given in the following table (run
-record Reset-Domain Crossing ECO, the views check and ``make eco-power``
-on the ECO layout in the working checkout).
-
-===================================  =========================  ==============================
-Item                                 Release 1.1                Release 1.2
-===================================  =========================  ==============================
-``presetn`` fall to register file    at once                    just after edge R, the 2nd or
-reset                                                           3rd ``pclk`` edge
-``eq_rst_n`` fall to refusal of      at once                    from edge R
-``eq_clk`` registers
-``pclk`` during a reset              may stop                   must run for the minimum length
-Clear accepted just before           can be lost                kept and sent
-``presetn``
-Top cells, placed                    50,520                     50,523
-Power, typical corner                134.55 mW                  134.55 mW
-Power, slow and fast corners         not run                    111.8 mW, 172.8 mW (estimates:
-                                                                nominal parasitics, typical
-                                                                workload activity)
-Model against flat timing            within 16.2 ps             within 16.1 ps
-Scan chains                          1,743, 1,743, 1,742, 141   unchanged
-===================================  =========================  ==============================
-
-The sign-off slack, the flat timing and the IR drop are those of
-Release 1.1, because no worst path runs through the change. The reset pins
-reach the first flop of each ``pclk`` synchronizer through its data pin,
-bounded by the SDC's maximum delay of the pins; their hold is not checked,
-by the same written exception as before.
+either change.

@@ -172,9 +172,6 @@ DROPS, SYMBOLS and the sticky bits too, and ``presetn`` clears none of them.
 STATUS reads 0x00000020 once the configuration has arrived after a reset and
 nothing else has happened.
 
-The counter clear was added in Release 1.1. In Release 1.0 both counters are
-read-only, and a write to them is ignored with ``apb_pslverr`` = 0.
-
 No register has a side effect on a read. CTRL and NOISE read back the register
 file, which leads the ``eq_clk`` copy by the crossing latency of section 6.
 STATUS, DROPS and SYMBOLS read the ``pclk`` copy of section 6. STATUS.busy
@@ -242,10 +239,7 @@ which the ``pclk`` side takes a snapshot.
 +------------------------+--------------------------------------------------------------------------+
 
 The ``pclk`` resets act on ``pclk`` edges, so the launch flops, the request to
-send and the register file never take a reset's fall differently. In
-Releases 1.0 and 1.1 they were cleared at once, and a ``presetn`` falling
-within about 1 ns before a launching edge could make a pending clear be lost
-or act twice.
+send and the register file never take a reset's fall differently.
 
 The worst-case latencies are given in the following table (``eq_clk``
 8.474 ns, ``pclk`` 20 ns).
@@ -667,3 +661,18 @@ DROPS grows by one for each cycle in which firsts of it arrive.
 | Symbol opened with CTRL.enable = 0 | Dropped in c0. Firsts of the same cycle belong to it, and a    |
 | or cfg_ok = 0                      | first in a later cycle opens a new symbol.                     |
 +------------------------------------+----------------------------------------------------------------+
+
+-------------------
+11. Release History
+-------------------
+
+The behaviour above is that of the present sources, which Release 1.2 first
+had. In Release 1.0 DROPS and SYMBOLS were read-only, and a write to them
+was ignored with ``apb_pslverr`` = 0. Release 1.1 added the counter clear.
+In Releases 1.0 and 1.1 both resets cleared the ``pclk`` side at once, so
+the APB port saw a reset as soon as its pin fell and ``pclk`` could stop
+during a reset. A ``presetn`` falling within about 1 ns before a launching
+edge could then make a pending clear be lost or act twice, and an
+``eq_rst_n`` falling as a CTRL write's setup phase ended could end the write
+with ``apb_pslverr`` = 0 and not store it. Release 1.2 asserted both
+``pclk`` resets on a ``pclk`` edge, as section 8 gives.

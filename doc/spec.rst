@@ -634,6 +634,48 @@ has ended. The buffer is released when pass C2 has ended. The configuration
 three passes of that symbol. A register write in mid-symbol therefore takes effect
 with the next symbol's pass S.
 
+7.4 Counters
+~~~~~~~~~~~~
+
+DROPS counts the failed symbols of this section and saturates at 65,535.
+SYMBOLS counts the sent symbols, one for each accepted beat with
+``dm_last``, and wraps. Both counters are kept in the ``eq_clk`` domain and
+cleared by ``eq_rst_n``. Software can also clear either one without a
+reset. A write to DROPS (0x010) or SYMBOLS (0x014) with ``apb_pstrb[0]`` = 1
+clears that counter alone, and the data written is ignored. A write with
+``apb_pstrb[0]`` = 0 changes nothing. The register file and the outcome of
+each meeting are given in the interface description, sections 5, 6 and 9.
+
+A counter clear takes the path of a W1C clear of STATUS. The register file
+registers the write as a one-cycle clear strobe with a mask of five bits,
+three for the sticky bits and one for each counter. The mask accumulates in
+the pending clears on the ``pclk`` side until a transfer of the
+configuration handshake carries it in the 23-bit held word. The clear bits
+are held from the request toggle until the acknowledge and captured with
+the rest of the word. On the ``eq_clk`` side the captured mask acts one
+cycle after the capture. A counter then loads 0, or 1 if its own event comes
+in that cycle, so a count in the cycle of a clear is never lost. A saturated
+DROPS counts again after a clear.
+
+The worst case from the end of the access phase to the cleared counter is
+2 ``pclk`` + 5 ``eq_clk`` cycles (83 ns) on an idle channel. With a transfer
+in flight the clear waits for its round trip of at most 4 ``eq_clk`` +
+3 ``pclk`` cycles, which gives 160 ns. A read shows the clear once a status
+snapshot taken after it has reached the ``pclk`` copy, whose age is at most
+155 ns, so the first read whose setup phase ends 260 ns after the write, or
+340 ns with a transfer in flight, shows the cleared counter.
+
+The pending clears and the register file's clear strobe are cleared by
+``eq_rst_n`` with the rest of the handshake, and the counters are then 0
+anyway. ``presetn`` clears neither, so every clear accepted before
+``presetn`` acts on edge R (section 10.1) is carried by a transfer that
+launches on or before R or, if it is still pending at R, by the transfer of
+the reset values after the release. A transfer that launches on or before R
+completes, and none launches after R until the release. While either domain
+is in reset, as seen in ``pclk``, a write to DROPS or SYMBOLS is refused
+with ``apb_pslverr`` = 1 and clears nothing, as every access to an
+``eq_clk`` register is.
+
 ------------------------------
 8. Channel History and Warm-Up
 ------------------------------
@@ -830,8 +872,8 @@ reset. A pin takes effect on the ``pclk`` side just after the 2nd rising
 inside the flop's setup and hold window, which is under 1 ns wide. This edge
 is called R below. Each
 ``pclk`` flop is therefore cleared just after a ``pclk`` edge, and no path
-between flops of the two resets depends on when a pin falls (section 17).
-Releases 1.0 and 1.1 asserted the ``pclk`` resets at once.
+between flops of the two resets depends on when a pin falls (sections 10.4
+and 10.5).
 
 In scan mode a multiplexer after the last stage of each region, and after
 each ``pclk`` synchronizer, selects the raw pin instead.
@@ -909,6 +951,146 @@ dropped until CTRL or NOISE is written, or the ``eq_clk`` side captures the
 held word again and its clears act a second time. If ``pclk`` stops during
 ``presetn``, the register file is not reset.
 
+10.4 Reset-Domain Rule
+~~~~~~~~~~~~~~~~~~~~~~
+
+The resets of the design keep one rule. A register cleared by one reset feeds,
+through logic alone, no register of the same clock that the reset does not
+clear, unless that register's capture is blocked in the reset's first cycle or
+it is the first stage of a synchronizer. A reset is named here by the pin
+whose fall clears the register at once. A stage flop or synchronizer that the
+pin clears passes the pin's reset on. A reset that is asserted on an edge of a
+clock is, for the registers of that clock, an ordinary signal that changes
+just after an edge. Every place that keeps such a path is listed in
+section 10.6 with its reason, and the search of section 10.7 holds both final
+netlists to the rule.
+
+10.5 Resets on pclk Edges
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``pclk`` reset asserted at once would break the rule in two ways, as it
+did in Releases 1.0 and 1.1:
+
+* ``presetn`` would clear the launch enable of the configuration handshake
+  (``pclk_started``, ``cfg_pending``) and the register file at once. These
+  feed the flops that a launch loads (``request``, ``clear_pending``,
+  ``resend_pending``, ``launch_word``), which only ``eq_rst_n`` clears.
+* ``eq_rst_n``, through its ``pclk`` synchronizer, would clear ``eq_ready``
+  and the ``pclk`` status copy at once. These feed the register file's access
+  decision and read data (``access_ok``, ``pslverr_q``, ``prdata_q``), which
+  only ``presetn`` clears.
+
+Both ``pclk`` resets are therefore asserted on a ``pclk`` edge
+(section 10.1). Every ``pclk`` flop is then cleared just after an edge, and a
+path from a flop of one reset to a flop of the other is an ordinary path of
+one ``pclk`` cycle, timed through the clear arcs of the flops. The register
+file's clear strobe (``clear_write_q``, ``clear_mask_q``) is cleared by
+``eq_rst_n`` and not by ``presetn``, so that a clear accepted in the last
+cycle before ``presetn`` acts still reaches the pending clears. On the
+Release 1.2 layout the paths through the clear arcs left at least 15.11 ns
+of setup slack into the launch flops at the slow corner, and the reset
+sweeps across a ``pclk`` edge, 131 points each with SDF delays at both
+corners, showed neither crossing (run record Reset-Domain Crossing ECO).
+
+Other ways were set aside for the following reasons. A qualifier on the
+capture of the launch flops would have to be low in the reset's first cycle,
+but a reset asserted at once clears it at the same moment as the flops that
+it protects. Clearing the launch flops with ``presetn`` as well would turn the
+request back, which the ``eq_clk`` side takes as a new transfer. A handshake
+ahead of the reset would need the APB master's part in every reset. A reset
+asserted on an ``eq_clk`` edge would change five regions and about 80,000
+cells to repair two paths of the ``pclk`` domain. Asserting the ``pclk``
+resets on an edge needs only the two ``pclk`` synchronizers and the clear of
+the six strobe flops.
+
+The cost at the ports, against ``pclk`` resets asserted at once, is given in
+the following table.
+
+===============================================  ==============================  ====================================
+Item                                             Asserted at once                Asserted on a ``pclk`` edge
+===============================================  ==============================  ====================================
+``presetn`` fall to ``apb_pslverr`` = 1          at once                         just after edge R
+``eq_rst_n`` fall to ``eq_clk`` access refused   at once                         for accesses whose setup phase ends
+                                                                                 after R
+``pclk`` while a reset is asserted               may stop                        must run for the minimum length
+Register file at power-up                        reset while ``presetn`` is      reset from edge R, with ``pclk``
+                                                 low                             running
+Clear accepted just before ``presetn`` acts      can be lost                     kept and sent after the release
+Minimum reset lengths                            80 ns, 67.8 ns                  the same
+Latencies of the crossings                       interface description           the same
+                                                 section 6
+===============================================  ==============================  ====================================
+
+The outcome of each reset in each cycle of an access, a launch and a
+snapshot is given in the interface description, sections 6, 8 and 9.
+
+10.6 Listed Places
+~~~~~~~~~~~~~~~~~~
+
+Two kinds of path break the rule in the ``eq_clk`` domain and are kept, for
+the reasons given in the following table. Both are named in the search's list
+of places (``constraints/reset_crossings.toml``), and no other path breaks the
+rule.
+
++----------------------+--------------------------------+---------------------------------------------+
+| Place                | Paths                          | Reason                                      |
++======================+================================+=============================================+
+| SRAM inputs          | address, data and enable       | The memories are not reset. After a reset   |
+| (20 macros)          | registers, cleared by          | every word is written before it is read. A  |
+|                      | ``eq_rst_n``, into the macros  | receive buffer word is read only by the     |
+|                      |                                | passes of the symbol whose beats wrote it   |
+|                      |                                | (section 7.1). The channel and slope words  |
+|                      |                                | of a phase are used only once its flags,    |
+|                      |                                | which the reset clears, have been set by a  |
+|                      |                                | write (section 8.2). The factor and vector  |
+|                      |                                | words are written in each symbol's passes   |
+|                      |                                | before they are read (section 2.1). A write |
+|                      |                                | that the fall of ``eq_rst_n`` spoils is     |
+|                      |                                | therefore never read.                       |
++----------------------+--------------------------------+---------------------------------------------+
+| Clock gate enables   | enables cleared by             | The gate's latch holds only the enable of   |
+| (31 gates)           | ``eq_rst_n``, and              | the current cycle. ``reset_open`` holds the |
+|                      | ``reset_open``, into the latch | gate open from the fall, and every register |
+|                      | of each sg13g2_slgcp_1         | behind a gate is cleared by the same reset, |
+|                      |                                | so a clock pulse that the fall cuts or      |
+|                      |                                | passes reaches only registers in reset.     |
++----------------------+--------------------------------+---------------------------------------------+
+
+A path from the ``eq_clk`` domain to a ``pclk`` register passes a
+synchronizer or is held by a handshake, and is a clock crossing rather than a
+case of the rule. The one reset case among them, a snapshot that the ``pclk``
+side takes as ``eq_rst_n`` falls, is given in section 6 of the interface
+description.
+
+10.7 Crossing Search
+~~~~~~~~~~~~~~~~~~~~
+
+A short script (``scripts/reset_crossings.py``, ``make reset-crossings``)
+holds both final netlists to the rule. It reads the partition first. For
+every register it traces the clock pin to a clock port and each clear or set
+pin to the pins whose fall clears it, in the functional mode
+(``scan_mode`` = ``scan_en`` = 0), through stage flops that the pin clears. A
+clear driven by a flop without a clear of its own is a synchronous reset of
+that flop's clock. From every register with a reset that is not synchronous to
+its own clock, it follows the logic to every register, latch and SRAM of the
+same clock, and reports each one that the reset does not clear. Synchronizer
+first stages and listed places are named as such. A partition enters the top's
+search through a summary of its ports. The search fails on any other path, on
+a listed place that no longer occurs, and on any cell, pin or line that it
+cannot read. Three small netlists in ``tests/cases/reset_crossings`` show
+each outcome (``make reset-crossings-cases``).
+
+On the netlists of Release 1.1 the search failed with 19 groups of paths
+into 56 registers, all in the ``pclk`` domain. Finding C1 of the design
+review is the 13 groups from ``presetn`` registers (``pclk_started``,
+``cfg_pending``, the register file's configuration and clear strobe) into
+the launch flops, and finding C4 the three groups from ``eq_ready`` into
+``access_ok``, ``pslverr_q`` and ``prdata_q``. The three others, from the
+status copy into ``prdata_q`` and from ``request`` and the acknowledge
+synchronizer into ``cfg_pending``, have the same cause and the same cure.
+On the Release 1.2 netlists it passed, with the 142 groups of section 10.6
+listed (run record Reset-Domain Crossing ECO).
+
 -----------------
 11. Modes and DFT
 -----------------
@@ -921,10 +1103,13 @@ Full scan uses sg13g2_sdfrbpq_2 and sg13g2_sdfrbp_2. The flops are swapped to
 scan flops after the floorplan and stitched by location after global
 placement. Each partition has four chains and the top has four, three on
 ``eq_clk`` and one on ``pclk``, and no chain mixes clocks. In the routed
-designs a partition has 2,840 scan flops in four chains of 710 flops, and the
-top has three ``eq_clk`` chains of 1,742 flops and a ``pclk`` chain of 135,
-each of the top's chains behind a buffer at its ``scan_in`` port (run record
-Scan Shift and Reset Simulations, section 1.2). Top ``scan_in[3:0]``
+layouts of Release 1.0 a partition has 2,840 scan flops in four chains of 710
+flops, and the top has three ``eq_clk`` chains of 1,742 flops and a ``pclk``
+chain of 135, each of the top's chains behind a buffer at its ``scan_in``
+port (run record Scan Shift and Reset Simulations, section 1.2). The
+Release 1.2 top, which holds the eight flops of the counter clear, has
+``eq_clk`` chains of 1,743, 1,743 and 1,742 flops and a ``pclk`` chain of
+141. Top ``scan_in[3:0]``
 and ``scan_out[3:0]`` belong to the top's own chains, and bits 4b + 4 to
 4b + 7 to branch b. The chains are stitched in layout, and in the RTL all
 ``scan_out`` bits are tied to 0. No chain ends on the first stage of a synchronizer.
@@ -1290,280 +1475,55 @@ slgcp_1, the fillers, decaps, tie cells and the antenna diode stay. The scan
 flops sdfrbpq_2 and sdfrbp_2 and the clock gate slgcp_1 used by the design are
 all on the list.
 
----------------------------------
-16. Counter Clear in Release 1.1
----------------------------------
+-------------------
+16. Release History
+-------------------
 
-16.1 Function
-~~~~~~~~~~~~~
+The design has had three releases, each cut from a release run whose record
+is kept with the project. Releases 1.1 and 1.2 were built as functional ECOs
+on the routed top of the release before them, with their changes to the
+RTL, model and testbench carried as patches. Both changes now stand in the
+sources, as sections 7.4 and 10.4 to 10.7 give them, and the partition is
+that of Release 1.0 in all three releases. The releases are given in the
+following table.
 
-Release 1.1 lets software clear DROPS and SYMBOLS without a reset. A write to
-DROPS (0x010) or SYMBOLS (0x014) with ``apb_pstrb[0]`` = 1 clears that counter
-alone, and the data written is ignored. A write with ``apb_pstrb[0]`` = 0
-changes nothing. Reset values, the other registers, the ports, throughput and
-every port budget are those of Release 1.0. The register file and the outcome
-of each meeting are given in the interface description, sections 5, 6 and 9.
+=======  ==================================  ========  ==========================================
+Release  Change                              Record    Made by
+=======  ==================================  ========  ==========================================
+1.0      first release of the design         fa0d5c8   both levels built from the sources
+1.1      counter clear (section 7.4)         b853479   functional ECO on the routed top of 1.0:
+                                                       309 cells added, 145 removed, 657 nets
+                                                       routed again, none of the cells of 1.0
+                                                       resized or moved
+1.2      ``pclk`` resets asserted on a       4405c56   functional ECO on the routed top of 1.1:
+         ``pclk`` edge, clear strobe on                6 cells added, 3 removed, 22 nets routed
+         ``eq_rst_n`` (sections 10.4 to                again, none of the cells of 1.1 resized
+         10.7)                                         or moved
+=======  ==================================  ========  ==========================================
 
-16.2 Path to the Counters
-~~~~~~~~~~~~~~~~~~~~~~~~~
+The ECO stage stays in the flow for later changes to a routed top
+(``make eco ECO=NAME``). The patches of an ECO are applied to a copy of the
+sources, the copy is synthesized with the released script and settings, and
+the data cone of every register whose next state they change is laid into a
+copy of the routed database. Repair may size and buffer only the new cells
+and the nets they touch, only those nets are routed again, and the
+partitions, SRAMs, pins, power grid and clock tree do not move. With no
+patches the stage gives back the routed top's DEF and netlist byte for byte.
 
-A counter clear takes the path of a W1C clear of STATUS. The register file
-registers the write as a one-cycle clear with a mask of five bits, three for
-the sticky bits and one for each counter. The mask accumulates in the pending
-clears on the ``pclk`` side until a transfer of the configuration handshake
-carries it, so the held word grows from 21 to 23 bits. On the ``eq_clk`` side
-the captured mask acts one cycle after the capture. A counter then loads 0,
-or 1 if its own event comes in that cycle, so a count in the cycle of a clear
-is never lost. DROPS saturates at 65,535 as before and counts again after a
-clear. The crossing keeps its scheme: the two added word bits are held from
-the request toggle until the acknowledge and captured with the others.
-
-The worst case from the end of the access phase to the cleared counter is
-2 ``pclk`` + 5 ``eq_clk`` cycles (83 ns) on an idle channel. With a transfer
-in flight the clear waits for its round trip of at most 4 ``eq_clk`` +
-3 ``pclk`` cycles, which gives 160 ns. A read shows the clear once a status
-snapshot taken after it has reached the ``pclk`` copy, whose age is at most
-155 ns, so the first read whose setup phase ends 260 ns after the write, or
-340 ns with a transfer in flight, shows the cleared counter.
-
-16.3 Reset and Meeting Cases
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The pending clears are cleared by ``eq_rst_n`` with the rest of the
-handshake, and the counters are then 0 anyway. ``presetn`` clears neither the
-pending clears nor the register file's one-cycle clear strobe, so every clear
-accepted before ``presetn`` acts on edge R (section 10.1) is carried by a
-transfer that launches on or before R or, if it is still pending at R, by the
-transfer of the reset values after the release. A transfer that launches on or before
-R completes, and none launches after R until the release. While either domain
-is in reset, as seen in ``pclk``, a write to DROPS or SYMBOLS is refused with
-``apb_pslverr`` = 1 and clears nothing, as every access to an ``eq_clk``
-register is.
-
-In Release 1.1 the ``pclk`` resets were asserted at once, and the clear
-strobe was cleared by ``presetn``. ``presetn`` falling within about 1 ns before
-a launching ``pclk`` edge could then make a pending clear be lost or act twice.
-Section 17 gives the repair.
-
-16.4 Functional ECO
-~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 is built as a functional ECO on the routed database of
-Release 1.0, so that the released sources, scripts and layouts stay as they
-are. The RTL, model and testbench changes are patches, which the build
-applies to a copy of the sources. The copy is synthesized with the released
-script and settings. Registers keep their names in both netlists, so the
-changed logic is found by register. The registers whose next state the patch
-changes are the register file's clear strobe, everything that the launch of
-a transfer loads (``cfg_pending``, ``resend_pending``, ``request``,
-``clear_pending`` and ``launch_word``) and both counters. Eight registers
-are added: bits 3 and 4 of ``clear_mask_q``, ``clear_pending``,
-``clear_hold`` and bits 21 and 22 of ``launch_word``.
-
-The data cone of each of these registers in the new netlist is copied into
-the routed database, with its inputs taken from the same registers, macros,
-partitions and port buffers there. The old cones are then swept, and a gate
-that drives nothing is removed. The new cells start at the mean position of
-the cells they connect to and are legalized with every other cell locked. An
-added flop takes the clock leaf, reset and scan enable of a neighbour of the
-same clock and reset, and enters that neighbour's scan chain just ahead of
-it. Repair may size and buffer only the new cells and the nets they touch,
-and only those nets are routed again. The partitions, SRAMs, pins, power
-grid and clock tree do not move.
-
-The change of the layout is given in the following table, from the ECO of
-the Release 1.1 run (run records Counter Clear ECO on the Routed Top and
-Release 1.1), whose frozen check gives the cell and net counts.
-
-=============================  ==========================================
-Item                           Change
-=============================  ==========================================
-Registers changed, added       60, 8
-Gates of the new cones         310
-Cells added, removed           309, 145 (sign-off frozen check)
-Cells resized or moved         0 of the released cells
-Nets rerouted                  657 (sign-off frozen check)
-``pclk`` chain                 135 to 141 flops
-``eq_clk`` chains              1,742 to 1,743, 1,743 and 1,742 flops
-=============================  ==========================================
-
------------------------------------------
-17. Reset-Domain Crossings in Release 1.2
------------------------------------------
-
-17.1 Rule
-~~~~~~~~~
-
-The resets of the design keep one rule. A register cleared by one reset feeds,
-through logic alone, no register of the same clock that the reset does not
-clear, unless that register's capture is blocked in the reset's first cycle or
-it is the first stage of a synchronizer. A reset is named here by the pin
-whose fall clears the register at once. A stage flop or synchronizer that the
-pin clears passes the pin's reset on. A reset that is asserted on an edge of a
-clock is, for the registers of that clock, an ordinary signal that changes
-just after an edge. Every place that keeps such a path is listed in
-section 17.3 with its reason, and the search of section 17.4 holds both final
-netlists to the rule.
-
-17.2 Repair and Its Cost
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Releases 1.0 and 1.1 broke the rule in the ``pclk`` domain in two ways:
-
-* ``presetn`` cleared the launch enable of the configuration handshake
-  (``pclk_started``, ``cfg_pending``) and the register file at once. These
-  feed the flops that a launch loads (``request``, ``clear_pending``,
-  ``resend_pending``, ``launch_word``), which only ``eq_rst_n`` clears.
-* ``eq_rst_n``, through its ``pclk`` synchronizer, cleared ``eq_ready`` and the
-  ``pclk`` status copy at once. These feed the register file's access decision
-  and read data (``access_ok``, ``pslverr_q``, ``prdata_q``), which only
-  ``presetn`` clears.
-
-Release 1.2 asserts both ``pclk`` resets on a ``pclk`` edge (section 10.1).
-Every ``pclk`` flop is then cleared just after an edge, and a path from a flop
-of one reset to a flop of the other is an ordinary path of one ``pclk`` cycle.
-The ECO's timing run times these paths through the clear arcs of the flops
-(run record Reset-Domain Crossing ECO). The register
-file's clear strobe (``clear_write_q``, ``clear_mask_q``) moves from
-``presetn`` to ``eq_rst_n``, so that a clear accepted in the last cycle before
-``presetn`` acts still reaches the pending clears.
-
-Other repairs were set aside for the following reasons. A qualifier on the
-capture of the launch flops would have to be low in the reset's first cycle,
-but a reset asserted at once clears it at the same moment as the flops that
-it protects. Clearing the launch flops with ``presetn`` as well would turn the
-request back, which the ``eq_clk`` side takes as a new transfer. A handshake
-ahead of the reset would need the APB master's part in every reset. A reset
-asserted on an ``eq_clk`` edge would change five regions and about 80,000
-cells to repair two paths of the ``pclk`` domain. Asserting the ``pclk``
-resets on an edge changes the inputs of four flops and the clear of six.
-
-The cost at the ports is given in the following table.
-
-=================================================  ============================  ====================================
-Item                                               Release 1.1                   Release 1.2
-=================================================  ============================  ====================================
-``presetn`` fall to ``apb_pslverr`` = 1            at once                       just after edge R
-``eq_rst_n`` fall to refusal of ``eq_clk``         at once                       accesses whose setup phase ends
-registers                                                                        after R
-``pclk`` while a reset is asserted                 may stop                      must run for the minimum length
-Register file at power-up                          reset while ``presetn`` is    reset from edge R, with ``pclk``
-                                                   low                           running
-Clear accepted in the last ``pclk`` cycle before   can be lost                   kept and sent after the release
-``presetn`` acts
-Minimum reset lengths                              80 ns, 67.8 ns                unchanged
-Latencies of the crossings                         interface description         unchanged
-                                                   section 6
-=================================================  ============================  ====================================
-
-Edge R is the 2nd rising ``pclk`` edge after the pin falls, or the 3rd when
-the fall meets the 1st edge inside the flop's setup and hold window. The
-outcome of each reset in each cycle of an access, a launch and a snapshot is
-given in the interface description, sections 6, 8 and 9.
-
-17.3 Listed Places
-~~~~~~~~~~~~~~~~~~
-
-Two kinds of path break the rule in the ``eq_clk`` domain and are kept, for
-the reasons given in the following table. Both are named in the search's list
-of places (``constraints/reset_crossings.toml``), and no other path breaks the
-rule.
-
-====================  ==============================  ===========================================
-Place                 Paths                           Reason
-====================  ==============================  ===========================================
-SRAM inputs           address, data and enable        The memories are not reset. After a reset
-(20 macros)           registers, cleared by           every word is written before it is read. A
-                      ``eq_rst_n``, into the macros   receive buffer word is read only by the
-                                                      passes of the symbol whose beats wrote it
-                                                      (section 7.1). The channel and slope words
-                                                      of a phase are used only once its flags,
-                                                      which the reset clears, have been set by a
-                                                      write (section 8.2). The factor and vector
-                                                      words are written in each symbol's passes
-                                                      before they are read (section 2.1). A write
-                                                      that the fall of ``eq_rst_n`` spoils is
-                                                      therefore never read.
-Clock gate enables    enables cleared by              The gate's latch holds only the enable of
-(31 gates)            ``eq_rst_n``, and               the current cycle. ``reset_open`` holds the
-                      ``reset_open``, into the latch  gate open from the fall, and every register
-                      of each sg13g2_slgcp_1          behind a gate is cleared by the same reset,
-                                                      so a clock pulse that the fall cuts or
-                                                      passes reaches only registers in reset.
-====================  ==============================  ===========================================
-
-A path from the ``eq_clk`` domain to a ``pclk`` register passes a
-synchronizer or is held by a handshake, and is a clock crossing rather than a
-case of the rule. The one reset case among them, a snapshot that the ``pclk``
-side takes as ``eq_rst_n`` falls, is given in section 6 of the interface
-description.
-
-17.4 Search
-~~~~~~~~~~~
-
-A short script (``scripts/reset_crossings.py``, ``make reset-crossings``)
-holds both final netlists to the rule. It reads the partition first. For
-every register it traces the clock pin to a clock port and each clear or set
-pin to the pins whose fall clears it, in the functional mode
-(``scan_mode`` = ``scan_en`` = 0), through stage flops that the pin clears. A
-clear driven by a flop without a clear of its own is a synchronous reset of
-that flop's clock. From every register with a reset that is not synchronous to
-its own clock, it follows the logic to every register, latch and SRAM of the
-same clock, and reports each one that the reset does not clear. Synchronizer
-first stages and listed places are named as such. A partition enters the top's
-search through a summary of its ports. The search fails on any other path, on
-a listed place that no longer occurs, and on any cell, pin or line that it
-cannot read. Three small netlists in ``tests/cases/reset_crossings`` show
-each outcome (``make reset-crossings-cases``).
-
-On the Release 1.1 netlists the search fails with 19 groups of paths into 56
-registers, all in the ``pclk`` domain. C1 is the 13 groups from ``presetn``
-registers (``pclk_started``, ``cfg_pending``, the register file's
-configuration and clear strobe) into the launch flops, and C4 the three
-groups from ``eq_ready`` into ``access_ok``, ``pslverr_q`` and ``prdata_q``.
-The three others, from the status copy into ``prdata_q`` and from
-``request`` and the acknowledge synchronizer into ``cfg_pending``, have the
-same cause and the same repair. On the Release 1.2 netlists it passes, with
-the 142 groups of section 17.3 listed (run record Reset-Domain Crossing ECO).
-
-17.5 Functional ECO
-~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 is built as a functional ECO on the routed database of the
-Release 1.1 ECO, in the way of section 16.4, with its patches applied after
-those of Release 1.1. The first stage of each ``pclk`` reset synchronizer
-takes its pin as data, and both stages of each take a tie cell on their clear.
-The six flops of the clear strobe take the reset leaf of the nearest register
-that the pclk view of ``eq_rst_n`` clears. No flop is added, so the scan chains
-keep their lengths and order. Repair may buffer only the touched nets, and
-only those are routed again.
-
-The change of the layout is given in the following table, from the ECO
-built in the working checkout (run record Reset-Domain Crossing ECO), whose
-frozen check gives the cell and net counts.
-
-=============================  ==========================================
-Item                           Change
-=============================  ==========================================
-Registers with a new data      2, 10
-input, with a moved reset
-Cells added, removed           6 (one tie cell, five repair buffers), 3
-Cells resized or moved         0 of the cells of Release 1.1
-Nets rerouted                  22 (sign-off frozen check)
-Scan chains                    unchanged: 1,743, 1,743 and 1,742 flops
-                               on ``eq_clk``, 141 on ``pclk``
-=============================  ==========================================
-
---------------------------
-18. Status of the Figures
---------------------------
+-------------------------
+17. Status of the Figures
+-------------------------
 
 The sizes, margins and budgets of this specification are derived by hand from
 the kit's LEF and Liberty files, the synthesized netlists and the layout
-settings, and are held against the final routed layouts, the partition's of
-commit df52535 and the top's of commit 3536fd3. The routed figures quoted
-(utilization, channels, scan chains, slack, SRAM clock advance, hold buffers,
-cell audit) come from the run records Timing Checks of the Routed Levels,
+settings, and are held against the final routed layouts of Release 1.0, the
+partition's of commit df52535 and the top's of commit 3536fd3. Releases 1.1
+and 1.2 kept the partition and changed the top only as section 16 gives,
+and the figures measured on the Release 1.2 layout are named as such
+(sections 10.5, 10.7 and 11). Both levels are to be laid out again from the
+present sources, and their figures will replace these. The routed figures
+quoted (utilization, channels, scan chains, slack, SRAM clock advance, hold
+buffers, cell audit) come from the run records Timing Checks of the Routed Levels,
 Checks of the Routed Layouts, Scan Shift and Reset Simulations and Top-level
 rebuild from the committed scripts, and the slack and IR drop from the whole
 sign-off runs of both levels. Trial figures of earlier stages (the first
