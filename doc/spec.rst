@@ -1475,8 +1475,248 @@ slgcp_1, the fillers, decaps, tie cells and the antenna diode stay. The scan
 flops sdfrbpq_2 and sdfrbp_2 and the clock gate slgcp_1 used by the design are
 all on the list.
 
+---------------------------
+16. Power and Clock Gating
+---------------------------
+
+The power goals are at most 20.0 mW for ``eq_branch`` and 105.0 mW for
+``vesoul_eq``. Both figures are those of the sign-off's power check: the
+routed netlist with extracted parasitics at the typical corner, on the
+activity of the whole workload run of the main testbench (178,669
+``eq_clk`` cycles, no time window). The top's figure counts each partition
+with the figure of the partition's own run, so a milliwatt saved in the
+partition counts four times in the block. Release 1.2 measured 25.5 mW for
+the partition and 134.55 mW for the block, whose own cells took 32.5 mW.
+Registers are gated at the grain that their load duty on the workload
+justifies, and every port behaviour and the throughput stay those of
+Release 1.2.
+
+16.1 Power of Release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power of Release 1.2 by kind of cell is given in the following table
+(``make power-breakdown`` on the Release 1.2 layouts and sign-off tables of
+commit 4405c56). Clock-tree cells are the buffers and inverters on clock
+nets. The top's column holds its own cells.
+
+=====================  ==================  ==================
+Kind                   ``eq_branch`` (mW)  ``vesoul_eq`` (mW)
+=====================  ==================  ==================
+Flops                  14.47 (2,840)       18.40 (5,369)
+Clock tree             4.80                9.61
+Clock gates            0.01 (1)            0.07 (27)
+SRAM macros            0.50                0.24
+Other logic            5.72                4.20
+Total                  25.50               32.52
+=====================  ==================  ==================
+
+The flops dominate, and their power is clock power. A scan flop clocked in
+every cycle at 118 MHz takes about 5.1 uW with no data change, and each
+data toggle per cycle adds about 4.3 uW. The clock tree takes about 1.7 uW
+for each flop that it serves. In the partition 2,285 flops sit behind the
+``busy`` gate, open in 0.924 of the cycles, and the other 555 on the free
+clock. At the top 3,303 flops sit behind gates of mean duty 0.64.
+
+Most registers with a load enable were built as a hold multiplexer clocked
+in every cycle, although they load once per carrier or less. The largest
+groups, with the share of cycles in which they load on the workload, are
+given in the following table (flops, power of Release 1.2).
+
+==============================  =====  ==========  ============  ====================
+Register group                  Flops  Power (uW)  Duty          Clock in Release 1.2
+==============================  =====  ==========  ============  ====================
+``u_cancel.result``             208    891         0.52          ``busy`` gate
+``u_ctrl.queue``                160    741         0.17          ``busy`` gate
+``u_ctrl.soft_slot``            160    705         0.12          ``busy`` gate
+``u_band`` window (h, b, y)     474    2,050       0.17          ``busy`` gate
+``gram_data`` (port)            112    529         0.17          free
+``u_chest`` words and window    319    1,280       0.06          ``busy`` gate
+``u_input`` beat registers      110    458         0.06          free
+SRAM read data, four memories   192    860         0.02 to 0.18  free
+``u_mac`` multipliers, 2 lanes  650    4,500       0.75 to 0.81  ``busy`` gate
+Top input and stream registers  192    2,410       0.06          free, data toggles
+Top ``fft_data_p``, 4 links     96     920         0.06          free, data toggles
+Top ``u_ldl`` registers         924    4,100       0.06 to 0.17  gate, 0.925
+Top ``u_subst`` registers       1,138  3,900       0.06 to 0.17  gate, 0.580
+Top ``u_out`` stages            351    1,560       0.06          free
+==============================  =====  ==========  ============  ====================
+
+The duties were counted by a probe beside the main testbench, which
+sampled each group's load condition at every rising ``eq_clk`` edge of the
+workload run. The FFT input streams carry a valid beat in 0.057 of the
+cycles, and their data pins change in 0.94 of the cycles between beats,
+so every register on the input path toggled in almost every cycle.
+
+16.2 Gating Rules
+~~~~~~~~~~~~~~~~~
+
+A gate is a ``clock_gate`` instance (sg13g2_slgcp_1) with the test enable
+on ``scan_en``, held open while its region is in reset and for one cycle
+after it (section 11). The rules for its enable are as follows.
+
+- The enable is the OR of the load conditions of the registers behind the
+  gate, or a simpler superset of them. Every register keeps its own load
+  condition, so a gate that opens in a cycle without a load changes
+  nothing.
+- The enable is computed in ``eq_clk`` from registers, not registered
+  again, in at most a few levels of logic. It never comes from an input
+  port without a register, and never from a register behind the same
+  gate or behind a gate nested under it.
+- A register without a load condition goes behind a gate only where its
+  value is never used while the gate is closed, because a valid bit
+  travels with it. The reason stands in the RTL beside the register.
+- No synchronizer stage, no ``pclk`` register, no word or flag of a
+  clock-domain crossing and no reset stage is gated.
+- A gate carries at least about 16 flops, because it costs one flop
+  (``reset_open``), one latch cell and a tree leaf, about 12 uW.
+
+A gate over registers of the partition's ``busy`` region takes
+``data_clk`` and is nested under ``u_gate_data``. Its ``reset_open`` flop
+then runs on ``data_clk``, which is open during the reset and the cycle
+after it.
+
+16.3 Enable Timing
+~~~~~~~~~~~~~~~~~~
+
+The latch of a gate samples its enable on the rising edge at the gate's
+clock pin, which lies above the tree below the gate by that tree's
+insertion delay D. An enable launched by a flop of latency L_f, after the
+clock-to-output t_cq and logic t_e, must meet
+
+    L_f + t_cq + t_e + t_su <= T + L_g - u
+
+with T = 8.474 ns, the gate's clock latency L_g = L_f - D for a flop of the
+same tree level, the setup uncertainty u = 0.25 ns and the latch setup
+t_su of 0.1 to 0.3 ns at the slow corner. This gives t_cq + t_e <= 7.9 ns - D.
+A gate placed as a leaf driver has D of 0.3 to 0.6 ns, a nested gate adds
+the depth of the gate above it, so the enable keeps about 7 ns less 5% OCV
+on both latencies. The deepest enable of the partition
+(``u_ctrl.u_gate_slot``, through ``pass_end``) arrives 2.06 ns after the
+edge in the synthesized netlist. The layout's gates are placed by the tree
+builder at the root of their own subtree, and the flow times every gate's
+enable as a setup check on the latch.
+
+Hold on a gated clock is timed as on any other clock. Paths between
+branches of the tree behind different gates see the skew that the tree
+builder leaves between gated and free leaves, which the flow repairs at the
+fast corner.
+
+16.4 Partition Gates
+~~~~~~~~~~~~~~~~~~~~
+
+The partition keeps ``u_gate_data`` and adds 27 gates, given in the
+following table with the duty of the gated clock on the workload (edges of
+the gated clock over all ``eq_clk`` cycles, reset edges included).
+
+==================================  ========  =====  ========================================  ========
+Gate                                Clock     Flops  Enable                                    Duty
+==================================  ========  =====  ========================================  ========
+``u_ctrl.u_gate_queue``             data_clk  160    not pass S, and a soft beat or boundary   0.173
+``u_ctrl.u_gate_slot``              data_clk  160    pass end, or not pass S with a boundary   0.116
+                                                     or an accepted soft beat
+``u_chest.u_gate_flags``            data_clk  41     flag write                                0.000
+``u_chest.u_gate_fetch``            data_clk  147    pass start, prime shift or pair boundary  0.058
+``u_chest.u_gate_ahead``            data_clk  52     ahead load                                0.058
+``u_chest.u_gate_words``            data_clk  120    stage 3 or 4                              0.116
+``u_band.u_gate_window``            data_clk  474    pass start or boundary                    0.173
+``u_band.u_gate_sum``               data_clk  64     stage 0                                   0.173
+``u_band.u_gate_next_re``           data_clk  26     pass start or stage 1                     0.173
+``u_band.u_gate_next_im``           data_clk  50     pass start or stage 2                     0.173
+``u_cmul.u_gate_operand`` (2)       data_clk  2x131  a product is issued in the slot           0.809,
+                                                                                               0.751
+``u_cmul.u_gate_product`` (2)       data_clk  2x131  operand valid                             the same
+``u_cmul.u_gate_sum`` (2)           data_clk  2x68   product valid                             the same
+``u_cancel.u_gate_y``               data_clk  48     a residual write in the next cycle        0.231
+``u_cancel.u_gate_g0_g1``           data_clk  48     a lane writes G0 or G1                    0.230
+``u_cancel.u_gate_g2_z``            data_clk  64     a lane writes G2 or z                     0.058
+``u_cancel.u_gate_ra_rc``           data_clk  64     a lane writes RA or RC                    0.115
+``u_cancel.u_gate_rb``              data_clk  32     a lane writes RB                          0.115
+``u_input.u_gate_beat``             eq_clk    110    ``fft_valid_q``                           0.057
+``u_gate_gram``                     eq_clk    112    capture of a Gram word                    0.172
+``u_rx0``, ``u_rx1`` read gates     eq_clk    2x48   ``read_q``                                0.177,
+                                                                                               0.000
+``u_chan``, ``u_slope`` read gates  eq_clk    2x48   ``read_q``                                0.058
+==================================  ========  =====  ========================================  ========
+
+In all 2,624 of the 2,871 flops sit behind a new gate. The multiplier
+operand, product and accumulator registers load in every cycle in Release
+1.2, with zeros in a slot without a product. They now hold instead, with a
+valid bit that travels with them, which is also the operand isolation of
+the multipliers (lane 0 has two such slots of six in pass S and lane 1
+three). ``gram_data`` is the one port register behind a gate. The input
+port registers, ``gram_valid``, ``stat_*``, the pass state, the cadence
+registers that form the enables and the rounding pipelines stay on their
+clock (216 flops and the 31 new gate and valid flops).
+
+16.5 Top Gates
+~~~~~~~~~~~~~~
+
+The top adds 45 gates and replaces the coarse data gates of ``u_ldl`` and
+``u_subst`` by finer ones, which gives 70 gates, none nested. They are
+given in the following table.
+
+====================================  ==============  =========================================  ======
+Gate                                  Flops           Enable                                     Duty
+====================================  ==============  =========================================  ======
+``u_stream_gate``                     104             a valid beat on any input register         0.058
+``gen_link[b].u_fft_gate_p`` (4)      4x26            the stream's valid                         0.057
+``u_soft_gate_s``                     45              soft valid or sequencer start              0.115
+``gen_link[b].u_soft_gate_p`` (4)     4x45            soft valid or command start, staged        0.115
+``u_seq.u_admit_gate``                88              a symbol open or a valid beat              0.058
+``u_seq.u_pass_gate``                 33              a pass taken or a unit done                0.002
+``u_ldl`` phase gates 0 to 4          93, 173, 220,   phase k of the pivot cycle, or pass start  0.058
+                                      58, 224
+``u_ldl`` phase gate 5                42              phase 5, pass start, or a sum in C1 or C2  0.172
+``u_ldl.u_recip`` stage gates (4)     21, 37, 37, 21  clear or load of the stage                 0.172
+``u_subst`` line gates (5)            5x54            the line stage's input valid in a pass     0.115
+``u_subst.u_quot_gate``               95              divide valid in a pass                     0.115
+``u_subst.u_window_gate``             125             pass start or stage 3 in C1                0.058
+``u_subst.u_mac_gate``                122             stage 3, 5 or 6 in C1                      0.172
+``u_subst`` wr, xq, x0 gates (3)      58, 64, 64      stage 4, 7 or 8 in C1                      0.057
+``u_subst.u_res_gate``                61              quotient valid                             0.115
+``u_subst.u_queue_gate``              84              a queued write or an enqueue               0.115
+``u_subst.u_vec_data_gate``           64              a queued write                             0.057
+``u_subst.u_soft_gate``               32              soft symbol of C1 or C2                    0.115
+``u_out`` stage gates A to D          88, 88, 71, 89  the stage's input valid                    0.057
+``u_fact_*``, ``u_vec_*`` read gates  2x64, 2x32      ``read_q``                                 0.029,
+                                                                                                 0.057
+====================================  ==============  =========================================  ======
+
+The FFT input registers ``in_data``, ``in_first`` and ``in_symbol`` now
+load a stream only with its valid pin, through a hold multiplexer, because
+no register foresees that pin. The interface samples these pins only with
+their valid (interface description, section 3), so no port behaviour
+changes, and every later stage of the input path, the partition's
+``fft_data_q`` among them, sees new data only with a beat. The top's
+registers in front of the partition inputs ``fft_*``, ``seq_*`` and
+``soft_data`` are behind gates, and their clock latency at the partition
+pins is judged by the port and skew checks. ``u_cdc``'s counters, the
+crossing words and the ``pclk`` domain are not gated.
+
+16.6 Estimate
+~~~~~~~~~~~~~
+
+A flop moved from a clock of duty d0 to a gate of duty d saves about
+(d0 - d) x 5.1 uW in the flop and up to (d0 - d) x 1.7 uW in the tree
+below the gate. Each gate costs about 12 uW. The estimate of each level is
+given in the following table. The lower figure counts the tree share in
+full, the upper leaves it out.
+
+=======================  ============  ===============  ===========
+Level                    Release 1.2   Estimate         Goal
+=======================  ============  ===============  ===========
+``eq_branch``            25.5 mW       14.4 to 17.2 mW  20.0 mW
+``vesoul_eq`` own cells  32.5 mW       16 to 21 mW      about 25 mW
+``vesoul_eq`` block      134.55 mW     74 to 90 mW      105.0 mW
+=======================  ============  ===============  ===========
+
+The estimate leaves the combinational power as it was, although the held
+operands and input path remove part of its toggling, and counts no change
+in data toggles of the flops. The figures of the layouts are in the
+run record of the power recovery.
+
 -------------------
-16. Release History
+17. Release History
 -------------------
 
 The design has had three releases, each cut from a release run whose record
@@ -1510,15 +1750,15 @@ and the nets they touch, only those nets are routed again, and the
 partitions, SRAMs, pins, power grid and clock tree do not move. With no
 patches the stage gives back the routed top's DEF and netlist byte for byte.
 
--------------------------
-17. Status of the Figures
--------------------------
+--------------------------
+18. Status of the Figures
+--------------------------
 
 The sizes, margins and budgets of this specification are derived by hand from
 the kit's LEF and Liberty files, the synthesized netlists and the layout
 settings, and are held against the final routed layouts of Release 1.0, the
 partition's of commit df52535 and the top's of commit 3536fd3. Releases 1.1
-and 1.2 kept the partition and changed the top only as section 16 gives,
+and 1.2 kept the partition and changed the top only as section 17 gives,
 and the figures measured on the Release 1.2 layout are named as such
 (sections 10.5, 10.7 and 11). Both levels are to be laid out again from the
 present sources, and their figures will replace these. The routed figures
