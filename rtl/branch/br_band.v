@@ -5,6 +5,7 @@
 module br_band (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_en,
 
     input  wire         pass_start,
     input  wire         pass_asc,
@@ -12,6 +13,7 @@ module br_band (
     input  wire         boundary,
 
     output wire         shift,
+    output wire         pair_boundary,
     input  wire [13:0]  lead_h_re,
     input  wire [13:0]  lead_h_im,
     input  wire [11:0]  lead_s_re,
@@ -61,9 +63,27 @@ module br_band (
     wire [1:0] offset_up   = (offset == 2'd2) ? 2'd0 : offset + 2'd1;
     wire [1:0] offset_down = (offset == 2'd0) ? 2'd2 : offset - 2'd1;
 
-    assign shift = feed & entry_in & new_pair;
+    assign shift         = feed & entry_in & new_pair;
+    assign pair_boundary = boundary & new_pair;
 
-    always @(posedge clk or negedge rst_n) begin
+    // Window clock
+    // The window, its entry sequence and the hold copies load only at a
+    // pass start or a cadence boundary, where every feed falls. Each
+    // interpolation stage loads in its own cycle after a feed.
+    wire window_clk;
+    wire sum_clk;
+    wire next_re_clk;
+    wire next_im_clk;
+
+    clock_gate u_gate_window (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (pass_start | boundary),
+        .test_en (test_en),
+        .gclk    (window_clk)
+    );
+
+    always @(posedge window_clk or negedge rst_n) begin
         if (!rst_n) begin
             carrier <= 11'sd0;
             offset  <= 2'd0;
@@ -84,21 +104,50 @@ module br_band (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage        <= 3'd0;
+            stage <= 3'd0;
+        end else begin
+            stage <= {stage[1:0], feed};
+        end
+    end
+
+    always @(posedge window_clk or negedge rst_n) begin
+        if (!rst_n) begin
             stage_in     <= 1'b0;
             stage_offset <= 2'd0;
             stage_y_in   <= 1'b0;
             stage_y_half <= 1'b0;
-        end else begin
-            stage <= {stage[1:0], feed};
-            if (feed) begin
-                stage_in     <= entry_in;
-                stage_offset <= offset;
-                stage_y_in   <= y_in;
-                stage_y_half <= y_carrier[0];
-            end
+        end else if (feed) begin
+            stage_in     <= entry_in;
+            stage_offset <= offset;
+            stage_y_in   <= y_in;
+            stage_y_half <= y_carrier[0];
         end
     end
+
+    // Interpolation stage clocks
+    clock_gate u_gate_sum (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (stage[0]),
+        .test_en (test_en),
+        .gclk    (sum_clk)
+    );
+
+    clock_gate u_gate_next_re (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (pass_start | stage[1]),
+        .test_en (test_en),
+        .gclk    (next_re_clk)
+    );
+
+    clock_gate u_gate_next_im (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (pass_start | stage[2]),
+        .test_en (test_en),
+        .gclk    (next_im_clk)
+    );
 
     // ----------------------------------------------------------
     // Receive buffer reads
@@ -123,7 +172,7 @@ module br_band (
 
     wire [23:0] y_word = stage_y_half ? rx_rdata[47:24] : rx_rdata[23:0];
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge next_im_clk or negedge rst_n) begin
         if (!rst_n) begin
             next_y_re <= 12'd0;
             next_y_im <= 12'd0;
@@ -172,7 +221,7 @@ module br_band (
     reg  [15:0] sum_s_re;
     reg  [15:0] sum_s_im;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge sum_clk or negedge rst_n) begin
         if (!rst_n) begin
             sum_h_re <= 16'd0;
             sum_h_im <= 16'd0;
@@ -219,26 +268,29 @@ module br_band (
     reg [9:0]  next_b_re;
     reg [9:0]  next_b_im;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge next_re_clk or negedge rst_n) begin
         if (!rst_n) begin
             next_h_re <= 16'd0;
-            next_h_im <= 16'd0;
             next_b_re <= 10'd0;
-            next_b_im <= 10'd0;
         end else if (pass_start) begin
             next_h_re <= 16'd0;
-            next_h_im <= 16'd0;
             next_b_re <= 10'd0;
+        end else if (stage[1]) begin
+            next_h_re <= scale_h;
+            next_b_re <= scale_b;
+        end
+    end
+
+    always @(posedge next_im_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_h_im <= 16'd0;
             next_b_im <= 10'd0;
-        end else begin
-            if (stage[1]) begin
-                next_h_re <= scale_h;
-                next_b_re <= scale_b;
-            end
-            if (stage[2]) begin
-                next_h_im <= scale_h;
-                next_b_im <= scale_b;
-            end
+        end else if (pass_start) begin
+            next_h_im <= 16'd0;
+            next_b_im <= 10'd0;
+        end else if (stage[2]) begin
+            next_h_im <= scale_h;
+            next_b_im <= scale_b;
         end
     end
 
@@ -260,7 +312,7 @@ module br_band (
     integer j;
     integer n;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge window_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (i = 0; i < 5; i = i + 1) begin
                 h_re[i] <= 16'd0;
@@ -302,7 +354,7 @@ module br_band (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge window_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (j = 0; j < 3; j = j + 1) begin
                 y_re[j] <= 12'd0;
@@ -336,7 +388,7 @@ module br_band (
     // Copies of the finished cadence for late readers
     // ----------------------------------------------------------
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge window_clk or negedge rst_n) begin
         if (!rst_n) begin
             center_h_re <= 16'd0;
             center_h_im <= 16'd0;

@@ -5,6 +5,7 @@
 module br_chest (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_en,
 
     input  wire        pass_start,
     input  wire        pass_s,
@@ -12,6 +13,7 @@ module br_chest (
     input  wire [1:0]  symbol,
     input  wire [7:0]  period,
     input  wire        shift,
+    input  wire        pair_boundary,
     output reg         primed,
 
     output wire        pilot_rd,
@@ -51,6 +53,7 @@ module br_chest (
     reg [7:0] last_period2;
     reg [7:0] last_period3;
     reg       slope_update;
+    wire      flag_clk;
 
     reg [7:0] last_period_sel;
 
@@ -67,7 +70,7 @@ module br_chest (
     wire       take_slope = chan_valid[symbol] & (gap_now == 8'd4);
     wire       flag_write = pass_start & pass_s;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge flag_clk or negedge rst_n) begin
         if (!rst_n) begin
             chan_valid   <= 4'd0;
             slope_valid  <= 4'd0;
@@ -88,6 +91,15 @@ module br_chest (
             endcase
         end
     end
+
+    // Flag clock
+    clock_gate u_gate_flags (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (flag_write),
+        .test_en (test_en),
+        .gclk    (flag_clk)
+    );
 
     assign warm = &slope_valid;
 
@@ -114,6 +126,37 @@ module br_chest (
     wire fetch_done  = pass_s ? stage[5] : stage[3];
     wire prime_shift = (prime_left == 2'd2) & fetch_done;
     wire fetch_go    = (pass_start | prime_shift | shift);
+
+    // Point clocks
+    // A shift needs a cadence boundary at a new carrier pair, so the fetch
+    // gate opens there without waiting for the band's decode.
+    wire fetch_clk;
+    wire ahead_clk;
+    wire word_clk;
+
+    clock_gate u_gate_fetch (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (pass_start | prime_shift | pair_boundary),
+        .test_en (test_en),
+        .gclk    (fetch_clk)
+    );
+
+    clock_gate u_gate_ahead (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (ahead_load),
+        .test_en (test_en),
+        .gclk    (ahead_clk)
+    );
+
+    clock_gate u_gate_words (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (stage[3] | stage[4]),
+        .test_en (test_en),
+        .gclk    (word_clk)
+    );
 
     wire signed [9:0] point_step = pass_asc ? 10'sd1 : -10'sd1;
     wire signed [9:0] point_go   = pass_start ? (pass_asc ? 10'sd0 : LAST_POINT) : point_next;
@@ -170,7 +213,7 @@ module br_chest (
     wire pilot_bit;
 
     br_prbs u_prbs (
-        .clk     (clk),
+        .clk     (fetch_clk),
         .rst_n   (rst_n),
         .restart (pass_start),
         .step    (fetch_go),
@@ -190,26 +233,30 @@ module br_chest (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge fetch_clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage        <= 6'd0;
             point_next   <= 10'sd0;
             point        <= 10'sd0;
             point_in     <= 1'b0;
             point_update <= 1'b0;
             point_sign   <= 1'b0;
+        end else if (fetch_go) begin
+            point        <= point_go;
+            point_next   <= point_go + point_step;
+            point_in     <= go_in;
+            point_update <= pass_s & go_in & (point_go[1:0] == symbol);
+            point_sign   <= pilot_bit;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage        <= 6'd0;
             point_valid  <= 1'b0;
             point_slope  <= 1'b0;
             age          <= 3'd0;
         end else begin
             stage <= {stage[4:0], fetch_go};
-            if (fetch_go) begin
-                point        <= point_go;
-                point_next   <= point_go + point_step;
-                point_in     <= go_in;
-                point_update <= pass_s & go_in & (point_go[1:0] == symbol);
-                point_sign   <= pilot_bit;
-            end
             if (stage[1]) begin
                 point_valid  <= chan_valid[point[1:0]];
                 point_slope  <= slope_valid[point[1:0]];
@@ -266,7 +313,7 @@ module br_chest (
     reg  [11:0] pilot_re;
     reg  [11:0] pilot_im;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge word_clk or negedge rst_n) begin
         if (!rst_n) begin
             pilot_re <= 12'd0;
             pilot_im <= 12'd0;
@@ -306,25 +353,33 @@ module br_chest (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            mem_en      <= 1'b0;
-            mem_we      <= 1'b0;
-            mem_addr    <= 9'd0;
-            chan_wdata  <= 48'd0;
-            slope_wdata <= 48'd0;
+            mem_en <= 1'b0;
+            mem_we <= 1'b0;
         end else begin
             mem_en <= (fetch_go & go_in) | (stage[4] & point_update);
             mem_we <= stage[4] & point_update;
-            if (fetch_go) begin
-                mem_addr <= point_go[9:1];
-            end
-            if (stage[4]) begin
-                if (point[0]) begin
-                    chan_wdata  <= {new_h, chan_rdata[23:0]};
-                    slope_wdata <= {new_s, slope_rdata[23:0]};
-                end else begin
-                    chan_wdata  <= {chan_rdata[47:24], new_h};
-                    slope_wdata <= {slope_rdata[47:24], new_s};
-                end
+        end
+    end
+
+    always @(posedge fetch_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mem_addr <= 9'd0;
+        end else if (fetch_go) begin
+            mem_addr <= point_go[9:1];
+        end
+    end
+
+    always @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chan_wdata  <= 48'd0;
+            slope_wdata <= 48'd0;
+        end else if (stage[4]) begin
+            if (point[0]) begin
+                chan_wdata  <= {new_h, chan_rdata[23:0]};
+                slope_wdata <= {new_s, slope_rdata[23:0]};
+            end else begin
+                chan_wdata  <= {chan_rdata[47:24], new_h};
+                slope_wdata <= {slope_rdata[47:24], new_s};
             end
         end
     end
@@ -382,7 +437,7 @@ module br_chest (
     reg [11:0] ahead_s_re;
     reg [11:0] ahead_s_im;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge ahead_clk or negedge rst_n) begin
         if (!rst_n) begin
             ahead_h_re <= 14'd0;
             ahead_h_im <= 14'd0;
@@ -396,7 +451,7 @@ module br_chest (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge fetch_clk or negedge rst_n) begin
         if (!rst_n) begin
             trail_h_re <= 14'd0;
             trail_h_im <= 14'd0;

@@ -5,7 +5,9 @@
 module br_cmul (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               test_en,
 
+    input  wire               valid,
     input  wire [15:0]        a_re,
     input  wire [15:0]        a_im,
     input  wire [15:0]        b_re,
@@ -17,6 +19,54 @@ module br_cmul (
     output reg  signed [33:0] acc_re,
     output reg  signed [33:0] acc_im
 );
+
+    // ----------------------------------------------------------
+    // Stage clocks
+    // ----------------------------------------------------------
+
+    // A stage is clocked only with the valid bit of its product, and holds
+    // where the ungated lane loaded zeros. The held value is never used,
+    // because the next stage is closed in the following cycle, and the
+    // accumulator holds just as it did when it added zero products.
+    reg  operand_valid;
+    reg  product_valid;
+    wire operand_clk;
+    wire product_clk;
+    wire sum_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            operand_valid <= 1'b0;
+            product_valid <= 1'b0;
+        end else begin
+            operand_valid <= valid;
+            product_valid <= operand_valid;
+        end
+    end
+
+    clock_gate u_gate_operand (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (valid),
+        .test_en (test_en),
+        .gclk    (operand_clk)
+    );
+
+    clock_gate u_gate_product (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (operand_valid),
+        .test_en (test_en),
+        .gclk    (product_clk)
+    );
+
+    clock_gate u_gate_sum (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (product_valid),
+        .test_en (test_en),
+        .gclk    (sum_clk)
+    );
 
     // ----------------------------------------------------------
     // Multiplier input registers
@@ -36,7 +86,7 @@ module br_cmul (
     reg               conj_q;
     reg               first_q;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge operand_clk or negedge rst_n) begin
         if (!rst_n) begin
             x1      <= 16'sd0;
             y1      <= 16'sd0;
@@ -76,7 +126,7 @@ module br_cmul (
     reg               sum_conj;
     reg               sum_first;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge product_clk or negedge rst_n) begin
         if (!rst_n) begin
             p1        <= 32'sd0;
             p2        <= 32'sd0;
@@ -119,7 +169,7 @@ module br_cmul (
     wire signed [33:0] real_sum = e1 + term_2 + term_3 + term_4 + {33'd0, minus_2};
     wire signed [33:0] imag_sum = keep_im + e3 + term_4i + {33'd0, minus_4};
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge sum_clk or negedge rst_n) begin
         if (!rst_n) begin
             acc_re <= 34'sd0;
             acc_im <= 34'sd0;

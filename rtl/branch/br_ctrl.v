@@ -10,6 +10,7 @@ module br_ctrl #(
     input  wire         clk,
     input  wire         data_clk,
     input  wire         rst_n,
+    input  wire         test_en,
 
     input  wire         seq_start,
     input  wire [1:0]   seq_pass,
@@ -200,13 +201,32 @@ module br_ctrl #(
     integer i;
     integer j;
 
+    // Intake clocks
+    // Pushes, pops and direct beats fall in a cancellation pass, on a soft
+    // beat or a cadence boundary. The slots also clear at the end of a pass.
+    wire queue_clk;
+    wire slot_clk;
+
+    clock_gate u_gate_queue (
+        .clk     (data_clk),
+        .rst_n   (rst_n),
+        .en      (~pass_s & (soft_valid | boundary)),
+        .test_en (test_en),
+        .gclk    (queue_clk)
+    );
+
+    clock_gate u_gate_slot (
+        .clk     (data_clk),
+        .rst_n   (rst_n),
+        .en      (pass_end | ~pass_s & (boundary | soft_valid & (prefill != 2'd2))),
+        .test_en (test_en),
+        .gclk    (slot_clk)
+    );
+
     always @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
             prefill     <= 2'd0;
             queue_count <= 3'd0;
-            for (i = 0; i < SOFT_DEPTH; i = i + 1) begin
-                queue[i] <= 32'd0;
-            end
         end else if (pass_end) begin
             prefill     <= 2'd0;
             queue_count <= 3'd0;
@@ -214,6 +234,16 @@ module br_ctrl #(
             if (soft_direct) begin
                 prefill <= prefill + 2'd1;
             end
+            queue_count <= queue_count + (soft_push ? 3'd1 : 3'd0) - (soft_pop ? 3'd1 : 3'd0);
+        end
+    end
+
+    always @(posedge queue_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (i = 0; i < SOFT_DEPTH; i = i + 1) begin
+                queue[i] <= 32'd0;
+            end
+        end else if (~pass_end) begin
             if (soft_pop) begin
                 for (i = 0; i < SOFT_DEPTH - 1; i = i + 1) begin
                     queue[i] <= queue[i + 1];
@@ -222,11 +252,10 @@ module br_ctrl #(
             if (soft_push) begin
                 queue[queue_count - (soft_pop ? 3'd1 : 3'd0)] <= soft_data;
             end
-            queue_count <= queue_count + (soft_push ? 3'd1 : 3'd0) - (soft_pop ? 3'd1 : 3'd0);
         end
     end
 
-    always @(posedge data_clk or negedge rst_n) begin
+    always @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (j = 0; j < 5; j = j + 1) begin
                 soft_slot[j] <= 32'd0;

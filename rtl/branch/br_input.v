@@ -5,6 +5,7 @@
 module br_input (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_en,
 
     input  wire        fft_valid,
     input  wire        fft_first,
@@ -29,8 +30,19 @@ module br_input (
     wire       beat_take    = fft_valid & (fft_first | receiving);
     wire       beat_buf     = fft_first ? seq_wbuf : symbol_buf;
 
+    // Beat clock
+    wire beat_clk;
+
+    clock_gate u_gate_beat (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (fft_valid),
+        .test_en (test_en),
+        .gclk    (beat_clk)
+    );
+
     // Beat counter
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge beat_clk or negedge rst_n) begin
         if (!rst_n) begin
             receiving  <= 1'b0;
             carrier    <= 10'd0;
@@ -43,7 +55,7 @@ module br_input (
     end
 
     // Even carrier waits for its odd partner
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge beat_clk or negedge rst_n) begin
         if (!rst_n) begin
             even_data <= 24'd0;
         end else if (beat_take & ~beat_carrier[0]) begin
@@ -56,20 +68,24 @@ module br_input (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            wr_en   <= 1'b0;
+            wr_en <= 1'b0;
+        end else begin
+            wr_en <= pair_done;
+        end
+    end
+
+    always @(posedge beat_clk or negedge rst_n) begin
+        if (!rst_n) begin
             wr_buf  <= 1'b0;
             wr_addr <= 9'd0;
             wr_data <= 64'd0;
-        end else begin
-            wr_en <= pair_done;
-            if (pair_done) begin
-                wr_buf  <= beat_buf;
-                wr_addr <= beat_carrier[9:1];
-                if (beat_carrier[0]) begin
-                    wr_data <= {8'd0, fft_data, 8'd0, even_data};
-                end else begin
-                    wr_data <= {32'd0, 8'd0, fft_data};
-                end
+        end else if (pair_done) begin
+            wr_buf  <= beat_buf;
+            wr_addr <= beat_carrier[9:1];
+            if (beat_carrier[0]) begin
+                wr_data <= {8'd0, fft_data, 8'd0, even_data};
+            end else begin
+                wr_data <= {32'd0, 8'd0, fft_data};
             end
         end
     end

@@ -9,6 +9,7 @@ module br_mac #(
 ) (
     input  wire                      clk,
     input  wire                      rst_n,
+    input  wire                      test_en,
 
     input  wire                      pass_c,
     input  wire [2:0]                slot,
@@ -30,6 +31,7 @@ module br_mac #(
     output wire [34*MULTIPLIERS-1:0] lane_im,
     output wire [MULTIPLIERS-1:0]    rnd_write,
     output wire [3*MULTIPLIERS-1:0]  rnd_target,
+    output wire [MULTIPLIERS-1:0]    resid_next,
     output wire [2*MULTIPLIERS-1:0]  sum_column,
     output wire [MULTIPLIERS-1:0]    sum_hold
 );
@@ -337,17 +339,19 @@ module br_mac #(
             end
 
             br_cmul u_cmul (
-                .clk    (clk),
-                .rst_n  (rst_n),
-                .a_re   (a_pick[31:16]),
-                .a_im   (a_pick[15:0]),
-                .b_re   (b_pick[31:16]),
-                .b_im   (b_pick[15:0]),
-                .norm   (op_word[6:5] == M_NORM),
-                .conj   (op_word[6:5] == M_CONJ),
-                .first  (op_word[4]),
-                .acc_re (lane_re[34*lane +: 34]),
-                .acc_im (lane_im[34*lane +: 34])
+                .clk     (clk),
+                .rst_n   (rst_n),
+                .test_en (test_en),
+                .valid   (op_word[14:11] != A_NONE),
+                .a_re    (a_pick[31:16]),
+                .a_im    (a_pick[15:0]),
+                .b_re    (b_pick[31:16]),
+                .b_im    (b_pick[15:0]),
+                .norm    (op_word[6:5] == M_NORM),
+                .conj    (op_word[6:5] == M_CONJ),
+                .first   (op_word[4]),
+                .acc_re  (lane_re[34*lane +: 34]),
+                .acc_im  (lane_im[34*lane +: 34])
             );
 
             // Rounding controls follow the product through the lane. The Y
@@ -382,6 +386,9 @@ module br_mac #(
             assign rnd_target[3*lane +: 3] = target_pipe[2];
             assign sum_column[2*lane +: 2] = target_pipe[1][1:0];
             assign sum_hold[lane]          = hold_pipe[1];
+
+            // A residual (RA to RC) is written in the next cycle
+            assign resid_next[lane] = write_pipe[1] & target_pipe[1][2];
         end
     endgenerate
 

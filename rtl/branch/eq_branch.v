@@ -136,6 +136,7 @@ module eq_branch #(
         .clk         (eq_clk),
         .data_clk    (data_clk),
         .rst_n       (rst_n_int),
+        .test_en     (scan_en),
         .seq_start   (seq_start_q),
         .seq_pass    (seq_pass_q),
         .seq_rbuf    (seq_rbuf_q),
@@ -174,6 +175,7 @@ module eq_branch #(
     br_input u_input (
         .clk       (eq_clk),
         .rst_n     (rst_n_int),
+        .test_en   (scan_en),
         .fft_valid (fft_valid_q),
         .fft_first (fft_first_q),
         .fft_data  (fft_data_q),
@@ -190,23 +192,25 @@ module eq_branch #(
     wire rx1_rd = rx_rd_en & rbuf;
 
     sram_512x64 u_rx0 (
-        .clk   (eq_clk),
-        .rst_n (rst_n_int),
-        .en    (rx0_we | rx0_rd),
-        .we    (rx0_we),
-        .addr  (rx0_we ? wr_addr : rx_rd_addr),
-        .wdata (wr_data),
-        .rdata (rx0_rdata)
+        .clk     (eq_clk),
+        .rst_n   (rst_n_int),
+        .test_en (scan_en),
+        .en      (rx0_we | rx0_rd),
+        .we      (rx0_we),
+        .addr    (rx0_we ? wr_addr : rx_rd_addr),
+        .wdata   (wr_data),
+        .rdata   (rx0_rdata)
     );
 
     sram_512x64 u_rx1 (
-        .clk   (eq_clk),
-        .rst_n (rst_n_int),
-        .en    (rx1_we | rx1_rd),
-        .we    (rx1_we),
-        .addr  (rx1_we ? wr_addr : rx_rd_addr),
-        .wdata (wr_data),
-        .rdata (rx1_rdata)
+        .clk     (eq_clk),
+        .rst_n   (rst_n_int),
+        .test_en (scan_en),
+        .en      (rx1_we | rx1_rd),
+        .we      (rx1_we),
+        .addr    (rx1_we ? wr_addr : rx_rd_addr),
+        .wdata   (wr_data),
+        .rdata   (rx1_rdata)
     );
 
     // Each half word carries eight zero bits above the carrier
@@ -218,6 +222,7 @@ module eq_branch #(
     // ----------------------------------------------------------
 
     wire        shift;
+    wire        pair_boundary;
     wire        pilot_rd;
     wire [8:0]  pilot_addr;
     wire        mem_en;
@@ -238,54 +243,58 @@ module eq_branch #(
     wire        warm;
 
     br_chest u_chest (
-        .clk         (data_clk),
-        .rst_n       (rst_n_int),
-        .pass_start  (pass_start),
-        .pass_s      (pass_s),
-        .pass_asc    (pass_asc),
-        .symbol      (symbol),
-        .period      (period),
-        .shift       (shift),
-        .primed      (primed),
-        .pilot_rd    (pilot_rd),
-        .pilot_addr  (pilot_addr),
-        .rx_rdata    (rx_rdata),
-        .mem_en      (mem_en),
-        .mem_we      (mem_we),
-        .mem_addr    (mem_addr),
-        .chan_wdata  (chan_wdata),
-        .slope_wdata (slope_wdata),
-        .chan_rdata  (chan_rdata),
-        .slope_rdata (slope_rdata),
-        .lead_h_re   (lead_h_re),
-        .lead_h_im   (lead_h_im),
-        .lead_s_re   (lead_s_re),
-        .lead_s_im   (lead_s_im),
-        .trail_h_re  (trail_h_re),
-        .trail_h_im  (trail_h_im),
-        .trail_s_re  (trail_s_re),
-        .trail_s_im  (trail_s_im),
-        .warm        (warm)
+        .clk           (data_clk),
+        .rst_n         (rst_n_int),
+        .test_en       (scan_en),
+        .pass_start    (pass_start),
+        .pass_s        (pass_s),
+        .pass_asc      (pass_asc),
+        .symbol        (symbol),
+        .period        (period),
+        .shift         (shift),
+        .pair_boundary (pair_boundary),
+        .primed        (primed),
+        .pilot_rd      (pilot_rd),
+        .pilot_addr    (pilot_addr),
+        .rx_rdata      (rx_rdata),
+        .mem_en        (mem_en),
+        .mem_we        (mem_we),
+        .mem_addr      (mem_addr),
+        .chan_wdata    (chan_wdata),
+        .slope_wdata   (slope_wdata),
+        .chan_rdata    (chan_rdata),
+        .slope_rdata   (slope_rdata),
+        .lead_h_re     (lead_h_re),
+        .lead_h_im     (lead_h_im),
+        .lead_s_re     (lead_s_re),
+        .lead_s_im     (lead_s_im),
+        .trail_h_re    (trail_h_re),
+        .trail_h_im    (trail_h_im),
+        .trail_s_re    (trail_s_re),
+        .trail_s_im    (trail_s_im),
+        .warm          (warm)
     );
 
     sram_512x48 u_chan (
-        .clk   (eq_clk),
-        .rst_n (rst_n_int),
-        .en    (mem_en),
-        .we    (mem_we),
-        .addr  (mem_addr),
-        .wdata (chan_wdata),
-        .rdata (chan_rdata)
+        .clk     (eq_clk),
+        .rst_n   (rst_n_int),
+        .test_en (scan_en),
+        .en      (mem_en),
+        .we      (mem_we),
+        .addr    (mem_addr),
+        .wdata   (chan_wdata),
+        .rdata   (chan_rdata)
     );
 
     sram_512x48 u_slope (
-        .clk   (eq_clk),
-        .rst_n (rst_n_int),
-        .en    (mem_en),
-        .we    (mem_we),
-        .addr  (mem_addr),
-        .wdata (slope_wdata),
-        .rdata (slope_rdata)
+        .clk     (eq_clk),
+        .rst_n   (rst_n_int),
+        .test_en (scan_en),
+        .en      (mem_en),
+        .we      (mem_we),
+        .addr    (mem_addr),
+        .wdata   (slope_wdata),
+        .rdata   (slope_rdata)
     );
 
     // ----------------------------------------------------------
@@ -306,38 +315,40 @@ module eq_branch #(
     wire [9:0]  center_b_im;
 
     br_band u_band (
-        .clk         (data_clk),
-        .rst_n       (rst_n_int),
-        .pass_start  (pass_start),
-        .pass_asc    (pass_asc),
-        .feed        (feed),
-        .boundary    (boundary),
-        .shift       (shift),
-        .lead_h_re   (lead_h_re),
-        .lead_h_im   (lead_h_im),
-        .lead_s_re   (lead_s_re),
-        .lead_s_im   (lead_s_im),
-        .trail_h_re  (trail_h_re),
-        .trail_h_im  (trail_h_im),
-        .trail_s_re  (trail_s_re),
-        .trail_s_im  (trail_s_im),
-        .pilot_rd    (pilot_rd),
-        .pilot_addr  (pilot_addr),
-        .rx_rd_en    (rx_rd_en),
-        .rx_rd_addr  (rx_rd_addr),
-        .rx_rdata    (rx_rdata),
-        .win_h_re    (win_h_re),
-        .win_h_im    (win_h_im),
-        .win_b_re    (win_b_re),
-        .win_b_im    (win_b_im),
-        .win_y_re    (win_y_re),
-        .win_y_im    (win_y_im),
-        .hold_y_re   (hold_y_re),
-        .hold_y_im   (hold_y_im),
-        .center_h_re (center_h_re),
-        .center_h_im (center_h_im),
-        .center_b_re (center_b_re),
-        .center_b_im (center_b_im)
+        .clk           (data_clk),
+        .rst_n         (rst_n_int),
+        .test_en       (scan_en),
+        .pass_start    (pass_start),
+        .pass_asc      (pass_asc),
+        .feed          (feed),
+        .boundary      (boundary),
+        .shift         (shift),
+        .pair_boundary (pair_boundary),
+        .lead_h_re     (lead_h_re),
+        .lead_h_im     (lead_h_im),
+        .lead_s_re     (lead_s_re),
+        .lead_s_im     (lead_s_im),
+        .trail_h_re    (trail_h_re),
+        .trail_h_im    (trail_h_im),
+        .trail_s_re    (trail_s_re),
+        .trail_s_im    (trail_s_im),
+        .pilot_rd      (pilot_rd),
+        .pilot_addr    (pilot_addr),
+        .rx_rd_en      (rx_rd_en),
+        .rx_rd_addr    (rx_rd_addr),
+        .rx_rdata      (rx_rdata),
+        .win_h_re      (win_h_re),
+        .win_h_im      (win_h_im),
+        .win_b_re      (win_b_re),
+        .win_b_im      (win_b_im),
+        .win_y_re      (win_y_re),
+        .win_y_im      (win_y_im),
+        .hold_y_re     (hold_y_re),
+        .hold_y_im     (hold_y_im),
+        .center_h_re   (center_h_re),
+        .center_h_im   (center_h_im),
+        .center_b_re   (center_b_re),
+        .center_b_im   (center_b_im)
     );
 
     // ----------------------------------------------------------
@@ -348,6 +359,7 @@ module eq_branch #(
     wire [34*MULTIPLIERS-1:0] lane_im;
     wire [MULTIPLIERS-1:0]    rnd_write;
     wire [3*MULTIPLIERS-1:0]  rnd_target;
+    wire [MULTIPLIERS-1:0]    resid_next;
     wire [2*MULTIPLIERS-1:0]  sum_column;
     wire [MULTIPLIERS-1:0]    sum_hold;
     wire [95:0]               residual;
@@ -358,6 +370,7 @@ module eq_branch #(
     ) u_mac (
         .clk         (data_clk),
         .rst_n       (rst_n_int),
+        .test_en     (scan_en),
         .pass_c      (~pass_s),
         .slot        (slot),
         .win_h_re    (win_h_re),
@@ -376,6 +389,7 @@ module eq_branch #(
         .lane_im     (lane_im),
         .rnd_write   (rnd_write),
         .rnd_target  (rnd_target),
+        .resid_next  (resid_next),
         .sum_column  (sum_column),
         .sum_hold    (sum_hold)
     );
@@ -385,11 +399,13 @@ module eq_branch #(
     ) u_cancel (
         .clk        (data_clk),
         .rst_n      (rst_n_int),
+        .test_en    (scan_en),
         .pass_c     (~pass_s),
         .lane_re    (lane_re),
         .lane_im    (lane_im),
         .rnd_write  (rnd_write),
         .rnd_target (rnd_target),
+        .resid_next (resid_next),
         .sum_column (sum_column),
         .sum_hold   (sum_hold),
         .win_y_re   (win_y_re),
@@ -407,16 +423,31 @@ module eq_branch #(
     always @(posedge eq_clk or negedge rst_n_int) begin
         if (!rst_n_int) begin
             gram_valid <= 1'b0;
-            gram_data  <= 112'd0;
             stat_warm  <= 1'b0;
             stat_busy  <= 1'b0;
         end else begin
             gram_valid <= capture;
-            if (capture) begin
-                gram_data <= gram;
-            end
-            stat_warm <= warm;
-            stat_busy <= busy;
+            stat_warm  <= warm;
+            stat_busy  <= busy;
+        end
+    end
+
+    // Gram data clock
+    wire gram_clk;
+
+    clock_gate u_gate_gram (
+        .clk     (eq_clk),
+        .rst_n   (rst_n_int),
+        .en      (capture),
+        .test_en (scan_en),
+        .gclk    (gram_clk)
+    );
+
+    always @(posedge gram_clk or negedge rst_n_int) begin
+        if (!rst_n_int) begin
+            gram_data <= 112'd0;
+        end else if (capture) begin
+            gram_data <= gram;
         end
     end
 

@@ -5,6 +5,7 @@
 module sram_512x48 (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_en,
     input  wire        en,
     input  wire        we,
     input  wire [8:0]  addr,
@@ -13,6 +14,7 @@ module sram_512x48 (
 );
 
     wire [63:0] macro_dout;
+    wire        read_clk;
     reg         read_q;
 
     // Macro
@@ -47,7 +49,16 @@ module sram_512x48 (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // Data flops, clocked only after a read
+    clock_gate u_read_gate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (read_q),
+        .test_en (test_en),
+        .gclk    (read_clk)
+    );
+
+    always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             rdata <= 48'd0;
         end else if (read_q) begin

@@ -50,17 +50,6 @@ module eq_ldl (
     reg        cur_valid;
     reg        prev_valid;
 
-    // Datapath clock, stopped outside pass S and the divides
-    wire data_clk;
-
-    clock_gate u_data_gate (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .en      (run | pass_start | pass_cancel),
-        .test_en (test_en),
-        .gclk    (data_clk)
-    );
-
     wire p0 = run & phase[0];
     wire p1 = run & phase[1];
     wire p2 = run & phase[2];
@@ -69,6 +58,26 @@ module eq_ldl (
     wire p5 = run & phase[5];
 
     wire [9:0] carrier_prev = window - 10'd1;
+
+    // Phase clocks
+    // Each datapath register loads in one phase of pass S, so each phase
+    // gets its own gate. The divisor also loads with every combining
+    // beat of the C passes, and pass_start clears the factor history.
+    wire [5:0] phase_wake = ({6{run}} & phase) | {6{pass_start}} | {pass_cancel & sum_valid, 5'd0};
+    wire [5:0] phase_clk;
+
+    genvar k;
+    generate
+        for (k = 0; k < 6; k = k + 1) begin : gen_phase
+            clock_gate u_phase_gate (
+                .clk     (clk),
+                .rst_n   (rst_n),
+                .en      (phase_wake[k]),
+                .test_en (test_en),
+                .gclk    (phase_clk[k])
+            );
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -184,27 +193,33 @@ module eq_ldl (
     wire signed [31:0] cm_re    = cm_acc_re - {cm_rr[30], cm_rr} + {cm_ii[30], cm_ii} + cm_round;
     wire signed [31:0] cm_im    = cm_acc_im - {cm_ri[30], cm_ri} - {cm_ir[30], cm_ir} + cm_round;
 
-    always @(posedge data_clk or negedge rst_n) begin
+    always @(posedge phase_clk[0] or negedge rst_n) begin
         if (!rst_n) begin
             ux_re <= 32'sd0;
             ux_im <= 32'sd0;
+        end else if (p0) begin
+            ux_re <= cm_re;
+            ux_im <= cm_im;
+        end
+    end
+
+    always @(posedge phase_clk[1] or negedge rst_n) begin
+        if (!rst_n) begin
             wq_re <= 32'sd0;
             wq_im <= 32'sd0;
+        end else if (p1) begin
+            wq_re <= cm_re;
+            wq_im <= cm_im;
+        end
+    end
+
+    always @(posedge phase_clk[4] or negedge rst_n) begin
+        if (!rst_n) begin
             wr_re <= 32'sd0;
             wr_im <= 32'sd0;
-        end else begin
-            if (p0) begin
-                ux_re <= cm_re;
-                ux_im <= cm_im;
-            end
-            if (p1) begin
-                wq_re <= cm_re;
-                wq_im <= cm_im;
-            end
-            if (p4) begin
-                wr_re <= cm_re;
-                wr_im <= cm_im;
-            end
+        end else if (p4) begin
+            wr_re <= cm_re;
+            wr_im <= cm_im;
         end
     end
 
@@ -245,29 +260,31 @@ module eq_ldl (
     wire               vs_re_over = ~((&vs_re_wide[29:15]) | ~(|vs_re_wide[29:15]));
     wire               vs_im_over = ~((&vs_im_wide[29:15]) | ~(|vs_im_wide[29:15]));
 
-    always @(posedge data_clk or negedge rst_n) begin
+    always @(posedge phase_clk[1] or negedge rst_n) begin
         if (!rst_n) begin
             u1_re  <= 19'sd0;
             u1_im  <= 19'sd0;
             as_re  <= 16'sd0;
             as_im  <= 16'sd0;
             as_sat <= 1'b0;
+        end else if (p1) begin
+            u1_re  <= u1_re_next;
+            u1_im  <= u1_im_next;
+            as_re  <= as_re_over ? {as_re_wide[28], {15{~as_re_wide[28]}}} : as_re_wide[15:0];
+            as_im  <= as_im_over ? {as_im_wide[28], {15{~as_im_wide[28]}}} : as_im_wide[15:0];
+            as_sat <= as_re_over | as_im_over;
+        end
+    end
+
+    always @(posedge phase_clk[2] or negedge rst_n) begin
+        if (!rst_n) begin
             vs_re  <= 16'sd0;
             vs_im  <= 16'sd0;
             vs_sat <= 1'b0;
-        end else begin
-            if (p1) begin
-                u1_re  <= u1_re_next;
-                u1_im  <= u1_im_next;
-                as_re  <= as_re_over ? {as_re_wide[28], {15{~as_re_wide[28]}}} : as_re_wide[15:0];
-                as_im  <= as_im_over ? {as_im_wide[28], {15{~as_im_wide[28]}}} : as_im_wide[15:0];
-                as_sat <= as_re_over | as_im_over;
-            end
-            if (p2) begin
-                vs_re  <= vs_re_over ? {vs_re_wide[29], {15{~vs_re_wide[29]}}} : vs_re_wide[15:0];
-                vs_im  <= vs_im_over ? {vs_im_wide[29], {15{~vs_im_wide[29]}}} : vs_im_wide[15:0];
-                vs_sat <= vs_re_over | vs_im_over;
-            end
+        end else if (p2) begin
+            vs_re  <= vs_re_over ? {vs_re_wide[29], {15{~vs_re_wide[29]}}} : vs_re_wide[15:0];
+            vs_im  <= vs_im_over ? {vs_im_wide[29], {15{~vs_im_wide[29]}}} : vs_im_wide[15:0];
+            vs_sat <= vs_re_over | vs_im_over;
         end
     end
 
@@ -308,23 +325,29 @@ module eq_ldl (
     wire [4:0]  p1_shift = e1 + 5'd2;
     wire [37:0] p1_wide  = sq_u1 >> p1_shift;
 
-    always @(posedge data_clk or negedge rst_n) begin
+    always @(posedge phase_clk[1] or negedge rst_n) begin
         if (!rst_n) begin
-            sq_a2   <= 38'd0;
+            sq_a2 <= 38'd0;
+        end else if (p1) begin
+            sq_a2 <= sq_sum;
+        end
+    end
+
+    always @(posedge phase_clk[2] or negedge rst_n) begin
+        if (!rst_n) begin
             sq_u1   <= 38'd0;
             p2_term <= 16'd0;
+        end else if (p2) begin
+            sq_u1   <= sq_sum;
+            p2_term <= (|p2_wide[37:16]) ? 16'hFFFF : p2_wide[15:0];
+        end
+    end
+
+    always @(posedge phase_clk[3] or negedge rst_n) begin
+        if (!rst_n) begin
             p1_term <= 16'd0;
-        end else begin
-            if (p1) begin
-                sq_a2 <= sq_sum;
-            end
-            if (p2) begin
-                sq_u1   <= sq_sum;
-                p2_term <= (|p2_wide[37:16]) ? 16'hFFFF : p2_wide[15:0];
-            end
-            if (p3) begin
-                p1_term <= (|p1_wide[37:16]) ? 16'hFFFF : p1_wide[15:0];
-            end
+        end else if (p3) begin
+            p1_term <= (|p1_wide[37:16]) ? 16'hFFFF : p1_wide[15:0];
         end
     end
 
@@ -358,27 +381,33 @@ module eq_ldl (
     reg  [17:0]        t2_term;
     reg  [17:0]        t1_term;
 
-    always @(posedge data_clk or negedge rst_n) begin
+    always @(posedge phase_clk[2] or negedge rst_n) begin
         if (!rst_n) begin
             l2_prod_re <= 14'sd0;
             l2_prod_im <= 14'sd0;
+        end else if (p2) begin
+            l2_prod_re <= sy_re_prod[32:19];
+            l2_prod_im <= sy_im_prod[32:19];
+        end
+    end
+
+    always @(posedge phase_clk[3] or negedge rst_n) begin
+        if (!rst_n) begin
+            t2_term <= 18'd0;
+        end else if (p3) begin
+            t2_term <= py_prod[31:14];
+        end
+    end
+
+    always @(posedge phase_clk[4] or negedge rst_n) begin
+        if (!rst_n) begin
             l1_prod_re <= 14'sd0;
             l1_prod_im <= 14'sd0;
-            t2_term    <= 18'd0;
             t1_term    <= 18'd0;
-        end else begin
-            if (p2) begin
-                l2_prod_re <= sy_re_prod[32:19];
-                l2_prod_im <= sy_im_prod[32:19];
-            end
-            if (p3) begin
-                t2_term <= py_prod[31:14];
-            end
-            if (p4) begin
-                l1_prod_re <= sy_re_prod[32:19];
-                l1_prod_im <= sy_im_prod[32:19];
-                t1_term    <= py_prod[31:14];
-            end
+        end else if (p4) begin
+            l1_prod_re <= sy_re_prod[32:19];
+            l1_prod_im <= sy_im_prod[32:19];
+            t1_term    <= py_prod[31:14];
         end
     end
 
@@ -405,23 +434,25 @@ module eq_ldl (
     wire signed [21:0] pivot_low  = {pivot_margin[20], pivot_margin} - {4'b0000, t1_term};
     wire               clamp      = pivot_low[21];
 
-    always @(posedge data_clk or negedge rst_n) begin
+    always @(posedge phase_clk[4] or negedge rst_n) begin
         if (!rst_n) begin
             pivot_base   <= 20'sd0;
             pivot_margin <= 21'sd0;
-            divisor      <= 18'd0;
-        end else begin
-            if (p4) begin
-                pivot_base   <= {sum_a0[18], sum_a0} - {2'b00, t2_term};
-                pivot_margin <= {{2{sum_a0[18]}}, sum_a0} - {3'b000, t2_term} - {5'b00000, noise};
+        end else if (p4) begin
+            pivot_base   <= {sum_a0[18], sum_a0} - {2'b00, t2_term};
+            pivot_margin <= {{2{sum_a0[18]}}, sum_a0} - {3'b000, t2_term} - {5'b00000, noise};
+        end
+    end
+
+    always @(posedge phase_clk[5] or negedge rst_n) begin
+        if (!rst_n) begin
+            divisor <= 18'd0;
+        end else if (pass_cancel) begin
+            if (sum_valid) begin
+                divisor <= sum_a0[17:0];
             end
-            if (pass_cancel) begin
-                if (sum_valid) begin
-                    divisor <= sum_a0[17:0];
-                end
-            end else if (p5) begin
-                divisor <= clamp ? {2'b00, noise} : pivot_diff[17:0];
-            end
+        end else if (p5) begin
+            divisor <= clamp ? {2'b00, noise} : pivot_diff[17:0];
         end
     end
 
@@ -443,8 +474,9 @@ module eq_ldl (
     end
 
     eq_recip u_recip (
-        .clk        (data_clk),
+        .clk        (clk),
         .rst_n      (rst_n),
+        .test_en    (test_en),
         .clear      (pass_start),
         .load       (recip_load),
         .divisor    (divisor),
@@ -465,37 +497,45 @@ module eq_ldl (
     wire window_ge1 = (window != 10'd0);
     wire window_ge2 = (window > 10'd1);
 
-    always @(posedge data_clk or negedge rst_n) begin
+    always @(posedge phase_clk[0] or negedge rst_n) begin
         if (!rst_n) begin
-            l1_re      <= 12'sd0;
-            l1_im      <= 12'sd0;
-            l2_re      <= 12'sd0;
-            l2_im      <= 12'sd0;
             l2_hold_re <= 12'sd0;
             l2_hold_im <= 12'sd0;
             e2         <= 5'd0;
         end else if (pass_start) begin
-            l1_re      <= 12'sd0;
-            l1_im      <= 12'sd0;
-            l2_re      <= 12'sd0;
-            l2_im      <= 12'sd0;
             l2_hold_re <= 12'sd0;
             l2_hold_im <= 12'sd0;
             e2         <= 5'd0;
-        end else begin
-            if (p0 & cur_valid) begin
-                e2         <= e1;
-                l2_hold_re <= l2_re;
-                l2_hold_im <= l2_im;
-            end
-            if (p3 & cur_valid) begin
-                l2_re <= l2_re_next;
-                l2_im <= l2_im_next;
-            end
-            if (p5 & cur_valid) begin
-                l1_re <= l1_re_next;
-                l1_im <= l1_im_next;
-            end
+        end else if (p0 & cur_valid) begin
+            e2         <= e1;
+            l2_hold_re <= l2_re;
+            l2_hold_im <= l2_im;
+        end
+    end
+
+    always @(posedge phase_clk[3] or negedge rst_n) begin
+        if (!rst_n) begin
+            l2_re <= 12'sd0;
+            l2_im <= 12'sd0;
+        end else if (pass_start) begin
+            l2_re <= 12'sd0;
+            l2_im <= 12'sd0;
+        end else if (p3 & cur_valid) begin
+            l2_re <= l2_re_next;
+            l2_im <= l2_im_next;
+        end
+    end
+
+    always @(posedge phase_clk[5] or negedge rst_n) begin
+        if (!rst_n) begin
+            l1_re <= 12'sd0;
+            l1_im <= 12'sd0;
+        end else if (pass_start) begin
+            l1_re <= 12'sd0;
+            l1_im <= 12'sd0;
+        end else if (p5 & cur_valid) begin
+            l1_re <= l1_re_next;
+            l1_im <= l1_im_next;
         end
     end
 
@@ -521,7 +561,7 @@ module eq_ldl (
     wire signed [15:0] w_re_next  = wq_re_over ? {wq_re_top[23], {15{~wq_re_top[23]}}} : wq_re_top[15:0];
     wire signed [15:0] w_im_next  = wq_im_over ? {wq_im_top[23], {15{~wq_im_top[23]}}} : wq_im_top[15:0];
 
-    always @(posedge data_clk or negedge rst_n) begin
+    always @(posedge phase_clk[2] or negedge rst_n) begin
         if (!rst_n) begin
             w1_re <= 16'sd0;
             w1_im <= 16'sd0;
@@ -544,25 +584,33 @@ module eq_ldl (
         if (!rst_n) begin
             vec_even_en  <= 1'b0;
             vec_odd_en   <= 1'b0;
-            vec_addr     <= 9'd0;
-            vec_wdata    <= 32'd0;
             fact_even_en <= 1'b0;
             fact_odd_en  <= 1'b0;
-            fact_addr    <= 9'd0;
-            fact_wdata   <= 64'd0;
         end else begin
             vec_even_en  <= p2 & prev_valid & ~carrier_prev[0];
             vec_odd_en   <= p2 & prev_valid & carrier_prev[0];
             fact_even_en <= p4 & prev_valid & ~carrier_prev[0];
             fact_odd_en  <= p4 & prev_valid & carrier_prev[0];
-            if (p2 & prev_valid) begin
-                vec_addr  <= carrier_prev[9:1];
-                vec_wdata <= {w_re_next, w_im_next};
-            end
-            if (p4 & prev_valid) begin
-                fact_addr  <= carrier_prev[9:1];
-                fact_wdata <= {l1_re, l1_im, l2_hold_re, l2_hold_im, e1, recip_y[14:4]};
-            end
+        end
+    end
+
+    always @(posedge phase_clk[2] or negedge rst_n) begin
+        if (!rst_n) begin
+            vec_addr  <= 9'd0;
+            vec_wdata <= 32'd0;
+        end else if (p2 & prev_valid) begin
+            vec_addr  <= carrier_prev[9:1];
+            vec_wdata <= {w_re_next, w_im_next};
+        end
+    end
+
+    always @(posedge phase_clk[4] or negedge rst_n) begin
+        if (!rst_n) begin
+            fact_addr  <= 9'd0;
+            fact_wdata <= 64'd0;
+        end else if (p4 & prev_valid) begin
+            fact_addr  <= carrier_prev[9:1];
+            fact_wdata <= {l1_re, l1_im, l2_hold_re, l2_hold_im, e1, recip_y[14:4]};
         end
     end
 

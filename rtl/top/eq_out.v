@@ -42,7 +42,27 @@ module eq_out (
     wire signed [12:0] scale_re = round_re[16:4];
     wire signed [12:0] scale_im = round_im[16:4];
 
+    // Stage valids
+    // Each stage's data is clocked only when its input is valid.
     reg         a_valid;
+    reg         b_valid;
+    reg         c_valid;
+    reg         d_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a_valid <= 1'b0;
+            b_valid <= 1'b0;
+            c_valid <= 1'b0;
+            d_valid <= 1'b0;
+        end else begin
+            a_valid <= res_valid;
+            b_valid <= a_valid;
+            c_valid <= b_valid;
+            d_valid <= c_valid;
+        end
+    end
+
     reg  [11:0] a_i;
     reg  [11:0] a_q;
     reg  [16:0] a_abs_re;
@@ -50,25 +70,31 @@ module eq_out (
     reg  [17:0] a_den;
     reg  [11:0] a_meta;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire        a_clk;
+
+    clock_gate u_stage_gate_a (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (res_valid),
+        .test_en (test_en),
+        .gclk    (a_clk)
+    );
+
+    always @(posedge a_clk or negedge rst_n) begin
         if (!rst_n) begin
-            a_valid  <= 1'b0;
             a_i      <= 12'd0;
             a_q      <= 12'd0;
             a_abs_re <= 17'd0;
             a_abs_im <= 17'd0;
             a_den    <= 18'd0;
             a_meta   <= 12'd0;
-        end else begin
-            a_valid <= res_valid;
-            if (res_valid) begin
-                a_i      <= (scale_re > 13'sd2047) ? 12'h7FF : scale_re[11:0];
-                a_q      <= (scale_im > 13'sd2047) ? 12'h7FF : scale_im[11:0];
-                a_abs_re <= res_re[15] ? (17'd0 - {res_re[15], res_re}) : {1'b0, res_re};
-                a_abs_im <= res_im[15] ? (17'd0 - {res_im[15], res_im}) : {1'b0, res_im};
-                a_den    <= res_den;
-                a_meta   <= {output_enable, res_last, res_carrier};
-            end
+        end else if (res_valid) begin
+            a_i      <= (scale_re > 13'sd2047) ? 12'h7FF : scale_re[11:0];
+            a_q      <= (scale_im > 13'sd2047) ? 12'h7FF : scale_im[11:0];
+            a_abs_re <= res_re[15] ? (17'd0 - {res_re[15], res_re}) : {1'b0, res_re};
+            a_abs_im <= res_im[15] ? (17'd0 - {res_im[15], res_im}) : {1'b0, res_im};
+            a_den    <= res_den;
+            a_meta   <= {output_enable, res_last, res_carrier};
         end
     end
 
@@ -82,7 +108,6 @@ module eq_out (
     wire [16:0] dist_re_next  = (qam16 & (edge_re < a_abs_re)) ? edge_re : a_abs_re;
     wire [16:0] dist_im_next  = (qam16 & (edge_im < a_abs_im)) ? edge_im : a_abs_im;
 
-    reg         b_valid;
     reg  [11:0] b_i;
     reg  [11:0] b_q;
     reg  [16:0] b_dist_re;
@@ -90,53 +115,64 @@ module eq_out (
     reg  [17:0] b_den;
     reg  [11:0] b_meta;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire        b_clk;
+
+    clock_gate u_stage_gate_b (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (a_valid),
+        .test_en (test_en),
+        .gclk    (b_clk)
+    );
+
+    always @(posedge b_clk or negedge rst_n) begin
         if (!rst_n) begin
-            b_valid   <= 1'b0;
             b_i       <= 12'd0;
             b_q       <= 12'd0;
             b_dist_re <= 17'd0;
             b_dist_im <= 17'd0;
             b_den     <= 18'd0;
             b_meta    <= 12'd0;
-        end else begin
-            b_valid <= a_valid;
-            if (a_valid) begin
-                b_i       <= a_i;
-                b_q       <= a_q;
-                b_dist_re <= dist_re_next;
-                b_dist_im <= dist_im_next;
-                b_den     <= a_den;
-                b_meta    <= a_meta;
-            end
+        end else if (a_valid) begin
+            b_i       <= a_i;
+            b_q       <= a_q;
+            b_dist_re <= dist_re_next;
+            b_dist_im <= dist_im_next;
+            b_den     <= a_den;
+            b_meta    <= a_meta;
         end
     end
 
     // Stage C: weaker component
-    reg         c_valid;
     reg  [11:0] c_i;
     reg  [11:0] c_q;
     reg  [16:0] c_dist;
     reg  [17:0] c_den;
     reg  [11:0] c_meta;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire        c_clk;
+
+    clock_gate u_stage_gate_c (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (b_valid),
+        .test_en (test_en),
+        .gclk    (c_clk)
+    );
+
+    always @(posedge c_clk or negedge rst_n) begin
         if (!rst_n) begin
-            c_valid <= 1'b0;
-            c_i     <= 12'd0;
-            c_q     <= 12'd0;
-            c_dist  <= 17'd0;
-            c_den   <= 18'd0;
-            c_meta  <= 12'd0;
-        end else begin
-            c_valid <= b_valid;
-            if (b_valid) begin
-                c_i    <= b_i;
-                c_q    <= b_q;
-                c_dist <= (b_dist_im < b_dist_re) ? b_dist_im : b_dist_re;
-                c_den  <= b_den;
-                c_meta <= b_meta;
-            end
+            c_i    <= 12'd0;
+            c_q    <= 12'd0;
+            c_dist <= 17'd0;
+            c_den  <= 18'd0;
+            c_meta <= 12'd0;
+        end else if (b_valid) begin
+            c_i    <= b_i;
+            c_q    <= b_q;
+            c_dist <= (b_dist_im < b_dist_re) ? b_dist_im : b_dist_re;
+            c_den  <= b_den;
+            c_meta <= b_meta;
         end
     end
 
@@ -145,30 +181,35 @@ module eq_out (
     wire [26:0] weight_high = c_dist[16:8] * c_den;
     wire [25:0] weight_low  = c_dist[7:0] * c_den;
 
-    reg         d_valid;
     reg  [11:0] d_i;
     reg  [11:0] d_q;
     reg  [26:0] d_high;
     reg  [25:0] d_low;
     reg  [11:0] d_meta;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire        d_clk;
+
+    clock_gate u_stage_gate_d (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (c_valid),
+        .test_en (test_en),
+        .gclk    (d_clk)
+    );
+
+    always @(posedge d_clk or negedge rst_n) begin
         if (!rst_n) begin
-            d_valid <= 1'b0;
-            d_i     <= 12'd0;
-            d_q     <= 12'd0;
-            d_high  <= 27'd0;
-            d_low   <= 26'd0;
-            d_meta  <= 12'd0;
-        end else begin
-            d_valid <= c_valid;
-            if (c_valid) begin
-                d_i    <= c_i;
-                d_q    <= c_q;
-                d_high <= weight_high;
-                d_low  <= weight_low;
-                d_meta <= c_meta;
-            end
+            d_i    <= 12'd0;
+            d_q    <= 12'd0;
+            d_high <= 27'd0;
+            d_low  <= 26'd0;
+            d_meta <= 12'd0;
+        end else if (c_valid) begin
+            d_i    <= c_i;
+            d_q    <= c_q;
+            d_high <= weight_high;
+            d_low  <= weight_low;
+            d_meta <= c_meta;
         end
     end
 

@@ -5,6 +5,7 @@
 module eq_recip (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_en,
     input  wire        clear,
     input  wire [3:0]  load,
     input  wire [17:0] divisor,
@@ -112,12 +113,28 @@ module eq_recip (
     reg  [4:0]  out_e;
     reg  [15:0] out_y;
 
+    // Stage clocks, one gate per stage
+    wire [3:0] stage_clk;
+
+    genvar k;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : gen_stage
+            clock_gate u_stage_gate (
+                .clk     (clk),
+                .rst_n   (rst_n),
+                .en      (clear | load[k]),
+                .test_en (test_en),
+                .gclk    (stage_clk[k])
+            );
+        end
+    endgenerate
+
     // Normalize
     wire [4:0]  lead       = lead_one(divisor);
     wire [4:0]  lead_zeros = 5'd17 - lead;
     wire [17:0] shifted    = divisor << lead_zeros;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge stage_clk[0] or negedge rst_n) begin
         if (!rst_n) begin
             norm_e <= 5'd0;
             norm_m <= 16'd0;
@@ -131,7 +148,7 @@ module eq_recip (
     end
 
     // Seed lookup
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge stage_clk[1] or negedge rst_n) begin
         if (!rst_n) begin
             seed_e <= 5'd0;
             seed_m <= 16'd0;
@@ -153,7 +170,7 @@ module eq_recip (
     // is needed here.
     wire [31:0] check_prod = seed_m * seed_y;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge stage_clk[2] or negedge rst_n) begin
         if (!rst_n) begin
             newton_e <= 5'd0;
             newton_y <= 16'd0;
@@ -176,7 +193,7 @@ module eq_recip (
     wire signed [39:0] step_base   = {2'b00, newton_y, 22'd2097152};
     wire signed [39:0] step_sum    = step_base + {{7{step_prod[32]}}, step_prod};
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge stage_clk[3] or negedge rst_n) begin
         if (!rst_n) begin
             out_e <= 5'd0;
             out_y <= 16'd0;

@@ -5,6 +5,7 @@
 module eq_seq (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_en,
     input  wire [3:0]  in_valid,
     input  wire [3:0]  in_first,
     input  wire [7:0]  in_symbol,
@@ -105,6 +106,36 @@ module eq_seq (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             open         <= 1'b0;
+            drop_event   <= 1'b0;
+            drop_pending <= 1'b0;
+        end else begin
+            // Two of the three owe a second pulse. All three never meet,
+            // because no symbol is open while a pulse is owed.
+            drop_event   <= open_fail | start_fail | drop_pending;
+            drop_pending <= (open_fail & start_fail) | ((open_fail | start_fail) & drop_pending);
+            if (open_start) begin
+                open <= 1'b1;
+            end else if (!keep_open) begin
+                open <= 1'b0;
+            end
+        end
+    end
+
+    // Open symbol state
+    // It changes only with a beat on some stream or while a symbol is
+    // open, and so do the admitted symbols' numbers and periods below.
+    wire admit_clk;
+
+    clock_gate u_admit_gate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (open | (|in_valid)),
+        .test_en (test_en),
+        .gclk    (admit_clk)
+    );
+
+    always @(posedge admit_clk or negedge rst_n) begin
+        if (!rst_n) begin
             age          <= 5'd0;
             joined       <= 4'd0;
             count0       <= 10'd0;
@@ -115,18 +146,11 @@ module eq_seq (
             open_period  <= 8'd0;
             write_buf    <= 1'b0;
             period_count <= 8'd0;
-            drop_event   <= 1'b0;
-            drop_pending <= 1'b0;
         end else begin
-            // Two of the three owe a second pulse. All three never meet,
-            // because no symbol is open while a pulse is owed.
-            drop_event   <= open_fail | start_fail | drop_pending;
-            drop_pending <= (open_fail & start_fail) | ((open_fail | start_fail) & drop_pending);
             if (open_now) begin
                 period_count <= period_count + 8'd1;
             end
             if (open_start) begin
-                open        <= 1'b1;
                 age         <= 5'd1;
                 joined      <= first;
                 count0      <= {9'd0, first[0]};
@@ -151,8 +175,6 @@ module eq_seq (
                     count3 <= count3 + 10'd1;
                 end
                 joined <= joined | join_now;
-            end else begin
-                open <= 1'b0;
             end
         end
     end
@@ -180,26 +202,30 @@ module eq_seq (
     wire       pass_release = active & (pass == PASS_C2) & (pass_beats == BEATS) & unit_done & (quiet > WINDOW);
     wire       advance = active & (pass != PASS_C2) & (pass_beats == BEATS) & unit_done & (quiet > WINDOW);
 
+    always @(posedge admit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            buf_symbol0 <= 2'd0;
+            buf_symbol1 <= 2'd0;
+            buf_period0 <= 8'd0;
+            buf_period1 <= 8'd0;
+        end else if (admit) begin
+            if (write_buf) begin
+                buf_symbol1 <= open_symbol;
+                buf_period1 <= open_period;
+            end else begin
+                buf_symbol0 <= open_symbol;
+                buf_period0 <= open_period;
+            end
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_count <= 2'd0;
             queue_buf0  <= 1'b0;
             queue_buf1  <= 1'b0;
-            buf_symbol0 <= 2'd0;
-            buf_symbol1 <= 2'd0;
-            buf_period0 <= 8'd0;
-            buf_period1 <= 8'd0;
             buffer_busy <= 2'b00;
         end else begin
-            if (admit) begin
-                if (write_buf) begin
-                    buf_symbol1 <= open_symbol;
-                    buf_period1 <= open_period;
-                end else begin
-                    buf_symbol0 <= open_symbol;
-                    buf_period0 <= open_period;
-                end
-            end
             buffer_busy <= (buffer_busy | ({write_buf, ~write_buf} & {2{admit}})) & ~({proc_buf, ~proc_buf} & {2{pass_release}});
             if (take) begin
                 queue_buf0 <= queue_buf1;
@@ -229,36 +255,19 @@ module eq_seq (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            active        <= 1'b0;
-            pass          <= 2'd0;
-            proc_buf      <= 1'b0;
-            pass_beats    <= 10'd0;
-            quiet         <= 5'd0;
-            unit_done     <= 1'b0;
-            seq_start     <= 1'b0;
-            seq_pass      <= 2'd0;
-            seq_rbuf      <= 1'b0;
-            seq_symbol    <= 2'd0;
-            seq_period    <= 8'd0;
-            qam16         <= 1'b0;
-            noise         <= 16'd0;
-            output_enable <= 1'b0;
-            warm          <= 1'b0;
+            active     <= 1'b0;
+            pass       <= 2'd0;
+            pass_beats <= 10'd0;
+            quiet      <= 5'd0;
+            unit_done  <= 1'b0;
+            seq_start  <= 1'b0;
         end else begin
             seq_start <= take | advance;
             if (take) begin
-                active     <= 1'b1;
-                pass       <= PASS_S;
-                proc_buf   <= queue_buf0;
-                seq_pass   <= PASS_S;
-                seq_rbuf   <= queue_buf0;
-                seq_symbol <= queue_buf0 ? buf_symbol1 : buf_symbol0;
-                seq_period <= queue_buf0 ? buf_period1 : buf_period0;
-                qam16      <= cfg_qam16;
-                noise      <= cfg_noise;
+                active <= 1'b1;
+                pass   <= PASS_S;
             end else if (advance) begin
-                pass     <= pass + 2'd1;
-                seq_pass <= pass + 2'd1;
+                pass <= pass + 2'd1;
             end else if (pass_release) begin
                 active <= 1'b0;
                 pass   <= 2'd0;
@@ -277,6 +286,44 @@ module eq_seq (
                 if ((pass == PASS_S) ? ldl_done : subst_done) begin
                     unit_done <= 1'b1;
                 end
+            end
+        end
+    end
+
+    // Pass command and symbol settings
+    // They change only on take, or on advance, which needs unit_done.
+    wire pass_clk;
+
+    clock_gate u_pass_gate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (take | (active & unit_done)),
+        .test_en (test_en),
+        .gclk    (pass_clk)
+    );
+
+    always @(posedge pass_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            proc_buf      <= 1'b0;
+            seq_pass      <= 2'd0;
+            seq_rbuf      <= 1'b0;
+            seq_symbol    <= 2'd0;
+            seq_period    <= 8'd0;
+            qam16         <= 1'b0;
+            noise         <= 16'd0;
+            output_enable <= 1'b0;
+            warm          <= 1'b0;
+        end else begin
+            if (take) begin
+                proc_buf   <= queue_buf0;
+                seq_pass   <= PASS_S;
+                seq_rbuf   <= queue_buf0;
+                seq_symbol <= queue_buf0 ? buf_symbol1 : buf_symbol0;
+                seq_period <= queue_buf0 ? buf_period1 : buf_period0;
+                qam16      <= cfg_qam16;
+                noise      <= cfg_noise;
+            end else if (advance) begin
+                seq_pass <= pass + 2'd1;
             end
             if (advance & (pass == PASS_S)) begin
                 output_enable <= branch_warm;

@@ -78,16 +78,10 @@ module eq_subst #(
     reg        c1_active;
     reg        c2_active;
 
-    // Datapath clock, running only in the cancellation passes
-    wire data_clk;
-
-    clock_gate u_data_gate (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .en      (c1_active | c2_active | pass_start),
-        .test_en (test_en),
-        .gclk    (data_clk)
-    );
+    // The datapath runs only in the cancellation passes. Each of its
+    // register groups has its own gate, and the gates of groups whose load
+    // condition does not imply a running pass are qualified by data_run.
+    wire data_run = c1_active | c2_active | pass_start;
 
     // ==============================================================
     // Pass state and carrier issue
@@ -141,12 +135,8 @@ module eq_subst #(
 
     // The quotient needs the reciprocal, which arrives five cycles after
     // the sums, so numerator and denominator wait in a short line.
-    reg  signed [17:0] line_re [1:5];
-    reg  signed [17:0] line_im [1:5];
-    reg         [17:0] line_den [1:5];
     reg         [5:1]  line_valid;
     reg                quot_valid;
-    integer            n;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -158,40 +148,61 @@ module eq_subst #(
         end
     end
 
-    always @(posedge data_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (n = 1; n <= 5; n = n + 1) begin
-                line_re[n]  <= 18'sd0;
-                line_im[n]  <= 18'sd0;
-                line_den[n] <= 18'd0;
-            end
-        end else begin
-            if (sum_valid) begin
-                line_re[1]  <= sum_a1_re;
-                line_im[1]  <= sum_a1_im;
-                line_den[1] <= sum_a0[17:0];
-            end
-            for (n = 2; n <= 5; n = n + 1) begin
-                if (line_valid[n-1]) begin
-                    line_re[n]  <= line_re[n-1];
-                    line_im[n]  <= line_im[n-1];
-                    line_den[n] <= line_den[n-1];
+    // Line stages of {re, im, den}, each clocked only when it loads
+    wire [5:1]   line_load = {line_valid[4:1], sum_valid};
+    wire [323:0] line_words;
+
+    assign line_words[53:0] = {sum_a1_re, sum_a1_im, sum_a0[17:0]};
+
+    genvar n;
+    generate
+        for (n = 1; n <= 5; n = n + 1) begin : gen_line
+            wire        line_clk;
+            reg  [53:0] word;
+
+            clock_gate u_line_gate (
+                .clk     (clk),
+                .rst_n   (rst_n),
+                .en      (data_run & line_load[n]),
+                .test_en (test_en),
+                .gclk    (line_clk)
+            );
+
+            always @(posedge line_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    word <= 54'd0;
+                end else if (line_load[n]) begin
+                    word <= line_words[54*(n-1) +: 54];
                 end
             end
+
+            assign line_words[54*n +: 54] = word;
         end
-    end
+    endgenerate
+
+    wire [53:0] line_last = line_words[270 +: 54];
 
     // nsum * Y + 2^(e+2) is formed on eq_ldl's mantissa products, idle in
     // these passes.
-    assign div_num_re = line_re[5];
-    assign div_num_im = line_im[5];
+    assign div_num_re = line_last[53:36];
+    assign div_num_im = line_last[35:18];
 
     reg  signed [35:0] quot_re;
     reg  signed [35:0] quot_im;
     reg         [4:0]  quot_exp;
     reg         [17:0] quot_den;
 
-    always @(posedge data_clk or negedge rst_n) begin
+    wire               quot_clk;
+
+    clock_gate u_quot_gate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (data_run & div_valid),
+        .test_en (test_en),
+        .gclk    (quot_clk)
+    );
+
+    always @(posedge quot_clk or negedge rst_n) begin
         if (!rst_n) begin
             quot_re    <= 36'sd0;
             quot_im    <= 36'sd0;
@@ -202,7 +213,7 @@ module eq_subst #(
                 quot_re  <= div_re;
                 quot_im  <= div_im;
                 quot_exp <= div_exp;
-                quot_den <= line_den[5];
+                quot_den <= line_last[17:0];
             end
         end
     end
@@ -217,25 +228,38 @@ module eq_subst #(
     wire signed [15:0] x_im_next    = quot_im_over ? {quot_im_wide[35], {15{~quot_im_wide[35]}}} : quot_im_wide[15:0];
     wire        [9:0]  result_carrier = c1_active ? (LAST - results) : results;
 
-    reg res_valid;
+    reg  res_valid;
+    wire res_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            res_valid   <= 1'b0;
+            res_valid <= 1'b0;
+        end else begin
+            res_valid <= quot_valid;
+        end
+    end
+
+    clock_gate u_res_gate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (quot_valid),
+        .test_en (test_en),
+        .gclk    (res_clk)
+    );
+
+    always @(posedge res_clk or negedge rst_n) begin
+        if (!rst_n) begin
             res_re      <= 16'sd0;
             res_im      <= 16'sd0;
             res_den     <= 18'd0;
             res_carrier <= 10'd0;
             res_last    <= 1'b0;
-        end else begin
-            res_valid <= quot_valid;
-            if (quot_valid) begin
-                res_re      <= x_re_next;
-                res_im      <= x_im_next;
-                res_den     <= quot_den;
-                res_carrier <= result_carrier;
-                res_last    <= (result_carrier == LAST);
-            end
+        end else if (quot_valid) begin
+            res_re      <= x_re_next;
+            res_im      <= x_im_next;
+            res_den     <= quot_den;
+            res_carrier <= result_carrier;
+            res_last    <= (result_carrier == LAST);
         end
     end
 
@@ -290,40 +314,66 @@ module eq_subst #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue0_valid <= 1'b0;
-            queue0_bank  <= 1'b0;
-            queue0_addr  <= 9'd0;
-            queue0_data  <= 32'd0;
             queue1_valid <= 1'b0;
-            queue1_bank  <= 1'b0;
-            queue1_addr  <= 9'd0;
-            queue1_data  <= 32'd0;
         end else begin
             if (dequeue) begin
                 if (queue1_valid) begin
-                    queue0_bank  <= queue1_bank;
-                    queue0_addr  <= queue1_addr;
-                    queue0_data  <= queue1_data;
                     queue1_valid <= enqueue;
-                    queue1_bank  <= res_carrier[0];
-                    queue1_addr  <= res_carrier[9:1];
-                    queue1_data  <= {s1_re, s1_im};
                 end else begin
                     queue0_valid <= enqueue;
-                    queue0_bank  <= res_carrier[0];
-                    queue0_addr  <= res_carrier[9:1];
-                    queue0_data  <= {s1_re, s1_im};
                 end
             end else if (enqueue) begin
                 if (queue0_valid) begin
                     queue1_valid <= 1'b1;
-                    queue1_bank  <= res_carrier[0];
-                    queue1_addr  <= res_carrier[9:1];
-                    queue1_data  <= {s1_re, s1_im};
                 end else begin
                     queue0_valid <= 1'b1;
-                    queue0_bank  <= res_carrier[0];
-                    queue0_addr  <= res_carrier[9:1];
-                    queue0_data  <= {s1_re, s1_im};
+                end
+            end
+        end
+    end
+
+    // Entry contents, clocked while the queue holds or takes a write
+    wire queue_clk;
+
+    clock_gate u_queue_gate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (queue0_valid | enqueue),
+        .test_en (test_en),
+        .gclk    (queue_clk)
+    );
+
+    always @(posedge queue_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue0_bank <= 1'b0;
+            queue0_addr <= 9'd0;
+            queue0_data <= 32'd0;
+            queue1_bank <= 1'b0;
+            queue1_addr <= 9'd0;
+            queue1_data <= 32'd0;
+        end else begin
+            if (dequeue) begin
+                if (queue1_valid) begin
+                    queue0_bank <= queue1_bank;
+                    queue0_addr <= queue1_addr;
+                    queue0_data <= queue1_data;
+                    queue1_bank <= res_carrier[0];
+                    queue1_addr <= res_carrier[9:1];
+                    queue1_data <= {s1_re, s1_im};
+                end else begin
+                    queue0_bank <= res_carrier[0];
+                    queue0_addr <= res_carrier[9:1];
+                    queue0_data <= {s1_re, s1_im};
+                end
+            end else if (enqueue) begin
+                if (queue0_valid) begin
+                    queue1_bank <= res_carrier[0];
+                    queue1_addr <= res_carrier[9:1];
+                    queue1_data <= {s1_re, s1_im};
+                end else begin
+                    queue0_bank <= res_carrier[0];
+                    queue0_addr <= res_carrier[9:1];
+                    queue0_data <= {s1_re, s1_im};
                 end
             end
         end
@@ -335,17 +385,15 @@ module eq_subst #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fact_even_en   <= 1'b0;
-            fact_odd_en    <= 1'b0;
-            fact_addr      <= 9'd0;
-            vec_even_en    <= 1'b0;
-            vec_even_we    <= 1'b0;
-            vec_even_addr  <= 9'd0;
-            vec_even_wdata <= 32'd0;
-            vec_odd_en     <= 1'b0;
-            vec_odd_we     <= 1'b0;
-            vec_odd_addr   <= 9'd0;
-            vec_odd_wdata  <= 32'd0;
+            fact_even_en  <= 1'b0;
+            fact_odd_en   <= 1'b0;
+            fact_addr     <= 9'd0;
+            vec_even_en   <= 1'b0;
+            vec_even_we   <= 1'b0;
+            vec_even_addr <= 9'd0;
+            vec_odd_en    <= 1'b0;
+            vec_odd_we    <= 1'b0;
+            vec_odd_addr  <= 9'd0;
         end else begin
             fact_even_en <= issue_c1 & ~issue_carrier[0];
             fact_odd_en  <= issue_c1 & issue_carrier[0];
@@ -359,13 +407,36 @@ module eq_subst #(
             if (read_even) begin
                 vec_even_addr <= issue_carrier[9:1];
             end else if (write_even) begin
-                vec_even_addr  <= queue0_addr;
-                vec_even_wdata <= queue0_data;
+                vec_even_addr <= queue0_addr;
             end
             if (read_odd) begin
                 vec_odd_addr <= issue_carrier[9:1];
             end else if (write_odd) begin
-                vec_odd_addr  <= queue0_addr;
+                vec_odd_addr <= queue0_addr;
+            end
+        end
+    end
+
+    // Write data, which only a queued write can load
+    wire vec_data_clk;
+
+    clock_gate u_vec_data_gate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (queue0_valid),
+        .test_en (test_en),
+        .gclk    (vec_data_clk)
+    );
+
+    always @(posedge vec_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            vec_even_wdata <= 32'd0;
+            vec_odd_wdata  <= 32'd0;
+        end else begin
+            if (write_even) begin
+                vec_even_wdata <= queue0_data;
+            end
+            if (write_odd) begin
                 vec_odd_wdata <= queue0_data;
             end
         end
@@ -427,7 +498,18 @@ module eq_subst #(
     wire signed [17:0] q_re      = q_re_over ? {q_re_wide[32], {17{~q_re_wide[32]}}} : q_re_wide[17:0];
     wire signed [17:0] q_im      = q_im_over ? {q_im_wide[32], {17{~q_im_wide[32]}}} : q_im_wide[17:0];
 
-    always @(posedge data_clk or negedge rst_n) begin
+    // Factor window
+    wire window_clk;
+
+    clock_gate u_window_gate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (pass_start | (stage[3] & c1_active)),
+        .test_en (test_en),
+        .gclk    (window_clk)
+    );
+
+    always @(posedge window_clk or negedge rst_n) begin
         if (!rst_n) begin
             l1_now_re  <= 12'sd0;
             l1_now_im  <= 12'sd0;
@@ -467,7 +549,17 @@ module eq_subst #(
     end
 
     // Operand registers
-    always @(posedge data_clk or negedge rst_n) begin
+    wire mac_clk;
+
+    clock_gate u_mac_gate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (c1_active & (stage[3] | stage[5] | stage[6])),
+        .test_en (test_en),
+        .gclk    (mac_clk)
+    );
+
+    always @(posedge mac_clk or negedge rst_n) begin
         if (!rst_n) begin
             mac_a_re   <= 16'sd0;
             mac_a_im   <= 16'sd0;
@@ -506,12 +598,57 @@ module eq_subst #(
     wire               xq_re_over = ~((&xq_re_top[23:15]) | ~(|xq_re_top[23:15]));
     wire               xq_im_over = ~((&xq_im_top[23:15]) | ~(|xq_im_top[23:15]));
 
-    always @(posedge data_clk or negedge rst_n) begin
+    // Step results, one gate per stage
+    wire wr_clk;
+    wire xq_clk;
+    wire x0_clk;
+
+    clock_gate u_wr_gate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (c1_active & stage[4]),
+        .test_en (test_en),
+        .gclk    (wr_clk)
+    );
+
+    clock_gate u_xq_gate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (c1_active & stage[7]),
+        .test_en (test_en),
+        .gclk    (xq_clk)
+    );
+
+    clock_gate u_x0_gate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (pass_start | (c1_active & stage[8])),
+        .test_en (test_en),
+        .gclk    (x0_clk)
+    );
+
+    always @(posedge wr_clk or negedge rst_n) begin
         if (!rst_n) begin
-            wr_re      <= 29'sd0;
-            wr_im      <= 29'sd0;
-            xq_re      <= 32'sd0;
-            xq_im      <= 32'sd0;
+            wr_re <= 29'sd0;
+            wr_im <= 29'sd0;
+        end else if (!pass_start & c1_active & stage[4]) begin
+            wr_re <= mac_re[28:0];
+            wr_im <= mac_im[28:0];
+        end
+    end
+
+    always @(posedge xq_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            xq_re <= 32'sd0;
+            xq_im <= 32'sd0;
+        end else if (!pass_start & c1_active & stage[7]) begin
+            xq_re <= mac_re;
+            xq_im <= mac_im;
+        end
+    end
+
+    always @(posedge x0_clk or negedge rst_n) begin
+        if (!rst_n) begin
             x0_next_re <= 16'sd0;
             x0_next_im <= 16'sd0;
             x0_far_re  <= 16'sd0;
@@ -521,21 +658,11 @@ module eq_subst #(
             x0_next_im <= 16'sd0;
             x0_far_re  <= 16'sd0;
             x0_far_im  <= 16'sd0;
-        end else if (c1_active) begin
-            if (stage[4]) begin
-                wr_re <= mac_re[28:0];
-                wr_im <= mac_im[28:0];
-            end
-            if (stage[7]) begin
-                xq_re <= mac_re;
-                xq_im <= mac_im;
-            end
-            if (stage[8]) begin
-                x0_next_re <= xq_re_over ? {xq_re_top[23], {15{~xq_re_top[23]}}} : xq_re_top[15:0];
-                x0_next_im <= xq_im_over ? {xq_im_top[23], {15{~xq_im_top[23]}}} : xq_im_top[15:0];
-                x0_far_re  <= x0_next_re;
-                x0_far_im  <= x0_next_im;
-            end
+        end else if (c1_active & stage[8]) begin
+            x0_next_re <= xq_re_over ? {xq_re_top[23], {15{~xq_re_top[23]}}} : xq_re_top[15:0];
+            x0_next_im <= xq_im_over ? {xq_im_top[23], {15{~xq_im_top[23]}}} : xq_im_top[15:0];
+            x0_far_re  <= x0_next_re;
+            x0_far_im  <= x0_next_im;
         end
     end
 
@@ -559,17 +686,32 @@ module eq_subst #(
     wire [15:0] s0_re = stream_pilot ? (stream_negative ? -PILOT_SOFT : PILOT_SOFT) : map_level(x0_next_re, qam16);
     wire [15:0] s0_im = stream_pilot ? 16'd0 : map_level(x0_next_im, qam16);
 
+    wire soft_load = (stage[9] & c1_active) | (stage[3] & c2_active);
+    wire soft_clk;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             soft_valid <= 1'b0;
-            soft_data  <= 32'd0;
         end else begin
-            soft_valid <= (stage[9] & c1_active) | (stage[3] & c2_active);
-            if (stage[9] & c1_active) begin
-                soft_data <= {s0_re, s0_im};
-            end else if (stage[3] & c2_active) begin
-                soft_data <= vec_word;
-            end
+            soft_valid <= soft_load;
+        end
+    end
+
+    clock_gate u_soft_gate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (soft_load),
+        .test_en (test_en),
+        .gclk    (soft_clk)
+    );
+
+    always @(posedge soft_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            soft_data <= 32'd0;
+        end else if (stage[9] & c1_active) begin
+            soft_data <= {s0_re, s0_im};
+        end else if (stage[3] & c2_active) begin
+            soft_data <= vec_word;
         end
     end
 

@@ -167,7 +167,12 @@ module vesoul_eq (
     reg  [3:0]  in_first;
     reg  [7:0]  in_symbol;
     reg  [95:0] in_data;
+    integer     s;
 
+    // A stream's other pins are taken only with its valid, as the
+    // interface allows, so that an idle stream's data does not toggle
+    // the input path. No register can foresee the pin, so these
+    // registers hold rather than sit behind a gate.
     always @(posedge eq_clk or negedge rst_n) begin
         if (!rst_n) begin
             in_valid  <= 4'd0;
@@ -175,10 +180,14 @@ module vesoul_eq (
             in_symbol <= 8'd0;
             in_data   <= 96'd0;
         end else begin
-            in_valid  <= pin_valid;
-            in_first  <= pin_first;
-            in_symbol <= pin_symbol;
-            in_data   <= pin_data;
+            in_valid <= pin_valid;
+            for (s = 0; s < 4; s = s + 1) begin
+                if (pin_valid[s]) begin
+                    in_first[s]         <= pin_first[s];
+                    in_symbol[2*s +: 2] <= pin_symbol[2*s +: 2];
+                    in_data[24*s +: 24] <= pin_data[24*s +: 24];
+                end
+            end
         end
     end
 
@@ -206,6 +215,7 @@ module vesoul_eq (
     eq_seq u_seq (
         .clk           (eq_clk),
         .rst_n         (rst_n),
+        .test_en       (scan_en),
         .in_valid      (in_valid),
         .in_first      (in_first),
         .in_symbol     (in_symbol),
@@ -244,14 +254,33 @@ module vesoul_eq (
     reg  [3:0]  stream_wbuf;
     reg  [95:0] stream_data;
 
+    wire        stream_clk;
+
     always @(posedge eq_clk or negedge rst_n) begin
         if (!rst_n) begin
             stream_valid <= 4'd0;
+        end else begin
+            stream_valid <= in_valid & gate;
+        end
+    end
+
+    // The stage is clocked only with a beat on some stream. With every
+    // in_valid low, every stream_valid is low in the next cycle, so the
+    // held first, wbuf and data bits are not used.
+    clock_gate u_stream_gate (
+        .clk     (eq_clk),
+        .rst_n   (rst_n),
+        .en      (|in_valid),
+        .test_en (scan_en),
+        .gclk    (stream_clk)
+    );
+
+    always @(posedge stream_clk or negedge rst_n) begin
+        if (!rst_n) begin
             stream_first <= 4'd0;
             stream_wbuf  <= 4'd0;
             stream_data  <= 96'd0;
         end else begin
-            stream_valid <= in_valid & gate;
             stream_first <= in_first;
             stream_wbuf  <= gate_wbuf;
             stream_data  <= in_data;
@@ -270,23 +299,41 @@ module vesoul_eq (
     reg         soft_valid_s;
     reg  [31:0] soft_data_s;
 
+    wire        soft_clk_s;
+
     always @(posedge eq_clk or negedge rst_n) begin
         if (!rst_n) begin
             cmd_start    <= 1'b0;
-            cmd_pass     <= 2'd0;
-            cmd_rbuf     <= 1'b0;
-            cmd_symbol   <= 2'd0;
-            cmd_period   <= 8'd0;
             soft_valid_s <= 1'b0;
-            soft_data_s  <= 32'd0;
         end else begin
             cmd_start    <= seq_start;
-            cmd_pass     <= seq_pass;
-            cmd_rbuf     <= seq_rbuf;
-            cmd_symbol   <= seq_symbol;
-            cmd_period   <= seq_period;
             soft_valid_s <= soft_valid;
-            soft_data_s  <= soft_data;
+        end
+    end
+
+    // The command fields change only with seq_start and the soft data
+    // only with soft_valid, so a closed gate never holds a stale copy.
+    clock_gate u_soft_gate_s (
+        .clk     (eq_clk),
+        .rst_n   (rst_n),
+        .en      (soft_valid | seq_start),
+        .test_en (scan_en),
+        .gclk    (soft_clk_s)
+    );
+
+    always @(posedge soft_clk_s or negedge rst_n) begin
+        if (!rst_n) begin
+            cmd_pass    <= 2'd0;
+            cmd_rbuf    <= 1'b0;
+            cmd_symbol  <= 2'd0;
+            cmd_period  <= 8'd0;
+            soft_data_s <= 32'd0;
+        end else begin
+            cmd_pass    <= seq_pass;
+            cmd_rbuf    <= seq_rbuf;
+            cmd_symbol  <= seq_symbol;
+            cmd_period  <= seq_period;
+            soft_data_s <= soft_data;
         end
     end
 
@@ -340,22 +387,16 @@ module vesoul_eq (
             wire [111:0] gram_data;
             wire         stat_warm;
             wire         stat_busy;
+            wire         fft_clk_p;
+            wire         soft_clk_p;
             wire         gram_clk_p;
             wire         gram_clk_q;
 
             always @(posedge eq_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     fft_valid_p  <= 1'b0;
-                    fft_first_p  <= 1'b0;
-                    fft_data_p   <= 24'd0;
-                    wbuf_p       <= 1'b0;
                     start_p      <= 1'b0;
-                    pass_p       <= 2'd0;
-                    rbuf_p       <= 1'b0;
-                    symbol_p     <= 2'd0;
-                    period_p     <= 8'd0;
                     soft_valid_p <= 1'b0;
-                    soft_data_p  <= 32'd0;
                     gram_valid_p <= 1'b0;
                     warm_p       <= 1'b0;
                     busy_p       <= 1'b0;
@@ -364,22 +405,63 @@ module vesoul_eq (
                     busy_q       <= 1'b0;
                 end else begin
                     fft_valid_p  <= stream_valid[b];
-                    fft_first_p  <= stream_first[b];
-                    fft_data_p   <= stream_data[24*b +: 24];
-                    wbuf_p       <= stream_wbuf[b];
                     start_p      <= cmd_start;
-                    pass_p       <= cmd_pass;
-                    rbuf_p       <= cmd_rbuf;
-                    symbol_p     <= cmd_symbol;
-                    period_p     <= cmd_period;
                     soft_valid_p <= soft_valid_s;
-                    soft_data_p  <= soft_data_s;
                     gram_valid_p <= gram_valid;
                     warm_p       <= stat_warm;
                     busy_p       <= stat_busy;
                     gram_valid_q <= gram_valid_p;
                     warm_q       <= warm_p;
                     busy_q       <= busy_p;
+                end
+            end
+
+            // Stream beat to the partition, clocked only with a beat.
+            // fft_valid_p travels with it, and the partition takes
+            // fft_first, fft_data and seq_wbuf only with fft_valid.
+            clock_gate u_fft_gate_p (
+                .clk     (eq_clk),
+                .rst_n   (rst_n),
+                .en      (stream_valid[b]),
+                .test_en (scan_en),
+                .gclk    (fft_clk_p)
+            );
+
+            always @(posedge fft_clk_p or negedge rst_n) begin
+                if (!rst_n) begin
+                    fft_first_p <= 1'b0;
+                    fft_data_p  <= 24'd0;
+                    wbuf_p      <= 1'b0;
+                end else begin
+                    fft_first_p <= stream_first[b];
+                    fft_data_p  <= stream_data[24*b +: 24];
+                    wbuf_p      <= stream_wbuf[b];
+                end
+            end
+
+            // Command fields and soft data, which change only with
+            // cmd_start and soft_valid_s
+            clock_gate u_soft_gate_p (
+                .clk     (eq_clk),
+                .rst_n   (rst_n),
+                .en      (soft_valid_s | cmd_start),
+                .test_en (scan_en),
+                .gclk    (soft_clk_p)
+            );
+
+            always @(posedge soft_clk_p or negedge rst_n) begin
+                if (!rst_n) begin
+                    pass_p      <= 2'd0;
+                    rbuf_p      <= 1'b0;
+                    symbol_p    <= 2'd0;
+                    period_p    <= 8'd0;
+                    soft_data_p <= 32'd0;
+                end else begin
+                    pass_p      <= cmd_pass;
+                    rbuf_p      <= cmd_rbuf;
+                    symbol_p    <= cmd_symbol;
+                    period_p    <= cmd_period;
+                    soft_data_p <= soft_data_s;
                 end
             end
 
@@ -732,43 +814,47 @@ module vesoul_eq (
     // Pass S writes through eq_ldl, and the cancellation passes read and
     // write through eq_subst. The two never overlap.
     sram_512x64 u_fact_even (
-        .clk   (eq_clk),
-        .rst_n (rst_n),
-        .en    (ldl_fact_even_en | sub_fact_even_en),
-        .we    (ldl_fact_even_en),
-        .addr  (ldl_fact_even_en ? ldl_fact_addr : sub_fact_addr),
-        .wdata (ldl_fact_wdata),
-        .rdata (fact_even_rdata)
+        .clk     (eq_clk),
+        .rst_n   (rst_n),
+        .test_en (scan_en),
+        .en      (ldl_fact_even_en | sub_fact_even_en),
+        .we      (ldl_fact_even_en),
+        .addr    (ldl_fact_even_en ? ldl_fact_addr : sub_fact_addr),
+        .wdata   (ldl_fact_wdata),
+        .rdata   (fact_even_rdata)
     );
 
     sram_512x64 u_fact_odd (
-        .clk   (eq_clk),
-        .rst_n (rst_n),
-        .en    (ldl_fact_odd_en | sub_fact_odd_en),
-        .we    (ldl_fact_odd_en),
-        .addr  (ldl_fact_odd_en ? ldl_fact_addr : sub_fact_addr),
-        .wdata (ldl_fact_wdata),
-        .rdata (fact_odd_rdata)
+        .clk     (eq_clk),
+        .rst_n   (rst_n),
+        .test_en (scan_en),
+        .en      (ldl_fact_odd_en | sub_fact_odd_en),
+        .we      (ldl_fact_odd_en),
+        .addr    (ldl_fact_odd_en ? ldl_fact_addr : sub_fact_addr),
+        .wdata   (ldl_fact_wdata),
+        .rdata   (fact_odd_rdata)
     );
 
     sram_512x32 u_vec_even (
-        .clk   (eq_clk),
-        .rst_n (rst_n),
-        .en    (ldl_vec_even_en | sub_vec_even_en),
-        .we    (ldl_vec_even_en | sub_vec_even_we),
-        .addr  (ldl_vec_even_en ? ldl_vec_addr : sub_vec_even_addr),
-        .wdata (ldl_vec_even_en ? ldl_vec_wdata : sub_vec_even_wdata),
-        .rdata (vec_even_rdata)
+        .clk     (eq_clk),
+        .rst_n   (rst_n),
+        .test_en (scan_en),
+        .en      (ldl_vec_even_en | sub_vec_even_en),
+        .we      (ldl_vec_even_en | sub_vec_even_we),
+        .addr    (ldl_vec_even_en ? ldl_vec_addr : sub_vec_even_addr),
+        .wdata   (ldl_vec_even_en ? ldl_vec_wdata : sub_vec_even_wdata),
+        .rdata   (vec_even_rdata)
     );
 
     sram_512x32 u_vec_odd (
-        .clk   (eq_clk),
-        .rst_n (rst_n),
-        .en    (ldl_vec_odd_en | sub_vec_odd_en),
-        .we    (ldl_vec_odd_en | sub_vec_odd_we),
-        .addr  (ldl_vec_odd_en ? ldl_vec_addr : sub_vec_odd_addr),
-        .wdata (ldl_vec_odd_en ? ldl_vec_wdata : sub_vec_odd_wdata),
-        .rdata (vec_odd_rdata)
+        .clk     (eq_clk),
+        .rst_n   (rst_n),
+        .test_en (scan_en),
+        .en      (ldl_vec_odd_en | sub_vec_odd_en),
+        .we      (ldl_vec_odd_en | sub_vec_odd_we),
+        .addr    (ldl_vec_odd_en ? ldl_vec_addr : sub_vec_odd_addr),
+        .wdata   (ldl_vec_odd_en ? ldl_vec_wdata : sub_vec_odd_wdata),
+        .rdata   (vec_odd_rdata)
     );
 
     // Protection attributes are accepted and not checked, and the top's
