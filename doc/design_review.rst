@@ -413,3 +413,75 @@ Rule of section 10.4 on both netlists          search        No pclk flop is cle
 
 The metastable state itself, power-up with pclk starting after the release,
 the gate-level sweeps and the proofs were not run in the review.
+
+----------------------------------
+5. Review of the Clock Gating Plan
+----------------------------------
+
+The clock gating of Release 2.0 (section 16 of the specification) was
+reviewed against the requirements, the specification, the plan of each
+level with its duty table, and the RTL that implements it. The review
+rebuilt every enable from the RTL, worked the first cycle of a pass, the
+reset release and scan shift through both levels of nesting, recomputed the
+enable budget at the slow corner and the power estimate, and ran the
+workload on a copy of the RTL with the new gates forced open. R1 to R6 are
+its findings.
+
+The findings are listed in the following table.
+
++--------+--------------------------------------------+------------+----------------------------------------+----------------------------------------+
+| ID     | Failing case                               | Severity   | Fix                                    | Covered by                             |
++========+============================================+============+========================================+========================================+
+| R1     | No test notices a gate that never closes.  | medium     | Every gate has a duty limit, its       | make gating-report in make signoff, on |
+|        | With every gate of this release forced     |            | planned duty on the workload plus      | the sign-off's activity of each level; |
+|        | open and the older gates as they were, the |            | 0.002                                  | its cases fail on a limit below the    |
+|        | workload run still passes with 13,825      |            | (``constraints/gate_duty.toml``), and  | measured duty and on a stale entry.    |
+|        | cycles a symbol. A widened enable changes  |            | the gating report fails on a gate      |                                        |
+|        | no port behaviour, only power              |            | above its limit, an unlisted gate or   |                                        |
+|        | (``u_band.u_gate_window`` held open costs  |            | an entry that matches nothing.         |                                        |
+|        | about 2.4 mW).                             |            |                                        |                                        |
++--------+--------------------------------------------+------------+----------------------------------------+----------------------------------------+
+| R2     | Hold at the SRAM inputs. The launchers of  | medium     | None in the design. The flow repairs   | make sram-hold on the first layouts of |
+|        | A_DIN and A_ADDR move from the free clock  |            | hold at both corners, and the SRAM     | commit 134ad28: A_DIN hold slack 0.089 |
+|        | to gates, and each SRAM's clock advance is |            | hold check times every SRAM input.     | ns fast and 0.178 ns slow in the       |
+|        | taken against the mean register latency. A |            |                                        | partition, A_ADDR 0.193 ns, pass.      |
+|        | launcher 41 ps earlier than the mean at    |            |                                        |                                        |
+|        | the top, or 114 ps in the partition, would |            |                                        |                                        |
+|        | break A_DIN hold at the fast corner.       |            |                                        |                                        |
++--------+--------------------------------------------+------------+----------------------------------------+----------------------------------------+
+| R3     | Hold into nested gates. A path from a      | medium     | None in the design. Hold is repaired   | Sign-off timing of the first layouts:  |
+|        | free-clock register (``soft_data_q``,      |            | with the scan enable free and checked  | hold slack +0.117 ns (partition, func, |
+|        | ``pass_start``, ``fft_data_q``) into a     |            | at both levels and flat. The hold      | fast), +0.018 ns (partition, shift,    |
+|        | register behind two gates sees up to two   |            | buffers rose to 1.61% of the cell area | fast, a removal check from eq_rst_n),  |
+|        | gate delays (0.05 to 0.17 ns each) of skew |            | in the partition and 5.57% at the top  | +0.105 ns (top); flat timing hold      |
+|        | that the tree builder may not balance,     |            | (limit 10%).                           | +0.067 ns.                             |
+|        | against 0.10 to 0.15 ns of hold margin at  |            |                                        |                                        |
+|        | the fast corner, in func and in shift.     |            |                                        |                                        |
++--------+--------------------------------------------+------------+----------------------------------------+----------------------------------------+
+| R4     | Planted faults. The patch of R14 no longer | medium     | The five patches were written again    | The sign-off's faults check of the     |
+|        | applied after the fold (the clear and      |            | against the current sources and apply  | top.                                   |
+|        | launch words grew), and the gating moved   |            | without fuzz.                          |                                        |
+|        | the context of R10, R12, R13 and R15,      |            |                                        |                                        |
+|        | which applied only with fuzz.              |            |                                        |                                        |
++--------+--------------------------------------------+------------+----------------------------------------+----------------------------------------+
+| R5     | The estimate counted 5.1 uW of clock power | low        | Section 16.6 of the specification      | The sign-off's power check: 16.57 mW   |
+|        | a flop, which is the mean total power of a |            | restates the estimate (partition 16.0  | for the partition and 15.8 mW for the  |
+|        | flop. A fit over the register groups gives |            | to 18.0 mW, top's own cells 17.8 to    | top's own cells on the first layouts.  |
+|        | 4.3 uW per unit of duty and 9.8 uW per     |            | 20.7 mW, block 82 to 93 mW), all       |                                        |
+|        | toggle, and the two plans differed on the  |            | within the goals.                      |                                        |
+|        | tree share (1.7 against 1.2 uW a flop).    |            |                                        |                                        |
++--------+--------------------------------------------+------------+----------------------------------------+----------------------------------------+
+| R6     | Documents: the interface section cited for | low        | Corrected in the specification. The    | None (documents).                      |
+|        | the input hold was 3 (the output stream),  |            | plan's wording did not reach the       |                                        |
+|        | not 2; section 10.6 still counted 31 gate  |            | documents.                             |                                        |
+|        | latches, now 182; the plan said that the   |            |                                        |                                        |
+|        | 512x32 wrapper already had a read gate.    |            |                                        |                                        |
++--------+--------------------------------------------+------------+----------------------------------------+----------------------------------------+
+
+Every enable covers the load conditions of its registers and is formed from
+registers outside its own gate, and the nested enables come from registers
+of the busy region, which stop together with their outer gate. Every
+register that loads in the first cycle of a pass, at a first beat or at a
+reset release gets its edge. No synchronizer, ``pclk`` register or
+crossing word is gated. The deepest enables arrive at about 2 ns against a
+budget of 6.7 to 7.6 ns. These were checked without a fault.

@@ -1049,7 +1049,7 @@ rule.
 |                      |                                | therefore never read.                       |
 +----------------------+--------------------------------+---------------------------------------------+
 | Clock gate enables   | enables cleared by             | The gate's latch holds only the enable of   |
-| (31 gates)           | ``eq_rst_n``, and              | the current cycle. ``reset_open`` holds the |
+| (182 gates)          | ``eq_rst_n``, and              | the current cycle. ``reset_open`` holds the |
 |                      | ``reset_open``, into the latch | gate open from the fall, and every register |
 |                      | of each sg13g2_slgcp_1         | behind a gate is cleared by the same reset, |
 |                      |                                | so a clock pulse that the fall cuts or      |
@@ -1510,10 +1510,11 @@ Other logic            5.72                4.20
 Total                  25.50               32.52
 =====================  ==================  ==================
 
-The flops dominate, and their power is clock power. A scan flop clocked in
-every cycle at 118 MHz takes about 5.1 uW with no data change, and each
-data toggle per cycle adds about 4.3 uW. The clock tree takes about 1.7 uW
-for each flop that it serves. In the partition 2,285 flops sit behind the
+The flops dominate, and most of their power is clock power. A fit over the
+register groups gives about 4.3 uW for a scan flop clocked in every cycle at
+118 MHz with no data change, and about 9.8 uW more for each data toggle per
+cycle. The flops took 5.1 uW each on average. The clock tree takes about
+1.7 uW for each flop that it serves. In the partition 2,285 flops sit behind the
 ``busy`` gate, open in 0.924 of the cycles, and the other 555 on the free
 clock. At the top 3,303 flops sit behind gates of mean duty 0.64.
 
@@ -1685,7 +1686,7 @@ Gate                                  Flops           Enable                    
 The FFT input registers ``in_data``, ``in_first`` and ``in_symbol`` now
 load a stream only with its valid pin, through a hold multiplexer, because
 no register foresees that pin. The interface samples these pins only with
-their valid (interface description, section 3), so no port behaviour
+their valid (interface description, section 2), so no port behaviour
 changes, and every later stage of the input path, the partition's
 ``fft_data_q`` among them, sees new data only with a beat. The top's
 registers in front of the partition inputs ``fft_*``, ``seq_*`` and
@@ -1696,24 +1697,31 @@ crossing words and the ``pclk`` domain are not gated.
 16.6 Estimate
 ~~~~~~~~~~~~~
 
-A flop moved from a clock of duty d0 to a gate of duty d saves about
-(d0 - d) x 5.1 uW in the flop and up to (d0 - d) x 1.7 uW in the tree
-below the gate. Each gate costs about 12 uW. The estimate of each level is
-given in the following table. The lower figure counts the tree share in
-full, the upper leaves it out.
+The estimate takes a flop's power as about 4.3 uW for each unit of clock
+duty plus about 9.8 uW for each data toggle per cycle, a fit over the 182
+register groups of Release 1.2 (the review in section 5 of the design
+review corrected a first estimate that counted 5.1 uW of clock power a
+flop, which is the mean total). A flop moved from a clock of duty d0 to a
+gate of duty d saves (d0 - d) x 4.3 uW, and at most its own measured power,
+plus up to (d0 - d) x 1.7 uW in the tree below the gate. Each gate costs
+about 12 uW. The estimate of each level and the first figure of the
+layouts are given in the following table. The lower end of each estimate
+counts the tree share in full, the upper leaves it out.
 
-=======================  ============  ===============  ===========
-Level                    Release 1.2   Estimate         Goal
-=======================  ============  ===============  ===========
-``eq_branch``            25.5 mW       14.4 to 17.2 mW  20.0 mW
-``vesoul_eq`` own cells  32.5 mW       16 to 21 mW      about 25 mW
-``vesoul_eq`` block      134.55 mW     74 to 90 mW      105.0 mW
-=======================  ============  ===============  ===========
+=======================  ============  ===============  ============  ===========
+Level                    Release 1.2   Estimate         First layout  Goal
+=======================  ============  ===============  ============  ===========
+``eq_branch``            25.5 mW       16.0 to 18.0 mW  16.57 mW      20.0 mW
+``vesoul_eq`` own cells  32.5 mW       17.8 to 20.7 mW  15.8 mW       about 25 mW
+``vesoul_eq`` block      134.55 mW     82 to 93 mW      82.1 mW       105.0 mW
+=======================  ============  ===============  ============  ===========
 
 The estimate leaves the combinational power as it was, although the held
-operands and input path remove part of its toggling, and counts no change
-in data toggles of the flops. The figures of the layouts are in the
-run record of the power recovery.
+operands and the input path remove part of its toggling. The first layout's
+figures are the sign-off's power check on the first layouts of commit
+134ad28 (the top's own cells alone, with the partitions at the partition's
+figure in the block's line), and the run record of the power recovery gives
+the figures of the release.
 
 -------------------
 17. Release History
