@@ -295,12 +295,29 @@ signoff: signoff-layouts
 
 # Resets swept across pclk edges in a timed simulation of the routed
 # top, at both corners, on the timing checks' parasitics.
-.PHONY: reset-sweeps
+# A point passes when its outcome is clean or consistent, and fails when
+# it is mixed, inconsistent or unknown.
+SWEEP_TABLES ?= $(foreach corner,slow fast,$(foreach table,c1_delays c1_xgen c4_delays c4_xgen,$(BUILD)/reset_sweep/$(corner)/$(table).txt))
+
+.PHONY: reset-sweeps reset-sweep-verdict
 reset-sweeps:
 	$(MAKE) --no-print-directory timing-parasitics
 	for corner in slow fast; do \
 	    $(MAKE) --no-print-directory reset-sweep SWEEP_CORNER=$$corner || exit 1; \
 	done
+	$(MAKE) --no-print-directory reset-sweep-verdict
+
+reset-sweep-verdict:
+	@status=0; \
+	for table in $(SWEEP_TABLES); do \
+	    test -s $$table || { echo "reset-sweeps: $$table is missing"; status=1; continue; }; \
+	    total=$$(awk '$$1 ~ /^(clean-launch|clean-no-launch|mixed|consistent|inconsistent|X)$$/ && NF >= 2 {n += $$2} END {print n + 0}' $$table); \
+	    bad=$$(awk '$$1 ~ /^(mixed|inconsistent|X)$$/ && NF >= 2 {n += $$2} END {print n + 0}' $$table); \
+	    [ "$$total" -gt 0 ] || { echo "reset-sweeps: no outcome counts in $$table"; status=1; continue; }; \
+	    echo "reset-sweeps: $$table: $$bad of $$total points mixed, inconsistent or unknown"; \
+	    [ "$$bad" -eq 0 ] || status=1; \
+	done; \
+	exit $$status
 
 # --------------------------------------------------------------
 # Release
@@ -334,7 +351,7 @@ release-top:
 # mutants last. The proofs of the crossing run in the whole sign-off, so
 # that CI stays under 20 minutes.
 CI_STEPS := synth pnr-branch-gpl check-placed-branch pnr-branch-check audit \
-            reset-crossings-cases model-cases equiv-branch early-branch early-top bench
+            reset-crossings-cases model-cases gating-report-cases equiv-branch early-branch early-top bench
 
 ci: versions
 	@for step in $(CI_STEPS); do \

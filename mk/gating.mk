@@ -12,6 +12,7 @@ GATING_BRANCH_POWER    ?= $(BUILD)/signoff/eq_branch/power/instances.tsv
 GATING_TOP_NETLIST     ?= $(BUILD)/pnr/vesoul_eq/routed.v
 GATING_TOP_ACTIVITY    ?= $(BUILD)/signoff/vesoul_eq/activity/activity.tcl
 GATING_TOP_POWER       ?= $(BUILD)/signoff/vesoul_eq/power/instances.tsv
+GATING_LIMITS          ?= constraints/gate_duty.toml
 
 .PHONY: gating-report gating-report-branch gating-report-top \
         power-breakdown power-breakdown-branch power-breakdown-top gating-report-cases
@@ -45,7 +46,7 @@ gating_run  = $(call need_files,$(GATING_NETLIST) $(2)); \
 # --------------------------------------------------------------
 
 gating-report-branch gating-report-top:
-	@$(call gating_run,gating_report,$(GATING_ACTIVITY),--activity $(GATING_ACTIVITY))
+	@$(call gating_run,gating_report,$(GATING_ACTIVITY) $(GATING_LIMITS),--activity $(GATING_ACTIVITY) --limits $(GATING_LIMITS))
 
 gating-report: gating-report-branch gating-report-top
 
@@ -63,10 +64,14 @@ power-breakdown: power-breakdown-branch power-breakdown-top
 # Cases
 # --------------------------------------------------------------
 
-# The good case must print every line of expected.txt for its script.
-# A malformed activity file fails both scripts, and an activity without
-# the gate's GATE pin fails the gating report, each without a table.
+# Every run must print the lines of expected.txt listed for it, and the
+# good and limit runs must have some. The good runs and limits_pass must
+# pass. A malformed activity file fails both scripts, and an activity
+# without the gate's GATE pin fails the gating report, each without a
+# table. The other limit runs fail on their verdict after the tables.
 GATING_CASE_RUNS := gating_report:good gating_report:malformed gating_report:no_gate_pin \
+                    gating_report:limits_pass gating_report:limits_low gating_report:limits_unmatched \
+                    gating_report:limits_twice gating_report:limits_unlisted \
                     power_breakdown:good power_breakdown:malformed
 
 gating-report-cases:
@@ -77,28 +82,31 @@ gating-report-cases:
 	for run in $(GATING_CASE_RUNS); do \
 	    script=$${run%%:*}; name=$${run#*:}; out=$(GATING_DIR)/cases/$$script.$$name; \
 	    case $$name in \
-	        good)        activity=$(GATING_CASES)/activity.tcl ;; \
 	        malformed)   activity=$(GATING_CASES)/malformed.tcl ;; \
 	        no_gate_pin) activity=$(GATING_DIR)/cases/no_gate_pin.tcl ;; \
+	        *)           activity=$(GATING_CASES)/activity.tcl ;; \
 	    esac; \
 	    options="--activity $$activity"; \
+	    case $$name in limits_*) options="$$options --limits $(GATING_CASES)/$$name.toml" ;; esac; \
 	    if [ $$script = power_breakdown ]; then options="$$options --power $(GATING_CASES)/instances.tsv"; fi; \
 	    status=0; \
 	    python3 scripts/$$script.py --level gating_case --netlist $(GATING_CASES)/netlist.v $$options \
 	        --out $$out > $$out.txt 2>&1 || status=$$?; \
 	    verdict=pass; \
-	    if [ $$name = good ]; then \
-	        [ $$status -eq 0 ] || verdict=FAIL; \
-	        while read -r owner pattern; do \
-	            if [ "$$owner" = $$script ] && ! grep -Eq -- "$$pattern" $$out.txt; then \
-	                verdict=FAIL; echo "  no line '$$pattern'"; \
-	            fi; \
-	        done < $(GATING_CASES)/expected.txt; \
-	    elif [ $$status -eq 0 ] || [ -e $$out ]; then \
-	        verdict=FAIL; \
-	    fi; \
+	    case $$name in \
+	        good|limits_pass) [ $$status -eq 0 ] || verdict=FAIL ;; \
+	        limits_*)         [ $$status -ne 0 ] || verdict=FAIL ;; \
+	        *)                { [ $$status -ne 0 ] && [ ! -e $$out ]; } || verdict=FAIL ;; \
+	    esac; \
+	    lines=0; \
+	    while read -r owner pattern; do \
+	        [ "$$owner" = $$script.$$name ] || continue; \
+	        lines=$$((lines + 1)); \
+	        grep -Eq -- "$$pattern" $$out.txt || { verdict=FAIL; echo "  no line '$$pattern'"; }; \
+	    done < $(GATING_CASES)/expected.txt; \
+	    case $$name in good|limits_*) [ $$lines -gt 0 ] || verdict=FAIL ;; esac; \
 	    [ $$verdict = pass ] || failed=1; \
-	    printf '%-28s exit %s  %s  %s\n' $$script.$$name $$status $$verdict \
+	    printf '%-32s exit %s  %s  %s\n' $$script.$$name $$status $$verdict \
 	        "$$(grep -E '^[a-z_]+: ' $$out.txt | head -n 1)"; \
 	done; \
 	echo "gating_report_cases: $$([ $$failed -eq 0 ] && echo pass || echo FAIL)"; \

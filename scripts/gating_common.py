@@ -7,8 +7,9 @@ import math
 import os
 import re
 import sys
+import tomllib
 
-from reset_crossings import Stop, group_of, read_netlist
+from reset_crossings import Stop, glob, group_of, read_netlist
 
 GATE     = re.compile(r"sg13g2_s?lgcp_\d+$")
 FLOP     = re.compile(r"sg13g2_s?df\w+$")
@@ -21,6 +22,7 @@ PHYSICAL = re.compile(r"sg13g2_(fill|decap|antennanp)\w*$")
 OUTPUT_PINS = re.compile(r"(X|Y|Z|Q|Q_N|GCLK|L_HI|L_LO|A_DOUT\[\d+\])$")
 
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+LIMIT_KEYS    = {"name", "level", "max_duty", "reason"}
 
 
 def kind_of(cell):
@@ -111,6 +113,34 @@ def read_power(path):
     if not rows:
         raise Stop("%s holds no instances" % path)
     return rows
+
+
+# --------------------------------------------------------------
+# Duty limits
+# --------------------------------------------------------------
+
+def read_limits(path, level):
+    need(path)
+    try:
+        with open(path, "rb") as handle:
+            data = tomllib.load(handle)
+    except (tomllib.TOMLDecodeError, UnicodeDecodeError) as error:
+        raise Stop("%s: %s" % (path, error))
+    if set(data) != {"gate"} or not isinstance(data["gate"], list):
+        raise Stop("%s: expected only [[gate]] entries, found %s" % (path, ", ".join(sorted(data)) or "nothing"))
+    entries = []
+    for number, entry in enumerate(data["gate"], 1):
+        where = "%s: gate entry %d" % (path, number)
+        if not isinstance(entry, dict) or set(entry) != LIMIT_KEYS:
+            raise Stop("%s must hold exactly %s" % (where, ", ".join(sorted(LIMIT_KEYS))))
+        if not all(isinstance(entry[key], str) and entry[key].strip() for key in ("name", "level", "reason")):
+            raise Stop("%s: name, level and reason must be non-empty strings" % where)
+        limit = entry["max_duty"]
+        if isinstance(limit, bool) or not isinstance(limit, (int, float)) or not 0 <= limit <= 1:
+            raise Stop("%s: max_duty must be a number from 0 to 1" % where)
+        if entry["level"] == level:
+            entries.append(dict(entry, number=number))
+    return entries
 
 
 # --------------------------------------------------------------

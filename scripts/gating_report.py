@@ -8,7 +8,7 @@ import math
 import os
 from collections import Counter
 
-from gating_common import Activity, Clocks, Level, Stop, aligned, figure, group_of, run, write_csv
+from gating_common import Activity, Clocks, Level, Stop, aligned, figure, glob, group_of, read_limits, run, write_csv
 
 
 def registers(flops):
@@ -16,11 +16,38 @@ def registers(flops):
     return ["%s x%d" % (group, count) for group, count in sorted(counts.items(), key=lambda item: (-item[1], item[0]))]
 
 
+def limit_text(value):
+    digits = next((digits for digits in range(3, 6) if abs(round(value, digits) - value) < 1e-12), 6)
+    return "%.*f" % (digits, value)
+
+
+def check_limits(rows, entries):
+    """Misses as gate or entry, kind and detail."""
+    misses = []
+    used = Counter()
+    for row in rows:
+        found = [entry for entry in entries if glob(entry["name"], row["gate"])]
+        used.update(entry["number"] for entry in found)
+        if len(found) > 1:
+            misses.append([row["gate"], "matched twice", ", ".join(entry["name"] for entry in found)])
+        elif not found:
+            misses.append([row["gate"], "unlisted", "no entry of this level"])
+        else:
+            row["limit"] = found[0]["max_duty"]
+            if not row["duty"] <= row["limit"]:
+                misses.append([row["gate"], "over limit", "%s > %s (%s)" % (figure(row["duty"], 4), limit_text(row["limit"]), found[0]["name"])])
+    for entry in entries:
+        if not used[entry["number"]]:
+            misses.append([entry["name"], "matches no gate", "entry %d" % entry["number"]])
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--activity", required=True)
+    parser.add_argument("--limits")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -42,15 +69,23 @@ def main():
                 activity.pin(gate, pin, "clock gate")
         duty[gate] = activity.probability(gate, "GATE", "clock gate")
         clock = activity.density(gate, "CLK", "clock gate")
-        ratio = activity.density(gate, "GCLK", "clock gate") / clock if clock else math.nan
-        outer, root, _ = level.trace_back(gate, "CLK")
+        edges = activity.density(gate, "GCLK", "clock gate")
+        ratio = edges / clock if clock else math.nan
+        outer, root, last = level.trace_back(gate, "CLK")
+
+        # A nested gate's duty is its share of the free clock, not of its parent's
+        free = activity.density(*last, what="clock root at")
         sinks, buffers = level.fanout(level.net(gate, "GCLK"))
         behind = [flop for flop, entry in clocks.flops.items() if gate in entry["gates"]]
         rows.append({"gate": gate, "parent": outer[0] if outer else "-", "root": root,
                      "flops": len(sinks["flop"]), "behind": len(behind), "srams": len(sinks["sram"]),
                      "nested": len(sinks["gate"]), "other": len(sinks["other"]) + len(sinks["partition"]) + len(sinks["port"]),
                      "buffers": len(buffers), "probability": duty[gate], "ratio": ratio,
+                     "duty": edges / free if free else math.nan, "limit": None,
                      "registers": registers(behind), "loads": sinks["other"] + sinks["partition"] + sinks["port"]})
+
+    # Duty limits
+    misses = check_limits(rows, read_limits(args.limits, level.name)) if args.limits else []
 
     # Flops and their duty
     flop_rows = []
@@ -75,10 +110,13 @@ def main():
     # Report
     print("Clock gates of %s" % level.name)
     print("")
-    table = [["gate", "parent", "flops", "behind", "srams", "nested", "other", "gate prob", "GCLK/CLK", "main register"]]
+    table = [["gate", "parent", "flops", "behind", "srams", "nested", "other", "gate prob", "GCLK/CLK", "duty"] +
+             (["limit"] if args.limits else []) + ["main register"]]
     for row in rows:
+        limit = [limit_text(row["limit"]) if row["limit"] is not None else "-"] if args.limits else []
         table.append([row["gate"], row["parent"], row["flops"], row["behind"], row["srams"], row["nested"], row["other"],
-                      figure(row["probability"], 4), figure(row["ratio"], 4), (row["registers"] or ["-"])[0]])
+                      figure(row["probability"], 4), figure(row["ratio"], 4), figure(row["duty"], 4)] + limit +
+                     [(row["registers"] or ["-"])[0]])
     print("\n".join(aligned(table)))
     print("")
     print("Level %s" % level.name)
@@ -90,6 +128,7 @@ def main():
     figures = [
         ["netlist", args.netlist],
         ["activity", args.activity],
+        ["duty limits", args.limits or "not checked"],
         ["clock gates", str(len(gates))],
         ["flops", str(total)],
         ["flops behind a gate", "%d (%.1f %%)" % (gated, 100.0 * gated / total)],
@@ -108,16 +147,29 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     write_csv(os.path.join(args.out, "gates.csv"),
               ["gate", "parent", "root", "flops", "flops_behind", "srams", "nested_gates", "other_loads",
-               "buffers", "gate_probability", "gclk_clk_ratio", "registers"],
+               "buffers", "gate_probability", "gclk_clk_ratio", "duty", "max_duty", "registers"],
               [[row["gate"], row["parent"], row["root"], row["flops"], row["behind"], row["srams"], row["nested"],
-                row["other"], row["buffers"], "%.6f" % row["probability"], "%.6f" % row["ratio"],
-                "; ".join(row["registers"])] for row in rows])
+                row["other"], row["buffers"], "%.6f" % row["probability"], "%.6f" % row["ratio"], "%.6f" % row["duty"],
+                "" if row["limit"] is None else limit_text(row["limit"]), "; ".join(row["registers"])] for row in rows])
     write_csv(os.path.join(args.out, "flops.csv"),
               ["flop", "register", "root", "gate", "gates", "duty_by_gates", "duty_by_clock"], flop_rows)
     write_csv(os.path.join(args.out, "level.csv"), ["figure", "value"],
               [["level", level.name], ["clock_gates", len(gates)], ["flops", total], ["flops_behind_gate", gated],
                ["share_behind_gate", "%.4f" % (gated / total)], ["mean_duty_by_gates", "%.6f" % mean_gates],
                ["mean_duty_by_clock", "%.6f" % mean_clock]])
+
+    # Verdict
+    if not args.limits:
+        return 0
+    print("")
+    if misses:
+        print("Duty limit misses")
+        print("\n".join(aligned([["gate or entry", "miss", "detail"]] + misses, numbers=False)))
+        print("")
+        counts = Counter(miss[1] for miss in misses)
+        print("gating_report: FAIL (%s: %s)" % (level.name, ", ".join("%s x%d" % item for item in counts.items())))
+        return 1
+    print("gating_report: pass (%s: %d of %d gates within their duty limits)" % (level.name, len(rows), len(rows)))
     return 0
 
 
