@@ -92,9 +92,10 @@ eco-cases: eco-sources
 # The same script and settings as the released top, on the patched
 # copy. The partition stays a black box timed by its routed view. With
 # no patches the copy equals the sources, and the top's own netlist
-# stands.
+# stands, named here by its path because this file is read before the
+# synthesis rules.
 ECO_SYNTH   := $(ECO_BUILD)/synth
-ECO_NETLIST := $(if $(ECO_PATCHES),$(ECO_SYNTH)/vesoul_eq.v,$(TOP_NETLIST))
+ECO_NETLIST := $(if $(ECO_PATCHES),$(ECO_SYNTH)/vesoul_eq.v,$(BUILD)/synth/vesoul_eq/vesoul_eq.v)
 
 ECO_TOP_SOURCES = $(sort $(wildcard $(ECO_SRC)/rtl/common/*.v)) \
     $(sort $(wildcard $(ECO_SRC)/rtl/branch/*.v)) $(sort $(wildcard $(ECO_SRC)/rtl/top/*.v))
