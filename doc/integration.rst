@@ -32,9 +32,9 @@ top. TopMetal2 belongs to the chip, and the block has no TopMetal2 shapes.
 The block has 293 signal pins, 114 on the bottom edge, 132 on the left edge
 and 47 inside the box just below the notch's lower edge. Their groups are
 given in the following table, with the pin centres as placed in the routed
-top of commit 3536fd3. Within a group the pins run in the order listed, west
-to east along the bottom edge and below the notch and south to north along
-the left edge, and each bus starts with bit 0.
+top of commit 3536fd3, which Release 2.0 keeps. Within a group the pins run
+in the order listed, west to east along the bottom edge and below the notch
+and south to north along the left edge, and each bus starts with bit 0.
 
 +--------------------------------------------+-------+--------------+--------+---------------------------------+
 | Pins                                       | Count | Edge         | Layer  | Centres (um)                    |
@@ -89,8 +89,8 @@ TopMetal1 straps, 2.2 um wide, which run over the whole height of each arm of
 the L. VDD straps lie at x = 16.44 + 75.6n um and VSS straps at
 x = 54.24 + 75.6n um, on one global pitch of 75.6 um that the partitions
 share, mirrored partitions included. The LEF abstract holds 56 VDD and 55 VSS
-straps. All 172 supply pins of the four partitions lie under a top strap of
-their net (run record Checks of the Routed Layouts, section 5).
+straps. On the Release 2.0 top all 172 supply pins of the four partitions lie
+under a top strap of their net.
 
 The chip's horizontal TopMetal2 straps feed the block where they cross its
 TopMetal1 straps of the same net, through a TopVia2 array at every such
@@ -107,8 +107,10 @@ with the committed set.
 
 The static IR drop limit of 3% per rail is shared as 2.0% inside the
 partitions, measured from their TopMetal1 pins, and 1.0% at the top, measured
-from the chip's feed points. The drops measured by the whole sign-offs, at the
-typical corner and with its power, are given in the following table.
+from the chip's feed points. The drops measured by the whole sign-offs of
+Release 1.2, at the typical corner and with its power, are given in the
+following table. They stand until the release run gives those of
+Release 2.0, whose power is lower.
 
 ===========  ==========  ==================  ==================  ========================================
 Level        Limit       VDD                 VSS                 Fed from
@@ -118,20 +120,23 @@ vesoul_eq    1.0%        0.094% (1.13 mV)    0.093% (1.12 mV)    840 VDD and 807
 ===========  ==========  ==================  ==================  ========================================
 
 The top's figure is an estimate, because the partitions count in it with the
-power of their own run. The worst points of the top lie in the hold buffers
-near the bottom edge, at about x = 2,172 um (VDD) and 1,063 um (VSS).
+power of their own run. In Release 1.2 the worst points of the top lay in the
+hold buffers near the bottom edge, at about x = 2,172 um (VDD) and
+1,063 um (VSS).
 
 The drop along the TopMetal1 straps between feed points is small at this
-pitch. Each VDD strap collects the current of a 75.6 um column. The block
-draws about 112 mA at the typical corner (134.5 mW at 1.20 V) and about
-131 mA at the fast corner (172.8 mW at 1.32 V, section 6), or 10.4 mA/mm2
-over the L. A strap of 0.021 ohm/sq and 2.2 um (0.0095 ohm/um) fed every
-200 um then drops at most 7.8e-7 A/um x 0.0095 ohm/um x 200^2 um^2 / 8 =
-0.04 mV, against the 10.8 mV budget of the top. The rest of the budget is
-left for the top's own rails and straps below TopMetal1. Scaled by the
-current of the fast corner, the measured drops become about 0.95 mV in the
-partition and 1.3 mV at the top (estimates, no IR run was made at that
-corner).
+pitch. Each VDD strap collects the current of a 75.6 um column. The
+Release 1.2 block drew about 112 mA at the typical corner (134.5 mW at
+1.20 V) and about 131 mA at the fast corner (172.8 mW at 1.32 V, section 6),
+or 10.4 mA/mm2 over the L. Release 2.0 draws about 68 mA at the typical
+corner (82.11 mW), and the estimate below keeps the Release 1.2 currents
+until its corners are measured. A strap of 0.021 ohm/sq and 2.2 um
+(0.0095 ohm/um) fed every 200 um then drops at most
+7.8e-7 A/um x 0.0095 ohm/um x 200^2 um^2 / 8 = 0.04 mV, against the 10.8 mV
+budget of the top. The rest of the budget is left for the top's own rails
+and straps below TopMetal1. Scaled by the current of the fast corner, the
+measured drops of Release 1.2 become about 0.95 mV in the partition and
+1.3 mV at the top (estimates, no IR run was made at that corner).
 
 --------------------------------
 3. Timing Views and Port Budgets
@@ -160,22 +165,31 @@ hold uncertainty. The worst slack of the routed block in ``func`` is given in
 the following table. The slow and fast figures come from flat timing of the
 top with every partition copy on its own netlist and parasitics, and the
 typical ones from the check of the hand-off SDC files, which times the top
-with the partitions by their views (run record Release 1.0, section 4). Both
-use nominal parasitics.
+with the partitions by their views. Both use nominal parasitics. Figures
+marked (1.2) are those of the Release 1.2 layouts (run record Release 1.0,
+section 4) and stand until the release run gives those of Release 2.0.
 
-=======  ==========  ==========  ========================  ========================
-Corner   Setup WNS   Hold WNS    Worst boundary setup      Worst boundary hold
-=======  ==========  ==========  ========================  ========================
-slow     +0.225 ns   +0.030 ns   +1.325 ns                 +0.481 ns
-typ      +2.553 ns   +0.028 ns   not reported              not reported
-fast     +3.033 ns   +0.041 ns   +3.312 ns                 +0.154 ns
-=======  ==========  ==========  ========================  ========================
+=======  ================  ================  ========================  ========================
+Corner   Setup WNS         Hold WNS          Worst boundary setup      Worst boundary hold
+=======  ================  ================  ========================  ========================
+slow     +0.164 ns         +0.178 ns         +1.325 ns (1.2)           +0.481 ns (1.2)
+typ      +2.553 ns (1.2)   +0.028 ns (1.2)   not reported              not reported
+fast     +3.033 ns (1.2)   +0.067 ns         +3.312 ns (1.2)           +0.154 ns (1.2)
+=======  ================  ================  ========================  ========================
 
-The whole sign-offs give a setup slack of +0.668 ns in the partition and
-+0.519 ns at the top at the slow corner, and a hold slack of +0.117 ns and
-+0.110 ns at the fast corner, with the top timing the partitions by their
-views. In ``shift`` the sign-off's setup slack is +10.98 ns in the partition
-and +20.26 ns at the top (run record Release 1.0, section 3).
+The sign-off's slack check on the Release 2.0 layouts gives a setup slack of
++0.209 ns in the partition and +0.379 ns at the top, and a hold slack of
++0.018 ns and +0.105 ns, the worst over modes and corners, with the top
+timing the partitions by their views. The partition's hold figure is a
+removal check in ``shift`` at the fast corner, on the path from its
+``eq_rst_n`` port through the scan-mode bypass, and its hold slack in
+``func`` at the fast corner is +0.117 ns. In ``shift`` the sign-off's setup
+slack of Release 1.2 is +10.98 ns in the partition and +20.26 ns at the top
+(run record Release 1.0, section 3).
+
+Hold repair placed 933 buffers in the partition (6,831 um2, 1.61% of its
+cell area) and 5,925 at the top (44,402 um2, 5.57%), against 1.09% and 4.23%
+in Release 1.2. The specification allows 10%.
 
 3.2 Port Budgets
 ~~~~~~~~~~~~~~~~
@@ -235,40 +249,65 @@ clock latency and without a hold check. Paths between ``eq_clk`` and
 other, and the block synchronizes every crossing inside. In ``shift`` both run
 at 25 MHz (40 ns). The clock trees of the routed block are given in the
 following table, as the late rising arrival at the clock pins of the
-edge-triggered registers from the block's clock pin (run record Release 1.0,
-section 4). The skew is the spread of these
-arrivals, without credit for shared clock paths.
+edge-triggered registers. The top's registers count from the block's clock
+pin and the partition's from the partition's own clock pin. The spread is
+the range of these arrivals, without credit for shared clock paths. The
+``eq_clk`` rows are those of the Release 2.0 layouts. The ``pclk`` rows are
+those of the Release 1.2 layouts (run record Release 1.0, section 4) and
+stand until the release run gives those of Release 2.0.
 
 +-----------+--------+------------------------------+-----------------+-----------+----------+
-| Clock     | Corner | Registers                    | Insertion delay | Mean      | Skew     |
+| Clock     | Corner | Registers                    | Insertion delay | Mean      | Spread   |
 +===========+========+==============================+=================+===========+==========+
-| eq_clk    | slow   | 5,226 of the top             | 3.720 to        | 3.878 ns  | 0.430 ns |
-|           |        |                              | 4.150 ns        |           |          |
+| eq_clk    | slow   | 5,271 of the top             | 3.764 to        |           | 0.528 ns |
+|           |        |                              | 4.292 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
-| eq_clk    | slow   | 2,840 in each partition copy | copy means      |           | 0.190 ns |
-|           |        |                              | 3.802 to        |           | in a     |
-|           |        |                              | 3.877 ns        |           | copy     |
+| eq_clk    | slow   | 2,871 in a partition, from   | 2.192 to        | 2.283 ns  | 0.292 ns |
+|           |        | its clock pin                | 2.484 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
-| eq_clk    | fast   | 5,226 of the top             | 1.651 to        | 1.731 ns  | 0.164 ns |
-|           |        |                              | 1.815 ns        |           |          |
+| eq_clk    | fast   | 5,271 of the top             | 1.707 to        |           | 0.224 ns |
+|           |        |                              | 1.931 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
-| eq_clk    | fast   | 2,840 in each partition copy | copy means      |           | 0.046 ns |
-|           |        |                              | 1.720 to        |           | in a     |
-|           |        |                              | 1.768 ns        |           | copy     |
+| eq_clk    | fast   | 2,871 in a partition, from   | 0.929 to        | 0.979 ns  | 0.114 ns |
+|           |        | its clock pin                | 1.043 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
-| pclk      | slow   | 135                          | 0.904 to        | 0.916 ns  | 0.016 ns |
+| pclk      | slow   | 135 (Release 1.2)            | 0.904 to        | 0.916 ns  | 0.016 ns |
 |           |        |                              | 0.920 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
-| pclk      | fast   | 135                          | 0.407 to        | 0.412 ns  | 0.008 ns |
+| pclk      | fast   | 135 (Release 1.2)            | 0.407 to        | 0.412 ns  | 0.008 ns |
 |           |        |                              | 0.415 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
 
-The partition copies' means lie within 0.076 ns of the top's mean. The
-typical corner is not reported. The Liberty models carry the insertion delay
-in their arcs, and the chip's clock tree balances the block's clock pins
-against the chip flops that talk to it.
+The top's tree starts each partition's clock pin 2.225 to 2.267 ns ahead of
+the mean of the top's registers at the slow corner and 0.930 to 0.955 ns
+ahead at the fast corner. The partition's registers are therefore clocked
+0.016 to 0.058 ns (slow) and 0.024 to 0.049 ns (fast) after that mean. The
+top's sign-off gives a clock skew of 0.511 ns, a port skew of 0.203 ns and a
+clock slew of 74.8 ps. The typical corner is not reported. The Liberty
+models carry the insertion delay in their arcs, and the chip's clock tree
+balances the block's clock pins against the chip flops that talk to it.
 
-4.2 Resets
+4.2 Clock Gating
+~~~~~~~~~~~~~~~~
+
+Release 2.0 gates the registers of ``eq_clk`` at the grain of their loads
+(specification, section 16). Each partition has 28 gates and the top 70, all
+sg13g2_slgcp_1, and 94.9% of the partition's flops and 87.4% of the top's
+sit behind a gate. A gate holds its registers' clock off in the cycles
+between their loads, and every register keeps its own load condition, so no
+port behaves differently. The ``pclk`` domain, the synchronizers, the
+crossing words and the reset stages are not gated.
+
+The test enable of every gate is ``scan_en``, which opens every gate in
+``shift``, so the chains shift on every clock edge. Each gate is also held
+open while its region is in reset and for one cycle after it, so that every
+gated register sees clock edges during its reset. The gates' enables are
+timed inside the block. The clock latencies of section 4.1 and the arcs of
+the timing views include the latency of the gated branches, so the chip
+times the block by its views as before and needs no gating check of its
+own.
+
+4.3 Resets
 ~~~~~~~~~~
 
 ``eq_rst_n`` and ``presetn`` are asynchronous, active low and synchronized
@@ -278,9 +317,10 @@ independently, provided that ``pclk`` runs while either is asserted. In the
 on the 2nd or 3rd ``pclk`` edge after they fall (edge R, specification,
 section 10.1), so a pulse must stay low for more than one ``pclk`` period plus
 a setup and hold window of under 1 ns. Their minimum assertion lengths are
-given in the following table (specification, section 10.3). A four-state simulation of both routed
-levels from an unknown start, with these lengths, gives no x or z on any
-control output (run record Scan Shift and Reset Simulations, section 2.3).
+given in the following table (specification, section 10.3). A four-state
+simulation of both routed levels of Release 1.2 from an unknown start, with
+these lengths, gave no x or z on any control output (run record Scan Shift
+and Reset Simulations, section 2.3).
 
 ============  ============================  ==========================================
 Reset         Minimum assertion             Released regions run from
@@ -299,30 +339,31 @@ specification. In the timing models both pins reach the first stage of a
 synchronizer in the ``pclk`` domain through a data pin, and ``eq_rst_n`` also
 reaches the clear pins of the ``eq_clk`` synchronizer.
 
-4.3 Scan
+4.4 Scan
 ~~~~~~~~
 
 ``scan_en`` and ``scan_mode`` are static in each mode, both 0 in ``func`` and
 both 1 in ``shift``. The block has 20 scan chains on ``scan_in[19:0]`` and
-``scan_out[19:0]``, which shift at 25 MHz. They are given in the following
-table (run record Scan Shift and Reset Simulations, section 1.2).
+``scan_out[19:0]``, which shift at 25 MHz with every clock gate open. The
+chains of the Release 2.0 layouts are given in the following table.
 
-==========================  ==========================  =======  ==================
+==========================  ==========================  =======  ==========================
 Chains                      Ports                       Clock    Flops per chain
-==========================  ==========================  =======  ==================
-top 0 to 2                  bits 0 to 2                 eq_clk   1,742
-top 3                       bit 3                       pclk     135
-partition ``u_branchb``     bits 4b + 4 to 4b + 7       eq_clk   710
-==========================  ==========================  =======  ==================
+==========================  ==========================  =======  ==========================
+top 0 to 2                  bits 0 to 2                 eq_clk   1,757
+top 3                       bit 3                       pclk     141
+partition ``u_branchb``     bits 4b + 4 to 4b + 7       eq_clk   717 in one, 718 in the
+                                                                 other three
+==========================  ==========================  =======  ==========================
 
 Each of the top's chains starts behind a buffer at its ``scan_in`` port, and
 a partition's chains run from the top's pins to the partition's pins with no
 top flop between them. The chains hold no inverter. A shift simulation of all
-20 chains of the routed netlists passes, with the patterns 0011 and all ones
-with zeros in the reset stages. The lengths are those of the Release 1.0
-layout, and those of the later releases are given in section 9. The chip's
-scan patterns must be built for the chain lengths of the layout that it
-takes.
+20 chains of the routed netlists of Release 1.2 passed, with the patterns
+0011 and all ones with zeros in the reset stages (run record Scan Shift and
+Reset Simulations, section 1.2). The lengths of the earlier releases are
+given in section 9. The chip's scan patterns must be built for the chain
+lengths of the layout that it takes.
 
 -----------------
 5. Hand-off Views
@@ -396,8 +437,9 @@ the netlist with the ``shift`` SDC.
 
 The 20 ps limit is under half of the 50 ps hold uncertainty, so a model
 error within it cannot use up the hold margin that the chip sets. The
-worst difference found is 15.0 ps, on the setup check of ``apb_paddr[8]``
-at the slow corner.
+worst difference found on the views of Release 1.2 is 16.1 ps, and on those
+of Release 1.0 it was 15.0 ps, on the setup check of ``apb_paddr[8]`` at the
+slow corner. The views of Release 2.0 are checked by its release run.
 The three parasitic files hold the same resistances and capacitances,
 because the extraction has one rules file for all corners.
 
@@ -412,30 +454,39 @@ corners from the same activity, read onto the routed netlists with their
 extracted parasitics and the corner's cell and SRAM libraries in ``func``
 (run record Release 1.0, section 5). The top is analysed flat,
 with every partition copy on the partition's netlist, parasitics and
-activity. The figures are given in the following table.
+activity. The figures are given in the following table. Those of
+Release 1.2 stand for the slow and fast corners until the release run gives
+those of Release 2.0.
 
-========  ===========================  ==============  =================  ==============
-Corner    Source                       ``eq_branch``   Top's own logic    Block
-                                                       and SRAMs
-========  ===========================  ==============  =================  ==============
-slow      power script, estimate       21.3 mW         26.6 mW            111.8 mW
-typ       whole sign-offs              25.5 mW         32.5 mW            134.5 mW
-typ       power script, comparison     26.2 mW         33.0 mW            137.7 mW
-fast      power script, estimate       32.9 mW         41.1 mW            172.8 mW
-========  ===========================  ==============  =================  ==============
+========  ===========================  =======  ==============  =================  ==============
+Corner    Source                       Release  ``eq_branch``   Top's own logic    Block
+                                                                and SRAMs
+========  ===========================  =======  ==============  =================  ==============
+typ       sign-off's power check       2.0      16.57 mW        15.85 mW           82.11 mW
+slow      power script, estimate       1.2      21.3 mW         26.6 mW            111.8 mW
+typ       whole sign-offs              1.2      25.5 mW         32.5 mW            134.5 mW
+typ       power script, comparison     1.2      26.2 mW         33.0 mW            137.7 mW
+fast      power script, estimate       1.2      32.9 mW         41.1 mW            172.8 mW
+========  ===========================  =======  ==============  =================  ==============
 
 The sign-off's block figure is an estimate, because each partition counts in
-it with the 25.5 mW of its own run. The slow and fast figures are estimates
-as well. They rest on nominal parasitics, where the sign-off takes 1.12 and
-0.88 times the capacitance at these corners, and on an activity from the
-typical-corner workload run. At the typical corner the script gives 2.8%
-more than the sign-off in the partition and 2.4% more for the block. The
-internal power agrees, and the difference is switching power on the
-parasitics of the project's own extraction. The SRAMs take about 2% of the
-power at every corner (0.4 mW in a partition at the slow corner, 0.7 mW at
-the fast one). The block's leakage is 0.19 mW at the slow corner and less at
-the others. The activity comes from a simulation without cell
-delays, so glitch power is left out at every corner.
+it with the power of its own run, 16.57 mW in Release 2.0. Of that figure
+7.50 mW is taken by sequential cells, 3.02 mW by the clock network, 5.53 mW
+by combinational logic and 0.50 mW by the SRAMs. The clock gating of
+section 4.2 cut the partition's power by 35% and the block's by 39% against
+Release 1.2.
+
+The slow and fast figures of Release 1.2 are estimates as well. They rest on
+nominal parasitics, where the sign-off takes 1.12 and 0.88 times the
+capacitance at these corners, and on an activity from the typical-corner
+workload run. At the typical corner the script gave 2.8% more than the
+sign-off in the partition and 2.4% more for the block. The internal power
+agreed, and the difference is switching power on the parasitics of the
+project's own extraction. The SRAMs took about 2% of the power at every
+corner (0.4 mW in a partition at the slow corner, 0.7 mW at the fast one),
+and the block's leakage was 0.19 mW at the slow corner and less at the
+others. The activity comes from a simulation without cell delays, so glitch
+power is left out at every corner.
 
 The power is measured by ``make power-corners``, which writes its reports to
 ``build/h_power`` (``POWER_CORNERS`` and ``POWER_LEVELS`` select the runs, and
@@ -484,24 +535,24 @@ some are not (each is listed), and 2 when it cannot run.
 +--------------------------------------------+-------------------------------------------------------+
 
 The routed netlists hold no fill or antenna cells, so the DEFs must be
-audited as well. On the final netlists and DEFs of both levels the audit
-finds no unapproved instance among 581,811 read, fill, antenna and tie cells
-included (run record Release 1.0, section 4). The instances
-that the audit allows are the 16 SRAMs of the partitions, the top's four SRAMs
-and the four partitions.
+audited as well. On the routed netlists and DEFs of both levels of
+Release 2.0 the audit finds no unapproved instance, fill, antenna and tie
+cells included. On those of Release 1.2 it read 581,811 instances (run
+record Release 1.0, section 4). The instances that the audit allows are the
+16 SRAMs of the partitions, the top's four SRAMs and the four partitions.
 
 -----------------------------------
 8. Items the Sign-off Did Not Check
 -----------------------------------
 
-The sign-off of ``vesoul_eq`` is OPEN, because its mutant check catches 23
-or 24 of 30 mutants against a bar of 85%, and the block as a whole is not
-signed off. The figure moves between runs of one commit because the proof of
-the mutant ``u_fact_odd.rdata`` has a fixed CPU limit inside the sign-off,
-which the configuration's patience does not scale. Releases 1.1 and 1.2 are
-open on the same check. The partition's sign-off passes. The items that the
-whole sign-offs and the project's own checks left out are given in the
-following table.
+In Release 1.2, as in Releases 1.0 and 1.1, the sign-off of ``vesoul_eq``
+is OPEN, because its mutant check catches 23 or 24 of 30 mutants against a
+bar of 85%, and the block as a whole is not signed off. The figure moves
+between runs of one commit because the proof of the mutant
+``u_fact_odd.rdata`` has a fixed CPU limit inside the sign-off, which the
+configuration's patience does not scale. The partition's sign-off passes.
+The release run gives the verdicts of Release 2.0. The items that the whole sign-offs and the project's own checks left out
+are given in the following table.
 
 +-------------------------------+----------------------------------------------------------+
 | Item                          | Not checked                                              |
@@ -532,9 +583,9 @@ following table.
 |                               | LEF's spacing.                                           |
 +-------------------------------+----------------------------------------------------------+
 | Equivalence                   | Only with ``scan_en`` = 0 and without ``scan_out``. At   |
-|                               | the RTL 721 of the top's 17,371 and 355 of the           |
-|                               | partition's 9,771 compare points rest on 20,000 random   |
-|                               | cycles and are not proved.                               |
+|                               | the RTL of Release 1.2, 721 of the top's 17,371 and 355  |
+|                               | of the partition's 9,771 compare points rest on 20,000   |
+|                               | random cycles and are not proved.                        |
 +-------------------------------+----------------------------------------------------------+
 | Clock crossings               | Structure only. Gray coding, pulse widths and data       |
 |                               | stability are left to the testbench, and the ``shift``   |
@@ -559,54 +610,68 @@ items come from the run records Timing Checks of the Routed Levels
 9. Release History
 ------------------
 
-The figures of sections 1 to 8 are those of the Release 1.0 layouts where no
+The figures of sections 1 to 8 are those of the Release 2.0 layouts where no
 other release is named. Releases 1.1 and 1.2 were functional ECOs on the
 routed top of the release before them, with the partitions of Release 1.0,
 and their hand-off views were written from the ECO databases with the same
-files and checks as in section 5. Ports, pins, outline, supply pins, clocks,
-modes and every port budget are the same in all three. The counter clear of
-Release 1.1 (specification, section 7.4) and the reset repair of
-Release 1.2 (specification, sections 10.4 to 10.7) now stand in the sources,
-and both levels are to be laid out again from them. The differences that
-the chip sees are given in the following table (run records Counter Clear
-ECO on the Routed Top, Reset-Domain Crossing ECO, Release 1.1 and
-Release 1.2).
+files and checks as in section 5. Their sign-off slack, flat timing and IR
+drop are those of Release 1.0, because no worst path runs through either
+change, and the figures named as those of Release 1.2 were measured on the
+Release 1.0 layouts where the run records give no other. They stand until
+the release run of Release 2.0 replaces them.
 
-+----------------------------+----------------------+-------------------------+-------------------------+
-| Item                       | Release 1.0          | Release 1.1             | Release 1.2             |
-+============================+======================+=========================+=========================+
-| Record commit              | fa0d5c8              | b853479                 | 4405c56                 |
-+----------------------------+----------------------+-------------------------+-------------------------+
-| DROPS, SYMBOLS             | read-only            | cleared by a write with | as Release 1.1          |
-|                            |                      | ``apb_pstrb[0]`` = 1    |                         |
-+----------------------------+----------------------+-------------------------+-------------------------+
-| ``presetn`` fall to        | at once              | at once                 | just after edge R, the  |
-| register file reset        |                      |                         | 2nd or 3rd ``pclk``     |
-|                            |                      |                         | edge                    |
-+----------------------------+----------------------+-------------------------+-------------------------+
-| ``eq_rst_n`` fall to       | at once              | at once                 | from edge R             |
-| refusal of ``eq_clk``      |                      |                         |                         |
-| registers                  |                      |                         |                         |
-+----------------------------+----------------------+-------------------------+-------------------------+
-| ``pclk`` during a reset    | may stop             | may stop                | must run for the        |
-|                            |                      |                         | minimum length          |
-+----------------------------+----------------------+-------------------------+-------------------------+
-| Clear accepted just before | can be lost          | can be lost             | kept and sent           |
-| ``presetn``                |                      |                         |                         |
-+----------------------------+----------------------+-------------------------+-------------------------+
-| Scan chains of the top     | 1,742, 1,742, 1,742  | 1,743, 1,743, 1,742     | as Release 1.1          |
-|                            | (eq_clk), 135 (pclk) | (eq_clk), 141 (pclk)    |                         |
-+----------------------------+----------------------+-------------------------+-------------------------+
-| Top cells, placed          | 50,356               | 50,520                  | 50,523                  |
-+----------------------------+----------------------+-------------------------+-------------------------+
-| Power, typical corner      | 134.52 mW            | 134.55 mW               | 134.55 mW               |
-+----------------------------+----------------------+-------------------------+-------------------------+
-| Power, slow and fast       | 111.8 mW, 172.8 mW   | not run                 | 111.8 mW, 172.8 mW      |
-| corners (estimates)        |                      |                         |                         |
-+----------------------------+----------------------+-------------------------+-------------------------+
-| Model against flat timing  | within 15.0 ps       | within 16.2 ps          | within 16.1 ps          |
-+----------------------------+----------------------+-------------------------+-------------------------+
+Release 2.0 adds fine-grained clock gating (section 4.2) to the sources of
+Release 1.2, which hold the counter clear of Release 1.1 (specification,
+section 7.4) and the reset repair of Release 1.2 (specification, sections
+10.4 to 10.7). Both levels were laid out again from synthesis on the same
+floorplan, pins, SRAM places, supply grid and chain plan. Ports, pins,
+outline, supply pins, clocks, modes and every port budget are the same in
+all four releases. The differences that the chip sees are given in the
+following table (run records Counter Clear ECO on the Routed Top,
+Reset-Domain Crossing ECO, Release 1.1, Release 1.2 and Power Recovery of
+Release 2.0).
 
-The sign-off slack, the flat timing and the IR drop of Releases 1.1 and 1.2
-are those of Release 1.0 (section 3), because no worst path runs through
-either change.
++----------------------------+---------------------+---------------------+---------------------+---------------------+
+| Item                       | Release 1.0         | Release 1.1         | Release 1.2         | Release 2.0         |
++============================+=====================+=====================+=====================+=====================+
+| Record commit              | fa0d5c8             | b853479             | 4405c56             | 26cf28f             |
++----------------------------+---------------------+---------------------+---------------------+---------------------+
+| DROPS, SYMBOLS             | read-only           | cleared by a write  | as Release 1.1      | as Release 1.1      |
+|                            |                     | with strobe bit 0   |                     |                     |
++----------------------------+---------------------+---------------------+---------------------+---------------------+
+| ``presetn`` fall to        | at once             | at once             | just after edge R,  | as Release 1.2      |
+| register file reset        |                     |                     | the 2nd or 3rd      |                     |
+|                            |                     |                     | ``pclk`` edge       |                     |
++----------------------------+---------------------+---------------------+---------------------+---------------------+
+| ``eq_rst_n`` fall to       | at once             | at once             | from edge R         | as Release 1.2      |
+| refusal of ``eq_clk``      |                     |                     |                     |                     |
+| registers                  |                     |                     |                     |                     |
++----------------------------+---------------------+---------------------+---------------------+---------------------+
+| ``pclk`` during a reset    | may stop            | may stop            | must run for the    | as Release 1.2      |
+|                            |                     |                     | minimum length      |                     |
++----------------------------+---------------------+---------------------+---------------------+---------------------+
+| Clear accepted just before | can be lost         | can be lost         | kept and sent       | as Release 1.2      |
+| ``presetn``                |                     |                     |                     |                     |
++----------------------------+---------------------+---------------------+---------------------+---------------------+
+| Scan chains of the top     | 1,742, 1,742, 1,742 | 1,743, 1,743, 1,742 | as Release 1.1      | 1,757 each          |
+|                            | (eq_clk), 135       | (eq_clk), 141       |                     | (eq_clk), 141       |
+|                            | (pclk)              | (pclk)              |                     | (pclk)              |
++----------------------------+---------------------+---------------------+---------------------+---------------------+
+| Scan chains of a partition | 710 each            | 710 each            | 710 each            | 717, 718, 718, 718  |
++----------------------------+---------------------+---------------------+---------------------+---------------------+
+| Clock latency of the top's | 3.720 to 4.150 ns   | as Release 1.0      | as Release 1.0      | 3.764 to 4.292 ns   |
+| registers, slow            |                     |                     |                     |                     |
++----------------------------+---------------------+---------------------+---------------------+---------------------+
+| Top cells, placed          | 50,356              | 50,520              | 50,523              | release run         |
++----------------------------+---------------------+---------------------+---------------------+---------------------+
+| Power, typical corner      | 134.52 mW           | 134.55 mW           | 134.55 mW           | 82.11 mW            |
++----------------------------+---------------------+---------------------+---------------------+---------------------+
+| Power, slow and fast       | 111.8 mW, 172.8 mW  | not run             | 111.8 mW, 172.8 mW  | release run         |
+| corners (estimates)        |                     |                     |                     |                     |
++----------------------------+---------------------+---------------------+---------------------+---------------------+
+| Model against flat timing  | within 15.0 ps      | within 16.2 ps      | within 16.1 ps      | release run         |
++----------------------------+---------------------+---------------------+---------------------+---------------------+
+
+Release 2.0 draws 39% less power than Release 1.2 at the typical corner.
+Its clock latencies, slack and hold-buffer share differ as sections 3 and 4
+give, and the chip must take its new timing views and chain lengths.

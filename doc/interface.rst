@@ -667,12 +667,33 @@ DROPS grows by one for each cycle in which firsts of it arrive.
 -------------------
 
 The behaviour above is that of the present sources, which Release 1.2 first
-had. In Release 1.0 DROPS and SYMBOLS were read-only, and a write to them
-was ignored with ``apb_pslverr`` = 0. Release 1.1 added the counter clear.
-In Releases 1.0 and 1.1 both resets cleared the ``pclk`` side at once, so
-the APB port saw a reset as soon as its pin fell and ``pclk`` could stop
-during a reset. A ``presetn`` falling within about 1 ns before a launching
+had and Release 2.0 keeps. The changes at the ports are given in the
+following table.
+
+=======  ======================================================================
+Release  Change at the ports
+=======  ======================================================================
+1.0      first release, with DROPS and SYMBOLS read-only
+1.1      counter clear by a write to DROPS or SYMBOLS (section 5)
+1.2      both ``pclk`` resets asserted on a ``pclk`` edge (section 8)
+2.0      none. The clock gating inside the block (specification, section 16)
+         changes no port behaviour, latency or reset value.
+=======  ======================================================================
+
+In Release 1.0 a write to DROPS or SYMBOLS was ignored with
+``apb_pslverr`` = 0. In Releases 1.0 and 1.1 both resets cleared the
+``pclk`` side at once, so the APB port saw a reset as soon as its pin fell
+and ``pclk`` could stop during a reset. A ``presetn`` falling within about 1 ns before a launching
 edge could then make a pending clear be lost or act twice, and an
 ``eq_rst_n`` falling as a CTRL write's setup phase ended could end the write
 with ``apb_pslverr`` = 0 and not store it. Release 1.2 asserted both
 ``pclk`` resets on a ``pclk`` edge, as section 8 gives.
+
+Release 2.0 clocks the FFT input registers of the top only with a valid
+beat, which changes nothing at the ports, because ``fftB_first``,
+``fftB_data`` and ``fftB_symbol`` are sampled only when ``fftB_valid`` is
+high (section 2). The same holds at the partition ports of section 7. The
+top's registers in front of ``fft_first``, ``fft_data``, ``seq_wbuf``, the
+command fields and ``soft_data`` now hold their values between beats and
+commands, and the partition takes each of them only with its valid or
+``seq_start``, as before.

@@ -131,6 +131,13 @@ two or three smaller cells. Placement, the clock tree and repair add buffers
 that these counts leave out. The measured counts of the routed levels are
 given in the README's results table.
 
+The synthesized partition of Release 2.0 holds 24,068 cells and 2,871
+flops. Its 22,922 logic cells are about 1% over the planned size, and four
+of the other cells are the SRAMs. The synthesized top holds 39,565 cells and
+5,412 flops. After placement, the clock tree and repair the routed
+partition holds 28,790 cells with 423,249 um2 of cell area (layout flow
+summary), and the top's sign-off counts 800,880 um2 of cell area.
+
 The branch round trip (pass command in, port registers, SRAM read, band
 window, multipliers, port registers out and the two register stages at the
 top) is paid once per pass. The loops of the solver all close inside the top,
@@ -1102,24 +1109,34 @@ the life of a mode.
 Full scan uses sg13g2_sdfrbpq_2 and sg13g2_sdfrbp_2. The flops are swapped to
 scan flops after the floorplan and stitched by location after global
 placement. Each partition has four chains and the top has four, three on
-``eq_clk`` and one on ``pclk``, and no chain mixes clocks. In the routed
-layouts of Release 1.0 a partition has 2,840 scan flops in four chains of 710
-flops, and the top has three ``eq_clk`` chains of 1,742 flops and a ``pclk``
-chain of 135, each of the top's chains behind a buffer at its ``scan_in``
-port (run record Scan Shift and Reset Simulations, section 1.2). The
-Release 1.2 top, which holds the eight flops of the counter clear, has
-``eq_clk`` chains of 1,743, 1,743 and 1,742 flops and a ``pclk`` chain of
-141. Top ``scan_in[3:0]``
+``eq_clk`` and one on ``pclk``, and no chain mixes clocks. Each of the top's
+chains starts behind a buffer at its ``scan_in`` port. Top ``scan_in[3:0]``
 and ``scan_out[3:0]`` belong to the top's own chains, and bits 4b + 4 to
 4b + 7 to branch b. The chains are stitched in layout, and in the RTL all
 ``scan_out`` bits are tied to 0. No chain ends on the first stage of a synchronizer.
 
+The chain lengths of the routed layouts are given in the following table.
+The Release 1.0 lengths are those of the run record Scan Shift and Reset
+Simulations, section 1.2. The Release 1.2 top holds the eight flops of the
+counter clear, and Release 2.0 adds the ``reset_open`` flop of every new
+gate and the partition's new valid bits (section 16).
+
+=======  ======================  ===========  ===========================  ==========  ===========
+Release  Partition chains        Partition    Top ``eq_clk`` chains        Top         Top flops
+                                 flops                                     ``pclk``
+=======  ======================  ===========  ===========================  ==========  ===========
+1.0      710 each                2,840        1,742 each                   135         5,361
+1.2      710 each                2,840        1,743, 1,743 and 1,742       141         5,369
+2.0      717, 718, 718, 718      2,871        1,757 each                   141         5,412
+=======  ======================  ===========  ===========================  ==========  ===========
+
 Clock gates are sg13g2_slgcp_1 behind the ``clock_gate`` wrapper, with the test
-enable on ``scan_en``. Each gate is held open while its region is in reset and
-for one cycle after it, so that every gated register sees clock edges while
-its reset is asserted. In scan mode the multiplexer after the last reset stage
-of each region selects the raw reset pin, held inactive, so no chain bit can
-reach a flop's reset.
+enable on ``scan_en``, so every gate is open in ``shift``. Release 2.0 has
+28 gates in the partition and 70 at the top (section 16). Each gate is held
+open while its region is in reset and for one cycle after it, so that every
+gated register sees clock edges while its reset is asserted. In scan mode
+the multiplexer after the last reset stage of each region selects the raw
+reset pin, held inactive, so no chain bit can reach a flop's reset.
 
 -------------
 12. Floorplan
@@ -1151,25 +1168,27 @@ other cells of 11 um2) gave a band of 352.5 um and a first cut of
 and the utilization script failed on it. The band is therefore sized from the
 netlist, with every flop counted as its scan version, and it was sized again
 as the RTL grew (run record eq_branch Floorplan and Place, section 2) and
-when the design moved to M = 2. The present figures are given in the
-following table.
+when the design moved to M = 2. Release 2.0 keeps the outline of
+Release 1.2. The figures of both releases are given in the following table.
 
-==============================================  ==========================
-Item                                            Value
-==============================================  ==========================
-Cell area, flops as scan flops                  381,407 um2
-Free band needed at 52%, 1,614.72 um wide       454.2 um
-Two macro rows with keep-outs                   422.68 um
-Core height taken, 236 rows of 3.78 um          892.08 um
-Free band                                       469.40 um (757,950 um2)
-Starting utilization                            50.3%
-Cell growth before 52%                          3.3%
-Partition outline with 3.78 um margins          1,620.48 x 899.64 um
-==============================================  ==========================
+==============================================  ==========================  ==========================
+Item                                            Release 1.2                 Release 2.0
+==============================================  ==========================  ==========================
+Cell area, flops as scan flops                  381,407 um2                 386,728 um2
+Free band needed at 52%, 1,614.72 um wide       454.2 um                    460.6 um
+Two macro rows with keep-outs                   422.68 um                   422.68 um
+Core height taken, 236 rows of 3.78 um          892.08 um                   892.08 um
+Free band                                       469.40 um (757,950 um2)     469.40 um (757,950 um2)
+Starting utilization                            50.3%                       51.0%
+Cell growth before 52%                          3.3%                        1.9%
+Partition outline with 3.78 um margins          1,620.48 x 899.64 um        1,620.48 x 899.64 um
+==============================================  ==========================  ==========================
 
-These figures are those of the synthesized netlist of the final layout, as
-the project's utilization script measures them (run record Checks of the
-Routed Layouts, section 5). At M = 3 the netlist held 465,370 um2 and the partition
+These figures are those of the synthesized netlist of each release's
+layout, as the project's utilization script measures them (run record
+Checks of the Routed Layouts, section 5, for Release 1.2). The gated netlist
+of Release 2.0 takes 1.4% more cell area and leaves 1.9% of growth before
+the limit. At M = 3 the netlist held 465,370 um2 and the partition
 was 1,620.48 x 1,005.48 um at 50.1%.
 
 The project's utilization script measures the figure on the floorplan and
@@ -1265,15 +1284,16 @@ where those buses pass the east end of the solver SRAM pairs. The pairs
 therefore stand 150 um back from the corridor, which leaves 39 overflowing
 edges over the inner corner and the south pair, the tightest at 104% of what
 detailed routing can fill. They are left to the router's own passes. The
-final top's global route ends with 44 tracks over the adjusted capacity on
-37 gcell edges, all with free tracks, and detailed routing leaves no
-violation (layout log of the release run, run record Release 1.0).
+global route of the Release 1.2 top, that of Release 1.0, ended with 44
+tracks over the adjusted capacity on 37 gcell edges, all with free tracks,
+and detailed routing left no violation (layout log of the release run, run
+record Release 1.0).
 
 The 20 um gaps between stacked partitions are plain channels that carry only
 the power grid. The specification allows plain channels of 30 um at most. The
-routed top has 20.00 um between the stacked partitions of each arm and
-30.00 um from ``u_branch1`` to the notch (run record Checks of the Routed
-Layouts, section 2).
+routed top of Release 2.0 has 20.00 um between the stacked partitions of
+each arm and 30.00 um from ``u_branch1`` to the notch, as the project's
+channel check measures them.
 The notch carries placement and routing blockages on every layer, and the
 block's LEF abstract marks the L outline with OVERLAP shapes. Utilization,
 channel width and the L area are measured by the project's own script,
@@ -1316,9 +1336,34 @@ uncertainty inside for the path between the pin and its port flop. Outside,
 the top's flop within 200 um of the pin needs well under half of its 5.08 ns.
 
 The top's clock tree starts each partition's clock pin early by the insertion
-delay that the partition's timing view gives. The partition's port flops
-and the top's flops are clocked together. The project's flat-timing script
-checks hold across the partition boundaries at the fast corner.
+delay that the partition's timing view gives, so that the partition's port
+flops and the top's flops are clocked together. The project's flat-timing
+script checks hold across the partition boundaries at the fast corner.
+
+The clock trees of the Release 2.0 layouts are given in the following
+table, as the late rising arrival at the clock pins of the ``eq_clk``
+registers. The partition's figures count from its own clock pin and the
+top's from the block's. The advance of a partition's clock pin is the mean
+arrival at the top's registers less the arrival at that pin.
+
+======================================  ======  ================  =========  ===========
+Pins                                    Corner  Arrival (ns)      Mean (ns)  Spread (ns)
+======================================  ======  ================  =========  ===========
+Partition registers, 2,871              slow    2.192 to 2.484    2.283      0.292
+Partition registers, 2,871              fast    0.929 to 1.043    0.979      0.114
+Top registers, 5,271                    slow    3.764 to 4.292               0.528
+Top registers, 5,271                    fast    1.707 to 1.931               0.224
+Partition clock pins, advance           slow    2.225 to 2.267
+Partition clock pins, advance           fast    0.930 to 0.955
+======================================  ======  ================  =========  ===========
+
+The advances fall 0.016 to 0.058 ns short of the partition's mean latency
+at the slow corner and 0.024 to 0.049 ns at the fast corner, so the
+partition's registers are clocked that much after the mean of the top's.
+The top's sign-off gives a clock skew of 0.511 ns, a port skew of 0.203 ns
+and a clock slew of 74.8 ps. The gates of section 16 make the trees deeper.
+In Release 1.2 the partition's register latency was about 1.7 ns at the slow
+corner, with a spread of 0.076 ns (0.041 ns at the fast corner).
 
 13.3 SRAM Clock Advance
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1349,22 +1394,26 @@ needed. The advance costs the write path little, since 8.474 - 1.0 - 0.25
 leaves over 6 ns for the flop, the wire and the setup time. It helps the read
 path, which starts at the advanced SRAM clock. The clock tree gives each SRAM
 clock pin a buffer on the tap whose advance comes nearest the target. The
-advance and the worst SRAM input hold slack of the final layouts are given in
-the following table (run record Release 1.0, section 4).
+advance of the Release 2.0 layouts and the worst SRAM input hold slack are
+given in the following table. Hold figures marked (1.2) are those of the
+Release 1.2 layouts (run record Release 1.0, section 4), to be replaced by
+the release run of Release 2.0.
 
-===========  ======  =================  ===========  ===========
-Level        Corner  Advance            A_DIN hold   A_ADDR hold
-===========  ======  =================  ===========  ===========
-eq_branch    slow    1.102 to 1.213 ns  +0.244 ns    +0.488 ns
-eq_branch    fast    0.474 to 0.533 ns  +0.114 ns    +0.201 ns
-vesoul_eq    slow    0.783 to 0.999 ns  +0.030 ns    +0.600 ns
-vesoul_eq    fast    0.363 to 0.440 ns  +0.041 ns    +0.258 ns
-===========  ======  =================  ===========  ===========
+===========  ======  =================  ================  ================
+Level        Corner  Advance            A_DIN hold        A_ADDR hold
+===========  ======  =================  ================  ================
+eq_branch    slow    1.070 to 1.122 ns  +0.244 ns (1.2)   +0.488 ns (1.2)
+eq_branch    fast    0.466 to 0.495 ns  +0.089 ns         +0.193 ns
+vesoul_eq    slow    0.924 to 0.947 ns  +0.030 ns (1.2)   +0.600 ns (1.2)
+vesoul_eq    fast    0.397 to 0.408 ns  +0.041 ns (1.2)   +0.258 ns (1.2)
+===========  ======  =================  ================  ================
 
 The project's SRAM hold check runs at both corners and in both modes on every
-SRAM input of the final layouts. Hold repair placed 37 of the partition's 604
-hold buffers in front of SRAM inputs and 35 of the top's 4,254. A_BM is tied
-constant on all macros because each write is a full word.
+SRAM input of the final layouts. In Release 1.2 hold repair placed 37 of the
+partition's 604 hold buffers in front of SRAM inputs and 35 of the top's
+4,254. Release 2.0 has 933 hold buffers in the partition and 5,925 at the
+top (section 13.4). A_BM is tied constant on all macros because each write
+is a full word.
 
 13.4 Critical Loop and Products
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1373,22 +1422,33 @@ The first synthesis of the partition at M = 3 (ideal clocks, slow corner,
 before repair) missed by 1.14 ns inside the complex multiplier, from the
 operand register to the 16 x 16 product register at about 9.2 ns. The
 branch RTL was reworked after it, with the operand selection moved ahead of the
-multiplier registers and single adder trees. Routed at M = 2, the partition
-meets func setup at the slow corner with 0.668 ns to spare in its whole
-sign-off, and the top with 0.519 ns with the partitions timed by their views.
-Flat timing of both routed levels gives 0.225 ns, on the top's path from
-``u_ldl.phase[0]`` to ``u_ldl.wq_re[31]``, and a hold slack of 0.030 ns at
-the slow corner and 0.041 ns at the fast one, both on an SRAM data input
-(run record Release 1.0, section 4).
+multiplier registers and single adder trees. Routed at M = 2 with the gates
+of Release 2.0, the partition meets setup with 0.209 ns to spare in its
+whole sign-off, and the top with 0.379 ns with the partitions timed by their
+views. Flat timing of both routed levels gives a setup slack of 0.164 ns at
+the slow corner and a hold slack of 0.178 ns at the slow corner and
+0.067 ns at the fast one.
+
+The partition's worst hold slack, +0.018 ns, is a removal check in
+``shift`` at the fast corner, from the ``eq_rst_n`` port through the
+scan-mode bypass to ``u_input.wr_data[63]`` behind ``u_gate_beat``, judged
+against the port's budget at the mean clock arrival. In ``func`` its hold
+slack at the fast corner is +0.117 ns. The top's worst hold slack is
++0.105 ns. Release 1.2 had a setup slack of 0.668 ns in the partition,
+0.519 ns at the top and 0.225 ns in flat timing, on the top's path from
+``u_ldl.phase[0]`` to ``u_ldl.wq_re[31]``, and a flat hold slack of
+0.030 ns at the slow corner and 0.041 ns at the fast one, both on an SRAM
+data input (run record Release 1.0, section 4). Setup slack fell at both
+levels because the trees below the nested gates are deeper (section 13.2).
 
 The pivot loop is the tightest path of the top, because its six stages cannot
 grow. Its products are at most 16 x 16 bits, and if they do not fit in one
 stage, normalize and seed are merged to give the product two stages. Placed
 timing at the slow corner, with scan flops, clock gates, 5% OCV and
 uncertainty, must be within about 5% of the period before the netlist is taken
-further. Hold buffers must stay under 10% of the cell area. They take 1.09%
-in the routed partition and 4.24% at the top (run record Release 1.0,
-section 4).
+further. Hold buffers must stay under 10% of the cell area. In Release 2.0
+they take 1.61% in the routed partition (933 cells, 6,831 um2) and 5.57% at
+the top (5,925 cells, 44,402 um2), against 1.09% and 4.23% in Release 1.2.
 
 --------------
 14. Power Grid
@@ -1418,7 +1478,8 @@ x = 54.24 + 75.6n (VSS) over the whole block, the last VDD strap at
 4,174.44 um. A pattern with VDD at an offset of 10 and VSS at 30 on a 100 um
 pitch would instead put the mirrored VDD on a global VSS strap and short the
 grid. A script matches each partition TopMetal1 pin to a top strap of the
-same net.
+same net, and on the Release 2.0 top all 172 partition supply pins lie under
+a strap of their net.
 
 Inside the partition, horizontal Metal5 straps 2 um wide on a 20 um pitch
 cross the SRAMs' upright Metal4 supply pins. The periphery supply of a macro
@@ -1429,11 +1490,13 @@ The static IR drop limit of 3% per rail is shared between the levels, because
 their drops add. A partition may drop 2.0% from its TopMetal1 pins and the top
 1.0% from its feed points. At the slow-corner supply of 1.08 V these are
 21.6 mV and 10.8 mV. The whole sign-offs measure the static drop with the
-typical corner's power. The partition drops 0.068% (0.81 mV, on VSS) from its
-TopMetal1 pins. The top drops 0.094% (1.13 mV, on VDD) from the crossings of
-the chip's TopMetal2 straps, placed every 200 um for each net, with its own
-TopMetal1 straps, 840 for VDD and 807 for VSS. The top's figure is an
-estimate, because each partition counts in it with the power of its own run.
+typical corner's power. On the Release 1.2 layouts the partition drops
+0.068% (0.81 mV, on VSS) from its TopMetal1 pins. The top drops 0.094%
+(1.13 mV, on VDD) from the crossings of the chip's TopMetal2 straps, placed
+every 200 um for each net, with its own TopMetal1 straps, 840 for VDD and
+807 for VSS. The top's figure is an estimate, because each partition counts
+in it with the power of its own run. These Release 1.2 figures stand until
+the release run gives those of Release 2.0, whose power is lower.
 
 ----------------------
 15. Approved Cell List
@@ -1447,10 +1510,9 @@ removes them, together with the four-input multiplexer, the tristate and
 bus-hold cells, all delay cells and the smallest drive of each flop and
 latch. Synthesis, clock tree, repair and ECO read the list, and the kit's
 decks apply unchanged. An audit script on the final netlist and DEF must find
-no instance outside the list, filler and tie cells included. On the final
-routed netlists and DEFs of both levels it finds none, fill, antenna and tie
-cells included, other than the SRAMs and the partitions (run record Checks of
-the Routed Layouts, section 4).
+no instance outside the list, filler and tie cells included. On the routed
+netlists and DEFs of both levels of Release 2.0 it finds none, fill, antenna
+and tie cells included, other than the SRAMs and the partitions.
 
 The list built from the kit keeps 56 cells and removes 28
 (``tclsh scripts/cell_list.tcl OUT_DIR``, from the slow-corner Liberty and the
@@ -1727,13 +1789,15 @@ the figures of the release.
 17. Release History
 -------------------
 
-The design has had three releases, each cut from a release run whose record
+The design has had four releases, each cut from a release run whose record
 is kept with the project. Releases 1.1 and 1.2 were built as functional ECOs
 on the routed top of the release before them, with their changes to the
-RTL, model and testbench carried as patches. Both changes now stand in the
-sources, as sections 7.4 and 10.4 to 10.7 give them, and the partition is
-that of Release 1.0 in all three releases. The releases are given in the
-following table.
+RTL, model and testbench carried as patches, and they kept the partition of
+Release 1.0. Both changes now stand in the sources, as sections 7.4 and
+10.4 to 10.7 give them. Release 2.0 adds the clock gating of section 16 to
+those sources and lays both levels out again from synthesis on the same
+floorplan, pins, SRAM places, grid and chain plan. The releases are given
+in the following table.
 
 =======  ==================================  ========  ==========================================
 Release  Change                              Record    Made by
@@ -1747,6 +1811,9 @@ Release  Change                              Record    Made by
          ``pclk`` edge, clear strobe on                6 cells added, 3 removed, 22 nets routed
          ``eq_rst_n`` (sections 10.4 to                again, none of the cells of 1.1 resized
          10.7)                                         or moved
+2.0      fine-grained clock gating           26cf28f   both levels built again from the sources
+         (section 16), no change at the                of 1.2 with the gating, on the same
+         ports                                         floorplan
 =======  ==================================  ========  ==========================================
 
 The ECO stage stays in the flow for later changes to a routed top
@@ -1764,20 +1831,32 @@ patches the stage gives back the routed top's DEF and netlist byte for byte.
 
 The sizes, margins and budgets of this specification are derived by hand from
 the kit's LEF and Liberty files, the synthesized netlists and the layout
-settings, and are held against the final routed layouts of Release 1.0, the
-partition's of commit df52535 and the top's of commit 3536fd3. Releases 1.1
-and 1.2 kept the partition and changed the top only as section 17 gives,
-and the figures measured on the Release 1.2 layout are named as such
-(sections 10.5, 10.7 and 11). Both levels are to be laid out again from the
-present sources, and their figures will replace these. The routed figures
-quoted (utilization, channels, scan chains, slack, SRAM clock advance, hold
-buffers, cell audit) come from the run records Timing Checks of the Routed Levels,
-Checks of the Routed Layouts, Scan Shift and Reset Simulations and Top-level
-rebuild from the committed scripts, and the slack and IR drop from the whole
-sign-off runs of both levels. Trial figures of earlier stages (the first
+settings, and are held against the routed layouts of Release 2.0, built from
+the sources of commit 134ad28. The release run of commit 26cf28f rebuilds the
+same layouts, and its record gives the verdicts. The routed figures of
+Release 2.0 (cell counts, utilization, channels, scan chains, clock
+latencies, advances and skews, slack, flat timing, the partition's SRAM
+input hold at the fast corner, hold buffers, supply pins, cell audit and the
+power at the typical corner) come from the layout flow's summaries, the
+project's layout and timing checks and partial sign-off runs on these
+layouts (run record Power Recovery of Release 2.0, sections 1 and 3).
+
+The figures that were not measured again are named as those of Release 1.2
+and stand until the release run replaces them. They are the SRAM input hold
+slack of the other rows and the hold buffers in front of SRAM inputs
+(section 13.3), the IR drop (section 14), the global route of the top
+(section 12.3) and the figures of sections 10.5 and 10.7. Release 1.2
+figures were measured on the layouts of Release 1.0, the partition's of
+commit df52535 and the top's of commit 3536fd3, which Releases 1.1 and 1.2
+kept except for the ECO cells of section 17, or on the Release 1.2 top where
+that is named (sections 10.5 and 10.7). They come from the run records
+Timing Checks of the Routed Levels, Checks of the Routed Layouts, Scan Shift
+and Reset Simulations and Top-level rebuild, and from the whole sign-off
+runs of both levels. Trial figures of earlier stages (the first
 synthesis, the trial global routes of section 12.3) are kept where they
 explain a choice and are named as such. The arrival-to-admission time
-(880 cycles) and the top's IR drop are estimates.
+(880 cycles) and the top's IR drop are estimates. The power figures of
+section 16 come from the commands given with them.
 The SRAM timing figures come from the kit's Liberty models of the macros. The
 NOISE floor and precision figures of section 5 come from the reference model,
 by the commands given with them, and the cell list figures from the list

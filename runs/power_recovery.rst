@@ -26,8 +26,8 @@ working checkout from the sources of commit ``134ad28`` (``make
 pnr-branch-views`` in 80 s, ``make pnr-top-final`` in about 4 minutes) and
 from partial sign-off runs on them: ``--only power``, ``--only
 slack,clocks,electrical`` and the recording run of commit ``de5228e``.
-The layout inputs are unchanged from ``134ad28`` to ``de5228e``, and the
-release run of ``de5228e`` rebuilds the same layouts (the release record
+The layout inputs are unchanged from ``134ad28`` to ``26cf28f``, and the
+release run of ``26cf28f`` rebuilds the same layouts (the release record
 gives its verdicts). The Release 1.2 figures are those of its release run
 (commit ``4405c56``) and of ``make power-breakdown`` and ``make
 gating-report`` on its layouts and sign-off tables.
