@@ -13,7 +13,9 @@ to the demapper. Control is APB4, and software can clear the DROPS and
 SYMBOLS counters by a write. Both resets are synchronized inside the block,
 and in the pclk domain both are asserted on a pclk edge, so that no path
 between registers of the two resets depends on when a pin falls. The design
-holds 20 SRAMs.
+holds 20 SRAMs. Release 2.0 gates the clocks of the registers at the grain
+of their load duty, 28 gates in each partition and 70 at the top, which
+brings the block from 134.55 mW to 82.11 mW on the workload.
 
 <img src="runs/vesoul_eq_routed.png" width="360" alt="vesoul_eq routed on its L floorplan">
 
@@ -24,37 +26,77 @@ their outlines (two in the left arm, two in the bottom arm).
 ## Targets and results
 
 Measured figures name the commit and the run that made them. The figures
-are those of Release 1.2 (runs/release_1_2.rst): the partition and the top
-with both ECOs laid into its routed database, from the release run of
-commit 4405c56 in a fresh clone. The whole sign-off runs time both levels
+are those of Release 2.0 (runs/release_2_0.rst): both levels laid out
+again from the gated sources and signed off, from the release run of
+commit 26cf28f in a fresh clone. The whole sign-off runs time both levels
 in the func and shift modes at the slow, typical and fast corners on
 extracted parasitics, and the top through the partition's timing views.
 The project's flat timing reads both levels' netlists and parasitics
-together. Where an earlier release differs, its figure is given too.
+together. Release 1.2 figures are in runs/power_recovery.rst.
 
 | Target (specification) | Measured | Commit, run |
 |---|---|---|
-| Equalizer clock 118 MHz (8.474 ns), slow corner, 5% OCV, 250 ps setup uncertainty | sign-off setup slack +0.668 ns (eq_branch), +0.519 ns (vesoul_eq with both ECOs, partitions by their views); flat timing +0.225 ns | 4405c56, Release 1.2 run (sign-offs and `flat-timing` on the Release 1.2 layout) |
-| Hold, 50 ps uncertainty, slow and fast | sign-off hold slack +0.117 ns (eq_branch, fast), +0.110 ns (vesoul_eq, fast); flat timing +0.030 ns (slow) and +0.041 ns (fast), both on an SRAM data input | same runs |
-| Scan shift 25 MHz | sign-off setup slack +10.98 ns (eq_branch), +20.26 ns (vesoul_eq) at the slow corner | same runs |
-| APB 50 MHz asynchronous, 9 ns each way; branch input 4.2 ns; demapper output 3.0 ns | budgets at the mean register arrival; slack, clocks and port-skew checks pass | same runs |
+| Equalizer clock 118 MHz (8.474 ns), slow corner, 5% OCV, 250 ps setup uncertainty | sign-off setup slack +0.209 ns (eq_branch), +0.379 ns (vesoul_eq, partitions by their views); flat timing +0.164 ns | 26cf28f, Release 2.0 run (sign-offs and `flat-timing`) |
+| Hold, 50 ps uncertainty, slow and fast | sign-off hold slack +0.018 ns (eq_branch, shift, fast: a removal check from the eq_rst_n port; +0.117 ns in func), +0.105 ns (vesoul_eq, fast); flat timing +0.178 ns (slow) and +0.067 ns (fast) | same runs |
+| Scan shift 25 MHz | sign-off setup slack +9.80 ns (eq_branch), +20.43 ns (vesoul_eq) at the slow corner | same runs |
+| APB 50 MHz asynchronous, 9 ns each way; branch input 4.2 ns; demapper output 3.0 ns | budgets at the mean register arrival; slack, clocks and port-skew checks pass (port skew 0.22 ns partition, 0.20 ns top) | same runs |
 | Symbol within 14,868 cycles | 13,825 cycles (`FIGURE symbol_cycles`, two multipliers) | same runs, bench check |
-| Cell estimate 17,000 per partition, 14,000 top | 22,732 logic cells per partition at two multipliers (the nearest of 2, 3 and 4); 37,308 logic cells in the patched synthesis of the top (36,914 in Release 1.0, 37,355 in 1.1; the solver's multipliers and registers dominate, 2.7 times the estimate), whose layout keeps every cell of Release 1.1 and adds 6 and removes 3; 128,236 in all levels | same runs, size and frozen checks |
+| Cell estimate 17,000 per partition, 14,000 top | 22,922 logic cells per partition at two multipliers (the nearest of 2, 3 and 4), 24,068 with flops' tie cells and macros; 39,565 cells in the synthesis of the top (the solver's multipliers and registers dominate) | same runs, size check |
 | 20 SRAMs | 16 in the partitions, 4 at the top | RTL |
-| Outline: die area at most 1,458,000 um2 (eq_branch) and 18,884,000 um2 (vesoul_eq) | 1,457,849 um2 and 18,883,099 um2 | 4405c56, Release 1.2 run, goals check |
-| Mutants: 26 of 30 caught at each level | 28 of 30 (eq_branch); at the top 24 of 30 for Releases 1.0 and 1.1 and 23 of 30 for Release 1.2, whose draw differs (open under `signoff/pending`, see below) | same runs, mutant check |
-| Starting utilization 52% in partitions | 50.3% (flops counted as scan flops, SRAMs and keep-outs left out) | 4405c56, Release 1.2 run (`layout-checks`) |
-| Plain channels between partitions at most 30 um | 20.00 um between stacked partitions, 30.00 um from u_branch1 to the notch | 4405c56, Release 1.2 run (`layout-checks`) |
-| Hold buffers under 10% of cell area | 1.09% (eq_branch, 604 cells), 4.23% (vesoul_eq, 4,250 cells; 4.24% in Release 1.0) | 4405c56, Release 1.2 run (`layout-checks`) |
-| Static IR drop 3% per rail (2.0% partition, 1.0% top) | 0.068% (VSS; VDD 0.057%) in the partition, fed over its TopMetal1 pins; 0.094% (VDD; VSS 0.093%) at the top, fed at 840 VDD and 807 VSS crossings with the chip's TopMetal2 straps (estimate: the partitions count with their own run's power) | same runs, ir check |
-| Power | 25.5 mW per partition, 134.55 mW for the block (typical corner, workload test; 134.52 mW in Release 1.0) | same runs, power check |
-| Power at the other corners | block 111.8 mW slow, 172.8 mW fast on the Release 1.2 layout, as in Release 1.0 (estimates: nominal parasitics, typical-corner activity) | 4405c56, Release 1.2 run (power script on the Release 1.2 layout) |
-| Full scan and clock gating | 4 chains per partition, 3 eq_clk and 1 pclk chain at the top (1,743, 1,743, 1,742 and 141 flops since Release 1.1); shift simulation of all 20 chains passes | 4405c56, Release 1.2 run (`scan-shift` on each ECO netlist) |
-| No instance outside the approved cell list | audit passes on both final netlists and DEFs, fill, antenna and tie cells included | 4405c56, Release 1.2 run (`layout-checks`) |
-| DRC and LVS | 0 DRC markers and LVS matched at both levels and on the GDS of both ECOs (extra rules included in the whole sign-offs, density not checked); the top's LVS takes the partitions and SRAMs as black boxes | same runs |
-| Hand-off views | every view reads back; the top's Liberty model agrees with flat timing at its ports within 16.1 ps (tolerance 20 ps), slow and fast | 4405c56, Release 1.2 run (views of the Release 1.2 layout and their check) |
-| ECO: only the changed logic moves | Release 1.1: ports, pins, pin order, outline, placement and clock tree of Release 1.0 kept but for the ECO's own cells, 309 cells added (goal at most 350), 145 removed (237), 0 resized or moved, 657 nets rerouted (700). Release 1.2, from Release 1.1: 6 added (18), 3 removed (8), 0 resized or moved, 22 nets rerouted (80) | 4405c56, Release 1.2 run, frozen and goals checks (runs/eco_counter_clear.rst, runs/eco_reset_crossing.rst) |
-| Reset-domain crossings (design review C1, C4) | the search of both final netlists passes on Release 1.2 and fails on Release 1.1 with 19 groups; gate-level sweeps with SDF show C1 and C4 on Release 1.1 and 131 clean points of each on Release 1.2, slow and fast; four proofs and a cover task of the crossing pass | 4405c56, Release 1.2 run (own checks on the Release 1.2 layout); sweeps in the working checkout (runs/eco_reset_crossing.rst) |
+| Outline: die area at most 1,458,000 um2 (eq_branch) and 18,884,000 um2 (vesoul_eq) | 1,457,849 um2 and 18,883,099 um2 | same runs, goals check |
+| Power at most 20.0 mW (eq_branch) and 105.0 mW (vesoul_eq), workload, typical corner | 16.57 mW per partition, 82.11 mW for the block (the top's own cells 15.85 mW); Release 1.2: 25.5 and 134.55 mW | same runs, power check and goals |
+| Power at the other corners | partition 14.10 mW slow and 21.61 mW fast, block 69.47 mW slow and 106.71 mW fast (Release 1.2: 21.28, 32.93, 111.76 and 172.80 mW; estimates: nominal parasitics, typical-corner activity) | 26cf28f, Release 2.0 run (`power-corners`) |
+| Clock gating | 28 gates in the partition (94.9% of 2,871 flops behind a gate, mean clock duty 0.351) and 70 at the top (87.4% of 5,412 flops, duty 0.203); every gate's duty within its planned figure plus 0.002 | 26cf28f, Release 2.0 run (`gating-report`) |
+| Mutants: 26 of 30 caught at each level | 30 of 30 (eq_branch, control 19 of 20); 24 of 30 at the top (control 16 of 20; open under `signoff/pending`, see below) | same runs, mutant check |
+| Starting utilization 52% in partitions | 51.0% (flops counted as scan flops, SRAMs and keep-outs left out) | 26cf28f, Release 2.0 run (`layout-checks`) |
+| Plain channels between partitions at most 30 um | 20.00 um between stacked partitions, 30.00 um from u_branch1 to the notch | same run (`layout-checks`) |
+| Hold buffers under 10% of cell area | 1.61% (eq_branch, 933 cells), 5.57% (vesoul_eq, 5,925 cells) | same run (`layout-checks`) |
+| Static IR drop 3% per rail (2.0% partition, 1.0% top) | 0.068% (0.82 mV) in the partition, fed over its TopMetal1 pins; 0.060% (0.71 mV) at the top, fed at 840 VDD and 807 VSS crossings with the chip's TopMetal2 straps (estimate: the partitions count with their own run's power); Release 1.2: 0.068% and 0.094% | same runs, ir check |
+| Full scan and clock gating | 4 chains per partition (717 and 718 flops), 3 eq_clk chains of 1,757 flops and 1 pclk chain of 141 at the top; every gate opens in shift; shift simulation of all 20 chains passes | same run (`scan-shift`) |
+| No instance outside the approved cell list | audit passes on both final netlists and DEFs, fill, antenna and tie cells included | same run (`layout-checks`) |
+| DRC and LVS | 0 DRC markers and LVS matched at both levels (extra rules included, density not checked); the top's LVS takes the partitions and SRAMs as black boxes | same runs |
+| Hand-off views | every view reads back; the top's Liberty model agrees with flat timing at its ports within 11.5 ps (tolerance 20 ps), slow and fast | same run (`views`, `check-views`) |
+| ECO stage | with no patches it gives back the routed top's DEF and netlist byte for byte | same run (`eco-empty`) |
+| Reset-domain crossings (design review C1, C4) | the search of both final netlists passes (397 groups under 23 listed places, the 182 gate latches among them); the sweeps with SDF give 131 clean points of C1 and of C4 at each corner in both modes; the five proof tasks of the crossing pass | same run (`reset-crossings`, `formal-crossing`, `reset-sweeps`) |
+
+## Release 2.0
+
+Release 2.0 is the design of Release 1.2, with the counter clear and the
+reset-domain repair written into the sources, and with its registers' clocks
+gated at the grain of their load duty (specification, section 16). Both
+levels were laid out again from synthesis on the same floorplan, pins, SRAM
+places, grid and chain plan. The release run of commit 26cf28f in a fresh
+clone (runs/release_2_0.rst) gives SIGNOFF PASS for `eq_branch` and SIGNOFF
+OPEN for `vesoul_eq`, whose only open item is the mutant check, so the top
+is not signed off. Every own check of `make signoff` passes.
+
+The power and the gating of each level are given in the following table
+(the sign-off's power check at the typical corner on the workload, and
+`make gating-report` on its activity). The duty is the share of `eq_clk`
+edges that reach a flop, averaged over the flops.
+
+| Level | Power, Release 1.2 | Power, Release 2.0 | Goal | Gates | Flops behind a gate | Mean clock duty |
+|---|---|---|---|---|---|---|
+| `eq_branch` | 25.50 mW | 16.57 mW | 20.0 mW | 28 (1 before) | 2,724 of 2,871 (94.9%) | 0.351 (0.939 before) |
+| `vesoul_eq`, own cells | 32.52 mW | 15.85 mW | about 25 mW | 70 (27 before) | 4,732 of 5,412 (87.4%) | 0.203 (0.636 before) |
+| `vesoul_eq`, block | 134.55 mW | 82.11 mW | 105.0 mW | | | |
+
+Every gate's duty on the workload lies within its planned figure plus
+0.002 (`constraints/gate_duty.toml`), which the gating report checks. The
+run record of the power recovery (runs/power_recovery.rst) compares the
+two releases in full.
+
+The top's testbench catches 24 of 30 drawn mutants against a bar of 26, in
+the whole sign-off and in CI. The six survivors and the reason why no
+port shows them are given under `signoff/pending`. Two of them are new: an
+SRAM clock inverted, which no simulation without delays can show, and a
+gate enable that changes only the gate's duty, which no testbench may
+observe because a bench may not reach inside the design; the gating report
+checks the duty instead. From Release 2.0 on the specification's locked
+files hold the power goals and the testbench of Release 1.2. What counts
+at the release is the main testbench alone (the review testbench is an
+extra bench of both configurations and counts only outside the release
+bars), and the partition catches 30 of 30 with it.
 
 ## Earlier releases
 
@@ -131,7 +173,7 @@ simulation), `flat-timing`, `sram-hold`, `clock-report`, `reset-paths`
 (shift-mode search for scan-flop paths to reset pins), `layout-checks`
 (channel widths, hold-buffer share, cell audit of the final netlists and
 DEFs, starting utilization, TopMetal1 pin-to-strap match),
-`reset-crossings` (the reset- domain crossing search of both final
+`reset-crossings` (the reset-domain crossing search of both final
 netlists) and `formal-crossing` (the proofs of the crossing). Last come the
 hand-off views and their check (`views`, `check-views`), the reset falls
 swept across pclk edges on the routed top with SDF delays at both corners
@@ -183,9 +225,9 @@ given in [tools/README.rst](tools/README.rst).
 | `tests/cases/` | generated stimulus and expected output (committed with the generator) |
 | `tb/` | self-checking testbench of `vesoul_eq`, scan shift, reset and reset-sweep testbenches |
 | `formal/` | proofs of the configuration and status crossing |
-| `constraints/` | SDC of both levels, modes func and shift |
+| `constraints/` | SDC of both levels, modes func and shift; listed places of the reset-crossing search; duty limits of the clock gates |
 | `flow/` | layout settings and hooks of both levels |
-| `scripts/` | cell list, audit, floorplan, layout, timing and scan checks |
+| `scripts/` | cell list, audit, floorplan, layout, timing and scan checks, gating report and power breakdown |
 | `mk/` | make rules of the layout flow and of the project's own checks |
 | `signoff/`, `designs/` | sign-off configurations, the specification's limits, open items |
 | `eco/` | one folder for each functional ECO of the routed top, with its patches and settings (none at present, so the folder is absent) |
