@@ -131,6 +131,43 @@ proof of ``u_fact_odd.rdata`` not completing in this run. The Release 1.2
 configuration's 12 runs passed, coverage passed, and its mutant check
 caught 23 of 30, open under its pending row. CI is 79 s over 20 minutes.
 
+1.3 Steps of Release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From Release 2.0 on there is one top configuration, so the ECO benches
+are gone, and ``make ci`` also holds the committed counter-clear and
+reset-crossing cases to the model (``model-cases``) and runs the gating
+report's cases (``gating-report-cases``). Commit ``e089a2c`` was run by
+``.ci/run`` in a fresh clone with an empty ``HOME``, from 20:03:17 UTC on
+2026-12-25, while the top's DRC of the Release 2.0 run used two of the 15
+cores. It passed in 828 s (13 min 48 s). An earlier run of commit
+``de5228e``, made beside the whole Release 2.0 layout and sign-off at a
+lower priority, passed in 1,473 s and is not taken as its time. The steps
+and their times are given in the following table.
+
+=========================  ========  =======================================
+Step                       Time (s)  Result
+=========================  ========  =======================================
+synth                      36        both levels
+pnr-branch-gpl             1         reused from the placement above
+check-placed-branch        10        pass in func and shift
+pnr-branch-check           0         floorplan and scan settings pass
+audit                      2         every instance approved
+reset-crossings-cases      1         exit 1, 0 and 2 as expected
+model-cases                12        both case sets equal the model's output
+gating-report-cases        2         good cases pass, bad ones fail
+equiv-branch               8         equivalent
+early-branch               14        SIGNOFF PARTIAL, no failure
+early-top                  19        SIGNOFF PARTIAL, no failure
+bench                      722       both levels
+=========================  ========  =======================================
+
+The partition caught 30 of 30 mutants and 19 of 20 in control logic
+(PASS), and the top 24 of 30, open under its pending row. The gated RTL
+runs slower in the sign-off's simulator (its bench runs took about 55 s
+together against about 40 s before), which the mutant runs repeat, but
+the bench step took about as long as in Release 1.2.
+
 2. Placed-design check
 ----------------------
 
