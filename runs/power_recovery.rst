@@ -66,6 +66,10 @@ Figure                              Release 1.2          Release 2.0
 Partition power, typical            25.50 mW             16.57 mW
 Top's own cells, typical            32.52 mW             15.85 mW
 Block power, typical                134.55 mW            82.11 mW
+Partition power, slow / fast        21.28 / 32.93 mW     14.10 / 21.61 mW
+Top's own part, slow / fast         26.64 / 41.13 mW     13.09 / 20.28 mW
+Block power, slow / fast            111.76 / 172.80 mW   69.47 / 106.71 mW
+Static IR drop, partition / top     0.068% / 0.094%      0.068% / 0.060%
 Partition: flops, clock tree,       14.47, 4.80, 5.72,   7.50, 3.02, 5.53,
 logic, SRAMs (mW)                   0.50                 0.50
 Clock gates, partition / top        1 / 27               28 / 70
@@ -106,10 +110,13 @@ corner and its spread from 0.076 to 0.292 ns.
 
 The sign-off's power of the top counts the partitions with the partition's
 own figure. A partial run (``--only power``) counts the top's cells alone
-(15.85 mW), so the recorded figure of the top is that plus four times
-16.57 mW. The power at the slow and fast corners and the static IR drop
-are given by the release run (``make power-corners`` and the sign-off's
-``ir`` check), in its record.
+(15.85 mW), so the recorded figure of the top was written as that plus
+four times 16.57 mW, and the whole sign-off of the release run measured
+82.11 mW. The slow and fast figures come from ``make power-corners`` in the
+release run of ``26cf28f`` (and of ``4405c56`` for Release 1.2), on the
+timing checks' parasitics with the typical workload's activity, so they
+are estimates. The top's own part holds its SRAMs there. The IR drops are
+the sign-off's, of the release runs.
 
 The workload leaves ``u_branch0``'s second receive buffer unused, so its
 read gate shows a duty of 0.0001. The gate's limit holds that figure. A
