@@ -108,35 +108,31 @@ with the committed set.
 The static IR drop limit of 3% per rail is shared as 2.0% inside the
 partitions, measured from their TopMetal1 pins, and 1.0% at the top, measured
 from the chip's feed points. The drops measured by the whole sign-offs of
-Release 1.2, at the typical corner and with its power, are given in the
-following table. They stand until the release run gives those of
-Release 2.0, whose power is lower.
+Release 2.0, at the typical corner and with its power, are given in the
+following table.
 
 ===========  ==========  ==================  ==================  ========================================
 Level        Limit       VDD                 VSS                 Fed from
 ===========  ==========  ==================  ==================  ========================================
-eq_branch    2.0%        0.057% (0.68 mV)    0.068% (0.81 mV)    its 22 VDD and 21 VSS TopMetal1 pins
-vesoul_eq    1.0%        0.094% (1.13 mV)    0.093% (1.12 mV)    840 VDD and 807 VSS feed points
+eq_branch    2.0%        0.052% (0.63 mV)    0.068% (0.82 mV)    its 22 VDD and 21 VSS TopMetal1 pins
+vesoul_eq    1.0%        0.060% (0.71 mV)    0.047% (0.56 mV)    840 VDD and 807 VSS feed points
 ===========  ==========  ==================  ==================  ========================================
 
 The top's figure is an estimate, because the partitions count in it with the
-power of their own run. In Release 1.2 the worst points of the top lay in the
-hold buffers near the bottom edge, at about x = 2,172 um (VDD) and
-1,063 um (VSS).
+power of their own run. The worst points of the top lie at clock buffers
+near the bottom edge, at about x = 1,725 um (VDD) and 1,543 um (VSS).
 
 The drop along the TopMetal1 straps between feed points is small at this
-pitch. Each VDD strap collects the current of a 75.6 um column. The
-Release 1.2 block drew about 112 mA at the typical corner (134.5 mW at
-1.20 V) and about 131 mA at the fast corner (172.8 mW at 1.32 V, section 6),
-or 10.4 mA/mm2 over the L. Release 2.0 draws about 68 mA at the typical
-corner (82.11 mW), and the estimate below keeps the Release 1.2 currents
-until its corners are measured. A strap of 0.021 ohm/sq and 2.2 um
-(0.0095 ohm/um) fed every 200 um then drops at most
-7.8e-7 A/um x 0.0095 ohm/um x 200^2 um^2 / 8 = 0.04 mV, against the 10.8 mV
+pitch. Each VDD strap collects the current of a 75.6 um column. The block
+draws about 68 mA at the typical corner (82.11 mW at 1.20 V) and about
+81 mA at the fast corner (106.71 mW at 1.32 V, section 6), or 6.4 mA/mm2
+over the L. A strap of 0.021 ohm/sq and 2.2 um (0.0095 ohm/um) fed every
+200 um then drops at most
+4.9e-7 A/um x 0.0095 ohm/um x 200^2 um^2 / 8 = 0.02 mV, against the 10.8 mV
 budget of the top. The rest of the budget is left for the top's own rails
 and straps below TopMetal1. Scaled by the current of the fast corner, the
-measured drops of Release 1.2 become about 0.95 mV in the partition and
-1.3 mV at the top (estimates, no IR run was made at that corner).
+measured drops become about 0.97 mV in the partition and 0.84 mV at the
+top (estimates, no IR run was made at that corner).
 
 --------------------------------
 3. Timing Views and Port Budgets
@@ -165,16 +161,15 @@ hold uncertainty. The worst slack of the routed block in ``func`` is given in
 the following table. The slow and fast figures come from flat timing of the
 top with every partition copy on its own netlist and parasitics, and the
 typical ones from the check of the hand-off SDC files, which times the top
-with the partitions by their views. Both use nominal parasitics. Figures
-marked (1.2) are those of the Release 1.2 layouts (run record Release 1.0,
-section 4) and stand until the release run gives those of Release 2.0.
+with the partitions by their views. Both use nominal parasitics, and the
+figures are those of the release run (run record Release 2.0, section 1).
 
 =======  ================  ================  ========================  ========================
 Corner   Setup WNS         Hold WNS          Worst boundary setup      Worst boundary hold
 =======  ================  ================  ========================  ========================
-slow     +0.164 ns         +0.178 ns         +1.325 ns (1.2)           +0.481 ns (1.2)
-typ      +2.553 ns (1.2)   +0.028 ns (1.2)   not reported              not reported
-fast     +3.033 ns (1.2)   +0.067 ns         +3.312 ns (1.2)           +0.154 ns (1.2)
+slow     +0.164 ns         +0.178 ns         +1.583 ns                 +0.579 ns
+typ      +1.577 ns         +0.133 ns         not reported              not reported
+fast     +2.359 ns         +0.067 ns         +3.389 ns                 +0.184 ns
 =======  ================  ================  ========================  ========================
 
 The sign-off's slack check on the Release 2.0 layouts gives a setup slack of
@@ -184,8 +179,8 @@ timing the partitions by their views. The partition's hold figure is a
 removal check in ``shift`` at the fast corner, on the path from its
 ``eq_rst_n`` port through the scan-mode bypass, and its hold slack in
 ``func`` at the fast corner is +0.117 ns. In ``shift`` the sign-off's setup
-slack of Release 1.2 is +10.98 ns in the partition and +20.26 ns at the top
-(run record Release 1.0, section 3).
+slack is +9.80 ns in the partition and +20.43 ns at the top (run record
+Release 2.0, section 3).
 
 Hold repair placed 933 buffers in the partition (6,831 um2, 1.61% of its
 cell area) and 5,925 at the top (44,402 um2, 5.57%), against 1.09% and 4.23%
@@ -252,9 +247,8 @@ following table, as the late rising arrival at the clock pins of the
 edge-triggered registers. The top's registers count from the block's clock
 pin and the partition's from the partition's own clock pin. The spread is
 the range of these arrivals, without credit for shared clock paths. The
-``eq_clk`` rows are those of the Release 2.0 layouts. The ``pclk`` rows are
-those of the Release 1.2 layouts (run record Release 1.0, section 4) and
-stand until the release run gives those of Release 2.0.
+rows are those of the Release 2.0 layouts (run record Release 2.0,
+section 1).
 
 +-----------+--------+------------------------------+-----------------+-----------+----------+
 | Clock     | Corner | Registers                    | Insertion delay | Mean      | Spread   |
@@ -271,11 +265,11 @@ stand until the release run gives those of Release 2.0.
 | eq_clk    | fast   | 2,871 in a partition, from   | 0.929 to        | 0.979 ns  | 0.114 ns |
 |           |        | its clock pin                | 1.043 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
-| pclk      | slow   | 135 (Release 1.2)            | 0.904 to        | 0.916 ns  | 0.016 ns |
-|           |        |                              | 0.920 ns        |           |          |
+| pclk      | slow   | 141 of the top               | 0.913 to        | 0.922 ns  | 0.021 ns |
+|           |        |                              | 0.934 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
-| pclk      | fast   | 135 (Release 1.2)            | 0.407 to        | 0.412 ns  | 0.008 ns |
-|           |        |                              | 0.415 ns        |           |          |
+| pclk      | fast   | 141 of the top               | 0.408 to        | 0.413 ns  | 0.011 ns |
+|           |        |                              | 0.419 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
 
 The top's tree starts each partition's clock pin 2.225 to 2.267 ns ahead of
@@ -318,9 +312,9 @@ on the 2nd or 3rd ``pclk`` edge after they fall (edge R, specification,
 section 10.1), so a pulse must stay low for more than one ``pclk`` period plus
 a setup and hold window of under 1 ns. Their minimum assertion lengths are
 given in the following table (specification, section 10.3). A four-state
-simulation of both routed levels of Release 1.2 from an unknown start, with
-these lengths, gave no x or z on any control output (run record Scan Shift
-and Reset Simulations, section 2.3).
+simulation of both routed levels of Release 2.0 from an unknown start, with
+these lengths, gave no x or z on any control output (run record
+Release 2.0, section 1).
 
 ============  ============================  ==========================================
 Reset         Minimum assertion             Released regions run from
@@ -359,9 +353,9 @@ partition ``u_branchb``     bits 4b + 4 to 4b + 7       eq_clk   717 in one, 718
 Each of the top's chains starts behind a buffer at its ``scan_in`` port, and
 a partition's chains run from the top's pins to the partition's pins with no
 top flop between them. The chains hold no inverter. A shift simulation of all
-20 chains of the routed netlists of Release 1.2 passed, with the patterns
-0011 and all ones with zeros in the reset stages (run record Scan Shift and
-Reset Simulations, section 1.2). The lengths of the earlier releases are
+20 chains of the routed netlists of Release 2.0 passed, with the patterns
+0011 and all ones with zeros in the reset stages (run record Release 2.0,
+section 1). The lengths of the earlier releases are
 given in section 9. The chip's scan patterns must be built for the chain
 lengths of the layout that it takes.
 
@@ -436,10 +430,11 @@ synchronizers, which the check does not compare. Scan shift is timed on
 the netlist with the ``shift`` SDC.
 
 The 20 ps limit is under half of the 50 ps hold uncertainty, so a model
-error within it cannot use up the hold margin that the chip sets. The
-worst difference found on the views of Release 1.2 is 16.1 ps, and on those
-of Release 1.0 it was 15.0 ps, on the setup check of ``apb_paddr[8]`` at the
-slow corner. The views of Release 2.0 are checked by its release run.
+error within it cannot use up the hold margin that the chip sets. On the
+views of Release 2.0 the worst difference is 11.5 ps, on the setup check of
+``apb_paddr[0]`` at the slow corner (run record Release 2.0, section 1). On
+those of Release 1.2 it was 16.1 ps, and on those of Release 1.0 15.0 ps,
+on the setup check of ``apb_paddr[8]``.
 The three parasitic files hold the same resistances and capacitances,
 because the extraction has one rules file for all corners.
 
@@ -454,15 +449,17 @@ corners from the same activity, read onto the routed netlists with their
 extracted parasitics and the corner's cell and SRAM libraries in ``func``
 (run record Release 1.0, section 5). The top is analysed flat,
 with every partition copy on the partition's netlist, parasitics and
-activity. The figures are given in the following table. Those of
-Release 1.2 stand for the slow and fast corners until the release run gives
-those of Release 2.0.
+activity. The figures of Release 2.0 are those of its release run (run
+record Release 2.0, section 3), and those of Release 1.2 are given for
+comparison in the following table.
 
 ========  ===========================  =======  ==============  =================  ==============
 Corner    Source                       Release  ``eq_branch``   Top's own logic    Block
                                                                 and SRAMs
 ========  ===========================  =======  ==============  =================  ==============
+slow      power script, estimate       2.0      14.10 mW        13.09 mW           69.47 mW
 typ       sign-off's power check       2.0      16.57 mW        15.85 mW           82.11 mW
+fast      power script, estimate       2.0      21.61 mW        20.28 mW           106.71 mW
 slow      power script, estimate       1.2      21.3 mW         26.6 mW            111.8 mW
 typ       whole sign-offs              1.2      25.5 mW         32.5 mW            134.5 mW
 typ       power script, comparison     1.2      26.2 mW         33.0 mW            137.7 mW
@@ -474,17 +471,19 @@ it with the power of its own run, 16.57 mW in Release 2.0. Of that figure
 7.50 mW is taken by sequential cells, 3.02 mW by the clock network, 5.53 mW
 by combinational logic and 0.50 mW by the SRAMs. The clock gating of
 section 4.2 cut the partition's power by 35% and the block's by 39% against
-Release 1.2.
+Release 1.2 at the typical corner, and the block's by 38% at the slow and
+fast corners.
 
-The slow and fast figures of Release 1.2 are estimates as well. They rest on
-nominal parasitics, where the sign-off takes 1.12 and 0.88 times the
-capacitance at these corners, and on an activity from the typical-corner
-workload run. At the typical corner the script gave 2.8% more than the
-sign-off in the partition and 2.4% more for the block. The internal power
-agreed, and the difference is switching power on the parasitics of the
-project's own extraction. The SRAMs took about 2% of the power at every
-corner (0.4 mW in a partition at the slow corner, 0.7 mW at the fast one),
-and the block's leakage was 0.19 mW at the slow corner and less at the
+The slow and fast figures are estimates as well. They rest on nominal
+parasitics, where the sign-off takes 1.12 and 0.88 times the capacitance at
+these corners, and on an activity from the typical-corner workload run. On
+Release 1.2 the script gave 2.8% more than the sign-off at the typical
+corner in the partition and 2.4% more for the block. The internal power
+agreed, and the difference was switching power on the parasitics of the
+project's own extraction. The release run of Release 2.0 did not repeat
+this comparison. In Release 2.0 the SRAMs take about 3% of the partition's
+power at every corner (0.41 mW at the slow corner, 0.70 mW at the fast
+one), and the block's leakage is 0.19 mW at the slow corner and less at the
 others. The activity comes from a simulation without cell delays, so glitch
 power is left out at every corner.
 
@@ -536,23 +535,24 @@ some are not (each is listed), and 2 when it cannot run.
 
 The routed netlists hold no fill or antenna cells, so the DEFs must be
 audited as well. On the routed netlists and DEFs of both levels of
-Release 2.0 the audit finds no unapproved instance, fill, antenna and tie
-cells included. On those of Release 1.2 it read 581,811 instances (run
-record Release 1.0, section 4). The instances that the audit allows are the
-16 SRAMs of the partitions, the top's four SRAMs and the four partitions.
+Release 2.0 the audit reads 588,722 instances and finds no unapproved one,
+fill, antenna and tie cells included (run record Release 2.0, section 1).
+The instances that the audit allows are the 16 SRAMs of the partitions, the
+top's four SRAMs and the four partitions.
 
 -----------------------------------
 8. Items the Sign-off Did Not Check
 -----------------------------------
 
-In Release 1.2, as in Releases 1.0 and 1.1, the sign-off of ``vesoul_eq``
-is OPEN, because its mutant check catches 23 or 24 of 30 mutants against a
-bar of 85%, and the block as a whole is not signed off. The figure moves
-between runs of one commit because the proof of the mutant
-``u_fact_odd.rdata`` has a fixed CPU limit inside the sign-off, which the
-configuration's patience does not scale. The partition's sign-off passes.
-The release run gives the verdicts of Release 2.0. The items that the whole sign-offs and the project's own checks left out
-are given in the following table.
+In Release 2.0, as in every earlier release, the sign-off of ``vesoul_eq``
+is OPEN, because its mutant check catches 24 of 30 mutants against a bar of
+85%, and the block as a whole is not signed off. Its control mutants, 16 of
+20, pass their bar, and the six survivors stand with their arguments in the
+sign-off's pending list. The partition's sign-off passes, with 30 of 30
+mutants and 19 of 20 control mutants caught, also under the release bars.
+DRC finds no marker and LVS matches at both levels (run record Release 2.0,
+sections 2 and 3). The items that the whole sign-offs and the project's
+own checks left out are given in the following table.
 
 +-------------------------------+----------------------------------------------------------+
 | Item                          | Not checked                                              |
@@ -583,8 +583,8 @@ are given in the following table.
 |                               | LEF's spacing.                                           |
 +-------------------------------+----------------------------------------------------------+
 | Equivalence                   | Only with ``scan_en`` = 0 and without ``scan_out``. At   |
-|                               | the RTL of Release 1.2, 721 of the top's 17,371 and 355  |
-|                               | of the partition's 9,771 compare points rest on 20,000   |
+|                               | the RTL of Release 2.0, 722 of the top's 17,524 and 345  |
+|                               | of the partition's 9,864 compare points rest on 20,000   |
 |                               | random cycles and are not proved.                        |
 +-------------------------------+----------------------------------------------------------+
 | Clock crossings               | Structure only. Gray coding, pulse widths and data       |
@@ -610,15 +610,15 @@ items come from the run records Timing Checks of the Routed Levels
 9. Release History
 ------------------
 
-The figures of sections 1 to 8 are those of the Release 2.0 layouts where no
-other release is named. Releases 1.1 and 1.2 were functional ECOs on the
-routed top of the release before them, with the partitions of Release 1.0,
-and their hand-off views were written from the ECO databases with the same
-files and checks as in section 5. Their sign-off slack, flat timing and IR
-drop are those of Release 1.0, because no worst path runs through either
-change, and the figures named as those of Release 1.2 were measured on the
-Release 1.0 layouts where the run records give no other. They stand until
-the release run of Release 2.0 replaces them.
+The figures of sections 1 to 8 are those of the Release 2.0 layouts, as its
+release run measured them, where no other release is named. Releases 1.1
+and 1.2 were functional ECOs on the routed top of the release before them,
+with the partitions of Release 1.0, and their hand-off views were written
+from the ECO databases with the same files and checks as in section 5.
+Their sign-off slack, flat timing and IR drop are those of Release 1.0,
+because no worst path runs through either change, and the figures named as
+those of Release 1.2 were measured on the Release 1.0 layouts where the run
+records give no other.
 
 Release 2.0 adds fine-grained clock gating (section 4.2) to the sources of
 Release 1.2, which hold the counter clear of Release 1.1 (specification,
@@ -628,8 +628,8 @@ floorplan, pins, SRAM places, supply grid and chain plan. Ports, pins,
 outline, supply pins, clocks, modes and every port budget are the same in
 all four releases. The differences that the chip sees are given in the
 following table (run records Counter Clear ECO on the Routed Top,
-Reset-Domain Crossing ECO, Release 1.1, Release 1.2 and Power Recovery of
-Release 2.0).
+Reset-Domain Crossing ECO, Release 1.1, Release 1.2, Release 2.0 and Power
+Recovery of Release 2.0).
 
 +----------------------------+---------------------+---------------------+---------------------+---------------------+
 | Item                       | Release 1.0         | Release 1.1         | Release 1.2         | Release 2.0         |
@@ -662,16 +662,17 @@ Release 2.0).
 | Clock latency of the top's | 3.720 to 4.150 ns   | as Release 1.0      | as Release 1.0      | 3.764 to 4.292 ns   |
 | registers, slow            |                     |                     |                     |                     |
 +----------------------------+---------------------+---------------------+---------------------+---------------------+
-| Top cells, placed          | 50,356              | 50,520              | 50,523              | release run         |
+| Top cells, placed          | 50,356              | 50,520              | 50,523              | 53,792              |
 +----------------------------+---------------------+---------------------+---------------------+---------------------+
 | Power, typical corner      | 134.52 mW           | 134.55 mW           | 134.55 mW           | 82.11 mW            |
 +----------------------------+---------------------+---------------------+---------------------+---------------------+
-| Power, slow and fast       | 111.8 mW, 172.8 mW  | not run             | 111.8 mW, 172.8 mW  | release run         |
+| Power, slow and fast       | 111.8 mW, 172.8 mW  | not run             | 111.8 mW, 172.8 mW  | 69.5 mW, 106.7 mW   |
 | corners (estimates)        |                     |                     |                     |                     |
 +----------------------------+---------------------+---------------------+---------------------+---------------------+
-| Model against flat timing  | within 15.0 ps      | within 16.2 ps      | within 16.1 ps      | release run         |
+| Model against flat timing  | within 15.0 ps      | within 16.2 ps      | within 16.1 ps      | within 11.5 ps      |
 +----------------------------+---------------------+---------------------+---------------------+---------------------+
 
-Release 2.0 draws 39% less power than Release 1.2 at the typical corner.
-Its clock latencies, slack and hold-buffer share differ as sections 3 and 4
-give, and the chip must take its new timing views and chain lengths.
+Release 2.0 draws 39% less power than Release 1.2 at the typical corner
+and 38% less at the slow and fast corners. Its clock latencies, slack and
+hold-buffer share differ as sections 3 and 4 give, and the chip must take
+its new timing views and chain lengths.

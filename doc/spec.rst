@@ -995,9 +995,15 @@ file's clear strobe (``clear_write_q``, ``clear_mask_q``) is cleared by
 ``eq_rst_n`` and not by ``presetn``, so that a clear accepted in the last
 cycle before ``presetn`` acts still reaches the pending clears. On the
 Release 1.2 layout the paths through the clear arcs left at least 15.11 ns
-of setup slack into the launch flops at the slow corner, and the reset
-sweeps across a ``pclk`` edge, 131 points each with SDF delays at both
-corners, showed neither crossing (run record Reset-Domain Crossing ECO).
+of setup slack into the launch flops at the slow corner (run record
+Reset-Domain Crossing ECO). The release run of Release 2.0 does not time
+these arcs, so that figure is still the one of Release 1.2. On the routed
+netlists of Release 2.0 the reset sweeps across a ``pclk`` edge, 131
+points for each of the two cases above with SDF delays at both corners,
+showed neither crossing, both when a timing violation is only reported and
+when it sets its flop to x. The five proof tasks of the crossing
+(``make formal-crossing``) pass on the sources of Release 2.0 (run record
+Release 2.0, section 1).
 
 Other ways were set aside for the following reasons. A qualifier on the
 capture of the launch flops would have to be low in the reset's first cycle,
@@ -1095,8 +1101,11 @@ the launch flops, and finding C4 the three groups from ``eq_ready`` into
 ``access_ok``, ``pslverr_q`` and ``prdata_q``. The three others, from the
 status copy into ``prdata_q`` and from ``request`` and the acknowledge
 synchronizer into ``cfg_pending``, have the same cause and the same cure.
-On the Release 1.2 netlists it passed, with the 142 groups of section 10.6
-listed (run record Reset-Domain Crossing ECO).
+On the Release 1.2 netlists it passed, with 142 groups of paths under the
+places of section 10.6 (run record Reset-Domain Crossing ECO). On the
+routed netlists of Release 2.0 it passes with no crossing, and 397 groups
+fall under the 23 entries of the list of places, the latches of the 182
+gates among them (run record Release 2.0, section 1).
 
 -----------------
 11. Modes and DFT
@@ -1283,11 +1292,12 @@ M = 2 box a trial route overflowed 842 Metal2 edges around (1,650, 2,100) um,
 where those buses pass the east end of the solver SRAM pairs. The pairs
 therefore stand 150 um back from the corridor, which leaves 39 overflowing
 edges over the inner corner and the south pair, the tightest at 104% of what
-detailed routing can fill. They are left to the router's own passes. The
-global route of the Release 1.2 top, that of Release 1.0, ended with 44
-tracks over the adjusted capacity on 37 gcell edges, all with free tracks,
-and detailed routing left no violation (layout log of the release run, run
-record Release 1.0).
+detailed routing can fill. They are left to the router's own passes. After
+its last incremental repair the global route of the Release 2.0 top ended
+with 40 tracks over the adjusted capacity on 38 gcell edges, all with free
+tracks, and detailed routing left no violation (layout log of the Release
+2.0 release run). The top of Releases 1.0 to 1.2 had ended with 44 tracks
+on 37 edges (run record Release 1.0).
 
 The 20 um gaps between stacked partitions are plain channels that carry only
 the power grid. The specification allows plain channels of 30 um at most. The
@@ -1394,26 +1404,25 @@ needed. The advance costs the write path little, since 8.474 - 1.0 - 0.25
 leaves over 6 ns for the flop, the wire and the setup time. It helps the read
 path, which starts at the advanced SRAM clock. The clock tree gives each SRAM
 clock pin a buffer on the tap whose advance comes nearest the target. The
-advance of the Release 2.0 layouts and the worst SRAM input hold slack are
-given in the following table. Hold figures marked (1.2) are those of the
-Release 1.2 layouts (run record Release 1.0, section 4), to be replaced by
-the release run of Release 2.0.
+advance of the Release 2.0 layouts and the worst SRAM input hold slack over
+both modes are given in the following table (run record Release 2.0,
+section 1).
 
 ===========  ======  =================  ================  ================
 Level        Corner  Advance            A_DIN hold        A_ADDR hold
 ===========  ======  =================  ================  ================
-eq_branch    slow    1.070 to 1.122 ns  +0.244 ns (1.2)   +0.488 ns (1.2)
+eq_branch    slow    1.070 to 1.122 ns  +0.178 ns         +0.455 ns
 eq_branch    fast    0.466 to 0.495 ns  +0.089 ns         +0.193 ns
-vesoul_eq    slow    0.924 to 0.947 ns  +0.030 ns (1.2)   +0.600 ns (1.2)
-vesoul_eq    fast    0.397 to 0.408 ns  +0.041 ns (1.2)   +0.258 ns (1.2)
+vesoul_eq    slow    0.924 to 0.947 ns  +0.314 ns         +0.490 ns
+vesoul_eq    fast    0.397 to 0.408 ns  +0.130 ns         +0.197 ns
 ===========  ======  =================  ================  ================
 
 The project's SRAM hold check runs at both corners and in both modes on every
-SRAM input of the final layouts. In Release 1.2 hold repair placed 37 of the
-partition's 604 hold buffers in front of SRAM inputs and 35 of the top's
-4,254. Release 2.0 has 933 hold buffers in the partition and 5,925 at the
-top (section 13.4). A_BM is tied constant on all macros because each write
-is a full word.
+SRAM input of the final layouts. Hold repair placed 39 of the partition's
+933 hold buffers in front of 37 of its 272 timed SRAM inputs, and 31 of the
+top's 5,925 in front of 25 of its 240 (section 13.4). In Release 1.2 these
+were 37 of 604 and 35 of 4,254. A_BM is tied constant on all macros because
+each write is a full word.
 
 13.4 Critical Loop and Products
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1490,13 +1499,13 @@ The static IR drop limit of 3% per rail is shared between the levels, because
 their drops add. A partition may drop 2.0% from its TopMetal1 pins and the top
 1.0% from its feed points. At the slow-corner supply of 1.08 V these are
 21.6 mV and 10.8 mV. The whole sign-offs measure the static drop with the
-typical corner's power. On the Release 1.2 layouts the partition drops
-0.068% (0.81 mV, on VSS) from its TopMetal1 pins. The top drops 0.094%
-(1.13 mV, on VDD) from the crossings of the chip's TopMetal2 straps, placed
+typical corner's power. On the Release 2.0 layouts the partition drops
+0.068% (0.82 mV, on VSS) from its TopMetal1 pins. The top drops 0.060%
+(0.71 mV, on VDD) from the crossings of the chip's TopMetal2 straps, placed
 every 200 um for each net, with its own TopMetal1 straps, 840 for VDD and
 807 for VSS. The top's figure is an estimate, because each partition counts
-in it with the power of its own run. These Release 1.2 figures stand until
-the release run gives those of Release 2.0, whose power is lower.
+in it with the power of its own run. Release 1.2 dropped 0.068% in the
+partition and 0.094% at the top.
 
 ----------------------
 15. Approved Cell List
@@ -1831,32 +1840,36 @@ patches the stage gives back the routed top's DEF and netlist byte for byte.
 
 The sizes, margins and budgets of this specification are derived by hand from
 the kit's LEF and Liberty files, the synthesized netlists and the layout
-settings, and are held against the routed layouts of Release 2.0, built from
-the sources of commit 134ad28. The release run of commit 26cf28f rebuilds the
-same layouts, and its record gives the verdicts. The routed figures of
-Release 2.0 (cell counts, utilization, channels, scan chains, clock
-latencies, advances and skews, slack, flat timing, the partition's SRAM
-input hold at the fast corner, hold buffers, supply pins, cell audit and the
-power at the typical corner) come from the layout flow's summaries, the
-project's layout and timing checks and partial sign-off runs on these
-layouts (run record Power Recovery of Release 2.0, sections 1 and 3).
+settings, and are held against the routed layouts of Release 2.0. The
+release run of commit 26cf28f built these layouts from the sources, with
+the layout inputs of commit 134ad28, and its record gives the verdicts. The
+routed figures of Release 2.0 (cell counts, utilization, channels, scan
+chains, clock latencies, advances and skews, slack, flat timing, SRAM input
+hold, hold buffers, the global route, supply pins, IR drop, cell audit, the
+crossing search, the reset sweeps and the power at the typical corner) come
+from the layout flow's summaries, the project's own checks and the whole
+sign-offs of that run (run records Release 2.0 and Power Recovery of
+Release 2.0).
 
-The figures that were not measured again are named as those of Release 1.2
-and stand until the release run replaces them. They are the SRAM input hold
-slack of the other rows and the hold buffers in front of SRAM inputs
-(section 13.3), the IR drop (section 14), the global route of the top
-(section 12.3) and the figures of sections 10.5 and 10.7. Release 1.2
-figures were measured on the layouts of Release 1.0, the partition's of
-commit df52535 and the top's of commit 3536fd3, which Releases 1.1 and 1.2
-kept except for the ECO cells of section 17, or on the Release 1.2 top where
-that is named (sections 10.5 and 10.7). They come from the run records
-Timing Checks of the Routed Levels, Checks of the Routed Layouts, Scan Shift
-and Reset Simulations and Top-level rebuild, and from the whole sign-off
-runs of both levels. Trial figures of earlier stages (the first
-synthesis, the trial global routes of section 12.3) are kept where they
-explain a choice and are named as such. The arrival-to-admission time
-(880 cycles) and the top's IR drop are estimates. The power figures of
-section 16 come from the commands given with them.
+Two figures were not measured again. The setup slack through the clear
+arcs into the launch flops (section 10.5) is timed only by
+``make eco-timing`` on the registers that an ECO touches, which the release
+run does not run, so it stays that of the Release 1.2 top and is named so.
+The power script's comparison with the sign-off at the typical corner was
+not repeated either, and the integration notes give it for Release 1.2
+(section 6). The Release 1.2 figures that stand beside those of
+Release 2.0 for comparison were measured on the layouts of Release 1.0,
+the partition's of commit df52535 and the top's of commit 3536fd3, which
+Releases 1.1 and 1.2 kept except for the ECO cells of section 17, or on the
+Release 1.2 top where that is named (sections 10.5 and 10.7). They come
+from the run records Release 1.0, Checks of the Routed Layouts, Scan Shift
+and Reset Simulations, Reset-Domain Crossing ECO and Power Recovery of
+Release 2.0, and from the whole sign-off runs of both levels. Trial
+figures of earlier stages (the first synthesis, the trial global routes of
+section 12.3) are kept where they explain a choice and are named as such.
+The arrival-to-admission time (880 cycles) and the top's IR drop are
+estimates. The power figures of section 16 come from the commands given
+with them.
 The SRAM timing figures come from the kit's Liberty models of the macros. The
 NOISE floor and precision figures of section 5 come from the reference model,
 by the commands given with them, and the cell list figures from the list
