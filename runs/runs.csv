@@ -43,4 +43,4 @@ release-1.2-4405c56,vesoul_eq,signoff,0.519,0.000,0.110,44,0,7060045
 release-1.2-4405c56,vesoul_eq-counter_clear,eco signoff,0.519,0.000,0.110,-,0,7061816
 release-1.2-4405c56,vesoul_eq-reset_crossing,eco signoff,0.519,0.000,0.110,-,0,7061856
 release-2.0-26cf28f,eq_branch,signoff,0.209,0.000,0.018,1,0,1024103
-release-2.0-26cf28f,vesoul_eq,signoff,0.379,0.000,0.105,7,0,7091940
+release-2.0-26cf28f,vesoul_eq,signoff,0.379,0.000,0.105,40,0,7091940
