@@ -127,3 +127,34 @@ The RTL simulation of the gated design is slower in the project's
 simulator, because each of the 182 gates is simulated with the kit's cell
 model: a workload run takes 33 to 40 s against about 5 s before. The
 sign-off's own benches took 55 s for all runs against about 40 s.
+
+--------------------------------
+5. Clock Structure of the Gates
+--------------------------------
+
+The tree builder of the flow places the gates and balances the trees below
+them; no script of the project moves a gate or shapes the tree through it
+yet. ``make clock-report`` now reports every gate, found by its cell, with
+the register leaves that its output reaches, the clock arrival at its own
+clock pin, the mean arrival at its leaves, the insertion delay below it and
+the offset of its leaves' mean from the mean of all the clock's register
+leaves. On the Release 2.0 layouts (working checkout, the layouts of the
+release run) the figures are given in the following table.
+
+==================  ======  =====================  ===========================
+Level and corner    Gates   Insertion below a      Offset of a gate's leaves
+                            gate                   from the clock's mean
+==================  ======  =====================  ===========================
+``eq_branch`` slow  28      0.50 to 1.62 ns        -0.063 to +0.189 ns
+``eq_branch`` fast  28      0.22 to 0.69 ns        -0.031 to +0.059 ns
+``vesoul_eq`` slow  70      0.42 to 1.10 ns        -0.193 to +0.266 ns
+``vesoul_eq`` fast  70      0.19 to 0.47 ns        -0.076 to +0.113 ns
+==================  ======  =====================  ===========================
+
+In the partition the busy gate sits 0.61 ns down the tree at the slow
+corner and the 21 gates nested under it at 1.30 to 1.76 ns. The leaves of
+the six gates on the free clock (the four SRAM read gates, the Gram port
+register and the beat registers) arrive 0.13 to 0.19 ns after the mean,
+the leaves of the nested gates up to 0.06 ns before it, which is most of
+the partition's spread of 0.292 ns. Placing the gates and balancing their
+subtrees by a script of the project is the next step of the clock work.

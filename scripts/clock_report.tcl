@@ -73,5 +73,59 @@ foreach clock [all_clocks] {
         }
     }
 }
+# Clock gates and the tree below each
+# Each gate is found by its cell. Its leaves are the register clock pins
+# that its output reaches through buffers and inverters, and a gate met
+# on the way is a nested gate, whose own leaves are reported on its line.
+set gate_cells [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+if {[llength $gate_cells]} {
+    set block [ord::get_db_block]
+    set all_late {}
+    foreach pin [register_leaves [lindex [all_clocks] 0]] {
+        lappend all_late [clock_arrival $pin]
+    }
+    set all_center [mean $all_late]
+    puts $report [format "\n%-52s %6s %7s %7s %7s %7s %7s" "clock gate" flops nested gate_clk leaf_mean insertion offset]
+    foreach cell $gate_cells {
+        set name [get_full_name $cell]
+        set inst [$block findInst $name]
+        set queue [list [[$inst findITerm GCLK] getNet]]
+        set leaves {}
+        set nested 0
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+                    continue
+                }
+                set load   [$iterm getInst]
+                set master [[$load getMaster] getName]
+                set term   [[$iterm getMTerm] getName]
+                if {$master eq "sg13g2_slgcp_1"} {
+                    incr nested
+                } elseif {[string match sg13g2_buf_* $master]} {
+                    lappend queue [[$load findITerm X] getNet]
+                } elseif {[string match sg13g2_inv_* $master]} {
+                    lappend queue [[$load findITerm Y] getNet]
+                } elseif {$term eq "CLK"} {
+                    lappend leaves [get_pins "[$load getName]/CLK"]
+                }
+            }
+        }
+        set gate_clock [clock_arrival [get_pins $name/CLK]]
+        if {![llength $leaves]} {
+            puts $report [format "%-52s %6d %7d %7.3f %7s %7s %7s" $name 0 $nested $gate_clock - - -]
+            continue
+        }
+        set late {}
+        foreach pin $leaves {
+            lappend late [clock_arrival $pin]
+        }
+        set center [mean $late]
+        puts $report [format "%-52s %6d %7d %7.3f %7.3f %7.3f %+7.3f" $name [llength $leaves] $nested \
+                          $gate_clock $center [expr {$center - $gate_clock}] [expr {$center - $all_center}]]
+    }
+}
 close $report
 exit 0
