@@ -102,7 +102,7 @@ NO_INJECT = 0xFFFF
 # [75:72], outcome [71:68], flags [67:64] (write, read of the status copy
 # between the fall and edge R), value or data [63:32] and compare mask
 # [31:0]. A case line holds the pclk cycles waited before the case in
-# the address field, the reset in the flags, the edge and the lead in ps
+# the address field, the reset in the flags, the edge and the time in ps by which the fall precedes it
 # in the upper word, and the time of the drops during the case in ns
 # after s, their number and the drops after the release in the lower.
 def line(tag, addr=0, strobe=0, mode=0, flags=0, high=0, low=0):
