@@ -87,11 +87,20 @@ export SCAN_SYNC_PATTERN      = *stage1*
 # of which the best few are tried and measured.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
-export PRE_CTS_TCL            = $(FLOW_DIR)/hooks/sram_clock_detach.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/hooks/pre_cts.tcl
 export SRAM_CLOCK_ADVANCE     = 1.0 0.5
 export SRAM_CLOCK_TAP_DELAY   = 0.2 0.1
 export SRAM_CLOCK_BUFFER      = sg13g2_buf_8
 export SRAM_CLOCK_TRIALS      = 8
+# Each clock gate's register leaves are brought onto the mean of all
+# the registers by hanging the gate on another net of the tree where it
+# lands more than the tolerance off, from nets within the reach and at
+# most the slew (hooks/gate_clock.tcl, which finds the gates by cell).
+export CLOCK_GATE_CELL        = sg13g2_slgcp_1
+export GATE_CLOCK_TOLERANCE   = 0.03
+export GATE_CLOCK_REACH       = 150
+export GATE_CLOCK_TRIALS      = 6
+export GATE_CLOCK_MAX_SLEW    = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/hooks/post_cts.tcl
 export CLOSING_SDC            = $(SDC_FILE)

@@ -2,6 +2,12 @@
 # post_cts.tcl    Timing repair against the built clock tree
 # --------------------------------------------------------------
 
+# Each clock gate's leaves are brought onto the registers' mean as soon
+# as the tree stands, and once more with the SRAMs' taps loaded.
+source $::env(FLOW_DIR)/hooks/gate_clock.tcl
+set_propagated_clock [all_clocks]
+gate_clock_balance 4_gate_clock_tree
+
 # Port budgets follow the tree, so the constraints are read again once
 # it is built and only then repaired.
 set ::clock_tree_built 1
@@ -10,6 +16,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/hooks/sram_clock_attach.tcl
+gate_clock_balance 4_gate_clock_taps
 source $::env(FLOW_DIR)/hooks/scan_out_buffers.tcl
 
 # SRAM input hold before repair
@@ -51,3 +58,6 @@ utl::info FLW 987 [format "Hold repair added %d cells, %.1f um2" $count $area]
 source $::env(FLOW_DIR)/hooks/port_diodes.tcl
 detailed_placement
 check_placement
+
+# Where the gates' leaves land after repair, for the record
+gate_clock_balance 4_gate_clock_repaired report

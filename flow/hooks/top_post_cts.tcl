@@ -2,6 +2,12 @@
 # top_post_cts.tcl    Clock taps and timing repair of vesoul_eq
 # --------------------------------------------------------------
 
+# Each clock gate's leaves are brought onto the registers' mean as soon
+# as the tree stands, and once more with the SRAMs' taps loaded.
+source $::env(FLOW_DIR)/hooks/gate_clock.tcl
+set_propagated_clock [all_clocks]
+gate_clock_balance 4_gate_clock_tree
+
 # Port budgets follow the tree, so the constraints are read again once
 # it is built and only then repaired.
 set ::clock_tree_built 1
@@ -10,6 +16,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/hooks/sram_clock_attach.tcl
+gate_clock_balance 4_gate_clock_taps
 source $::env(FLOW_DIR)/hooks/scan_out_buffers.tcl
 
 # Partition clock advance
@@ -73,3 +80,6 @@ foreach scene {slow fast} {
 puts $report [format "hold repair %d cells, %.1f um2" $count $area]
 partition_advance $report
 close $report
+
+# Where the gates' leaves land after repair, for the record
+gate_clock_balance 4_gate_clock_repaired report
