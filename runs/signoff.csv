@@ -1,28 +1,28 @@
 name,figure,value
 eq_branch,bench_symbol_cycles,13825
-eq_branch,cell_area_um2,423695
+eq_branch,cell_area_um2,426799
 eq_branch,core_area_um2,756852
 eq_branch,die_area_um2,1.45785e+06
 eq_branch,excepted_endpoints,0
 eq_branch,exceptions,2
-eq_branch,hold_slack_ns,0.018468
+eq_branch,hold_slack_ns,0.091388
 eq_branch,period_ns,8.474
-eq_branch,power_mw,16.5657
-eq_branch,setup_slack_ns,0.209062
+eq_branch,power_mw,16.5802
+eq_branch,setup_slack_ns,0.254885
 eq_branch,synth_cells,24068
 eq_branch,timed_endpoints,18004
-eq_branch,wire_length_um,1.37577e+06
+eq_branch,wire_length_um,1.37803e+06
 vesoul_eq,bench_symbol_cycles,13825
-vesoul_eq,cell_area_um2,800880
+vesoul_eq,cell_area_um2,777146
 vesoul_eq,core_area_um2,1.88831e+07
 vesoul_eq,die_area_um2,1.88831e+07
 vesoul_eq,excepted_endpoints,11124
 vesoul_eq,exceptions,8
-vesoul_eq,hold_slack_ns,0.104973
+vesoul_eq,hold_slack_ns,0.110781
 vesoul_eq,max_delays_ns,48.474
 vesoul_eq,period_ns,8.474
-vesoul_eq,power_mw,82.111
-vesoul_eq,setup_slack_ns,0.378907
+vesoul_eq,power_mw,81.9655
+vesoul_eq,setup_slack_ns,0.345165
 vesoul_eq,synth_cells,39565
 vesoul_eq,timed_endpoints,33750
-vesoul_eq,wire_length_um,4.35004e+06
+vesoul_eq,wire_length_um,4.25094e+06
