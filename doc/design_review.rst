@@ -485,3 +485,12 @@ register that loads in the first cycle of a pass, at a first beat or at a
 reset release gets its edge. No synchronizer, ``pclk`` register or
 crossing word is gated. The deepest enables arrive at about 2 ns against a
 budget of 6.7 to 7.6 ns. These were checked without a fault.
+
+R2 and R3 were reviewed on the first layouts, whose gates the tree builder
+alone placed in the tree. The layout flow later gave the gates a place of
+its own (specification, section 16.7). On those layouts the SRAM input
+hold slack is +0.087 ns (A_DIN, partition, fast) and the hold slack +0.116
+ns (partition, func, fast), +0.091 ns (partition, shift, fast, the same
+removal check), +0.111 ns (top) and +0.034 ns in flat timing at the fast
+corner, with hold buffers at 1.83% and 3.42% of the cell area (run record
+Release 2.0).

@@ -114,24 +114,24 @@ following table.
 ===========  ==========  ==================  ==================  ========================================
 Level        Limit       VDD                 VSS                 Fed from
 ===========  ==========  ==================  ==================  ========================================
-eq_branch    2.0%        0.052% (0.63 mV)    0.068% (0.82 mV)    its 22 VDD and 21 VSS TopMetal1 pins
-vesoul_eq    1.0%        0.060% (0.71 mV)    0.047% (0.56 mV)    840 VDD and 807 VSS feed points
+eq_branch    2.0%        0.052% (0.63 mV)    0.068% (0.81 mV)    its 22 VDD and 21 VSS TopMetal1 pins
+vesoul_eq    1.0%        0.049% (0.59 mV)    0.041% (0.49 mV)    840 VDD and 807 VSS feed points
 ===========  ==========  ==================  ==================  ========================================
 
 The top's figure is an estimate, because the partitions count in it with the
 power of their own run. The worst points of the top lie at clock buffers
-near the bottom edge, at about x = 1,725 um (VDD) and 1,543 um (VSS).
+near the bottom edge, at about x = 1,338 um (VDD) and 1,614 um (VSS).
 
 The drop along the TopMetal1 straps between feed points is small at this
 pitch. Each VDD strap collects the current of a 75.6 um column. The block
-draws about 68 mA at the typical corner (82.11 mW at 1.20 V) and about
-81 mA at the fast corner (106.71 mW at 1.32 V, section 6), or 6.4 mA/mm2
+draws about 68 mA at the typical corner (81.97 mW at 1.20 V) and about
+81 mA at the fast corner (106.51 mW at 1.32 V, section 6), or 6.4 mA/mm2
 over the L. A strap of 0.021 ohm/sq and 2.2 um (0.0095 ohm/um) fed every
 200 um then drops at most
 4.9e-7 A/um x 0.0095 ohm/um x 200^2 um^2 / 8 = 0.02 mV, against the 10.8 mV
 budget of the top. The rest of the budget is left for the top's own rails
 and straps below TopMetal1. Scaled by the current of the fast corner, the
-measured drops become about 0.97 mV in the partition and 0.84 mV at the
+measured drops become about 0.96 mV in the partition and 0.69 mV at the
 top (estimates, no IR run was made at that corner).
 
 --------------------------------
@@ -167,23 +167,25 @@ figures are those of the release run (run record Release 2.0, section 1).
 =======  ================  ================  ========================  ========================
 Corner   Setup WNS         Hold WNS          Worst boundary setup      Worst boundary hold
 =======  ================  ================  ========================  ========================
-slow     +0.164 ns         +0.178 ns         +1.583 ns                 +0.579 ns
-typ      +1.577 ns         +0.133 ns         not reported              not reported
-fast     +2.359 ns         +0.067 ns         +3.389 ns                 +0.184 ns
+slow     +0.181 ns         +0.175 ns         +1.149 ns                 +0.662 ns
+typ      +1.840 ns         +0.124 ns         not reported              not reported
+fast     +2.504 ns         +0.034 ns         +3.389 ns                 +0.225 ns
 =======  ================  ================  ========================  ========================
 
 The sign-off's slack check on the Release 2.0 layouts gives a setup slack of
-+0.209 ns in the partition and +0.379 ns at the top, and a hold slack of
-+0.018 ns and +0.105 ns, the worst over modes and corners, with the top
++0.255 ns in the partition and +0.345 ns at the top, and a hold slack of
++0.091 ns and +0.111 ns, the worst over modes and corners, with the top
 timing the partitions by their views. The partition's hold figure is a
 removal check in ``shift`` at the fast corner, on the path from its
 ``eq_rst_n`` port through the scan-mode bypass, and its hold slack in
-``func`` at the fast corner is +0.117 ns. In ``shift`` the sign-off's setup
-slack is +9.80 ns in the partition and +20.43 ns at the top (run record
-Release 2.0, section 3).
+``func`` at the fast corner is +0.116 ns. In ``shift`` the sign-off's setup
+slack is +9.74 ns in the partition and +20.30 ns at the top (run record
+Release 2.0, section 3). The flat hold slack of +0.034 ns at the fast corner
+is on the path from the port ``fft3_symbol[0]`` to the top's input register
+``in_symbol[6]``.
 
-Hold repair placed 933 buffers in the partition (6,831 um2, 1.61% of its
-cell area) and 5,925 at the top (44,402 um2, 5.57%), against 1.09% and 4.23%
+Hold repair placed 1,061 buffers in the partition (7,782 um2, 1.83% of its
+cell area) and 3,521 at the top (26,436 um2, 3.42%), against 1.09% and 4.23%
 in Release 1.2. The specification allows 10%.
 
 3.2 Port Budgets
@@ -253,31 +255,33 @@ section 1).
 +-----------+--------+------------------------------+-----------------+-----------+----------+
 | Clock     | Corner | Registers                    | Insertion delay | Mean      | Spread   |
 +===========+========+==============================+=================+===========+==========+
-| eq_clk    | slow   | 5,271 of the top             | 3.764 to        |           | 0.528 ns |
-|           |        |                              | 4.292 ns        |           |          |
+| eq_clk    | slow   | 5,271 of the top             | 3.579 to        | 3.773 ns  | 0.445 ns |
+|           |        |                              | 4.024 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
-| eq_clk    | slow   | 2,871 in a partition, from   | 2.192 to        | 2.283 ns  | 0.292 ns |
-|           |        | its clock pin                | 2.484 ns        |           |          |
+| eq_clk    | slow   | 2,871 in a partition, from   | 2.194 to        | 2.269 ns  | 0.237 ns |
+|           |        | its clock pin                | 2.431 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
-| eq_clk    | fast   | 5,271 of the top             | 1.707 to        |           | 0.224 ns |
-|           |        |                              | 1.931 ns        |           |          |
+| eq_clk    | fast   | 5,271 of the top             | 1.596 to        | 1.679 ns  | 0.192 ns |
+|           |        |                              | 1.788 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
-| eq_clk    | fast   | 2,871 in a partition, from   | 0.929 to        | 0.979 ns  | 0.114 ns |
-|           |        | its clock pin                | 1.043 ns        |           |          |
+| eq_clk    | fast   | 2,871 in a partition, from   | 0.930 to        | 0.973 ns  | 0.093 ns |
+|           |        | its clock pin                | 1.022 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
-| pclk      | slow   | 141 of the top               | 0.913 to        | 0.922 ns  | 0.021 ns |
-|           |        |                              | 0.934 ns        |           |          |
+| pclk      | slow   | 141 of the top               | 0.885 to        | 0.903 ns  | 0.028 ns |
+|           |        |                              | 0.912 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
-| pclk      | fast   | 141 of the top               | 0.408 to        | 0.413 ns  | 0.011 ns |
-|           |        |                              | 0.419 ns        |           |          |
+| pclk      | fast   | 141 of the top               | 0.400 to        | 0.407 ns  | 0.012 ns |
+|           |        |                              | 0.412 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
 
-The top's tree starts each partition's clock pin 2.225 to 2.267 ns ahead of
-the mean of the top's registers at the slow corner and 0.930 to 0.955 ns
+The top's tree starts each partition's clock pin 2.173 to 2.191 ns ahead of
+the mean of the top's registers at the slow corner and 0.892 to 0.931 ns
 ahead at the fast corner. The partition's registers are therefore clocked
-0.016 to 0.058 ns (slow) and 0.024 to 0.049 ns (fast) after that mean. The
-top's sign-off gives a clock skew of 0.511 ns, a port skew of 0.203 ns and a
-clock slew of 74.8 ps. The typical corner is not reported. The Liberty
+0.078 to 0.096 ns (slow) and 0.042 to 0.081 ns (fast) after that mean. The
+top's sign-off gives a clock skew of 0.416 ns, a port skew of 0.175 ns and a
+clock slew of 66.0 ps. The clock gates hang in the trees as section 16.7 of
+the specification gives, so that each gate's registers land near the
+registers' mean. The typical corner is not reported. The Liberty
 models carry the insertion delay in their arcs, and the chip's clock tree
 balances the block's clock pins against the chip flops that talk to it.
 
@@ -431,9 +435,10 @@ the netlist with the ``shift`` SDC.
 
 The 20 ps limit is under half of the 50 ps hold uncertainty, so a model
 error within it cannot use up the hold margin that the chip sets. On the
-views of Release 2.0 the worst difference is 11.5 ps, on the setup check of
-``apb_paddr[0]`` at the slow corner (run record Release 2.0, section 1). On
-those of Release 1.2 it was 16.1 ps, and on those of Release 1.0 15.0 ps,
+views of Release 2.0 the worst difference is 9.0 ps, on the setup check of
+``apb_paddr[1]`` at the slow corner (run record Release 2.0, section 1). On
+the first layouts of Release 2.0 it was 11.5 ps, on those of Release 1.2
+16.1 ps, and on those of Release 1.0 15.0 ps,
 on the setup check of ``apb_paddr[8]``.
 The three parasitic files hold the same resistances and capacitances,
 because the extraction has one rules file for all corners.
@@ -457,9 +462,9 @@ comparison in the following table.
 Corner    Source                       Release  ``eq_branch``   Top's own logic    Block
                                                                 and SRAMs
 ========  ===========================  =======  ==============  =================  ==============
-slow      power script, estimate       2.0      14.10 mW        13.09 mW           69.47 mW
-typ       sign-off's power check       2.0      16.57 mW        15.85 mW           82.11 mW
-fast      power script, estimate       2.0      21.61 mW        20.28 mW           106.71 mW
+slow      power script, estimate       2.0      14.11 mW        12.92 mW           69.35 mW
+typ       sign-off's power check       2.0      16.58 mW        15.64 mW           81.97 mW
+fast      power script, estimate       2.0      21.63 mW        20.01 mW           106.51 mW
 slow      power script, estimate       1.2      21.3 mW         26.6 mW            111.8 mW
 typ       whole sign-offs              1.2      25.5 mW         32.5 mW            134.5 mW
 typ       power script, comparison     1.2      26.2 mW         33.0 mW            137.7 mW
@@ -467,9 +472,9 @@ fast      power script, estimate       1.2      32.9 mW         41.1 mW         
 ========  ===========================  =======  ==============  =================  ==============
 
 The sign-off's block figure is an estimate, because each partition counts in
-it with the power of its own run, 16.57 mW in Release 2.0. Of that figure
-7.50 mW is taken by sequential cells, 3.02 mW by the clock network, 5.53 mW
-by combinational logic and 0.50 mW by the SRAMs. The clock gating of
+it with the power of its own run, 16.58 mW in Release 2.0. Of that figure
+7.51 mW is taken by sequential cells, 2.99 mW by the clock network and its
+gates, 5.58 mW by combinational logic and 0.50 mW by the SRAMs. The clock gating of
 section 4.2 cut the partition's power by 35% and the block's by 39% against
 Release 1.2 at the typical corner, and the block's by 38% at the slow and
 fast corners.
@@ -659,17 +664,17 @@ Recovery of Release 2.0).
 +----------------------------+---------------------+---------------------+---------------------+---------------------+
 | Scan chains of a partition | 710 each            | 710 each            | 710 each            | 717, 718, 718, 718  |
 +----------------------------+---------------------+---------------------+---------------------+---------------------+
-| Clock latency of the top's | 3.720 to 4.150 ns   | as Release 1.0      | as Release 1.0      | 3.764 to 4.292 ns   |
+| Clock latency of the top's | 3.720 to 4.150 ns   | as Release 1.0      | as Release 1.0      | 3.579 to 4.024 ns   |
 | registers, slow            |                     |                     |                     |                     |
 +----------------------------+---------------------+---------------------+---------------------+---------------------+
-| Top cells, placed          | 50,356              | 50,520              | 50,523              | 53,792              |
+| Top cells, placed          | 50,356              | 50,520              | 50,523              | 51,148              |
 +----------------------------+---------------------+---------------------+---------------------+---------------------+
-| Power, typical corner      | 134.52 mW           | 134.55 mW           | 134.55 mW           | 82.11 mW            |
+| Power, typical corner      | 134.52 mW           | 134.55 mW           | 134.55 mW           | 81.97 mW            |
 +----------------------------+---------------------+---------------------+---------------------+---------------------+
-| Power, slow and fast       | 111.8 mW, 172.8 mW  | not run             | 111.8 mW, 172.8 mW  | 69.5 mW, 106.7 mW   |
+| Power, slow and fast       | 111.8 mW, 172.8 mW  | not run             | 111.8 mW, 172.8 mW  | 69.3 mW, 106.5 mW   |
 | corners (estimates)        |                     |                     |                     |                     |
 +----------------------------+---------------------+---------------------+---------------------+---------------------+
-| Model against flat timing  | within 15.0 ps      | within 16.2 ps      | within 16.1 ps      | within 11.5 ps      |
+| Model against flat timing  | within 15.0 ps      | within 16.2 ps      | within 16.1 ps      | within 9.0 ps       |
 +----------------------------+---------------------+---------------------+---------------------+---------------------+
 
 Release 2.0 draws 39% less power than Release 1.2 at the typical corner

@@ -1359,19 +1359,20 @@ arrival at the top's registers less the arrival at that pin.
 ======================================  ======  ================  =========  ===========
 Pins                                    Corner  Arrival (ns)      Mean (ns)  Spread (ns)
 ======================================  ======  ================  =========  ===========
-Partition registers, 2,871              slow    2.192 to 2.484    2.283      0.292
-Partition registers, 2,871              fast    0.929 to 1.043    0.979      0.114
-Top registers, 5,271                    slow    3.764 to 4.292               0.528
-Top registers, 5,271                    fast    1.707 to 1.931               0.224
-Partition clock pins, advance           slow    2.225 to 2.267
-Partition clock pins, advance           fast    0.930 to 0.955
+Partition registers, 2,871              slow    2.194 to 2.431    2.269      0.237
+Partition registers, 2,871              fast    0.930 to 1.022    0.973      0.093
+Top registers, 5,271                    slow    3.579 to 4.024    3.773      0.445
+Top registers, 5,271                    fast    1.596 to 1.788    1.679      0.192
+Partition clock pins, advance           slow    2.173 to 2.191
+Partition clock pins, advance           fast    0.892 to 0.931
 ======================================  ======  ================  =========  ===========
 
-The advances fall 0.016 to 0.058 ns short of the partition's mean latency
-at the slow corner and 0.024 to 0.049 ns at the fast corner, so the
+The advances fall 0.078 to 0.096 ns short of the partition's mean latency
+at the slow corner and 0.042 to 0.081 ns at the fast corner, so the
 partition's registers are clocked that much after the mean of the top's.
-The top's sign-off gives a clock skew of 0.511 ns, a port skew of 0.203 ns
-and a clock slew of 74.8 ps. The gates of section 16 make the trees deeper.
+The top's sign-off gives a clock skew of 0.416 ns, a port skew of 0.175 ns
+and a clock slew of 66.0 ps. The gates of section 16 make the trees deeper,
+and section 16.7 gives their place in the trees.
 In Release 1.2 the partition's register latency was about 1.7 ns at the slow
 corner, with a spread of 0.076 ns (0.041 ns at the fast corner).
 
@@ -1411,17 +1412,20 @@ section 1).
 ===========  ======  =================  ================  ================
 Level        Corner  Advance            A_DIN hold        A_ADDR hold
 ===========  ======  =================  ================  ================
-eq_branch    slow    1.070 to 1.122 ns  +0.178 ns         +0.455 ns
-eq_branch    fast    0.466 to 0.495 ns  +0.089 ns         +0.193 ns
-vesoul_eq    slow    0.924 to 0.947 ns  +0.314 ns         +0.490 ns
-vesoul_eq    fast    0.397 to 0.408 ns  +0.130 ns         +0.197 ns
+eq_branch    slow    1.048 to 1.119 ns  +0.175 ns         +0.427 ns
+eq_branch    fast    0.457 to 0.493 ns  +0.087 ns         +0.182 ns
+vesoul_eq    slow    0.802 to 0.995 ns  +0.361 ns         +0.584 ns
+vesoul_eq    fast    0.349 to 0.433 ns  +0.146 ns         +0.212 ns
 ===========  ======  =================  ================  ================
 
 The project's SRAM hold check runs at both corners and in both modes on every
-SRAM input of the final layouts. Hold repair placed 39 of the partition's
-933 hold buffers in front of 37 of its 272 timed SRAM inputs, and 31 of the
-top's 5,925 in front of 25 of its 240 (section 13.4). In Release 1.2 these
-were 37 of 604 and 35 of 4,254. A_BM is tied constant on all macros because
+SRAM input of the final layouts. Hold repair placed 38 of the partition's
+1,061 hold buffers in front of 38 of its 272 timed SRAM inputs, and 99 of the
+top's 3,521 in front of 67 of its 240 (section 13.4). The top's SRAM clock
+advance at the fast corner came out at 0.349 to 0.433 ns, short of the aimed
+0.5 ns, which these buffers make up. In the first layouts of Release 2.0
+these were 39 of 933 and 31 of 5,925, and in Release 1.2 37 of 604 and 35
+of 4,254. A_BM is tied constant on all macros because
 each write is a full word.
 
 13.4 Critical Loop and Products
@@ -1432,18 +1436,19 @@ before repair) missed by 1.14 ns inside the complex multiplier, from the
 operand register to the 16 x 16 product register at about 9.2 ns. The
 branch RTL was reworked after it, with the operand selection moved ahead of the
 multiplier registers and single adder trees. Routed at M = 2 with the gates
-of Release 2.0, the partition meets setup with 0.209 ns to spare in its
-whole sign-off, and the top with 0.379 ns with the partitions timed by their
-views. Flat timing of both routed levels gives a setup slack of 0.164 ns at
-the slow corner and a hold slack of 0.178 ns at the slow corner and
-0.067 ns at the fast one.
+of Release 2.0, the partition meets setup with 0.255 ns to spare in its
+whole sign-off, and the top with 0.345 ns with the partitions timed by their
+views. Flat timing of both routed levels gives a setup slack of 0.181 ns at
+the slow corner and a hold slack of 0.175 ns at the slow corner and
+0.034 ns at the fast one, on the path from the port ``fft3_symbol[0]`` to
+the top's input register ``in_symbol[6]``.
 
-The partition's worst hold slack, +0.018 ns, is a removal check in
+The partition's worst hold slack, +0.091 ns, is a removal check in
 ``shift`` at the fast corner, from the ``eq_rst_n`` port through the
 scan-mode bypass to ``u_input.wr_data[63]`` behind ``u_gate_beat``, judged
 against the port's budget at the mean clock arrival. In ``func`` its hold
-slack at the fast corner is +0.117 ns. The top's worst hold slack is
-+0.105 ns. Release 1.2 had a setup slack of 0.668 ns in the partition,
+slack at the fast corner is +0.116 ns. The top's worst hold slack is
++0.111 ns. Release 1.2 had a setup slack of 0.668 ns in the partition,
 0.519 ns at the top and 0.225 ns in flat timing, on the top's path from
 ``u_ldl.phase[0]`` to ``u_ldl.wq_re[31]``, and a flat hold slack of
 0.030 ns at the slow corner and 0.041 ns at the fast one, both on an SRAM
@@ -1456,8 +1461,9 @@ stage, normalize and seed are merged to give the product two stages. Placed
 timing at the slow corner, with scan flops, clock gates, 5% OCV and
 uncertainty, must be within about 5% of the period before the netlist is taken
 further. Hold buffers must stay under 10% of the cell area. In Release 2.0
-they take 1.61% in the routed partition (933 cells, 6,831 um2) and 5.57% at
-the top (5,925 cells, 44,402 um2), against 1.09% and 4.23% in Release 1.2.
+they take 1.83% in the routed partition (1,061 cells, 7,782 um2) and 3.42% at
+the top (3,521 cells, 26,436 um2), against 1.61% and 5.57% in the first
+layouts of Release 2.0 and 1.09% and 4.23% in Release 1.2.
 
 --------------
 14. Power Grid
@@ -1500,8 +1506,8 @@ their drops add. A partition may drop 2.0% from its TopMetal1 pins and the top
 1.0% from its feed points. At the slow-corner supply of 1.08 V these are
 21.6 mV and 10.8 mV. The whole sign-offs measure the static drop with the
 typical corner's power. On the Release 2.0 layouts the partition drops
-0.068% (0.82 mV, on VSS) from its TopMetal1 pins. The top drops 0.060%
-(0.71 mV, on VDD) from the crossings of the chip's TopMetal2 straps, placed
+0.068% (0.81 mV, on VSS) from its TopMetal1 pins. The top drops 0.049%
+(0.59 mV, on VDD) from the crossings of the chip's TopMetal2 straps, placed
 every 200 um for each net, with its own TopMetal1 straps, 840 for VDD and
 807 for VSS. The top's figure is an estimate, because each partition counts
 in it with the power of its own run. Release 1.2 dropped 0.068% in the
@@ -1664,9 +1670,9 @@ A gate placed as a leaf driver has D of 0.3 to 0.6 ns, a nested gate adds
 the depth of the gate above it, so the enable keeps about 7 ns less 5% OCV
 on both latencies. The deepest enable of the partition
 (``u_ctrl.u_gate_slot``, through ``pass_end``) arrives 2.06 ns after the
-edge in the synthesized netlist. The layout's gates are placed by the tree
-builder at the root of their own subtree, and the flow times every gate's
-enable as a setup check on the latch.
+edge in the synthesized netlist. Section 16.7 gives where the layout's
+gates stand in the tree, and the flow times every gate's enable as a
+setup check on the latch.
 
 Hold on a gated clock is timed as on any other clock. Paths between
 branches of the tree behind different gates see the skew that the tree
@@ -1794,6 +1800,77 @@ figures are the sign-off's power check on the first layouts of commit
 figure in the block's line), and the run record of the power recovery gives
 the figures of the release.
 
+16.7 Clock Structure of the Gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout flow finds every gate by its cell (``sg13g2_slgcp_1``) and sets
+the gates' place in the tree on both sides of the tree builder, in one
+hook of the layout flow (``flow/hooks/gate_clock.tcl``), at both levels:
+
+- Place. Each gate keeps the place that the timing-driven placer gives
+  it, between its enable logic and its sinks, and the flow lists each
+  gate's distance from the middle of its sinks. A layout with every gate
+  moved to the middle of its sinks was built and rejected: the tree
+  builder then hung the nested gates deeper, the partition's registers
+  came 0.15 ns later at the slow corner and the top's about 0.5 ns later,
+  with 32 more clock buffers and 121 more hold buffers in the partition
+  and 5.32% of the top's cell area in hold buffers against 3.42%, and the
+  partition's spread was no smaller (0.249 against 0.237 ns).
+- Level. ``u_gate_data`` and the six gates on the free clock (the four
+  SRAM read gates, ``u_gate_gram`` and ``u_input.u_gate_beat``) hang on the
+  tree of ``eq_clk``, the 21 gates of the ``busy`` region on the tree below
+  ``u_gate_data``, and the top's 70 gates on the top's tree. The tree
+  builder builds each gate's subtree first and hangs the gate on the tree
+  above at the depth that its insertion delay asks for.
+- Balance. After the tree, the flow measures the mean arrival of each
+  gate's register leaves against the mean of all the clock's register
+  leaves at the slow and the fast corner, on placement parasitics. A gate
+  that lands more than 0.03 ns off at the slow corner is hung on another
+  net of the tree above it, of the same polarity and gating, within
+  150 um, whose arrival lies the offset earlier or later; the six nearest
+  are tried and measured at both corners, and a net is kept only if it
+  brings the sum of both corners' offsets down by more than 0.03 ns
+  without a slew over 0.15 ns at any of its loads. Tree cells left without
+  a load are removed. Free-running gates go first, then the nested ones,
+  each judged on its parent's new place. The pass runs once right after
+  the tree and once after the SRAMs' own clock buffers (section 13.3) join
+  their taps, because those buffers slow the branches that they hang on,
+  and the flow then writes the gates' offsets after timing repair.
+
+Right after the tree all 28 gates of the partition land within the
+tolerance. The SRAM taps then put the six free-clock gates' leaves 0.16 to
+0.21 ns late, and the second pass moves 11 gates and removes 10 tree
+cells. At the top the passes move 6 and 8 gates and remove 19 cells. On
+the routed layouts (timing checks' parasitics, ``make clock-report``) the
+gates' leaves then lie as given in the following table, against the first
+layouts of Release 2.0, whose gates the tree builder alone had placed in
+the tree.
+
+=======================  =================  =================  =================  =================
+Level and corner         Leaves' offset,    Leaves' offset     Register spread,   Register spread
+                         first layouts      (ns)               first layouts      (ns)
+                         (ns)                                  (ns)
+=======================  =================  =================  =================  =================
+``eq_branch`` slow       -0.063 to +0.189   -0.049 to +0.052   0.292              0.237
+``eq_branch`` fast       -0.031 to +0.059   -0.037 to +0.027   0.114              0.093
+``vesoul_eq`` slow       -0.193 to +0.266   -0.128 to +0.224   0.528              0.445
+``vesoul_eq`` fast       -0.076 to +0.113   -0.049 to +0.094   0.224              0.192
+=======================  =================  =================  =================  =================
+
+The partition's gates land within 0.05 ns, and what spread remains lies
+within the gates' own subtrees. At the top the routed offsets stray from
+those measured on placement parasitics by up to 0.23 ns (standard
+deviation 0.079 ns over the 70 gates), most at ``u_subst``'s multiply and
+write gates and the factor SRAMs' read gates; the same offsets read on
+global-route parasitics stray by up to 0.17 ns (0.062 ns). A third pass
+on global-route parasitics, with the changed paths repaired after it, was
+built at both levels and rejected: the partition's spread grew to
+0.259 ns and the top's to 0.508 ns, with the top's registers 0.38 ns later
+and its hold buffers at 4.87% of the cell area (flow reports). Balancing the
+top's gates on the routed layout's own parasitics, as an ECO step, is not
+done. The insertion delay below a gate is 0.51 to 1.63 ns in the partition and 0.39
+to 1.09 ns at the top at the slow corner.
+
 -------------------
 17. Release History
 -------------------
@@ -1820,9 +1897,10 @@ Release  Change                              Record    Made by
          ``pclk`` edge, clear strobe on                6 cells added, 3 removed, 22 nets routed
          ``eq_rst_n`` (sections 10.4 to                again, none of the cells of 1.1 resized
          10.7)                                         or moved
-2.0      fine-grained clock gating           26cf28f   both levels built again from the sources
+2.0      fine-grained clock gating           2ca394d   both levels built again from the sources
          (section 16), no change at the                of 1.2 with the gating, on the same
-         ports                                         floorplan
+         ports                                         floorplan, with the gates placed in the
+                                                       trees by the flow (section 16.7)
 =======  ==================================  ========  ==========================================
 
 The ECO stage stays in the flow for later changes to a routed top
@@ -1841,8 +1919,11 @@ patches the stage gives back the routed top's DEF and netlist byte for byte.
 The sizes, margins and budgets of this specification are derived by hand from
 the kit's LEF and Liberty files, the synthesized netlists and the layout
 settings, and are held against the routed layouts of Release 2.0. The
-release run of commit 26cf28f built these layouts from the sources, with
-the layout inputs of commit 134ad28, and its record gives the verdicts. The
+release run of commit 2ca394d built these layouts from the sources, with
+the layout inputs of commit da1bced, and its record gives the verdicts.
+The first layouts of Release 2.0, built by the release run of commit
+26cf28f before the flow placed the gates in the trees, are named as such
+where they are compared. The
 routed figures of Release 2.0 (cell counts, utilization, channels, scan
 chains, clock latencies, advances and skews, slack, flat timing, SRAM input
 hold, hold buffers, the global route, supply pins, IR drop, cell audit, the

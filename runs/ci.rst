@@ -168,6 +168,15 @@ runs slower in the sign-off's simulator (its bench runs took about 55 s
 together against about 40 s before), which the mutant runs repeat, but
 the bench step took about as long as in Release 1.2.
 
+Commit ``da1bced``, which adds the clock structure of the gates to the
+layout flow, was run the same way from 22:54:12 UTC on 2026-12-25, while
+the release run of that commit signed off the top with all fifteen jobs
+(load average up to 19). It passed in 1,006 s (16 min 46 s), 902 s of
+them in the bench step, with the same verdicts: 30 of 30 and 19 of 20 in
+the partition, 24 of 30 and 16 of 20 at the top. The layout hooks that
+the commit changes run after the placement that CI builds, so CI does not
+reach them; the release run does.
+
 2. Placed-design check
 ----------------------
 

@@ -44,3 +44,5 @@ release-1.2-4405c56,vesoul_eq-counter_clear,eco signoff,0.519,0.000,0.110,-,0,70
 release-1.2-4405c56,vesoul_eq-reset_crossing,eco signoff,0.519,0.000,0.110,-,0,7061856
 release-2.0-26cf28f,eq_branch,signoff,0.209,0.000,0.018,1,0,1024103
 release-2.0-26cf28f,vesoul_eq,signoff,0.379,0.000,0.105,40,0,7091940
+release-2.0-2ca394d,eq_branch,signoff,0.255,0.000,0.091,1,0,1027209
+release-2.0-2ca394d,vesoul_eq,signoff,0.345,0.000,0.111,40,0,7068185
