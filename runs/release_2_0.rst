@@ -7,19 +7,21 @@
 Release 2.0
 ===========
 
-Release 2.0 is commit ``26cf28f``. It folds the counter clear of Release 1.1
-and the reset-domain repair of Release 1.2 into the sources, gates the
+Release 2.0 is commit ``2ca394d``. It folds the counter clear of Release
+1.1 and the reset-domain repair of Release 1.2 into the sources, gates the
 registers' clocks at the grain of their load duty (specification, section
-16), and lays both levels out again from synthesis on the same floorplan.
-This record gives the release run made from it: the verdicts, the time of
-each step, and every check that was skipped or not met. The run record of
-the power recovery compares the figures with Release 1.2.
+16), lays both levels out again from synthesis on the same floorplan, and
+places the clock gates in the clock trees by a hook of the layout flow
+(specification, section 16.7). This record gives the release run made from
+it: the verdicts, the time of each step, and every check that was skipped
+or not met. The run record of the power recovery compares the figures with
+Release 1.2 and with the first layouts of Release 2.0.
 
 ------
 1. Run
 ------
 
-The run was made on 2026-12-25 in a fresh clone of ``26cf28f``, with
+The run was made on 2026-12-26 in a fresh clone of ``2ca394d``, with
 ``build/`` a link to an empty folder and a copy of the specification's
 locked files beside the clone, so that the lock check ran, by::
 
@@ -32,52 +34,71 @@ and the model's cases, signs off the partition and then the top, each with
 all the jobs, and runs every own check and the later steps on the new
 layouts.
 
-A first attempt from commit ``de5228e`` was stopped by hand 15 minutes in.
-Its ECO stage with no patches had failed at once: the make include that
-names the top's netlist for that stage is read before the synthesis rules,
-so the netlist's name was empty. The working checkout had passed the step
-only because the netlist was given on the command line. Commit ``26cf28f``
-names the netlist by its path, ``make eco-empty`` then passed in the
-working checkout, and the run was made again from the start in a new clone.
+Two earlier release runs led to it. The run of commit ``26cf28f``
+(2026-12-25, 18:55 to 21:12 UTC) built the first layouts of Release 2.0,
+whose clock gates the tree builder alone placed in the trees; it gave
+SIGNOFF PASS for the partition and SIGNOFF OPEN for the top on its
+mutants, as this run does, and the power recovery record keeps its figures
+as the first layouts. Commit
+``da1bced`` then added the clock structure of the gates, and its release
+run (from 22:30 UTC) gave SIGNOFF PASS for the partition but SIGNOFF FAIL
+for the top, on its record check beside the open mutants: the committed
+record still held the first layouts' figures, and the top's cell area
+(777,146 against 800,880 um2) and wire length (4.25 against 4.35 m) had
+moved by more than the 2% that the record allows. Every own check of that
+run passed, and its release sign-off of the partition passed (686 s).
+``make release`` goes on after a failed step, so that run's release
+sign-off of the top started at 00:24 UTC beside this run and was stopped
+by hand at 00:33. Commit ``2ca394d`` records the figures of the new
+layouts (``runs/signoff.csv``, from record runs of the size, placement,
+routing, slack, power and constraint checks on the same layouts, with the
+top's power set to the whole sign-off's 81.97 mW) and names ``da1bced``'s
+runs in the pending mutant row; it changes no layout input. This run
+started at 00:05:13 UTC, while the ``da1bced`` run's last steps and its
+release sign-offs still ran until 00:33, so this run's layout steps, its
+partition sign-off and the first minutes of its top sign-off took longer
+than alone.
 
-The run started at 18:55:23 UTC. The steps of ``make signoff`` and their
-times are given in the following table.
+The steps of ``make signoff`` and their times are given in the following
+table.
 
 ==================================  ==============  ==========================================
 Step                                Time            Result
 ==================================  ==============  ==========================================
-Cell list, synthesis, both levels   about 3 min     partition views written one corner a
+Cell list, synthesis, both levels   about 5 min     partition views written one corner a
 to GDS, feed points                                 session, feed points equal the committed
-``eco-empty``                       36 s            routed top's DEF and netlist given back
+                                                    ones; the routed DEFs and netlists equal
+                                                    those of the ``da1bced`` run byte for byte
+``eco-empty``                       35 s            routed top's DEF and netlist given back
                                                     byte for byte
-``model-cases``                     17 s            both case sets equal the model's output
-Sign-off of ``eq_branch``           704 s           SIGNOFF PASS, 31 passed (DRC 694 s)
-Sign-off of ``vesoul_eq``           3,954 s         SIGNOFF OPEN, 31 passed, mutants open
-                                                    (DRC 3,835 s)
+``model-cases``                     13 s            both case sets equal the model's output
+Sign-off of ``eq_branch``           1,009 s         SIGNOFF PASS, 31 passed (DRC 997 s)
+Sign-off of ``vesoul_eq``           4,196 s         SIGNOFF OPEN, 31 passed, mutants open
+                                                    (DRC 4,067 s)
 ``scan-shift``                      11 s            both patterns pass on all 20 chains
-``reset-x``                         1 s             passes at both levels, RTL and netlists
+``reset-x``                         2 s             passes at both levels, RTL and netlists
 ``flat-timing``                     17 s            passes, both modes and corners
-``sram-hold``                       7 s             passes
-``clock-report``                    3 s             passes
-``reset-paths``                     2 s             passes
-``layout-checks``                   10 s            every check passes
-``reset-crossings``                 7 s             passes, 397 groups under 23 places
-``formal-crossing``                 510 s           five tasks PASS
-``views``, ``check-views``          82 s, 21 s      views written, check passes (11.5 ps)
-``reset-sweeps``                    221 s           0 of 131 points mixed, inconsistent or
+``sram-hold``                       6 s             passes
+``clock-report``                    4 s             passes
+``reset-paths``                     1 s             passes
+``layout-checks``                   11 s            every check passes
+``reset-crossings``                 5 s             passes, 397 groups under 23 places
+``formal-crossing``                 533 s           five tasks PASS
+``views``, ``check-views``          80 s, 23 s      views written, check passes (9.0 ps)
+``reset-sweeps``                    218 s           0 of 131 points mixed, inconsistent or
                                                     unknown in each of 8 tables
-``power-corners``                   243 s           written, see section 3
-``gating-report``                   6 s             pass, 28 of 28 and 70 of 70 gates within
+``power-corners``                   231 s           written, see section 3
+``gating-report``                   5 s             pass, 28 of 28 and 70 of 70 gates within
                                                     their limits
-``power-breakdown``                 11 s            written
-``make signoff`` in all             6,077 s         exit 0 of every step; top OPEN
+``power-breakdown``                 10 s            written
+``make signoff`` in all             6,694 s         exit 0 of every step; top OPEN
 ==================================  ==============  ==========================================
 
 The release sign-offs then ran, each with all the jobs: ``release-branch``
-in 451 s (DRC 371 s) and ``release-top`` in 1,694 s (DRC 1,568 s). The run
-ended at 21:12:25 UTC (8,222 s, 2 h 17 min). ``make release`` exited 2,
-because the top's release sign-off failed on its mutant check; no other
-step failed.
+in 440 s (DRC 287 s) and ``release-top`` in 1,670 s (DRC 1,546 s).
+The run ended at 02:31:57 UTC (8,804 s, 2 h 27 min). ``make release``
+exited 2, because the top's release sign-off failed on its mutant check;
+no other step failed.
 
 -----------
 2. Verdicts
@@ -97,17 +118,12 @@ caught 24 of 30 mutants against a bar of 26; its control item caught 16 of
 20 and passed. The six survivors and their arguments stand under
 ``signoff/pending``. The goals checks passed at both levels, the power
 goal of the top (105.0 mW) among them. The faults of both configurations
-were planted and caught (3 of 3 and 15 of 15), the regenerated patches of
-R10 to R15 among them. The record check passed at both levels (15 and 16
-items), and under the release bars the top also planted its release-only
-fault (16 of 16). The full report excerpts are
+were planted and caught (3 of 3 and 15 of 15, and 16 of 16 at the top
+under the release bars, with its release-only fault). The record check
+passed at both levels (15 and 16 items) against the figures that this
+commit records. The full report excerpts are
 ``runs/signoff_eq_branch.txt``, ``runs/signoff_vesoul_eq.txt``,
 ``runs/release_eq_branch.txt`` and ``runs/release_vesoul_eq.txt``.
-
-At ``26cf28f`` the pending list still held the row of the earlier draw, so
-the OPEN line of the whole sign-off quotes that row's text. The row was
-written again for the Release 2.0 draw in commit ``e089a2c``, with the same
-name and the figures of this run.
 
 ----------
 3. Figures
@@ -118,28 +134,34 @@ The main figures of the run are given in the following table.
 =================================  ===================  ===================
 Figure                             ``eq_branch``        ``vesoul_eq``
 =================================  ===================  ===================
-Power, typical, workload           16.57 mW             82.11 mW (own
-                                                        cells 15.85 mW)
-Power, slow and fast (estimates)   14.10, 21.61 mW      69.47, 106.71 mW
-Setup slack                        +0.209 ns            +0.379 ns
-Hold slack                         +0.018 ns (shift,    +0.105 ns
-                                   fast; func +0.117)
-Scan shift setup slack, slow       +9.80 ns             +20.43 ns
-Static IR drop                     0.068% (0.82 mV)     0.060% (0.71 mV)
-Clock skew, port skew              0.310, 0.220 ns      0.511, 0.203 ns
+Power, typical, workload           16.58 mW             81.97 mW (own
+                                                        cells 15.64 mW)
+Power, slow and fast (estimates)   14.11, 21.63 mW      69.35, 106.51 mW
+Setup slack                        +0.255 ns            +0.345 ns
+Hold slack                         +0.091 ns (shift,    +0.111 ns
+                                   fast; func +0.116)
+Scan shift setup slack, slow       +9.74 ns             +20.30 ns
+Static IR drop                     0.068% (0.81 mV)     0.049% (0.59 mV)
+Clock skew, port skew              0.280, 0.202 ns      0.416, 0.175 ns
+Register clock spread, slow        0.237 ns             0.445 ns
+(``clock-report``)
+Gates' registers against the       -0.049 to +0.052 ns  -0.128 to +0.224 ns
+registers' mean, slow
 DRC markers, LVS                   0, match             0, match
 Mutants, all and control           30 of 30, 19 of 20   24 of 30, 16 of 20
 Synthesized cells                  24,068               39,565
-Cell area                          423,695 um2          800,880 um2
-Hold buffers, share of cell area   1.61%                5.57%
+Cell area                          426,799 um2          777,146 um2
+Hold buffers, share of cell area   1.83%                3.42%
 Gates, flops behind a gate         28, 94.9%            70, 87.4%
 =================================  ===================  ===================
 
 The slow and fast power figures come from ``make power-corners`` on the
 timing checks' parasitics with the activity of the typical workload run,
-so they are estimates. Flat timing across the hierarchy gives +0.164 ns of
-setup slack and +0.178 ns of hold slack at the slow corner and +0.067 ns
-of hold slack at the fast corner.
+so they are estimates. Flat timing across the hierarchy gives +0.181 ns of
+setup slack and +0.175 ns of hold slack at the slow corner and +0.034 ns
+of hold slack at the fast corner, on the path from the port
+``fft3_symbol[0]`` to the top's input register ``in_symbol[6]``. The
+top's timing model agrees with flat timing at its ports within 9.0 ps.
 
 ---------------------------
 4. Skipped and Not Met
@@ -151,10 +173,21 @@ The following were not met or not run.
   ``signoff/pending``, so the top is not signed off and its release
   sign-off fails on it.
 - DRC density rules were not checked, as in every earlier release.
-- The top's LVS takes the partitions and SRAMs as black boxes, and the
-  equivalence check rests 722 of 17,524 compare points on 20,000 random
-  cycles (the sign-off's note).
+- The top's LVS and DRC take the partitions and SRAMs as black boxes,
+  and the equivalence check rests 722 of 17,524 compare points at the top
+  and 342 of 9,864 in the partition on 20,000 random cycles (the
+  sign-off's notes).
+- Under the release bars the DRC of both levels ran without the kit's
+  extra rules, which the sign-off leaves out of a release of over 10,000
+  cells; the whole sign-offs of ``make signoff`` ran them.
 - The slow and fast power figures are estimates, and the top's IR drop
   counts each partition with its own run's power.
-- A quiet CI run of commit ``e089a2c``, made while only the top's DRC of
-  this run was using two cores, passed in 828 s.
+- The top's gates are balanced on placement parasitics, and on the routed
+  layout their registers stray from the registers' mean by up to 0.224 ns
+  at the slow corner; balancing them on the routed parasitics is not done
+  (specification, section 16.7).
+- CI of commit ``da1bced``, whose layout inputs this commit keeps, passed
+  in 1,006 s by ``.ci/run`` in a fresh clone, beside the top's sign-off of
+  that commit's release run with all fifteen jobs (run record CI). CI of
+  ``2ca394d`` itself was not run; it changes only the recorded figures,
+  which CI does not read, and the text of the pending mutant row.

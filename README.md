@@ -15,7 +15,9 @@ and in the pclk domain both are asserted on a pclk edge, so that no path
 between registers of the two resets depends on when a pin falls. The design
 holds 20 SRAMs. Release 2.0 gates the clocks of the registers at the grain
 of their load duty, 28 gates in each partition and 70 at the top, which
-brings the block from 134.55 mW to 82.11 mW on the workload.
+brings the block from 134.55 mW to 81.97 mW on the workload. The layout
+flow places the clock gates in the clock trees by a script of its own, so
+that each gate's registers are clocked with the rest.
 
 <img src="runs/vesoul_eq_routed.png" width="360" alt="vesoul_eq routed on its L floorplan">
 
@@ -28,7 +30,7 @@ their outlines (two in the left arm, two in the bottom arm).
 Measured figures name the commit and the run that made them. The figures
 are those of Release 2.0 (runs/release_2_0.rst): both levels laid out
 again from the gated sources and signed off, from the release run of
-commit 26cf28f in a fresh clone. The whole sign-off runs time both levels
+commit 2ca394d in a fresh clone. The whole sign-off runs time both levels
 in the func and shift modes at the slow, typical and fast corners on
 extracted parasitics, and the top through the partition's timing views.
 The project's flat timing reads both levels' netlists and parasitics
@@ -36,26 +38,26 @@ together. Release 1.2 figures are in runs/power_recovery.rst.
 
 | Target (specification) | Measured | Commit, run |
 |---|---|---|
-| Equalizer clock 118 MHz (8.474 ns), slow corner, 5% OCV, 250 ps setup uncertainty | sign-off setup slack +0.209 ns (eq_branch), +0.379 ns (vesoul_eq, partitions by their views); flat timing +0.164 ns | 26cf28f, Release 2.0 run (sign-offs and `flat-timing`) |
-| Hold, 50 ps uncertainty, slow and fast | sign-off hold slack +0.018 ns (eq_branch, shift, fast: a removal check from the eq_rst_n port; +0.117 ns in func), +0.105 ns (vesoul_eq, fast); flat timing +0.178 ns (slow) and +0.067 ns (fast) | same runs |
-| Scan shift 25 MHz | sign-off setup slack +9.80 ns (eq_branch), +20.43 ns (vesoul_eq) at the slow corner | same runs |
-| APB 50 MHz asynchronous, 9 ns each way; branch input 4.2 ns; demapper output 3.0 ns | budgets at the mean register arrival; slack, clocks and port-skew checks pass (port skew 0.22 ns partition, 0.20 ns top) | same runs |
+| Equalizer clock 118 MHz (8.474 ns), slow corner, 5% OCV, 250 ps setup uncertainty | sign-off setup slack +0.255 ns (eq_branch), +0.345 ns (vesoul_eq, partitions by their views); flat timing +0.181 ns | 2ca394d, Release 2.0 run (sign-offs and `flat-timing`) |
+| Hold, 50 ps uncertainty, slow and fast | sign-off hold slack +0.091 ns (eq_branch, shift, fast: a removal check from the eq_rst_n port; +0.116 ns in func), +0.111 ns (vesoul_eq, fast); flat timing +0.175 ns (slow) and +0.034 ns (fast) | same runs |
+| Scan shift 25 MHz | sign-off setup slack +9.74 ns (eq_branch), +20.30 ns (vesoul_eq) at the slow corner | same runs |
+| APB 50 MHz asynchronous, 9 ns each way; branch input 4.2 ns; demapper output 3.0 ns | budgets at the mean register arrival; slack, clocks and port-skew checks pass (port skew 0.20 ns partition, 0.17 ns top) | same runs |
 | Symbol within 14,868 cycles | 13,825 cycles (`FIGURE symbol_cycles`, two multipliers) | same runs, bench check |
 | Cell estimate 17,000 per partition, 14,000 top | 22,922 logic cells per partition at two multipliers (the nearest of 2, 3 and 4), 24,068 with flops' tie cells and macros; 39,565 cells in the synthesis of the top (the solver's multipliers and registers dominate) | same runs, size check |
 | 20 SRAMs | 16 in the partitions, 4 at the top | RTL |
 | Outline: die area at most 1,458,000 um2 (eq_branch) and 18,884,000 um2 (vesoul_eq) | 1,457,849 um2 and 18,883,099 um2 | same runs, goals check |
-| Power at most 20.0 mW (eq_branch) and 105.0 mW (vesoul_eq), workload, typical corner | 16.57 mW per partition, 82.11 mW for the block (the top's own cells 15.85 mW); Release 1.2: 25.5 and 134.55 mW | same runs, power check and goals |
-| Power at the other corners | partition 14.10 mW slow and 21.61 mW fast, block 69.47 mW slow and 106.71 mW fast (Release 1.2: 21.28, 32.93, 111.76 and 172.80 mW; estimates: nominal parasitics, typical-corner activity) | 26cf28f, Release 2.0 run (`power-corners`) |
-| Clock gating | 28 gates in the partition (94.9% of 2,871 flops behind a gate, mean clock duty 0.351) and 70 at the top (87.4% of 5,412 flops, duty 0.203); every gate's duty within its planned figure plus 0.002 | 26cf28f, Release 2.0 run (`gating-report`) |
+| Power at most 20.0 mW (eq_branch) and 105.0 mW (vesoul_eq), workload, typical corner | 16.58 mW per partition, 81.97 mW for the block (the top's own cells 15.64 mW); Release 1.2: 25.5 and 134.55 mW | same runs, power check and goals |
+| Power at the other corners | partition 14.11 mW slow and 21.63 mW fast, block 69.35 mW slow and 106.51 mW fast (Release 1.2: 21.28, 32.93, 111.76 and 172.80 mW; estimates: nominal parasitics, typical-corner activity) | 2ca394d, Release 2.0 run (`power-corners`) |
+| Clock gating | 28 gates in the partition (94.9% of 2,871 flops behind a gate, mean clock duty 0.351) and 70 at the top (87.4% of 5,412 flops, duty 0.203); every gate's duty within its planned figure plus 0.002 | 2ca394d, Release 2.0 run (`gating-report`) |
 | Mutants: 26 of 30 caught at each level | 30 of 30 (eq_branch, control 19 of 20); 24 of 30 at the top (control 16 of 20; open under `signoff/pending`, see below) | same runs, mutant check |
-| Starting utilization 52% in partitions | 51.0% (flops counted as scan flops, SRAMs and keep-outs left out) | 26cf28f, Release 2.0 run (`layout-checks`) |
+| Starting utilization 52% in partitions | 51.0% (flops counted as scan flops, SRAMs and keep-outs left out) | 2ca394d, Release 2.0 run (`layout-checks`) |
 | Plain channels between partitions at most 30 um | 20.00 um between stacked partitions, 30.00 um from u_branch1 to the notch | same run (`layout-checks`) |
-| Hold buffers under 10% of cell area | 1.61% (eq_branch, 933 cells), 5.57% (vesoul_eq, 5,925 cells) | same run (`layout-checks`) |
-| Static IR drop 3% per rail (2.0% partition, 1.0% top) | 0.068% (0.82 mV) in the partition, fed over its TopMetal1 pins; 0.060% (0.71 mV) at the top, fed at 840 VDD and 807 VSS crossings with the chip's TopMetal2 straps (estimate: the partitions count with their own run's power); Release 1.2: 0.068% and 0.094% | same runs, ir check |
+| Hold buffers under 10% of cell area | 1.83% (eq_branch, 1,061 cells), 3.42% (vesoul_eq, 3,521 cells) | same run (`layout-checks`) |
+| Static IR drop 3% per rail (2.0% partition, 1.0% top) | 0.068% (0.81 mV) in the partition, fed over its TopMetal1 pins; 0.049% (0.59 mV) at the top, fed at 840 VDD and 807 VSS crossings with the chip's TopMetal2 straps (estimate: the partitions count with their own run's power); Release 1.2: 0.068% and 0.094% | same runs, ir check |
 | Full scan and clock gating | 4 chains per partition (717 and 718 flops), 3 eq_clk chains of 1,757 flops and 1 pclk chain of 141 at the top; every gate opens in shift; shift simulation of all 20 chains passes | same run (`scan-shift`) |
 | No instance outside the approved cell list | audit passes on both final netlists and DEFs, fill, antenna and tie cells included | same run (`layout-checks`) |
 | DRC and LVS | 0 DRC markers and LVS matched at both levels (extra rules included, density not checked); the top's LVS takes the partitions and SRAMs as black boxes | same runs |
-| Hand-off views | every view reads back; the top's Liberty model agrees with flat timing at its ports within 11.5 ps (tolerance 20 ps), slow and fast | same run (`views`, `check-views`) |
+| Hand-off views | every view reads back; the top's Liberty model agrees with flat timing at its ports within 9.0 ps (tolerance 20 ps), slow and fast | same run (`views`, `check-views`) |
 | ECO stage | with no patches it gives back the routed top's DEF and netlist byte for byte | same run (`eco-empty`) |
 | Reset-domain crossings (design review C1, C4) | the search of both final netlists passes (397 groups under 23 listed places, the 182 gate latches among them); the sweeps with SDF give 131 clean points of C1 and of C4 at each corner in both modes; the five proof tasks of the crossing pass | same run (`reset-crossings`, `formal-crossing`, `reset-sweeps`) |
 
@@ -65,10 +67,16 @@ Release 2.0 is the design of Release 1.2, with the counter clear and the
 reset-domain repair written into the sources, and with its registers' clocks
 gated at the grain of their load duty (specification, section 16). Both
 levels were laid out again from synthesis on the same floorplan, pins, SRAM
-places, grid and chain plan. The release run of commit 26cf28f in a fresh
-clone (runs/release_2_0.rst) gives SIGNOFF PASS for `eq_branch` and SIGNOFF
-OPEN for `vesoul_eq`, whose only open item is the mutant check, so the top
-is not signed off. Every own check of `make signoff` passes.
+places, grid and chain plan, and a hook of the layout flow
+(`flow/hooks/gate_clock.tcl`, specification, section 16.7) finds every clock
+gate by its cell and hangs it in the tree where its registers land on the
+registers' mean: the partition's gates' registers now lie within -0.049 to
++0.052 ns of it at the slow corner, against -0.063 to +0.189 ns on the first
+layouts of Release 2.0 (commit 26cf28f), and the top's within -0.128 to
++0.224 ns, against -0.193 to +0.266 ns. The release run of commit 2ca394d
+in a fresh clone (runs/release_2_0.rst) gives SIGNOFF PASS for `eq_branch`
+and SIGNOFF OPEN for `vesoul_eq`, whose only open item is the mutant check,
+so the top is not signed off. Every own check of `make signoff` passes.
 
 The power and the gating of each level are given in the following table
 (the sign-off's power check at the typical corner on the workload, and
@@ -77,9 +85,9 @@ edges that reach a flop, averaged over the flops.
 
 | Level | Power, Release 1.2 | Power, Release 2.0 | Goal | Gates | Flops behind a gate | Mean clock duty |
 |---|---|---|---|---|---|---|
-| `eq_branch` | 25.50 mW | 16.57 mW | 20.0 mW | 28 (1 before) | 2,724 of 2,871 (94.9%) | 0.351 (0.939 before) |
-| `vesoul_eq`, own cells | 32.52 mW | 15.85 mW | about 25 mW | 70 (27 before) | 4,732 of 5,412 (87.4%) | 0.203 (0.636 before) |
-| `vesoul_eq`, block | 134.55 mW | 82.11 mW | 105.0 mW | | | |
+| `eq_branch` | 25.50 mW | 16.58 mW | 20.0 mW | 28 (1 before) | 2,724 of 2,871 (94.9%) | 0.351 (0.939 before) |
+| `vesoul_eq`, own cells | 32.52 mW | 15.64 mW | about 25 mW | 70 (27 before) | 4,732 of 5,412 (87.4%) | 0.203 (0.636 before) |
+| `vesoul_eq`, block | 134.55 mW | 81.97 mW | 105.0 mW | | | |
 
 Every gate's duty on the workload lies within its planned figure plus
 0.002 (`constraints/gate_duty.toml`), which the gating report checks. The
