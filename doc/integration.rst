@@ -639,7 +639,7 @@ Recovery of Release 2.0).
 +----------------------------+---------------------+---------------------+---------------------+---------------------+
 | Item                       | Release 1.0         | Release 1.1         | Release 1.2         | Release 2.0         |
 +============================+=====================+=====================+=====================+=====================+
-| Record commit              | fa0d5c8             | b853479             | 4405c56             | 26cf28f             |
+| Record commit              | fa0d5c8             | b853479             | 4405c56             | 2ca394d             |
 +----------------------------+---------------------+---------------------+---------------------+---------------------+
 | DROPS, SYMBOLS             | read-only           | cleared by a write  | as Release 1.1      | as Release 1.1      |
 |                            |                     | with strobe bit 0   |                     |                     |
