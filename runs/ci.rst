@@ -175,7 +175,10 @@ the release run of that commit signed off the top with all fifteen jobs
 them in the bench step, with the same verdicts: 30 of 30 and 19 of 20 in
 the partition, 24 of 30 and 16 of 20 at the top. The layout hooks that
 the commit changes run after the placement that CI builds, so CI does not
-reach them; the release run does.
+reach them; the release run does. Commit ``f393215``, which holds the
+release commit ``2ca394d`` and the records of its release run, was run
+the same way from 02:34:33 UTC on 2026-12-26 with nothing else running,
+and passed in 821 s (13 min 41 s) with the same verdicts.
 
 2. Placed-design check
 ----------------------

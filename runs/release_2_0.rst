@@ -188,6 +188,6 @@ The following were not met or not run.
   (specification, section 16.7).
 - CI of commit ``da1bced``, whose layout inputs this commit keeps, passed
   in 1,006 s by ``.ci/run`` in a fresh clone, beside the top's sign-off of
-  that commit's release run with all fifteen jobs (run record CI). CI of
-  ``2ca394d`` itself was not run; it changes only the recorded figures,
-  which CI does not read, and the text of the pending mutant row.
+  that commit's release run with all fifteen jobs, and CI of commit
+  ``f393215``, which holds this commit and the records of this run, passed
+  in 821 s with nothing else running (run record CI).
