@@ -439,7 +439,12 @@ The findings are listed in the following table.
 |        | cycles a symbol. A widened enable changes  |            | the gating report fails on a gate      |                                        |
 |        | no port behaviour, only power              |            | above its limit, an unlisted gate or   |                                        |
 |        | (``u_band.u_gate_window`` held open costs  |            | an entry that matches nothing.         |                                        |
-|        | about 2.4 mW).                             |            |                                        |                                        |
+|        | about 2.4 mW). The output FIFO entries are |            |                                        |                                        |
+|        | the exception, because they load only      |            |                                        |                                        |
+|        | through their gates. Opening one of them   |            |                                        |                                        |
+|        | changes the ``dm_`` outputs while          |            |                                        |                                        |
+|        | ``dm_valid`` is low, as ``scan_en`` = 1    |            |                                        |                                        |
+|        | does.                                      |            |                                        |                                        |
 +--------+--------------------------------------------+------------+----------------------------------------+----------------------------------------+
 | R2     | Hold at the SRAM inputs. The launchers of  | medium     | None in the design. The flow repairs   | make sram-hold on the first layouts of |
 |        | A_DIN and A_ADDR move from the free clock  |            | hold at both corners, and the SRAM     | commit 134ad28: A_DIN hold slack 0.089 |

@@ -293,8 +293,11 @@ Release 2.0 gates the registers of ``eq_clk`` at the grain of their loads
 sg13g2_slgcp_1, and 94.9% of the partition's flops and 87.4% of the top's
 sit behind a gate. A gate holds its registers' clock off in the cycles
 between their loads, and every register keeps its own load condition, so no
-port behaves differently. The ``pclk`` domain, the synchronizers, the
-crossing words and the reset stages are not gated.
+port behaves differently in ``func``. The 16 entries of the output FIFO are
+the exception, because they load only through their gates. With
+``scan_en`` = 1 all gates are open and the ``dm_`` outputs while
+``dm_valid`` is low are not defined. The ``pclk`` domain, the
+synchronizers, the crossing words and the reset stages are not gated.
 
 The test enable of every gate is ``scan_en``, which opens every gate in
 ``shift``, so the chains shift on every clock edge. Each gate is also held

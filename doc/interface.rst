@@ -107,7 +107,9 @@ error decision, ``apb_prdata`` and ``apb_pslverr`` are registered at the end
 of the setup phase (``apb_psel`` = 1, ``apb_penable`` = 0). A write takes
 effect at the end of the access phase with the values then on ``apb_paddr``,
 ``apb_pwdata`` and ``apb_pstrb``. A read in the transfer right after a write
-returns the new value.
+returns the new value. ``apb_pslverr`` is 1 only in the access phase of a
+refused transfer and in the ``presetn`` window of section 8, and
+``apb_prdata`` is 0 outside the access phase of an accepted read.
 
 The full 12-bit address is decoded. Only the six addresses of section 5 are
 mapped. Any other address, unaligned ones included, ends with
@@ -653,8 +655,8 @@ DROPS grows by one for each cycle in which firsts of it arrive.
 | after its 853rd beat, before the   | cycle, and that first opens the next symbol.                   |
 | symbol is admitted                 |                                                                |
 +------------------------------------+----------------------------------------------------------------+
-| One stream long (a beat after its  | Dropped if the beat comes before admission, ignored after it.  |
-| 853rd)                             |                                                                |
+| One stream long (a beat after its  | Dropped if the beat comes before or in the cycle of admission, |
+| 853rd)                             | ignored after it.                                              |
 +------------------------------------+----------------------------------------------------------------+
 | Beats without a preceding first    | Ignored.                                                       |
 +------------------------------------+----------------------------------------------------------------+

@@ -83,7 +83,8 @@ products, three combining products and one norm-mode denominator). With M
 multipliers there are 6M slots per carrier in pass S and CM slots in a
 cancellation pass. At M = 2 pass S has 12 slots for 8 products, but 4 cycles
 would give only 8 slots for 10 products, so the cancellation passes take 5
-cycles (10 slots). At M = 3 they have 12 slots in 4 cycles.
+cycles (10 slots). At M = 3 they have 12 slots in 4 cycles and at M = 4 they
+have 16, so a symbol takes the same cycles at M = 3 and M = 4.
 
 M sets the size of the partition. The first full synthesis (run record First
 full synthesis, section 2) gives the counts in the following table, with the
@@ -158,7 +159,7 @@ sign-off bench check at M = 3. The budget is derived in the following table
 against the symbol period of 14,868 cycles.
 
 ==========================  ===========  ===========
-Item (cycles)               M = 2        M = 3
+Item (cycles)               M = 2        M = 3 or 4
 ==========================  ===========  ===========
 Pass S, 853 x 6             5,118        5,118
 Pass C1, 853 x C            4,265        3,412
@@ -316,8 +317,9 @@ g1 = g0 + 3 and d = k - g0 (for k = 852, d = 0 and g1 is not used)::
     Y16[k] = Y[k] * 4
 
 The band of a branch has M[r,r] = H16[r], M[c+1,c] = E16[c] and
-M[c-1,c] = -E16[c]. In pass S the branch sends, for carrier k, with products at
-2^22 and each result saturated to 16 bits::
+M[c-1,c] = -E16[c]. In these formulas H, E and Y stand for H16, E16 and Y16.
+In pass S the branch sends, for carrier k, with products at 2^22 and each
+result saturated to 16 bits::
 
     G0 = sat(rnd(|H_k|^2 + 2 |E_k|^2, 12), 16)
     G1 = sat(rnd(conj(-E_k) H_(k-1) + conj(H_k) E_(k-1), 12), 16)
@@ -609,7 +611,8 @@ following table.
 | symbol is open, even in the cycle in which the last stream     |                              |
 | completes                                                      |                              |
 +----------------------------------------------------------------+------------------------------+
-| Stream long: a beat after its 853rd while the symbol is open   | the cycle of that beat       |
+| Stream long: a beat after its 853rd while the symbol is open,  | the cycle of that beat       |
+| also in the cycle in which the last stream completes           |                              |
 +----------------------------------------------------------------+------------------------------+
 
 A failed symbol is dropped in all four branches. STATUS.drop is set, DROPS is
@@ -794,7 +797,7 @@ must accept 853 - 16 = 837 beats within that time. The derivation is given in
 the following table.
 
 =====================================  ===========  ===========
-Item                                   M = 2        M = 3
+Item                                   M = 2        M = 3 or 4
 =====================================  ===========  ===========
 Symbol period (cycles)                 14,868       14,868
 Pass S and pass C1                     9,383        8,530
@@ -806,7 +809,8 @@ Stated minimum rate                    1 in 6       1 in 7
 =====================================  ===========  ===========
 
 The demapper must therefore accept on average at least one beat every 6
-cycles over each pass C2 at M = 2, the build, and one every 7 cycles at M = 3.
+cycles over each pass C2 at M = 2, the build, and one every 7 cycles at M = 3
+or 4.
 At one beat in 7 cycles (M = 2) the processing time grows to about 15,419
 cycles, and the lag grows by about 551 cycles a symbol until a symbol is
 dropped.
@@ -828,7 +832,7 @@ The longest stall that costs no symbol is therefore::
 The values are derived in the following table.
 
 =====================================  ===========  ===========
-Item (cycles)                          M = 2        M = 3
+Item (cycles)                          M = 2        M = 3 or 4
 =====================================  ===========  ===========
 Two symbol periods                     29,736       29,736
 Arrival to admission A (estimate)      880          880
@@ -838,7 +842,7 @@ Stated longest low stretch             14,000       16,000
 =====================================  ===========  ===========
 
 A single ``dm_ready`` low stretch of up to 14,000 cycles at M = 2 (16,000 at
-M = 3), with ``dm_ready`` high otherwise, costs no symbol. The stated figures
+M = 3 or 4), with ``dm_ready`` high otherwise, costs no symbol. The stated figures
 leave 1,031 and 746 cycles of margin. The FIFO absorbs the first 16 results of
 a stretch, which adds a further 80 (or 64) cycles of margin that the figures do
 not count. After a stretch the
@@ -847,9 +851,9 @@ cycle budget (1,043 or 2,758 cycles) with each symbol. A second stretch
 costs no symbol if its length plus the lateness still left does not exceed L.
 
 The testbench's backpressure case holds ``dm_ready`` low for 30,736 cycles from
-1,000 cycles after the first beat of symbol 7, the first symbol sent. The stall
-of its pass C2 exceeds L, so symbol 9 finds no free buffer and is dropped, and
-all other symbols are sent.
+1,000 cycles after the first input beat of symbol 7, the first symbol sent. The
+stall of its pass C2 exceeds L, so of its 11 symbols, symbol 9 finds no free
+buffer and is dropped and symbols 7, 8 and 10 are sent.
 
 ----------
 10. Resets
@@ -1643,6 +1647,11 @@ after it (section 11). The rules for its enable are as follows.
 - A register without a load condition goes behind a gate only where its
   value is never used while the gate is closed, because a valid bit
   travels with it. The reason stands in the RTL beside the register.
+  The 16 entries of the output FIFO in ``eq_out`` are the exception. They
+  load only through their gates, which are part of their function, and
+  each entry is shown on the ``dm_`` outputs while its gate is closed.
+  With ``scan_en`` = 1 every gate is open, so the ``dm_`` outputs while
+  ``dm_valid`` is low are not defined then.
 - No synchronizer stage, no ``pclk`` register, no word or flag of a
   clock-domain crossing and no reset stage is gated.
 - A gate carries at least about 16 flops, because it costs one flop
