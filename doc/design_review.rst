@@ -161,13 +161,18 @@ review testbench holds the directed cases of R2, R12, R13 and R15. A run marked
 |      |                                          |          |                                      | section 2).                          |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R12  | A dropped symbol makes the next pilot of | medium   | The symbol-period count advances for | Review testbench,                    |
-|      | its phase arrive eight periods after the |          | every symbol opened. A slope is      | ``+test=slope_gap`` on               |
-|      | last one. Taking the difference as a     |          | taken only from pilots exactly four  | review_slope_gap: symbol 8 dropped,  |
-|      | four-period slope doubles the slope      |          | periods apart, and any other gap     | symbols 12 to 15 withheld, symbol 16 |
-|      | estimate.                                |          | restarts the phase.                  | sent, every beat equal to the model  |
-|      |                                          |          |                                      | (run, passes). A slope taken over    |
-|      |                                          |          |                                      | any gap fails it at symbol 12 (run,  |
+|      | its phase arrive eight periods after the |          | every symbol opened and for every    | ``+test=slope_gap`` on               |
+|      | last one. Taking the difference as a     |          | symbol period in which none opens,   | review_slope_gap: symbol 8 dropped,  |
+|      | four-period slope doubles the slope      |          | up to eight in one outage. A slope   | symbols 12 to 15 withheld, symbol 16 |
+|      | estimate. An outage of whole four-symbol |          | is taken only from pilots exactly    | sent, every beat equal to the model  |
+|      | cycles did the same while the count      |          | four periods apart, and any other    | (run, passes). A slope taken over    |
+|      | advanced only on openings.               |          | gap restarts the phase.              | any gap fails it at symbol 12 (run,  |
 |      |                                          |          |                                      | Review Cases, section 2).            |
+|      |                                          |          |                                      | ``+test=outage`` on review_outage:   |
+|      |                                          |          |                                      | symbols 12 to 35 missing, 36 to 42   |
+|      |                                          |          |                                      | withheld, 43 sent (run, passes). A   |
+|      |                                          |          |                                      | count of openings alone fails it     |
+|      |                                          |          |                                      | (run, Outage Count).                 |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R13  | A warm-up of a fixed number of symbols   | medium   | Per-phase slope flags. A symbol is   | Every case checks that symbol 7 is   |
 |      | can end before every phase has a slope,  |          | sent only when all four flags are    | the first sent (run, passes), which  |

@@ -695,10 +695,17 @@ with ``apb_pslverr`` = 1 and clears nothing, as every access to an
 
 The top keeps an 8-bit symbol-period count. Every symbol opened, admitted or
 dropped, takes the current count and then increments it, so the first symbol
-after reset carries 0. An admitted symbol carries its count to the branches
-with its pass S command (``seq_period``). A dropped symbol still
-advances the count, and a branch can therefore see that a symbol of a pilot phase is
-missing.
+after reset carries 0. The count also advances once for each symbol period in
+which no symbol opens. A timer advances it in cycle c0 + 22,302 of the last
+symbol opened (1.5 symbol periods later) and then every 14,868 cycles, at most
+eight times before the next opening. An opening in the cycle of such an
+advance replaces it, and the timer does not run from reset to the first
+opening. An admitted symbol carries its count to the branches with its pass S
+command (``seq_period``). A dropped symbol or a missed period still advances
+the count, and a branch can therefore see that a symbol of a pilot phase is
+missing. A symbol that opens more than half a period late also counts a missed
+period, so that every phase restarts, as with a first 18 or more cycles late
+(section 8.3).
 
 8.2 Per-Phase Flags and Update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -767,10 +774,14 @@ dropped, symbol 9 first) check both against the model. When one arriving symbol 
 cycles late, section 7.2), each phase sees a gap of 5 and restarts, and eight
 symbols are lost at the output.
 
-The count advances only when a symbol opens. If the streams stop for a whole
-number of four-symbol cycles and resume in phase order, the first pilot of
-each phase after the pause is taken as four periods after the last one before
-it.
+After an outage of four or more symbol periods, with the symbols then
+arriving one a period in phase order, every phase meets its next pilot at a
+gap other than four and restarts. The first seven symbols after the outage
+are processed but not sent, and the 8th is the first one sent. After eight
+missed periods every gap is at least 9 and every age is at its cap of 7, so
+the count stops there and a longer outage cannot wrap it to a gap of four.
+The review cases review_outage (symbols 12 to 35 missing) and
+review_outage_wrap (gaps of 260 periods) check both against the model.
 
 -----------------------------
 9. Output Stream and Demapper

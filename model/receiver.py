@@ -8,12 +8,16 @@ import numpy as np
 
 from .branch import Branch, gram_words_c, gram_words_s
 from .fixed import field, hexline
-from .ofdm import CARRIERS
+from .ofdm import CARRIERS, SYMBOL_CYCLES
 from . import solver
 
 WINDOW = 16
 BRANCHES = 4
 DROPS_MAX = 0xFFFF
+
+# Missed symbol periods
+IDLE_FIRST = SYMBOL_CYCLES * 3 // 2
+IDLE_CAP = 8
 
 
 # ----------------------------------------------------------------
@@ -33,14 +37,16 @@ class Beat:
 
 
 def stream_words(beats):
-    """fftB.hex lines: [47:32] gap, [26:25] symbol, [24] first, [23:0] data."""
+    """fftB.hex lines: [47:32] gap bits 15:0, [31:27] gap bits 20:16,
+    [26:25] symbol, [24] first, [23:0] data."""
     words = []
     previous = -1
     for beat in beats:
         gap = beat.slot - previous - 1
-        assert 0 <= gap < (1 << 16), gap
+        assert 0 <= gap < (1 << 21), gap
         data = (field(beat.re, 12) << 12) | field(beat.im, 12)
-        words.append((gap << 32) | ((beat.symbol & 3) << 25) | (int(beat.first) << 24) | data)
+        words.append(((gap & 0xFFFF) << 32) | ((gap >> 16) << 27) | ((beat.symbol & 3) << 25)
+                     | (int(beat.first) << 24) | data)
         previous = beat.slot
     return words
 
@@ -78,12 +84,23 @@ def admit(streams, no_buffer=()):
     opened = []
     current = None
     period = 0
+    idle_next = None
+    idle_left = 0
+
+    def missed_periods(until):
+        nonlocal period, idle_next, idle_left
+        while idle_left > 0 and idle_next <= until:
+            period = (period + 1) & 0xFF
+            idle_next += SYMBOL_CYCLES
+            idle_left -= 1
 
     def open_symbol(cycle, firsts):
-        nonlocal period
+        nonlocal period, idle_next, idle_left
         lead = firsts[0][1]
         sym = OpenSymbol(cycle, period, lead.tag, lead.symbol)
         period = (period + 1) & 0xFF
+        idle_next = cycle + IDLE_FIRST
+        idle_left = IDLE_CAP
         opened.append(sym)
         for b, beat in firsts:
             sym.take(b, beat)
@@ -94,6 +111,10 @@ def admit(streams, no_buffer=()):
         return None if sym.failed else sym
 
     for cycle in sorted(events):
+        # Missed periods before this cycle. One due in this cycle is
+        # replaced if a symbol opens here and taken on the next beat if not.
+        missed_periods(cycle - 1)
+
         if current is not None and cycle > current.start + WINDOW + 1 and not all(current.started):
             current.failed = "window"
             current = None

@@ -18,6 +18,7 @@ from .ofdm import CARRIERS, SYMBOL_CYCLES                         # noqa: E402
 from .receiver import admit, run                                  # noqa: E402
 
 QPSK = 1
+QAM16 = 3
 FLOOR = solver.NOISE_FLOOR
 ALIGNED = (0, 0, 0, 0)
 SKEW_SMALL = (0, 2, 1, 3)
@@ -50,6 +51,18 @@ STRETCH_INTO_C2 = 400
 SEGMENT_AFTER_END = 4000
 STRETCH_OVER = 100
 READY_SYMBOLS = 18
+
+# Stream outages. The period count advances for at most eight missed
+# periods, so the first seven symbols after an outage are processed but
+# not sent. In the wrap case a single symbol of phase 1 splits the outage
+# so that each wait fits the stream format (21 bits). Phases 0, 2 and 3
+# then return 260 periods after their last pilot, which an uncapped 8-bit
+# count would take for a gap of four.
+OUTAGE_SNR = 45.0
+OUTAGE_KEPT = list(range(12)) + list(range(36, 48))
+OUTAGE_SENT = list(range(7, 12)) + list(range(43, 48))
+WRAP_KEPT = list(range(12)) + [141] + list(range(268, 280))
+WRAP_SENT = list(range(7, 12)) + list(range(275, 280))
 
 
 # ----------------------------------------------------------------
@@ -258,6 +271,27 @@ def case_window_release():
             "no_buffer": BlockedOpenings(BLOCKED_SYMBOL, BLOCKED_OPENINGS)}
 
 
+def outage_streams(seed, kept):
+    symbols = kept[-1] + 1
+    rng = np.random.default_rng(seed)
+    carriers = scenarios.transmit(rng, symbols, True)
+    received = scenarios.turning_paths(rng, carriers, OUTAGE_SNR)
+    streams = scenarios.streams(received, symbols, ALIGNED)
+    return [[beat for beat in beats if beat.tag in kept] for beats in streams]
+
+
+def case_outage():
+    # Symbols 12 to 35 never arrive. Every phase restarts on its return,
+    # and symbol 43 is the first sent after the outage.
+    return {"streams": outage_streams(115, OUTAGE_KEPT),
+            "ctrl": QAM16, "noise": FLOOR, "sent": OUTAGE_SENT}
+
+
+def case_outage_wrap():
+    return {"streams": outage_streams(116, WRAP_KEPT),
+            "ctrl": QAM16, "noise": FLOOR, "sent": WRAP_SENT}
+
+
 def scheduled(streams, ready):
     blocked, rows = schedule(streams, ready)
     return blocked, {(r["tag"], r["index"]): r for r in rows}
@@ -315,6 +349,8 @@ CASES = {
     "review_warmup_drop":    case_warmup_drop,
     "review_window_release": case_window_release,
     "review_ready_limits":   case_ready_limits,
+    "review_outage":         case_outage,
+    "review_outage_wrap":    case_outage_wrap,
 }
 
 
@@ -355,6 +391,8 @@ def make(name, out_root):
         flush=True)
     if "ready" in spec:
         print("%-22s ready=%s" % ("", spec["ready"]))
+    if "sent" in spec and sent != spec["sent"]:
+        raise AssertionError("%s: symbols %s sent, expected %s" % (name, sent, spec["sent"]))
     if "longest" in spec:
         print("%-22s longest stretch without a drop %d cycles" % ("", spec["longest"]))
     tested = [r for r in rows.values() if r["margin"] is not None and r["tag"] >= RELEASE_SYMBOL]

@@ -4,8 +4,8 @@
 
 import numpy as np
 
-from .channel import BranchChannel, simulate
-from .ofdm import CARRIERS, SYMBOL_CYCLES, symbol_carriers
+from .channel import BranchChannel, TapProcess, simulate
+from .ofdm import CARRIERS, SYMBOL_CYCLES, SYMBOL_SECONDS, symbol_carriers
 from .receiver import Beat
 
 START = 200
@@ -29,6 +29,23 @@ def rank_one(rng, carriers, fd_hz=320.0):
     scale = [1, 1j, -1, -1j]
     return simulate(rng, carriers, None, 200.0, channels=[channel] * 4,
                     scale=scale, same_noise=True)
+
+
+def turning_paths(rng, carriers, snr_db, turn=0.01, max_delay=12, max_paths=3):
+    """Every branch has one to max_paths paths of constant power, each of
+    whose phase turns by up to `turn` cycles a symbol period."""
+    fd_hz = turn / SYMBOL_SECONDS
+    setting = {"fd_hz": fd_hz, "blade_hz": 0.0, "blade_depth": 0.0}
+    channels = []
+    for _ in range(4):
+        paths = int(rng.integers(1, max_paths + 1))
+        delays = np.sort(rng.choice(np.arange(1, max_delay + 1), paths - 1, replace=False))
+        profile_db = np.concatenate([[0.0], -rng.uniform(3.0, 12.0, paths - 1)])
+        channel = BranchChannel(rng, setting, np.concatenate([[0], delays]).astype(int), profile_db)
+        # One sinusoid a tap: a pure phase turn at up to fd, without fading
+        channel.taps = [TapProcess(rng, tap.power, fd_hz, sinusoids=1) for tap in channel.taps]
+        channels.append(channel)
+    return simulate(rng, carriers, None, snr_db, channels=channels)
 
 
 def dead_branches(rng, carriers, doppler, snr_db, notch=NOTCH_CARRIER):

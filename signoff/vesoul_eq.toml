@@ -158,4 +158,5 @@ top       = "vesoul_eq_review_tb"
 files     = ["tb/vesoul_eq_review_tb.sv"]
 inc       = ["rtl"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=slope_gap", "+test=warmup_drop", "+test=window_release", "+test=ready_limits"]
+plusargs  = ["+test=slope_gap", "+test=warmup_drop", "+test=window_release", "+test=ready_limits",
+             "+test=outage", "+test=outage_wrap"]

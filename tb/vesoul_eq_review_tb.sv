@@ -10,8 +10,8 @@ module vesoul_eq_review_tb;
   // ------------------------------------------------------------
   localparam int CARRIERS       = 853;
   localparam int SYMBOL_PERIOD  = 14868;
-  localparam int MAX_BEATS      = 18 * CARRIERS;
-  localparam int MAX_OUTPUT     = 8 * CARRIERS;
+  localparam int MAX_BEATS      = 32 * CARRIERS;
+  localparam int MAX_OUTPUT     = 16 * CARRIERS;
   localparam int MAX_SYMBOLS    = 32;
   localparam int MAX_ERRORS     = 10;
   localparam int RESET_CYCLES   = 8;
@@ -38,6 +38,9 @@ module vesoul_eq_review_tb;
   localparam int RELEASE_AFTER_LAST = 5;
   localparam int RELEASE_EARLIEST   = 4;
   localparam int RELEASE_LATEST     = 10;
+
+  // Symbols sent after an outage
+  localparam int OUTAGE_SENT = 5;
 
   // At the minimum demapper rate each pass C2 must end within its symbol
   // period, so the delay from a symbol's first beat to its first output
@@ -154,6 +157,7 @@ module vesoul_eq_review_tb;
   logic [31:0] params     [0:15];
   logic [47:0] ready_mem  [0:7];
   int          stream_beats [4];
+  int          longest_stream;
   int          expect_beats;
   int          ready_segments;
 
@@ -168,6 +172,7 @@ module vesoul_eq_review_tb;
   int          beat_wait   [4];
   int          fft0_firsts = 0;
   int          fft0_first_cycle [MAX_SYMBOLS];
+  int          out_before_first [MAX_SYMBOLS];
   int          last_input_cycle = 0;
 
   bit          ready_running  = 1'b0;
@@ -177,6 +182,8 @@ module vesoul_eq_review_tb;
   bit          judging      = 1'b0;
   bit          expect_open  = 1'b0;
   int          first_sent   = -1;
+  int          sent_check_from = 0;
+  int          first_sent_tag  = -1;
   int          out_index    = 0;
   int          out_symbols  = 0;
   int          out_first_cycle [MAX_SYMBOLS];
@@ -276,9 +283,9 @@ module vesoul_eq_review_tb;
       fail("dm_ outputs changed while a beat waited for dm_ready");
     hold_pending = dm_valid && !dm_ready;
     hold_value   = now;
-    if (dm_valid && first_sent >= 0 &&
+    if (dm_valid && first_sent >= 0 && fft0_firsts >= sent_check_from &&
         (fft0_firsts <= first_sent || cycle < fft0_first_cycle[first_sent] + CARRIERS))
-      fail($sformatf("dm_valid before input symbol %0d is in", first_sent));
+      fail($sformatf("dm_valid before input symbol %0d is in", first_sent_tag));
     if (dm_valid && dm_ready)
       take_beat();
   endfunction
@@ -286,6 +293,11 @@ module vesoul_eq_review_tb;
   // ------------------------------------------------------------
   // Stream players
   // ------------------------------------------------------------
+  // Wait before a beat: bits 15:0 in [47:32], bits 20:16 in [31:27]
+  function automatic int line_wait(logic [47:0] line);
+    return int'({line[31:27], line[47:32]});
+  endfunction
+
   function automatic void idle_stream(int b);
     logic [23:0] junk;
     junk          = noise24();
@@ -311,14 +323,16 @@ module vesoul_eq_review_tb;
           fft_data[b]   = line[23:0];
           fft_symbol[b] = line[26:25];
           if (b == 0 && line[24]) begin
-            if (fft0_firsts < MAX_SYMBOLS)
+            if (fft0_firsts < MAX_SYMBOLS) begin
               fft0_first_cycle[fft0_firsts] = cycle + 1;
+              out_before_first[fft0_firsts] = out_symbols;
+            end
             fft0_firsts++;
           end
           last_input_cycle = cycle + 1;
           beat_index[b]++;
           if (beat_index[b] < stream_beats[b])
-            beat_wait[b] = int'(fft_mem[b * MAX_BEATS + beat_index[b]][47:32]);
+            beat_wait[b] = line_wait(fft_mem[b * MAX_BEATS + beat_index[b]]);
         end
       end
       if (beat_index[b] < stream_beats[b])
@@ -442,6 +456,7 @@ module vesoul_eq_review_tb;
   function automatic bit load_case(string name, bit with_ready);
     string folder;
     string path;
+    int    length;
     case_name = name;
     folder    = {cases_root, name, "/"};
 
@@ -457,6 +472,7 @@ module vesoul_eq_review_tb;
         return 1'b0;
       end
 
+    longest_stream = 0;
     for (int b = 0; b < 4; b++) begin
       stream_beats[b] = int'(params[b]);
       if (stream_beats[b] > MAX_BEATS) begin
@@ -474,6 +490,11 @@ module vesoul_eq_review_tb;
         fail($sformatf("%s does not hold the %0d beats of params.hex", path, stream_beats[b]));
         return 1'b0;
       end
+      length = 0;
+      for (int i = 0; i < stream_beats[b]; i++)
+        length += line_wait(fft_mem[b * MAX_BEATS + i]) + 1;
+      if (length > longest_stream)
+        longest_stream = length;
     end
 
     expect_beats = int'(params[4]);
@@ -514,7 +535,7 @@ module vesoul_eq_review_tb;
     @(negedge eq_clk);
     for (int b = 0; b < 4; b++) begin
       beat_index[b] = 0;
-      beat_wait[b]  = int'(fft_mem[b * MAX_BEATS][47:32]);
+      beat_wait[b]  = line_wait(fft_mem[b * MAX_BEATS]);
     end
     fft0_firsts    = 0;
     ready_segment  = 0;
@@ -529,7 +550,8 @@ module vesoul_eq_review_tb;
   task automatic finish_case();
     logic [31:0] data;
     int          limit;
-    arm({"stimulus of ", case_name}, int'(params[9]) * (stream_beats[0] / CARRIERS + 2));
+    // From the stream files, as an outage leaves periods without beats
+    arm({"stimulus of ", case_name}, longest_stream + 2 * int'(params[9]));
     while (playing)
       @(negedge eq_clk);
 
@@ -585,7 +607,8 @@ module vesoul_eq_review_tb;
     if (!load_case("review_warmup_drop", 1'b0))
       return;
     reset_and_configure();
-    first_sent = 9;
+    first_sent     = 9;
+    first_sent_tag = 9;
     start_play();
     finish_case();
   endtask
@@ -626,6 +649,41 @@ module vesoul_eq_review_tb;
     $display("output symbols begin at cycles%s", starts);
   endtask
 
+  // Outage of eight or more periods. Every phase restarts on its return,
+  // so once fft0's symbol number resume (counted from 0) has come, nothing
+  // may come out before symbol number first is in, and exactly five
+  // symbols are sent after the outage.
+  task automatic check_outage(string name, int resume, int first, int first_tag);
+    int sent;
+    if (!load_case(name, 1'b0))
+      return;
+    reset_and_configure();
+    first_sent      = first;
+    first_sent_tag  = first_tag;
+    sent_check_from = resume + 1;
+    start_play();
+    finish_case();
+    if (fft0_firsts <= resume) begin
+      fail($sformatf("%0d symbols on fft0, none after the outage", fft0_firsts));
+      return;
+    end
+    sent = out_symbols - out_before_first[resume];
+    $display("%0d symbols sent before the outage, %0d after it", out_before_first[resume], sent);
+    if (sent != OUTAGE_SENT)
+      fail($sformatf("%0d symbols sent after the outage, expected %0d", sent, OUTAGE_SENT));
+  endtask
+
+  // Symbols 12 to 35 missing, symbol 43 first sent
+  task automatic test_outage();
+    check_outage("review_outage", 12, 19, 43);
+  endtask
+
+  // Symbols 12 to 267 missing except 141, symbol 275 first sent. An
+  // uncapped period count would pair phases 0, 2 and 3 across the outage.
+  task automatic test_outage_wrap();
+    check_outage("review_outage_wrap", 12, 20, 275);
+  endtask
+
   // ------------------------------------------------------------
   // Main sequence
   // ------------------------------------------------------------
@@ -661,6 +719,10 @@ module vesoul_eq_review_tb;
       test_window_release();
     else if (test_name == "ready_limits")
       test_ready_limits();
+    else if (test_name == "outage")
+      test_outage();
+    else if (test_name == "outage_wrap")
+      test_outage_wrap();
     else
       fail({"unknown test ", test_name});
 

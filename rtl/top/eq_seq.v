@@ -121,15 +121,46 @@ module eq_seq (
         end
     end
 
+    // Symbol periods in which nothing opens
+    // The period count also advances once for each of them, so that the
+    // first pilots after an outage are never paired with those before it
+    // as if four periods apart. After eight missed periods every phase
+    // restarts and every age is at its cap, so the timer stops there and
+    // a long outage cannot wrap the count to a gap of four.
+    localparam [14:0] IDLE_FIRST = 15'd22301;
+    localparam [14:0] IDLE_NEXT  = 15'd7434;
+    localparam [3:0]  IDLE_CAP   = 4'd8;
+
+    reg  [14:0] idle_cycles;
+    reg  [3:0]  idle_periods;
+
+    wire idle_tick = (idle_periods != IDLE_CAP) & (idle_cycles == IDLE_FIRST) & ~open_now;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle_cycles  <= 15'd0;
+            idle_periods <= IDLE_CAP;
+        end else if (open_now) begin
+            idle_cycles  <= 15'd0;
+            idle_periods <= 4'd0;
+        end else if (idle_tick) begin
+            idle_cycles  <= IDLE_NEXT;
+            idle_periods <= idle_periods + 4'd1;
+        end else if (idle_periods != IDLE_CAP) begin
+            idle_cycles  <= idle_cycles + 15'd1;
+        end
+    end
+
     // Open symbol state
-    // It changes only with a beat on some stream or while a symbol is
-    // open, and so do the admitted symbols' numbers and periods below.
+    // It changes only with a beat on some stream, while a symbol is open
+    // or on an idle period, and so do the admitted symbols' numbers and
+    // periods below.
     wire admit_clk;
 
     clock_gate u_admit_gate (
         .clk     (clk),
         .rst_n   (rst_n),
-        .en      (open | (|in_valid)),
+        .en      (open | (|in_valid) | idle_tick),
         .test_en (test_en),
         .gclk    (admit_clk)
     );
@@ -147,7 +178,7 @@ module eq_seq (
             write_buf    <= 1'b0;
             period_count <= 8'd0;
         end else begin
-            if (open_now) begin
+            if (open_now | idle_tick) begin
                 period_count <= period_count + 8'd1;
             end
             if (open_start) begin
