@@ -92,6 +92,10 @@ export SRAM_CLOCK_ADVANCE     = 1.0 0.5
 export SRAM_CLOCK_TAP_DELAY   = 0.2 0.1
 export SRAM_CLOCK_BUFFER      = sg13g2_buf_8
 export SRAM_CLOCK_TRIALS      = 8
+# Two SRAMs may share a net of the tree, as u_chan and u_slope do.
+export SRAM_CLOCK_TAP_SHARE   = 2
+# The SRAM buffers stand in front of the SRAM pins.
+export SRAM_CLOCK_BUFFER_AT   = pin
 # Each clock gate's register leaves are brought onto the mean of all
 # the registers by hanging the gate on another net of the tree where it
 # lands more than the tolerance off, from nets within the reach and at

@@ -58,10 +58,27 @@ utl::info FLW 983 [format "Register clock latency %.3f ns slow, %.3f ns fast, %d
 # Taps are ranked by their own arrivals against the aimed ones, with
 # 0.05 ns for each 100 um of wire to the SRAM pin and room under the
 # fanout limit of 8. The best few are tried in turn, and the one whose
-# measured advance comes nearest at both corners is kept.
+# measured advance comes nearest at both corners is kept. A net takes
+# at most SRAM_CLOCK_TAP_SHARE SRAMs, because each adds a buffer and a
+# long wire to the registers behind that net.
+set tap_users [dict create]
 proc advance {pin mean_slow mean_fast} {
     estimate_parasitics -placement
     list [expr {$mean_slow - [clock_arrival $pin slow]}] [expr {$mean_fast - [clock_arrival $pin fast]}]
+}
+
+# Buffer place
+# With SRAM_CLOCK_BUFFER_AT = pin the buffer stands in front of the SRAM
+# pin, and the wire to it hangs on the tree net. With tap it stands at
+# the tap net's driver, so the tree net sees only the buffer's input and
+# the buffer drives the long wire.
+proc buffer_place {net pin_x buffer_y} {
+    set driver [$net getFirstOutput]
+    if {$::env(SRAM_CLOCK_BUFFER_AT) eq "tap" && $driver ne "NULL"} {
+        lassign [$driver getAvgXY] ok x y
+        return [list [expr {round($x)}] [expr {round($y)}]]
+    }
+    list [expr {round($pin_x)}] [expr {round($buffer_y)}]
 }
 
 foreach name $::sram_clock_pins {
@@ -72,6 +89,10 @@ foreach name $::sram_clock_pins {
     foreach tap $taps {
         lassign $tap net driver
         if {[llength [$net getITerms]] >= 8} {
+            continue
+        }
+        if {[dict exists $tap_users [$net getName]] &&
+            [dict get $tap_users [$net getName]] >= $::env(SRAM_CLOCK_TAP_SHARE)} {
             continue
         }
         set reach 1e9
@@ -106,18 +127,24 @@ foreach name $::sram_clock_pins {
 
     set best ""
     set best_miss 1e9
+    set best_place [list [expr {round($pin_x)}] [expr {round($buffer_y)}]]
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 $::env(SRAM_CLOCK_TRIALS)-1] {
         set net [lindex $entry 1]
+        set place [buffer_place $net $pin_x $buffer_y]
+        $buffer setLocation {*}$place
         [$buffer findITerm A] connect $net
         lassign [advance [get_pins $name/A_CLK] $mean_slow $mean_fast] slow fast
         set miss [expr {abs($slow - $advance_slow) + abs($fast - $advance_fast)}]
         if {$miss < $best_miss} {
             set best_miss $miss
             set best $net
+            set best_place $place
         }
         [$buffer findITerm A] disconnect
     }
+    $buffer setLocation {*}$best_place
     [$buffer findITerm A] connect $best
+    dict incr tap_users [$best getName]
     set_dont_touch [get_cells [$buffer getName]]
     utl::info FLW 985 "$name clocked from [$best getName] over [$buffer getName]"
 }

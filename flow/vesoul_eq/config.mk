@@ -110,9 +110,11 @@ export SCAN_IN_BUFFER         = sg13g2_buf_1
 # tree, which starts their clock pins early by the insertion delay of
 # their timing views.
 # The cells are named, because the tree builder otherwise may keep to
-# one family of buffers, which made the top's tree 1.5 ns slower.
+# one family of buffers, which made the top's tree 1.5 ns slower. The
+# distance between tree cells is left to the builder. A limit of 160 um
+# lay at the edge of what it keeps across the partitions, and a change of
+# 19 flops turned a tree of 21 to 40 levels into one of 34 to 55.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 160
 export CTS_BUF_LIST           = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
                                 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export PRE_CTS_TCL            = $(FLOW_DIR)/hooks/pre_cts.tcl
@@ -120,6 +122,13 @@ export SRAM_CLOCK_ADVANCE     = 1.0 0.5
 export SRAM_CLOCK_TAP_DELAY   = 0.2 0.1
 export SRAM_CLOCK_BUFFER      = sg13g2_buf_8
 export SRAM_CLOCK_TRIALS      = 8
+# The taps lie high in the top's tree, where one net feeds hundreds of
+# registers, so each SRAM gets a net of its own. Three SRAMs on one net
+# made its registers up to 0.35 ns later than the rest.
+export SRAM_CLOCK_TAP_SHARE   = 1
+# The SRAM buffers stand at their taps, so that the long wires to the
+# SRAMs load the buffers and not the tree.
+export SRAM_CLOCK_BUFFER_AT   = tap
 # Each clock gate's register leaves are brought onto the mean of all
 # the registers by hanging the gate on another net of the tree where it
 # lands more than the tolerance off, from nets within the reach and at
