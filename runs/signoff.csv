@@ -13,16 +13,16 @@ eq_branch,synth_cells,24068
 eq_branch,timed_endpoints,18004
 eq_branch,wire_length_um,1.37803e+06
 vesoul_eq,bench_symbol_cycles,13825
-vesoul_eq,cell_area_um2,777146
+vesoul_eq,cell_area_um2,752922
 vesoul_eq,core_area_um2,1.88831e+07
 vesoul_eq,die_area_um2,1.88831e+07
-vesoul_eq,excepted_endpoints,11124
+vesoul_eq,excepted_endpoints,11162
 vesoul_eq,exceptions,8
-vesoul_eq,hold_slack_ns,0.110781
+vesoul_eq,hold_slack_ns,0.101384
 vesoul_eq,max_delays_ns,48.474
 vesoul_eq,period_ns,8.474
-vesoul_eq,power_mw,81.9655
-vesoul_eq,setup_slack_ns,0.345165
-vesoul_eq,synth_cells,39565
-vesoul_eq,timed_endpoints,33750
-vesoul_eq,wire_length_um,4.25094e+06
+vesoul_eq,power_mw,80.64
+vesoul_eq,setup_slack_ns,0.591502
+vesoul_eq,synth_cells,39261
+vesoul_eq,timed_endpoints,33864
+vesoul_eq,wire_length_um,4.24707e+06
