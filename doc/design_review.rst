@@ -503,4 +503,7 @@ hold slack is +0.087 ns (A_DIN, partition, fast) and the hold slack +0.116
 ns (partition, func, fast), +0.091 ns (partition, shift, fast, the same
 removal check), +0.111 ns (top) and +0.034 ns in flat timing at the fast
 corner, with hold buffers at 1.83% and 3.42% of the cell area (run record
-Release 2.0).
+Release 2.0). On the top of Release 2.1, whose clock tree was built again,
+the hold slack is +0.101 ns, the flat hold slack at the fast corner
++0.079 ns and the top's hold buffers 2.25% of its cell area (run record
+Release 2.1).

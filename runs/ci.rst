@@ -180,6 +180,16 @@ release commit ``2ca394d`` and the records of its release run, was run
 the same way from 02:34:33 UTC on 2026-12-26 with nothing else running,
 and passed in 821 s (13 min 41 s) with the same verdicts.
 
+Commit ``8c8b6e0``, Release 2.1, was run the same way from 11:48:04 UTC on
+2026-12-26, beside the first half hour of its release run (layouts and the
+partition's sign-off). It passed in 1,699 s (28 min 19 s), 1,548 s of them
+in the bench step, with the same verdicts and the same six survivors at
+the top. The review testbench, an extra bench of both configurations,
+now holds the runs ``test=outage`` and, at the top, ``test=outage_wrap``,
+which the mutant runs repeat for every surviving mutant. The longer one
+simulates about 4.2 million cycles and took 143 to 163 s a run in the sign-off's
+simulator beside the release run.
+
 2. Placed-design check
 ----------------------
 

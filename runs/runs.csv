@@ -46,3 +46,9 @@ release-2.0-26cf28f,eq_branch,signoff,0.209,0.000,0.018,1,0,1024103
 release-2.0-26cf28f,vesoul_eq,signoff,0.379,0.000,0.105,40,0,7091940
 release-2.0-2ca394d,eq_branch,signoff,0.255,0.000,0.091,1,0,1027209
 release-2.0-2ca394d,vesoul_eq,signoff,0.345,0.000,0.111,40,0,7068185
+top-tree-160um-outage,vesoul_eq,final,-0.307,-39.039,0.083,-,0,-
+top-tree-builder-distance,vesoul_eq,final,0.478,0.000,0.067,-,0,-
+top-tree-sram-tap-share,vesoul_eq,final,0.566,0.000,0.084,-,0,-
+top-tree-sram-buffer-at-tap,vesoul_eq,final,0.343,0.000,0.061,35,0,-
+release-2.1-8c8b6e0,eq_branch,signoff,0.255,0.000,0.091,1,0,1027209
+release-2.1-8c8b6e0,vesoul_eq,signoff,0.592,0.000,0.101,35,0,7043961

@@ -47,7 +47,11 @@ Flat timing, hold at fast corner   +0.034 ns    not run      +0.043 ns    not ru
 
 The Release 2.0 column takes its sign-off and flat-timing figures from
 the release run of commit ``2ca394d``. The gates' offsets are the flow's
-figures after repair, on placement parasitics.
+figures after repair, on placement parasitics. The run table's rows of
+these layouts hold the flow's own slack, whose worst setup path runs from
+the ``scan_en`` port into ``pclk`` registers, a path that the sign-off's
+modes hold constant by case analysis (-0.307 ns on the layout with the
+160 um limit).
 
 2. Cause and Fix
 ----------------
@@ -78,8 +82,9 @@ pins, because its layout was not to change.
 ----------
 
 The SRAM clock advance at the top is 0.698 to 1.136 ns at the slow
-corner and 0.285 to 0.488 ns at the fast corner, short of the aimed 1.0
-and 0.5 ns at ``u_fact_even``, ``u_fact_odd`` and ``u_vec_even``. Hold
+corner and 0.285 to 0.488 ns at the fast corner, short of the aimed 1.0 ns
+at ``u_fact_even``, ``u_fact_odd`` and ``u_vec_even`` and of the aimed 0.5
+ns at all four. Hold
 repair placed 102 buffers in front of 37 of the 240 timed SRAM inputs,
 and the SRAM hold check passes with an A_DIN hold slack of +0.110 ns at
 the fast corner (+0.146 ns in Release 2.0). The layouts with one SRAM a
