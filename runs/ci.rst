@@ -188,7 +188,15 @@ the top. The review testbench, an extra bench of both configurations,
 now holds the runs ``test=outage`` and, at the top, ``test=outage_wrap``,
 which the mutant runs repeat for every surviving mutant. The longer one
 simulates about 4.2 million cycles and took 143 to 163 s a run in the sign-off's
-simulator beside the release run.
+simulator beside the release run. Commit ``0a5c0c6``, which holds the
+release commit and the records of its run, was run the same way from
+15:01:38 UTC with nothing else running and passed in 1,504 s (25 min 4 s),
+1,330 s of them in the bench step: 990 s for the top's mutants and 337 s
+for the partition's, with the same verdicts. The CI aim of 20 minutes is
+not met. The cause is ``test=outage_wrap`` in the top's review bench, which
+took 134 s a run here and which every surviving mutant of the top repeats;
+taking it out of the sign-off's extra bench and running it apart would
+bring CI back under the aim, which was not done.
 
 2. Placed-design check
 ----------------------
