@@ -180,7 +180,9 @@ its three small cases, holds the committed counter-clear and reset-crossing
 cases to the model (`model-cases`), proves the placed netlist equal to the
 RTL, runs the early sign-off of both levels and runs the testbench with
 mutants and coverage at both levels (`bench`). The proofs of the crossing
-run in the whole sign-off, so that CI stays under 20 minutes.
+run in the whole sign-off and not in CI. CI aims at 20 minutes, and took
+25 minutes for Release 2.1, because the top's mutant runs repeat the long
+review run of an outage (runs/ci.rst).
 
     make signoff
 
