@@ -695,7 +695,7 @@ with ``apb_pslverr`` = 1 and clears nothing, as every access to an
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The top keeps an 8-bit symbol-period count. Every symbol opened, admitted or
-dropped, takes the current count and then increments it, so the first symbol
+dropped, takes the current count and then advances it, so the first symbol
 after reset carries 0. The count also advances once for each symbol period in
 which no symbol opens. A timer advances it in cycle c0 + 22,302 of the last
 symbol opened (1.5 symbol periods later) and then every 14,868 cycles, at most
@@ -703,18 +703,29 @@ eight times before the next opening. An opening in the cycle of such an
 advance replaces it, and the timer does not run from reset to the first
 opening. An admitted symbol carries its count to the branches with its pass S
 command (``seq_period``). A dropped symbol or a missed period still advances
-the count, and a branch can therefore see that a symbol of a pilot phase is
-missing. A symbol that opens more than half a period late also counts a missed
+the count, up to the limit given below, and a branch can therefore see that
+a symbol of a pilot phase is missing. A symbol that opens more than half a period late also counts a missed
 period, so that every phase restarts, as with a first 18 or more cycles late
 (section 8.3).
+
+The count never runs more than eight ahead of the count A of the last
+admitted symbol (A = 0 from reset). From A + 8 on, further openings and missed periods leave it
+where it is. When a symbol with count A' is admitted, the count becomes
+A' + min(1 + m, 8), where m is the number of missed periods counted since
+that symbol opened. The counts of consecutive admitted symbols therefore
+differ by 1 to 8, and a branch takes their 8-bit difference as the step
+between them, which never wraps.
 
 8.2 Per-Phase Flags and Update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each branch keeps, in flops, for each pilot phase p = 0 to 3, a channel flag
-chan_valid[p], a slope flag slope_valid[p] and the 8-bit count last_period[p]
-of the last update. All are cleared by reset. In pass S of a symbol with
-l mod 4 = p and count P, every grid point of phase p is updated from its
+chan_valid[p], a slope flag slope_valid[p] and a 3-bit age[p], the symbol
+periods since the last update of phase p, held at 7 from 7 on. It also keeps
+the count P' of the last admitted symbol. All are cleared by reset. In pass S
+of a symbol with l mod 4 = p and count P, the step is
+d = min((P - P') mod 256, 7), and each phase q has the gap
+g[q] = min(age[q] + d, 7). Every grid point of phase p is updated from its
 received pilot Y. The pilot estimate is Hp = sign sat(rnd(3Y, 2), 12) per
 component, with sign = +1 for w_g = 0 and -1 for w_g = 1 (the negation follows
 the rounding). The update is given in the following table, with the flags as
@@ -724,19 +735,23 @@ they were before the symbol.
 Condition                                      H, S written              slope_valid
 =============================================  ========================  ===========
 chan_valid[p] = 0                              H = Hp, S = 0             0
-(P - last_period[p]) mod 256 = 4               S = sat(Hp - H, 12),      1
+g[p] = 4                                       S = sat(Hp - H, 12),      1
                                                H = Hp
 any other gap                                  H = Hp, S = 0             0
 =============================================  ========================  ===========
 
-In all three cases chan_valid[p] is set and last_period[p] becomes P. A gap other
-than four restarts the history of that phase, so a missing symbol never
-doubles a slope estimate. The new H and S are used for all grid points of
-phase p in the current symbol.
+In all three cases chan_valid[p] is set, age[p] becomes 0, age[q] becomes
+g[q] for every other phase and P' becomes P. A gap other than four restarts
+the history of that phase, so a missing symbol never doubles a slope
+estimate. Steps below 7 are exact (section 8.1) and longer ones count as 7,
+and the ages are held at 7, so a history that is 7 or more periods old is
+never paired or aged as more recent, however many symbols were dropped or
+missed since its update. The
+new H and S are used for all grid points of phase p in the current symbol.
 
 A grid point of phase q (any phase) then takes the following values for
-the current symbol. If chan_valid[q] = 0 both are zero. Otherwise
-age = min((P - last_period[q]) mod 256, 7), Sg = S when slope_valid[q] = 1 and
+the current symbol. If chan_valid[q] = 0 both are zero. Otherwise, with
+age = age[q] after the update, Sg = S when slope_valid[q] = 1 and
 0 otherwise, and Hg = H + rnd(age Sg, 2). Hg is not saturated. It needs 14
 bits (-5,632 to 5,629), because rnd(age Sg, 2) reaches 3,584 at age 7, and H16
 then stays within 16 bits. The branch
@@ -763,8 +778,8 @@ beat of symbol 0 by seven symbol periods plus the arrival and processing of
 symbol 7.
 
 A single dropped symbol with count D leaves the slope flag of its phase set
-until that phase returns with count D + 4. There the gap is 8, the phase
-restarts and its slope flag is cleared, so the symbols with counts D + 4 to
+until that phase returns with count D + 4. Its history is then eight
+periods old (g = 7), so the phase restarts and its slope flag is cleared, so the symbols with counts D + 4 to
 D + 7 are processed but not sent, and symbol D + 8 is sent again. One isolated
 drop therefore costs five symbols at the output, the dropped one and four
 more. A drop during the warm-up delays the first output in the same way. With
@@ -775,14 +790,18 @@ dropped, symbol 9 first) check both against the model. When one arriving symbol 
 cycles late, section 7.2), each phase sees a gap of 5 and restarts, and eight
 symbols are lost at the output.
 
-After an outage of four or more symbol periods, with the symbols then
-arriving one a period in phase order, every phase meets its next pilot at a
-gap other than four and restarts. The first seven symbols after the outage
-are processed but not sent, and the 8th is the first one sent. After eight
-missed periods every gap is at least 9 and every age is at its cap of 7, so
-the count stops there and a longer outage cannot wrap it to a gap of four.
-The review cases review_outage (symbols 12 to 35 missing) and
-review_outage_wrap (gaps of 260 periods) check both against the model.
+After an outage of four or more symbol periods, or a run of drops as long,
+with the symbols then arriving one a period in phase order, every phase
+meets its next pilot at a gap other than four and restarts. The first seven
+symbols after the outage are processed but not sent, and the 8th is the
+first one sent. A longer outage or run of drops changes nothing more, and
+neither does a phase whose own symbols are dropped for many periods while
+the others are admitted: its age stays at 7 and its next symbol restarts it.
+The review cases review_outage (symbols 12 to 35 missing),
+review_outage_wrap (gaps of 260 periods), review_drop_wrap (256 drops
+between symbols 8 and 265) and review_phase_wrap (phases 0, 2 and 3 missing
+for 260 periods while phase 1 is admitted every eighth period) check these
+against the model.
 
 -----------------------------
 9. Output Stream and Demapper

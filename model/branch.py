@@ -17,6 +17,28 @@ UPPER = LOWER + 1
 AGE_MAX = 7
 
 
+class PhaseAges:
+    """Symbol periods since each phase was updated, held at AGE_MAX from
+    AGE_MAX on. Each admitted symbol adds its step from the one before:
+    the 8-bit difference of their period counts, which step by at most
+    eight (receiver.admit). The ages are those of the last update."""
+
+    def __init__(self):
+        self.age = [0] * 4
+        self.prev = 0
+
+    def step(self, period):
+        return min((period - self.prev) & 0xFF, AGE_MAX)
+
+    def gap(self, p, period):
+        return min(self.age[p] + self.step(period), AGE_MAX)
+
+    def update(self, p, period):
+        step = self.step(period)
+        self.age = [0 if q == p else min(a + step, AGE_MAX) for q, a in enumerate(self.age)]
+        self.prev = period & 0xFF
+
+
 def padded(values):
     out = np.zeros(CARRIERS + 2 * PAD, dtype=np.int64)
     out[PAD:PAD + CARRIERS] = values
@@ -44,7 +66,7 @@ class Branch:
         self.slope = (zero.copy(), zero.copy())
         self.chan_valid = [0] * 4
         self.slope_valid = [0] * 4
-        self.last_period = [0] * 4
+        self.ages = PhaseAges()
         self.band = None
         self.drop_far_term = False
 
@@ -66,7 +88,7 @@ class Branch:
         if not self.chan_valid[p]:
             new_slope = (np.zeros_like(m), np.zeros_like(m))
             self.slope_valid[p] = 0
-        elif ((period - self.last_period[p]) & 0xFF) == 4:
+        elif self.ages.gap(p, period) == 4:
             new_slope = (sat(pilot[0] - self.chan[0][m], 12), sat(pilot[1] - self.chan[1][m], 12))
             self.slope_valid[p] = 1
         else:
@@ -76,7 +98,7 @@ class Branch:
             self.chan[part][m] = pilot[part]
             self.slope[part][m] = new_slope[part]
         self.chan_valid[p] = 1
-        self.last_period[p] = period & 0xFF
+        self.ages.update(p, period)
 
     def grid_values(self, period):
         """Extrapolated channel Hg and slope Sg at every grid point."""
@@ -86,7 +108,7 @@ class Branch:
             if not self.chan_valid[q]:
                 continue
             m = np.arange(q, GRID_POINTS, 4)
-            age = min((period - self.last_period[q]) & 0xFF, AGE_MAX)
+            age = self.ages.age[q]
             for part in range(2):
                 s = self.slope[part][m] if self.slope_valid[q] else np.zeros_like(m)
                 sg[part][m] = s

@@ -29,13 +29,13 @@ COMMAND = "python3 model/clear_cases.py"
 # ----------------------------------------------------------------
 
 # Bursts of openings that fail in c0, one a cycle, on all four streams
-# with two symbol numbers. A burst of 256 leaves the 8-bit period count
-# where it was, so the warm-up and the sent symbols are those of the
-# plain streams.
+# with two symbol numbers. After a burst every phase restarts, so seven
+# symbols run as warm-up before the next is sent: symbols 7 to 9, 17 to
+# 20 and 28 and 29 are sent, one for each clear.
 BURST_LENGTH = 256
-BURST_AFTER = (9, 13)
+BURST_AFTER = (9, 20)
 BURST_OFFSET = 3000
-TRAFFIC_SYMBOLS = 16
+TRAFFIC_SYMBOLS = 30
 BURST_TAG = 1000
 
 DROPS = 0

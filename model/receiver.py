@@ -18,6 +18,7 @@ DROPS_MAX = 0xFFFF
 # Missed symbol periods
 IDLE_FIRST = SYMBOL_CYCLES * 3 // 2
 IDLE_CAP = 8
+COUNT_CAP = 8
 
 
 # ----------------------------------------------------------------
@@ -83,22 +84,35 @@ def admit(streams, no_buffer=()):
 
     opened = []
     current = None
-    period = 0
+    # The period count is base + since: base is the count of the last
+    # admitted symbol, and since counts the symbols opened and the missed
+    # periods from its opening on, up to COUNT_CAP.
+    base = 0
+    since = 0
     idle_next = None
     idle_left = 0
 
+    def advance():
+        nonlocal since
+        since = min(since + 1, COUNT_CAP)
+
     def missed_periods(until):
-        nonlocal period, idle_next, idle_left
+        nonlocal idle_next, idle_left
         while idle_left > 0 and idle_next <= until:
-            period = (period + 1) & 0xFF
+            advance()
             idle_next += SYMBOL_CYCLES
             idle_left -= 1
 
+    def admitted(sym):
+        nonlocal base, since
+        base = sym.period
+        since = min(1 + IDLE_CAP - idle_left, COUNT_CAP)
+
     def open_symbol(cycle, firsts):
-        nonlocal period, idle_next, idle_left
+        nonlocal idle_next, idle_left
         lead = firsts[0][1]
-        sym = OpenSymbol(cycle, period, lead.tag, lead.symbol)
-        period = (period + 1) & 0xFF
+        sym = OpenSymbol(cycle, (base + since) & 0xFF, lead.tag, lead.symbol)
+        advance()
         idle_next = cycle + IDLE_FIRST
         idle_left = IDLE_CAP
         opened.append(sym)
@@ -149,6 +163,7 @@ def admit(streams, no_buffer=()):
             if current.failed is None and cycle - current.start > WINDOW and not all(current.started):
                 current.failed = "window"
             if current.failed is None and all(c == CARRIERS for c in current.count):
+                admitted(current)
                 current = None
             elif current.failed is not None:
                 current = None

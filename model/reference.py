@@ -4,6 +4,7 @@
 
 import numpy as np
 
+from .branch import PhaseAges
 from .ofdm import CARRIERS, GRID_POINTS, hard_decision, pilot_mask, pilot_values
 
 GRID = np.arange(GRID_POINTS) * 3
@@ -21,18 +22,18 @@ class FloatBranch:
         self.slope = np.zeros(GRID_POINTS, dtype=complex)
         self.chan_valid = [False] * 4
         self.slope_valid = [False] * 4
-        self.last_period = [0] * 4
+        self.ages = PhaseAges()
 
     def update(self, y, l4, period):
         p = l4 & 3
         m = np.arange(p, GRID_POINTS, 4)
         pilot = y[GRID[m]] / pilot_values()[GRID[m]]
-        gap_ok = self.chan_valid[p] and ((period - self.last_period[p]) & 0xFF) == 4
+        gap_ok = self.chan_valid[p] and self.ages.gap(p, period) == 4
         self.slope[m] = (pilot - self.chan[m]) / 4.0 if gap_ok else 0.0
         self.slope_valid[p] = gap_ok
         self.chan[m] = pilot
         self.chan_valid[p] = True
-        self.last_period[p] = period & 0xFF
+        self.ages.update(p, period)
 
     def band(self, period):
         hg = np.zeros(GRID_POINTS + 1, dtype=complex)
@@ -41,7 +42,7 @@ class FloatBranch:
             if not self.chan_valid[q]:
                 continue
             m = np.arange(q, GRID_POINTS, 4)
-            age = min((period - self.last_period[q]) & 0xFF, 7)
+            age = self.ages.age[q]
             s = self.slope[m] if self.slope_valid[q] else 0.0
             sg[m] = s
             hg[m] = self.chan[m] + age * s

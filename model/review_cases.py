@@ -13,9 +13,10 @@ if __package__ in (None, ""):
     __package__ = "model"
 
 from . import scenarios, solver                                    # noqa: E402
+from .branch import PhaseAges                                     # noqa: E402
 from .make_cases import write_case                                 # noqa: E402
 from .ofdm import CARRIERS, SYMBOL_CYCLES                         # noqa: E402
-from .receiver import admit, run                                  # noqa: E402
+from .receiver import Beat, admit, run                            # noqa: E402
 
 QPSK = 1
 QAM16 = 3
@@ -63,6 +64,28 @@ OUTAGE_KEPT = list(range(12)) + list(range(36, 48))
 OUTAGE_SENT = list(range(7, 12)) + list(range(43, 48))
 WRAP_KEPT = list(range(12)) + [141] + list(range(268, 280))
 WRAP_SENT = list(range(7, 12)) + list(range(275, 280))
+
+# Runs of drops. Lone firsts on fft0, LONE_SPACING cycles apart, each
+# open a symbol that fails, from LONE_AFTER cycles after the first beat
+# of the symbol before them. The kept symbols follow each other one a
+# period, so the timer never counts a missed period and only the drops
+# advance the period count. The count then stops eight ahead of the last
+# admitted symbol: in the drop case symbol 265 carries 16, and in the
+# phase case the phase 1 symbols of the rounds step by exactly 8. Phases
+# 0, 2 and 3 there return 260 periods after their last pilot.
+LONE_AFTER = 2000
+LONE_SPACING = 3
+LONE_TAG = 1000
+DROP_RUN = 256
+DROP_KEPT = list(range(9)) + list(range(265, 274))
+DROP_SENT = [7, 8, 272, 273]
+DROP_PERIODS = list(range(9)) + list(range(16, 25))
+ROUNDS = 32
+ROUND_DROPS = 7
+ROUND_KEPT = [9 + 8 * r for r in range(ROUNDS)]
+PHASE_KEPT = list(range(9)) + ROUND_KEPT + list(range(265, 276))
+PHASE_SENT = [7, 8, 9, 272, 273, 274, 275]
+PHASE_PERIODS = [tag & 0xFF for tag in PHASE_KEPT]
 
 
 # ----------------------------------------------------------------
@@ -116,11 +139,12 @@ class Openings:
         return (tag, index) in self.blocked
 
 
-def phase_warm(flags, symbol, period):
+def phase_warm(flags, ages, symbol, period):
     """Update of section 8.2 for one admitted symbol, then stat_warm."""
-    chan, _, last = flags[symbol & 3]
-    slope = chan and (period - last) % 256 == 4
-    flags[symbol & 3] = (True, slope, period)
+    p = symbol & 3
+    slope = flags[p][0] and ages.gap(p, period) == 4
+    flags[p] = (True, slope)
+    ages.update(p, period)
     return all(f[1] for f in flags)
 
 
@@ -183,7 +207,8 @@ def schedule(streams, ready_segments):
     blocked = set()
     while True:
         opened = admit(streams, Openings(blocked))
-        flags = [(False, False, 0)] * 4
+        flags = [(False, False)] * 4
+        ages = PhaseAges()
         held = []
         rows = []
         seen = {}
@@ -205,7 +230,7 @@ def schedule(streams, ready_segments):
                 continue
             admitted = ends[sym.tag] + ADMISSION
             start = max(admitted, free_at)
-            warm = phase_warm(flags, sym.symbol, sym.period)
+            warm = phase_warm(flags, ages, sym.symbol, sym.period)
             if warm:
                 end, first, last = pass_c2(start, ready)
             else:
@@ -292,6 +317,40 @@ def case_outage_wrap():
             "ctrl": QAM16, "noise": FLOOR, "sent": WRAP_SENT}
 
 
+def drop_run_streams(seed, kept, runs):
+    """outage_streams() with the kept symbols moved to one a period in
+    order, and a run of lone firsts on fft0 after each (symbol, count) of
+    `runs`."""
+    streams = outage_streams(seed, kept)
+    position = {tag: n for n, tag in enumerate(kept)}
+    for beats in streams:
+        for beat in beats:
+            beat.slot -= (beat.tag - position[beat.tag]) * SYMBOL_CYCLES
+
+    tag = LONE_TAG
+    for after, count in runs:
+        slot = scenarios.START + position[after] * SYMBOL_CYCLES + LONE_AFTER
+        streams[0] += [Beat(slot + k * LONE_SPACING, True, 0, 0, 0, tag + k) for k in range(count)]
+        tag += count
+    streams[0].sort(key=lambda beat: beat.slot)
+    return streams
+
+
+def case_drop_wrap():
+    # 256 drops between symbols 8 and 265. Symbols 265 to 273 come one
+    # period after symbol 8 but carry the channel of their own periods,
+    # which has turned for 256 periods more.
+    return {"streams": drop_run_streams(117, DROP_KEPT, [(8, DROP_RUN)]),
+            "ctrl": QAM16, "noise": FLOOR, "sent": DROP_SENT, "periods": DROP_PERIODS}
+
+
+def case_phase_wrap():
+    # Seven drops after each phase 1 symbol of the rounds
+    runs = [(tag, ROUND_DROPS) for tag in ROUND_KEPT]
+    return {"streams": drop_run_streams(118, PHASE_KEPT, runs),
+            "ctrl": QAM16, "noise": FLOOR, "sent": PHASE_SENT, "periods": PHASE_PERIODS}
+
+
 def scheduled(streams, ready):
     blocked, rows = schedule(streams, ready)
     return blocked, {(r["tag"], r["index"]): r for r in rows}
@@ -351,6 +410,8 @@ CASES = {
     "review_ready_limits":   case_ready_limits,
     "review_outage":         case_outage,
     "review_outage_wrap":    case_outage_wrap,
+    "review_drop_wrap":      case_drop_wrap,
+    "review_phase_wrap":     case_phase_wrap,
 }
 
 
@@ -383,7 +444,8 @@ def make(name, out_root):
 
     write_case(folder, name, spec, eq, banner)
 
-    dropped = [s.tag for s in opened if s.failed is not None]
+    lone = [s for s in opened if s.tag >= LONE_TAG]
+    dropped = [s.tag for s in opened if s.failed is not None and s.tag < LONE_TAG]
     periods = [(s.tag, s.period) for s in opened if s.failed is None]
     sent = [r["tag"] for r in eq.trace if r["warm"]]
     print("%-22s dropped=%s sent=%s beats=%d drops=%d symbols=%d status=%x periods=%s" % (
@@ -393,9 +455,21 @@ def make(name, out_root):
         print("%-22s ready=%s" % ("", spec["ready"]))
     if "sent" in spec and sent != spec["sent"]:
         raise AssertionError("%s: symbols %s sent, expected %s" % (name, sent, spec["sent"]))
+    if "periods" in spec and [p for _, p in periods] != spec["periods"]:
+        raise AssertionError("%s: period counts %s, expected %s" % (name, periods, spec["periods"]))
     if "longest" in spec:
         print("%-22s longest stretch without a drop %d cycles" % ("", spec["longest"]))
-    tested = [r for r in rows.values() if r["margin"] is not None and r["tag"] >= RELEASE_SYMBOL]
+    # Lone firsts in one line
+    if lone:
+        fates = {}
+        for sym in lone:
+            fates[sym.failed] = fates.get(sym.failed, 0) + 1
+        margins = [r["margin"] for r in rows.values() if r["tag"] >= LONE_TAG]
+        print("%-22s lone firsts %d, %s, buffer test margins %+d to %+d" % (
+            "", len(lone), " ".join("%s:%d" % f for f in sorted(fates.items(), key=str)),
+            min(margins), max(margins)))
+    tested = [r for r in rows.values()
+              if r["margin"] is not None and RELEASE_SYMBOL <= r["tag"] < LONE_TAG]
     if tested:
         print("%-22s buffer test margins from symbol 7: %s" % ("", " ".join(
             "%d:%+d" % (r["tag"], r["margin"]) for r in sorted(tested, key=lambda r: r["tag"]))))

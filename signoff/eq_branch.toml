@@ -87,4 +87,5 @@ files     = ["rtl/common/sram_512x32.v",
              "tb/vesoul_eq_review_tb.sv"]
 inc       = ["rtl"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=slope_gap", "+test=warmup_drop", "+test=window_release", "+test=outage"]
+plusargs  = ["+test=slope_gap", "+test=warmup_drop", "+test=window_release", "+test=outage",
+             "+test=drop_wrap", "+test=phase_wrap"]

@@ -159,4 +159,4 @@ files     = ["tb/vesoul_eq_review_tb.sv"]
 inc       = ["rtl"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=slope_gap", "+test=warmup_drop", "+test=window_release", "+test=ready_limits",
-             "+test=outage", "+test=outage_wrap"]
+             "+test=outage", "+test=outage_wrap", "+test=drop_wrap"]

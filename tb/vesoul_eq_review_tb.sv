@@ -10,9 +10,10 @@ module vesoul_eq_review_tb;
   // ------------------------------------------------------------
   localparam int CARRIERS       = 853;
   localparam int SYMBOL_PERIOD  = 14868;
-  localparam int MAX_BEATS      = 32 * CARRIERS;
+  localparam int MAX_BEATS      = 56 * CARRIERS;
   localparam int MAX_OUTPUT     = 16 * CARRIERS;
   localparam int MAX_SYMBOLS    = 32;
+  localparam int MAX_FIRSTS     = 320;
   localparam int MAX_ERRORS     = 10;
   localparam int RESET_CYCLES   = 8;
   localparam int CONFIG_SETTLE  = 40;
@@ -39,8 +40,10 @@ module vesoul_eq_review_tb;
   localparam int RELEASE_EARLIEST   = 4;
   localparam int RELEASE_LATEST     = 10;
 
-  // Symbols sent after an outage
-  localparam int OUTAGE_SENT = 5;
+  // Symbols sent after an outage or a run of drops
+  localparam int OUTAGE_SENT     = 5;
+  localparam int DROP_WRAP_SENT  = 2;
+  localparam int PHASE_WRAP_SENT = 4;
 
   // At the minimum demapper rate each pass C2 must end within its symbol
   // period, so the delay from a symbol's first beat to its first output
@@ -171,8 +174,8 @@ module vesoul_eq_review_tb;
   int          beat_index  [4];
   int          beat_wait   [4];
   int          fft0_firsts = 0;
-  int          fft0_first_cycle [MAX_SYMBOLS];
-  int          out_before_first [MAX_SYMBOLS];
+  int          fft0_first_cycle [MAX_FIRSTS];
+  int          out_before_first [MAX_FIRSTS];
   int          last_input_cycle = 0;
 
   bit          ready_running  = 1'b0;
@@ -323,7 +326,7 @@ module vesoul_eq_review_tb;
           fft_data[b]   = line[23:0];
           fft_symbol[b] = line[26:25];
           if (b == 0 && line[24]) begin
-            if (fft0_firsts < MAX_SYMBOLS) begin
+            if (fft0_firsts < MAX_FIRSTS) begin
               fft0_first_cycle[fft0_firsts] = cycle + 1;
               out_before_first[fft0_firsts] = out_symbols;
             end
@@ -649,11 +652,12 @@ module vesoul_eq_review_tb;
     $display("output symbols begin at cycles%s", starts);
   endtask
 
-  // Outage of eight or more periods. Every phase restarts on its return,
-  // so once fft0's symbol number resume (counted from 0) has come, nothing
-  // may come out before symbol number first is in, and exactly five
-  // symbols are sent after the outage.
-  task automatic check_outage(string name, int resume, int first, int first_tag);
+  // Outage or run of drops of eight or more periods. Every phase
+  // restarts on its return, so once fft0's first number resume (counted
+  // from 0) has come, nothing may come out before first number first is
+  // in, and exactly sent_after symbols are sent after the gap.
+  task automatic check_resume(string name, string gap, int resume, int first, int first_tag,
+                              int sent_after);
     int sent;
     if (!load_case(name, 1'b0))
       return;
@@ -664,24 +668,40 @@ module vesoul_eq_review_tb;
     start_play();
     finish_case();
     if (fft0_firsts <= resume) begin
-      fail($sformatf("%0d symbols on fft0, none after the outage", fft0_firsts));
+      fail($sformatf("%0d firsts on fft0, none after the %s", fft0_firsts, gap));
       return;
     end
     sent = out_symbols - out_before_first[resume];
-    $display("%0d symbols sent before the outage, %0d after it", out_before_first[resume], sent);
-    if (sent != OUTAGE_SENT)
-      fail($sformatf("%0d symbols sent after the outage, expected %0d", sent, OUTAGE_SENT));
+    $display("%0d symbols sent before the %s, %0d after it", out_before_first[resume], gap, sent);
+    if (sent != sent_after)
+      fail($sformatf("%0d symbols sent after the %s, expected %0d", sent, gap, sent_after));
   endtask
 
   // Symbols 12 to 35 missing, symbol 43 first sent
   task automatic test_outage();
-    check_outage("review_outage", 12, 19, 43);
+    check_resume("review_outage", "outage", 12, 19, 43, OUTAGE_SENT);
   endtask
 
   // Symbols 12 to 267 missing except 141, symbol 275 first sent. An
   // uncapped period count would pair phases 0, 2 and 3 across the outage.
   task automatic test_outage_wrap();
-    check_outage("review_outage_wrap", 12, 20, 275);
+    check_resume("review_outage_wrap", "outage", 12, 20, 275, OUTAGE_SENT);
+  endtask
+
+  // 256 lone firsts on fft0 between symbols 8 and 265, symbol 272 first
+  // sent. Each lone first counts as a first of fft0, so symbol 265 is
+  // first number 265. A period count that wraps with the drops would
+  // pair every phase across them.
+  task automatic test_drop_wrap();
+    check_resume("review_drop_wrap", "run of drops", 265, 272, 272, DROP_WRAP_SENT);
+  endtask
+
+  // 32 rounds of a phase 1 symbol and seven lone firsts, then symbols
+  // 265 on, symbol 272 first sent. Phases 0, 2 and 3 return 260 periods
+  // after their last pilot, which an 8-bit difference of counts would
+  // take for four.
+  task automatic test_phase_wrap();
+    check_resume("review_phase_wrap", "run of drops", 265, 272, 272, PHASE_WRAP_SENT);
   endtask
 
   // ------------------------------------------------------------
@@ -723,6 +743,10 @@ module vesoul_eq_review_tb;
       test_outage();
     else if (test_name == "outage_wrap")
       test_outage_wrap();
+    else if (test_name == "drop_wrap")
+      test_drop_wrap();
+    else if (test_name == "phase_wrap")
+      test_phase_wrap();
     else
       fail({"unknown test ", test_name});
 

@@ -48,47 +48,67 @@ module br_chest (
 
     reg [3:0] chan_valid;
     reg [3:0] slope_valid;
-    reg [7:0] last_period0;
-    reg [7:0] last_period1;
-    reg [7:0] last_period2;
-    reg [7:0] last_period3;
+    reg [7:0] prev_period;
     reg       slope_update;
     wire      flag_clk;
 
-    reg [7:0] last_period_sel;
+    // Symbol periods since each phase was updated, held at 7 from 7 on.
+    // Each new symbol adds its step from the one before, so a phase's age
+    // never wraps, however long it was last updated. The period count
+    // steps by at most eight from one admitted symbol to the next, so its
+    // 8-bit difference is the step.
+    reg [2:0] age0;
+    reg [2:0] age1;
+    reg [2:0] age2;
+    reg [2:0] age3;
+
+    function [2:0] age_add;
+        input [2:0] age_in;
+        input [2:0] step_in;
+        reg   [3:0] sum;
+        begin
+            sum     = {1'b0, age_in} + {1'b0, step_in};
+            age_add = sum[3] ? 3'd7 : sum[2:0];
+        end
+    endfunction
+
+    wire [7:0] step_full = period - prev_period;
+    wire [2:0] step      = (step_full > 8'd7) ? 3'd7 : step_full[2:0];
+
+    reg  [2:0] age_sel;
 
     always @(*) begin
         case (symbol)
-            2'd0:    last_period_sel = last_period0;
-            2'd1:    last_period_sel = last_period1;
-            2'd2:    last_period_sel = last_period2;
-            default: last_period_sel = last_period3;
+            2'd0:    age_sel = age0;
+            2'd1:    age_sel = age1;
+            2'd2:    age_sel = age2;
+            default: age_sel = age3;
         endcase
     end
 
-    wire [7:0] gap_now   = period - last_period_sel;
-    wire       take_slope = chan_valid[symbol] & (gap_now == 8'd4);
+    wire [2:0] gap_now    = age_add(age_sel, step);
+    wire       take_slope = chan_valid[symbol] & (gap_now == 3'd4);
     wire       flag_write = pass_start & pass_s;
 
     always @(posedge flag_clk or negedge rst_n) begin
         if (!rst_n) begin
             chan_valid   <= 4'd0;
             slope_valid  <= 4'd0;
-            last_period0 <= 8'd0;
-            last_period1 <= 8'd0;
-            last_period2 <= 8'd0;
-            last_period3 <= 8'd0;
+            prev_period  <= 8'd0;
+            age0         <= 3'd0;
+            age1         <= 3'd0;
+            age2         <= 3'd0;
+            age3         <= 3'd0;
             slope_update <= 1'b0;
         end else if (flag_write) begin
             chan_valid[symbol]  <= 1'b1;
             slope_valid[symbol] <= take_slope;
             slope_update        <= take_slope;
-            case (symbol)
-                2'd0:    last_period0 <= period;
-                2'd1:    last_period1 <= period;
-                2'd2:    last_period2 <= period;
-                default: last_period3 <= period;
-            endcase
+            prev_period         <= period;
+            age0                <= (symbol == 2'd0) ? 3'd0 : age_add(age0, step);
+            age1                <= (symbol == 2'd1) ? 3'd0 : age_add(age1, step);
+            age2                <= (symbol == 2'd2) ? 3'd0 : age_add(age2, step);
+            age3                <= (symbol == 2'd3) ? 3'd0 : age_add(age3, step);
         end
     end
 
@@ -161,41 +181,6 @@ module br_chest (
     wire signed [9:0] point_step = pass_asc ? 10'sd1 : -10'sd1;
     wire signed [9:0] point_go   = pass_start ? (pass_asc ? 10'sd0 : LAST_POINT) : point_next;
     wire              go_in      = (point_go >= 10'sd0) & (point_go <= LAST_POINT);
-
-    // Symbol periods since each phase was updated, capped at 7
-    function [2:0] age_of;
-        input [7:0] now;
-        input [7:0] last;
-        reg   [7:0] gap;
-        begin
-            gap    = now - last;
-            age_of = (gap > 8'd7) ? 3'd7 : gap[2:0];
-        end
-    endfunction
-
-    wire [2:0] age_now0 = age_of(period, last_period0);
-    wire [2:0] age_now1 = age_of(period, last_period1);
-    wire [2:0] age_now2 = age_of(period, last_period2);
-    wire [2:0] age_now3 = age_of(period, last_period3);
-
-    reg  [2:0] age0;
-    reg  [2:0] age1;
-    reg  [2:0] age2;
-    reg  [2:0] age3;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            age0 <= 3'd0;
-            age1 <= 3'd0;
-            age2 <= 3'd0;
-            age3 <= 3'd0;
-        end else begin
-            age0 <= age_now0;
-            age1 <= age_now1;
-            age2 <= age_now2;
-            age3 <= age_now3;
-        end
-    end
 
     // Phase data of the point, taken in the second cycle of its fetch,
     // when the flags and ages of a new pass have settled

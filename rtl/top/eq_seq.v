@@ -54,7 +54,8 @@ module eq_seq (
     reg  [1:0] open_symbol;
     reg  [7:0] open_period;
     reg        write_buf;
-    reg  [7:0] period_count;
+    reg  [7:0] base_period;
+    reg  [3:0] since_admit;
     reg  [1:0] buffer_busy;
     reg        drop_pending;
 
@@ -124,9 +125,8 @@ module eq_seq (
     // Symbol periods in which nothing opens
     // The period count also advances once for each of them, so that the
     // first pilots after an outage are never paired with those before it
-    // as if four periods apart. After eight missed periods every phase
-    // restarts and every age is at its cap, so the timer stops there and
-    // a long outage cannot wrap the count to a gap of four.
+    // as if four periods apart. After eight missed periods the count
+    // stands still (below), so the timer stops there.
     localparam [14:0] IDLE_FIRST = 15'd22301;
     localparam [14:0] IDLE_NEXT  = 15'd7434;
     localparam [3:0]  IDLE_CAP   = 4'd8;
@@ -150,6 +150,18 @@ module eq_seq (
             idle_cycles  <= idle_cycles + 15'd1;
         end
     end
+
+    // Period count
+    // It advances once for each symbol opened and each missed period, but
+    // never more than eight beyond the count of the last admitted symbol:
+    // from eight on, every phase restarts and every age is at its cap, so
+    // a longer run of drops or missed periods changes nothing and cannot
+    // wrap the 8-bit count to a gap of four. since_admit counts from the
+    // admitted symbol's own opening, one plus the missed periods since.
+    localparam [3:0] COUNT_CAP = 4'd8;
+
+    wire [3:0] since_open   = idle_periods + {3'd0, idle_tick} + 4'd1;
+    wire [7:0] period_count = base_period + {4'd0, since_admit};
 
     // Open symbol state
     // It changes only with a beat on some stream, while a symbol is open
@@ -176,10 +188,14 @@ module eq_seq (
             open_symbol  <= 2'd0;
             open_period  <= 8'd0;
             write_buf    <= 1'b0;
-            period_count <= 8'd0;
+            base_period  <= 8'd0;
+            since_admit  <= 4'd0;
         end else begin
-            if (open_now | idle_tick) begin
-                period_count <= period_count + 8'd1;
+            if (admit) begin
+                base_period <= open_period;
+                since_admit <= (since_open > COUNT_CAP) ? COUNT_CAP : since_open;
+            end else if ((open_now | idle_tick) & (since_admit != COUNT_CAP)) begin
+                since_admit <= since_admit + 4'd1;
             end
             if (open_start) begin
                 age         <= 5'd1;
