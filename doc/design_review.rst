@@ -163,16 +163,25 @@ review testbench holds the directed cases of R2, R12, R13 and R15. A run marked
 | R12  | A dropped symbol makes the next pilot of | medium   | The symbol-period count advances for | Review testbench,                    |
 |      | its phase arrive eight periods after the |          | every symbol opened and for every    | ``+test=slope_gap`` on               |
 |      | last one. Taking the difference as a     |          | symbol period in which none opens,   | review_slope_gap: symbol 8 dropped,  |
-|      | four-period slope doubles the slope      |          | up to eight in one outage. A slope   | symbols 12 to 15 withheld, symbol 16 |
-|      | estimate. An outage of whole four-symbol |          | is taken only from pilots exactly    | sent, every beat equal to the model  |
-|      | cycles did the same while the count      |          | four periods apart, and any other    | (run, passes). A slope taken over    |
-|      | advanced only on openings.               |          | gap restarts the phase.              | any gap fails it at symbol 12 (run,  |
-|      |                                          |          |                                      | Review Cases, section 2).            |
-|      |                                          |          |                                      | ``+test=outage`` on review_outage:   |
-|      |                                          |          |                                      | symbols 12 to 35 missing, 36 to 42   |
-|      |                                          |          |                                      | withheld, 43 sent (run, passes). A   |
+|      | four-period slope doubles the slope      |          | but never more than eight beyond the | symbols 12 to 15 withheld, symbol 16 |
+|      | estimate. An outage of whole four-symbol |          | count of the last admitted symbol.   | sent, every beat equal to the model  |
+|      | cycles did the same while the count      |          | Each branch ages its phases by the   | (run, passes). A slope taken over    |
+|      | advanced only on openings, and so did a  |          | steps between admitted symbols, held | any gap fails it at symbol 12 (run,  |
+|      | run of 256 drops, or one phase dropped   |          | at 7. A slope is taken only from     | Review Cases, section 2).            |
+|      | for 64 of its periods, while the gap was |          | pilots exactly four periods apart,   | ``+test=outage`` on review_outage:   |
+|      | taken modulo 256.                        |          | and any other gap restarts the       | symbols 12 to 35 missing, 36 to 42   |
+|      |                                          |          | phase.                               | withheld, 43 sent (run, passes). A   |
 |      |                                          |          |                                      | count of openings alone fails it     |
 |      |                                          |          |                                      | (run, Outage Count).                 |
+|      |                                          |          |                                      | ``+test=drop_wrap`` (256 drops       |
+|      |                                          |          |                                      | before symbol 265) and               |
+|      |                                          |          |                                      | ``+test=phase_wrap`` (phases 0, 2    |
+|      |                                          |          |                                      | and 3 missing for 260 periods): 272  |
+|      |                                          |          |                                      | the first sent after the drops       |
+|      |                                          |          |                                      | (runs, pass). The sources of Release |
+|      |                                          |          |                                      | 2.1 fail both, and the count cap     |
+|      |                                          |          |                                      | alone fails the second (runs, Drop   |
+|      |                                          |          |                                      | Wrap).                               |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------------+
 | R13  | A warm-up of a fixed number of symbols   | medium   | Per-phase slope flags. A symbol is   | Every case checks that symbol 7 is   |
 |      | can end before every phase has a slope,  |          | sent only when all four flags are    | the first sent (run, passes), which  |
@@ -504,6 +513,10 @@ ns (partition, func, fast), +0.091 ns (partition, shift, fast, the same
 removal check), +0.111 ns (top) and +0.034 ns in flat timing at the fast
 corner, with hold buffers at 1.83% and 3.42% of the cell area (run record
 Release 2.0). On the top of Release 2.1, whose clock tree was built again,
-the hold slack is +0.101 ns, the flat hold slack at the fast corner
+the hold slack was +0.101 ns, the flat hold slack at the fast corner
 +0.079 ns and the top's hold buffers 2.25% of its cell area (run record
-Release 2.1).
+Release 2.1). On the layouts of Release 2.2 the SRAM input hold slack is
++0.079 ns (A_DIN, partition, fast), the hold slack +0.115 ns (partition)
+and +0.076 ns (top), the flat hold slack at the fast corner +0.051 ns, and
+the hold buffers 1.78% and 4.49% of the cell area (run record Release
+2.2).

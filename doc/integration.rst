@@ -89,7 +89,7 @@ TopMetal1 straps, 2.2 um wide, which run over the whole height of each arm of
 the L. VDD straps lie at x = 16.44 + 75.6n um and VSS straps at
 x = 54.24 + 75.6n um, on one global pitch of 75.6 um that the partitions
 share, mirrored partitions included. The LEF abstract holds 56 VDD and 55 VSS
-straps. On the Release 2.1 top all 172 supply pins of the four partitions lie
+straps. On the Release 2.2 top all 172 supply pins of the four partitions lie
 under a top strap of their net.
 
 The chip's horizontal TopMetal2 straps feed the block where they cross its
@@ -108,30 +108,31 @@ with the committed set.
 The static IR drop limit of 3% per rail is shared as 2.0% inside the
 partitions, measured from their TopMetal1 pins, and 1.0% at the top, measured
 from the chip's feed points. The drops measured by the whole sign-offs of
-Release 2.1, at the typical corner and with its power, are given in the
+Release 2.2, at the typical corner and with its power, are given in the
 following table.
 
 ===========  ==========  ==================  ==================  ========================================
 Level        Limit       VDD                 VSS                 Fed from
 ===========  ==========  ==================  ==================  ========================================
-eq_branch    2.0%        0.052% (0.63 mV)    0.068% (0.81 mV)    its 22 VDD and 21 VSS TopMetal1 pins
-vesoul_eq    1.0%        0.073% (0.87 mV)    0.049% (0.59 mV)    840 VDD and 807 VSS feed points
+eq_branch    2.0%        0.052% (0.63 mV)    0.053% (0.63 mV)    its 22 VDD and 21 VSS TopMetal1 pins
+vesoul_eq    1.0%        0.083% (1.00 mV)    0.055% (0.66 mV)    840 VDD and 807 VSS feed points
 ===========  ==========  ==================  ==================  ========================================
 
 The top's figure is an estimate, because the partitions count in it with the
-power of their own run. The worst points of the top lie near the bottom
-edge, at about x = 1,270 um (VDD) and 1,292 um (VSS).
+power of their own run. The top's worst VDD point lies at about
+(1,644, 2,884) um, in the left arm beside the corridor, and its worst VSS
+point near the bottom edge at about x = 1,273 um.
 
 The drop along the TopMetal1 straps between feed points is small at this
 pitch. Each VDD strap collects the current of a 75.6 um column. The block
-draws about 67 mA at the typical corner (80.64 mW at 1.20 V) and about
-79 mA at the fast corner (104.76 mW at 1.32 V, section 6), or 6.3 mA/mm2
+draws about 68 mA at the typical corner (81.40 mW at 1.20 V) and about
+80 mA at the fast corner (105.72 mW at 1.32 V, section 6), or 6.4 mA/mm2
 over the L. A strap of 0.021 ohm/sq and 2.2 um (0.0095 ohm/um) fed every
 200 um then drops at most
 4.8e-7 A/um x 0.0095 ohm/um x 200^2 um^2 / 8 = 0.02 mV, against the 10.8 mV
 budget of the top. The rest of the budget is left for the top's own rails
 and straps below TopMetal1. Scaled by the current of the fast corner, the
-measured drops become about 0.96 mV in the partition and 1.03 mV at the
+measured drops become about 0.74 mV in the partition and 1.18 mV at the
 top (estimates, no IR run was made at that corner).
 
 --------------------------------
@@ -162,32 +163,31 @@ the following table. The slow and fast figures come from flat timing of the
 top with every partition copy on its own netlist and parasitics, and the
 typical ones from the check of the hand-off SDC files, which times the top
 with the partitions by their views. Both use nominal parasitics, and the
-figures are those of the release run (run record Release 2.1, section 1).
+figures are those of the release run (run record Release 2.2, section 1).
 
 =======  ================  ================  ========================  ========================
 Corner   Setup WNS         Hold WNS          Worst boundary setup      Worst boundary hold
 =======  ================  ================  ========================  ========================
-slow     +0.259 ns         +0.175 ns         +1.406 ns                 +0.727 ns
-typ      +1.879 ns         +0.151 ns         not reported              not reported
-fast     +2.573 ns         +0.079 ns         +3.309 ns                 +0.261 ns
+slow     +0.254 ns         +0.146 ns         +1.585 ns                 +0.661 ns
+typ      +1.705 ns         +0.109 ns         not reported              not reported
+fast     +2.516 ns         +0.051 ns         +3.455 ns                 +0.212 ns
 =======  ================  ================  ========================  ========================
 
-The sign-off's slack check on the Release 2.1 layouts gives a setup slack of
-+0.255 ns in the partition and +0.592 ns at the top, and a hold slack of
-+0.091 ns and +0.101 ns, the worst over modes and corners, with the top
-timing the partitions by their views. The partition's hold figure is a
-removal check in ``shift`` at the fast corner, on the path from its
-``eq_rst_n`` port through the scan-mode bypass, and its hold slack in
-``func`` at the fast corner is +0.116 ns. In ``shift`` the sign-off's setup
-slack is +9.74 ns in the partition and +20.25 ns at the top (run record
-Release 2.1, section 1). The flat hold slack of +0.079 ns at the fast corner
-is at the scan data input of the output FIFO entry
-``u_out.gen_entry[7].word[10]``.
+The sign-off's slack check on the Release 2.2 layouts gives a setup slack of
++0.695 ns in the partition and +0.509 ns at the top, and a hold slack of
++0.115 ns and +0.076 ns, the worst over modes and corners, with the top
+timing the partitions by their views. The partition's hold figure is the
+same in both modes at the fast corner. In ``shift`` the sign-off's setup
+slack is +9.90 ns in the partition and +20.45 ns at the top (run record
+Release 2.2, section 1). The flat hold slack of +0.051 ns at the fast
+corner is at the scan data input of the partition link register
+``gen_link[3].symbol_p[0]``.
 
-Hold repair placed 1,061 buffers in the partition (7,782 um2, 1.83% of its
-cell area) and 2,247 at the top (16,849 um2, 2.25%), against 3.42% at the
-top of Release 2.0 and 1.09% and 4.23% in Release 1.2. The specification
-allows 10%.
+Hold repair placed 981 buffers in the partition (7,510 um2, 1.78% of its
+cell area) and 4,659 at the top (34,737 um2, 4.49%), against 1.83% and
+2.25% in Release 2.1, 3.42% at the top of Release 2.0 and 1.09% and 4.23%
+in Release 1.2. The top's share doubled with the wider spread of its
+registers' clock arrivals (section 4.1). The specification allows 10%.
 
 3.2 Port Budgets
 ~~~~~~~~~~~~~~~~
@@ -250,37 +250,39 @@ following table, as the late rising arrival at the clock pins of the
 edge-triggered registers. The top's registers count from the block's clock
 pin and the partition's from the partition's own clock pin. The spread is
 the range of these arrivals, without credit for shared clock paths. The
-rows are those of the Release 2.1 layouts (run record Release 2.1,
+rows are those of the Release 2.2 layouts (run record Release 2.2,
 section 1).
 
 +-----------+--------+------------------------------+-----------------+-----------+----------+
 | Clock     | Corner | Registers                    | Insertion delay | Mean      | Spread   |
 +===========+========+==============================+=================+===========+==========+
-| eq_clk    | slow   | 5,290 of the top             | 3.043 to        | 3.174 ns  | 0.272 ns |
-|           |        |                              | 3.315 ns        |           |          |
+| eq_clk    | slow   | 5,294 of the top             | 3.062 to        | 3.263 ns  | 0.435 ns |
+|           |        |                              | 3.498 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
-| eq_clk    | slow   | 2,871 in a partition, from   | 2.194 to        | 2.269 ns  | 0.237 ns |
-|           |        | its clock pin                | 2.431 ns        |           |          |
+| eq_clk    | slow   | 2,847 in a partition, from   | 2.128 to        | 2.220 ns  | 0.329 ns |
+|           |        | its clock pin                | 2.457 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
-| eq_clk    | fast   | 5,290 of the top             | 1.381 to        | 1.441 ns  | 0.115 ns |
-|           |        |                              | 1.496 ns        |           |          |
+| eq_clk    | fast   | 5,294 of the top             | 1.419 to        | 1.505 ns  | 0.165 ns |
+|           |        |                              | 1.584 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
-| eq_clk    | fast   | 2,871 in a partition, from   | 0.930 to        | 0.973 ns  | 0.093 ns |
-|           |        | its clock pin                | 1.022 ns        |           |          |
+| eq_clk    | fast   | 2,847 in a partition, from   | 0.906 to        | 0.961 ns  | 0.135 ns |
+|           |        | its clock pin                | 1.040 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
-| pclk      | slow   | 141 of the top               | 0.644 to        | 0.662 ns  | 0.030 ns |
-|           |        |                              | 0.674 ns        |           |          |
+| pclk      | slow   | 141 of the top               | 0.596 to        | 0.610 ns  | 0.029 ns |
+|           |        |                              | 0.625 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
-| pclk      | fast   | 141 of the top               | 0.311 to        | 0.318 ns  | 0.011 ns |
-|           |        |                              | 0.321 ns        |           |          |
+| pclk      | fast   | 141 of the top               | 0.284 to        | 0.289 ns  | 0.013 ns |
+|           |        |                              | 0.297 ns        |           |          |
 +-----------+--------+------------------------------+-----------------+-----------+----------+
 
-The top's tree starts each partition's clock pin 2.037 to 2.125 ns ahead of
-the mean of the top's registers at the slow corner and 0.887 to 0.912 ns
+The top's tree starts each partition's clock pin 2.263 to 2.306 ns ahead of
+the mean of the top's registers at the slow corner and 0.979 to 0.987 ns
 ahead at the fast corner. The partition's registers are therefore clocked
-0.144 to 0.232 ns (slow) and 0.061 to 0.086 ns (fast) after that mean. The
-top's sign-off gives a clock skew of 0.307 ns, a port skew of 0.166 ns and a
-clock slew of 67.3 ps. The clock gates hang in the trees as section 16.7 of
+0.043 to 0.086 ns (slow) and 0.018 to 0.026 ns (fast) before that mean. The
+top's sign-off gives a clock skew of 0.489 ns, a port skew of 0.173 ns and a
+clock slew of 60.9 ps. The top's tree of Release 2.2 is two levels deeper
+than that of Release 2.1 (8 to 26 levels), and its register spread at the
+slow corner grew from 0.272 ns to 0.435 ns. The clock gates hang in the trees as section 16.7 of
 the specification gives, so that each gate's registers land near the
 registers' mean. The typical corner is not reported. The Liberty
 models carry the insertion delay in their arcs, and the chip's clock tree
@@ -320,9 +322,9 @@ on the 2nd or 3rd ``pclk`` edge after they fall (edge R, specification,
 section 10.1), so a pulse must stay low for more than one ``pclk`` period plus
 a setup and hold window of under 1 ns. Their minimum assertion lengths are
 given in the following table (specification, section 10.3). A four-state
-simulation of both routed levels of Release 2.1 from an unknown start, with
+simulation of both routed levels of Release 2.2 from an unknown start, with
 these lengths, gave no x or z on any control output (run record
-Release 2.1, section 1).
+Release 2.2, section 1).
 
 ============  ============================  ==========================================
 Reset         Minimum assertion             Released regions run from
@@ -347,22 +349,22 @@ reaches the clear pins of the ``eq_clk`` synchronizer.
 ``scan_en`` and ``scan_mode`` are static in each mode, both 0 in ``func`` and
 both 1 in ``shift``. The block has 20 scan chains on ``scan_in[19:0]`` and
 ``scan_out[19:0]``, which shift at 25 MHz with every clock gate open. The
-chains of the Release 2.1 layouts are given in the following table.
+chains of the Release 2.2 layouts are given in the following table.
 
 ==========================  ==========================  =======  ==========================
 Chains                      Ports                       Clock    Flops per chain
 ==========================  ==========================  =======  ==========================
-top 0 to 2                  bits 0 to 2                 eq_clk   1,763, 1,763 and 1,764
+top 0 to 2                  bits 0 to 2                 eq_clk   1,764, 1,765 and 1,765
 top 3                       bit 3                       pclk     141
-partition ``u_branchb``     bits 4b + 4 to 4b + 7       eq_clk   717 in one, 718 in the
+partition ``u_branchb``     bits 4b + 4 to 4b + 7       eq_clk   711 in one, 712 in the
                                                                  other three
 ==========================  ==========================  =======  ==========================
 
 Each of the top's chains starts behind a buffer at its ``scan_in`` port, and
 a partition's chains run from the top's pins to the partition's pins with no
 top flop between them. The chains hold no inverter. A shift simulation of all
-20 chains of the routed netlists of Release 2.1 passed, with the patterns
-0011 and all ones with zeros in the reset stages (run record Release 2.1,
+20 chains of the routed netlists of Release 2.2 passed, with the patterns
+0011 and all ones with zeros in the reset stages (run record Release 2.2,
 section 1). The lengths of the earlier releases are
 given in section 9. The chip's scan patterns must be built for the chain
 lengths of the layout that it takes.
@@ -439,9 +441,10 @@ the netlist with the ``shift`` SDC.
 
 The 20 ps limit is under half of the 50 ps hold uncertainty, so a model
 error within it cannot use up the hold margin that the chip sets. On the
-views of Release 2.1 the worst difference is 12.3 ps, on the setup check of
-``apb_paddr[0]`` at the fast corner (run record Release 2.1, section 1). On
-the views of Release 2.0 it was 9.0 ps, on the first layouts of Release 2.0
+views of Release 2.2 the worst difference is 9.6 ps, on the clock-to-output arc of ``dm_i[9]``
+at the slow corner (run record
+Release 2.2, section 1). On the views of Release 2.1 it was 12.3 ps, on
+the views of Release 2.0 9.0 ps, on the first layouts of Release 2.0
 11.5 ps, on those of Release 1.2
 16.1 ps, and on those of Release 1.0 15.0 ps,
 on the setup check of ``apb_paddr[8]``.
@@ -459,17 +462,17 @@ corners from the same activity, read onto the routed netlists with their
 extracted parasitics and the corner's cell and SRAM libraries in ``func``
 (run record Release 1.0, section 5). The top is analysed flat,
 with every partition copy on the partition's netlist, parasitics and
-activity. The figures of Release 2.1 are those of its release run (run
-record Release 2.1, section 3), and those of Release 1.2 are given for
+activity. The figures of Release 2.2 are those of its release run (run
+record Release 2.2, section 3), and those of Release 1.2 are given for
 comparison in the following table.
 
 ========  ===========================  =======  ==============  =================  ==============
 Corner    Source                       Release  ``eq_branch``   Top's own logic    Block
                                                                 and SRAMs
 ========  ===========================  =======  ==============  =================  ==============
-slow      power script, estimate       2.1      14.11 mW        11.85 mW           68.28 mW
-typ       sign-off's power check       2.1      16.58 mW        14.32 mW           80.64 mW
-fast      power script, estimate       2.1      21.63 mW        18.26 mW           104.76 mW
+slow      power script, estimate       2.2      14.13 mW        12.36 mW           68.87 mW
+typ       sign-off's power check       2.2      16.61 mW        14.96 mW           81.40 mW
+fast      power script, estimate       2.2      21.67 mW        19.06 mW           105.72 mW
 slow      power script, estimate       1.2      21.3 mW         26.6 mW            111.8 mW
 typ       whole sign-offs              1.2      25.5 mW         32.5 mW            134.5 mW
 typ       power script, comparison     1.2      26.2 mW         33.0 mW            137.7 mW
@@ -477,13 +480,15 @@ fast      power script, estimate       1.2      32.9 mW         41.1 mW         
 ========  ===========================  =======  ==============  =================  ==============
 
 The sign-off's block figure is an estimate, because each partition counts in
-it with the power of its own run, 16.58 mW in Releases 2.0 and 2.1. Of that figure
-7.51 mW is taken by sequential cells, 2.99 mW by the clock network and its
-gates, 5.58 mW by combinational logic and 0.50 mW by the SRAMs. The clock gating of
+it with the power of its own run, 16.61 mW in Release 2.2. Of that figure
+7.47 mW is taken by sequential cells, 3.09 mW by the clock network and its
+gates, 5.55 mW by combinational logic and 0.50 mW by the SRAMs. The clock gating of
 section 4.2 cut the partition's power by 35% and the block's by 39% against
 Release 1.2 at the typical corner, and the block's by 38% at the slow and
 fast corners. The top's shallower clock tree of Release 2.1 took its own
-cells from 15.64 mW to 14.32 mW and the block from 81.97 mW to 80.64 mW.
+cells from 15.64 mW to 14.32 mW and the block from 81.97 mW to 80.64 mW,
+and the deeper tree and twice the hold buffers of Release 2.2 brought them
+to 14.96 mW and 81.40 mW.
 
 The slow and fast figures are estimates as well. They rest on nominal
 parasitics, where the sign-off takes 1.12 and 0.88 times the capacitance at
@@ -491,8 +496,8 @@ these corners, and on an activity from the typical-corner workload run. On
 Release 1.2 the script gave 2.8% more than the sign-off at the typical
 corner in the partition and 2.4% more for the block. The internal power
 agreed, and the difference was switching power on the parasitics of the
-project's own extraction. The release runs of Releases 2.0 and 2.1 did not
-repeat this comparison. In Release 2.1 the SRAMs take about 3% of the partition's
+project's own extraction. The release runs of Releases 2.0 to 2.2 did not
+repeat this comparison. In Release 2.2 the SRAMs take about 3% of the partition's
 power at every corner (0.41 mW at the slow corner, 0.70 mW at the fast
 one), and the block's leakage is 0.19 mW at the slow corner and less at the
 others. The activity comes from a simulation without cell delays, so glitch
@@ -546,8 +551,8 @@ some are not (each is listed), and 2 when it cannot run.
 
 The routed netlists hold no fill or antenna cells, so the DEFs must be
 audited as well. On the routed netlists and DEFs of both levels of
-Release 2.1 the audit reads 580,495 instances and finds no unapproved one,
-fill, antenna and tie cells included (run record Release 2.1, section 1).
+Release 2.2 the audit reads 582,584 instances and finds no unapproved one,
+fill, antenna and tie cells included (run record Release 2.2, section 1).
 The instances that the audit allows are the 16 SRAMs of the partitions, the
 top's four SRAMs and the four partitions.
 
@@ -555,13 +560,13 @@ top's four SRAMs and the four partitions.
 8. Items the Sign-off Did Not Check
 -----------------------------------
 
-In Release 2.1, as in every earlier release, the sign-off of ``vesoul_eq``
+In Release 2.2, as in every earlier release, the sign-off of ``vesoul_eq``
 is OPEN, because its mutant check catches 24 of 30 mutants against a bar of
 85%, and the block as a whole is not signed off. Its control mutants, 16 of
 20, pass their bar, and the six survivors stand with their arguments in the
 sign-off's pending list. The partition's sign-off passes, with 30 of 30
 mutants and 19 of 20 control mutants caught, also under the release bars.
-DRC finds no marker and LVS matches at both levels (run record Release 2.1,
+DRC finds no marker and LVS matches at both levels (run record Release 2.2,
 sections 2 and 3). The items that the whole sign-offs and the project's
 own checks left out are given in the following table.
 
@@ -594,8 +599,8 @@ own checks left out are given in the following table.
 |                               | LEF's spacing.                                           |
 +-------------------------------+----------------------------------------------------------+
 | Equivalence                   | Only with ``scan_en`` = 0 and without ``scan_out``. At   |
-|                               | the RTL of Release 2.1, 720 of the top's 17,581 and 342  |
-|                               | of the partition's 9,864 compare points rest on 20,000   |
+|                               | the RTL of Release 2.2, 721 of the top's 17,593 and 342  |
+|                               | of the partition's 9,792 compare points rest on 20,000   |
 |                               | random cycles and are not proved.                        |
 +-------------------------------+----------------------------------------------------------+
 | Clock crossings               | Structure only. Gray coding, pulse widths and data       |
@@ -621,7 +626,7 @@ items come from the run records Timing Checks of the Routed Levels
 9. Release History
 ------------------
 
-The figures of sections 1 to 8 are those of the Release 2.1 layouts, as its
+The figures of sections 1 to 8 are those of the Release 2.2 layouts, as its
 release run measured them, where no other release is named. Releases 1.1
 and 1.2 were functional ECOs on the routed top of the release before them,
 with the partitions of Release 1.0, and their hand-off views were written
@@ -638,59 +643,68 @@ section 7.4) and the reset repair of Release 1.2 (specification, sections
 floorplan, pins, SRAM places, supply grid and chain plan. Release 2.1
 counts the symbol periods of a stream outage (specification, section 8.1)
 and lays the top out again from synthesis with a shallower clock tree,
-with the partition of Release 2.0. Ports, pins, outline, supply pins,
-clocks, modes and every port budget are the same in all five releases. The
-differences that the chip sees are given in the following table (run
-records Counter Clear ECO on the Routed Top, Reset-Domain Crossing ECO,
-Release 1.1, Release 1.2, Release 2.0, Power Recovery of Release 2.0,
-Release 2.1 and Top Clock Tree of Release 2.1).
+with the partition of Release 2.0. Release 2.2 keeps the channel history
+from being paired across a run of dropped symbols (specification, sections
+8.1 and 8.2) and lays both levels out again from synthesis with the
+settings of Release 2.1. Ports, pins, outline, supply pins, clocks, modes
+and every port budget are the same in all six releases. The differences
+that the chip sees are given in the following table (run records Counter
+Clear ECO on the Routed Top, Reset-Domain Crossing ECO, Release 1.1,
+Release 1.2, Release 2.0, Power Recovery of Release 2.0, Release 2.1, Top
+Clock Tree of Release 2.1, Release 2.2 and Drop Wrap).
 
-+----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| Item                       | Release 1.0         | Release 1.1         | Release 1.2         | Release 2.0         | Release 2.1         |
-+============================+=====================+=====================+=====================+=====================+=====================+
-| Record commit              | fa0d5c8             | b853479             | 4405c56             | 2ca394d             | 8c8b6e0             |
-+----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| DROPS, SYMBOLS             | read-only           | cleared by a write  | as Release 1.1      | as Release 1.1      | as Release 1.1      |
-|                            |                     | with strobe bit 0   |                     |                     |                     |
-+----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| ``presetn`` fall to        | at once             | at once             | just after edge R,  | as Release 1.2      | as Release 1.2      |
-| register file reset        |                     |                     | the 2nd or 3rd      |                     |                     |
-|                            |                     |                     | ``pclk`` edge       |                     |                     |
-+----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| ``eq_rst_n`` fall to       | at once             | at once             | from edge R         | as Release 1.2      | as Release 1.2      |
-| refusal of ``eq_clk``      |                     |                     |                     |                     |                     |
-| registers                  |                     |                     |                     |                     |                     |
-+----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| ``pclk`` during a reset    | may stop            | may stop            | must run for the    | as Release 1.2      | as Release 1.2      |
-|                            |                     |                     | minimum length      |                     |                     |
-+----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| Clear accepted just before | can be lost         | can be lost         | kept and sent       | as Release 1.2      | as Release 1.2      |
-| ``presetn``                |                     |                     |                     |                     |                     |
-+----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| Symbol periods without a   | not counted         | not counted         | not counted         | not counted         | counted, up to      |
-| symbol                     |                     |                     |                     |                     | eight               |
-+----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| Scan chains of the top     | 1,742, 1,742, 1,742 | 1,743, 1,743, 1,742 | as Release 1.1      | 1,757 each          | 1,763, 1,763, 1,764 |
-|                            | (eq_clk), 135       | (eq_clk), 141       |                     | (eq_clk), 141       | (eq_clk), 141       |
-|                            | (pclk)              | (pclk)              |                     | (pclk)              | (pclk)              |
-+----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| Scan chains of a partition | 710 each            | 710 each            | 710 each            | 717, 718, 718, 718  | as Release 2.0      |
-+----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| Clock latency of the top's | 3.720 to 4.150 ns   | as Release 1.0      | as Release 1.0      | 3.579 to 4.024 ns   | 3.043 to 3.315 ns   |
-| registers, slow            |                     |                     |                     |                     |                     |
-+----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| Top cells, placed          | 50,356              | 50,520              | 50,523              | 51,148              | 48,402              |
-+----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| Power, typical corner      | 134.52 mW           | 134.55 mW           | 134.55 mW           | 81.97 mW            | 80.64 mW            |
-+----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| Power, slow and fast       | 111.8 mW, 172.8 mW  | not run             | 111.8 mW, 172.8 mW  | 69.3 mW, 106.5 mW   | 68.3 mW, 104.8 mW   |
-| corners (estimates)        |                     |                     |                     |                     |                     |
-+----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
-| Model against flat timing  | within 15.0 ps      | within 16.2 ps      | within 16.1 ps      | within 9.0 ps       | within 12.3 ps      |
-+----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
++----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| Item                       | Release 1.0         | Release 1.1         | Release 1.2         | Release 2.0         | Release 2.1         | Release 2.2         |
++============================+=====================+=====================+=====================+=====================+=====================+=====================+
+| Record commit              | fa0d5c8             | b853479             | 4405c56             | 2ca394d             | 8c8b6e0             | 398c87a             |
++----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| DROPS, SYMBOLS             | read-only           | cleared by a write  | as Release 1.1      | as Release 1.1      | as Release 1.1      | as Release 1.1      |
+|                            |                     | with strobe bit 0   |                     |                     |                     |                     |
++----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| ``presetn`` fall to        | at once             | at once             | just after edge R,  | as Release 1.2      | as Release 1.2      | as Release 1.2      |
+| register file reset        |                     |                     | the 2nd or 3rd      |                     |                     |                     |
+|                            |                     |                     | ``pclk`` edge       |                     |                     |                     |
++----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| ``eq_rst_n`` fall to       | at once             | at once             | from edge R         | as Release 1.2      | as Release 1.2      | as Release 1.2      |
+| refusal of ``eq_clk``      |                     |                     |                     |                     |                     |                     |
+| registers                  |                     |                     |                     |                     |                     |                     |
++----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| ``pclk`` during a reset    | may stop            | may stop            | must run for the    | as Release 1.2      | as Release 1.2      | as Release 1.2      |
+|                            |                     |                     | minimum length      |                     |                     |                     |
++----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| Clear accepted just before | can be lost         | can be lost         | kept and sent       | as Release 1.2      | as Release 1.2      | as Release 1.2      |
+| ``presetn``                |                     |                     |                     |                     |                     |                     |
++----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| Symbol periods without a   | not counted         | not counted         | not counted         | not counted         | counted, up to      | as Release 2.1      |
+| symbol                     |                     |                     |                     |                     | eight               |                     |
++----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| Dropped symbols in a row,  | every one, with the | as Release 1.0      | as Release 1.0      | as Release 1.0      | as Release 1.0      | up to eight after   |
+| as the channel history     | gap taken modulo    |                     |                     |                     |                     | the last admitted   |
+| counts them                | 256                 |                     |                     |                     |                     | symbol, ages held   |
+|                            |                     |                     |                     |                     |                     | at 7                |
++----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| Scan chains of the top     | 1,742, 1,742, 1,742 | 1,743, 1,743, 1,742 | as Release 1.1      | 1,757 each          | 1,763, 1,763, 1,764 | 1,764, 1,765, 1,765 |
+|                            | (eq_clk), 135       | (eq_clk), 141       |                     | (eq_clk), 141       | (eq_clk), 141       | (eq_clk), 141       |
+|                            | (pclk)              | (pclk)              |                     | (pclk)              | (pclk)              | (pclk)              |
++----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| Scan chains of a partition | 710 each            | 710 each            | 710 each            | 717, 718, 718, 718  | as Release 2.0      | 711, 712, 712, 712  |
++----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| Clock latency of the top's | 3.720 to 4.150 ns   | as Release 1.0      | as Release 1.0      | 3.579 to 4.024 ns   | 3.043 to 3.315 ns   | 3.062 to 3.498 ns   |
+| registers, slow            |                     |                     |                     |                     |                     |                     |
++----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| Top cells, placed          | 50,356              | 50,520              | 50,523              | 51,148              | 48,402              | 51,069              |
++----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| Power, typical corner      | 134.52 mW           | 134.55 mW           | 134.55 mW           | 81.97 mW            | 80.64 mW            | 81.40 mW            |
++----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| Power, slow and fast       | 111.8 mW, 172.8 mW  | not run             | 111.8 mW, 172.8 mW  | 69.3 mW, 106.5 mW   | 68.3 mW, 104.8 mW   | 68.9 mW, 105.7 mW   |
+| corners (estimates)        |                     |                     |                     |                     |                     |                     |
++----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
+| Model against flat timing  | within 15.0 ps      | within 16.2 ps      | within 16.1 ps      | within 9.0 ps       | within 12.3 ps      | within 9.6 ps       |
++----------------------------+---------------------+---------------------+---------------------+---------------------+---------------------+---------------------+
 
 Release 2.0 draws 39% less power than Release 1.2 at the typical corner
 and 38% less at the slow and fast corners. Release 2.1 sends no symbol
-whose channel history spans a stream outage, and its top's clock latencies,
-slack and hold-buffer share differ from those of Release 2.0 as sections 3
-and 4 give. The chip must take its new timing views and chain lengths.
+whose channel history spans a stream outage, and Release 2.2 none whose
+history spans a run of drops. The clock latencies, slack and hold-buffer
+shares of Release 2.2 differ from those of Release 2.1 as sections 3 and 4
+give. The chip must take its new timing views and chain lengths.

@@ -75,10 +75,11 @@ given in section 10 below.
 
 The streams may stop for any number of symbol periods. The channel history
 counts the missed periods from the time since the last symbol opened (one
-when 22,302 cycles have passed, then one every 14,868 cycles, up to eight),
-so no slope is taken across an outage. Symbols after an outage are sent
-again once every pilot phase has a new slope, from the 8th symbol after an
-outage of four or more periods (specification, sections 8.1 and 8.3).
+when 22,302 cycles have passed, then one every 14,868 cycles), so no slope
+is taken across an outage or across a run of dropped symbols of any length.
+Symbols after an outage or such a run are sent again once every
+pilot phase has a new slope, from the 8th symbol after an outage of four or
+more periods (specification, sections 8.1 and 8.3).
 
 ----------------
 3. Output Stream

@@ -132,13 +132,13 @@ two or three smaller cells. Placement, the clock tree and repair add buffers
 that these counts leave out. The measured counts of the routed levels are
 given in the README's results table.
 
-The synthesized partition of Release 2.1, the same as that of Release 2.0,
-holds 24,068 cells and 2,871 flops. Its 22,922 logic cells are about 1% over
-the planned size, and four of the other cells are the SRAMs. The
-synthesized top holds 39,261 cells and 5,431 flops. After placement, the
-clock tree and repair the routed partition holds 29,000 cells with
-426,353 um2 of cell area and the top 48,402 cells with 748,518 um2 (layout
-flow summaries), and the top's sign-off counts 752,922 um2 of cell area.
+The synthesized partition of Release 2.2 holds 23,898 cells and 2,847
+flops. Its 22,742 logic cells are within 1% of the planned size, and four
+of the other cells are the SRAMs. The synthesized top holds 39,681 cells
+and 5,435 flops. After placement, the clock tree and repair the routed
+partition holds 28,539 cells with 421,320 um2 of cell area and the top
+51,069 cells with 773,755 um2 (layout flow summaries), and the top's
+sign-off counts 778,153 um2 of cell area.
 
 The branch round trip (pass command in, port registers, SRAM read, band
 window, multipliers, port registers out and the two register stages at the
@@ -1031,14 +1031,14 @@ file's clear strobe (``clear_write_q``, ``clear_mask_q``) is cleared by
 cycle before ``presetn`` acts still reaches the pending clears. On the
 Release 1.2 layout the paths through the clear arcs left at least 15.11 ns
 of setup slack into the launch flops at the slow corner (run record
-Reset-Domain Crossing ECO). The release runs of Releases 2.0 and 2.1 do
+Reset-Domain Crossing ECO). The release runs of Releases 2.0 to 2.2 do
 not time these arcs, so that figure is still the one of Release 1.2. On the
-routed netlists of Release 2.1 the reset sweeps across a ``pclk`` edge, 131
+routed netlists of Release 2.2 the reset sweeps across a ``pclk`` edge, 131
 points for each of the two cases above with SDF delays at both corners,
 showed neither crossing, both when a timing violation is only reported and
 when it sets its flop to x. The five proof tasks of the crossing
-(``make formal-crossing``) pass on the sources of Release 2.1 (run record
-Release 2.1, section 1).
+(``make formal-crossing``) pass on the sources of Release 2.2 (run record
+Release 2.2, section 1).
 
 Other ways were set aside for the following reasons. A qualifier on the
 capture of the launch flops would have to be low in the reset's first cycle,
@@ -1138,9 +1138,9 @@ status copy into ``prdata_q`` and from ``request`` and the acknowledge
 synchronizer into ``cfg_pending``, have the same cause and the same cure.
 On the Release 1.2 netlists it passed, with 142 groups of paths under the
 places of section 10.6 (run record Reset-Domain Crossing ECO). On the
-routed netlists of Release 2.1 it passes with no crossing, and 401 groups
+routed netlists of Release 2.2 it passes with no crossing, and 401 groups
 fall under the 23 entries of the list of places, the latches of the 182
-gates among them (run record Release 2.1, section 1).
+gates among them (run record Release 2.2, section 1).
 
 -----------------
 11. Modes and DFT
@@ -1163,8 +1163,10 @@ The chain lengths of the routed layouts are given in the following table.
 The Release 1.0 lengths are those of the run record Scan Shift and Reset
 Simulations, section 1.2. The Release 1.2 top holds the eight flops of the
 counter clear, Release 2.0 adds the ``reset_open`` flop of every new
-gate and the partition's new valid bits (section 16), and Release 2.1 the
-19 flops of the outage timer (section 8.1).
+gate and the partition's new valid bits (section 16), Release 2.1 the
+19 flops of the outage timer (section 8.1), and Release 2.2 the 4 flops
+of the count's limit at the top and 24 fewer in each partition, whose
+ages replace its last-update counts (section 8.2).
 
 =======  ======================  ===========  ===========================  ==========  ===========
 Release  Partition chains        Partition    Top ``eq_clk`` chains        Top         Top flops
@@ -1174,6 +1176,7 @@ Release  Partition chains        Partition    Top ``eq_clk`` chains        Top  
 1.2      710 each                2,840        1,743, 1,743 and 1,742       141         5,369
 2.0      717, 718, 718, 718      2,871        1,757 each                   141         5,412
 2.1      717, 718, 718, 718      2,871        1,763, 1,763 and 1,764       141         5,431
+2.2      711, 712, 712, 712      2,847        1,764, 1,765 and 1,765       141         5,435
 =======  ======================  ===========  ===========================  ==========  ===========
 
 Clock gates are sg13g2_slgcp_1 behind the ``clock_gate`` wrapper, with the test
@@ -1330,16 +1333,16 @@ where those buses pass the east end of the solver SRAM pairs. The pairs
 therefore stand 150 um back from the corridor, which leaves 39 overflowing
 edges over the inner corner and the south pair, the tightest at 104% of what
 detailed routing can fill. They are left to the router's own passes. After
-its last incremental repair the global route of the Release 2.1 top ended
-with 35 tracks over the adjusted capacity, and detailed routing left no
-violation (layout log of the Release 2.1 release run). The top of Release
-2.0 had ended with 40 tracks on 38 gcell edges, all with free tracks, and
+its last incremental repair the global route of the Release 2.2 top ended
+with 57 tracks over the adjusted capacity, and detailed routing left no
+violation (layout log of the Release 2.2 release run). The top of Release
+2.1 had ended with 35 tracks, that of Release 2.0 with 40 tracks on 38 gcell edges, all with free tracks, and
 that of Releases 1.0 to 1.2 with 44 tracks on 37 edges (run record Release
 1.0).
 
 The 20 um gaps between stacked partitions are plain channels that carry only
 the power grid. The specification allows plain channels of 30 um at most. The
-routed top of Release 2.1 has 20.00 um between the stacked partitions of
+routed top of Release 2.2 has 20.00 um between the stacked partitions of
 each arm and 30.00 um from ``u_branch1`` to the notch, as the project's
 channel check measures them.
 The notch carries placement and routing blockages on every layer, and the
@@ -1389,10 +1392,11 @@ flops and the top's flops are clocked together. The project's flat-timing
 script checks hold across the partition boundaries at the fast corner.
 
 The top's tree is built with the distance between its cells left to the
-tree builder, which gives it 8 to 24 levels. A limit of 160 um, kept by the
-builder on one netlist and not on another, had given 21 to 40 levels and
-then 34 to 55 (run record Top Clock Tree of Release 2.1). The clock trees of
-the Release 2.1 layouts are given in the following table, as the late
+tree builder, which gives it 8 to 26 levels (8 to 24 on the netlist of
+Release 2.1). A limit of 160 um, kept by the builder on one netlist and
+not on another, had given 21 to 40 levels and then 34 to 55 (run record
+Top Clock Tree of Release 2.1). The clock trees of the Release 2.2 layouts
+are given in the following table, as the late
 rising arrival at the clock pins of the ``eq_clk`` registers. The partition's figures count from its own clock pin and the
 top's from the block's. The advance of a partition's clock pin is the mean
 arrival at the top's registers less the arrival at that pin.
@@ -1400,19 +1404,19 @@ arrival at the top's registers less the arrival at that pin.
 ======================================  ======  ================  =========  ===========
 Pins                                    Corner  Arrival (ns)      Mean (ns)  Spread (ns)
 ======================================  ======  ================  =========  ===========
-Partition registers, 2,871              slow    2.194 to 2.431    2.269      0.237
-Partition registers, 2,871              fast    0.930 to 1.022    0.973      0.093
-Top registers, 5,290                    slow    3.043 to 3.315    3.174      0.272
-Top registers, 5,290                    fast    1.381 to 1.496    1.441      0.115
-Partition clock pins, advance           slow    2.037 to 2.125
-Partition clock pins, advance           fast    0.887 to 0.912
+Partition registers, 2,847              slow    2.128 to 2.457    2.220      0.329
+Partition registers, 2,847              fast    0.906 to 1.040    0.961      0.135
+Top registers, 5,294                    slow    3.062 to 3.498    3.263      0.435
+Top registers, 5,294                    fast    1.419 to 1.584    1.505      0.165
+Partition clock pins, advance           slow    2.263 to 2.306
+Partition clock pins, advance           fast    0.979 to 0.987
 ======================================  ======  ================  =========  ===========
 
-The advances fall 0.144 to 0.232 ns short of the partition's mean latency
-at the slow corner and 0.061 to 0.086 ns at the fast corner, so the
-partition's registers are clocked that much after the mean of the top's.
-The top's sign-off gives a clock skew of 0.307 ns, a port skew of 0.166 ns
-and a clock slew of 67.3 ps. The gates of section 16 make the trees deeper,
+The advances exceed the partition's mean latency by 0.043 to 0.086 ns at
+the slow corner and by 0.018 to 0.026 ns at the fast corner, so the
+partition's registers are clocked that much before the mean of the top's.
+The top's sign-off gives a clock skew of 0.489 ns, a port skew of 0.173 ns
+and a clock slew of 60.9 ps. The gates of section 16 make the trees deeper,
 and section 16.7 gives their place in the trees.
 In Release 1.2 the partition's register latency was about 1.7 ns at the slow
 corner, with a spread of 0.076 ns (0.041 ns at the fast corner).
@@ -1449,26 +1453,28 @@ clock pin a buffer on the tap whose advance comes nearest the target. In
 the partition the buffer stands in front of the SRAM pin. At the top it
 stands at the tap net's driver, and each SRAM has a tap net of its own, so
 that the long wire to the SRAM loads the buffer and not the tree, whose
-nets there feed hundreds of registers. The advance of the Release 2.1
+nets there feed hundreds of registers. The advance of the Release 2.2
 layouts and the worst SRAM input hold slack over both modes are given in
-the following table (run record Release 2.1, section 1).
+the following table (run record Release 2.2, section 1).
 
 ===========  ======  =================  ================  ================
 Level        Corner  Advance            A_DIN hold        A_ADDR hold
 ===========  ======  =================  ================  ================
-eq_branch    slow    1.048 to 1.119 ns  +0.175 ns         +0.427 ns
-eq_branch    fast    0.457 to 0.493 ns  +0.087 ns         +0.182 ns
-vesoul_eq    slow    0.698 to 1.136 ns  +0.328 ns         +0.654 ns
-vesoul_eq    fast    0.285 to 0.488 ns  +0.110 ns         +0.255 ns
+eq_branch    slow    0.806 to 1.068 ns  +0.146 ns         +0.258 ns
+eq_branch    fast    0.359 to 0.469 ns  +0.079 ns         +0.115 ns
+vesoul_eq    slow    0.887 to 1.047 ns  +0.436 ns         +0.700 ns
+vesoul_eq    fast    0.388 to 0.451 ns  +0.193 ns         +0.299 ns
 ===========  ======  =================  ================  ================
 
 The project's SRAM hold check runs at both corners and in both modes on every
-SRAM input of the final layouts. Hold repair placed 38 of the partition's
-1,061 hold buffers in front of 38 of its 272 timed SRAM inputs, and 102 of
-the top's 2,247 in front of 37 of its 240 (section 13.4). The top's SRAM
-clock advance came out at 0.698 to 1.136 ns at the slow corner and 0.285 to
-0.488 ns at the fast corner, short of the aimed 1.0 ns at three of the four
-macros and of the aimed 0.5 ns at all four, which these buffers make up. In Release 2.0 the top had
+SRAM input of the final layouts. Hold repair placed 163 of the
+partition's 981 hold buffers in front of 67 of its 272 timed SRAM inputs,
+and 13 of the top's 4,659 in front of 7 of its 240 (section 13.4). The
+advance came out short of the aimed 1.0 ns at the slow corner at one of the
+partition's macros (0.806 ns at ``u_chan``) and three of the top's, and
+short of the aimed 0.5 ns at the fast corner at all eight, which these
+buffers make up. In Release 2.1 the partition had 38 of 1,061 in front of
+38 inputs and the top 102 of 2,247 in front of 37. In Release 2.0 the top had
 99 of 3,521 in front of 67 inputs, in the first layouts of Release 2.0
 these were 39 of 933 and 31 of 5,925, and in Release 1.2 37 of 604 and 35
 of 4,254. A_BM is tied constant on all macros because
@@ -1482,35 +1488,39 @@ before repair) missed by 1.14 ns inside the complex multiplier, from the
 operand register to the 16 x 16 product register at about 9.2 ns. The
 branch RTL was reworked after it, with the operand selection moved ahead of the
 multiplier registers and single adder trees. Routed at M = 2 with the gates
-of Release 2.0, the partition meets setup with 0.255 ns to spare in its
-whole sign-off, and the top of Release 2.1 with 0.592 ns with the partitions
-timed by their views. Flat timing of both routed levels gives a setup slack
-of 0.259 ns at the slow corner, inside a partition at
-``u_branch3/u_chest.pilot_re[11]``, and a hold slack of 0.175 ns at the
-slow corner and 0.079 ns at the fast one, the latter at the scan data input
-of the output FIFO entry ``u_out.gen_entry[7].word[10]``.
+of Release 2.0, the partition of Release 2.2 meets setup with 0.695 ns to
+spare in its whole sign-off (from ``u_ctrl.rbuf`` to
+``u_chest.pilot_im[11]``), and the top with 0.509 ns with the partitions
+timed by their views (from ``u_ldl.phase[0]`` to ``u_ldl.ux_re[24]``).
+Flat timing of both routed levels gives a setup slack of 0.254 ns at the
+slow corner on that path of the top, and a hold slack of 0.146 ns at the
+slow corner, at an SRAM data input of ``u_branch3``, and 0.051 ns at the
+fast one, at the scan data input of the link register
+``gen_link[3].symbol_p[0]``.
 
-The partition's worst hold slack, +0.091 ns, is a removal check in
-``shift`` at the fast corner, from the ``eq_rst_n`` port through the
-scan-mode bypass to ``u_input.wr_data[63]`` behind ``u_gate_beat``, judged
-against the port's budget at the mean clock arrival. In ``func`` its hold
-slack at the fast corner is +0.116 ns. The top's worst hold slack is
-+0.101 ns. Release 1.2 had a setup slack of 0.668 ns in the partition,
+The partition's worst hold slack, +0.115 ns at the fast corner in both
+modes, is on the path from ``u_ctrl.valid_pipe[2]`` to the ``reset_open``
+flop of ``u_ctrl``'s queue gate. The top's worst hold slack, +0.076 ns, is
+on a partition link register (``gen_link[3].wbuf_p``). In Release 2.1 the
+partition had +0.255 ns of setup slack and +0.091 ns of hold slack, and
+the top +0.592 ns and +0.101 ns. Release 1.2 had a setup slack of 0.668 ns in the partition,
 0.519 ns at the top and 0.225 ns in flat timing, on the top's path from
 ``u_ldl.phase[0]`` to ``u_ldl.wq_re[31]``, and a flat hold slack of
 0.030 ns at the slow corner and 0.041 ns at the fast one, both on an SRAM
 data input (run record Release 1.0, section 4). Setup slack fell in the
-partition because the trees below its nested gates are deeper (section
-13.2).
+partition of Release 2.0 because the trees below its nested gates are
+deeper (section 13.2).
 
 The pivot loop is the tightest path of the top, because its six stages cannot
 grow. Its products are at most 16 x 16 bits, and if they do not fit in one
 stage, normalize and seed are merged to give the product two stages. Placed
 timing at the slow corner, with scan flops, clock gates, 5% OCV and
 uncertainty, must be within about 5% of the period before the netlist is taken
-further. Hold buffers must stay under 10% of the cell area. In Release 2.1
-they take 1.83% in the routed partition (1,061 cells, 7,782 um2) and 2.25% at
-the top (2,247 cells, 16,849 um2), against 3.42% at the top of Release 2.0,
+further. Hold buffers must stay under 10% of the cell area. In Release 2.2
+they take 1.78% in the routed partition (981 cells, 7,510 um2) and 4.49% at
+the top (4,659 cells, 34,737 um2), whose register spread grew with its
+deeper tree (section 13.2), against 1.83% and 2.25% in Release 2.1, 3.42%
+at the top of Release 2.0,
 1.61% and 5.57% in the first layouts of Release 2.0 and 1.09% and 4.23% in
 Release 1.2.
 
@@ -1542,7 +1552,7 @@ x = 54.24 + 75.6n (VSS) over the whole block, the last VDD strap at
 4,174.44 um. A pattern with VDD at an offset of 10 and VSS at 30 on a 100 um
 pitch would instead put the mirrored VDD on a global VSS strap and short the
 grid. A script matches each partition TopMetal1 pin to a top strap of the
-same net, and on the Release 2.1 top all 172 partition supply pins lie under
+same net, and on the Release 2.2 top all 172 partition supply pins lie under
 a strap of their net.
 
 Inside the partition, horizontal Metal5 straps 2 um wide on a 20 um pitch
@@ -1554,13 +1564,14 @@ The static IR drop limit of 3% per rail is shared between the levels, because
 their drops add. A partition may drop 2.0% from its TopMetal1 pins and the top
 1.0% from its feed points. At the slow-corner supply of 1.08 V these are
 21.6 mV and 10.8 mV. The whole sign-offs measure the static drop with the
-typical corner's power. On the Release 2.1 layouts the partition drops
-0.068% (0.81 mV, on VSS) from its TopMetal1 pins. The top drops 0.073%
-(0.87 mV, on VDD) from the crossings of the chip's TopMetal2 straps, placed
+typical corner's power. On the Release 2.2 layouts the partition drops
+0.053% (0.63 mV, on VSS) from its TopMetal1 pins. The top drops 0.083%
+(1.00 mV, on VDD) from the crossings of the chip's TopMetal2 straps, placed
 every 200 um for each net, with its own TopMetal1 straps, 840 for VDD and
 807 for VSS. The top's figure is an estimate, because each partition counts
-in it with the power of its own run. Release 2.0 dropped 0.049% at the top,
-and Release 1.2 0.068% in the partition and 0.094% at the top.
+in it with the power of its own run. Release 2.1 dropped 0.068% in the
+partition and 0.073% at the top, Release 2.0 0.049% at the top, and
+Release 1.2 0.068% in the partition and 0.094% at the top.
 
 ----------------------
 15. Approved Cell List
@@ -1575,7 +1586,7 @@ bus-hold cells, all delay cells and the smallest drive of each flop and
 latch. Synthesis, clock tree, repair and ECO read the list, and the kit's
 decks apply unchanged. An audit script on the final netlist and DEF must find
 no instance outside the list, filler and tie cells included. On the routed
-netlists and DEFs of both levels of Release 2.1 it finds none, fill, antenna
+netlists and DEFs of both levels of Release 2.2 it finds none, fill, antenna
 and tie cells included, other than the SRAMs and the partitions.
 
 The list built from the kit keeps 56 cells and removes 28
@@ -1746,7 +1757,7 @@ Gate                                Clock     Flops  Enable                     
 ``u_ctrl.u_gate_queue``             data_clk  160    not pass S, and a soft beat or boundary   0.173
 ``u_ctrl.u_gate_slot``              data_clk  160    pass end, or not pass S with a boundary   0.116
                                                      or an accepted soft beat
-``u_chest.u_gate_flags``            data_clk  41     flag write                                0.000
+``u_chest.u_gate_flags``            data_clk  29     flag write                                0.000
 ``u_chest.u_gate_fetch``            data_clk  147    pass start, prime shift or pair boundary  0.058
 ``u_chest.u_gate_ahead``            data_clk  52     ahead load                                0.058
 ``u_chest.u_gate_words``            data_clk  120    stage 3 or 4                              0.116
@@ -1770,7 +1781,7 @@ Gate                                Clock     Flops  Enable                     
 ``u_chan``, ``u_slope`` read gates  eq_clk    2x48   ``read_q``                                0.058
 ==================================  ========  =====  ========================================  ========
 
-In all 2,624 of the 2,871 flops sit behind a new gate. The multiplier
+In all 2,612 of the 2,847 flops sit behind a new gate. The multiplier
 operand, product and accumulator registers load in every cycle in Release
 1.2, with zeros in a slot without a product. They now hold instead, with a
 valid bit that travels with them, which is also the operand isolation of
@@ -1778,7 +1789,7 @@ the multipliers (lane 0 has two such slots of six in pass S and lane 1
 three). ``gram_data`` is the one port register behind a gate. The input
 port registers, ``gram_valid``, ``stat_*``, the pass state, the cadence
 registers that form the enables and the rounding pipelines stay on their
-clock (216 flops and the 31 new gate and valid flops).
+clock (204 flops and the 31 new gate and valid flops).
 
 16.5 Top Gates
 ~~~~~~~~~~~~~~
@@ -1794,7 +1805,7 @@ Gate                                  Flops           Enable                    
 ``gen_link[b].u_fft_gate_p`` (4)      4x26            the stream's valid                         0.057
 ``u_soft_gate_s``                     45              soft valid or sequencer start              0.115
 ``gen_link[b].u_soft_gate_p`` (4)     4x45            soft valid or command start, staged        0.115
-``u_seq.u_admit_gate``                88              a symbol open or a valid beat              0.058
+``u_seq.u_admit_gate``                92              a symbol open or a valid beat              0.058
 ``u_seq.u_pass_gate``                 33              a pass taken or a unit done                0.002
 ``u_ldl`` phase gates 0 to 4          93, 173, 220,   phase k of the pivot cycle, or pass start  0.058
                                       58, 224
@@ -1892,32 +1903,36 @@ hook of the layout flow (``flow/hooks/gate_clock.tcl``), at both levels:
   and the flow then writes the gates' offsets after timing repair.
 
 Right after the tree all 28 gates of the partition land within the
-tolerance. The SRAM taps then put the six free-clock gates' leaves 0.16 to
-0.21 ns late, and the second pass moves 11 gates and removes 10 tree
-cells. At the top of Release 2.1, whose SRAM clock buffers stand at their
-taps (section 13.3), the passes move 2 and 1 gates and remove 1 cell. On
+tolerance. The SRAM taps then put three of the seven free-clock gates'
+leaves 0.07 to 0.27 ns late, and the second pass moves 2 gates and removes
+5 tree cells (11 and 10 in Release 2.1, where the taps put six gates 0.16
+to 0.21 ns late). At the top of Release 2.2, whose SRAM clock buffers stand at their
+taps (section 13.3), the passes move 5 and 7 gates and remove 3 and 2
+tree cells. On
 the routed layouts (timing checks' parasitics, ``make clock-report``) the
 gates' leaves then lie as given in the following table, against the first
 layouts of Release 2.0, whose gates the tree builder alone had placed in
-the tree. The top's rows are those of Release 2.1. The top of Release 2.0
-had offsets of -0.128 to +0.224 ns and a spread of 0.445 ns at the slow
-corner.
+the tree. The rows are those of Release 2.2. The layouts of Release 2.1
+had offsets of -0.049 to +0.052 ns (partition) and -0.089 to +0.088 ns
+(top) at the slow corner, with spreads of 0.237 ns and 0.272 ns, and the
+top of Release 2.0 -0.128 to +0.224 ns with 0.445 ns.
 
 =======================  =================  =================  =================  =================
 Level and corner         Leaves' offset,    Leaves' offset     Register spread,   Register spread
                          first layouts      (ns)               first layouts      (ns)
                          (ns)                                  (ns)
 =======================  =================  =================  =================  =================
-``eq_branch`` slow       -0.063 to +0.189   -0.049 to +0.052   0.292              0.237
-``eq_branch`` fast       -0.031 to +0.059   -0.037 to +0.027   0.114              0.093
-``vesoul_eq`` slow       -0.193 to +0.266   -0.089 to +0.088   0.528              0.272
-``vesoul_eq`` fast       -0.076 to +0.113   -0.039 to +0.042   0.224              0.115
+``eq_branch`` slow       -0.063 to +0.189   -0.085 to +0.066   0.292              0.329
+``eq_branch`` fast       -0.031 to +0.059   -0.052 to +0.016   0.114              0.135
+``vesoul_eq`` slow       -0.193 to +0.266   -0.130 to +0.191   0.528              0.435
+``vesoul_eq`` fast       -0.076 to +0.113   -0.052 to +0.064   0.224              0.165
 =======================  =================  =================  =================  =================
 
-The partition's gates land within 0.05 ns, and what spread remains lies
-within the gates' own subtrees. At the top the routed offsets stray from
-those measured on placement parasitics by up to 0.083 ns (standard
-deviation 0.043 ns over the 70 gates). On the top of Release 2.0 they
+In the partition the routed offsets stray from those measured on
+placement parasitics by up to 0.055 ns (standard deviation 0.020 ns over
+the 28 gates), and at the top by up to 0.141 ns (0.062 ns over the 70
+gates). On the top of Release 2.1 they strayed by up to 0.083 ns
+(0.043 ns). On the top of Release 2.0 they
 strayed by up to 0.23 ns (0.079 ns), most at ``u_subst``'s multiply and
 write gates and the factor SRAMs' read gates, and by up to 0.17 ns
 (0.062 ns) on global-route parasitics. A third pass
@@ -1926,14 +1941,14 @@ built at both levels and rejected: the partition's spread grew to
 0.259 ns and the top's to 0.508 ns, with the top's registers 0.38 ns later
 and its hold buffers at 4.87% of the cell area (flow reports). Balancing the
 top's gates on the routed layout's own parasitics, as an ECO step, is not
-done. The insertion delay below a gate is 0.51 to 1.63 ns in the partition and 0.40
-to 0.84 ns at the top at the slow corner.
+done. The insertion delay below a gate is 0.46 to 1.68 ns in the partition and 0.50
+to 0.92 ns at the top at the slow corner.
 
 -------------------
 17. Release History
 -------------------
 
-The design has had five releases, each cut from a release run whose record
+The design has had six releases, each cut from a release run whose record
 is kept with the project. Releases 1.1 and 1.2 were built as functional ECOs
 on the routed top of the release before them, with their changes to the
 RTL, model and testbench carried as patches, and they kept the partition of
@@ -1943,8 +1958,10 @@ those sources and lays both levels out again from synthesis on the same
 floorplan, pins, SRAM places, grid and chain plan. Release 2.1 counts the
 symbol periods of an outage (section 8.1) and lays the top out again from
 synthesis with the clock tree of section 13.2, while the partition's
-sources and layout are those of Release 2.0. The releases are given in the
-following table.
+sources and layout are those of Release 2.0. Release 2.2 limits the count
+(section 8.1) and ages the phases in the branches (section 8.2), and lays
+both levels out again from synthesis with the settings of Release 2.1. The
+releases are given in the following table.
 
 =======  ==================================  ========  ==========================================
 Release  Change                              Record    Made by
@@ -1966,6 +1983,9 @@ Release  Change                              Record    Made by
          counted (section 8.1)                         same floorplan, with the SRAM clock
                                                        buffers at their taps (section 13.2);
                                                        partition of 2.0
+2.2      channel history never paired        398c87a   both levels built again from the sources
+         across a run of drops                         with the settings of 2.1
+         (sections 8.1 and 8.2)
 =======  ==================================  ========  ==========================================
 
 The ECO stage stays in the flow for later changes to a routed top
@@ -1983,21 +2003,20 @@ patches the stage gives back the routed top's DEF and netlist byte for byte.
 
 The sizes, margins and budgets of this specification are derived by hand from
 the kit's LEF and Liberty files, the synthesized netlists and the layout
-settings, and are held against the routed layouts of Release 2.1. The
-release run of commit 8c8b6e0 built these layouts from the sources and
-its record gives the verdicts. Its partition equals, byte for byte in the
-routed DEF, the partition built from the sources of Release 2.0, whose
-release run was that of commit 2ca394d. The first layouts of Release 2.0,
+settings, and are held against the routed layouts of Release 2.2. The
+release run of commit 398c87a built these layouts from the sources and
+its record gives the verdicts. The first layouts of Release 2.0,
 built by the release run of commit 26cf28f before the flow placed the
 gates in the trees, are named as such where they are compared. The routed
-figures of Release 2.1 (cell counts, utilization, channels, scan chains,
+figures of Release 2.2 (cell counts, utilization, channels, scan chains,
 clock latencies, advances and skews, slack, flat timing, SRAM input hold,
 hold buffers, the global route, supply pins, IR drop, cell audit, the
 crossing search, the reset sweeps and the power at the typical corner) come
 from the layout flow's summaries, the project's own checks and the whole
-sign-offs of that run (run records Release 2.1 and Top Clock Tree of
-Release 2.1). Figures named as those of Release 2.0 come from its run
-(run records Release 2.0 and Power Recovery of Release 2.0).
+sign-offs of that run (run records Release 2.2 and Drop Wrap). Figures
+named as those of Release 2.1 or 2.0 come from their runs (run records
+Release 2.1, Top Clock Tree of Release 2.1, Release 2.0 and Power Recovery
+of Release 2.0).
 
 Two figures were not measured again. The setup slack through the clear
 arcs into the launch flops (section 10.5) is timed only by

@@ -198,6 +198,19 @@ took 134 s a run here and which every surviving mutant of the top repeats;
 taking it out of the sign-off's extra bench and running it apart would
 bring CI back under the aim, which was not done.
 
+Commit ``398c87a``, Release 2.2, was run the same way from 16:52:40 UTC on
+2026-12-26, beside the first half hour of its release run (layouts and the
+partition's sign-off). It passed in 1,838 s (30 min 38 s), 1,684 s of them
+in the bench step: 1,230 s for the top's mutants and 451 s for the
+partition's. The verdicts are those of Release 2.1: 30 of 30 and 19 of 20
+in the partition, 24 of 30 and 16 of 20 at the top, with the same six
+survivors (the top's draw changed in mutants 26 to 33 with the sources).
+The top's review bench now also holds ``test=drop_wrap`` (about
+75 s a run) and the partition's ``test=drop_wrap`` and ``test=phase_wrap``
+(about 200 s), and the survivors of the top repeat its review runs, so the
+aim of 20 minutes is further off. No run with nothing else running was
+made for this commit.
+
 2. Placed-design check
 ----------------------
 

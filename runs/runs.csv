@@ -52,3 +52,5 @@ top-tree-sram-tap-share,vesoul_eq,final,0.566,0.000,0.084,-,0,-
 top-tree-sram-buffer-at-tap,vesoul_eq,final,0.343,0.000,0.061,35,0,-
 release-2.1-8c8b6e0,eq_branch,signoff,0.255,0.000,0.091,1,0,1027209
 release-2.1-8c8b6e0,vesoul_eq,signoff,0.592,0.000,0.101,35,0,7043961
+release-2.2-398c87a,eq_branch,signoff,0.695,0.000,0.115,10,0,1022176
+release-2.2-398c87a,vesoul_eq,signoff,0.509,0.000,0.076,57,0,7069192

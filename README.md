@@ -19,7 +19,8 @@ brought the block from 134.55 mW to 81.97 mW on the workload. The layout
 flow places the clock gates in the clock trees by a script of its own, so
 that each gate's registers are clocked with the rest. Release 2.1 counts
 the symbol periods of a stream outage, so that no slope is taken across
-one, and lays the top out again with a shallower clock tree, at 80.64 mW.
+one. Release 2.2 keeps the channel history from being paired across a long
+run of dropped symbols, with both levels laid out again, at 81.40 mW.
 
 <img src="runs/vesoul_eq_routed.png" width="360" alt="vesoul_eq routed on its L floorplan">
 
@@ -30,80 +31,78 @@ their outlines (two in the left arm, two in the bottom arm).
 ## Targets and results
 
 Measured figures name the commit and the run that made them. The figures
-are those of Release 2.1 (runs/release_2_1.rst): the top laid out again
-from the sources with the outage count, and the partition of Release 2.0,
-whose sources did not change and whose routed DEF equals, byte for byte,
-the one built from the Release 2.0 sources, from the release run of commit
-8c8b6e0 in a fresh clone. The whole
+are those of Release 2.2 (runs/release_2_2.rst), both levels laid out again
+from the sources with the limited count and the per-phase ages, from the
+release run of commit 398c87a in a fresh clone. The whole
 sign-off runs time both levels in the func and shift modes at the slow,
 typical and fast corners on extracted parasitics, and the top through the
 partition's timing views. The project's flat timing reads both levels'
-netlists and parasitics together. Release 2.0 figures are in
-runs/release_2_0.rst and Release 1.2 figures in runs/power_recovery.rst.
+netlists and parasitics together. Release 2.1 figures are in
+runs/release_2_1.rst, Release 2.0 figures in runs/release_2_0.rst and
+Release 1.2 figures in runs/power_recovery.rst.
 
 | Target (specification) | Measured | Commit, run |
 |---|---|---|
-| Equalizer clock 118 MHz (8.474 ns), slow corner, 5% OCV, 250 ps setup uncertainty | sign-off setup slack +0.255 ns (eq_branch), +0.592 ns (vesoul_eq, partitions by their views); flat timing +0.259 ns | 8c8b6e0, Release 2.1 run (sign-offs and `flat-timing`) |
-| Hold, 50 ps uncertainty, slow and fast | sign-off hold slack +0.091 ns (eq_branch, shift, fast: a removal check from the eq_rst_n port; +0.116 ns in func), +0.101 ns (vesoul_eq, fast); flat timing +0.175 ns (slow) and +0.079 ns (fast) | same runs |
-| Scan shift 25 MHz | sign-off setup slack +9.74 ns (eq_branch), +20.25 ns (vesoul_eq) at the slow corner | same runs |
-| APB 50 MHz asynchronous, 9 ns each way; branch input 4.2 ns; demapper output 3.0 ns | budgets at the mean register arrival; slack, clocks and port-skew checks pass (port skew 0.20 ns partition, 0.17 ns top) | same runs |
+| Equalizer clock 118 MHz (8.474 ns), slow corner, 5% OCV, 250 ps setup uncertainty | sign-off setup slack +0.695 ns (eq_branch), +0.509 ns (vesoul_eq, partitions by their views); flat timing +0.254 ns | 398c87a, Release 2.2 run (sign-offs and `flat-timing`) |
+| Hold, 50 ps uncertainty, slow and fast | sign-off hold slack +0.115 ns (eq_branch, fast, in both modes), +0.076 ns (vesoul_eq, fast); flat timing +0.146 ns (slow) and +0.051 ns (fast) | same runs |
+| Scan shift 25 MHz | sign-off setup slack +9.90 ns (eq_branch), +20.45 ns (vesoul_eq) at the slow corner | same runs |
+| APB 50 MHz asynchronous, 9 ns each way; branch input 4.2 ns; demapper output 3.0 ns | budgets at the mean register arrival; slack, clocks and port-skew checks pass (port skew 0.27 ns partition, 0.17 ns top) | same runs |
 | Symbol within 14,868 cycles | 13,825 cycles (`FIGURE symbol_cycles`, two multipliers) | same runs, bench check |
-| Cell estimate 17,000 per partition, 14,000 top | 22,922 logic cells per partition at two multipliers (the nearest of 2, 3 and 4), 24,068 with flops' tie cells and macros; 39,261 cells in the synthesis of the top (the solver's multipliers and registers dominate) | same runs, size check |
+| Cell estimate 17,000 per partition, 14,000 top | 22,742 logic cells per partition at two multipliers (the nearest of 2, 3 and 4), 23,898 with flops' tie cells and macros; 39,681 cells in the synthesis of the top (the solver's multipliers and registers dominate) | same runs, size check |
 | 20 SRAMs | 16 in the partitions, 4 at the top | RTL |
 | Outline: die area at most 1,458,000 um2 (eq_branch) and 18,884,000 um2 (vesoul_eq) | 1,457,849 um2 and 18,883,099 um2 | same runs, goals check |
-| Power at most 20.0 mW (eq_branch) and 105.0 mW (vesoul_eq), workload, typical corner | 16.58 mW per partition, 80.64 mW for the block (the top's own cells 14.32 mW); Release 2.0: 81.97 mW (15.64 mW); Release 1.2: 25.5 and 134.55 mW | same runs, power check and goals |
-| Power at the other corners | partition 14.11 mW slow and 21.63 mW fast, block 68.28 mW slow and 104.76 mW fast (Release 1.2: 21.28, 32.93, 111.76 and 172.80 mW; estimates: nominal parasitics, typical-corner activity) | 8c8b6e0, Release 2.1 run (`power-corners`) |
-| Clock gating | 28 gates in the partition (94.9% of 2,871 flops behind a gate, mean clock duty 0.351) and 70 at the top (87.1% of 5,431 flops, duty 0.206); every gate's duty within its planned figure plus 0.002 | 8c8b6e0, Release 2.1 run (`gating-report`) |
+| Power at most 20.0 mW (eq_branch) and 105.0 mW (vesoul_eq), workload, typical corner | 16.61 mW per partition, 81.40 mW for the block (the top's own cells 14.96 mW); Release 2.1: 80.64 mW (14.32 mW); Release 1.2: 25.5 and 134.55 mW | same runs, power check and goals |
+| Power at the other corners | partition 14.13 mW slow and 21.67 mW fast, block 68.87 mW slow and 105.72 mW fast (the goal of 105.0 mW holds at the typical corner; Release 1.2: 21.28, 32.93, 111.76 and 172.80 mW; estimates: nominal parasitics, typical-corner activity) | 398c87a, Release 2.2 run (`power-corners`) |
+| Clock gating | 28 gates in the partition (94.8% of 2,847 flops behind a gate, mean clock duty 0.350) and 70 at the top (87.1% of 5,435 flops, duty 0.206); every gate's duty within its planned figure plus 0.002 | 398c87a, Release 2.2 run (`gating-report`) |
 | Mutants: 26 of 30 caught at each level | 30 of 30 (eq_branch, control 19 of 20); 24 of 30 at the top (control 16 of 20; open under `signoff/pending`, see below) | same runs, mutant check |
-| Starting utilization 52% in partitions | 51.0% (flops counted as scan flops, SRAMs and keep-outs left out) | 8c8b6e0, Release 2.1 run (`layout-checks`) |
+| Starting utilization 52% in partitions | 50.7% (flops counted as scan flops, SRAMs and keep-outs left out) | 398c87a, Release 2.2 run (`layout-checks`) |
 | Plain channels between partitions at most 30 um | 20.00 um between stacked partitions, 30.00 um from u_branch1 to the notch | same run (`layout-checks`) |
-| Hold buffers under 10% of cell area | 1.83% (eq_branch, 1,061 cells), 2.25% (vesoul_eq, 2,247 cells) | same run (`layout-checks`) |
-| Static IR drop 3% per rail (2.0% partition, 1.0% top) | 0.068% (0.81 mV) in the partition, fed over its TopMetal1 pins; 0.073% (0.87 mV) at the top, fed at 840 VDD and 807 VSS crossings with the chip's TopMetal2 straps (estimate: the partitions count with their own run's power); Release 2.0: 0.068% and 0.049% | same runs, ir check |
-| Full scan and clock gating | 4 chains per partition (717 and 718 flops), 3 eq_clk chains of 1,763, 1,763 and 1,764 flops and 1 pclk chain of 141 at the top; every gate opens in shift; shift simulation of all 20 chains passes | same run (`scan-shift`) |
+| Hold buffers under 10% of cell area | 1.78% (eq_branch, 981 cells), 4.49% (vesoul_eq, 4,659 cells) | same run (`layout-checks`) |
+| Static IR drop 3% per rail (2.0% partition, 1.0% top) | 0.053% (0.63 mV) in the partition, fed over its TopMetal1 pins; 0.083% (1.00 mV) at the top, fed at 840 VDD and 807 VSS crossings with the chip's TopMetal2 straps (estimate: the partitions count with their own run's power); Release 2.1: 0.068% and 0.073% | same runs, ir check |
+| Full scan and clock gating | 4 chains per partition (711 and 712 flops), 3 eq_clk chains of 1,764, 1,765 and 1,765 flops and 1 pclk chain of 141 at the top; every gate opens in shift; shift simulation of all 20 chains passes | same run (`scan-shift`) |
 | No instance outside the approved cell list | audit passes on both final netlists and DEFs, fill, antenna and tie cells included | same run (`layout-checks`) |
 | DRC and LVS | 0 DRC markers and LVS matched at both levels (extra rules included, density not checked); the top's LVS takes the partitions and SRAMs as black boxes | same runs |
-| Hand-off views | every view reads back; the top's Liberty model agrees with flat timing at its ports within 12.3 ps (tolerance 20 ps), slow and fast | same run (`views`, `check-views`) |
+| Hand-off views | every view reads back; the top's Liberty model agrees with flat timing at its ports within 9.6 ps (tolerance 20 ps), slow and fast | same run (`views`, `check-views`) |
 | ECO stage | with no patches it gives back the routed top's DEF and netlist byte for byte | same run (`eco-empty`) |
 | Reset-domain crossings (design review C1, C4) | the search of both final netlists passes (401 groups under 23 listed places, the 182 gate latches among them); the sweeps with SDF give 131 clean points of C1 and of C4 at each corner in both modes; the five proof tasks of the crossing pass | same run (`reset-crossings`, `formal-crossing`, `reset-sweeps`) |
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 mends the channel history across a stream outage. The top's
-symbol-period count advanced only when a symbol opened, so after an outage
-of whole four-symbol cycles the first pilot of each phase was paired with
-the last one before the outage as if four periods apart, and wrong symbols
-were sent as valid. A timer now advances the count once for each symbol
-period in which no symbol opens, up to eight times (specification, sections
-8.1 and 8.3), and the first seven symbols after an outage of four periods or
-more are processed but not sent. The review testbench's case review_outage
-fails on the old sources and passes now, and review_outage_wrap checks
-that a long outage cannot wrap the count to a gap of four
-(runs/outage_count.rst).
+Release 2.2 mends the channel history across a long run of dropped
+symbols. Dropped symbols advanced the top's 8-bit symbol-period count
+without limit, and each branch took a phase's gap and age as the 8-bit
+difference of counts, so after 253 to 259 drops in a row every phase was
+paired with its pilots from before the run, and wrong symbols were sent as
+valid. One phase dropped alone for 64 of its periods did the same. The
+count now stops eight ahead of the count of the last admitted symbol, and
+each branch ages its phases by the steps between admitted symbols, held
+at 7 (specification, sections 8.1 and 8.2). The review testbench's cases
+review_drop_wrap and review_phase_wrap fail on the sources of Release 2.1
+and pass now, and the second also fails with the count's limit alone
+(runs/drop_wrap.rst).
 
-The change is 19 flops and their logic in `eq_seq`, so the partition's
-sources and layout stay those of Release 2.0 and the top was laid out again
-from synthesis on the same floorplan. Its clock tree is now built with the
-distance between tree cells left to the tree builder, and each top SRAM's
-clock buffer stands at its tap, so that the wire to the SRAM loads the
-buffer and not the tree (runs/top_clock_tree.rst). The top's registers are
-clocked 0.60 ns earlier than in Release 2.0 with a spread of 0.272 ns
-against 0.445 ns, its hold buffers fell from 3.42% to 2.25% of its cell
-area, and its own cells draw 14.32 mW against 15.64 mW. The release run of
-commit 8c8b6e0 in a fresh clone (runs/release_2_1.rst) gives SIGNOFF PASS
-for `eq_branch` and SIGNOFF OPEN for `vesoul_eq`, whose only open item is
-the mutant check, so the top is not signed off. Every own check of `make
-signoff` passes.
+The change takes 4 flops more at the top and 24 fewer in each partition,
+so both levels were laid out again from synthesis with the settings of
+Release 2.1. The partition's setup slack rose from +0.255 ns to +0.695 ns.
+The top's clock tree came out two levels deeper, with a register spread of
+0.435 ns against 0.272 ns, so its hold buffers rose from 2.25% to 4.49% of
+its cell area and its own cells draw 14.96 mW against 14.32 mW. The release
+run of commit 398c87a in a fresh clone (runs/release_2_2.rst) gives
+SIGNOFF PASS for `eq_branch` and SIGNOFF OPEN for `vesoul_eq`, whose only
+open item is the mutant check, so the top is not signed off. Under the
+release bars the partition passes and the top fails on the same check.
+Every own check of `make signoff` passes.
 
 The power and the gating of each level are given in the following table
 (the sign-off's power check at the typical corner on the workload, and
 `make gating-report` on its activity). The duty is the share of `eq_clk`
 edges that reach a flop, averaged over the flops.
 
-| Level | Power, Release 1.2 | Power, Release 2.0 | Power, Release 2.1 | Goal | Gates | Flops behind a gate | Mean clock duty |
+| Level | Power, Release 1.2 | Power, Release 2.1 | Power, Release 2.2 | Goal | Gates | Flops behind a gate | Mean clock duty |
 |---|---|---|---|---|---|---|---|
-| `eq_branch` | 25.50 mW | 16.58 mW | 16.58 mW | 20.0 mW | 28 (1 before) | 2,724 of 2,871 (94.9%) | 0.351 (0.939 before) |
-| `vesoul_eq`, own cells | 32.52 mW | 15.64 mW | 14.32 mW | about 25 mW | 70 (27 before) | 4,732 of 5,431 (87.1%) | 0.206 (0.636 before) |
-| `vesoul_eq`, block | 134.55 mW | 81.97 mW | 80.64 mW | 105.0 mW | | | |
+| `eq_branch` | 25.50 mW | 16.58 mW | 16.61 mW | 20.0 mW | 28 (1 before) | 2,700 of 2,847 (94.8%) | 0.350 (0.939 before) |
+| `vesoul_eq`, own cells | 32.52 mW | 14.32 mW | 14.96 mW | about 25 mW | 70 (27 before) | 4,736 of 5,435 (87.1%) | 0.206 (0.636 before) |
+| `vesoul_eq`, block | 134.55 mW | 80.64 mW | 81.40 mW | 105.0 mW | | | |
 
 Every gate's duty on the workload lies within its planned figure plus
 0.002 (`constraints/gate_duty.toml`), which the gating report checks. The
@@ -124,7 +123,7 @@ bars), and the partition catches 30 of 30 with it.
 
 ## Earlier releases
 
-The design has had four earlier releases, each cut from a release run in a fresh
+The design has had five earlier releases, each cut from a release run in a fresh
 clone and kept with its record under `runs/`. None is signed off at the top
 level. In each, the partition gives SIGNOFF PASS and the top's
 configuration passes every check but the mutant check, whose testbench
@@ -138,6 +137,7 @@ port behaviour under legal inputs.
 | 1.1 | b853479 | The counter clear, laid as a functional ECO into the routed top of Release 1.0 (309 cells added, 145 removed, none moved), with its patches under `eco/counter_clear/` and a sign-off configuration of its own. | runs/release_1_1.rst |
 | 1.2 | 4405c56 | The repair of the reset-domain crossings C1 and C4 of the design review, a second functional ECO laid into the routed top of Release 1.1 (6 cells added, 3 removed, none moved), with its patches under `eco/reset_crossing/`. | runs/release_1_2.rst |
 | 2.0 | 2ca394d | Fine-grained clock gating in the sources of Release 1.2, which hold both ECOs, with both levels laid out again from synthesis and the gates placed in the clock trees by the layout flow. | runs/release_2_0.rst |
+| 2.1 | 8c8b6e0 | The symbol periods of a stream outage counted in the top's sources, with the top laid out again with a shallower clock tree and the partition of Release 2.0. | runs/release_2_1.rst |
 
 An earlier release is rebuilt from its own commit. Clone the repository at
 that commit and run `make release` there with an empty build folder. The
@@ -159,8 +159,10 @@ RTL change needs a reason from a report, a review or a failing test,
 written in its commit. The counter clear of Release 1.1 and the repair of
 the reset-domain crossings C1 and C4 in Release 1.2 are such changes. They
 were first kept as patches beside the frozen sources, and commit 31249c0
-wrote them into the sources. The outlines that join the limits are given in
-the following table.
+wrote them into the sources. The outage count of Release 2.1 and the
+count's limit and phase ages of Release 2.2 are such changes too, each
+with a review case that failed before it as its reason. The outlines that
+join the limits are given in the following table.
 
 | Level | Outline (um) | Notes |
 |---|---|---|
@@ -181,8 +183,9 @@ cases to the model (`model-cases`), proves the placed netlist equal to the
 RTL, runs the early sign-off of both levels and runs the testbench with
 mutants and coverage at both levels (`bench`). The proofs of the crossing
 run in the whole sign-off and not in CI. CI aims at 20 minutes, and took
-25 minutes for Release 2.1, because the top's mutant runs repeat the long
-review run of an outage (runs/ci.rst).
+31 minutes for Release 2.2 beside its release run (25 minutes for Release
+2.1 with nothing else running), because the top's mutant runs repeat the
+long review runs of an outage and a run of drops (runs/ci.rst).
 
     make signoff
 
