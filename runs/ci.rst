@@ -207,9 +207,14 @@ in the partition, 24 of 30 and 16 of 20 at the top, with the same six
 survivors (the top's draw changed in mutants 26 to 33 with the sources).
 The top's review bench now also holds ``test=drop_wrap`` (about
 75 s a run) and the partition's ``test=drop_wrap`` and ``test=phase_wrap``
-(about 200 s), and the survivors of the top repeat its review runs, so the
-aim of 20 minutes is further off. No run with nothing else running was
-made for this commit.
+(about 200 s), and the survivors of the top repeat its review runs.
+Commit ``53abd44``, which holds the
+release commit and the records of its run, was run the same way from
+20:34:54 UTC with nothing else running and passed in 1,511 s (25 min
+11 s), 1,356 s of them in the bench step: 924 s for the top's mutants and
+429 s for the partition's, with the same verdicts and survivors, about
+as long as the quiet run of Release 2.1. The CI aim of 20 minutes is not
+met, for the cause given above.
 
 2. Placed-design check
 ----------------------

@@ -183,8 +183,8 @@ cases to the model (`model-cases`), proves the placed netlist equal to the
 RTL, runs the early sign-off of both levels and runs the testbench with
 mutants and coverage at both levels (`bench`). The proofs of the crossing
 run in the whole sign-off and not in CI. CI aims at 20 minutes, and took
-31 minutes for Release 2.2 beside its release run (25 minutes for Release
-2.1 with nothing else running), because the top's mutant runs repeat the
+25 minutes for Release 2.2 with nothing else running, as for Release
+2.1, because the top's mutant runs repeat the
 long review runs of an outage and a run of drops (runs/ci.rst).
 
     make signoff
